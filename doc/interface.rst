@@ -1,0 +1,452 @@
+=========================
+Twinberry-EDU interface
+=========================
+
+The event deconvolution unit (EDU) takes detector events on a 128-bit
+AXI4-Stream, picks the two beams that most likely produced each event,
+adds one count split between them into per-beam pixel lines, and streams
+every finished line out on a 64-bit AXI4-Stream. Software sets it up
+through an AXI4-Lite register port. This page gives what is seen at the
+ports and registers, precisely enough to verify the block from it. The
+partition interface at the end is internal and is given for the
+integration of the four hardened partitions.
+
+Numbers and naming
+==================
+
+Beam ``b`` and detector element ``b`` are the same index, ``b = 8*row + col``
+with ``row`` and ``col`` from 0 to 7. Row 0 is north and column 0 is west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bits
+     - Meaning
+   * - quadrant
+     - ``{row[2], col[2]}``
+     - 0 NW, 1 NE, 2 SW, 3 SE
+   * - local beam
+     - ``{row[1:0], col[1:0]}``
+     - beam within its quadrant, 0 to 15
+   * - bank
+     - ``{row[0], col[0]}``
+     - one of the quadrant's four pixel banks
+   * - beam in bank
+     - ``{row[1], col[1]}``
+     - one of the bank's four beams
+
+Orthogonal neighbours differ in ``row[0]`` or ``col[0]`` and so never share
+a bank. Two beams two rows or two columns apart (N and S, or W and E of one
+element) do share a bank.
+
+A count is 16 bits unsigned in 12.4 fixed point, so one whole event adds
+16 LSBs. Counts saturate at 0xFFFF.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+     - Mode func
+     - Mode shift
+   * - ``core_clk``
+     - core logic, partitions, SRAMs, both streams, sync inputs
+     - 120 MHz (8.333 ns)
+     - 25 MHz
+   * - ``axil_clk``
+     - AXI4-Lite slave, asynchronous to ``core_clk``
+     - 60 MHz (16.666 ns)
+     - 25 MHz
+   * - ``core_rst_n``
+     - core reset, active low, asserted asynchronously
+     -
+     -
+   * - ``axil_rst_n``
+     - register-port reset, active low, asserted asynchronously
+     -
+     -
+
+Each reset is released through a two-flop synchronizer in its own clock.
+In ``test_mode`` each synchronized reset is replaced by its pin.
+
+Core reset alone
+----------------
+
+``core_rst_n`` low clears the whole core domain: the event FIFOs and
+pipelines, tracker, drain, register file (``CONTROL`` back to its reset
+value, counters to 0, templates and weight tables to 0) and the crossing
+logic on the core side. SRAM contents are not cleared by the reset itself.
+After release the core sweeps every bank word to zero, which takes 512
+cycles plus a few cycles of pipeline, with ``STATUS.sweeping`` set.
+``s_evt_tready`` stays low while the core is in reset, while it sweeps,
+and while ``CONTROL.enable`` is 0. ``m_pix_tvalid`` is low in reset and
+after it until a new line drains. ``STATUS.core_reset`` is set by the
+reset and tells software that tables must be reloaded before
+``CONTROL.enable`` is set again.
+
+The register port sees the core reset through a two-flop synchronizer
+clocked by ``axil_clk`` (ordinary flops, no asynchronous assertion on the
+``axil_clk`` side). While the synchronized core reset is high the slave
+holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low,
+completes an access already in flight with SLVERR, and starts no new
+crossing until it has seen the core's acknowledge low. A read whose
+acknowledge reached the slave before it saw the reset completes with OKAY
+and the data read before the reset, because the read-data holding
+register is not cleared by the core reset.
+
+Register-port reset alone
+-------------------------
+
+``axil_rst_n`` low clears the AXI4-Lite slave and its half of the crossing.
+All ready and valid outputs of the register port are low while it is in
+reset. The core keeps running. An access in flight is abandoned: a write
+whose request had reached the core may or may not have taken effect, and
+software must repeat it. The core drops its acknowledge when it sees the
+request low.
+
+Minimum reset lengths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Why
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles and 4 ``axil_clk`` cycles, both clocks running
+     - the core synchronizer and the two-flop crossing into ``axil_clk`` must
+       both see it
+   * - ``axil_rst_n``
+     - 4 ``axil_clk`` cycles and 4 ``core_clk`` cycles, both clocks running
+     - the request must be seen low by the core's synchronizer
+
+Both resets may be asserted together, in any order, and released in any
+order. The first access after a release is accepted in the first cycle
+in which the port's ready is high; the port never raises ready earlier.
+
+Event stream input
+==================
+
+AXI4-Stream slave on ``core_clk``, one event per beat, no TLAST or TKEEP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s_evt_tdata`` bits
+     - Field
+   * - [5:0]
+     - hit element, row in [5:3], column in [2:0]
+   * - [37:6]
+     - timestamp, ``core_clk`` cycles since ``sync_frame`` was at the pins
+   * - [127:38]
+     - nine 10-bit unsigned amplitudes, ``a[k]`` at ``[38+10k +: 10]``,
+       ``k = 3*(dr+1) + (dc+1)`` for the element at row offset ``dr`` and
+       column offset ``dc`` from the hit element
+
+Amplitudes outside the 8x8 array arrive as zero. A beat is taken on a
+rising edge of ``core_clk`` at which ``s_evt_tvalid`` and ``s_evt_tready``
+are both high. With quadrants in rotation the block takes one event every
+cycle. Each accepted event is counted in ``EVENTS_IN``.
+
+Scoring
+-------
+
+The five candidates are the hit element's own beam and its four
+orthogonal neighbours. Position index ``p``: 0 centre, 1 north
+(row-1), 2 south (row+1), 3 west (col-1), 4 east (col+1). A candidate
+outside the array is invalid and never chosen.
+
+The partition that owns the hit element's quadrant computes for each
+valid candidate ``score[p] = sum over k of T[p][k] * a[k]``, with the
+signed 8-bit template coefficients ``T`` of that partition. Products are
+18 bits signed and scores 22 bits signed, so nothing overflows.
+
+Selection and split
+-------------------
+
+The best candidate has the highest score and the second the next
+highest. Ties go to the lower position index. The difference
+``d = score[best] - score[second]`` is shifted right by
+``CONTROL.diff_shift`` and saturated to 15, and indexes the partition's
+16-entry weight table. The entry ``w`` (an entry above 8 is taken as 8)
+is the second candidate's share in sixteenths. The best beam's pixel gets
+``16 - w`` and the second's ``w``. An increment of 0 writes nothing.
+
+Worked example: hit element 9 (row 1, column 1), all templates zero except
+``T[0][4] = 10`` and ``T[1][1] = 8``, amplitudes ``a[4] = 100``,
+``a[1] = 90``, others 0. Scores: centre 1000, N 720, S 0, W 0, E 0.
+Best is centre, second N, ``d = 280``. With ``diff_shift = 5`` the index is
+8. If table entry 8 is 3 the centre pixel gets 13 and beam 1's pixel gets 3.
+
+Pixel and line
+--------------
+
+The tracker gives each event a line and a pixel. A line is opened by
+``sync_line`` and records its start in pin time (see Sync inputs). The
+event's pixel is ``(timestamp - start) >> DWELL_SHIFT`` of that line. The
+event belongs to a line when ``timestamp >= start`` and the pixel is 127
+or less. Matching rules, in this order:
+
+1. The event's frame: if its timestamp is greater than the current time
+   base, it belongs to the frame before the last ``sync_frame``;
+   otherwise to the current frame. Only open lines of that frame match.
+2. Of the matching lines, the newest one whose start is at or before the
+   timestamp is taken.
+3. An event that matches no open line is dropped and counted in
+   ``EVENTS_DROPPED``. So is an event whose line's half is still draining
+   a previous line (an overrun, below).
+
+Both updates of an event go to the same line and pixel index, in the two
+beams' own banks.
+
+Sync inputs
+===========
+
+``sync_frame`` and ``sync_line`` are single-cycle pulses on ``core_clk``.
+They reach the tracker a fixed ``SYNC_LATENCY`` (L) cycles after the pins.
+
+* Time base: a 32-bit count of cycles since ``sync_frame`` was at the pins.
+  The tracker loads it with L when the pulse reaches it, so it always
+  equals pin time.
+* ``sync_frame`` also clears the line number (``LINE``) and starts a new
+  frame. A line of two frames back that is still open is closed at once.
+* ``sync_line`` opens a new line. Its start is the time base minus L, the
+  pin time of the pulse. The half toggles at every ``sync_line`` and is
+  never cleared by ``sync_frame``, so a frame with an odd line count does
+  not reopen a line still draining. The line number increments.
+* Both in one cycle: the frame is taken first, so the line starts at pin
+  time 0 of the new frame.
+* Each line takes ``CONTROL.dwell_shift`` when it opens and keeps it.
+* A line closes ``CLOSE_DELAY = 256`` cycles after its last pixel ends,
+  that is at pin time ``start + (128 << DWELL_SHIFT) + 256``, counted by
+  the line's own counter. Its drain starts then.
+* ``sync_line`` for a half whose previous line is still open closes that
+  line at once. If that half is still draining, this is an overrun:
+  ``OVERRUNS`` counts it, the old line drains to the end, and events that
+  match the new line are dropped until the drain has finished.
+* A second ``sync_frame`` before any ``sync_line`` only restarts the time
+  base. ``sync_line`` before any ``sync_frame`` after reset counts from
+  the time base as it stands (0 after reset).
+
+CLOSE_DELAY is derived in the specification from the front-end allowance
+(16 cycles from timestamp to port), the longest port stall, the event
+FIFO wait, the pipeline and the bank queue service under drain.
+
+Updates for a closed line
+-------------------------
+
+An update that reaches its bank when its half is no longer open is
+dropped and counted in ``UPDATES_LATE``.
+
+Drain stream output
+===================
+
+AXI4-Stream master on ``core_clk``. Each closed line drains as 2,048
+beats of four pixels of one beam. Lines drain in the order they closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``m_pix_tdata[63:0]``
+     - pixels ``4g`` to ``4g+3`` of one beam, pixel ``4g+i`` in
+       ``[16i +: 16]``
+   * - ``m_pix_tuser[7]``
+     - line parity, the half the line used
+   * - ``m_pix_tuser[6]``
+     - first beat of the line
+   * - ``m_pix_tuser[5:0]``
+     - beam
+   * - ``m_pix_tlast``
+     - last beat of the line
+
+Beat order: beat ``n`` (0 to 2047) comes from quadrant ``n % 4``, bank
+``(n / 4) % 4``, and ``i = n / 16``, with beam in bank ``i / 32`` and pixel
+group ``g = i % 32``. The beam is then ``row = {q[1], bib[1], bank[1]}``,
+``col = {q[0], bib[0], bank[0]}``.
+
+Once ``m_pix_tvalid`` is high it stays high, with the beat unchanged,
+until ``m_pix_tready`` is high. The drain clears each word it reads, so
+the half starts the next line at zero. With ``m_pix_tready`` high the
+drain sends one beat a cycle. ``LINES_DRAINED`` counts lines whose last
+beat has been sent.
+
+Bank access rules
+-----------------
+
+Each bank does one update a cycle. Back-to-back updates of one pixel, of
+two pixels in one word, and the sequences X X X, X Y X and X, idle, X on
+one word all accumulate exactly. A drain read and an update of the same
+word cannot meet, because the drain reads only a closed half and updates
+are accepted only for open halves. While the drain has work each bank
+gives it at least one cycle in four, and updates wait.
+
+A count that would pass 0xFFFF stays at 0xFFFF, and ``SATURATED`` counts
+the update.
+
+Register port
+=============
+
+AXI4-Lite slave on ``axil_clk``: 12-bit addresses, 32-bit data, one
+transaction at a time. ``WSTRB`` is ignored: every write writes the whole
+word. ``AWPROT`` and ``ARPROT`` are not present. Responses are OKAY, or
+SLVERR while the core is in reset (above). Addresses that are not in the
+map read as 0 and ignore writes, with OKAY.
+
+The slave takes a write when ``AWVALID`` and ``WVALID`` are both high,
+raising ``AWREADY`` and ``WREADY`` together for one cycle. It takes a read
+when ``ARVALID`` is high and no complete write (both valid) is waiting. So
+when AW, W and AR arrive together the write is done first and the read
+sees its result. ``BVALID`` and ``RVALID`` stay high until ``BREADY`` or
+``RREADY``.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x45445531
+     - constant
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000500
+     - [0] enable, [11:8] dwell_shift (5 to 12), [19:16] diff_shift
+   * - 0x008
+     - STATUS
+     - RO, W1C bit 0
+     - 0x00000001
+     - [0] core_reset (sticky), [1] sweeping, [3:2] half open,
+       [5:4] half draining
+   * - 0x00C
+     - LINE
+     - RO
+     - 0
+     - [15:0] line number in the frame
+   * - 0x010
+     - EVENTS_IN
+     - RW (write clears)
+     - 0
+     - events accepted
+   * - 0x014
+     - EVENTS_DROPPED
+     - RW (write clears)
+     - 0
+     - events outside every open line, or in an overrun
+   * - 0x018
+     - UPDATES_LATE
+     - RW (write clears)
+     - 0
+     - updates that reached a closed half
+   * - 0x01C
+     - SATURATED
+     - RW (write clears)
+     - 0
+     - updates that saturated a count
+   * - 0x020
+     - OVERRUNS
+     - RW (write clears)
+     - 0
+     - lines that reopened a half still draining
+   * - 0x024
+     - LINES_DRAINED
+     - RW (write clears)
+     - 0
+     - lines fully sent
+   * - 0x400 + 0x100*q
+     - quadrant q tables
+     - RW
+     - 0
+     - see below
+
+``dwell_shift`` written below 5 stores 5, and above 12 stores 12.
+Counters are 32 bits and wrap. A write to a counter clears it. If
+hardware counts in the same cycle as the clear, the counter reads 1
+afterwards: the clear is applied first and no event is lost.
+
+Quadrant tables, at offset ``0x400 + 0x100*q``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset in the quadrant
+     - Content
+   * - ``0x10*p + 4*j`` (p 0 to 4, j 0 to 2)
+     - template of position p, coefficient ``k = 4j + n`` in byte n
+       (``[8n +: 8]``), signed; bytes for k above 8 read 0
+   * - 0x60
+     - weight entries 0 to 7, entry e in ``[4e +: 4]``
+   * - 0x64
+     - weight entries 8 to 15, entry e in ``[4(e-8) +: 4]``
+
+Scan and test ports
+===================
+
+``scan_en``, ``test_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]`` serve
+production test only. In functional use ``scan_en`` and ``test_mode`` are
+low.
+
+Partition interface (internal)
+==============================
+
+Each partition ``edu_quad`` registers every input and output next to its
+pin. Handshakes are valid/ready: a transfer happens at a clock edge where
+both are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Notes
+   * - clock, reset, test
+     - ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``,
+       ``scan_out[1:0]``, ``quad_id[1:0]``
+     - ``quad_id`` tied at the top
+   * - event in
+     - ``evt_valid``, ``evt_ready``, ``evt_element[5:0]``, ``evt_amp[89:0]``,
+       ``evt_pixel[6:0]``, ``evt_half``
+     - ``evt_amp`` is ``s_evt_tdata[127:38]``
+   * - remote update out
+     - ``xo_valid``, ``xo_ready``, ``xo_dest[1:0]``, ``xo_beam[3:0]``,
+       ``xo_pixel[6:0]``, ``xo_half``, ``xo_inc[4:0]``
+     - ``xo_dest`` is an orthogonal neighbour quadrant, ``xo_beam`` its
+       local beam
+   * - remote update in
+     - ``xi_valid``, ``xi_ready``, ``xi_beam[3:0]``, ``xi_pixel[6:0]``,
+       ``xi_half``, ``xi_inc[4:0]``
+     -
+   * - drain
+     - ``drn_start``, ``drn_half``, ``drn_valid``, ``drn_ready``,
+       ``drn_data[63:0]``, ``drn_beam[3:0]``, ``drn_done``,
+       ``line_open[1:0]``
+     - ``drn_start`` pulses with ``drn_half`` at a line's close; the
+       partition then sends its 512 beats in the beat order above and
+       pulses ``drn_done`` when every word of the half is read and
+       cleared. ``line_open[h]`` is high while half h accepts updates.
+   * - config
+     - ``cfg_write``, ``cfg_read``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
+       ``cfg_rdata[31:0]``
+     - one-cycle pulses; ``cfg_addr`` is the byte offset in the quadrant
+       tables; ``cfg_rdata`` is valid from two cycles after ``cfg_read``
+       until the next ``cfg_read``
+   * - status
+     - ``sts_late[2:0]``, ``sts_saturate[2:0]``, ``init_done``
+     - ``sts_*`` give the number of late or saturating updates in the
+       cycle (0 to 4), added to the counters in the top; ``init_done`` is
+       high once the sweep after reset has finished
