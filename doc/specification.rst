@@ -438,16 +438,16 @@ holds a whole line lasts at least 4,096 cycles.
 Line close under bank contention
 --------------------------------
 
-Each open line closes ``CLOSE_DELAY`` cycles after its last pixel ends. The
-constant must cover the slowest path from a timestamp in the line's last
-cycle to the bank write, or the update arrives at a closed half and is
+``CLOSE_DELAY`` must cover the slowest path from a timestamp in a line's
+last cycle to the bank write, or the update arrives at a closed half and is
 dropped as late. The worst case for a bank is the hit pattern that rotates
 over elements (2,3), (1,4) and (4,3), one event each in quadrants 0, 1 and 2.
 The quadrant 0 event can put both its updates into bank 3 of quadrant 0
 (its N and S candidates, (1,3) and (3,3), share that bank), and each of the
 other two sends one remote update there (to (1,3) and to (3,3)). That bank
-receives four updates every three events, which is the most any bank can
-receive, since the third neighbour quadrant cannot reach it.
+receives four updates every three events. No bank can receive more, since
+a local event puts at most two updates into one bank, each neighbour
+quadrant at most one, and the diagonal quadrant none.
 
 While a line drains, updates get three slots in four, so the bank needs
 4 x 4/3 = 5.3 cycles for every three events. The three quadrants' FIFOs fill
@@ -594,7 +594,7 @@ between those leaves.
      - ns
    * - period
      - 8.333
-   * - clock to ``A_DOUT``, 6.6 ns with 5% derate
+   * - clock to ``A_DOUT`` (6.6 ns) with the 5% derate
      - -6.93
    * - setup uncertainty
      - -0.25
@@ -607,7 +607,7 @@ between those leaves.
 
 Nothing may stand between ``A_DOUT`` and its flop, and the flop sits within
 about 50 um of the pin, whose load limit is 64 fF. The SRAM inputs need up to
-about 1.2 ns of hold at the slow corner, so hold buffers on them are
+about 1.0 ns of hold at the slow corner, so hold buffers on them are
 expected.
 
 Floorplan
@@ -803,7 +803,7 @@ Size plan
 The block is about 4 x 17,000 + 12,000 = 80,000 instances with 16 macros.
 One figure looks low already. The four FIFOs hold 4 x 8 x 104 = 3,328 bits,
 which is close to the whole 3,500 of their row before any read multiplexer,
-so that row may grow by half. The first synthesis counts every unit, P is
+so that row may grow by about half. The first synthesis counts every unit, P is
 then set to come nearest these totals, and where the design is still off
 them the plan's size is corrected, never padded or cut.
 
@@ -817,9 +817,9 @@ Every flop is a scan flop. Clock gates are ``clock_gate`` wrappers
 with their test enable on ``scan_en``. Chains never mix clocks and never end
 on a synchronizer's first stage, and shift runs at 25 MHz.
 
-Each partition has two chains. The top has nine. Chains 0 to 7 each run
-through a segment of the top's core logic and then through partition k/2,
-chain k%2, and chain 8 holds the ``axil_clk`` domain. The scan pins sit on
+Each partition has two chains and the top has nine. Top chain k (0 to 7)
+runs through a segment of the top's core logic and then through partition
+k/2, chain k%2, and chain 8 holds the ``axil_clk`` domain. The scan pins sit on
 the south edge of the spine.
 
 .. list-table:: Chain lengths (estimates)
