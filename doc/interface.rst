@@ -71,7 +71,8 @@ Clocks and resets
      -
 
 Each reset is released through a two-flop synchronizer in its own clock.
-In ``test_mode`` each synchronized reset is replaced by its pin.
+In ``test_mode`` each synchronized reset, and the copy of the core reset
+in the ``axil_clk`` domain, is replaced by its pin.
 
 Core reset alone
 ----------------
@@ -231,7 +232,11 @@ They reach the tracker a fixed ``SYNC_LATENCY`` (L) cycles after the pins.
   match the new line are dropped until the drain has finished.
 * A second ``sync_frame`` before any ``sync_line`` only restarts the time
   base. ``sync_line`` before any ``sync_frame`` after reset counts from
-  the time base as it stands (0 after reset).
+  the time base as it stands (0 after reset), and must come at least L
+  cycles after the reset is released.
+* The frame rule is exact when every frame is longer than the longest
+  delay from an event's timestamp to the tracker. Lines are at least
+  4,096 cycles, so every frame is.
 
 CLOSE_DELAY is derived in the specification from the front-end allowance
 (16 cycles from timestamp to port), the longest port stall, the event
@@ -376,8 +381,10 @@ Register map
 
 ``dwell_shift`` written below 5 stores 5, and above 12 stores 12.
 Counters are 32 bits and wrap. A write to a counter clears it. If
-hardware counts in the same cycle as the clear, the counter reads 1
-afterwards: the clear is applied first and no event is lost.
+hardware counts in the same cycle as the clear, the clear is applied
+first and the counter then holds that cycle's count (1 for a single
+event, up to 16 for ``UPDATES_LATE`` and ``SATURATED``), so no event is
+lost.
 
 Quadrant tables, at offset ``0x400 + 0x100*q``:
 
@@ -438,7 +445,8 @@ both are high.
      - ``drn_start`` pulses with ``drn_half`` at a line's close; the
        partition then sends its 512 beats in the beat order above and
        pulses ``drn_done`` when every word of the half is read and
-       cleared. ``line_open[h]`` is high while half h accepts updates.
+       cleared. A bank's first drain read waits until no update of that
+       half is left in its read-modify-write pipeline. ``line_open[h]`` is high while half h accepts updates.
    * - config
      - ``cfg_write``, ``cfg_read``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
        ``cfg_rdata[31:0]``
