@@ -1,0 +1,30 @@
+# IHP SG13G2 kit files and cells
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
+PLACE_SITE = CoreSite
+
+SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# Routing tracks on the cells' grid, 0.48 um in x and 0.42 um in y
+MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+
+# Flops and their scan twins, pin for pin plus SCD and SCE
+SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+	sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+SCAN_DATA_PIN = SCD
+SCAN_ENABLE_PIN = SCE
+SCAN_OUT_BUFFER = sg13g2_buf_2
+
+THREADS = 8

@@ -1,0 +1,111 @@
+# Layout stages of both levels
+
+KIT ?= ihp-sg13g2
+BUILD ?= build
+PYTHON ?= python3
+PNR ?= openroad -exit -no_init -no_splash
+PICTURE_TOOL ?= openroad -exit -no_init -no_splash
+
+-include tools/layout.mk
+
+FLOW_DIR := flow
+QUAD_DIR := $(BUILD)/quad
+TOP_DIR := $(BUILD)/top
+COMMON_SCRIPTS := $(wildcard $(FLOW_DIR)/common/*.tcl) $(FLOW_DIR)/$(KIT).mk $(FLOW_DIR)/stage.mk
+
+# One stage: level, stage name, script, input database (none for the floorplan)
+run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
+	FLOW_LEVEL=$(1) STAGE=$(2) STAGE_SCRIPT=$(3) INPUT_DB=$(4) \
+	KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)"
+
+.PHONY: quad-floorplan quad-pdn quad-place quad-views quad-picture \
+	top-floorplan top-pdn top-place top-picture \
+	check-floorplan check-floorplan-bad
+
+# Partition
+
+QUAD_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
+QUAD_SDC ?= constraints/edu_quad.func.sdc
+QUAD_SETTINGS := $(FLOW_DIR)/quad/settings.mk
+
+quad-floorplan: $(QUAD_DIR)/1_floorplan/1_floorplan.odb
+quad-pdn: $(QUAD_DIR)/2_pdn/2_pdn.odb
+quad-place: $(QUAD_DIR)/3_place/3_place.odb
+quad-picture: $(QUAD_DIR)/3_place/edu_quad_place.png
+quad-views: $(QUAD_DIR)/views/edu_quad.lef \
+	$(foreach corner,slow typ fast,$(QUAD_DIR)/views/edu_quad_$(corner).lib)
+
+$(QUAD_DIR)/1_floorplan/1_floorplan.odb: $(QUAD_NETLIST) $(FLOW_DIR)/quad/floorplan.tcl $(QUAD_SETTINGS) $(COMMON_SCRIPTS)
+	$(call run_stage,quad,1_floorplan,$(FLOW_DIR)/quad/floorplan.tcl) NETLIST=$(QUAD_NETLIST)
+
+$(QUAD_DIR)/2_pdn/2_pdn.odb: $(QUAD_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/quad/grid.tcl $(QUAD_SETTINGS) $(COMMON_SCRIPTS)
+	$(call run_stage,quad,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
+
+$(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_SDC) $(QUAD_SETTINGS) $(COMMON_SCRIPTS)
+	$(call run_stage,quad,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(QUAD_SDC)
+
+$(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=quad \
+		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
+		PICTURE_DEF=$(QUAD_DIR)/3_place/3_place.def PICTURE=$@
+
+# Views are written from an SDC without driving cells, one session a corner
+$(QUAD_DIR)/views/edu_quad.views.sdc: $(QUAD_SDC)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(QUAD_DIR)/views/edu_quad_%.lib: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_DIR)/views/edu_quad.views.sdc $(FLOW_DIR)/common/views.tcl
+	$(call run_stage,quad,views,$(FLOW_DIR)/common/views.tcl,$<) CORNER=$* \
+		SDC_FILE=$(QUAD_DIR)/views/edu_quad.views.sdc VIEW_LIB=$@
+
+$(QUAD_DIR)/views/edu_quad.lef: $(QUAD_DIR)/views/edu_quad_slow.lib
+	test -s $@
+
+# Top
+
+TOP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v
+TOP_SDC ?= constraints/edu_top.func.sdc
+TOP_SETTINGS := $(FLOW_DIR)/top/settings.mk
+QUAD_VIEWS := $(QUAD_DIR)/views/edu_quad.lef $(QUAD_DIR)/views/edu_quad_slow.lib
+
+top-floorplan: $(TOP_DIR)/1_floorplan/1_floorplan.odb
+top-pdn: $(TOP_DIR)/2_pdn/2_pdn.odb
+top-place: $(TOP_DIR)/3_place/3_place.odb
+top-picture: $(TOP_DIR)/3_place/edu_top_place.png
+
+$(TOP_DIR)/1_floorplan/1_floorplan.odb: $(TOP_NETLIST) $(QUAD_VIEWS) $(FLOW_DIR)/top/floorplan.tcl $(TOP_SETTINGS) $(COMMON_SCRIPTS)
+	$(call run_stage,top,1_floorplan,$(FLOW_DIR)/top/floorplan.tcl) NETLIST=$(TOP_NETLIST)
+
+$(TOP_DIR)/2_pdn/2_pdn.odb: $(TOP_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/top/grid.tcl $(TOP_SETTINGS) $(COMMON_SCRIPTS)
+	$(call run_stage,top,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
+
+$(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/2_pdn/2_pdn.odb $(TOP_SDC) $(TOP_SETTINGS) $(COMMON_SCRIPTS)
+	$(call run_stage,top,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(TOP_SDC)
+
+$(TOP_DIR)/3_place/edu_top_place.png: $(TOP_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=top \
+		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
+		PICTURE_DEF=$(TOP_DIR)/3_place/3_place.def PICTURE=$@
+
+# Floorplan and scan targets
+
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py
+
+check-floorplan: $(QUAD_DIR)/3_place/3_place.odb
+	$(CHECK_FLOORPLAN) --level quad --settings $(QUAD_SETTINGS) \
+		--def $(QUAD_DIR)/3_place/3_place.def --lef-list $(QUAD_DIR)/3_place/lefs.txt
+
+check-floorplan-top: $(TOP_DIR)/3_place/3_place.odb
+	$(CHECK_FLOORPLAN) --level top --settings $(TOP_SETTINGS) \
+		--def $(TOP_DIR)/3_place/3_place.def --lef-list $(TOP_DIR)/3_place/lefs.txt
+
+# The check must reject a placed partition with one macro flipped
+check-floorplan-bad: $(QUAD_DIR)/3_place/3_place.odb
+	mkdir -p $(QUAD_DIR)/check
+	sed -E '0,/ RM_IHPSG13_[^ ]+ \+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \) N /s/ N / FS /' \
+		$(QUAD_DIR)/3_place/3_place.def > $(QUAD_DIR)/check/flipped.def
+	! cmp -s $(QUAD_DIR)/3_place/3_place.def $(QUAD_DIR)/check/flipped.def
+	if $(CHECK_FLOORPLAN) --level quad --settings $(QUAD_SETTINGS) \
+		--def $(QUAD_DIR)/check/flipped.def --lef-list $(QUAD_DIR)/3_place/lefs.txt; then \
+		echo "check_floorplan passed a flipped macro"; exit 1; \
+	else echo "check_floorplan rejected the flipped macro"; fi

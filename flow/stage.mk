@@ -1,0 +1,16 @@
+# One layout stage, run with its level's settings
+
+include $(FLOW_DIR)/$(KIT).mk
+include $(FLOW_DIR)/$(FLOW_LEVEL)/settings.mk
+
+STAGE_DIR = $(BUILD)/$(FLOW_LEVEL)/$(STAGE)
+
+.EXPORT_ALL_VARIABLES:
+.PHONY: run picture
+
+run:
+	mkdir -p $(STAGE_DIR)
+	$(PNR) -log $(STAGE_DIR)/$(STAGE)$(if $(CORNER),_$(CORNER)).log $(STAGE_SCRIPT)
+
+picture:
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) $(FLOW_DIR)/common/picture.tcl
