@@ -1,0 +1,75 @@
+# Tools and kit files for synthesis (gatesyn)
+
+GATESYN ?= gatesyn
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# Kit files and cells
+ifeq ($(KIT),ihp-sg13g2)
+IHP_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+IHP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SYNTH_LIBS := $(IHP_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(IHP_SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_TECH_LEF := $(IHP_CELLS)/lef/sg13g2_tech.lef
+SYNTH_LEFS := $(IHP_CELLS)/lef/sg13g2_stdcell.lef $(IHP_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn*
+RTL_KIT_LIST := rtl/ihp/files.f
+SDC_DIR := constraints
+else ifeq ($(KIT),sky130)
+SKY130_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SKY130_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SYNTH_LIBS := $(SKY130_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(SKY130_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SYNTH_TECH_LEF := $(SKY130_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
+SYNTH_LEFS := $(SKY130_CELLS)/lef/sky130_fd_sc_hd.lef $(SKY130_SRAM)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SYNTH_CLOCK_GATE := sky130_fd_sc_hd__sdlclkp_1
+SYNTH_DONT_USE := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlygate* \
+	sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlclkp* \
+	sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__ebuf* sky130_fd_sc_hd__einv*
+RTL_KIT_LIST := rtl/sky130/files.f
+SDC_DIR := constraints/sky130
+else
+$(error KIT is ihp-sg13g2 or sky130, not '$(KIT)')
+endif
+
+# Sources of a level
+# The partition is hardened on IHP, so the top takes it as a black box there.
+# The sky130 reference is synthesized flat.
+rtl_list = $(shell sed -e 's/#.*//' $(1))
+RTL_LISTS_edu_quad := $(RTL_KIT_LIST) rtl/quad/files.f
+RTL_LISTS_edu_top := $(RTL_KIT_LIST) rtl/quad/files.f rtl/top/files.f
+BLACKBOXES_edu_quad :=
+BLACKBOXES_edu_top := $(if $(filter ihp-sg13g2,$(KIT)),edu_quad)
+RESETS_edu_quad := rst_n
+RESETS_edu_top := core_rst_n axil_rst_n
+
+# Synthesis of one level
+SYNTH_DIR := $(BUILD)/synth/$(KIT)
+SYNTH_LISTS := $(RTL_LISTS_$(LEVEL))
+SYNTH_FILES := $(foreach list,$(SYNTH_LISTS),$(call rtl_list,$(list)))
+SYNTH_SDC := $(SDC_DIR)/$(LEVEL).func.sdc
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null | head -n 1)
+
+ifeq ($(filter $(LEVEL),edu_quad edu_top),)
+$(error LEVEL is edu_quad or edu_top, not '$(LEVEL)')
+endif
+
+# Content of every input, tool version and settings
+SYNTH_INPUTS := $(SYNTH_LISTS) $(SYNTH_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	$(SYNTH_LIBS) $(SYNTH_TECH_LEF) $(SYNTH_LEFS)
+SYNTH_SETTINGS := kit=$(KIT) level=$(LEVEL) blackboxes=$(BLACKBOXES_$(LEVEL)) tool=$(SYNTH_VERSION)
+
+$(SYNTH_DIR)/$(LEVEL).inputs: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/$(LEVEL).v: $(SYNTH_DIR)/$(LEVEL).inputs
+	rm -rf $(SYNTH_DIR)/$(LEVEL).stages $(SYNTH_DIR)/$(LEVEL).record
+	SYNTH_THREADS=8 \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF="$(SYNTH_TECH_LEF)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(LEVEL))" SYNTH_RESETS="$(RESETS_$(LEVEL))" SYNTH_FILES="$(SYNTH_FILES)" \
+	SYNTH_SDC="$(SYNTH_SDC)" SIGNOFF_SDC_DIR="$(SIGNOFF_SDC_DIR)" \
+	$(GATESYN) --run-record $(SYNTH_DIR)/$(LEVEL).record $(SYNTH_SCRIPT) $(LEVEL) $(SYNTH_DIR) \
+		> $(SYNTH_DIR)/$(LEVEL).log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$(LEVEL).log; exit 1; }
+	grep -E '^(Warning|Error)' $(SYNTH_DIR)/$(LEVEL).log || true
