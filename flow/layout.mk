@@ -11,7 +11,11 @@ PICTURE_TOOL ?= openroad -exit -no_init -no_splash
 FLOW_DIR := flow
 QUAD_DIR := $(BUILD)/quad
 TOP_DIR := $(BUILD)/top
-COMMON_SCRIPTS := $(wildcard $(FLOW_DIR)/common/*.tcl) $(FLOW_DIR)/$(KIT).mk $(FLOW_DIR)/stage.mk
+STAGE_FILES := $(FLOW_DIR)/$(KIT).mk $(FLOW_DIR)/stage.mk $(FLOW_DIR)/common/load.tcl
+FLOORPLAN_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/tracks.tcl $(FLOW_DIR)/common/scan_swap.tcl
+PDN_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/pdn.tcl
+PLACE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/sdc_strict.tcl \
+	$(FLOW_DIR)/common/scan_stitch.tcl
 
 # One stage: level, stage name, script, input database (none for the floorplan)
 run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
@@ -20,7 +24,7 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 
 .PHONY: quad-floorplan quad-pdn quad-place quad-views quad-picture \
 	top-floorplan top-pdn top-place top-picture \
-	check-floorplan check-floorplan-bad
+	check-floorplan check-floorplan-top check-floorplan-bad
 
 # Partition
 
@@ -35,13 +39,13 @@ quad-picture: $(QUAD_DIR)/3_place/edu_quad_place.png
 quad-views: $(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,slow typ fast,$(QUAD_DIR)/views/edu_quad_$(corner).lib)
 
-$(QUAD_DIR)/1_floorplan/1_floorplan.odb: $(QUAD_NETLIST) $(FLOW_DIR)/quad/floorplan.tcl $(QUAD_SETTINGS) $(COMMON_SCRIPTS)
+$(QUAD_DIR)/1_floorplan/1_floorplan.odb: $(QUAD_NETLIST) $(FLOW_DIR)/quad/floorplan.tcl $(QUAD_SETTINGS) $(FLOORPLAN_FILES)
 	$(call run_stage,quad,1_floorplan,$(FLOW_DIR)/quad/floorplan.tcl) NETLIST=$(QUAD_NETLIST)
 
-$(QUAD_DIR)/2_pdn/2_pdn.odb: $(QUAD_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/quad/grid.tcl $(QUAD_SETTINGS) $(COMMON_SCRIPTS)
+$(QUAD_DIR)/2_pdn/2_pdn.odb: $(QUAD_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/quad/grid.tcl $(QUAD_SETTINGS) $(PDN_FILES)
 	$(call run_stage,quad,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
 
-$(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_SDC) $(QUAD_SETTINGS) $(COMMON_SCRIPTS)
+$(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_SDC) $(QUAD_SETTINGS) $(PLACE_FILES)
 	$(call run_stage,quad,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(QUAD_SDC)
 
 $(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
@@ -54,7 +58,8 @@ $(QUAD_DIR)/views/edu_quad.views.sdc: $(QUAD_SDC)
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(QUAD_DIR)/views/edu_quad_%.lib: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_DIR)/views/edu_quad.views.sdc $(FLOW_DIR)/common/views.tcl
+$(QUAD_DIR)/views/edu_quad_%.lib: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_DIR)/views/edu_quad.views.sdc \
+		$(FLOW_DIR)/common/views.tcl $(STAGE_FILES)
 	$(call run_stage,quad,views,$(FLOW_DIR)/common/views.tcl,$<) CORNER=$* \
 		SDC_FILE=$(QUAD_DIR)/views/edu_quad.views.sdc VIEW_LIB=$@
 
@@ -73,13 +78,13 @@ top-pdn: $(TOP_DIR)/2_pdn/2_pdn.odb
 top-place: $(TOP_DIR)/3_place/3_place.odb
 top-picture: $(TOP_DIR)/3_place/edu_top_place.png
 
-$(TOP_DIR)/1_floorplan/1_floorplan.odb: $(TOP_NETLIST) $(QUAD_VIEWS) $(FLOW_DIR)/top/floorplan.tcl $(TOP_SETTINGS) $(COMMON_SCRIPTS)
+$(TOP_DIR)/1_floorplan/1_floorplan.odb: $(TOP_NETLIST) $(QUAD_VIEWS) $(FLOW_DIR)/top/floorplan.tcl $(TOP_SETTINGS) $(FLOORPLAN_FILES)
 	$(call run_stage,top,1_floorplan,$(FLOW_DIR)/top/floorplan.tcl) NETLIST=$(TOP_NETLIST)
 
-$(TOP_DIR)/2_pdn/2_pdn.odb: $(TOP_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/top/grid.tcl $(TOP_SETTINGS) $(COMMON_SCRIPTS)
+$(TOP_DIR)/2_pdn/2_pdn.odb: $(TOP_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/top/grid.tcl $(TOP_SETTINGS) $(PDN_FILES)
 	$(call run_stage,top,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
 
-$(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/2_pdn/2_pdn.odb $(TOP_SDC) $(TOP_SETTINGS) $(COMMON_SCRIPTS)
+$(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/2_pdn/2_pdn.odb $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_DIR)/top/fastroute.tcl $(PLACE_FILES)
 	$(call run_stage,top,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(TOP_SDC)
 
 $(TOP_DIR)/3_place/edu_top_place.png: $(TOP_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl

@@ -6,10 +6,7 @@ foreach lef [split [string trim [read [open $lef_list]]] \n] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Nets/Signal" visible false
-save_image -width 1600 $::env(PICTURE)
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE)

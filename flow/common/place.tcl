@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
 
 # Global placement
 set placement_options [list -density $::env(PLACE_DENSITY)]
@@ -12,11 +15,12 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 global_placement {*}$placement_options
 
-# Scan stitching, then placement again with the chains in place
+# Scan chains, then placement again with them in place
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
 
-# Design repair
+# Port buffers and design repair
+buffer_ports
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -1,10 +1,16 @@
 # Scan chains stitched by location
 
 # Each clock in SCAN_CHAINS gets its number of chains, in order. Flops are
-# taken along a serpentine of horizontal bands and cut into equal chains.
+# taken along a serpentine of horizontal bands and cut into equal chains. At
+# the top, the first chains end in the partition chains that
+# SCAN_PARTITION_CHAINS names, whose outputs drive the scan_out ports.
 set twin_masters [dict values [dict create {*}$::env(SCAN_TWINS)]]
 set band_height [expr {round($::env(SCAN_BAND) * $dbu)}]
 set db [ord::get_db]
+set partition_chains {}
+if {[info exists ::env(SCAN_PARTITION_CHAINS)]} {
+  set partition_chains $::env(SCAN_PARTITION_CHAINS)
+}
 
 proc clock_root {iterm} {
   # Follow a clock pin back through buffers and clock gates to its port
@@ -97,6 +103,20 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       set previous [$q getNet]
     }
 
+    # A chain of the top passes through one chain of a partition
+    if {2 * $chain < [llength $partition_chains]} {
+      set partition [$block findInst [lindex $partition_chains [expr {2 * $chain}]]]
+      set part_chain [lindex $partition_chains [expr {2 * $chain + 1}]]
+      set partition_in [$partition findITerm "scan_in\[$part_chain\]"]
+      $partition_in disconnect
+      $partition_in connect $previous
+      set partition_out [$partition findITerm "scan_out\[$part_chain\]"]
+      if {[$partition_out getNet] eq "NULL"} {
+        $partition_out connect [odb::dbNet_create $block "scan_[$partition getName]_out_$part_chain"]
+      }
+      set previous [$partition_out getNet]
+    }
+
     # The netlist ties the scan output off until it is stitched
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$out_net getITerms] {
@@ -117,7 +137,11 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $out_net
-    lassign [[lindex $members end] getLocation] x y
+    set driver [lindex $members end]
+    if {2 * $chain < [llength $partition_chains]} {
+      set driver $partition
+    }
+    lassign [$driver getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 

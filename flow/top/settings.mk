@@ -1,0 +1,33 @@
+# edu_top, the top with four placed partitions
+
+DESIGN_NAME = edu_top
+PARTITION = edu_quad
+PARTITION_VIEWS = $(BUILD)/quad/views
+ADDITIONAL_LEFS = $(PARTITION_VIEWS)/$(PARTITION).lef
+SLOW_LIB_FILES += $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+TYP_LIB_FILES += $(PARTITION_VIEWS)/$(PARTITION)_typ.lib
+FAST_LIB_FILES += $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
+
+# Floorplan
+CORE_MARGIN = 2.0
+DIE_ASPECT = 1.3
+CHANNEL_WIDTH = 40
+SPINE_UTILIZATION = 50
+MACRO_PLACE_HALO = 5
+PARTITION_PLACES = u_quad0 NW R0 u_quad1 NE MY u_quad2 SW MX u_quad3 SE R180
+
+# Power grid
+PDN_TCL = $(FLOW_DIR)/top/grid.tcl
+
+# Placement
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = TopMetal1
+FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
+CHANNEL_ROUTING_ADJUSTMENT = 0.05
+PLACE_DENSITY = 0.6
+GPL_TIMING_DRIVEN = 1
+SCAN_CHAINS = core_clk 8 axil_clk 1
+SCAN_PARTITION_CHAINS = u_quad0 0 u_quad0 1 u_quad1 0 u_quad1 1 u_quad2 0 u_quad2 1 u_quad3 0 u_quad3 1
+SCAN_BAND = 20
+SCAN_NO_END = *stage1*
+MACRO_ORIENTATIONS = R0 MX MY R180
