@@ -24,7 +24,7 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 
 .PHONY: quad-floorplan quad-pdn quad-place quad-views quad-picture \
 	top-floorplan top-pdn top-place top-picture \
-	check-floorplan check-floorplan-top check-floorplan-bad
+	check-floorplan check-floorplan-top check-floorplan-bad ci-layout
 
 # Partition
 
@@ -93,6 +93,10 @@ $(TOP_DIR)/3_place/edu_top_place.png: $(TOP_DIR)/3_place/3_place.odb $(FLOW_DIR)
 		PICTURE_DEF=$(TOP_DIR)/3_place/3_place.def PICTURE=$@
 
 # Floorplan and scan targets
+
+# CI takes the partition through placement, whose own checks stop it on a
+# constraint fault, a misplaced macro or an open supply, and then these
+ci-layout: check-floorplan check-floorplan-bad
 
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py
 
