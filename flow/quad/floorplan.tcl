@@ -84,6 +84,7 @@ foreach name $macro_names place $macro_places {
 }
 
 # Keep-outs
+# The kit has no tap or end-cap cells, so the rows are only cut around the halos.
 cut_rows -halo_width_x $::env(MACRO_PLACE_HALO) -halo_width_y $::env(MACRO_PLACE_HALO)
 # Logic in a channel between two SRAMs only crowds its mouth, so a channel
 # wider than the two halos gets a soft blockage.
@@ -97,6 +98,11 @@ if {$channel_x1 - $channel_x0 > $row_height} {
 
 # Pins
 # East edge, inside the band, from its south end up, one interface a group.
+# Pins on the east edge leave it horizontally, so their layer must be one.
+set pin_layer [[$db getTech] findLayer $::env(IO_PIN_LAYER)]
+if {[$pin_layer getDirection] ne "HORIZONTAL"} {
+  error "$::env(IO_PIN_LAYER) runs [string tolower [$pin_layer getDirection]], east-edge pins need a horizontal layer"
+}
 set band_low [expr {$y0 + $macro_height + $halo}]
 set band_high [expr {$y1 - $macro_height - $halo}]
 set pin_groups {
