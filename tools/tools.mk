@@ -45,31 +45,32 @@ RESETS_edu_top := core_rst_n axil_rst_n
 
 # Synthesis of one level
 SYNTH_DIR := $(BUILD)/synth/$(KIT)
-SYNTH_LISTS := $(RTL_LISTS_$(LEVEL))
-SYNTH_FILES := $(foreach list,$(SYNTH_LISTS),$(call rtl_list,$(list)))
-SYNTH_SDC := $(SDC_DIR)/$(LEVEL).func.sdc
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null | head -n 1)
+synth_files = $(foreach list,$(RTL_LISTS_$(1)),$(call rtl_list,$(list)))
 
 ifeq ($(filter $(LEVEL),edu_quad edu_top),)
 $(error LEVEL is edu_quad or edu_top, not '$(LEVEL)')
 endif
 
-# Content of every input, tool version and settings
-SYNTH_INPUTS := $(SYNTH_LISTS) $(SYNTH_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
-	$(SYNTH_LIBS) $(SYNTH_TECH_LEF) $(SYNTH_LEFS)
-SYNTH_SETTINGS := kit=$(KIT) level=$(LEVEL) blackboxes=$(BLACKBOXES_$(LEVEL)) tool=$(SYNTH_VERSION)
+# The stamp holds the content of every input, the tool version and the settings.
+define synth_rule
+$(SYNTH_DIR)/$(1).inputs: FORCE
+	$$(call content_stamp,$$@,$(RTL_LISTS_$(1)) $(call synth_files,$(1)) $(SDC_DIR)/$(1).func.sdc \
+		$(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS) $(SYNTH_TECH_LEF) $(SYNTH_LEFS), \
+		kit=$(KIT) level=$(1) blackboxes=$(BLACKBOXES_$(1)) resets=$(RESETS_$(1)) tool=$(SYNTH_VERSION))
 
-$(SYNTH_DIR)/$(LEVEL).inputs: FORCE
-	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
-
-$(SYNTH_DIR)/$(LEVEL).v: $(SYNTH_DIR)/$(LEVEL).inputs
-	rm -rf $(SYNTH_DIR)/$(LEVEL).stages $(SYNTH_DIR)/$(LEVEL).record
+$(SYNTH_DIR)/$(1).v $(SYNTH_DIR)/$(1).hier.v &: $(SYNTH_DIR)/$(1).inputs
+	rm -rf $(SYNTH_DIR)/$(1).stages $(SYNTH_DIR)/$(1).record
 	SYNTH_THREADS=8 \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF="$(SYNTH_TECH_LEF)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$(LEVEL))" SYNTH_RESETS="$(RESETS_$(LEVEL))" SYNTH_FILES="$(SYNTH_FILES)" \
-	SYNTH_SDC="$(SYNTH_SDC)" SIGNOFF_SDC_DIR="$(SIGNOFF_SDC_DIR)" \
-	$(GATESYN) --run-record $(SYNTH_DIR)/$(LEVEL).record $(SYNTH_SCRIPT) $(LEVEL) $(SYNTH_DIR) \
-		> $(SYNTH_DIR)/$(LEVEL).log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$(LEVEL).log; exit 1; }
-	grep -E '^(Warning|Error)' $(SYNTH_DIR)/$(LEVEL).log || true
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" \
+	SYNTH_FILES="$(call synth_files,$(1))" SYNTH_SDC="$(SDC_DIR)/$(1).func.sdc" \
+	SIGNOFF_SDC_DIR="$(SIGNOFF_SDC_DIR)" \
+	$(GATESYN) --run-record $(SYNTH_DIR)/$(1).record $(SYNTH_SCRIPT) $(1) $(SYNTH_DIR) \
+		> $(SYNTH_DIR)/$(1).log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$(1).log; exit 1; }
+	grep -E '^(Warning|Error)' $(SYNTH_DIR)/$(1).log || true
+endef
+
+$(foreach level,$(if $(filter sky130,$(KIT)),edu_top,edu_quad edu_top),$(eval $(call synth_rule,$(level))))
