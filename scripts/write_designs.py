@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Write designs/*.json for sign-off from the RTL file lists."""
+import json
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+RUNS = ["workload", "random_quadrants", "lines", "drain", "banks", "registers",
+        "reset_core", "reset_axil", "reset_both", "stalls"]
+RANDOM_START = "+verilator+rand+reset+2 +verilator+seed+7"
+
+
+def listed(name):
+    lines = (ROOT / name).read_text().split()
+    return [line for line in lines if line.strip()]
+
+
+def plusargs():
+    args = []
+    for run in RUNS:
+        if run == "reset_both":
+            args.append(f"+test={run} {RANDOM_START}")
+        else:
+            args.append(f"+test={run}")
+    return args
+
+
+def design(top, kit, files, bench_files, instance=None, period=8.333):
+    bench = {"top": "edu_tb", "files": bench_files, "inc": [], "data": ["tests/cases"],
+             "seconds": 40, "plusargs": plusargs(), "timescale": "1ns/1ps"}
+    if instance:
+        bench["instance"] = instance
+    clocks = [{"port": "core_clk", "period_ns": period, "target_ns": period}]
+    if top == "edu_top":
+        clocks.append({"port": "axil_clk", "period_ns": 16.666, "target_ns": 16.666})
+    doc = {
+        "top": top,
+        "files": files,
+        "inc": [],
+        "clocks": clocks,
+        "reset": {"port": "core_rst_n" if top == "edu_top" else "rst_n", "active": "low", "sync": False},
+        "bench": bench,
+        "spec": "doc/specification.rst",
+        "model": "model/edu_model.py",
+        "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist" if kit == "ihp" else "sky130_sram_2kbyte_1rw1r_32x512_8"],
+        "platform": "ihp-sg13g2" if kit == "ihp" else "sky130hd",
+        "flow": {"config": "Makefile", "sdc": []},
+        "goal": {"figure": "bench_events_per_kcycle", "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+    if top == "edu_top":
+        if kit == "ihp":
+            doc["macros"].append("edu_quad")
+        doc["more_resets"] = [{"port": "axil_rst_n", "active": "low", "sync": False}]
+    return doc
+
+
+def main():
+    quad = listed("rtl/quad/files.f")
+    top = listed("rtl/top/files.f")
+    out = {}
+    for kit in ("ihp", "sky130"):
+        kit_files = listed(f"rtl/{kit}/files.f")
+        name = "edu_top" if kit == "ihp" else "edu_top_sky130"
+        sdc_dir = "constraints" if kit == "ihp" else "constraints/sky130"
+        doc = design("edu_top", kit, kit_files + quad + top, ["tb/edu_tb.sv"],
+                     period=8.333 if kit == "ihp" else 11.764)
+        doc["flow"]["sdc"] = [f"{sdc_dir}/edu_top.func.sdc"]
+        out[name] = doc
+    quad_doc = design("edu_quad", "ihp", listed("rtl/ihp/files.f") + quad, top + ["tb/edu_tb.sv"],
+                      instance="dut.u_quad0")
+    quad_doc["flow"]["sdc"] = ["constraints/edu_quad.func.sdc"]
+    out["edu_quad"] = quad_doc
+    check = "--check" in sys.argv
+    stale = []
+    for name, doc in out.items():
+        path = ROOT / "designs" / f"{name}.json"
+        text = json.dumps(doc, indent=2) + "\n"
+        if check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(str(path.relative_to(ROOT)))
+        else:
+            path.write_text(text)
+    if stale:
+        print("stale: " + " ".join(stale) + " (run scripts/write_designs.py)")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
