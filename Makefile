@@ -1,0 +1,79 @@
+# Twinberry-EDU build
+
+KIT ?= ihp-sg13g2
+LEVEL ?= edu_quad
+BUILD ?= build
+PYTHON ?= python3
+
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-sky130 size sdc-check sdc-check-bad FORCE
+
+all: synth
+
+# Stages rebuild when the content of their inputs changes, not their dates. A stamp holds the
+# sha256 of every input and the settings, and is rewritten only when that list changes.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && printf '%s\n' $(3); } > $(1).new || { rm -f $(1).new; exit 1; }
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+include tools/tools.mk
+include flow/layout.mk
+
+# Synthesis
+synth: $(BUILD)/synth/$(KIT)/$(LEVEL).v
+
+synth-sky130:
+	$(MAKE) --no-print-directory synth KIT=sky130 LEVEL=edu_top
+
+# Cell count table from both IHP levels
+size:
+	$(MAKE) --no-print-directory KIT=ihp-sg13g2 doc/size.rst
+
+doc/size.rst: scripts/size_table.py $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v
+	$(PYTHON) scripts/size_table.py --partition $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v \
+		--top $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v -o $@
+
+# Constraint checks on the synthesized netlists
+# The top is checked against a model of the partition built from its budgets: 2.5 ns inside
+# at every port, and 8.333 - 4.0 ns for the reset tree.
+CHECK_DIR := $(BUILD)/sdc-check/$(KIT)
+CHECK_LIBS := $(SYNTH_LIBS)
+ifeq ($(KIT),sky130)
+CHECK_RUNS := edu_top.func
+else
+CHECK_RUNS := edu_quad.func edu_quad.shift edu_top.func edu_top.shift
+endif
+CHECK_ASYNCHRONOUS_edu_top.func := core_rst_n axil_rst_n
+STA ?= sta -no_splash -exit
+
+sdc-check: $(foreach run,$(CHECK_RUNS),$(CHECK_DIR)/$(run).pass)
+
+$(CHECK_DIR)/edu_quad_budget.lib: scripts/budget_lib.py $(SYNTH_DIR)/edu_quad.v
+	mkdir -p $(@D)
+	$(PYTHON) scripts/budget_lib.py $(SYNTH_DIR)/edu_quad.v --inside 2.5 --port rst_n=4.333 -o $@
+
+$(CHECK_DIR)/%.pass: scripts/sdc_check.tcl $(SYNTH_DIR)/edu_quad.v $(SYNTH_DIR)/edu_top.v \
+		$(CHECK_DIR)/edu_quad_budget.lib FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	CHECK_LIBS="$(CHECK_LIBS) $(if $(filter edu_top.%,$*),$(if $(filter ihp-sg13g2,$(KIT)),$(CHECK_DIR)/edu_quad_budget.lib))" \
+	CHECK_NETLISTS="$(SYNTH_DIR)/$(basename $*).v" CHECK_TOP=$(basename $*) \
+	CHECK_SDC=$(SDC_DIR)/$*.sdc CHECK_ASYNCHRONOUS="$(CHECK_ASYNCHRONOUS_$*)" \
+	$(STA) scripts/sdc_check.tcl > $(CHECK_DIR)/$*.log 2>&1 || { grep -E 'FAIL' $(CHECK_DIR)/$*.log; exit 1; }
+	grep -q 'SDC CHECK PASS' $(CHECK_DIR)/$*.log
+	touch $@
+
+# The check must reject a constraint that names no port
+sdc-check-bad: $(SYNTH_DIR)/edu_quad.v
+	mkdir -p $(CHECK_DIR)
+	sed 's/evt_valid/evt_vlaid/' constraints/edu_quad.func.sdc > $(CHECK_DIR)/misspelled.sdc
+	! cmp -s constraints/edu_quad.func.sdc $(CHECK_DIR)/misspelled.sdc
+	if CHECK_LIBS="$(CHECK_LIBS)" CHECK_NETLISTS=$(SYNTH_DIR)/edu_quad.v CHECK_TOP=edu_quad \
+		CHECK_SDC=$(CHECK_DIR)/misspelled.sdc CHECK_ASYNCHRONOUS= \
+		$(STA) scripts/sdc_check.tcl > $(CHECK_DIR)/misspelled.log 2>&1; then \
+		echo "sdc_check passed a misspelled port"; exit 1; \
+	else grep FAIL $(CHECK_DIR)/misspelled.log; echo "sdc_check rejected the misspelled port"; fi
+
+FORCE:
