@@ -17,12 +17,17 @@ PDN_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/pdn.tcl
 PLACE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/sdc_strict.tcl \
 	$(FLOW_DIR)/common/scan_stitch.tcl
 
+# A stamp follows the content and path of a netlist or SDC, so that a stage
+# reruns when either changes, not only when its date moves
+input_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
+	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
 # One stage: level, stage name, script, input database (none for the floorplan)
 run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 	FLOW_LEVEL=$(1) STAGE=$(2) STAGE_SCRIPT=$(3) INPUT_DB=$(4) \
 	KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)"
 
-.PHONY: quad-floorplan quad-pdn quad-place quad-views quad-picture \
+.PHONY: FORCE quad-floorplan quad-pdn quad-place quad-views quad-picture \
 	top-floorplan top-pdn top-place top-picture \
 	check-floorplan check-floorplan-top check-floorplan-bad ci-layout
 
@@ -39,13 +44,19 @@ quad-picture: $(QUAD_DIR)/3_place/edu_quad_place.png
 quad-views: $(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,slow typ fast,$(QUAD_DIR)/views/edu_quad_$(corner).lib)
 
-$(QUAD_DIR)/1_floorplan/1_floorplan.odb: $(QUAD_NETLIST) $(FLOW_DIR)/quad/floorplan.tcl $(QUAD_SETTINGS) $(FLOORPLAN_FILES)
+$(QUAD_DIR)/netlist.stamp: $(QUAD_NETLIST) FORCE
+	$(call input_stamp,$(QUAD_NETLIST))
+
+$(QUAD_DIR)/sdc.stamp: $(QUAD_SDC) FORCE
+	$(call input_stamp,$(QUAD_SDC))
+
+$(QUAD_DIR)/1_floorplan/1_floorplan.odb: $(QUAD_DIR)/netlist.stamp $(FLOW_DIR)/quad/floorplan.tcl $(QUAD_SETTINGS) $(FLOORPLAN_FILES)
 	$(call run_stage,quad,1_floorplan,$(FLOW_DIR)/quad/floorplan.tcl) NETLIST=$(QUAD_NETLIST)
 
 $(QUAD_DIR)/2_pdn/2_pdn.odb: $(QUAD_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/quad/grid.tcl $(QUAD_SETTINGS) $(PDN_FILES)
 	$(call run_stage,quad,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
 
-$(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_SDC) $(QUAD_SETTINGS) $(PLACE_FILES)
+$(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_DIR)/sdc.stamp $(QUAD_SETTINGS) $(PLACE_FILES)
 	$(call run_stage,quad,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(QUAD_SDC)
 
 $(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
@@ -54,9 +65,9 @@ $(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_D
 		PICTURE_DEF=$(QUAD_DIR)/3_place/3_place.def PICTURE=$@
 
 # Views are written from an SDC without driving cells, one session a corner
-$(QUAD_DIR)/views/edu_quad.views.sdc: $(QUAD_SDC)
+$(QUAD_DIR)/views/edu_quad.views.sdc: $(QUAD_DIR)/sdc.stamp
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $@
 
 $(QUAD_DIR)/views/edu_quad_%.lib: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_DIR)/views/edu_quad.views.sdc \
 		$(FLOW_DIR)/common/views.tcl $(STAGE_FILES)
@@ -78,13 +89,19 @@ top-pdn: $(TOP_DIR)/2_pdn/2_pdn.odb
 top-place: $(TOP_DIR)/3_place/3_place.odb
 top-picture: $(TOP_DIR)/3_place/edu_top_place.png
 
-$(TOP_DIR)/1_floorplan/1_floorplan.odb: $(TOP_NETLIST) $(QUAD_VIEWS) $(FLOW_DIR)/top/floorplan.tcl $(TOP_SETTINGS) $(FLOORPLAN_FILES)
+$(TOP_DIR)/netlist.stamp: $(TOP_NETLIST) FORCE
+	$(call input_stamp,$(TOP_NETLIST))
+
+$(TOP_DIR)/sdc.stamp: $(TOP_SDC) FORCE
+	$(call input_stamp,$(TOP_SDC))
+
+$(TOP_DIR)/1_floorplan/1_floorplan.odb: $(TOP_DIR)/netlist.stamp $(QUAD_VIEWS) $(FLOW_DIR)/top/floorplan.tcl $(TOP_SETTINGS) $(FLOORPLAN_FILES)
 	$(call run_stage,top,1_floorplan,$(FLOW_DIR)/top/floorplan.tcl) NETLIST=$(TOP_NETLIST)
 
 $(TOP_DIR)/2_pdn/2_pdn.odb: $(TOP_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/top/grid.tcl $(TOP_SETTINGS) $(PDN_FILES)
 	$(call run_stage,top,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
 
-$(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/2_pdn/2_pdn.odb $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_DIR)/top/fastroute.tcl $(PLACE_FILES)
+$(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/2_pdn/2_pdn.odb $(TOP_DIR)/sdc.stamp $(TOP_SETTINGS) $(FLOW_DIR)/top/fastroute.tcl $(PLACE_FILES)
 	$(call run_stage,top,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(TOP_SDC)
 
 $(TOP_DIR)/3_place/edu_top_place.png: $(TOP_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
