@@ -54,26 +54,35 @@ $(CHECK_DIR)/edu_quad_budget.lib: scripts/budget_lib.py $(SYNTH_DIR)/edu_quad.v
 	mkdir -p $(@D)
 	$(PYTHON) scripts/budget_lib.py $(SYNTH_DIR)/edu_quad.v --inside 2.5 --port rst_n=4.333 -o $@
 
-$(CHECK_DIR)/%.pass: scripts/sdc_check.tcl $(SYNTH_DIR)/edu_quad.v $(SYNTH_DIR)/edu_top.v \
-		$(CHECK_DIR)/edu_quad_budget.lib FORCE
+CHECK_MODEL_edu_top := $(if $(filter ihp-sg13g2,$(KIT)),$(CHECK_DIR)/edu_quad_budget.lib)
+
+.SECONDEXPANSION:
+$(CHECK_DIR)/%.pass: scripts/sdc_check.tcl $$(SYNTH_DIR)/$$(basename $$*).v $$(CHECK_MODEL_$$(basename $$*)) FORCE
 	mkdir -p $(@D)
 	rm -f $@
-	CHECK_LIBS="$(CHECK_LIBS) $(if $(filter edu_top.%,$*),$(if $(filter ihp-sg13g2,$(KIT)),$(CHECK_DIR)/edu_quad_budget.lib))" \
+	CHECK_LIBS="$(CHECK_LIBS) $(CHECK_MODEL_$(basename $*))" \
 	CHECK_NETLISTS="$(SYNTH_DIR)/$(basename $*).v" CHECK_TOP=$(basename $*) \
 	CHECK_SDC=$(SDC_DIR)/$*.sdc CHECK_ASYNCHRONOUS="$(CHECK_ASYNCHRONOUS_$*)" \
 	$(STA) scripts/sdc_check.tcl > $(CHECK_DIR)/$*.log 2>&1 || { grep -E 'FAIL' $(CHECK_DIR)/$*.log; exit 1; }
 	grep -q 'SDC CHECK PASS' $(CHECK_DIR)/$*.log
 	touch $@
 
-# The check must reject a constraint that names no port
+# The check must reject a constraint that names no port, and a netlist with an unmapped cell
 sdc-check-bad: $(SYNTH_DIR)/edu_quad.v
 	mkdir -p $(CHECK_DIR)
-	sed 's/evt_valid/evt_vlaid/' constraints/edu_quad.func.sdc > $(CHECK_DIR)/misspelled.sdc
-	! cmp -s constraints/edu_quad.func.sdc $(CHECK_DIR)/misspelled.sdc
+	sed 's/evt_valid/evt_vlaid/' $(SDC_DIR)/edu_quad.func.sdc > $(CHECK_DIR)/misspelled.sdc
+	! cmp -s $(SDC_DIR)/edu_quad.func.sdc $(CHECK_DIR)/misspelled.sdc
 	if CHECK_LIBS="$(CHECK_LIBS)" CHECK_NETLISTS=$(SYNTH_DIR)/edu_quad.v CHECK_TOP=edu_quad \
 		CHECK_SDC=$(CHECK_DIR)/misspelled.sdc CHECK_ASYNCHRONOUS= \
 		$(STA) scripts/sdc_check.tcl > $(CHECK_DIR)/misspelled.log 2>&1; then \
 		echo "sdc_check passed a misspelled port"; exit 1; \
 	else grep FAIL $(CHECK_DIR)/misspelled.log; echo "sdc_check rejected the misspelled port"; fi
+	sed -E '0,/^  [a-z0-9_]+_buf_1 /s//  unmapped_buffer /' $(SYNTH_DIR)/edu_quad.v > $(CHECK_DIR)/unmapped.v
+	grep -q '^  unmapped_buffer ' $(CHECK_DIR)/unmapped.v
+	if CHECK_LIBS="$(CHECK_LIBS)" CHECK_NETLISTS=$(CHECK_DIR)/unmapped.v CHECK_TOP=edu_quad \
+		CHECK_SDC=$(SDC_DIR)/edu_quad.func.sdc CHECK_ASYNCHRONOUS= \
+		$(STA) scripts/sdc_check.tcl > $(CHECK_DIR)/unmapped.log 2>&1; then \
+		echo "sdc_check passed an unmapped cell"; exit 1; \
+	else grep FAIL $(CHECK_DIR)/unmapped.log; echo "sdc_check rejected the unmapped cell"; fi
 
 FORCE:

@@ -3,12 +3,23 @@
 foreach liberty $::env(CHECK_LIBS) {
     read_liberty $liberty
 }
-foreach netlist $::env(CHECK_NETLISTS) {
-    read_verilog $netlist
-}
-link_design $::env(CHECK_TOP)
-
 set faults 0
+
+# Netlist
+# Every instance must be a cell of the libraries: a module that is not found would be linked
+# as an empty box and hide an unmapped instance.
+with_output_to_variable linking {
+    foreach netlist $::env(CHECK_NETLISTS) {
+        read_verilog $netlist
+    }
+    link_design $::env(CHECK_TOP)
+}
+foreach line [split $linking "\n"] {
+    if {[regexp {^(Warning|Error)} $line]} {
+        puts "FAIL: $line"
+        incr faults
+    }
+}
 
 # Reading
 # Every name must match and every command must run.
