@@ -75,6 +75,16 @@ set_input_delay {*}$core -min 0.0 [get_ports m_pix_tready]
 set_input_delay {*}$core -max [expr {4.6 + $core_lag}] [get_ports {sync_frame sync_line}]
 set_input_delay {*}$core -min 0.0 [get_ports {sync_frame sync_line}]
 
+# Scan chains 0 to 7, south edge
+# Nothing samples the chains in functional mode. They keep the shift mode's 40% share of the
+# outside, here of the functional period, so that no path through them goes unbounded.
+set chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max [expr {0.4 * 8.333}] $chains_in
+set_input_delay {*}$core -min 0.0 $chains_in
+set_output_delay {*}$core -max [expr {0.4 * 8.333}] $chains_out
+set_output_delay {*}$core -min 0.0 $chains_out
+
 # axil_clk ports
 set axil [at_mean_arrival axil_clk]
 set axil_lag [insertion_lag axil_clk]
@@ -88,6 +98,12 @@ set_input_delay {*}$axil -max [expr {8.3 + $axil_lag}] $register_in
 set_input_delay {*}$axil -min 0.0 $register_in
 set_output_delay {*}$axil -max 8.3 $register_out
 set_output_delay {*}$axil -min [expr {-$axil_lag}] $register_out
+
+# Scan chain 8, south edge
+set_input_delay {*}$axil -max [expr {0.4 * 16.666}] [get_ports {scan_in[8]}]
+set_input_delay {*}$axil -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$axil -max [expr {0.4 * 16.666}] [get_ports {scan_out[8]}]
+set_output_delay {*}$axil -min 0.0 [get_ports {scan_out[8]}]
 
 # Clock domain crossings
 # The request and acknowledge each pass a two-flop synchronizer, and the address, write data and
@@ -107,20 +123,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axil_clk]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n}]
 # Removal is covered by the synchronizers, whose first stage may go metastable.
 set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}]
-
-# Scan pins, south edge
-# Nothing samples the chains in functional mode. They keep the shift mode's 40% share of the
-# outside, here of the functional period, so that no path through them goes unbounded.
-set chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {0.4 * 8.333}] $chains_in
-set_input_delay {*}$core -min 0.0 $chains_in
-set_output_delay {*}$core -max [expr {0.4 * 8.333}] $chains_out
-set_output_delay {*}$core -min 0.0 $chains_out
-set_input_delay {*}$axil -max [expr {0.4 * 16.666}] [get_ports {scan_in[8]}]
-set_input_delay {*}$axil -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$axil -max [expr {0.4 * 16.666}] [get_ports {scan_out[8]}]
-set_output_delay {*}$axil -min 0.0 [get_ports {scan_out[8]}]
 
 # Design rules
 set_max_fanout 8 [current_design]
