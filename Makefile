@@ -6,7 +6,7 @@ BUILD ?= build
 PYTHON ?= python3
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-sky130 size sdc-check sdc-check-bad FORCE
+.PHONY: all synth synth-sky130 size port-table sdc-check sdc-check-bad FORCE
 
 all: synth
 
@@ -34,6 +34,19 @@ size:
 doc/size.rst: scripts/size_table.py $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v
 	$(PYTHON) scripts/size_table.py --partition $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v \
 		--top $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v -o $@
+
+# Port table, IHP against the sky130 reference
+PORT_NETLISTS := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/synth/ihp-sg13g2/edu_top.v $(BUILD)/synth/sky130/edu_top.v
+
+port-table:
+	$(MAKE) --no-print-directory KIT=ihp-sg13g2 synth LEVEL=edu_quad
+	$(MAKE) --no-print-directory KIT=ihp-sg13g2 synth LEVEL=edu_top
+	$(MAKE) --no-print-directory KIT=sky130 synth LEVEL=edu_top
+	$(MAKE) --no-print-directory doc/port_table.rst
+
+doc/port_table.rst: scripts/port_table.py $(PORT_NETLISTS)
+	$(PYTHON) scripts/port_table.py --ihp-partition $(word 1,$(PORT_NETLISTS)) \
+		--ihp-top $(word 2,$(PORT_NETLISTS)) --sky130-top $(word 3,$(PORT_NETLISTS)) -o $@
 
 # Constraint checks on the synthesized netlists
 # The top is checked against a model of the partition built from its budgets: 2.5 ns inside

@@ -7,7 +7,7 @@ These are the cell counts of the IHP synthesis, by instance, with
 netlists before scan, clock tree, hold buffers and repair, which layout adds.
 A partition's macros are its four SRAMs. The page is written by
 ``scripts/size_table.py`` (``make size``) from the RTL of commit
-2351d88, netlists ``edu_quad.hier.v`` ed0af7505704, ``edu_top.hier.v`` 09baf8236aaf.
+4acb73f, netlists ``edu_quad.hier.v`` ed0af7505704, ``edu_top.hier.v`` 09baf8236aaf.
 Edit the script, not this page.
 
 Partition
