@@ -74,3 +74,50 @@ $(SYNTH_DIR)/$(1).v $(SYNTH_DIR)/$(1).hier.v &: $(SYNTH_DIR)/$(1).inputs
 endef
 
 $(foreach level,$(if $(filter sky130,$(KIT)),edu_top,edu_quad edu_top),$(eval $(call synth_rule,$(level))))
+
+# Equivalence of a synthesized netlist with its RTL (eqcheck)
+# eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the
+# real folder with the inputs one level down. The stages of the synthesis guide its search.
+EQCHECK ?= eqcheck
+EQUIV_DIR = $(abspath $(realpath $(BUILD)))/equiv/$(KIT)/$(1)
+CLOCKS_edu_quad := core_clk
+CLOCKS_edu_top := core_clk axil_clk
+comma := ,
+quoted = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
+
+define equiv_rule
+$(call EQUIV_DIR,$(1))/pass: $(SYNTH_DIR)/$(1).v
+	rm -rf $(call EQUIV_DIR,$(1))
+	mkdir -p $(call EQUIV_DIR,$(1))/in
+	cp $(SYNTH_DIR)/$(1).v $(call EQUIV_DIR,$(1))/in/netlist.v
+	cp -r $(SYNTH_DIR)/$(1).stages $(call EQUIV_DIR,$(1))/in/stages
+	$(GATESYN) ref --top $(1) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
+		$(foreach liberty,$(SYNTH_LIBS),--lib $(liberty)) -o $(call EQUIV_DIR,$(1))/in/reference.v \
+		--findings $(call EQUIV_DIR,$(1))/findings.txt $(call synth_files,$(1)) \
+		> $(call EQUIV_DIR,$(1))/reference.log 2>&1 || { tail -n 20 $(call EQUIV_DIR,$(1))/reference.log; exit 1; }
+	printf '%s\n' \
+		"input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+		"liberty_files: [$(call quoted,$(SYNTH_LIBS))]" \
+		"mode: replace" "golden_x: free" "coarse_cells: true" \
+		"clock: [$(call quoted,$(CLOCKS_$(1)))]" \
+		$(if $(filter edu_top,$(1)),"control_rule: off") \
+		"hints: ['in/stages']" "threads: 8" "budget_wall_s: 1800" > $(call EQUIV_DIR,$(1))/job.yaml
+	cd $(call EQUIV_DIR,$(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+		|| { tail -n 20 $(call EQUIV_DIR,$(1))/eqcheck.log; exit 1; }
+	grep 'Verdict: EQUIVALENT' $(call EQUIV_DIR,$(1))/eqcheck.log
+	touch $$@
+endef
+
+$(foreach level,$(if $(filter sky130,$(KIT)),,edu_quad edu_top),$(eval $(call equiv_rule,$(level))))
+
+# The check must reject a netlist with one gate changed
+equiv-bad: $(call EQUIV_DIR,edu_quad)/pass
+	rm -rf $(call EQUIV_DIR,edu_quad_bad)
+	cp -r $(call EQUIV_DIR,edu_quad) $(call EQUIV_DIR,edu_quad_bad)
+	sed -i -E '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(call EQUIV_DIR,edu_quad_bad)/in/netlist.v
+	! cmp -s $(SYNTH_DIR)/edu_quad.v $(call EQUIV_DIR,edu_quad_bad)/in/netlist.v
+	if cd $(call EQUIV_DIR,edu_quad_bad) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; then \
+		echo "eqcheck passed a changed gate"; exit 1; \
+	else grep 'Verdict' $(call EQUIV_DIR,edu_quad_bad)/eqcheck.log; echo "eqcheck rejected the changed gate"; fi
