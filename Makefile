@@ -6,7 +6,7 @@ BUILD ?= build
 PYTHON ?= python3
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-sky130 size port-table sdc-check sdc-check-bad FORCE
+.PHONY: all synth synth-sky130 equiv equiv-bad size port-table sdc-check sdc-check-bad FORCE
 
 all: synth
 
@@ -26,6 +26,9 @@ synth: $(BUILD)/synth/$(KIT)/$(LEVEL).v
 
 synth-sky130:
 	$(MAKE) --no-print-directory synth KIT=sky130 LEVEL=edu_top
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: $(call EQUIV_DIR,$(LEVEL))/pass
 
 # Cell count table from both IHP levels
 size:
