@@ -76,10 +76,10 @@ endef
 $(foreach level,$(if $(filter sky130,$(KIT)),edu_top,edu_quad edu_top),$(eval $(call synth_rule,$(level))))
 
 # Equivalence of a synthesized netlist with its RTL (eqcheck)
-# eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the
-# real folder with the inputs one level down. The stages of the synthesis guide its search.
+# eqcheck takes no input from its own folder, so it runs in the level's folder with the inputs
+# one level down, named by relative paths. The stages of the synthesis guide its search.
 EQCHECK ?= eqcheck
-EQUIV_DIR = $(abspath $(realpath $(BUILD)))/equiv/$(KIT)/$(1)
+EQUIV_DIR = $(BUILD)/equiv/$(KIT)/$(1)
 CLOCKS_edu_quad := core_clk
 CLOCKS_edu_top := core_clk axil_clk
 comma := ,
