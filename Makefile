@@ -102,3 +102,7 @@ sdc-check-bad: $(SYNTH_DIR)/edu_quad.v
 	else grep FAIL $(CHECK_DIR)/unmapped.log; echo "sdc_check rejected the unmapped cell"; fi
 
 FORCE:
+
+# Top back end and the project's own sign-off scripts
+-include flow/top/rules.mk
+-include scripts/checks.mk
