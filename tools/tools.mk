@@ -121,3 +121,10 @@ equiv-bad: $(call EQUIV_DIR,edu_quad)/pass
 	if cd $(call EQUIV_DIR,edu_quad_bad) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; then \
 		echo "eqcheck passed a changed gate"; exit 1; \
 	else grep 'Verdict' $(call EQUIV_DIR,edu_quad_bad)/eqcheck.log; echo "eqcheck rejected the changed gate"; fi
+
+# The team's tools must be on the path before any stage runs
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
