@@ -128,3 +128,35 @@ tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Equivalence of the placed partition with its RTL: scan held off, scan outputs taken off both sides
+PLACED_EQUIV_DIR := $(BUILD)/equiv-placed/$(KIT)/edu_quad
+PLACED_DEF := $(BUILD)/quad/3_place/3_place.def
+
+.PHONY: equiv-placed
+equiv-placed: $(PLACED_EQUIV_DIR)/pass
+
+$(PLACED_EQUIV_DIR)/pass: $(PLACED_DEF) $(SYNTH_DIR)/edu_quad.v scripts/def_netlist.tcl scripts/strip_port.py
+	rm -rf $(PLACED_EQUIV_DIR)
+	mkdir -p $(PLACED_EQUIV_DIR)/in
+	LEF_LIST=$(BUILD)/quad/3_place/lefs.txt DEF=$(PLACED_DEF) NETLIST=$(PLACED_EQUIV_DIR)/placed.v \
+		openroad -exit -no_init -no_splash scripts/def_netlist.tcl > $(PLACED_EQUIV_DIR)/netlist.log 2>&1
+	$(PYTHON) scripts/strip_port.py $(PLACED_EQUIV_DIR)/placed.v --top edu_quad --port scan_out \
+		-o $(PLACED_EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/edu_quad.stages $(PLACED_EQUIV_DIR)/in/stages
+	$(GATESYN) ref --top edu_quad --remove-port scan_out \
+		$(foreach liberty,$(SYNTH_LIBS),--lib $(liberty)) -o $(PLACED_EQUIV_DIR)/in/reference.v \
+		--findings $(PLACED_EQUIV_DIR)/findings.txt $(call synth_files,edu_quad) \
+		> $(PLACED_EQUIV_DIR)/reference.log 2>&1 || { tail -n 20 $(PLACED_EQUIV_DIR)/reference.log; exit 1; }
+	printf '%s\n' \
+		"input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: 'edu_quad'" "verilog_design2_top: 'edu_quad'" \
+		"liberty_files: [$(call quoted,$(SYNTH_LIBS))]" \
+		"mode: replace" "golden_x: free" "coarse_cells: true" \
+		"clock: ['core_clk']" "constants: {scan_en: 0, test_mode: 0}" \
+		"hints: ['in/stages']" "threads: 8" "budget_wall_s: 1800" > $(PLACED_EQUIV_DIR)/job.yaml
+	cd $(PLACED_EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+		|| { tail -n 20 eqcheck.log; exit 1; }
+	grep 'Verdict: EQUIVALENT' $(PLACED_EQUIV_DIR)/eqcheck.log
+	touch $@
