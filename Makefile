@@ -106,3 +106,8 @@ FORCE:
 # Top back end and the project's own sign-off scripts
 -include flow/top/rules.mk
 -include scripts/checks.mk
+
+# Landing checks; .ci/run calls this
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
