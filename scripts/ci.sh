@@ -52,10 +52,9 @@ step equiv-placed make equiv-placed
 step early-quad signoff_step "$out/early-quad.txt" signoff/edu_quad.toml \
     --early build/quad/3_place/3_place.def -j 8 --out "$out/so/early-quad"
 
-# Top through placement on the placed partition's views
-step top-place make top-place
+# Top on its synthesized netlist, the partitions as black boxes
 step early-top signoff_step "$out/early-top.txt" signoff/edu_top.toml \
-    --early build/top/3_place/3_place.def -j 8 --out "$out/so/early-top"
+    --early build/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-top"
 
 # sky130 reference synthesis
 step synth-sky130 make synth-sky130
