@@ -57,8 +57,9 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=stalls"
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=stalls +seed=2",
+      "+test=reset_axil +axil_period_ns=5"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_quad0"

@@ -7,7 +7,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RUNS = ["workload", "random_quadrants", "lines", "drain", "banks", "registers",
         "reset_core", "reset_axil", "reset_both", "stalls"]
-RANDOM_START = "+verilator+rand+reset+2 +verilator+seed+7"
+RANDOM_START = "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"
 
 
 def listed(name):
@@ -20,8 +20,11 @@ def plusargs():
     for run in RUNS:
         if run == "reset_both":
             args.append(f"+test={run} {RANDOM_START}")
+        elif run == "stalls":
+            args.append(f"+test={run} +seed=2")
         else:
             args.append(f"+test={run}")
+    args.append("+test=reset_axil +axil_period_ns=5")
     return args
 
 
