@@ -152,7 +152,8 @@ AXI4-Stream slave on ``core_clk``, one event per beat, no TLAST or TKEEP.
 Amplitudes outside the 8x8 array arrive as zero. A beat is taken on a
 rising edge of ``core_clk`` at which ``s_evt_tvalid`` and ``s_evt_tready``
 are both high. With quadrants in rotation the block takes one event every
-cycle. Each accepted event is counted in ``EVENTS_IN``.
+cycle. Each accepted event is counted in ``EVENTS_IN``, including those
+that the tracker then drops.
 
 Scoring
 -------
@@ -226,10 +227,13 @@ They reach the tracker a fixed ``SYNC_LATENCY`` (L) cycles after the pins.
 * A line closes ``CLOSE_DELAY = 256`` cycles after its last pixel ends,
   that is at pin time ``start + (128 << DWELL_SHIFT) + 256``, counted by
   the line's own counter. Its drain starts then.
-* ``sync_line`` for a half whose previous line is still open closes that
-  line at once. If that half is still draining, this is an overrun:
-  ``OVERRUNS`` counts it, the old line drains to the end, and events that
-  match the new line are dropped until the drain has finished.
+* ``sync_line`` for a half whose previous line is still open, waiting to
+  drain or draining is an overrun. ``OVERRUNS`` counts it, an open old
+  line closes at once, the old line drains to the end, and events that
+  match the new line are dropped until that drain has finished.
+* The half register resets so that the first line after a core reset
+  uses half 0. ``LINE`` counts the lines started in the frame, so it
+  reads 1 during the frame's first line.
 * A second ``sync_frame`` before any ``sync_line`` only restarts the time
   base. ``sync_line`` before any ``sync_frame`` after reset counts from
   the time base as it stands (0 after reset), and must come at least L
@@ -293,7 +297,8 @@ are accepted only for open halves. While the drain has work each bank
 gives it at least one cycle in four, and updates wait.
 
 A count that would pass 0xFFFF stays at 0xFFFF, and ``SATURATED`` counts
-the update.
+the update. An update that brings a count to exactly 0xFFFF is not
+counted.
 
 Register port
 =============
