@@ -6,7 +6,12 @@ foreach lef [split [string trim [read [open $lef_list]]] \n] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 \
+# Run records keep a small copy
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE)

@@ -1,0 +1,3 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,date
+trial-place-1,edu_quad,global placement,0.599,0.000,-0.352,,,335905,0b6ada1,2026-12-22
+trial-place-1,edu_top,global placement,0.258,0.000,-0.692,,,526370,0b6ada1,2026-12-22
