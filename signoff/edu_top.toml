@@ -52,3 +52,9 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Activity for power: the workload run's steady window
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
