@@ -2,9 +2,12 @@
 include = "signoff/edu_quad.limits.toml"
 design = "designs/edu_quad.json"
 
+[vars]
+layout = "build/quad/final/edu_quad.def"
+
 [files]
 synth = "build/synth/ihp-sg13g2/edu_quad.v"
-def = "build/quad/final/edu_quad.def"
+def = "$layout"
 gds = "build/quad/final/edu_quad.gds"
 
 [[macro]]

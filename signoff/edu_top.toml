@@ -2,9 +2,12 @@
 include = "signoff/edu_top.limits.toml"
 design = "designs/edu_top.json"
 
+[vars]
+layout = "build/top/final/edu_top.def"
+
 [files]
 synth = "build/synth/ihp-sg13g2/edu_top.v"
-def = "build/top/final/edu_top.def"
+def = "$layout"
 gds = "build/top/final/edu_top.gds"
 
 [[macro]]
@@ -23,6 +26,42 @@ sdc = ["constraints/edu_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/edu_top.shift.sdc"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axil_reset.stage1", "u_axil_reset.stage2"]
+modes = ["func"]
+reason = "register-port reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset reaches the axil_clk side through two ordinary flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axil.request", "u_registers.acknowledge"]
+reason = "four-phase request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axil.request_address", "u_axil.request_data", "u_axil.request_write"]
+reason = "held stable while the request is high; the core takes them only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_hold"]
+reason = "held stable while the acknowledge is high; the slave takes it only after the acknowledge has passed its synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }
