@@ -56,3 +56,13 @@ load_ff = 20
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the quadrant tables are word registers, so the byte offset's two low bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives already bypassed by the top in test mode, so no logic inside reads it"

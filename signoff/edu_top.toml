@@ -97,3 +97,13 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte address's two low bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "the specification has every write write the whole word, so the strobes are ignored"
