@@ -25,6 +25,7 @@ SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
 	sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 SCAN_DATA_PIN = SCD
 SCAN_ENABLE_PIN = SCE
+SCAN_CLOCK_GATE = sg13g2_slgcp_1
 SCAN_OUT_BUFFER = sg13g2_buf_2
 
 THREADS = 8

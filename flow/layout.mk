@@ -56,7 +56,8 @@ $(QUAD_DIR)/1_floorplan/1_floorplan.odb: $(QUAD_DIR)/netlist.stamp $(FLOW_DIR)/q
 $(QUAD_DIR)/2_pdn/2_pdn.odb: $(QUAD_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/quad/grid.tcl $(QUAD_SETTINGS) $(PDN_FILES)
 	$(call run_stage,quad,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
 
-$(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_DIR)/sdc.stamp $(QUAD_SETTINGS) $(PLACE_FILES)
+$(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_DIR)/sdc.stamp $(QUAD_SETTINGS) \
+		$(FLOW_DIR)/quad/scan_timing.sdc $(PLACE_FILES)
 	$(call run_stage,quad,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(QUAD_SDC)
 
 $(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl

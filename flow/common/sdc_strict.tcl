@@ -12,6 +12,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(LAYOUT_SDC)]} {
+  foreach sdc $::env(LAYOUT_SDC) {
+    read_sdc $sdc
+  }
+}
 
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}

@@ -14,7 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 15.0 -extend_to_boundary
+
+# Metal5 runs parallel to the Metal1 rails and never crosses them, so a
+# Metal1 to Metal5 connection finds no via site and leaves the whole band
+# between the SRAMs unconnected (PDN-0179). The straps therefore join the
+# rails through TopMetal1 only, and sit mid-row, every eighth row, so that
+# the rail stacks to TopMetal1 pass 0.67 um clear of them.
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 30.24 -offset 1.89
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # VDD!, VDDARRAY! and VSS! run upright on Metal4 over the whole macro, and the

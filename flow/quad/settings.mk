@@ -25,3 +25,4 @@ SCAN_CHAINS = core_clk 2
 MACRO_ORIENTATIONS = R0 MX
 SCAN_BAND = 20
 SCAN_NO_END = *stage1*
+LAYOUT_SDC = $(FLOW_DIR)/quad/scan_timing.sdc
