@@ -17,6 +17,10 @@ FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
+# Cells that no repair may use
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* \
+	sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+
 # Routing tracks on the cells' grid, 0.48 um in x and 0.42 um in y
 MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 

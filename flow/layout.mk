@@ -16,6 +16,8 @@ FLOORPLAN_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/tracks.tcl $(FLOW_DIR)/comm
 PDN_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/pdn.tcl
 PLACE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/sdc_strict.tcl \
 	$(FLOW_DIR)/common/scan_stitch.tcl
+CTS_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/common/report.tcl \
+	$(FLOW_DIR)/common/sdc_strict.tcl tools/layout.mk
 
 # A stamp follows the content and path of a netlist or SDC, so that a stage
 # reruns when either changes, not only when its date moves
@@ -27,7 +29,7 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 	FLOW_LEVEL=$(1) STAGE=$(2) STAGE_SCRIPT=$(3) INPUT_DB=$(4) \
 	KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)"
 
-.PHONY: FORCE quad-floorplan quad-pdn quad-place quad-views quad-picture \
+.PHONY: FORCE quad-floorplan quad-pdn quad-place quad-cts quad-views quad-picture \
 	top-floorplan top-pdn top-place top-picture \
 	check-floorplan check-floorplan-top check-floorplan-bad ci-layout
 
@@ -40,6 +42,7 @@ QUAD_SETTINGS := $(FLOW_DIR)/quad/settings.mk
 quad-floorplan: $(QUAD_DIR)/1_floorplan/1_floorplan.odb
 quad-pdn: $(QUAD_DIR)/2_pdn/2_pdn.odb
 quad-place: $(QUAD_DIR)/3_place/3_place.odb
+quad-cts: $(QUAD_DIR)/4_cts/4_cts.odb
 quad-picture: $(QUAD_DIR)/3_place/edu_quad_place.png
 quad-views: $(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,slow typ fast,$(QUAD_DIR)/views/edu_quad_$(corner).lib)
@@ -59,6 +62,10 @@ $(QUAD_DIR)/2_pdn/2_pdn.odb: $(QUAD_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)
 $(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_DIR)/sdc.stamp $(QUAD_SETTINGS) \
 		$(FLOW_DIR)/quad/scan_timing.sdc $(PLACE_FILES)
 	$(call run_stage,quad,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(QUAD_SDC)
+
+$(QUAD_DIR)/4_cts/4_cts.odb: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_SETTINGS) $(FLOW_DIR)/quad/sram_clock.tcl \
+		$(CTS_FILES)
+	$(call run_stage,quad,4_cts,$(FLOW_DIR)/common/cts.tcl,$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast"
 
 $(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=quad \

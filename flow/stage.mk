@@ -14,3 +14,5 @@ run:
 
 picture:
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) $(FLOW_DIR)/common/picture.tcl
+
+-include tools/layout.mk

@@ -2,9 +2,30 @@
 
 set_thread_count $::env(THREADS)
 
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
+# A views session has one corner, the stages from the clock tree on time
+# setup at the slow corner and hold at the fast one together.
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corners $::env(CORNER)
+} elseif {[info exists ::env(STAGE_CORNERS)]} {
+  set corners $::env(STAGE_CORNERS)
+} else {
+  set corners slow
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env([string toupper $corners]_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+
+if {[info exists ::env(DONT_USE_CELLS)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 if {$::env(INPUT_DB) ne ""} {
@@ -23,3 +44,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_dir $::env(BUILD)/$::env(FLOW_LEVEL)/$::env(STAGE)
 file mkdir $stage_dir
+
+# Options that only some runs set
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}

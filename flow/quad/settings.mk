@@ -26,3 +26,20 @@ MACRO_ORIENTATIONS = R0 MX
 SCAN_BAND = 20
 SCAN_NO_END = *stage1*
 LAYOUT_SDC = $(FLOW_DIR)/quad/scan_timing.sdc
+
+# Clock tree
+CLOCK_PORT = core_clk
+CTS_CLUSTER_SIZE = 8
+PRE_CTS_TCL = $(FLOW_DIR)/quad/sram_clock.tcl
+SRAM_CLOCK_PINS = A_CLK B_CLK
+SRAM_READ_PIN = A_DOUT
+SRAM_READ_BITS = 32
+SRAM_LEAF_SIZE = 7
+SRAM_PARENT_BUFFER = sg13g2_buf_8
+SRAM_LEAF_BUFFER = sg13g2_buf_4
+
+# Repair after the tree
+# The SRAM inputs ask up to about 1 ns of hold at the slow corner.
+SETUP_SLACK_MARGIN = 0.05
+HOLD_SLACK_MARGIN = 0.1
+

@@ -1,0 +1,120 @@
+# SRAM clock leaves
+
+# Each SRAM's two clock pins and its 32 read-data flops are 34 loads, against
+# the kit's fanout of 8. They hang on sibling leaves of one parent buffer,
+# built here by hand and kept from the tree builder, so that the read path
+# sees only the skew between leaves of one parent.
+set leaf_size $::env(SRAM_LEAF_SIZE)
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set sram_report {}
+
+proc pin_place {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {places} {
+  set x 0
+  set y 0
+  foreach place $places {
+    incr x [lindex $place 0]
+    incr y [lindex $place 1]
+  }
+  set count [llength $places]
+  return [list [expr {$x / $count / double($::dbu)}] [expr {$y / $count / double($::dbu)}]]
+}
+
+proc add_clock_buffer {master_name name places input output} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  lassign [centre $places] x y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $output setSigType CLOCK
+  return $inst
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set sinks {}
+  foreach pin $::env(SRAM_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $clock_net} {
+      error "$name/$pin is not on $::env(CLOCK_PORT)"
+    }
+    lappend sinks $iterm
+  }
+
+  # Read-data flops, each straight behind one read-data pin
+  set flops 0
+  foreach iterm [$inst getITerms] {
+    if {![string match "$::env(SRAM_READ_PIN)*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D"} {
+      error "$name/[[$iterm getMTerm] getName] does not drive a single flop"
+    }
+    set clock_pin [[$load getInst] findITerm CLK]
+    if {[$clock_pin getNet] ne $clock_net} {
+      error "read-data flop [[$load getInst] getName] is not on $::env(CLOCK_PORT)"
+    }
+    lappend sinks $clock_pin
+    incr flops
+  }
+  if {$flops != $::env(SRAM_READ_BITS)} {
+    error "$name has $flops read-data flops, not $::env(SRAM_READ_BITS)"
+  }
+
+  # Leaves along the pin edge
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [pin_place $iterm] 0] $iterm]
+  }
+  set sinks {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sinks [lindex $item 1]
+  }
+  set leaves [expr {([llength $sinks] + $leaf_size - 1) / $leaf_size}]
+  set places [lmap iterm $sinks {pin_place $iterm}]
+
+  set bank [string map {\\ "" [ "" ] "" . _} [lindex [split $name .] 0]]
+  set trunk [odb::dbNet_create $block ${bank}_clock_trunk]
+  set parent [add_clock_buffer $::env(SRAM_PARENT_BUFFER) ${bank}_clock_parent $places $clock_net $trunk]
+  set counts {}
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set first [expr {$leaf * [llength $sinks] / $leaves}]
+    set last [expr {($leaf + 1) * [llength $sinks] / $leaves - 1}]
+    set leaf_net [odb::dbNet_create $block ${bank}_clock_leaf_$leaf]
+    add_clock_buffer $::env(SRAM_LEAF_BUFFER) ${bank}_clock_leaf_$leaf [lrange $places $first $last] $trunk $leaf_net
+    foreach iterm [lrange $sinks $first $last] {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lappend counts [expr {$last - $first + 1}]
+  }
+  lappend sram_report "$name  [llength $sinks] sinks on $leaves leaves ([join $counts {, }])"
+}
+
+# The tree builder and repairs leave these buffers and nets as they are
+foreach inst [$block getInsts] {
+  if {[string match "*_clock_parent*" [$inst getName]] || [string match "*_clock_leaf_*" [$inst getName]]} {
+    set_dont_touch [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set_dont_touch [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+puts [join $sram_report \n]
