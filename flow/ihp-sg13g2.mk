@@ -16,10 +16,15 @@ TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # Cells that no repair may use
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* \
 	sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+
+# Fill without decap, which breaks M1.b next to some cells
+FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+PORT_DIODE = sg13g2_antennanp
 
 # Routing tracks on the cells' grid, 0.48 um in x and 0.42 um in y
 MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl

@@ -18,6 +18,8 @@ PLACE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/sd
 	$(FLOW_DIR)/common/scan_stitch.tcl
 CTS_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/common/report.tcl \
 	$(FLOW_DIR)/common/sdc_strict.tcl tools/layout.mk
+ROUTE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/report.tcl \
+	$(FLOW_DIR)/common/sdc_strict.tcl tools/layout.mk
 
 # A stamp follows the content and path of a netlist or SDC, so that a stage
 # reruns when either changes, not only when its date moves
@@ -29,7 +31,8 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 	FLOW_LEVEL=$(1) STAGE=$(2) STAGE_SCRIPT=$(3) INPUT_DB=$(4) \
 	KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)"
 
-.PHONY: FORCE quad-floorplan quad-pdn quad-place quad-cts quad-views quad-picture \
+.PHONY: FORCE quad-floorplan quad-pdn quad-place quad-cts quad-route \
+	quad-views quad-picture \
 	top-floorplan top-pdn top-place top-picture \
 	check-floorplan check-floorplan-top check-floorplan-bad ci-layout
 
@@ -43,6 +46,7 @@ quad-floorplan: $(QUAD_DIR)/1_floorplan/1_floorplan.odb
 quad-pdn: $(QUAD_DIR)/2_pdn/2_pdn.odb
 quad-place: $(QUAD_DIR)/3_place/3_place.odb
 quad-cts: $(QUAD_DIR)/4_cts/4_cts.odb
+quad-route: $(QUAD_DIR)/5_route/5_route.odb
 quad-picture: $(QUAD_DIR)/3_place/edu_quad_place.png
 quad-views: $(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,slow typ fast,$(QUAD_DIR)/views/edu_quad_$(corner).lib)
@@ -66,6 +70,9 @@ $(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_DIR)/sdc.sta
 $(QUAD_DIR)/4_cts/4_cts.odb: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_SETTINGS) $(FLOW_DIR)/quad/sram_clock.tcl \
 		$(CTS_FILES)
 	$(call run_stage,quad,4_cts,$(FLOW_DIR)/common/cts.tcl,$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast"
+
+$(QUAD_DIR)/5_route/5_route.odb: $(QUAD_DIR)/4_cts/4_cts.odb $(QUAD_SETTINGS) $(ROUTE_FILES)
+	$(call run_stage,quad,5_route,$(FLOW_DIR)/common/route.tcl,$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast"
 
 $(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=quad \

@@ -43,3 +43,7 @@ SRAM_LEAF_BUFFER = sg13g2_buf_4
 SETUP_SLACK_MARGIN = 0.05
 HOLD_SLACK_MARGIN = 0.1
 
+# Routing
+# Pin access crowds Metal2 and Metal3, and the partition reaches Metal5.
+ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+

@@ -1,0 +1,76 @@
+# Global and detailed routing
+
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/sdc_strict.tcl
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Input diodes
+# The top's wires into this block see only its abstract, which has no antenna
+# figures, so each input gets a diode beside its buffer here.
+if {[info exists ::env(PORT_DIODE)]} {
+  set diode_master [[ord::get_db] findMaster $::env(PORT_DIODE)]
+  set diodes 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "port_diode_[incr diodes]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {[$box xMin] - 20 * $dbu}] [$box yMin]
+    $diode setPlacementStatus PLACED
+  }
+  detailed_placement
+  global_connect
+  puts "Input diodes: $diodes"
+}
+
+# Global route
+# Metal2 and Metal3 carry most pin access, so they are derated hardest.
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report global_route
+
+# Repair on global routes
+repair_design {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Antennas
+repair_antennas $::env(PORT_DIODE) -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement -verbose
+
+# Fill before detailed routing, no decap
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Detailed route
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+set wiring_faults [check_wiring]
+set drc_count 0
+if {[file exists $stage_dir/drc.rpt]} {
+  set drc_count [regexp -all -line {^\s*violation type} [exec cat $stage_dir/drc.rpt]]
+}
+
+write_db $stage_dir/5_route.odb
+
+# Figures on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+stage_report 5_route [list "drc" $drc_count "antennas" $antennas "wiring" $wiring_faults]
