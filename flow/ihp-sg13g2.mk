@@ -26,6 +26,14 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13
 FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 PORT_DIODE = sg13g2_antennanp
 
+# Streaming to GDS
+GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+SC_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+GDS_PIN_DATATYPE = 2
+# The SRAM's bit-cell kit holds empty placeholder cells
+GDS_ALLOW_EMPTY = ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+
 # Routing tracks on the cells' grid, 0.48 um in x and 0.42 um in y
 MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 

@@ -5,6 +5,7 @@ BUILD ?= build
 PYTHON ?= python3
 PNR ?= openroad -exit -no_init -no_splash
 PICTURE_TOOL ?= openroad -exit -no_init -no_splash
+GDS_TOOL ?= klayout
 
 -include tools/layout.mk
 
@@ -18,6 +19,8 @@ PLACE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/sd
 	$(FLOW_DIR)/common/scan_stitch.tcl
 CTS_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/common/report.tcl \
 	$(FLOW_DIR)/common/sdc_strict.tcl tools/layout.mk
+FINISH_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/report.tcl \
+	$(FLOW_DIR)/common/sdc_strict.tcl
 ROUTE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/report.tcl \
 	$(FLOW_DIR)/common/sdc_strict.tcl tools/layout.mk
 
@@ -31,7 +34,7 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 	FLOW_LEVEL=$(1) STAGE=$(2) STAGE_SCRIPT=$(3) INPUT_DB=$(4) \
 	KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PNR="$(PNR)"
 
-.PHONY: FORCE quad-floorplan quad-pdn quad-place quad-cts quad-route \
+.PHONY: FORCE quad-floorplan quad-pdn quad-place quad-cts quad-route quad-finish quad-final-picture \
 	quad-views quad-picture \
 	top-floorplan top-pdn top-place top-picture \
 	check-floorplan check-floorplan-top check-floorplan-bad ci-layout
@@ -41,12 +44,16 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 QUAD_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
 QUAD_SDC ?= constraints/edu_quad.func.sdc
 QUAD_SETTINGS := $(FLOW_DIR)/quad/settings.mk
+QUAD_NAME := edu_quad
+QUAD_FINAL := $(QUAD_DIR)/final
 
 quad-floorplan: $(QUAD_DIR)/1_floorplan/1_floorplan.odb
 quad-pdn: $(QUAD_DIR)/2_pdn/2_pdn.odb
 quad-place: $(QUAD_DIR)/3_place/3_place.odb
 quad-cts: $(QUAD_DIR)/4_cts/4_cts.odb
 quad-route: $(QUAD_DIR)/5_route/5_route.odb
+quad-finish: $(QUAD_FINAL)/$(QUAD_NAME).def $(QUAD_FINAL)/$(QUAD_NAME).v $(QUAD_FINAL)/$(QUAD_NAME).gds
+quad-final-picture: $(QUAD_FINAL)/$(QUAD_NAME).png
 quad-picture: $(QUAD_DIR)/3_place/edu_quad_place.png
 quad-views: $(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,slow typ fast,$(QUAD_DIR)/views/edu_quad_$(corner).lib)
@@ -74,6 +81,22 @@ $(QUAD_DIR)/4_cts/4_cts.odb: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_SETTINGS) $(
 $(QUAD_DIR)/5_route/5_route.odb: $(QUAD_DIR)/4_cts/4_cts.odb $(QUAD_SETTINGS) $(ROUTE_FILES)
 	$(call run_stage,quad,5_route,$(FLOW_DIR)/common/route.tcl,$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast"
 
+# Sign-off reads the final DEF and GDS, the top the netlist and views
+$(QUAD_FINAL)/$(QUAD_NAME).def $(QUAD_FINAL)/$(QUAD_NAME).v &: $(QUAD_DIR)/5_route/5_route.odb $(QUAD_SETTINGS) $(FINISH_FILES)
+	$(call run_stage,quad,6_finish,$(FLOW_DIR)/common/finish.tcl,$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast" \
+		LAYOUT_SDC= FINAL_DEF=$(QUAD_FINAL)/$(QUAD_NAME).def FINAL_NETLIST=$(QUAD_FINAL)/$(QUAD_NAME).v
+
+$(QUAD_FINAL)/$(QUAD_NAME).gds: $(QUAD_FINAL)/$(QUAD_NAME).def $(FLOW_DIR)/common/gds_merge.py $(FLOW_DIR)/$(KIT).mk
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk gds FLOW_LEVEL=quad \
+		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) GDS_TOOL="$(GDS_TOOL)" \
+		FINAL_DEF=$< FINAL_GDS=$@.new > $(QUAD_FINAL)/gds.log 2>&1 || { tail -n 20 $(QUAD_FINAL)/gds.log; exit 1; }
+	mv $@.new $@
+
+$(QUAD_FINAL)/$(QUAD_NAME).png: $(QUAD_FINAL)/$(QUAD_NAME).def $(FLOW_DIR)/common/picture.tcl
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=quad \
+		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
+		PICTURE_DEF=$< PICTURE=$@
+
 $(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=quad \
 		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
@@ -84,10 +107,10 @@ $(QUAD_DIR)/views/edu_quad.views.sdc: $(QUAD_DIR)/sdc.stamp
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $@
 
-$(QUAD_DIR)/views/edu_quad_%.lib: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_DIR)/views/edu_quad.views.sdc \
+$(QUAD_DIR)/views/edu_quad_%.lib: $(QUAD_FINAL)/$(QUAD_NAME).def $(QUAD_DIR)/views/edu_quad.views.sdc \
 		$(FLOW_DIR)/common/views.tcl $(STAGE_FILES)
-	$(call run_stage,quad,views,$(FLOW_DIR)/common/views.tcl,$<) CORNER=$* \
-		SDC_FILE=$(QUAD_DIR)/views/edu_quad.views.sdc VIEW_LIB=$@
+	$(call run_stage,quad,views,$(FLOW_DIR)/common/views.tcl,$(QUAD_DIR)/6_finish/6_finish.odb) CORNER=$* \
+		SDC_FILE=$(QUAD_DIR)/views/edu_quad.views.sdc VIEW_LIB=$@ VIEW_ROUTED=1
 
 $(QUAD_DIR)/views/edu_quad.lef: $(QUAD_DIR)/views/edu_quad_slow.lib
 	test -s $@

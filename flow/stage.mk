@@ -6,7 +6,7 @@ include $(FLOW_DIR)/$(FLOW_LEVEL)/settings.mk
 STAGE_DIR = $(BUILD)/$(FLOW_LEVEL)/$(STAGE)
 
 .EXPORT_ALL_VARIABLES:
-.PHONY: run picture
+.PHONY: run picture gds
 
 run:
 	mkdir -p $(STAGE_DIR)
@@ -14,5 +14,8 @@ run:
 
 picture:
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) $(FLOW_DIR)/common/picture.tcl
+
+gds:
+	$(GDS_TOOL) -zz -r $(FLOW_DIR)/common/gds_merge.py
 
 -include tools/layout.mk

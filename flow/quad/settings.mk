@@ -47,3 +47,6 @@ HOLD_SLACK_MARGIN = 0.1
 # Pin access crowds Metal2 and Metal3, and the partition reaches Metal5.
 ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
+# Finish
+GDS_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+GDS_FILES = $(SC_GDS) $(SRAM_GDS)
