@@ -1,0 +1,273 @@
+# The project's own sign-off scripts, for what the sign-off command does not measure
+
+-include tools/checks.mk
+
+.PHONY: checks checks-bad checks-placed-data flat-timing flat-timing-bad clock-insertion clock-insertion-bad \
+	scan-shift scan-shift-bad x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_SCRIPTS := scripts/checks
+CHECK_TIMEOUT ?= timeout 1800
+
+# Data set: final (the sign-off outputs and final netlists) or placed (the placed databases,
+# with placement estimates for parasitics and no clock tree)
+CHECK_DATA ?= final
+CHECK_RUN_DIR := $(CHECKS_DIR)/$(CHECK_DATA)
+
+# Kit views by corner
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+CHECK_SLOW := slow_1p08V_125C
+CHECK_FAST := fast_1p32V_m40C
+CHECK_CORNERS := $(CHECK_SLOW) $(CHECK_FAST)
+CHECK_LIBS_$(CHECK_SLOW) := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
+CHECK_LIBS_$(CHECK_FAST) := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
+CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/$(CHECK_SRAM).v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECK_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+ifeq ($(CHECK_DATA),final)
+CHECK_QUAD_NETLIST ?= $(BUILD)/signoff/edu_quad/layout/final.v
+CHECK_TOP_NETLIST ?= $(BUILD)/signoff/edu_top/layout/final.v
+CHECK_QUAD_SPEF ?= $(BUILD)/signoff/edu_quad/parasitics/CORNER.spef
+CHECK_TOP_SPEF ?= $(BUILD)/signoff/edu_top/parasitics/CORNER.spef
+SIM_QUAD_NETLIST ?= $(BUILD)/quad/final/edu_quad.v
+SIM_TOP_NETLIST ?= $(BUILD)/top/final/edu_top.v
+CHECK_CLOCKS ?= propagated
+else ifeq ($(CHECK_DATA),placed)
+CHECK_QUAD_NETLIST ?= $(CHECKS_DIR)/placed/edu_quad.v
+CHECK_TOP_NETLIST ?= $(CHECKS_DIR)/placed/edu_top.v
+CHECK_QUAD_SPEF ?= $(CHECKS_DIR)/placed/edu_quad.spef
+CHECK_TOP_SPEF ?= $(CHECKS_DIR)/placed/edu_top.spef
+SIM_QUAD_NETLIST ?= $(CHECK_QUAD_NETLIST)
+SIM_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+# Nothing is balanced before the tree, so slack is read with ideal clocks
+CHECK_CLOCKS ?= ideal
+else
+$(error CHECK_DATA is final or placed, not '$(CHECK_DATA)')
+endif
+check_spef = $(subst CORNER,$(2),$(1))
+
+# Report sections that a level must hold
+IR_QUAD_REPORT ?= $(BUILD)/signoff/edu_quad/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/edu_top/report.json
+SCAN_REPORT_edu_quad ?= $(BUILD)/quad/3_place/scan_chains.rpt
+SCAN_REPORT_edu_top ?= $(BUILD)/top/3_place/scan_chains.rpt
+
+checks: flat-timing clock-insertion scan-shift x-check ir-sum top-outline
+checks-bad: flat-timing-bad clock-insertion-bad scan-shift-bad x-check-bad ir-sum-bad top-outline-bad
+
+# Placed levels as netlists and placement estimates
+checks-placed-data: $(CHECKS_DIR)/placed/edu_quad.v $(CHECKS_DIR)/placed/edu_top.v
+
+CHECK_EXPORT_LIBS_quad := $(CHECK_LIBS_$(CHECK_SLOW))
+CHECK_EXPORT_LIBS_top := $(CHECK_LIBS_$(CHECK_SLOW)) $(BUILD)/quad/views/edu_quad_slow.lib
+
+define export_rule
+$(CHECKS_DIR)/placed/edu_$(1).v $(CHECKS_DIR)/placed/edu_$(1).spef &: $(BUILD)/$(1)/3_place/3_place.def \
+		$(BUILD)/$(1)/3_place/lefs.txt $(CHECK_SCRIPTS)/export_placed.tcl
+	mkdir -p $(CHECKS_DIR)/placed
+	CHECK_LEFS="$$$$(cat $(BUILD)/$(1)/3_place/lefs.txt)" CHECK_LIBS="$(CHECK_EXPORT_LIBS_$(1))" \
+	CHECK_DEF=$(BUILD)/$(1)/3_place/3_place.def CHECK_RC=$(CHECK_RC) \
+	CHECK_NETLIST=$(CHECKS_DIR)/placed/edu_$(1).v CHECK_SPEF=$(CHECKS_DIR)/placed/edu_$(1).spef \
+	$(CHECK_TIMEOUT) $(CHECK_EXPORT) $(CHECK_SCRIPTS)/export_placed.tcl > $(CHECKS_DIR)/placed/edu_$(1).log 2>&1 \
+		|| { tail -n 20 $(CHECKS_DIR)/placed/edu_$(1).log; echo "placed edu_$(1) was not exported"; exit 1; }
+endef
+$(foreach level,quad top,$(eval $(call export_rule,$(level))))
+
+# Flat timing
+# One session for each mode, corner and clock kind, in its own folder
+CHECK_MODES := func shift
+CHECK_INSTANCES := u_quad0 u_quad1 u_quad2 u_quad3
+flat_dir = $(CHECK_RUN_DIR)/flat/$(1)_$(2).$(3)
+
+# Session: output folder, SDC, corner, clocks, partition netlist, partition SPEF
+flat_session = mkdir -p $(1) && \
+	CHECK_OUT=$(1) CHECK_SDC=$(2) CHECK_CORNER=$(3) CHECK_CLOCKS=$(4) CHECK_LIBS="$(CHECK_LIBS_$(3))" \
+	CHECK_QUAD_NETLIST=$(5) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP=edu_top CHECK_PARTITION=edu_quad \
+	CHECK_INSTANCES="$(CHECK_INSTANCES)" CHECK_QUAD_SPEF=$(6) \
+	CHECK_TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF),$(3)) \
+	CHECK_MACRO_CLOCK_PINS="A_CLK B_CLK" CHECK_CLOCK_GATES="sg13g2_*lgcp*" \
+	$(CHECK_TIMEOUT) $(CHECK_TIMER) $(CHECK_SCRIPTS)/flat_timing.tcl > $(1).log 2>&1 \
+	|| { tail -n 20 $(1).log; echo "flat timing session $(notdir $(1)) did not run to its end"; exit 1; }
+
+define flat_rule
+$(call flat_dir,$(1),$(2),$(3))/summary.txt: $(CHECK_SCRIPTS)/flat_timing.tcl constraints/edu_top.$(1).sdc \
+		$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
+		$(call check_spef,$(CHECK_QUAD_SPEF),$(2)) $(call check_spef,$(CHECK_TOP_SPEF),$(2))
+	rm -rf $$(@D)
+	$(call flat_session,$$(@D),constraints/edu_top.$(1).sdc,$(2),$(3),$(CHECK_QUAD_NETLIST),$(call check_spef,$(CHECK_QUAD_SPEF),$(2)))
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(foreach clocks,ideal propagated,\
+	$(eval $(call flat_rule,$(mode),$(corner),$(clocks))))))
+
+FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_dir,$(mode),$(corner),$(CHECK_CLOCKS))))
+
+# Print the judge's table, then fail with its status
+judge = $(1) > $(2).new 2>&1; status=$$?; mv $(2).new $(2); cat $(2); exit $$status
+
+flat-timing: $(addsuffix /summary.txt,$(FLAT_RUNS))
+	@echo "flat timing of $(CHECK_DATA) data, clocks $(CHECK_CLOCKS)"
+	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_RUNS),$(CHECK_RUN_DIR)/flat_timing.txt)
+
+# The check must fail on a core clock of 2 ns, and on a partition SPEF that is not there
+FLAT_BAD := $(CHECK_RUN_DIR)/bad/flat
+flat-timing-bad: $(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW)) $(call check_spef,$(CHECK_TOP_SPEF),$(CHECK_SLOW))
+	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
+	sed -E 's/(create_clock -name core_clk -period) 8\.333/\1 2.0/' constraints/edu_top.func.sdc > $(FLAT_BAD)/fast_clock.sdc
+	! cmp -s constraints/edu_top.func.sdc $(FLAT_BAD)/fast_clock.sdc
+	$(call flat_session,$(FLAT_BAD)/func_2ns,$(FLAT_BAD)/fast_clock.sdc,$(CHECK_SLOW),$(CHECK_CLOCKS),$(CHECK_QUAD_NETLIST),$(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW)))
+	if $(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_BAD)/func_2ns > $(FLAT_BAD)/func_2ns.txt; then \
+		cat $(FLAT_BAD)/func_2ns.txt; echo "flat timing passed a 2 ns core clock"; exit 1; fi
+	grep -E '^FAIL .*setup WNS' $(FLAT_BAD)/func_2ns.txt
+	if ( $(call flat_session,$(FLAT_BAD)/no_spef,constraints/edu_top.func.sdc,$(CHECK_SLOW),$(CHECK_CLOCKS),$(CHECK_QUAD_NETLIST),$(FLAT_BAD)/missing.spef) ); then \
+		echo "flat timing ran without the partition SPEF"; exit 1; fi
+	if $(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_BAD)/no_spef; then \
+		echo "flat timing passed without the partition SPEF"; exit 1; fi
+	@echo "flat timing rejected the 2 ns clock and the missing SPEF"
+
+# Clock insertion and skew, from the functional sessions with a propagated tree
+INSERTION_RUNS := $(foreach corner,$(CHECK_CORNERS),$(corner) $(call flat_dir,func,$(corner),propagated))
+insertion_judge = $(PYTHON) $(CHECK_SCRIPTS)/clock_insertion.py $(foreach corner,$(CHECK_CORNERS),--run $(corner) $(1)/func_$(corner).propagated) \
+	--limit-corner $(CHECK_SLOW) --max-insertion 5.1 --max-skew 0.7 --macro-pins 32 --macro-cell '$(CHECK_SRAM)' \
+	--instances $(CHECK_INSTANCES)
+
+clock-insertion: $(foreach corner,$(CHECK_CORNERS),$(call flat_dir,func,$(corner),propagated)/summary.txt)
+	@echo "clock insertion of $(CHECK_DATA) data"
+	@$(call judge,$(call insertion_judge,$(CHECK_RUN_DIR)/flat),$(CHECK_RUN_DIR)/clock_insertion.txt)
+
+# The check must fail when one SRAM clock pin is cut from the tree
+INSERTION_BAD := $(CHECK_RUN_DIR)/bad/insertion
+clock-insertion-bad: $(CHECK_QUAD_NETLIST) $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner)))
+	rm -rf $(INSERTION_BAD) && mkdir -p $(INSERTION_BAD)
+	$(PYTHON) $(CHECK_SCRIPTS)/break_netlist.py --netlist $(CHECK_QUAD_NETLIST) --top edu_quad \
+		--liberty $(CHECK_LIBS_$(CHECK_SLOW)) --tie-macro-clock B_CLK --output $(INSERTION_BAD)/edu_quad.v
+	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(INSERTION_BAD)/func_$(corner).propagated,constraints/edu_top.func.sdc,$(corner),propagated,$(INSERTION_BAD)/edu_quad.v,$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)));)
+	if $(call insertion_judge,$(INSERTION_BAD)) > $(INSERTION_BAD)/judge.txt; then \
+		cat $(INSERTION_BAD)/judge.txt; echo "clock insertion passed a cut SRAM clock"; exit 1; fi
+	grep -E '^FAIL .*(SRAM clock pins|reached by no clock)' $(INSERTION_BAD)/judge.txt
+	@echo "clock insertion rejected the cut SRAM clock"
+
+# Scan shift through every chain
+SCAN_CHAINS_edu_quad := 2
+SCAN_CHAINS_edu_top := 9
+SCAN_HOLD_edu_quad := rst_n=1 scan_en=1 test_mode=1
+SCAN_HOLD_edu_top := core_rst_n=1 axil_rst_n=1 scan_en=1 test_mode=1
+SCAN_PARTITION_edu_top := u_quad0:0 u_quad0:1 u_quad1:0 u_quad1:1 u_quad2:0 u_quad2:1 u_quad3:0 u_quad3:1
+SCAN_NETLISTS_edu_quad = $(SIM_QUAD_NETLIST)
+SCAN_NETLISTS_edu_top = $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
+
+# Shift: level, folder, netlists
+scan_shift = mkdir -p $(2) && \
+	$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py --netlist $(3) --top $(1) --liberty $(CHECK_LIBS_$(CHECK_SLOW)) \
+		--chains $(SCAN_CHAINS_$(1)) --hold $(SCAN_HOLD_$(1)) --partition-chains $(SCAN_PARTITION_$(1)) \
+		--report $(SCAN_REPORT_$(1)) --bench $(2)/scan_shift_tb.sv --record $(2)/chains.json && \
+	printf '%s\n' $(CHECK_MODELS) $(3) $(2)/scan_shift_tb.sv > $(2)/files.f && \
+	$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(2)/files.f --top scan_shift_tb > $(2)/sim.log 2>&1; \
+	status=$$?; grep -E '^chain|SCAN SHIFT' $(2)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(2)/sim.log; then \
+		tail -n 5 $(2)/sim.log; echo "scan shift of $(1) failed"; exit 1; fi
+
+scan-shift: $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
+	@echo "scan shift of $(CHECK_DATA) data, chains traced in the netlists"
+	@$(call scan_shift,edu_quad,$(CHECK_RUN_DIR)/scan/edu_quad,$(SCAN_NETLISTS_edu_quad))
+	@$(call scan_shift,edu_top,$(CHECK_RUN_DIR)/scan/edu_top,$(SCAN_NETLISTS_edu_top))
+	@echo "SCAN SHIFT PASS on both levels"
+
+# The check must fail when one clock gate's test enable is tied low: the chain is still
+# traced whole, but flops behind the gate lose their clock in shift
+SCAN_BAD := $(CHECK_RUN_DIR)/bad/scan
+scan-shift-bad: $(SIM_QUAD_NETLIST)
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	$(PYTHON) $(CHECK_SCRIPTS)/break_netlist.py --netlist $(SIM_QUAD_NETLIST) --top edu_quad \
+		--liberty $(CHECK_LIBS_$(CHECK_SLOW)) --close-clock-gate --output $(SCAN_BAD)/edu_quad.v
+	if ( $(call scan_shift,edu_quad,$(SCAN_BAD),$(SCAN_BAD)/edu_quad.v) ); then \
+		echo "scan shift passed a closed clock gate"; exit 1; fi
+	grep -E 'SCAN SHIFT FAIL' $(SCAN_BAD)/sim.log
+	@echo "scan shift rejected the closed clock gate"
+
+# Control outputs after reset, four states
+# Check: folder, top netlist
+x_check = mkdir -p $(1) && \
+	printf '%s\n' $(CHECK_MODELS) $(SIM_QUAD_NETLIST) $(2) $(CHECK_SCRIPTS)/x_check_tb.sv > $(1)/files.f && \
+	$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(1)/files.f --top x_check_tb > $(1)/sim.log 2>&1; \
+	status=$$?; grep -E ' is |outputs:|X CHECK' $(1)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^X CHECK PASS' $(1)/sim.log; then \
+		tail -n 5 $(1)/sim.log; echo "x check failed"; exit 1; fi
+
+x-check: $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
+	@echo "x check of $(CHECK_DATA) data"
+	@$(call x_check,$(CHECK_RUN_DIR)/x_check,$(SIM_TOP_NETLIST))
+
+# The check must fail when the flop behind s_axil_bvalid loses its reset
+X_BAD := $(CHECK_RUN_DIR)/bad/x_check
+x-check-bad: $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
+	rm -rf $(X_BAD) && mkdir -p $(X_BAD)
+	$(PYTHON) $(CHECK_SCRIPTS)/break_netlist.py --netlist $(SIM_TOP_NETLIST) --other $(SIM_QUAD_NETLIST) \
+		--top edu_top --liberty $(CHECK_LIBS_$(CHECK_SLOW)) --unreset-output s_axil_bvalid --output $(X_BAD)/edu_top.v
+	if ( $(call x_check,$(X_BAD),$(X_BAD)/edu_top.v) ); then \
+		echo "x check passed an output without reset"; exit 1; fi
+	grep -E 's_axil_bvalid is x' $(X_BAD)/sim.log | head -n 1
+	@echo "x check rejected the output without reset"
+
+# Static IR drop of both levels, added per rail
+check_comma := ,
+IR_LIMITS := --partition-share 1.8 --top-share 1.2 --total 3.0
+
+ir-sum:
+	mkdir -p $(CHECKS_DIR)
+	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/ir_sum.py --partition $(IR_QUAD_REPORT) --top $(IR_TOP_REPORT) $(IR_LIMITS),$(CHECKS_DIR)/ir_sum.txt)
+
+# The check must pass a made-up pair of reports within the shares, and fail when a rail is
+# missing, when a share is exceeded and when a report is not there
+IR_BAD := $(CHECKS_DIR)/bad/ir
+IR_ITEM := {"name": "drop/%s", "status": "pass", "text": "%s %% (at most 5), made up"}
+IR_REPORT := {"checks": {"ir": {"status": "pass", "items": [$(IR_ITEM), $(IR_ITEM)]}}}\n
+
+ir-sum-bad:
+	rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)
+	printf '$(IR_REPORT)' VDD 1.5 VSS 1.4 > $(IR_BAD)/quad.json
+	printf '$(IR_REPORT)' VDD 1.1 VSS 0.9 > $(IR_BAD)/top.json
+	printf '$(subst $(IR_ITEM)$(check_comma) ,,$(IR_REPORT))' VDD 1.1 > $(IR_BAD)/top_no_vss.json
+	printf '$(IR_REPORT)' VDD 1.1 VSS 1.7 > $(IR_BAD)/top_over.json
+	$(PYTHON) $(CHECK_SCRIPTS)/ir_sum.py --partition $(IR_BAD)/quad.json --top $(IR_BAD)/top.json $(IR_LIMITS)
+	for broken in top_no_vss top_over missing; do \
+		if $(PYTHON) $(CHECK_SCRIPTS)/ir_sum.py --partition $(IR_BAD)/quad.json --top $(IR_BAD)/$$broken.json \
+			$(IR_LIMITS) > $(IR_BAD)/$$broken.txt; then \
+			cat $(IR_BAD)/$$broken.txt; echo "ir sum passed $$broken"; exit 1; fi; \
+		grep '^FAIL' $(IR_BAD)/$$broken.txt; \
+	done
+	@echo "ir sum rejected a missing rail, a drop over its share and a missing report"
+
+# Top outline and channels, held by the floorplan check of the layout
+TOP_PLACED_DEF ?= $(BUILD)/top/3_place/3_place.def
+OUTLINE_CHECK = $(PYTHON) scripts/check_floorplan.py --level top --settings flow/top/settings.mk \
+	--lef-list $(BUILD)/top/3_place/lefs.txt
+OUTLINE_LINES := outline .* aspect|channel between
+
+top-outline: $(TOP_PLACED_DEF)
+	mkdir -p $(CHECKS_DIR)
+	@$(OUTLINE_CHECK) --def $(TOP_PLACED_DEF) > $(CHECKS_DIR)/top_outline.txt; \
+	status=$$?; grep -E '$(OUTLINE_LINES)' $(CHECKS_DIR)/top_outline.txt; \
+	if [ $$(grep -cE '^ok +($(OUTLINE_LINES))' $(CHECKS_DIR)/top_outline.txt) -ne 3 ]; then \
+		echo "top outline or channels missed"; exit 1; fi; \
+	[ $$status -eq 0 ] || echo "other floorplan targets missed, see $(CHECKS_DIR)/top_outline.txt"
+
+# The check must fail on a die stretched to 1.5:1 and on the upper partitions raised by 30 um
+OUTLINE_BAD := $(CHECKS_DIR)/bad/outline
+top-outline-bad: $(TOP_PLACED_DEF)
+	rm -rf $(OUTLINE_BAD) && mkdir -p $(OUTLINE_BAD)
+	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_PLACED_DEF) --aspect 1.5 --output $(OUTLINE_BAD)/wide.def
+	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_PLACED_DEF) --raise u_quad0 u_quad1 --by 30 \
+		--output $(OUTLINE_BAD)/channel.def
+	for broken in wide channel; do \
+		if $(OUTLINE_CHECK) --def $(OUTLINE_BAD)/$$broken.def > $(OUTLINE_BAD)/$$broken.txt; then \
+			echo "floorplan check passed the $$broken outline"; exit 1; fi; \
+	done
+	grep -E '^FAIL +outline .* aspect' $(OUTLINE_BAD)/wide.txt
+	grep -E '^FAIL +channel between' $(OUTLINE_BAD)/channel.txt
+	@echo "floorplan check rejected the stretched die and the wide channel"

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Judge the flat timing sessions of the top, which must show no negative setup or hold slack in any mode or corner."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FIELDS = ("cells", "unannotated_nets", "setup_wns", "setup_worst", "setup_tns",
+          "hold_wns", "hold_worst", "hold_tns", "complete")
+
+
+def read_summary(folder):
+    path = folder / "summary.txt"
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    values = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        match = re.fullmatch(r"(\w+) (-?[0-9.]+(?:e-?[0-9]+)?)", line.strip())
+        if not match:
+            raise ValueError(f"{path}:{number}: cannot read '{line}'")
+        values[match.group(1)] = float(match.group(2))
+    absent = [field for field in FIELDS if field not in values]
+    if absent:
+        raise ValueError(f"{path} lacks {', '.join(absent)}, so its session did not finish")
+    return values
+
+
+def worst_paths(report, count):
+    """Start, end and slack of the first paths of a report_checks listing."""
+    if not report.is_file():
+        raise ValueError(f"{report} is missing")
+    paths = []
+    start = end = None
+    for line in report.read_text().splitlines():
+        if line.startswith("Startpoint:"):
+            start = line.split(None, 1)[1]
+        elif line.startswith("Endpoint:"):
+            end = line.split(None, 1)[1]
+        else:
+            match = re.match(r"\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", line)
+            if match and start and end:
+                paths.append((float(match.group(1)), start, end))
+                start = end = None
+    paths.sort()
+    return paths[:count]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--runs", nargs="+", required=True, help="session folders, named MODE_CORNER")
+    parser.add_argument("--paths", type=int, default=3, help="worst paths listed for each check")
+    args = parser.parse_args()
+
+    failures = []
+    rows = []
+    for run in args.runs:
+        folder = Path(run)
+        try:
+            summary = read_summary(folder)
+        except ValueError as error:
+            failures.append(str(error))
+            rows.append((folder, None))
+            continue
+        rows.append((folder, summary))
+        if summary["unannotated_nets"] > 0:
+            failures.append(f"{folder.name}: {summary['unannotated_nets']:.0f} loaded nets have no parasitics "
+                            f"(see {folder / 'unannotated.txt'})")
+        for check in ("setup", "hold"):
+            if summary[f"{check}_worst"] < 0:
+                failures.append(f"{folder.name}: {check} WNS {summary[f'{check}_worst']:.3f} ns, "
+                                f"TNS {summary[f'{check}_tns']:.3f} ns")
+
+    print(f"{'mode_corner':28} {'cells':>7} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}")
+    for folder, summary in rows:
+        if summary is None:
+            print(f"{folder.name:28} {'not run':>7}")
+            continue
+        print(f"{folder.name:28} {summary['cells']:7.0f} {summary['setup_wns']:10.3f} {summary['setup_tns']:12.3f} "
+              f"{summary['hold_wns']:10.3f} {summary['hold_tns']:12.3f}")
+
+    for folder, summary in rows:
+        if summary is None:
+            continue
+        for check in ("setup", "hold"):
+            try:
+                paths = worst_paths(folder / f"{check}.rpt", args.paths)
+            except ValueError as error:
+                failures.append(str(error))
+                continue
+            print(f"\n{folder.name} {check}, worst paths")
+            for slack, start, end in paths:
+                print(f"  {slack:8.3f}  {start}  ->  {end}")
+
+    print()
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    if failures:
+        print(f"FLAT TIMING FAIL ({len(failures)})")
+        return 1
+    print("FLAT TIMING PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
