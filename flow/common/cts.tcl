@@ -24,7 +24,7 @@ report_clock_skew -digits 3 > $stage_dir/skew.rpt
 stage_report tree
 
 # Repair
-repair_design {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
 detailed_placement

@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 stage_report global_route
 
 # Repair on global routes
-repair_design {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
 detailed_placement

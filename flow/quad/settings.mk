@@ -39,9 +39,14 @@ SRAM_PARENT_BUFFER = sg13g2_buf_8
 SRAM_LEAF_BUFFER = sg13g2_buf_4
 
 # Repair after the tree
-# The SRAM inputs ask up to about 1 ns of hold at the slow corner.
+# The SRAM inputs ask up to about 1 ns of hold at the slow corner, and the
+# fast corner lost 0.1 ns of hold slack from here to sign-off. Sign-off
+# extracts the slow corner with 12% more capacitance than the flow, so slew
+# and load keep a margin.
 SETUP_SLACK_MARGIN = 0.05
-HOLD_SLACK_MARGIN = 0.1
+HOLD_SLACK_MARGIN = 0.15
+SLEW_MARGIN = 15
+CAP_MARGIN = 15
 
 # Routing
 # Pin access crowds Metal2 and Metal3, and the partition reaches Metal5.

@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
   for {set leaf 0} {$leaf < $leaves} {incr leaf} {
     set first [expr {$leaf * [llength $sinks] / $leaves}]
     set last [expr {($leaf + 1) * [llength $sinks] / $leaves - 1}]
-    set leaf_net [odb::dbNet_create $block ${bank}_clock_leaf_$leaf]
+    set leaf_net [odb::dbNet_create $block ${bank}_clock_leaf_net_$leaf]
     add_clock_buffer $::env(SRAM_LEAF_BUFFER) ${bank}_clock_leaf_$leaf [lrange $places $first $last] $trunk $leaf_net
     foreach iterm [lrange $sinks $first $last] {
       $iterm disconnect
