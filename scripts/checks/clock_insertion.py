@@ -8,7 +8,16 @@ import sys
 from pathlib import Path
 
 
-def read_sinks(path, clock, macro_cell):
+def read_sinks(folder, clock, macro_cell):
+    summary = folder / "summary.txt"
+    if not summary.is_file():
+        raise ValueError(f"{summary} is missing")
+    lines = summary.read_text().split("\n")
+    if "complete 1" not in lines:
+        raise ValueError(f"{summary}: the session did not finish")
+    if "propagated 1" not in lines:
+        raise ValueError(f"{summary}: the session timed ideal clocks, so it has no insertion to measure")
+    path = folder / "clock_pins.tsv"
     if not path.is_file():
         raise ValueError(f"{path} is missing")
     sinks = {}
@@ -52,7 +61,7 @@ def main():
     print(f"{'corner':20} {'sinks':>6} {'SRAM':>5} {'min ns':>8} {'max ns':>8} {'skew ns':>8}  latest sink")
     for corner, folder in args.run:
         try:
-            sinks, unclocked = read_sinks(Path(folder) / "clock_pins.tsv", args.clock, args.macro_cell)
+            sinks, unclocked = read_sinks(Path(folder), args.clock, args.macro_cell)
         except ValueError as error:
             failures.append(str(error))
             continue

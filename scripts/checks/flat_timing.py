@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-FIELDS = ("cells", "unannotated_nets", "setup_wns", "setup_worst", "setup_tns",
+FIELDS = ("cells", "propagated", "unannotated_nets", "setup_wns", "setup_worst", "setup_tns",
           "hold_wns", "hold_worst", "hold_tns", "complete")
 
 

@@ -27,6 +27,8 @@ if {$inner == 0} {
 puts $summary "cells [llength [get_cells -hierarchical *]]"
 
 # Parasitics of each level
+# They are read once, before the SDC measures the tree. A second read gave the same slack in
+# the router's timer but doubled every wire load in OpenSTA.
 read_spef $::env(CHECK_TOP_SPEF)
 foreach instance $::env(CHECK_INSTANCES) {
   read_spef -path $instance $::env(CHECK_QUAD_SPEF)
@@ -41,13 +43,7 @@ read_sdc $::env(CHECK_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-# The SDC sets port loads after the first read, so the parasitics are read again to
-# time the ports with them.
-read_spef $::env(CHECK_TOP_SPEF)
-foreach instance $::env(CHECK_INSTANCES) {
-  read_spef -path $instance $::env(CHECK_QUAD_SPEF)
-}
+puts $summary "propagated $::clock_tree_built"
 
 # Nets without parasitics
 # Tie cells drive constants and a driver without loads has no delay to time.
@@ -63,7 +59,7 @@ foreach line [split $annotation \n] {
     set found [get_ports -quiet $pin]
     set net [get_nets -quiet [get_full_name $found]]
   } else {
-    if {[string match "*tie*" [get_property [get_property $found instance] ref_name]]} {
+    if {[string match "*tie*" [get_property [get_cells -of_objects $found] ref_name]]} {
       continue
     }
     set net [get_nets -quiet -of_objects $found]
@@ -80,11 +76,11 @@ close $listing
 
 # Slack and the worst paths
 foreach {side check} {max setup min hold} {
-  with_output_to_variable text {report_worst_slack -$side -digits 4}
+  with_output_to_variable text [list report_worst_slack -$side -digits 4]
   if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> worst]} {
     error "no $check slack: $text"
   }
-  with_output_to_variable text {report_tns -$side -digits 4}
+  with_output_to_variable text [list report_tns -$side -digits 4]
   if {![regexp {tns \S+ (-?[0-9.]+)} $text -> total]} {
     error "no $check total negative slack: $text"
   }
@@ -110,7 +106,7 @@ foreach pin_name $::env(CHECK_MACRO_CLOCK_PINS) {
   }
 }
 foreach pin $pins {
-  set master [get_property [get_property $pin instance] ref_name]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match $::env(CHECK_CLOCK_GATES) $master]} {
     continue
   }
