@@ -3,7 +3,7 @@
 -include tools/checks.mk
 
 .PHONY: checks checks-bad checks-placed-data flat-timing flat-timing-bad clock-insertion clock-insertion-bad \
-	scan-shift scan-shift-bad x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad
+	scan-shift scan-shift-edu_quad scan-shift-edu_top scan-shift-bad x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts/checks
@@ -172,11 +172,14 @@ scan_shift = mkdir -p $(2) && \
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(2)/sim.log; then \
 		tail -n 5 $(2)/sim.log; echo "scan shift of $(1) failed"; exit 1; fi
 
-scan-shift: $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
-	@echo "scan shift of $(CHECK_DATA) data, chains traced in the netlists"
-	@$(call scan_shift,edu_quad,$(CHECK_RUN_DIR)/scan/edu_quad,$(SCAN_NETLISTS_edu_quad))
-	@$(call scan_shift,edu_top,$(CHECK_RUN_DIR)/scan/edu_top,$(SCAN_NETLISTS_edu_top))
-	@echo "SCAN SHIFT PASS on both levels"
+scan-shift: scan-shift-edu_quad scan-shift-edu_top
+
+define scan_rule
+scan-shift-$(1): $(SCAN_NETLISTS_$(1))
+	@echo "scan shift of $(1) on $(CHECK_DATA) data, chains traced in the netlist"
+	@$$(call scan_shift,$(1),$(CHECK_RUN_DIR)/scan/$(1),$(SCAN_NETLISTS_$(1)))
+endef
+$(foreach level,edu_quad edu_top,$(eval $(call scan_rule,$(level))))
 
 # The check must fail when one clock gate's test enable is tied low: the chain is still
 # traced whole, but flops behind the gate lose their clock in shift
