@@ -48,6 +48,9 @@ puts $summary "propagated $::clock_tree_built"
 # Nets without parasitics
 # Tie cells drive constants and a driver without loads has no delay to time.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "no parasitic annotation report: $annotation"
+}
 set missing {}
 foreach line [split $annotation \n] {
   set pin [string trim $line]
