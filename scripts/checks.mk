@@ -58,6 +58,23 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/edu_top/report.json
 SCAN_REPORT_edu_quad ?= $(BUILD)/quad/3_place/scan_chains.rpt
 SCAN_REPORT_edu_top ?= $(BUILD)/top/3_place/scan_chains.rpt
 
+# Inputs that other rules make are followed through stamps of their content, so that a
+# check never starts a layout run, and a missing input stops the check with its name
+check_stamp = $(CHECKS_DIR)/stamps/$(subst /,_,$(1)).sha256
+check_inputs = $(foreach file,$(1),$(if $(filter $(CHECKS_DIR)/%,$(file)),$(file),$(call check_stamp,$(file))))
+
+define stamp_rule
+$(call check_stamp,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@test -s $(1) || { echo "missing input: $(1)"; exit 1; }
+	@sha256sum $(1) > $$@.new && { cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@; }
+endef
+CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST) \
+	$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
+	$(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner))) \
+	$(foreach level,quad top,$(BUILD)/$(level)/3_place/3_place.def $(BUILD)/$(level)/3_place/lefs.txt) \
+	$(BUILD)/quad/views/edu_quad_slow.lib $(TOP_PLACED_DEF)))
+
 checks: flat-timing clock-insertion scan-shift x-check ir-sum top-outline
 checks-bad: flat-timing-bad clock-insertion-bad scan-shift-bad x-check-bad ir-sum-bad top-outline-bad
 
@@ -68,8 +85,9 @@ CHECK_EXPORT_LIBS_quad := $(CHECK_LIBS_$(CHECK_SLOW))
 CHECK_EXPORT_LIBS_top := $(CHECK_LIBS_$(CHECK_SLOW)) $(BUILD)/quad/views/edu_quad_slow.lib
 
 define export_rule
-$(CHECKS_DIR)/placed/edu_$(1).v $(CHECKS_DIR)/placed/edu_$(1).spef &: $(BUILD)/$(1)/3_place/3_place.def \
-		$(BUILD)/$(1)/3_place/lefs.txt $(CHECK_SCRIPTS)/export_placed.tcl
+$(CHECKS_DIR)/placed/edu_$(1).v $(CHECKS_DIR)/placed/edu_$(1).spef &: $(CHECK_SCRIPTS)/export_placed.tcl \
+		$(call check_inputs,$(BUILD)/$(1)/3_place/3_place.def $(BUILD)/$(1)/3_place/lefs.txt \
+		$(if $(filter top,$(1)),$(BUILD)/quad/views/edu_quad_slow.lib))
 	mkdir -p $(CHECKS_DIR)/placed
 	CHECK_LEFS="$$$$(cat $(BUILD)/$(1)/3_place/lefs.txt)" CHECK_LIBS="$(CHECK_EXPORT_LIBS_$(1))" \
 	CHECK_DEF=$(BUILD)/$(1)/3_place/3_place.def CHECK_RC=$(CHECK_RC) \
@@ -97,8 +115,8 @@ flat_session = mkdir -p $(1) && \
 
 define flat_rule
 $(call flat_dir,$(1),$(2),$(3))/summary.txt: $(CHECK_SCRIPTS)/flat_timing.tcl constraints/edu_top.$(1).sdc \
-		$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
-		$(call check_spef,$(CHECK_QUAD_SPEF),$(2)) $(call check_spef,$(CHECK_TOP_SPEF),$(2))
+		$(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
+		$(call check_spef,$(CHECK_QUAD_SPEF),$(2)) $(call check_spef,$(CHECK_TOP_SPEF),$(2)))
 	rm -rf $$(@D)
 	$(call flat_session,$$(@D),constraints/edu_top.$(1).sdc,$(2),$(3),$(CHECK_QUAD_NETLIST),$(call check_spef,$(CHECK_QUAD_SPEF),$(2)))
 endef
@@ -116,7 +134,8 @@ flat-timing: $(addsuffix /summary.txt,$(FLAT_RUNS))
 
 # The check must fail on a core clock of 2 ns, and on a partition SPEF that is not there
 FLAT_BAD := $(CHECK_RUN_DIR)/bad/flat
-flat-timing-bad: $(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW)) $(call check_spef,$(CHECK_TOP_SPEF),$(CHECK_SLOW))
+flat-timing-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
+		$(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW)) $(call check_spef,$(CHECK_TOP_SPEF),$(CHECK_SLOW)))
 	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
 	sed -E 's/(create_clock -name core_clk -period) 8\.333/\1 2.0/' constraints/edu_top.func.sdc > $(FLAT_BAD)/fast_clock.sdc
 	! cmp -s constraints/edu_top.func.sdc $(FLAT_BAD)/fast_clock.sdc
@@ -142,7 +161,8 @@ clock-insertion: $(foreach corner,$(CHECK_CORNERS),$(call flat_dir,func,$(corner
 
 # The check must fail when one SRAM clock pin is cut from the tree
 INSERTION_BAD := $(CHECK_RUN_DIR)/bad/insertion
-clock-insertion-bad: $(CHECK_QUAD_NETLIST) $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner)))
+clock-insertion-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
+		$(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner))))
 	rm -rf $(INSERTION_BAD) && mkdir -p $(INSERTION_BAD)
 	$(PYTHON) $(CHECK_SCRIPTS)/break_netlist.py --netlist $(CHECK_QUAD_NETLIST) --top edu_quad \
 		--liberty $(CHECK_LIBS_$(CHECK_SLOW)) --tie-macro-clock B_CLK --output $(INSERTION_BAD)/edu_quad.v
@@ -175,7 +195,7 @@ scan_shift = mkdir -p $(2) && \
 scan-shift: scan-shift-edu_quad scan-shift-edu_top
 
 define scan_rule
-scan-shift-$(1): $(SCAN_NETLISTS_$(1))
+scan-shift-$(1): $(call check_inputs,$(SCAN_NETLISTS_$(1)))
 	@echo "scan shift of $(1) on $(CHECK_DATA) data, chains traced in the netlist"
 	@$$(call scan_shift,$(1),$(CHECK_RUN_DIR)/scan/$(1),$(SCAN_NETLISTS_$(1)))
 endef
@@ -184,7 +204,7 @@ $(foreach level,edu_quad edu_top,$(eval $(call scan_rule,$(level))))
 # The check must fail when one clock gate's test enable is tied low: the chain is still
 # traced whole, but flops behind the gate lose their clock in shift
 SCAN_BAD := $(CHECK_RUN_DIR)/bad/scan
-scan-shift-bad: $(SIM_QUAD_NETLIST)
+scan-shift-bad: $(call check_inputs,$(SIM_QUAD_NETLIST))
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
 	$(PYTHON) $(CHECK_SCRIPTS)/break_netlist.py --netlist $(SIM_QUAD_NETLIST) --top edu_quad \
 		--liberty $(CHECK_LIBS_$(CHECK_SLOW)) --close-clock-gate --output $(SCAN_BAD)/edu_quad.v
@@ -202,13 +222,13 @@ x_check = mkdir -p $(1) && \
 	if [ $$status -ne 0 ] || ! grep -q '^X CHECK PASS' $(1)/sim.log; then \
 		tail -n 5 $(1)/sim.log; echo "x check failed"; exit 1; fi
 
-x-check: $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
+x-check: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 	@echo "x check of $(CHECK_DATA) data"
 	@$(call x_check,$(CHECK_RUN_DIR)/x_check,$(SIM_TOP_NETLIST))
 
 # The check must fail when the flop behind s_axil_bvalid loses its reset
 X_BAD := $(CHECK_RUN_DIR)/bad/x_check
-x-check-bad: $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
+x-check-bad: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 	rm -rf $(X_BAD) && mkdir -p $(X_BAD)
 	$(PYTHON) $(CHECK_SCRIPTS)/break_netlist.py --netlist $(SIM_TOP_NETLIST) --other $(SIM_QUAD_NETLIST) \
 		--top edu_top --liberty $(CHECK_LIBS_$(CHECK_SLOW)) --unreset-output s_axil_bvalid --output $(X_BAD)/edu_top.v
@@ -252,7 +272,7 @@ OUTLINE_CHECK = $(PYTHON) scripts/check_floorplan.py --level top --settings flow
 	--lef-list $(BUILD)/top/3_place/lefs.txt
 OUTLINE_LINES := outline .* aspect|channel between
 
-top-outline: $(TOP_PLACED_DEF)
+top-outline: $(call check_inputs,$(TOP_PLACED_DEF))
 	mkdir -p $(CHECKS_DIR)
 	@$(OUTLINE_CHECK) --def $(TOP_PLACED_DEF) > $(CHECKS_DIR)/top_outline.txt; \
 	status=$$?; grep -E '$(OUTLINE_LINES)' $(CHECKS_DIR)/top_outline.txt; \
@@ -262,7 +282,7 @@ top-outline: $(TOP_PLACED_DEF)
 
 # The check must fail on a die stretched to 1.5:1 and on the upper partitions raised by 30 um
 OUTLINE_BAD := $(CHECKS_DIR)/bad/outline
-top-outline-bad: $(TOP_PLACED_DEF)
+top-outline-bad: $(call check_inputs,$(TOP_PLACED_DEF))
 	rm -rf $(OUTLINE_BAD) && mkdir -p $(OUTLINE_BAD)
 	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_PLACED_DEF) --aspect 1.5 --output $(OUTLINE_BAD)/wide.def
 	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_PLACED_DEF) --raise u_quad0 u_quad1 --by 30 \
@@ -274,3 +294,5 @@ top-outline-bad: $(TOP_PLACED_DEF)
 	grep -E '^FAIL +outline .* aspect' $(OUTLINE_BAD)/wide.txt
 	grep -E '^FAIL +channel between' $(OUTLINE_BAD)/channel.txt
 	@echo "floorplan check rejected the stretched die and the wide channel"
+
+$(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))

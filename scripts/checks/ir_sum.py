@@ -44,7 +44,9 @@ def main():
     for level, path in (("partition", args.partition), ("top", args.top)):
         try:
             levels[level] = rail_drops(path, args.rails)
-        except (OSError, ValueError) as error:
+        except OSError as error:
+            failures.append(f"{level} report {path} cannot be read: {error.strerror}")
+        except ValueError as error:
             failures.append(str(error))
 
     if len(levels) == 2:
