@@ -73,7 +73,7 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
 	$(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner))) \
 	$(foreach level,quad top,$(BUILD)/$(level)/3_place/3_place.def $(BUILD)/$(level)/3_place/lefs.txt) \
-	$(BUILD)/quad/views/edu_quad_slow.lib $(TOP_PLACED_DEF)))
+	$(BUILD)/quad/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF)))
 
 checks: flat-timing clock-insertion scan-shift x-check ir-sum top-outline
 checks-bad: flat-timing-bad clock-insertion-bad scan-shift-bad x-check-bad ir-sum-bad top-outline-bad
@@ -267,14 +267,14 @@ ir-sum-bad:
 	@echo "ir sum rejected a missing rail, a drop over its share and a missing report"
 
 # Top outline and channels, held by the floorplan check of the layout
-TOP_PLACED_DEF ?= $(BUILD)/top/3_place/3_place.def
+TOP_OUTLINE_DEF ?= $(if $(filter final,$(CHECK_DATA)),$(BUILD)/top/final/edu_top.def,$(BUILD)/top/3_place/3_place.def)
 OUTLINE_CHECK = $(PYTHON) scripts/check_floorplan.py --level top --settings flow/top/settings.mk \
 	--lef-list $(BUILD)/top/3_place/lefs.txt
 OUTLINE_LINES := outline .* aspect|channel between
 
-top-outline: $(call check_inputs,$(TOP_PLACED_DEF))
+top-outline: $(call check_inputs,$(TOP_OUTLINE_DEF))
 	mkdir -p $(CHECKS_DIR)
-	@$(OUTLINE_CHECK) --def $(TOP_PLACED_DEF) > $(CHECKS_DIR)/top_outline.txt; \
+	@$(OUTLINE_CHECK) --def $(TOP_OUTLINE_DEF) > $(CHECKS_DIR)/top_outline.txt; \
 	status=$$?; grep -E '$(OUTLINE_LINES)' $(CHECKS_DIR)/top_outline.txt; \
 	if [ $$(grep -cE '^ok +($(OUTLINE_LINES))' $(CHECKS_DIR)/top_outline.txt) -ne 3 ]; then \
 		echo "top outline or channels missed"; exit 1; fi; \
@@ -282,10 +282,10 @@ top-outline: $(call check_inputs,$(TOP_PLACED_DEF))
 
 # The check must fail on a die stretched to 1.5:1 and on the upper partitions raised by 30 um
 OUTLINE_BAD := $(CHECKS_DIR)/bad/outline
-top-outline-bad: $(call check_inputs,$(TOP_PLACED_DEF))
+top-outline-bad: $(call check_inputs,$(TOP_OUTLINE_DEF))
 	rm -rf $(OUTLINE_BAD) && mkdir -p $(OUTLINE_BAD)
-	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_PLACED_DEF) --aspect 1.5 --output $(OUTLINE_BAD)/wide.def
-	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_PLACED_DEF) --raise u_quad0 u_quad1 --by 30 \
+	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_OUTLINE_DEF) --aspect 1.5 --output $(OUTLINE_BAD)/wide.def
+	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_OUTLINE_DEF) --raise u_quad0 u_quad1 --by 30 \
 		--output $(OUTLINE_BAD)/channel.def
 	for broken in wide channel; do \
 		if $(OUTLINE_CHECK) --def $(OUTLINE_BAD)/$$broken.def > $(OUTLINE_BAD)/$$broken.txt; then \
