@@ -103,13 +103,17 @@ foreach {left right} [list $x0 $spine_low $spine_high $x1] {
 
 # Pins
 # Streams at the channel mouths, register port, sync, clocks and resets north
-# of the spine, test pins south of it.
+# of the spine, test pins south of it. The spine's pins keep clear of its
+# corners, where the routing grid's cells straddle the partition edges.
 set pin_sides [list \
   left [list [um $channel_low] [um $channel_high]] {s_evt_*} \
   right [list [um $channel_low] [um $channel_high]] {m_pix_*} \
-  top [list [um $spine_low] [um $spine_high]] {s_axil_* sync_* core_clk axil_clk core_rst_n axil_rst_n} \
-  bottom [list [um $spine_low] [um $spine_high]] {scan_* test_mode}]
+  top [list [expr {[um $spine_low] + $::env(SPINE_PIN_INSET)}] [expr {[um $spine_high] - $::env(SPINE_PIN_INSET)}]] \
+    {s_axil_* sync_* core_clk axil_clk core_rst_n axil_rst_n} \
+  bottom [list [expr {[um $spine_low] + $::env(SPINE_PIN_INSET)}] [expr {[um $spine_high] - $::env(SPINE_PIN_INSET)}]] \
+    {scan_* test_mode}]
 set grouped {}
+set mouth_pins {}
 set pin_report {}
 foreach {side range patterns} $pin_sides {
   set names {}
@@ -125,13 +129,41 @@ foreach {side range patterns} $pin_sides {
     }
   }
   lassign $range low high
-  set_io_pin_constraint -pin_names $names -region $side:$low-$high
+  if {$side in {left right}} {
+    dict set mouth_pins $side [lsort -dictionary $names]
+  } else {
+    set_io_pin_constraint -pin_names $names -region $side:$low-$high
+  }
   lappend grouped {*}$names
   lappend pin_report [format "%-7s %4d pins  %8.2f to %8.2f" $side [llength $names] $low $high]
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $grouped} {
     error "port [$bterm getName] belongs to no edge"
+  }
+}
+# The streams are spread evenly over the channel mouths, alternating
+# between the two layers. Left to place_pins they bunched at the channel
+# edges on every track, and global routing overflowed at the mouth.
+set pin_pitch [expr {round($::env(MOUTH_PIN_PITCH) * $dbu)}]
+set slot_low [expr {$channel_low + round($::env(MOUTH_PIN_INSET) * $dbu)}]
+set slot_low [expr {($slot_low + $pin_pitch - 1) / $pin_pitch * $pin_pitch}]
+set slot_high [expr {($channel_high - round($::env(MOUTH_PIN_INSET) * $dbu)) / $pin_pitch * $pin_pitch}]
+set slots [expr {($slot_high - $slot_low) / $pin_pitch + 1}]
+dict for {side names} $mouth_pins {
+  set per_layer [expr {([llength $names] + 1) / 2}]
+  if {$per_layer > $slots} {
+    error "[llength $names] pins need more than the $slots tracks of a layer at the $side mouth"
+  }
+  set x [expr {$side eq "left" ? 0 : $die_width}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $::env(MOUTH_PIN_LAYERS) [expr {$index % 2}]]
+    set slot [expr {$per_layer > 1 ? round(($index / 2 + 0.5 * ($index % 2)) * ($slots - 1) / double($per_layer)) : $slots / 2}]
+    set y [expr {$slot_low + $slot * $pin_pitch}]
+    place_pin -pin_name $name -layer $layer -location [list [um $x] [um $y]] \
+      -pin_size $::env(MOUTH_PIN_SIZE) -force_to_die_boundary
+    incr index
   }
 }
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks

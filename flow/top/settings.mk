@@ -15,6 +15,11 @@ CHANNEL_WIDTH = 40
 SPINE_UTILIZATION = 50
 MACRO_PLACE_HALO = 5
 PARTITION_PLACES = u_quad0 NW R0 u_quad1 NE MY u_quad2 SW MX u_quad3 SE R180
+MOUTH_PIN_LAYERS = Metal3 Metal5
+MOUTH_PIN_PITCH = 0.42
+MOUTH_PIN_INSET = 2.0
+SPINE_PIN_INSET = 10
+MOUTH_PIN_SIZE = 0.72 0.2
 
 # Power grid
 PDN_TCL = $(FLOW_DIR)/top/grid.tcl
@@ -23,7 +28,8 @@ PDN_TCL = $(FLOW_DIR)/top/grid.tcl
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = TopMetal1
 FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
-CHANNEL_ROUTING_ADJUSTMENT = 0.05
+# The event stream takes 130 of the west channel's horizontal tracks
+CHANNEL_ROUTING_ADJUSTMENT = 0.0
 PLACE_DENSITY = 0.6
 GPL_TIMING_DRIVEN = 1
 SCAN_CHAINS = core_clk 8 axil_clk 1
@@ -31,3 +37,47 @@ SCAN_PARTITION_CHAINS = u_quad0 0 u_quad0 1 u_quad1 0 u_quad1 1 u_quad2 0 u_quad
 SCAN_BAND = 20
 SCAN_NO_END = *stage1*
 MACRO_ORIENTATIONS = R0 MX MY R180
+
+# Clock tree and repair
+RC_SPREAD = 0.11
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
+BUFFER_PATTERN = sg13g2_buf_*
+PORT_BUFFER_CELL = sg13g2_buf_4
+PORT_BUFFER_REACH = 30
+PORT_BUFFER_OFFSET = 15
+PORT_BUFFER_SKIP = core_clk axil_clk scan_en
+CLOCK_GATE_CELL = sg13g2_slgcp_1
+SCAN_ENABLE_FANOUT = 8
+SCAN_ENABLE_LEAF_CELL = sg13g2_buf_2
+SCAN_ENABLE_CELL = sg13g2_buf_4
+CTS_CLUSTER_SIZE = 8
+CTS_MAX_SKEW = 0.15
+PLANNED_ARRIVAL = 4.0
+ARRIVAL_ESTIMATE_OFFSET = 0.3
+ROOT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+ROOT_DELAY_MARGIN = 0.1
+SETUP_SLACK_MARGIN = 0.3
+SLEW_MARGIN = 20
+CAP_MARGIN = 20
+HOLD_SLACK_MARGIN = 0.1
+ROUTED_SETUP_MARGIN = 0.3
+ROUTED_HOLD_MARGIN = 0.05
+
+# Routing
+ANTENNA_CELL = sg13g2_antennanp
+ANTENNA_PIN = A
+ANTENNA_RATIO_MARGIN = 10
+# The routing cells at the west mouth hold about 26 pins each, which the
+# global router charges against their own tracks. It leaves them up to 7
+# tracks over with the tracks still free, and detailed routing clears them.
+ROUTE_OVERFLOW_LIMIT = 8
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+GDS_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(SRAM_DIR)/gds/$(SRAM).gds $(BUILD)/quad/final/$(PARTITION).gds
+# The SRAM's bit-cell kit holds empty placeholder cells
+GDS_ALLOW_EMPTY = RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
