@@ -35,9 +35,11 @@ if {[info exists ::env(PORT_DIODE)]} {
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Without -allow_congestion the router stops on any overflow that is left, so
+# detailed routing only ever starts from none.
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
-stage_report global_route
+stage_report global_route [list "overflow" 0]
 
 # Repair on global routes
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
