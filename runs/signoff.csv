@@ -1,0 +1,19 @@
+name,figure,value
+edu_quad,bench_cycles,28722
+edu_quad,bench_events_per_kcycle,1000
+edu_quad,bench_max_event_lag,0
+edu_quad,bench_random_events_per_kcycle,999.5
+edu_quad,bench_steady_end_ns,209313
+edu_quad,bench_steady_start_ns,47166
+edu_quad,cell_area_um2,354341
+edu_quad,core_area_um2,1.06984e+06
+edu_quad,die_area_um2,1.75374e+06
+edu_quad,excepted_endpoints,0
+edu_quad,exceptions,4
+edu_quad,hold_slack_ns,0.056314
+edu_quad,period_ns,8.333
+edu_quad,power_mw,18.4963
+edu_quad,setup_slack_ns,0.768549
+edu_quad,synth_cells,15355
+edu_quad,timed_endpoints,15000
+edu_quad,wire_length_um,1.10833e+06
