@@ -67,24 +67,32 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers: $port_buffers inputs buffered at their pins"
 puts "  [lsort -dictionary $buffered]"
 
-# Test enable of the inferred clock gates
-# Synthesis ties their SCE low. It must follow scan_en, or shift stops the
-# clock of every register behind such a gate.
+# Test enable of the clock gates
+# Synthesis ties the test enable of the gates it infers low, and the scan
+# swap moves them to scan_en. Any gate still off the scan_en net or its
+# buffers is moved here, and its tie removed once nothing else hangs on it.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_nets [list $scan_enable]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    if {[$iterm isInputSignal] && [buffer_master [$iterm getInst]]} {
+      lappend enable_nets [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
 set tied_gates 0
 set clock_gates [lsearch -all -inline -exact -index 1 \
   [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] $::env(CLOCK_GATE_CELL)]
 foreach inst [lmap gate $clock_gates {lindex $gate 0}] {
   set enable [$inst findITerm $::env(SCAN_ENABLE_PIN)]
   set net [$enable getNet]
-  if {$net eq $scan_enable} {
+  if {$net in $enable_nets} {
     continue
   }
   $enable disconnect
   $enable connect $scan_enable
   incr tied_gates
-  # Drop the tie and its buffers once nothing else hangs on them
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [[lindex [$net getITerms] 0] getInst]
     set upstream "NULL"
     set input [$driver findITerm A]
@@ -94,12 +102,9 @@ foreach inst [lmap gate $clock_gates {lindex $gate 0}] {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     set net $upstream
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
-      break
-    }
   }
 }
-puts "Clock gates: $tied_gates test enables moved from a tie to scan_en"
+puts "Clock gates: $tied_gates test enables moved to scan_en, [llength $clock_gates] gates in all"
 
 # Scan enable tree
 # The net reached every flop through long chains of repair buffers. They are
