@@ -102,7 +102,7 @@ $(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_D
 		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
 		PICTURE_DEF=$(QUAD_DIR)/3_place/3_place.def PICTURE=$@
 
-# Views are written from an SDC without driving cells, one session a corner
+# Views are written from an SDC without driving cells, one run a corner
 $(QUAD_DIR)/views/edu_quad.views.sdc: $(QUAD_DIR)/sdc.stamp
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $@

@@ -2,7 +2,7 @@
 
 set_thread_count $::env(THREADS)
 
-# A views session has one corner, the stages from the clock tree on time
+# A views run loads one corner, and the stages from the clock tree on time
 # setup at the slow corner and hold at the fast one together.
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corners $::env(CORNER)

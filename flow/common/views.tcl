@@ -1,7 +1,7 @@
-# Partition views for the top, one corner a session
+# Partition views for the top, one corner a run
 
 # With several corners loaded the fast view takes the slow clock-to-output
-# and hides hold misses at the top, so each corner gets its own session.
+# and hides hold misses at the top, so each corner gets its own run.
 source $::env(FLOW_DIR)/common/load.tcl
 set routed [expr {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)}]
 if {$routed} {
