@@ -165,9 +165,9 @@ while {[llength $level_items] > 1} {
   set index 0
   set groups [expr {[llength $level_items] > $fanout ? [split_by_place $level_items $fanout] : [list $level_items]}]
   foreach group $groups {
-    set name scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    # Instance and net names differ, or the netlist declares one name twice
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] scan_enable_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_net_${level}_$index]
     [$buffer findITerm X] connect $net
     lappend tree_cells $buffer
     set sum_x 0

@@ -122,7 +122,7 @@ proc delay_root {clock target} {
   while {[mean_arrival $clock] < $target - $::env(ROOT_DELAY_MARGIN) && [llength $cells] > 0 && $count < 16} {
     set delay [insert_buffer -net [[$pin getNet] getName] -buffer_cell [lindex $cells 0] \
       -location [core_spot [$box xMin] [$box yMin]] \
-      -buffer_name ${clock}_delay_ -net_name ${clock}_delay_]
+      -buffer_name ${clock}_delay_ -net_name ${clock}_delayed_]
     detailed_placement
     estimate_parasitics -placement
     if {[mean_arrival $clock] > $target + $::env(ROOT_DELAY_MARGIN)} {
