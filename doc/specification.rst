@@ -3,7 +3,7 @@ Twinberry-EDU specification
 ===========================
 
 Twinberry-EDU is the event deconvolution unit (EDU) of the multi-beam SEM
-readout, ported from sky130 to IHP SG13G2 and closed at 120 MHz. Every
+readout, ported from sky130 to IHP SG13G2 for a 120 MHz core clock. Every
 detector event names a hit element of the 8x8 array and carries the nine
 pulse amplitudes around it. The block decides which two of five candidate
 beams most likely produced the event, splits one count between them and adds
@@ -13,8 +13,8 @@ clock-gate wrappers differ between them.
 
 The ports, registers and their behaviour are fixed in *Twinberry-EDU
 interface*, and this page refers to its sections rather than repeating its
-tables. Figures marked as estimates are first estimates that synthesis,
-placement or a bench run will replace.
+tables. A measured figure names the run or document that made it, and every
+other figure is marked as an estimate.
 
 Levels and names
 ================
@@ -62,7 +62,7 @@ The design has three parameters that this page refers to.
      - 3 (legal 2 to 5)
      - products per candidate per cycle in the scorer
    * - ``SYNC_LATENCY`` (L)
-     - set by the RTL's sync path (3 in the examples below)
+     - 1 (one pin register)
      - cycles from the sync pins to the tracker
    * - ``CLOSE_DELAY``
      - 256
@@ -71,15 +71,15 @@ The design has three parameters that this page refers to.
 Data flow and pipeline
 ======================
 
-An event is registered at the west port, and the tracker gives it a line
-half and a pixel from its timestamp. The router pushes it into the event
-FIFO of the quadrant that owns the hit element. That quadrant's partition
-scores the five candidates, keeps the best two and weights them, and sends
-each of the two updates either to one of its own banks or, through the
-crossbar in the top, to the neighbouring quadrant that owns the beam. Each
-bank does one read-modify-write a cycle. When a line closes, the drain reads
-and clears its half in all 16 banks, and the top merges the partitions'
-beats onto the east stream.
+An event is registered at the west port and passes one alignment register,
+and the tracker then gives it a line half and a pixel from its timestamp.
+The ingress pushes it into the event FIFO of the quadrant that owns the hit
+element. That quadrant's partition scores the five candidates, keeps the
+best two and weights them, and sends each of the two updates either to one
+of its own banks or, through the crossbar in the top, to the neighbouring
+quadrant that owns the beam. Each bank does one read-modify-write a cycle.
+When a line closes, the drain reads and clears its half in all 16 banks, and
+the top merges the partitions' beats onto the east stream.
 
 A partition takes one event every ceil(9/P) cycles and the port takes at
 most one a cycle, so the block rate with quadrants in rotation is
@@ -110,62 +110,142 @@ min(1, 4/ceil(9/P)) events a cycle.
      - 1
 
 P = 2 cannot meet the sustained rate of 990 events per 1,000 cycles that the
-workload run is held to, so trial synthesis may choose only 3 or 5. P = 4
-costs five more multipliers than P = 3 and buys nothing, because nine
-products still take three passes.
+workload run is held to. P = 4 costs five more multipliers than P = 3 and
+buys nothing, because nine products still take three passes. The design is
+built with P = 3, and the choice is made from the cell counts under Size.
+
+.. list-table:: Measured rate, P = 3
+   :header-rows: 1
+
+   * - Bench run
+     - Quadrants
+     - Events per 1,000 cycles
+   * - ``workload``
+     - in rotation
+     - 1000.0
+   * - ``random_quadrants``
+     - uniformly random
+     - 999.5
+
+Both figures are from the testbench at commit 05d7053 (*Top-level
+testbench*, section Building and running).
 
 Latency
 -------
 
-From acceptance at ``s_evt`` to the bank write, with no contention and
-P = 3, an event's remote update takes 17 cycles. The budget is 20.
+The tracker closes every line a fixed time after its last pixel (see Line
+close under bank contention), so the time from acceptance to the bank write
+must be bounded. The bound is 20 cycles without contention. The table counts
+clock edges after the edge that accepts the event at ``s_evt``, for the best
+update of an event whose beam lies in another quadrant, at P = 3.
 
-.. list-table::
+.. list-table:: Built pipeline, acceptance to bank write
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - port register, tracker and FIFO write
+     - Edge
+   * - port register (the accepting edge)
+     - 0
+     - 0
+   * - alignment register
+     - 1
+     - 1
+   * - line lookup register
+     - 1
      - 2
-   * - FIFO read to the partition's input register
-     - 2
-   * - three scoring passes and the final sum
-     - 4
-   * - best two, weight lookup, update register
-     - 2
-   * - crossbar (source output register, top register, destination input
-       register), remote beams only
+   * - event FIFO write
+     - 1
      - 3
-   * - bank queue and read issue
+   * - FIFO output register, driving ``evt``
      - 1
-   * - SRAM read, data registered at the macro's pin edge
+     - 4
+   * - partition input register
      - 1
+     - 5
+   * - three product passes
+     - 3
+     - 8
+   * - final sum
+     - 1
+     - 9
+   * - selector (compare, difference, weight lookup into the update
+       register)
+     - 3
+     - 12
+   * - remote output register, driving ``xo``
+     - 1
+     - 13
+   * - crossbar register in the top, driving ``xi``
+     - 1
+     - 14
+   * - destination input register
+     - 1
+     - 15
+   * - bank queue and read issue, address sampled by the SRAM
+     - 1
+     - 16
+   * - read data registered at the macro's pin edge
+     - 1
+     - 17
    * - forward, add and write
      - 1
-   * - spare register stage inside the partition
-     - 1
-   * - total
+     - 18
+
+A local update skips the three crossbar rows. The router sends the two
+updates of an event one after the other, so the second is written one cycle
+after the best.
+
+.. list-table:: Acceptance to bank write, no contention
+   :header-rows: 1
+
+   * - Update
+     - Local beam
+     - Remote beam
+   * - best
+     - 15
+     - 18
+   * - second
+     - 16
+     - 19
+   * - plan
+     - 14
      - 17
 
-A local update skips the crossbar and takes 14 cycles. P = 2 would add two
-scoring passes and P = 5 removes one. The latency matters because the
-tracker closes every line a fixed time after its last pixel (see Line close
-under bank contention).
+The plan counted 4 cycles to the partition's input register and two for
+the selector, and held one cycle spare. The built ingress takes 5, because
+the alignment register lets a sync pulse reach the tracker's state before
+any event stamped at or after it is looked up (see Tracker). The selector
+takes 3 and uses the spare. The worst case, the second update of a remote
+event, is written 19 cycles after acceptance, inside the bound of 20.
+
+RTL assertions pin each segment with every stage empty. The ingress holds an
+event 5 cycles from acceptance to the partition's input register. Inside the
+partition the best update is written 10 cycles after the input register and
+the second 11, an update reaches the ``xo`` register one cycle after the
+update register, and an update from ``xi`` is written 3 cycles after the
+destination's input register. The crossbar moves an update from ``xo`` to
+``xi`` in one cycle. The assertions hold in every run of the testbench.
+P = 2 would add two product passes and P = 5 would remove one.
 
 Event FIFOs
 -----------
 
-There is one FIFO per quadrant, 8 entries deep. An entry holds the element
-(6 bits), the amplitudes (90), the pixel (7) and the half (1), 104 bits in
-all. The port lowers ``s_evt_tready`` only when the event at its head is for
-a quadrant whose FIFO is full, so that event blocks the ones behind it.
+There is one FIFO per quadrant, 8 entries deep, with a registered output
+stage towards the partition. An entry holds the element (6 bits), the
+amplitudes (90), the pixel (7) and the half (1), 104 bits in all, so the four
+FIFOs store 4 x 8 x 104 = 3,328 bits. Each entry has its own clock gate,
+opened only in the cycle that writes it. The ingress stalls only when the
+event in its lookup register is for a quadrant whose FIFO is full, so that
+event blocks the ones behind it.
 
 With quadrants in rotation each FIFO receives an event every 4 cycles and is
 served every 3, so it never fills and the stream takes one event a cycle.
 With uniformly random quadrants a queue model of this head-of-line stall
-gives about 0.999 events a cycle at depth 8 and 0.977 at depth 4 (estimates,
-measured by the ``random_quadrants`` bench run). The depth of 4 in the first
-plan lost about 2% of the cycles (*Twinberry-EDU design review*, row R3).
+gave about 0.999 events a cycle at depth 8 and 0.977 at depth 4 (estimates).
+The ``random_quadrants`` bench run measures 999.5 events per 1,000 cycles at
+depth 8. The depth of 4 in the first plan lost about 2% of the cycles
+(*Twinberry-EDU design review*, row R3).
 
 Scorer
 ------
@@ -205,7 +285,8 @@ Each partition has four banks, each a 512x32 two-port SRAM behind the
 holds two 16-bit pixels, selected by ``pixel[0]``, at word address
 {half, beam in bank[1:0], pixel[6:1]}, which is 1 + 2 + 6 = 9 bits for
 512 words. So each bank holds both lines of its four beams. Counts saturate
-at 0xFFFF.
+at 0xFFFF, and the interface page (section Bank access rules) says which
+updates ``SATURATED`` counts.
 
 The read-modify-write takes one update a cycle. The read address is sampled
 at edge E, the read data is registered in flops at the macro's pin edge at
@@ -285,9 +366,9 @@ a bank's slots. One slot in four keeps the stream at full rate with margin,
 and updates keep at least three slots in four.
 
 A drain read must not meet the write of an update for the half that has
-just closed. The drain reader therefore starts a bank's reads only once the
-updates that bank accepted before the close have been written, which is at
-most two cycles after ``line_open`` falls. The drain clears each word on
+just closed. An update that passed its open check is written two cycles
+later, so the drain reader starts a bank's reads only once the half has been
+closed at the partition for three cycles. The drain clears each word on
 port B after reading it, so the half starts its next line at zero.
 
 Tracker
@@ -301,7 +382,9 @@ at pin time T - L, and that is the line start the tracker records. An
 event's pixel is (timestamp - start) >> DWELL_SHIFT, and each line keeps the
 ``dwell_shift`` that was set when it opened.
 
-For example, take L = 3 and DWELL_SHIFT 5 (32 cycles a pixel).
+The built design registers the sync pins once, so L = 1. The rule holds for
+any L, and the example below uses L = 3 to keep the correction visible. Take
+DWELL_SHIFT 5 (32 cycles a pixel).
 
 .. list-table::
    :header-rows: 1
@@ -327,13 +410,23 @@ runs from 5064 to 5095, a timestamp of 5096 or of 999 is outside the line,
 and the line closes at pin time 1000 + 4,096 + 256 = 5,352. Had the tracker
 recorded the time base as it stood (1003), events stamped 1000 to 1002
 would be dropped and every pixel boundary would sit three cycles late
-(design review, row S1).
+(design review, row S1). With the built L = 1 the same line arrives at
+tracker cycle 1001 and is recorded with start 1001 - 1 = 1000.
+
+A sync pulse and an event of the same pin cycle must be seen in that order,
+or an event stamped in a line's first cycle could miss the line. The sync
+pins are registered once, and the tracker's state changes on the edge after
+that. An event of the same pin cycle is taken into the port register on the
+first of these edges and into the alignment register on the second, and is
+looked up only after both. So every pulse is in the tracker's state before
+any event stamped at or after it is looked up.
 
 The half toggles at every ``sync_line`` and ``sync_frame`` never clears it,
 so a frame with an odd line count cannot reopen a half that is still open or
-draining (design review, row R1). The remaining rules (both pulses in one
-cycle, a second ``sync_frame``, a line before the first frame) are in the
-interface page, section Sync inputs.
+draining (design review, row R1). The remaining rules are in the interface
+page, section Sync inputs. They cover both pulses in one cycle, a second
+``sync_frame``, a line before the first frame, the half that the first line
+after a core reset uses (half 0) and what ``LINE`` counts.
 
 Drain
 -----
@@ -343,8 +436,9 @@ counter. The top then pulses ``drn_start`` to all four partitions, each of
 which sends its 512 beats in the beat order of the interface page, section
 Drain stream output. The merger takes beats from the quadrants in rotation,
 and each partition visits its banks in rotation, so 2,048 beats leave at one
-a cycle while ``m_pix_tready`` is high. A half reopens for updates only
-after every partition has pulsed ``drn_done``.
+a cycle while ``m_pix_tready`` is high. The tracker counts a half as drained
+once every partition has pulsed ``drn_done`` and the line's last beat has
+left the port, and only then can the half reopen for updates.
 
 The shortest line, at DWELL_SHIFT 5, lasts 128 x 32 = 4,096 cycles. With
 back-to-back lines, line n closes 4,096 + 256 cycles after its start and its
@@ -358,7 +452,7 @@ half reopens for line n+2 at 8,192 cycles.
    * - from line n's close to line n+2's start, 8,192 - 4,096 - 256
      - 3,840
    * - close to ``drn_start`` and merger pipeline (estimate)
-     - about 10
+     - about 12
    * - left for the drain
      - about 3,830
    * - needed at one beat a cycle
@@ -431,9 +525,10 @@ belongs to the previous frame.
      - line B, pixel 0
 
 The rule is exact while every frame lasts longer than the longest delay from
-timestamp to tracker, which is the 16-cycle front-end allowance, a port stall
-of up to 6 cycles and the port register, about 24 cycles. Any frame that
-holds a whole line lasts at least 4,096 cycles.
+timestamp to tracker. That delay is the 16-cycle front-end allowance, a port
+stall of up to 6 cycles and the port and alignment registers, about 24
+cycles in all. Any frame that holds a whole line lasts at least 4,096
+cycles.
 
 Line close under bank contention
 --------------------------------
@@ -467,13 +562,14 @@ the FIFO wait.
    * - port stall and FIFO wait, 8 events at 5.3 cycles (24 without
        contention)
      - 43
-   * - pipeline, acceptance to bank write
-     - 17
+   * - pipeline, acceptance to bank write (second update of a remote
+       event, built)
+     - 19
    * - total
-     - about 76
+     - about 78
 
 The first plan's 64 cycles is too short (design review, row S2). We set
-``CLOSE_DELAY`` to 256, which leaves 180 cycles for the events held in the
+``CLOSE_DELAY`` to 256, which leaves 178 cycles for the events held in the
 scorer, selector, crossbar and bank queues ahead of the last event and for
 the crossbar's round robin. Each of those costs at most 1.3 cycles an update
 at the slow bank. The price is 192 cycles of the drain window at the
@@ -483,12 +579,17 @@ Overrun
 -------
 
 A line overruns when ``sync_line`` reopens a half whose previous line is
-still draining. The old line drains to its end, ``OVERRUNS`` counts it, and
-events for the new line are dropped and counted until the drain has
-finished. With ``m_pix_tready`` high this cannot happen at any DWELL_SHIFT
-from 5 to 12 (design review, row R2). It needs the frame-output neighbour
-to hold ``m_pix_tready`` low for more than about 1,780 cycles of a
-3,830-cycle window at the shortest line.
+still open, waiting to drain or draining. ``OVERRUNS`` counts it, an old
+line that is still open closes at once, the old line drains to its end, and
+events for the new line are dropped and counted until that drain has
+finished (interface page, section Sync inputs).
+
+With lines of normal length and ``m_pix_tready`` high this cannot happen at
+any DWELL_SHIFT from 5 to 12 (design review, row R2). It needs either the
+frame-output neighbour to hold ``m_pix_tready`` low for more than about
+1,780 cycles of a 3,830-cycle window at the shortest line, or a
+``sync_line`` that comes so early that the line two back in the same half
+has not yet closed.
 
 Resets
 ------
@@ -559,18 +660,22 @@ ours, and a budget counted from our own mean arrival would hide this
   register.
 * Every output gets a minimum delay of minus that difference, -1.1 ns. The
   neighbour samples 1.1 ns after our edge, so each output path must take at
-  least that long to hold. About 75 ``core_clk`` outputs and 40 register-port
-  outputs get delay cells for it (estimate).
-* Input minimum delays and output maximum delays stay at the budgets, since
-  the later neighbour clock only helps them.
+  least that long to hold. The 75 ``core_clk`` outputs and 41 register-port
+  outputs can need delay cells for it (estimate).
+* Input minimum delays stay at 0 ns and output maximum delays at the
+  budgets, since the later neighbour clock only helps them.
 
 The requirements give no insertion for the scan controller that drives the
 sync inputs or for the AXI4-Lite master. We take both at 5.1 ns as well,
-which is the pessimistic choice for setup and for hold. The constraints
-carry the difference as 5.1 ns less the planned 4.0 ns. If the tree comes
-out shorter than planned, the constant is raised to the measured
-difference, and it is kept at every corner, where the fast corner's shorter
-trees make it pessimistic.
+which is the pessimistic choice for setup and for hold.
+
+The constraints compute the difference from the block's own tree. Before
+the clock tree is built they use the planned mean arrival of 4.0 ns, which
+gives 1.1 ns. Once the tree exists, timing at the slow corner uses 5.1 ns
+less the mean arrival measured there, since 5.1 ns is itself a slow-corner
+figure. Every other corner keeps the planned 4.0 ns, which is pessimistic
+at the fast corner, where our tree is shorter. No recorded run has built
+the top's clock tree yet, so no measured arrival is given here.
 
 Clock tree
 ----------
@@ -578,8 +683,9 @@ Clock tree
 The ``core_clk`` trunk runs down the spine from the north pin to the die
 centre and branches to the four partition clock pins, which sit in the pin
 clusters near the centre, and to the top's own logic. The kit's fanout limit
-of 8 binds clock nets too. A partition has about 2,500 flops (estimate),
-which takes four levels of buffers below its clock pin.
+of 8 binds clock nets too. A partition has 3,001 flops before scan
+(*Twinberry-EDU size table*), which takes four levels of buffers below its
+clock pin, since three levels reach only 8^3 = 512 sinks.
 
 The SRAM read path is the tightest in the design. Each SRAM's two clock pins
 and its 32 read-data flops, spread over 650 um of pin edge, are 34 loads, so
@@ -610,32 +716,109 @@ about 50 um of the pin, whose load limit is 64 fF. The SRAM inputs need up to
 about 1.0 ns of hold at the slow corner, so hold buffers on them are
 expected.
 
+At placement, with ideal clocks, the read of bank 0 into its read-data
+flops had +0.847 ns of setup slack (trial placement run). In the first
+routed partition each SRAM's 34 loads hang on five leaves of 6 or 7 loads,
+and the read-data flops are clocked 0.12 ns before their SRAM, 0.02 ns more
+than the budget's leaf skew (partition route run). The partition's setup
+slack at the slow corner was +0.769 ns in that run, so the read path holds,
+but the skew figure stands against the budget until it is brought within
+0.1 ns or the budget is rederived.
+
+The partition's tree in that run has 0.93 to 1.12 ns of latency from its
+clock pin, against the 2.5 ns planned. The top's tree is balanced to the
+latency that the partition views give, so the block's mean arrival, and with
+it the neighbour difference, is known only after the top's tree is built.
+
 Floorplan
 =========
 
-All sizes in this section are first estimates. Trial synthesis replaces
-them, and the floorplan scripts derive every figure from the netlist and the
-macro LEF by query.
+The floorplan scripts derive every figure below from the synthesized
+netlist and the macro LEF by query. The figures are those of the first full
+floorplan and placement of both levels (trial placement run), with
+``SCORER_PRODUCTS`` = 3.
 
 Partition
 ---------
 
-A partition is about 17,000 instances, roughly 300,000 um2 of cells. The
-SRAM is 685.5 x 219.8 um (150,650 um2). At 53% utilization, counted as
-(cells + macros) / core area:
+The SRAM is 685.5 x 219.8 um (150,650 um2). Two macros stand side by side on
+the north edge in R0 and two on the south edge in MX, so all four pin edges
+face a central band. The width is two macros with a 30 um channel between
+them, 1,401.12 um. The height brings cells and macros to 53% utilization,
+counted as (cells + macros) / core area, with every flop counted at the area
+of its scan twin:
 
-  (300,000 + 4 x 150,650) / 0.53 = 1.70 mm2, for example 1,420 x 1,200 um.
+  (315,332 + 602,601) / 0.53 / 1,401.12 = 1,236 um, rounded up to 328 rows
+  of 3.78 um = 1,239.84 um.
 
-Two macros stand side by side on the north edge in R0 and two on the south
-edge in MX, so all four pin edges face a central band. Two macros take
-1,371 um of the 1,420 um width, and the band is 1,200 - 2 x 220 = 760 um,
-about 700 um once the halos are taken off. The SRAMs' Metal4 supply stripes
-are crossed by the partition's Metal5 straps.
+.. list-table:: Partition outline
+   :header-rows: 1
 
-The partition's pins are on its east edge, in the band, clustered at its
-south end. The ports of the interface page, section Partition interface,
-add up to 312 pins. On Metal3 and Metal5 at 0.48 um pitch that is about
-75 um of edge, and the cluster is given about 150 um.
+   * - Item
+     - Plan (estimate)
+     - Built
+   * - core
+     - 1,420 x 1,200 um
+     - 1,401.12 x 1,239.84 um
+   * - cells with scan flops
+     - 300,000 um2
+     - 315,332 um2
+   * - utilization at floorplan
+     - 53%
+     - 52.8%
+   * - utilization after placement
+     -
+     - 54.0%
+   * - utilization after routing (partition route run)
+     -
+     - 55.0%
+   * - band between the macro halos (15 um)
+     - about 700 um
+     - 770 um
+
+Placement adds repair buffers, which brings utilization to 54.0% at
+18,157 instances. The SRAMs' Metal4 supply stripes are crossed by the
+partition's Metal5 straps.
+
+The partition's 312 pins are on its east edge, on Metal3 at 1.26 um pitch,
+in the band from 10 um above its south end up. Each interface is one group,
+with 6 um between groups, so the pins take 447 um of the 770 um band.
+
+.. list-table:: Partition pin groups, east edge
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - From (um)
+     - To (um)
+   * - event in
+     - 106
+     - 248.55
+     - 384.63
+   * - remote update out
+     - 21
+     - 390.63
+     - 419.61
+   * - remote update in
+     - 19
+     - 425.61
+     - 452.07
+   * - drain and ``line_open``
+     - 75
+     - 458.07
+     - 555.09
+   * - config
+     - 74
+     - 561.09
+     - 656.85
+   * - status and ``init_done``
+     - 7
+     - 662.85
+     - 674.19
+   * - clock, reset, test, ``quad_id``
+     - 10
+     - 680.19
+     - 695.31
 
 Inside, the input register and scorer sit by the pins, the selector and
 update router in the middle of the band, each bank's read-modify-write logic
@@ -645,9 +828,8 @@ pins.
 Top
 ---
 
-The die is 2 x 1,420 + 330 = 3,170 um wide and 2 x 1,200 + 40 = 2,440 um
-tall, 1.30:1. The partitions sit in a 2 x 2 grid, so that all four pin
-clusters face the die centre.
+The partitions sit in a 2 x 2 grid, mirrored so that all four pin clusters
+face the die centre.
 
 .. list-table::
    :header-rows: 1
@@ -673,17 +855,46 @@ clusters face the die centre.
      - SE
      - R180
 
-A vertical spine 330 um wide between the partition columns holds the top's
-logic. From north to south it holds the AXI4-Lite slave and register file,
-the sync registers and tracker, and at mid-height the event FIFOs, router,
-crossbar and drain merger. The spine is 0.81 mm2 for the top's 12,000
-instances (about 210,000 um2), about 26% utilization, which leaves room for
-the 1,250 partition nets that converge on it.
+With its margins a partition is 1,405.92 x 1,247.40 um. The channel between
+the upper and lower partitions is 40 um rounded down to whole rows, which
+gives 37.80 um, so the core is 2 x 1,247.40 + 37.80 = 2,532.60 um tall and
+the die 2,540.16 um. The spine between the partition columns takes the width
+that brings the die to 1.30:1, which is 485.76 um, and the die is
+3,302.40 um wide.
 
-The horizontal gaps between the upper and lower partitions are 40 um plain
-channels. The west one carries the event stream from its pins at the channel
-mouth straight to the spine, and the east one carries the drain stream to
-its pins. Each holds only the port buffers at its mouth.
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Item
+     - Plan (estimate)
+     - Built
+   * - die
+     - 3,170 x 2,440 um
+     - 3,302.40 x 2,540.16 um
+   * - aspect
+     - 1.30:1
+     - 1.30:1
+   * - spine
+     - 330 um
+     - 485.76 um
+   * - channels
+     - 40 um
+     - 37.80 um
+
+The spine came out 486 um wide, not 330 um. The partition is squarer than
+the plan's estimate (1,406 x 1,247 um against 1,420 x 1,200 um), so the die
+is taller, and holding the aspect ratio makes it wider too. The top's own
+cells would need only 384 um at the spine's 50% utilization. The spine is
+1.23 mm2 for 486,286 um2 of the top's cells with scan flops, about 40%
+utilization, which leaves room for the 1,250 partition nets that converge
+on it. From north to south it holds the AXI4-Lite slave and register file,
+the sync registers and tracker, and at mid-height the event ingress with
+its FIFOs, the crossbar and the drain merger.
+
+The channels are plain. Soft blockages keep the placer out of them, so each
+holds only the port buffers at its mouth. The west one carries the event
+stream from its pins at the channel mouth straight to the spine, and the
+east one carries the drain stream to its pins.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -695,25 +906,30 @@ its pins. Each holds only the port buffers at its mouth.
    * - west, channel mouth
      - event stream
      - 130
-     - 166 tracks on Metal3 and Metal5
+     - 37.80 um, Metal3 and Metal5
    * - east, channel mouth
      - drain stream
      - 75
-     - 166 tracks on Metal3 and Metal5
+     - 37.80 um, Metal3 and Metal5
    * - north, spine
      - register port, sync, clocks and resets
      - 112
-     - 330 um
+     - 466 um (10 um clear of each spine corner)
    * - south, spine
      - test
      - 20
-     - 330 um
+     - 466 um
 
-The channel is the tight spot (design review, row R10). The 130 event nets
-take 130 of its 166 horizontal tracks (40 um at 0.48 um pitch on two
-layers). The kit's usual derating would leave 111, so the router's capacity
-in both channels is not derated (a region adjustment near zero), and the
-top's global routing is checked for overflow in those channels first.
+The channel is the tight spot (design review, row R10). At the flow's
+horizontal track pitch of 0.42 um, the 37.80 um channel has 90 tracks on
+Metal3 and 90 on Metal5, 180 in all, and the 130 event nets take 65 on
+each. The mouth pins alternate between the two layers and are spread evenly
+over about 80 slots a layer, 2 um clear of the partition edges. Left to the
+pin placer they bunched at the channel's edges. The kit's usual derating
+would leave too few tracks, so the router's capacity is not derated in
+either channel (a region adjustment of 0), and the top's global routing is
+checked for overflow in those channels first. The trial placement placed
+no port buffers at the west mouth yet, and no run has routed the top.
 
 Power grid and IR drop
 ======================
@@ -732,8 +948,94 @@ rail. The 3% static limit per rail is therefore split as 1.2% in the top and
 the larger share because its current flows through the thin Metal1 rails
 and Metal5 straps, while the top carries it on TopMetal2.
 
-Partition port budgets
-======================
+Port budgets
+============
+
+Top ports
+---------
+
+The top's budgets are the requirements' figures, counted from the mean
+clock arrival at the registers, with the neighbour insertion difference of
+Clocks and insertion added where it applies. Minimum input delays are 0 ns.
+
+.. list-table:: Top, functional mode (ns)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input maximum
+     - Output maximum
+     - Output minimum
+   * - event stream
+     - ``core_clk``
+     - 3.3 + difference
+     - 3.3
+     - minus difference
+   * - drain stream
+     - ``core_clk``
+     - 3.75 + difference
+     - 3.75
+     - minus difference
+   * - scan sync
+     - ``core_clk``
+     - 4.6 + difference
+     -
+     -
+   * - register port
+     - ``axil_clk``
+     - 8.3 + difference
+     - 8.3
+     - minus difference
+   * - scan chains 0 to 7
+     - ``core_clk``
+     - 3.333
+     - 3.333
+     - 0
+   * - scan chain 8
+     - ``axil_clk``
+     - 6.666
+     - 6.666
+     - 0
+
+Nothing samples the scan pins in functional mode. They get 40% of their
+clock's period, the share that shift mode gives the outside, so that no path
+through them goes untimed.
+
+In shift mode both clocks run at 40 ns and the tester drives and samples
+every port, resets included. Each port gets 16 ns outside, 40% of the
+period, which covers the scan controller's clock to output or setup and a
+wire of a few millimetres across the die. That leaves 24 ns for the route
+from a south pin to the first or last flop of a chain anywhere in a
+partition.
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Constraint
+     - Reason
+   * - between ``core_clk`` and ``axil_clk``, both ways, both modes
+     - maximum delay 8.333 ns, clock latency ignored
+     - the request and acknowledge each pass two flops, and the address,
+       data and read result are held while they cross, so one core period
+       lets every held word settle before the synchronized handshake reads
+       it
+   * - between ``core_clk`` and ``axil_clk``, both ways, both modes
+     - no hold check
+     - the clocks are asynchronous and the synchronizers cover the crossing
+   * - from ``core_rst_n`` and ``axil_rst_n``, functional mode
+     - maximum delay 8.333 ns, clock latency ignored
+     - bounds the wire from each pin to its synchronizer and test bypass
+   * - from ``core_rst_n`` and ``axil_rst_n``, functional mode
+     - no hold check
+     - release passes the synchronizer, whose first stage may go
+       metastable
+
+Partition ports
+---------------
 
 Every partition port is registered next to its pin inside the partition,
 and the top registers the other end too, so every path across the boundary
@@ -748,66 +1050,135 @@ same plus up to about 700 um of buffered wire in the spine, about 2 ns
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Share of the 8.333 ns period
-     - Partition constraint
-   * - partition, pin to register and register to pin
+   * - Ports
+     - Inside the partition
+     - Partition constraint (outside)
+   * - every port but ``rst_n``, functional mode
      - 2.5 ns
      - input and output delay 5.833 ns maximum, 0 ns minimum
-   * - top, register and wire to the partition pin
-     - 5.833 ns less the 0.25 ns uncertainty
-     -
+   * - ``rst_n``, functional mode
+     - 4.333 ns
+     - input delay 4.0 ns maximum, 0 ns minimum
+   * - every port, shift mode
+     - 12 ns
+     - input and output delay 28 ns maximum (70% of 40 ns), 0 ns minimum
+
+The synchronized reset fans out through a tree on each side of the
+boundary, so it splits the period about evenly instead of taking the 2.5 ns
+share. In shift mode the top keeps the same 70% share as in functional mode.
+The partition's scan pins connect to the top's chain segments like any
+other boundary path and have the same budgets in both modes.
 
 Hold across the boundary depends on the skew between a top register and a
 partition register, up to 0.7 ns, which the partition's own views cannot
 see. It is closed in flat timing of the top with the partitions' parasitics.
 These budgets are the project's own and are not locked.
 
-Size plan
-=========
+Size
+====
 
-.. list-table:: First estimates
+The counts below are cells of the IHP synthesis before scan, clock tree,
+hold buffers and repair, which layout adds. The figures at
+``SCORER_PRODUCTS`` = 3 are those of *Twinberry-EDU size table*, and the
+table there splits them by instance.
+
+Choice of P
+-----------
+
+The partition was synthesized at every legal P with the size table's script
+and constraints. The plan sized the partition at 17,000 instances and asked
+for the P that comes nearest.
+
+.. list-table:: Partition cells by ``SCORER_PRODUCTS``
+   :header-rows: 1
+
+   * - P
+     - Partition cells
+     - Block rate, events a cycle
+   * - 2
+     - 13,084
+     - 0.8
+   * - 3
+     - 15,359
+     - 1
+   * - 4
+     - 17,347
+     - 1
+   * - 5
+     - 19,651
+     - 1
+
+P = 4 is nearest 17,000 by count, but it adds five multipliers that buy no
+rate, because nine products still take three passes. P = 2 cannot meet the
+rate. So P stays at 3, and the plan's partition size is corrected to the
+15,359 cells that this gives, never padded towards 17,000.
+
+Plan against synthesis
+----------------------
+
+.. list-table:: Cells, plan (estimate) against synthesis at P = 3
    :header-rows: 1
 
    * - Unit
-     - Instances
-   * - partition: scorer (15 products at P = 3, sums)
+     - Plan
+     - Synthesis
+   * - partition: scorer (15 products, sums)
      - 6,500
+     - 7,633
    * - partition: templates, weight table, config bus
      - 1,800
+     - 997
    * - partition: selector and update router
      - 900
-   * - partition: four bank read-modify-write units
+     - 1,258
+   * - partition: four banks with their update queues
      - 4,400
+     - 2,291
    * - partition: drain reader
      - 1,200
-   * - partition: boundary registers, status, tree and buffers
+     - 771
+   * - partition: boundary buffers, status and own cells
      - 2,200
+     - 2,409
    * - partition total
      - 17,000
-   * - top: port registers, router and event FIFOs
+     - 15,359
+   * - top: event ingress (port and alignment registers, lookup, four
+       FIFOs)
      - 3,500
+     - 10,713
    * - top: tracker
      - 700
+     - 828
    * - top: crossbar
      - 900
+     - 682
    * - top: drain merger and stream master
      - 1,500
+     - 3,102
    * - top: AXI4-Lite slave, crossing, register file, counters
      - 3,500
-   * - top: resets, test, port buffers, tree and buffers
+     - 2,230
+   * - top: reset synchronizers and own cells
      - 1,900
-   * - top total, own instances
+     - 246
+   * - top total, own cells
      - 12,000
+     - 17,801
+   * - block, four partitions and the top
+     - 80,000
+     - 79,237
 
-The block is about 4 x 17,000 + 12,000 = 80,000 instances with 16 macros.
-One figure looks low already. The four FIFOs hold 4 x 8 x 104 = 3,328 bits,
-which is close to the whole 3,500 of their row before any read multiplexer,
-so that row may grow by about half. The first synthesis counts every unit, P is
-then set to come nearest these totals, and where the design is still off
-them the plan's size is corrected, never padded or cut.
+The top's own logic is 17,801 cells against the plan's 12,000, and almost
+all of the difference is the event ingress. Its four FIFOs store 3,328 bits,
+which alone nearly fill the 3,500 cells that the plan gave the whole row,
+before any clock gate, output register or read multiplexer. The plan's
+figure for the top is corrected to 17,801 cells. The top's tree and port
+buffers, which the plan counted in its last row, are added in layout.
 
-The counts from synthesis are given in *Twinberry-EDU size table*.
+The block comes to 4 x 15,359 + 17,801 = 79,237 cells with 16 SRAMs. After
+placement and one round of repair the partition has 18,157 instances and the
+top 22,827 of its own (trial placement run).
 
 Scan and test
 =============
@@ -822,21 +1193,25 @@ runs through a segment of the top's core logic and then through partition
 k/2, chain k%2, and chain 8 holds the ``axil_clk`` domain. The scan pins sit on
 the south edge of the spine.
 
+The chains are stitched by location in layout. Their lengths follow from
+the flop counts of the size table, 3,001 in a partition and 5,968 in the
+top, of which 93 are on ``axil_clk``.
+
 .. list-table:: Chain lengths (estimates)
    :header-rows: 1
 
    * - Chains
      - Flops
    * - partition chain, each of two
-     - about 1,250
+     - about 1,500
    * - top core segment, each of eight
-     - about 650
+     - about 730
    * - top chains 0 to 7
-     - about 1,900
+     - about 2,230
    * - top chain 8 (``axil_clk``)
-     - about 120
+     - 93
 
-A pattern then shifts in about 1,900 cycles, 76 us at 25 MHz.
+A pattern then shifts in about 2,230 cycles, 89 us at 25 MHz.
 
 In ``test_mode`` each synchronized reset is replaced by its pin, so the
 tester controls every reset directly and no synchronizer holds a reset
@@ -844,3 +1219,31 @@ during shift. This covers the core and register-port reset synchronizers,
 the core reset's two-flop copy in the ``axil_clk`` domain and the
 partitions' ``rst_n``. In functional use ``scan_en`` and ``test_mode`` are
 low.
+
+What has been run
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - testbench, all ten runs of *Top-level testbench*, commit 05d7053
+     - pass in plain Verilator and in the four-state simulator
+   * - RTL assertions (latency segments, bank forward, crossbar, FIFOs,
+       register port)
+     - hold in every bench run
+   * - IHP synthesis of the partition at every P and of the top at P = 3
+     - cell counts under Size
+   * - floorplan and global placement of both levels, ideal clocks,
+       commit 0b6ada1
+     - setup met at the slow corner, +0.599 ns in the partition and
+       +0.258 ns in the top (trial placement run)
+   * - clock tree and routing of the partition, commit 5b23860
+     - setup +0.769 ns at the slow corner, hold +0.056 ns at the fast
+       corner, no global-route overflow, no router violation (partition
+       route run)
+
+No level is signed off. Not yet recorded in a run, and so not claimed here:
+the clock tree and routing of the top, the overflow in the top's channels,
+flat timing across the partition boundary, and the top's static IR drop.
