@@ -9,12 +9,15 @@ S1 to S5 from the second review of the fixed plan. A high fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
 
-Bench runs are named as in the testbench. A row stays open until its test
-or run exists and passes.
+Bench runs are named as in *Top-level testbench*, and run records by their
+title. A row stays open until its test or run exists and passes. The bench
+status is that of commit 05d7053, at which all ten runs pass in plain
+Verilator and in the four-state simulator. Rows R9, R10 and S4 need routed
+layouts and stay open, and no row rests on a sign-off result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 36 8 27 16 8
+   :widths: 5 30 7 22 24 12
 
    * - ID
      - Failing case
@@ -30,8 +33,9 @@ or run exists and passes.
      - high
      - The half toggles at every ``sync_line`` and ``sync_frame`` never
        clears it. Each line closes on its own counter.
-     - bench ``lines``
-     - open
+     - ``lines`` (three-line frames back to back, ``sync_frame`` while
+       one line is open and another drains)
+     - passes in the bench (plain Verilator)
    * - R2
      - At DWELL_SHIFT 4 a line lasts 2,048 cycles, less than its close delay
        plus 2,048 drain beats, so back-to-back lines overran with
@@ -39,9 +43,9 @@ or run exists and passes.
      - high
      - DWELL_SHIFT is limited to 5 to 12. The shortest line leaves about
        3,830 cycles for 2,048 beats.
-     - bench ``drain`` (no overrun at 5), ``stalls`` (a throttled
-       ``m_pix_tready`` forces a counted overrun)
-     - open
+     - ``drain`` (back-to-back lines at DWELL_SHIFT 5 with no overrun,
+       and a throttled stream that forces a counted overrun)
+     - passes in the bench (plain Verilator)
    * - R3
      - With event FIFOs 4 deep, an event from a line's last cycle waited
        behind 4 events and reached a remote bank after the 24-cycle close
@@ -51,8 +55,10 @@ or run exists and passes.
      - FIFOs are 8 deep. The close delay is derived from the worst path
        (see S2). The rate is stated for rotating and random quadrants, and
        P = 2 is excluded.
-     - bench ``workload`` (rate, no late update), ``random_quadrants``
-     - open
+     - ``workload`` (1000.0 events per 1,000 cycles with quadrants in
+       rotation), ``random_quadrants`` (999.5, and every event stamped in a
+       line's last pixel counted in)
+     - passes in the bench (plain Verilator)
    * - R4
      - Updates X, Y, X on one word. The third read is sampled on the edge of
        the first write and returns undefined data, and a forward of the
@@ -60,8 +66,10 @@ or run exists and passes.
      - medium
      - The forward keeps the words of the last two writes, compares both
        addresses (the newer wins) and selects the whole word before the add.
-     - bench ``banks`` and an RTL assertion
-     - open
+     - ``banks`` (X X X, X Y X, X idle X and two pixels of one word in
+       every bank, idle and against a drain), and the bank's RTL
+       assertions on the written word, which run in every bench run
+     - passes in the bench (plain Verilator)
    * - R5
      - With L = 2, subtracting L at ``sync_line`` from a time base that
        already lagged by L moved pixel boundaries two cycles early. An event
@@ -69,9 +77,9 @@ or run exists and passes.
      - medium
      - ``sync_frame`` loads the time base with L, so it equals pin time.
        The line start was corrected again in S1.
-     - bench ``lines`` (first and last cycle of pixels 0 and 127 at
-       DWELL_SHIFT 5 and 12)
-     - open
+     - ``lines`` (first and last cycle of pixels 0 and 127 at
+       DWELL_SHIFT 5 and 12, with a line start that is not 0)
+     - passes in the bench (plain Verilator)
    * - R6
      - With only the core in reset, the register port raised ARREADY and
        then waited for an acknowledge that the reset held low, forever if
@@ -81,8 +89,10 @@ or run exists and passes.
      - The slave sees the core reset, holds its ready outputs low, ends an
        access in flight with SLVERR and starts no request until the
        acknowledge is low.
-     - bench ``reset_core``, ``registers``
-     - open
+     - ``reset_core`` (a core reset started in each of 64 core cycles
+       around a read and a write, and the read that waits through a
+       reset)
+     - passes in the bench (plain Verilator)
    * - R7
      - A core reset alone in mid-traffic cleared the templates and weight
        tables. After the sweep the stream reopened, every score tied and
@@ -90,8 +100,9 @@ or run exists and passes.
      - medium
      - ``CONTROL.enable`` resets to 0 and gates ``s_evt_tready``.
        ``STATUS.core_reset`` is sticky.
-     - bench ``reset_core``
-     - open
+     - ``reset_core`` (an event held at the port through the sweep with
+       ``CONTROL.enable`` set, then traffic after reloading)
+     - passes in the bench (plain Verilator)
    * - R8
      - Hits in quadrant 0 at (1,1), quadrant 1 at (1,4) and quadrant 2 at
        (4,1) feed bank 3 of quadrant 0 an update every cycle. With strict
@@ -99,9 +110,9 @@ or run exists and passes.
      - medium
      - While the drain has work each bank gives it at least one slot in
        four, and updates back-pressure.
-     - bench ``drain`` (that pattern at full rate while a line drains at
+     - ``drain`` (the corner pattern while a line drains at
        DWELL_SHIFT 5)
-     - open
+     - passes in the bench (plain Verilator)
    * - R9
      - One clock leaf for an SRAM's two clock pins and its 32 read-data
        flops is 34 loads against the kit's fanout limit of 8. Split leaves
@@ -109,8 +120,9 @@ or run exists and passes.
      - medium
      - Five sibling leaves of one parent buffer, 8 loads or fewer each, and
        0.1 ns of leaf skew in the read-path budget.
-     - partition clock tree run (SRAM read paths and clock fanout, slow
-       corner)
+     - partition route run (five leaves of 6 or 7 loads under one parent
+       for each SRAM, and read-data flops clocked 0.12 ns before their
+       SRAM against the 0.1 ns budget)
      - open
    * - R10
      - The 130 event nets cross the 40 um west channel, which has about
@@ -119,7 +131,9 @@ or run exists and passes.
      - medium
      - No capacity derating over both channels, which hold only port
        buffers. The track budget is stated in the floorplan.
-     - top global routing run (overflow in both channels)
+     - trial placement run (channel layout of 37.8 um, 130 mouth pins
+       alternating on Metal3 and Metal5, no derating in either channel).
+       The overflow map of both channels comes from the top's routed run.
      - open
    * - S1
      - After the R5 fix the tracker recorded the time base at
@@ -128,8 +142,9 @@ or run exists and passes.
        events in a line's first 3 cycles were dropped.
      - medium
      - The line start is the time base minus L, the pulse's pin time.
-     - bench ``lines``
-     - open
+     - ``lines`` (events on the first cycle of pixel 0 with a line start
+       that is not 0)
+     - passes in the bench (plain Verilator)
    * - S2
      - Hits rotating over (2,3), (1,4) and (4,3) send bank 3 of quadrant 0
        four updates every three events. While a line drains that takes
@@ -138,9 +153,9 @@ or run exists and passes.
        64 dropped it.
      - high
      - ``CLOSE_DELAY`` is 256.
-     - bench ``banks`` (that pattern with last-pixel events while a line
-       drains, no late update)
-     - open
+     - ``drain`` (the worst bank contention up to a line's end while a
+       line drains, with ``UPDATES_LATE`` at 0)
+     - passes in the bench (plain Verilator)
    * - S3
      - The core reset reached the AXI4-Lite logic asynchronously, so the
        slave's ready outputs and state machine could change between
@@ -148,9 +163,10 @@ or run exists and passes.
      - high
      - The core reset passes two ordinary ``axil_clk`` flops, and the
        minimum reset length includes them.
-     - bench ``reset_core``, ``reset_both``; top sign-off run (clock-domain
-       crossings)
-     - open
+     - ``reset_core`` and ``reset_both`` (both resets alone and together
+       at minimum length, in every order). The crossing check of the top
+       comes with its sign-off run.
+     - passes in the bench (plain Verilator), crossing check open
    * - S4
      - Port budgets were counted from the block's own mean clock arrival,
        about 4.0 ns, while the neighbours are built to 5.1 ns. The event
@@ -160,7 +176,9 @@ or run exists and passes.
      - The constraints add 5.1 ns less the block's mean arrival to every
        input's maximum delay and set minus that difference as every
        output's minimum delay.
-     - top constraint check before routing; top sign-off timing run
+     - the top's functional constraints, which add the neighbour insertion
+       difference to every input and output, and timing of the routed top
+       at the slow corner with its measured mean arrival
      - open
    * - S5
      - Back-to-back single-line frames all start their line at 0. An event
@@ -169,5 +187,5 @@ or run exists and passes.
      - high
      - The frame rule: an event whose timestamp is greater than the current
        time base belongs to the previous frame.
-     - bench ``lines`` (single-line frames every 4,096 cycles)
-     - open
+     - ``lines`` (back-to-back single-line frames)
+     - passes in the bench (plain Verilator)
