@@ -923,13 +923,14 @@ east one carries the drain stream to its pins.
 The channel is the tight spot (design review, row R10). At the flow's
 horizontal track pitch of 0.42 um, the 37.80 um channel has 90 tracks on
 Metal3 and 90 on Metal5, 180 in all, and the 130 event nets take 65 on
-each. The mouth pins alternate between the two layers and are spread evenly
-over about 80 slots a layer, 2 um clear of the partition edges. Left to the
-pin placer they bunched at the channel's edges. The kit's usual derating
-would leave too few tracks, so the router's capacity is not derated in
-either channel (a region adjustment of 0), and the top's global routing is
-checked for overflow in those channels first. The trial placement placed
-no port buffers at the west mouth yet, and no run has routed the top.
+each. The derating used inside the partition (0.5 on Metal3 and 0.15 on
+Metal5) would leave 121 tracks, so the router's capacity is not derated in
+either channel (a region adjustment of 0). The mouth pins alternate between
+the two layers and are spread evenly over about 80 slots a layer, 2 um
+clear of the partition edges, because the pin placer bunched them at the
+channel's edges. The top's global routing is checked for overflow in these
+channels first. The trial placement placed no port buffers at the west
+mouth yet, and no recorded run has routed the top.
 
 Power grid and IR drop
 ======================
