@@ -208,8 +208,8 @@ estimate_parasitics -placement
 # Clock trees
 # Partition clock pins carry the latency of their views, so the tree starts
 # them early and balances the top's own registers against their flops.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
-  -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none \
+  {*}[env_list CTS_TOOL_ARGS]
 report_cts -out_file $stage_dir/cts.rpt
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
@@ -233,8 +233,8 @@ estimate_parasitics -placement
 arrival_report $stage_dir/arrival.rpt
 
 # Timing repair
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
 repair_hold
 detailed_placement
 check_placement -verbose

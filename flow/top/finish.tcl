@@ -16,7 +16,9 @@ puts $lefs [join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)
 close $lefs
 
 # Extracted timing at both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/$::env(DESIGN_NAME).spef
+read_spef $stage_dir/$::env(DESIGN_NAME).spef
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 set_propagated_clock [all_clocks]
 add_shift_mode

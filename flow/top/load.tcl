@@ -140,17 +140,22 @@ proc delay_root {clock target} {
 # The constraints give outputs a hold requirement of the neighbour's lag,
 # 5.1 ns less the slow corner's mean arrival in this session, where sign-off
 # takes the planned 4.0 ns at the fast corner. Where the estimated tree
-# comes out later than its target, the margin grows by the difference. Sizing alone then
-# gives back setup where the delay cells overshot, and a last pass keeps
-# only the lag's share of the margin.
+# comes out later than its target, the margin grows by the difference.
 proc repair_hold {} {
   add_shift_mode
   set lag_margin [expr {max(0.0, [mean_arrival core_clk] - [estimated_arrival_target])}]
   puts [format "Hold margin %.3f ns, of which %.3f ns for the lag" \
     [expr {$::env(HOLD_SLACK_MARGIN) + $lag_margin}] $lag_margin]
-  repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $lag_margin}]
-  repair_timing -setup -sequence size -setup_margin 0
-  repair_timing -hold -hold_margin $lag_margin
+  repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $lag_margin}] \
+    {*}[env_list REPAIR_TIMING_TOOL_ARGS]
+}
+
+# Options that only some runs set
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
 }
 
 proc arrival_report {file} {

@@ -140,8 +140,8 @@ estimate_parasitics -global_routing
 arrival_report $stage_dir/arrival.rpt
 
 # Repair on the global routes
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
 repair_hold
 detailed_placement
 global_route -start_incremental
@@ -168,25 +168,25 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
 
 # Repair on extracted wires
 # The estimates misjudge the long stream wires in the channels, so output
-# paths came out with more hold delay than they need and short of setup.
+# paths can come out with more hold delay than they need and short of setup.
+# The router's own repair on extracted wires is a hook of the tools.
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $stage_dir/route_drc.rpt -verbose 0]
+if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
+  source $::env(ROUTED_REPAIR_TCL)
+}
+
+drt::check_drc -output_file $stage_dir/route_drc.rpt
+set violations [route_violations $stage_dir/route_drc.rpt]
+check_antennas -report_file $stage_dir/antenna.rpt
 arrival_report $stage_dir/arrival.rpt
 stage_summary route
-
-detailed_route -check_only -output_drc $stage_dir/route_drc.rpt
-set violations [route_violations $stage_dir/route_drc.rpt]
-set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 set report [open $stage_dir/route.rpt a]
 puts $report "router violations $violations"
-puts $report "antenna violations $antennas"
 close $report
 if {$violations > 0} {
   error "$violations router violations left, see $stage_dir/route_drc.rpt"

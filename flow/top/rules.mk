@@ -28,8 +28,15 @@ $(TOP_DIR)/5_route/5_route.odb: $(TOP_DIR)/4_cts/4_cts.odb $(TOP_STAGE_FILES) $(
 $(TOP_DIR)/final/edu_top.def: $(TOP_DIR)/5_route/5_route.odb $(TOP_STAGE_FILES) $(FLOW_DIR)/top/finish.tcl
 	$(call run_stage,top,6_finish,$(FLOW_DIR)/top/finish.tcl,$<) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
 
-$(TOP_DIR)/final/edu_top.gds: $(TOP_DIR)/final/edu_top.def $(QUAD_DIR)/final/edu_quad.gds $(TOP_SETTINGS) $(FLOW_DIR)/top/gds.tcl
-	$(call run_stage,top,6_gds,$(FLOW_DIR)/top/gds.tcl) FINAL_DB=$(TOP_DIR)/final/edu_top.odb GDS_FILE=$@
+$(TOP_DIR)/final/edu_top.gds: $(TOP_DIR)/final/edu_top.def $(QUAD_DIR)/final/edu_quad.gds \
+		$(FLOW_DIR)/common/gds_merge.py $(FLOW_DIR)/top/gds_dedupe.py $(TOP_SETTINGS)
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk gds FLOW_LEVEL=top \
+		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) GDS_TOOL="$(GDS_TOOL)" \
+		FINAL_DEF=$< FINAL_GDS=$@.new > $(TOP_DIR)/final/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/final/gds.log; exit 1; }
+	FINAL_GDS=$@.new PARTITION_GDS=$(QUAD_DIR)/final/edu_quad.gds PARTITION=edu_quad \
+		$(GDS_TOOL) -zz -r $(FLOW_DIR)/top/gds_dedupe.py >> $(TOP_DIR)/final/gds.log 2>&1 \
+		|| { tail -n 5 $(TOP_DIR)/final/gds.log; exit 1; }
+	mv $@.new $@
 
 $(TOP_DIR)/final/edu_top.png: $(TOP_DIR)/final/edu_top.def $(FLOW_DIR)/common/picture.tcl
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=top \

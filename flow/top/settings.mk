@@ -51,7 +51,6 @@ SCAN_ENABLE_FANOUT = 8
 SCAN_ENABLE_LEAF_CELL = sg13g2_buf_2
 SCAN_ENABLE_CELL = sg13g2_buf_4
 CTS_CLUSTER_SIZE = 8
-CTS_MAX_SKEW = 0.15
 PLANNED_ARRIVAL = 4.0
 ARRIVAL_ESTIMATE_OFFSET = 0.3
 ROOT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
@@ -76,8 +75,5 @@ FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Final
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-GDS_TECH = $(PLATFORM_DIR)/sg13g2.lyt
-GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	$(SRAM_DIR)/gds/$(SRAM).gds $(BUILD)/quad/final/$(PARTITION).gds
-# The SRAM's bit-cell kit holds empty placeholder cells
-GDS_ALLOW_EMPTY = RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+GDS_LEFS = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(ADDITIONAL_LEFS)
+GDS_FILES = $(SC_GDS) $(SRAM_GDS) $(BUILD)/quad/final/$(PARTITION).gds
