@@ -7,3 +7,5 @@ PNR = laypnr -exit -no_init -no_splash
 CTS_TOOL_ARGS = -max_skew 0.3
 # A detailed route that has not closed in 40 minutes is stopped
 DETAILED_ROUTE_TOOL_ARGS = -droute_time_limit 2400
+# The top repairs timing on extracted wires once it is routed
+ROUTED_REPAIR_TCL = tools/routed_repair.tcl
