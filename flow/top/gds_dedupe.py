@@ -59,6 +59,8 @@ for source in partition.each_cell():
         dropped += len(doubles)
     halved += 1
 
-layout.write(path)
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+layout.write(path, options)
 print(f"second copies dropped: {dropped} shapes in {halved} cells")
 sys.exit(0)

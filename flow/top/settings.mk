@@ -23,6 +23,10 @@ MOUTH_PIN_SIZE = 0.72 0.2
 
 # Power grid
 PDN_TCL = $(FLOW_DIR)/top/grid.tcl
+# One TopMetal2 strap runs along the middle of the channels. With the straps
+# across the channel edges instead, the grid's repair strap in the channel
+# came 4.1 um from a 6 um strap, under the 5 um of rule TM2.bR.
+TOP_STRAP_OFFSET = 3.22
 
 # Placement
 MIN_ROUTING_LAYER = Metal2
