@@ -108,6 +108,10 @@ FORCE:
 -include scripts/checks.mk
 
 # Landing checks; .ci/run calls this
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	bash scripts/ci.sh
+
+# Every level from a clean checkout to GDS, then the sign-off command and the own scripts
+signoff:
+	bash scripts/signoff_all.sh
