@@ -13,7 +13,7 @@ run make synth LEVEL=edu_quad
 run make synth LEVEL=edu_top
 run make synth-sky130
 run make quad-finish quad-views
-run make top-finish
+run make top-finish top-gds
 
 # The partition first: the top's levels check reads its verdict
 run signoff run signoff/edu_quad.toml -j 8
