@@ -75,8 +75,18 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(foreach level,quad top,$(BUILD)/$(level)/3_place/3_place.def $(BUILD)/$(level)/3_place/lefs.txt) \
 	$(BUILD)/quad/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF)))
 
-checks: flat-timing clock-insertion scan-shift x-check ir-sum top-outline
-checks-bad: flat-timing-bad clock-insertion-bad scan-shift-bad x-check-bad ir-sum-bad top-outline-bad
+# Every script runs even when an earlier one fails, and the failures are named at the end
+CHECK_TARGETS := flat-timing clock-insertion scan-shift x-check ir-sum top-outline
+run_all = failed=""; for target in $(1); do \
+		echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "$(2)"
+
+checks:
+	@$(call run_all,$(CHECK_TARGETS),every own sign-off script passed)
+
+checks-bad:
+	@$(call run_all,$(addsuffix -bad,$(CHECK_TARGETS)),every own sign-off script rejected its broken inputs)
 
 # Placed levels as netlists and placement estimates
 checks-placed-data: $(CHECKS_DIR)/placed/edu_quad.v $(CHECKS_DIR)/placed/edu_top.v
