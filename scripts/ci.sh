@@ -36,9 +36,9 @@ signoff_step() {
 # Sources
 step designs python3 scripts/write_designs.py --check
 step function-top signoff_step "$out/function-top.txt" signoff/edu_top.toml \
-    --only lock,design,bench,mutants -j 8 --out "$out/so/function-top"
+    --only lock,design,bench,mutants,coverage -j 8 --out "$out/so/function-top"
 step function-quad signoff_step "$out/function-quad.txt" signoff/edu_quad.toml \
-    --only lock,design,bench -j 8 --out "$out/so/function-quad"
+    --only lock,design,bench,mutants,coverage -j 8 --out "$out/so/function-quad"
 
 # Synthesis and constraints
 step synth-quad make synth LEVEL=edu_quad
