@@ -64,10 +64,10 @@ from = ["u_registers.read_hold"]
 reason = "held stable while the acknowledge is high; the slave takes it only after the acknowledge has passed its synchronizer"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_quad*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the first placement"
+reason = "scan flops are swapped in and stitched by location after the first placement. Chains 0 to 7 continue from the top's segments into the partitions' scan inputs, which the RTL ties low; those pins reach only scan inputs that scan_en = 0 deselects, so holding them at 0 hides nothing in functional mode"
 
 # Scan pins in functional mode keep the budget of their chain's clock
 [[timing.port]]
