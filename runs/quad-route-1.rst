@@ -147,5 +147,26 @@ Open after this run
 - Flat timing with the top, hold across the boundary and the antenna
   protection of the top's wires into this block are checked at the top.
 
+Whole run on the final GDS
+==========================
+
+The partition's GDS was streamed again after the run above, when the merge
+learned to keep one copy of each kit cell, so the top's level check asked
+for a run on the new file. That run came after two bench changes and no
+layout change. The bench now lets both reset pins fall before the first
+clock edge, with test mode raised for that moment, so that every
+asynchronous reset, the partitions' own included, sees an edge from any
+random start state (commit bc4dac9). The gate-level runs then pass from
+every start.
+
+::
+
+   PASS  gatesim      22 of 22 items passed, 608 s
+   PASS  drc, lvs, slack, electrical, clocks, equiv, rtl, crossings, structure, power, ir
+   figures: power_mw=18.496 setup_slack_ns=0.76855 hold_slack_ns=0.056314
+   SIGNOFF PASS edu_quad: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The pending row for ``gatesim`` was removed.
+
 .. image:: pictures/edu_quad_route_1.png
    :width: 60%
