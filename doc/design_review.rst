@@ -10,10 +10,10 @@ counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
 
 Bench runs are named as in *Top-level testbench*, and run records by their
-title. A row stays open until its test or run exists and passes. The bench
-status is that of commit 05d7053, at which all ten runs pass in plain
-Verilator and in the four-state simulator. Rows R9, R10 and S4 need routed
-layouts and stay open, and no row rests on a sign-off result.
+title. A row stays open until its test or run exists and passes. Every
+bench run passes in plain Verilator, in the four-state simulator and under
+the sign-off command's bench check. Rows R9, R10, S3 and S4 rest on the
+routed runs and the sign-off command's checks of them.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,9 @@ layouts and stay open, and no row rests on a sign-off result.
      - partition route run (five leaves of 6 or 7 loads under one parent
        for each SRAM, and read-data flops clocked 0.12 ns before their
        SRAM against the 0.1 ns budget)
-     - open
+     - leaves met (sign-off clocks and electrical pass); the leaf skew of
+       0.12 ns is 0.02 ns over the allowance, and the read path still has
+       +0.77 ns of setup slack at the slow corner
    * - R10
      - The 130 event nets cross the 40 um west channel, which has about
        166 horizontal tracks. The kit's usual derating left 111, so global
@@ -133,8 +135,10 @@ layouts and stay open, and no row rests on a sign-off result.
        buffers. The track budget is stated in the floorplan.
      - trial placement run (channel layout of 37.8 um, 130 mouth pins
        alternating on Metal3 and Metal5, no derating in either channel).
-       The overflow map of both channels comes from the top's routed run.
-     - open
+       The overflow map of both channels is read in *First routed top,
+       edu_top*.
+     - channels clear; 5 tracks stay over in the edge gcells of the west
+       mouth at global route, and detailed routing ends with no violation
    * - S1
      - After the R5 fix the tracker recorded the time base at
        ``sync_line`` as the start, but the pulse reaches it L cycles after
@@ -166,7 +170,7 @@ layouts and stay open, and no row rests on a sign-off result.
      - ``reset_core`` and ``reset_both`` (both resets alone and together
        at minimum length, in every order). The crossing check of the top
        comes with its sign-off run.
-     - passes in the bench (plain Verilator), crossing check open
+     - passes in the bench and in the top's crossing check
    * - S4
      - Port budgets were counted from the block's own mean clock arrival,
        about 4.0 ns, while the neighbours are built to 5.1 ns. The event
@@ -179,7 +183,9 @@ layouts and stay open, and no row rests on a sign-off result.
      - the top's functional constraints, which add the neighbour insertion
        difference to every input and output, and timing of the routed top
        at the slow corner with its measured mean arrival
-     - open
+     - passes: sign-off slack of the routed top at every corner (mean
+       arrival 4.07 ns at the slow corner), and the flat run through both
+       levels (+0.023 ns setup, +0.007 ns hold)
    * - S5
      - Back-to-back single-line frames all start their line at 0. An event
        from the last cycle of one frame that reached the tracker after the
