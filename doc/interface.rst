@@ -256,7 +256,8 @@ Drain stream output
 ===================
 
 AXI4-Stream master on ``core_clk``. Each closed line drains as 2,048
-beats of four pixels of one beam. Lines drain in the order they closed.
+beats of four pixels of one beam. Lines drain in the order they closed,
+and lines that close in the same cycle drain in the order they opened.
 
 .. list-table::
    :header-rows: 1
