@@ -4,4 +4,4 @@ trial-place-1,edu_top,global placement,0.258,0.000,-0.692,,,526370,0b6ada1,2026-
 quad-route-1,edu_quad,detailed route,0.769,0.000,0.056,0,0,353362,5b23860,2026-12-22
 top-route-1,edu_top,detailed route,0.236,0.000,0.099,5,0,564077,997195e,2026-12-23
 signoff-1,edu_quad,sign-off (PASS),0.769,0.000,0.056,0,0,354341,bc4dac9,2026-12-23
-signoff-1,edu_top,sign-off (all checks over two runs),0.236,0.000,0.099,5,0,571763,3f44036,2026-12-23
+signoff-1,edu_top,sign-off (PASS),0.236,0.000,0.099,5,0,571763,3f44036,2026-12-23

@@ -57,7 +57,19 @@ A run of every check but DRC on the same GDS then passed all of them.
          fail pending/final/test=registers: nothing fails under the pending row
    SIGNOFF FAIL edu_top (not signed off): 28 passed; failed: gatesim; not run: drc
 
-The only failure was the stale pending row, which was then removed.
+The only failure was the stale pending row, which was then removed, and a
+whole run of the top on the same GDS followed.
+
+::
+
+   PASS  gatesim      22 of 22 items passed, 166 s
+   PASS  lvs          10 of 10 items passed, 186 s
+   PASS  drc          3 of 3 items passed, 521 s
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS edu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+DRC took 521 s here, against about 85 minutes in the 00:51 run, which ran
+beside other heavy jobs and close to the machine's memory.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -99,5 +111,6 @@ quad-views top-finish top-gds``, 53 s on 8 threads) gave DEF files equal
 byte for byte to the ones signed off. The GDS files differ only in their
 header's date.
 
-Not run here: a single whole run of the top that includes DRC after these
-fixes. Its DRC rests on the 00:51 run, on the same GDS.
+Not run here: ``make signoff`` end to end from a clean checkout. Its
+layout steps were rebuilt from a clean checkout as above, and its sign-off
+steps are the two whole runs of this record.
