@@ -929,8 +929,9 @@ either channel (a region adjustment of 0). The mouth pins alternate between
 the two layers and are spread evenly over about 80 slots a layer, 2 um
 clear of the partition edges, because the pin placer bunched them at the
 channel's edges. The top's global routing is checked for overflow in these
-channels first. The trial placement placed no port buffers at the west
-mouth yet, and no recorded run has routed the top.
+channels first. In the routed top (*First routed top, edu_top*) the
+channels themselves are clear, and 5 tracks stay over in the edge gcells of
+the west mouth at global route, which detailed routing clears.
 
 Power grid and IR drop
 ======================
@@ -1244,7 +1245,13 @@ What has been run
      - setup +0.769 ns at the slow corner, hold +0.056 ns at the fast
        corner, no global-route overflow, no router violation (partition
        route run)
+   * - clock tree, routing and whole sign-off of both levels
+     - SIGNOFF PASS at both levels; top setup +0.236 ns at the slow corner
+       and hold +0.099 ns at the fast corner; static drop 0.034% in the
+       partition and 0.130% in the top (sign-off of both levels)
+   * - flat timing, insertion, scan shift, unknown control outputs and
+       summed drop, the project's own scripts on the final data
+     - flat setup +0.023 ns and hold +0.007 ns; insertion 4.583 ns with
+       0.291 ns of skew; every chain shifts; no control output unknown
+       after reset (sign-off of both levels)
 
-No level is signed off. Not yet recorded in a run, and so not claimed here:
-the clock tree and routing of the top, the overflow in the top's channels,
-flat timing across the partition boundary, and the top's static IR drop.
