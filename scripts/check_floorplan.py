@@ -96,7 +96,9 @@ def read_def(path):
     for entry in section("NETS").split(";"):
         match = re.match(r"\s*- (\S+)(.*)", entry, re.S)
         if match:
-            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+            # Connections come before the first option, and routed wiring after it
+            connections = match.group(2).split("+", 1)[0]
+            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
 
     blockages = re.findall(
         r"- PLACEMENT (\+ SOFT )?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))
@@ -145,15 +147,15 @@ def trace_chains(design, scan_data_pin, partition_master):
     components = design["components"]
 
     def reached(net):
-        # Loads of a net, seen through the buffers and inverter pairs that
-        # repair put on it; a load behind an odd number of inverters is dropped
+        # Loads of a net, seen through the buffers, hold delay cells and inverter
+        # pairs that repair put on it; a load behind an odd number of inverters is dropped
         found = []
         pending = [(net, 0)]
         while pending:
             current, inverted = pending.pop()
             for inst, pin in loads.get(current, []):
                 master = components.get(inst, {}).get("master", "")
-                if pin == "A" and re.search(r"(^|_)buf_\d+$", master) and (inst, "X") in net_of:
+                if pin == "A" and re.search(r"(^|_)(buf_\d+|dlygate\w+)$", master) and (inst, "X") in net_of:
                     pending.append((net_of[(inst, "X")], inverted))
                 elif pin == "A" and re.search(r"(^|_)inv_\d+$", master) and (inst, "Y") in net_of:
                     pending.append((net_of[(inst, "Y")], 1 - inverted))
