@@ -192,6 +192,15 @@ extracted figures within 0.01 ns.
          fail final/test=registers: fails from seed1: BENCH FAIL script read 32 of 460: 0942685e, expected 00000000
    ERROR lvs          10 of 11 items passed
          error inside/edu_quad: nothing shows that this macro is clean
+   PASS  drc          3 of 3 items passed, 5292 s
+   FAIL  levels       0 of 1 items passed
+         fail edu_quad: no run of its own has judged this GDS
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for edu_top
+   SIGNOFF FAIL edu_top (not signed off): 25 passed; failed: gatesim, equiv, rtl, lvs, levels, record
+
+The kit's deck with its extra rules took 88 minutes on this die and found
+nothing.
 
 .. list-table:: Sign-off timing, functional mode
    :header-rows: 1
@@ -224,6 +233,7 @@ Open after this run
 - ``lvs`` and ``levels`` need the partition's whole run on the GDS that the
   top merges.
 - Global routing leaves 5 tracks over in the west mouth's edge gcells.
+- ``record`` needs a run with ``--record`` once the rest passes.
 - Flat timing across both levels was not run here.
 
 .. image:: pictures/edu_top_route_1.png
