@@ -236,5 +236,8 @@ Open after this run
 - ``record`` needs a run with ``--record`` once the rest passes.
 - Flat timing across both levels was not run here.
 
+All of these but the mouth overflow were closed in *Sign-off of both
+levels*, where a whole run on this GDS gives SIGNOFF PASS.
+
 .. image:: pictures/edu_top_route_1.png
    :width: 60%
