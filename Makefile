@@ -107,6 +107,10 @@ FORCE:
 -include flow/top/rules.mk
 -include scripts/checks.mk
 
+# Hand-off views and the integration notes' tables
+-include flow/handoff.mk
+-include doc/tables.mk
+
 # Landing checks; .ci/run calls this
 .PHONY: ci signoff
 ci:
