@@ -64,6 +64,7 @@
       "+test=reset_axil",
       "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=stalls +seed=2",
+      "+test=collisions",
       "+test=reset_axil +axil_period_ns=5"
     ],
     "timescale": "1ns/1ps"

@@ -6,7 +6,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RUNS = ["workload", "random_quadrants", "lines", "drain", "banks", "registers",
-        "reset_core", "reset_axil", "reset_both", "stalls"]
+        "reset_core", "reset_axil", "reset_both", "stalls", "collisions"]
 RANDOM_START = "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"
 
 
