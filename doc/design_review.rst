@@ -5,7 +5,8 @@ Twinberry-EDU design review
 Each row is a fault of the plan, shown by a concrete case worked through it,
 and the fix now in *Twinberry-EDU specification* and *Twinberry-EDU
 interface*. Rows R1 to R10 come from the review of the first plan, and rows
-S1 to S5 from the second review of the fixed plan. A high fault gives wrong
+S1 to S5 from the second review of the fixed plan. Row T1 is a fault that the
+testbench found in the built RTL after it was frozen. A high fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
 
@@ -195,3 +196,21 @@ routed runs and the sign-off command's checks of them.
        time base belongs to the previous frame.
      - ``lines`` (back-to-back single-line frames)
      - passes in the bench (plain Verilator)
+   * - T1
+     - A core reset, then three ``sync_line`` pulses within the 512-cycle
+       sweep. The third reopens the first line's half, so that line closes
+       at once as an overrun and the tracker starts its drain. Each
+       partition ignores ``drn_start`` until its own sweep has finished, so
+       no partition drains the line, the tracker waits for ``drn_done``
+       forever, and no line drains again until the next core reset. A line
+       closed during the sweep by the frame rule does the same.
+     - medium
+     - None yet, because the RTL is frozen. The partition should keep a
+       ``drn_start`` that arrives during its sweep and start the drain when
+       the sweep ends. Normal scanning cannot reach the case, since a line
+       lasts at least 4,352 cycles from its pulse to its close.
+     - bench case ``sweep_close``, which fails ("line closing at 5072 had
+       not started to drain 128 cycles later"). It stays out of the
+       sign-off runs, because the mutants check needs every listed run to
+       pass.
+     - open
