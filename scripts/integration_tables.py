@@ -1,0 +1,804 @@
+#!/usr/bin/env python3
+"""Tables of the integration notes, from the final DEF of both levels and their sign-off outputs."""
+
+import argparse
+import fnmatch
+import hashlib
+import io
+import json
+import re
+import sys
+import tomllib
+from collections import Counter, defaultdict
+from pathlib import Path
+
+INTERFACES = (
+    ("event stream", ("s_evt_*",)),
+    ("drain stream", ("m_pix_*",)),
+    ("scan sync", ("sync_frame", "sync_line")),
+    ("register port", ("s_axil_*",)),
+    ("clocks and resets", ("core_clk", "axil_clk", "core_rst_n", "axil_rst_n")),
+    ("test", ("scan_en", "test_mode", "scan_in*", "scan_out*")),
+)
+SUPPLIES = ("VDD", "VSS")
+EDGES = ("west", "east", "north", "south")
+ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+class InputError(Exception):
+    pass
+
+
+def number(value):
+    """Micrometres or nanoseconds, with a third decimal only where it is needed."""
+    text = f"{value:.3f}"
+    return text[:-1] if text.endswith("0") else text
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def transform(x, y, orientation):
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+            "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x)}[orientation]
+
+
+def def_sections(path, wanted):
+    """{section: [statement tokens]} for the wanted sections of a DEF, and its header figures."""
+    sections = defaultdict(list)
+    header = {}
+    current = None
+    statement = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if current is None:
+                if words[0] == "UNITS":
+                    header["units"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    header["die"] = [int(word) for word in words if word.lstrip("-").isdigit()]
+                elif words[0] in wanted:
+                    current = words[0]
+                    statement = []
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == current:
+                current = None
+                continue
+            statement.extend(words)
+            if statement and statement[-1] == ";":
+                sections[current].append(statement[:-1])
+                statement = []
+    if "units" not in header or len(header.get("die", [])) != 4:
+        raise InputError(f"{path} has no UNITS or DIEAREA line")
+    return sections, header
+
+
+def read_pins(statements, units):
+    """{name: pin} with direction, use and every shape in absolute micrometres."""
+    pins = {}
+    for tokens in statements:
+        name = tokens[1]
+        pin = {"name": name, "direction": None, "use": "SIGNAL", "shapes": []}
+        ports = []
+        index = 2
+        while index < len(tokens):
+            token = tokens[index]
+            following = tokens[index + 1] if index + 1 < len(tokens) else None
+            if token == "+" and following == "DIRECTION":
+                pin["direction"] = tokens[index + 2].lower()
+                index += 3
+            elif token == "+" and following == "USE":
+                pin["use"] = tokens[index + 2]
+                index += 3
+            elif token == "+" and following == "PORT":
+                ports.append({"shapes": [], "place": None})
+                index += 2
+            elif token == "+" and following in ("LAYER", "POLYGON"):
+                if not ports:
+                    ports.append({"shapes": [], "place": None})
+                layer = tokens[index + 2]
+                index += 3
+                points = []
+                while index < len(tokens) and tokens[index] != "+":
+                    if tokens[index] == "(":
+                        points.append((int(tokens[index + 1]), int(tokens[index + 2])))
+                        index += 4
+                    else:
+                        index += 1
+                xs = [point[0] for point in points]
+                ys = [point[1] for point in points]
+                ports[-1]["shapes"].append((layer, min(xs), min(ys), max(xs), max(ys)))
+            elif token == "+" and following in ("PLACED", "FIXED", "COVER"):
+                if not ports:
+                    ports.append({"shapes": [], "place": None})
+                x, y, orientation = int(tokens[index + 3]), int(tokens[index + 4]), tokens[index + 6]
+                ports[-1]["place"] = (x, y, orientation)
+                index += 7
+            else:
+                index += 1
+        for port in ports:
+            if port["place"] is None:
+                continue
+            x0, y0, orientation = port["place"]
+            for layer, left, bottom, right, top in port["shapes"]:
+                corners = [transform(left, bottom, orientation), transform(right, top, orientation)]
+                xs = [x0 + corner[0] for corner in corners]
+                ys = [y0 + corner[1] for corner in corners]
+                pin["shapes"].append((layer, min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units))
+        pins[name] = pin
+    return pins
+
+
+def read_components(statements, units):
+    """[(instance, master, x, y, orientation)] of every placed component."""
+    components = []
+    for tokens in statements:
+        place = next((index for index, token in enumerate(tokens) if token in ("PLACED", "FIXED", "COVER")), None)
+        if place is None:
+            components.append((tokens[1], tokens[2], None, None, None))
+            continue
+        components.append((tokens[1], tokens[2], int(tokens[place + 2]) / units,
+                           int(tokens[place + 3]) / units, tokens[place + 5]))
+    return components
+
+
+def read_nets(path):
+    """[(net, [(instance, pin)])] of a DEF's NETS section, connections only."""
+    nets = []
+    inside = False
+    name = None
+    head = []
+    with open(path) as stream:
+        for line in stream:
+            stripped = line.strip()
+            if not inside:
+                inside = stripped.startswith("NETS ")
+                continue
+            if stripped.startswith("END NETS"):
+                break
+            if stripped.startswith("- "):
+                name = stripped.split()[1]
+                head = [stripped]
+            elif name is not None and not stripped.startswith("+"):
+                head.append(stripped)
+            if name is not None and (stripped.startswith("+") or stripped.endswith(";")):
+                text = " ".join(head).split(" + ")[0]
+                nets.append((name, CONNECTION.findall(text)))
+                name = None
+    if not inside:
+        raise InputError(f"{path} has no NETS section")
+    return nets
+
+
+def rtl_ports(path, top):
+    """{port bit: direction} of a module with an ANSI port list."""
+    text = Path(path).read_text()
+    start = re.search(rf"^module\s+{top}\b", text, re.M)
+    if start is None:
+        raise InputError(f"{path} has no module {top}")
+    ports = {}
+    for line in text[start.end():].splitlines():
+        if line.strip().startswith(");"):
+            break
+        match = PORT.match(line.split("//")[0])
+        if not match:
+            continue
+        direction, high, low, name = match.groups()
+        if high is None:
+            ports[name] = direction
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports[f"{name}[{bit}]"] = direction
+    if not ports:
+        raise InputError(f"no port of {top} was read from {path}")
+    return ports
+
+
+def interface_of(name):
+    for interface, patterns in INTERFACES:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return interface
+    return None
+
+
+def edges_of(pin, width, height):
+    edges = set()
+    for _, left, bottom, right, top in pin["shapes"]:
+        if left <= 0.0:
+            edges.add("west")
+        if right >= width:
+            edges.add("east")
+        if bottom <= 0.0:
+            edges.add("south")
+        if top >= height:
+            edges.add("north")
+    return edges
+
+
+def place_pins(pins, ports, width, height):
+    """Signal pins with edge, layer and centre, and the faults that stop the tables."""
+    faults = []
+    for name in sorted(set(ports) - set(pins)):
+        faults.append(f"port {name} has no pin in the DEF")
+    for name in sorted(set(pins) - set(ports) - set(SUPPLIES)):
+        faults.append(f"pin {name} is no port of the RTL")
+    for name in SUPPLIES:
+        if name not in pins:
+            faults.append(f"supply {name} has no pin in the DEF")
+    placed = []
+    for name in sorted(set(pins) & set(ports)):
+        pin = pins[name]
+        if not pin["shapes"]:
+            faults.append(f"pin {name} has no placed shape")
+            continue
+        edges = edges_of(pin, width, height)
+        if len(edges) != 1:
+            where = "on no edge" if not edges else "on the " + " and ".join(sorted(edges)) + " edges"
+            faults.append(f"pin {name} lies {where}, so its edge is unknown")
+            continue
+        interface = interface_of(name)
+        if interface is None:
+            faults.append(f"pin {name} belongs to no interface of the tables")
+            continue
+        edge = edges.pop()
+        layer, left, bottom, right, top = pin["shapes"][0]
+        along = (bottom + top) / 2 if edge in ("west", "east") else (left + right) / 2
+        placed.append({"name": name, "direction": ports[name], "edge": edge, "layer": layer,
+                       "along": along, "x": (left + right) / 2, "y": (bottom + top) / 2,
+                       "size": (right - left, top - bottom), "interface": interface})
+    return placed, faults
+
+
+def budgets(config_paths):
+    """Ordered [[timing.port]] entries of the limits and the configuration."""
+    entries = []
+    for path in config_paths:
+        with open(path, "rb") as stream:
+            entries.extend(tomllib.load(stream).get("timing", {}).get("port", []))
+    return entries
+
+
+def budget_text(entries, names, mode="func"):
+    """Locked budget of a group of ports, as the first matching entry of each kind gives it."""
+    parts = []
+    for key, label in (("input_ns", "in"), ("output_ns", "out")):
+        for entry in entries:
+            if mode not in entry.get("modes", [mode]) or key not in entry:
+                continue
+            if all(fnmatch.fnmatchcase(name, entry["name"]) for name in names):
+                parts.append(f"{entry[key][1]:g} {label}")
+                break
+    return ", ".join(parts)
+
+
+def port_delays(timing_dir):
+    """{(mode, corner): {port: {(kind, bound): value}}} from the constraints as the sign-off timer read them."""
+    delays = {}
+    for table in sorted(Path(timing_dir).glob("*/*/sta.tsv")):
+        mode, corner = table.parent.parent.name, table.parent.name
+        values = defaultdict(dict)
+        with open(table) as stream:
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) < 3 or fields[0] != "sdc" or fields[1] not in ("set_input_delay", "set_output_delay"):
+                    continue
+                bound = "min" if "-min" in fields else "max" if "-max" in fields else None
+                targets = [field[6:] for field in fields if field.startswith("ports:")]
+                if bound is None or not targets:
+                    raise InputError(f"{table}: unread line {' '.join(fields)}")
+                kind = "input" if fields[1] == "set_input_delay" else "output"
+                for port in " ".join(targets).split():
+                    values[port][(kind, bound)] = float(fields[2])
+        delays[(mode, corner)] = values
+    if not delays:
+        raise InputError(f"{timing_dir} holds no MODE/CORNER/sta.tsv")
+    return delays
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return number(low) if abs(high - low) < 0.0005 else f"{number(low)} to {number(high)}"
+
+
+def list_table(title, header, rows, run):
+    lines = [f".. list-table:: {title}, from *{run}*", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            bullet = "*" if index == 0 else " "
+            lines.append(f"   {bullet} - {cell}" if str(cell) else f"   {bullet} -")
+    return "\n".join(lines) + "\n"
+
+
+def ordered_corners(corners):
+    return sorted(corners, key=lambda corner: ("slow" not in corner, "typ" not in corner, corner))
+
+
+def report_of(path, def_path, def_key):
+    """A sign-off report, held to the DEF that it judged."""
+    with open(path) as stream:
+        report = json.load(stream)
+    judged = {key: value for key, value in report.get("inputs", {}).items() if Path(key).name == Path(def_path).name}
+    if not judged:
+        raise InputError(f"{path} names no DEF {Path(def_path).name} among its inputs")
+    digest = sha256(def_path)
+    if digest not in judged.values():
+        raise InputError(f"{def_path} ({digest[:12]}) is not the {def_key} DEF that {path} judged "
+                         f"({', '.join(value[:12] for value in judged.values())}); run the sign-off on it first")
+    return report, digest
+
+
+def rail_drop(report, rail, path):
+    """Drop of one rail in percent and in mV, from the ir check of a sign-off report."""
+    item = next((item for item in report.get("checks", {}).get("ir", {}).get("items", [])
+                 if item.get("name") == f"drop/{rail}"), None)
+    match = re.match(r"(-?[0-9.]+(?:e-?[0-9]+)?) %.*?([0-9.]+) mV", item.get("text", "")) if item else None
+    if match is None:
+        raise InputError(f"{path}: no drop figure for {rail}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def figure(report, key, path):
+    value = report.get("figures", {}).get(key)
+    if value is None:
+        raise InputError(f"{path} has no figure {key}")
+    return value
+
+
+def flat_worst(path):
+    """{(mode, corner): (setup, hold)} from the worst paths that the flat timing table lists."""
+    worst = {}
+    section = None
+    for line in Path(path).read_text().splitlines():
+        heading = re.match(r"^([a-z]+)_(\S+?)\.\w+ (setup|hold), worst paths", line)
+        if heading:
+            section = heading.groups()
+            continue
+        value = re.match(r"^\s+(-?[0-9.]+)\s+(\S+)\s+->\s+(\S+)", line)
+        if section and value:
+            mode, corner, kind = section
+            setup, hold = worst.get((mode, corner), (None, None))
+            found = (float(value.group(1)), value.group(2), value.group(3))
+            worst[mode, corner] = (found, hold) if kind == "setup" else (setup, found)
+            section = None
+    if not worst or "PASS" not in Path(path).read_text():
+        raise InputError(f"{path} holds no passing flat timing")
+    return worst
+
+
+def sheet_resistance(path, layer):
+    """RESISTANCE RPERSQ of a routing layer in a technology LEF, in ohm a square."""
+    match = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", Path(path).read_text(), re.S | re.M)
+    value = re.search(r"RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)", match.group(1)) if match else None
+    if value is None:
+        raise InputError(f"{path} gives no sheet resistance for {layer}")
+    return float(value.group(1))
+
+
+def layer_density(path, layer):
+    """Minimum density in percent and the side of its check window, from a technology LEF."""
+    match = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", Path(path).read_text(), re.S | re.M)
+    minimum = re.search(r"MINIMUMDENSITY\s+([0-9.]+)", match.group(1)) if match else None
+    window = re.search(r"DENSITYCHECKWINDOW\s+([0-9.]+)", match.group(1)) if match else None
+    if minimum is None or window is None:
+        raise InputError(f"{path} gives no density rule for {layer}")
+    return float(minimum.group(1)), float(window.group(1))
+
+
+def strap_rows(pin, width, height):
+    """Supply shapes of one net: horizontal straps across the die, their edge pieces and the rest."""
+    across, ends, others = [], Counter(), []
+    for layer, left, bottom, right, top in pin["shapes"]:
+        if left <= 0.0 and right >= width:
+            across.append((layer, (bottom + top) / 2, top - bottom))
+        elif right - left <= 2.5 and (left <= 0.0 or right >= width):
+            ends["west" if left <= 0.0 else "east", layer, round(right - left, 3), round(top - bottom, 3)] += 1
+        else:
+            others.append((layer, left, right, (bottom + top) / 2, top - bottom))
+    return across, ends, others
+
+
+def pitch_of(centres):
+    steps = Counter(round(second - first, 3) for first, second in zip(centres, centres[1:]))
+    return steps.most_common(1)[0][0] if steps else None
+
+
+def outline_table(top_components, partition, partition_size, width, height, run):
+    boxes = []
+    for instance, master, x, y, orientation in sorted(top_components):
+        if master != partition:
+            continue
+        size = partition_size if orientation in ("N", "S", "FN", "FS") else partition_size[::-1]
+        boxes.append((instance, x, y, x + size[0], y + size[1], ORIENTATIONS.get(orientation, orientation)))
+    if len(boxes) != 4:
+        raise InputError(f"the top places {len(boxes)} copies of {partition}, not four")
+    rows = [["die", f"{number(width)} x {number(height)} ({width / height:.2f}:1)",
+             f"0, 0 to {number(width)}, {number(height)}", ""]]
+    for instance, left, bottom, right, top, orientation in boxes:
+        rows.append([f"``{instance}``", f"{number(right - left)} x {number(top - bottom)}",
+                     f"{number(left)}, {number(bottom)} to {number(right)}, {number(top)}", orientation])
+
+    # Spine and channels between the four
+    west = max(box[3] for box in boxes if box[1] < width / 2)
+    east = min(box[1] for box in boxes if box[1] >= width / 2)
+    south = max(box[4] for box in boxes if box[2] < height / 2)
+    north = min(box[2] for box in boxes if box[2] >= height / 2)
+    rows.append(["spine", f"{number(east - west)} wide", f"x {number(west)} to {number(east)}", ""])
+    rows.append(["channels", f"{number(north - south)} tall", f"y {number(south)} to {number(north)}", ""])
+    return list_table("Outline (um)", ["Item", "Size", "Corners", "Orientation"], rows, run)
+
+
+def pin_table(placed, entries, run):
+    groups = defaultdict(list)
+    for pin in placed:
+        groups[pin["edge"], pin["interface"]].append(pin)
+    rows = []
+    for edge in EDGES:
+        for interface, _ in INTERFACES:
+            group = groups.get((edge, interface))
+            if not group:
+                continue
+            directions = Counter(pin["direction"] for pin in group)
+            count = ", ".join(f"{directions[kind]} {kind}" for kind in ("input", "output", "inout") if directions[kind])
+            layers = Counter(pin["layer"] for pin in group)
+            axis = "y" if edge in ("west", "east") else "x"
+            sizes = {f"{number(pin['size'][0])} x {number(pin['size'][1])}" for pin in group}
+            rows.append([edge, interface, count, ", ".join(f"{layer} ({layers[layer]})" for layer in sorted(layers)),
+                         ", ".join(sorted(sizes)),
+                         f"{axis} {number(min(pin['along'] for pin in group))} to "
+                         f"{number(max(pin['along'] for pin in group))}",
+                         budget_text(entries, [pin["name"] for pin in group])])
+    return list_table("Signal pins by edge", ["Edge", "Interface", "Pins", "Layer (pins)", "Pin size (um)",
+                                              "Centres (um)", "Budget, functional (ns)"], rows, run)
+
+
+def strap_tables(pins, width, height, tech_lef, run):
+    """Tables of the supply straps, and {net: (layer, straps, width)} of the straps across the die."""
+    rows, extra = [], []
+    summary = {}
+    for name in SUPPLIES:
+        across, ends, others = strap_rows(pins[name], width, height)
+        for layer in sorted({strap[0] for strap in across}):
+            straps = sorted(strap for strap in across if strap[0] == layer)
+            centres = [strap[1] for strap in straps]
+            pitch = pitch_of(centres)
+            summary.setdefault(name, (layer, len(straps), min(strap[2] for strap in straps)))
+            rows.append([name, layer, str(len(straps)), ", ".join(sorted({number(strap[2]) for strap in straps})),
+                         number(pitch) if pitch else "", f"{number(centres[0])} to {number(centres[-1])}"])
+        for (edge, layer, piece_width, piece_height), count in sorted(ends.items()):
+            each = ", one at each strap end" if count == sum(strap[0] == layer for strap in across) else ""
+            extra.append([name, layer, f"{count} pin shapes of {number(piece_width)} x {number(piece_height)} "
+                                       f"on the {edge} edge{each}"])
+        for layer, left, right, centre, strap_width in sorted(others):
+            extra.append([name, layer, f"{number(strap_width)} um strap at y {number(centre)}, "
+                                       f"x {number(left)} to {number(right)}"])
+    if not summary:
+        raise InputError("no supply strap runs across the die")
+    text = list_table("Supply straps across the die, horizontal (um)",
+                      ["Net", "Layer", "Straps", "Width", "Pitch", "Centres, y"], rows, run)
+
+    # Cover against the kit's minimum density
+    cover = defaultdict(float)
+    for name in SUPPLIES:
+        for layer, left, bottom, right, top in pins[name]["shapes"]:
+            if right - left > 2.5:
+                cover[layer] += (right - left) * (top - bottom)
+    text += "\n"
+    for layer, area in sorted(cover.items()):
+        minimum, window = layer_density(tech_lef, layer)
+        text += (f"The supply pin shapes cover {100 * area / (width * height):.1f}% of the outline on {layer}, "
+                 f"where the kit's technology LEF asks at least {minimum:g}% in every {window:g} um window.\n")
+    text += "\n" + list_table("Other supply pin shapes", ["Net", "Layer", "Shapes"], extra, run)
+    return text, summary
+
+
+def drop_tables(args, top_report, partition_report, straps, width):
+    """The measured drop per rail, and the drop along the straps, which the analysis held ideal."""
+    with open(args.partition_limits, "rb") as stream:
+        partition_share = tomllib.load(stream).get("limits", {}).get("ir_drop_pct")
+    top_share = None
+    for path in args.config:
+        with open(path, "rb") as stream:
+            top_share = tomllib.load(stream).get("limits", {}).get("ir_drop_pct", top_share)
+    if partition_share is None or top_share is None:
+        raise InputError("a level's limits give no ir_drop_pct")
+    total = partition_share + top_share
+
+    drops = {}
+    rows = []
+    for rail in SUPPLIES:
+        partition_pct, _ = rail_drop(partition_report, rail, args.partition_report)
+        top_pct, top_mv = rail_drop(top_report, rail, args.top_report)
+        supply_mv = top_mv / top_pct * 100
+        block = partition_pct + top_pct
+        drops[rail] = (block, supply_mv)
+        rows.append([rail, f"{partition_pct:.3f}", f"{top_pct:.3f}", f"{block:.3f}",
+                     f"{total - block:.3f} ({(total - block) * supply_mv / 100:.1f} mV of {supply_mv / 1000:.2f} V)"])
+    measured = list_table(f"Static IR drop per rail (%), limit {total:g} in all",
+                          ["Rail", f"Partition (share {partition_share:g})", f"Top (share {top_share:g})",
+                           "Block", "Left to the die"], rows, args.run)
+    power = figure(top_report, "power_mw", args.top_report)
+    total_item = next((item for item in top_report.get("checks", {}).get("power", {}).get("items", [])
+                       if item.get("name") == "total"), {})
+    corner = re.search(r"corner (\S+)", total_item.get("text", ""))
+    if corner is None:
+        raise InputError(f"{args.top_report} names no corner for its power")
+    measured += (f"\nThe drop is that of the workload run's activity, {power:.1f} mW for the block with its "
+                 f"partitions at {corner.group(1)}.\n")
+
+    # Along the straps
+    rows = []
+    for rail, (layer, count, strap_width) in sorted(straps.items()):
+        block, supply_mv = drops[rail]
+        sheet = sheet_resistance(args.tech_lef, layer)
+        resistance = sheet * width / strap_width
+        current = power / (supply_mv / 1000) / count
+        both = current * resistance / 8
+        one = current * resistance / 2
+        rows.append([rail, f"{count} x {number(strap_width)} um, {resistance:.2f} ohm each ({sheet:g} ohm a square)",
+                     f"{current:.2f}", f"{both:.2f} ({100 * both / supply_mv:.2f}%)",
+                     f"{one:.2f} ({100 * one / supply_mv:.2f}%)", f"{total - block - 100 * both / supply_mv:.2f}"])
+    along = list_table("Drop along the straps themselves, an estimate (not run)",
+                       ["Rail", "Straps", "mA a strap", "Fed at both ends, mV", "Fed at one end, mV",
+                        "Left to the die, both ends fed (%)"], rows, args.run)
+    along += "\nThe estimate spreads the workload's current evenly over the straps of each rail and along them.\n"
+    return measured, along
+
+
+def clock_table(args, top_report, delays):
+    corners = ordered_corners({key[len("clock_arrival_core_clk_func_"):-3] for key in top_report.get("figures", {})
+                               if key.startswith("clock_arrival_core_clk_func_")})
+    if not corners:
+        raise InputError(f"{args.top_report} has no clock arrival")
+    through = {}
+    for line in Path(args.insertion).read_text().splitlines()[1:]:
+        fields = line.split()
+        if len(fields) >= 6 and re.fullmatch(r"[0-9.]+", fields[3]):
+            through[fields[0]] = (float(fields[3]), float(fields[4]), float(fields[5]))
+    if not through:
+        raise InputError(f"{args.insertion} holds no corner")
+    rows = []
+    for corner in corners:
+        core = figure(top_report, f"clock_arrival_core_clk_func_{corner}_ns", args.top_report)
+        axil = figure(top_report, f"clock_arrival_axil_clk_func_{corner}_ns", args.top_report)
+
+        # The lag is what the constraints took, minus each output's minimum delay
+        lag = delays.get(("func", corner), {}).get("m_pix_tdata[0]", {}).get(("output", "min"))
+        axil_lag = delays.get(("func", corner), {}).get("s_axil_rdata[0]", {}).get(("output", "min"))
+        if lag is None or axil_lag is None:
+            raise InputError(f"{args.timing}/func/{corner} has no output delays")
+        inside = through.get(corner)
+        rows.append([corner, number(core), number(axil),
+                     f"{number(inside[0])} to {number(inside[1])}, skew {number(inside[2])}" if inside else "not run",
+                     number(-lag), number(-axil_lag)])
+    return list_table(f"Clock arrival by corner (ns), neighbours at {args.neighbour_insertion:g} ns",
+                      ["Corner", "``core_clk``, mean at the top's registers", "``axil_clk``, mean",
+                       "``core_clk`` to every flop and SRAM, both levels", "``core_clk`` lag of the neighbours",
+                       "``axil_clk`` lag"], rows, args.run)
+
+
+def delay_table(placed, delays, run):
+    """Port delays per mode, in one row for the interfaces whose delays agree at every corner."""
+    modes = sorted({mode for mode, _ in delays}, key=lambda mode: (mode != "func", mode))
+    corners = ordered_corners({corner for _, corner in delays})
+    rows = []
+    for mode in modes:
+        merged = {}
+        for interface, _ in INTERFACES:
+            for kind in ("input", "output"):
+                names = [pin["name"] for pin in placed if pin["interface"] == interface and pin["direction"] == kind]
+                cells = []
+                count = 0
+                for corner in corners:
+                    values = delays.get((mode, corner), {})
+                    bound = [name for name in names if (kind, "max") in values.get(name, {})]
+                    if not bound:
+                        cells.append("")
+                        continue
+                    count = max(count, len(bound))
+                    maxima = [values[name][kind, "max"] for name in bound]
+                    minima = [values[name].get((kind, "min"), 0.0) for name in bound]
+                    cells.append(f"{span(maxima)} / {span(minima)}")
+                if any(cells):
+                    merged.setdefault(tuple(cells), []).append((f"{interface} {kind}s ({count})", count))
+        for cells, groups in merged.items():
+            label = ", ".join(group for group, _ in groups)
+            if len(merged) == 1:
+                label = f"every port with a delay ({sum(count for _, count in groups)})"
+            rows.append([mode, label] + list(cells))
+    return list_table("Port delays as the sign-off timer read them, maximum / minimum (ns, from the mean clock "
+                      "arrival)", ["Mode", "Ports"] + corners, rows, run)
+
+
+def slack_table(args, levels, flat):
+    rows = []
+    for level, report, path in levels:
+        keys = [key for key in report.get("figures", {}) if re.fullmatch(r"setup_slack_[a-z]+_.+_ns", key)]
+        pairs = {tuple(key[len("setup_slack_"):-3].split("_", 1)) for key in keys}
+        if not pairs:
+            raise InputError(f"{path} has no slack by mode and corner")
+        corners = ordered_corners({corner for _, corner in pairs})
+        for mode, corner in sorted(pairs, key=lambda pair: (pair[0] != "func", pair[0], corners.index(pair[1]))):
+            setup = figure(report, f"setup_slack_{mode}_{corner}_ns", path)
+            hold = figure(report, f"hold_slack_{mode}_{corner}_ns", path)
+            rows.append([f"``{level}``, sign-off", mode, corner, f"{setup:+.3f}", f"{hold:+.3f}"])
+    corners = ordered_corners({corner for _, corner in flat})
+    for (mode, corner), (setup, hold) in sorted(flat.items(), key=lambda item: (item[0][0] != "func", item[0][0],
+                                                                                corners.index(item[0][1]))):
+        rows.append(["both levels flat, own script", mode, corner,
+                     "" if setup is None else f"{setup[0]:+.3f}", "" if hold is None else f"{hold[0]:+.3f}"])
+    text = list_table("Worst slack (ns)", ["Timing", "Mode", "Corner", "Setup", "Hold"], rows, args.run)
+    setup = min((paths[0] for paths in flat.values() if paths[0]), key=lambda path: path[0])
+    hold = min((paths[1] for paths in flat.values() if paths[1]), key=lambda path: path[0])
+    text += (f"\nIn the flat run the least setup slack, {setup[0]:+.3f} ns, ends at ``{setup[2]}`` and the least "
+             f"hold slack, {hold[0]:+.3f} ns, at ``{hold[2]}``.\n")
+    return text
+
+
+def chain_table(args):
+    chains = json.loads(Path(args.chains).read_text())
+    if not chains:
+        raise InputError(f"{args.chains} traces no chain")
+    rows = []
+    for chain in chains:
+        segments = chain.get("segments", {})
+        partition = ", ".join(f"``{name}`` {count}" for name, count in segments.items() if name)
+        rows.append([str(chain["index"]), f"``{chain['clock']}``", str(chain["length"]), str(segments.get("", 0)),
+                     partition])
+    longest = max(chain["length"] for chain in chains)
+    text = list_table("Scan chains, traced in the final netlists",
+                      ["Chain", "Clock", "Flops", "Top segment", "Partition segment"], rows, args.run)
+    text += (f"\nThe longest chain shifts in {longest:,} cycles, {longest * args.shift_period / 1000:.2f} us at "
+             f"{1000 / args.shift_period:g} MHz.\n")
+    return text
+
+
+def tie_table(args, partition_components):
+    """SRAM pins that the partition's layout drives from tie cells."""
+    masters = {component[0]: component[1] for component in partition_components}
+    macros = {name for name, master in masters.items() if master.startswith("RM_IHPSG13_")}
+    if not macros:
+        raise InputError(f"{args.partition_def} places no SRAM")
+    ties = defaultdict(lambda: defaultdict(set))
+    for _, connections in read_nets(args.partition_def):
+        levels = {masters.get(instance, "") for instance, _ in connections}
+        levels = {master for master in levels if "tielo" in master or "tiehi" in master}
+        if len(levels) != 1:
+            continue
+        value = "0" if "tielo" in levels.pop() else "1"
+        for instance, pin in connections:
+            if instance in macros:
+                ties[re.sub(r"\[\d+\]$", "", pin)][value].add((instance, pin))
+    rows = []
+    for pin in sorted(ties):
+        for value in sorted(ties[pin]):
+            bits = ties[pin][value]
+            instances = len({instance for instance, _ in bits})
+            rows.append([f"``{pin}``", value, str(instances), str(len(bits) // instances)])
+    return list_table(f"SRAM pins tied in the partition's layout ({len(macros)} SRAMs)",
+                      ["Pin", "Tied to", "SRAMs", "Bits each"], rows, args.run)
+
+
+def verdict_table(levels, run):
+    rows = []
+    for level, report, digest in levels:
+        checks = report.get("checks", {})
+        passed = [name for name, check in checks.items() if check.get("status") == "pass"]
+        idle = sorted(name for name, check in checks.items() if check.get("status") == "n/a")
+        failed = sorted(name for name, check in checks.items() if check.get("status") not in ("pass", "n/a"))
+        rows.append([f"``{level}``", report.get("verdict", "none"), str(len(passed)), ", ".join(failed) or "none",
+                     ", ".join(idle) or "none", ", ".join(report.get("not_run", [])) or "none", digest[:12]])
+    return list_table("Sign-off verdicts", ["Level", "Verdict", "Checks passed", "Failed", "Not applicable",
+                                            "Not run", "DEF sha256"], rows, run)
+
+
+def pin_list(placed, top, digest, run):
+    title = "Twinberry-EDU top pins"
+    lines = [f".. Generated by scripts/integration_tables.py (make integration-tables) from the final DEF of",
+             f"   {top} (sha256 {digest[:12]}). Edit the script, not this file.", "",
+             "=" * len(title), title, "=" * len(title), "",
+             f"Every signal pin of the top as the final layout of *{run}* places it, by edge and then",
+             "along it. Positions are the pin centres in um from the die's lower left corner, and each pin",
+             "is a rectangle of the size given, touching its edge. The supply pins are in *Twinberry-EDU",
+             "integration notes*, section Power.", "",
+             ".. csv-table::", "   :header: Pin, Direction, Edge, Layer, x, y, Size (um), Interface", ""]
+    order = {edge: index for index, edge in enumerate(EDGES)}
+    for pin in sorted(placed, key=lambda pin: (order[pin["edge"]], pin["along"], pin["name"])):
+        lines.append(f"   ``{pin['name']}``, {pin['direction']}, {pin['edge']}, {pin['layer']}, {number(pin['x'])}, "
+                     f"{number(pin['y'])}, {number(pin['size'][0])} x {number(pin['size'][1])}, {pin['interface']}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--rtl", required=True, help="RTL file with the top module's port list")
+    parser.add_argument("--top", default="edu_top")
+    parser.add_argument("--partition", default="edu_quad")
+    parser.add_argument("--config", nargs="+", required=True, help="the top's limits and sign-off configuration")
+    parser.add_argument("--partition-limits", required=True)
+    parser.add_argument("--top-report", required=True)
+    parser.add_argument("--partition-report", required=True)
+    parser.add_argument("--timing", required=True, help="the top's sign-off timing folder")
+    parser.add_argument("--insertion", required=True, help="table of the own clock-insertion script")
+    parser.add_argument("--chains", required=True, help="traced chains of the top's scan-shift script")
+    parser.add_argument("--flat", required=True, help="table of the own flat timing script")
+    parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF, for the straps")
+    parser.add_argument("--neighbour-insertion", type=float, required=True, help="ns")
+    parser.add_argument("--shift-period", type=float, required=True, help="ns")
+    parser.add_argument("--run", required=True, help="title of the run record the figures come from")
+    parser.add_argument("--tables", required=True, help="fragment included by the integration notes")
+    parser.add_argument("--pin-list", required=True, help="page with every pin")
+    args = parser.parse_args()
+
+    # Pins of the top against the RTL's ports
+    sections, header = def_sections(args.top_def, {"PINS", "COMPONENTS"})
+    units = header["units"]
+    die = [value / units for value in header["die"]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    pins = read_pins(sections["PINS"], units)
+    placed, faults = place_pins(pins, rtl_ports(args.rtl, args.top), width, height)
+    if faults:
+        for fault in faults:
+            print(f"FAIL  {fault}")
+        print(f"PIN TABLES FAIL ({len(faults)} faults in {args.top_def})")
+        return 1
+
+    # Sign-off outputs of the same layouts
+    top_report, top_digest = report_of(args.top_report, args.top_def, "top")
+    partition_report, partition_digest = report_of(args.partition_report, args.partition_def, "partition")
+    partition_sections, partition_header = def_sections(args.partition_def, {"COMPONENTS"})
+    partition_units = partition_header["units"]
+    partition_die = [value / partition_units for value in partition_header["die"]]
+    partition_size = (partition_die[2] - partition_die[0], partition_die[3] - partition_die[1])
+    delays = port_delays(args.timing)
+
+    # Tables between the markers that the notes' include directives cut at
+    straps, strap_summary = strap_tables(pins, width, height, args.tech_lef, args.run)
+    measured, along = drop_tables(args, top_report, partition_report, strap_summary, width)
+    tables = {
+        "outline": outline_table(read_components(sections["COMPONENTS"], units), args.partition, partition_size,
+                                 width, height, args.run),
+        "pins": pin_table(placed, budgets(args.config), args.run),
+        "straps": straps,
+        "drop": measured,
+        "strap drop": along,
+        "clocks": clock_table(args, top_report, delays),
+        "delays": delay_table(placed, delays, args.run),
+        "slack": slack_table(args, ((args.partition, partition_report, args.partition_report),
+                                    (args.top, top_report, args.top_report)), flat_worst(args.flat)),
+        "chains": chain_table(args),
+        "ties": tie_table(args, read_components(partition_sections["COMPONENTS"], partition_units)),
+        "verdicts": verdict_table(((args.partition, partition_report, partition_digest),
+                                   (args.top, top_report, top_digest)), args.run),
+    }
+    text = (f".. Generated by scripts/integration_tables.py (make integration-tables) from the final DEF of\n"
+            f"   {args.top} (sha256 {top_digest[:12]}) and of {args.partition} ({partition_digest[:12]}) and\n"
+            f"   from the sign-off outputs of both. Edit the script, not this file.\n\n")
+    text += "".join(f".. begin {name}\n\n{table}\n.. end {name}\n\n" for name, table in tables.items())
+    Path(args.tables).write_text(text.rstrip("\n") + "\n")
+    Path(args.pin_list).write_text(pin_list(placed, args.top, top_digest, args.run))
+
+    print(f"{len(placed)} signal pins and {len(SUPPLIES)} supplies of {args.top} on "
+          f"{len({pin['edge'] for pin in placed})} edges")
+    print("PIN TABLES PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, InputError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+        print(f"FAIL  {error}")
+        print("PIN TABLES FAIL")
+        sys.exit(1)
