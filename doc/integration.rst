@@ -1,0 +1,398 @@
+==================================
+Twinberry-EDU integration notes
+==================================
+
+``edu_top`` is a hard block for the readout die, built on IHP SG13G2. It
+holds four placed copies of the partition ``edu_quad`` and the top's own
+logic in the spine between them. The detector events come in on the west
+edge, the finished lines leave on the east edge, and the register port,
+sync pulses, clocks and resets are on the north edge, with the test pins on
+the south edge. The block has one supply pair, ``VDD`` and ``VSS``, on
+TopMetal2 straps that run across its whole width.
+
+These notes are what the die needs from us and what we need from the die.
+The ports, registers and their behaviour are in *Twinberry-EDU interface*,
+and the reasons behind the budgets and the floorplan are in
+*Twinberry-EDU specification*. We do not repeat them here.
+
+Every table below is written by ``scripts/integration_tables.py``
+(``make integration-tables``) from the final DEF of both levels and from the
+sign-off outputs of the same layouts. The script refuses a DEF that the
+sign-off run did not judge, so the figures in the tables always belong to
+the run that each table names, today *Sign-off of both levels*. A DEF that
+lacks the pin of an RTL port, or has a pin that touches no edge of the
+outline, stops the script (``make integration-tables-bad`` shows both).
+Every pin with its position is listed in *Twinberry-EDU top pins*, which the
+same script writes.
+
+Outline and pins
+================
+
+The partitions sit in a 2 x 2 grid, mirrored so that all four pin clusters
+face the centre. The spine between the columns holds the top's logic, and
+the two channels between the rows carry the two streams from the edges to
+the spine.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+Every signal pin is a rectangle that touches its edge. The stream pins sit
+at the mouths of the two channels, alternating between Metal3 and Metal5 at
+0.42 um, so the die must bring one track a pin on each of these layers
+straight into the west mouth from the front end. The east mouth takes the drain
+stream in the same way. The pins on the north and south edges are on
+Metal2 and Metal4 within the spine's width. The budget is the delay that
+the neighbour may take outside, as the specification's port table gives it
+(section Port budgets). It counts from the mean clock arrival at our
+registers, and the section Clocks below adds what the neighbours' later
+clock means for it.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Power
+=====
+
+The block is fed only through its TopMetal2 straps. They run horizontally
+across the whole outline and alternate between ``VDD`` and ``VSS``. Each
+strap is a pin along its whole length, with a 2 um pin shape at each end on
+the west and east edges. TopMetal2 is the kit's top metal, so the die's grid
+cannot drop vias onto the straps from above. It must meet every strap in
+TopMetal2 at the west and east edges, at the strap's width, and must not
+touch the straps anywhere else.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+Inside, the top's TopMetal1 straps (4 um at 60 um) feed the rails of the
+spine and channels, and TopVia2 joins the TopMetal2 straps to the
+partitions' TopMetal1 straps, which are the partitions' supply pins.
+
+The specification allows 3% of static drop per rail, shared as 1.8% in each
+partition and 1.2% in the top. The block's measured drop is the sum of the
+two levels, and the rest of the 3% is left to the die, from its supply to
+our strap ends.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+Note what the top's figure leaves out. The sign-off drop analysis held
+every pin shape at the ideal supply, and each strap is one pin shape along
+its whole length, so the drop along the straps themselves is not in it. The
+table below estimates it from the straps' sheet resistance. A strap that
+carries a current I spread evenly along it, with resistance R end to end,
+drops I x R / 8 at its middle when both ends are fed, and I x R / 2 at its
+far end when only one is. So the die should feed both ends of every strap,
+and its own share is then what the last column gives.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin strap drop
+   :end-before: .. end strap drop
+
+What may route over the block
+=============================
+
+Nothing of the die may route over the block. Our signals use Metal2 to
+TopMetal1 over the whole outline, the partitions use Metal1 to Metal5 and
+TopMetal1 for their signals and grid, and the TopMetal2 straps cover the
+outline too. Treat the whole outline as a blockage on every layer, whatever
+the abstract shows, and reach the signal pins and strap ends from outside
+it. The block carries no seal ring and no pads.
+
+Clocks
+======
+
+``core_clk`` (120 MHz) and ``axil_clk`` (60 MHz) are asynchronous to each
+other and both enter on the north edge. Each has its own tree. The top's
+tree balances its own registers against the partitions' clock pins, and
+delay cells at the roots bring the mean arrival at the top's registers to
+the planned 4.0 ns at the slow corner. The insertion from the ``core_clk`` pin to
+every flop and SRAM clock pin, through both levels, must stay within
+5.1 ns, and the table gives what the layout measures.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The front end, the frame-output neighbour, the scan controller and the
+AXI4-Lite master are all taken to be built to 5.1 ns of insertion at the
+slow corner. Their registers therefore see the clock later than ours, by
+the lag in the table, and our constraints count with that lag. At the slow
+corner the lag is 5.1 ns less our measured mean arrival. At the typical and
+fast corners we have no figure for the neighbours, and the constraints keep
+the planned 1.1 ns.
+
+This rests on one assumption about the die's own tree. Our constraints take
+``core_clk`` to reach our pin and the neighbours' clock pins at the same
+time, and ``axil_clk`` to reach ours and the AXI4-Lite master's at the same
+time. Any skew that the die's tree leaves between those pins comes straight
+off the budgets below, from setup in one direction and from hold in the
+other. The die must balance these pins, or tell us the skew so that the
+budgets can be derived again.
+
+What the neighbours must meet
+-----------------------------
+
+The budgets count from the mean clock arrival at our registers. With the
+neighbours' clock later by the lag, they come to the following at our
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Neighbour
+     - Setup
+     - Hold
+   * - ``s_evt_tvalid``, ``s_evt_tdata`` (in)
+     - front end
+     - valid at our pin at most 3.3 ns after the front end's own clock
+       edge at its registers
+     - may change at our pin from our mean clock arrival on, which a
+       neighbour whose clock reaches its registers no earlier than ours
+       meets with any clock-to-output
+   * - ``s_evt_tready`` (out)
+     - front end
+     - we are valid at the pin 3.3 ns before the front end's next edge,
+       counted from our clock, so its wire and setup get 3.3 ns plus the
+       lag
+     - we change no earlier than the lag after our mean arrival, that is
+       not before the front end's own clock edge, so its hold time must be
+       covered by its own wire from our pin
+   * - ``m_pix_tvalid``, ``m_pix_tdata``, ``m_pix_tlast``, ``m_pix_tuser``
+       (out)
+     - frame-output neighbour
+     - as ``s_evt_tready``, with 3.75 ns
+     - as ``s_evt_tready``
+   * - ``m_pix_tready`` (in)
+     - frame-output neighbour
+     - as the event inputs, with 3.75 ns
+     - as the event inputs
+   * - ``sync_frame``, ``sync_line`` (in)
+     - scan controller
+     - as the event inputs, with 4.6 ns
+     - as the event inputs
+   * - ``s_axil_*`` (in and out, on ``axil_clk``)
+     - AXI4-Lite master
+     - as the event ports, with 8.3 ns and the ``axil_clk`` lag
+     - as the event ports
+
+The lag is margin that the neighbours should not spend. At the typical and
+fast corners our outputs hold for the planned 1.1 ns after our mean arrival
+at that corner. A neighbour whose tree reaches its registers later than
+that, counted from its clock pin, must add hold delay on its own side. The constraints as the sign-off timer read them at
+each corner are below. An input's maximum is its budget plus the lag, and
+an output's minimum is minus the lag.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin delays
+   :end-before: .. end delays
+
+In the signed-off layout the drain outputs are the tightest ports. Flat
+timing through both levels ends its worst setup and hold paths on them (section What is signed off),
+so the frame-output neighbour's 3.75 ns and the die's balance at the clock
+pins have to be met exactly.
+
+Resets
+======
+
+``core_rst_n`` and ``axil_rst_n`` are active low and asserted
+asynchronously. Each is released through a two-flop synchronizer in its own
+clock, so the die need not time the release against either clock. The
+constraints bound the wire from each reset pin to its synchronizer at one
+``core_clk`` period. Both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+     - What keeps running
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles and 4 ``axil_clk`` cycles
+     - the whole core domain, with the templates, weight tables, counters
+       and ``CONTROL``; the SRAMs are then swept to zero for 512 cycles
+       and a few more
+     - the register port, which holds its ready outputs low and ends an
+       access in flight with SLVERR until it sees the core out of reset
+   * - ``axil_rst_n``
+     - 4 ``axil_clk`` cycles and 4 ``core_clk`` cycles
+     - the AXI4-Lite slave and its half of the crossing; a write in flight
+       may or may not have taken effect and must be repeated
+     - the core, with both streams
+
+The two resets may be asserted together or one after the other, in any
+order, and released in any order. After a core reset ``s_evt_tready`` stays
+low through the sweep and until software has reloaded the tables and set
+``CONTROL.enable``, and ``STATUS.core_reset`` tells software that this is
+needed. At power-up the die should hold both resets low, with both clocks
+running, for the longer of the two minimum times, and keep ``test_mode`` and
+``scan_en`` low. The interface page (section Clocks and resets) gives what
+happens to an access that meets either reset.
+
+Test
+====
+
+Every flop of the block is a scan flop, and every clock gate opens on
+``scan_en``. In functional use ``test_mode`` and ``scan_en`` must be low,
+and the constraints take them as constant 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - High means
+   * - ``test_mode``
+     - each synchronized reset, and the core reset's copy in the
+       ``axil_clk`` domain, is replaced by its pin, so the tester drives
+       every reset directly and no synchronizer holds a reset during shift
+   * - ``scan_en``
+     - every flop takes its scan input and every clock gate is open
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the ends of chain k, 0 to 8
+
+Chains 0 to 7 run on ``core_clk`` through a segment of the top and then
+through one chain of a partition. Chain 8 holds the ``axil_clk`` domain.
+No chain mixes clocks, so the tester pulses ``core_clk`` for chains 0 to 7
+and ``axil_clk`` for chain 8, both at 25 MHz.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+In shift mode the tester drives and samples every port, the resets
+included, and gets 40% of the 40 ns period outside, 16 ns each way (the
+shift rows of the port delay table under Clocks). That covers the scan
+controller's clock-to-output or setup and a wire of a few millimetres, and
+leaves 24 ns from the south pins to the first and last flop of each chain.
+``scan_en`` and ``test_mode`` are constants in both modes of the
+constraints, so the delay of the ``scan_en`` buffer tree is not
+timed. The tester should change ``scan_en`` at least one shift period
+before the next clock edge.
+
+What has been run on the chains is the project's scan shift simulation,
+which shifts a 128-bit pattern through every chain of the final netlists
+and reads it back. No capture cycle has been simulated, and no test
+patterns or fault coverage have been generated.
+
+SRAMs and their BIST
+====================
+
+Each partition holds four two-port SRAMs,
+``RM_IHPSG13_2P_512x32_c2_bm_bist``, sixteen in the block. Port A reads and
+port B writes. The macro's BIST ports are not used. The wrapper ties every
+one of them low, so the macros never enter their BIST mode, and the block
+has no memory test of its own. The table lists every SRAM pin that is
+driven by a tie cell in the partition's final layout.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin ties
+   :end-before: .. end ties
+
+The bit masks are tied high, so every write writes the whole word. The
+arrays can only be reached through the function, by events that add into
+pixel words and the drain that reads and clears them. A die that needs a
+memory test must ask for the BIST ports to be brought out, which is an RTL
+change.
+
+Fill and density
+================
+
+The rows are filled with the kit's fill cells, without decap cells, which
+break rule M1.b next to some cells. The block carries no metal fill on any
+layer, and the sign-off DRC did not check density. The TopMetal2 straps
+alone cover less of the outline than the kit asks (section Power), so fill
+is needed over the block on TopMetal2 as on the other layers.
+
+Fill and its density check are left to the die, on the merged GDS. Fill
+over the block adds capacitance that none of our timing figures carry, and
+the drain outputs have little margin (section Clocks), so the die should
+time the block again with its fill extracted.
+
+What is signed off
+==================
+
+Both levels pass a whole run of the sign-off command on the layouts that
+these tables describe (SIGNOFF PASS, *Sign-off of both levels*). The
+partition's run comes first, because the top's ``levels`` check needs the
+partition's passing run on the GDS that the top merges.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin verdicts
+   :end-before: .. end verdicts
+
+The sign-off command times the top with the partitions' Liberty views, so
+the project's own flat timing through both levels, with both levels'
+netlists and parasitics, gives the tightest figures.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin slack
+   :end-before: .. end slack
+
+The open list (``signoff/pending``) has one row. The sky130 reference is
+synthesized only, so it has no final netlist for the gate-level check to
+simulate, and its bench runs pass on the synthesized netlist instead.
+
+These weaknesses are known:
+
+- The flat timing margins on the drain outputs are a few picoseconds,
+  setup and hold alike (table above).
+- The hold of the neighbours at the typical and fast corners rests on the
+  planned 1.1 ns lag, because we have no fast figure for their trees.
+- The insertion through both levels has been measured at the slow and fast
+  corners only.
+- The static drop leaves out the TopMetal2 straps themselves (section
+  Power), and no dynamic drop has been analysed.
+- Density is unchecked and the block has no metal fill.
+- The SRAMs have no memory test, and scan has been shown to shift, not to
+  capture.
+- Global routing of the top leaves 5 tracks of overflow in the edge cells
+  of the west channel mouth, which detailed routing clears with no
+  violation (*First routed top, edu_top*).
+- Each SRAM's read-data flops are clocked 0.12 ns before their SRAM, 0.02 ns
+  more than the read path's budget for leaf skew, with +0.77 ns of setup
+  slack left on that path (*Twinberry-EDU design review*, row R9).
+- A complete ``make signoff`` from a clean checkout has not been run end to
+  end. Its layout steps were rebuilt from a clean checkout and gave the
+  same DEF files.
+
+Rebuilding the views
+====================
+
+Everything rebuilds from a checkout with the installed tools and kits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make quad-finish quad-views``
+     - the partition's final DEF, netlist and GDS, its LEF and its Liberty
+       at three corners
+   * - ``make top-finish top-gds``
+     - the top's final DEF, netlist and GDS, with the partitions merged in
+   * - ``signoff run signoff/edu_quad.toml``, then
+       ``signoff run signoff/edu_top.toml``
+     - the whole sign-off of each level, with its parasitics and timing,
+       in ``build/signoff/``
+   * - ``make checks``
+     - the project's own scripts on the final data: flat timing, clock
+       insertion, scan shift, unknown outputs after reset and the summed
+       drop
+   * - ``make handoff``
+     - the hand-off views in ``build/handoff/``: GDS, LEF, Liberty,
+       netlist, SPEF and SDC
+   * - ``make integration-tables``
+     - the tables of these notes and *Twinberry-EDU top pins*
+   * - ``make signoff``
+     - every level from a clean checkout to GDS, the sign-off command on
+       each and then the own scripts
+
+After a change to the layout the order matters. The sign-off runs and
+``make checks`` come before ``make integration-tables``, which refuses a
+DEF that the top's sign-off run has not judged.
