@@ -4,7 +4,6 @@
 import argparse
 import fnmatch
 import hashlib
-import io
 import json
 import re
 import sys
@@ -21,6 +20,8 @@ INTERFACES = (
     ("test", ("scan_en", "test_mode", "scan_in*", "scan_out*")),
 )
 SUPPLIES = ("VDD", "VSS")
+# A supply pin shape no longer than this at the die's edge is a strap end (um)
+STRAP_END = 2.5
 EDGES = ("west", "east", "north", "south")
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -370,9 +371,10 @@ def flat_worst(path):
             found = (float(value.group(1)), value.group(2), value.group(3))
             worst[mode, corner] = (found, hold) if kind == "setup" else (setup, found)
             section = None
-    if not worst or "PASS" not in Path(path).read_text():
-        raise InputError(f"{path} holds no passing flat timing")
-    return worst
+    verdict = re.search(r"^FLAT TIMING (PASS|FAIL)", Path(path).read_text(), re.M)
+    if not worst or verdict is None:
+        raise InputError(f"{path} holds no flat timing verdict and worst paths")
+    return worst, verdict.group(1)
 
 
 def sheet_resistance(path, layer):
@@ -400,7 +402,7 @@ def strap_rows(pin, width, height):
     for layer, left, bottom, right, top in pin["shapes"]:
         if left <= 0.0 and right >= width:
             across.append((layer, (bottom + top) / 2, top - bottom))
-        elif right - left <= 2.5 and (left <= 0.0 or right >= width):
+        elif right - left <= STRAP_END and (left <= 0.0 or right >= width):
             ends["west" if left <= 0.0 else "east", layer, round(right - left, 3), round(top - bottom, 3)] += 1
         else:
             others.append((layer, left, right, (bottom + top) / 2, top - bottom))
@@ -490,7 +492,7 @@ def strap_tables(pins, width, height, tech_lef, run):
     cover = defaultdict(float)
     for name in SUPPLIES:
         for layer, left, bottom, right, top in pins[name]["shapes"]:
-            if right - left > 2.5:
+            if right - left > STRAP_END:
                 cover[layer] += (right - left) * (top - bottom)
     text += "\n"
     for layer, area in sorted(cover.items()):
@@ -619,7 +621,8 @@ def delay_table(placed, delays, run):
                       "arrival)", ["Mode", "Ports"] + corners, rows, run)
 
 
-def slack_table(args, levels, flat):
+def slack_table(args, levels, flat_run):
+    flat, verdict = flat_run
     rows = []
     for level, report, path in levels:
         keys = [key for key in report.get("figures", {}) if re.fullmatch(r"setup_slack_[a-z]+_.+_ns", key)]
@@ -639,8 +642,8 @@ def slack_table(args, levels, flat):
     text = list_table("Worst slack (ns)", ["Timing", "Mode", "Corner", "Setup", "Hold"], rows, args.run)
     setup = min((paths[0] for paths in flat.values() if paths[0]), key=lambda path: path[0])
     hold = min((paths[1] for paths in flat.values() if paths[1]), key=lambda path: path[0])
-    text += (f"\nIn the flat run the least setup slack, {setup[0]:+.3f} ns, ends at ``{setup[2]}`` and the least "
-             f"hold slack, {hold[0]:+.3f} ns, at ``{hold[2]}``.\n")
+    text += (f"\nThe flat run's verdict is {verdict}. Its least setup slack, {setup[0]:+.3f} ns, ends at "
+             f"``{setup[2]}`` and its least hold slack, {hold[0]:+.3f} ns, at ``{hold[2]}``.\n")
     return text
 
 
