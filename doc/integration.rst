@@ -10,7 +10,8 @@ sync pulses, clocks and resets are on the north edge, with the test pins on
 the south edge. The block has one supply pair, ``VDD`` and ``VSS``, on
 TopMetal2 straps that run across its whole width.
 
-These notes are what the die needs from us and what we need from the die.
+These notes say what the die must give the block and what it can expect
+from it.
 The ports, registers and their behaviour are in *Twinberry-EDU interface*,
 and the reasons behind the budgets and the floorplan are in
 *Twinberry-EDU specification*. We do not repeat them here.
@@ -110,8 +111,8 @@ Clocks
 other and both enter on the north edge. Each has its own tree. The top's
 tree balances its own registers against the partitions' clock pins, and
 delay cells at the roots bring the mean arrival at the top's registers to
-the planned 4.0 ns at the slow corner. The insertion from the ``core_clk`` pin to
-every flop and SRAM clock pin, through both levels, must stay within
+the planned 4.0 ns at the slow corner. The insertion from the ``core_clk``
+pin to every flop and SRAM clock pin, through both levels, must stay within
 5.1 ns, and the table gives what the layout measures.
 
 .. include:: integration_tables.rst
