@@ -62,27 +62,7 @@ puts "Partition diodes: $diode_count"
 check_placement -verbose
 
 # Routing resources
-# The usual layer adjustments apply to the spine above and below the
-# channels. Adjustments add up where regions overlap, so the channels and
-# their crossing of the spine, which carry the streams on most tracks, keep
-# theirs near zero from fastroute.tcl and nothing else.
-set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
-set core [$block getCoreArea]
-set spine_low [tcl::mathfunc::max {*}[lmap box $partitions {expr {[$box xMax] < [$core xMax] ? [$box xMax] : [continue]}}]]
-set spine_high [tcl::mathfunc::min {*}[lmap box $partitions {expr {[$box xMin] > [$core xMin] ? [$box xMin] : [continue]}}]]
-set die [$block getDieArea]
-set channel_low [tcl::mathfunc::min {*}[lmap box $partitions {expr {[$box yMax] < [$core yMax] ? [$box yMax] : [continue]}}]]
-set channel_high [tcl::mathfunc::max {*}[lmap box $partitions {expr {[$box yMin] > [$core yMin] ? [$box yMin] : [continue]}}]]
-set spine_parts [list \
-  [list [um $spine_low] [um [$die yMin]] [um $spine_high] [um $channel_low]] \
-  [list [um $spine_low] [um $channel_high] [um $spine_high] [um [$die yMax]]]]
-foreach part $spine_parts {
-  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_region_adjustment $part -layer $layer -adjustment $adjustment
-  }
-}
-puts [format "Spine from %.2f to %.2f um takes the layer adjustments" [um $spine_low] [um $spine_high]]
-source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/top/fastroute.tcl
 
 # Global route
 # Overflow is read from the congestion report, which lists every gcell edge
@@ -97,6 +77,9 @@ proc route_violations {report} {
 }
 
 proc route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
   set text [read [set channel [open $report]]]
   close $channel
   set overflow 0
@@ -105,6 +88,8 @@ proc route_overflow {report} {
   }
   return $overflow
 }
+# The router writes no report when nothing is over, so an old one goes first.
+file delete $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt $stage_dir/congestion_antenna.rpt
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose -allow_congestion
 set overflow [route_overflow $stage_dir/congestion.rpt]
 puts "Global route overflow: $overflow tracks"

@@ -31,9 +31,6 @@ TOP_STRAP_OFFSET = 3.22
 # Placement
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = TopMetal1
-FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
-# The event stream takes 130 of the west channel's horizontal tracks
-CHANNEL_ROUTING_ADJUSTMENT = 0.0
 PLACE_DENSITY = 0.6
 GPL_TIMING_DRIVEN = 1
 SCAN_CHAINS = core_clk 8 axil_clk 1
@@ -70,10 +67,7 @@ ROUTED_HOLD_MARGIN = 0.05
 ANTENNA_CELL = sg13g2_antennanp
 ANTENNA_PIN = A
 ANTENNA_RATIO_MARGIN = 10
-# The routing cells at the west mouth hold about 26 pins each, which the
-# global router charges against their own tracks. It leaves them up to 7
-# tracks over with the tracks still free, and detailed routing clears them.
-ROUTE_OVERFLOW_LIMIT = 8
+ROUTE_OVERFLOW_LIMIT = 0
 ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
