@@ -1,0 +1,252 @@
+# Hand-off views for chip integration
+
+.PHONY: handoff handoff-views handoff-bad
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff.work
+HANDOFF_SCRIPTS := scripts/handoff
+HANDOFF_SIGNOFF := $(BUILD)/signoff
+HANDOFF_TIMER ?= openroad -exit -no_init -no_splash -threads 1
+HANDOFF_LEVELS := edu_quad edu_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+
+# The read-back times each level as sign-off does, on the same netlist, parasitics and partition
+# views. Only the hand-off SDC differs: it rounds each clock arrival and lag to 1 ps, which moves
+# a port path by 1 ps at most, and the reports round to 0.1 ps.
+HANDOFF_TOLERANCE := 0.002
+
+# Kit views by corner, named as sign-off names its extraction corners
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HANDOFF_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+HANDOFF_TECH_LEF := $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef
+HANDOFF_KIT_LEFS := $(HANDOFF_TECH_LEF) $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(HANDOFF_SRAM_DIR)/lef/$(HANDOFF_SRAM).lef
+HANDOFF_NAME_slow := slow_1p08V_125C
+HANDOFF_NAME_typ := typ_1p20V_25C
+HANDOFF_NAME_fast := fast_1p32V_m40C
+HANDOFF_SRAM_NAME_slow := slow_1p08V_125C
+HANDOFF_SRAM_NAME_typ := typ_1p20V_25C
+HANDOFF_SRAM_NAME_fast := fast_1p32V_m55C
+handoff_kit_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_NAME_$(1)).lib \
+	$(HANDOFF_SRAM_DIR)/lib/$(HANDOFF_SRAM)_$(HANDOFF_SRAM_NAME_$(1)).lib
+
+# The sky130 reference, linked as synthesis made it. The macro's LEF carries a statement that
+# LEF 5.6 made obsolete, which the reader reports (LEFPARS-2008) and skips.
+SKY130_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SKY130_MACROS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+HANDOFF_SKY130_LEFS := $(SKY130_HD)/techlef/sky130_fd_sc_hd__nom.tlef $(SKY130_HD)/lef/sky130_fd_sc_hd.lef \
+	$(SKY130_MACROS)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+HANDOFF_SKY130_LIBS := $(SKY130_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(SKY130_MACROS)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# Each level as the integrator links it: the partition from the kit alone, the top with the
+# partition's hand-off LEF and Liberty
+HANDOFF_LEFS_edu_quad := $(HANDOFF_KIT_LEFS)
+HANDOFF_LEFS_edu_top := $(HANDOFF_KIT_LEFS) $(HANDOFF_DIR)/lef/edu_quad.lef
+handoff_libs = $(call handoff_kit_libs,$(2)) $(if $(filter edu_top,$(1)),$(HANDOFF_DIR)/lib/edu_quad_$(2).lib)
+handoff_inputs = $(HANDOFF_DIR)/netlist/$(1).v $(HANDOFF_DIR)/spef/$(1)_$(2).spef $(call handoff_libs,$(1),$(2)) \
+	$(HANDOFF_LEFS_$(1))
+
+# Session: script, log, level, corner, SDC, libraries
+handoff_session = HANDOFF_CORNER=$(4) HANDOFF_CORNER_NAME=$(HANDOFF_NAME_$(4)) HANDOFF_TOP=$(3) \
+	HANDOFF_LEFS="$(HANDOFF_LEFS_$(3))" HANDOFF_LIBS="$(6)" HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(3).v \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(3)_$(4).spef HANDOFF_SDC=$(5) \
+	$(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/$(1) > $(2) 2>&1
+
+HANDOFF_VIEWS := \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).gds $(HANDOFF_DIR)/lef/$(level).lef \
+		$(HANDOFF_DIR)/netlist/$(level).v \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(level)_$(corner).lib \
+			$(HANDOFF_DIR)/spef/$(level)_$(corner).spef \
+			$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).$(corner).sdc))) \
+	$(HANDOFF_DIR)/netlist/edu_top_sky130.v $(HANDOFF_DIR)/doc/port_table.rst
+
+HANDOFF_READBACK := \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/readback/$(level).abstract \
+		$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+			$(HANDOFF_WORK)/readback/$(level).$(mode).$(corner).json))) \
+	$(HANDOFF_WORK)/readback/edu_top_sky130.json $(HANDOFF_WORK)/readback/gds.txt $(HANDOFF_WORK)/slack.txt
+
+# The final databases and the sky130 reference come first, then the views in four
+# single-threaded sessions at a time
+handoff:
+	$(MAKE) --no-print-directory quad-finish quad-views top-finish top-gds
+	$(MAKE) --no-print-directory synth KIT=sky130 LEVEL=edu_top
+	$(MAKE) --no-print-directory -j 4 handoff-views
+
+handoff-views: $(HANDOFF_DIR)/manifest.txt
+
+# Copies of the final databases
+define handoff_copy
+$(1): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@.new && mv $$@.new $$@
+endef
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/gds/edu_quad.gds,$(QUAD_FINAL)/edu_quad.gds))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/gds/edu_top.gds,$(TOP_DIR)/final/edu_top.gds))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/lef/edu_quad.lef,$(QUAD_DIR)/views/edu_quad.lef))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_quad.v,$(QUAD_FINAL)/edu_quad.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(TOP_DIR)/final/edu_top.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(BUILD)/synth/sky130/edu_top.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/doc/port_table.rst,doc/port_table.rst))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(QUAD_DIR)/views/edu_quad_$(corner).lib)))
+
+# Parasitics are sign-off's own extraction, taken only from a passing run on these very files
+HANDOFF_JUDGED_edu_quad := build/quad/final/edu_quad.def=$(QUAD_FINAL)/edu_quad.def
+HANDOFF_JUDGED_edu_top := build/top/final/edu_top.def=$(TOP_DIR)/final/edu_top.def \
+	build/quad/views/edu_quad.lef=$(QUAD_DIR)/views/edu_quad.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),build/quad/views/edu_quad_$(corner).lib=$(QUAD_DIR)/views/edu_quad_$(corner).lib)
+
+define handoff_signoff_rule
+$(HANDOFF_WORK)/$(1).signed-off: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_SIGNOFF)/$(1)/report.json $(foreach pair,$(HANDOFF_JUDGED_$(1)),$(lastword $(subst =, ,$(pair))))
+	mkdir -p $$(@D)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/$(1)/report.json \
+		$(addprefix --file ,$(HANDOFF_JUDGED_$(1))) > $$@.new || { cat $$@.new; rm $$@.new; exit 1; }
+	cat $$@.new && mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_signoff_rule,$(level))))
+
+define handoff_spef_rule
+$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_NAME_$(2)).spef $(HANDOFF_WORK)/$(1).signed-off
+	mkdir -p $$(@D)
+	cp $$< $$@.new && mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,$(level),$(corner)))))
+
+# Constraints that stand alone: the committed SDC with the clock arrivals that it measures on
+# the routed layout written in as numbers, one file a mode and corner
+define handoff_sdc_rule
+$(HANDOFF_WORK)/arrival/$(1).$(2).$(3).facts: $(HANDOFF_SCRIPTS)/arrival.tcl $(HANDOFF_SCRIPTS)/load.tcl \
+		constraints/$(1).$(2).sdc $(call handoff_inputs,$(1),$(3))
+	mkdir -p $$(@D)
+	HANDOFF_FACTS=$$@.new $(call handoff_session,arrival.tcl,$$(basename $$@).log,$(1),$(3),constraints/$(1).$(2).sdc,$(call handoff_libs,$(1),$(3))) \
+		|| { tail -n 5 $$(basename $$@).log; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_SCRIPTS)/write_sdc.py constraints/$(1).$(2).sdc \
+		$(HANDOFF_WORK)/arrival/$(1).$(2).$(3).facts
+	mkdir -p $$(@D)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/write_sdc.py --sdc constraints/$(1).$(2).sdc \
+		--facts $(HANDOFF_WORK)/arrival/$(1).$(2).$(3).facts --corner $(3) -o $$@.new
+	mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# The top's timing views, each in a session with its corner alone, from its functional SDC
+# without a driving cell on the clock ports, which would be counted into every arc
+$(HANDOFF_WORK)/views/edu_top.%.sdc: $(HANDOFF_DIR)/sdc/edu_top.func.%.sdc
+	mkdir -p $(@D)
+	sed -E 's/^(set_driving_cell .*)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
+	grep -q 'all_inputs -no_clocks' $@.new
+	mv $@.new $@
+
+$(HANDOFF_DIR)/lib/edu_top_%.lib: $(HANDOFF_SCRIPTS)/views.tcl $(HANDOFF_WORK)/views/edu_top.%.sdc \
+		$(TOP_DIR)/final/edu_top.def $(HANDOFF_DIR)/spef/edu_top_%.spef $(HANDOFF_DIR)/lib/edu_quad_%.lib
+	mkdir -p $(@D)
+	HANDOFF_CORNER=$* HANDOFF_TOP=edu_top HANDOFF_LIBS="$(call handoff_libs,edu_top,$*)" \
+	HANDOFF_DB=$(TOP_DIR)/final/edu_top.odb HANDOFF_SDC=$(HANDOFF_WORK)/views/edu_top.$*.sdc \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/edu_top_$*.spef HANDOFF_LIB=$@.new \
+	$(if $(filter slow,$*),HANDOFF_LEF=$(HANDOFF_DIR)/lef/edu_top.lef.new) \
+	$(PNR) $(HANDOFF_SCRIPTS)/views.tcl > $(HANDOFF_WORK)/views/edu_top_$*.log 2>&1 \
+		|| { tail -n 5 $(HANDOFF_WORK)/views/edu_top_$*.log; exit 1; }
+	$(if $(filter slow,$*),mv $(HANDOFF_DIR)/lef/edu_top.lef.new $(HANDOFF_DIR)/lef/edu_top.lef)
+	mv $@.new $@
+
+$(HANDOFF_DIR)/lef/edu_top.lef: $(HANDOFF_DIR)/lib/edu_top_slow.lib
+	test -s $@
+
+# Read-back: each level linked from its hand-off netlist, LEF and Liberty and timed with its
+# hand-off parasitics and constraints, every instance bound and nothing unmatched
+define handoff_readback_rule
+$(HANDOFF_WORK)/readback/$(1).$(2).$(3).json: $(HANDOFF_SCRIPTS)/readback.tcl $(HANDOFF_SCRIPTS)/load.tcl \
+		$(HANDOFF_SCRIPTS)/check.py $(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc $(call handoff_inputs,$(1),$(3))
+	mkdir -p $$(@D)
+	$(call handoff_session,readback.tcl,$$(basename $$@).log,$(1),$(3),$(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc,$(call handoff_libs,$(1),$(3))) \
+		|| { tail -n 5 $$(basename $$@).log; exit 1; }
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py session $$(basename $$@).log --level $(1) --mode $(2) --corner $(3) -o $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_readback_rule,$(level),$(mode),$(corner))))))
+
+define handoff_abstract_rule
+$(HANDOFF_WORK)/readback/$(1).abstract: $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/check.py \
+		$(HANDOFF_DIR)/lef/$(1).lef $(HANDOFF_DIR)/netlist/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(1)_$(corner).lib)
+	mkdir -p $$(@D)
+	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(HANDOFF_DIR)/lef/$(1).lef HANDOFF_TOP=$(1) \
+	HANDOFF_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(1)_$(corner).lib)" \
+	$(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/abstract.tcl > $$@.log 2>&1 || { tail -n 5 $$@.log; exit 1; }
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py abstract $$@.log --netlist $(HANDOFF_DIR)/netlist/$(1).v --module $(1) \
+		--libraries $(words $(HANDOFF_CORNERS)) > $$@.new || { cat $$@.new; rm $$@.new; exit 1; }
+	cat $$@.new && mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_abstract_rule,$(level))))
+
+$(HANDOFF_WORK)/readback/edu_top_sky130.json: $(HANDOFF_SCRIPTS)/load.tcl $(HANDOFF_SCRIPTS)/check.py \
+		$(HANDOFF_DIR)/netlist/edu_top_sky130.v
+	mkdir -p $(@D)
+	HANDOFF_CORNER=slow HANDOFF_TOP=edu_top HANDOFF_LEFS="$(HANDOFF_SKY130_LEFS)" HANDOFF_LIBS="$(HANDOFF_SKY130_LIBS)" \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/edu_top_sky130.v HANDOFF_SPEF= \
+	$(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/load.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py session $(basename $@).log --level edu_top_sky130 --link-only \
+		--allow LEFPARS-2008 -o $@
+
+HANDOFF_GDS_CHECK = $(PYTHON) $(HANDOFF_SCRIPTS)/gds_check.py --top edu_top --def $(TOP_DIR)/final/edu_top.def \
+	--partition edu_quad --partition-gds $(HANDOFF_DIR)/gds/edu_quad.gds --macro $(HANDOFF_SRAM) --macros 4
+
+$(HANDOFF_WORK)/readback/gds.txt: $(HANDOFF_SCRIPTS)/gds_check.py $(HANDOFF_DIR)/gds/edu_top.gds \
+		$(HANDOFF_DIR)/gds/edu_quad.gds $(TOP_DIR)/final/edu_top.def
+	mkdir -p $(@D)
+	$(HANDOFF_GDS_CHECK) --gds $(HANDOFF_DIR)/gds/edu_top.gds > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	cat $@.new && mv $@.new $@
+
+# Every mode and corner against the sign-off run's slack at the same corner
+HANDOFF_RESULTS := $(filter %.json,$(filter-out %sky130.json,$(HANDOFF_READBACK)))
+
+$(HANDOFF_WORK)/slack.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_RESULTS) \
+		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py slack $(HANDOFF_RESULTS) \
+		$(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json) \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner-name $(corner)=$(HANDOFF_NAME_$(corner))) \
+		--tolerance $(HANDOFF_TOLERANCE) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	cat $@.new && mv $@.new $@
+
+# Manifest, written once every view has been read back. A run's words are joined by ~ here.
+signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print(report["verdict"] + "~" + report["version"])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
+HANDOFF_SOURCES = \
+	gds/edu_quad.gds=make~quad-finish gds/edu_top.gds=make~top-gds \
+	lef/edu_quad.lef=make~quad-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
+	netlist/edu_quad.v=make~quad-finish netlist/edu_top.v=make~top-finish \
+	netlist/edu_top_sky130.v=make~synth~KIT=sky130~LEVEL=edu_top doc/port_table.rst=make~port-table \
+	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~quad-views \
+		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model \
+		$(foreach level,$(HANDOFF_LEVELS),spef/$(level)_$(corner).spef=$(call signoff_run,$(level)) \
+			$(foreach mode,$(HANDOFF_MODES),sdc/$(level).$(mode).$(corner).sdc=make~handoff,~write_sdc.py)))
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) \
+		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') -o $@
+
+# The read-back must fail on an SDC that names a missing port, on a GDS without one
+# partition and on a Liberty file that is not there
+HANDOFF_BAD := $(BUILD)/handoff-bad
+
+handoff-bad: $(HANDOFF_DIR)/manifest.txt
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	sed 's/s_evt_tvalid/s_evt_tvlaid/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc > $(HANDOFF_BAD)/misspelled.sdc
+	! cmp -s $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc $(HANDOFF_BAD)/misspelled.sdc
+	if ( $(call handoff_session,readback.tcl,$(HANDOFF_BAD)/misspelled.log,edu_top,slow,$(HANDOFF_BAD)/misspelled.sdc,$(call handoff_libs,edu_top,slow)) && \
+		$(PYTHON) $(HANDOFF_SCRIPTS)/check.py session $(HANDOFF_BAD)/misspelled.log --level edu_top --mode func \
+			--corner slow -o $(HANDOFF_BAD)/misspelled.json ); then \
+		echo "read-back passed an SDC with a misspelled port"; exit 1; fi
+	$(PYTHON) $(HANDOFF_SCRIPTS)/break_gds.py --gds $(HANDOFF_DIR)/gds/edu_top.gds --cell edu_quad -o $(HANDOFF_BAD)/edu_top.gds
+	if $(HANDOFF_GDS_CHECK) --gds $(HANDOFF_BAD)/edu_top.gds; then \
+		echo "read-back passed a GDS without one partition"; exit 1; fi
+	if ( $(call handoff_session,readback.tcl,$(HANDOFF_BAD)/no_lib.log,edu_top,typ,$(HANDOFF_DIR)/sdc/edu_top.func.typ.sdc,$(call handoff_kit_libs,typ) $(HANDOFF_BAD)/edu_quad_typ.lib) && \
+		$(PYTHON) $(HANDOFF_SCRIPTS)/check.py session $(HANDOFF_BAD)/no_lib.log --level edu_top --mode func \
+			--corner typ -o $(HANDOFF_BAD)/no_lib.json ); then \
+		echo "read-back passed without the partition's Liberty"; exit 1; \
+	else grep -m 1 -iE 'error|fail' $(HANDOFF_BAD)/no_lib.log; fi
+	@echo "read-back rejected the misspelled port, the missing partition and the missing Liberty"

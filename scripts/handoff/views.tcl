@@ -1,0 +1,14 @@
+# edu_top timing view at one corner, and its abstract
+
+set_thread_count 1
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+read_sdc $::env(HANDOFF_SDC)
+read_spef $::env(HANDOFF_SPEF)
+
+write_timing_model -library_name $::env(HANDOFF_TOP)_$::env(HANDOFF_CORNER) $::env(HANDOFF_LIB)
+if {[info exists ::env(HANDOFF_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+}
