@@ -93,14 +93,16 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(BUILD)/synt
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/doc/port_table.rst,doc/port_table.rst))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(QUAD_DIR)/views/edu_quad_$(corner).lib)))
 
-# Parasitics are sign-off's own extraction, taken only from a passing run on these very files
+# Parasitics are sign-off's own extraction, taken only from a passing run on these very files.
+# It extracts once and scales the capacitance for each corner (C_UNIT 1.12, 1 and 0.88 pF). The
+# sign-off runs are not made here: a missing or stale one stops the hand-off with its name.
 HANDOFF_JUDGED_edu_quad := build/quad/final/edu_quad.def=$(QUAD_FINAL)/edu_quad.def
 HANDOFF_JUDGED_edu_top := build/top/final/edu_top.def=$(TOP_DIR)/final/edu_top.def \
 	build/quad/views/edu_quad.lef=$(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/quad/views/edu_quad_$(corner).lib=$(QUAD_DIR)/views/edu_quad_$(corner).lib)
 
 define handoff_signoff_rule
-$(HANDOFF_WORK)/$(1).signed-off: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_SIGNOFF)/$(1)/report.json $(foreach pair,$(HANDOFF_JUDGED_$(1)),$(lastword $(subst =, ,$(pair))))
+$(HANDOFF_WORK)/$(1).signed-off: $(HANDOFF_SCRIPTS)/check.py $(wildcard $(HANDOFF_SIGNOFF)/$(1)/report.json) $(foreach pair,$(HANDOFF_JUDGED_$(1)),$(lastword $(subst =, ,$(pair))))
 	mkdir -p $$(@D)
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/$(1)/report.json \
 		$(addprefix --file ,$(HANDOFF_JUDGED_$(1))) > $$@.new || { cat $$@.new; rm $$@.new; exit 1; }
@@ -109,9 +111,9 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_signoff_rule,$(level))))
 
 define handoff_spef_rule
-$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_NAME_$(2)).spef $(HANDOFF_WORK)/$(1).signed-off
+$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(wildcard $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_NAME_$(2)).spef) $(HANDOFF_WORK)/$(1).signed-off
 	mkdir -p $$(@D)
-	cp $$< $$@.new && mv $$@.new $$@
+	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_NAME_$(2)).spef $$@.new && mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,$(level),$(corner)))))
 
@@ -229,12 +231,16 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) \
 		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') -o $@
 
-# The read-back must fail on an SDC that names a missing port, on a GDS without one
-# partition and on a Liberty file that is not there
+# The hand-off must fail on a layout that the sign-off run did not judge, on an SDC that names a
+# missing port, on a GDS without one partition and on a Liberty file that is not there
 HANDOFF_BAD := $(BUILD)/handoff-bad
 
 handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	{ cat $(QUAD_FINAL)/edu_quad.def && echo '# moved after sign-off'; } > $(HANDOFF_BAD)/edu_quad.def
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/edu_quad/report.json \
+		--file build/quad/final/edu_quad.def=$(HANDOFF_BAD)/edu_quad.def; then \
+		echo "the hand-off took parasitics for a layout that sign-off did not judge"; exit 1; fi
 	sed 's/s_evt_tvalid/s_evt_tvlaid/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc > $(HANDOFF_BAD)/misspelled.sdc
 	! cmp -s $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc $(HANDOFF_BAD)/misspelled.sdc
 	if ( $(call handoff_session,readback.tcl,$(HANDOFF_BAD)/misspelled.log,edu_top,slow,$(HANDOFF_BAD)/misspelled.sdc,$(call handoff_libs,edu_top,slow)) && \
@@ -249,4 +255,4 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 			--corner typ -o $(HANDOFF_BAD)/no_lib.json ); then \
 		echo "read-back passed without the partition's Liberty"; exit 1; \
 	else grep -m 1 -iE 'error|fail' $(HANDOFF_BAD)/no_lib.log; fi
-	@echo "read-back rejected the misspelled port, the missing partition and the missing Liberty"
+	@echo "the hand-off rejected the unjudged layout, the misspelled port, the missing partition and the missing Liberty"
