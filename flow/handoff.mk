@@ -193,7 +193,8 @@ $(HANDOFF_WORK)/readback/edu_top_sky130.json: $(HANDOFF_SCRIPTS)/load.tcl $(HAND
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/edu_top_sky130.v HANDOFF_SPEF= \
 	$(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/load.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py session $(basename $@).log --level edu_top_sky130 --link-only \
-		--allow LEFPARS-2008 -o $@
+		--allow LEFPARS-2008 -o $@ > $(basename $@).txt || { cat $(basename $@).txt; rm -f $@; exit 1; }
+	cat $(basename $@).txt
 
 HANDOFF_GDS_CHECK = $(PYTHON) $(HANDOFF_SCRIPTS)/gds_check.py --top edu_top --def $(TOP_DIR)/final/edu_top.def \
 	--partition edu_quad --partition-gds $(HANDOFF_DIR)/gds/edu_quad.gds --macro $(HANDOFF_SRAM) --macros 4
@@ -216,7 +217,7 @@ $(HANDOFF_WORK)/slack.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_RESULTS) \
 	cat $@.new && mv $@.new $@
 
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
-signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print(report["verdict"] + "~" + report["version"])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
+signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
 HANDOFF_SOURCES = \
 	gds/edu_quad.gds=make~quad-finish gds/edu_top.gds=make~top-gds \
 	lef/edu_quad.lef=make~quad-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
@@ -229,7 +230,9 @@ HANDOFF_SOURCES = \
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
 	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) \
-		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') -o $@
+		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') \
+		--readback $(filter %.abstract %gds.txt %slack.txt,$(HANDOFF_READBACK)) \
+		$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on an SDC that names a
 # missing port, on a GDS without one partition and on a Liberty file that is not there

@@ -81,7 +81,7 @@ def main():
         if str(inst.trans).split()[0] != ORIENTATIONS[orientation]:
             fail(f"{args.gds}: {name} is turned {inst.trans}, the DEF has {orientation}")
         print(f"ok   {name}: {args.partition} at ({x / units:.2f}, {y / units:.2f}) um, {orientation}")
-    print(f"ok   {args.gds}: top cell {args.top} with {len(instances)} routed {args.partition}, "
+    print(f"ok   {Path(args.gds).name}: top cell {args.top} with {len(instances)} routed {args.partition}, "
           f"each with {args.macros} {args.macro}")
 
 

@@ -31,6 +31,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--source", action="append", required=True, help="FILE=RUN, FILE relative to --dir")
+    parser.add_argument("--readback", nargs="*", default=[], help="read-back reports to quote")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -53,6 +54,10 @@ def main():
              f"# {'file':<{width}}  {'bytes':>11}  sha256{' ' * 58}  run"]
     for name, size, digest, run in rows:
         lines.append(f"{name:<{width + 2}}  {size:>11,}  {digest}  {run}")
+    if args.readback:
+        lines.extend(["#", "# Read back"])
+        for report in args.readback:
+            lines.extend(f"# {line}".rstrip() for line in Path(report).read_text().splitlines())
     Path(args.output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
