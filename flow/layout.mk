@@ -115,6 +115,8 @@ $(QUAD_DIR)/views/edu_quad_%.lib: $(QUAD_FINAL)/$(QUAD_NAME).def $(QUAD_DIR)/vie
 $(QUAD_DIR)/views/edu_quad.lef: $(QUAD_DIR)/views/edu_quad_slow.lib
 	test -s $@
 
+-include $(FLOW_DIR)/quad/rules.mk
+
 # Top
 
 TOP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v

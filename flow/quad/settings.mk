@@ -38,6 +38,11 @@ SRAM_LEAF_SIZE = 7
 SRAM_PARENT_BUFFER = sg13g2_buf_8
 SRAM_LEAF_BUFFER = sg13g2_buf_4
 
+# Leaf skew check on the final layout
+SRAM_COUNT = 4
+SRAM_READ_CLOCK = A_CLK
+LEAF_SKEW_LIMIT = 0.1
+
 # Repair after the tree
 # The SRAM inputs ask up to about 1 ns of hold at the slow corner, and the
 # fast corner lost 0.1 ns of hold slack from here to sign-off. Sign-off
