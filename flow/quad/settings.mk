@@ -34,9 +34,12 @@ PRE_CTS_TCL = $(FLOW_DIR)/quad/sram_clock.tcl
 SRAM_CLOCK_PINS = A_CLK B_CLK
 SRAM_READ_PIN = A_DOUT
 SRAM_READ_BITS = 32
-SRAM_LEAF_SIZE = 7
+SRAM_LEAF_SIZE = 8
 SRAM_PARENT_BUFFER = sg13g2_buf_8
-SRAM_LEAF_BUFFER = sg13g2_buf_4
+SRAM_LEAF_BUFFER = sg13g2_buf_8
+# The SRAM's two clock pins sit next to the parent, and a buf_2 driving them
+# arrives with the buf_8 flop leaves, whose wires run up to 270 um from it.
+SRAM_PIN_LEAF_BUFFER = sg13g2_buf_2
 
 # Leaf skew check on the final layout
 SRAM_COUNT = 4

@@ -3,7 +3,9 @@
 # Each SRAM's two clock pins and its 32 read-data flops are 34 loads, against
 # the kit's fanout of 8. They hang on sibling leaves of one parent buffer,
 # built here by hand and kept from the tree builder, so that the read path
-# sees only the skew between leaves of one parent.
+# sees only the skew between leaves of one parent. The two SRAM pins get a
+# leaf of their own next to the parent, with a smaller buffer that matches
+# the delay of the longer flop leaves.
 set leaf_size $::env(SRAM_LEAF_SIZE)
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 set sram_report {}
@@ -40,16 +42,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set sinks {}
+  set macro_sinks {}
   foreach pin $::env(SRAM_CLOCK_PINS) {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne $clock_net} {
       error "$name/$pin is not on $::env(CLOCK_PORT)"
     }
-    lappend sinks $iterm
+    lappend macro_sinks $iterm
   }
 
   # Read-data flops, each straight behind one read-data pin
+  set sinks {}
   set flops 0
   foreach iterm [$inst getITerms] {
     if {![string match "$::env(SRAM_READ_PIN)*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -76,7 +79,7 @@ foreach inst [$block getInsts] {
     error "$name has $flops read-data flops, not $::env(SRAM_READ_BITS)"
   }
 
-  # Leaves along the pin edge
+  # Flop leaves along the pin edge
   set keyed {}
   foreach iterm $sinks {
     lappend keyed [list [lindex [pin_place $iterm] 0] $iterm]
@@ -87,10 +90,12 @@ foreach inst [$block getInsts] {
   }
   set leaves [expr {([llength $sinks] + $leaf_size - 1) / $leaf_size}]
   set places [lmap iterm $sinks {pin_place $iterm}]
+  set macro_places [lmap iterm $macro_sinks {pin_place $iterm}]
 
   set bank [string map {\\ "" [ "" ] "" . _} [lindex [split $name .] 0]]
   set trunk [odb::dbNet_create $block ${bank}_clock_trunk]
-  set parent [add_clock_buffer $::env(SRAM_PARENT_BUFFER) ${bank}_clock_parent $places $clock_net $trunk]
+  set parent [add_clock_buffer $::env(SRAM_PARENT_BUFFER) ${bank}_clock_parent [concat $places $macro_places] \
+    $clock_net $trunk]
   set counts {}
   for {set leaf 0} {$leaf < $leaves} {incr leaf} {
     set first [expr {$leaf * [llength $sinks] / $leaves}]
@@ -103,7 +108,16 @@ foreach inst [$block getInsts] {
     }
     lappend counts [expr {$last - $first + 1}]
   }
-  lappend sram_report "$name  [llength $sinks] sinks on $leaves leaves ([join $counts {, }])"
+
+  # SRAM leaf
+  set leaf_net [odb::dbNet_create $block ${bank}_clock_leaf_net_macro]
+  add_clock_buffer $::env(SRAM_PIN_LEAF_BUFFER) ${bank}_clock_leaf_macro $macro_places $trunk $leaf_net
+  foreach iterm $macro_sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  lappend sram_report "$name  [llength $sinks] flops on $leaves leaves ([join $counts {, }]),\
+    [llength $macro_sinks] SRAM clock pins on one"
 }
 
 # The tree builder and repairs leave these buffers and nets as they are
