@@ -1,6 +1,5 @@
 # One level of the hand-off at one corner, linked from its netlist, LEF and Liberty
 
-set corner $::env(HANDOFF_CORNER)
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
