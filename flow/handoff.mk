@@ -34,12 +34,12 @@ handoff_kit_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_NAME_$(1)).l
 
 # The sky130 reference, linked as synthesis made it. The macro's LEF carries a statement that
 # LEF 5.6 made obsolete, which the reader reports (LEFPARS-2008) and skips.
-SKY130_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-SKY130_MACROS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-HANDOFF_SKY130_LEFS := $(SKY130_HD)/techlef/sky130_fd_sc_hd__nom.tlef $(SKY130_HD)/lef/sky130_fd_sc_hd.lef \
-	$(SKY130_MACROS)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-HANDOFF_SKY130_LIBS := $(SKY130_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	$(SKY130_MACROS)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+HANDOFF_SKY130_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+HANDOFF_SKY130_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+HANDOFF_SKY130_LEFS := $(HANDOFF_SKY130_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(HANDOFF_SKY130_CELLS)/lef/sky130_fd_sc_hd.lef \
+	$(HANDOFF_SKY130_SRAM)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+HANDOFF_SKY130_LIBS := $(HANDOFF_SKY130_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(HANDOFF_SKY130_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # Each level as the integrator links it: the partition from the kit alone, the top with the
 # partition's hand-off LEF and Liberty
@@ -189,7 +189,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_abstract_rule,$(level)))
 $(HANDOFF_WORK)/readback/edu_top_sky130.json: $(HANDOFF_SCRIPTS)/load.tcl $(HANDOFF_SCRIPTS)/check.py \
 		$(HANDOFF_DIR)/netlist/edu_top_sky130.v
 	mkdir -p $(@D)
-	HANDOFF_CORNER=slow HANDOFF_TOP=edu_top HANDOFF_LEFS="$(HANDOFF_SKY130_LEFS)" HANDOFF_LIBS="$(HANDOFF_SKY130_LIBS)" \
+	HANDOFF_TOP=edu_top HANDOFF_LEFS="$(HANDOFF_SKY130_LEFS)" HANDOFF_LIBS="$(HANDOFF_SKY130_LIBS)" \
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/edu_top_sky130.v HANDOFF_SPEF= \
 	$(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/load.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py session $(basename $@).log --level edu_top_sky130 --link-only \
