@@ -51,6 +51,12 @@ output_ns = [0.0, 28.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Branch that no input reaches
+[[coverage.exclude]]
+module = "quad_bank"
+text = ["end else if (update_valid) begin"]
+reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition starts no drain before its sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1, where that rule loses a drain)"
+
 # Activity for power: the workload run's steady window
 [power]
 workload = "test=workload"

@@ -92,6 +92,22 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Branches that no input reaches
+[[coverage.exclude]]
+module = "top_axil_slave"
+text = ["default: state <= IDLE;"]
+reason = "the state register is an enumeration of five states and no assignment gives it another code, so only an upset register could reach the default arm"
+
+[[coverage.exclude]]
+module = "top_register_file"
+text = ["default: state <= IDLE;"]
+reason = "the state register is an enumeration of five states and no assignment gives it another code, so only an upset register could reach the default arm"
+
+[[coverage.exclude]]
+module = "quad_bank"
+text = ["end else if (update_valid) begin"]
+reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition starts no drain before its sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1, where that rule loses a drain)"
+
 # Activity for power: the workload run's steady window
 [power]
 workload = "test=workload"
