@@ -41,6 +41,20 @@ def placements(def_path, master):
     return found
 
 
+def contents(layout, cell):
+    """Shapes by layer and child instances by cell, of the cell itself."""
+    shapes = {}
+    for index in layout.layer_indexes():
+        count = cell.shapes(index).size()
+        if count:
+            info = layout.get_info(index)
+            shapes[(info.layer, info.datatype)] = count
+    children = {}
+    for inst in cell.each_inst():
+        children[inst.cell.name] = children.get(inst.cell.name, 0) + 1
+    return shapes, children
+
+
 def macro_count(cell, name):
     return sum(1 for inst in cell.each_inst() if inst.cell.name == name)
 
@@ -68,7 +82,7 @@ def main():
     if len(instances) != len(placed):
         fail(f"{args.gds}: {len(instances)} instances of {args.partition}, the DEF places {len(placed)}")
     inside = layout.cell(args.partition)
-    if macro_count(inside, args.macro) != args.macros or inside.bbox() != partition_cell.bbox():
+    if contents(layout, inside) != contents(partition_layout, partition_cell) or inside.bbox() != partition_cell.bbox():
         fail(f"{args.gds}: its {args.partition} differs from {args.partition_gds}")
 
     scale = layout.dbu
@@ -82,7 +96,7 @@ def main():
             fail(f"{args.gds}: {name} is turned {inst.trans}, the DEF has {orientation}")
         print(f"ok   {name}: {args.partition} at ({x / units:.2f}, {y / units:.2f}) um, {orientation}")
     print(f"ok   {Path(args.gds).name}: top cell {args.top} with {len(instances)} routed {args.partition}, "
-          f"each with {args.macros} {args.macro}")
+          f"each as in {Path(args.partition_gds).name} with {args.macros} {args.macro}")
 
 
 if __name__ == "__main__":
