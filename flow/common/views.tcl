@@ -12,6 +12,32 @@ source $::env(SET_RC_TCL)
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+  # Corner parasitics
+  # Sign-off times the slow corner at maximum and the fast one at minimum RC, written as the
+  # nominal extraction with its capacitance scaled by 1.12 and 0.88. Views extracted at nominal
+  # for every corner gave clock-to-output arcs up to 0.16 ns short at the slow corner, so the
+  # view's parasitics are scaled the same way and read back.
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $::env(CORNER)]
+  set spef [file rootname $::env(VIEW_LIB)].spef
+  write_spef $spef.nominal
+  set nominal [open $spef.nominal]
+  set scaled [open $spef w]
+  set units 0
+  while {[gets $nominal line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      incr units
+    }
+    puts $scaled $line
+  }
+  close $nominal
+  close $scaled
+  if {$units != 1} {
+    error "$spef.nominal has $units capacitance units, expected one"
+  }
+  file delete $spef.nominal
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
