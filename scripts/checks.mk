@@ -2,8 +2,9 @@
 
 -include tools/checks.mk
 
-.PHONY: checks checks-bad checks-placed-data flat-timing flat-timing-bad clock-insertion clock-insertion-bad \
-	scan-shift scan-shift-edu_quad scan-shift-edu_top scan-shift-bad x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad
+.PHONY: checks checks-bad checks-placed-data flat-timing flat-timing-bad view-compare view-compare-bad \
+	clock-insertion clock-insertion-bad scan-shift scan-shift-edu_quad scan-shift-edu_top scan-shift-bad \
+	x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts/checks
@@ -73,10 +74,11 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
 	$(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner))) \
 	$(foreach level,quad top,$(BUILD)/$(level)/3_place/3_place.def $(BUILD)/$(level)/3_place/lefs.txt) \
-	$(BUILD)/quad/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF)))
+	$(BUILD)/quad/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF) \
+	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner))))))
 
 # Every script runs even when an earlier one fails, and the failures are named at the end
-CHECK_TARGETS := flat-timing clock-insertion scan-shift x-check ir-sum top-outline
+CHECK_TARGETS := flat-timing view-compare clock-insertion scan-shift x-check ir-sum top-outline
 run_all = failed=""; for target in $(1); do \
 		echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -158,6 +160,69 @@ flat-timing-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) 
 	if $(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_BAD)/no_spef; then \
 		echo "flat timing passed without the partition SPEF"; exit 1; fi
 	@echo "flat timing rejected the 2 ns clock and the missing SPEF"
+
+# Partition views against flat timing
+# Each corner is timed twice in the functional mode, flat and on the partition's view of that
+# corner. Both read the layout's Liberty, from which the views are written, so that a difference
+# between library releases does not show as a fault of the views.
+VIEW_DIR ?= $(BUILD)/quad/views
+# A view may read better than flat by about the 5% derate on its longest arc (2.35 ns at the
+# slow corner), which covers what the layout's extraction and sign-off's still differ by.
+VIEW_TOLERANCE := 0.1
+CHECK_FLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_LIB_$(CHECK_SLOW) := $(VIEW_DIR)/edu_quad_slow.lib
+VIEW_LIB_$(CHECK_FAST) := $(VIEW_DIR)/edu_quad_fast.lib
+VIEW_KIT_LIBS_$(CHECK_SLOW) := $(CHECK_FLOW_LIB)/sg13g2_stdcell_$(CHECK_SLOW).lib $(lastword $(CHECK_LIBS_$(CHECK_SLOW)))
+VIEW_KIT_LIBS_$(CHECK_FAST) := $(CHECK_FLOW_LIB)/sg13g2_stdcell_$(CHECK_FAST).lib $(lastword $(CHECK_LIBS_$(CHECK_FAST)))
+VIEW_RUN_DIR := $(CHECK_RUN_DIR)/views
+view_dir = $(VIEW_RUN_DIR)/$(1)_$(2)
+
+# Session: output folder, flat or views, corner, view Liberty, top SPEF
+view_session = mkdir -p $(1) && \
+	CHECK_OUT=$(1) CHECK_LEVELS=$(2) CHECK_CORNER=$(3) CHECK_SDC=constraints/edu_top.func.sdc \
+	CHECK_LIBS="$(VIEW_KIT_LIBS_$(3)) $(if $(filter views,$(2)),$(4))" CHECK_VIEW_LIBRARY=$(basename $(notdir $(4))) \
+	CHECK_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP=edu_top CHECK_PARTITION=edu_quad \
+	CHECK_INSTANCES="$(CHECK_INSTANCES)" CHECK_QUAD_SPEF=$(call check_spef,$(CHECK_QUAD_SPEF),$(3)) CHECK_TOP_SPEF=$(5) \
+	$(CHECK_TIMEOUT) $(CHECK_TIMER) $(CHECK_SCRIPTS)/view_compare.tcl > $(1).log 2>&1 \
+	|| { tail -n 20 $(1).log; echo "view comparison session $(notdir $(1)) did not run to its end"; exit 1; }
+
+define view_rule
+$(call view_dir,$(1),$(2))/summary.txt: $(CHECK_SCRIPTS)/view_compare.tcl constraints/edu_top.func.sdc \
+		$(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) $(VIEW_LIB_$(2)) \
+		$(call check_spef,$(CHECK_QUAD_SPEF),$(2)) $(call check_spef,$(CHECK_TOP_SPEF),$(2)))
+	@test "$(CHECK_DATA)" = final || { echo "views are compared on the final data only"; exit 1; }
+	rm -rf $$(@D)
+	$(call view_session,$$(@D),$(1),$(2),$(VIEW_LIB_$(2)),$(call check_spef,$(CHECK_TOP_SPEF),$(2)))
+endef
+$(foreach levels,flat views,$(foreach corner,$(CHECK_CORNERS),$(eval $(call view_rule,$(levels),$(corner)))))
+
+view_judge = $(PYTHON) $(CHECK_SCRIPTS)/view_compare.py --tolerance $(VIEW_TOLERANCE) --table $(2) \
+	$(foreach corner,$(CHECK_CORNERS),--pair $(corner) $(1)/flat_$(corner) $(1)/views_$(corner))
+
+view-compare: $(foreach levels,flat views,$(foreach corner,$(CHECK_CORNERS),$(call view_dir,$(levels),$(corner))/summary.txt))
+	@echo "partition views against flat timing, $(CHECK_DATA) data"
+	@$(call judge,$(call view_judge,$(VIEW_RUN_DIR),$(VIEW_RUN_DIR)/compare.tsv),$(CHECK_RUN_DIR)/view_compare.txt)
+
+# The comparison must fail on a fast view that carries the slow clock-to-output, as a view written
+# with both corners loaded does, and on a top SPEF that is not there
+VIEW_BAD := $(CHECK_RUN_DIR)/bad/views
+view-compare-bad: $(foreach corner,$(CHECK_CORNERS),$(call view_dir,flat,$(corner))/summary.txt \
+		$(call view_dir,views,$(corner))/summary.txt)
+	rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
+	sed -E 's/^library \(edu_quad_slow\)/library (edu_quad_fast)/' $(VIEW_LIB_$(CHECK_SLOW)) > $(VIEW_BAD)/edu_quad_fast.lib
+	grep -q '^library (edu_quad_fast)' $(VIEW_BAD)/edu_quad_fast.lib
+	$(call view_session,$(VIEW_BAD)/views_$(CHECK_FAST),views,$(CHECK_FAST),$(VIEW_BAD)/edu_quad_fast.lib,$(call check_spef,$(CHECK_TOP_SPEF),$(CHECK_FAST)))
+	cp -r $(call view_dir,flat,$(CHECK_FAST)) $(VIEW_BAD)/flat_$(CHECK_FAST)
+	if $(PYTHON) $(CHECK_SCRIPTS)/view_compare.py --tolerance $(VIEW_TOLERANCE) --table $(VIEW_BAD)/slow_arcs.tsv \
+		--pair $(CHECK_FAST) $(VIEW_BAD)/flat_$(CHECK_FAST) $(VIEW_BAD)/views_$(CHECK_FAST) > $(VIEW_BAD)/slow_arcs.txt; then \
+		cat $(VIEW_BAD)/slow_arcs.txt; echo "view comparison passed a fast view with slow arcs"; exit 1; fi
+	grep -E '^FAIL .*better on views' $(VIEW_BAD)/slow_arcs.txt | head -n 3
+	if ( $(call view_session,$(VIEW_BAD)/views_no_spef,views,$(CHECK_SLOW),$(VIEW_LIB_$(CHECK_SLOW)),$(VIEW_BAD)/missing.spef) ); then \
+		echo "view comparison ran without the top SPEF"; exit 1; fi
+	if $(PYTHON) $(CHECK_SCRIPTS)/view_compare.py --tolerance $(VIEW_TOLERANCE) --table $(VIEW_BAD)/no_spef.tsv \
+		--pair $(CHECK_SLOW) $(call view_dir,flat,$(CHECK_SLOW)) $(VIEW_BAD)/views_no_spef; then \
+		echo "view comparison passed without the top SPEF"; exit 1; fi
+	@echo "view comparison rejected the fast view with slow arcs and the missing SPEF"
 
 # Clock insertion and skew, from the functional sessions with a propagated tree
 INSERTION_RUNS := $(foreach corner,$(CHECK_CORNERS),$(corner) $(call flat_dir,func,$(corner),propagated))
