@@ -121,12 +121,14 @@ routed runs and the sign-off command's checks of them.
      - medium
      - Five sibling leaves of one parent buffer, 8 loads or fewer each, and
        0.1 ns of leaf skew in the read-path budget.
-     - partition route run (five leaves of 6 or 7 loads under one parent
-       for each SRAM, and read-data flops clocked 0.12 ns before their
-       SRAM against the 0.1 ns budget)
-     - leaves met (sign-off clocks and electrical pass); the leaf skew of
-       0.12 ns is 0.02 ns over the allowance, and the read path still has
-       +0.77 ns of setup slack at the slow corner
+     - second partition route run (four leaves of 8 read-data flops and
+       one for the SRAM's two clock pins under one parent, for each SRAM)
+       and its check ``make quad-leaf-skew``
+     - passes: flops within 0.005 ns of their SRAM and 0.020 ns of read-path
+       leaf skew at the slow corner, on sign-off's extraction; sign-off
+       timing, clocks and electrical pass. The first run's 0.12 ns held the
+       shared tree's derate, which the timer gives back; its leaf skew was
+       0.050 ns
    * - R10
      - The 130 event nets cross the 40 um west channel, which has about
        166 horizontal tracks. The kit's usual derating left 111, so global

@@ -689,9 +689,14 @@ clock pin, since three levels reach only 8^3 = 512 sinks.
 
 The SRAM read path is the tightest in the design. Each SRAM's two clock pins
 and its 32 read-data flops, spread over 650 um of pin edge, are 34 loads, so
-they hang on five sibling leaves (7, 7, 7, 7 and 6 loads) of one parent
-buffer (design review, row R9). The read-path budget carries 0.1 ns of skew
-between those leaves.
+they hang on five sibling leaves of one parent buffer (design review, row
+R9). Four leaves take eight flops each, and the fifth takes the two SRAM
+pins with a smaller buffer, so that it arrives with the longer flop leaves.
+The read-path budget carries 0.1 ns of skew between those leaves. It counts
+the SRAM's late clock arrival against the flop's early one, less the
+reconvergence credit of the tree that they share down to the parent, as the
+timer does on the read path. Only the leaves' own delay and derate are
+therefore in it.
 
 .. list-table:: SRAM read path, slow corner
    :header-rows: 1
@@ -718,14 +723,15 @@ expected.
 
 At placement, with ideal clocks, the read of bank 0 into its read-data
 flops had +0.847 ns of setup slack (trial placement run). In the first
-routed partition each SRAM's 34 loads hang on five leaves of 6 or 7 loads,
-and the read-data flops are clocked 0.12 ns before their SRAM, 0.02 ns more
-than the budget's leaf skew (partition route run). The partition's setup
-slack at the slow corner was +0.769 ns in that run, so the read path holds,
-but the skew figure stands against the budget until it is brought within
-0.1 ns or the budget is rederived.
+routed partition the SRAM pins shared a flop leaf, and the leaf skew counted
+as above was 0.050 ns at most. The 0.12 ns recorded there also held 0.076 ns
+of derate on the shared tree (partition route run). In the second routed
+partition every read-data flop arrives within 0.005 ns of its SRAM, the
+leaf skew is 0.020 ns at most, and the read path has +0.814 ns of setup
+slack, all at the slow corner on the sign-off extraction (second partition
+route run).
 
-The partition's tree in that run has 0.93 to 1.12 ns of latency from its
+The first routed partition's tree has 0.93 to 1.12 ns of latency from its
 clock pin, against the 2.5 ns planned. The top's tree is balanced to the
 latency that the partition views give, so the block's mean arrival, and with
 it the neighbour difference, is known only after the top's tree is built.
