@@ -17,13 +17,17 @@ CHECK_RUN_DIR := $(CHECKS_DIR)/$(CHECK_DATA)
 
 # Kit views by corner
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Cell timing comes from the flow platform's Liberty, the release that the layout and the
+# sign-off timer read. The kit's own copy is a later release with other pin capacitances,
+# and moved the drain stream's launch clock by 0.09 ns.
+CHECK_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 CHECK_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 CHECK_SLOW := slow_1p08V_125C
 CHECK_FAST := fast_1p32V_m40C
 CHECK_CORNERS := $(CHECK_SLOW) $(CHECK_FAST)
-CHECK_LIBS_$(CHECK_SLOW) := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+CHECK_LIBS_$(CHECK_SLOW) := $(CHECK_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
-CHECK_LIBS_$(CHECK_FAST) := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+CHECK_LIBS_$(CHECK_FAST) := $(CHECK_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
 CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -163,17 +167,15 @@ flat-timing-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) 
 
 # Partition views against flat timing
 # Each corner is timed twice in the functional mode, flat and on the partition's view of that
-# corner. Both read the layout's Liberty, from which the views are written, so that a difference
-# between library releases does not show as a fault of the views.
+# corner.
 VIEW_DIR ?= $(BUILD)/quad/views
 # A view may read better than flat by about the 5% derate on its longest arc (2.35 ns at the
 # slow corner), which covers what the layout's extraction and sign-off's still differ by.
 VIEW_TOLERANCE := 0.1
-CHECK_FLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 VIEW_LIB_$(CHECK_SLOW) := $(VIEW_DIR)/edu_quad_slow.lib
 VIEW_LIB_$(CHECK_FAST) := $(VIEW_DIR)/edu_quad_fast.lib
-VIEW_KIT_LIBS_$(CHECK_SLOW) := $(CHECK_FLOW_LIB)/sg13g2_stdcell_$(CHECK_SLOW).lib $(lastword $(CHECK_LIBS_$(CHECK_SLOW)))
-VIEW_KIT_LIBS_$(CHECK_FAST) := $(CHECK_FLOW_LIB)/sg13g2_stdcell_$(CHECK_FAST).lib $(lastword $(CHECK_LIBS_$(CHECK_FAST)))
+VIEW_KIT_LIBS_$(CHECK_SLOW) := $(CHECK_LIBS_$(CHECK_SLOW))
+VIEW_KIT_LIBS_$(CHECK_FAST) := $(CHECK_LIBS_$(CHECK_FAST))
 VIEW_RUN_DIR := $(CHECK_RUN_DIR)/views
 view_dir = $(VIEW_RUN_DIR)/$(1)_$(2)
 
