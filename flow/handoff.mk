@@ -93,11 +93,13 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(BUILD)/synt
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/doc/port_table.rst,doc/port_table.rst))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(QUAD_DIR)/views/edu_quad_$(corner).lib)))
 
-# Parasitics are sign-off's own extraction, taken only from a passing run on these very files.
+# Parasitics are sign-off's own extraction, taken only from a passing run on these very layouts
+# and constraints.
 # It extracts once and scales the capacitance for each corner (C_UNIT 1.12, 1 and 0.88 pF). The
 # sign-off runs are not made here: a missing or stale one stops the hand-off with its name.
-HANDOFF_JUDGED_edu_quad := build/quad/final/edu_quad.def=$(QUAD_FINAL)/edu_quad.def
-HANDOFF_JUDGED_edu_top := build/top/final/edu_top.def=$(TOP_DIR)/final/edu_top.def \
+handoff_judged_sdc = $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
+HANDOFF_JUDGED_edu_quad := build/quad/final/edu_quad.def=$(QUAD_FINAL)/edu_quad.def $(call handoff_judged_sdc,edu_quad)
+HANDOFF_JUDGED_edu_top := build/top/final/edu_top.def=$(TOP_DIR)/final/edu_top.def $(call handoff_judged_sdc,edu_top) \
 	build/quad/views/edu_quad.lef=$(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/quad/views/edu_quad_$(corner).lib=$(QUAD_DIR)/views/edu_quad_$(corner).lib)
 
@@ -231,8 +233,9 @@ HANDOFF_SOURCES = \
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
 	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) \
 		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') \
-		--readback $(filter %.abstract %gds.txt %slack.txt,$(HANDOFF_READBACK)) \
-		$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
+		--readback $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off) \
+			$(filter %.abstract %gds.txt %slack.txt,$(HANDOFF_READBACK)) \
+			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on an SDC that names a
 # missing port, on a GDS without one partition and on a Liberty file that is not there

@@ -161,7 +161,8 @@ def signed_off(args):
             fail(f"{path} lists no input {key}")
         if judged != sha256(local):
             fail(f"{local} is not the {key} that {path} judged: run the sign-off command again")
-    print(f"ok   {report['name']}: sign-off verdict PASS on the same {len(args.file)} layout files")
+    print(f"ok   {report['name']}: sign-off verdict PASS on these {len(args.file)} files: "
+          + ", ".join(Path(pair.split("=", 1)[0]).name for pair in args.file))
 
 
 def main():
