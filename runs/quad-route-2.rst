@@ -189,9 +189,10 @@ Not run
 - The whole sign-off of the partition (DRC, LVS, antennas, the grid, IR
   drop, the gate-level bench, equivalence) was not run on this layout. The
   GDS and the views were built, but nothing has checked them.
-- The partition's views now give about 0.1 ns more clock latency at the
-  slow corner (0.914 ns against 0.816 ns in the first entry of their
-  table), so the top must be rebuilt from its clock tree. A rebuild in the same folder reached the
+- The partition's views now give about 0.07 ns more clock latency at the
+  slow corner (0.914 ns against 0.849 ns in the first entry of their
+  table, both written by the current views script), so the top must be
+  rebuilt from its clock tree. A rebuild in the same folder reached the
   finish stage with +0.356 ns of setup at the slow corner and +0.123 ns of
   hold at the fast one in the flow's own timing. The top's sign-off, the
   flat timing and the clock insertion scripts were not run on it.
