@@ -221,23 +221,25 @@ They reach the tracker a fixed ``SYNC_LATENCY`` (L) cycles after the pins.
   pin time of the pulse. The half toggles at every ``sync_line`` and is
   never cleared by ``sync_frame``, so a frame with an odd line count does
   not reopen a line still draining. The line number increments.
-* Both in one cycle: the frame is taken first, so the line starts at pin
-  time 0 of the new frame.
 * Each line takes ``CONTROL.dwell_shift`` when it opens and keeps it.
 * A line closes ``CLOSE_DELAY = 256`` cycles after its last pixel ends,
   that is at pin time ``start + (128 << DWELL_SHIFT) + 256``, counted by
   the line's own counter. Its drain starts then.
 * ``sync_line`` for a half whose previous line is still open, waiting to
-  drain or draining is an overrun. ``OVERRUNS`` counts it, an open old
-  line closes at once, the old line drains to the end, and events that
-  match the new line are dropped until that drain has finished.
+  drain or draining is an overrun (see Requests that meet).
 * The half register resets so that the first line after a core reset
   uses half 0. ``LINE`` counts the lines started in the frame, so it
   reads 1 during the frame's first line.
 * A second ``sync_frame`` before any ``sync_line`` only restarts the time
   base. ``sync_line`` before any ``sync_frame`` after reset counts from
-  the time base as it stands (0 after reset), and must come at least L
-  cycles after the reset is released.
+  the time base as the reset left it, and must come at least L cycles
+  after the reset is released.
+* After a core reset the time base reads 0 in the ``core_clk`` cycle that
+  begins at the second rising edge after ``core_rst_n`` rises, as though
+  ``sync_frame`` had been at the pins in that cycle. This assumes that the
+  rise meets the synchronizer's setup time, and is otherwise one cycle
+  later. Bench run ``collisions`` places events on the pixel edges of
+  such a line.
 * The frame rule is exact when every frame is longer than the longest
   delay from an event's timestamp to the tracker. Lines are at least
   4,096 cycles, so every frame is.
@@ -256,8 +258,7 @@ Drain stream output
 ===================
 
 AXI4-Stream master on ``core_clk``. Each closed line drains as 2,048
-beats of four pixels of one beam. Lines drain in the order they closed,
-and lines that close in the same cycle drain in the order they opened.
+beats of four pixels of one beam. Lines drain in the order they closed.
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +291,7 @@ beat has been sent.
 Bank access rules
 -----------------
 
-Each bank does one update a cycle. Back-to-back updates of one pixel, of
-two pixels in one word, and the sequences X X X, X Y X and X, idle, X on
-one word all accumulate exactly. A drain read and an update of the same
-word cannot meet, because the drain reads only a closed half and updates
-are accepted only for open halves. While the drain has work each bank
+Each bank does one update a cycle. While the drain has work each bank
 gives it at least one cycle in four, and updates wait.
 
 A count that would pass 0xFFFF stays at 0xFFFF, and ``SATURATED`` counts
@@ -312,9 +309,8 @@ map read as 0 and ignore writes, with OKAY.
 
 The slave takes a write when ``AWVALID`` and ``WVALID`` are both high,
 raising ``AWREADY`` and ``WREADY`` together for one cycle. It takes a read
-when ``ARVALID`` is high and no complete write (both valid) is waiting. So
-when AW, W and AR arrive together the write is done first and the read
-sees its result. ``BVALID`` and ``RVALID`` stay high until ``BREADY`` or
+when ``ARVALID`` is high and no complete write (both valid) is waiting.
+``BVALID`` and ``RVALID`` stay high until ``BREADY`` or
 ``RREADY``.
 
 Register map
@@ -386,11 +382,7 @@ Register map
      - see below
 
 ``dwell_shift`` written below 5 stores 5, and above 12 stores 12.
-Counters are 32 bits and wrap. A write to a counter clears it. If
-hardware counts in the same cycle as the clear, the clear is applied
-first and the counter then holds that cycle's count (1 for a single
-event, up to 16 for ``UPDATES_LATE`` and ``SATURATED``), so no event is
-lost.
+Counters are 32 bits and wrap. A write to a counter clears it.
 
 Quadrant tables, at offset ``0x400 + 0x100*q``:
 
@@ -406,6 +398,116 @@ Quadrant tables, at offset ``0x400 + 0x100*q``:
      - weight entries 0 to 7, entry e in ``[4e +: 4]``
    * - 0x64
      - weight entries 8 to 15, entry e in ``[4(e-8) +: 4]``
+
+Requests that meet
+==================
+
+Where two requests can meet on one register, table, pixel, line or port,
+the outcome below holds, or the table says that the order is free. A
+software rule in the table is one that the block does not check. The
+last column names the bench run that tests the case (see *Top-level
+testbench*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Requests
+     - Outcome
+     - Bench run
+   * - AW, W and AR of one register in one cycle
+     - The write is taken first, and the read returns the value written,
+       as clamped or masked.
+     - ``registers`` (``CONTROL`` and table words)
+   * - Counter write (clear) and a count in one cycle
+     - The clear is applied first, and the counter then holds that
+       cycle's count (1 for one event, up to 16 for ``UPDATES_LATE`` and
+       ``SATURATED``), so no count is lost.
+     - ``registers``, which checks the value between bounds and so cannot
+       tell this from a clear one cycle later
+   * - Table word or ``CONTROL.diff_shift`` written while events of that
+       quadrant are scored
+     - An event uses each entry as it stands when the partition reads it,
+       so an event in the partition while the write lands can use the old
+       value, the new one, or old for one entry and new for another. The
+       order is free. Events accepted after the write's response use the
+       new value, and other quadrants' events are not affected. Software
+       changes a quadrant's tables while no event of that quadrant is in
+       flight, or with ``CONTROL.enable`` at 0.
+     - ``collisions`` (quadrant 0 rewritten while the other quadrants'
+       events are scored and quadrant 0 gets events that score alike under
+       both tables)
+   * - ``CONTROL.enable`` cleared while an event waits at the port
+     - ``s_evt_tready`` is low before the write's response is sent. Beats
+       taken until then are processed as usual. A beat offered and not
+       taken stays at the port and is taken once ``CONTROL.enable`` is set
+       again. Which of the beats offered during the write is the last one
+       taken is free.
+     - ``collisions`` (the port closed for about 600 cycles with an event
+       offered every other cycle)
+   * - ``CONTROL.enable`` set during the sweep after a core reset
+     - The port opens when the sweep has finished.
+     - ``reset_core`` (an event held at the port through the sweep)
+   * - ``CONTROL.dwell_shift`` written as ``sync_line`` reaches the tracker
+     - The line takes the old or the new value, and the order is free.
+       Software writes ``dwell_shift`` between lines.
+     - none meets the pulse. ``lines`` writes ``dwell_shift`` only between
+       lines
+   * - ``sync_frame`` and ``sync_line`` in one cycle
+     - The frame is taken first, so the line starts at pin time 0 of the
+       new frame.
+     - ``lines`` (single-line frames back to back)
+   * - A sync pulse and an event stamped in the same pin cycle
+     - The pulse is in the tracker's state before the event is looked up.
+     - ``collisions`` (an event stamped in the cycle of a frame and line
+       pulse and offered in that cycle), ``lines`` (events stamped in a
+       line's first cycle and offered later)
+   * - ``sync_line`` for a half whose previous line is still open, waiting
+       to drain or draining (an overrun)
+     - ``OVERRUNS`` counts it. An open old line closes at once and drains
+       to its end, and events that match the new line are dropped and
+       counted until that drain has finished.
+     - ``drain`` (a throttled stream that forces an overrun, and a pulse
+       for the half of a line still open), ``collisions`` (an overrun
+       just after a core reset)
+   * - Two lines that close in one cycle
+     - They drain in the order they opened.
+     - ``lines`` (the older closed by the frame rule, the newer by its
+       counter)
+   * - A line that closes during the sweep after a core reset
+     - The line drains once the sweep has finished. The built design
+       never starts that drain (*Twinberry-EDU design review*, row T1).
+     - ``sweep_close``, which fails and is not among the sign-off runs
+   * - Updates of one word in consecutive cycles (X X X, X Y X, X idle X,
+       two pixels of one word)
+     - Every update accumulates exactly.
+     - ``banks`` (every bank of every quadrant, idle and against a drain)
+   * - Local and remote updates of one pixel that reach the bank together
+     - The bank applies them one a cycle, in an order that is free. The
+       count is the saturated sum in any order. ``SATURATED`` counts every
+       update from the first that passes 0xFFFF, so with unequal
+       increments its count can depend on the order.
+     - ``banks`` (three sources into each corner beam, remote updates
+       with pairs of local ones into one bank)
+   * - A drain read and an update of one word
+     - They cannot meet, because the drain reads only a closed half and
+       updates are accepted only for open halves. An update that reaches
+       a closed half is dropped and counted in ``UPDATES_LATE``.
+     - ``drain`` (the worst bank contention up to a line's end with
+       ``UPDATES_LATE`` at 0), ``banks`` (every bank queue filled while a
+       line drains)
+   * - Core reset during a register access, an event or a drain beat
+     - As given under Core reset alone.
+     - ``reset_core`` (the reset started in each of 64 cycles around a
+       read and a write, and mid-traffic), ``stalls`` (both streams busy)
+   * - Register-port reset during a register access
+     - As given under Register-port reset alone.
+     - ``reset_axil`` (the reset started in each of 64 cycles around a
+       read and a write, at ``axil_clk`` periods of 16.666 ns and 5 ns)
+   * - Both resets, in any order of assertion and release
+     - As given under Minimum reset lengths.
+     - ``reset_both`` (every order at minimum length, from a random start
+       state)
 
 Scan and test ports
 ===================
