@@ -90,8 +90,17 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/lef/edu_quad.lef,$(QUAD_DIR)/views/edu
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_quad.v,$(QUAD_FINAL)/edu_quad.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(TOP_DIR)/final/edu_top.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(BUILD)/synth/sky130/edu_top.v))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/doc/port_table.rst,doc/port_table.rst))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(QUAD_DIR)/views/edu_quad_$(corner).lib)))
+
+# The committed port table, which must name the synthesized netlists of this build. Its own rule
+# would synthesize and rewrite the page, so the hand-off only reads it.
+HANDOFF_PORT_NETLISTS := ihp-sg13g2/edu_quad.v ihp-sg13g2/edu_top.v sky130/edu_top.v
+
+$(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(addprefix $(BUILD)/synth/,$(HANDOFF_PORT_NETLISTS)) FORCE
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst \
+		$(foreach netlist,$(HANDOFF_PORT_NETLISTS),--netlist $(netlist)=$(BUILD)/synth/$(netlist))
+	mkdir -p $(@D)
+	cmp -s doc/port_table.rst $@ || cp doc/port_table.rst $@
 
 # Parasitics are sign-off's own extraction, taken only from a passing run on these very layouts
 # and constraints.
@@ -237,8 +246,9 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 			$(filter %.abstract %gds.txt %slack.txt,$(HANDOFF_READBACK)) \
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
-# The hand-off must fail on a layout that the sign-off run did not judge, on an SDC that names a
-# missing port, on a GDS without one partition and on a Liberty file that is not there
+# The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
+# netlists, on an SDC that names a missing port, on a GDS without one partition and on a Liberty
+# file that is not there
 HANDOFF_BAD := $(BUILD)/handoff-bad
 
 handoff-bad: $(HANDOFF_DIR)/manifest.txt
@@ -247,6 +257,9 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/edu_quad/report.json \
 		--file build/quad/final/edu_quad.def=$(HANDOFF_BAD)/edu_quad.def; then \
 		echo "the hand-off took parasitics for a layout that sign-off did not judge"; exit 1; fi
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst \
+		--netlist ihp-sg13g2/edu_quad.v=$(BUILD)/synth/ihp-sg13g2/edu_top.v; then \
+		echo "the hand-off took a port table of other netlists"; exit 1; fi
 	sed 's/s_evt_tvalid/s_evt_tvlaid/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc > $(HANDOFF_BAD)/misspelled.sdc
 	! cmp -s $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc $(HANDOFF_BAD)/misspelled.sdc
 	if ( $(call handoff_session,readback.tcl,$(HANDOFF_BAD)/misspelled.log,edu_top,slow,$(HANDOFF_BAD)/misspelled.sdc,$(call handoff_libs,edu_top,slow)) && \
@@ -261,4 +274,4 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 			--corner typ -o $(HANDOFF_BAD)/no_lib.json ); then \
 		echo "read-back passed without the partition's Liberty"; exit 1; \
 	else grep -m 1 -iE 'error|fail' $(HANDOFF_BAD)/no_lib.log; fi
-	@echo "the hand-off rejected the unjudged layout, the misspelled port, the missing partition and the missing Liberty"
+	@echo "the hand-off rejected the unjudged layout, the other port table, the misspelled port, the missing partition and the missing Liberty"

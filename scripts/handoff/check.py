@@ -165,6 +165,19 @@ def signed_off(args):
           + ", ".join(Path(pair.split("=", 1)[0]).name for pair in args.file))
 
 
+def port_table(args):
+    """The port table names each netlist it compares by the start of its sha256."""
+    text = Path(args.page).read_text()
+    for pair in args.netlist:
+        name, path = pair.split("=", 1)
+        match = re.search(rf"``{re.escape(name)}``\s+([0-9a-f]{{12}})", text)
+        if not match:
+            fail(f"{args.page} names no netlist {name}")
+        if not Path(path).exists() or not sha256(path).startswith(match.group(1)):
+            fail(f"{args.page} compares another {name} than {path}: run make port-table")
+    print(f"ok   {Path(args.page).name} compares this build's {len(args.netlist)} synthesized netlists")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -193,6 +206,10 @@ def main():
     run.add_argument("report")
     run.add_argument("--file", action="append", required=True, help="KEY=PATH")
     run.set_defaults(run=signed_off)
+    table = commands.add_parser("port-table")
+    table.add_argument("page")
+    table.add_argument("--netlist", action="append", required=True, help="NAME=PATH")
+    table.set_defaults(run=port_table)
     args = parser.parse_args()
     args.run(args)
 
