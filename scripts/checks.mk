@@ -82,7 +82,12 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner))))))
 
 # Every script runs even when an earlier one fails, and the failures are named at the end
-CHECK_TARGETS := flat-timing view-compare clock-insertion scan-shift x-check ir-sum top-outline
+CHECK_TARGETS := flat-timing view-compare clock-insertion quad-leaf-skew scan-shift x-check ir-sum top-outline
+
+# The read-path leaf skew of the final partition is read on the sign-off extraction
+ifeq ($(CHECK_DATA),final)
+LEAF_SKEW_SPEF := $(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW))
+endif
 run_all = failed=""; for target in $(1); do \
 		echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
