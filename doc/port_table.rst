@@ -11,7 +11,7 @@ flat, so its partition figures are those of ``u_quad0``. All four hold 12,835 in
 A flop, latch, clock gate or macro is paired by its instance name, which
 both syntheses keep. Logic cells have no such names and are compared by
 count only. The page is written by ``scripts/port_table.py``
-(``make port-table``) from the RTL of commit 4acb73f, netlists
+(``make port-table``) from the RTL of commit e96cf0d, netlists
 ``ihp-sg13g2/edu_quad.v`` b8393e99c39e, ``ihp-sg13g2/edu_top.v`` 2e6520d77da6, ``sky130/edu_top.v`` 69bae3a3ffc9. Edit the script, not this page.
 
 Partition
