@@ -155,15 +155,193 @@ check_placement -verbose
 # Detailed route
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
 
+# Drain outputs
+# Hold repair on the estimates sized the delay cells of the drain outputs,
+# and the estimates misjudge the long wires of the east channel: the output
+# that came out shortest of setup had 0.3 ns of hold slack at the fast
+# corner, one delay cell more than it needed. These outputs lose their hold
+# cells here, which the repair names hold*, and get them back on extracted
+# wires below. A path is followed back from its pin through cells with one
+# input.
+proc output_path_cells {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      break
+    }
+    lappend cells $inst
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $cells
+}
+
+set output_ports [lmap bterm [$block getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" &&
+  [string match $::env(OUTPUT_HOLD_PORTS) [$bterm getName]] ? $bterm : [continue]}}]
+set hold_cells {}
+foreach bterm $output_ports {
+  foreach inst [output_path_cells $bterm] {
+    if {[string match hold* [$inst getName]]} {
+      lappend hold_cells [$inst getName]
+    }
+  }
+}
+puts "Drain outputs: [llength $hold_cells] hold cells on [llength $output_ports] outputs taken out"
+if {[llength $hold_cells] > 0} {
+  global_route -start_incremental
+  remove_buffers [get_cells $hold_cells]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+}
+
 # Repair on extracted wires
-# The estimates misjudge the long stream wires in the channels, so output
-# paths can come out with more hold delay than they need and short of setup.
 # The router's own repair on extracted wires is a hook of the tools.
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)
 }
+
+# Drain output hold
+# Hold cells come in steps of about 0.12 ns at the fast corner, so the
+# repair leaves the drain outputs anywhere from its margin to a step above
+# it. Each output is brought to its own margin by cell sizes on its path:
+# a round tries every other size of one or two cells, hold cells among
+# OUTPUT_HOLD_CELLS and the other buffers only in larger OUTPUT_BUFFER_CELLS,
+# and keeps the change that leaves the output nearest above the margin with
+# no new slew or capacitance fault. Other buffers never get smaller, because
+# a long-wire buffer taken down to one drive broke the slew limit at
+# sign-off while this session still read it under the limit. An output that
+# cannot reach the margin gets one more hold cell at its pin.
+proc port_hold_slack {port} {
+  return [get_property [lindex [find_timing_paths -to $port -path_delay min -scene fast] 0] slack]
+}
+
+proc extracted_timing {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::stage_dir/extracted.spef
+  read_spef $::stage_dir/extracted.spef
+  source $::env(FLOW_DIR)/common/sdc_strict.tcl
+  set_propagated_clock [all_clocks]
+}
+
+# Distance from the margin, any shortfall counting far more than any excess
+proc hold_miss {slack} {
+  set target $::env(OUTPUT_HOLD_MARGIN)
+  return [expr {$slack >= $target ? $slack - $target : 1000.0 + $target - $slack}]
+}
+
+proc apply_moves {moves} {
+  foreach move $moves {
+    lassign $move inst master
+    replace_cell [$inst getName] $master
+  }
+}
+
+extracted_timing
+set hold_sizes $::env(OUTPUT_HOLD_CELLS)
+set buffer_sizes $::env(OUTPUT_BUFFER_CELLS)
+set ports [dict create]
+foreach port [get_ports $::env(OUTPUT_HOLD_PORTS)] {
+  dict set ports [get_full_name $port] $port
+}
+set swaps 0
+set inserted 0
+set slew_faults [sta::max_slew_violation_count]
+set cap_faults [sta::max_capacitance_violation_count]
+remove_fillers
+global_route -start_incremental
+foreach bterm $output_ports {
+  set port [dict get $ports [$bterm getName]]
+  set path [output_path_cells $bterm]
+  set added 0
+  while {1} {
+    set moves {}
+    foreach inst $path {
+      set master [[$inst getMaster] getName]
+      if {($master in $hold_sizes && $master ni $buffer_sizes) || [string match hold* [$inst getName]]} {
+        set sizes $hold_sizes
+      } elseif {$master in $buffer_sizes} {
+        set sizes [lrange $buffer_sizes [lsearch $buffer_sizes $master] end]
+      } else {
+        continue
+      }
+      foreach size $sizes {
+        if {$size ne $master} {
+          lappend moves [list $inst $size $master]
+        }
+      }
+    }
+    set trials [lmap move $moves {list $move}]
+    for {set i 0} {$i < [llength $moves]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $moves]} {incr j} {
+        if {[lindex $moves $i 0] ne [lindex $moves $j 0]} {
+          lappend trials [list [lindex $moves $i] [lindex $moves $j]]
+        }
+      }
+    }
+    set miss_now [hold_miss [port_hold_slack $port]]
+    set better {}
+    foreach trial $trials {
+      apply_moves [lmap move $trial {lrange $move 0 1}]
+      set miss [hold_miss [port_hold_slack $port]]
+      apply_moves [lmap move $trial {list [lindex $move 0] [lindex $move 2]}]
+      if {$miss < $miss_now - 0.001} {
+        lappend better [list $miss $trial]
+      }
+    }
+    # Short of the margin, a change that would overshoot it by more than
+    # 0.04 ns gives way to one more hold cell at the pin, up to three
+    if {$miss_now >= 1000.0 && $added < 3 && ([llength $better] == 0 ||
+        [lindex [lsort -real -index 0 $better] 0 0] > 0.04)} {
+      set better {}
+    }
+    set kept 0
+    foreach entry [lsort -real -index 0 $better] {
+      set trial [lindex $entry 1]
+      apply_moves [lmap move $trial {lrange $move 0 1}]
+      if {[sta::max_slew_violation_count] <= $slew_faults && [sta::max_capacitance_violation_count] <= $cap_faults} {
+        incr swaps [llength $trial]
+        set kept 1
+        break
+      }
+      apply_moves [lmap move $trial {list [lindex $move 0] [lindex $move 2]}]
+    }
+    if {$kept} {
+      continue
+    }
+    if {$miss_now < 1000.0 || $added >= 3} {
+      break
+    }
+    set net [$bterm getNet]
+    set pin_box [$bterm getBBox]
+    set cell [insert_buffer -net [$net getName] -buffer_cell [lindex $hold_sizes 0] \
+      -location [core_spot [$pin_box xMin] [$pin_box yMin]] \
+      -buffer_name hold_output_$inserted -net_name hold_output_net_$inserted]
+    lappend path [$block findInst [get_full_name $cell]]
+    incr inserted
+    incr added
+  }
+}
+puts "Drain output hold: $swaps cells resized, $inserted added"
+detailed_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+global_route -end_incremental
+detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+extracted_timing
 
 drt::check_drc -output_file $stage_dir/route_drc.rpt
 set violations [route_violations $stage_dir/route_drc.rpt]

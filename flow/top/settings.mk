@@ -62,6 +62,13 @@ CAP_MARGIN = 20
 HOLD_SLACK_MARGIN = 0.1
 ROUTED_SETUP_MARGIN = 0.3
 ROUTED_HOLD_MARGIN = 0.05
+# The drain outputs are sized on extracted wires to this hold margin and no
+# further, so that the rest of their window is left to setup. Flat timing
+# through both levels reads their hold 0.086 ns below this flow's figure.
+OUTPUT_HOLD_PORTS = m_pix_*
+OUTPUT_HOLD_MARGIN = 0.18
+OUTPUT_HOLD_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+OUTPUT_BUFFER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Routing
 ANTENNA_CELL = sg13g2_antennanp
