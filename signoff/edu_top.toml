@@ -106,7 +106,7 @@ reason = "the state register is an enumeration of five states and no assignment 
 [[coverage.exclude]]
 module = "quad_bank"
 text = ["end else if (update_valid) begin"]
-reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition starts no drain before its sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1, where that rule loses a drain)"
+reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition holds a drain start that arrives during its sweep and takes it only once the sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1)"
 
 # Activity for power: the workload run's steady window
 [power]
