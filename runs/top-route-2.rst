@@ -158,7 +158,8 @@ Sign-off and flat timing
 ========================
 
 ``signoff run signoff/edu_top.toml --only timing,electrical,routing,placement``
-on this layout passed all ten checks, and ``--only antenna`` passed too::
+on this layout passed all ten checks, and runs with ``--only antenna`` and
+``--only equiv,structure`` passed their checks too::
 
    PASS  electrical   19 of 19 items passed
    PASS  slack        48 of 48 items passed
@@ -202,9 +203,9 @@ fixed alone.
 Not run
 =======
 
-The whole sign-off was not run on this layout: DRC, LVS, equivalence,
-the gate-level benches, power and IR drop are open for it. The GDS was
-merged (``make top-gds``) but not checked.
+The whole sign-off was not run on this layout: DRC, LVS, the gate-level
+benches, crossings, power and IR drop are open for it. The GDS was merged
+(``make top-gds``) but not checked.
 
 .. image:: pictures/edu_top_route_2.png
    :width: 60%
