@@ -202,17 +202,22 @@ routed runs and the sign-off command's checks of them.
      - A core reset, then three ``sync_line`` pulses within the 512-cycle
        sweep. The third reopens the first line's half, so that line closes
        at once as an overrun and the tracker starts its drain. Each
-       partition ignores ``drn_start`` until its own sweep has finished, so
-       no partition drains the line, the tracker waits for ``drn_done``
-       forever, and no line drains again until the next core reset. A line
-       closed during the sweep by the frame rule does the same.
+       partition ignored ``drn_start`` until its own sweep had finished, so
+       no partition drained the line, the tracker waited for ``drn_done``
+       forever, and no line drained again until the next core reset. A
+       line closed during the sweep by the frame rule did the same.
      - medium
-     - None yet, because the RTL is frozen. The partition should keep a
-       ``drn_start`` that arrives during its sweep and start the drain when
-       the sweep ends. Normal scanning cannot reach the case, since a line
-       lasts at least 4,352 cycles from its pulse to its close.
-     - bench case ``sweep_close``, which fails ("line closing at 5072 had
-       not started to drain 128 cycles later"). It stays out of the
-       sign-off runs, because the mutants check needs every listed run to
-       pass.
-     - open
+     - The partition holds a ``drn_start`` and its ``drn_half`` that arrive
+       during its sweep and starts that drain when the sweep has finished
+       (RTL commit eece16e). Normal scanning cannot reach the case, since a
+       line lasts at least 4,352 cycles from its pulse to its close. The
+       frame rule's close takes the same start and is not run on its own.
+     - ``collisions`` (its last core reset has the three pulses inside the
+       sweep: the closed line must start to drain after the sweep and
+       within 128 cycles of its close, and its beats and those of the two
+       lines after it are checked against the model). The same stimulus
+       fails on the RTL before the fix ("line closing at 26576 had not
+       started to drain 128 cycles later").
+     - passes in the bench (plain Verilator and the four-state
+       simulator) and under the sign-off command's bench, coverage and
+       mutants checks of both levels

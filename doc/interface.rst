@@ -475,9 +475,10 @@ testbench*).
      - ``lines`` (the older closed by the frame rule, the newer by its
        counter)
    * - A line that closes during the sweep after a core reset
-     - The line drains once the sweep has finished. The built design
-       never starts that drain (*Twinberry-EDU design review*, row T1).
-     - ``sweep_close``, which fails and is not among the sign-off runs
+     - The line drains once the sweep has finished. It is empty, because
+       no event is taken before then, and lines that close later drain
+       after it in order.
+     - ``collisions`` (an overrun that closes a line inside the sweep)
    * - Updates of one word in consecutive cycles (X X X, X Y X, X idle X,
        two pixels of one word)
      - Every update accumulates exactly.

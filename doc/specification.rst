@@ -1236,7 +1236,7 @@ What has been run
 
    * - Check
      - Result
-   * - testbench, all ten runs of *Top-level testbench*, commit 05d7053
+   * - testbench, all twelve runs of *Top-level testbench*, commit 1763372
      - pass in plain Verilator and in the four-state simulator
    * - RTL assertions (latency segments, bank forward, crossbar, FIFOs,
        register port)
