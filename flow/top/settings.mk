@@ -75,7 +75,10 @@ ANTENNA_CELL = sg13g2_antennanp
 ANTENNA_PIN = A
 ANTENNA_RATIO_MARGIN = 10
 ROUTE_OVERFLOW_LIMIT = 0
-ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# With the partition of commit eece16e, repair left one vertical track over in
+# two of the spine's densest gcells at 0.65 on Metal2, and three more rounds
+# of incremental reroute kept them. At 0.55 the spine has the room.
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Final
