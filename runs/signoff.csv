@@ -5,34 +5,34 @@ edu_quad,bench_max_event_lag,0
 edu_quad,bench_random_events_per_kcycle,999.5
 edu_quad,bench_steady_end_ns,209313
 edu_quad,bench_steady_start_ns,47166
-edu_quad,cell_area_um2,354341
+edu_quad,cell_area_um2,359213
 edu_quad,core_area_um2,1.06984e+06
 edu_quad,die_area_um2,1.75374e+06
 edu_quad,excepted_endpoints,0
 edu_quad,exceptions,4
-edu_quad,hold_slack_ns,0.056314
+edu_quad,hold_slack_ns,0.07158
 edu_quad,period_ns,8.333
-edu_quad,power_mw,18.4963
-edu_quad,setup_slack_ns,0.768549
-edu_quad,synth_cells,15355
-edu_quad,timed_endpoints,15000
-edu_quad,wire_length_um,1.10833e+06
+edu_quad,power_mw,18.6485
+edu_quad,setup_slack_ns,0.761984
+edu_quad,synth_cells,15391
+edu_quad,timed_endpoints,15012
+edu_quad,wire_length_um,1.0984e+06
 edu_top,bench_cycles,28722
 edu_top,bench_events_per_kcycle,1000
 edu_top,bench_max_event_lag,0
 edu_top,bench_random_events_per_kcycle,999.5
 edu_top,bench_steady_end_ns,209313
 edu_top,bench_steady_start_ns,47166
-edu_top,cell_area_um2,571763
+edu_top,cell_area_um2,567951
 edu_top,core_area_um2,8.3515e+06
 edu_top,die_area_um2,8.38862e+06
 edu_top,excepted_endpoints,383
 edu_top,exceptions,14
-edu_top,hold_slack_ns,0.098572
+edu_top,hold_slack_ns,0.112504
 edu_top,max_delays_ns,8.333
 edu_top,period_ns,8.333
-edu_top,power_mw,107.43
-edu_top,setup_slack_ns,0.236101
+edu_top,power_mw,108.155
+edu_top,setup_slack_ns,0.380571
 edu_top,synth_cells,17801
 edu_top,timed_endpoints,30789
-edu_top,wire_length_um,2.28333e+06
+edu_top,wire_length_um,2.26477e+06
