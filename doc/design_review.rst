@@ -6,7 +6,8 @@ Each row is a fault of the plan, shown by a concrete case worked through it,
 and the fix now in *Twinberry-EDU specification* and *Twinberry-EDU
 interface*. Rows R1 to R10 come from the review of the first plan, and rows
 S1 to S5 from the second review of the fixed plan. Row T1 is a fault that the
-testbench found in the built RTL after it was frozen. A high fault gives wrong
+testbench found in the built RTL after it was frozen, and rows C1 to C3 are
+faults of the layout and its views found while closing both levels. A high fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
 
@@ -135,13 +136,13 @@ routed runs and the sign-off command's checks of them.
        routing overflowed.
      - medium
      - No capacity derating over both channels, which hold only port
-       buffers. The track budget is stated in the floorplan.
+       buffers, and no adjusted region over them at all (row C1). The track
+       budget is stated in the floorplan.
      - trial placement run (channel layout of 37.8 um, 130 mouth pins
-       alternating on Metal3 and Metal5, no derating in either channel).
-       The overflow map of both channels is read in *First routed top,
-       edu_top*.
-     - channels clear; 5 tracks stay over in the edge gcells of the west
-       mouth at global route, and detailed routing ends with no violation
+       alternating on Metal3 and Metal5). The overflow maps are read in
+       *First routed top, edu_top* and *Second routed top, edu_top*.
+     - channels clear; the top's route stage stops on any overflow, and
+       the clean sign-off run routed with none
    * - S1
      - After the R5 fix the tracker recorded the time base at
        ``sync_line`` as the start, but the pulse reaches it L cycles after
@@ -221,3 +222,44 @@ routed runs and the sign-off command's checks of them.
      - passes in the bench (plain Verilator and the four-state
        simulator) and under the sign-off command's bench, coverage and
        mutants checks of both levels
+   * - C1
+     - A global-routing region at an adjustment of 0 over each channel
+       still took about 4 tracks a layer from its first and last gcell
+       column. At the west mouth those gcells hold about 26 pins each, so
+       5 tracks stayed over and the route stage allowed 8.
+     - medium
+     - No adjusted region over the channels, and the route stage allows no
+       overflow. With the partition of RTL commit eece16e, repair then left
+       one vertical track over in two of the spine's densest gcells, so the
+       spine takes 0.55 on Metal2 instead of 0.65.
+     - the top's route stage (overflow 0 after global route, after repair
+       and after antenna repair, else it stops); *Second routed top,
+       edu_top*; *Sign-off from a clean checkout*
+     - no overflow; detailed routing and sign-off DRC clean
+   * - C2
+     - The partition's timing views were extracted at nominal RC for every
+       corner, while sign-off scales capacitance to 1.12 at the slow corner
+       and 0.88 at the fast one. The slow view's clock-to-output arcs were
+       up to 0.16 ns shorter than flat timing, so the top was timed
+       optimistically on every path out of a partition.
+     - medium
+     - Each view is written from parasitics scaled to its corner, one
+       corner a session, from an SDC without driving cells.
+     - own ``view-compare`` (fails where a view reads over 0.1 ns better
+       than flat); *Partition views against flat timing*
+     - views within 0.06 ns of flat at both corners
+   * - C3
+     - Hold repair on estimated wires padded the drain outputs unevenly,
+       up to one delay cell more than the output needed, so the output
+       shortest of setup had 0.3 ns of hold to spare while the flat setup
+       margin on the stream was a few tens of picoseconds. The flat check
+       also read a later Liberty release than the layout and sign-off.
+     - medium
+     - After detailed routing the drain outputs lose their hold cells and
+       are padded again on extracted wires, each to a hold margin of
+       0.18 ns. Flat timing reads the layout's Liberty release.
+     - sign-off slack of the top; own ``flat-timing``; *Second routed top,
+       edu_top*; *Sign-off from a clean checkout*
+     - drain stream setup +0.381 ns at sign-off (the top's worst path,
+       ``m_pix_tdata[18]``); flat through both levels +0.233 ns of setup and
+       +0.100 ns of hold
