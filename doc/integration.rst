@@ -335,14 +335,15 @@ netlists and parasitics, gives the tightest figures.
    :start-after: .. begin slack
    :end-before: .. end slack
 
-The open list (``signoff/pending``) has one row. The sky130 reference is
+The open list (``signoff/pending``) has one row, and it is a limit of the
+sign-off command rather than of the block. The sky130 reference is
 synthesized only, so it has no final netlist for the gate-level check to
 simulate, and its bench runs pass on the synthesized netlist instead.
 
 These weaknesses are known:
 
-- The flat timing margins on the drain outputs are a few picoseconds,
-  setup and hold alike (table above).
+- The drain outputs are still the tightest ports in flat timing (table
+  above), though with tenths of a nanosecond rather than picoseconds.
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
 - The insertion through both levels has been measured at the slow and fast
@@ -352,15 +353,9 @@ These weaknesses are known:
 - Density is unchecked and the block has no metal fill.
 - The SRAMs have no memory test, and scan has been shown to shift, not to
   capture.
-- Global routing of the top leaves 5 tracks of overflow in the edge cells
-  of the west channel mouth, which detailed routing clears with no
-  violation (*First routed top, edu_top*).
-- Each SRAM's read-data flops are clocked 0.12 ns before their SRAM, 0.02 ns
-  more than the read path's budget for leaf skew, with +0.77 ns of setup
-  slack left on that path (*Twinberry-EDU design review*, row R9).
-- A complete ``make signoff`` from a clean checkout has not been run end to
-  end. Its layout steps were rebuilt from a clean checkout and gave the
-  same DEF files.
+- The top's Liberty view covers the functional mode only, and leaves out
+  the crossings' maximum delays between the two clocks, so those paths are
+  modelled tighter than the block's constraints make them.
 
 Rebuilding the views
 ====================
@@ -382,9 +377,10 @@ Everything rebuilds from a checkout with the installed tools and kits.
      - the whole sign-off of each level, with its parasitics and timing,
        in ``build/signoff/``
    * - ``make checks``
-     - the project's own scripts on the final data: flat timing, clock
-       insertion, scan shift, unknown outputs after reset and the summed
-       drop
+     - the project's own scripts on the final data: flat timing, the
+       partition views against flat timing, clock insertion, the SRAMs'
+       read-path leaf skew, scan shift, unknown outputs after reset and
+       the summed drop
    * - ``make handoff``
      - the hand-off views in ``build/handoff/``: GDS, LEF, Liberty,
        netlist, SPEF and SDC
@@ -395,5 +391,5 @@ Everything rebuilds from a checkout with the installed tools and kits.
        each and then the own scripts
 
 After a change to the layout the order matters. The sign-off runs and
-``make checks`` come before ``make integration-tables``, which refuses a
-DEF that the top's sign-off run has not judged.
+``make checks`` come before ``make integration-tables`` and ``make
+handoff``, which refuse a DEF that the sign-off runs have not judged.

@@ -775,9 +775,9 @@ of its scan twin:
    * - utilization after placement
      -
      - 54.0%
-   * - utilization after routing (partition route run)
+   * - utilization after routing (second routed partition)
      -
-     - 55.0%
+     - 55.1%
    * - band between the macro halos (15 um)
      - about 700 um
      - 770 um
@@ -931,13 +931,15 @@ horizontal track pitch of 0.42 um, the 37.80 um channel has 90 tracks on
 Metal3 and 90 on Metal5, 180 in all, and the 130 event nets take 65 on
 each. The derating used inside the partition (0.5 on Metal3 and 0.15 on
 Metal5) would leave 121 tracks, so the router's capacity is not derated in
-either channel (a region adjustment of 0). The mouth pins alternate between
+either channel. The mouth pins alternate between
 the two layers and are spread evenly over about 80 slots a layer, 2 um
 clear of the partition edges, because the pin placer bunched them at the
 channel's edges. The top's global routing is checked for overflow in these
-channels first. In the routed top (*First routed top, edu_top*) the
-channels themselves are clear, and 5 tracks stay over in the edge gcells of
-the west mouth at global route, which detailed routing clears.
+channels first. No adjusted region may cover a channel at all, because the
+router takes tracks from the first and last gcell column of any adjusted
+region even at an adjustment of 0, and at the mouths those gcells hold
+about 26 pins each (design review, row C1). The route stage stops on any
+overflow, and the routed top has none (*Second routed top, edu_top*).
 
 Power grid and IR drop
 ======================
