@@ -7,7 +7,7 @@ These are the cell counts of the IHP synthesis, by instance, with
 netlists before scan, clock tree, hold buffers and repair, which layout adds.
 A partition's macros are its four SRAMs. The page is written by
 ``scripts/size_table.py`` (``make size``) from the RTL of commit
-4acb73f, netlists ``edu_quad.hier.v`` ed0af7505704, ``edu_top.hier.v`` 09baf8236aaf.
+eece16e, netlists ``edu_quad.hier.v`` cba33858aa39, ``edu_top.hier.v`` 09baf8236aaf.
 Edit the script, not this page.
 
 Partition
@@ -16,25 +16,25 @@ Partition
 =====================  =================  ======  =====  =======  ===========  ======  ================
 instance               module             cells   flops  latches  clock gates  macros  buffers and ties
 =====================  =================  ======  =====  =======  ===========  ======  ================
-``g_bank[0].u_bank``   ``quad_bank``      455     149    0        2            1       98
-``g_bank[0].u_queue``  ``quad_queue``     116     68     0        12           0       14
-``g_bank[1].u_bank``   ``quad_bank``      465     149    0        2            1       115
-``g_bank[1].u_queue``  ``quad_queue``     114     68     0        12           0       12
-``g_bank[2].u_bank``   ``quad_bank``      459     149    0        2            1       105
-``g_bank[2].u_queue``  ``quad_queue``     116     68     0        12           0       14
-``g_bank[3].u_bank``   ``quad_bank``      450     149    0        2            1       92
-``g_bank[3].u_queue``  ``quad_queue``     116     68     0        12           0       14
-``u_config``           ``quad_config``    997     460    0        90           0       125
-``u_drain``            ``quad_drain``     771     449    0        78           0       73
-``u_drain_out``        ``quad_buffer``    578     139    0        24           0       149
-``u_event_in``         ``quad_buffer``    527     211    0        36           0       169
-``u_remote_in``        ``quad_buffer``    94      37     0        6            0       26
-``u_remote_out``       ``quad_buffer``    106     41     0        8            0       31
+``g_bank[0].u_bank``   ``quad_bank``      459     149    0        2            1       104
+``g_bank[0].u_queue``  ``quad_queue``     117     68     0        12           0       15
+``g_bank[1].u_bank``   ``quad_bank``      447     149    0        2            1       100
+``g_bank[1].u_queue``  ``quad_queue``     115     68     0        12           0       13
+``g_bank[2].u_bank``   ``quad_bank``      469     149    0        2            1       114
+``g_bank[2].u_queue``  ``quad_queue``     115     68     0        12           0       13
+``g_bank[3].u_bank``   ``quad_bank``      461     149    0        2            1       113
+``g_bank[3].u_queue``  ``quad_queue``     113     68     0        12           0       11
+``u_config``           ``quad_config``    995     460    0        90           0       123
+``u_drain``            ``quad_drain``     769     449    0        78           0       75
+``u_drain_out``        ``quad_buffer``    578     139    0        24           0       141
+``u_event_in``         ``quad_buffer``    529     211    0        36           0       171
+``u_remote_in``        ``quad_buffer``    93      37     0        6            0       25
+``u_remote_out``       ``quad_buffer``    105     41     0        8            0       29
 ``u_router``           ``quad_router``    15      5      0        0            0       1
-``u_scorer``           ``quad_scorer``    7,633   524    0        89           0       806
-``u_selector``         ``quad_selector``  1,243   214    0        36           0       232
-``(own cells)``        ``edu_quad``       1,104   53     0        0            0       397
-total                                     15,359  3,001  0        423          4       2,473
+``u_scorer``           ``quad_scorer``    7,650   524    0        89           0       824
+``u_selector``         ``quad_selector``  1,239   214    0        36           0       224
+``(own cells)``        ``edu_quad``       1,126   55     0        0            0       423
+total                                     15,395  3,003  0        423          4       2,519
 =====================  =================  ======  =====  =======  ===========  ======  ================
 
 Top
@@ -61,5 +61,5 @@ total                                      17,801  5,968  0        38           
 Block
 =====
 
-Four partitions and the top's own cells come to 15,359 x 4 + 17,801 =
-79,237 cells, with 16 SRAM macros.
+Four partitions and the top's own cells come to 15,395 x 4 + 17,801 =
+79,381 cells, with 16 SRAM macros.
