@@ -3,7 +3,7 @@
 .PHONY: integration-tables integration-tables-bad
 
 # Run record that the figures come from, named in the tables
-INTEGRATION_RUN ?= Sign-off of both levels
+INTEGRATION_RUN ?= Sign-off from a clean checkout
 INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
