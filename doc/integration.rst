@@ -20,7 +20,7 @@ Every table below is written by ``scripts/integration_tables.py``
 (``make integration-tables``) from the final DEF of both levels and from the
 sign-off outputs of the same layouts. The script refuses a DEF that the
 sign-off run did not judge, so the figures in the tables always belong to
-the run that each table names, today *Sign-off of both levels*. A DEF that
+the run that each table names, today *Sign-off from a clean checkout*. A DEF that
 lacks the pin of an RTL port, or has a pin that touches no edge of the
 outline, stops the script (``make integration-tables-bad`` shows both).
 Every pin with its position is listed in *Twinberry-EDU top pins*, which the
@@ -319,7 +319,7 @@ What is signed off
 ==================
 
 Both levels pass a whole run of the sign-off command on the layouts that
-these tables describe (SIGNOFF PASS, *Sign-off of both levels*). The
+these tables describe (SIGNOFF PASS, *Sign-off from a clean checkout*). The
 partition's run comes first, because the top's ``levels`` check needs the
 partition's passing run on the GDS that the top merges.
 
