@@ -1253,13 +1253,21 @@ What has been run
      - setup +0.769 ns at the slow corner, hold +0.056 ns at the fast
        corner, no global-route overflow, no router violation (partition
        route run)
-   * - clock tree, routing and whole sign-off of both levels
-     - SIGNOFF PASS at both levels; top setup +0.236 ns at the slow corner
-       and hold +0.099 ns at the fast corner; static drop 0.034% in the
-       partition and 0.130% in the top (sign-off of both levels)
-   * - flat timing, insertion, scan shift, unknown control outputs and
-       summed drop, the project's own scripts on the final data
-     - flat setup +0.023 ns and hold +0.007 ns; insertion 4.583 ns with
-       0.291 ns of skew; every chain shifts; no control output unknown
-       after reset (sign-off of both levels)
-
+   * - clock tree, routing and whole sign-off of both levels, before the
+       closure changes
+     - SIGNOFF PASS at both levels; top setup +0.236 ns and hold
+       +0.099 ns (sign-off of both levels)
+   * - ``make signoff`` from a clean checkout, commit cb24b87 (RTL
+       eece16e)
+     - SIGNOFF PASS at both levels; setup +0.762 ns in the partition and
+       +0.381 ns in the top at the slow corner, hold +0.072 ns and
+       +0.113 ns at the fast corner; no global-route overflow; static drop
+       0.028% in the partition and 0.116% in the top (sign-off from a
+       clean checkout)
+   * - flat timing, views against flat timing, insertion, read-path leaf
+       skew, scan shift, unknown control outputs and summed drop, the
+       project's own scripts on the same data
+     - flat setup +0.233 ns and hold +0.072 ns; views within 0.1 ns of
+       flat; insertion 3.739 to 4.431 ns, 0.298 ns of skew; leaf skew
+       0.025 ns at most; every chain shifts; no control output unknown
+       after reset (sign-off from a clean checkout)
