@@ -7,3 +7,5 @@ signoff-1,edu_quad,sign-off (PASS),0.769,0.000,0.056,0,0,354341,bc4dac9,2026-12-
 signoff-1,edu_top,sign-off (PASS),0.236,0.000,0.099,5,0,571763,3f44036,2026-12-23
 quad-route-2,edu_quad,detailed route,0.724,0.000,0.031,0,0,354472,d89e97d,2026-12-23
 top-route-2,edu_top,detailed route,0.407,0.000,0.092,0,0,563578,ea03631,2026-12-23
+signoff-2,edu_quad,sign-off (PASS),0.762,0.000,0.072,0,0,359213,cb24b87,2026-12-23
+signoff-2,edu_top,sign-off (PASS),0.381,0.000,0.113,0,0,567951,cb24b87,2026-12-23
