@@ -157,10 +157,50 @@ steps in 8.4 minutes, with an empty ``HOME``.
 .. image:: pictures/edu_quad_signoff_2.png
    :width: 300
 
+Release 1.0
+===========
+
+Release 1.0 is commit 37785a4, tagged v1.0. ``make signoff`` was run once
+more on a fresh clone of it, with an empty build folder: every level and
+script passed again in 22 minutes, with the same verdicts and DEF files
+byte for byte equal to the run above. ``make handoff`` on that build then
+built and read back every view. The sign-off command's release bars
+(``signoff run ... --release``) were run on the same build and passed::
+
+   SIGNOFF PASS edu_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS edu_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table:: Hand-off views of release 1.0 (``build/handoff/``, bytes)
+   :header-rows: 1
+
+   * - View
+     - Partition ``edu_quad``
+     - Top ``edu_top``
+   * - GDS
+     - 27,928,964
+     - 65,821,582, partitions merged
+   * - LEF
+     - 143,430
+     - 175,158
+   * - Liberty, slow / typical / fast
+     - 794,502 / 786,231 / 790,960
+     - 847,896 / 871,585 / 882,030
+   * - netlist
+     - 3,024,357
+     - 5,108,032 (sky130 reference 15,803,907)
+   * - SPEF, slow / typical / fast
+     - 21,062,632 / 21,062,629 / 21,062,632
+     - 30,940,023 / 30,940,020 / 30,940,023
+   * - SDC, func and shift, three corners each
+     - 2,275 to 5,133
+     - 5,443 to 6,703
+
+The manifest beside the views gives each file's sha256, and the port table
+(16,462 bytes) goes with them.
+
 What was not run
 ================
 
-- The sign-off command's ``--release`` run.
 - The stricter antenna deck of the kit's notes on the top's GDS.
 - Density and metal fill, left to the die.
 - Insertion through both levels at the typical corner.
