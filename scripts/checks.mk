@@ -23,10 +23,13 @@ CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 CHECK_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 CHECK_SLOW := slow_1p08V_125C
+CHECK_TYP := typ_1p20V_25C
 CHECK_FAST := fast_1p32V_m40C
-CHECK_CORNERS := $(CHECK_SLOW) $(CHECK_FAST)
+CHECK_CORNERS := $(CHECK_SLOW) $(CHECK_TYP) $(CHECK_FAST)
 CHECK_LIBS_$(CHECK_SLOW) := $(CHECK_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
+CHECK_LIBS_$(CHECK_TYP) := $(CHECK_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_typ_1p20V_25C.lib
 CHECK_LIBS_$(CHECK_FAST) := $(CHECK_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
 CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -178,8 +181,10 @@ VIEW_DIR ?= $(BUILD)/quad/views
 # slow corner), which covers what the layout's extraction and sign-off's still differ by.
 VIEW_TOLERANCE := 0.1
 VIEW_LIB_$(CHECK_SLOW) := $(VIEW_DIR)/edu_quad_slow.lib
+VIEW_LIB_$(CHECK_TYP) := $(VIEW_DIR)/edu_quad_typ.lib
 VIEW_LIB_$(CHECK_FAST) := $(VIEW_DIR)/edu_quad_fast.lib
 VIEW_KIT_LIBS_$(CHECK_SLOW) := $(CHECK_LIBS_$(CHECK_SLOW))
+VIEW_KIT_LIBS_$(CHECK_TYP) := $(CHECK_LIBS_$(CHECK_TYP))
 VIEW_KIT_LIBS_$(CHECK_FAST) := $(CHECK_LIBS_$(CHECK_FAST))
 VIEW_RUN_DIR := $(CHECK_RUN_DIR)/views
 view_dir = $(VIEW_RUN_DIR)/$(1)_$(2)
