@@ -346,8 +346,6 @@ These weaknesses are known:
   above), though with tenths of a nanosecond rather than picoseconds.
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
-- The insertion through both levels has been measured at the slow and fast
-  corners only.
 - The static drop leaves out the TopMetal2 straps themselves (section
   Power), and no dynamic drop has been analysed.
 - Density is unchecked and the block has no metal fill.

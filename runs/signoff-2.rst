@@ -203,5 +203,8 @@ What was not run
 
 - The stricter antenna deck of the kit's notes on the top's GDS.
 - Density and metal fill, left to the die.
-- Insertion through both levels at the typical corner.
 - Any analysis of dynamic drop.
+
+After the release the own timing scripts took the typical corner as well,
+on this run's data: insertion 2.394 to 2.803 ns with 0.158 ns of skew, and
+flat hold +0.141 ns.
