@@ -201,10 +201,16 @@ The manifest beside the views gives each file's sha256, and the port table
 What was not run
 ================
 
-- The stricter antenna deck of the kit's notes on the top's GDS.
 - Density and metal fill, left to the die.
 - Any analysis of dynamic drop.
 
 After the release the own timing scripts took the typical corner as well,
 on this run's data: insertion 2.394 to 2.803 ns with 0.158 ns of skew, and
 flat hold +0.141 ns.
+
+The kit's antenna deck, in a stricter copy that counts no diode (a sed
+edit of ``antenna.drc`` made at run time, not part of the project), was
+then run by hand in KLayout on both release GDS files: 31 rule categories
+and no marker on either (6.5 minutes for the top, 2.4 for the partition).
+It was not tried on a broken input, so it stands as a reading, not as one
+of the project's checks.
