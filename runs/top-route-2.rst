@@ -209,3 +209,37 @@ benches, crossings, power and IR drop are open for it. The GDS was merged
 
 .. image:: pictures/edu_top_route_2.png
    :width: 60%
+
+With the fixed partition
+========================
+
+The partition of RTL commit eece16e, with its new SRAM clock leaves and
+views written at each corner's extraction, changed what repair does in the
+top. The first global route still had no overflow, but after repair and
+antenna repair two gcells in the spine's densest area (1562, 1598 um and
+1872, 1620 um, ingress FIFO and drain) were one vertical track over each,
+and the gate at 0 stopped the stage::
+
+   Global route overflow after antenna repair: 2 tracks
+   violation type: Vertical congestion   capacity:18 usage:19
+
+.. list-table:: Attempts on the fixed partition, global route after antenna repair
+   :header-rows: 1
+
+   * - Set-up
+     - Overflow (tracks)
+   * - as above
+     - 2
+   * - three more rounds of incremental reroute
+     - 2
+   * - a full global route from scratch after repair
+     - 43
+   * - spine at 0.55 on Metal2 instead of 0.65 (adopted)
+     - 0
+
+The spine's Metal2 gives the vertical room, and both reroute set-ups were
+dropped. With 0.55 the route stage has no overflow at any of its three
+checks and detailed routing ends with no violation. Setup at the slow
+corner and hold at the fast corner then read +0.410 and +0.089 ns in the
+flow, and +0.381 and +0.113 ns at sign-off (*Sign-off from a clean
+checkout*), which ran the whole sign-off on this layout.
