@@ -217,7 +217,7 @@ The partition of RTL commit eece16e, with its new SRAM clock leaves and
 views written at each corner's extraction, changed what repair does in the
 top. The first global route still had no overflow, but after repair and
 antenna repair two gcells in the spine's densest area (1562, 1598 um and
-1872, 1620 um, ingress FIFO and drain) were one vertical track over each,
+1872, 1620 um, the first among the ingress FIFO's nets) were one vertical track over each,
 and the gate at 0 stopped the stage::
 
    Global route overflow after antenna repair: 2 tracks
