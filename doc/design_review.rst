@@ -212,13 +212,16 @@ routed runs and the sign-off command's checks of them.
        during its sweep and starts that drain when the sweep has finished
        (RTL commit eece16e). Normal scanning cannot reach the case, since a
        line lasts at least 4,352 cycles from its pulse to its close. The
-       frame rule's close takes the same start and is not run on its own.
-     - ``collisions`` (its last core reset has the three pulses inside the
-       sweep: the closed line must start to drain after the sweep and
-       within 128 cycles of its close, and its beats and those of the two
-       lines after it are checked against the model). The same stimulus
-       fails on the RTL before the fix ("line closing at 26576 had not
-       started to drain 128 cycles later").
+       frame rule's close takes the same start.
+     - ``collisions`` (the last two core resets of its stimulus, the first
+       with the three pulses inside the sweep and the second with a line
+       closed there by the frame rule as two frames back: each closed line
+       must start to drain after the sweep and within 128 cycles of its
+       close, and its beats and those of the two lines after it are checked
+       against the model). The same stimulus fails on the RTL before the
+       fix ("line closing at 26576 had not started to drain 128 cycles
+       later"), and so does the frame rule's part run without the other
+       (at its close in cycle 28856).
      - passes in the bench (plain Verilator and the four-state
        simulator) and under the sign-off command's bench, coverage and
        mutants checks of both levels

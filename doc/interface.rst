@@ -450,9 +450,13 @@ testbench*).
      - ``reset_core`` (an event held at the port through the sweep)
    * - ``CONTROL.dwell_shift`` written as ``sync_line`` reaches the tracker
      - The line takes the old or the new value, and the order is free.
-       Software writes ``dwell_shift`` between lines.
-     - none meets the pulse. ``lines`` writes ``dwell_shift`` only between
-       lines
+       A line whose pulse reaches the tracker before the write's address
+       handshake takes the old value, and one whose pulse is at the pins
+       after the write's response takes the new one. Software writes
+       ``dwell_shift`` between lines.
+     - ``lines`` (17 writes, with the ``sync_line`` one core cycle later
+       against its write each time, from before the address handshake to
+       after the response)
    * - ``sync_frame`` and ``sync_line`` in one cycle
      - The frame is taken first, so the line starts at pin time 0 of the
        new frame.
@@ -478,7 +482,8 @@ testbench*).
      - The line drains once the sweep has finished. It is empty, because
        no event is taken before then, and lines that close later drain
        after it in order.
-     - ``collisions`` (an overrun that closes a line inside the sweep)
+     - ``collisions`` (an overrun that closes a line inside the sweep, and
+       a line closed there by the frame rule)
    * - Updates of one word in consecutive cycles (X X X, X Y X, X idle X,
        two pixels of one word)
      - Every update accumulates exactly.
