@@ -1238,7 +1238,7 @@ What has been run
 
    * - Check
      - Result
-   * - testbench, all twelve runs of *Top-level testbench*, commit 1763372
+   * - testbench, all twelve runs of *Top-level testbench*, commit dbe955f
      - pass in plain Verilator and in the four-state simulator
    * - RTL assertions (latency segments, bank forward, crossbar, FIFOs,
        register port)
