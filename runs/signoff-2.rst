@@ -214,3 +214,9 @@ then run by hand in KLayout on both release GDS files: 31 rule categories
 and no marker on either (6.5 minutes for the top, 2.4 for the partition).
 It was not tried on a broken input, so it stands as a reading, not as one
 of the project's checks.
+
+The bench then took the last two untested meeting cases (commit dbe955f).
+``make signoff`` on a fresh clone of 7cd06fa passed every level and script
+again in 21 minutes (SIGNOFF PASS, 30 and 31 checks), on DEF files equal to
+those above, and ``make ci`` on the same commit passed 15 of 15 steps in
+7.5 minutes.
