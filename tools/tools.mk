@@ -54,26 +54,34 @@ $(error LEVEL is edu_quad or edu_top, not '$(LEVEL)')
 endif
 
 # The stamp holds the content of every input, the tool version and the settings.
+# Arguments: level, output folder, sources, constraint file, extra prerequisite.
 define synth_rule
-$(SYNTH_DIR)/$(1).inputs: FORCE
-	$$(call content_stamp,$$@,$(RTL_LISTS_$(1)) $(call synth_files,$(1)) $(SDC_DIR)/$(1).func.sdc \
+$(2)/$(1).inputs: $(5) FORCE
+	$$(call content_stamp,$$@,$(RTL_LISTS_$(1)) $(3) $(4) \
 		$(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIBS) $(SYNTH_TECH_LEF) $(SYNTH_LEFS), \
 		kit=$(KIT) level=$(1) blackboxes=$(BLACKBOXES_$(1)) resets=$(RESETS_$(1)) tool=$(SYNTH_VERSION))
 
-$(SYNTH_DIR)/$(1).v $(SYNTH_DIR)/$(1).hier.v &: $(SYNTH_DIR)/$(1).inputs
-	rm -rf $(SYNTH_DIR)/$(1).stages $(SYNTH_DIR)/$(1).record
+$(2)/$(1).v $(2)/$(1).hier.v &: $(2)/$(1).inputs
+	rm -rf $(2)/$(1).stages $(2)/$(1).record
 	SYNTH_THREADS=8 \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF="$(SYNTH_TECH_LEF)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" \
-	SYNTH_FILES="$(call synth_files,$(1))" SYNTH_SDC="$(SDC_DIR)/$(1).func.sdc" \
+	SYNTH_FILES="$(3)" SYNTH_SDC="$(4)" \
 	SIGNOFF_SDC_DIR="$(SIGNOFF_SDC_DIR)" \
-	$(GATESYN) --run-record $(SYNTH_DIR)/$(1).record $(SYNTH_SCRIPT) $(1) $(SYNTH_DIR) \
-		> $(SYNTH_DIR)/$(1).log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$(1).log; exit 1; }
-	grep -E '^(Warning|Error)' $(SYNTH_DIR)/$(1).log || true
+	$(GATESYN) --run-record $(2)/$(1).record $(SYNTH_SCRIPT) $(1) $(2) \
+		> $(2)/$(1).log 2>&1 || { tail -n 30 $(2)/$(1).log; exit 1; }
+	grep -E '^(Warning|Error)' $(2)/$(1).log || true
 endef
 
-$(foreach level,$(if $(filter sky130,$(KIT)),edu_top,edu_quad edu_top),$(eval $(call synth_rule,$(level))))
+$(foreach level,$(if $(filter sky130,$(KIT)),edu_top,edu_quad edu_top),\
+	$(eval $(call synth_rule,$(level),$(SYNTH_DIR),$(call synth_files,$(level)),$(SDC_DIR)/$(level).func.sdc)))
+
+# ECO 1: the top from the patched copy of the sources (eco/eco.mk), under the same constraints
+ECO_SYNTH_DIR := $(BUILD)/eco1/synth/$(KIT)
+ECO_SYNTH_FILES := $(addprefix $(BUILD)/eco1/src/,$(call synth_files,edu_top))
+
+$(eval $(call synth_rule,edu_top,$(ECO_SYNTH_DIR),$(ECO_SYNTH_FILES),$(SDC_DIR)/edu_top.func.sdc,$(BUILD)/eco1/src/patched))
 
 # Equivalence of a synthesized netlist with its RTL (eqcheck)
 # eqcheck takes no input from its own folder, so it runs in the level's folder with the inputs
