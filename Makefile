@@ -20,6 +20,7 @@ endef
 
 include tools/tools.mk
 include flow/layout.mk
+include eco/eco.mk
 
 # Synthesis
 synth: $(BUILD)/synth/$(KIT)/$(LEVEL).v

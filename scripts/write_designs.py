@@ -8,6 +8,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 RUNS = ["workload", "random_quadrants", "lines", "drain", "banks", "registers",
         "reset_core", "reset_axil", "reset_both", "stalls", "collisions"]
 RANDOM_START = "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+# ECO 1 reads the patched copy of the sources that make eco-src writes
+ECO_SOURCES = "build/eco1/src"
 
 
 def listed(name):
@@ -15,22 +17,23 @@ def listed(name):
     return [line for line in lines if line.strip()]
 
 
-def plusargs():
+def plusargs(extra=""):
     args = []
     for run in RUNS:
         if run == "reset_both":
-            args.append(f"+test={run} {RANDOM_START}")
+            args.append(f"+test={run} {RANDOM_START}{extra}")
         elif run == "stalls":
-            args.append(f"+test={run} +seed=2")
+            args.append(f"+test={run} +seed=2{extra}")
         else:
-            args.append(f"+test={run}")
-    args.append("+test=reset_axil +axil_period_ns=5")
+            args.append(f"+test={run}{extra}")
+    args.append(f"+test=reset_axil +axil_period_ns=5{extra}")
     return args
 
 
-def design(top, kit, files, bench_files, instance=None, period=8.333):
-    bench = {"top": "edu_tb", "files": bench_files, "inc": [], "data": ["tests/cases"],
-             "seconds": 40, "plusargs": plusargs(), "timescale": "1ns/1ps"}
+def design(top, kit, files, bench_files, instance=None, period=8.333, cases="tests/cases"):
+    extra = "" if cases == "tests/cases" else f" +cases={cases}/"
+    bench = {"top": "edu_tb", "files": bench_files, "inc": [], "data": [cases],
+             "seconds": 40, "plusargs": plusargs(extra), "timescale": "1ns/1ps"}
     if instance:
         bench["instance"] = instance
     clocks = [{"port": "core_clk", "period_ns": period, "target_ns": period}]
@@ -70,6 +73,12 @@ def main():
                      period=8.333 if kit == "ihp" else 11.764)
         doc["flow"]["sdc"] = [f"{sdc_dir}/edu_top.func.sdc"]
         out[name] = doc
+        # The partition is not touched by the ECO, and keeps its release sources
+        patched = kit_files + quad + [f"{ECO_SOURCES}/{path}" for path in top]
+        eco = design("edu_top", kit, patched, [f"{ECO_SOURCES}/tb/edu_tb.sv"],
+                     period=8.333 if kit == "ihp" else 11.764, cases=f"{ECO_SOURCES}/tests/cases")
+        eco["flow"]["sdc"] = [f"{sdc_dir}/edu_top.func.sdc"]
+        out[name.replace("edu_top", "edu_top_eco1") if kit == "ihp" else "edu_top_sky130_eco1"] = eco
     quad_doc = design("edu_quad", "ihp", listed("rtl/ihp/files.f") + quad, top + ["tb/edu_tb.sv"],
                       instance="dut.u_quad0")
     quad_doc["flow"]["sdc"] = ["constraints/edu_quad.func.sdc"]

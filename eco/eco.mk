@@ -1,0 +1,35 @@
+# ECO 1: a patched copy of the sources under build/, with its own cases
+# The committed rtl/, tb/, model/ and tests/ stay at release 1.0, and every
+# change of the ECO is a patch here, applied in name order to the copy.
+
+ECO_DIR := $(BUILD)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests
+ECO_SOURCES = $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' | LC_ALL=C sort)
+
+.PHONY: eco-src synth-eco synth-eco-sky130
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_DIR)/src.inputs: FORCE
+	$(call content_stamp,$@,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,)
+
+# The cases are regenerated from the patched model, so the copy's bench reads its own
+$(ECO_SRC)/patched: $(ECO_DIR)/src.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	cd $(ECO_SRC) && $(PYTHON) tests/gen/make_cases.py > $(abspath $(ECO_DIR))/cases.log 2>&1 \
+		|| { tail -n 20 $(abspath $(ECO_DIR))/cases.log; exit 1; }
+	touch $@
+
+synth-eco:
+	$(MAKE) --no-print-directory KIT=ihp-sg13g2 $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v
+
+synth-eco-sky130:
+	$(MAKE) --no-print-directory KIT=sky130 $(BUILD)/eco1/synth/sky130/edu_top.v
