@@ -10,7 +10,8 @@ flat, so its partition figures are those of ``u_quad0``. All four hold 12,853 in
 
 A flop, latch, clock gate or macro is paired by its instance name, which
 both syntheses keep. Logic cells have no such names and are compared by
-count only. The page is written by ``scripts/port_table.py``
+count only. The cells without macros are the count that the sign-off
+command's size check reads. The page is written by ``scripts/port_table.py``
 (``make port-table``) from the RTL of commit eece16e, netlists
 ``ihp-sg13g2/edu_quad.v`` 8405e6fe01cc, ``ihp-sg13g2/edu_top.v`` 2e6520d77da6, ``sky130/edu_top.v`` fa4626d6a39e. Edit the script, not this page.
 
@@ -21,6 +22,7 @@ Partition
                        IHP     sky130  change
 =====================  ======  ======  ======
 instances              15,395  12,853  -2,542
+cells without macros   15,391  12,849  -2,542
 macros                 4       4       0
 clock gates            423     1       -422
 flops                  3,003   3,003   0
@@ -56,6 +58,7 @@ Top, own cells
                        IHP     sky130  change
 =====================  ======  ======  ======
 instances              17,801  15,595  -2,206
+cells without macros   17,801  15,595  -2,206
 macros                 0       0       0
 clock gates            38      46      +8
 flops                  5,968   5,966   -2

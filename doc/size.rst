@@ -5,7 +5,8 @@ Twinberry-EDU size table
 These are the cell counts of the IHP synthesis, by instance, with
 ``SCORER_PRODUCTS`` = 3. They count the cells of the synthesized
 netlists before scan, clock tree, hold buffers and repair, which layout adds.
-A partition's macros are its four SRAMs. The page is written by
+A partition's macros are its four SRAMs, which the cell column leaves out,
+as the size check of the sign-off command does. The page is written by
 ``scripts/size_table.py`` (``make size``) from the RTL of commit
 eece16e, netlists ``edu_quad.hier.v`` cba33858aa39, ``edu_top.hier.v`` 09baf8236aaf.
 Edit the script, not this page.
@@ -16,13 +17,13 @@ Partition
 =====================  =================  ======  =====  =======  ===========  ======  ================
 instance               module             cells   flops  latches  clock gates  macros  buffers and ties
 =====================  =================  ======  =====  =======  ===========  ======  ================
-``g_bank[0].u_bank``   ``quad_bank``      459     149    0        2            1       104
+``g_bank[0].u_bank``   ``quad_bank``      458     149    0        2            1       104
 ``g_bank[0].u_queue``  ``quad_queue``     117     68     0        12           0       15
-``g_bank[1].u_bank``   ``quad_bank``      447     149    0        2            1       100
+``g_bank[1].u_bank``   ``quad_bank``      446     149    0        2            1       100
 ``g_bank[1].u_queue``  ``quad_queue``     115     68     0        12           0       13
-``g_bank[2].u_bank``   ``quad_bank``      469     149    0        2            1       114
+``g_bank[2].u_bank``   ``quad_bank``      468     149    0        2            1       114
 ``g_bank[2].u_queue``  ``quad_queue``     115     68     0        12           0       13
-``g_bank[3].u_bank``   ``quad_bank``      461     149    0        2            1       113
+``g_bank[3].u_bank``   ``quad_bank``      460     149    0        2            1       113
 ``g_bank[3].u_queue``  ``quad_queue``     113     68     0        12           0       11
 ``u_config``           ``quad_config``    995     460    0        90           0       123
 ``u_drain``            ``quad_drain``     769     449    0        78           0       75
@@ -34,7 +35,7 @@ instance               module             cells   flops  latches  clock gates  m
 ``u_scorer``           ``quad_scorer``    7,650   524    0        89           0       824
 ``u_selector``         ``quad_selector``  1,239   214    0        36           0       224
 ``(own cells)``        ``edu_quad``       1,126   55     0        0            0       423
-total                                     15,395  3,003  0        423          4       2,519
+total                                     15,391  3,003  0        423          4       2,519
 =====================  =================  ======  =====  =======  ===========  ======  ================
 
 Top
@@ -61,5 +62,5 @@ total                                      17,801  5,968  0        38           
 Block
 =====
 
-Four partitions and the top's own cells come to 15,395 x 4 + 17,801 =
-79,381 cells, with 16 SRAM macros.
+Four partitions and the top's own cells come to 15,391 x 4 + 17,801 =
+79,365 cells, with 16 SRAM macros.

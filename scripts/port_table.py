@@ -60,6 +60,7 @@ def register_name(name):
 def counts(instances):
     total = collections.Counter(kind_of(cell) for cell in instances.values())
     total["instances"] = len(instances)
+    total["cells without macros"] = len(instances) - total["macros"]
     return total
 
 
@@ -90,7 +91,7 @@ def grid(header, rows):
 def summary(ihp, sky130):
     left, right = counts(ihp), counts(sky130)
     rows = []
-    for kind in ("instances",) + tuple(kind for kind, _ in KINDS) + ("logic",):
+    for kind in ("instances", "cells without macros") + tuple(kind for kind, _ in KINDS) + ("logic",):
         change = right[kind] - left[kind]
         rows.append((kind, f"{left[kind]:,}", f"{right[kind]:,}", f"{change:+,}" if change else "0"))
     return grid(("", "IHP", "sky130", "change"), rows)
@@ -160,7 +161,8 @@ flat, so its partition figures are those of ``u_quad0``. {partitions}
 
 A flop, latch, clock gate or macro is paired by its instance name, which
 both syntheses keep. Logic cells have no such names and are compared by
-count only. The page is written by ``scripts/port_table.py``
+count only. The cells without macros are the count that the sign-off
+command's size check reads. The page is written by ``scripts/port_table.py``
 (``make port-table``) from the RTL of commit {source_commit()}, netlists
 {digests}. Edit the script, not this page.
 

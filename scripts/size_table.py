@@ -46,7 +46,7 @@ def read_netlist(path):
 def count_cells(cells):
     counts = dict.fromkeys(KINDS, 0)
     for cell in cells:
-        counts["cells"] += 1
+        counts["cells"] += not MACRO.search(cell)
         counts["flops"] += bool(FLOP.search(cell))
         counts["latches"] += bool(LATCH.search(cell))
         counts["clock gates"] += bool(CLOCK_GATE.search(cell))
@@ -150,7 +150,8 @@ Twinberry-EDU size table
 These are the cell counts of the IHP synthesis, by instance, with
 ``SCORER_PRODUCTS`` = {scorer_products()}. They count the cells of the synthesized
 netlists before scan, clock tree, hold buffers and repair, which layout adds.
-A partition's macros are its four SRAMs. The page is written by
+A partition's macros are its four SRAMs, which the cell column leaves out,
+as the size check of the sign-off command does. The page is written by
 ``scripts/size_table.py`` (``make size``) from the RTL of commit
 {source_commit()}, netlists {", ".join(f"``{name}`` {digest}" for name, digest in digests.items())}.
 Edit the script, not this page.

@@ -62,9 +62,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_di
 arrival_report $stage_dir/arrival.rpt
 stage_summary finish
 
-# Paths through the new cells
+# Paths through the new cells, and where they stand
 set new_cells [split [string trim [read [set channel [open $change_dir/new_cells.txt]]]] \n]
 close $channel
+set boxes [open $final_dir/new_cells.txt w]
+foreach name $new_cells {
+  set box [[$block findInst $name] getBBox]
+  puts $boxes [format "%s %.3f %.3f %.3f %.3f" $name [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+close $boxes
 set report [open $stage_dir/changed_paths.rpt w]
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   foreach {kind flag} {setup -max hold -min} {

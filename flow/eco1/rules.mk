@@ -37,3 +37,15 @@ $(ECO_LAYOUT_DIR)/final/edu_top.gds: $(ECO_LAYOUT_DIR)/final/edu_top.def $(QUAD_
 	mv $@.new $@
 
 eco-gds: $(ECO_LAYOUT_DIR)/final/edu_top.gds
+
+# Close-up of the change, and the whole top
+eco-picture: $(ECO_LAYOUT_DIR)/final/edu_top_eco1_closeup.png $(ECO_LAYOUT_DIR)/final/edu_top_eco1.png
+
+$(ECO_LAYOUT_DIR)/final/edu_top_eco1_closeup.png: $(ECO_LAYOUT_DIR)/final/edu_top.gds $(FLOW_DIR)/eco1/closeup.py
+	GDS=$< CELLS=$(ECO_LAYOUT_DIR)/final/new_cells.txt PICTURE=$@ MARGIN=8 \
+		$(GDS_TOOL) -zz -r $(FLOW_DIR)/eco1/closeup.py
+
+$(ECO_LAYOUT_DIR)/final/edu_top_eco1.png: $(ECO_LAYOUT_DIR)/final/edu_top.def $(FLOW_DIR)/common/picture.tcl
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=eco1 \
+		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
+		PICTURE_DEF=$< PICTURE=$@
