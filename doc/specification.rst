@@ -486,6 +486,26 @@ reset can never glitch them (design review, row S3). The read-data holding
 register is not cleared by the core reset, so a read whose acknowledge
 arrived before the reset was seen completes with its data.
 
+Error summary
+-------------
+
+From release 1.1, ``STATUS`` bit 6 (``error``) tells software that counts
+were lost since it last looked, so a poll of ``STATUS`` once a line is
+enough and the four counters need only be read when the bit is set. The
+bit lives in the register file beside the counters, in the core domain.
+
+It is set in every ``core_clk`` cycle in which ``EVENTS_DROPPED``,
+``UPDATES_LATE``, ``SATURATED`` or ``OVERRUNS`` counts up, which is the
+cycle in which the counter's step is not zero. A ``STATUS`` write with bit 6
+high clears it, and a set in the same cycle wins, so a count in the
+clearing cycle still shows. It is cleared by the core reset and kept
+through a register-port reset. Bit 0 and bit 6 are cleared separately, and
+clearing a counter leaves bit 6 as it is. The register map and the outcome
+of each meeting are in *Twinberry-EDU interface*.
+
+Release 1.1 makes this change as an ECO on the routed release-1.0 top
+(see ECO 1 below). The partition is not touched.
+
 Special cases
 =============
 
@@ -1229,6 +1249,23 @@ during shift. This covers the core and register-port reset synchronizers,
 the core reset's two-flop copy in the ``axil_clk`` domain and the
 partitions' ``rst_n``. In functional use ``scan_en`` and ``test_mode`` are
 low.
+
+ECO 1
+=====
+
+Release 1.0's RTL, testbench and layout scripts stay as they are, so that
+make still rebuilds the release-1.0 database. The change of release 1.1 is a
+patch in ``eco/`` that make applies to a copy of the sources under
+``build/eco1``, with the model, case generator and testbench changes
+beside it. Synthesis of the patched copy names the new register, and the
+layout change is a script on the routed release top (``make eco-finish``).
+It adds the new logic, a leaf buffer on the core clock and the flop in
+chain 7's top segment, all in sites that filler cells held, moves no placed
+cell and routes incrementally. The ECO level ``edu_top_eco1`` has its own
+sign-off configuration with the release top's limits, a ``[frozen]`` table
+that starts from the release's final top, and goals of its own: no cell
+moved, at most 50 logic cells added and at most 250 nets rerouted. The
+sky130 reference synthesis of the patched RTL is ``edu_top_sky130_eco1``.
 
 What has been run
 =================
