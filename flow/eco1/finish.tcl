@@ -4,7 +4,7 @@ set ::env(CLOCK_TREE_BUILT) 1
 source $::env(FLOW_DIR)/top/load.tcl
 set_propagated_clock [all_clocks]
 
-set final_dir $::env(BUILD)/$::env(FLOW_LEVEL)/final
+set final_dir $::env(ECO_FINAL_DIR)
 file mkdir $final_dir
 set change_dir $::env(BUILD)/$::env(FLOW_LEVEL)/1_change
 
@@ -71,6 +71,10 @@ foreach name $new_cells {
   puts $boxes [format "%s %.3f %.3f %.3f %.3f" $name [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 close $boxes
+# The change's own paths must keep the margins that the top's repair on
+# extracted wires kept. None of them needed repair, so a path that misses
+# stops the stage here rather than being repaired unseen.
+set short {}
 set report [open $stage_dir/changed_paths.rpt w]
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   foreach {kind flag} {setup -max hold -min} {
@@ -88,6 +92,10 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
       }
     }
     puts $report [format "%-6s %-11s worst %.3f ns through %s" $kind $scene $worst $worst_cell]
+    set margin [expr {$kind eq "setup" ? $::env(ROUTED_SETUP_MARGIN) : $::env(ROUTED_HOLD_MARGIN)}]
+    if {$worst < $margin} {
+      lappend short [format "%s %s %.3f ns through %s" $kind $scene $worst $worst_cell]
+    }
   }
 }
 foreach name $new_cells {
@@ -104,6 +112,9 @@ foreach channel [list stdout $report] {
   puts $channel "nets without wires $unrouted"
 }
 close $report
+if {[llength $short] > 0} {
+  error "ECO paths short of their margin: [join $short {, }]"
+}
 if {$overflow > 0 || $violations > 0 || $unrouted > 0} {
   error "ECO routing: $overflow overflow, $violations violations, $unrouted nets without wires"
 }

@@ -49,3 +49,14 @@ $(ECO_LAYOUT_DIR)/final/edu_top_eco1.png: $(ECO_LAYOUT_DIR)/final/edu_top.def $(
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=eco1 \
 		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
 		PICTURE_DEF=$< PICTURE=$@
+
+# The finishing checks must stop a change whose paths miss their margin:
+# here a hold margin of 1 ns, which the change's paths cannot keep
+.PHONY: eco-finish-bad
+eco-finish-bad: $(ECO_LAYOUT_DIR)/1_change/1_change.odb
+	if $(call run_stage,eco1,2_finish_bad,$(FLOW_DIR)/eco1/finish.tcl,$<) SDC_FILE=$(TOP_SDC) \
+		SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) ROUTED_HOLD_MARGIN=1.0 ECO_FINAL_DIR=$(ECO_LAYOUT_DIR)/2_finish_bad/final \
+		> /dev/null 2>&1; then \
+		echo "the ECO finish passed a hold margin of 1 ns"; exit 1; \
+	else grep 'ECO paths short' $(ECO_LAYOUT_DIR)/2_finish_bad/2_finish_bad.log; \
+		echo "the ECO finish stopped the change short of its margin"; fi

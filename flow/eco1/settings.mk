@@ -15,3 +15,4 @@ ECO_PARTITION_SCAN_IN = scan_in*
 ECO_CHAIN_REPORT_IN = $(BUILD)/top/3_place/scan_chains.rpt
 ECO_FILL_PREFIX = ECO1_FILLER_
 ECO_SCAN_PATH_CELLS = sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*
+ECO_FINAL_DIR = $(BUILD)/eco1/final
