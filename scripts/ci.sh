@@ -10,16 +10,17 @@ failures=""
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "=== $name"
     if "$@" > "$out/$name.log" 2>&1; then
         passed=$((passed + 1))
         tail -n 3 "$out/$name.log"
-        echo "--- $name passed"
+        echo "--- $name passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures="$failures $name"
         tail -n 25 "$out/$name.log"
-        echo "--- $name FAILED"
+        echo "--- $name FAILED in $((SECONDS - start)) s"
     fi
 }
 
@@ -64,6 +65,21 @@ step early-sky130 signoff_step "$out/early-sky130.txt" signoff/edu_top_sky130.to
 step size-sky130 signoff_step "$out/size-sky130.txt" signoff/edu_top_sky130.toml \
     --only lock,design,size,gatesim -j 8 --out "$out/so/size-sky130"
 
+# ECO 1 on the patched copy of the sources
+step eco-src make eco-src
+step function-eco signoff_step "$out/function-eco.txt" signoff/edu_top_eco1.toml \
+    --only lock,design,bench,mutants,coverage -j 8 --out "$out/so/function-eco"
+step synth-eco make synth-eco
+step early-eco signoff_step "$out/early-eco.txt" signoff/edu_top_eco1.toml \
+    --early build/eco1/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-eco"
+
+# sky130 reference synthesis of the patched sources
+step synth-sky130-eco make synth-eco-sky130
+step early-sky130-eco signoff_step "$out/early-sky130-eco.txt" signoff/edu_top_sky130_eco1.toml \
+    --early build/eco1/synth/sky130/edu_top.v -j 8 --out "$out/so/early-sky130-eco"
+step size-sky130-eco signoff_step "$out/size-sky130-eco.txt" signoff/edu_top_sky130_eco1.toml \
+    --only lock,design,size,gatesim -j 8 --out "$out/so/size-sky130-eco"
+
 [ -z "$failures" ] || echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS / 60)) min $((SECONDS % 60)) s"
 [ $failed -eq 0 ]
