@@ -3,7 +3,7 @@
 set -u
 failed=""
 
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from the two IHP runs, after a change that moves their figures
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from the three IHP runs, after a change that moves their figures
 record=""
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record="--record"
@@ -14,22 +14,37 @@ run() {
     "$@" || failed="$failed [$*]"
 }
 
-# Layout of both IHP levels and the sky130 reference synthesis
+# Release levels: synthesis, and the layout of both IHP levels
 run make synth LEVEL=edu_quad
 run make synth LEVEL=edu_top
 run make synth-sky130
 run make quad-finish quad-views
 run make top-finish top-gds
 
-# The partition first: the top's levels check reads its verdict
+# ECO 1 on the routed release top
+run make eco-src synth-eco synth-eco-sky130
+run make eco-finish
+
+# The partition first: the levels check of both tops reads its verdict
 run signoff run signoff/edu_quad.toml -j 8 $record
 run signoff run signoff/edu_top.toml -j 8 $record
+run signoff run signoff/edu_top_eco1.toml -j 8 $record
+
+# sky130 references, before and after the ECO
 run signoff run signoff/edu_top_sky130.toml --only lock,design,bench,size,gatesim -j 8 \
     --out build/signoff/edu_top_sky130.function
 run signoff run signoff/edu_top_sky130.toml --early build/synth/sky130/edu_top.v -j 8
+run signoff run signoff/edu_top_sky130_eco1.toml --only lock,design,bench,size,gatesim -j 8 \
+    --out build/signoff/edu_top_sky130_eco1.function
+run signoff run signoff/edu_top_sky130_eco1.toml --early build/eco1/synth/sky130/edu_top.v -j 8
 
 # What the sign-off command does not measure
 run make checks
+if LC_ALL=C make -n eco-checks 2>&1 | grep -q "No rule to make target 'eco-checks'"; then
+    echo "=== make eco-checks: no such target in this checkout"
+else
+    run make eco-checks
+fi
 
 if [ -n "$failed" ]; then
     echo "failed:$failed"
