@@ -4,7 +4,8 @@
 
 .PHONY: checks checks-bad checks-placed-data flat-timing flat-timing-bad view-compare view-compare-bad \
 	clock-insertion clock-insertion-bad scan-shift scan-shift-edu_quad scan-shift-edu_top scan-shift-bad \
-	x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad
+	x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad \
+	eco-checks eco-checks-bad scan-shift-eco-bad bench-four-state bench-four-state-bad
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts/checks
@@ -13,7 +14,26 @@ CHECK_TIMEOUT ?= timeout 1800
 # Data set: final (the sign-off outputs and final netlists) or placed (the placed databases,
 # with placement estimates for parasitics and no clock tree)
 CHECK_DATA ?= final
-CHECK_RUN_DIR := $(CHECKS_DIR)/$(CHECK_DATA)
+
+# Top level: the release top, or the top after ECO 1, which differ only in the paths of their
+# layout, sign-off run and chain report. The partition is the same under both.
+CHECK_LEVEL ?= edu_top
+CHECK_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_LEVEL)
+ifeq ($(CHECK_LEVEL),edu_top)
+CHECK_TOP_FINAL ?= $(BUILD)/top/final
+CHECK_TOP_CHAINS ?= $(BUILD)/top/3_place/scan_chains.rpt
+CHECK_LEVEL_DIR := $(CHECKS_DIR)
+else ifeq ($(CHECK_LEVEL),edu_top_eco1)
+CHECK_TOP_FINAL ?= $(BUILD)/eco1/final
+CHECK_TOP_CHAINS ?= $(CHECK_TOP_FINAL)/scan_chains.rpt
+CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
+ifneq ($(CHECK_DATA),final)
+$(error the ECO is made on the routed top, so $(CHECK_LEVEL) has final data only)
+endif
+else
+$(error CHECK_LEVEL is edu_top or edu_top_eco1, not '$(CHECK_LEVEL)')
+endif
+CHECK_RUN_DIR := $(CHECK_LEVEL_DIR)/$(CHECK_DATA)
 
 # Kit views by corner
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -40,11 +60,11 @@ CHECK_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 ifeq ($(CHECK_DATA),final)
 CHECK_QUAD_NETLIST ?= $(BUILD)/signoff/edu_quad/layout/final.v
-CHECK_TOP_NETLIST ?= $(BUILD)/signoff/edu_top/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/layout/final.v
 CHECK_QUAD_SPEF ?= $(BUILD)/signoff/edu_quad/parasitics/CORNER.spef
-CHECK_TOP_SPEF ?= $(BUILD)/signoff/edu_top/parasitics/CORNER.spef
+CHECK_TOP_SPEF ?= $(CHECK_SIGNOFF)/parasitics/CORNER.spef
 SIM_QUAD_NETLIST ?= $(BUILD)/quad/final/edu_quad.v
-SIM_TOP_NETLIST ?= $(BUILD)/top/final/edu_top.v
+SIM_TOP_NETLIST ?= $(CHECK_TOP_FINAL)/edu_top.v
 CHECK_CLOCKS ?= propagated
 else ifeq ($(CHECK_DATA),placed)
 CHECK_QUAD_NETLIST ?= $(CHECKS_DIR)/placed/edu_quad.v
@@ -62,9 +82,9 @@ check_spef = $(subst CORNER,$(2),$(1))
 
 # Report sections that a level must hold
 IR_QUAD_REPORT ?= $(BUILD)/signoff/edu_quad/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/edu_top/report.json
+IR_TOP_REPORT ?= $(CHECK_SIGNOFF)/report.json
 SCAN_REPORT_edu_quad ?= $(BUILD)/quad/3_place/scan_chains.rpt
-SCAN_REPORT_edu_top ?= $(BUILD)/top/3_place/scan_chains.rpt
+SCAN_REPORT_edu_top ?= $(CHECK_TOP_CHAINS)
 
 # Inputs that other rules make are followed through stamps of their content, so that a
 # check never starts a layout run, and a missing input stops the check with its name
@@ -84,8 +104,14 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(BUILD)/quad/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF) \
 	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner))))))
 
-# Every script runs even when an earlier one fails, and the failures are named at the end
-CHECK_TARGETS := flat-timing view-compare clock-insertion quad-leaf-skew scan-shift x-check ir-sum top-outline
+# Every script runs even when an earlier one fails, and the failures are named at the end.
+# The ECO leaves the partition as it was, so its own checks are not repeated there, and the
+# patched testbench also runs on the patched sources in four states.
+CHECK_TARGETS_edu_top := flat-timing view-compare clock-insertion quad-leaf-skew scan-shift x-check ir-sum top-outline
+CHECK_TARGETS_edu_top_eco1 := flat-timing view-compare clock-insertion scan-shift-edu_top x-check bench-four-state \
+	ir-sum top-outline
+CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_LEVEL))
+CHECK_PASSED := every own sign-off script passed$(if $(filter-out edu_top,$(CHECK_LEVEL)), on $(CHECK_LEVEL))
 
 # The read-path leaf skew of the final partition is read on the sign-off extraction
 ifeq ($(CHECK_DATA),final)
@@ -97,10 +123,22 @@ run_all = failed=""; for target in $(1); do \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "$(2)"
 
 checks:
-	@$(call run_all,$(CHECK_TARGETS),every own sign-off script passed)
+	@$(call run_all,$(CHECK_TARGETS),$(CHECK_PASSED))
 
 checks-bad:
-	@$(call run_all,$(addsuffix -bad,$(CHECK_TARGETS)),every own sign-off script rejected its broken inputs)
+	@$(call run_all,$(CHECK_BAD_TARGETS),every own sign-off script rejected its broken inputs)
+
+# The same scripts on the top after ECO 1. The broken inputs already shown failing on the release
+# top are not repeated there, only those that differ: the chain report and the patched testbench.
+CHECK_BAD_TARGETS_edu_top := $(addsuffix -bad,$(CHECK_TARGETS_edu_top))
+CHECK_BAD_TARGETS_edu_top_eco1 := scan-shift-eco-bad bench-four-state-bad
+CHECK_BAD_TARGETS := $(CHECK_BAD_TARGETS_$(CHECK_LEVEL))
+
+eco-checks:
+	@$(MAKE) --no-print-directory checks CHECK_LEVEL=edu_top_eco1
+
+eco-checks-bad:
+	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_eco1
 
 # Placed levels as netlists and placement estimates
 checks-placed-data: $(CHECKS_DIR)/placed/edu_quad.v $(CHECKS_DIR)/placed/edu_top.v
@@ -268,11 +306,20 @@ SCAN_PARTITION_edu_top := u_quad0:0 u_quad0:1 u_quad1:0 u_quad1:1 u_quad2:0 u_qu
 SCAN_NETLISTS_edu_quad = $(SIM_QUAD_NETLIST)
 SCAN_NETLISTS_edu_top = $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
 
-# Shift: level, folder, netlists
+# After the ECO the top segment of one core_clk chain holds one flop more than in the release's
+# chain report, and every other chain is as long as there
+ifeq ($(CHECK_LEVEL),edu_top_eco1)
+SCAN_RELEASE_REPORT ?= $(BUILD)/top/3_place/scan_chains.rpt
+SCAN_ADDED_FLOPS ?= 1
+SCAN_GROWTH_edu_top = --base-report $(SCAN_RELEASE_REPORT) --added-flops $(SCAN_ADDED_FLOPS) --added-clock core_clk
+endif
+
+# Shift: level, folder, netlists, and a chain report other than the level's
 scan_shift = mkdir -p $(2) && \
 	$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py --netlist $(3) --top $(1) --liberty $(CHECK_LIBS_$(CHECK_SLOW)) \
 		--chains $(SCAN_CHAINS_$(1)) --hold $(SCAN_HOLD_$(1)) --partition-chains $(SCAN_PARTITION_$(1)) \
-		--report $(SCAN_REPORT_$(1)) --bench $(2)/scan_shift_tb.sv --record $(2)/chains.json && \
+		--report $(or $(4),$(SCAN_REPORT_$(1))) $(SCAN_GROWTH_$(1)) \
+		--bench $(2)/scan_shift_tb.sv --record $(2)/chains.json && \
 	printf '%s\n' $(CHECK_MODELS) $(3) $(2)/scan_shift_tb.sv > $(2)/files.f && \
 	$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(2)/files.f --top scan_shift_tb > $(2)/sim.log 2>&1; \
 	status=$$?; grep -E '^chain|SCAN SHIFT' $(2)/sim.log; \
@@ -300,6 +347,16 @@ scan-shift-bad: $(call check_inputs,$(SIM_QUAD_NETLIST))
 	grep -E 'SCAN SHIFT FAIL' $(SCAN_BAD)/sim.log
 	@echo "scan shift rejected the closed clock gate"
 
+# On the ECO level the check must fail with the release's chain report, which is one flop short
+scan-shift-eco-bad: $(call check_inputs,$(SCAN_NETLISTS_edu_top))
+	@test "$(CHECK_LEVEL)" = edu_top_eco1 || { echo "scan-shift-eco-bad needs CHECK_LEVEL=edu_top_eco1"; exit 1; }
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	if ( $(call scan_shift,edu_top,$(SCAN_BAD),$(SCAN_NETLISTS_edu_top),$(SCAN_RELEASE_REPORT)) ) \
+		> $(SCAN_BAD)/shift.txt 2>&1; then \
+		cat $(SCAN_BAD)/shift.txt; echo "scan shift passed the ECO netlist with the release's chain report"; exit 1; fi
+	grep -E '^FAIL +chain [0-9]+: [0-9]+ top flops traced' $(SCAN_BAD)/shift.txt
+	@echo "scan shift rejected the release's chain report on the ECO netlist"
+
 # Control outputs after reset, four states
 # Check: folder, top netlist
 x_check = mkdir -p $(1) && \
@@ -324,13 +381,57 @@ x-check-bad: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 	grep -E 's_axil_bvalid is x' $(X_BAD)/sim.log | head -n 1
 	@echo "x check rejected the output without reset"
 
+# Testbench in four states
+# Every run of the level's testbench on its RTL, with the plusargs that the sign-off command gives
+# it, in the four-state simulator with the kit's cell and SRAM models
+BENCH_DESIGN ?= designs/$(CHECK_LEVEL).json
+BENCH_DIR := $(CHECK_LEVEL_DIR)/bench
+BENCH_PERIOD_NS := 8.333
+
+# Runs: folder, extra options of design_bench.py
+bench_four_state = rm -rf $(1) && mkdir -p $(1) && \
+	top=$$($(PYTHON) $(CHECK_SCRIPTS)/design_bench.py --design $(BENCH_DESIGN) --models $(CHECK_MODELS) $(2) \
+		--files $(1)/files.f --runs $(1)/runs.txt) || exit 1; \
+	failed=0; number=0; \
+	while read -r plusargs; do \
+		number=$$((number + 1)); log=$(1)/run_$$number.log; \
+		$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(1)/files.f --top $$top $$plusargs \
+			+period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "ok    $$number $$plusargs"; \
+		else \
+			echo "FAIL  $$number $$plusargs: $$(grep -m 1 -E 'BENCH FAIL|rror' $$log || tail -n 1 $$log)"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(1)/runs.txt; \
+	[ $$number -gt 0 ] || { echo "no bench run"; exit 1; }; \
+	if [ $$failed -ne 0 ]; then echo "BENCH FOUR-STATE FAIL ($$failed of $$number runs)"; exit 1; fi; \
+	echo "BENCH FOUR-STATE PASS ($$number runs)"
+
+bench-four-state:
+	@echo "testbench of $(CHECK_LEVEL) in four states, $(BENCH_DESIGN)"
+	@$(call bench_four_state,$(BENCH_DIR))
+
+# On the ECO level the patched testbench must fail on the release's RTL, whose STATUS has no
+# error flag
+BENCH_BAD := $(CHECK_LEVEL_DIR)/bad/bench
+BENCH_RELEASE_RTL ?= build/eco1/src/rtl/=rtl/
+
+bench-four-state-bad:
+	@test "$(CHECK_LEVEL)" = edu_top_eco1 || { echo "bench-four-state-bad needs CHECK_LEVEL=edu_top_eco1"; exit 1; }
+	@mkdir -p $(dir $(BENCH_BAD))
+	@if ( $(call bench_four_state,$(BENCH_BAD),--rtl-from $(BENCH_RELEASE_RTL)) ) > $(BENCH_BAD).txt 2>&1; then \
+		cat $(BENCH_BAD).txt; echo "the patched testbench passed on the release RTL"; exit 1; fi
+	@grep -E '^FAIL|FOUR-STATE' $(BENCH_BAD).txt
+	@echo "the patched testbench failed on the release RTL"
+
 # Static IR drop of both levels, added per rail
 check_comma := ,
 IR_LIMITS := --partition-share 1.8 --top-share 1.2 --total 3.0
 
 ir-sum:
-	mkdir -p $(CHECKS_DIR)
-	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/ir_sum.py --partition $(IR_QUAD_REPORT) --top $(IR_TOP_REPORT) $(IR_LIMITS),$(CHECKS_DIR)/ir_sum.txt)
+	mkdir -p $(CHECK_LEVEL_DIR)
+	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/ir_sum.py --partition $(IR_QUAD_REPORT) --top $(IR_TOP_REPORT) $(IR_LIMITS),$(CHECK_LEVEL_DIR)/ir_sum.txt)
 
 # The check must pass a made-up pair of reports within the shares, and fail when a rail is
 # missing, when a share is exceeded and when a report is not there
@@ -354,18 +455,18 @@ ir-sum-bad:
 	@echo "ir sum rejected a missing rail, a drop over its share and a missing report"
 
 # Top outline and channels, held by the floorplan check of the layout
-TOP_OUTLINE_DEF ?= $(if $(filter final,$(CHECK_DATA)),$(BUILD)/top/final/edu_top.def,$(BUILD)/top/3_place/3_place.def)
+TOP_OUTLINE_DEF ?= $(if $(filter final,$(CHECK_DATA)),$(CHECK_TOP_FINAL)/edu_top.def,$(BUILD)/top/3_place/3_place.def)
 OUTLINE_CHECK = $(PYTHON) scripts/check_floorplan.py --level top --settings flow/top/settings.mk \
 	--lef-list $(BUILD)/top/3_place/lefs.txt
 OUTLINE_LINES := outline .* aspect|channel between
 
 top-outline: $(call check_inputs,$(TOP_OUTLINE_DEF))
-	mkdir -p $(CHECKS_DIR)
-	@$(OUTLINE_CHECK) --def $(TOP_OUTLINE_DEF) > $(CHECKS_DIR)/top_outline.txt; \
-	status=$$?; grep -E '$(OUTLINE_LINES)' $(CHECKS_DIR)/top_outline.txt; \
-	if [ $$(grep -cE '^ok +($(OUTLINE_LINES))' $(CHECKS_DIR)/top_outline.txt) -ne 3 ]; then \
+	mkdir -p $(CHECK_LEVEL_DIR)
+	@$(OUTLINE_CHECK) --def $(TOP_OUTLINE_DEF) > $(CHECK_LEVEL_DIR)/top_outline.txt; \
+	status=$$?; grep -E '$(OUTLINE_LINES)' $(CHECK_LEVEL_DIR)/top_outline.txt; \
+	if [ $$(grep -cE '^ok +($(OUTLINE_LINES))' $(CHECK_LEVEL_DIR)/top_outline.txt) -ne 3 ]; then \
 		echo "top outline or channels missed"; exit 1; fi; \
-	[ $$status -eq 0 ] || echo "other floorplan targets missed, see $(CHECKS_DIR)/top_outline.txt"
+	[ $$status -eq 0 ] || echo "other floorplan targets missed, see $(CHECK_LEVEL_DIR)/top_outline.txt"
 
 # The check must fail on a die stretched to 1.5:1 and on the upper partitions raised by 30 um
 OUTLINE_BAD := $(CHECKS_DIR)/bad/outline

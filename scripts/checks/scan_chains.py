@@ -233,6 +233,10 @@ def main():
     parser.add_argument("--partition-chains", nargs="*", default=[],
                         help="INSTANCE:CHAIN for each top chain that passes a partition, in chain order")
     parser.add_argument("--report", help="stitching report of the flow, for the top segment lengths")
+    parser.add_argument("--base-report", help="chain report of the layout that an ECO started from")
+    parser.add_argument("--added-flops", type=int, default=0,
+                        help="flops that the ECO added to the top segment of one chain")
+    parser.add_argument("--added-clock", default="core_clk", help="clock of the chain that takes them")
     parser.add_argument("--pattern", type=int, default=128, help="bits checked on every chain")
     parser.add_argument("--period-ns", type=float, default=40.0)
     parser.add_argument("--bench", required=True)
@@ -310,6 +314,28 @@ def main():
             if reported.get(chain["index"]) != own:
                 failures.append(f"chain {chain['index']}: {own} top flops traced, "
                                 f"{reported.get(chain['index'])} in {args.report}")
+
+    # An ECO grows exactly one chain of the named clock and leaves the others as they were
+    if args.base_report:
+        before = read_report(args.base_report)
+        grown = []
+        for chain in chains:
+            own = chain["segments"].get("", 0)
+            if chain["index"] not in before:
+                failures.append(f"chain {chain['index']} is not in {args.base_report}")
+            elif own != before[chain["index"]]:
+                grown.append((chain, own - before[chain["index"]]))
+        if args.added_flops == 0 and grown:
+            failures.append(f"chains {', '.join(str(chain['index']) for chain, _ in grown)} differ from {args.base_report}")
+        elif args.added_flops > 0:
+            wanted = [chain for chain, added in grown if added == args.added_flops and chain["clock"] == args.added_clock]
+            if len(grown) != 1 or len(wanted) != 1:
+                found = ", ".join(f"chain {chain['index']} ({chain['clock']}) {added:+d}" for chain, added in grown) or "none"
+                failures.append(f"expected one {args.added_clock} chain with {args.added_flops} more top flops "
+                                f"than {args.base_report}, found {found}")
+            else:
+                print(f"chain {wanted[0]['index']} took {args.added_flops} flop(s) in its top segment, "
+                      f"the other chains are as in {args.base_report}")
 
     print(f"{'chain':>5} {'clock':10} {'flops':>6}  segments")
     for chain in chains:
