@@ -165,12 +165,13 @@ CHECK_MODES := func shift
 CHECK_INSTANCES := u_quad0 u_quad1 u_quad2 u_quad3
 flat_dir = $(CHECK_RUN_DIR)/flat/$(1)_$(2).$(3)
 
-# Session: output folder, SDC, corner, clocks, partition netlist, partition SPEF
+# Session: output folder, SDC, corner, clocks, partition netlist, partition SPEF, and a top netlist
+# and SPEF other than the level's
 flat_session = mkdir -p $(1) && \
 	CHECK_OUT=$(1) CHECK_SDC=$(2) CHECK_CORNER=$(3) CHECK_CLOCKS=$(4) CHECK_LIBS="$(CHECK_LIBS_$(3))" \
-	CHECK_QUAD_NETLIST=$(5) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP=edu_top CHECK_PARTITION=edu_quad \
+	CHECK_QUAD_NETLIST=$(5) CHECK_TOP_NETLIST=$(or $(7),$(CHECK_TOP_NETLIST)) CHECK_TOP=edu_top CHECK_PARTITION=edu_quad \
 	CHECK_INSTANCES="$(CHECK_INSTANCES)" CHECK_QUAD_SPEF=$(6) \
-	CHECK_TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF),$(3)) \
+	CHECK_TOP_SPEF=$(or $(8),$(call check_spef,$(CHECK_TOP_SPEF),$(3))) \
 	CHECK_MACRO_CLOCK_PINS="A_CLK B_CLK" CHECK_CLOCK_GATES="sg13g2_*lgcp*" \
 	$(CHECK_TIMEOUT) $(CHECK_TIMER) $(CHECK_SCRIPTS)/flat_timing.tcl > $(1).log 2>&1 \
 	|| { tail -n 20 $(1).log; echo "flat timing session $(notdir $(1)) did not run to its end"; exit 1; }

@@ -124,5 +124,32 @@ foreach pin $pins {
 close $sinks
 report_clock_latency -digits 4 > $out_dir/clock_latency.rpt
 
+# Worst slack through each port, clocks aside and constants marked
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set ports [open $out_dir/ports.tsv w]
+puts $ports "port\tdirection\tsetup_ns\thold_ns"
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set row [list [get_full_name $port] [get_property $port direction]]
+  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} {
+    lappend row constant constant
+    puts $ports [join $row \t]
+    continue
+  }
+  foreach side {max min} {
+    set slack [get_property $port slack_$side]
+    lappend row [expr {$slack eq "" || ![string is double $slack] || abs($slack) > 1e6 ? "none" : $slack}]
+  }
+  puts $ports [join $row \t]
+}
+close $ports
+
 puts $summary "complete 1"
 close $summary
