@@ -2,14 +2,41 @@
 
 .PHONY: handoff handoff-views handoff-bad
 
+# Release 1.1 hands off the top after ECO 1, release 1.0 the release top. The two differ only in
+# the top's layout, its sign-off run and the synthesized netlists of the port table. The partition
+# and its views are the same in both.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_TOP_RUN ?= edu_top_eco1
+HANDOFF_TOP_FINAL ?= $(BUILD)/eco1/final
+HANDOFF_TOP_TARGETS ?= eco-finish synth-eco synth-eco-sky130
+HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff.work
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_RUN ?= edu_top
+HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
+HANDOFF_TOP_TARGETS ?= top-finish top-gds synth-sky130
+HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
+HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
+endif
+HANDOFF_WORK := $(HANDOFF_DIR).work
+HANDOFF_RUN_edu_quad := edu_quad
+HANDOFF_RUN_edu_top := $(HANDOFF_TOP_RUN)
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_TIMER ?= openroad -exit -no_init -no_splash -threads 1
 HANDOFF_LEVELS := edu_quad edu_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
+
+# The top's timing views: functional ones keep the names of release 1.0, shift ones carry the mode
+handoff_library = edu_top_$(if $(filter shift,$(1)),shift_)$(2)
+HANDOFF_VIEW_MODES_edu_quad := func
+HANDOFF_VIEW_MODES_edu_top := func shift
+handoff_view_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(if $(filter edu_top,$(1)),$(call \
+	handoff_library,$(2),$(corner)),$(1)_$(corner)).lib)
 
 # The read-back times each level as sign-off does, on the same netlist, parasitics and partition
 # views. Only the hand-off SDC differs: it rounds each clock arrival and lag to 1 ps, which moves
@@ -57,23 +84,22 @@ handoff_session = HANDOFF_CORNER=$(4) HANDOFF_CORNER_NAME=$(HANDOFF_NAME_$(4)) H
 
 HANDOFF_VIEWS := \
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).gds $(HANDOFF_DIR)/lef/$(level).lef \
-		$(HANDOFF_DIR)/netlist/$(level).v \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(level)_$(corner).lib \
-			$(HANDOFF_DIR)/spef/$(level)_$(corner).spef \
+		$(HANDOFF_DIR)/netlist/$(level).v $(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(call handoff_view_libs,$(level),$(mode))) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef \
 			$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).$(corner).sdc))) \
 	$(HANDOFF_DIR)/netlist/edu_top_sky130.v $(HANDOFF_DIR)/doc/port_table.rst
 
 HANDOFF_READBACK := \
-	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/readback/$(level).abstract \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(HANDOFF_WORK)/readback/$(level).$(mode).abstract) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
 			$(HANDOFF_WORK)/readback/$(level).$(mode).$(corner).json))) \
-	$(HANDOFF_WORK)/readback/edu_top_sky130.json $(HANDOFF_WORK)/readback/gds.txt $(HANDOFF_WORK)/slack.txt
+	$(HANDOFF_WORK)/readback/edu_top_sky130.json $(HANDOFF_WORK)/readback/gds.txt $(HANDOFF_WORK)/slack.txt \
+	$(HANDOFF_WORK)/liberty.txt
 
-# The final databases and the sky130 reference come first, then the views in four
+# The final databases and the synthesized netlists come first, then the views in four
 # single-threaded sessions at a time
 handoff:
-	$(MAKE) --no-print-directory quad-finish quad-views top-finish top-gds
-	$(MAKE) --no-print-directory synth KIT=sky130 LEVEL=edu_top
+	$(MAKE) --no-print-directory quad-finish quad-views $(HANDOFF_TOP_TARGETS)
 	$(MAKE) --no-print-directory -j 4 handoff-views
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
@@ -85,20 +111,22 @@ $(1): $(2)
 	cp $$< $$@.new && mv $$@.new $$@
 endef
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/gds/edu_quad.gds,$(QUAD_FINAL)/edu_quad.gds))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/gds/edu_top.gds,$(TOP_DIR)/final/edu_top.gds))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/gds/edu_top.gds,$(HANDOFF_TOP_FINAL)/edu_top.gds))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/lef/edu_quad.lef,$(QUAD_DIR)/views/edu_quad.lef))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_quad.v,$(QUAD_FINAL)/edu_quad.v))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(TOP_DIR)/final/edu_top.v))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(BUILD)/synth/sky130/edu_top.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(HANDOFF_TOP_FINAL)/edu_top.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(QUAD_DIR)/views/edu_quad_$(corner).lib)))
 
-# The committed port table, which must name the synthesized netlists of this build. Its own rule
-# would synthesize and rewrite the page, so the hand-off only reads it.
-HANDOFF_PORT_NETLISTS := ihp-sg13g2/edu_quad.v ihp-sg13g2/edu_top.v sky130/edu_top.v
+# The committed port table, which must name the synthesized netlists of this build and release,
+# the top's from the patched sources in release 1.1. Its own rule would synthesize and rewrite
+# the page, so the hand-off only reads it.
+HANDOFF_PORT_NETLISTS := ihp-sg13g2/edu_quad.v=$(BUILD)/synth/ihp-sg13g2/edu_quad.v \
+	ihp-sg13g2/edu_top.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v sky130/edu_top.v=$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v
 
-$(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(addprefix $(BUILD)/synth/,$(HANDOFF_PORT_NETLISTS)) FORCE
-	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst \
-		$(foreach netlist,$(HANDOFF_PORT_NETLISTS),--netlist $(netlist)=$(BUILD)/synth/$(netlist))
+$(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair)))) FORCE
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst $(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)) \
+		|| { echo "renew it with: make doc/port_table.rst PORT_NETLISTS=\"$(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair))))\""; exit 1; }
 	mkdir -p $(@D)
 	cmp -s doc/port_table.rst $@ || cp doc/port_table.rst $@
 
@@ -108,23 +136,24 @@ $(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(addprefix $(BUI
 # sign-off runs are not made here: a missing or stale one stops the hand-off with its name.
 handoff_judged_sdc = $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 HANDOFF_JUDGED_edu_quad := build/quad/final/edu_quad.def=$(QUAD_FINAL)/edu_quad.def $(call handoff_judged_sdc,edu_quad)
-HANDOFF_JUDGED_edu_top := build/top/final/edu_top.def=$(TOP_DIR)/final/edu_top.def $(call handoff_judged_sdc,edu_top) \
+HANDOFF_JUDGED_edu_top := $(patsubst $(BUILD)/%,build/%,$(HANDOFF_TOP_FINAL))/edu_top.def=$(HANDOFF_TOP_FINAL)/edu_top.def \
+	$(call handoff_judged_sdc,edu_top) \
 	build/quad/views/edu_quad.lef=$(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/quad/views/edu_quad_$(corner).lib=$(QUAD_DIR)/views/edu_quad_$(corner).lib)
 
 define handoff_signoff_rule
-$(HANDOFF_WORK)/$(1).signed-off: $(HANDOFF_SCRIPTS)/check.py $(wildcard $(HANDOFF_SIGNOFF)/$(1)/report.json) $(foreach pair,$(HANDOFF_JUDGED_$(1)),$(lastword $(subst =, ,$(pair))))
+$(HANDOFF_WORK)/$(1).signed-off: $(HANDOFF_SCRIPTS)/check.py $(wildcard $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))/report.json) $(foreach pair,$(HANDOFF_JUDGED_$(1)),$(lastword $(subst =, ,$(pair))))
 	mkdir -p $$(@D)
-	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/$(1)/report.json \
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))/report.json \
 		$(addprefix --file ,$(HANDOFF_JUDGED_$(1))) > $$@.new || { cat $$@.new; rm $$@.new; exit 1; }
 	cat $$@.new && mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_signoff_rule,$(level))))
 
 define handoff_spef_rule
-$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(wildcard $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_NAME_$(2)).spef) $(HANDOFF_WORK)/$(1).signed-off
+$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(wildcard $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))/parasitics/$(HANDOFF_NAME_$(2)).spef) $(HANDOFF_WORK)/$(1).signed-off
 	mkdir -p $$(@D)
-	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_NAME_$(2)).spef $$@.new && mv $$@.new $$@
+	cp $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))/parasitics/$(HANDOFF_NAME_$(2)).spef $$@.new && mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,$(level),$(corner)))))
 
@@ -148,25 +177,30 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
-# The top's timing views, each in a session with its corner alone, from its functional SDC
-# without a driving cell on the clock ports, which would be counted into every arc
-$(HANDOFF_WORK)/views/edu_top.%.sdc: $(HANDOFF_DIR)/sdc/edu_top.func.%.sdc
+# The top's timing views, each in a session with one mode and one corner alone, since with
+# several corners loaded the fast view gets the slow corner's delays. The SDC drives no clock port,
+# because a driving cell there would be counted into every arc.
+$(HANDOFF_WORK)/views/edu_top.%.sdc: $(HANDOFF_DIR)/sdc/edu_top.%.sdc
 	mkdir -p $(@D)
 	sed -E 's/^(set_driving_cell .*)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
 	grep -q 'all_inputs -no_clocks' $@.new
 	mv $@.new $@
 
-$(HANDOFF_DIR)/lib/edu_top_%.lib: $(HANDOFF_SCRIPTS)/views.tcl $(HANDOFF_WORK)/views/edu_top.%.sdc \
-		$(TOP_DIR)/final/edu_top.def $(HANDOFF_DIR)/spef/edu_top_%.spef $(HANDOFF_DIR)/lib/edu_quad_%.lib
-	mkdir -p $(@D)
-	HANDOFF_CORNER=$* HANDOFF_TOP=edu_top HANDOFF_LIBS="$(call handoff_libs,edu_top,$*)" \
-	HANDOFF_DB=$(TOP_DIR)/final/edu_top.odb HANDOFF_SDC=$(HANDOFF_WORK)/views/edu_top.$*.sdc \
-	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/edu_top_$*.spef HANDOFF_LIB=$@.new \
-	$(if $(filter slow,$*),HANDOFF_LEF=$(HANDOFF_DIR)/lef/edu_top.lef.new) \
-	$(PNR) $(HANDOFF_SCRIPTS)/views.tcl > $(HANDOFF_WORK)/views/edu_top_$*.log 2>&1 \
-		|| { tail -n 5 $(HANDOFF_WORK)/views/edu_top_$*.log; exit 1; }
-	$(if $(filter slow,$*),mv $(HANDOFF_DIR)/lef/edu_top.lef.new $(HANDOFF_DIR)/lef/edu_top.lef)
-	mv $@.new $@
+# View: mode, corner. The abstract comes from the functional session at the slow corner.
+define handoff_view_rule
+$(HANDOFF_DIR)/lib/$(call handoff_library,$(1),$(2)).lib: $(HANDOFF_SCRIPTS)/views.tcl $(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
+		$(HANDOFF_TOP_FINAL)/edu_top.odb $(HANDOFF_DIR)/spef/edu_top_$(2).spef $(HANDOFF_DIR)/lib/edu_quad_$(2).lib
+	mkdir -p $$(@D) $(HANDOFF_DIR)/lef
+	HANDOFF_LIBRARY=$(call handoff_library,$(1),$(2)) HANDOFF_LIBS="$(call handoff_libs,edu_top,$(2))" \
+	HANDOFF_DB=$(HANDOFF_TOP_FINAL)/edu_top.odb HANDOFF_SDC=$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/edu_top_$(2).spef HANDOFF_LIB=$$@.new \
+	$(if $(filter func.slow,$(1).$(2)),HANDOFF_LEF=$(HANDOFF_DIR)/lef/edu_top.lef.new) \
+	$(PNR) $(HANDOFF_SCRIPTS)/views.tcl > $(HANDOFF_WORK)/views/edu_top.$(1).$(2).log 2>&1 \
+		|| { tail -n 5 $(HANDOFF_WORK)/views/edu_top.$(1).$(2).log; exit 1; }
+	$(if $(filter func.slow,$(1).$(2)),mv $(HANDOFF_DIR)/lef/edu_top.lef.new $(HANDOFF_DIR)/lef/edu_top.lef)
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(mode),$(corner)))))
 
 $(HANDOFF_DIR)/lef/edu_top.lef: $(HANDOFF_DIR)/lib/edu_top_slow.lib
 	test -s $@
@@ -184,18 +218,19 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_readback_rule,$(level),$(mode),$(corner))))))
 
+# The views of one mode are read together, since the timer holds the corners of a cell to the same arcs
 define handoff_abstract_rule
-$(HANDOFF_WORK)/readback/$(1).abstract: $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/check.py \
-		$(HANDOFF_DIR)/lef/$(1).lef $(HANDOFF_DIR)/netlist/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(1)_$(corner).lib)
+$(HANDOFF_WORK)/readback/$(1).$(2).abstract: $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/check.py \
+		$(HANDOFF_DIR)/lef/$(1).lef $(HANDOFF_DIR)/netlist/$(1).v $(call handoff_view_libs,$(1),$(2))
 	mkdir -p $$(@D)
 	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(HANDOFF_DIR)/lef/$(1).lef HANDOFF_TOP=$(1) \
-	HANDOFF_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(1)_$(corner).lib)" \
+	HANDOFF_LIBS="$(call handoff_view_libs,$(1),$(2))" \
 	$(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/abstract.tcl > $$@.log 2>&1 || { tail -n 5 $$@.log; exit 1; }
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py abstract $$@.log --netlist $(HANDOFF_DIR)/netlist/$(1).v --module $(1) \
-		--libraries $(words $(HANDOFF_CORNERS)) > $$@.new || { cat $$@.new; rm $$@.new; exit 1; }
+		--libraries $(words $(HANDOFF_CORNERS)) --mode $(2) > $$@.new || { cat $$@.new; rm $$@.new; exit 1; }
 	cat $$@.new && mv $$@.new $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_abstract_rule,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(eval $(call handoff_abstract_rule,$(level),$(mode)))))
 
 $(HANDOFF_WORK)/readback/edu_top_sky130.json: $(HANDOFF_SCRIPTS)/load.tcl $(HANDOFF_SCRIPTS)/check.py \
 		$(HANDOFF_DIR)/netlist/edu_top_sky130.v
@@ -207,11 +242,11 @@ $(HANDOFF_WORK)/readback/edu_top_sky130.json: $(HANDOFF_SCRIPTS)/load.tcl $(HAND
 		--allow LEFPARS-2008 -o $@ > $(basename $@).txt || { cat $(basename $@).txt; rm -f $@; exit 1; }
 	cat $(basename $@).txt
 
-HANDOFF_GDS_CHECK = $(PYTHON) $(HANDOFF_SCRIPTS)/gds_check.py --top edu_top --def $(TOP_DIR)/final/edu_top.def \
+HANDOFF_GDS_CHECK = $(PYTHON) $(HANDOFF_SCRIPTS)/gds_check.py --top edu_top --def $(HANDOFF_TOP_FINAL)/edu_top.def \
 	--partition edu_quad --partition-gds $(HANDOFF_DIR)/gds/edu_quad.gds --macro $(HANDOFF_SRAM) --macros 4
 
 $(HANDOFF_WORK)/readback/gds.txt: $(HANDOFF_SCRIPTS)/gds_check.py $(HANDOFF_DIR)/gds/edu_top.gds \
-		$(HANDOFF_DIR)/gds/edu_quad.gds $(TOP_DIR)/final/edu_top.def
+		$(HANDOFF_DIR)/gds/edu_quad.gds $(HANDOFF_TOP_FINAL)/edu_top.def
 	mkdir -p $(@D)
 	$(HANDOFF_GDS_CHECK) --gds $(HANDOFF_DIR)/gds/edu_top.gds > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	cat $@.new && mv $@.new $@
@@ -222,34 +257,109 @@ HANDOFF_RESULTS := $(filter %.json,$(filter-out %sky130.json,$(HANDOFF_READBACK)
 $(HANDOFF_WORK)/slack.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_RESULTS) \
 		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off)
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py slack $(HANDOFF_RESULTS) \
-		$(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json) \
+		$(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(level))/report.json) \
 		$(foreach corner,$(HANDOFF_CORNERS),--corner-name $(corner)=$(HANDOFF_NAME_$(corner))) \
 		--tolerance $(HANDOFF_TOLERANCE) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	cat $@.new && mv $@.new $@
 
+# The top's timing views read back alone, each in a wrapper that holds the top as one instance,
+# with the hand-off SDC of its mode and corner. The worst output slack must be sign-off's, and no
+# port may read better than in flat timing of the hand-off netlists and parasitics under the
+# same SDC.
+# The views are written from the top's netlist on the partition's views, so they differ from
+# sign-off by table interpolation only (6 ps at most on release 1.0), and from flat timing also by
+# what the partition's views leave out on the scan outputs (41 ps).
+HANDOFF_LIBERTY_SIGNOFF := 0.01
+HANDOFF_LIBERTY_FLAT := 0.05
+# In the functional mode the reset pins are bounded by a set_max_delay that ignores clock latency.
+# A view can only give them a recovery arc, which counts the clock tree, so they read about 4 ns
+# better on the view and are left out here. The integration notes give the die that bound.
+HANDOFF_LIBERTY_SKIP := func:core_rst_n func:axil_rst_n
+HANDOFF_WRAPPER := $(HANDOFF_WORK)/liberty/edu_top_wrapper.v
+HANDOFF_LIBERTY_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
+$(HANDOFF_WRAPPER): $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_DIR)/netlist/edu_top.v
+	mkdir -p $(@D)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py wrapper $(HANDOFF_DIR)/netlist/edu_top.v --module edu_top \
+		--name edu_top_wrapper --instance u_edu_top -o $@
+
+# Session: log, library, SDC, corner, port table
+handoff_liberty_session = HANDOFF_TOP=edu_top_wrapper HANDOFF_LEFS="$(HANDOFF_KIT_LEFS) $(HANDOFF_DIR)/lef/edu_top.lef" \
+	HANDOFF_LIBS="$(call handoff_kit_libs,$(4)) $(2)" HANDOFF_NETLIST=$(HANDOFF_WRAPPER) HANDOFF_SPEF= HANDOFF_SDC=$(3) \
+	HANDOFF_VIEW_CELL=edu_top HANDOFF_VIEW_LIBRARY=$(basename $(notdir $(2))) HANDOFF_PORTS=$(5) \
+	$(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/readback.tcl > $(1) 2>&1
+
+handoff_netlist = $(HANDOFF_DIR)/netlist/$(1).v
+handoff_spef = $(HANDOFF_DIR)/spef/$(1)_$(2).spef
+
+# Views: mode, corner
+define handoff_liberty_rule
+$(HANDOFF_WORK)/liberty/$(1).$(2).tsv: $(HANDOFF_SCRIPTS)/readback.tcl $(HANDOFF_SCRIPTS)/load.tcl $(HANDOFF_WRAPPER) \
+		$(HANDOFF_DIR)/lib/$(call handoff_library,$(1),$(2)).lib $(HANDOFF_DIR)/lef/edu_top.lef $(HANDOFF_DIR)/sdc/edu_top.$(1).$(2).sdc
+	$(call handoff_liberty_session,$$(basename $$@).log,$(HANDOFF_DIR)/lib/$(call handoff_library,$(1),$(2)).lib,$(HANDOFF_DIR)/sdc/edu_top.$(1).$(2).sdc,$(2),$$@.new) \
+		|| { tail -n 5 $$(basename $$@).log; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_WORK)/flat/$(1).$(2)/summary.txt: $(CHECK_SCRIPTS)/flat_timing.tcl $(HANDOFF_DIR)/sdc/edu_top.$(1).$(2).sdc \
+		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/netlist/$(level).v $(HANDOFF_DIR)/spef/$(level)_$(2).spef)
+	rm -rf $$(@D)
+	$(call flat_session,$$(@D),$(HANDOFF_DIR)/sdc/edu_top.$(1).$(2).sdc,$(HANDOFF_NAME_$(2)),propagated,$(call handoff_netlist,edu_quad),$(call handoff_spef,edu_quad,$(2)),$(call handoff_netlist,edu_top),$(call handoff_spef,edu_top,$(2)))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(mode),$(corner)))))
+
+# Judge: output file, then one MODE.CORNER:library:port table:flat folder for each view
+handoff_liberty_judge = $(PYTHON) $(HANDOFF_SCRIPTS)/check.py liberty \
+	$(foreach view,$(2),--view $(subst ., ,$(word 1,$(subst :, ,$(view)))) $(word 2,$(subst :, ,$(view))) \
+		$(word 3,$(subst :, ,$(view))) $(word 4,$(subst :, ,$(view)))) \
+	--report $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json $(addprefix --skip ,$(HANDOFF_LIBERTY_SKIP)) \
+	$(foreach corner,$(HANDOFF_CORNERS),--corner-name $(corner)=$(HANDOFF_NAME_$(corner))) \
+	--signoff-tolerance $(HANDOFF_LIBERTY_SIGNOFF) --flat-tolerance $(HANDOFF_LIBERTY_FLAT) > $(1)
+
+$(HANDOFF_WORK)/liberty.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_WORK)/edu_top.signed-off \
+		$(foreach view,$(HANDOFF_LIBERTY_VIEWS),$(HANDOFF_WORK)/liberty/$(view).tsv $(HANDOFF_WORK)/flat/$(view)/summary.txt)
+	$(call handoff_liberty_judge,$@.new,$(foreach view,$(HANDOFF_LIBERTY_VIEWS),\
+		$(view):$(call handoff_library,$(basename $(view)),$(subst .,,$(suffix $(view)))):$(HANDOFF_WORK)/liberty/$(view).tsv:$(HANDOFF_WORK)/flat/$(view))) \
+		|| { cat $@.new; rm $@.new; exit 1; }
+	cat $@.new && mv $@.new $@
+
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
 signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_MADE_GDS := make~eco-finish
+HANDOFF_MADE_NETLIST := make~eco-finish
+HANDOFF_MADE_SKY130 := make~synth-eco-sky130
+HANDOFF_MADE_PORTS := make~doc/port_table.rst,~netlists~of~the~patched~sources
+else
+HANDOFF_MADE_GDS := make~top-gds
+HANDOFF_MADE_NETLIST := make~top-finish
+HANDOFF_MADE_SKY130 := make~synth~KIT=sky130~LEVEL=edu_top
+HANDOFF_MADE_PORTS := make~port-table
+endif
 HANDOFF_SOURCES = \
-	gds/edu_quad.gds=make~quad-finish gds/edu_top.gds=make~top-gds \
+	gds/edu_quad.gds=make~quad-finish gds/edu_top.gds=$(HANDOFF_MADE_GDS) \
 	lef/edu_quad.lef=make~quad-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
-	netlist/edu_quad.v=make~quad-finish netlist/edu_top.v=make~top-finish \
-	netlist/edu_top_sky130.v=make~synth~KIT=sky130~LEVEL=edu_top doc/port_table.rst=make~port-table \
+	netlist/edu_quad.v=make~quad-finish netlist/edu_top.v=$(HANDOFF_MADE_NETLIST) \
+	netlist/edu_top_sky130.v=$(HANDOFF_MADE_SKY130) doc/port_table.rst=$(HANDOFF_MADE_PORTS) \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~quad-views \
 		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model \
-		$(foreach level,$(HANDOFF_LEVELS),spef/$(level)_$(corner).spef=$(call signoff_run,$(level)) \
+		lib/edu_top_shift_$(corner).lib=make~handoff,~write_timing_model~in~shift~mode \
+		$(foreach level,$(HANDOFF_LEVELS),spef/$(level)_$(corner).spef=$(call signoff_run,$(HANDOFF_RUN_$(level))) \
 			$(foreach mode,$(HANDOFF_MODES),sdc/$(level).$(mode).$(corner).sdc=make~handoff,~write_sdc.py)))
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
-	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) \
+	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
 		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') \
 		--readback $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off) \
-			$(filter %.abstract %gds.txt %slack.txt,$(HANDOFF_READBACK)) \
+			$(filter %.abstract %gds.txt %slack.txt %liberty.txt,$(HANDOFF_READBACK)) \
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
-# netlists, on an SDC that names a missing port, on a GDS without one partition and on a Liberty
-# file that is not there
-HANDOFF_BAD := $(BUILD)/handoff-bad
+# netlists, on an SDC that names a missing port, on a GDS without one partition, on a Liberty
+# file that is not there and on a fast shift view that carries the slow corner's arcs, as a view
+# written with both corners loaded does
+HANDOFF_BAD := $(HANDOFF_DIR)-bad
+HANDOFF_BAD_SDC := $(HANDOFF_DIR)/sdc/edu_top.shift.fast.sdc
+HANDOFF_BAD_VIEW := shift.fast:edu_top_shift_fast:$(HANDOFF_BAD)/slow_arcs.tsv:$(HANDOFF_WORK)/flat/shift.fast
 
 handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
@@ -274,4 +384,11 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 			--corner typ -o $(HANDOFF_BAD)/no_lib.json ); then \
 		echo "read-back passed without the partition's Liberty"; exit 1; \
 	else grep -m 1 -iE 'error|fail' $(HANDOFF_BAD)/no_lib.log; fi
-	@echo "the hand-off rejected the unjudged layout, the other port table, the misspelled port, the missing partition and the missing Liberty"
+	sed -E 's/^library \(edu_top_shift_slow\)/library (edu_top_shift_fast)/' $(HANDOFF_DIR)/lib/edu_top_shift_slow.lib \
+		> $(HANDOFF_BAD)/edu_top_shift_fast.lib
+	grep -q '^library (edu_top_shift_fast)' $(HANDOFF_BAD)/edu_top_shift_fast.lib
+	$(call handoff_liberty_session,$(HANDOFF_BAD)/slow_arcs.log,$(HANDOFF_BAD)/edu_top_shift_fast.lib,$(HANDOFF_BAD_SDC),fast,$(HANDOFF_BAD)/slow_arcs.tsv)
+	if $(call handoff_liberty_judge,$(HANDOFF_BAD)/slow_arcs.txt,$(HANDOFF_BAD_VIEW)); then \
+		cat $(HANDOFF_BAD)/slow_arcs.txt; echo "read-back passed a fast shift view with the slow corner's arcs"; exit 1; fi
+	grep -E '^FAIL' $(HANDOFF_BAD)/slow_arcs.txt | head -n 4
+	@echo "the hand-off rejected the unjudged layout, the other port table, the misspelled port, the missing partition, the missing Liberty and the slow arcs in a fast view"

@@ -83,22 +83,131 @@ def slack(args):
     print(f"every slack within {args.tolerance} ns of sign-off")
 
 
-def netlist_ports(path, module):
+def netlist_declarations(path, module):
+    """Direction, range and name of each port of a module, as declared."""
     text = Path(path).read_text()
     start = text.find(f"module {module} ")
     if start < 0:
         fail(f"no module {module} in {path}")
     body = text[start:text.find("endmodule", start)]
-    ports = {}
+    declared = []
     for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
-        for name in (name.strip() for name in names.split(",")):
-            if width:
-                high, low = map(int, re.findall(r"\d+", width))
-                for bit in range(min(high, low), max(high, low) + 1):
-                    ports[f"{name}[{bit}]"] = direction
-            else:
-                ports[name] = direction
+        declared.extend((direction, width, name.strip()) for name in names.split(","))
+    if not declared:
+        fail(f"module {module} in {path} declares no port")
+    return declared
+
+
+def netlist_ports(path, module):
+    ports = {}
+    for direction, width, name in netlist_declarations(path, module):
+        if width:
+            high, low = map(int, re.findall(r"\d+", width))
+            for bit in range(min(high, low), max(high, low) + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
     return ports
+
+
+def wrapper(args):
+    """A module that holds the level as one instance, so that its timing view can be timed alone."""
+    declared = netlist_declarations(args.netlist, args.module)
+    names = [name for _, _, name in declared]
+    lines = [f"module {args.name} ({', '.join(names)});"]
+    lines.extend(f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declared)
+    lines.append(f"  {args.module} {args.instance} (")
+    lines.append(",\n".join(f"    .{name}({name})" for name in names))
+    lines.extend(["  );", "endmodule"])
+    Path(args.output).write_text("\n".join(lines) + "\n")
+
+
+def read_ports(path):
+    """Port slack table of a timing session: port to (direction, setup, hold), None where no path."""
+    if not Path(path).is_file():
+        fail(f"no port slack table {path}")
+    rows = {}
+    for line in Path(path).read_text().splitlines()[1:]:
+        port, direction, setup, hold = line.split("\t")
+        rows[port] = (direction, *(value if value in ("none", "constant") else float(value) for value in (setup, hold)))
+    if not rows:
+        fail(f"{path} lists no port")
+    return rows
+
+
+def liberty(args):
+    """The top's timing views, each timed alone, against sign-off's output slack and against flat timing."""
+    report = json.loads(Path(args.report).read_text())
+    items = {item["name"]: item for item in report["checks"]["slack"]["items"]}
+    corners = dict(pair.split("=", 1) for pair in args.corner_name)
+    failures = []
+    print(f"{'':4} {'view':20} {'output setup':>12} {'sign-off':>9} {'output hold':>12} {'sign-off':>9} "
+          f"{'ports':>6} {'better':>7} {'worse':>7}  (ports compared with flat, most better and worse there)")
+    for mode, corner, library, ports, flat in args.view:
+        found = []
+        log = Path(ports).with_suffix(".log")
+        text = log.read_text(errors="replace") if log.exists() else ""
+        trouble = [line for line in text.splitlines() if TROUBLE.match(line)]
+        if trouble:
+            fail(f"{library}: {trouble[0].strip()}")
+        if not re.search(r"^bound 1 instances$", text, re.M) or not re.search(r"^ports \d+$", text, re.M):
+            fail(f"{library}: the session did not time the view alone ({log})")
+
+        signed = {}
+        for side, name in (("setup", "output_setup"), ("hold", "output_hold")):
+            item = items.get(f"{name}/{mode}/{corners[corner]}")
+            match = re.match(r"(-?[0-9.]+) ns", item["text"]) if item else None
+            if not match:
+                fail(f"{args.report} has no {name} slack for {mode} at {corners[corner]}")
+            signed[side] = float(match.group(1))
+
+        view_rows = read_ports(ports)
+        flat_rows = read_ports(Path(flat) / "ports.tsv")
+        skipped = sorted(port for skip_mode, port in (pair.split(":", 1) for pair in args.skip) if skip_mode == mode)
+        absent = [port for port in skipped if port not in view_rows]
+        if absent:
+            fail(f"{library}: no port {absent[0]} to leave out")
+        worst = {}
+        better = worse = 0.0
+        for port, (direction, *slacks) in sorted(view_rows.items()):
+            if port not in flat_rows:
+                found.append(f"port {port} is not in the flat session")
+                continue
+            if port in skipped or "constant" in slacks + list(flat_rows[port][1:]):
+                continue
+            for side, view_slack, flat_slack in zip(("setup", "hold"), slacks, flat_rows[port][1:]):
+                if (view_slack == "none") != (flat_slack == "none"):
+                    found.append(f"{port} {side} has a path {'flat only' if view_slack == 'none' else 'on the view only'}")
+                    continue
+                if view_slack == "none":
+                    continue
+                better = max(better, view_slack - flat_slack)
+                worse = max(worse, flat_slack - view_slack)
+                if view_slack - flat_slack > args.flat_tolerance:
+                    found.append(f"{port} {side} {view_slack:+.4f} ns on the view, {flat_slack:+.4f} ns flat")
+                if direction == "output":
+                    worst[side] = min(worst.get(side, view_slack), view_slack)
+        missing = sorted(set(flat_rows) - set(view_rows))
+        if missing:
+            found.append(f"{len(missing)} ports timed flat have no pin on the view, first {missing[0]}")
+        for side in ("setup", "hold"):
+            if side not in worst:
+                found.append(f"no output {side} path on the view")
+            elif abs(worst[side] - signed[side]) > args.signoff_tolerance:
+                found.append(f"output {side} {worst[side]:+.4f} ns, sign-off {signed[side]:+.4f} ns")
+        constant = sum(1 for row in view_rows.values() if "constant" in row)
+        print(f"{'FAIL' if found else 'ok':4} {library:20} {worst.get('setup', float('nan')):+12.4f} "
+              f"{signed['setup']:+9.4f} {worst.get('hold', float('nan')):+12.4f} {signed['hold']:+9.4f} "
+              f"{len(view_rows) - constant - len(skipped):6d} {better:7.4f} {worse:7.4f}"
+              + (f"  not compared: {', '.join(skipped)}" if skipped else ""))
+        failures.extend(f"{library}: {text}" for text in found)
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    if failures:
+        fail(f"{len(failures)} view slacks off sign-off by more than {args.signoff_tolerance} ns "
+             f"or better than flat by more than {args.flat_tolerance} ns")
+    print(f"every view within {args.signoff_tolerance} ns of sign-off at the outputs, "
+          f"and no port better than flat by more than {args.flat_tolerance} ns")
 
 
 def abstract(args):
@@ -134,7 +243,7 @@ def abstract(args):
         fail(f"{args.module}: " + "; ".join(problems))
     layers = sorted({layer for name in supplies.values() for layer in lef[name][2].split()})
     print(f"ok   {args.module} abstract: {size.group(1)} x {size.group(2)} um, {len(signals)} signal pins as in "
-          f"the netlist and {len(libraries)} Liberty files, supplies {', '.join(sorted(supplies.values()))} on {', '.join(layers)}, "
+          f"the netlist and {len(libraries)} {args.mode + ' ' if args.mode else ''}Liberty files, supplies {', '.join(sorted(supplies.values()))} on {', '.join(layers)}, "
           f"obstructions on {obstructions.group(1).strip()}")
 
 
@@ -201,7 +310,26 @@ def main():
     view.add_argument("--netlist", required=True)
     view.add_argument("--module", required=True)
     view.add_argument("--libraries", type=int, required=True)
+    view.add_argument("--mode", default="", help="the mode of the Liberty files, where a level has several")
     view.set_defaults(run=abstract)
+    shell = commands.add_parser("wrapper")
+    shell.add_argument("netlist")
+    shell.add_argument("--module", required=True)
+    shell.add_argument("--name", required=True)
+    shell.add_argument("--instance", required=True)
+    shell.add_argument("-o", "--output", required=True)
+    shell.set_defaults(run=wrapper)
+    model = commands.add_parser("liberty")
+    model.add_argument("--view", nargs=5, action="append", required=True,
+                       metavar=("MODE", "CORNER", "LIBRARY", "PORTS", "FLAT"),
+                       help="a view's port slack table, with its session's log beside it, and a flat session's folder")
+    model.add_argument("--report", required=True, help="the level's sign-off report")
+    model.add_argument("--corner-name", action="append", required=True, help="CORNER=NAME")
+    model.add_argument("--skip", action="append", default=[],
+                       help="MODE:PORT whose constraint a view cannot carry, left out of the comparison with flat")
+    model.add_argument("--signoff-tolerance", type=float, required=True)
+    model.add_argument("--flat-tolerance", type=float, required=True)
+    model.set_defaults(run=liberty)
     run = commands.add_parser("signed-off")
     run.add_argument("report")
     run.add_argument("--file", action="append", required=True, help="KEY=PATH")

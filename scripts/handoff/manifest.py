@@ -30,6 +30,7 @@ def commit():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--source", action="append", required=True, help="FILE=RUN, FILE relative to --dir")
     parser.add_argument("--readback", nargs="*", default=[], help="read-back reports to quote")
     parser.add_argument("-o", "--output", required=True)
@@ -50,7 +51,7 @@ def main():
     if empty:
         sys.exit(f"manifest: empty views {empty}")
     width = max(len(name) for name in files)
-    lines = [f"# Twinberry-EDU hand-off views, commit {head}",
+    lines = [f"# Twinberry-EDU hand-off views, release {args.release}, commit {head}",
              f"# {'file':<{width}}  {'bytes':>11}  sha256{' ' * 58}  run"]
     for name, size, digest, run in rows:
         lines.append(f"{name:<{width + 2}}  {size:>11,}  {digest}  {run}")

@@ -1,4 +1,4 @@
-# edu_top timing view at one corner, and its abstract
+# edu_top timing view of one mode at one corner, and its abstract
 
 set_thread_count 1
 foreach lib $::env(HANDOFF_LIBS) {
@@ -8,7 +8,7 @@ read_db $::env(HANDOFF_DB)
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 
-write_timing_model -library_name $::env(HANDOFF_TOP)_$::env(HANDOFF_CORNER) $::env(HANDOFF_LIB)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) $::env(HANDOFF_LIB)
 if {[info exists ::env(HANDOFF_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 }
