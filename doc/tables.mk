@@ -7,40 +7,54 @@ INTEGRATION_RUN ?= Sign-off from a clean checkout
 INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-INTEGRATION_INPUTS := $(BUILD)/top/final/edu_top.def $(BUILD)/quad/final/edu_quad.def \
-	$(BUILD)/signoff/edu_top/report.json $(BUILD)/signoff/edu_quad/report.json \
-	$(BUILD)/checks/final/clock_insertion.txt $(BUILD)/checks/final/scan/edu_top/chains.json \
-	$(BUILD)/checks/final/flat_timing.txt
+# The top that the notes describe: from release 1.1 on the top after ECO 1, with its sign-off run
+# and the own scripts' results on it (make eco-checks). The ECO kept the top's ports.
+INTEGRATION_LEVEL ?= edu_top_eco1
+ifeq ($(INTEGRATION_LEVEL),edu_top_eco1)
+INTEGRATION_TOP_DEF := $(BUILD)/eco1/final/edu_top.def
+INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_eco1/final
+else ifeq ($(INTEGRATION_LEVEL),edu_top)
+INTEGRATION_TOP_DEF := $(BUILD)/top/final/edu_top.def
+INTEGRATION_CHECKS := $(BUILD)/checks/final
+else
+$(error INTEGRATION_LEVEL is edu_top_eco1 or edu_top, not '$(INTEGRATION_LEVEL)')
+endif
+INTEGRATION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_LEVEL)
+
+INTEGRATION_INPUTS := $(INTEGRATION_TOP_DEF) $(BUILD)/quad/final/edu_quad.def \
+	$(INTEGRATION_SIGNOFF)/report.json $(BUILD)/signoff/edu_quad/report.json \
+	$(INTEGRATION_CHECKS)/clock_insertion.txt $(INTEGRATION_CHECKS)/scan/edu_top/chains.json \
+	$(INTEGRATION_CHECKS)/flat_timing.txt
 
 # Every argument but the top's DEF
 integration_arguments = --partition-def $(BUILD)/quad/final/edu_quad.def \
-	--rtl rtl/top/edu_top.sv --config signoff/edu_top.limits.toml signoff/edu_top.toml \
+	--rtl rtl/top/edu_top.sv --config signoff/$(INTEGRATION_LEVEL).limits.toml signoff/$(INTEGRATION_LEVEL).toml \
 	--partition-limits signoff/edu_quad.limits.toml \
-	--top-report $(BUILD)/signoff/edu_top/report.json --partition-report $(BUILD)/signoff/edu_quad/report.json \
-	--timing $(BUILD)/signoff/edu_top/timing \
-	--insertion $(BUILD)/checks/final/clock_insertion.txt --chains $(BUILD)/checks/final/scan/edu_top/chains.json \
-	--flat $(BUILD)/checks/final/flat_timing.txt --tech-lef $(INTEGRATION_TECH_LEF) \
+	--top-report $(INTEGRATION_SIGNOFF)/report.json --partition-report $(BUILD)/signoff/edu_quad/report.json \
+	--timing $(INTEGRATION_SIGNOFF)/timing \
+	--insertion $(INTEGRATION_CHECKS)/clock_insertion.txt --chains $(INTEGRATION_CHECKS)/scan/edu_top/chains.json \
+	--flat $(INTEGRATION_CHECKS)/flat_timing.txt --tech-lef $(INTEGRATION_TECH_LEF) \
 	--neighbour-insertion 5.1 --shift-period 40 --run "$(INTEGRATION_RUN)"
 
 integration-tables: scripts/integration_tables.py
 	@for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
-	$(PYTHON) scripts/integration_tables.py --top-def $(BUILD)/top/final/edu_top.def $(integration_arguments) \
+	$(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_TOP_DEF) $(integration_arguments) \
 		--tables doc/integration_tables.rst --pin-list doc/pin_list.rst
 
 # The script must refuse a DEF that lacks a port's pin, and one with a pin away from every edge
 INTEGRATION_BAD := $(INTEGRATION_DIR)/bad
 
 integration-tables-bad: scripts/integration_tables.py
-	@test -s $(BUILD)/top/final/edu_top.def || { echo "missing input: $(BUILD)/top/final/edu_top.def"; exit 1; }
+	@test -s $(INTEGRATION_TOP_DEF) || { echo "missing input: $(INTEGRATION_TOP_DEF)"; exit 1; }
 	rm -rf $(INTEGRATION_BAD) && mkdir -p $(INTEGRATION_BAD)
-	sed '/^    - test_mode + NET test_mode /,/PLACED\|FIXED/d' $(BUILD)/top/final/edu_top.def > $(INTEGRATION_BAD)/no_pin.def
+	sed '/^    - test_mode + NET test_mode /,/PLACED\|FIXED/d' $(INTEGRATION_TOP_DEF) > $(INTEGRATION_BAD)/no_pin.def
 	! grep -q ' - test_mode + NET' $(INTEGRATION_BAD)/no_pin.def
 	if $(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_BAD)/no_pin.def $(integration_arguments) \
 		--tables $(INTEGRATION_BAD)/tables.rst --pin-list $(INTEGRATION_BAD)/pins.rst > $(INTEGRATION_BAD)/no_pin.log 2>&1; then \
 		echo "the tables were written from a DEF without test_mode"; exit 1; fi
 	grep 'port test_mode has no pin' $(INTEGRATION_BAD)/no_pin.log
 	sed '/^    - sync_line + NET sync_line /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* )/\1 ( 1651200 1270080 )/' \
-		$(BUILD)/top/final/edu_top.def > $(INTEGRATION_BAD)/no_edge.def
+		$(INTEGRATION_TOP_DEF) > $(INTEGRATION_BAD)/no_edge.def
 	grep -q ' ( 1651200 1270080 ) N ;' $(INTEGRATION_BAD)/no_edge.def
 	if $(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_BAD)/no_edge.def $(integration_arguments) \
 		--tables $(INTEGRATION_BAD)/tables.rst --pin-list $(INTEGRATION_BAD)/pins.rst > $(INTEGRATION_BAD)/no_edge.log 2>&1; then \
