@@ -351,9 +351,126 @@ These weaknesses are known:
 - Density is unchecked and the block has no metal fill.
 - The SRAMs have no memory test, and scan has been shown to shift, not to
   capture.
-- The top's Liberty view covers the functional mode only, and leaves out
-  the crossings' maximum delays between the two clocks, so those paths are
-  modelled tighter than the block's constraints make them.
+- The top's Liberty views leave out the crossings' maximum delays between
+  the two clocks, so those paths are modelled tighter than the block's
+  constraints make them, and in the functional mode they give the reset
+  pins more margin than the constraints do (section Hand-off views).
+
+Hand-off views
+==============
+
+Release 1.1 is the top after ECO 1, which adds the ``error`` flag of
+``STATUS`` (*Twinberry-EDU interface*, register map) to the routed top of
+release 1.0. The ECO kept the pins, their order, the outline and every
+placed cell, so the abstract and the pins are those of release 1.0, and
+the partition and its views are the same files. ``make handoff`` builds
+the views of release 1.1 into ``build/handoff/`` and reads each one back
+before it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+     - Made from
+   * - ``gds/``
+     - ``edu_top.gds`` with the four partitions merged, ``edu_quad.gds``
+     - the final layouts
+   * - ``lef/``
+     - ``edu_top.lef``, ``edu_quad.lef``
+     - abstracts of the final layouts
+   * - ``lib/``
+     - ``edu_top_CORNER.lib`` in the functional mode,
+       ``edu_top_shift_CORNER.lib`` in scan shift, and
+       ``edu_quad_CORNER.lib``, each at the corners ``slow``, ``typ`` and
+       ``fast``
+     - timing models of the final layouts with the sign-off parasitics
+   * - ``netlist/``
+     - ``edu_top.v``, ``edu_quad.v``, and ``edu_top_sky130.v``, the sky130
+       reference synthesis of the same sources
+     - the final layouts, and synthesis
+   * - ``spef/``
+     - ``LEVEL_CORNER.spef``
+     - the extraction of a passing sign-off run on these layouts
+   * - ``sdc/``
+     - ``LEVEL.MODE.CORNER.sdc``
+     - the committed constraints, with the clock arrivals measured on the
+       layout written in as numbers
+   * - ``doc/``
+     - ``port_table.rst``
+     - the committed port table, which must compare the synthesized
+       netlists of the same sources
+   * - ``manifest.txt``
+     - every file with its size, sha256 and the run that made it, and the
+       read-back reports
+     - the hand-off
+
+The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
+25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
+manifest's first line names the release and the commit it was built from,
+with ``+changes`` after the commit when the checkout held uncommitted
+changes. ``make handoff HANDOFF_RELEASE=1.0`` still builds the views of
+release 1.0, into ``build/handoff-1.0/``.
+
+Timing views
+------------
+
+The shift views let the die time its scan chains through the block. In
+them ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz,
+so they hold the arcs from ``scan_in`` to the first flop of each chain, from
+the last flop to ``scan_out``, and the resets as the tester drives them.
+The functional views have ``scan_en`` and ``test_mode`` low, and the die
+should hold them so by case analysis, because the views still carry setup
+and hold arcs on those two pins.
+
+Each view is written in a session that has one mode and one corner loaded.
+With several corners loaded the fast view would get the slow corner's
+delays, and its hold figures would look better than they are. The arcs
+carry no on-chip variation, so the die should time them with the 5% early
+and late cell derate of our constraints, as the read-back does.
+
+One bound is not in the functional views. Our constraints bound the path
+from each reset pin to its synchronizer at one ``core_clk`` period without
+the clock's latency. A view can only give the reset pins a recovery arc
+that counts our clock tree, so they read about 4 ns better on the views
+than in flat timing. The die should not spend that margin on its reset
+wiring.
+
+Read-back
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What must hold
+   * - sign-off verdict
+     - PASS for each level, on the very DEF, constraints and partition
+       views that the hand-off uses
+   * - each level timed from its hand-off netlist, LEF, Liberty, SPEF and
+       SDC, in both modes at each corner
+     - every instance bound, nothing unmatched, worst setup and hold within
+       2 ps of sign-off
+   * - each of the top's six Liberty views timed alone, in a wrapper that
+       holds the block as one instance, with the hand-off SDC of its mode
+       and corner
+     - the worst output setup and hold within 0.01 ns of sign-off, and no
+       port better than in flat timing of the hand-off netlists and SPEF by
+       more than 0.05 ns (the reset pins in the functional mode aside)
+   * - abstracts
+     - the LEF pins and the pins of each mode's three Liberty files equal
+       the netlist's ports
+   * - top GDS
+     - four routed ``edu_quad``, each equal to ``edu_quad.gds``
+   * - sky130 netlist
+     - every instance bound
+
+The views differ from sign-off by the interpolation of their tables, a few
+picoseconds. They differ from flat timing by up to about 0.04 ns on the
+scan outputs, whose last flops sit in the partitions and reach the top's
+views through the partition's own views. ``make handoff-bad`` shows each
+check failing on a broken input, among them a fast shift view that carries
+the slow corner's arcs.
 
 Rebuilding the views
 ====================
@@ -370,8 +487,12 @@ Everything rebuilds from a checkout with the installed tools and kits.
        at three corners
    * - ``make top-finish top-gds``
      - the top's final DEF, netlist and GDS, with the partitions merged in
+   * - ``make eco-finish``
+     - the top after ECO 1, from the routed top and the patched sources,
+       in ``build/eco1/final/``
    * - ``signoff run signoff/edu_quad.toml``, then
-       ``signoff run signoff/edu_top.toml``
+       ``signoff run signoff/edu_top.toml`` and
+       ``signoff run signoff/edu_top_eco1.toml``
      - the whole sign-off of each level, with its parasitics and timing,
        in ``build/signoff/``
    * - ``make checks``
@@ -379,9 +500,12 @@ Everything rebuilds from a checkout with the installed tools and kits.
        partition views against flat timing, clock insertion, the SRAMs'
        read-path leaf skew, scan shift, unknown outputs after reset and
        the summed drop
+   * - ``make eco-checks``
+     - the same scripts on the top after ECO 1, with its own chain report,
+       and its testbench in the four-state simulator
    * - ``make handoff``
-     - the hand-off views in ``build/handoff/``: GDS, LEF, Liberty,
-       netlist, SPEF and SDC
+     - the hand-off views of release 1.1 in ``build/handoff/``: GDS, LEF,
+       Liberty in both modes, netlist, SPEF and SDC
    * - ``make integration-tables``
      - the tables of these notes and *Twinberry-EDU top pins*
    * - ``make signoff``
@@ -389,5 +513,6 @@ Everything rebuilds from a checkout with the installed tools and kits.
        each and then the own scripts
 
 After a change to the layout the order matters. The sign-off runs and
-``make checks`` come before ``make integration-tables`` and ``make
-handoff``, which refuse a DEF that the sign-off runs have not judged.
+``make checks`` (``make eco-checks`` for the top after ECO 1) come before
+``make integration-tables`` and ``make handoff``, which refuse a DEF that
+the sign-off runs have not judged.
