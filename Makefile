@@ -39,18 +39,20 @@ doc/size.rst: scripts/size_table.py $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v $(
 	$(PYTHON) scripts/size_table.py --partition $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v \
 		--top $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v -o $@
 
-# Port table, IHP against the sky130 reference
-PORT_NETLISTS := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/synth/ihp-sg13g2/edu_top.v $(BUILD)/synth/sky130/edu_top.v
+# Port table, IHP against the sky130 reference, of release 1.1: the partition as released and
+# the top from the sources with the ECO 1 patches
+PORT_NETLISTS := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v \
+	$(BUILD)/eco1/synth/sky130/edu_top.v
 
 port-table:
 	$(MAKE) --no-print-directory KIT=ihp-sg13g2 synth LEVEL=edu_quad
-	$(MAKE) --no-print-directory KIT=ihp-sg13g2 synth LEVEL=edu_top
-	$(MAKE) --no-print-directory KIT=sky130 synth LEVEL=edu_top
+	$(MAKE) --no-print-directory eco-src synth-eco synth-eco-sky130
 	$(MAKE) --no-print-directory doc/port_table.rst
 
-doc/port_table.rst: scripts/port_table.py $(PORT_NETLISTS)
+doc/port_table.rst: scripts/port_table.py $(PORT_NETLISTS) eco/rtl.patch
 	$(PYTHON) scripts/port_table.py --ihp-partition $(word 1,$(PORT_NETLISTS)) \
-		--ihp-top $(word 2,$(PORT_NETLISTS)) --sky130-top $(word 3,$(PORT_NETLISTS)) -o $@
+		--ihp-top $(word 2,$(PORT_NETLISTS)) --sky130-top $(word 3,$(PORT_NETLISTS)) \
+		--patch eco/rtl.patch -o $@
 
 # Constraint checks on the synthesized netlists
 # The top is checked against a model of the partition built from its budgets: 2.5 ns inside

@@ -121,11 +121,23 @@ def source_commit():
     return commit + (" with uncommitted RTL changes" if dirty else "")
 
 
+def patched(patches):
+    """The patches that the top's netlists were built with, by name and digest."""
+    if not patches:
+        return ""
+    named = ", ".join(f"``{Path(path).name}`` {hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12]}"
+                      for path in patches)
+    return (f" with the top's sources patched for ECO 1 ({named}). The routed top of release 1.1 is the "
+            "release-1.0 layout with the ECO's cells added, not this netlist, which compares the kits and "
+            "is the reference that the ECO is proved equal to")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ihp-partition", required=True, help="flat IHP netlist of edu_quad")
     parser.add_argument("--ihp-top", required=True, help="flat IHP netlist of edu_top, partitions boxed")
     parser.add_argument("--sky130-top", required=True, help="flat sky130 netlist of edu_top")
+    parser.add_argument("--patch", action="append", default=[], help="patch applied to the top's sources")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -163,7 +175,7 @@ A flop, latch, clock gate or macro is paired by its instance name, which
 both syntheses keep. Logic cells have no such names and are compared by
 count only. The cells without macros are the count that the sign-off
 command's size check reads. The page is written by ``scripts/port_table.py``
-(``make port-table``) from the RTL of commit {source_commit()}, netlists
+(``make port-table``) from the RTL of commit {source_commit()}{patched(args.patch)}. Netlists
 {digests}. Edit the script, not this page.
 
 Partition

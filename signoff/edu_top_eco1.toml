@@ -128,7 +128,7 @@ reason = "the arm needs a drain request that is refused while no update waits, w
 
 # Activity for power: the workload run's steady window
 [power]
-workload = "test=workload"
+workload = "test=workload,cases="
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
