@@ -40,11 +40,7 @@ run signoff run signoff/edu_top_sky130_eco1.toml --early build/eco1/synth/sky130
 
 # What the sign-off command does not measure
 run make checks
-if LC_ALL=C make -n eco-checks 2>&1 | grep -q "No rule to make target 'eco-checks'"; then
-    echo "=== make eco-checks: no such target in this checkout"
-else
-    run make eco-checks
-fi
+run make eco-checks
 
 if [ -n "$failed" ]; then
     echo "failed:$failed"
