@@ -79,13 +79,13 @@ Core reset alone
 
 ``core_rst_n`` low clears the whole core domain: the event FIFOs and
 pipelines, tracker, drain, register file (``CONTROL`` back to its reset
-value, counters to 0, templates and weight tables to 0) and the crossing
-logic on the core side. SRAM contents are not cleared by the reset itself.
-After release the core sweeps every bank word to zero, which takes 512
-cycles plus a few cycles of pipeline, with ``STATUS.sweeping`` set.
-``s_evt_tready`` stays low while the core is in reset, while it sweeps,
-and while ``CONTROL.enable`` is 0. ``m_pix_tvalid`` is low in reset and
-after it until a new line drains. ``STATUS.core_reset`` is set by the
+value, counters, ``STATUS.error``, templates and weight tables to 0) and
+the crossing logic on the core side. SRAM contents are not cleared by the
+reset itself. After release the core sweeps every bank word to zero, which
+takes 512 cycles plus a few cycles of pipeline, with ``STATUS.sweeping``
+set. ``s_evt_tready`` stays low while the core is in reset, while it
+sweeps, and while ``CONTROL.enable`` is 0. ``m_pix_tvalid`` is low in reset
+and after it until a new line drains. ``STATUS.core_reset`` is set by the
 reset and tells software that tables must be reloaded before
 ``CONTROL.enable`` is set again.
 
@@ -104,10 +104,10 @@ Register-port reset alone
 
 ``axil_rst_n`` low clears the AXI4-Lite slave and its half of the crossing.
 All ready and valid outputs of the register port are low while it is in
-reset. The core keeps running. An access in flight is abandoned: a write
-whose request had reached the core may or may not have taken effect, and
-software must repeat it. The core drops its acknowledge when it sees the
-request low.
+reset. The core keeps running, and the registers keep their values. An
+access in flight is abandoned: a write whose request had reached the core
+may or may not have taken effect, and software must repeat it. The core
+drops its acknowledge when it sees the request low.
 
 Minimum reset lengths
 ---------------------
@@ -336,10 +336,10 @@ Register map
      - [0] enable, [11:8] dwell_shift (5 to 12), [19:16] diff_shift
    * - 0x008
      - STATUS
-     - RO, W1C bit 0
+     - RO, W1C bits 0 and 6
      - 0x00000001
      - [0] core_reset (sticky), [1] sweeping, [3:2] half open,
-       [5:4] half draining
+       [5:4] half draining, [6] error (sticky, from release 1.1)
    * - 0x00C
      - LINE
      - RO
@@ -384,6 +384,15 @@ Register map
 ``dwell_shift`` written below 5 stores 5, and above 12 stores 12.
 Counters are 32 bits and wrap. A write to a counter clears it.
 
+``STATUS.error`` (from release 1.1) is set in every ``core_clk`` cycle in
+which ``EVENTS_DROPPED``, ``UPDATES_LATE``, ``SATURATED`` or ``OVERRUNS``
+counts up. Software that reads ``STATUS`` once per line therefore learns
+that counts were lost without reading the four counters. A write to
+``STATUS`` with bit 6 high clears it, and so does the core reset. A write
+of bit 0 leaves ``STATUS.error``, a write of bit 6 leaves
+``STATUS.core_reset``, and a write to a counter leaves ``STATUS.error`` as
+it is.
+
 Quadrant tables, at offset ``0x400 + 0x100*q``:
 
 .. list-table::
@@ -425,6 +434,25 @@ testbench*).
        ``SATURATED``), so no count is lost.
      - ``registers``, which checks the value between bounds and so cannot
        tell this from a clear one cycle later
+   * - ``STATUS`` write of bit 6 (clear) and an error count in one cycle
+       (from release 1.1)
+     - ``STATUS.error`` stays set.
+     - ``registers`` (12 trials in which the last of a run of dropped
+       events steps one core cycle later against the write each time,
+       with the meeting found by the same trial against a clear of
+       ``EVENTS_DROPPED``)
+   * - Write of ``STATUS`` bit 0 or bit 6 while both sticky bits are set
+       (from release 1.1)
+     - Only the bit written with 1 is cleared. Writing bit 0 leaves
+       ``STATUS.error``, and writing bit 6 leaves ``STATUS.core_reset``.
+     - ``registers`` (both orders, and a write of all the other bits)
+   * - Counter write (clear) while ``STATUS.error`` is set, or in the cycle
+       of an error count (from release 1.1)
+     - ``STATUS.error`` is left as it is, and the count in the clearing
+       cycle sets it as usual.
+     - ``registers`` (every counter written with the bit set, and
+       ``EVENTS_DROPPED`` cleared in 12 trials against a run of dropped
+       events)
    * - Table word or ``CONTROL.diff_shift`` written while events of that
        quadrant are scored
      - An event uses each entry as it stands when the partition reads it,
@@ -506,10 +534,20 @@ testbench*).
      - As given under Core reset alone.
      - ``reset_core`` (the reset started in each of 64 cycles around a
        read and a write, and mid-traffic), ``stalls`` (both streams busy)
+   * - Core reset while ``STATUS.error`` is set (from release 1.1)
+     - ``STATUS.error`` is cleared, and reads 0 after the reset until the
+       next error count.
+     - ``reset_core`` (five resets, each after a dropped event, the first
+       in mid-traffic)
    * - Register-port reset during a register access
      - As given under Register-port reset alone.
      - ``reset_axil`` (the reset started in each of 64 cycles around a
        read and a write, at ``axil_clk`` periods of 16.666 ns and 5 ns)
+   * - Register-port reset while ``STATUS.error`` is set (from release
+       1.1)
+     - ``STATUS.error`` is kept.
+     - ``reset_axil`` (the reset while a line drains, and the 128 resets
+       around reads and writes)
    * - Both resets, in any order of assertion and release
      - As given under Minimum reset lengths.
      - ``reset_both`` (every order at minimum length, from a random start
