@@ -36,3 +36,22 @@ edu_top,setup_slack_ns,0.380571
 edu_top,synth_cells,17801
 edu_top,timed_endpoints,30789
 edu_top,wire_length_um,2.26477e+06
+edu_top_eco1,bench_cycles,28722
+edu_top_eco1,bench_events_per_kcycle,1000
+edu_top_eco1,bench_max_event_lag,0
+edu_top_eco1,bench_random_events_per_kcycle,999.5
+edu_top_eco1,bench_steady_end_ns,209313
+edu_top_eco1,bench_steady_start_ns,47166
+edu_top_eco1,cell_area_um2,568199
+edu_top_eco1,core_area_um2,8.3515e+06
+edu_top_eco1,die_area_um2,8.38862e+06
+edu_top_eco1,excepted_endpoints,383
+edu_top_eco1,exceptions,14
+edu_top_eco1,hold_slack_ns,0.112495
+edu_top_eco1,max_delays_ns,8.333
+edu_top_eco1,period_ns,8.333
+edu_top_eco1,power_mw,108.167
+edu_top_eco1,setup_slack_ns,0.380734
+edu_top_eco1,synth_cells,17765
+edu_top_eco1,timed_endpoints,30795
+edu_top_eco1,wire_length_um,2.26592e+06
