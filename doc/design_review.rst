@@ -7,7 +7,9 @@ and the fix now in *Twinberry-EDU specification* and *Twinberry-EDU
 interface*. Rows R1 to R10 come from the review of the first plan, and rows
 S1 to S5 from the second review of the fixed plan. Row T1 is a fault that the
 testbench found in the built RTL after it was frozen, and rows C1 to C3 are
-faults of the layout and its views found while closing both levels. A high fault gives wrong
+faults of the layout and its views found while closing both levels. Rows E1
+to E5 come from the review of the ECO 1 request (the ``STATUS`` error flag,
+made on the routed release-1.0 top). A high fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
 
@@ -266,3 +268,69 @@ routed runs and the sign-off command's checks of them.
      - drain stream setup +0.381 ns at sign-off (the top's worst path,
        ``m_pix_tdata[18]``); flat through both levels +0.233 ns of setup and
        +0.100 ns of hold
+   * - E1
+     - A new bench run for each case of the change makes 13 runs, and the
+       sign-off design check allows twelve, so the ECO level would fail its
+       design and bench checks in CI.
+     - high
+     - The new cases go into existing runs: ``registers`` (a clear meeting
+       an error count, bit 0 against bit 6, a counter clear meeting a
+       count, each of the four counters setting the flag), ``reset_core``
+       (cleared by the core reset) and ``reset_axil`` (kept through a
+       register-port reset). Each fails on the release RTL.
+     - the ECO level's design and bench checks with twelve runs; *ECO 1 on
+       the routed top*
+     - design 14 of 14 and bench 16 of 16 items at ``edu_top_eco1``
+   * - E2
+     - ``banks``, ``drain`` and ``lines`` end with counts of dropped,
+       saturated or overrun updates and read ``STATUS`` as 0x00000001, and
+       the patched RTL answers 0x00000041. Regenerating the committed
+       cases would break the release level, which reads the same files.
+       Running the patched RTL on the committed cases showed two more such
+       runs, ``registers`` (0x40 where 0 was expected) and ``reset_core``.
+     - high
+     - The model and case generator change and the regenerated cases are
+       patches in ``eco/`` that make applies to a copy, and the ECO
+       level's bench reads the copy's cases (``+cases=``). The committed
+       cases stay as released.
+     - both levels' bench checks in one ``make signoff``
+     - ``edu_top`` and ``edu_top_eco1`` both pass bench (16 of 16)
+   * - E3
+     - The register file sits beside the AXI4-Lite slave, whose
+       ``axil_clk`` flops form chain 8, so the nearest chain can be a
+       two-clock chain. A flop added to chain 7 also disagrees with the
+       release's chain report, which the scan-shift script reads, and one
+       after a partition's ``scan_out`` breaks the chain-end rule.
+     - high
+     - The ECO script puts the flop in a ``core_clk`` chain's top segment
+       ahead of its partition (chain 7, between two ``EVENTS_DROPPED``
+       counter flops, 151 flops before ``u_quad3`` chain 1) and writes
+       its own chain report, which the scan-shift script reads for the ECO
+       level.
+     - own ``scan-shift`` on the ECO level (``make eco-checks``), and its
+       bad case on the release's report
+     - every chain shifts, chain 7 one flop longer (2,238 flops)
+   * - E4
+     - The sky130 row ``edu_top_sky130:gatesim:final/*`` does not cover a
+       new level ``edu_top_sky130_eco1``, and that level needs locked
+       limits of its own name. (The request's locked row ``*`` was found to
+       admit every key, so that part did not hold.)
+     - high
+     - Locked limits for ``edu_top_eco1`` and ``edu_top_sky130_eco1``, and
+       the sky130 row entered under the new name with a reason that starts
+       with ``tool:``. Retried with sign-off 1.6d, the gate-level check
+       still asks the synthesis-only level for a final netlist.
+     - ``signoff lock``; the sky130 ECO level's runs
+     - lock passes; ``edu_top_sky130_eco1`` open only on its listed row,
+       twelve runs passing on its synthesized netlist
+   * - E5
+     - CI ran ``--early`` and the sky130 size and gate-level steps only on
+       the three released levels, so a constraint that matches nothing or
+       an unconstrained endpoint in the patched netlist would first show
+       in ``make signoff``.
+     - medium
+     - CI adds the ECO level's lock, design, bench, mutants and coverage,
+       ``--early`` on the patched top's synthesized netlist, and the
+       synthesis, early, size and gate-level steps of the sky130 ECO level.
+     - ``make ci``
+     - 22 of 22 steps pass on a fresh clone in 10 min 18 s

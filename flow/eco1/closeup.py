@@ -42,5 +42,5 @@ for name, box in boxes:
     marker.dither_pattern = 1
     markers.append(marker)
 
-view.save_image(os.environ["PICTURE"], 1200, 900)
+view.save_image(os.environ["PICTURE"], 900, 675)
 print(f"close-up of {len(boxes)} cells in {area}")

@@ -48,7 +48,7 @@ $(ECO_LAYOUT_DIR)/final/edu_top_eco1_closeup.png: $(ECO_LAYOUT_DIR)/final/edu_to
 $(ECO_LAYOUT_DIR)/final/edu_top_eco1.png: $(ECO_LAYOUT_DIR)/final/edu_top.def $(FLOW_DIR)/common/picture.tcl
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=eco1 \
 		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
-		PICTURE_DEF=$< PICTURE=$@
+		PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=600
 
 # The finishing checks must stop a change whose paths miss their margin:
 # here a hold margin of 1 ns, which the change's paths cannot keep
