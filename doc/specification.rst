@@ -1308,3 +1308,13 @@ What has been run
        flat; insertion 3.739 to 4.431 ns, 0.298 ns of skew; leaf skew
        0.025 ns at most; every chain shifts; no control output unknown
        after reset (sign-off from a clean checkout)
+   * - ECO 1 on the routed release top, and ``make signoff`` of all five
+       levels from a clean checkout, commit 5b99519
+     - SIGNOFF PASS of ``edu_quad``, ``edu_top`` and ``edu_top_eco1``;
+       16 cells added, none moved, 53 nets rerouted; top setup +0.381 ns
+       and hold +0.112 ns after the ECO; the sky130 references open only
+       on their listed rows (ECO 1 on the routed top; sign-off of release
+       1.1, clean run)
+   * - testbench of the patched sources, twelve runs with the new cases
+     - pass, with 100% of lines and branches and 29 of 30 mutants at
+       ``edu_top_eco1``; each new case fails on the release RTL

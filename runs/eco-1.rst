@@ -14,7 +14,8 @@ The figures below are from the layout that ``make eco-finish`` wrote at
 commit 7f27ebf (final DEF sha256 8ed57b92cc25), which later commits up to
 09553e4 rebuild byte for byte, and from the whole sign-off run of
 ``edu_top_eco1`` on it at 09553e4 (layout stages at 8 threads, sign-off
-``-j 8``).
+``-j 8``). The clean ``make signoff`` of *Sign-off of release 1.1, clean
+run* rebuilt the same layout and passed the same checks.
 
 The layout change
 =================

@@ -10,3 +10,6 @@ top-route-2,edu_top,detailed route,0.407,0.000,0.092,0,0,563578,ea03631,2026-12-
 signoff-2,edu_quad,sign-off (PASS),0.762,0.000,0.072,0,0,359213,cb24b87,2026-12-23
 signoff-2,edu_top,sign-off (PASS),0.381,0.000,0.113,0,0,567951,cb24b87,2026-12-23
 eco-1,edu_top_eco1,ECO and sign-off (PASS),0.381,0.000,0.112,0,0,568199,09553e4,2026-12-23
+signoff-3,edu_quad,sign-off (PASS) from a clean checkout,0.762,0.000,0.072,0,0,359213,5b99519,2026-12-23
+signoff-3,edu_top,sign-off (PASS) from a clean checkout,0.381,0.000,0.113,0,0,567951,5b99519,2026-12-23
+signoff-3,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0,0,568199,5b99519,2026-12-23
