@@ -78,7 +78,9 @@ and commit 5b99519327e6. Main files, in bytes:
      - 5,110,758 (sky130 reference 15,805,408)
      - 3,024,357
 
-``make integration-tables`` on the same data rewrote the integration
+``signoff run signoff/edu_top_eco1.toml --release`` in the same clone, the
+release bars with nothing open, ended with SIGNOFF PASS edu_top_eco1 (32
+passed). ``make integration-tables`` on the same data rewrote the integration
 tables and pin list for the top after the ECO.
 
 Not run here
