@@ -83,6 +83,11 @@ ECO_SYNTH_FILES := $(addprefix $(BUILD)/eco1/src/,$(call synth_files,edu_top))
 
 $(eval $(call synth_rule,edu_top,$(ECO_SYNTH_DIR),$(ECO_SYNTH_FILES),$(SDC_DIR)/edu_top.func.sdc,$(BUILD)/eco1/src/patched))
 
+# Compact derivative (release 2.0): the partition from the same patched copy
+ifeq ($(KIT),ihp-sg13g2)
+$(eval $(call synth_rule,edu_quad,$(ECO_SYNTH_DIR),$(addprefix $(BUILD)/eco1/src/,$(call synth_files,edu_quad)),$(SDC_DIR)/edu_quad.func.sdc,$(BUILD)/eco1/src/patched))
+endif
+
 # Equivalence of a synthesized netlist with its RTL (eqcheck)
 # eqcheck takes no input from its own folder, so it runs in the level's folder with the inputs
 # one level down, named by relative paths. The stages of the synthesis guide its search.
