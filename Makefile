@@ -28,6 +28,14 @@ synth: $(BUILD)/synth/$(KIT)/$(LEVEL).v
 synth-sky130:
 	$(MAKE) --no-print-directory synth KIT=sky130 LEVEL=edu_top
 
+# Compact derivative (release 2.0): both levels from the patched copy of the sources that
+# ECO 1 builds, which are the sources of release 1.1
+.PHONY: synth-compact
+synth-compact:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory KIT=ihp-sg13g2 $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v \
+		$(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v
+
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(call EQUIV_DIR,$(LEVEL))/pass
 

@@ -39,115 +39,117 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 	top-floorplan top-pdn top-place top-picture \
 	check-floorplan check-floorplan-top check-floorplan-bad ci-layout
 
-# Partition
+# Partition levels
+# Each level has its folder under $(BUILD), its settings in flow/LEVEL/settings.mk and its
+# netlist: quad, the partition of release 1.x, and quad_compact, that of the compact
+# derivative (release 2.0), synthesized from the sources of release 1.1.
 
 QUAD_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
+TOP_COMPACT_NETLIST ?= $(BUILD)/eco1/synth/$(KIT)/edu_top.v
+QUAD_COMPACT_NETLIST ?= $(BUILD)/eco1/synth/$(KIT)/edu_quad.v
 QUAD_SDC ?= constraints/edu_quad.func.sdc
 QUAD_SETTINGS := $(FLOW_DIR)/quad/settings.mk
 QUAD_NAME := edu_quad
 QUAD_FINAL := $(QUAD_DIR)/final
+PARTITION_LEVELS := quad quad_compact
 
-quad-floorplan: $(QUAD_DIR)/1_floorplan/1_floorplan.odb
-quad-pdn: $(QUAD_DIR)/2_pdn/2_pdn.odb
-quad-place: $(QUAD_DIR)/3_place/3_place.odb
-quad-cts: $(QUAD_DIR)/4_cts/4_cts.odb
-quad-route: $(QUAD_DIR)/5_route/5_route.odb
-quad-finish: $(QUAD_FINAL)/$(QUAD_NAME).def $(QUAD_FINAL)/$(QUAD_NAME).v $(QUAD_FINAL)/$(QUAD_NAME).gds
-quad-final-picture: $(QUAD_FINAL)/$(QUAD_NAME).png
-quad-picture: $(QUAD_DIR)/3_place/edu_quad_place.png
-quad-views: $(QUAD_DIR)/views/edu_quad.lef \
-	$(foreach corner,slow typ fast,$(QUAD_DIR)/views/edu_quad_$(corner).lib)
+# Arguments: level, netlist, further inputs of the floorplan, and its further settings
+define partition_level
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SETTINGS := $(FLOW_DIR)/$(1)/settings.mk $(if $(filter-out quad,$(1)),$(QUAD_SETTINGS) $(FLOW_DIR)/compact.mk)
 
-$(QUAD_DIR)/netlist.stamp: $(QUAD_NETLIST) FORCE
-	$(call input_stamp,$(QUAD_NETLIST))
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-final-picture $(1)-views $(1)-picture
+$(1)-floorplan: $(BUILD)/$(1)/1_floorplan/1_floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/2_pdn/2_pdn.odb
+$(1)-place: $(BUILD)/$(1)/3_place/3_place.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts/4_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_route/5_route.odb
+$(1)-finish: $(BUILD)/$(1)/final/$(QUAD_NAME).def $(BUILD)/$(1)/final/$(QUAD_NAME).v $(BUILD)/$(1)/final/$(QUAD_NAME).gds
+$(1)-final-picture: $(BUILD)/$(1)/final/$(QUAD_NAME).png
+$(1)-picture: $(BUILD)/$(1)/3_place/edu_$(1)_place.png
+$(1)-views: $(BUILD)/$(1)/views/edu_quad.lef \
+	$(foreach corner,slow typ fast,$(BUILD)/$(1)/views/edu_quad_$(corner).lib)
 
-$(QUAD_DIR)/sdc.stamp: $(QUAD_SDC) FORCE
-	$(call input_stamp,$(QUAD_SDC))
+$(BUILD)/$(1)/netlist.stamp: $(2) FORCE
+	$$(call input_stamp,$(2))
 
-$(QUAD_DIR)/1_floorplan/1_floorplan.odb: $(QUAD_DIR)/netlist.stamp $(FLOW_DIR)/quad/floorplan.tcl $(QUAD_SETTINGS) $(FLOORPLAN_FILES)
-	$(call run_stage,quad,1_floorplan,$(FLOW_DIR)/quad/floorplan.tcl) NETLIST=$(QUAD_NETLIST)
+$(BUILD)/$(1)/sdc.stamp: $(QUAD_SDC) FORCE
+	$$(call input_stamp,$(QUAD_SDC))
 
-$(QUAD_DIR)/2_pdn/2_pdn.odb: $(QUAD_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/quad/grid.tcl $(QUAD_SETTINGS) $(PDN_FILES)
-	$(call run_stage,quad,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
+$(BUILD)/$(1)/1_floorplan/1_floorplan.odb: $(BUILD)/$(1)/netlist.stamp $(FLOW_DIR)/quad/floorplan.tcl $$($(1)_SETTINGS) \
+		$(FLOORPLAN_FILES) $(3)
+	$(call run_stage,$(1),1_floorplan,$(FLOW_DIR)/quad/floorplan.tcl) NETLIST=$(2) $(4)
 
-$(QUAD_DIR)/3_place/3_place.odb: $(QUAD_DIR)/2_pdn/2_pdn.odb $(QUAD_DIR)/sdc.stamp $(QUAD_SETTINGS) \
-		$(FLOW_DIR)/quad/scan_timing.sdc $(PLACE_FILES)
-	$(call run_stage,quad,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(QUAD_SDC)
+$(BUILD)/$(1)/2_pdn/2_pdn.odb: $(BUILD)/$(1)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/quad/grid.tcl $$($(1)_SETTINGS) $(PDN_FILES)
+	$(call run_stage,$(1),2_pdn,$(FLOW_DIR)/common/pdn.tcl,$$<)
 
-$(QUAD_DIR)/4_cts/4_cts.odb: $(QUAD_DIR)/3_place/3_place.odb $(QUAD_SETTINGS) $(FLOW_DIR)/quad/sram_clock.tcl \
+$(BUILD)/$(1)/3_place/3_place.odb: $(BUILD)/$(1)/2_pdn/2_pdn.odb $(BUILD)/$(1)/sdc.stamp $$($(1)_SETTINGS) \
+		$(FLOW_DIR)/quad/scan_timing.sdc $(FLOW_DIR)/quad/read_flops.tcl $(PLACE_FILES)
+	$(call run_stage,$(1),3_place,$(FLOW_DIR)/common/place.tcl,$$<) SDC_FILE=$(QUAD_SDC)
+
+$(BUILD)/$(1)/4_cts/4_cts.odb: $(BUILD)/$(1)/3_place/3_place.odb $$($(1)_SETTINGS) $(FLOW_DIR)/quad/sram_clock.tcl \
 		$(CTS_FILES)
-	$(call run_stage,quad,4_cts,$(FLOW_DIR)/common/cts.tcl,$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast"
+	$(call run_stage,$(1),4_cts,$(FLOW_DIR)/common/cts.tcl,$$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast"
 
-$(QUAD_DIR)/5_route/5_route.odb: $(QUAD_DIR)/4_cts/4_cts.odb $(QUAD_SETTINGS) $(ROUTE_FILES)
-	$(call run_stage,quad,5_route,$(FLOW_DIR)/common/route.tcl,$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast"
+$(BUILD)/$(1)/5_route/5_route.odb: $(BUILD)/$(1)/4_cts/4_cts.odb $$($(1)_SETTINGS) $(ROUTE_FILES)
+	$(call run_stage,$(1),5_route,$(FLOW_DIR)/common/route.tcl,$$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast"
 
 # Sign-off reads the final DEF and GDS, the top the netlist and views
-$(QUAD_FINAL)/$(QUAD_NAME).def $(QUAD_FINAL)/$(QUAD_NAME).v &: $(QUAD_DIR)/5_route/5_route.odb $(QUAD_SETTINGS) $(FINISH_FILES)
-	$(call run_stage,quad,6_finish,$(FLOW_DIR)/common/finish.tcl,$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast" \
-		LAYOUT_SDC= FINAL_DEF=$(QUAD_FINAL)/$(QUAD_NAME).def FINAL_NETLIST=$(QUAD_FINAL)/$(QUAD_NAME).v
+$(BUILD)/$(1)/final/$(QUAD_NAME).def $(BUILD)/$(1)/final/$(QUAD_NAME).v &: $(BUILD)/$(1)/5_route/5_route.odb $$($(1)_SETTINGS) $(FINISH_FILES)
+	$(call run_stage,$(1),6_finish,$(FLOW_DIR)/common/finish.tcl,$$<) SDC_FILE=$(QUAD_SDC) STAGE_CORNERS="slow fast" \
+		LAYOUT_SDC= FINAL_DEF=$(BUILD)/$(1)/final/$(QUAD_NAME).def FINAL_NETLIST=$(BUILD)/$(1)/final/$(QUAD_NAME).v
 
-$(QUAD_FINAL)/$(QUAD_NAME).gds: $(QUAD_FINAL)/$(QUAD_NAME).def $(FLOW_DIR)/common/gds_merge.py $(FLOW_DIR)/$(KIT).mk
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk gds FLOW_LEVEL=quad \
+$(BUILD)/$(1)/final/$(QUAD_NAME).gds: $(BUILD)/$(1)/final/$(QUAD_NAME).def $(FLOW_DIR)/common/gds_merge.py $(FLOW_DIR)/$(KIT).mk
+	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk gds FLOW_LEVEL=$(1) \
 		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) GDS_TOOL="$(GDS_TOOL)" \
-		FINAL_DEF=$< FINAL_GDS=$@.new > $(QUAD_FINAL)/gds.log 2>&1 || { tail -n 20 $(QUAD_FINAL)/gds.log; exit 1; }
-	mv $@.new $@
+		FINAL_DEF=$$< FINAL_GDS=$$@.new > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+	mv $$@.new $$@
 
-$(QUAD_FINAL)/$(QUAD_NAME).png: $(QUAD_FINAL)/$(QUAD_NAME).def $(FLOW_DIR)/common/picture.tcl
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=quad \
+$(BUILD)/$(1)/final/$(QUAD_NAME).png: $(BUILD)/$(1)/final/$(QUAD_NAME).def $(FLOW_DIR)/common/picture.tcl
+	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=$(1) \
 		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
-		PICTURE_DEF=$< PICTURE=$@
+		PICTURE_DEF=$$< PICTURE=$$@
 
-$(QUAD_DIR)/3_place/edu_quad_place.png: $(QUAD_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=quad \
+$(BUILD)/$(1)/3_place/edu_$(1)_place.png: $(BUILD)/$(1)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
+	$$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=$(1) \
 		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
-		PICTURE_DEF=$(QUAD_DIR)/3_place/3_place.def PICTURE=$@
+		PICTURE_DEF=$(BUILD)/$(1)/3_place/3_place.def PICTURE=$$@
 
 # Views are written from an SDC without driving cells, one run a corner
-$(QUAD_DIR)/views/edu_quad.views.sdc: $(QUAD_DIR)/sdc.stamp
-	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $@
+$(BUILD)/$(1)/views/edu_quad.views.sdc: $(BUILD)/$(1)/sdc.stamp
+	mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $$@
 
-$(QUAD_DIR)/views/edu_quad_%.lib: $(QUAD_FINAL)/$(QUAD_NAME).def $(QUAD_DIR)/views/edu_quad.views.sdc \
+$(BUILD)/$(1)/views/edu_quad_%.lib: $(BUILD)/$(1)/final/$(QUAD_NAME).def $(BUILD)/$(1)/views/edu_quad.views.sdc \
 		$(FLOW_DIR)/common/views.tcl $(STAGE_FILES)
-	$(call run_stage,quad,views,$(FLOW_DIR)/common/views.tcl,$(QUAD_DIR)/6_finish/6_finish.odb) CORNER=$* \
-		SDC_FILE=$(QUAD_DIR)/views/edu_quad.views.sdc VIEW_LIB=$@ VIEW_ROUTED=1
+	$(call run_stage,$(1),views,$(FLOW_DIR)/common/views.tcl,$(BUILD)/$(1)/6_finish/6_finish.odb) CORNER=$$* \
+		SDC_FILE=$(BUILD)/$(1)/views/edu_quad.views.sdc VIEW_LIB=$$@ VIEW_ROUTED=1
 
-$(QUAD_DIR)/views/edu_quad.lef: $(QUAD_DIR)/views/edu_quad_slow.lib
-	test -s $@
+$(BUILD)/$(1)/views/edu_quad.lef: $(BUILD)/$(1)/views/edu_quad_slow.lib
+	test -s $$@
+endef
+
+$(eval $(call partition_level,quad,$(QUAD_NETLIST)))
+
+# The compact partition's outline follows the compact top's own cells
+COMPACT_TOP_CELLS := $(BUILD)/quad_compact/top_cells.txt
+$(COMPACT_TOP_CELLS): scripts/cell_area.py $(TOP_COMPACT_NETLIST) $(STAGE_FILES)
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk cell-area FLOW_LEVEL=quad_compact \
+		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PYTHON=$(PYTHON) CELL_AREA_NETLIST=$(TOP_COMPACT_NETLIST) \
+		CELL_AREA_TOP=edu_top CELL_AREA_BLOCKS=edu_quad CELL_AREA_FILE=$@
+
+$(eval $(call partition_level,quad_compact,$(QUAD_COMPACT_NETLIST),$(COMPACT_TOP_CELLS),TOP_CELL_AREA_FILE=$(COMPACT_TOP_CELLS)))
 
 -include $(FLOW_DIR)/quad/rules.mk
 
-# Top
+# Top levels (flow/top/rules.mk): top, the top of release 1.x on quad, and top_compact,
+# that of the compact derivative on quad_compact
 
 TOP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v
 TOP_SDC ?= constraints/edu_top.func.sdc
 TOP_SETTINGS := $(FLOW_DIR)/top/settings.mk
 QUAD_VIEWS := $(QUAD_DIR)/views/edu_quad.lef $(QUAD_DIR)/views/edu_quad_slow.lib
-
-top-floorplan: $(TOP_DIR)/1_floorplan/1_floorplan.odb
-top-pdn: $(TOP_DIR)/2_pdn/2_pdn.odb
-top-place: $(TOP_DIR)/3_place/3_place.odb
-top-picture: $(TOP_DIR)/3_place/edu_top_place.png
-
-$(TOP_DIR)/netlist.stamp: $(TOP_NETLIST) FORCE
-	$(call input_stamp,$(TOP_NETLIST))
-
-$(TOP_DIR)/sdc.stamp: $(TOP_SDC) FORCE
-	$(call input_stamp,$(TOP_SDC))
-
-$(TOP_DIR)/1_floorplan/1_floorplan.odb: $(TOP_DIR)/netlist.stamp $(QUAD_VIEWS) $(FLOW_DIR)/top/floorplan.tcl $(TOP_SETTINGS) $(FLOORPLAN_FILES)
-	$(call run_stage,top,1_floorplan,$(FLOW_DIR)/top/floorplan.tcl) NETLIST=$(TOP_NETLIST)
-
-$(TOP_DIR)/2_pdn/2_pdn.odb: $(TOP_DIR)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/top/grid.tcl $(TOP_SETTINGS) $(PDN_FILES)
-	$(call run_stage,top,2_pdn,$(FLOW_DIR)/common/pdn.tcl,$<)
-
-$(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/2_pdn/2_pdn.odb $(TOP_DIR)/sdc.stamp $(TOP_SETTINGS) $(FLOW_DIR)/top/fastroute.tcl $(PLACE_FILES)
-	$(call run_stage,top,3_place,$(FLOW_DIR)/common/place.tcl,$<) SDC_FILE=$(TOP_SDC)
-
-$(TOP_DIR)/3_place/edu_top_place.png: $(TOP_DIR)/3_place/3_place.odb $(FLOW_DIR)/common/picture.tcl
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk picture FLOW_LEVEL=top \
-		KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) PICTURE_TOOL="$(PICTURE_TOOL)" \
-		PICTURE_DEF=$(TOP_DIR)/3_place/3_place.def PICTURE=$@
 
 # Floorplan and scan targets
 

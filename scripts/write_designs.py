@@ -83,6 +83,19 @@ def main():
                       instance="dut.u_quad0")
     quad_doc["flow"]["sdc"] = ["constraints/edu_quad.func.sdc"]
     out["edu_quad"] = quad_doc
+    # The compact derivative takes every source from the patched copy, the sources of release 1.1
+    ihp = [f"{ECO_SOURCES}/{path}" for path in listed("rtl/ihp/files.f")]
+    copied_quad = [f"{ECO_SOURCES}/{path}" for path in quad]
+    copied_top = [f"{ECO_SOURCES}/{path}" for path in top]
+    bench = [f"{ECO_SOURCES}/tb/edu_tb.sv"]
+    cases = f"{ECO_SOURCES}/tests/cases"
+    compact_quad = design("edu_quad", "ihp", ihp + copied_quad, copied_top + bench,
+                          instance="dut.u_quad0", cases=cases)
+    compact_quad["flow"]["sdc"] = ["constraints/edu_quad.func.sdc"]
+    out["edu_quad_compact"] = compact_quad
+    compact_top = design("edu_top", "ihp", ihp + copied_quad + copied_top, bench, cases=cases)
+    compact_top["flow"]["sdc"] = ["constraints/edu_top.func.sdc"]
+    out["edu_top_compact"] = compact_top
     check = "--check" in sys.argv
     stale = []
     for name, doc in out.items():

@@ -18,6 +18,9 @@ global_placement {*}$placement_options
 # Scan chains, then placement again with them in place
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
+if {[info exists ::env(READ_FLOPS_TCL)]} {
+  source $::env(READ_FLOPS_TCL)
+}
 
 # Port buffers and design repair
 buffer_ports

@@ -2,7 +2,9 @@
 
 DESIGN_NAME = edu_top
 PARTITION = edu_quad
-PARTITION_VIEWS = $(BUILD)/quad/views
+# The partition level whose views and GDS the top places
+PARTITION_LEVEL ?= quad
+PARTITION_VIEWS = $(BUILD)/$(PARTITION_LEVEL)/views
 ADDITIONAL_LEFS = $(PARTITION_VIEWS)/$(PARTITION).lef
 SLOW_LIB_FILES += $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
 TYP_LIB_FILES += $(PARTITION_VIEWS)/$(PARTITION)_typ.lib
@@ -84,4 +86,4 @@ FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Final
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 GDS_LEFS = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(ADDITIONAL_LEFS)
-GDS_FILES = $(SC_GDS) $(SRAM_GDS) $(BUILD)/quad/final/$(PARTITION).gds
+GDS_FILES = $(SC_GDS) $(SRAM_GDS) $(BUILD)/$(PARTITION_LEVEL)/final/$(PARTITION).gds
