@@ -17,6 +17,24 @@ edu_quad,setup_slack_ns,0.761984
 edu_quad,synth_cells,15391
 edu_quad,timed_endpoints,15012
 edu_quad,wire_length_um,1.0984e+06
+edu_quad_compact,bench_cycles,28722
+edu_quad_compact,bench_events_per_kcycle,1000
+edu_quad_compact,bench_max_event_lag,0
+edu_quad_compact,bench_random_events_per_kcycle,999.5
+edu_quad_compact,bench_steady_end_ns,209313
+edu_quad_compact,bench_steady_start_ns,47166
+edu_quad_compact,cell_area_um2,354906
+edu_quad_compact,core_area_um2,1.41268e+06
+edu_quad_compact,die_area_um2,1.4276e+06
+edu_quad_compact,excepted_endpoints,0
+edu_quad_compact,exceptions,4
+edu_quad_compact,hold_slack_ns,0.089088
+edu_quad_compact,period_ns,8.333
+edu_quad_compact,power_mw,18.6486
+edu_quad_compact,setup_slack_ns,0.632416
+edu_quad_compact,synth_cells,15391
+edu_quad_compact,timed_endpoints,15012
+edu_quad_compact,wire_length_um,1.15668e+06
 edu_top,bench_cycles,28722
 edu_top,bench_events_per_kcycle,1000
 edu_top,bench_max_event_lag,0

@@ -18,12 +18,39 @@ set spine_low [tcl::mathfunc::max {*}[lmap box $partitions {expr {[$box xMax] < 
 set spine_high [tcl::mathfunc::min {*}[lmap box $partitions {expr {[$box xMin] > [$core xMin] ? [$box xMin] : [continue]}}]]
 set channel_low [tcl::mathfunc::min {*}[lmap box $partitions {expr {[$box yMax] < [$core yMax] ? [$box yMax] : [continue]}}]]
 set channel_high [tcl::mathfunc::max {*}[lmap box $partitions {expr {[$box yMin] > [$core yMin] ? [$box yMin] : [continue]}}]]
+# A level can end the regions on the gcell grid at least a clearance away
+# from the channel, so that the gcells where the streams turn into the spine
+# keep their tracks.
+set region_low $channel_low
+set region_high $channel_high
+if {[info exists ::env(SPINE_REGION_CLEARANCE)]} {
+  set gcell [expr {round($::env(ROUTE_GCELL_SIZE) * $microns)}]
+  set clearance [expr {round($::env(SPINE_REGION_CLEARANCE) * $microns)}]
+  set region_low [expr {($channel_low - $clearance) / $gcell * $gcell}]
+  set region_high [expr {($channel_high + $clearance + $gcell - 1) / $gcell * $gcell}]
+}
 set spine_parts [list \
-  [list $spine_low [$die yMin] $spine_high $channel_low] \
-  [list $spine_low $channel_high $spine_high [$die yMax]]]
-foreach part $spine_parts {
-  set box [lmap value $part {expr {$value / $microns}}]
-  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  [list $spine_low [$die yMin] $spine_high $region_low] \
+  [list $spine_low $region_high $spine_high [$die yMax]]]
+# The router takes tracks in the first and last gcells of a region, which
+# left a row of gcells by each channel with 3 or 4 vertical tracks. A level
+# can give the upright layers one region over the spine's whole height, its
+# first and last columns a gcell out over the partitions' edges, where no
+# upright wire runs.
+set upright_whole [expr {[info exists ::env(SPINE_UPRIGHT_WHOLE)] && $::env(SPINE_UPRIGHT_WHOLE)}]
+if {$upright_whole} {
+  set gcell [expr {round($::env(ROUTE_GCELL_SIZE) * $microns)}]
+  set upright_part [list [expr {$spine_low / $gcell * $gcell - $gcell}] [$die yMin] \
+    [expr {($spine_high + $gcell - 1) / $gcell * $gcell + $gcell}] [$die yMax]]
+}
+set tech [[ord::get_db] getTech]
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set parts $spine_parts
+  if {$upright_whole && [[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+    set parts [list $upright_part]
+  }
+  foreach part $parts {
+    set box [lmap value $part {expr {$value / $microns}}]
     set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
   }
 }

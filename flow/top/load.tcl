@@ -141,9 +141,14 @@ proc delay_root {clock target} {
 # 5.1 ns less the slow corner's mean arrival in this session, where sign-off
 # takes the planned 4.0 ns at the fast corner. Where the estimated tree
 # comes out later than its target, the margin grows by the difference.
+# A level can leave the lag out, where it would pad every register for the
+# outputs' sake, and let the repairs on extracted wires settle the outputs.
 proc repair_hold {} {
   add_shift_mode
   set lag_margin [expr {max(0.0, [mean_arrival core_clk] - [estimated_arrival_target])}]
+  if {[info exists ::env(HOLD_MARGIN_FOLLOWS_LAG)] && !$::env(HOLD_MARGIN_FOLLOWS_LAG)} {
+    set lag_margin 0.0
+  }
   puts [format "Hold margin %.3f ns, of which %.3f ns for the lag" \
     [expr {$::env(HOLD_SLACK_MARGIN) + $lag_margin}] $lag_margin]
   repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $lag_margin}] \

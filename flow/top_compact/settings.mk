@@ -9,3 +9,23 @@ include $(FLOW_DIR)/compact.mk
 DIE_ASPECT = $(COMPACT_DIE_ASPECT)
 CHANNEL_WIDTH = $(COMPACT_CHANNEL_WIDTH)
 SPINE_UTILIZATION = $(COMPACT_SPINE_UTILIZATION)
+
+# Repair
+# The compact tree reads 0.17 ns late at global route, and that lag, which
+# only the outputs' hold depends on, set a hold margin of 0.27 ns at every
+# register: 5,097 hold cells, a pile of them at the west channel's mouth.
+# The outputs are brought to their margin on extracted wires instead.
+HOLD_MARGIN_FOLLOWS_LAG = 0
+
+# Routing
+# The channel edges fall inside the gcells at the spine's west corners, which
+# the spine's adjusted regions had shortened to 2 horizontal tracks, and
+# global routing overflowed there by 9 tracks. The regions end on the gcell
+# grid (15 Metal2 pitches, the router's default) a gcell short of the channel.
+ROUTE_GCELL_SIZE = 7.2
+SPINE_REGION_CLEARANCE = 7.2
+# The adjusted regions' edges by the channels then left rows of gcells with
+# 3 or 4 vertical tracks, a track short where the streams turn down into the
+# event ingress. The upright layers take one region over the whole spine.
+SPINE_UPRIGHT_WHOLE = 1
+
