@@ -142,24 +142,36 @@ tools-present:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# Equivalence of the placed partition with its RTL: scan held off, scan outputs taken off both sides
+# Equivalence of a placed partition with its RTL: scan held off, scan outputs taken off both sides
+# PLACED_LEVEL=quad_compact takes the compact partition with the patched copy of the sources.
+PLACED_LEVEL ?= quad
+ifeq ($(PLACED_LEVEL),quad)
+PLACED_SYNTH_DIR := $(SYNTH_DIR)
+PLACED_FILES := $(call synth_files,edu_quad)
 PLACED_EQUIV_DIR := $(BUILD)/equiv-placed/$(KIT)/edu_quad
-PLACED_DEF := $(BUILD)/quad/3_place/3_place.def
+else ifeq ($(PLACED_LEVEL),quad_compact)
+PLACED_SYNTH_DIR := $(ECO_SYNTH_DIR)
+PLACED_FILES := $(addprefix $(BUILD)/eco1/src/,$(call synth_files,edu_quad))
+PLACED_EQUIV_DIR := $(BUILD)/equiv-placed/$(KIT)/edu_quad_compact
+else
+$(error PLACED_LEVEL is quad or quad_compact, not '$(PLACED_LEVEL)')
+endif
+PLACED_DEF := $(BUILD)/$(PLACED_LEVEL)/3_place/3_place.def
 
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_EQUIV_DIR)/pass
 
-$(PLACED_EQUIV_DIR)/pass: $(PLACED_DEF) $(SYNTH_DIR)/edu_quad.v scripts/def_netlist.tcl scripts/strip_port.py
+$(PLACED_EQUIV_DIR)/pass: $(PLACED_DEF) $(PLACED_SYNTH_DIR)/edu_quad.v scripts/def_netlist.tcl scripts/strip_port.py
 	rm -rf $(PLACED_EQUIV_DIR)
 	mkdir -p $(PLACED_EQUIV_DIR)/in
-	LEF_LIST=$(BUILD)/quad/3_place/lefs.txt DEF=$(PLACED_DEF) NETLIST=$(PLACED_EQUIV_DIR)/placed.v \
+	LEF_LIST=$(BUILD)/$(PLACED_LEVEL)/3_place/lefs.txt DEF=$(PLACED_DEF) NETLIST=$(PLACED_EQUIV_DIR)/placed.v \
 		openroad -exit -no_init -no_splash scripts/def_netlist.tcl > $(PLACED_EQUIV_DIR)/netlist.log 2>&1
 	$(PYTHON) scripts/strip_port.py $(PLACED_EQUIV_DIR)/placed.v --top edu_quad --port scan_out \
 		-o $(PLACED_EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/edu_quad.stages $(PLACED_EQUIV_DIR)/in/stages
+	cp -r $(PLACED_SYNTH_DIR)/edu_quad.stages $(PLACED_EQUIV_DIR)/in/stages
 	$(GATESYN) ref --top edu_quad --remove-port scan_out \
 		$(foreach liberty,$(SYNTH_LIBS),--lib $(liberty)) -o $(PLACED_EQUIV_DIR)/in/reference.v \
-		--findings $(PLACED_EQUIV_DIR)/findings.txt $(call synth_files,edu_quad) \
+		--findings $(PLACED_EQUIV_DIR)/findings.txt $(PLACED_FILES) \
 		> $(PLACED_EQUIV_DIR)/reference.log 2>&1 || { tail -n 20 $(PLACED_EQUIV_DIR)/reference.log; exit 1; }
 	printf '%s\n' \
 		"input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" \
