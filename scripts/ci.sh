@@ -73,6 +73,16 @@ step synth-eco make synth-eco
 step early-eco signoff_step "$out/early-eco.txt" signoff/edu_top_eco1.toml \
     --early build/eco1/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-eco"
 
+# Compact derivative (release 2.0): its partition at 65% through placement, then both levels
+step synth-compact make synth-compact
+step quad-compact-place make quad_compact-place
+step floorplan-compact make ci-layout-compact
+step equiv-placed-compact make equiv-placed PLACED_LEVEL=quad_compact
+step early-quad-compact signoff_step "$out/early-quad-compact.txt" signoff/edu_quad_compact.toml \
+    --early build/quad_compact/3_place/3_place.def -j 8 --out "$out/so/early-quad-compact"
+step early-top-compact signoff_step "$out/early-top-compact.txt" signoff/edu_top_compact.toml \
+    --early build/eco1/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-top-compact"
+
 # sky130 reference synthesis of the patched sources
 step synth-sky130-eco make synth-eco-sky130
 step early-sky130-eco signoff_step "$out/early-sky130-eco.txt" signoff/edu_top_sky130_eco1.toml \
