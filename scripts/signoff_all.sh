@@ -3,7 +3,7 @@
 set -u
 failed=""
 
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from the three IHP runs, after a change that moves their figures
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from the five IHP runs, after a change that moves their figures
 record=""
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record="--record"
@@ -25,10 +25,15 @@ run make top-finish top-gds
 run make eco-src synth-eco synth-eco-sky130
 run make eco-finish
 
-# The partition first: the levels check of both tops reads its verdict
+# Compact derivative (release 2.0) from the same patched sources, the partition before its top
+run make synth-compact quad_compact-finish quad_compact-views top_compact-finish top_compact-gds
+
+# Each partition before its tops: their levels check reads its verdict
 run signoff run signoff/edu_quad.toml -j 8 $record
 run signoff run signoff/edu_top.toml -j 8 $record
 run signoff run signoff/edu_top_eco1.toml -j 8 $record
+run signoff run signoff/edu_quad_compact.toml -j 8 $record
+run signoff run signoff/edu_top_compact.toml -j 8 $record
 
 # sky130 references, before and after the ECO
 run signoff run signoff/edu_top_sky130.toml --only lock,design,bench,size,gatesim -j 8 \
@@ -41,6 +46,7 @@ run signoff run signoff/edu_top_sky130_eco1.toml --early build/eco1/synth/sky130
 # What the sign-off command does not measure
 run make checks
 run make eco-checks
+run make compact-checks
 
 if [ -n "$failed" ]; then
     echo "failed:$failed"
