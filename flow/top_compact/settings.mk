@@ -10,6 +10,12 @@ DIE_ASPECT = $(COMPACT_DIE_ASPECT)
 CHANNEL_WIDTH = $(COMPACT_CHANNEL_WIDTH)
 SPINE_UTILIZATION = $(COMPACT_SPINE_UTILIZATION)
 
+# Power grid
+# The release's offset put no TopMetal2 strap over the compact channel, and
+# the grid's repair straps left one VSS rail along the west channel fed from
+# its far end only (110 mV of static drop at the mouth).
+TOP_STRAP_OFFSET = channel
+
 # Repair
 # The compact tree reads 0.17 ns late at global route, and that lag, which
 # only the outputs' hold depends on, set a hold margin of 0.27 ns at every
