@@ -54,6 +54,25 @@ edu_top,setup_slack_ns,0.380571
 edu_top,synth_cells,17801
 edu_top,timed_endpoints,30789
 edu_top,wire_length_um,2.26477e+06
+edu_top_compact,bench_cycles,28722
+edu_top_compact,bench_events_per_kcycle,1000
+edu_top_compact,bench_max_event_lag,0
+edu_top_compact,bench_random_events_per_kcycle,999.5
+edu_top_compact,bench_steady_end_ns,209313
+edu_top_compact,bench_steady_start_ns,47166
+edu_top_compact,cell_area_um2,569204
+edu_top_compact,core_area_um2,6.96895e+06
+edu_top_compact,die_area_um2,7.00287e+06
+edu_top_compact,excepted_endpoints,383
+edu_top_compact,exceptions,14
+edu_top_compact,hold_slack_ns,0.094902
+edu_top_compact,max_delays_ns,8.333
+edu_top_compact,period_ns,8.333
+edu_top_compact,power_mw,108.283
+edu_top_compact,setup_slack_ns,0.241036
+edu_top_compact,synth_cells,17765
+edu_top_compact,timed_endpoints,30839
+edu_top_compact,wire_length_um,2.23437e+06
 edu_top_eco1,bench_cycles,28722
 edu_top_eco1,bench_events_per_kcycle,1000
 edu_top_eco1,bench_max_event_lag,0
