@@ -153,19 +153,36 @@ QUAD_VIEWS := $(QUAD_DIR)/views/edu_quad.lef $(QUAD_DIR)/views/edu_quad_slow.lib
 
 # Floorplan and scan targets
 
+.PHONY: check-floorplan-compact check-floorplan-compact-bad check-floorplan-compact-53-bad ci-layout-compact
+
 # CI takes the partition through placement, whose own checks stop it on a
 # constraint fault, a misplaced macro or an open supply, and then these
 ci-layout: check-floorplan check-floorplan-bad
+ci-layout-compact: check-floorplan-compact check-floorplan-compact-bad check-floorplan-compact-53-bad
 
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py
 
+# The check reads a level's settings as make reads them, with the files that they include and
+# the kit's. Arguments: level, settings file written, settings overridden.
+FLOORPLAN_SETTINGS := CORE_UTILIZATION MACRO_ARRANGEMENT MACRO_PLACE_HALO MAX_ROUTING_LAYER DIE_ASPECT \
+	CHANNEL_WIDTH SCAN_CHAINS SCAN_NO_END SCAN_TWINS SCAN_DATA_PIN READ_FLOP_REACH SRAM_READ_PIN SRAM_READ_BITS
+floorplan_settings = mkdir -p $(dir $(2)) && $(MAKE) -s --no-print-directory -f $(FLOW_DIR)/$(KIT).mk \
+	-f $(FLOW_DIR)/$(1)/settings.mk KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) $(3) \
+	--eval 'floorplan-settings: ; @printf "%s\n" $(foreach name,$(FLOORPLAN_SETTINGS),"$(name)=$$($(name))")' \
+	floorplan-settings > $(2)
+
+# Check: level, partition or top, DEF, settings overridden, further options, and the folder of
+# the settings file if not the level's. Each target writes its own settings file, so that
+# targets can run side by side.
+floorplan_check = $(call floorplan_settings,$(1),$(or $(6),$(BUILD)/$(1)/check)/$@.settings.txt,$(4)) && \
+	$(CHECK_FLOORPLAN) --level $(2) --settings $(or $(6),$(BUILD)/$(1)/check)/$@.settings.txt \
+		--def $(3) --lef-list $(BUILD)/$(1)/3_place/lefs.txt $(5)
+
 check-floorplan: $(QUAD_DIR)/3_place/3_place.odb
-	$(CHECK_FLOORPLAN) --level quad --settings $(QUAD_SETTINGS) \
-		--def $(QUAD_DIR)/3_place/3_place.def --lef-list $(QUAD_DIR)/3_place/lefs.txt
+	$(call floorplan_check,quad,quad,$(QUAD_DIR)/3_place/3_place.def)
 
 check-floorplan-top: $(TOP_DIR)/3_place/3_place.odb
-	$(CHECK_FLOORPLAN) --level top --settings $(TOP_SETTINGS) \
-		--def $(TOP_DIR)/3_place/3_place.def --lef-list $(TOP_DIR)/3_place/lefs.txt
+	$(call floorplan_check,top,top,$(TOP_DIR)/3_place/3_place.def)
 
 # The check must reject a placed partition with one macro flipped
 check-floorplan-bad: $(QUAD_DIR)/3_place/3_place.odb
@@ -173,7 +190,46 @@ check-floorplan-bad: $(QUAD_DIR)/3_place/3_place.odb
 	sed -E '0,/ RM_IHPSG13_[^ ]+ \+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \) N /s/ N / FS /' \
 		$(QUAD_DIR)/3_place/3_place.def > $(QUAD_DIR)/check/flipped.def
 	! cmp -s $(QUAD_DIR)/3_place/3_place.def $(QUAD_DIR)/check/flipped.def
-	if $(CHECK_FLOORPLAN) --level quad --settings $(QUAD_SETTINGS) \
-		--def $(QUAD_DIR)/check/flipped.def --lef-list $(QUAD_DIR)/3_place/lefs.txt; then \
+	if $(call floorplan_check,quad,quad,$(QUAD_DIR)/check/flipped.def); then \
 		echo "check_floorplan passed a flipped macro"; exit 1; \
 	else echo "check_floorplan rejected the flipped macro"; fi
+
+# Compact derivative: its partition at 65%, in a macro column, with its read-data flops
+COMPACT_DIR := $(BUILD)/quad_compact
+
+check-floorplan-compact: $(COMPACT_DIR)/3_place/3_place.odb
+	$(call floorplan_check,quad_compact,quad,$(COMPACT_DIR)/3_place/3_place.def)
+
+# Broken read paths: the first read-data flop of bank 0 moved 100 um south, and the next read
+# net given a buffer as a second load. Arguments: DEF, folder.
+read_flops_broken = mkdir -p $(2) && \
+	flop=$$(grep -m 1 -oE '^ *- g_bank\\\[0\\\]\.u_bank\.read_data\\\[[0-9]+\\\]\S* ' $(1) | awk '{print $$2}') && \
+	buffer=$$(grep -m 1 -oE '^ *- \S+ sg13g2_buf_[0-9]+ ' $(1) | awk '{print $$2}') && \
+	test -n "$$flop" && test -n "$$buffer" && \
+	$(PYTHON) scripts/checks/stretch_def.py --def $(1) --raise "$$flop" --by -100 --output $(2)/far_flop.def && \
+	$(PYTHON) scripts/checks/stretch_def.py --def $(1) --add-load "$$buffer" A \
+		--beside 'g_bank\[0\].u_bank.u_ram.u_macro' 'A_DOUT[1]' --output $(2)/second_load.def
+
+# Both must fail: DEF, folder, level, further options of the check
+read_flops_bad = $(call read_flops_broken,$(1),$(2)) && \
+	for broken in far_flop second_load; do \
+		if $(call floorplan_check,$(3),quad,$(2)/$$broken.def,,$(4),$(2)) > $(2)/$$broken.txt; then \
+			cat $(2)/$$broken.txt; echo "check_floorplan passed $$broken"; exit 1; fi; \
+		grep -A 1 '^FAIL .*A_DOUT' $(2)/$$broken.txt; \
+	done
+
+# Held to the release's 53% the compact partition must fail: DEF, folder
+utilization_53_bad = mkdir -p $(2) && \
+	if $(call floorplan_check,quad_compact,quad,$(1),CORE_UTILIZATION=53,,$(2)) > $(2)/at_53.txt; then \
+		cat $(2)/at_53.txt; echo "check_floorplan passed the compact partition at 53 %"; exit 1; fi && \
+	grep -E '^FAIL +utilization' $(2)/at_53.txt
+
+# The check must reject a read-data flop 100 um from its pin and a read net with a second load
+check-floorplan-compact-bad: $(COMPACT_DIR)/3_place/3_place.odb
+	$(call read_flops_bad,$(COMPACT_DIR)/3_place/3_place.def,$(COMPACT_DIR)/check,quad_compact)
+	@echo "check_floorplan rejected the far read-data flop and the read net with a second load"
+
+# The compact partition must fail when held to the release's 53% (design review, row D1)
+check-floorplan-compact-53-bad: $(COMPACT_DIR)/3_place/3_place.odb
+	$(call utilization_53_bad,$(COMPACT_DIR)/3_place/3_place.def,$(COMPACT_DIR)/check)
+	@echo "check_floorplan rejected the compact partition held to 53 %"

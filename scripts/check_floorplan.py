@@ -10,14 +10,24 @@ ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
 
 
 def read_settings(path):
+    """NAME=VALUE lines, as make wrote them from the level's settings and the kit's."""
     settings = {}
-    text = re.sub(r"\\\n", " ", open(path).read())
-    for line in text.splitlines():
-        line = line.split("#", 1)[0].strip()
-        match = re.match(r"([A-Z_0-9]+)\s*[:?]?=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+    for number, line in enumerate(open(path), 1):
+        line = line.rstrip("\n")
+        if not line:
+            continue
+        if "=" not in line:
+            raise SystemExit("%s:%d: not a NAME=VALUE line: %s" % (path, number, line))
+        name, value = line.split("=", 1)
+        settings[name.strip()] = value.strip()
     return settings
+
+
+def setting(settings, name):
+    value = settings.get(name, "")
+    if not value:
+        raise SystemExit("setting %s is not given" % name)
+    return value
 
 
 def read_lefs(paths):
@@ -25,6 +35,7 @@ def read_lefs(paths):
     layers = {}
     name = None
     layer = None
+    pin = None
     for path in paths:
         for line in open(path):
             words = line.split()
@@ -32,16 +43,28 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"class": None, "size": None}
+                macros[name] = {"class": None, "size": None, "pins": {}}
             elif words[0] == "LAYER" and len(words) == 2 and name is None:
                 layer = words[1]
             elif words[0] == "DIRECTION" and layer and name is None:
                 layers[layer] = words[1]
             elif words[0] == "END" and len(words) > 1 and words[1] == layer:
                 layer = None
+            elif name and pin is None and words[0] == "PIN":
+                pin = words[1].rstrip(";")
+            elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif name and pin and words[0] in ("RECT", "POLYGON"):
+                # Pin shape as the box around all its rectangles and polygons
+                values = [float(v) for v in line.replace(";", " ").split()[1:]]
+                box = [min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])]
+                old = macros[name]["pins"].get(pin)
+                if old:
+                    box = [min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3])]
+                macros[name]["pins"][pin] = box
             elif name and words[0] == "CLASS" and macros[name]["class"] is None:
                 macros[name]["class"] = words[1]
-            elif name and words[0] == "SIZE":
+            elif name and pin is None and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
@@ -191,17 +214,45 @@ def trace_chains(design, scan_data_pin, partition_master):
     return chains
 
 
+def pin_box(design, macros, instance, pin):
+    """A placed instance's pin as a box in DEF units, or None when its LEF has no shape for it."""
+    component = design["components"][instance]
+    master = macros.get(component["master"])
+    if master is None or pin not in master["pins"] or component["x"] is None:
+        return None
+    units = design["units"]
+    width, height = master["size"]
+    left, bottom, right, top = master["pins"][pin]
+    corners = [(left, bottom), (right, top)]
+    orient = component["orient"]
+    placed = []
+    for x, y in corners:
+        x, y = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+                "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orient]
+        placed.append((component["x"] + round(x * units), component["y"] + round(y * units)))
+    return (min(p[0] for p in placed), min(p[1] for p in placed),
+            max(p[0] for p in placed), max(p[1] for p in placed))
+
+
+def box_gap(first, second):
+    """Shortest rectilinear distance between two boxes."""
+    dx = max(0, first[0] - second[2], second[0] - first[2])
+    dy = max(0, first[1] - second[3], second[1] - first[3])
+    return dx + dy
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["quad", "top"], required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--kit", default="flow/ihp-sg13g2.mk")
+    parser.add_argument("--settings", required=True,
+                        help="NAME=VALUE lines of the level's and the kit's settings, as make reads them")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef-list", required=True)
+    parser.add_argument("--only", choices=["read-flops"],
+                        help="hold only the read-data flops, as on a routed layout")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    kit = read_settings(args.kit)
     lef_paths = [line.strip() for line in open(args.lef_list) if line.strip()]
     macros, layers = read_lefs(lef_paths)
     design = read_def(args.def_file)
@@ -210,8 +261,13 @@ def main():
 
     blocks = macro_boxes(design, macros, "BLOCK")
     core = core_box(design, blocks)
-    die = design["die"]
     check.expect(len(blocks) == 4, "four macros placed (%d)" % len(blocks))
+
+    if args.only == "read-flops":
+        if not settings.get("READ_FLOP_REACH"):
+            raise SystemExit("the level sets no READ_FLOP_REACH")
+        check_read_flops(check, design, settings, macros, blocks)
+        return finish(check)
 
     # Routing layers
     top_layer = {"quad": "Metal5", "top": "TopMetal1"}[args.level]
@@ -223,23 +279,26 @@ def main():
     check.expect(not high_pins, "no signal pin above %s (%d)" % (top_layer, len(high_pins)))
 
     # Keep-outs
-    halo = round(float(settings.get("MACRO_PLACE_HALO", "0")) * units)
+    halo = round(float(setting(settings, "MACRO_PLACE_HALO")) * units)
     for name, box in sorted(blocks.items()):
         component = design["components"][name]
         check.expect(component["status"] in ("FIXED", "FIRM"), "%s is fixed" % name)
         if args.level == "quad":
             check.expect(component["halo"] is not None and min(component["halo"]) >= halo,
-                         "%s keeps a halo of %s um" % (name, settings.get("MACRO_PLACE_HALO")))
+                         "%s keeps a halo of %s um" % (name, settings["MACRO_PLACE_HALO"]))
         inner = (box[0] - halo + 1, box[1] - halo + 1, box[2] + halo - 1, box[3] + halo - 1)
         crossing = [r for r in design["rows"] if r[0] < inner[2] and inner[0] < r[2]
                     and r[1] < inner[3] and inner[1] < r[3]]
         check.expect(not crossing, "no row within the keep-out of %s" % name)
 
     if args.level == "quad":
-        check_quad(check, design, settings, kit, macros, layers, blocks, core)
+        check_quad(check, design, settings, macros, layers, blocks, core)
     else:
-        check_top(check, design, settings, kit, macros, layers, blocks, core)
+        check_top(check, design, settings, macros, layers, blocks, core)
+    return finish(check)
 
+
+def finish(check):
     if check.failures:
         print("%d floorplan or scan targets missed" % len(check.failures))
         return 1
@@ -247,7 +306,7 @@ def main():
     return 0
 
 
-def check_quad(check, design, settings, kit, macros, layers, blocks, core):
+def check_quad(check, design, settings, macros, layers, blocks, core):
     units = design["units"]
     die = design["die"]
 
@@ -261,41 +320,115 @@ def check_quad(check, design, settings, kit, macros, layers, blocks, core):
         area += master["size"][0] * master["size"][1]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     utilization = 100.0 * area / core_area
-    target = float(settings["CORE_UTILIZATION"])
+    target = float(setting(settings, "CORE_UTILIZATION"))
     check.expect(abs(utilization - target) <= 3.0,
                  "utilization %.1f %% within 3 points of %.0f %%" % (utilization, target))
 
-    # Macro orientation: north row R0, south row MX
-    middle = (core[1] + core[3]) / 2
-    for name, box in sorted(blocks.items()):
-        north = (box[1] + box[3]) / 2 > middle
-        wanted = ORIENT["R0"] if north else ORIENT["MX"]
-        got = design["components"][name]["orient"]
-        check.expect(got == wanted, "%s on the %s edge stands in %s (%s)"
-                     % (name, "north" if north else "south", wanted, got))
-        edge = box[3] == core[3] if north else box[1] == core[1]
-        check.expect(edge, "%s is flush with the core edge" % name)
+    arrangement = settings.get("MACRO_ARRANGEMENT") or "rows"
+    if arrangement == "rows":
+        # Macro orientation: north row R0, south row MX
+        middle = (core[1] + core[3]) / 2
+        for name, box in sorted(blocks.items()):
+            north = (box[1] + box[3]) / 2 > middle
+            wanted = ORIENT["R0"] if north else ORIENT["MX"]
+            got = design["components"][name]["orient"]
+            check.expect(got == wanted, "%s on the %s edge stands in %s (%s)"
+                         % (name, "north" if north else "south", wanted, got))
+            edge = box[3] == core[3] if north else box[1] == core[1]
+            check.expect(edge, "%s is flush with the core edge" % name)
+        band_low = max((b[3] for b in blocks.values() if b[3] < middle), default=core[1])
+        band_high = min((b[1] for b in blocks.values() if b[1] > middle), default=core[3])
+        band = "the band between the SRAMs"
+    elif arrangement == "column":
+        # One column on the west edge, north to south R0, MX, R0, MX, so that each
+        # pair's pin edges face across the pair's channel
+        column = sorted(blocks, key=lambda n: -blocks[n][3])
+        for index, name in enumerate(column):
+            box = blocks[name]
+            wanted = ORIENT["R0"] if index % 2 == 0 else ORIENT["MX"]
+            got = design["components"][name]["orient"]
+            check.expect(got == wanted, "%s, %d of the column from the north, stands in %s (%s)"
+                         % (name, index + 1, wanted, got))
+            check.expect(box[0] == core[0], "%s is flush with the west core edge" % name)
+        if column:
+            check.expect(blocks[column[0]][3] == core[3] and blocks[column[-1]][1] == core[1],
+                         "the column runs from the north core edge to the south one")
+        band_low, band_high = core[1], core[3]
+        band = "the core's height"
+    else:
+        check.expect(False, "macro arrangement rows or column (%s)" % arrangement)
+        return
 
     # Pins on the east edge, inside the band, on a horizontal layer
-    south_top = max((b[3] for b in blocks.values() if b[3] < middle), default=core[1])
-    north_bottom = min((b[1] for b in blocks.values() if b[1] > middle), default=core[3])
     signal_pins = design["pins"]
     misplaced = [n for n, p in signal_pins.items() if abs(p["x"] - die[2]) > units]
     check.expect(not misplaced, "every pin on the east edge (%d elsewhere)" % len(misplaced))
-    outside = [n for n, p in signal_pins.items() if not south_top < p["y"] < north_bottom]
-    check.expect(not outside, "every pin inside the band between the SRAMs (%d outside)" % len(outside))
+    outside = [n for n, p in signal_pins.items() if not band_low < p["y"] < band_high]
+    check.expect(not outside, "every pin inside %s (%d outside)" % (band, len(outside)))
     vertical = [n for n, p in signal_pins.items() if layers.get(p["layer"]) != "HORIZONTAL"]
     check.expect(not vertical, "every east pin on a horizontal layer (%d not)" % len(vertical))
 
-    check_scan(check, design, settings, kit, None)
+    if settings.get("READ_FLOP_REACH"):
+        check_read_flops(check, design, settings, macros, blocks)
+    check_scan(check, design, settings, None)
 
 
-def check_top(check, design, settings, kit, macros, layers, blocks, core):
+def check_read_flops(check, design, settings, macros, blocks):
+    """Each SRAM read-data pin drives one flop's D alone, within the reach."""
+    units = design["units"]
+    reach = float(setting(settings, "READ_FLOP_REACH"))
+    read_pin = setting(settings, "SRAM_READ_PIN")
+    bits = int(setting(settings, "SRAM_READ_BITS"))
+    twins = setting(settings, "SCAN_TWINS").split()
+    flops = set(twins)
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+    for name in sorted(blocks):
+        master = macros[design["components"][name]["master"]]
+        pins = [p for p in master["pins"] if re.fullmatch(re.escape(read_pin) + r"\[\d+\]", p)]
+        faults = []
+        longest = (0, None)
+        found = 0
+        for pin in sorted(pins, key=lambda p: int(p.split("[")[1].rstrip("]"))):
+            net = net_of.get((name, pin))
+            if net is None:
+                faults.append("%s drives no net" % pin)
+                continue
+            loads = [c for c in design["nets"][net] if c != (name, pin)]
+            if len(loads) != 1 or loads[0][1] != "D" or \
+                    design["components"].get(loads[0][0], {}).get("master") not in flops:
+                faults.append("%s drives %s" % (pin, " ".join("%s/%s" % c for c in loads) or "nothing"))
+                continue
+            flop_pin = pin_box(design, macros, *loads[0])
+            sram_pin = pin_box(design, macros, name, pin)
+            if flop_pin is None or sram_pin is None:
+                faults.append("%s or its flop's D has no pin shape in the LEF" % pin)
+                continue
+            found += 1
+            distance = box_gap(flop_pin, sram_pin) / units
+            if distance > longest[0]:
+                longest = (distance, pin)
+            if distance > reach:
+                faults.append("%s is %.1f um from its flop" % (pin, distance))
+        check.expect(len(pins) == bits and found == bits and not faults,
+                     "%s: %d of %d %s pins each drive one flop alone, %.1f um at most (%s), %.0f um allowed"
+                     % (name, found, bits, read_pin, longest[0], longest[1], reach))
+        for fault in faults[:4]:
+            print("        %s" % fault)
+        if len(faults) > 4:
+            print("        and %d more" % (len(faults) - 4))
+
+
+def check_top(check, design, settings, macros, layers, blocks, core):
     units = design["units"]
     die = design["die"]
     width = (die[2] - die[0]) / units
     height = (die[3] - die[1]) / units
-    check.expect(1.25 <= width / height <= 1.35, "outline %.0f x %.0f um, aspect %.2f" % (width, height, width / height))
+    aspect = float(setting(settings, "DIE_ASPECT"))
+    check.expect(abs(width / height - aspect) <= 0.05, "outline %.0f x %.0f um, aspect %.2f within 0.05 of %.2f"
+                 % (width, height, width / height, aspect))
 
     wanted = {"u_quad0": ("NW", "R0"), "u_quad1": ("NE", "MY"),
               "u_quad2": ("SW", "MX"), "u_quad3": ("SE", "R180")}
@@ -311,10 +444,12 @@ def check_top(check, design, settings, kit, macros, layers, blocks, core):
         check.expect(where == corner, "%s sits %s (%s)" % (name, corner, where))
         got = design["components"][name]["orient"]
         check.expect(got == ORIENT[orient], "%s stands in %s (%s)" % (name, orient, got))
+    channel_limit = float(setting(settings, "CHANNEL_WIDTH"))
     if len(blocks) == 4 and all(n in blocks for n in wanted):
         for west, east in (("u_quad0", "u_quad2"), ("u_quad1", "u_quad3")):
             gap = (blocks[west][1] - blocks[east][3]) / units
-            check.expect(0 < gap <= 40.0, "channel between %s and %s is %.1f um, 40 um at most" % (west, east, gap))
+            check.expect(0 < gap <= channel_limit, "channel between %s and %s is %.1f um, %.0f um at most"
+                         % (west, east, gap, channel_limit))
         channel_low = max(blocks["u_quad2"][3], blocks["u_quad3"][3])
         channel_high = min(blocks["u_quad0"][1], blocks["u_quad1"][1])
         soft = [b for b in design["blockages"] if b[0] and b[2] >= channel_low - 1 and b[4] <= channel_high + 1]
@@ -335,20 +470,20 @@ def check_top(check, design, settings, kit, macros, layers, blocks, core):
             away = [n for n in names if not channel_low <= design["pins"][n]["y"] <= channel_high]
             check.expect(not away, "%s stream pins at the channel mouth (%d away)" % (side, len(away)))
 
-    check_scan(check, design, settings, kit, "edu_quad")
+    check_scan(check, design, settings, "edu_quad")
 
 
-def check_scan(check, design, settings, kit, partition_master):
-    twins = kit["SCAN_TWINS"].split()
+def check_scan(check, design, settings, partition_master):
+    twins = setting(settings, "SCAN_TWINS").split()
     plain = set(twins[0::2])
     scan = set(twins[1::2])
     components = design["components"]
     unscanned = [n for n, c in components.items() if c["master"] in plain]
     check.expect(not unscanned, "every flop is a scan flop (%d are not)" % len(unscanned))
 
-    counts = settings["SCAN_CHAINS"].split()[1::2]
+    counts = setting(settings, "SCAN_CHAINS").split()[1::2]
     expected = sum(int(c) for c in counts)
-    chains = trace_chains(design, kit["SCAN_DATA_PIN"], partition_master)
+    chains = trace_chains(design, setting(settings, "SCAN_DATA_PIN"), partition_master)
     complete = [c for c in chains if c[2] == "port" and c[1]]
     check.expect(len(complete) == expected and len(chains) == expected,
                  "%d scan chains from scan_in to scan_out (%d complete of %d)" % (expected, len(complete), len(chains)))

@@ -5,7 +5,9 @@
 .PHONY: checks checks-bad checks-placed-data flat-timing flat-timing-bad view-compare view-compare-bad \
 	clock-insertion clock-insertion-bad scan-shift scan-shift-edu_quad scan-shift-edu_top scan-shift-bad \
 	x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad \
-	eco-checks eco-checks-bad scan-shift-eco-bad bench-four-state bench-four-state-bad
+	eco-checks eco-checks-bad scan-shift-eco-bad bench-four-state bench-four-state-bad \
+	compact-checks compact-checks-bad partition-leaf-skew partition-outline partition-outline-bad \
+	partition-read-flops partition-read-flops-bad
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts/checks
@@ -15,24 +17,38 @@ CHECK_TIMEOUT ?= timeout 1800
 # with placement estimates for parasitics and no clock tree)
 CHECK_DATA ?= final
 
-# Top level: the release top, or the top after ECO 1, which differ only in the paths of their
-# layout, sign-off run and chain report. The partition is the same under both.
+# Top level: the release top, the top after ECO 1, or the top of the compact derivative
+# (release 2.0), which differ in the paths of their layout, sign-off run and chain report.
+# The release partition is the same under the first two, and the compact top places the
+# compact partition, with its own layout and sign-off run.
 CHECK_LEVEL ?= edu_top
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_LEVEL)
 ifeq ($(CHECK_LEVEL),edu_top)
 CHECK_TOP_FINAL ?= $(BUILD)/top/final
 CHECK_TOP_CHAINS ?= $(BUILD)/top/3_place/scan_chains.rpt
 CHECK_LEVEL_DIR := $(CHECKS_DIR)
+CHECK_TOP_LAYOUT := top
+CHECK_PARTITION_LAYOUT := quad
 else ifeq ($(CHECK_LEVEL),edu_top_eco1)
 CHECK_TOP_FINAL ?= $(BUILD)/eco1/final
 CHECK_TOP_CHAINS ?= $(CHECK_TOP_FINAL)/scan_chains.rpt
 CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
+CHECK_TOP_LAYOUT := top
+CHECK_PARTITION_LAYOUT := quad
 ifneq ($(CHECK_DATA),final)
 $(error the ECO is made on the routed top, so $(CHECK_LEVEL) has final data only)
 endif
+else ifeq ($(CHECK_LEVEL),edu_top_compact)
+CHECK_TOP_FINAL ?= $(BUILD)/top_compact/final
+CHECK_TOP_CHAINS ?= $(BUILD)/top_compact/3_place/scan_chains.rpt
+CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
+CHECK_TOP_LAYOUT := top_compact
+CHECK_PARTITION_LAYOUT := quad_compact
 else
-$(error CHECK_LEVEL is edu_top or edu_top_eco1, not '$(CHECK_LEVEL)')
+$(error CHECK_LEVEL is edu_top, edu_top_eco1 or edu_top_compact, not '$(CHECK_LEVEL)')
 endif
+CHECK_PARTITION_SIGNOFF ?= $(BUILD)/signoff/$(if $(filter quad,$(CHECK_PARTITION_LAYOUT)),edu_quad,edu_$(CHECK_PARTITION_LAYOUT))
+CHECK_PARTITION_DIR := $(BUILD)/$(CHECK_PARTITION_LAYOUT)
 CHECK_RUN_DIR := $(CHECK_LEVEL_DIR)/$(CHECK_DATA)
 
 # Kit views by corner
@@ -59,18 +75,18 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 CHECK_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 ifeq ($(CHECK_DATA),final)
-CHECK_QUAD_NETLIST ?= $(BUILD)/signoff/edu_quad/layout/final.v
+CHECK_QUAD_NETLIST ?= $(CHECK_PARTITION_SIGNOFF)/layout/final.v
 CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/layout/final.v
-CHECK_QUAD_SPEF ?= $(BUILD)/signoff/edu_quad/parasitics/CORNER.spef
+CHECK_QUAD_SPEF ?= $(CHECK_PARTITION_SIGNOFF)/parasitics/CORNER.spef
 CHECK_TOP_SPEF ?= $(CHECK_SIGNOFF)/parasitics/CORNER.spef
-SIM_QUAD_NETLIST ?= $(BUILD)/quad/final/edu_quad.v
+SIM_QUAD_NETLIST ?= $(CHECK_PARTITION_DIR)/final/edu_quad.v
 SIM_TOP_NETLIST ?= $(CHECK_TOP_FINAL)/edu_top.v
 CHECK_CLOCKS ?= propagated
 else ifeq ($(CHECK_DATA),placed)
-CHECK_QUAD_NETLIST ?= $(CHECKS_DIR)/placed/edu_quad.v
-CHECK_TOP_NETLIST ?= $(CHECKS_DIR)/placed/edu_top.v
-CHECK_QUAD_SPEF ?= $(CHECKS_DIR)/placed/edu_quad.spef
-CHECK_TOP_SPEF ?= $(CHECKS_DIR)/placed/edu_top.spef
+CHECK_QUAD_NETLIST ?= $(CHECKS_DIR)/placed/edu_$(CHECK_PARTITION_LAYOUT).v
+CHECK_TOP_NETLIST ?= $(CHECKS_DIR)/placed/edu_$(CHECK_TOP_LAYOUT).v
+CHECK_QUAD_SPEF ?= $(CHECKS_DIR)/placed/edu_$(CHECK_PARTITION_LAYOUT).spef
+CHECK_TOP_SPEF ?= $(CHECKS_DIR)/placed/edu_$(CHECK_TOP_LAYOUT).spef
 SIM_QUAD_NETLIST ?= $(CHECK_QUAD_NETLIST)
 SIM_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 # Nothing is balanced before the tree, so slack is read with ideal clocks
@@ -81,9 +97,9 @@ endif
 check_spef = $(subst CORNER,$(2),$(1))
 
 # Report sections that a level must hold
-IR_QUAD_REPORT ?= $(BUILD)/signoff/edu_quad/report.json
+IR_QUAD_REPORT ?= $(CHECK_PARTITION_SIGNOFF)/report.json
 IR_TOP_REPORT ?= $(CHECK_SIGNOFF)/report.json
-SCAN_REPORT_edu_quad ?= $(BUILD)/quad/3_place/scan_chains.rpt
+SCAN_REPORT_edu_quad ?= $(CHECK_PARTITION_DIR)/3_place/scan_chains.rpt
 SCAN_REPORT_edu_top ?= $(CHECK_TOP_CHAINS)
 
 # Inputs that other rules make are followed through stamps of their content, so that a
@@ -100,16 +116,21 @@ endef
 CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST) \
 	$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
 	$(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner))) \
-	$(foreach level,quad top,$(BUILD)/$(level)/3_place/3_place.def $(BUILD)/$(level)/3_place/lefs.txt) \
-	$(BUILD)/quad/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF) \
+	$(foreach level,$(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT),$(BUILD)/$(level)/3_place/3_place.def \
+		$(BUILD)/$(level)/3_place/lefs.txt) \
+	$(CHECK_PARTITION_DIR)/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF) $(PARTITION_FINAL_DEF) \
 	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner))))))
 
 # Every script runs even when an earlier one fails, and the failures are named at the end.
 # The ECO leaves the partition as it was, so its own checks are not repeated there, and the
-# patched testbench also runs on the patched sources in four states.
+# patched testbench also runs on the patched sources in four states. The compact derivative
+# has the ECO's sources, whose testbench that run already covers, and a partition of its own,
+# whose outline and read-data flops are held here as well.
 CHECK_TARGETS_edu_top := flat-timing view-compare clock-insertion quad-leaf-skew scan-shift x-check ir-sum top-outline
 CHECK_TARGETS_edu_top_eco1 := flat-timing view-compare clock-insertion scan-shift-edu_top x-check bench-four-state \
 	ir-sum top-outline
+CHECK_TARGETS_edu_top_compact := flat-timing view-compare clock-insertion partition-leaf-skew scan-shift x-check \
+	ir-sum partition-outline partition-read-flops top-outline
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_LEVEL))
 CHECK_PASSED := every own sign-off script passed$(if $(filter-out edu_top,$(CHECK_LEVEL)), on $(CHECK_LEVEL))
 
@@ -130,8 +151,11 @@ checks-bad:
 
 # The same scripts on the top after ECO 1. The broken inputs already shown failing on the release
 # top are not repeated there, only those that differ: the chain report and the patched testbench.
+# On the compact derivative they are the partition's outline at the release's utilization and
+# its read-data flops on the routed layout.
 CHECK_BAD_TARGETS_edu_top := $(addsuffix -bad,$(CHECK_TARGETS_edu_top))
 CHECK_BAD_TARGETS_edu_top_eco1 := scan-shift-eco-bad bench-four-state-bad
+CHECK_BAD_TARGETS_edu_top_compact := partition-outline-bad partition-read-flops-bad
 CHECK_BAD_TARGETS := $(CHECK_BAD_TARGETS_$(CHECK_LEVEL))
 
 eco-checks:
@@ -140,16 +164,24 @@ eco-checks:
 eco-checks-bad:
 	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_eco1
 
+compact-checks:
+	@$(MAKE) --no-print-directory checks CHECK_LEVEL=edu_top_compact
+
+compact-checks-bad:
+	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_compact
+
 # Placed levels as netlists and placement estimates
-checks-placed-data: $(CHECKS_DIR)/placed/edu_quad.v $(CHECKS_DIR)/placed/edu_top.v
+checks-placed-data: $(CHECKS_DIR)/placed/edu_$(CHECK_PARTITION_LAYOUT).v $(CHECKS_DIR)/placed/edu_$(CHECK_TOP_LAYOUT).v
 
 CHECK_EXPORT_LIBS_quad := $(CHECK_LIBS_$(CHECK_SLOW))
 CHECK_EXPORT_LIBS_top := $(CHECK_LIBS_$(CHECK_SLOW)) $(BUILD)/quad/views/edu_quad_slow.lib
+CHECK_EXPORT_LIBS_quad_compact := $(CHECK_LIBS_$(CHECK_SLOW))
+CHECK_EXPORT_LIBS_top_compact := $(CHECK_LIBS_$(CHECK_SLOW)) $(BUILD)/quad_compact/views/edu_quad_slow.lib
 
 define export_rule
 $(CHECKS_DIR)/placed/edu_$(1).v $(CHECKS_DIR)/placed/edu_$(1).spef &: $(CHECK_SCRIPTS)/export_placed.tcl \
 		$(call check_inputs,$(BUILD)/$(1)/3_place/3_place.def $(BUILD)/$(1)/3_place/lefs.txt \
-		$(if $(filter top,$(1)),$(BUILD)/quad/views/edu_quad_slow.lib))
+		$(filter $(BUILD)/%,$(CHECK_EXPORT_LIBS_$(1))))
 	mkdir -p $(CHECKS_DIR)/placed
 	CHECK_LEFS="$$$$(cat $(BUILD)/$(1)/3_place/lefs.txt)" CHECK_LIBS="$(CHECK_EXPORT_LIBS_$(1))" \
 	CHECK_DEF=$(BUILD)/$(1)/3_place/3_place.def CHECK_RC=$(CHECK_RC) \
@@ -157,7 +189,7 @@ $(CHECKS_DIR)/placed/edu_$(1).v $(CHECKS_DIR)/placed/edu_$(1).spef &: $(CHECK_SC
 	$(CHECK_TIMEOUT) $(CHECK_EXPORT) $(CHECK_SCRIPTS)/export_placed.tcl > $(CHECKS_DIR)/placed/edu_$(1).log 2>&1 \
 		|| { tail -n 20 $(CHECKS_DIR)/placed/edu_$(1).log; echo "placed edu_$(1) was not exported"; exit 1; }
 endef
-$(foreach level,quad top,$(eval $(call export_rule,$(level))))
+$(foreach level,$(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT),$(eval $(call export_rule,$(level))))
 
 # Flat timing
 # One session for each mode, corner and clock kind, in its own folder
@@ -215,7 +247,7 @@ flat-timing-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) 
 # Partition views against flat timing
 # Each corner is timed twice in the functional mode, flat and on the partition's view of that
 # corner.
-VIEW_DIR ?= $(BUILD)/quad/views
+VIEW_DIR ?= $(CHECK_PARTITION_DIR)/views
 # A view may read better than flat by about the 5% derate on its longest arc (2.35 ns at the
 # slow corner), which covers what the layout's extraction and sign-off's still differ by.
 VIEW_TOLERANCE := 0.1
@@ -456,14 +488,14 @@ ir-sum-bad:
 	@echo "ir sum rejected a missing rail, a drop over its share and a missing report"
 
 # Top outline and channels, held by the floorplan check of the layout
-TOP_OUTLINE_DEF ?= $(if $(filter final,$(CHECK_DATA)),$(CHECK_TOP_FINAL)/edu_top.def,$(BUILD)/top/3_place/3_place.def)
-OUTLINE_CHECK = $(PYTHON) scripts/check_floorplan.py --level top --settings flow/top/settings.mk \
-	--lef-list $(BUILD)/top/3_place/lefs.txt
+TOP_OUTLINE_DEF ?= $(if $(filter final,$(CHECK_DATA)),$(CHECK_TOP_FINAL)/edu_top.def,$(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/3_place.def)
+OUTLINE_DIR := $(CHECK_LEVEL_DIR)/outline
+outline_check = $(call floorplan_check,$(CHECK_TOP_LAYOUT),top,$(1),,,$(OUTLINE_DIR))
 OUTLINE_LINES := outline .* aspect|channel between
 
 top-outline: $(call check_inputs,$(TOP_OUTLINE_DEF))
 	mkdir -p $(CHECK_LEVEL_DIR)
-	@$(OUTLINE_CHECK) --def $(TOP_OUTLINE_DEF) > $(CHECK_LEVEL_DIR)/top_outline.txt; \
+	@$(call outline_check,$(TOP_OUTLINE_DEF)) > $(CHECK_LEVEL_DIR)/top_outline.txt; \
 	status=$$?; grep -E '$(OUTLINE_LINES)' $(CHECK_LEVEL_DIR)/top_outline.txt; \
 	if [ $$(grep -cE '^ok +($(OUTLINE_LINES))' $(CHECK_LEVEL_DIR)/top_outline.txt) -ne 3 ]; then \
 		echo "top outline or channels missed"; exit 1; fi; \
@@ -477,11 +509,46 @@ top-outline-bad: $(call check_inputs,$(TOP_OUTLINE_DEF))
 	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_OUTLINE_DEF) --raise u_quad0 u_quad1 --by 30 \
 		--output $(OUTLINE_BAD)/channel.def
 	for broken in wide channel; do \
-		if $(OUTLINE_CHECK) --def $(OUTLINE_BAD)/$$broken.def > $(OUTLINE_BAD)/$$broken.txt; then \
+		if $(call outline_check,$(OUTLINE_BAD)/$$broken.def) > $(OUTLINE_BAD)/$$broken.txt; then \
 			echo "floorplan check passed the $$broken outline"; exit 1; fi; \
 	done
 	grep -E '^FAIL +outline .* aspect' $(OUTLINE_BAD)/wide.txt
 	grep -E '^FAIL +channel between' $(OUTLINE_BAD)/channel.txt
 	@echo "floorplan check rejected the stretched die and the wide channel"
+
+# Partition outline and scan targets at its first placement, and its read-data flops on the
+# final layout where its settings place them
+PARTITION_PLACED_DEF := $(CHECK_PARTITION_DIR)/3_place/3_place.def
+PARTITION_FINAL_DEF := $(CHECK_PARTITION_DIR)/final/edu_quad.def
+PARTITION_CHECK_DIR := $(CHECK_LEVEL_DIR)/partition
+partition_check = $(call floorplan_check,$(CHECK_PARTITION_LAYOUT),quad,$(1),,$(2),$(PARTITION_CHECK_DIR))
+
+partition-outline: $(call check_inputs,$(PARTITION_PLACED_DEF) $(CHECK_PARTITION_DIR)/3_place/lefs.txt)
+	@echo "outline and scan targets of $(CHECK_PARTITION_LAYOUT) at its first placement"
+	@mkdir -p $(PARTITION_CHECK_DIR)
+	@$(call judge,( $(call partition_check,$(PARTITION_PLACED_DEF)) ),$(PARTITION_CHECK_DIR)/outline.txt)
+
+partition-read-flops: $(call check_inputs,$(PARTITION_FINAL_DEF) $(CHECK_PARTITION_DIR)/3_place/lefs.txt)
+	@echo "read-data flops of $(CHECK_PARTITION_LAYOUT) on its final layout"
+	@mkdir -p $(PARTITION_CHECK_DIR)
+	@$(call judge,( $(call partition_check,$(PARTITION_FINAL_DEF),--only read-flops) ),$(PARTITION_CHECK_DIR)/read_flops.txt)
+
+# The compact partition must fail at the release's 53% (design review, row D1), and on the
+# final layout with a read-data flop 100 um from its pin or a buffer on a read net
+PARTITION_BAD := $(CHECK_LEVEL_DIR)/bad/partition
+partition-outline-bad: $(call check_inputs,$(PARTITION_PLACED_DEF) $(CHECK_PARTITION_DIR)/3_place/lefs.txt)
+	@test "$(CHECK_PARTITION_LAYOUT)" = quad_compact || { echo "partition-outline-bad needs the compact partition"; exit 1; }
+	rm -rf $(PARTITION_BAD)/outline
+	$(call utilization_53_bad,$(PARTITION_PLACED_DEF),$(PARTITION_BAD)/outline)
+	@echo "floorplan check rejected the compact partition held to 53 %"
+
+partition-read-flops-bad: $(call check_inputs,$(PARTITION_FINAL_DEF) $(CHECK_PARTITION_DIR)/3_place/lefs.txt)
+	rm -rf $(PARTITION_BAD)/read_flops
+	$(call read_flops_bad,$(PARTITION_FINAL_DEF),$(PARTITION_BAD)/read_flops,$(CHECK_PARTITION_LAYOUT),--only read-flops)
+	@echo "floorplan check rejected the far read-data flop and the read net with a second load on the final layout"
+
+# Read-path leaf skew of the partition, from its final layout, without a layout run
+partition-leaf-skew: $(call check_inputs,$(PARTITION_FINAL_DEF) $(LEAF_SKEW_SPEF))
+	$(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew,$(PARTITION_FINAL_DEF),$(LEAF_SKEW_SPEF))
 
 $(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))

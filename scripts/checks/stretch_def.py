@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed DEF with the die stretched or some blocks raised, for the outline check's bad-input run."""
+"""Write a copy of a placed DEF with the die stretched, some instances raised or a net given one more load,
+for the outline check's bad-input runs."""
 
 import argparse
 import re
@@ -13,6 +14,8 @@ def main():
     parser.add_argument("--aspect", type=float, help="new width over height, the height kept")
     parser.add_argument("--raise", dest="raised", nargs="+", default=[], help="instances moved north")
     parser.add_argument("--by", type=float, default=0.0, help="um")
+    parser.add_argument("--add-load", nargs=2, metavar=("INSTANCE", "PIN"), help="pin added to a net")
+    parser.add_argument("--beside", nargs=2, metavar=("INSTANCE", "PIN"), help="a pin of the net that gains the load")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -36,6 +39,18 @@ def main():
             return 1
         moved = int(match.group(3)) + round(args.by * units)
         text = text[:match.start(3)] + str(moved) + text[match.end(3):]
+
+    if args.add_load:
+        if not args.beside:
+            print("--add-load needs --beside")
+            return 1
+        connection = "( %s %s )" % tuple(args.beside)
+        position = text.find(connection, text.find("\nNETS "))
+        if position < 0:
+            print(f"{args.def_file}: no net holds {' '.join(args.beside)}")
+            return 1
+        position += len(connection)
+        text = text[:position] + " ( %s %s )" % tuple(args.add_load) + text[position:]
 
     open(args.output, "w").write(text)
     return 0
