@@ -1267,6 +1267,217 @@ that starts from the release's final top, and goals of its own: no cell
 moved, at most 50 logic cells added and at most 250 nets rerouted. The
 sky130 reference synthesis of the patched RTL is ``edu_top_sky130_eco1``.
 
+Compact derivative (release 2.0)
+================================
+
+Release 2.0 puts the block on a smaller outline for a readout die that has
+less room for it. It is built from the sources of release 1.1, which are the
+RTL with the ECO 1 patches applied to a copy, as the ECO level already
+builds them. Function, ports, registers, clocks, modes, port budgets, the
+insertion and skew limits, the IR-drop split and every other target are
+those of release 1.1. The one deliberate departure from the requirements is
+the partitions' utilization at the start of placement, 65% instead of 53%,
+and with it the partition's outline, its SRAM placement and the top's
+floorplan. Release 1.x keeps 53%, and ``make signoff`` still rebuilds it
+with its layouts unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Built from
+     - Die-area goal
+   * - ``edu_quad_compact``
+     - ``edu_quad``
+     - patched sources, the partition's outline below
+     - 1,440,000 um2
+   * - ``edu_top_compact``
+     - ``edu_top``
+     - patched sources, four placed ``edu_quad_compact`` partitions
+     - 7,100,000 um2
+
+The die-area goals are sign-off goals of the two levels. Utilization is not
+a locked figure, because the sign-off command counts the bounding box, so
+the project's outline check holds each level to its own utilization target,
+53% for the released levels and 65% for the compact ones (design review,
+row D1). The synthesized partition is the same netlist as release 1.1's, so
+every difference below comes from the floorplan.
+
+Partition outline
+-----------------
+
+The floorplan script derives the outline from the netlist and the SRAM LEF,
+as for release 1.x. Flops count at the area of their scan twins, which gives
+315,462 um2 of cells, and the four SRAMs take 602,601 um2. At 65% the core
+must hold
+
+  (315,462 + 602,601) / 0.65 = 1,412,405 um2.
+
+The top's aspect ratio asks for a partition about 1,250 um wide, and two
+SRAMs side by side with their channel need 1,401 um. The four SRAMs
+therefore stand in one column on the west edge, away from the pins. Bank 0
+stands in R0 with its pin edge facing down, over bank 1 in MX with its pin
+edge facing up, so the two share one channel. Banks 2 and 3 do the same
+below them, and banks 1 and 2 stand back to back one 15 um halo apart.
+
+The partition's shape is chosen for the top. The top's die is two
+partitions and the channel high and two partitions and the spine wide,
+each with margins of 2.40 um in x and 3.78 um in y. The spine is sized for
+the top's own cells at 43% utilization, 487,293 um2 with scan twins in the
+patched top's netlist. For a core height h the script computes
+
+  die height = 2 (h + 7.56) + 37.80 + 7.56
+
+  spine = 487,293 / 0.43 / (2 (h + 7.56) + 37.80)
+
+  die width = 2 (1,412,405 / h + 4.80) + spine + 4.80
+
+and searches for the h at which the die comes to 1.30:1. That is
+h = 1,127.63 um, with a core width of 1,252.54 um and a spine of 490.97 um.
+The height is then rounded up to 299 rows of 3.78 um, 1,130.22 um, and the
+width that keeps the core area is rounded up to sites, 1,249.92 um. The
+partition die is 1,254.72 x 1,137.78 um, 0.9% under its goal and 18.6%
+smaller than release 1.1's.
+
+.. include:: compact_tables.rst
+   :start-after: .. begin partition outline
+   :end-before: .. end partition outline
+
+The SRAMs take 4 x 219.77 = 879.08 um of the core's height. Less the halo
+between banks 1 and 2, 236.14 um is left for the two bank channels. The
+lower one is rounded down to rows, 117.18 um, and the upper one takes the
+rest, 118.96 um. Inside the halos each channel holds 22 rows across the
+whole core width. These rows take both banks' read-data flops and most of
+their read-modify-write logic.
+
+.. include:: compact_tables.rst
+   :start-after: .. begin sram places
+   :end-before: .. end sram places
+
+The timing-driven placer would leave a read-data flop anywhere along the
+685 um of its channel. After global placement each of the 128 flops is
+moved to the row beside the halo, under its own ``A_DOUT`` pin, and
+legalized there. The placement stage stops if any flop then stands more
+than 50 um from its pin, the reach that the read path and the pin's 64 fF
+load limit allow (section Clock tree).
+
+East of the column's halo, the logic band is 549.43 um wide and runs the
+core's full height. In the placed partition the event input sits beside its
+pins, the scorer fills the middle of the band, the configuration tables sit
+in its north-east corner and the drain reader runs along the column's halo
+between the two channels.
+
+The 312 pins keep their groups, layer, pitch and gaps, so they take the
+same 446.76 um of the east edge. In release 1.1 they started 10 um above
+the foot of the band between the SRAM rows. The compact partition has no
+such band, and the pins are centred on the core's height instead. Their
+centre, 568.89 um above the die's south edge, lies within 0.5 um of midway
+between the two bank channels, so the wires from the pins to either channel
+are about equally long.
+
+.. include:: compact_tables.rst
+   :start-after: .. begin partition pins
+   :end-before: .. end partition pins
+
+Top outline
+-----------
+
+The 2 x 2 arrangement, the orientations, the spine's contents, the use of
+the channels, the pin sides and the clock and power structure are those of
+release 1.x, on the smaller die. The channel is again 40 um rounded down to
+rows, 37.80 um, so the core is 2 x 1,137.78 + 37.80 = 2,313.36 um tall and
+the die 2,320.92 um. The spine takes the larger of two widths, rounded up to
+sites:
+
+* the width that brings the die to 1.30:1,
+  1.30 x 2,320.92 - 2 x 1,254.72 - 4.80 = 502.96 um,
+* the width that the top's own cells need at 43%,
+  487,293 / 0.43 / 2,313.36 = 489.87 um.
+
+The spine is 503.04 um and the die 3,017.28 x 2,320.92 um, 1.4% under its
+goal and 16.5% smaller than release 1.1's.
+
+.. include:: compact_tables.rst
+   :start-after: .. begin top outline
+   :end-before: .. end top outline
+
+The architecture's first estimate held the spine at release 1.1's 486 um
+and came to a core of about 1,254 x 1,127 um and a die of about 3,008 x
+2,314 um. The built spine is 503 um, for two reasons. The script sizes the
+spine for the top's cells at 43% instead of holding it at 486 um, and the
+patched top's 487,293 um2 need 490.97 um at the solved height. The core is
+then rounded up to whole rows, 2.59 um above the solved height, and loses
+2.62 um of width to keep its area. Each micrometre of partition height adds
+2.6 um of die width at 1.30:1 and takes about 1.1 um off each partition's
+width, and the spine takes up both, 12 um in all. The spine is therefore at
+41.9% at the floorplan, not 43% (design review, row D3), and the die is
+9 um wider and 7 um taller than the estimate. Both goals still hold.
+
+.. include:: compact_tables.rst
+   :start-after: .. begin top places
+   :end-before: .. end top places
+
+The channels are 37.80 um as in release 1.x, but shorter, since a partition
+is 151 um narrower. At the horizontal pitch of 0.42 um each channel has 90
+tracks on Metal3 and 90 on Metal5, and the 130 event nets take 72% of them.
+The design review's 157 tracks (row D4) counted the plan's pitch of
+0.48 um. The router's capacity in the channels is not derated, and no
+adjusted region covers them. Two routing settings differ from release 1.1.
+The spine's adjusted regions end on the 7.2 um gcell grid a gcell short of
+the channels, because the channel edges fell inside gcells that the regions
+had cut to two horizontal tracks, and global routing overflowed there by 9
+tracks. The upright layers take one region over the spine's whole height,
+because the regions' edges by the channels left rows of gcells with 3 or 4
+vertical tracks where the streams turn into the event ingress. The route
+stage stops on any overflow, as in release 1.x.
+
+.. include:: compact_tables.rst
+   :start-after: .. begin top pins
+   :end-before: .. end top pins
+
+The top's hold repair after global routing leaves out the clock tree's
+lag. The compact tree read 0.17 ns late there, and a margin that followed
+the lag padded every register for the sake of the outputs, with 5,097 hold
+cells, many of them at the west channel's mouth. Without it the repair adds
+166, and the drain outputs are brought to their own margin on extracted
+wires, as in release 1.1 (design review, row C3).
+
+Checks of the derivative
+------------------------
+
+The outline check holds both compact levels to 65% at the first placement,
+1.30:1 and channels of 40 um or less, with the same counting as for
+release 1.x. The project's own scripts for insertion (5.1 ns or less to
+every flop and SRAM clock pin, 0.7 ns of skew), SRAM leaf skew, flat timing
+and views against flat timing, the summed IR drop (3% per rail, 1.8% in the
+partition and 1.2% in the top), scan shift through every chain and the
+four-state run are repeated on the compact top, each from that level's own
+layout. Hand-off views of release 2.0 are built as for release 1.1, and
+release 1.1's views still build.
+
+.. include:: compact_tables.rst
+   :start-after: .. begin layout figures
+   :end-before: .. end layout figures
+
+.. list-table:: Runs of the derivative
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - layout of both compact levels to their final DEF, commit 17bbebb
+     - no global-route overflow and no router violation at either level,
+       and partition setup +0.696 ns and hold +0.122 ns in the flow's own
+       timing
+   * - sign-off of ``edu_quad_compact`` on that partition (final DEF
+       303c5029dbb6)
+     - SIGNOFF PASS, 29 checks, with a die of 1,427,595 um2 against the
+       goal of 1,440,000 um2, setup +0.632 ns and hold +0.089 ns
+   * - sign-off of ``edu_top_compact``, and the own scripts on the compact
+       top
+     - to be filled from the clean run
+
+
 What has been run
 =================
 
