@@ -9,7 +9,9 @@ S1 to S5 from the second review of the fixed plan. Row T1 is a fault that the
 testbench found in the built RTL after it was frozen, and rows C1 to C3 are
 faults of the layout and its views found while closing both levels. Rows E1
 to E5 come from the review of the ECO 1 request (the ``STATUS`` error flag,
-made on the routed release-1.0 top). A high fault gives wrong
+made on the routed release-1.0 top), and rows D1 to D4 from the review of
+the compact derivative (release 2.0, partitions at 65% utilization at the
+start of placement). A high fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
 
@@ -334,3 +336,65 @@ routed runs and the sign-off command's checks of them.
        synthesis, early, size and gate-level steps of the sky130 ECO level.
      - ``make ci``
      - 22 of 22 steps pass on a fresh clone in 10 min 18 s
+   * - D1
+     - The derivative's plan kept every target of the requirements, and
+       the requirements start the partitions at 53%. At 53% the partition
+       core is about 1,732,000 um2, 20% above the die-area goal of
+       1,440,000 um2, and the outline check in CI held the placed partition
+       to 53%.
+     - high
+     - 65% at the start of placement is named as the derivative's one
+       deliberate departure. The outline check takes each level's own
+       target, 53% for the released levels and 65% for the compact ones.
+     - the outline check in CI on the compact partition's placement
+       (``make ci-layout-compact``) and in ``make signoff`` on both compact
+       levels, and the outline check's 53% demo, which must fail on the
+       compact partition held to 53%
+     - the compact partition is at 65.0% at the floorplan and 66.5% after
+       placement (*Twinberry-EDU specification*, section Compact derivative).
+       The check's runs and its failing demo are to be filled from the
+       clean run
+   * - D2
+     - The size reduction was quoted without margins by axis, so the
+       partition die could not be checked against its goal. Against the
+       plan's first estimate of the release die (3,170 x 2,440 um) the die
+       shrank only 10%.
+     - low
+     - The plan gives the release's built die (3,302.40 x 2,540.16 um),
+       the margins by axis (4.80 um in x and 7.56 um in y) and the room
+       that each goal leaves.
+     - the sign-off goals of ``edu_quad_compact`` and ``edu_top_compact``
+       (die area at most 1,440,000 and 7,100,000 um2)
+     - ``edu_quad_compact`` passes its goal with a die of 1,254.72 x
+       1,137.78 um, 1,427,595 um2 (SIGNOFF PASS). The compact top's layout
+       is 3,017.28 x 2,320.92 um, 7,002,865 um2, and its goal check is to be
+       filled from the clean run
+   * - D3
+     - The spine's 43% utilization did not follow from the plan's instance
+       estimates, which give about 20% at 18.5 um2 an instance.
+     - low
+     - The spine is sized from the release top's cells with scan twins
+       (486,286 um2) at 43%, and the partition's outline is solved with
+       that spine.
+     - the compact top's floorplan report (own cells, and the spine's width
+       for the aspect and for the cells)
+     - the patched top has 487,293 um2 of own cells. The spine is
+       503.04 um, wider than the 489.87 um that 43% needs, because the
+       partition's core is rounded up to whole rows, so it is at 41.9%
+       (39.5% in release 1.1)
+   * - D4
+     - The event channel's track count was that of a 40 um channel. At
+       37.80 um it has about 157 tracks, and the 130 event nets take 83%.
+     - low
+     - The plan restates the count. The router's capacity in the channels
+       is not derated, no adjusted region covers them, and global routing
+       is checked there first.
+     - the compact top's route stage, which stops on any global-route
+       overflow after global routing, after repair and after antenna
+       repair
+     - overflow 0 at all three, and no detailed-router violation. At the
+       built pitch of 0.42 um the channel has 90 tracks on each of Metal3
+       and Metal5, so the event nets take 72% (the 157 tracks counted the
+       plan's 0.48 um pitch). The tightest global-routing area lies across
+       the channel's upper edge at the west mouth, at 119% of what detailed
+       routing can fill
