@@ -365,10 +365,9 @@ routed runs and the sign-off command's checks of them.
        that each goal leaves.
      - the sign-off goals of ``edu_quad_compact`` and ``edu_top_compact``
        (die area at most 1,440,000 and 7,100,000 um2)
-     - ``edu_quad_compact`` passes its goal with a die of 1,254.72 x
-       1,137.78 um, 1,427,595 um2 (SIGNOFF PASS). The compact top's layout
-       is 3,017.28 x 2,320.92 um, 7,002,865 um2, and its goal check is to be
-       filled from the clean run
+     - both pass. ``edu_quad_compact`` has a die of 1,254.72 x 1,137.78 um,
+       1,427,595 um2, and ``edu_top_compact`` one of 3,017.28 x 2,320.92 um,
+       7,002,865 um2 (SIGNOFF PASS at both levels)
    * - D3
      - The spine's 43% utilization did not follow from the plan's instance
        estimates, which give about 20% at 18.5 um2 an instance.

@@ -1473,8 +1473,11 @@ release 1.1's views still build.
        303c5029dbb6)
      - SIGNOFF PASS, 29 checks, with a die of 1,427,595 um2 against the
        goal of 1,440,000 um2, setup +0.632 ns and hold +0.089 ns
-   * - sign-off of ``edu_top_compact``, and the own scripts on the compact
-       top
+   * - sign-off of ``edu_top_compact`` (final DEF a6f5caeae288)
+     - SIGNOFF PASS, 30 checks, with a die of 7,002,865 um2 against the
+       goal of 7,100,000 um2, setup +0.241 ns and hold +0.095 ns
+   * - the project's own scripts on the compact top, and the outline check
+       on both compact levels
      - to be filled from the clean run
 
 
