@@ -346,13 +346,12 @@ routed runs and the sign-off command's checks of them.
      - 65% at the start of placement is named as the derivative's one
        deliberate departure. The outline check takes each level's own
        target, 53% for the released levels and 65% for the compact ones.
-     - the outline check in CI on the compact partition's placement
-       (``make ci-layout-compact``) and in ``make signoff`` on both compact
-       levels, and the outline check's 53% demo, which must fail on the
-       compact partition held to 53%
-     - the compact partition is at 65.0% at the floorplan and 66.5% after
-       placement (*Twinberry-EDU specification*, section Compact derivative).
-       The check's runs and its failing demo are to be filled from the
+     - the outline check in CI on the compact partition's placement and
+       its failing case held to 53% (``make ci-layout-compact``), and the
+       outline check in ``make compact-checks`` on both compact levels
+     - ``make ci-layout-compact`` passes at 66.5% after placement (65.0%
+       at the floorplan) and rejects the same placement held to 53%. The
+       check on both levels in ``make signoff`` is to be filled from the
        clean run
    * - D2
      - The size reduction was quoted without margins by axis, so the
