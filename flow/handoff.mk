@@ -2,16 +2,27 @@
 
 .PHONY: handoff handoff-views handoff-bad
 
-# Release 1.1 hands off the top after ECO 1, release 1.0 the release top. The two differ only in
-# the top's layout, its sign-off run and the synthesized netlists of the port table. The partition
-# and its views are the same in both.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
+# Release 2.0 hands off the compact top on the compact partition, both placed and routed from the
+# patched sources. Release 1.1 hands off the top after ECO 1, release 1.0 the release top. These
+# two differ only in the top's layout, its sign-off run and the synthesized netlists of the port
+# table, and share the partition and its views.
+HANDOFF_RELEASE ?= 2.0
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_PARTITION_LEVEL := quad_compact
+HANDOFF_PARTITION_RUN := edu_quad_compact
+HANDOFF_PARTITION_NETLIST := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v
+HANDOFF_SYNTH_TARGETS := synth-compact
+HANDOFF_TOP_RUN ?= edu_top_compact
+HANDOFF_TOP_FINAL ?= $(BUILD)/top_compact/final
+HANDOFF_TOP_TARGETS ?= top_compact-finish top_compact-gds synth-eco-sky130
+HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
+HANDOFF_DIR := $(BUILD)/handoff
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_TOP_RUN ?= edu_top_eco1
 HANDOFF_TOP_FINAL ?= $(BUILD)/eco1/final
 HANDOFF_TOP_TARGETS ?= eco-finish synth-eco synth-eco-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_RUN ?= edu_top
 HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
@@ -19,10 +30,15 @@ HANDOFF_TOP_TARGETS ?= top-finish top-gds synth-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
 HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 else
-$(error HANDOFF_RELEASE is 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 2.0, 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
 endif
+HANDOFF_PARTITION_LEVEL ?= quad
+HANDOFF_PARTITION_RUN ?= edu_quad
+HANDOFF_PARTITION_NETLIST ?= $(BUILD)/synth/ihp-sg13g2/edu_quad.v
+HANDOFF_PARTITION_DIR := $(BUILD)/$(HANDOFF_PARTITION_LEVEL)
+HANDOFF_PARTITION_FINAL := $(HANDOFF_PARTITION_DIR)/final
 HANDOFF_WORK := $(HANDOFF_DIR).work
-HANDOFF_RUN_edu_quad := edu_quad
+HANDOFF_RUN_edu_quad := $(HANDOFF_PARTITION_RUN)
 HANDOFF_RUN_edu_top := $(HANDOFF_TOP_RUN)
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_SIGNOFF := $(BUILD)/signoff
@@ -97,9 +113,11 @@ HANDOFF_READBACK := \
 	$(HANDOFF_WORK)/liberty.txt
 
 # The final databases and the synthesized netlists come first, then the views in four
-# single-threaded sessions at a time
+# single-threaded sessions at a time. Release 2.0 synthesizes its partition from the patched
+# sources, which must exist before make reads their rules.
 handoff:
-	$(MAKE) --no-print-directory quad-finish quad-views $(HANDOFF_TOP_TARGETS)
+	$(if $(HANDOFF_SYNTH_TARGETS),$(MAKE) --no-print-directory $(HANDOFF_SYNTH_TARGETS))
+	$(MAKE) --no-print-directory $(HANDOFF_PARTITION_LEVEL)-finish $(HANDOFF_PARTITION_LEVEL)-views $(HANDOFF_TOP_TARGETS)
 	$(MAKE) --no-print-directory -j 4 handoff-views
 
 handoff-views: $(HANDOFF_DIR)/manifest.txt
@@ -110,18 +128,18 @@ $(1): $(2)
 	mkdir -p $$(@D)
 	cp $$< $$@.new && mv $$@.new $$@
 endef
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/gds/edu_quad.gds,$(QUAD_FINAL)/edu_quad.gds))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/gds/edu_quad.gds,$(HANDOFF_PARTITION_FINAL)/edu_quad.gds))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/gds/edu_top.gds,$(HANDOFF_TOP_FINAL)/edu_top.gds))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/lef/edu_quad.lef,$(QUAD_DIR)/views/edu_quad.lef))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_quad.v,$(QUAD_FINAL)/edu_quad.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/lef/edu_quad.lef,$(HANDOFF_PARTITION_DIR)/views/edu_quad.lef))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_quad.v,$(HANDOFF_PARTITION_FINAL)/edu_quad.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(HANDOFF_TOP_FINAL)/edu_top.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(QUAD_DIR)/views/edu_quad_$(corner).lib)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(HANDOFF_PARTITION_DIR)/views/edu_quad_$(corner).lib)))
 
 # The committed port table, which must name the synthesized netlists of this build and release,
-# the top's from the patched sources in release 1.1. Its own rule would synthesize and rewrite
-# the page, so the hand-off only reads it.
-HANDOFF_PORT_NETLISTS := ihp-sg13g2/edu_quad.v=$(BUILD)/synth/ihp-sg13g2/edu_quad.v \
+# the top's from the patched sources from release 1.1 on. Its own rule would synthesize and
+# rewrite the page, so the hand-off only reads it.
+HANDOFF_PORT_NETLISTS := ihp-sg13g2/edu_quad.v=$(HANDOFF_PARTITION_NETLIST) \
 	ihp-sg13g2/edu_top.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v sky130/edu_top.v=$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v
 
 $(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair)))) FORCE
@@ -135,11 +153,12 @@ $(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(foreach pair,$(
 # It extracts once and scales the capacitance for each corner (C_UNIT 1.12, 1 and 0.88 pF). The
 # sign-off runs are not made here: a missing or stale one stops the hand-off with its name.
 handoff_judged_sdc = $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
-HANDOFF_JUDGED_edu_quad := build/quad/final/edu_quad.def=$(QUAD_FINAL)/edu_quad.def $(call handoff_judged_sdc,edu_quad)
+HANDOFF_JUDGED_edu_quad := build/$(HANDOFF_PARTITION_LEVEL)/final/edu_quad.def=$(HANDOFF_PARTITION_FINAL)/edu_quad.def \
+	$(call handoff_judged_sdc,edu_quad)
 HANDOFF_JUDGED_edu_top := $(patsubst $(BUILD)/%,build/%,$(HANDOFF_TOP_FINAL))/edu_top.def=$(HANDOFF_TOP_FINAL)/edu_top.def \
 	$(call handoff_judged_sdc,edu_top) \
-	build/quad/views/edu_quad.lef=$(QUAD_DIR)/views/edu_quad.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),build/quad/views/edu_quad_$(corner).lib=$(QUAD_DIR)/views/edu_quad_$(corner).lib)
+	build/$(HANDOFF_PARTITION_LEVEL)/views/edu_quad.lef=$(HANDOFF_PARTITION_DIR)/views/edu_quad.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),build/$(HANDOFF_PARTITION_LEVEL)/views/edu_quad_$(corner).lib=$(HANDOFF_PARTITION_DIR)/views/edu_quad_$(corner).lib)
 
 define handoff_signoff_rule
 $(HANDOFF_WORK)/$(1).signed-off: $(HANDOFF_SCRIPTS)/check.py $(wildcard $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))/report.json) $(foreach pair,$(HANDOFF_JUDGED_$(1)),$(lastword $(subst =, ,$(pair))))
@@ -324,7 +343,12 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_WORK)/edu_top
 
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
 signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
-ifeq ($(HANDOFF_RELEASE),1.1)
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_MADE_GDS := make~top_compact-gds
+HANDOFF_MADE_NETLIST := make~top_compact-finish
+HANDOFF_MADE_SKY130 := make~synth-eco-sky130
+HANDOFF_MADE_PORTS := make~doc/port_table.rst,~netlists~of~the~patched~sources
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_MADE_GDS := make~eco-finish
 HANDOFF_MADE_NETLIST := make~eco-finish
 HANDOFF_MADE_SKY130 := make~synth-eco-sky130
@@ -336,11 +360,11 @@ HANDOFF_MADE_SKY130 := make~synth~KIT=sky130~LEVEL=edu_top
 HANDOFF_MADE_PORTS := make~port-table
 endif
 HANDOFF_SOURCES = \
-	gds/edu_quad.gds=make~quad-finish gds/edu_top.gds=$(HANDOFF_MADE_GDS) \
-	lef/edu_quad.lef=make~quad-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
-	netlist/edu_quad.v=make~quad-finish netlist/edu_top.v=$(HANDOFF_MADE_NETLIST) \
+	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=$(HANDOFF_MADE_GDS) \
+	lef/edu_quad.lef=make~$(HANDOFF_PARTITION_LEVEL)-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
+	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=$(HANDOFF_MADE_NETLIST) \
 	netlist/edu_top_sky130.v=$(HANDOFF_MADE_SKY130) doc/port_table.rst=$(HANDOFF_MADE_PORTS) \
-	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~quad-views \
+	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~$(HANDOFF_PARTITION_LEVEL)-views \
 		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model \
 		lib/edu_top_shift_$(corner).lib=make~handoff,~write_timing_model~in~shift~mode \
 		$(foreach level,$(HANDOFF_LEVELS),spef/$(level)_$(corner).spef=$(call signoff_run,$(HANDOFF_RUN_$(level))) \
@@ -363,12 +387,12 @@ HANDOFF_BAD_VIEW := shift.fast:edu_top_shift_fast:$(HANDOFF_BAD)/slow_arcs.tsv:$
 
 handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	{ cat $(QUAD_FINAL)/edu_quad.def && echo '# moved after sign-off'; } > $(HANDOFF_BAD)/edu_quad.def
-	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/edu_quad/report.json \
-		--file build/quad/final/edu_quad.def=$(HANDOFF_BAD)/edu_quad.def; then \
+	{ cat $(HANDOFF_PARTITION_FINAL)/edu_quad.def && echo '# moved after sign-off'; } > $(HANDOFF_BAD)/edu_quad.def
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/$(HANDOFF_PARTITION_RUN)/report.json \
+		--file build/$(HANDOFF_PARTITION_LEVEL)/final/edu_quad.def=$(HANDOFF_BAD)/edu_quad.def; then \
 		echo "the hand-off took parasitics for a layout that sign-off did not judge"; exit 1; fi
 	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst \
-		--netlist ihp-sg13g2/edu_quad.v=$(BUILD)/synth/ihp-sg13g2/edu_top.v; then \
+		--netlist ihp-sg13g2/edu_quad.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v; then \
 		echo "the hand-off took a port table of other netlists"; exit 1; fi
 	sed 's/s_evt_tvalid/s_evt_tvlaid/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc > $(HANDOFF_BAD)/misspelled.sdc
 	! cmp -s $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc $(HANDOFF_BAD)/misspelled.sdc
