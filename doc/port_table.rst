@@ -12,7 +12,7 @@ A flop, latch, clock gate or macro is paired by its instance name, which
 both syntheses keep. Logic cells have no such names and are compared by
 count only. The cells without macros are the count that the sign-off
 command's size check reads. The page is written by ``scripts/port_table.py``
-(``make port-table``) from the RTL of commit eece16e with the top's sources patched for ECO 1 (``rtl.patch`` 3b9a4f0a2c2d). The routed top of release 1.1 is the release-1.0 layout with the ECO's cells added, not this netlist, which compares the kits and is the reference that the ECO is proved equal to. Netlists
+(``make port-table``) from the RTL of commit eece16e with the top's sources patched for ECO 1 (``rtl.patch`` 3b9a4f0a2c2d). The routed top of release 1.1 is the release-1.0 layout with the ECO's cells added, not this netlist, which compares the kits and is the reference that the ECO is proved equal to. Release 2.0 is placed and routed from these netlists on its smaller outline. Netlists
 ``ihp-sg13g2/edu_quad.v`` 8405e6fe01cc, ``ihp-sg13g2/edu_top.v`` 912358136625, ``sky130/edu_top.v`` 833d5d242837. Edit the script, not this page.
 
 Partition

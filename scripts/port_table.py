@@ -129,7 +129,8 @@ def patched(patches):
                       for path in patches)
     return (f" with the top's sources patched for ECO 1 ({named}). The routed top of release 1.1 is the "
             "release-1.0 layout with the ECO's cells added, not this netlist, which compares the kits and "
-            "is the reference that the ECO is proved equal to")
+            "is the reference that the ECO is proved equal to. Release 2.0 is placed and routed from these "
+            "netlists on its smaller outline")
 
 
 def main():
