@@ -2,44 +2,69 @@
 
 .PHONY: integration-tables integration-tables-bad
 
-# Run record that the figures come from, named in the tables
-INTEGRATION_RUN ?= Sign-off from a clean checkout
 INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-# The top that the notes describe: from release 1.1 on the top after ECO 1, with its sign-off run
-# and the own scripts' results on it (make eco-checks). The ECO kept the top's ports.
-INTEGRATION_LEVEL ?= edu_top_eco1
-ifeq ($(INTEGRATION_LEVEL),edu_top_eco1)
+# The top that the tables describe, with its partition, sign-off runs and the own scripts' results
+# on it. Release 2.0 is the compact top, written to the notes' own tables and pin page. Release 1.1
+# is the top after ECO 1, whose tables the notes keep beside them, and release 1.0 the release top.
+# The ECO kept the top's ports, and the compact top has the same ones.
+INTEGRATION_LEVEL ?= edu_top_compact
+ifeq ($(INTEGRATION_LEVEL),edu_top_compact)
+INTEGRATION_TOP_DEF := $(BUILD)/top_compact/final/edu_top.def
+INTEGRATION_PARTITION_LEVEL := edu_quad_compact
+INTEGRATION_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
+INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_compact/final
+INTEGRATION_RELEASE := 2.0
+INTEGRATION_NAMED := --top-level edu_top_compact --partition-level edu_quad_compact
+else ifeq ($(INTEGRATION_LEVEL),edu_top_eco1)
 INTEGRATION_TOP_DEF := $(BUILD)/eco1/final/edu_top.def
 INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_eco1/final
+INTEGRATION_RUN ?= Sign-off of release 1.1, clean run
+INTEGRATION_RELEASE := 1.1
 else ifeq ($(INTEGRATION_LEVEL),edu_top)
 INTEGRATION_TOP_DEF := $(BUILD)/top/final/edu_top.def
 INTEGRATION_CHECKS := $(BUILD)/checks/final
+INTEGRATION_RUN ?= Sign-off from a clean checkout
+INTEGRATION_RELEASE := 1.0
 else
-$(error INTEGRATION_LEVEL is edu_top_eco1 or edu_top, not '$(INTEGRATION_LEVEL)')
+$(error INTEGRATION_LEVEL is edu_top_compact, edu_top_eco1 or edu_top, not '$(INTEGRATION_LEVEL)')
 endif
+INTEGRATION_PARTITION_LEVEL ?= edu_quad
+INTEGRATION_PARTITION_DEF ?= $(BUILD)/quad/final/edu_quad.def
 INTEGRATION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_LEVEL)
+INTEGRATION_PARTITION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_PARTITION_LEVEL)
 
-INTEGRATION_INPUTS := $(INTEGRATION_TOP_DEF) $(BUILD)/quad/final/edu_quad.def \
-	$(INTEGRATION_SIGNOFF)/report.json $(BUILD)/signoff/edu_quad/report.json \
+# Files: the current release's are the notes' own, an earlier release's carry its number
+comma := ,
+INTEGRATION_SUFFIX := $(if $(filter 2.0,$(INTEGRATION_RELEASE)),,_$(INTEGRATION_RELEASE))
+INTEGRATION_TABLES := doc/integration_tables$(INTEGRATION_SUFFIX).rst
+INTEGRATION_PINS := doc/pin_list$(INTEGRATION_SUFFIX).rst
+INTEGRATION_TITLE := Twinberry-EDU top pins$(if $(INTEGRATION_SUFFIX),$(comma) release $(INTEGRATION_RELEASE))
+INTEGRATION_COMMAND := make integration-tables$(if $(INTEGRATION_SUFFIX), INTEGRATION_LEVEL=$(INTEGRATION_LEVEL))
+
+INTEGRATION_INPUTS := $(INTEGRATION_TOP_DEF) $(INTEGRATION_PARTITION_DEF) \
+	$(INTEGRATION_SIGNOFF)/report.json $(INTEGRATION_PARTITION_SIGNOFF)/report.json \
 	$(INTEGRATION_CHECKS)/clock_insertion.txt $(INTEGRATION_CHECKS)/scan/edu_top/chains.json \
 	$(INTEGRATION_CHECKS)/flat_timing.txt
 
 # Every argument but the top's DEF
-integration_arguments = --partition-def $(BUILD)/quad/final/edu_quad.def \
+integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
 	--rtl rtl/top/edu_top.sv --config signoff/$(INTEGRATION_LEVEL).limits.toml signoff/$(INTEGRATION_LEVEL).toml \
-	--partition-limits signoff/edu_quad.limits.toml \
-	--top-report $(INTEGRATION_SIGNOFF)/report.json --partition-report $(BUILD)/signoff/edu_quad/report.json \
-	--timing $(INTEGRATION_SIGNOFF)/timing \
+	--partition-limits signoff/$(INTEGRATION_PARTITION_LEVEL).limits.toml \
+	--top-report $(INTEGRATION_SIGNOFF)/report.json --partition-report $(INTEGRATION_PARTITION_SIGNOFF)/report.json \
+	--timing $(INTEGRATION_SIGNOFF)/timing $(INTEGRATION_NAMED) \
 	--insertion $(INTEGRATION_CHECKS)/clock_insertion.txt --chains $(INTEGRATION_CHECKS)/scan/edu_top/chains.json \
 	--flat $(INTEGRATION_CHECKS)/flat_timing.txt --tech-lef $(INTEGRATION_TECH_LEF) \
 	--neighbour-insertion 5.1 --shift-period 40 --run "$(INTEGRATION_RUN)"
 
+# The run record's title is given on the command line until the release has its sign-off record
 integration-tables: scripts/integration_tables.py
+	@test -n "$(INTEGRATION_RUN)" || { echo "name the run record that the figures come from: INTEGRATION_RUN='TITLE'"; exit 1; }
 	@for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 	$(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_TOP_DEF) $(integration_arguments) \
-		--tables doc/integration_tables.rst --pin-list doc/pin_list.rst
+		--tables $(INTEGRATION_TABLES) --pin-list $(INTEGRATION_PINS) --title "$(INTEGRATION_TITLE)" \
+		--command "$(INTEGRATION_COMMAND)"
 
 # The script must refuse a DEF that lacks a port's pin, and one with a pin away from every edge
 INTEGRATION_BAD := $(INTEGRATION_DIR)/bad
