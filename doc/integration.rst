@@ -2,9 +2,12 @@
 Twinberry-EDU integration notes
 ==================================
 
-``edu_top`` is a hard block for the readout die, built on IHP SG13G2. It
-holds four placed copies of the partition ``edu_quad`` and the top's own
-logic in the spine between them. The detector events come in on the west
+``edu_top`` is a hard block for the readout die, built on IHP SG13G2.
+Release 2.0 is the compact derivative of release 1.1. It has the same
+function, ports, registers, clocks, modes and budgets on a smaller
+outline, so a die that takes release 1.1 can take it with a smaller hole
+and the pins moved with the edges. It holds four placed copies of the
+partition ``edu_quad`` and the top's own logic in the spine between them. The detector events come in on the west
 edge, the finished lines leave on the east edge, and the register port,
 sync pulses, clocks and resets are on the north edge, with the test pins on
 the south edge. The block has one supply pair, ``VDD`` and ``VSS``, on
@@ -17,14 +20,17 @@ and the reasons behind the budgets and the floorplan are in
 *Twinberry-EDU specification*. We do not repeat them here.
 
 Every table below is written by ``scripts/integration_tables.py``
-(``make integration-tables``) from the final DEF of both levels and from the
-sign-off outputs of the same layouts. The script refuses a DEF that the
-sign-off run did not judge, so the figures in the tables always belong to
-the run that each table names, today *Sign-off from a clean checkout*. A DEF that
-lacks the pin of an RTL port, or has a pin that touches no edge of the
-outline, stops the script (``make integration-tables-bad`` shows both).
+(``make integration-tables``) from the final DEF of both levels of release
+2.0 (the sign-off levels ``edu_quad_compact`` and ``edu_top_compact``), from
+the sign-off outputs of the same layouts and from the project's own scripts
+on them. The script refuses a DEF that the sign-off run did not judge, so
+the figures in the tables always belong to the run that each table names. A
+DEF that lacks the pin of an RTL port, or has a pin that touches no edge of
+the outline, stops the script (``make integration-tables-bad`` shows both).
 Every pin with its position is listed in *Twinberry-EDU top pins*, which the
-same script writes.
+same script writes. The tables of release 1.1 are kept in the section
+Release 1.1, and its pins in *Twinberry-EDU top pins, release 1.1*
+(``make integration-tables INTEGRATION_LEVEL=edu_top_eco1``).
 
 Outline and pins
 ================
@@ -32,7 +38,11 @@ Outline and pins
 The partitions sit in a 2 x 2 grid, mirrored so that all four pin clusters
 face the centre. The spine between the columns holds the top's logic, and
 the two channels between the rows carry the two streams from the edges to
-the spine.
+the spine. Each partition of release 2.0 stands its four SRAMs in one column
+along its outer edge, where release 1.1 had two on its north and two on its
+south edge. The partitions start placement at 65% utilization instead of
+53%, which is the one deliberate departure from the requirements
+(*Twinberry-EDU specification*, section Compact derivative).
 
 .. include:: integration_tables.rst
    :start-after: .. begin outline
@@ -67,6 +77,10 @@ touch the straps anywhere else.
 .. include:: integration_tables.rst
    :start-after: .. begin straps
    :end-before: .. end straps
+
+The narrower ``VDD`` strap along the middle of the channels is part of the
+block's own grid. It stops short of the west and east edges, so the die
+cannot reach it and need not.
 
 Inside, the top's TopMetal1 straps (4 um at 60 um) feed the rails of the
 spine and channels, and TopVia2 joins the TopMetal2 straps to the
@@ -111,7 +125,7 @@ Clocks
 other and both enter on the north edge. Each has its own tree. The top's
 tree balances its own registers against the partitions' clock pins, and
 delay cells at the roots bring the mean arrival at the top's registers to
-the planned 4.0 ns at the slow corner. The insertion from the ``core_clk``
+close to the planned 4.0 ns at the slow corner. The insertion from the ``core_clk``
 pin to every flop and SRAM clock pin, through both levels, must stay within
 5.1 ns, and the table gives what the layout measures.
 
@@ -194,9 +208,9 @@ an output's minimum is minus the lag.
    :end-before: .. end delays
 
 In the signed-off layout the drain outputs are the tightest ports. Flat
-timing through both levels ends its worst setup and hold paths on them (section What is signed off),
-so the frame-output neighbour's 3.75 ns and the die's balance at the clock
-pins have to be met exactly.
+timing through both levels ends its worst setup path on them (section What
+is signed off), so the frame-output neighbour's 3.75 ns and the die's
+balance at the clock pins have to be met exactly.
 
 Resets
 ======
@@ -318,10 +332,10 @@ time the block again with its fill extracted.
 What is signed off
 ==================
 
-Both levels pass a whole run of the sign-off command on the layouts that
-these tables describe (SIGNOFF PASS, *Sign-off from a clean checkout*). The
-partition's run comes first, because the top's ``levels`` check needs the
-partition's passing run on the GDS that the top merges.
+Both levels of release 2.0, ``edu_quad_compact`` and ``edu_top_compact``,
+pass a whole run of the sign-off command on the layouts that these tables
+describe. The partition's run comes first, because the top's ``levels``
+check needs the partition's passing run on the GDS that the top merges.
 
 .. include:: integration_tables.rst
    :start-after: .. begin verdicts
@@ -342,8 +356,8 @@ simulate, and its bench runs pass on the synthesized netlist instead.
 
 These weaknesses are known:
 
-- The drain outputs are still the tightest ports in flat timing (table
-  above), though with tenths of a nanosecond rather than picoseconds.
+- The drain outputs are the tightest ports in flat timing (table above),
+  with less setup margin than in release 1.1 (section Release 1.1).
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
 - The static drop leaves out the TopMetal2 straps themselves (section
@@ -356,16 +370,68 @@ These weaknesses are known:
   constraints make them, and in the functional mode they give the reset
   pins more margin than the constraints do (section Hand-off views).
 
+Release 1.1
+===========
+
+Release 1.1 is the top after ECO 1 on the partition of release 1.0. It has
+the same pins in the same order on the same edges and layers, the same
+clocks, resets, chains and supply straps, and the same constraints. What
+changes in release 2.0 is the outline, and with it every pin position, the
+strap count and the figures that the layout measures. Its tables follow, in
+the order of the sections above, from *Sign-off of release 1.1, clean run*.
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin strap drop
+   :end-before: .. end strap drop
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin delays
+   :end-before: .. end delays
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin ties
+   :end-before: .. end ties
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin verdicts
+   :end-before: .. end verdicts
+
+.. include:: integration_tables_1.1.rst
+   :start-after: .. begin slack
+   :end-before: .. end slack
+
 Hand-off views
 ==============
 
-Release 1.1 is the top after ECO 1, which adds the ``error`` flag of
-``STATUS`` (*Twinberry-EDU interface*, register map) to the routed top of
-release 1.0. The ECO kept the pins, their order, the outline and every
-placed cell, so the abstract and the pins are those of release 1.0, and
-the partition and its views are the same files. ``make handoff`` builds
-the views of release 1.1 into ``build/handoff/`` and reads each one back
-before it ends.
+``make handoff`` builds the views of release 2.0 into ``build/handoff/``
+and reads each one back before it ends. They come from the compact top and
+the compact partition, each with its own sign-off run, and from the
+synthesized netlists of the sources of release 1.1, which the compact
+levels are placed and routed from.
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +475,36 @@ The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
 manifest's first line names the release and the commit it was built from,
 with ``+changes`` after the commit when the checkout held uncommitted
-changes. ``make handoff HANDOFF_RELEASE=1.0`` still builds the views of
-release 1.0, into ``build/handoff-1.0/``.
+changes. ``make handoff HANDOFF_RELEASE=1.1`` still builds the views of
+release 1.1, into ``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those
+of release 1.0, into ``build/handoff-1.0/``.
+
+Against release 1.1
+-------------------
+
+The folders hold the same files under the same names, and the cells keep
+their names: the partition is ``edu_quad`` and the top ``edu_top`` in both
+releases. Note that the GDS, LEF and Liberty of the two releases therefore
+define cells of the same name with other contents, so a die must take every
+file of one release and none of the other. The differences are these:
+
+- The top's outline, every pin position and the number of supply straps
+  follow the smaller die. Every pin stays on its edge. The stream pins on
+  the west and east edges keep their order, layers and sizes. The pins on
+  the north and south edges are placed afresh within the spine, so their
+  order and layers differ (*Twinberry-EDU top pins* and *Twinberry-EDU top
+  pins, release 1.1*).
+- The partition is another layout with another outline and its own
+  views, so ``edu_quad.gds``, ``edu_quad.lef``, ``edu_quad_CORNER.lib`` and
+  ``edu_quad.v`` all differ from release 1.1, whose partition views were
+  those of release 1.0.
+- The top is placed and routed afresh from the patched sources, not
+  changed by an ECO, so its netlist is the top's synthesis of those sources
+  with scan, the clock tree and the repairs of its own layout.
+- The SDC files differ only in the clock arrivals and lags that they
+  measure on the new layout. The committed constraints are the same.
+- ``edu_top_sky130.v`` and ``port_table.rst`` are the files of release 1.1,
+  because both releases have the same sources.
 
 Timing views
 ------------
@@ -482,37 +576,35 @@ Everything rebuilds from a checkout with the installed tools and kits.
 
    * - Command
      - Result
-   * - ``make quad-finish quad-views``
-     - the partition's final DEF, netlist and GDS, its LEF and its Liberty
-       at three corners
-   * - ``make top-finish top-gds``
-     - the top's final DEF, netlist and GDS, with the partitions merged in
-   * - ``make eco-finish``
-     - the top after ECO 1, from the routed top and the patched sources,
-       in ``build/eco1/final/``
-   * - ``signoff run signoff/edu_quad.toml``, then
-       ``signoff run signoff/edu_top.toml`` and
-       ``signoff run signoff/edu_top_eco1.toml``
-     - the whole sign-off of each level, with its parasitics and timing,
-       in ``build/signoff/``
-   * - ``make checks``
-     - the project's own scripts on the final data: flat timing, the
-       partition views against flat timing, clock insertion, the SRAMs'
-       read-path leaf skew, scan shift, unknown outputs after reset and
-       the summed drop
-   * - ``make eco-checks``
-     - the same scripts on the top after ECO 1, with its own chain report,
-       and its testbench in the four-state simulator
+   * - ``make synth-compact``
+     - the synthesized netlists of both levels from the patched sources, in
+       ``build/eco1/synth/``
+   * - ``make quad_compact-finish quad_compact-views``
+     - the compact partition's final DEF, netlist and GDS, its LEF and its
+       Liberty at three corners
+   * - ``make top_compact-finish top_compact-gds``
+     - the compact top's final DEF, netlist and GDS, with the partitions
+       merged in
+   * - ``signoff run signoff/edu_quad_compact.toml``, then
+       ``signoff run signoff/edu_top_compact.toml``
+     - the whole sign-off of each compact level, with its parasitics and
+       timing, in ``build/signoff/``
    * - ``make handoff``
-     - the hand-off views of release 1.1 in ``build/handoff/``: GDS, LEF,
+     - the hand-off views of release 2.0 in ``build/handoff/``: GDS, LEF,
        Liberty in both modes, netlist, SPEF and SDC
    * - ``make integration-tables``
-     - the tables of these notes and *Twinberry-EDU top pins*
+     - the tables of these notes and *Twinberry-EDU top pins*, after the
+       project's own scripts have run on the compact top
+   * - ``make quad-finish quad-views``, ``make top-finish top-gds`` and
+       ``make eco-finish``
+     - the layouts of release 1.x: the partition, the release top and the
+       top after ECO 1
    * - ``make signoff``
      - every level from a clean checkout to GDS, the sign-off command on
-       each and then the own scripts
+       each and then the own scripts on all three tops
 
-After a change to the layout the order matters. The sign-off runs and
-``make checks`` (``make eco-checks`` for the top after ECO 1) come before
-``make integration-tables`` and ``make handoff``, which refuse a DEF that
-the sign-off runs have not judged.
+After a change to the layout the order matters. The sign-off runs and the
+own scripts come before ``make integration-tables`` and ``make handoff``,
+which refuse a DEF that the sign-off runs have not judged. The partition's
+run comes before the top's, because the top's ``levels`` check needs the
+partition's passing run on the GDS that the top merges.
