@@ -350,9 +350,9 @@ routed runs and the sign-off command's checks of them.
        its failing case held to 53% (``make ci-layout-compact``), and the
        outline check in ``make compact-checks`` on both compact levels
      - ``make ci-layout-compact`` passes at 66.5% after placement (65.0%
-       at the floorplan) and rejects the same placement held to 53%. The
-       check on both levels in ``make signoff`` is to be filled from the
-       clean run
+       at the floorplan) and rejects the same placement held to 53%. In the
+       clean ``make signoff`` at fb68a1e the outline check passed on both
+       compact levels (*Sign-off of release 2.0, clean run*)
    * - D2
      - The size reduction was quoted without margins by axis, so the
        partition die could not be checked against its goal. Against the

@@ -1465,7 +1465,8 @@ release 1.1's views still build.
 
    * - Run
      - Result
-   * - layout of both compact levels to their final DEF, commit 17bbebb
+   * - layout of both compact levels to their final DEF, commits c45f870
+       and 9f8259c (*Routed levels of the compact derivative*)
      - no global-route overflow and no router violation at either level,
        and partition setup +0.696 ns and hold +0.122 ns in the flow's own
        timing
@@ -1477,8 +1478,13 @@ release 1.1's views still build.
      - SIGNOFF PASS, 30 checks, with a die of 7,002,865 um2 against the
        goal of 7,100,000 um2, setup +0.241 ns and hold +0.095 ns
    * - the project's own scripts on the compact top, and the outline check
-       on both compact levels
-     - to be filled from the clean run
+       on both compact levels, in the clean ``make signoff`` at fb68a1e
+       (*Sign-off of release 2.0, clean run*)
+     - every script passed: flat setup +0.049 ns and hold +0.079 ns,
+       insertion 3.758 to 4.492 ns with 0.338 ns of skew, leaf skew
+       0.028 ns, static drop 0.153% (VDD) and 0.135% (VSS), partition at
+       66.5% after placement, read-data flops within 26.7 um, top at 1.30:1
+       with 37.8 um channels; both compact levels SIGNOFF PASS again
 
 
 What has been run

@@ -15,3 +15,8 @@ signoff-3,edu_top,sign-off (PASS) from a clean checkout,0.381,0.000,0.113,0,0,56
 signoff-3,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0,0,568199,5b99519,2026-12-23
 trial-place-2,edu_quad_compact,global placement and trial global route,0.776,0.000,-0.354,0,,336542,17bbebb,2026-12-23
 trial-place-3,edu_top_compact,global placement and trial global route,0.916,0.000,-0.697,0,,523487,17bbebb,2026-12-23
+signoff-4,edu_quad,sign-off (PASS) from a clean checkout,0.762,0.000,0.072,0,0,359213,fb68a1e,2026-12-23
+signoff-4,edu_top,sign-off (PASS) from a clean checkout,0.381,0.000,0.113,0,0,567951,fb68a1e,2026-12-23
+signoff-4,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0,0,568199,fb68a1e,2026-12-23
+signoff-4,edu_quad_compact,sign-off (PASS) from a clean checkout,0.632,0.000,0.089,0,0,354906,fb68a1e,2026-12-23
+signoff-4,edu_top_compact,sign-off (PASS) from a clean checkout,0.241,0.000,0.095,0,0,569204,fb68a1e,2026-12-23
