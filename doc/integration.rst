@@ -349,10 +349,11 @@ netlists and parasitics, gives the tightest figures.
    :start-after: .. begin slack
    :end-before: .. end slack
 
-The open list (``signoff/pending``) has one row, and it is a limit of the
-sign-off command rather than of the block. The sky130 reference is
-synthesized only, so it has no final netlist for the gate-level check to
-simulate, and its bench runs pass on the synthesized netlist instead.
+The open list (``signoff/pending``) has two rows, and both are limits of
+the sign-off command rather than of the block. The sky130 references, of
+the release RTL and of the patched RTL that release 2.0 is built from, are
+synthesized only, so they have no final netlist for the gate-level check to
+simulate, and their bench runs pass on the synthesized netlists instead.
 
 These weaknesses are known:
 
