@@ -15,7 +15,7 @@ TOP_DIR := $(BUILD)/top
 STAGE_FILES := $(FLOW_DIR)/$(KIT).mk $(FLOW_DIR)/stage.mk $(FLOW_DIR)/common/load.tcl
 FLOORPLAN_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/tracks.tcl $(FLOW_DIR)/common/scan_swap.tcl
 PDN_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/pdn.tcl
-PLACE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/sdc_strict.tcl \
+PLACE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/spares.tcl $(FLOW_DIR)/common/sdc_strict.tcl \
 	$(FLOW_DIR)/common/scan_stitch.tcl
 CTS_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/common/report.tcl \
 	$(FLOW_DIR)/common/sdc_strict.tcl tools/layout.mk

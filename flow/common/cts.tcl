@@ -12,9 +12,23 @@ if {[info exists ::env(PRE_CTS_TCL)]} {
   detailed_placement
 }
 
+# Spare flops are ordinary sinks of the tree, which refuses a dont_touch
+# sink, so they get dont_touch once it is built.
+set spare_flops {}
+if {[info exists ::env(SPARE_PATTERN)]} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(SPARE_PATTERN) [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      lappend spare_flops $inst
+    }
+  }
+}
+
 # Tree
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[env_list CTS_TOOL_ARGS]
 set_propagated_clock [all_clocks]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1

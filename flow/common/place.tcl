@@ -15,6 +15,11 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 global_placement {*}$placement_options
 
+# Spare clusters in the whitespace, fixed from here on
+if {[info exists ::env(SPARE_MIX)]} {
+  source $::env(FLOW_DIR)/common/spares.tcl
+}
+
 # Scan chains, then placement again with them in place
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_placement -incremental {*}$placement_options

@@ -46,6 +46,44 @@ proc clock_root {iterm} {
   return ""
 }
 
+proc first_stage {inst} {
+  return [string match $::env(SCAN_NO_END) [$inst getName]]
+}
+proc spares_apart {members} {
+  set count [llength $members]
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [lindex $members $index]
+    if {![string match $::env(SPARE_PATTERN) [$inst getName]]} {
+      continue
+    }
+    set before [expr {$index > 0 && [first_stage [lindex $members [expr {$index - 1}]]]}]
+    set after [expr {$index < $count - 1 && [first_stage [lindex $members [expr {$index + 1}]]]}]
+    if {!$before && !$after} {
+      continue
+    }
+    set rest [lreplace $members $index $index]
+    set moved 0
+    for {set step 1} {$step < $count && !$moved} {incr step} {
+      foreach place [list [expr {$index - $step}] [expr {$index + $step}]] {
+        if {$place < 0 || $place > [llength $rest]} {
+          continue
+        }
+        set left [expr {$place > 0 ? [lindex $rest [expr {$place - 1}]] : ""}]
+        set right [expr {$place < [llength $rest] ? [lindex $rest $place] : ""}]
+        if {($left eq "" || ![first_stage $left]) && ($right eq "" || ![first_stage $right])} {
+          set members [linsert $rest $place $inst]
+          set moved 1
+          break
+        }
+      }
+    }
+    if {!$moved} {
+      error "no place in its chain for spare flop [$inst getName] away from a synchronizer"
+    }
+  }
+  return $members
+}
+
 # Flops by clock
 set flops_by_clock {}
 foreach inst [$block getInsts] {
@@ -76,6 +114,12 @@ foreach {clock count} $::env(SCAN_CHAINS) {
   set total [llength $ordered]
   for {set part 0} {$part < $count} {incr part} {
     set members [lrange $ordered [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+
+    # A spare flop never stands next to a synchronizer's first stage, so it
+    # moves along the chain to the nearest place between two other flops.
+    if {[info exists ::env(SPARE_PATTERN)]} {
+      set members [spares_apart $members]
+    }
 
     # A chain must never end on a synchronizer's first stage
     set last [expr {[llength $members] - 1}]

@@ -20,3 +20,20 @@ TOP_SPINE_UTILIZATION = $(COMPACT_SPINE_UTILIZATION)
 # Each read-data flop stands in the bank channel beside its SRAM pin
 READ_FLOPS_TCL = $(FLOW_DIR)/quad/read_flops.tcl
 READ_FLOP_REACH = 50
+
+# Spare clusters (Twinberry-EDU specification, spare cells)
+# Three by five over the logic band and two along each bank channel put every
+# cell within 250 um of a cluster.
+SPARE_MIX = sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 \
+	sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+	sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
+SPARE_CHANNEL_EXTRA = sg13g2_dlygate4sd3_1 1
+SPARE_GRID = band 3 5 channel 2 1
+SPARE_CHANNEL_MIN = 60
+SPARE_CLUSTER_ROWS = 4
+SPARE_SEARCH = 40
+SPARE_REACH = 250
+SPARE_TIE_LOW = sg13g2_tielo
+SPARE_TIE_HIGH = sg13g2_tiehi
+SPARE_TIE_FANOUT = 8
+SPARE_PATTERN = spare_*

@@ -205,12 +205,26 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Spare flops are ordinary sinks of the tree, which refuses a dont_touch
+# sink, so they get dont_touch once it is built.
+set spare_flops {}
+if {[info exists ::env(SPARE_PATTERN)]} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(SPARE_PATTERN) [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      lappend spare_flops $inst
+    }
+  }
+}
+
 # Clock trees
 # Partition clock pins carry the latency of their views, so the tree starts
 # them early and balances the top's own registers against their flops.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none \
   {*}[env_list CTS_TOOL_ARGS]
 report_cts -out_file $stage_dir/cts.rpt
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 set_propagated_clock [all_clocks]

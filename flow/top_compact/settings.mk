@@ -35,3 +35,21 @@ SPINE_REGION_CLEARANCE = 7.2
 # event ingress. The upright layers take one region over the whole spine.
 SPINE_UPRIGHT_WHOLE = 1
 
+
+# Spare clusters (Twinberry-EDU specification, spare cells)
+# Three by nine over the spine and one by each port group's registers. The
+# channels hold only port buffers and get none, so the reach is taken over
+# the spine.
+SPARE_MIX = sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 \
+	sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+	sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
+SPARE_GRID = spine 3 9
+SPARE_ANCHORS = ingress s_evt_* core_clk drain m_pix_* core_clk axil s_axil_* axil_clk sync sync_* core_clk
+SPARE_REACH_REGIONS = spine
+SPARE_CLUSTER_ROWS = 4
+SPARE_SEARCH = 40
+SPARE_REACH = 250
+SPARE_TIE_LOW = sg13g2_tielo
+SPARE_TIE_HIGH = sg13g2_tiehi
+SPARE_TIE_FANOUT = 8
+SPARE_PATTERN = spare_*
