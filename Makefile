@@ -47,6 +47,37 @@ doc/size.rst: scripts/size_table.py $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v $(
 	$(PYTHON) scripts/size_table.py --partition $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v \
 		--top $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v -o $@
 
+# Spare mix tables, from the compact netlists and the spare settings of edu_quad_compact. The
+# top's clusters take the same mix without the channel extra.
+SPARE_MIX_DIR := $(BUILD)/spare_mix
+SPARE_MIX_ARGUMENTS = --partition $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v \
+	--top $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --clusters 15 4 --clusters 31 0
+spare_settings = $(MAKE) -s --no-print-directory -f flow/ihp-sg13g2.mk -f flow/quad_compact/settings.mk \
+	KIT=ihp-sg13g2 BUILD=$(BUILD) FLOW_DIR=flow \
+	--eval 'spare-settings: ; @printf "%s\n" "$$(SPARE_MIX)" "$$(SPARE_CHANNEL_EXTRA)" "$$(SPARE_TIE_FANOUT)"' \
+	spare-settings > $(SPARE_MIX_DIR)/settings.txt
+
+.PHONY: spare-mix spare-mix-bad
+spare-mix: scripts/spare_mix.py
+	$(MAKE) --no-print-directory synth-compact
+	mkdir -p $(SPARE_MIX_DIR) && $(spare_settings)
+	{ read -r mix && read -r extra && read -r fanout; } < $(SPARE_MIX_DIR)/settings.txt && \
+		$(PYTHON) scripts/spare_mix.py $(SPARE_MIX_ARGUMENTS) --mix "$$mix" --channel-extra "$$extra" \
+		--tie-fanout "$$fanout" --command "make spare-mix" -o doc/spare_mix.rst
+
+# The script must refuse a mix with a master that the kit lacks
+spare-mix-bad: scripts/spare_mix.py
+	$(MAKE) --no-print-directory synth-compact
+	mkdir -p $(SPARE_MIX_DIR) && $(spare_settings)
+	{ read -r mix && read -r extra && read -r fanout; } < $(SPARE_MIX_DIR)/settings.txt && \
+		if $(PYTHON) scripts/spare_mix.py $(SPARE_MIX_ARGUMENTS) --mix "$$mix sg13g2_nand2_9 1" \
+		--channel-extra "$$extra" --tie-fanout "$$fanout" -o $(SPARE_MIX_DIR)/bad.rst \
+		> $(SPARE_MIX_DIR)/bad.log 2>&1; then echo "the tables were written with sg13g2_nand2_9"; exit 1; fi
+	grep 'master sg13g2_nand2_9 is not in the LEF' $(SPARE_MIX_DIR)/bad.log
+	! test -e $(SPARE_MIX_DIR)/bad.rst
+	@echo "the spare mix script refused a master that the kit lacks"
+
 # Port table, IHP against the sky130 reference, of release 1.1: the partition as released and
 # the top from the sources with the ECO 1 patches
 PORT_NETLISTS := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v \
