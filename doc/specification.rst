@@ -1486,6 +1486,296 @@ release 1.1's views still build.
        66.5% after placement, read-data flops within 26.7 um, top at 1.30:1
        with 37.8 um channels; both compact levels SIGNOFF PASS again
 
+Spare cells
+===========
+
+Release 2.1 is release 2.0 with spare cells in both compact levels, so that
+a small functional fix can later be made in metal and vias alone, on the
+routed database. Function, RTL, targets, outline, pins, SRAM places and
+the partitions' places in the top are those of release 2.0, so the
+integrator's abstracts and floorplan stay as they are. The spares stand in
+clusters of 26 or 27 cells, each a few cells wide on adjacent rows, spread
+so that every standard cell has a cluster within 250 um (Manhattan). They
+add 2.2% to the partition's cell area and 2.3% to the top's, about half a
+point of the partition's utilization.
+
+Mix
+---
+
+Every cluster holds the same mix, and a cluster in a bank channel holds one
+more delay cell. The mix follows from two things: the small fixes that this
+design invites, and the logic functions that synthesis actually uses in the
+compact netlists.
+
+.. list-table:: Spare mix of one cluster
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - A register or counter bit with its reset, and a second bit or a
+       pipeline copy of the first. It is a scan flop with reset like every
+       flop of the design, so a used spare stays in its chain. ``Q_N`` gives
+       the inverted state without a gate.
+   * - ``sg13g2_mux2_1``
+     - 1
+     - The load enable of one spare flop. The design's own registers load
+       through clock gates (423 in the partition), but a spare flop sits on
+       the ungated clock, so its enable must be in the data path.
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - The kind that synthesis uses most, 17.8% of the partition's logic
+       cells and 31.8% of the top's: the bit slices of the read muxes,
+       forward selects and FIFO outputs. It adds a leg to one such bit.
+       With ``Q_N`` fed back and the two inverters it also gives the second
+       spare flop a load enable, since the ``mux2`` serves only one.
+   * - ``sg13g2_nand2_1``
+     - 3
+     - Qualifying a decode or an enable. With one input tied high it is an
+       inverter, and three make a two-level AND-OR.
+   * - ``sg13g2_nor2_1``
+     - 3
+     - The same for active-low terms and clears.
+   * - ``sg13g2_inv_1``
+     - 2
+     - The polarity of an enable or select, and the inverted enable of the
+       ``a22oi`` loop.
+   * - ``sg13g2_xor2_1``
+     - 1
+     - The sum of a counter bit, or a select whose polarity a control bit
+       flips.
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - The equality bit of a compare.
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - A new condition folded into an existing term in one cell. Together
+       they are 15% of the partition's logic cells.
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - A qualifier that must keep its polarity when no inverter is left, and
+       the carry of a counter bit.
+   * - ``sg13g2_buf_4``
+     - 1
+     - Re-drives a net that a fix taps while it already has the kit's
+       limit of 8 loads, or a wire to a more distant register.
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1, and 2 in a bank-channel cluster
+     - Hold at an SRAM input, see below. Elsewhere one covers an ordinary
+       flop-to-flop hold miss that a fix may make.
+   * - ``sg13g2_tielo``
+     - 5
+     - 39 inputs tied low (40 in a bank-channel cluster), at most 8 on each.
+   * - ``sg13g2_tiehi``
+     - 1
+     - The two flops' ``RESET_B``, and the non-controlling level for an
+       unused input of a used gate.
+
+The plan's first mix had no ``a22oi``. It is added because the netlists
+use it more than any other logic cell, and its four inputs fit on the five
+``tielo`` cells that the cluster needs anyway. Kinds that synthesis uses
+but the mix leaves out are built from two spares: ``nand2b`` and ``nor2b``
+(together 9.7% of the partition's logic) from a ``nand2`` or ``nor2`` and an
+inverter, ``a21o`` from an ``a21oi`` and an inverter, and the three- and
+four-input gates from two 2-input gates. Clock gates get no spare, because a
+fix on a gated clock would need a new clock wire, and a spare flop with a
+``mux2`` does the same on the ungated tree.
+
+The fixes below are the ones that the RTL invites. Most take two to five
+spares of one cluster. A fix of the size of ECO 1 (set, clear and read-back
+of one status bit, built there from 14 new gates and a flop) would tap the
+existing decode nets, but the OR of its twelve error inputs alone takes
+about ten spare gates, so it would use two neighbouring clusters.
+
+.. list-table:: Small fixes and the spares they take
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Fix
+     - Where it lands
+     - Spares
+   * - decode term
+     - access decode of ``top_register_file`` (``CONTROL`` and ``STATUS``
+       writes, ``counter_clear``, ``table_word``), word compares of
+       ``quad_config``, ``candidate_valid`` in ``quad_selector``
+     - 1 ``and2`` or ``nand2`` that qualifies an existing decode net with
+       one more bit, or 1 ``a21oi`` or ``o21ai`` that adds a word to it
+   * - enable
+     - the table clock gate's ``write`` in ``quad_config``, ``rd_en`` and
+       ``drain_grant`` in ``quad_bank``, ``bank_req`` in ``quad_drain``,
+       ``start_now`` in ``top_line_tracker``
+     - 1 ``inv`` (or a ``nand2`` with one input high) to invert it, 1
+       ``and2``, ``or2``, ``a21oi`` or ``o21ai`` to add a condition
+   * - mux select
+     - the forward selects ``s2_forward_new``, ``s2_forward_old`` and
+       ``s2_high`` in ``quad_bank``, ``start_half`` in
+       ``top_line_tracker``, the ``dwell_shift`` clamp
+     - 1 gate on the select net (``a21oi``, ``o21ai``, or ``xor2`` for
+       polarity), or 1 ``mux2`` or ``a22oi`` for a new leg of one bit
+   * - compare bit
+     - ``sweep_addr == 511`` and ``starve == 3`` in ``quad_bank``,
+       ``weight > 8`` in ``quad_selector``, the dwell bounds in
+       ``top_register_file``
+     - 1 ``xnor2`` for the bit and 1 ``nand2`` or ``nor2`` to merge it into
+       the compare
+   * - counter bit
+     - ``starve`` in ``quad_bank`` (one drain slot in eight instead of
+       four), ``close_count`` in ``top_line_tracker``
+     - 1 ``sdfrbp``, 1 ``xor2`` for the sum, 1 ``and2`` for the carry and 1
+       ``nor2`` or ``a21oi`` where it clears
+   * - register bit with reset
+     - a ``CONTROL`` or ``STATUS`` bit of ``top_register_file``, a field of
+       the ``DIFF_SHIFT`` word in ``quad_config``, a sticky flag in
+       ``quad_drain``
+     - 1 ``sdfrbp`` and 1 ``mux2`` for its enable, 1 ``and2`` or ``nand2``
+       to qualify the write decode, and 1 ``a21oi``, ``o21ai`` or ``a22oi``
+       for its leg of the read mux
+   * - hold fix at an SRAM pin
+     - the ``bank_ram`` inputs of ``quad_bank``: ``A_ADDR``, ``A_MEN`` and
+       ``A_REN`` from the issue logic, ``B_ADDR``, ``B_DIN``, ``B_MEN`` and
+       ``B_WEN`` from stage 2
+     - 1 or 2 ``dlygate4sd3_1`` in series ahead of the pin
+
+The SRAM inputs need up to 1.2 ns of hold at the slow corner. A spare flop
+through one spare gate gives about 0.4 to 0.5 ns (design review, row P4),
+and a metal-only fix cannot add a cell. One ``dlygate4sd3_1`` adds 0.54 to
+0.74 ns at the slow corner and 0.24 to 0.34 ns at the fast one (the kit's
+views, 1 to 23 fF and input transitions up to 0.1 ns), so a fix at a pin
+takes up to two in series. The bank-channel clusters stand beside the pins
+and hold two, so such a fix is made within one cluster.
+
+The next tables are generated from the compact netlists and the kit's LEF,
+which holds every master of the mix.
+
+.. include:: spare_mix.rst
+   :start-after: .. begin netlist kinds
+   :end-before: .. end netlist kinds
+
+.. include:: spare_mix.rst
+   :start-after: .. begin cluster
+   :end-before: .. end cluster
+
+Places and names
+----------------
+
+Clusters stand on a grid over each level's logic, at legal sites in
+whitespace near each grid point. Every standard cell lies within 250 um of
+a cluster. In the top that distance is taken over the spine's cells, and
+the channels' port buffers are left out, because a fix at a port is made at
+its register in the spine (design review, row P5).
+
+.. list-table:: Clusters
+   :header-rows: 1
+   :widths: 14 38 14 14 20
+
+   * - Level
+     - Region
+     - Grid
+     - Names
+     - Clock domain
+   * - partition
+     - logic band, 549 x 1,130 um
+     - 3 x 5
+     - ``b00`` to ``b14``
+     - ``core_clk``
+   * - partition
+     - the two bank channels, each about 688 um long beside the SRAM column
+     - 2 x 1 in each
+     - ``c00`` to ``c03``
+     - ``core_clk``
+   * - top
+     - spine, 503 x 2,313 um
+     - 3 x 9
+     - ``s00`` to ``s26``
+     - ``core_clk``
+   * - top
+     - beside the registers of ``s_evt_*``, ``m_pix_*``, ``s_axil_*`` and
+       ``sync_*``
+     - one each
+     - ``ingress``, ``drain``, ``axil``, ``sync``
+     - ``axil_clk`` for ``axil``, ``core_clk`` for the others
+
+That makes 19 clusters in the partition and 31 in the top. A grid cell is
+183 x 226 um in the band, 168 x 257 um in the spine and 344 um along a
+channel's 22 rows, so no point of it lies more than 214 um from its centre.
+The rest of the 250 um lets the insertion place a cluster in whitespace off
+its grid point.
+
+A spare is named ``spare_<cluster>_<kind>_<n>``, where the kind is the
+master without ``sg13g2_`` and its drive (``sg13g2_buf_4`` gives ``buf``,
+``sg13g2_dlygate4sd3_1`` gives ``dlygate4sd3``) and n counts from 0 within
+the cluster and kind, for example ``spare_b07_nand2_2`` or
+``spare_axil_sdfrbp_1``. Tie outputs drive the nets
+``spare_<cluster>_low_<n>`` and ``spare_<cluster>_high_<n>``. Cluster names
+hold no underscore, so the pattern ``spare_*`` finds every spare and its
+ties.
+
+Count and area per level:
+
+.. figures from the insertion run
+
+* ``edu_quad_compact``: 19 clusters, 498 cells of which 38 flops,
+  6,926 um2, 2.2% of the partition's 315,462 um2 of cells.
+* ``edu_top_compact``: 31 clusters, 806 cells of which 62 flops,
+  11,193 um2, 2.3% of the top's 487,293 um2 of cells.
+
+Ties, clocks and scan
+---------------------
+
+Every input of a logic spare is tied low through its cluster's ``tielo``
+cells and its output is left open. A ``tielo`` or ``tiehi`` drives at most
+8 inputs, the kit's fanout limit, which the sign-off electrical check
+applies to tie nets too (design review, row P1). Logic spares and ties are
+``dont_touch``, so repair and resizing leave them alone.
+
+A spare flop has ``D`` on a low net and ``RESET_B`` on a high net, so it
+holds 0. Its ``CLK`` is on its cluster's domain, an ordinary sink of the
+clock tree, so a used spare needs no clock wire and the tree's insertion,
+skew and power already include it. The flops of the ``axil`` cluster are on
+``axil_clk`` and every other spare flop is on ``core_clk`` (design review,
+row P3). The spare flops are not ``dont_touch`` until the tree is built,
+because the tree builder refuses a ``dont_touch`` sink.
+
+Spare flops are stitched into their own domain's chains in placement order,
+like the other flops: ``SCE`` on ``scan_en``, ``SCD`` from the chain's
+previous flop, ``Q`` to the next one's ``SCD``. A spare never follows a
+synchronizer's first stage. Chain counts and scan ports stay as in section
+Scan and test, and the chains grow by the spare flops (chain 8 by the two of
+the ``axil`` cluster).
+
+The spares are inserted after the first global placement and legalized with
+the rest. Right after that legalization they and their ties are FIXED,
+since ``dont_touch`` does not stop the detailed placer (design review, row
+P2). From then on no stage removes, resizes or moves them, so the placement
+DEF is the reference for their masters and places.
+
+Using a spare
+-------------
+
+A fix takes the cells it needs from the nearest cluster whose domain
+matches, and from a neighbouring one if the first runs short. On the routed
+database it then:
+
+1. Detaches the inputs it uses from their tie nets, which only lowers
+   those nets' loads.
+2. Connects the spares' inputs and outputs to the fix's nets. An unused
+   input of a used gate goes to its non-controlling level, for example
+   ``B1`` of an ``o21ai`` to the high net, while an unused pair of an
+   ``a22oi`` stays low.
+3. Destroys the wires of the touched nets and routes them incrementally.
+
+No cell is added, moved or removed, so the base layers stay as they are. A
+used spare flop keeps its clock, which is already on its domain's tree, and
+its place in the scan chain. ``D`` takes the new logic and ``RESET_B``
+stays high or moves to the domain's reset. A tapped net that already drives
+8 loads is split with the cluster's ``buf_4``. Where a fix drives an SRAM
+input, one or two of the channel cluster's ``dlygate4sd3_1`` go in series
+ahead of the pin, and the fix's timing is checked at both corners before
+the database is released.
+
 
 What has been run
 =================
