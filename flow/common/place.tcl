@@ -108,6 +108,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_di
 
 set cell_area 0
 set macro_area 0
+set spare_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight]}]
@@ -115,6 +116,9 @@ foreach inst [$block getInsts] {
     incr macro_area $area
   } else {
     incr cell_area $area
+  }
+  if {[info exists ::env(SPARE_PATTERN)] && [string match $::env(SPARE_PATTERN) [$inst getName]]} {
+    incr spare_area $area
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -124,6 +128,10 @@ foreach channel [list stdout $summary] {
   puts $channel [format "cell area     %.0f um2" [expr {$cell_area / double($dbu * $dbu)}]]
   puts $channel [format "macro area    %.0f um2" [expr {$macro_area / double($dbu * $dbu)}]]
   puts $channel [format "utilization   %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  if {[info exists ::env(SPARE_PATTERN)]} {
+    puts $channel [format "spare area    %.0f um2" [expr {$spare_area / double($dbu * $dbu)}]]
+    puts $channel [format "without spares %.1f %%" [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
+  }
   puts $channel [format "setup slack   %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $channel [format "setup TNS     %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $channel [format "hold slack    %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -25,7 +25,8 @@ READ_FLOP_REACH = 50
 # Three by five over the logic band and two along each bank channel put every
 # cell within 250 um of a cluster.
 SPARE_MIX = sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 \
-	sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+	sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 \
+	sg13g2_and2_1 1 sg13g2_or2_1 1 \
 	sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
 SPARE_CHANNEL_EXTRA = sg13g2_dlygate4sd3_1 1
 SPARE_GRID = band 3 5 channel 2 1

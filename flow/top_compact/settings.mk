@@ -41,7 +41,8 @@ SPINE_UPRIGHT_WHOLE = 1
 # channels hold only port buffers and get none, so the reach is taken over
 # the spine.
 SPARE_MIX = sg13g2_sdfrbp_1 2 sg13g2_mux2_1 1 sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 \
-	sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 \
+	sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 \
+	sg13g2_and2_1 1 sg13g2_or2_1 1 \
 	sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
 SPARE_GRID = spine 3 9
 SPARE_ANCHORS = ingress s_evt_* core_clk drain m_pix_* core_clk axil s_axil_* axil_clk sync sync_* core_clk
