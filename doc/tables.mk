@@ -87,3 +87,11 @@ integration-tables-bad: scripts/integration_tables.py
 	grep 'pin sync_line lies on no edge' $(INTEGRATION_BAD)/no_edge.log
 	! test -e $(INTEGRATION_BAD)/tables.rst
 	@echo "the table script refused both broken DEF files"
+
+# Spare clusters of release 2.1 from both compact levels' final layouts
+.PHONY: spare-tables
+SPARE_TABLES_RUN ?= Sign-off of release 2.1, clean run
+spare-tables: $(BUILD)/quad_compact/final/edu_quad.def $(BUILD)/top_compact/final/edu_top.def scripts/spare_tables.py
+	$(PYTHON) scripts/spare_tables.py --partition $(BUILD)/quad_compact/final/edu_quad.def \
+		--top $(BUILD)/top_compact/final/edu_top.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+		--run "$(SPARE_TABLES_RUN)" --command "make spare-tables" -o doc/spare_tables.rst
