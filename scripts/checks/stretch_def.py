@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed DEF with the die stretched, some instances raised or a net given one more load,
-for the outline check's bad-input runs."""
+"""Write a copy of a placed DEF with the die stretched, some instances raised, a net given one more load
+or a pin moved along its edge, for the outline checks' bad-input runs."""
 
 import argparse
 import re
@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--by", type=float, default=0.0, help="um")
     parser.add_argument("--add-load", nargs=2, metavar=("INSTANCE", "PIN"), help="pin added to a net")
     parser.add_argument("--beside", nargs=2, metavar=("INSTANCE", "PIN"), help="a pin of the net that gains the load")
+    parser.add_argument("--move-pin", help="pin moved along its edge by --tracks of its layer")
+    parser.add_argument("--tracks", type=int, default=1)
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -51,6 +53,28 @@ def main():
             return 1
         position += len(connection)
         text = text[:position] + " ( %s %s )" % tuple(args.add_load) + text[position:]
+
+    if args.move_pin:
+        pattern = re.compile(r"(^\s*- %s \+ NET .*?\+ LAYER (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( )(-?\d+) (-?\d+)( \))"
+                             % re.escape(args.move_pin), re.M | re.S)
+        match = pattern.search(text, text.find("\nPINS "))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if not match or not die:
+            print(f"{args.def_file}: pin {args.move_pin} has no shape and placement")
+            return 1
+        layer = match.group(2)
+        x, y = int(match.group(3)), int(match.group(4))
+        x0, y0, x1, y1 = (int(value) for value in die.groups())
+        # Along the east and west edges a pin steps on its layer's horizontal tracks, else on its vertical ones
+        axis = "Y" if min(abs(x - x0), abs(x - x1)) < min(abs(y - y0), abs(y - y1)) else "X"
+        track = re.search(r"^TRACKS %s -?\d+ DO \d+ STEP (\d+) LAYER %s ;" % (axis, re.escape(layer)), text, re.M)
+        if not track:
+            print(f"{args.def_file}: no {axis} tracks on {layer}")
+            return 1
+        step = args.tracks * int(track.group(1))
+        x, y = (x, y + step) if axis == "Y" else (x + step, y)
+        text = text[:match.start(3)] + f"{x} {y}" + text[match.end(4):]
+        print(f"{args.move_pin} on {layer} moved {step} along {axis}")
 
     open(args.output, "w").write(text)
     return 0
