@@ -125,12 +125,16 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 # The ECO leaves the partition as it was, so its own checks are not repeated there, and the
 # patched testbench also runs on the patched sources in four states. The compact derivative
 # has the ECO's sources, whose testbench that run already covers, and a partition of its own,
-# whose outline and read-data flops are held here as well.
+# whose outline and read-data flops are held here as well. Both compact levels are also held to
+# release 2.0's outline, and their spare cells are checked.
+ECO_READY_TARGETS := outline-check-quad_compact outline-check-top_compact spares-check-quad_compact \
+	spares-check-top_compact
+ECO_READY_BAD_TARGETS := $(addsuffix -bad,$(ECO_READY_TARGETS))
 CHECK_TARGETS_edu_top := flat-timing view-compare clock-insertion quad-leaf-skew scan-shift x-check ir-sum top-outline
 CHECK_TARGETS_edu_top_eco1 := flat-timing view-compare clock-insertion scan-shift-edu_top x-check bench-four-state \
 	ir-sum top-outline
 CHECK_TARGETS_edu_top_compact := flat-timing view-compare clock-insertion partition-leaf-skew scan-shift x-check \
-	ir-sum partition-outline partition-read-flops top-outline
+	ir-sum partition-outline partition-read-flops top-outline $(ECO_READY_TARGETS)
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_LEVEL))
 CHECK_PASSED := every own sign-off script passed$(if $(filter-out edu_top,$(CHECK_LEVEL)), on $(CHECK_LEVEL))
 
@@ -151,11 +155,11 @@ checks-bad:
 
 # The same scripts on the top after ECO 1. The broken inputs already shown failing on the release
 # top are not repeated there, only those that differ: the chain report and the patched testbench.
-# On the compact derivative they are the partition's outline at the release's utilization and
-# its read-data flops on the routed layout.
+# On the compact derivative they are the partition's outline at the release's utilization, its
+# read-data flops on the routed layout, and a moved pin and broken spares on both levels.
 CHECK_BAD_TARGETS_edu_top := $(addsuffix -bad,$(CHECK_TARGETS_edu_top))
 CHECK_BAD_TARGETS_edu_top_eco1 := scan-shift-eco-bad bench-four-state-bad
-CHECK_BAD_TARGETS_edu_top_compact := partition-outline-bad partition-read-flops-bad
+CHECK_BAD_TARGETS_edu_top_compact := partition-outline-bad partition-read-flops-bad $(ECO_READY_BAD_TARGETS)
 CHECK_BAD_TARGETS := $(CHECK_BAD_TARGETS_$(CHECK_LEVEL))
 
 eco-checks:
@@ -550,5 +554,118 @@ partition-read-flops-bad: $(call check_inputs,$(PARTITION_FINAL_DEF) $(CHECK_PAR
 # Read-path leaf skew of the partition, from its final layout, without a layout run
 partition-leaf-skew: $(call check_inputs,$(PARTITION_FINAL_DEF) $(LEAF_SKEW_SPEF))
 	$(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew,$(PARTITION_FINAL_DEF),$(LEAF_SKEW_SPEF))
+
+# ECO-ready base (release 2.1): outline against the tables of release 2.0, and the spare cells
+# Each check runs on a compact level's placement (-place, in CI) or final layout, and fails on a
+# missing input. Inputs are not followed, so that a check never starts a layout run.
+.PHONY: outline-tables outline-check-compact outline-check-compact-bad spares-check spares-check-compact \
+	spares-check-compact-bad ci-eco-ready
+
+ECO_READY_DIR := $(CHECKS_DIR)/eco_ready
+OUTLINE_TABLES := doc/outline_2.0
+OUTLINE_KIND_quad_compact := partition
+OUTLINE_KIND_top_compact := top
+OUTLINE_DESIGN_quad_compact := edu_quad_compact
+OUTLINE_DESIGN_top_compact := edu_top_compact
+FINAL_DEF_quad_compact := $(BUILD)/quad_compact/final/edu_quad.def
+FINAL_DEF_top_compact := $(BUILD)/top_compact/final/edu_top.def
+# The partition's LEF view is held to release 2.0's abstract once it is written
+OUTLINE_FINAL_OPTIONS_quad_compact := --abstract $(BUILD)/quad_compact/views/edu_quad.lef
+# Pins moved by one track in the bad-input runs: a horizontal one on the partition's east edge and a
+# vertical one on the top's north edge
+OUTLINE_MOVED_PIN_quad_compact := cfg_addr[0]
+OUTLINE_MOVED_PIN_top_compact := axil_clk
+
+# The tables are written once from the build folder of release 2.0 (commit 60b538136b13)
+outline-tables:
+	@test -n "$(OUTLINE_RELEASE_BUILD)" || { echo "name release 2.0's build folder: OUTLINE_RELEASE_BUILD=DIR"; exit 1; }
+	$(PYTHON) scripts/outline_tables.py --build $(OUTLINE_RELEASE_BUILD) --output $(OUTLINE_TABLES)
+
+# Outline check: level, DEF, further options
+outline_compare = $(PYTHON) $(CHECK_SCRIPTS)/outline_check.py --level $(OUTLINE_KIND_$(1)) --def $(2) \
+	--lef-list $(BUILD)/$(1)/3_place/lefs.txt --tables $(OUTLINE_TABLES)/$(OUTLINE_DESIGN_$(1)) $(3)
+
+# Settings of a level as make reads them: level, file written
+SPARE_SETTINGS := SPARE_MIX SPARE_CHANNEL_EXTRA SPARE_TIE_FANOUT SPARE_GRID SPARE_ANCHORS SPARE_REACH SPARE_PATTERN
+spare_settings = mkdir -p $(dir $(2)) && $(MAKE) -s --no-print-directory -f $(FLOW_DIR)/$(KIT).mk \
+	-f $(FLOW_DIR)/$(1)/settings.mk KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) \
+	--eval 'spare-settings: ; @printf "%s\n" $(foreach name,$(SPARE_SETTINGS),"$(name)=$$($(name))")' \
+	spare-settings > $(2)
+
+# Spares check: level, reference DEF, held DEF, folder, report name
+spares_compare = $(PYTHON) $(CHECK_SCRIPTS)/spares_check.py --level $(OUTLINE_KIND_$(1)) \
+	--settings $(4)/settings.txt --placed $(2) --final $(3) --lef-list $(BUILD)/$(1)/3_place/lefs.txt \
+	--report $(4)/$(5).rpt
+
+# Broken spares and the failure that each must give
+SPARE_BREAKS := remove-cluster move resize overload-tie drive-output
+SPARE_FAILURE_remove-cluster := has no cells
+SPARE_FAILURE_move := moved:
+SPARE_FAILURE_resize := resized:
+SPARE_FAILURE_overload-tie := has [0-9]+ loads, 1 to
+SPARE_FAILURE_drive-output := drives net
+
+# One broken layout: level, reference DEF, DEF broken, folder, break
+spare_bad_run = $(PYTHON) $(CHECK_SCRIPTS)/break_spares.py --def $(3) --lef-list $(BUILD)/$(1)/3_place/lefs.txt \
+		--settings $(4)/settings.txt --output $(4)/$(5).def --break $(5) && \
+	if $(call spares_compare,$(1),$(2),$(4)/$(5).def,$(4),$(5)) > $(4)/$(5).txt; then \
+		cat $(4)/$(5).txt; echo "spares check passed the layout with $(5)"; exit 1; fi && \
+	grep -m 2 -E '^FAIL .*$(SPARE_FAILURE_$(5))' $(4)/$(5).txt
+
+# Rules of one level and stage: level, target suffix, reference DEF, held DEF, further outline options
+define eco_ready_rules
+outline-check-$(1)$(2):
+	@mkdir -p $(ECO_READY_DIR)/$(1)$(2)
+	@$$(call judge,$(call outline_compare,$(1),$(4),$(5)),$(ECO_READY_DIR)/$(1)$(2)/outline.txt)
+
+# The check must reject a pin moved by one track of its layer
+outline-check-$(1)$(2)-bad:
+	rm -rf $(ECO_READY_DIR)/bad/outline_$(1)$(2) && mkdir -p $(ECO_READY_DIR)/bad/outline_$(1)$(2)
+	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(4) --move-pin '$(OUTLINE_MOVED_PIN_$(1))' \
+		--output $(ECO_READY_DIR)/bad/outline_$(1)$(2)/moved_pin.def
+	if $(call outline_compare,$(1),$(ECO_READY_DIR)/bad/outline_$(1)$(2)/moved_pin.def) \
+		> $(ECO_READY_DIR)/bad/outline_$(1)$(2)/moved_pin.txt; then \
+		cat $(ECO_READY_DIR)/bad/outline_$(1)$(2)/moved_pin.txt; echo "outline check passed a moved pin"; exit 1; fi
+	grep -A 1 -E '^FAIL +pins' $(ECO_READY_DIR)/bad/outline_$(1)$(2)/moved_pin.txt
+	@echo "outline check rejected $(OUTLINE_MOVED_PIN_$(1)) moved by one track"
+
+spares-check-$(1)$(2):
+	@$$(call spare_settings,$(1),$(ECO_READY_DIR)/$(1)$(2)/settings.txt)
+	@$(call spares_compare,$(1),$(3),$(4),$(ECO_READY_DIR)/$(1)$(2),spares)
+
+# The check must reject a removed cluster, a moved spare, a resized spare, a tie net with one load
+# over the fanout and a spare output on a net, each on its own
+spares-check-$(1)$(2)-bad:
+	rm -rf $(ECO_READY_DIR)/bad/spares_$(1)$(2)
+	$$(call spare_settings,$(1),$(ECO_READY_DIR)/bad/spares_$(1)$(2)/settings.txt)
+	$(foreach broken,$(SPARE_BREAKS),@$(call spare_bad_run,$(1),$(3),$(4),$(ECO_READY_DIR)/bad/spares_$(1)$(2),$(broken))
+	)@echo "spares check rejected each broken layout"
+endef
+
+PLACED_DEF_quad_compact := $(BUILD)/quad_compact/3_place/3_place.def
+PLACED_DEF_top_compact := $(BUILD)/top_compact/3_place/3_place.def
+$(foreach level,quad_compact top_compact,\
+	$(eval $(call eco_ready_rules,$(level),-place,$(PLACED_DEF_$(level)),$(PLACED_DEF_$(level))))\
+	$(eval $(call eco_ready_rules,$(level),,$(PLACED_DEF_$(level)),$(FINAL_DEF_$(level)),$(OUTLINE_FINAL_OPTIONS_$(level)))))
+
+spares-check: spares-check-quad_compact-place
+
+outline-check-compact:
+	@$(call run_all,outline-check-quad_compact outline-check-top_compact,both compact levels on release 2.0's outline)
+
+outline-check-compact-bad:
+	@$(call run_all,outline-check-quad_compact-bad outline-check-top_compact-bad,the outline check rejected both moved pins)
+
+spares-check-compact:
+	@$(call run_all,spares-check-quad_compact spares-check-top_compact,spare cells of both compact levels held)
+
+spares-check-compact-bad:
+	@$(call run_all,spares-check-quad_compact-bad spares-check-top_compact-bad,the spares check rejected every broken layout)
+
+# CI: the compact partition's placement against release 2.0's outline and its spares, each also
+# shown failing on a broken copy
+ci-eco-ready:
+	@$(call run_all,outline-check-quad_compact-place outline-check-quad_compact-place-bad spares-check \
+		spares-check-quad_compact-place-bad,the compact partition's placement passed both checks and they rejected the broken copies)
 
 $(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))

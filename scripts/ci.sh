@@ -77,6 +77,7 @@ step early-eco signoff_step "$out/early-eco.txt" signoff/edu_top_eco1.toml \
 step synth-compact make synth-compact
 step quad-compact-place make quad_compact-place
 step floorplan-compact make ci-layout-compact
+step eco-ready-compact make ci-eco-ready
 step equiv-placed-compact make equiv-placed PLACED_LEVEL=quad_compact
 step early-quad-compact signoff_step "$out/early-quad-compact.txt" signoff/edu_quad_compact.toml \
     --early build/quad_compact/3_place/3_place.def -j 8 --out "$out/so/early-quad-compact"
