@@ -20,6 +20,7 @@ FLOP_INPUTS = {"D": "low", "RESET_B": "high", "SCE": "scan_en", "CLK": "clock"}
 SCAN_ENABLE = "scan_en"
 CORE_CLOCK = "core_clk"
 LEFT_OUT_CLASSES = ("SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP")
+CHANGES_SHOWN = 8
 
 
 class Failures:
@@ -207,7 +208,7 @@ def main():
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     for line in lines:
-        if not line.startswith("left out "):
+        if not line.startswith(("left out ", "moved ", "resized ")):
             print(line)
     return 1 if failures.lines else 0
 
@@ -258,15 +259,22 @@ def check(args, settings, macros, placed, final, failures):
         if names:
             shown = " ".join(names[:6]) + (f" and {len(names) - 6} more" if len(names) > 6 else "")
             failures.add(f"{len(names)} spares {what}: {shown}")
-    moved = 0
+    changes = {"resized": [], "moved": []}
+    details = []
     for name in sorted(set(spares) & set(reference)):
         before, after = placed.components[name], final.components[name]
         if before["master"] != after["master"]:
-            failures.add(f"{name} resized: {before['master']} -> {after['master']}")
+            changes["resized"].append(f"{name} resized: {before['master']} -> {after['master']}")
         if (before["x"], before["y"], before["orient"]) != (after["x"], after["y"], after["orient"]):
-            moved += 1
-            failures.add(f"{name} moved: ({before['x']} {before['y']}) {before['orient']} -> "
-                         f"({after['x']} {after['y']}) {after['orient']}")
+            changes["moved"].append(f"{name} moved: ({before['x']} {before['y']}) {before['orient']} -> "
+                                    f"({after['x']} {after['y']}) {after['orient']}")
+    # A few changes are failures of their own, the rest summed up and listed in the report
+    for what, found in changes.items():
+        for line in found[:CHANGES_SHOWN]:
+            failures.add(line)
+        if len(found) > CHANGES_SHOWN:
+            failures.add(f"{len(found) - CHANGES_SHOWN} more spares {what}, listed in the report")
+            details += [f"{what:<8} {line}" for line in found[CHANGES_SHOWN:]]
         for design, stage in ((placed, "placement"), (final, "held DEF")):
             if design.components[name]["status"] != "FIXED":
                 failures.add(f"{name} is {design.components[name]['status']} in the {stage}, not FIXED")
@@ -383,7 +391,7 @@ def check(args, settings, macros, placed, final, failures):
         lines.append(f"spine    x {spine[0] / units:.2f} to {spine[1] / units:.2f} um, between the west and east "
                      f"partitions; {len(left_out)} cells in the channels left out of the reach")
         lines += [f"left out {name}" for name in sorted(left_out)]
-    return lines
+    return lines + details
 
 
 def check_ties(cluster, names, netlist, fanout, failures):
