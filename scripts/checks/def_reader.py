@@ -38,6 +38,7 @@ class Design:
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.net_uses = {}
         self.sections = set()
 
     def fail(self, message):
@@ -169,6 +170,9 @@ def read_section(design, section, body, count):
             if name in design.nets:
                 design.fail(f"net {name} given twice")
             design.nets[name] = pair.findall(match.group(2))
+            use = re.search(r"\+\s+USE\s+(\w+)", match.group(3) or "")
+            if use:
+                design.net_uses[name] = use.group(1)
 
 
 def options(text):
