@@ -95,3 +95,39 @@ spare-tables: $(BUILD)/quad_compact/final/edu_quad.def $(BUILD)/top_compact/fina
 	$(PYTHON) scripts/spare_tables.py --partition $(BUILD)/quad_compact/final/edu_quad.def \
 		--top $(BUILD)/top_compact/final/edu_top.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 		--run "$(SPARE_TABLES_RUN)" --command "make spare-tables" -o doc/spare_tables.rst
+
+# Release 2.0 against release 2.1, from release 2.0's build folder and this one. A sign-off run
+# made with its own --out folder is named with RELEASE_TABLE_OPTIONS='--use 2.1 signoff/LEVEL DIR'.
+.PHONY: release-table-2.1 release-table-2.1-bad
+RELEASE_2_0_RUN := Sign-off of release 2.0, clean run
+RELEASE_2_1_RUN ?= Sign-off of release 2.1, clean run
+RELEASE_TABLE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+RELEASE_TABLE_OPTIONS ?=
+release_table = $(PYTHON) scripts/release_table.py --old 2.0 $(RELEASE_2_0_BUILD) --new 2.1 $(BUILD) \
+	--old-run "$(RELEASE_2_0_RUN)" --new-run "$(RELEASE_2_1_RUN)" --liberty $(RELEASE_TABLE_LIBERTY) \
+	--command "make release-table-2.1 RELEASE_2_0_BUILD=DIR" $(RELEASE_TABLE_OPTIONS)
+release_build_named = test -n "$(RELEASE_2_0_BUILD)" || { echo "name release 2.0's build folder: RELEASE_2_0_BUILD=DIR"; exit 1; }
+
+release-table-2.1: scripts/release_table.py
+	@$(release_build_named)
+	$(release_table) -o doc/release_compare_2.1.rst
+
+# The table must not be written from a power table with a cut line, nor without the leaf skew report
+RELEASE_TABLE_BAD ?= $(BUILD)/release_table/bad
+RELEASE_2_0_POWER := $(RELEASE_2_0_BUILD)/signoff/edu_quad_compact/power/instances.tsv
+
+release-table-2.1-bad: scripts/release_table.py
+	@$(release_build_named)
+	rm -rf $(RELEASE_TABLE_BAD) && mkdir -p $(RELEASE_TABLE_BAD)/power $(RELEASE_TABLE_BAD)/no_leaf_skew
+	sed -E 's/^(clkbuf_0_core_clk\t.*)\t[^\t]*$$/\1/' $(RELEASE_2_0_POWER) > $(RELEASE_TABLE_BAD)/power/instances.tsv
+	! cmp -s $(RELEASE_2_0_POWER) $(RELEASE_TABLE_BAD)/power/instances.tsv
+	if $(release_table) --use 2.0 signoff/edu_quad_compact/power $(RELEASE_TABLE_BAD)/power \
+		-o $(RELEASE_TABLE_BAD)/cut_line.rst > $(RELEASE_TABLE_BAD)/cut_line.log 2>&1; then \
+		echo "the table was written from a cut power line"; exit 1; fi
+	grep -E 'instances.tsv:[0-9]+: unreadable line: clkbuf_0_core_clk' $(RELEASE_TABLE_BAD)/cut_line.log
+	if $(release_table) --use 2.0 quad_compact/leaf_skew $(RELEASE_TABLE_BAD)/no_leaf_skew \
+		-o $(RELEASE_TABLE_BAD)/no_leaf_skew.rst > $(RELEASE_TABLE_BAD)/no_leaf_skew.log 2>&1; then \
+		echo "the table was written without the leaf skew report"; exit 1; fi
+	grep 'missing input: .*no_leaf_skew/leaf_skew.txt' $(RELEASE_TABLE_BAD)/no_leaf_skew.log
+	! test -e $(RELEASE_TABLE_BAD)/cut_line.rst && ! test -e $(RELEASE_TABLE_BAD)/no_leaf_skew.rst
+	@echo "the release table refused a cut power line and a missing leaf skew report"

@@ -1,12 +1,21 @@
 #!/usr/bin/env python3
-"""Release 1.1 against release 2.0, from the sign-off figures, the layout reports and the
-own scripts' results of one build."""
+"""Two releases side by side: 1.1 against 2.0 from the sign-off figures, the layout reports and
+the own scripts' results of one build, and 2.0 against 2.1 from each release's own build."""
 
 import argparse
 import csv
+import fnmatch
+import hashlib
+import json
 import re
 import sys
+import textwrap
+from decimal import Decimal
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent / "checks"))
+from def_reader import ReadError, cell_box, read_def, read_lefs  # noqa: E402
+from netlist import Library  # noqa: E402
 
 # Levels of each release: partition layout folder, partition run, top layout folder, top run,
 # and the own scripts' folder of that top
@@ -172,18 +181,651 @@ def table(lines, title, note):
     return "\n".join(out) + "\n"
 
 
+# Release 2.0 against release 2.1 (the ECO-ready base), each from its own build folder. Both
+# releases build the same compact levels, so every input has the same place in either folder.
+COMPACT_LEVELS = {
+    "partition": ("quad_compact", "edu_quad_compact", "final/edu_quad.def"),
+    "top": ("top_compact", "edu_top_compact", "final/edu_top.def"),
+}
+COMPACT_CHECKS = "checks/edu_top_compact"
+SPARE_RELEASES = {"2.0": False, "2.1": True}
+SPARE_PATTERN = "spare_*"
+PARTITION_MASTER = "edu_quad"
+POWER_GROUPS = ("clock network", "registers", "combinational", "macros")
+POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+NUMBERS = {2: "two", 3: "three", 4: "four", 5: "five", 6: "six", 8: "eight"}
+
+
+class Build:
+    """One release's build folder, with some of its folders taken from elsewhere."""
+
+    def __init__(self, release, folder, uses):
+        self.release = release
+        self.folder = Path(folder)
+        self.uses = sorted(uses, key=lambda use: -len(use[0]))
+        self.spares = SPARE_RELEASES[release]
+        self.cache = {}
+
+    def path(self, relative):
+        for prefix, target in self.uses:
+            if relative == prefix or relative.startswith(prefix + "/"):
+                return Path(target) / relative[len(prefix):].lstrip("/")
+        return self.folder / relative
+
+    def text(self, relative):
+        return read(self.path(relative))
+
+    def not_older(self, relative, *references):
+        """A report made from other files must be newer than each of them."""
+        path = self.path(relative)
+        read(path)
+        for reference in references:
+            other = self.path(reference)
+            if not other.is_file():
+                raise InputError(f"missing input: {other}")
+            if path.stat().st_mtime < other.stat().st_mtime:
+                raise InputError(f"{path} is older than {other}, so it was made from an earlier layout or run")
+
+    def once(self, key, function, *arguments):
+        if key not in self.cache:
+            self.cache[key] = function(*arguments)
+        return self.cache[key]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_report(build, level):
+    """A level's sign-off report, held to the layout files of this build that it names as inputs."""
+    _, run, _ = COMPACT_LEVELS[level]
+    relative = f"signoff/{run}/report.json"
+    try:
+        report = json.loads(build.text(relative))
+    except json.JSONDecodeError as error:
+        raise InputError(f"{build.path(relative)}: not JSON ({error})") from None
+    if report.get("name") != run or not isinstance(report.get("figures"), dict):
+        raise InputError(f"{build.path(relative)} is not a report of {run}")
+    layouts = tuple(f"build/{name}/" for name, _, _ in COMPACT_LEVELS.values())
+    for name, digest in sorted(report.get("inputs", {}).items()):
+        if name.startswith(layouts):
+            path = build.path(name.removeprefix("build/"))
+            if not path.is_file():
+                raise InputError(f"missing input: {path}")
+            if build.once(("sha256", path), sha256, path) != digest:
+                raise InputError(f"{build.path(relative)} was run on another {name} than {path}")
+    return report
+
+
+def report_figure(build, level, name):
+    report = build.once(("report", level), signoff_report, build, level)
+    value = report["figures"].get(name)
+    if not isinstance(value, (int, float)):
+        raise InputError(f"{build.path(f'signoff/{COMPACT_LEVELS[level][1]}/report.json')} has no figure {name}")
+    return float(value)
+
+
+def verdict(build, level):
+    report = build.once(("report", level), signoff_report, build, level)
+    if report.get("verdict") not in ("PASS", "FAIL", "PARTIAL"):
+        raise InputError(f"{build.path(f'signoff/{COMPACT_LEVELS[level][1]}/report.json')} has no verdict")
+    return report["verdict"]
+
+
+def lef_library(build, layout):
+    """The LEF files of a level, with paths under build/ taken from this build folder."""
+    relative = f"{layout}/3_place/lefs.txt"
+    paths = []
+    for line in build.text(relative).splitlines():
+        line = line.strip()
+        if line:
+            paths.append(str(build.path(line.removeprefix("build/")) if line.startswith("build/") else line))
+    try:
+        return read_lefs(paths)
+    except ReadError as error:
+        raise InputError(str(error)) from None
+
+
+def layout(build, relative, sections=("COMPONENTS",)):
+    """A DEF of the build. A final DEF must be newer than its level's placement."""
+    path = build.path(relative)
+    if not path.is_file():
+        raise InputError(f"missing input: {path}")
+    folder, stage = relative.split("/", 1)
+    if stage.startswith("final/"):
+        build.not_older(relative, f"{folder}/3_place/3_place.def")
+    try:
+        return read_def(str(path), sections=sections)
+    except ReadError as error:
+        raise InputError(str(error)) from None
+
+
+def spare_names(design):
+    return {name for name in design.components if fnmatch.fnmatchcase(name.replace("\\", ""), SPARE_PATTERN)}
+
+
+def hold_spares(build, design, path):
+    """Release 2.0 has no spare cells, release 2.1 has them."""
+    found = len(spare_names(design))
+    if build.spares and not found:
+        raise InputError(f"{path} holds no {SPARE_PATTERN} cells, and release {build.release} has spares")
+    if not build.spares and found:
+        raise InputError(f"{path} holds {found} {SPARE_PATTERN} cells, and release {build.release} has none")
+
+
+def place_report(build):
+    """Utilization of the placed partition, with and without its spares."""
+    relative = f"{COMPACT_LEVELS['partition'][0]}/3_place/place.rpt"
+    values = {}
+    for number, line in enumerate(build.text(relative).splitlines(), 1):
+        match = re.fullmatch(r"([a-z][a-zA-Z ]*?)\s+(-?[\d.]+)(?: (?:um2|%|ns))?", line)
+        if not match:
+            raise InputError(f"{build.path(relative)}:{number}: unreadable line: {line}")
+        values[match.group(1)] = float(match.group(2))
+    if "utilization" not in values:
+        raise InputError(f"{build.path(relative)} has no utilization")
+    if build.spares != ("without spares" in values):
+        raise InputError(f"{build.path(relative)} {'lacks' if build.spares else 'has'} a utilization without spares")
+    return values["utilization"], values.get("without spares", values["utilization"])
+
+
+def spine_utilization(build, relative):
+    """Standard cells (fill left out) whose centre lies between the west and east partitions,
+    over that strip of the core, with and without the spares."""
+    macros = build.once(("lef", "top"), lef_library, build, COMPACT_LEVELS["top"][0])
+    design = layout(build, relative)
+    hold_spares(build, design, build.path(relative))
+    try:
+        boxes = [cell_box(design, macros, name) for name, component in design.components.items()
+                 if macros.get(component["master"], {}).get("class") == "BLOCK"]
+        middle = (design.die[0] + design.die[2]) / 2
+        west = max(box[2] for box in boxes if (box[0] + box[2]) / 2 < middle)
+        east = min(box[0] for box in boxes if (box[0] + box[2]) / 2 >= middle)
+        height = int(macros.sites[design.rows[0]["site"]][1] * design.units)
+    except (ReadError, ValueError, IndexError, KeyError) as error:
+        raise InputError(f"{build.path(relative)}: no spine between partitions ({error})") from None
+    bottom = min(row["y"] for row in design.rows)
+    top = max(row["y"] for row in design.rows) + height
+    spares = spare_names(design)
+    cells = Decimal(0)
+    spare_area = Decimal(0)
+    for name, component in design.components.items():
+        master = macros.get(component["master"])
+        if master is None:
+            raise InputError(f"{build.path(relative)}: {name} has a master {component['master']} in no LEF")
+        if master["class"] != "CORE" or master["subclass"] == "SPACER":
+            continue
+        box = cell_box(design, macros, name)
+        if west <= (box[0] + box[2]) / 2 <= east:
+            area = master["size"][0] * master["size"][1]
+            cells += area
+            if name in spares:
+                spare_area += area
+    strip = Decimal(east - west) * Decimal(top - bottom) / design.units / design.units
+    return float(100 * cells / strip), float(100 * (cells - spare_area) / strip)
+
+
+def spares_check(build, level):
+    """Clusters, cells, area and reach from the spares check on a level's final layout."""
+    folder, _, final = COMPACT_LEVELS[level]
+    relative = f"checks/eco_ready/{folder}/spares.rpt"
+    text = build.text(relative)
+    path = build.path(relative)
+    build.not_older(relative, f"{folder}/{final}")
+    lines = text.splitlines()
+    if "SPARES CHECK PASS" not in lines:
+        raise InputError(f"{path} does not pass")
+    held = [line.split()[1] for line in lines if line.startswith("held ")]
+    if len(held) != 1 or not held[0].endswith(f"{folder}/{final}"):
+        raise InputError(f"{path} holds another layout than {folder}/{final}")
+    total = find(r"^total\s+(\d+) of (\d+) clusters, (\d+) cells of which (\d+) ties, ([\d.]+) um2 \(([\d.]+) % ",
+                 text, path)
+    reach = find(r"^reach\s+([\d.]+) um at most, (\S+) to (\S+), over (\d+) standard cells", text, path)
+    flops = {}
+    start = next((index for index, line in enumerate(lines) if line.startswith("flop reach (")), None)
+    if start is None:
+        raise InputError(f"no flop reach in {path}")
+    for line in lines[start + 1:]:
+        if not line.startswith(" " * 9):
+            break
+        match = re.fullmatch(r"\s+(\w+): (\d+) flops, ([\d.]+) um at most, \S+ to (\S+) \((\d+) clusters?\)", line)
+        if not match:
+            raise InputError(f"{path}: unreadable flop reach line: {line.strip()}")
+        flops[match.group(1)] = float(match.group(3))
+    if not flops:
+        raise InputError(f"no flop reach in {path}")
+    return {"clusters": int(total.group(1)), "cells": int(total.group(3)), "ties": int(total.group(4)),
+            "area": float(total.group(5)), "share": float(total.group(6)), "reach": float(reach.group(1)),
+            "flops": flops}
+
+
+def spare_figures(build, level):
+    """False for a release without spares."""
+    return build.once(("spares", level), spares_check, build, level) if build.spares else False
+
+
+def routed_utilization(build):
+    """The partition's cells and macros over its core, as sign-off counts them, and without the spares."""
+    cells = report_figure(build, "partition", "cell_area_um2")
+    macros = report_figure(build, "partition", "macro_area_um2")
+    core = report_figure(build, "partition", "core_area_um2")
+    spares = spare_figures(build, "partition")
+    spare_area = spares["area"] if spares else 0.0
+    return 100.0 * (cells + macros) / core, 100.0 * (cells - spare_area + macros) / core
+
+
+def leaf_skew(build):
+    folder, _, final = COMPACT_LEVELS["partition"]
+    relative = f"{folder}/leaf_skew/leaf_skew.txt"
+    lines = build.text(relative).splitlines()
+    path = build.path(relative)
+    build.not_older(relative, f"{folder}/{final}")
+    worst = []
+    for number, line in enumerate(lines, 1):
+        if number == 1 and line.startswith("SRAM "):
+            continue
+        match = re.fullmatch(r"\S+\s+\d+(\s+-?[\d.]+){5}", line)
+        if match:
+            worst.append(float(line.split()[-1]))
+        elif line.strip() and line != "LEAF SKEW PASS":
+            raise InputError(f"{path}:{number}: unreadable line: {line}")
+    if not worst or lines[-1] != "LEAF SKEW PASS":
+        raise InputError(f"{path} does not pass")
+    return max(worst)
+
+
+def own_check(build, relative, reader):
+    """A figure of the own scripts, which read both levels' sign-off outputs."""
+    for level in COMPACT_LEVELS:
+        build.once(("report", level), signoff_report, build, level)
+    build.not_older(relative, *(f"signoff/{run}/report.json" for _, run, _ in COMPACT_LEVELS.values()))
+    return reader(build.path(relative))
+
+
+def power_groups(build, level, library):
+    """A level's workload power by group, in mW, with the number of instances in each."""
+    folder, run, final = COMPACT_LEVELS[level]
+    relative = f"signoff/{run}/power/instances.tsv"
+    text = build.text(relative)
+    path = build.path(relative)
+    macros = build.once(("lef", level), lef_library, build, folder)
+    design = layout(build, f"{folder}/{final}", ("COMPONENTS", "NETS"))
+    hold_spares(build, design, build.path(f"{folder}/{final}"))
+    build.once(("report", level), signoff_report, build, level)
+
+    # Cells that drive clock nets
+    clock = set()
+    for net, use in design.net_uses.items():
+        if use != "CLOCK":
+            continue
+        for instance, pin in design.nets[net]:
+            if instance == "PIN":
+                continue
+            pins = macros.get(design.components[instance]["master"], {}).get("pins", {})
+            if pins.get(pin, {}).get("direction") == "OUTPUT":
+                clock.add(instance.replace("\\", ""))
+    masters = {name.replace("\\", ""): component["master"] for name, component in design.components.items()}
+
+    power = dict.fromkeys(POWER_GROUPS + ("leakage", "spares"), 0.0)
+    counts = dict.fromkeys(POWER_GROUPS + ("partitions",), 0)
+    lines = text.splitlines()
+    if not lines or lines[0].split("\t") != POWER_HEADER:
+        raise InputError(f"{path}:1: not the header {' '.join(POWER_HEADER)}")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            internal, switching, leakage, total = (float(value) for value in fields[2:])
+        except ValueError:
+            fields = []
+        if len(fields) != len(POWER_HEADER):
+            raise InputError(f"{path}:{number}: unreadable line: {line}")
+        name, cell = fields[:2]
+        if masters.get(name) != cell:
+            raise InputError(f"{path}:{number}: {name} ({cell}) is not in {build.path(f'{folder}/{final}')}")
+        master = macros.get(cell)
+        if master is None:
+            raise InputError(f"{path}:{number}: {cell} is in no LEF")
+        if master["class"] == "BLOCK" and cell == PARTITION_MASTER:
+            if internal or switching or leakage:
+                raise InputError(f"{path}:{number}: partition {name} has power of its own")
+            counts["partitions"] += 1
+            continue
+        if master["class"] == "BLOCK":
+            group = "macros"
+        elif name in clock:
+            group = "clock network"
+        elif library.kinds.get(cell, set()) & {"ff", "latch"}:
+            group = "registers"
+        else:
+            group = "combinational"
+        power[group] += 1e3 * (internal + switching)
+        power["leakage"] += 1e3 * leakage
+        counts[group] += 1
+        if fnmatch.fnmatchcase(name, SPARE_PATTERN):
+            power["spares"] += 1e3 * total
+    power["total"] = sum(power[group] for group in POWER_GROUPS + ("leakage",))
+    return power, counts
+
+
+def partition_counted(build, partition):
+    """The top's run counts each partition with the partition run's total, as its note says."""
+    report = build.once(("report", "top"), signoff_report, build, "top")
+    notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    pattern = rf"each {PARTITION_MASTER} counts with the (\d+\.?(\d*)) mW of its own run"
+    counted = [match for match in (re.fullmatch(pattern, note) for note in notes) if match]
+    path = build.path(f"signoff/{COMPACT_LEVELS['top'][1]}/report.json")
+    if len(counted) != 1:
+        raise InputError(f"{path} does not say how its partitions count")
+    if round(partition, len(counted[0].group(2))) != float(counted[0].group(1)):
+        raise InputError(f"{path} counts each partition with {counted[0].group(1)} mW, its partition run gives "
+                         f"{partition:.3f} mW: the two runs are not of one build")
+    return float(counted[0].group(1))
+
+
+class Collect:
+    """Figures of one release. A figure whose input is missing or unreadable is an error, or in a
+    partial table a gap."""
+
+    def __init__(self):
+        self.errors = []
+
+    def take(self, function, *arguments):
+        try:
+            return function(*arguments)
+        except InputError as error:
+            if str(error) not in self.errors:
+                self.errors.append(str(error))
+            return None
+        except OSError as error:
+            self.errors.append(f"{getattr(error, 'filename', '')}: {error.strerror}")
+            return None
+
+
+def base_figures(build, library, collect):
+    take = collect.take
+    figures = {level: {} for level in COMPACT_LEVELS}
+    for level in COMPACT_LEVELS:
+        here = figures[level]
+        here["verdict"] = take(verdict, build, level)
+        here["setup"] = take(report_figure, build, level, "setup_slack_ns")
+        here["hold"] = take(report_figure, build, level, "hold_slack_ns")
+        here["wire"] = take(report_figure, build, level, "wire_length_um")
+        here["spares"] = take(spare_figures, build, level)
+        here["power"] = take(power_groups, build, level, library)
+    figures["partition"]["placed"] = take(place_report, build)
+    figures["partition"]["routed"] = take(routed_utilization, build)
+    top_folder, _, top_final = COMPACT_LEVELS["top"]
+    figures["top"]["placed"] = take(spine_utilization, build, f"{top_folder}/3_place/3_place.def")
+    figures["top"]["routed"] = take(spine_utilization, build, f"{top_folder}/{top_final}")
+    flat = take(own_check, build, f"{COMPACT_CHECKS}/final/flat_timing.txt", flat_timing)
+    figures["flat"] = flat or (None, None)
+    figures["insertion"] = take(own_check, build, f"{COMPACT_CHECKS}/final/clock_insertion.txt", insertion)
+    figures["drop"] = take(own_check, build, f"{COMPACT_CHECKS}/ir_sum.txt", ir_sum)
+    figures["leaf_skew"] = take(leaf_skew, build)
+    partition_power = figures["partition"]["power"]
+    top_power = figures["top"]["power"]
+    figures["chip"] = None
+    if partition_power and top_power:
+        counted = take(partition_counted, build, partition_power[0]["total"])
+        if counted is not None:
+            count = top_power[1]["partitions"]
+            figures["chip"] = {group: top_power[0][group] + count * partition_power[0][group]
+                               for group in partition_power[0]}
+            figures["partitions"] = count
+    return figures
+
+
+def text_or_gap(function, *values):
+    return "missing" if any(value is None for value in values) else function(*values)
+
+
+def base_rows(old, new):
+    """Figure, release 2.0, release 2.1, change, source."""
+    def percent(value):
+        return f"{value:.1f}%"
+
+    def points(before, after):
+        return f"{after - before:+.1f} pt"
+
+    def ns(value):
+        return f"{value:+.3f}"
+
+    def difference(before, after):
+        return f"{after - before:+.3f}"
+
+    def change(before, after):
+        return f"{100.0 * (after - before) / before:+.1f}%"
+
+    def row(name, source, pick, show, compare=None):
+        before, after = pick(old), pick(new)
+        yield (name, text_or_gap(show, before), text_or_gap(show, after),
+               text_or_gap(compare, before, after) if compare else "", source)
+
+    def part(*keys):
+        def pick(figures):
+            value = figures
+            for key in keys:
+                if value is None:
+                    return None
+                value = value[key]
+            return value
+        return pick
+
+    partition_run, top_run = (f"signoff/{run}/report.json" for _, run, _ in COMPACT_LEVELS.values())
+    place_report_path = f"{COMPACT_LEVELS['partition'][0]}/3_place/place.rpt"
+    top_placed = f"{COMPACT_LEVELS['top'][0]}/3_place/3_place.def"
+    top_final = f"{COMPACT_LEVELS['top'][0]}/{COMPACT_LEVELS['top'][2]}"
+    spares = {level: f"checks/eco_ready/{folder}/spares.rpt" for level, (folder, _, _) in COMPACT_LEVELS.items()}
+
+    yield from row("Sign-off verdict, partition and top", f"{partition_run}, {top_run}",
+                   lambda f: (f["partition"]["verdict"], f["top"]["verdict"]) if None not in
+                   (f["partition"]["verdict"], f["top"]["verdict"]) else None, lambda v: "{}, {}".format(*v))
+    for index, label in ((0, ""), (1, " without spares")):
+        yield from row(f"Partition utilization at placement{label}", place_report_path,
+                       part("partition", "placed", index), percent, points)
+    for index, label in ((0, ""), (1, " without spares")):
+        source = partition_run + (f", {spares['partition']}" if index else "")
+        yield from row(f"Partition utilization routed{label}", source, part("partition", "routed", index), percent,
+                       points)
+    for stage, label, source in (("placed", "at placement", top_placed), ("routed", "routed", top_final)):
+        for index, spares_label in ((0, ""), (1, " without spares")):
+            yield from row(f"Spine utilization {label}{spares_label}", source, part("top", stage, index), percent,
+                           points)
+
+    def spare_text(show):
+        return lambda spares: "none" if spares is False else show(spares)
+
+    for level in COMPACT_LEVELS:
+        yield from row(f"Spare cells, {level}", spares[level], part(level, "spares"), spare_text(
+            lambda s: f"{s['cells']:,} in {s['clusters']} clusters ({s['ties']} ties)"))
+        yield from row(f"Spare area, {level} (um2)", spares[level], part(level, "spares"), spare_text(
+            lambda s: f"{s['area']:,.0f} ({s['share']:.2f}% of other cells)"))
+    for level, label in (("partition", "partition"), ("top", "top spine")):
+        yield from row(f"Reach, {label} (um)", spares[level], part(level, "spares"), spare_text(
+            lambda s: f"{s['reach']:.1f}"))
+        yield from row(f"Flop reach, {label} (um)", spares[level], part(level, "spares"), spare_text(
+            lambda s: ", ".join(f"{clock} {value:.1f}" for clock, value in sorted(s["flops"].items()))))
+
+    flat_source = f"{COMPACT_CHECKS}/final/flat_timing.txt"
+    for index, kind in enumerate(("setup", "hold")):
+        yield from row(f"{kind.capitalize()}, partition (ns)", partition_run, part("partition", kind), ns, difference)
+        yield from row(f"{kind.capitalize()}, top (ns)", top_run, part("top", kind), ns, difference)
+        yield from row(f"{kind.capitalize()}, flat (ns)", flat_source, part("flat", index), ns, difference)
+    insertion_source = f"{COMPACT_CHECKS}/final/clock_insertion.txt"
+    yield from row("Insertion at the slow corner (ns)", insertion_source, part("insertion"),
+                   lambda v: f"{v[0]:.3f} to {v[1]:.3f}")
+    yield from row("Skew at the slow corner (ns)", insertion_source, part("insertion", 2), lambda v: f"{v:.3f}",
+                   difference)
+    yield from row("SRAM leaf skew, worst (ns)", f"{COMPACT_LEVELS['partition'][0]}/leaf_skew/leaf_skew.txt",
+                   part("leaf_skew"), lambda v: f"{v:.3f}", difference)
+    yield from row("Static drop, partition plus top, VDD and VSS", f"{COMPACT_CHECKS}/ir_sum.txt", part("drop"),
+                   lambda v: f"{v['VDD']:.3f}%, {v['VSS']:.3f}%")
+    for level, source in (("partition", partition_run), ("top", top_run)):
+        yield from row(f"Wire length, {level} (um)", source, part(level, "wire"), lambda v: f"{v:,.0f}", change)
+
+
+def power_rows(old, new):
+    """Group, then partition, top cells and chip of each release, and the chip's change."""
+    def pick(figures, level, group):
+        if level == "chip":
+            return figures["chip"][group] if figures["chip"] else None
+        power = figures[level]["power"]
+        return power[0][group] if power else None
+
+    for group, label in (("clock network", "Clock network"), ("registers", "Registers"),
+                         ("combinational", "Combinational"), ("macros", "Macros"), ("leakage", "Leakage"),
+                         ("total", "Total"), ("spares", "Of which spare cells")):
+        cells = [label]
+        for level in ("partition", "top", "chip"):
+            for figures in (old, new):
+                value = pick(figures, level, group)
+                cells.append("missing" if value is None else f"{value:.3f}")
+        before, after = pick(old, "chip", group), pick(new, "chip", group)
+        if before is None or after is None:
+            cells.append("missing")
+        elif before == 0:
+            cells.append("")
+        else:
+            cells.append(f"{100.0 * (after - before) / before:+.1f}%")
+        yield tuple(cells)
+
+
+def grid(header, lines):
+    widths = [max(len(row[index]) for row in lines + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    out = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    out += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in lines]
+    return out + [rule]
+
+
+def counts_text(figures, release):
+    parts = []
+    for level in COMPACT_LEVELS:
+        if figures[level]["power"]:
+            counts = figures[level]["power"][1]
+            what = "clock-network cells and {:,} registers" if not parts else "and {:,}"
+            parts.append(f"{counts['clock network']:,} {what.format(counts['registers'])} in the {level}")
+    return f"Release {release} has {', '.join(parts)}." if parts else ""
+
+
+def base_document(old, new, old_run, new_run, command, gaps):
+    power_source = ", ".join(f"signoff/{run}/power/instances.tsv" for _, run, _ in COMPACT_LEVELS.values())
+    defs = ", ".join(f"{folder}/{final}" for folder, _, final in COMPACT_LEVELS.values())
+    counted = old.get("partitions") or new.get("partitions")
+    counted = NUMBERS.get(counted, str(counted)) if counted else "several"
+    out = [f".. Generated by scripts/release_table.py ({command}) from the build of {old_run} and the build of "
+           f"{new_run}; do not edit."]
+    if gaps:
+        out.append(f".. Partial: {gaps} inputs missing or unreadable; not for the repository.")
+    out += ["", "Release 2.0 and release 2.1", "---------------------------", ""]
+    out.append("Release 2.0 is the compact partition and top without spare cells, release 2.1 the same levels "
+               "with them. The source of each figure is a path in the build folder of its release.")
+    out.append("")
+    header = ("Figure", "Release 2.0", "Release 2.1", "Change", "Source")
+    out += grid(header, list(base_rows(old, new)))
+    out += ["", "Workload power by group", "~~~~~~~~~~~~~~~~~~~~~~~", ""]
+    out.append(f"Figures in mW from {power_source}, with the clock nets of {defs}.")
+    out.append("")
+    header = ("Group", "Partition 2.0", "Partition 2.1", "Top cells 2.0", "Top cells 2.1", "Chip 2.0", "Chip 2.1",
+              "Chip change")
+    out += grid(header, list(power_rows(old, new)))
+    notes = [
+        "Utilization is the area of the standard cells and macros over the core, fill cells left out. The "
+        "partition's placed figures are those of its placement report, and the routed ones sign-off's cell and "
+        "macro area over the core. The spine is the strip of the top's core between the west and east "
+        "partitions, and a cell counts in it when its centre lies there. Without spares, the cells named "
+        f"``{SPARE_PATTERN}`` are taken off.",
+        "Reach is the worst Manhattan distance from a standard cell's centre to the nearest spare cluster, and "
+        "flop reach the worst distance from a flop to the nearest cluster with a spare flop on the same clock, "
+        "both from the spares check on the final layout. The top's figures are taken over the spine.",
+        "Setup is the worst slack at the slow corner in functional mode, and hold the worst over both modes and "
+        "three corners. Flat figures come from the own flat timing of the top with its four partitions, and "
+        "insertion and skew from the own clock insertion check over every flop and SRAM clock pin.",
+        "Each instance's internal and switching power goes to one group, and its leakage to the leakage row. "
+        "The clock network is every standard cell whose output drives a net that the final DEF marks "
+        "``USE CLOCK``: the tree's buffers and inverters, the SRAM clock leaf buffers, the clock gates and the "
+        "delay cells at the clock roots. Registers are the other cells that have a flip-flop or latch in the "
+        "typical Liberty, macros the SRAMs, and combinational every other cell. " + " ".join(
+            text for text in (counts_text(old, "2.0"), counts_text(new, "2.1")) if text),
+        f"The top's power run lists its {counted} partitions as blocks without power of their own and counts each "
+        "with its partition run's total. The top cells column is the top's own cells, and the chip column adds "
+        f"{counted} times the partition to them, as the top run does for its total.",
+    ]
+    out += ["", "Notes", "~~~~~", ""]
+    for note in notes:
+        out += textwrap.wrap(note, 100, break_on_hyphens=False) + [""]
+    return "\n".join(out).rstrip() + "\n"
+
+
+def compare_base(args):
+    (old_release, old_folder), (new_release, new_folder) = args.old, args.new
+    uses = {release: [] for release in (old_release, new_release)}
+    for release, folder, path in args.use:
+        if release not in uses:
+            print(f"FAIL --use names release {release}, which is not compared")
+            return 1
+        uses[release].append((folder.strip("/"), path))
+    try:
+        library = Library([args.liberty])
+    except OSError as error:
+        print(f"FAIL missing input: {error.filename}")
+        return 1
+    if not library.kinds:
+        print(f"FAIL {args.liberty} holds no cells")
+        return 1
+    collect = Collect()
+    builds = (Build(old_release, old_folder, uses[old_release]), Build(new_release, new_folder, uses[new_release]))
+    old, new = (base_figures(build, library, collect) for build in builds)
+    for error in collect.errors:
+        print(f"FAIL {error}")
+    if collect.errors and not args.partial:
+        return 1
+    Path(args.output).write_text(base_document(old, new, args.old_run, args.new_run, args.command,
+                                               len(collect.errors)))
+    print(f"wrote {args.output}" + (f", partial: {len(collect.errors)} inputs missing" if collect.errors else ""))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", required=True, help="build folder of one make signoff")
+    parser.add_argument("--build", help="build folder of one make signoff, for both releases")
+    parser.add_argument("--old", nargs=2, metavar=("RELEASE", "BUILD"), help="the earlier release and its build folder")
+    parser.add_argument("--new", nargs=2, metavar=("RELEASE", "BUILD"), help="the later release and its build folder")
     parser.add_argument("--signoff-csv", default="runs/signoff.csv")
-    parser.add_argument("--run", required=True, help="name of the run record that the figures come from")
+    parser.add_argument("--run", help="name of the run record that the figures come from (1.1 against 2.0)")
+    parser.add_argument("--old-run", help="run record of the earlier release's build (2.0 against 2.1)")
+    parser.add_argument("--new-run", help="run record of the later release's build (2.0 against 2.1)")
+    parser.add_argument("--use", nargs=3, action="append", default=[], metavar=("RELEASE", "FOLDER", "PATH"),
+                        help="take a folder of a release's build from PATH, such as a sign-off run with its own --out")
+    parser.add_argument("--liberty", help="typical Liberty of the standard cells, for the registers (2.0 against 2.1)")
+    parser.add_argument("--command", default="", help="command that writes the table, for its header")
+    parser.add_argument("--partial", action="store_true",
+                        help="write the table with gaps where inputs are missing, for a trial only")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
-    build = Path(args.build)
+    if args.build:
+        args.old = args.old or ["1.1", args.build]
+        args.new = args.new or ["2.0", args.build]
+    if not args.old or not args.new:
+        parser.error("give --build, or --old and --new")
+    pair = (args.old[0], args.new[0])
+    if pair == ("2.0", "2.1"):
+        for name in ("old_run", "new_run", "liberty", "command"):
+            if not getattr(args, name):
+                parser.error(f"2.0 against 2.1 needs --{name.replace('_', '-')}")
+        return compare_base(args)
+    if pair != ("1.1", "2.0"):
+        parser.error(f"releases {pair[0]} and {pair[1]} are not compared; 1.1 with 2.0, or 2.0 with 2.1")
+    if not args.run:
+        parser.error("1.1 against 2.0 needs --run")
     try:
         figures = signoff_figures(args.signoff_csv)
-        old = release_figures(build, figures, "1.1")
-        new = release_figures(build, figures, "2.0")
+        old = release_figures(Path(args.old[1]), figures, "1.1")
+        new = release_figures(Path(args.new[1]), figures, "2.0")
     except InputError as error:
         print(f"FAIL {error}")
         return 1
