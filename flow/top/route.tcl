@@ -225,6 +225,12 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
 # a long-wire buffer taken down to one drive broke the slew limit at
 # sign-off while this session still read it under the limit. An output that
 # cannot reach the margin gets one more hold cell at its pin.
+# A delay cell's next size down takes about 0.13 ns off at the fast corner,
+# so an output can stay that far above its margin, which costs about 2.6
+# times as much setup at the slow corner. Where OUTPUT_HOLD_UNDERSHOOT is
+# set, an output more than that above its margin, with no change that keeps
+# it above, takes the change that leaves it least short, by no more than
+# that, once, and the pin cell makes up the rest.
 proc port_hold_slack {port} {
   return [get_property [lindex [find_timing_paths -to $port -path_delay min -scene fast] 0] slack]
 }
@@ -259,6 +265,8 @@ foreach port [get_ports $::env(OUTPUT_HOLD_PORTS)] {
 }
 set swaps 0
 set inserted 0
+set undershoot [expr {[info exists ::env(OUTPUT_HOLD_UNDERSHOOT)] ? $::env(OUTPUT_HOLD_UNDERSHOOT) : 0.0}]
+set stepped_under 0
 set slew_faults [sta::max_slew_violation_count]
 set cap_faults [sta::max_capacitance_violation_count]
 remove_fillers
@@ -267,6 +275,7 @@ foreach bterm $output_ports {
   set port [dict get $ports [$bterm getName]]
   set path [output_path_cells $bterm]
   set added 0
+  set stepped 0
   while {1} {
     set moves {}
     foreach inst $path {
@@ -294,13 +303,21 @@ foreach bterm $output_ports {
     }
     set miss_now [hold_miss [port_hold_slack $port]]
     set better {}
+    set under {}
     foreach trial $trials {
       apply_moves [lmap move $trial {lrange $move 0 1}]
       set miss [hold_miss [port_hold_slack $port]]
       apply_moves [lmap move $trial {list [lindex $move 0] [lindex $move 2]}]
       if {$miss < $miss_now - 0.001} {
         lappend better [list $miss $trial]
+      } elseif {$undershoot > 0.0 && $miss_now > $undershoot && $miss_now < 1000.0 && $miss >= 1000.0 && $miss - 1000.0 <= $undershoot} {
+        lappend under [list [expr {$miss - 1000.0}] $trial]
       }
+    }
+    set stepping 0
+    if {[llength $better] == 0 && [llength $under] > 0 && !$stepped && $added < 3} {
+      set better $under
+      set stepping 1
     }
     # Short of the margin, a change that would overshoot it by more than
     # 0.04 ns gives way to one more hold cell at the pin, up to three
@@ -320,6 +337,10 @@ foreach bterm $output_ports {
       apply_moves [lmap move $trial {list [lindex $move 0] [lindex $move 2]}]
     }
     if {$kept} {
+      if {$stepping} {
+        set stepped 1
+        incr stepped_under
+      }
       continue
     }
     if {$miss_now < 1000.0 || $added >= 3} {
@@ -335,7 +356,7 @@ foreach bterm $output_ports {
     incr added
   }
 }
-puts "Drain output hold: $swaps cells resized, $inserted added"
+puts "Drain output hold: $swaps cells resized, $inserted added, $stepped_under outputs stepped under the margin"
 detailed_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
