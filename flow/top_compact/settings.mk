@@ -35,6 +35,17 @@ SPINE_REGION_CLEARANCE = 7.2
 # event ingress. The upright layers take one region over the whole spine.
 SPINE_UPRIGHT_WHOLE = 1
 
+# Drain outputs on extracted wires
+# Every 0.01 ns of hold that a drain output keeps at the fast corner costs
+# about 0.026 ns of setup at the slow one. Here flat timing reads their hold
+# at most 0.061 ns below this flow's figure, not the release's 0.086, so the
+# margin is 0.15 and they keep 0.09 ns or more flat, as the SRAM inputs do.
+OUTPUT_HOLD_MARGIN = 0.15
+# m_pix_tdata[25] stayed 0.116 ns above the margin, where the next size down
+# of any of its four delay cells fell under it, and ended at +0.049 ns of
+# flat setup. An output this far over steps under and takes a pin cell.
+OUTPUT_HOLD_UNDERSHOOT = 0.08
+
 
 # Spare clusters (Twinberry-EDU specification, spare cells)
 # Three by nine over the spine and one by each port group's registers. The
