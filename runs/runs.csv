@@ -20,3 +20,7 @@ signoff-4,edu_top,sign-off (PASS) from a clean checkout,0.381,0.000,0.113,0,0,56
 signoff-4,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0,0,568199,fb68a1e,2026-12-23
 signoff-4,edu_quad_compact,sign-off (PASS) from a clean checkout,0.632,0.000,0.089,0,0,354906,fb68a1e,2026-12-23
 signoff-4,edu_top_compact,sign-off (PASS) from a clean checkout,0.241,0.000,0.095,0,0,569204,fb68a1e,2026-12-23
+drain-margin-1,edu_top_compact,flat timing of release 2.0,0.049,0.000,0.079,0,0,561535,f410aee,2026-12-23
+drain-margin-1,edu_top_compact,flat timing of release 2.0 with the drain output margin and undershoot,0.261,0.000,0.079,0,0,561441,f410aee,2026-12-23
+drain-margin-1,edu_top_compact,flat timing with spares (one track over allowed),0.184,0.000,0.091,1,0,572421,a20a27a,2026-12-23
+drain-margin-1,edu_top_compact,flat timing with spares and the drain output margin and undershoot (one track over allowed),0.266,0.000,0.091,1,0,572365,a4896bf,2026-12-23
