@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/overflow.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 set_propagated_clock [all_clocks]
@@ -35,11 +36,11 @@ if {[info exists ::env(PORT_DIODE)]} {
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Without -allow_congestion the router stops on any overflow that is left, so
-# detailed routing only ever starts from none.
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+# Without -allow_congestion the router still ends with gcell edges over their
+# adjusted capacity where real tracks are free, so every route is checked.
+set overflow [checked_global_route "" -congestion_report_file $stage_dir/congestion.rpt -verbose]
 estimate_parasitics -global_routing
-stage_report global_route [list "overflow" 0]
+stage_report global_route [list "overflow" $overflow]
 
 # Repair on global routes
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
@@ -47,11 +48,13 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[env_list REPAI
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+checked_global_route " after repair" -end_incremental
 estimate_parasitics -global_routing
 
 # Antennas
+clear_route_markers
 repair_antennas $::env(PORT_DIODE) -iterations 5 -ratio_margin 30
+check_route_overflow " after antenna repair"
 detailed_placement
 check_placement -verbose
 
@@ -60,7 +63,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Detailed route
+clear_route_markers
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+check_route_overflow " in detailed routing"
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 set wiring_faults [check_wiring]
 set drc_count 0

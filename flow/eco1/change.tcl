@@ -9,6 +9,7 @@
 
 set ::env(CLOCK_TREE_BUILT) 1
 source $::env(FLOW_DIR)/top/load.tcl
+source $::env(FLOW_DIR)/common/overflow.tcl
 set_propagated_clock [all_clocks]
 
 set report_file $stage_dir/change.rpt
@@ -570,13 +571,11 @@ foreach name $touched_names {
 # The release database keeps the congestion markers of an earlier global
 # route, which the router would write out again as this route's report. They
 # go first, so that the report holds only what this route finds.
-set markers [$block findMarkerCategory "Global route"]
-if {$markers ne "NULL"} {
-  odb::dbMarkerCategory_destroy $markers
-}
 file delete $stage_dir/congestion.rpt
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+checked_global_route "" -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+clear_route_markers
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+check_route_overflow " in detailed routing"
 
 write_db $stage_dir/1_change.odb
 close $report

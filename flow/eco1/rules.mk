@@ -14,7 +14,7 @@ $(ECO_LAYOUT_DIR)/start.stamp: $(TOP_DIR)/final/edu_top.def $(ECO_PATCHED_NETLIS
 	$(call input_stamp,$(TOP_DIR)/final/edu_top.def $(ECO_PATCHED_NETLIST) $(TOP_DIR)/3_place/scan_chains.rpt)
 
 $(ECO_LAYOUT_DIR)/1_change/1_change.odb: $(ECO_LAYOUT_DIR)/start.stamp $(ECO_SETTINGS) $(TOP_STAGE_FILES) \
-		$(FLOW_DIR)/eco1/change.tcl $(FLOW_DIR)/top/fastroute.tcl
+		$(FLOW_DIR)/eco1/change.tcl $(FLOW_DIR)/top/fastroute.tcl $(FLOW_DIR)/common/overflow.tcl
 	$(call run_stage,eco1,1_change,$(FLOW_DIR)/eco1/change.tcl,$(ECO_START)) \
 		SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
 

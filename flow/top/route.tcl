@@ -2,6 +2,7 @@
 
 set ::env(CLOCK_TREE_BUILT) 1
 source $::env(FLOW_DIR)/top/load.tcl
+source $::env(FLOW_DIR)/common/overflow.tcl
 set_propagated_clock [all_clocks]
 
 # Diodes at the partition edges
@@ -65,8 +66,9 @@ check_placement -verbose
 source $::env(FLOW_DIR)/top/fastroute.tcl
 
 # Global route
-# Overflow is read from the congestion report, which lists every gcell edge
-# over its capacity, and any left stops the stage before detailed routing.
+# Any overflow left by the first route or the antenna route stops the stage
+# before detailed routing. A level with ROUTE_OVERFLOW_STOP stops on any
+# route's.
 proc route_violations {report} {
   if {![file exists $report]} {
     return 0
@@ -76,23 +78,9 @@ proc route_violations {report} {
   return [regexp -all {violation type:} $text]
 }
 
-proc route_overflow {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set text [read [set channel [open $report]]]
-  close $channel
-  set overflow 0
-  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] {
-    incr overflow $tracks
-  }
-  return $overflow
-}
 # The router writes no report when nothing is over, so an old one goes first.
 file delete $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt $stage_dir/congestion_antenna.rpt
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose -allow_congestion
-set overflow [route_overflow $stage_dir/congestion.rpt]
-puts "Global route overflow: $overflow tracks"
+set overflow [checked_global_route "" -congestion_report_file $stage_dir/congestion.rpt -verbose -allow_congestion]
 if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   error "global route overflows by $overflow tracks, see $stage_dir/congestion.rpt"
 }
@@ -108,7 +96,7 @@ if {$shortfall > $::env(ROOT_DELAY_MARGIN)} {
   global_route -start_incremental
   estimate_parasitics -placement
   delay_root core_clk [expr {[mean_arrival core_clk] + $shortfall}]
-  global_route -end_incremental
+  checked_global_route " after root delay on core_clk" -end_incremental
   estimate_parasitics -global_routing
 }
 set shortfall [expr {[mean_arrival core_clk] - [mean_arrival axil_clk]}]
@@ -116,7 +104,7 @@ if {$shortfall > $::env(ROOT_DELAY_MARGIN)} {
   global_route -start_incremental
   estimate_parasitics -placement
   delay_root axil_clk [expr {[mean_arrival axil_clk] + $shortfall}]
-  global_route -end_incremental
+  checked_global_route " after root delay on axil_clk" -end_incremental
   estimate_parasitics -global_routing
 }
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
@@ -130,19 +118,19 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[env_list REPAI
 repair_hold
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
-puts "Global route overflow after repair: [route_overflow $stage_dir/congestion_repair.rpt] tracks"
+checked_global_route " after repair" -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 stage_summary global_route_repaired
 
 # Antennas
+clear_route_markers
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_route_overflow " in antenna repair"
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_antenna.rpt
-set overflow [route_overflow $stage_dir/congestion_antenna.rpt]
-puts "Global route overflow after antenna repair: $overflow tracks"
+set overflow [checked_global_route " after antenna repair" -end_incremental \
+  -congestion_report_file $stage_dir/congestion_antenna.rpt]
 if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   error "global route overflows by $overflow tracks, see $stage_dir/congestion_antenna.rpt"
 }
@@ -153,7 +141,9 @@ global_connect
 check_placement -verbose
 
 # Detailed route
+clear_route_markers
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+check_route_overflow " in detailed routing"
 
 # Drain outputs
 # Hold repair on the estimates sized the delay cells of the drain outputs,
@@ -202,8 +192,10 @@ if {[llength $hold_cells] > 0} {
   global_route -start_incremental
   remove_buffers [get_cells $hold_cells]
   detailed_placement
-  global_route -end_incremental
+  checked_global_route " after the drain outputs' hold cells" -end_incremental
+  clear_route_markers
   detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+  check_route_overflow " in detailed routing of the drain outputs"
 }
 
 # Repair on extracted wires
@@ -211,7 +203,9 @@ if {[llength $hold_cells] > 0} {
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
+  clear_route_markers
   source $::env(ROUTED_REPAIR_TCL)
+  check_route_overflow " in repair on extracted wires"
 }
 
 # Drain output hold
@@ -339,8 +333,10 @@ puts "Drain output hold: $swaps cells resized, $inserted added"
 detailed_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
-global_route -end_incremental
+checked_global_route " after drain output hold" -end_incremental
+clear_route_markers
 detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+check_route_overflow " in the last detailed routing"
 extracted_timing
 
 drt::check_drc -output_file $stage_dir/route_drc.rpt
