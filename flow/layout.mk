@@ -233,3 +233,15 @@ check-floorplan-compact-bad: $(COMPACT_DIR)/3_place/3_place.odb
 check-floorplan-compact-53-bad: $(COMPACT_DIR)/3_place/3_place.odb
 	$(call utilization_53_bad,$(COMPACT_DIR)/3_place/3_place.def,$(COMPACT_DIR)/check)
 	@echo "check_floorplan rejected the compact partition held to 53 %"
+
+# The route stage must stop on a global route that ends over its adjusted capacity: here the
+# compact partition with 0.8 on Metal2, where real tracks are still free
+.PHONY: route-overflow-bad
+route-overflow-bad: $(COMPACT_DIR)/4_cts/4_cts.odb
+	if $(call run_stage,quad_compact,5_route_bad,$(FLOW_DIR)/common/route.tcl,$<) SDC_FILE=$(QUAD_SDC) \
+		STAGE_CORNERS="slow fast" ROUTING_LAYER_ADJUSTMENTS="Metal2 0.8 Metal3 0.5 Metal4 0.15 Metal5 0.15" \
+		> $(COMPACT_DIR)/route_bad.txt 2>&1; then \
+		echo "the route stage passed a global route over capacity"; exit 1; fi
+	grep -A 3 '^Global route overflow' $(COMPACT_DIR)/route_bad.txt
+	grep -o 'global route overflows by .*' $(COMPACT_DIR)/route_bad.txt
+	@echo "the route stage stopped on the overflow"

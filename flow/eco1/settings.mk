@@ -16,3 +16,5 @@ ECO_CHAIN_REPORT_IN = $(BUILD)/top/3_place/scan_chains.rpt
 ECO_FILL_PREFIX = ECO1_FILLER_
 ECO_SCAN_PATH_CELLS = sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*
 ECO_FINAL_DIR = $(BUILD)/eco1/final
+# The change's incremental route must end with no overflow
+ROUTE_OVERFLOW_STOP = 1

@@ -21,6 +21,15 @@ TOP_SPINE_UTILIZATION = $(COMPACT_SPINE_UTILIZATION)
 READ_FLOPS_TCL = $(FLOW_DIR)/quad/read_flops.tcl
 READ_FLOP_REACH = 50
 
+# Routing
+# The rail stacks under each TopMetal1 strap take the upright tracks of most
+# of its gcell column, and with the release's 0.65 on Metal2 two such gcells
+# in the logic band ended the global route a track over their adjusted
+# capacity. At 0.5 Metal2 leaves the room. Every global route of the level
+# must end with no overflow.
+ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_OVERFLOW_STOP = 1
+
 # Spare clusters (Twinberry-EDU specification, spare cells)
 # Three by five over the logic band and two along each bank channel put every
 # cell within 250 um of a cluster.

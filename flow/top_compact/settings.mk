@@ -34,6 +34,13 @@ SPINE_REGION_CLEARANCE = 7.2
 # 3 or 4 vertical tracks, a track short where the streams turn down into the
 # event ingress. The upright layers take one region over the whole spine.
 SPINE_UPRIGHT_WHOLE = 1
+# The west channel's streams turn down into the event ingress through the
+# spine's corner gcells, which the partition covers in part, and with 0.55 on
+# Metal2 the global route ended a track over there, on Metal2. At 0.45 the
+# turn has its upright tracks. Every global route of the level must end with
+# no overflow.
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+ROUTE_OVERFLOW_STOP = 1
 
 
 # Spare clusters (Twinberry-EDU specification, spare cells)
