@@ -370,7 +370,13 @@ HANDOFF_SOURCES = \
 		$(foreach level,$(HANDOFF_LEVELS),spef/$(level)_$(corner).spef=$(call signoff_run,$(HANDOFF_RUN_$(level))) \
 			$(foreach mode,$(HANDOFF_MODES),sdc/$(level).$(mode).$(corner).sdc=make~handoff,~write_sdc.py)))
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
+# The manifest names the commit, so a new commit, or changes to tracked files, rebuilds it
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),+changes)
+
+$(HANDOFF_WORK)/commit.stamp: FORCE
+	$(call content_stamp,$@,$(HANDOFF_SCRIPTS)/manifest.py,commit=$(HANDOFF_COMMIT))
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_READBACK) $(HANDOFF_WORK)/commit.stamp
 	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
 		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') \
 		--readback $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off) \
