@@ -24,3 +24,5 @@ drain-margin-1,edu_top_compact,flat timing of release 2.0,0.049,0.000,0.079,0,0,
 drain-margin-1,edu_top_compact,flat timing of release 2.0 with the drain output margin and undershoot,0.261,0.000,0.079,0,0,561441,f410aee,2026-12-23
 drain-margin-1,edu_top_compact,flat timing with spares (one track over allowed),0.184,0.000,0.091,1,0,572421,a20a27a,2026-12-23
 drain-margin-1,edu_top_compact,flat timing with spares and the drain output margin and undershoot (one track over allowed),0.266,0.000,0.091,1,0,572365,a4896bf,2026-12-23
+spares-1,edu_quad_compact,placement with spares,0.490,0.000,-0.357,,,343607,ba1de49,2026-12-23
+spares-1,edu_top_compact,placement with spares,0.231,0.000,-0.690,,,536128,ba1de49,2026-12-23
