@@ -2,12 +2,13 @@
 
 .PHONY: handoff handoff-views handoff-bad
 
-# Release 2.0 hands off the compact top on the compact partition, both placed and routed from the
-# patched sources. Release 1.1 hands off the top after ECO 1, release 1.0 the release top. These
+# Release 2.1 hands off the compact top on the compact partition, both placed and routed from the
+# patched sources with their spare cells. Release 2.0, the same levels without spares, is built
+# from its own commit. Release 1.1 hands off the top after ECO 1, release 1.0 the release top. These
 # two differ only in the top's layout, its sign-off run and the synthesized netlists of the port
 # table, and share the partition and its views.
-HANDOFF_RELEASE ?= 2.0
-ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_RELEASE ?= 2.1
+ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_PARTITION_LEVEL := quad_compact
 HANDOFF_PARTITION_RUN := edu_quad_compact
 HANDOFF_PARTITION_NETLIST := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v
@@ -29,8 +30,10 @@ HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
 HANDOFF_TOP_TARGETS ?= top-finish top-gds synth-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
 HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
+else ifeq ($(HANDOFF_RELEASE),2.0)
+$(error release 2.0 is built from its own commit, 60b538136b13; this one builds 2.1, 1.1 or 1.0)
 else
-$(error HANDOFF_RELEASE is 2.0, 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 2.1, 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
 endif
 HANDOFF_PARTITION_LEVEL ?= quad
 HANDOFF_PARTITION_RUN ?= edu_quad
@@ -113,7 +116,7 @@ HANDOFF_READBACK := \
 	$(HANDOFF_WORK)/liberty.txt
 
 # The final databases and the synthesized netlists come first, then the views in four
-# single-threaded sessions at a time. Release 2.0 synthesizes its partition from the patched
+# single-threaded sessions at a time. Release 2.1 synthesizes its partition from the patched
 # sources, which must exist before make reads their rules.
 handoff:
 	$(if $(HANDOFF_SYNTH_TARGETS),$(MAKE) --no-print-directory $(HANDOFF_SYNTH_TARGETS))
@@ -343,7 +346,7 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_WORK)/edu_top
 
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
 signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
-ifeq ($(HANDOFF_RELEASE),2.0)
+ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_MADE_GDS := make~top_compact-gds
 HANDOFF_MADE_NETLIST := make~top_compact-finish
 HANDOFF_MADE_SKY130 := make~synth-eco-sky130
@@ -422,3 +425,26 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 		cat $(HANDOFF_BAD)/slow_arcs.txt; echo "read-back passed a fast shift view with the slow corner's arcs"; exit 1; fi
 	grep -E '^FAIL' $(HANDOFF_BAD)/slow_arcs.txt | head -n 4
 	@echo "the hand-off rejected the unjudged layout, the other port table, the misspelled port, the missing partition, the missing Liberty and the slow arcs in a fast view"
+
+# Release 2.1 keeps release 2.0's abstracts: both LEFs of the hand-off against those of release
+# 2.0's hand-off, built from its own commit (RELEASE_2_0_HANDOFF=DIR, its build/handoff)
+.PHONY: handoff-lef-compare handoff-lef-compare-bad
+handoff_lef_named = test -n "$(RELEASE_2_0_HANDOFF)" || { echo "name release 2.0's hand-off folder: RELEASE_2_0_HANDOFF=DIR"; exit 1; }
+
+handoff-lef-compare: $(HANDOFF_DIR)/manifest.txt
+	@$(handoff_lef_named)
+	$(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_quad.lef \
+		--lef $(HANDOFF_DIR)/lef/edu_quad.lef --macro edu_quad
+	$(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef \
+		--lef $(HANDOFF_DIR)/lef/edu_top.lef --macro edu_top
+
+# A top pin moved by one Metal3 track must fail
+handoff-lef-compare-bad: $(HANDOFF_DIR)/manifest.txt
+	@$(handoff_lef_named)
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^ *PIN s_evt_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
+		$(HANDOFF_DIR)/lef/edu_top.lef > $(HANDOFF_BAD)/moved_pin.lef
+	! cmp -s $(HANDOFF_DIR)/lef/edu_top.lef $(HANDOFF_BAD)/moved_pin.lef
+	if $(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef \
+		--lef $(HANDOFF_BAD)/moved_pin.lef --macro edu_top; then \
+		echo "the LEF comparison passed a pin moved by one track"; exit 1; fi
