@@ -6,16 +6,19 @@ INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # The top that the tables describe, with its partition, sign-off runs and the own scripts' results
-# on it. Release 2.0 is the compact top, written to the notes' own tables and pin page. Release 1.1
-# is the top after ECO 1, whose tables the notes keep beside them, and release 1.0 the release top.
-# The ECO kept the top's ports, and the compact top has the same ones.
+# on it. Release 2.1 is the compact top with its spare cells, written to the notes' own tables and
+# pin page. Release 1.1 is the top after ECO 1, whose tables the notes keep beside them, and
+# release 1.0 the release top. The ECO kept the top's ports, and the compact top has the same ones.
+# Release 2.0 is the compact top without spares. Its tables and pin page were written at its own
+# commit, 60b538136b13, and are kept as doc/integration_tables_2.0.rst and doc/pin_list_2.0.rst,
+# since this commit builds release 2.1 from the same levels.
 INTEGRATION_LEVEL ?= edu_top_compact
 ifeq ($(INTEGRATION_LEVEL),edu_top_compact)
 INTEGRATION_TOP_DEF := $(BUILD)/top_compact/final/edu_top.def
 INTEGRATION_PARTITION_LEVEL := edu_quad_compact
 INTEGRATION_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
 INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_compact/final
-INTEGRATION_RELEASE := 2.0
+INTEGRATION_RELEASE := 2.1
 INTEGRATION_NAMED := --top-level edu_top_compact --partition-level edu_quad_compact
 else ifeq ($(INTEGRATION_LEVEL),edu_top_eco1)
 INTEGRATION_TOP_DEF := $(BUILD)/eco1/final/edu_top.def
@@ -30,6 +33,9 @@ INTEGRATION_RELEASE := 1.0
 else
 $(error INTEGRATION_LEVEL is edu_top_compact, edu_top_eco1 or edu_top, not '$(INTEGRATION_LEVEL)')
 endif
+ifeq ($(INTEGRATION_RELEASE),2.0)
+$(error release 2.0's tables were written at its own commit, 60b538136b13; this one writes 2.1, 1.1 or 1.0)
+endif
 INTEGRATION_PARTITION_LEVEL ?= edu_quad
 INTEGRATION_PARTITION_DEF ?= $(BUILD)/quad/final/edu_quad.def
 INTEGRATION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_LEVEL)
@@ -37,7 +43,7 @@ INTEGRATION_PARTITION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_PARTITION_LEVEL)
 
 # Files: the current release's are the notes' own, an earlier release's carry its number
 comma := ,
-INTEGRATION_SUFFIX := $(if $(filter 2.0,$(INTEGRATION_RELEASE)),,_$(INTEGRATION_RELEASE))
+INTEGRATION_SUFFIX := $(if $(filter 2.1,$(INTEGRATION_RELEASE)),,_$(INTEGRATION_RELEASE))
 INTEGRATION_TABLES := doc/integration_tables$(INTEGRATION_SUFFIX).rst
 INTEGRATION_PINS := doc/pin_list$(INTEGRATION_SUFFIX).rst
 INTEGRATION_TITLE := Twinberry-EDU top pins$(if $(INTEGRATION_SUFFIX),$(comma) release $(INTEGRATION_RELEASE))
