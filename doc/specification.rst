@@ -1663,7 +1663,8 @@ Places and names
 
 Clusters stand on a grid over each level's logic, at legal sites in
 whitespace near each grid point. Every standard cell lies within 250 um of
-a cluster. In the top that distance is taken over the spine's cells, and
+a cluster, and every flop within 250 um of a cluster whose spare flops are
+on its clock. In the top that distance is taken over the spine's cells, and
 the channels' port buffers are left out, because a fix at a port is made at
 its register in the spine (design review, row P5).
 
@@ -1692,8 +1693,8 @@ its register in the spine (design review, row P5).
      - ``s00`` to ``s26``
      - ``core_clk``
    * - top
-     - beside the registers of ``s_evt_*``, ``m_pix_*``, ``s_axil_*`` and
-       ``sync_*``
+     - at the median place of the registers behind ``s_evt_*``,
+       ``m_pix_*``, ``s_axil_*`` and ``sync_*``
      - one each
      - ``ingress``, ``drain``, ``axil``, ``sync``
      - ``axil_clk`` for ``axil``, ``core_clk`` for the others
@@ -1713,14 +1714,38 @@ the cluster and kind, for example ``spare_b07_nand2_2`` or
 hold no underscore, so the pattern ``spare_*`` finds every spare and its
 ties.
 
-Count and area per level:
+The insertion run gives the count, area and reach of each level. Reach is
+the Manhattan distance from a cell's centre to the nearest cluster, measured
+on the final layout.
 
-.. figures from the insertion run
+.. list-table:: Spares per level, from *Spare insertion in the compact levels*
+   :header-rows: 1
 
-* ``edu_quad_compact``: 19 clusters, 498 cells of which 38 flops,
-  6,926 um2, 2.2% of the partition's 315,462 um2 of cells.
-* ``edu_top_compact``: 31 clusters, 806 cells of which 62 flops,
-  11,193 um2, 2.3% of the top's 487,293 um2 of cells.
+   * - Level
+     - Clusters
+     - Cells
+     - Flops
+     - Area (um2)
+     - Reach (um)
+     - Flops to a spare flop of their clock (um)
+   * - ``edu_quad_compact``
+     - 19
+     - 498
+     - 38
+     - 6,925.6
+     - 216.2
+     - 209.0
+   * - ``edu_top_compact``
+     - 31
+     - 806
+     - 62
+     - 11,193.0
+     - 204.4 (spine)
+     - 201.8 (``core_clk``), 212.5 (``axil_clk``)
+
+The spares are 2.2% of the partition's 315,462 um2 of cells and 2.3% of the
+top's 487,293 um2. With them the partition places at 67.0%, against 66.5%
+without.
 
 Ties, clocks and scan
 ---------------------
@@ -1736,21 +1761,25 @@ holds 0. Its ``CLK`` is on its cluster's domain, an ordinary sink of the
 clock tree, so a used spare needs no clock wire and the tree's insertion,
 skew and power already include it. The flops of the ``axil`` cluster are on
 ``axil_clk`` and every other spare flop is on ``core_clk`` (design review,
-row P3). The spare flops are not ``dont_touch`` until the tree is built,
-because the tree builder refuses a ``dont_touch`` sink.
+row P3). The spare flops get ``dont_touch`` only once the tree is built,
+because scan stitching and the tree connect their pins, and the database
+refuses to connect a pin of a ``dont_touch`` instance.
 
 Spare flops are stitched into their own domain's chains in placement order,
 like the other flops: ``SCE`` on ``scan_en``, ``SCD`` from the chain's
 previous flop, ``Q`` to the next one's ``SCD``. A spare never follows a
 synchronizer's first stage. Chain counts and scan ports stay as in section
-Scan and test, and the chains grow by the spare flops (chain 8 by the two of
-the ``axil`` cluster).
+Scan and test, and the chains grow by the spare flops. Chain 8 takes the two
+of the ``axil`` cluster and ends on ``spare_axil_sdfrbp_1``.
 
-The spares are inserted after the first global placement and legalized with
-the rest. Right after that legalization they and their ties are FIXED,
-since ``dont_touch`` does not stop the detailed placer (design review, row
-P2). From then on no stage removes, resizes or moves them, so the placement
-DEF is the reference for their masters and places.
+The spares are inserted after the first global placement, ahead of scan
+stitching. Each cluster takes the box, up to 40 um off its grid point in x
+and in y, that covers the least placed cell area. Its cells go straight
+onto legal sites there as FIXED, since ``dont_touch`` does not stop the
+detailed placer (design review, row P2), and the incremental placement, the
+repairs and the legalizer work around them. From then on no stage removes,
+resizes or moves them, so the placement DEF is the reference for their
+masters and places.
 
 Using a spare
 -------------
