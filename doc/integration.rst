@@ -30,7 +30,10 @@ the outline, stops the script (``make integration-tables-bad`` shows both).
 Every pin with its position is listed in *Twinberry-EDU top pins*, which the
 same script writes. The tables of release 1.1 are kept in the section
 Release 1.1, and its pins in *Twinberry-EDU top pins, release 1.1*
-(``make integration-tables INTEGRATION_LEVEL=edu_top_eco1``).
+(``make integration-tables INTEGRATION_LEVEL=edu_top_eco1``). The spare
+cells of release 2.1 have tables of their own, written by
+``scripts/spare_tables.py`` (``make spare-tables``) from the final DEFs of
+both levels.
 
 Outline and pins
 ================
@@ -329,6 +332,139 @@ over the block adds capacitance that none of our timing figures carry, and
 the drain outputs have little margin (section Clocks), so the die should
 time the block again with its fill extracted.
 
+Spare cells for a later ECO
+===========================
+
+Both levels of release 2.1 carry spare cells, so that a small functional
+fix can later be made on the routed layout in metal and vias alone. The
+spares stand in clusters of 26 cells (27 in the partition's bank channels)
+on adjacent rows, spread so that every standard cell has a cluster within
+250 um (Manhattan). The partition has 15 clusters on a grid over its logic
+band and two along each bank channel. The top has 27 on a grid over the
+spine and one at the registers of each port group. The channels between the
+partitions hold only port buffers and get none, because a fix at a port is
+made at its register in the spine. The mix of a cluster and the reasons for
+it are in *Twinberry-EDU specification*, section Spare cells.
+
+.. include:: spare_tables.rst
+   :start-after: .. begin spare summary
+   :end-before: .. end spare summary
+
+The partition's clusters are in each of its four copies, so the block holds
+4 x 19 + 31 = 107 clusters, 2,798 spare and tie cells of 38,895 um2.
+
+Names
+-----
+
+Every spare is named ``spare_<cluster>_<kind>_<n>``. The kind is the master
+without ``sg13g2_`` and its drive (``sg13g2_buf_4`` gives ``buf``), and n
+counts from 0 within the cluster and kind. For example,
+``spare_c02_dlygate4sd3_1`` is the second delay cell of the bank-channel
+cluster ``c02``. The clusters are named as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Where
+   * - partition
+     - ``b00`` to ``b14``
+     - a 3 x 5 grid over the logic band, numbered from the south-west
+       corner along each row
+   * - partition
+     - ``c00`` to ``c03``
+     - two along each bank channel, between the SRAMs
+   * - top
+     - ``s00`` to ``s26``
+     - a 3 x 9 grid over the spine, numbered as in the band
+   * - top
+     - ``ingress``, ``drain``, ``axil``, ``sync``
+     - at the registers behind ``s_evt_*``, ``m_pix_*``, ``s_axil_*`` and
+       ``sync_*``
+
+Cluster names hold no underscore, so ``spare_*`` finds every spare, tie
+cell and tie net of a level. In the top's netlist a spare of the partition
+is reached through its copy, for example ``u_quad2/spare_b07_nand2_2``. Its
+place in the top is its place in the partition, turned by the copy's
+orientation and moved to the copy's corner (table Outline under Outline and
+pins). ``u_quad0`` stands as the partition is drawn (R0), ``u_quad1`` is
+mirrored east to west (MY), ``u_quad2`` north to south (MX), and
+``u_quad3`` is turned by 180 degrees (R180).
+
+The tables below give each cluster's cells as the final layouts place them,
+in the partition's coordinates for the partition and in the top's for the
+top.
+
+.. include:: spare_tables.rst
+   :start-after: .. begin partition spares
+   :end-before: .. end partition spares
+
+.. include:: spare_tables.rst
+   :start-after: .. begin top spares
+   :end-before: .. end top spares
+
+What they are for
+-----------------
+
+A cluster is meant for a fix of a few gates: a decode term, an enable, a
+mux select, a compare or counter bit, a register bit with its reset, or a
+hold fix at an SRAM input. The specification lists the spares that each of
+these takes and where in the design it lands. Most take two to five spares
+of one cluster, and a larger fix takes cells from a neighbouring cluster of
+the same clock domain. A hold fix at an SRAM pin takes the bank-channel
+cluster beside it, which holds two delay cells for that. No spare is a
+clock gate, so a fix with an enable uses a spare flop and its ``mux2``.
+
+Ties
+----
+
+Every input of a logic spare is tied low, on a net
+``spare_<cluster>_low_<n>`` driven by one of the cluster's five
+``sg13g2_tielo``, and every output is open. The cluster's ``sg13g2_tiehi``
+drives ``spare_<cluster>_high_0``, which holds both spare flops'
+``RESET_B`` inactive and gives a used gate the high level for an unused
+input. A tie net drives at most 8 inputs, the kit's fanout limit, which the
+sign-off electrical check applies to tie nets too. In the final layouts
+every low net has 7 or 8 loads and every high net 2. Logic spares and tie
+cells are ``dont_touch``, so no repair of the layout has resized or removed
+them.
+
+Spare flops
+-----------
+
+The two ``sg13g2_sdfrbp_1`` of a cluster hold 0, with ``D`` low and
+``RESET_B`` high. Their clock pins are ordinary sinks of their domain's
+clock tree, ``axil_clk`` for the ``axil`` cluster and ``core_clk`` for
+every other, so a used spare flop needs no clock wire, and the tree's
+insertion and skew in section Clocks already include them. They are scan
+flops and are stitched into their own domain's chains in placement order,
+never right after a synchronizer's first stage. The partition's 38 are in
+its two chains, the top's 60 on ``core_clk`` in the top segments of chains
+0 to 7, and the two of the ``axil`` cluster in chain 8, which ends on
+``spare_axil_sdfrbp_1``. The chain table under Test counts them all. A fix
+that uses a spare flop leaves it in its chain, so the chains keep their
+lengths.
+
+What a metal-only ECO must keep
+-------------------------------
+
+A fix on the routed database detaches the spare inputs that it uses from
+their tie nets, connects them and the spare outputs to its nets, and routes
+the touched nets again. It must keep:
+
+- the base layers: no cell is added, removed, moved or resized, so only
+  metal and vias change, and the abstracts, pins and outline stay as they
+  are;
+- every spare and tie cell FIXED on its place, as in the final DEF, and
+  every spare flop on its clock and in its chain;
+- at most 8 loads on every tie net and on every net that the fix taps,
+  where the cluster's ``buf_4`` splits a net that would go over.
+
+A fix in the partition changes all four copies, because the top merges one
+partition layout four times. Every fix is signed off again on both levels
+before its layout is handed off.
+
 What is signed off
 ==================
 
@@ -596,6 +732,9 @@ Everything rebuilds from a checkout with the installed tools and kits.
    * - ``make integration-tables``
      - the tables of these notes and *Twinberry-EDU top pins*, after the
        project's own scripts have run on the compact top
+   * - ``make spare-tables``
+     - the spare cluster tables of section Spare cells for a later ECO, from
+       both compact levels' final DEFs
    * - ``make quad-finish quad-views``, ``make top-finish top-gds`` and
        ``make eco-finish``
      - the layouts of release 1.x: the partition, the release top and the
