@@ -564,11 +564,11 @@ the order of the sections above, from *Sign-off of release 1.1, clean run*.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 2.0 into ``build/handoff/``
+``make handoff`` builds the views of release 2.1 into ``build/handoff/``
 and reads each one back before it ends. They come from the compact top and
-the compact partition, each with its own sign-off run, and from the
-synthesized netlists of the sources of release 1.1, which the compact
-levels are placed and routed from.
+the compact partition with their spare cells, each with its own sign-off
+run, and from the synthesized netlists of the sources of release 1.1, which
+the compact levels are placed and routed from.
 
 .. list-table::
    :header-rows: 1
@@ -614,16 +614,41 @@ manifest's first line names the release and the commit it was built from,
 with ``+changes`` after the commit when the checkout held uncommitted
 changes. ``make handoff HANDOFF_RELEASE=1.1`` still builds the views of
 release 1.1, into ``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those
-of release 1.0, into ``build/handoff-1.0/``.
+of release 1.0, into ``build/handoff-1.0/``. Release 2.0 is built with the
+same levels and names, so its views come from a checkout of its own commit,
+60b538136b13, where ``make handoff`` writes them into that checkout's
+``build/handoff/``. Here ``HANDOFF_RELEASE=2.0`` stops with a message that
+names that commit.
+
+Against release 2.0
+-------------------
+
+The folders hold the same files under the same names, and the cells keep
+their names in every release: the partition is ``edu_quad`` and the top
+``edu_top``. Note that the GDS, LEF and Liberty of two releases therefore
+define cells of the same name with other contents, so a die must take every
+file of one release and none of another.
+
+Release 2.1 keeps release 2.0's abstracts. ``make handoff-lef-compare
+RELEASE_2_0_HANDOFF=DIR``, with DIR the hand-off folder of release 2.0,
+holds both LEF files of release 2.1 to those of release 2.0: the macro's
+size, and every pin with its direction, layers and shapes.
+``make handoff-lef-compare-bad`` shows it failing on a top pin moved by one
+track. The other files differ:
+
+- ``edu_top.gds``, ``edu_quad.gds``, the netlists and the SPEF files hold
+  the spare cells and the layouts placed and routed around them.
+- The Liberty views have the same pins and arcs, with the timing of the new
+  layouts.
+- The SDC files differ only in the clock arrivals and lags that they
+  measure on the new layouts. The committed constraints are the same.
+- ``edu_top_sky130.v`` and ``port_table.rst`` are the files of release 2.0
+  and 1.1, because all three releases have the same sources.
 
 Against release 1.1
 -------------------
 
-The folders hold the same files under the same names, and the cells keep
-their names: the partition is ``edu_quad`` and the top ``edu_top`` in both
-releases. Note that the GDS, LEF and Liberty of the two releases therefore
-define cells of the same name with other contents, so a die must take every
-file of one release and none of the other. The differences are these:
+Release 2.x differs from release 1.1 in these ways:
 
 - The top's outline, every pin position and the number of supply straps
   follow the smaller die. Every pin stays on its edge. The stream pins on
@@ -640,8 +665,6 @@ file of one release and none of the other. The differences are these:
   with scan, the clock tree and the repairs of its own layout.
 - The SDC files differ only in the clock arrivals and lags that they
   measure on the new layout. The committed constraints are the same.
-- ``edu_top_sky130.v`` and ``port_table.rst`` are the files of release 1.1,
-  because both releases have the same sources.
 
 Timing views
 ------------
@@ -727,8 +750,10 @@ Everything rebuilds from a checkout with the installed tools and kits.
      - the whole sign-off of each compact level, with its parasitics and
        timing, in ``build/signoff/``
    * - ``make handoff``
-     - the hand-off views of release 2.0 in ``build/handoff/``: GDS, LEF,
+     - the hand-off views of release 2.1 in ``build/handoff/``: GDS, LEF,
        Liberty in both modes, netlist, SPEF and SDC
+   * - ``make handoff-lef-compare RELEASE_2_0_HANDOFF=DIR``
+     - both hand-off LEF files held to those of release 2.0
    * - ``make integration-tables``
      - the tables of these notes and *Twinberry-EDU top pins*, after the
        project's own scripts have run on the compact top
@@ -739,6 +764,9 @@ Everything rebuilds from a checkout with the installed tools and kits.
        ``make eco-finish``
      - the layouts of release 1.x: the partition, the release top and the
        top after ECO 1
+   * - the commands from ``make synth-compact`` to ``make handoff`` in a
+       checkout of 60b538136b13
+     - the layouts, sign-off runs and hand-off views of release 2.0
    * - ``make signoff``
      - every level from a clean checkout to GDS, the sign-off command on
        each and then the own scripts on all three tops
