@@ -9,9 +9,11 @@ S1 to S5 from the second review of the fixed plan. Row T1 is a fault that the
 testbench found in the built RTL after it was frozen, and rows C1 to C3 are
 faults of the layout and its views found while closing both levels. Rows E1
 to E5 come from the review of the ECO 1 request (the ``STATUS`` error flag,
-made on the routed release-1.0 top), and rows D1 to D4 from the review of
+made on the routed release-1.0 top), rows D1 to D4 from the review of
 the compact derivative (release 2.0, partitions at 65% utilization at the
-start of placement). A high fault gives wrong
+start of placement), and rows P1 to P5 from the review of the ECO-ready
+base (release 2.1, spare cells for a later fix in metal alone). A high
+fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
 
@@ -396,3 +398,93 @@ routed runs and the sign-off command's checks of them.
        plan's 0.48 um pitch). The tightest global-routing area lies across
        the channel's upper edge at the west mouth, at 119% of what detailed
        routing can fill
+   * - P1
+     - The plan gave each cluster one ``tielo`` for all 34 spare inputs, over
+       the kit's fanout limit of 8, which the sign-off electrical check
+       applies to every net. That made 19 such nets in the partition and 30
+       in the top, and a repair pass would have buffered them and broken the
+       spares check.
+     - high
+     - A tie drives at most 8 inputs (``SPARE_TIE_FANOUT``), so a cluster has
+       five ``tielo`` and one ``tiehi``. Ties are FIXED and ``dont_touch``,
+       and the spares check holds every tie net to 1 to 8 loads of its own
+       cluster.
+     - the fanout items of the sign-off electrical check on
+       ``edu_quad_compact`` and ``edu_top_compact``; own spares check
+       (``make spares-check-compact``) and its case of a tie net with 9
+       loads (``make spares-check-compact-bad``)
+     - open on the top's electrical check. Fanout passes on both levels in
+       every mode and corner (worst 8 of 8), and the spares check passes on
+       the final DEFs (a900764293b8, 2fd899544db7): the partition's 114 and
+       the top's 186 tie nets have 7 or 8 loads on a low net and 2 on a high
+       one. It rejects a tie net given 9 loads. The sign-off electrical
+       check passes on ``edu_quad_compact`` and fails on
+       ``edu_top_compact`` with a slew of 1.005 ns against 1 ns at the slow
+       corner, on four buffers of a tie-high net of the design
+       (``rebuffer6``, ``rebuffer431``, ``rebuffer432``, ``rebuffer434``),
+       none of them a spare
+   * - P2
+     - ``dont_touch`` does not stop the detailed placer, and the spare flops
+       had no protection at all. In release 2.0 about 17,000 um2 of tree and
+       repair buffers went into the placed partition, so a check that every
+       spare keeps its master and place could not pass.
+     - high
+     - Each cluster goes onto legal sites as FIXED when it is inserted, and
+       the spare flops get ``dont_touch`` once the tree is built. The spares
+       check compares every spare's master and place in the final DEF with
+       the placement DEF.
+     - own spares check on the final DEF of both compact levels, and its
+       cases of a spare moved by one site and a spare resized
+     - the spares check passes on the final DEFs of both levels
+       (a900764293b8, 2fd899544db7): 498 spares in the partition and 806
+       in the top, all FIXED, each with the master and place of the
+       placement DEF. The moved and the resized ``spare_b00_a21oi_0``
+       (``spare_axil_a21oi_0`` in the top) each fail
+   * - P3
+     - Every spare flop was on ``core_clk``, so a one-bit fix in the
+       AXI4-Lite slave would have been an unsynchronized crossing, or would
+       have needed a new ``axil_clk`` leaf and a restitched chain.
+     - medium
+     - The two flops of the top's ``axil`` cluster are on ``axil_clk`` and
+       in chain 8. Spares are stitched within their own domain, never right
+       after a synchronizer's first stage, and the spares check traces each
+       spare flop's clock to the port of its cluster's domain.
+     - own spares check; sign-off crossings on both compact levels; own
+       ``scan-shift`` through chain 8
+     - open on scan shift, which has not been run on release 2.1. The
+       spares check passes with every spare flop's clock traced to its
+       cluster's port, and the top's 93 ``axil_clk`` flops lie within
+       212.5 um of the ``axil`` cluster. Sign-off crossings pass on both
+       compact levels, with no register that takes no clock of the
+       constraints and no crossing without an entry
+   * - P4
+     - The mix had no hold-delay cell, while the SRAM inputs need up to
+       1.2 ns of hold at the slow corner. A spare flop through a spare
+       ``nand2`` to a bank input gives about 0.4 to 0.5 ns, some 0.8 ns
+       short, and a fix in metal alone cannot add a cell.
+     - medium
+     - One ``dlygate4sd3_1`` in every cluster and two in each bank-channel
+       cluster (``SPARE_CHANNEL_EXTRA``). The specification gives hold at
+       the SRAM pins as part of the reason for the mix.
+     - own spares check, mix of every cluster against ``SPARE_MIX`` and
+       ``SPARE_CHANNEL_EXTRA``; *Twinberry-EDU specification*, section
+       Spare cells
+     - the spares check passes on the final DEFs of both levels. Every
+       cluster holds its mix, 384 of 384 cells without ties in the
+       partition and 620 of 620 in the top. The four bank-channel clusters
+       hold two delay cells each, the other 15 of the partition and the 31
+       of the top one each
+   * - P5
+     - The top's channels get no cluster, yet the reach figure covered every
+       standard cell, and the channels' port buffers lie about 1,300 um from
+       the nearest cluster in the spine.
+     - low
+     - The top's reach is taken over the spine's cells, and the channels'
+       cells are left out and named, because a fix at a port is made at its
+       register in the spine.
+     - own spares check on the compact top (``make
+       spares-check-top_compact``)
+     - the spares check passes on the final DEF 2fd899544db7, with
+       204.4 um at most over the spine's 23,579 cells (``rebuffer2145`` to
+       ``s17``), 250 um allowed, with the channels' 906 cells named in the
+       report. The partition reaches 216.2 um over all its 19,955 cells
