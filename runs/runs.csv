@@ -20,3 +20,5 @@ signoff-4,edu_top,sign-off (PASS) from a clean checkout,0.381,0.000,0.113,0,0,56
 signoff-4,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0,0,568199,fb68a1e,2026-12-23
 signoff-4,edu_quad_compact,sign-off (PASS) from a clean checkout,0.632,0.000,0.089,0,0,354906,fb68a1e,2026-12-23
 signoff-4,edu_top_compact,sign-off (PASS) from a clean checkout,0.241,0.000,0.095,0,0,569204,fb68a1e,2026-12-23
+compact-route-2,edu_quad_compact,detailed route,0.802,0.000,0.126,0,0,362058,47710cd,2026-12-23
+compact-route-2,edu_top_compact,detailed route,0.324,0.000,0.113,0,0,575343,47710cd,2026-12-23
