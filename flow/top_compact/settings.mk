@@ -72,3 +72,6 @@ SPARE_TIE_LOW = sg13g2_tielo
 SPARE_TIE_HIGH = sg13g2_tiehi
 SPARE_TIE_FANOUT = 8
 SPARE_PATTERN = spare_*
+
+# Constant trees on routed wires (route stage)
+CONSTANT_WIRE_PER_DRIVE = 250
