@@ -134,7 +134,8 @@ Problems met
 - With the ``a22oi`` added, the compact top's first global route ended one
   track over on Metal2 in the spine's corner gcell at the west channel's
   mouth. The routing settings of ba1de49 (Metal2 at 0.45 in the spine, 0.5
-  in the partition) are recorded in *Routed levels of release 2.1*.
+  in the partition) are recorded in *Global routes of the compact levels,
+  no overflow*.
 
 Not checked here
 ================
