@@ -28,3 +28,6 @@ spares-1,edu_quad_compact,placement with spares,0.490,0.000,-0.357,,,343607,ba1d
 spares-1,edu_top_compact,placement with spares,0.231,0.000,-0.690,,,536128,ba1de49,2026-12-23
 compact-route-2,edu_quad_compact,detailed route,0.802,0.000,0.126,0,0,362058,47710cd,2026-12-23
 compact-route-2,edu_top_compact,detailed route,0.324,0.000,0.113,0,0,575343,47710cd,2026-12-23
+compact-route-3,edu_quad_compact,whole sign-off run,0.774,0.000,0.095,0,0,363030,55fd3a2,2026-12-23
+compact-route-3,edu_top_compact,whole sign-off run (electrical failed),0.459,0.000,0.097,0,0,583120,55fd3a2,2026-12-23
+compact-route-3,edu_top_compact,route stage with constant trees sized,0.407,0.000,0.113,0,0,575459,431c5d2,2026-12-23
