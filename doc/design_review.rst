@@ -413,16 +413,14 @@ routed runs and the sign-off command's checks of them.
        ``edu_quad_compact`` and ``edu_top_compact``; own spares check
        (``make spares-check-compact``) and its case of a tie net with 9
        loads (``make spares-check-compact-bad``)
-     - open on the top's electrical check. Fanout passes on both levels in
-       every mode and corner (worst 8 of 8), and the spares check passes on
-       the final DEFs (a900764293b8, 2fd899544db7): the partition's 114 and
-       the top's 186 tie nets have 7 or 8 loads on a low net and 2 on a high
-       one. It rejects a tie net given 9 loads. The sign-off electrical
-       check passes on ``edu_quad_compact`` and fails on
-       ``edu_top_compact`` with a slew of 1.005 ns against 1 ns at the slow
-       corner, on four buffers of a tie-high net of the design
-       (``rebuffer6``, ``rebuffer431``, ``rebuffer432``, ``rebuffer434``),
-       none of them a spare
+     - fanout passes on both levels in every mode and corner (worst 8 of
+       8), and the spares check passes on the final DEFs (a900764293b8,
+       00d660234101): the partition's 114 and the top's 186 tie nets have
+       7 or 8 loads on a low net and 2 on a high one. It rejects a tie net
+       given 9 loads. The top's first whole run failed electrical on slew
+       alone, 1.005 ns on a constant net of the design, no spare's, and
+       passes it after the fix (*Routed levels of release 2.1*). The whole
+       runs of the fixed layouts are still open
    * - P2
      - ``dont_touch`` does not stop the detailed placer, and the spare flops
        had no protection at all. In release 2.0 about 17,000 um2 of tree and
@@ -436,7 +434,7 @@ routed runs and the sign-off command's checks of them.
      - own spares check on the final DEF of both compact levels, and its
        cases of a spare moved by one site and a spare resized
      - the spares check passes on the final DEFs of both levels
-       (a900764293b8, 2fd899544db7): 498 spares in the partition and 806
+       (a900764293b8, 00d660234101): 498 spares in the partition and 806
        in the top, all FIXED, each with the master and place of the
        placement DEF. The moved and the resized ``spare_b00_a21oi_0``
        (``spare_axil_a21oi_0`` in the top) each fail
@@ -484,7 +482,7 @@ routed runs and the sign-off command's checks of them.
        register in the spine.
      - own spares check on the compact top (``make
        spares-check-top_compact``)
-     - the spares check passes on the final DEF 2fd899544db7, with
+     - the spares check passes on the final DEF 00d660234101, with
        204.4 um at most over the spine's 23,579 cells (``rebuffer2145`` to
        ``s17``), 250 um allowed, with the channels' 906 cells named in the
        report. The partition reaches 216.2 um over all its 19,955 cells
