@@ -23,18 +23,18 @@ edu_quad_compact,bench_max_event_lag,0
 edu_quad_compact,bench_random_events_per_kcycle,999.5
 edu_quad_compact,bench_steady_end_ns,209313
 edu_quad_compact,bench_steady_start_ns,47166
-edu_quad_compact,cell_area_um2,354906
+edu_quad_compact,cell_area_um2,363032
 edu_quad_compact,core_area_um2,1.41268e+06
 edu_quad_compact,die_area_um2,1.4276e+06
 edu_quad_compact,excepted_endpoints,0
 edu_quad_compact,exceptions,4
-edu_quad_compact,hold_slack_ns,0.089088
+edu_quad_compact,hold_slack_ns,0.094557
 edu_quad_compact,period_ns,8.333
-edu_quad_compact,power_mw,18.6486
-edu_quad_compact,setup_slack_ns,0.632416
+edu_quad_compact,power_mw,19.248
+edu_quad_compact,setup_slack_ns,0.773619
 edu_quad_compact,synth_cells,15391
-edu_quad_compact,timed_endpoints,15012
-edu_quad_compact,wire_length_um,1.15668e+06
+edu_quad_compact,timed_endpoints,15088
+edu_quad_compact,wire_length_um,1.17117e+06
 edu_top,bench_cycles,28722
 edu_top,bench_events_per_kcycle,1000
 edu_top,bench_max_event_lag,0
@@ -60,19 +60,19 @@ edu_top_compact,bench_max_event_lag,0
 edu_top_compact,bench_random_events_per_kcycle,999.5
 edu_top_compact,bench_steady_end_ns,209313
 edu_top_compact,bench_steady_start_ns,47166
-edu_top_compact,cell_area_um2,569204
+edu_top_compact,cell_area_um2,583134
 edu_top_compact,core_area_um2,6.96895e+06
 edu_top_compact,die_area_um2,7.00287e+06
 edu_top_compact,excepted_endpoints,383
 edu_top_compact,exceptions,14
-edu_top_compact,hold_slack_ns,0.094902
+edu_top_compact,hold_slack_ns,0.096981
 edu_top_compact,max_delays_ns,8.333
 edu_top_compact,period_ns,8.333
-edu_top_compact,power_mw,108.283
-edu_top_compact,setup_slack_ns,0.241036
+edu_top_compact,power_mw,111.414
+edu_top_compact,setup_slack_ns,0.460331
 edu_top_compact,synth_cells,17765
-edu_top_compact,timed_endpoints,30839
-edu_top_compact,wire_length_um,2.23437e+06
+edu_top_compact,timed_endpoints,30963
+edu_top_compact,wire_length_um,2.24682e+06
 edu_top_eco1,bench_cycles,28722
 edu_top_eco1,bench_events_per_kcycle,1000
 edu_top_eco1,bench_max_event_lag,0
