@@ -3,11 +3,16 @@ Twinberry-EDU integration notes
 ==================================
 
 ``edu_top`` is a hard block for the readout die, built on IHP SG13G2.
-Release 2.0 is the compact derivative of release 1.1. It has the same
-function, ports, registers, clocks, modes and budgets on a smaller
-outline, so a die that takes release 1.1 can take it with a smaller hole
-and the pins moved with the edges. It holds four placed copies of the
-partition ``edu_quad`` and the top's own logic in the spine between them. The detector events come in on the west
+Release 2.1 is release 2.0, the compact derivative of release 1.1, with
+spare cells in both levels, so that a later functional fix can be made on
+the routed layout in metal and vias alone. Its outline, pins, SRAM places
+and partition places are exactly those of release 2.0, so a die that takes
+release 2.0 takes release 2.1 with the same abstracts and floorplan. Against
+release 1.1 it has the same function, ports, registers, clocks, modes and
+budgets on a smaller outline, so a die that takes release 1.1 can take it
+with a smaller hole and the pins moved with the edges. The block holds four
+placed copies of the partition ``edu_quad`` and the top's own logic in the
+spine between them. The detector events come in on the west
 edge, the finished lines leave on the east edge, and the register port,
 sync pulses, clocks and resets are on the north edge, with the test pins on
 the south edge. The block has one supply pair, ``VDD`` and ``VSS``, on
@@ -21,19 +26,22 @@ and the reasons behind the budgets and the floorplan are in
 
 Every table below is written by ``scripts/integration_tables.py``
 (``make integration-tables``) from the final DEF of both levels of release
-2.0 (the sign-off levels ``edu_quad_compact`` and ``edu_top_compact``), from
+2.1 (the sign-off levels ``edu_quad_compact`` and ``edu_top_compact``), from
 the sign-off outputs of the same layouts and from the project's own scripts
 on them. The script refuses a DEF that the sign-off run did not judge, so
 the figures in the tables always belong to the run that each table names. A
 DEF that lacks the pin of an RTL port, or has a pin that touches no edge of
 the outline, stops the script (``make integration-tables-bad`` shows both).
 Every pin with its position is listed in *Twinberry-EDU top pins*, which the
-same script writes. The tables of release 1.1 are kept in the section
-Release 1.1, and its pins in *Twinberry-EDU top pins, release 1.1*
-(``make integration-tables INTEGRATION_LEVEL=edu_top_eco1``). The spare
-cells of release 2.1 have tables of their own, written by
-``scripts/spare_tables.py`` (``make spare-tables``) from the final DEFs of
-both levels.
+same script writes. The tables of release 2.0 are kept in the section
+Release 2.0, and its pins in *Twinberry-EDU top pins, release 2.0*. They
+were written at release 2.0's commit (60b538136b13), and this one cannot
+write them again, because the same levels now build release 2.1. The tables
+of release 1.1 are kept in the section Release 1.1, and its pins in
+*Twinberry-EDU top pins, release 1.1* (``make integration-tables
+INTEGRATION_LEVEL=edu_top_eco1``). The spare cells have tables of their own,
+written by ``scripts/spare_tables.py`` (``make spare-tables``) from the same
+final DEFs.
 
 Outline and pins
 ================
@@ -41,7 +49,7 @@ Outline and pins
 The partitions sit in a 2 x 2 grid, mirrored so that all four pin clusters
 face the centre. The spine between the columns holds the top's logic, and
 the two channels between the rows carry the two streams from the edges to
-the spine. Each partition of release 2.0 stands its four SRAMs in one column
+the spine. Each partition of release 2.x stands its four SRAMs in one column
 along its outer edge, where release 1.1 had two on its north and two on its
 south edge. The partitions start placement at 65% utilization instead of
 53%, which is the one deliberate departure from the requirements
@@ -468,7 +476,7 @@ before its layout is handed off.
 What is signed off
 ==================
 
-Both levels of release 2.0, ``edu_quad_compact`` and ``edu_top_compact``,
+Both levels of release 2.1, ``edu_quad_compact`` and ``edu_top_compact``,
 pass a whole run of the sign-off command on the layouts that these tables
 describe. The partition's run comes first, because the top's ``levels``
 check needs the partition's passing run on the GDS that the top merges.
@@ -487,7 +495,7 @@ netlists and parasitics, gives the tightest figures.
 
 The open list (``signoff/pending``) has two rows, and both are limits of
 the sign-off command rather than of the block. The sky130 references, of
-the release RTL and of the patched RTL that release 2.0 is built from, are
+the release RTL and of the patched RTL that release 2.x is built from, are
 synthesized only, so they have no final netlist for the gate-level check to
 simulate, and their bench runs pass on the synthesized netlists instead.
 
@@ -507,13 +515,55 @@ These weaknesses are known:
   constraints make them, and in the functional mode they give the reset
   pins more margin than the constraints do (section Hand-off views).
 
+Release 2.0
+===========
+
+Release 2.0 is release 2.1 without the spare cells, and it is built from
+its own commit (60b538136b13). The outline, every pin with its shape, layer
+and position, the supply straps, the SRAM places and the partitions' places
+are the same in both releases, which the project's outline check holds on
+both final layouts of release 2.1 against tables written from release 2.0's.
+So its outline, pin and strap tables are those above, as is its table of
+tied SRAM pins, and *Twinberry-EDU top pins, release 2.0* lists the same
+pins as the pin page of release 2.1. What the layout
+measures differs, and those tables of release 2.0 follow, from *Sign-off of
+release 2.0, clean run*.
+
+.. include:: integration_tables_2.0.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+.. include:: integration_tables_2.0.rst
+   :start-after: .. begin strap drop
+   :end-before: .. end strap drop
+
+.. include:: integration_tables_2.0.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+.. include:: integration_tables_2.0.rst
+   :start-after: .. begin delays
+   :end-before: .. end delays
+
+.. include:: integration_tables_2.0.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+.. include:: integration_tables_2.0.rst
+   :start-after: .. begin verdicts
+   :end-before: .. end verdicts
+
+.. include:: integration_tables_2.0.rst
+   :start-after: .. begin slack
+   :end-before: .. end slack
+
 Release 1.1
 ===========
 
 Release 1.1 is the top after ECO 1 on the partition of release 1.0. It has
 the same pins in the same order on the same edges and layers, the same
 clocks, resets, chains and supply straps, and the same constraints. What
-changes in release 2.0 is the outline, and with it every pin position, the
+changes in release 2.x is the outline, and with it every pin position, the
 strap count and the figures that the layout measures. Its tables follow, in
 the order of the sections above, from *Sign-off of release 1.1, clean run*.
 
