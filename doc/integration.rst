@@ -502,7 +502,16 @@ simulate, and their bench runs pass on the synthesized netlists instead.
 These weaknesses are known:
 
 - The drain outputs are the tightest ports in flat timing (table above),
-  with less setup margin than in release 1.1 (section Release 1.1).
+  at +0.250 ns of setup (+0.233 ns in release 1.1). The top's views read
+  them up to 0.162 ns better than flat timing, over the 0.1 ns that the
+  project's view check allows, because the two timers take the output
+  budget's clock reference from different registers (a partition register
+  in flat timing, a top register on the views). Flat timing is the figure
+  to trust there.
+- The hand-off's top Liberty view at the slow corner reads its output
+  setup 0.013 ns below sign-off (+0.4475 against +0.4603 ns), over the
+  0.01 ns that the read-back allows, so ``make handoff`` of release 2.1
+  stops before its manifest. The view is the more pessimistic of the two.
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
 - The static drop leaves out the TopMetal2 straps themselves (section
@@ -615,7 +624,11 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of release 2.1 into ``build/handoff/``
-and reads each one back before it ends. They come from the compact top and
+and reads each one back before it ends. In the clean run of release 2.1
+the read-back of the top's slow functional view failed by 0.003 ns over
+its tolerance (section What is signed off), so the manifest of release 2.1
+was not written. Every other view read back within its tolerance, and both
+LEF files equal release 2.0's. They come from the compact top and
 the compact partition with their spare cells, each with its own sign-off
 run, and from the synthesized netlists of the sources of release 1.1, which
 the compact levels are placed and routed from.
