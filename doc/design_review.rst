@@ -419,8 +419,9 @@ routed runs and the sign-off command's checks of them.
        7 or 8 loads on a low net and 2 on a high one. It rejects a tie net
        given 9 loads. The top's first whole run failed electrical on slew
        alone, 1.005 ns on a constant net of the design, no spare's, and
-       passes it after the fix (*Routed levels of release 2.1*). The whole
-       runs of the fixed layouts are still open
+       passes it after the fix (*Routed levels of release 2.1*). In
+       *Sign-off of release 2.1, clean run* electrical passes on both
+       levels (19 of 19 items each)
    * - P2
      - ``dont_touch`` does not stop the detailed placer, and the spare flops
        had no protection at all. In release 2.0 about 17,000 um2 of tree and
@@ -449,8 +450,10 @@ routed runs and the sign-off command's checks of them.
        spare flop's clock to the port of its cluster's domain.
      - own spares check; sign-off crossings on both compact levels; own
        ``scan-shift`` through chain 8
-     - open on scan shift, which has not been run on release 2.1. The
-       spares check passes with every spare flop's clock traced to its
+     - scan shift passes through all nine chains of the compact top in
+       *Sign-off of release 2.1, clean run*, chain 8 with its 95
+       ``axil_clk`` flops and the two spares among them, 128 bits each with
+       none wrong. The spares check passes with every spare flop's clock traced to its
        cluster's port, and the top's 93 ``axil_clk`` flops lie within
        212.5 um of the ``axil`` cluster. Sign-off crossings pass on both
        compact levels, with no register that takes no clock of the
