@@ -31,3 +31,8 @@ compact-route-2,edu_top_compact,detailed route,0.324,0.000,0.113,0,0,575343,4771
 compact-route-3,edu_quad_compact,whole sign-off run,0.774,0.000,0.095,0,0,363030,55fd3a2,2026-12-23
 compact-route-3,edu_top_compact,whole sign-off run (electrical failed),0.459,0.000,0.097,0,0,583120,55fd3a2,2026-12-23
 compact-route-3,edu_top_compact,route stage with constant trees sized,0.407,0.000,0.113,0,0,575459,431c5d2,2026-12-23
+signoff-5,edu_quad,sign-off (PASS) from a clean checkout,0.762,0.000,0.072,0,0,359213,431c5d2,2026-12-23
+signoff-5,edu_top,sign-off (PASS) from a clean checkout,0.381,0.000,0.113,0,0,567951,431c5d2,2026-12-23
+signoff-5,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0,0,568199,431c5d2,2026-12-23
+signoff-5,edu_quad_compact,sign-off (PASS) from a clean checkout,0.774,0.000,0.095,0,0,363032,431c5d2,2026-12-23
+signoff-5,edu_top_compact,sign-off (PASS) from a clean checkout,0.460,0.000,0.097,0,0,583134,431c5d2,2026-12-23
