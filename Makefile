@@ -21,6 +21,7 @@ endef
 include tools/tools.mk
 include flow/layout.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # Synthesis
 synth: $(BUILD)/synth/$(KIT)/$(LEVEL).v

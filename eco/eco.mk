@@ -1,10 +1,12 @@
 # ECO 1: a patched copy of the sources under build/, with its own cases
 # The committed rtl/, tb/, model/ and tests/ stay at release 1.0, and every
-# change of the ECO is a patch here, applied in name order to the copy.
+# change of the ECO is a patch here, applied in the order listed to the copy.
 
 ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Named one by one, so that no patch of a later ECO ever reaches this copy, from which the
+# released top of ECO 1 and both compact levels build
+ECO_PATCHES := eco/bench.patch eco/model.patch eco/rtl.patch
 ECO_COPIED := rtl tb model tests
 ECO_SOURCES = $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' | LC_ALL=C sort)
 
