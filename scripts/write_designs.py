@@ -8,8 +8,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 RUNS = ["workload", "random_quadrants", "lines", "drain", "banks", "registers",
         "reset_core", "reset_axil", "reset_both", "stalls", "collisions"]
 RANDOM_START = "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"
-# ECO 1 reads the patched copy of the sources that make eco-src writes
+# ECO 1 reads the patched copy of the sources that make eco-src writes, ECO 2 the one of make eco2-src
 ECO_SOURCES = "build/eco1/src"
+ECO2_SOURCES = "build/eco2/src"
 
 
 def listed(name):
@@ -96,6 +97,13 @@ def main():
     compact_top = design("edu_top", "ihp", ihp + copied_quad + copied_top, bench, cases=cases)
     compact_top["flow"]["sdc"] = ["constraints/edu_top.func.sdc"]
     out["edu_top_compact"] = compact_top
+    # ECO 2 takes every source from its own copy, on both kits
+    for kit in ("ihp", "sky130"):
+        files = [f"{ECO2_SOURCES}/{path}" for path in listed(f"rtl/{kit}/files.f") + quad + top]
+        eco2 = design("edu_top", kit, files, [f"{ECO2_SOURCES}/tb/edu_tb.sv"],
+                      period=8.333 if kit == "ihp" else 11.764, cases=f"{ECO2_SOURCES}/tests/cases")
+        eco2["flow"]["sdc"] = ["constraints/edu_top.func.sdc" if kit == "ihp" else "constraints/sky130/edu_top.func.sdc"]
+        out["edu_top_compact_eco2" if kit == "ihp" else "edu_top_sky130_eco2"] = eco2
     check = "--check" in sys.argv
     stale = []
     for name, doc in out.items():
