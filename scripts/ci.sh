@@ -91,6 +91,15 @@ step early-sky130-eco signoff_step "$out/early-sky130-eco.txt" signoff/edu_top_s
 step size-sky130-eco signoff_step "$out/size-sky130-eco.txt" signoff/edu_top_sky130_eco1.toml \
     --only lock,design,size,gatesim -j 8 --out "$out/so/size-sky130-eco"
 
+# ECO 2 on its own copy of the sources: the patched top and the sky130 reference, each with its early check
+step eco2-src make eco2-src eco2-src-bad
+step synth-eco2 make synth-eco2
+step early-top-compact-eco2 signoff_step "$out/early-top-compact-eco2.txt" signoff/edu_top_compact_eco2.toml \
+    --early build/eco2/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-top-compact-eco2"
+step synth-sky130-eco2 make synth-eco2-sky130
+step early-sky130-eco2 signoff_step "$out/early-sky130-eco2.txt" signoff/edu_top_sky130_eco2.toml \
+    --early build/eco2/synth/sky130/edu_top.v -j 8 --out "$out/so/early-sky130-eco2"
+
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed in $((SECONDS / 60)) min $((SECONDS % 60)) s"
 [ $failed -eq 0 ]
