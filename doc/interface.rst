@@ -79,7 +79,8 @@ Core reset alone
 
 ``core_rst_n`` low clears the whole core domain: the event FIFOs and
 pipelines, tracker, drain, register file (``CONTROL`` back to its reset
-value, counters, ``STATUS.error``, templates and weight tables to 0) and
+value, counters, ``STATUS.error``, ``STATUS.overrun``, templates and
+weight tables to 0) and
 the crossing logic on the core side. SRAM contents are not cleared by the
 reset itself. After release the core sweeps every bank word to zero, which
 takes 512 cycles plus a few cycles of pipeline, with ``STATUS.sweeping``
@@ -336,10 +337,11 @@ Register map
      - [0] enable, [11:8] dwell_shift (5 to 12), [19:16] diff_shift
    * - 0x008
      - STATUS
-     - RO, W1C bits 0 and 6
+     - RO, W1C bits 0, 6 and 7
      - 0x00000001
      - [0] core_reset (sticky), [1] sweeping, [3:2] half open,
-       [5:4] half draining, [6] error (sticky, from release 1.1)
+       [5:4] half draining, [6] error (sticky, from release 1.1),
+       [7] overrun (sticky, from release 2.2)
    * - 0x00C
      - LINE
      - RO
@@ -392,6 +394,31 @@ that counts were lost without reading the four counters. A write to
 of bit 0 leaves ``STATUS.error``, a write of bit 6 leaves
 ``STATUS.core_reset``, and a write to a counter leaves ``STATUS.error`` as
 it is.
+
+``STATUS.overrun`` (from release 2.2) tells a lost line from lost counts.
+An overrun is a line's drain that has not finished when its half reopens
+for a new line. Every event of the new line is then dropped until that
+drain ends, so the whole line is lost, whereas events at a line's edges,
+late updates and saturated counts each lose a single count. An overrun has
+one of three causes:
+
+* the frame-output neighbour holds ``m_pix_tready`` low for longer than
+  the drain window leaves;
+* ``sync_line`` comes faster than the configured line length allows, so a
+  half reopens before its previous line has closed and drained;
+* lines are started during the sweep after a core reset, when no drain
+  can begin until the sweep has ended.
+
+With ``m_pix_tready`` high and a line period that the line length allows,
+no setting of ``CONTROL`` overruns, so a set bit points first at the
+downstream stream and the sync pulses, not at ``dwell_shift``.
+
+The bit is set in every ``core_clk`` cycle in which ``OVERRUNS`` counts
+up. A write to ``STATUS`` with bit 7 high clears it, a set in the same
+cycle wins, and the core reset clears it too. A write of bit 0 or bit 6
+leaves it, a write of bit 7 leaves bits 0 and 6, and a write to
+``OVERRUNS`` and the register-port reset leave it as it is. Every overrun
+still sets ``STATUS.error`` as well.
 
 Quadrant tables, at offset ``0x400 + 0x100*q``:
 
@@ -453,6 +480,20 @@ testbench*).
      - ``registers`` (every counter written with the bit set, and
        ``EVENTS_DROPPED`` cleared in 12 trials against a run of dropped
        events)
+   * - ``STATUS`` write of bit 7 (clear) and an overrun in one cycle
+       (from release 2.2)
+     - ``STATUS.overrun`` stays set.
+     - ``registers``
+   * - Write of ``STATUS`` bit 0, 6 or 7 while all three sticky bits are
+       set (from release 2.2)
+     - Only the bits written with 1 are cleared, and the others keep
+       their values.
+     - ``registers``
+   * - ``OVERRUNS`` write (clear) while ``STATUS.overrun`` is set, or in
+       the cycle of an overrun (from release 2.2)
+     - ``STATUS.overrun`` is left as it is, and the overrun in the
+       clearing cycle sets it as usual.
+     - ``registers``
    * - Table word or ``CONTROL.diff_shift`` written while events of that
        quadrant are scored
      - An event uses each entry as it stands when the partition reads it,
@@ -496,9 +537,10 @@ testbench*).
        line's first cycle and offered later)
    * - ``sync_line`` for a half whose previous line is still open, waiting
        to drain or draining (an overrun)
-     - ``OVERRUNS`` counts it. An open old line closes at once and drains
-       to its end, and events that match the new line are dropped and
-       counted until that drain has finished.
+     - ``OVERRUNS`` counts it, and from release 2.2 ``STATUS.overrun``
+       is set. An open old line closes at once and drains to its end, and
+       events that match the new line are dropped and counted until that
+       drain has finished.
      - ``drain`` (a throttled stream that forces an overrun, and a pulse
        for the half of a line still open), ``collisions`` (an overrun
        just after a core reset)
@@ -539,6 +581,10 @@ testbench*).
        next error count.
      - ``reset_core`` (five resets, each after a dropped event, the first
        in mid-traffic)
+   * - Core reset while ``STATUS.overrun`` is set (from release 2.2)
+     - ``STATUS.overrun`` is cleared, and reads 0 after the reset until
+       the next overrun.
+     - ``reset_core``
    * - Register-port reset during a register access
      - As given under Register-port reset alone.
      - ``reset_axil`` (the reset started in each of 64 cycles around a
@@ -548,6 +594,10 @@ testbench*).
      - ``STATUS.error`` is kept.
      - ``reset_axil`` (the reset while a line drains, and the 128 resets
        around reads and writes)
+   * - Register-port reset while ``STATUS.overrun`` is set (from release
+       2.2)
+     - ``STATUS.overrun`` is kept.
+     - ``reset_axil``
    * - Both resets, in any order of assertion and release
      - As given under Minimum reset lengths.
      - ``reset_both`` (every order at minimum length, from a random start

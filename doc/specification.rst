@@ -506,6 +506,28 @@ of each meeting are in *Twinberry-EDU interface*.
 Release 1.1 makes this change as an ECO on the routed release-1.0 top
 (see ECO 1 below). The partition is not touched.
 
+Overrun flag
+------------
+
+From release 2.2, ``STATUS`` bit 7 (``overrun``) tells software that a whole
+line was lost. Bit 6 cannot tell that, because a drop at a line's edge or a
+saturated count sets it just as an overrun does, and the readout software
+polls ``STATUS`` once a line without reading the counters. The bit is the
+register ``overrun_flag`` beside ``error_flag`` in the register file, in
+the core domain.
+
+It is set in every ``core_clk`` cycle in which ``OVERRUNS`` counts up, that
+is in every cycle of the tracker's ``overrun`` pulse. A ``STATUS`` write
+with bit 7 high clears it, and a set in the same cycle wins. The core reset
+clears it. The register-port reset, a write to ``OVERRUNS`` and writes of
+bits 0 and 6 leave it, and a write of bit 7 leaves bits 0 and 6. Bit 6 keeps
+its meaning and is still set by every overrun. The reset value of
+``STATUS`` stays 0x00000001, and no port, clock, mode, crossing or budget
+changes.
+
+Release 2.2 makes this change in metal alone on the routed release-2.1 top,
+with its spare cells (see ECO 2 below).
+
 Special cases
 =============
 
@@ -604,12 +626,22 @@ line that is still open closes at once, the old line drains to its end, and
 events for the new line are dropped and counted until that drain has
 finished (interface page, section Sync inputs).
 
-With lines of normal length and ``m_pix_tready`` high this cannot happen at
-any DWELL_SHIFT from 5 to 12 (design review, row R2). It needs either the
-frame-output neighbour to hold ``m_pix_tready`` low for more than about
-1,780 cycles of a 3,830-cycle window at the shortest line, or a
-``sync_line`` that comes so early that the line two back in the same half
-has not yet closed.
+Put the other way, an overrun is a line's drain that has not finished when
+its half reopens. With lines of normal length and ``m_pix_tready`` high this
+cannot happen at any DWELL_SHIFT from 5 to 12 (design review, row R2). At
+DWELL_SHIFT 5 a line closes 4,352 cycles after its start, has drained about
+2,060 cycles later, and its half reopens at 8,192. An overrun therefore has
+one of three causes:
+
+* the frame-output neighbour holds ``m_pix_tready`` low for more than about
+  1,780 cycles of the 3,830-cycle window at the shortest line;
+* ``sync_line`` comes faster than the configured line length allows, so
+  the line two back in the same half has not yet closed or drained;
+* lines are started during the sweep after a core reset, when no drain can
+  begin until the sweep has ended.
+
+Software that sees ``STATUS.overrun`` therefore looks at the downstream
+stream and the sync pulses, not at ``dwell_shift`` (design review, row M6).
 
 Resets
 ------
@@ -1804,6 +1836,50 @@ stays high or moves to the domain's reset. A tapped net that already drives
 input, one or two of the channel cluster's ``dlygate4sd3_1`` go in series
 ahead of the pin, and the fix's timing is checked at both corners before
 the database is released.
+
+ECO 2 (release 2.2)
+===================
+
+Release 2.2 adds ``STATUS.overrun`` (see Overrun flag) as the first use of
+the spares, a metal-only change on the routed release-2.1 top. Its sources
+are a patch set of their own in ``eco/eco2/``: the RTL patch, the model and
+testbench patches, and the cases that the copy's generator writes, kept as
+``cases.patch`` against the cases of the ECO 1 copy. ``make eco2-src``
+copies the patched ECO 1 sources to ``build/eco2/src``, applies the patches
+there without fuzz, regenerates the cases and stops when they differ from
+``cases.patch`` (``make eco2-cases`` writes it again). The ECO 1 rule names
+its own three patches one by one, so no ECO 2 patch reaches the ECO 1 copy,
+from which ``edu_top_eco1`` and both compact levels build, and the compact
+top still rebuilds to its release-2.1 layout (design review, row M2).
+
+The RTL patch adds one flop and its next-state logic in
+``top_register_file``, in the style of ECO 1's ``error_flag``, so that it
+maps by hand onto one spare ``sdfrbp_1`` on ``core_clk`` and about ten
+logic spares. ``make synth-eco2`` synthesizes the patched top for
+``equiv``, and ``make synth-eco2-sky130`` the sky130 reference. The
+partition is not changed, and its database, views and GDS are those of
+release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - Starts from
+   * - ``edu_top_compact_eco2``
+     - ``signoff/edu_top_compact_eco2.toml``
+     - the routed release-2.1 top and its four ``edu_quad_compact``
+       partitions
+   * - ``edu_top_sky130_eco2``
+     - ``signoff/edu_top_sky130_eco2.toml``
+     - the ECO 2 sources, synthesis only
+
+The ``[frozen]`` table of ``edu_top_compact_eco2`` starts from the routed
+release-2.1 top and keeps its base layers, placement, clock tree, pins, pin
+order and outline. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
+are held, so new wiring stays on Metal1 to Metal4 and Via1 to Via3. Its
+goals allow no cell added, removed, resized or moved, and no more nets
+rerouted than the change table lists.
 
 
 What has been run
