@@ -6,6 +6,7 @@
 	clock-insertion clock-insertion-bad scan-shift scan-shift-edu_quad scan-shift-edu_top scan-shift-bad \
 	x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad \
 	eco-checks eco-checks-bad scan-shift-eco-bad bench-four-state bench-four-state-bad \
+	bench-four-state-eco2 bench-four-state-eco2-bad \
 	compact-checks compact-checks-bad partition-leaf-skew partition-outline partition-outline-bad \
 	partition-read-flops partition-read-flops-bad
 
@@ -425,9 +426,9 @@ BENCH_DESIGN ?= designs/$(CHECK_LEVEL).json
 BENCH_DIR := $(CHECK_LEVEL_DIR)/bench
 BENCH_PERIOD_NS := 8.333
 
-# Runs: folder, extra options of design_bench.py
+# Runs: folder, design file, extra options of design_bench.py
 bench_four_state = rm -rf $(1) && mkdir -p $(1) && \
-	top=$$($(PYTHON) $(CHECK_SCRIPTS)/design_bench.py --design $(BENCH_DESIGN) --models $(CHECK_MODELS) $(2) \
+	top=$$($(PYTHON) $(CHECK_SCRIPTS)/design_bench.py --design $(2) --models $(CHECK_MODELS) $(3) \
 		--files $(1)/files.f --runs $(1)/runs.txt) || exit 1; \
 	failed=0; number=0; \
 	while read -r plusargs; do \
@@ -447,7 +448,7 @@ bench_four_state = rm -rf $(1) && mkdir -p $(1) && \
 
 bench-four-state:
 	@echo "testbench of $(CHECK_LEVEL) in four states, $(BENCH_DESIGN)"
-	@$(call bench_four_state,$(BENCH_DIR))
+	@$(call bench_four_state,$(BENCH_DIR),$(BENCH_DESIGN))
 
 # On the ECO level the patched testbench must fail on the release's RTL, whose STATUS has no
 # error flag
@@ -457,10 +458,34 @@ BENCH_RELEASE_RTL ?= build/eco1/src/rtl/=rtl/
 bench-four-state-bad:
 	@test "$(CHECK_LEVEL)" = edu_top_eco1 || { echo "bench-four-state-bad needs CHECK_LEVEL=edu_top_eco1"; exit 1; }
 	@mkdir -p $(dir $(BENCH_BAD))
-	@if ( $(call bench_four_state,$(BENCH_BAD),--rtl-from $(BENCH_RELEASE_RTL)) ) > $(BENCH_BAD).txt 2>&1; then \
+	@if ( $(call bench_four_state,$(BENCH_BAD),$(BENCH_DESIGN),--rtl-from $(BENCH_RELEASE_RTL)) ) > $(BENCH_BAD).txt 2>&1; then \
 		cat $(BENCH_BAD).txt; echo "the patched testbench passed on the release RTL"; exit 1; fi
 	@grep -E '^FAIL|FOUR-STATE' $(BENCH_BAD).txt
 	@echo "the patched testbench failed on the release RTL"
+
+# The testbench of the ECO 2 copy, which must fail on the ECO 1 copy's RTL in every run that
+# reads STATUS bit 7 where it is set, and on a STATUS read there
+ECO2_BENCH_DESIGN := designs/edu_top_compact_eco2.json
+ECO2_BENCH_DIR := $(CHECKS_DIR)/edu_top_compact_eco2/bench
+ECO2_BENCH_BAD := $(CHECKS_DIR)/edu_top_compact_eco2/bad/bench
+ECO2_BENCH_ECO1_RTL := build/eco2/src/rtl/=build/eco1/src/rtl/
+ECO2_BIT7_RUNS := registers drain reset_core reset_axil
+
+bench-four-state-eco2:
+	@echo "testbench of the ECO 2 copy in four states, $(ECO2_BENCH_DESIGN)"
+	@$(call bench_four_state,$(ECO2_BENCH_DIR),$(ECO2_BENCH_DESIGN))
+
+bench-four-state-eco2-bad:
+	@mkdir -p $(dir $(ECO2_BENCH_BAD))
+	@if ( $(call bench_four_state,$(ECO2_BENCH_BAD),$(ECO2_BENCH_DESIGN),--rtl-from $(ECO2_BENCH_ECO1_RTL)) ) \
+		> $(ECO2_BENCH_BAD).txt 2>&1; then \
+		cat $(ECO2_BENCH_BAD).txt; echo "the ECO 2 testbench passed on the ECO 1 RTL"; exit 1; fi
+	@grep -E '^FAIL|FOUR-STATE' $(ECO2_BENCH_BAD).txt
+	@for run in $(ECO2_BIT7_RUNS); do \
+		grep -Eq "^FAIL .*test=$$run .*of 008" $(ECO2_BENCH_BAD).txt \
+			|| { echo "run $$run did not fail on a STATUS read"; exit 1; }; \
+	done
+	@echo "the ECO 2 testbench failed on the ECO 1 RTL in $(ECO2_BIT7_RUNS)"
 
 # Static IR drop of both levels, added per rail
 check_comma := ,
