@@ -100,6 +100,10 @@ step synth-sky130-eco2 make synth-eco2-sky130
 step early-sky130-eco2 signoff_step "$out/early-sky130-eco2.txt" signoff/edu_top_sky130_eco2.toml \
     --early build/eco2/synth/sky130/edu_top.v -j 8 --out "$out/so/early-sky130-eco2"
 
+# ECO 2 testbench on its copy, with mutants and coverage
+step function-eco2 signoff_step "$out/function-eco2.txt" signoff/edu_top_compact_eco2.toml \
+    --only lock,design,bench,mutants,coverage -j 8 --out "$out/so/function-eco2"
+
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed in $((SECONDS / 60)) min $((SECONDS % 60)) s"
 [ $failed -eq 0 ]
