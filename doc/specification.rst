@@ -1826,11 +1826,20 @@ database it then:
    input of a used gate goes to its non-controlling level, for example
    ``B1`` of an ``o21ai`` to the high net, while an unused pair of an
    ``a22oi`` stays low.
-3. Destroys the wires of the touched nets and routes them incrementally.
+3. Routes the new connections on Metal1 to Metal4 and Via1 to Via3. An
+   existing net that gains a load keeps its wiring on every layer, and only
+   the new branch is routed, from the new pin to the net's nearest pin or
+   wire, then merged into the net. New nets and the tie nets that a fix
+   empties are routed whole, because ties and spare pins sit on the lower
+   layers.
 
-No cell is added, moved or removed, so the base layers stay as they are. A
-used spare flop keeps its clock, which is already on its domain's tree, and
-its place in the scan chain. ``D`` takes the new logic and ``RESET_B``
+No cell is added, moved, resized or removed, so the base layers stay as
+they are. The masks from Via4 up (Via4, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2) are held as well, so a fix changes no shape on them. Many
+tapped nets are spine nets wired partly on Metal5 or TopMetal1, and ripping
+one up to route it again would remove those shapes (design review, row M1).
+A used spare flop keeps its clock, which is already on its domain's tree,
+and its place in the scan chain. ``D`` takes the new logic and ``RESET_B``
 stays high or moves to the domain's reset. A tapped net that already drives
 8 loads is split with the cluster's ``buf_4``. Where a fix drives an SRAM
 input, one or two of the channel cluster's ``dlygate4sd3_1`` go in series
