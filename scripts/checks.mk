@@ -119,7 +119,7 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(foreach level,$(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT),$(BUILD)/$(level)/3_place/3_place.def \
 		$(BUILD)/$(level)/3_place/lefs.txt) \
 	$(CHECK_PARTITION_DIR)/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF) $(PARTITION_FINAL_DEF) \
-	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner))))))
+	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner)) $(call view_sdc,$(corner))))))
 
 # Every script runs even when an earlier one fails, and the failures are named at the end.
 # The ECO leaves the partition as it was, so its own checks are not repeated there, and the
@@ -264,9 +264,16 @@ VIEW_KIT_LIBS_$(CHECK_FAST) := $(CHECK_LIBS_$(CHECK_FAST))
 VIEW_RUN_DIR := $(CHECK_RUN_DIR)/views
 view_dir = $(VIEW_RUN_DIR)/$(1)_$(2)
 
+# Both sessions of a corner read the constraints as the level's sign-off run resolved them.
+# at_mean_arrival picks the port budgets' reference register from the registers that a session
+# can see, a partition register when timed flat and a top register on the views, and the two
+# clock paths differ by up to 0.16 ns, which the views do not model. Sign-off times the top on
+# the views, so its reference pin and insertion lag are the ones the top is signed off with.
+view_sdc = $(CHECK_SIGNOFF)/timing/func/$(1)/effective.sdc
+
 # Session: output folder, flat or views, corner, view Liberty, top SPEF
 view_session = mkdir -p $(1) && \
-	CHECK_OUT=$(1) CHECK_LEVELS=$(2) CHECK_CORNER=$(3) CHECK_SDC=constraints/edu_top.func.sdc \
+	CHECK_OUT=$(1) CHECK_LEVELS=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(call view_sdc,$(3)) \
 	CHECK_LIBS="$(VIEW_KIT_LIBS_$(3)) $(if $(filter views,$(2)),$(4))" CHECK_VIEW_LIBRARY=$(basename $(notdir $(4))) \
 	CHECK_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP=edu_top CHECK_PARTITION=edu_quad \
 	CHECK_INSTANCES="$(CHECK_INSTANCES)" CHECK_QUAD_SPEF=$(call check_spef,$(CHECK_QUAD_SPEF),$(3)) CHECK_TOP_SPEF=$(5) \
@@ -274,8 +281,8 @@ view_session = mkdir -p $(1) && \
 	|| { tail -n 20 $(1).log; echo "view comparison session $(notdir $(1)) did not run to its end"; exit 1; }
 
 define view_rule
-$(call view_dir,$(1),$(2))/summary.txt: $(CHECK_SCRIPTS)/view_compare.tcl constraints/edu_top.func.sdc \
-		$(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) $(VIEW_LIB_$(2)) \
+$(call view_dir,$(1),$(2))/summary.txt: $(CHECK_SCRIPTS)/view_compare.tcl \
+		$(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) $(VIEW_LIB_$(2)) $(call view_sdc,$(2)) \
 		$(call check_spef,$(CHECK_QUAD_SPEF),$(2)) $(call check_spef,$(CHECK_TOP_SPEF),$(2)))
 	@test "$(CHECK_DATA)" = final || { echo "views are compared on the final data only"; exit 1; }
 	rm -rf $$(@D)

@@ -139,6 +139,11 @@ def main():
                 for end in sorted(set(flat) ^ set(views)):
                     failures.append(f"{corner} {check}: {end} is timed {'flat' if end in flat else 'on views'} only")
                 for end in sorted(set(flat) & set(views)):
+                    # A port budget counted from another register is a constraint difference, which
+                    # the slack difference would carry into the partition pins behind the port
+                    if flat[end]["reference"] != views[end]["reference"]:
+                        failures.append(f"{corner} {check}: {end} is timed against {flat[end]['reference']} flat and "
+                                        f"{views[end]['reference']} on views, so the sessions read different constraints")
                     difference, modelled, where = port_row(check, flat[end], views[end])
                     rows.append({"kind": "port", "endpoint": end, "corner": corner, "check": check,
                                  "flat": flat[end]["slack"], "views": views[end]["slack"],

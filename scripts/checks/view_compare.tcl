@@ -53,11 +53,19 @@ if {$levels eq "flat"} {
   }
 }
 
-# Constraints on a built tree, as in the flat sessions
-set ::env(SIGNOFF_CORNER) $::env(CHECK_CORNER)
-set ::clock_tree_built 1
+# Constraints as sign-off resolved them for this corner
+# They name each port budget's reference pin and carry the measured insertion lag as numbers,
+# so both sessions time the ports against the same register. Sign-off writes them in ns and fF,
+# not in the Liberty's pF, so the loads are checked once read.
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+foreach port [all_outputs] {
+  set load [sta::port_ext_pin_cap $port max]
+  if {$load > 1e-12} {
+    error "[get_full_name $port] carries [expr {$load * 1e15}] fF, so $::env(CHECK_SDC) was read in other units than written"
+  }
+}
 
 # Worst slack of the session
 foreach {side check} {max setup min hold} {
