@@ -156,10 +156,11 @@ checks-bad:
 # The same scripts on the top after ECO 1. The broken inputs already shown failing on the release
 # top are not repeated there, only those that differ: the chain report and the patched testbench.
 # On the compact derivative they are the partition's outline at the release's utilization, its
-# read-data flops on the routed layout, and a moved pin and broken spares on both levels.
+# read-data flops on the routed layout, a moved pin and broken spares on both levels, and the
+# views, which are compared there against the compact top's sign-off constraints.
 CHECK_BAD_TARGETS_edu_top := $(addsuffix -bad,$(CHECK_TARGETS_edu_top))
 CHECK_BAD_TARGETS_edu_top_eco1 := scan-shift-eco-bad bench-four-state-bad
-CHECK_BAD_TARGETS_edu_top_compact := partition-outline-bad partition-read-flops-bad $(ECO_READY_BAD_TARGETS)
+CHECK_BAD_TARGETS_edu_top_compact := partition-outline-bad partition-read-flops-bad view-compare-bad $(ECO_READY_BAD_TARGETS)
 CHECK_BAD_TARGETS := $(CHECK_BAD_TARGETS_$(CHECK_LEVEL))
 
 eco-checks:
@@ -298,8 +299,10 @@ view-compare: $(foreach levels,flat views,$(foreach corner,$(CHECK_CORNERS),$(ca
 	@$(call judge,$(call view_judge,$(VIEW_RUN_DIR),$(VIEW_RUN_DIR)/compare.tsv),$(CHECK_RUN_DIR)/view_compare.txt)
 
 # The comparison must fail on a fast view that carries the slow clock-to-output, as a view written
-# with both corners loaded does, and on a top SPEF that is not there
+# with both corners loaded does, on a slow view with one drain pin's clock-to-output arc 0.15 ns
+# faster, and on a top SPEF that is not there
 VIEW_BAD := $(CHECK_RUN_DIR)/bad/views
+VIEW_BAD_PIN := drn_data[24]
 view-compare-bad: $(foreach corner,$(CHECK_CORNERS),$(call view_dir,flat,$(corner))/summary.txt \
 		$(call view_dir,views,$(corner))/summary.txt)
 	rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
@@ -311,12 +314,19 @@ view-compare-bad: $(foreach corner,$(CHECK_CORNERS),$(call view_dir,flat,$(corne
 		--pair $(CHECK_FAST) $(VIEW_BAD)/flat_$(CHECK_FAST) $(VIEW_BAD)/views_$(CHECK_FAST) > $(VIEW_BAD)/slow_arcs.txt; then \
 		cat $(VIEW_BAD)/slow_arcs.txt; echo "view comparison passed a fast view with slow arcs"; exit 1; fi
 	grep -E '^FAIL .*better on views' $(VIEW_BAD)/slow_arcs.txt | head -n 3
+	$(PYTHON) $(CHECK_SCRIPTS)/break_view.py --liberty $(VIEW_LIB_$(CHECK_SLOW)) --pin '$(VIEW_BAD_PIN)' --clock core_clk \
+		--faster 0.15 --output $(VIEW_BAD)/edu_quad_slow.lib
+	$(call view_session,$(VIEW_BAD)/views_$(CHECK_SLOW),views,$(CHECK_SLOW),$(VIEW_BAD)/edu_quad_slow.lib,$(call check_spef,$(CHECK_TOP_SPEF),$(CHECK_SLOW)))
+	if $(PYTHON) $(CHECK_SCRIPTS)/view_compare.py --tolerance $(VIEW_TOLERANCE) --table $(VIEW_BAD)/fast_arc.tsv \
+		--pair $(CHECK_SLOW) $(call view_dir,flat,$(CHECK_SLOW)) $(VIEW_BAD)/views_$(CHECK_SLOW) > $(VIEW_BAD)/fast_arc.txt; then \
+		cat $(VIEW_BAD)/fast_arc.txt; echo "view comparison passed a view with a clock-to-output arc 0.15 ns faster"; exit 1; fi
+	grep '^FAIL ' $(VIEW_BAD)/fast_arc.txt | grep -F '/$(VIEW_BAD_PIN) reads'
 	if ( $(call view_session,$(VIEW_BAD)/views_no_spef,views,$(CHECK_SLOW),$(VIEW_LIB_$(CHECK_SLOW)),$(VIEW_BAD)/missing.spef) ); then \
 		echo "view comparison ran without the top SPEF"; exit 1; fi
 	if $(PYTHON) $(CHECK_SCRIPTS)/view_compare.py --tolerance $(VIEW_TOLERANCE) --table $(VIEW_BAD)/no_spef.tsv \
 		--pair $(CHECK_SLOW) $(call view_dir,flat,$(CHECK_SLOW)) $(VIEW_BAD)/views_no_spef; then \
 		echo "view comparison passed without the top SPEF"; exit 1; fi
-	@echo "view comparison rejected the fast view with slow arcs and the missing SPEF"
+	@echo "view comparison rejected the fast view with slow arcs, the faster arc and the missing SPEF"
 
 # Clock insertion and skew, from the functional sessions with a propagated tree
 INSERTION_RUNS := $(foreach corner,$(CHECK_CORNERS),$(corner) $(call flat_dir,func,$(corner),propagated))
