@@ -137,3 +137,31 @@ release-table-2.1-bad: scripts/release_table.py
 	grep 'missing input: .*no_leaf_skew/leaf_skew.txt' $(RELEASE_TABLE_BAD)/no_leaf_skew.log
 	! test -e $(RELEASE_TABLE_BAD)/cut_line.rst && ! test -e $(RELEASE_TABLE_BAD)/no_leaf_skew.rst
 	@echo "the release table refused a cut power line and a missing leaf skew report"
+
+# Release 2.1 against release 2.2, both from this build: the compact levels, and the ECO 2 top
+# with its change table, mask list, spares check and own flat timing
+.PHONY: release-table-2.2 release-table-2.2-bad
+RELEASE_2_2_RUN ?= Sign-off of release 2.2, clean run
+release_table_eco = $(PYTHON) scripts/release_table.py --old 2.1 $(BUILD) --new 2.2 $(BUILD) \
+	--run "$(RELEASE_2_2_RUN)" --liberty $(RELEASE_TABLE_LIBERTY) --command "make release-table-2.2" \
+	$(RELEASE_TABLE_OPTIONS)
+
+release-table-2.2: scripts/release_table.py
+	$(release_table_eco) -o doc/release_compare_2.2.rst
+
+# The table must not be written without the change table, nor from an empty mask list
+RELEASE_TABLE_ECO_BAD ?= $(BUILD)/release_table/bad_eco
+
+release-table-2.2-bad: scripts/release_table.py
+	rm -rf $(RELEASE_TABLE_ECO_BAD) && mkdir -p $(RELEASE_TABLE_ECO_BAD)
+	: > $(RELEASE_TABLE_ECO_BAD)/mask_list.tsv
+	if $(release_table_eco) --use 2.2 eco2/final/change_table.tsv $(RELEASE_TABLE_ECO_BAD)/change_table.tsv \
+		-o $(RELEASE_TABLE_ECO_BAD)/no_change_table.rst > $(RELEASE_TABLE_ECO_BAD)/no_change_table.log 2>&1; then \
+		echo "the table was written without the change table"; exit 1; fi
+	grep 'missing input: .*bad_eco/change_table.tsv' $(RELEASE_TABLE_ECO_BAD)/no_change_table.log
+	if $(release_table_eco) --use 2.2 eco2/final/mask_list.tsv $(RELEASE_TABLE_ECO_BAD)/mask_list.tsv \
+		-o $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.rst > $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.log 2>&1; then \
+		echo "the table was written from an empty mask list"; exit 1; fi
+	grep 'missing input: .*bad_eco/mask_list.tsv' $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.log
+	! test -e $(RELEASE_TABLE_ECO_BAD)/no_change_table.rst && ! test -e $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.rst
+	@echo "the release table refused a missing change table and an empty mask list"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Two releases side by side: 1.1 against 2.0 from the sign-off figures, the layout reports and
-the own scripts' results of one build, and 2.0 against 2.1 from each release's own build."""
+the own scripts' results of one build, 2.0 against 2.1 from each release's own build, and 2.1
+against 2.2 (the metal-only ECO) from one build."""
 
 import argparse
 import csv
@@ -188,7 +189,29 @@ COMPACT_LEVELS = {
     "top": ("top_compact", "edu_top_compact", "final/edu_top.def"),
 }
 COMPACT_CHECKS = "checks/edu_top_compact"
-SPARE_RELEASES = {"2.0": False, "2.1": True}
+
+# Release 2.2 is the 2.1 top changed in metal, over the same partition. Its layout has no placement
+# of its own: its LEF list and its start are those of the routed 2.1 top.
+ECO2_LEVELS = {
+    "partition": COMPACT_LEVELS["partition"],
+    "top": ("eco2", "edu_top_compact_eco2", "final/edu_top.def"),
+}
+ECO2_CHECKS = "checks/edu_top_compact_eco2"
+LEF_FOLDERS = {"eco2": "top_compact"}
+LAYOUT_FOLDERS = ("quad_compact", "top_compact", "eco2")
+STARTS = {"eco2": "top_compact/final/edu_top.def"}
+
+# Levels, own scripts' folder and spares of each release
+RELEASE_BUILDS = {
+    "2.0": (COMPACT_LEVELS, COMPACT_CHECKS, False),
+    "2.1": (COMPACT_LEVELS, COMPACT_CHECKS, True),
+    "2.2": (ECO2_LEVELS, ECO2_CHECKS, True),
+}
+SPARE_REPORTS = {
+    "quad_compact": "checks/eco_ready/quad_compact/spares.rpt",
+    "top_compact": "checks/eco_ready/top_compact/spares.rpt",
+    "eco2": "checks/eco_ready/eco2/spares.rpt",
+}
 SPARE_PATTERN = "spare_*"
 PARTITION_MASTER = "edu_quad"
 POWER_GROUPS = ("clock network", "registers", "combinational", "macros")
@@ -202,8 +225,9 @@ class Build:
     def __init__(self, release, folder, uses):
         self.release = release
         self.folder = Path(folder)
-        self.uses = sorted(uses, key=lambda use: -len(use[0]))
-        self.spares = SPARE_RELEASES[release]
+        # The longest folder wins, and of two equal ones the later
+        self.uses = sorted(reversed(uses), key=lambda use: -len(use[0]))
+        self.levels, self.checks, self.spares = RELEASE_BUILDS[release]
         self.cache = {}
 
     def path(self, relative):
@@ -242,7 +266,7 @@ def sha256(path):
 
 def signoff_report(build, level):
     """A level's sign-off report, held to the layout files of this build that it names as inputs."""
-    _, run, _ = COMPACT_LEVELS[level]
+    _, run, _ = build.levels[level]
     relative = f"signoff/{run}/report.json"
     try:
         report = json.loads(build.text(relative))
@@ -250,7 +274,7 @@ def signoff_report(build, level):
         raise InputError(f"{build.path(relative)}: not JSON ({error})") from None
     if report.get("name") != run or not isinstance(report.get("figures"), dict):
         raise InputError(f"{build.path(relative)} is not a report of {run}")
-    layouts = tuple(f"build/{name}/" for name, _, _ in COMPACT_LEVELS.values())
+    layouts = tuple(f"build/{name}/" for name in LAYOUT_FOLDERS)
     for name, digest in sorted(report.get("inputs", {}).items()):
         if name.startswith(layouts):
             path = build.path(name.removeprefix("build/"))
@@ -265,20 +289,20 @@ def report_figure(build, level, name):
     report = build.once(("report", level), signoff_report, build, level)
     value = report["figures"].get(name)
     if not isinstance(value, (int, float)):
-        raise InputError(f"{build.path(f'signoff/{COMPACT_LEVELS[level][1]}/report.json')} has no figure {name}")
+        raise InputError(f"{build.path(f'signoff/{build.levels[level][1]}/report.json')} has no figure {name}")
     return float(value)
 
 
 def verdict(build, level):
     report = build.once(("report", level), signoff_report, build, level)
     if report.get("verdict") not in ("PASS", "FAIL", "PARTIAL"):
-        raise InputError(f"{build.path(f'signoff/{COMPACT_LEVELS[level][1]}/report.json')} has no verdict")
+        raise InputError(f"{build.path(f'signoff/{build.levels[level][1]}/report.json')} has no verdict")
     return report["verdict"]
 
 
 def lef_library(build, layout):
     """The LEF files of a level, with paths under build/ taken from this build folder."""
-    relative = f"{layout}/3_place/lefs.txt"
+    relative = f"{LEF_FOLDERS.get(layout, layout)}/3_place/lefs.txt"
     paths = []
     for line in build.text(relative).splitlines():
         line = line.strip()
@@ -297,7 +321,7 @@ def layout(build, relative, sections=("COMPONENTS",)):
         raise InputError(f"missing input: {path}")
     folder, stage = relative.split("/", 1)
     if stage.startswith("final/"):
-        build.not_older(relative, f"{folder}/3_place/3_place.def")
+        build.not_older(relative, STARTS.get(folder, f"{folder}/3_place/3_place.def"))
     try:
         return read_def(str(path), sections=sections)
     except ReadError as error:
@@ -319,7 +343,7 @@ def hold_spares(build, design, path):
 
 def place_report(build):
     """Utilization of the placed partition, with and without its spares."""
-    relative = f"{COMPACT_LEVELS['partition'][0]}/3_place/place.rpt"
+    relative = f"{build.levels['partition'][0]}/3_place/place.rpt"
     values = {}
     for number, line in enumerate(build.text(relative).splitlines(), 1):
         match = re.fullmatch(r"([a-z][a-zA-Z ]*?)\s+(-?[\d.]+)(?: (?:um2|%|ns))?", line)
@@ -336,7 +360,7 @@ def place_report(build):
 def spine_utilization(build, relative):
     """Standard cells (fill left out) whose centre lies between the west and east partitions,
     over that strip of the core, with and without the spares."""
-    macros = build.once(("lef", "top"), lef_library, build, COMPACT_LEVELS["top"][0])
+    macros = build.once(("lef", "top"), lef_library, build, build.levels["top"][0])
     design = layout(build, relative)
     hold_spares(build, design, build.path(relative))
     try:
@@ -371,8 +395,8 @@ def spine_utilization(build, relative):
 
 def spares_check(build, level):
     """Clusters, cells, area and reach from the spares check on a level's final layout."""
-    folder, _, final = COMPACT_LEVELS[level]
-    relative = f"checks/eco_ready/{folder}/spares.rpt"
+    folder, _, final = build.levels[level]
+    relative = SPARE_REPORTS[folder]
     text = build.text(relative)
     path = build.path(relative)
     build.not_older(relative, f"{folder}/{final}")
@@ -419,7 +443,7 @@ def routed_utilization(build):
 
 
 def leaf_skew(build):
-    folder, _, final = COMPACT_LEVELS["partition"]
+    folder, _, final = build.levels["partition"]
     relative = f"{folder}/leaf_skew/leaf_skew.txt"
     lines = build.text(relative).splitlines()
     path = build.path(relative)
@@ -440,20 +464,21 @@ def leaf_skew(build):
 
 def own_check(build, relative, reader):
     """A figure of the own scripts, which read both levels' sign-off outputs."""
-    for level in COMPACT_LEVELS:
+    for level in build.levels:
         build.once(("report", level), signoff_report, build, level)
-    build.not_older(relative, *(f"signoff/{run}/report.json" for _, run, _ in COMPACT_LEVELS.values()))
+    build.not_older(relative, *(f"signoff/{run}/report.json" for _, run, _ in build.levels.values()))
     return reader(build.path(relative))
 
 
-def power_groups(build, level, library):
-    """A level's workload power by group, in mW, with the number of instances in each."""
-    folder, run, final = COMPACT_LEVELS[level]
+def power_groups(build, level, library, used=frozenset()):
+    """A level's workload power by group, in mW, with the number of instances in each, and the
+    power of the spare cells and of those among them that an ECO put to use."""
+    folder, run, final = build.levels[level]
     relative = f"signoff/{run}/power/instances.tsv"
     text = build.text(relative)
     path = build.path(relative)
     macros = build.once(("lef", level), lef_library, build, folder)
-    design = layout(build, f"{folder}/{final}", ("COMPONENTS", "NETS"))
+    design = build.once(("def", f"{folder}/{final}"), layout, build, f"{folder}/{final}", ("COMPONENTS", "NETS"))
     hold_spares(build, design, build.path(f"{folder}/{final}"))
     build.once(("report", level), signoff_report, build, level)
 
@@ -470,7 +495,7 @@ def power_groups(build, level, library):
                 clock.add(instance.replace("\\", ""))
     masters = {name.replace("\\", ""): component["master"] for name, component in design.components.items()}
 
-    power = dict.fromkeys(POWER_GROUPS + ("leakage", "spares"), 0.0)
+    power = dict.fromkeys(POWER_GROUPS + ("leakage", "spares", "used"), 0.0)
     counts = dict.fromkeys(POWER_GROUPS + ("partitions",), 0)
     lines = text.splitlines()
     if not lines or lines[0].split("\t") != POWER_HEADER:
@@ -507,6 +532,8 @@ def power_groups(build, level, library):
         counts[group] += 1
         if fnmatch.fnmatchcase(name, SPARE_PATTERN):
             power["spares"] += 1e3 * total
+        if name in used:
+            power["used"] += 1e3 * total
     power["total"] = sum(power[group] for group in POWER_GROUPS + ("leakage",))
     return power, counts
 
@@ -517,7 +544,7 @@ def partition_counted(build, partition):
     notes = report.get("checks", {}).get("power", {}).get("notes", [])
     pattern = rf"each {PARTITION_MASTER} counts with the (\d+\.?(\d*)) mW of its own run"
     counted = [match for match in (re.fullmatch(pattern, note) for note in notes) if match]
-    path = build.path(f"signoff/{COMPACT_LEVELS['top'][1]}/report.json")
+    path = build.path(f"signoff/{build.levels['top'][1]}/report.json")
     if len(counted) != 1:
         raise InputError(f"{path} does not say how its partitions count")
     if round(partition, len(counted[0].group(2))) != float(counted[0].group(1)):
@@ -790,13 +817,349 @@ def compare_base(args):
     return 0
 
 
+# Release 2.1 against release 2.2, the metal-only ECO on the routed 2.1 top, from one build. The
+# partition is the same run in both, so its figures are read once for each release and must agree.
+FROZEN_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
+CHANGE_TABLE = "eco2/final/change_table.tsv"
+CHANGE_HEADER = ["spare", "pin", "old_net", "new_net"]
+MASK_LIST = "eco2/final/mask_list.tsv"
+TIE_KINDS = ("sg13g2_tiehi", "sg13g2_tielo")
+
+
+def spare_kinds(build):
+    """Every spare cell of the top's final layout with its master."""
+    folder, _, final = build.levels["top"]
+    relative = f"{folder}/{final}"
+    design = build.once(("def", relative), layout, build, relative, ("COMPONENTS", "NETS"))
+    hold_spares(build, design, build.path(relative))
+    return {name.replace("\\", ""): design.components[name]["master"] for name in spare_names(design)}
+
+
+def frozen_figures(build):
+    """What sign-off's frozen check counted against the start layout."""
+    report = build.once(("report", "top"), signoff_report, build, "top")
+    path = build.path(f"signoff/{build.levels['top'][1]}/report.json")
+    frozen = report.get("checks", {}).get("frozen", {})
+    if frozen.get("status") != "pass":
+        raise InputError(f"{path}: the frozen check did not pass ({frozen.get('status', 'no status')})")
+    figures = {}
+    for name in FROZEN_FIGURES:
+        value = frozen.get("figures", {}).get(name, {}).get("value")
+        if not isinstance(value, (int, float)):
+            raise InputError(f"{path} has no frozen figure {name}")
+        figures[name] = int(value)
+    return figures
+
+
+def change_table(build, spares):
+    """Spare cells that the ECO put to use, from its change table, each held to the layout."""
+    relative = CHANGE_TABLE
+    path = build.path(relative)
+    lines = build.text(relative).splitlines()
+    if not lines or lines[0].split("\t") != CHANGE_HEADER:
+        raise InputError(f"{path}:1: not the header {' '.join(CHANGE_HEADER)}")
+    used = {}
+    nets = set()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(CHANGE_HEADER) or not all(fields):
+            raise InputError(f"{path}:{number}: unreadable line: {line}")
+        cell, pin, old, new = fields
+        if cell not in spares:
+            top = build.levels["top"]
+            raise InputError(f"{path}:{number}: {cell} is no spare cell of {build.path(f'{top[0]}/{top[2]}')}")
+        used[cell] = spares[cell]
+        nets.update((old, new))
+    if not used:
+        raise InputError(f"{path} names no spare cell")
+    return {"used": used, "rows": len(lines) - 1, "nets": len(nets)}
+
+
+def mask_list(build):
+    """Masks that differ between the two releases' GDS files, from the mask comparison."""
+    relative = MASK_LIST
+    path = build.path(relative)
+    build.not_older(relative, "eco2/final/edu_top.gds", "top_compact/final/edu_top.gds")
+    changed, compared = [], 0
+    for number, line in enumerate(build.text(relative).splitlines(), 1):
+        fields = line.split("\t")
+        if number == 1:
+            if fields != ["layer", "datatype", "status"]:
+                raise InputError(f"{path}:1: not the header layer datatype status")
+            continue
+        if len(fields) != 3 or fields[2] not in ("same", "changed"):
+            raise InputError(f"{path}:{number}: unreadable line: {line}")
+        compared += 1
+        if fields[2] == "changed":
+            changed.append(fields[0])
+    if not compared:
+        raise InputError(f"{path} compares no layer")
+    return {"changed": changed, "compared": compared}
+
+
+def eco_figures(build, library, collect):
+    take = collect.take
+    figures = {level: {} for level in build.levels}
+    figures["kinds"] = take(build.once, "kinds", spare_kinds, build)
+    figures["flops"] = {kind for kind in (figures["kinds"] or {}).values()
+                        if library.kinds.get(kind, set()) & {"ff", "latch"}}
+    if build.release == "2.2":
+        figures["frozen"] = take(frozen_figures, build)
+        figures["masks"] = take(mask_list, build)
+        figures["change"] = take(change_table, build, figures["kinds"]) if figures["kinds"] else None
+    used = frozenset(figures["change"]["used"]) if figures.get("change") else frozenset()
+    for level in build.levels:
+        here = figures[level]
+        here["verdict"] = take(verdict, build, level)
+        here["setup"] = take(report_figure, build, level, "setup_slack_ns")
+        here["hold"] = take(report_figure, build, level, "hold_slack_ns")
+        here["wire"] = take(report_figure, build, level, "wire_length_um")
+        here["spares"] = take(spare_figures, build, level)
+        here["power"] = take(power_groups, build, level, library, used)
+    flat = take(own_check, build, f"{build.checks}/final/flat_timing.txt", flat_timing)
+    figures["flat"] = flat or (None, None)
+    figures["chip"] = None
+    partition_power, top_power = figures["partition"]["power"], figures["top"]["power"]
+    if partition_power and top_power:
+        if take(partition_counted, build, partition_power[0]["total"]) is not None:
+            count = top_power[1]["partitions"]
+            figures["chip"] = {group: top_power[0][group] + count * partition_power[0][group]
+                               for group in partition_power[0]}
+            figures["partitions"] = count
+    return figures
+
+
+def same_partition(old, new, collect):
+    """Both releases read the one partition run."""
+    for key in ("verdict", "setup", "hold", "wire", "spares"):
+        if old["partition"][key] is not None and new["partition"][key] is not None \
+                and old["partition"][key] != new["partition"][key]:
+            collect.errors.append(f"the partition's {key} differs between releases 2.1 and 2.2 of one build")
+
+
+def same_spares(old, new, collect):
+    """The ECO neither adds, removes nor resizes a spare."""
+    if old["kinds"] is None or new["kinds"] is None:
+        return
+    for name in sorted(set(old["kinds"]) ^ set(new["kinds"])):
+        collect.errors.append(f"spare {name} is in only one release's top")
+    for name in sorted(set(old["kinds"]) & set(new["kinds"])):
+        if old["kinds"][name] != new["kinds"][name]:
+            collect.errors.append(f"spare {name} is {old['kinds'][name]} in 2.1 and {new['kinds'][name]} in 2.2")
+
+
+def eco_rows(old, new):
+    """Figure, release 2.1, release 2.2, change, source."""
+    partition_run = f"signoff/{ECO2_LEVELS['partition'][1]}/report.json"
+    top_runs = [f"signoff/{levels['top'][1]}/report.json" for levels in (COMPACT_LEVELS, ECO2_LEVELS)]
+    spare_reports = [SPARE_REPORTS[levels["top"][0]] for levels in (COMPACT_LEVELS, ECO2_LEVELS)]
+    defs = [f"{levels['top'][0]}/{levels['top'][2]}" for levels in (COMPACT_LEVELS, ECO2_LEVELS)]
+    first_layout = "new layout"
+
+    def row(name, sources, show, compare=None, pick=None, fixed_old=None):
+        before = fixed_old if fixed_old is not None else text_or_gap(show, pick(old))
+        after = text_or_gap(show, pick(new))
+        changed = text_or_gap(compare, pick(old), pick(new)) if compare and fixed_old is None else ""
+        return (name, before, after, changed, ", ".join(dict.fromkeys(sources)))
+
+    def part(*keys):
+        def pick(figures):
+            value = figures
+            for key in keys:
+                if value is None:
+                    return None
+                value = value[key]
+            return value
+        return pick
+
+    def ns(value):
+        return f"{value:+.3f}"
+
+    def difference(before, after):
+        return f"{after - before:+.3f}"
+
+    def change(before, after):
+        return f"{100.0 * (after - before) / before:+.1f}%"
+
+    def both(figures):
+        pair = (figures["partition"]["verdict"], figures["top"]["verdict"])
+        return None if None in pair else pair
+
+    yield row("Sign-off verdict, partition and top", [partition_run] + top_runs, lambda v: "{}, {}".format(*v),
+              pick=both)
+    flat_sources = [f"{checks}/final/flat_timing.txt" for checks in (COMPACT_CHECKS, ECO2_CHECKS)]
+    for index, kind in enumerate(("setup", "hold")):
+        yield row(f"{kind.capitalize()}, partition (ns)", [partition_run], ns, difference, part("partition", kind))
+        yield row(f"{kind.capitalize()}, top (ns)", top_runs, ns, difference, part("top", kind))
+        yield row(f"{kind.capitalize()}, flat (ns)", flat_sources, ns, difference, part("flat", index))
+    yield row("Workload power, chip (mW)", [f"signoff/{run}/power/instances.tsv" for run in
+                                            (ECO2_LEVELS["partition"][1], COMPACT_LEVELS["top"][1],
+                                             ECO2_LEVELS["top"][1])],
+              lambda v: f"{v:.3f}", change, part("chip", "total"))
+    yield row("Wire length, top (um)", top_runs, lambda v: f"{v:,.0f}", change, part("top", "wire"))
+    yield row("Cells added, removed, resized, moved", top_runs[1:],
+              lambda f: "{}, {}, {}, {}".format(*(f[name] for name in FROZEN_FIGURES[:4])),
+              pick=part("frozen"), fixed_old=first_layout)
+    yield row("Nets rerouted", top_runs[1:], lambda f: f"{f['nets_rerouted']}", pick=part("frozen"),
+              fixed_old=first_layout)
+    yield row("Masks changed", [MASK_LIST], lambda m: f"{len(m['changed'])} of {m['compared']}: "
+              + ", ".join(m["changed"]) if m["changed"] else f"none of {m['compared']}",
+              pick=part("masks"), fixed_old="every mask (" + first_layout + ")")
+    yield row("Change table, rows and nets", [CHANGE_TABLE], lambda c: f"{c['rows']}, {c['nets']}",
+              pick=part("change"), fixed_old="none")
+    yield row("Spare cells used, top", [CHANGE_TABLE, defs[1]], lambda f: used_text(f), pick=lambda f: f,
+              fixed_old="none")
+    yield row("Spare cells left, top", defs + [CHANGE_TABLE], lambda f: left_text(f), pick=lambda f: f)
+    yield row("Reach, partition (um)", [SPARE_REPORTS[ECO2_LEVELS["partition"][0]]], lambda v: f"{v:.1f}",
+              difference, part("partition", "spares", "reach"))
+    yield row("Reach, top spine (um)", spare_reports, lambda v: f"{v:.1f}", difference,
+              part("top", "spares", "reach"))
+    yield row("Flop reach, top spine (um)", spare_reports,
+              lambda flops: ", ".join(f"{clock} {value:.1f}" for clock, value in sorted(flops.items())),
+              pick=part("top", "spares", "flops"))
+
+
+def used_text(figures):
+    used = figures["change"]["used"]
+    flops = sum(1 for kind in used.values() if kind in figures["flops"])
+    return f"{len(used)} ({flops} flop{'s' if flops != 1 else ''}, {len(used) - flops} logic)"
+
+
+def left_text(figures):
+    used = figures["change"]["used"] if figures.get("change") else {}
+    kinds = figures["kinds"]
+    ties = sum(1 for kind in kinds.values() if kind in TIE_KINDS)
+    flops = sum(1 for name, kind in kinds.items() if kind in figures["flops"] and name not in used)
+    left = len(kinds) - ties - len(used)
+    return f"{left:,} ({flops} flops) and {ties} ties"
+
+
+def kind_rows(old, new):
+    """Kind, placed in 2.1, used by ECO 2, left in 2.2."""
+    used = new["change"]["used"]
+    placed = {}
+    for kind in new["kinds"].values():
+        if kind not in TIE_KINDS:
+            placed[kind] = placed.get(kind, 0) + 1
+    taken = {}
+    for kind in used.values():
+        taken[kind] = taken.get(kind, 0) + 1
+    for kind in sorted(placed):
+        yield (kind, str(placed[kind]), str(taken.get(kind, 0)), str(placed[kind] - taken.get(kind, 0)))
+    total = sum(placed.values())
+    yield ("All logic and flops", str(total), str(len(used)), str(total - len(used)))
+
+
+def eco_power_rows(old, new):
+    """Group, partition, top cells of each release, chip of each release, and the chip's change."""
+    for group, label in (("clock network", "Clock network"), ("registers", "Registers"),
+                         ("combinational", "Combinational"), ("macros", "Macros"), ("leakage", "Leakage"),
+                         ("total", "Total"), ("spares", "Of which spare cells"),
+                         ("used", "Of which spares used by ECO 2")):
+        values = [old["partition"]["power"][0][group], old["top"]["power"][0][group],
+                  new["top"]["power"][0][group], old["chip"][group], new["chip"][group]]
+        cells = [label] + [f"{value:.3f}" for value in values]
+        before, after = values[3], values[4]
+        cells.append(f"{100.0 * (after - before) / before:+.1f}%" if before else "")
+        yield tuple(cells)
+
+
+def eco_document(old, new, run, command):
+    out = [f".. Generated by scripts/release_table.py ({command}) from the build of {run}; do not edit.", "",
+           "Release 2.1 and release 2.2", "---------------------------", ""]
+    out += textwrap.wrap(
+        "Release 2.2 is the routed top of release 2.1 with STATUS bit 7 (overrun) added in metal and vias "
+        "from its spare cells, over the same four partitions. Both columns come from one build, so the "
+        "partition's figures are the same sign-off run in each. The source of each figure is a path in that "
+        "build folder. Where a row names two sources of one kind, the first is release 2.1's and the second "
+        "release 2.2's.", 100, break_on_hyphens=False)
+    out.append("")
+    out += grid(("Figure", "Release 2.1", "Release 2.2", "Change", "Source"), list(eco_rows(old, new)))
+
+    out += ["", "Spare cells of the top by kind", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~", ""]
+    defs = ", ".join(f"{levels['top'][0]}/{levels['top'][2]}" for levels in (COMPACT_LEVELS, ECO2_LEVELS))
+    out += textwrap.wrap(f"Cells named ``{SPARE_PATTERN}`` in {defs}, ties left out, and the cells that "
+                         f"{CHANGE_TABLE} names.", 100, break_on_hyphens=False)
+    out.append("")
+    out += grid(("Kind", "Placed in 2.1", "Used by ECO 2", "Left in 2.2"), list(kind_rows(old, new)))
+
+    out += ["", "Workload power by group", "~~~~~~~~~~~~~~~~~~~~~~~", ""]
+    power_source = ", ".join(f"signoff/{run}/power/instances.tsv" for run in
+                             (ECO2_LEVELS["partition"][1], COMPACT_LEVELS["top"][1], ECO2_LEVELS["top"][1]))
+    out += textwrap.wrap(f"Figures in mW from {power_source}, with the clock nets of each release's final DEF.",
+                         100, break_on_hyphens=False)
+    out.append("")
+    out += grid(("Group", "Partition", "Top cells 2.1", "Top cells 2.2", "Chip 2.1", "Chip 2.2", "Chip change"),
+                list(eco_power_rows(old, new)))
+
+    counted = NUMBERS.get(new.get("partitions"), str(new.get("partitions")))
+    notes = [
+        "Setup is the worst slack at the slow corner in functional mode, and hold the worst over both modes and "
+        "three corners. Flat figures come from the own flat timing of the top with its four partitions.",
+        "Cells added, removed, resized and moved and nets rerouted are the figures of sign-off's frozen check, "
+        "which compares the final layout of release 2.2 with the routed top of release 2.1. Masks changed "
+        "are the GDS layers on which the two releases' chips differ, with the partitions merged, as the mask "
+        "comparison lists them. The change table lists every pin that the ECO moved from one net to "
+        "another, so its net count takes both the old and the new net of each.",
+        "A spare cell counts as used when the change table names one of its pins. Reach is the worst Manhattan "
+        "distance from a standard cell's centre to the nearest spare cluster, and flop reach the worst distance "
+        "from a flop to the nearest cluster with a spare flop on the same clock, both from the spares check on "
+        "the final layout and taken over the spine on the top.",
+        "Each instance's internal and switching power goes to one group, and its leakage to the leakage row. "
+        "The clock network is every standard cell whose output drives a net that the final DEF marks "
+        "``USE CLOCK``, registers are the other cells with a flip-flop or latch in the typical Liberty, macros "
+        "the SRAMs, and combinational every other cell. Spare cells and the spares used are counted with their "
+        "total power, leakage included. "
+        f"The top's power run counts each of its {counted} partitions with the partition run's total, and the "
+        f"chip column adds {counted} times the partition to the top's own cells.",
+    ]
+    out += ["", "Notes", "~~~~~", ""]
+    for note in notes:
+        out += textwrap.wrap(note, 100, break_on_hyphens=False) + [""]
+    return "\n".join(out).rstrip() + "\n"
+
+
+def compare_eco(args):
+    (old_release, old_folder), (new_release, new_folder) = args.old, args.new
+    if Path(old_folder).resolve() != Path(new_folder).resolve():
+        print(f"FAIL 2.1 against 2.2 is read from one build, not {old_folder} and {new_folder}")
+        return 1
+    uses = {release: [] for release in (old_release, new_release)}
+    for release, folder, path in args.use:
+        if release not in uses:
+            print(f"FAIL --use names release {release}, which is not compared")
+            return 1
+        uses[release].append((folder.strip("/"), path))
+    try:
+        library = Library([args.liberty])
+    except OSError as error:
+        print(f"FAIL missing input: {error.filename}")
+        return 1
+    if not library.kinds:
+        print(f"FAIL {args.liberty} holds no cells")
+        return 1
+    collect = Collect()
+    builds = (Build(old_release, old_folder, uses[old_release]), Build(new_release, new_folder, uses[new_release]))
+    old, new = (eco_figures(build, library, collect) for build in builds)
+    same_partition(old, new, collect)
+    same_spares(old, new, collect)
+    for error in collect.errors:
+        print(f"FAIL {error}")
+    if collect.errors:
+        return 1
+    Path(args.output).write_text(eco_document(old, new, args.run, args.command))
+    print(f"wrote {args.output}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", help="build folder of one make signoff, for both releases")
     parser.add_argument("--old", nargs=2, metavar=("RELEASE", "BUILD"), help="the earlier release and its build folder")
     parser.add_argument("--new", nargs=2, metavar=("RELEASE", "BUILD"), help="the later release and its build folder")
     parser.add_argument("--signoff-csv", default="runs/signoff.csv")
-    parser.add_argument("--run", help="name of the run record that the figures come from (1.1 against 2.0)")
+    parser.add_argument("--run", help="name of the run record that the figures come from (1.1 against 2.0, "
+                        "2.1 against 2.2)")
     parser.add_argument("--old-run", help="run record of the earlier release's build (2.0 against 2.1)")
     parser.add_argument("--new-run", help="run record of the later release's build (2.0 against 2.1)")
     parser.add_argument("--use", nargs=3, action="append", default=[], metavar=("RELEASE", "FOLDER", "PATH"),
@@ -818,8 +1181,14 @@ def main():
             if not getattr(args, name):
                 parser.error(f"2.0 against 2.1 needs --{name.replace('_', '-')}")
         return compare_base(args)
+    if pair == ("2.1", "2.2"):
+        for name in ("run", "liberty", "command"):
+            if not getattr(args, name):
+                parser.error(f"2.1 against 2.2 needs --{name}")
+        return compare_eco(args)
     if pair != ("1.1", "2.0"):
-        parser.error(f"releases {pair[0]} and {pair[1]} are not compared; 1.1 with 2.0, or 2.0 with 2.1")
+        parser.error(f"releases {pair[0]} and {pair[1]} are not compared; 1.1 with 2.0, 2.0 with 2.1, or 2.1 "
+                     "with 2.2")
     if not args.run:
         parser.error("1.1 against 2.0 needs --run")
     try:
