@@ -148,6 +148,7 @@ FORCE:
 # Top back end and the project's own sign-off scripts
 -include flow/top/rules.mk
 -include flow/eco1/rules.mk
+-include flow/eco2/rules.mk
 -include flow/trial.mk
 -include scripts/checks.mk
 
