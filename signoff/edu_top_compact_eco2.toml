@@ -42,10 +42,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# At most the nets of the change table, 40 until the ECO script has written it
+# At most the 21 nets of the change table (build/eco2/final/change_table.tsv)
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 21
 
 [[mode]]
 name = "func"
