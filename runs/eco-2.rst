@@ -1,0 +1,341 @@
+=====================================
+ECO 2 on the routed compact top
+=====================================
+
+Release 2.2 adds ``STATUS`` bit 7, the sticky overrun flag (*Twinberry-EDU
+specification*, section ECO 2), as a metal-only change on the routed top of
+release 2.1 (final DEF sha256 00d660234101). The partitions are release
+2.1's. The RTL, model and bench changes are the patches in ``eco/eco2/``,
+and the layout change is four stages of ``flow/eco2`` on the release's
+final database: the change on the spares (``1_change``), a scratch route
+of the changed nets (``2_route``), the splice of the new wiring into the
+patched DEF (``3_splice``) and the final checks and views (``4_finish``).
+``make eco2-finish eco2-gds eco2-picture`` runs them in about 45 seconds.
+
+The figures below are from the layout of commit 2f5a011 (final DEF sha256
+2f76ebc72878), which a second run from an empty ``build/eco2`` wrote byte
+for byte again.
+
+Gate-level design
+=================
+
+The flag's next state is ``overrun | (flag & !(status_write & data[7]))``,
+and bit 7 of a ``STATUS`` read is ``flag & status_word & local_read``,
+ORed into the old input of ``read_hold[7]``. That term is 0 whenever
+``read_hold`` keeps its value, since a local read is the only access that
+loads a read result from the local data, so the OR needs no enable.
+
+Three of the inputs already exist as nets of the routed top, so no decode
+is rebuilt from the word registers. The script finds them from the gates
+of ``STATUS`` bit 6, which ECO 1 added in the same style, and checks that
+each reads exactly the registers of its function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Found as
+     - Net
+     - Registers read
+   * - ``status_write`` (``strobe && word[7:0] == 2``)
+     - the other input of the gate that joins ``data[6]`` in the error
+       flag's next state
+     - ``u_registers._0997_``
+     - ``state[2:0]``, ``access_write``, ``word[9:0]``
+   * - ``status_word`` (``word[7:0] == 2``)
+     - the other input of the gate that reads the error flag into bit 6
+     - ``u_registers._0217_``
+     - ``word[7:0]``
+   * - ``local_read`` (a read of the local space in ``ACCESS``)
+     - the partner of that bit-6 term where it meets an AND-OR gate
+     - ``net9981``
+     - ``state[2:0]``, ``access_write``, ``word[9:8]``
+
+The flop's ``Q_N`` gives the flag's complement, which both halves need, so
+the mapping takes six logic spares and no inverter of the flag. This is
+four fewer than the plan's estimate, which assumed a decode of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Spare
+     - Function
+     - Why this one
+   * - flag
+     - ``spare_sync_sdfrbp_0`` (``sdfrbp_1``)
+     - the register, ``Q_N`` = ``!flag``
+     - the free ``core_clk`` flop nearest the ``STATUS`` registers (sync
+       cluster, 170 um away; the axil cluster is on ``axil_clk``)
+   * - clear
+     - ``spare_sync_and2_0``
+     - ``status_write & data[7]``
+     - each gate is the free spare of its kind nearest the mean of what it
+       joins, taken again once all its neighbours are placed
+   * - next
+     - ``spare_sync_o21ai_0``
+     - ``!((!flag | clear) & !overrun)``, the flop's D
+     - as above
+   * - quiet
+     - ``spare_sync_inv_1``
+     - ``!overrun``
+     - as above
+   * - select
+     - ``spare_sync_nand2_2``
+     - ``!(local_read & status_word)``
+     - as above
+   * - read
+     - ``spare_sync_nor2_2``
+     - ``!(select | !flag)``
+     - as above
+   * - result
+     - ``spare_s25_or2_0``
+     - old D of ``read_hold[7]`` OR read, the new D
+     - nearest ``read_hold[7]``, about 40 um from it in cluster s25
+
+The flop keeps its clock leaf, scan enable and its place in its chain
+(``SCD`` from ``spare_sync_sdfrbp_1``, ``Q`` to ``u_registers.data[15]``).
+Its ``RESET_B`` moves from the cluster's ``tiehi`` to ``net4295``, a copy
+of the core reset tree that resets the ``STATUS`` registers (604 copies
+below ``_1331_``, the tree's root), whose wiring passes 2 um from the
+flop's pin.
+
+Change table and taps
+=====================
+
+``build/eco2/final/change_table.tsv`` has 22 rows over 21 nets: the flop's
+three pins, the six gates' inputs and outputs, and the ``D`` pin of
+``read_hold[7]``. Each tap is on the copy nearest the new pin with fewer
+than 8 loads, a copy without held-layer wiring first. None needed a spare
+buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Net tapped
+     - Loads before
+     - Loads after
+     - New load
+   * - core reset
+     - ``net4295``
+     - 6
+     - 7
+     - ``spare_sync_sdfrbp_0/RESET_B``
+   * - status write
+     - ``u_registers._0997_``
+     - 2
+     - 3
+     - ``spare_sync_and2_0/A``
+   * - ``data[7]``
+     - ``u_registers.data[7]``
+     - 3
+     - 4
+     - ``spare_sync_and2_0/B``
+   * - overrun
+     - ``_0760_``
+     - 4
+     - 5
+     - ``spare_sync_inv_1/A``
+   * - local read
+     - ``net9981``
+     - 3
+     - 4
+     - ``spare_sync_nand2_2/A``
+   * - status word
+     - ``u_registers._0217_``
+     - 5
+     - 6
+     - ``spare_sync_nand2_2/B``
+   * - old D of ``read_hold[7]``
+     - ``u_registers._0630_``
+     - 1
+     - 1 (gains the OR, loses the flop)
+     - ``spare_s25_or2_0/A``
+
+The seven tie nets that lose loads keep between 1 and 7 (none is emptied,
+so row M5's allowance is not used). ``u_registers._0630_`` is the one
+existing net that loses a load. Its old wiring ended on the moved pin, so
+it is routed whole rather than trimmed: it is 7.3 um on Metal1 to Metal3
+with no shape on a held layer, and a trim would have needed a cut of the
+net's own wiring for one pin.
+
+Routing
+=======
+
+The router moves neighbouring wires and clock trunks of any net it may
+touch, so ``flow/eco2/route.tcl`` reads the patched DEF into a scratch
+session in which the 25,460 other signal nets are special, their wiring
+turned into special wires. Each net that gains a load keeps its wiring: a
+temporary net joins its new pin to the point of its Metal2 or Metal3
+wiring nearest that pin, where the temporary net gets a pin of its own on
+a 1 um piece of that segment. The splice adds the temporary net's wiring
+to the net's own as further paths, so the branch ends on the kept segment.
+New nets and the tie nets that lose loads are routed whole. Routing is on
+Metal2 to Metal4, with pins reached through Via1.
+
+A first version joined each branch to the net's nearest pin. The router
+then found no access point on four of the six pins (``DRT-0073``), since
+the net's own access shut each small pin in. A tap on Metal4 was left with
+a short to a Metal3 neighbour, since a piece of Metal4 can only be reached
+from below with Via4 held, so taps are taken on Metal2 and Metal3.
+
+Where a branch meets its net, the scratch session sees a short and small
+pieces of metal (17 findings), which vanish at the splice; any other
+finding stops the stage. On the spliced layout, the router's check of the
+whole top finds 0 violations and the antenna check 0, also on the change's
+nets alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Length (um)
+     - Metal2 / Metal3 / Metal4 (um)
+   * - branch of ``_0760_`` (overrun)
+     - 186.4
+     - 0.3 / 50.8 / 135.3
+   * - branch of ``net9981`` (local read)
+     - 210.7
+     - 0.3 / 110.8 / 99.5
+   * - branch of ``u_registers._0217_`` (status word)
+     - 164.7
+     - 0.8 / 45.0 / 118.9
+   * - branch of ``u_registers._0997_`` (status write)
+     - 164.9
+     - 0.3 / 83.9 / 80.6
+   * - branch of ``u_registers.data[7]``
+     - 41.6
+     - 3.3 / 38.3 / 0
+   * - branch of ``net4295`` (core reset)
+     - 2.9
+     - 1.5 / 1.4 / 0
+   * - seven new nets
+     - 298.7
+     - 50.8 / 202.9 / 44.9
+   * - ``u_registers._0630_``
+     - 37.2
+     - 2.1 / 12.0 / 23.1
+   * - seven tie nets
+     - 188.6
+     - 66.8 / 121.8 / 0
+   * - total
+     - 1,295.7
+     -
+
+The global route of the 21 nets ended with 0 tracks of overflow. It took
+0.3 s, the detailed route 1.9 s and the routing stage 2.5 s.
+
+Held layers
+===========
+
+Before routing, ``1_change`` lists the Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 shapes of each changed net
+(``build/eco2/final/held_shapes.rpt``) and stops if a net routed whole has
+one. None of the 21 nets has any: the taps chose copies without such
+wiring, and each of the six tapped nets lies within the register file.
+``4_finish`` lists them again on the final database and finds them as
+released.
+
+``make eco2-change-bad`` forces the status word tap onto the nearest net
+with TopMetal1 wiring through a spare buffer, which takes over one of its
+loads, so that the net would be routed whole. The stage stops before it
+writes the patched DEF::
+
+   forced: status_word taps net11133 through a spare buffer, a net with TopMetal1 wiring and 3 loads
+   ECO: held-layer shapes would be removed with the wiring of net11133 (21 shapes, Metal5 TopMetal1 TopVia1EWNS Via4_YX)
+
+.. image:: pictures/edu_top_eco2_closeup.png
+   :width: 600
+
+The close-up shows active areas in grey, the seven used spares outlined in
+red and the new wiring by layer (Metal2 magenta, Metal3 green, Metal4
+orange). The flag and five gates sit in the sync cluster (left), the OR in
+cluster s25 beside ``read_hold[7]`` (top right). The long branches run
+down to the register file's decode and the tracker's overrun flop.
+
+Timing of the changed paths
+===========================
+
+Slack at the worst path through each touched point, from the flow's
+extraction (slow corner for setup, fast for hold, functional mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup 2.1 / 2.2 (ns)
+     - Hold 2.1 / 2.2 (ns)
+   * - ``read_hold[7]/D``
+     - 2.786 / 2.586
+     - 0.284 / 0.312
+   * - ``u_tracker.overrun`` Q
+     - 2.581 / 2.483
+     - 0.231 / 0.258
+   * - ``data[7]`` Q
+     - 7.088 / 6.979
+     - 0.193 / 0.212
+   * - status write gate
+     - 4.821 / 4.499
+     - 0.488 / 0.533
+   * - status word gate
+     - 3.895 / 3.674
+     - 0.891 / 0.760
+   * - local read buffer
+     - 4.542 / 4.306
+     - 0.623 / 0.644
+   * - core reset root
+     - 2.632 / 2.632
+     - 0.363 / 0.363
+   * - flag, D
+     - tied / 4.499
+     - tied / 0.213
+   * - flag, ``RESET_B`` (recovery, removal)
+     - tied / 5.321
+     - tied / 0.942
+
+Every path of the change keeps the routed margins (0.3 ns setup, 0.05 ns
+hold). Sign-off's ``slack`` reads the level's worst setup +0.460 ns and
+hold +0.097 ns, as on release 2.1.
+
+Frozen figures
+==============
+
+From ``signoff run signoff/edu_top_compact_eco2.toml --only frozen,equiv,goals``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ECO 2
+   * - cells added, removed, resized, moved
+     - 0 each
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most the change table's 21
+     - 21
+   * - base layers, placement, clock tree, pins, pin order, outline
+     - unchanged
+     - 0 changes each
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+     - 0 changes each
+
+``equiv`` proves the final netlist equal to the synthesized ECO 2 top: 116
+outputs, 5,970 registers' next states, clocks and resets, and 716 macro
+inputs. A run of the layout and timing checks (``--only`` placement,
+structure, crossings, antenna, grid, macros, parasitics, electrical,
+corners, slack, routing, clocks, constrained, exceptions, sdc) passed all
+15.
+
+Not run or not judged
+=====================
+
+- The whole sign-off run of ``edu_top_compact_eco2`` is recorded with the
+  release's clean run.
+- The project's own checks on the ECO top (flat timing, views against
+  flat, insertion and skew, scan shift, four-state run, IR sum, outline,
+  spares check, mask comparison) are not part of these stages.
+- The stricter antenna deck was not run on the 2.2 GDS.
+- The timing figures above are the flow's extraction, not sign-off's.
