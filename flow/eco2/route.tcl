@@ -228,7 +228,7 @@ set detailed_time [expr {([clock milliseconds] - $detailed_started) / 1000.0}]
 # Router findings
 # A temporary net and its net are one net after the splice, so what the
 # router finds between the two alone (shorts where they meet, small pieces
-# of the split access) is left; any other finding stops the stage. The
+# where a segment is split) is left; any other finding stops the stage. The
 # final stage checks the spliced layout as a whole.
 set branch_of [dict create]
 set channel [open $stage_dir/branches.tsv]

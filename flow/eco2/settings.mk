@@ -2,8 +2,6 @@
 
 include $(FLOW_DIR)/top_compact/settings.mk
 
-ECO2_START_DB = $(BUILD)/top_compact/final/edu_top.odb
-ECO2_START_DEF = $(BUILD)/top_compact/final/edu_top.def
 ECO2_START_SPEF = $(BUILD)/top_compact/6_finish/edu_top.spef
 ECO2_FINAL_DIR = $(BUILD)/eco2/final
 
