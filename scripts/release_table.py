@@ -821,7 +821,7 @@ def compare_base(args):
 # partition is the same run in both, so its figures are read once for each release and must agree.
 FROZEN_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 CHANGE_TABLE = "eco2/final/change_table.tsv"
-CHANGE_HEADER = ["spare", "pin", "old_net", "new_net"]
+CHANGE_HEADER = ["spare", "master", "pin", "old_net", "new_net"]
 MASK_LIST = "eco2/final/mask_list.tsv"
 TIE_KINDS = ("sg13g2_tiehi", "sg13g2_tielo")
 
@@ -852,27 +852,33 @@ def frozen_figures(build):
 
 
 def change_table(build, spares):
-    """Spare cells that the ECO put to use, from its change table, each held to the layout."""
+    """Spare cells that the ECO put to use, from its change table, each held to the layout. The
+    table also moves pins of other cells, such as the read-data flop and the loads that a spare
+    buffer takes over, and a spare pin that was on no net has the old net "-"."""
     relative = CHANGE_TABLE
     path = build.path(relative)
     lines = build.text(relative).splitlines()
     if not lines or lines[0].split("\t") != CHANGE_HEADER:
         raise InputError(f"{path}:1: not the header {' '.join(CHANGE_HEADER)}")
+    top = build.levels["top"]
     used = {}
     nets = set()
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != len(CHANGE_HEADER) or not all(fields):
             raise InputError(f"{path}:{number}: unreadable line: {line}")
-        cell, pin, old, new = fields
-        if cell not in spares:
-            top = build.levels["top"]
-            raise InputError(f"{path}:{number}: {cell} is no spare cell of {build.path(f'{top[0]}/{top[2]}')}")
-        used[cell] = spares[cell]
-        nets.update((old, new))
+        cell, master, _, old, new = fields
+        cell = cell.replace("\\", "")
+        if fnmatch.fnmatchcase(cell, SPARE_PATTERN):
+            if cell not in spares:
+                raise InputError(f"{path}:{number}: {cell} is no spare cell of {build.path(f'{top[0]}/{top[2]}')}")
+            if spares[cell] != master:
+                raise InputError(f"{path}:{number}: {cell} is {master} here and {spares[cell]} in the layout")
+            used[cell] = master
+        nets.update(net for net in (old, new) if net != "-")
     if not used:
         raise InputError(f"{path} names no spare cell")
-    return {"used": used, "rows": len(lines) - 1, "nets": len(nets)}
+    return {"used": used, "pins": len(lines) - 1, "nets": len(nets)}
 
 
 def mask_list(build):
@@ -1005,8 +1011,8 @@ def eco_rows(old, new):
     yield row("Masks changed", [MASK_LIST], lambda m: f"{len(m['changed'])} of {m['compared']}: "
               + ", ".join(m["changed"]) if m["changed"] else f"none of {m['compared']}",
               pick=part("masks"), fixed_old="every mask (" + first_layout + ")")
-    yield row("Change table, rows and nets", [CHANGE_TABLE], lambda c: f"{c['rows']}, {c['nets']}",
-              pick=part("change"), fixed_old="none")
+    yield row("Pins moved, nets changed", [CHANGE_TABLE], lambda c: f"{c['pins']}, {c['nets']}",
+              pick=part("change"), fixed_old=first_layout)
     yield row("Spare cells used, top", [CHANGE_TABLE, defs[1]], lambda f: used_text(f), pick=lambda f: f,
               fixed_old="none")
     yield row("Spare cells left, top", defs + [CHANGE_TABLE], lambda f: left_text(f), pick=lambda f: f)
@@ -1100,7 +1106,8 @@ def eco_document(old, new, run, command):
         "which compares the final layout of release 2.2 with the routed top of release 2.1. Masks changed "
         "are the GDS layers on which the two releases' chips differ, with the partitions merged, as the mask "
         "comparison lists them. The change table lists every pin that the ECO moved from one net to "
-        "another, so its net count takes both the old and the new net of each.",
+        "another, of spare cells and of the cells whose loads or data the change takes over, and a net "
+        "counts as changed when it gains or loses a pin there.",
         "A spare cell counts as used when the change table names one of its pins. Reach is the worst Manhattan "
         "distance from a standard cell's centre to the nearest spare cluster, and flop reach the worst distance "
         "from a flop to the nearest cluster with a spare flop on the same clock, both from the spares check on "
