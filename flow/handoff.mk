@@ -209,9 +209,17 @@ $(HANDOFF_WORK)/views/edu_top.%.sdc: $(HANDOFF_DIR)/sdc/edu_top.%.sdc
 	mv $@.new $@
 
 # View: mode, corner. The abstract comes from the functional session at the slow corner.
+# The writer keeps only some points of each clock-to-output table and raises the late values by
+# the largest error that dropping the others makes, 14 ps at m_pix_tdata[40] on release 2.1,
+# which sign-off does not carry. Sign-off's timer therefore times every point of the full grid
+# again on the hand-off netlist and parasitics, and those tables replace the writer's. The early
+# arcs must agree with the writer's at the pins' own loads, where both time the same paths.
+HANDOFF_ARC_TOLERANCE := 0.002
+
 define handoff_view_rule
-$(HANDOFF_DIR)/lib/$(call handoff_library,$(1),$(2)).lib: $(HANDOFF_SCRIPTS)/views.tcl $(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
-		$(HANDOFF_TOP_FINAL)/edu_top.odb $(HANDOFF_DIR)/spef/edu_top_$(2).spef $(HANDOFF_DIR)/lib/edu_quad_$(2).lib
+$(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib: $(HANDOFF_SCRIPTS)/views.tcl \
+		$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc $(HANDOFF_TOP_FINAL)/edu_top.odb $(HANDOFF_DIR)/spef/edu_top_$(2).spef \
+		$(HANDOFF_DIR)/lib/edu_quad_$(2).lib
 	mkdir -p $$(@D) $(HANDOFF_DIR)/lef
 	HANDOFF_LIBRARY=$(call handoff_library,$(1),$(2)) HANDOFF_LIBS="$(call handoff_libs,edu_top,$(2))" \
 	HANDOFF_DB=$(HANDOFF_TOP_FINAL)/edu_top.odb HANDOFF_SDC=$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
@@ -221,10 +229,31 @@ $(HANDOFF_DIR)/lib/$(call handoff_library,$(1),$(2)).lib: $(HANDOFF_SCRIPTS)/vie
 		|| { tail -n 5 $(HANDOFF_WORK)/views/edu_top.$(1).$(2).log; exit 1; }
 	$(if $(filter func.slow,$(1).$(2)),mv $(HANDOFF_DIR)/lef/edu_top.lef.new $(HANDOFF_DIR)/lef/edu_top.lef)
 	mv $$@.new $$@
+
+$(HANDOFF_WORK)/views/edu_top.$(1).$(2).plan: $(HANDOFF_SCRIPTS)/arc_grid.py \
+		$(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib
+	$(PYTHON) $(HANDOFF_SCRIPTS)/arc_grid.py plan $(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib -o $$@.new
+	mv $$@.new $$@
+
+$(HANDOFF_WORK)/views/edu_top.$(1).$(2).times: $(HANDOFF_SCRIPTS)/arc_times.tcl $(HANDOFF_SCRIPTS)/load.tcl \
+		$(HANDOFF_WORK)/views/edu_top.$(1).$(2).plan $(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc $(call handoff_inputs,edu_top,$(2))
+	HANDOFF_PLAN=$(HANDOFF_WORK)/views/edu_top.$(1).$(2).plan HANDOFF_TIMES=$$@.new \
+	$(call handoff_session,arc_times.tcl,$$(basename $$@).times.log,edu_top,$(2),$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc,$(call handoff_libs,edu_top,$(2))) \
+		|| { tail -n 5 $$(basename $$@).times.log; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_DIR)/lib/$(call handoff_library,$(1),$(2)).lib: $(HANDOFF_SCRIPTS)/arc_grid.py \
+		$(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib $(HANDOFF_WORK)/views/edu_top.$(1).$(2).times
+	mkdir -p $$(@D)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/arc_grid.py merge $(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib \
+		--times $(HANDOFF_WORK)/views/edu_top.$(1).$(2).times --tolerance $(HANDOFF_ARC_TOLERANCE) -o $$@.new \
+		> $(HANDOFF_WORK)/views/edu_top.$(1).$(2).merge.txt || { cat $(HANDOFF_WORK)/views/edu_top.$(1).$(2).merge.txt; exit 1; }
+	cat $(HANDOFF_WORK)/views/edu_top.$(1).$(2).merge.txt
+	mv $$@.new $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/lef/edu_top.lef: $(HANDOFF_DIR)/lib/edu_top_slow.lib
+$(HANDOFF_DIR)/lef/edu_top.lef: $(HANDOFF_WORK)/views/edu_top_slow.written.lib
 	test -s $@
 
 # Read-back: each level linked from its hand-off netlist, LEF and Liberty and timed with its
@@ -288,9 +317,10 @@ $(HANDOFF_WORK)/slack.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_RESULTS) \
 # with the hand-off SDC of its mode and corner. The worst output slack must be sign-off's, and no
 # port may read better than in flat timing of the hand-off netlists and parasitics under the
 # same SDC.
-# The views are written from the top's netlist on the partition's views, so they differ from
-# sign-off by table interpolation only (6 ps at most on release 1.0), and from flat timing also by
-# what the partition's views leave out on the scan outputs (41 ps).
+# The views are written from the top's netlist on the partition's views, and their clock-to-output
+# tables are timed as sign-off times them, so they differ from sign-off by table interpolation
+# only, and from flat timing also by what the partition's views leave out on the scan outputs
+# (41 ps).
 HANDOFF_LIBERTY_SIGNOFF := 0.01
 HANDOFF_LIBERTY_FLAT := 0.05
 # In the functional mode the reset pins are bounded by a set_max_delay that ignores clock latency.
@@ -368,8 +398,8 @@ HANDOFF_SOURCES = \
 	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=$(HANDOFF_MADE_NETLIST) \
 	netlist/edu_top_sky130.v=$(HANDOFF_MADE_SKY130) doc/port_table.rst=$(HANDOFF_MADE_PORTS) \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~$(HANDOFF_PARTITION_LEVEL)-views \
-		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model \
-		lib/edu_top_shift_$(corner).lib=make~handoff,~write_timing_model~in~shift~mode \
+		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model,~clock-to-output~tables~timed~again~on~their~full~grid \
+		lib/edu_top_shift_$(corner).lib=make~handoff,~write_timing_model~in~shift~mode,~clock-to-output~tables~timed~again~on~their~full~grid \
 		$(foreach level,$(HANDOFF_LEVELS),spef/$(level)_$(corner).spef=$(call signoff_run,$(HANDOFF_RUN_$(level))) \
 			$(foreach mode,$(HANDOFF_MODES),sdc/$(level).$(mode).$(corner).sdc=make~handoff,~write_sdc.py)))
 
@@ -383,13 +413,15 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
 		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') \
 		--readback $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off) \
+			$(foreach view,$(HANDOFF_LIBERTY_VIEWS),$(HANDOFF_WORK)/views/edu_top.$(view).merge.txt) \
 			$(filter %.abstract %gds.txt %slack.txt %liberty.txt,$(HANDOFF_READBACK)) \
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
 # netlists, on an SDC that names a missing port, on a GDS without one partition, on a Liberty
-# file that is not there and on a fast shift view that carries the slow corner's arcs, as a view
-# written with both corners loaded does
+# file that is not there, on a fast shift view that carries the slow corner's arcs, as a view
+# written with both corners loaded does, and on a slow view given clock-to-output tables timed at
+# the typical corner
 HANDOFF_BAD := $(HANDOFF_DIR)-bad
 HANDOFF_BAD_SDC := $(HANDOFF_DIR)/sdc/edu_top.shift.fast.sdc
 HANDOFF_BAD_VIEW := shift.fast:edu_top_shift_fast:$(HANDOFF_BAD)/slow_arcs.tsv:$(HANDOFF_WORK)/flat/shift.fast
@@ -424,7 +456,12 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	if $(call handoff_liberty_judge,$(HANDOFF_BAD)/slow_arcs.txt,$(HANDOFF_BAD_VIEW)); then \
 		cat $(HANDOFF_BAD)/slow_arcs.txt; echo "read-back passed a fast shift view with the slow corner's arcs"; exit 1; fi
 	grep -E '^FAIL' $(HANDOFF_BAD)/slow_arcs.txt | head -n 4
-	@echo "the hand-off rejected the unjudged layout, the other port table, the misspelled port, the missing partition, the missing Liberty and the slow arcs in a fast view"
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/arc_grid.py merge $(HANDOFF_WORK)/views/edu_top_slow.written.lib \
+		--times $(HANDOFF_WORK)/views/edu_top.func.typ.times --tolerance $(HANDOFF_ARC_TOLERANCE) \
+		-o $(HANDOFF_BAD)/typical_arcs.lib > $(HANDOFF_BAD)/typical_arcs.txt; then \
+		echo "the slow view took clock-to-output tables timed at the typical corner"; exit 1; fi
+	cat $(HANDOFF_BAD)/typical_arcs.txt
+	@echo "the hand-off rejected the unjudged layout, the other port table, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
 # Release 2.1 keeps release 2.0's abstracts: both LEFs of the hand-off against those of release
 # 2.0's hand-off, built from its own commit (RELEASE_2_0_HANDOFF=DIR, its build/handoff)
