@@ -79,20 +79,33 @@ spare-mix-bad: scripts/spare_mix.py
 	! test -e $(SPARE_MIX_DIR)/bad.rst
 	@echo "the spare mix script refused a master that the kit lacks"
 
-# Port table, IHP against the sky130 reference, of release 1.1: the partition as released and
-# the top from the sources with the ECO 1 patches
-PORT_NETLISTS := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v \
+# Port tables, IHP against the sky130 reference, a page for each release. Releases 1.1 to 2.1
+# share the sources patched for ECO 1 and the page of release 2.1. Release 2.2 patches the top
+# for ECO 2 as well and keeps release 2.1's partition.
+PORT_RELEASES := 2.1 2.2
+PORT_NETLISTS_2.1 := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v \
 	$(BUILD)/eco1/synth/sky130/edu_top.v
+PORT_PATCHES_2.1 := eco/rtl.patch
+PORT_SYNTH_2.1 := synth-compact synth-eco-sky130
+PORT_NETLISTS_2.2 := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v $(BUILD)/eco2/synth/ihp-sg13g2/edu_top.v \
+	$(BUILD)/eco2/synth/sky130/edu_top.v
+PORT_PATCHES_2.2 := eco/rtl.patch eco/eco2/rtl.patch
+PORT_SYNTH_2.2 := synth-compact synth-eco2 synth-eco2-sky130
 
-port-table:
-	$(MAKE) --no-print-directory KIT=ihp-sg13g2 synth LEVEL=edu_quad
-	$(MAKE) --no-print-directory eco-src synth-eco synth-eco-sky130
-	$(MAKE) --no-print-directory doc/port_table.rst
+port-table: $(addprefix port-table-,$(PORT_RELEASES))
 
-doc/port_table.rst: scripts/port_table.py $(PORT_NETLISTS) eco/rtl.patch
-	$(PYTHON) scripts/port_table.py --ihp-partition $(word 1,$(PORT_NETLISTS)) \
-		--ihp-top $(word 2,$(PORT_NETLISTS)) --sky130-top $(word 3,$(PORT_NETLISTS)) \
-		--patch eco/rtl.patch -o $@
+define port_table_rule
+.PHONY: port-table-$(1)
+port-table-$(1):
+	$$(MAKE) --no-print-directory $(PORT_SYNTH_$(1))
+	$$(MAKE) --no-print-directory doc/port_table_$(1).rst
+
+doc/port_table_$(1).rst: scripts/port_table.py $(PORT_NETLISTS_$(1)) $(PORT_PATCHES_$(1))
+	$$(PYTHON) scripts/port_table.py --release $(1) --ihp-partition $(word 1,$(PORT_NETLISTS_$(1))) \
+		--ihp-top $(word 2,$(PORT_NETLISTS_$(1))) --sky130-top $(word 3,$(PORT_NETLISTS_$(1))) \
+		$(addprefix --patch ,$(PORT_PATCHES_$(1))) -o $$@
+endef
+$(foreach release,$(PORT_RELEASES),$(eval $(call port_table_rule,$(release))))
 
 # Constraint checks on the synthesized netlists
 # The top is checked against a model of the partition built from its budgets: 2.5 ns inside

@@ -664,12 +664,20 @@ the compact levels are placed and routed from.
        layout written in as numbers
    * - ``doc/``
      - ``port_table.rst``
-     - the committed port table, which must compare the synthesized
-       netlists of the same sources
+     - the committed port table of the release, which must compare the
+       synthesized netlists of this build
    * - ``manifest.txt``
      - every file with its size, sha256 and the run that made it, and the
        read-back reports
      - the hand-off
+
+The port table is kept as one page for each set of sources, since the
+netlists differ between them. Releases 1.1, 2.0 and 2.1 have the same
+sources and share *Twinberry-EDU port table, release 2.1*, and release 2.2
+has *Twinberry-EDU port table, release 2.2*. Each page names its netlists by
+the start of their sha256, and the hand-off takes the page of the release
+that it builds and stops if a netlist of the build differs. ``make
+port-table`` writes both pages.
 
 The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
@@ -705,8 +713,9 @@ track. The other files differ:
   layouts.
 - The SDC files differ only in the clock arrivals and lags that they
   measure on the new layouts. The committed constraints are the same.
-- ``edu_top_sky130.v`` and ``port_table.rst`` are the files of release 2.0
-  and 1.1, because all three releases have the same sources.
+- ``edu_top_sky130.v`` is the file of release 2.0 and 1.1, and
+  ``port_table.rst`` has the same tables, because all three releases have
+  the same sources.
 
 Against release 1.1
 -------------------

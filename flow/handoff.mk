@@ -17,18 +17,22 @@ HANDOFF_TOP_RUN ?= edu_top_compact
 HANDOFF_TOP_FINAL ?= $(BUILD)/top_compact/final
 HANDOFF_TOP_TARGETS ?= top_compact-finish top_compact-gds synth-eco-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
+HANDOFF_PORT_RELEASE := 2.1
+HANDOFF_PORT_OTHER := 2.2
 HANDOFF_DIR := $(BUILD)/handoff
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_TOP_RUN ?= edu_top_eco1
 HANDOFF_TOP_FINAL ?= $(BUILD)/eco1/final
 HANDOFF_TOP_TARGETS ?= eco-finish synth-eco synth-eco-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
+HANDOFF_PORT_RELEASE := 2.1
 HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_RUN ?= edu_top
 HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
 HANDOFF_TOP_TARGETS ?= top-finish top-gds synth-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
+HANDOFF_PORT_RELEASE := 2.1
 HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 else ifeq ($(HANDOFF_RELEASE),2.0)
 $(error release 2.0 is built from its own commit, 60b538136b13; this one builds 2.1, 1.1 or 1.0)
@@ -139,17 +143,20 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(HANDOFF_TOP_FINAL)
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(HANDOFF_PARTITION_DIR)/views/edu_quad_$(corner).lib)))
 
-# The committed port table, which must name the synthesized netlists of this build and release,
-# the top's from the patched sources from release 1.1 on. Its own rule would synthesize and
-# rewrite the page, so the hand-off only reads it.
+# The committed port table of the release, which must name the synthesized netlists of this
+# build. Releases 1.1 to 2.1 share their sources and the page of release 2.1, so release 1.0,
+# whose top has other netlists, stops here. The page's own rule would synthesize and rewrite it,
+# so the hand-off only reads it, and hands it on as doc/port_table.rst in every release.
+HANDOFF_PORT_PAGE := doc/port_table_$(HANDOFF_PORT_RELEASE).rst
 HANDOFF_PORT_NETLISTS := ihp-sg13g2/edu_quad.v=$(HANDOFF_PARTITION_NETLIST) \
 	ihp-sg13g2/edu_top.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v sky130/edu_top.v=$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v
 
-$(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair)))) FORCE
-	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst $(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)) \
-		|| { echo "renew it with: make doc/port_table.rst PORT_NETLISTS=\"$(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair))))\""; exit 1; }
+$(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_PORT_PAGE) \
+		$(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair)))) FORCE
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table $(HANDOFF_PORT_PAGE) $(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)) \
+		|| { echo "renew it with: make port-table-$(HANDOFF_PORT_RELEASE)"; exit 1; }
 	mkdir -p $(@D)
-	cmp -s doc/port_table.rst $@ || cp doc/port_table.rst $@
+	cmp -s $(HANDOFF_PORT_PAGE) $@ || cp $(HANDOFF_PORT_PAGE) $@
 
 # Parasitics are sign-off's own extraction, taken only from a passing run on these very layouts
 # and constraints.
@@ -380,17 +387,17 @@ ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_MADE_GDS := make~top_compact-gds
 HANDOFF_MADE_NETLIST := make~top_compact-finish
 HANDOFF_MADE_SKY130 := make~synth-eco-sky130
-HANDOFF_MADE_PORTS := make~doc/port_table.rst,~netlists~of~the~patched~sources
+HANDOFF_MADE_PORTS := make~port-table-2.1
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_MADE_GDS := make~eco-finish
 HANDOFF_MADE_NETLIST := make~eco-finish
 HANDOFF_MADE_SKY130 := make~synth-eco-sky130
-HANDOFF_MADE_PORTS := make~doc/port_table.rst,~netlists~of~the~patched~sources
+HANDOFF_MADE_PORTS := make~port-table-2.1,~the~page~of~the~same~sources
 else
 HANDOFF_MADE_GDS := make~top-gds
 HANDOFF_MADE_NETLIST := make~top-finish
 HANDOFF_MADE_SKY130 := make~synth~KIT=sky130~LEVEL=edu_top
-HANDOFF_MADE_PORTS := make~port-table
+HANDOFF_MADE_PORTS := make~port-table-2.1
 endif
 HANDOFF_SOURCES = \
 	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=$(HANDOFF_MADE_GDS) \
@@ -418,7 +425,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
-# netlists, on an SDC that names a missing port, on a GDS without one partition, on a Liberty
+# netlists or of the other release of the compact levels, on an SDC that names a missing port, on a GDS without one partition, on a Liberty
 # file that is not there, on a fast shift view that carries the slow corner's arcs, as a view
 # written with both corners loaded does, and on a slow view given clock-to-output tables timed at
 # the typical corner
@@ -432,9 +439,12 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/$(HANDOFF_PARTITION_RUN)/report.json \
 		--file build/$(HANDOFF_PARTITION_LEVEL)/final/edu_quad.def=$(HANDOFF_BAD)/edu_quad.def; then \
 		echo "the hand-off took parasitics for a layout that sign-off did not judge"; exit 1; fi
-	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst \
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table $(HANDOFF_PORT_PAGE) \
 		--netlist ihp-sg13g2/edu_quad.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v; then \
 		echo "the hand-off took a port table of other netlists"; exit 1; fi
+	$(if $(HANDOFF_PORT_OTHER),if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table_$(HANDOFF_PORT_OTHER).rst \
+		$(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)); then \
+		echo "the hand-off of release $(HANDOFF_RELEASE) took the port table of release $(HANDOFF_PORT_OTHER)"; exit 1; fi)
 	sed 's/s_evt_tvalid/s_evt_tvlaid/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc > $(HANDOFF_BAD)/misspelled.sdc
 	! cmp -s $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc $(HANDOFF_BAD)/misspelled.sdc
 	if ( $(call handoff_session,readback.tcl,$(HANDOFF_BAD)/misspelled.log,edu_top,slow,$(HANDOFF_BAD)/misspelled.sdc,$(call handoff_libs,edu_top,slow)) && \
@@ -461,7 +471,7 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 		-o $(HANDOFF_BAD)/typical_arcs.lib > $(HANDOFF_BAD)/typical_arcs.txt; then \
 		echo "the slow view took clock-to-output tables timed at the typical corner"; exit 1; fi
 	cat $(HANDOFF_BAD)/typical_arcs.txt
-	@echo "the hand-off rejected the unjudged layout, the other port table, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
+	@echo "the hand-off rejected the unjudged layout, the other port tables, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
 # Release 2.1 keeps release 2.0's abstracts: both LEFs of the hand-off against those of release
 # 2.0's hand-off, built from its own commit (RELEASE_2_0_HANDOFF=DIR, its build/handoff)
