@@ -700,12 +700,15 @@ their names in every release: the partition is ``edu_quad`` and the top
 define cells of the same name with other contents, so a die must take every
 file of one release and none of another.
 
-Release 2.1 keeps release 2.0's abstracts. ``make handoff-lef-compare
-RELEASE_2_0_HANDOFF=DIR``, with DIR the hand-off folder of release 2.0,
+Release 2.1 keeps release 2.0's abstracts. ``make handoff-lef-compare``
 holds both LEF files of release 2.1 to those of release 2.0: the macro's
-size, and every pin with its direction, layers and shapes.
-``make handoff-lef-compare-bad`` shows it failing on a top pin moved by one
-track. The other files differ:
+size, and every pin with its direction, layers and shapes. The LEF files of
+release 2.0 are rebuilt from its committed outline tables, which hold the
+partition's LEF view and every pin shape of the top's final DEF, into
+``build/release-2.0/lef/``. ``RELEASE_2_0_HANDOFF=DIR`` takes them from
+the hand-off folder of release 2.0 instead, built at its own commit.
+``make handoff-lef-compare-bad`` shows the comparison failing on a top pin
+moved by one track. The other files differ:
 
 - ``edu_top.gds``, ``edu_quad.gds``, the netlists and the SPEF files hold
   the spare cells and the layouts placed and routed around them.

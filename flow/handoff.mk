@@ -474,20 +474,24 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	@echo "the hand-off rejected the unjudged layout, the other port tables, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
 # Release 2.1 keeps release 2.0's abstracts: both LEFs of the hand-off against those of release
-# 2.0's hand-off, built from its own commit (RELEASE_2_0_HANDOFF=DIR, its build/handoff)
+# 2.0. These are rebuilt from release 2.0's committed outline tables, unless the hand-off
+# folder of release 2.0, built at its own commit, is named (RELEASE_2_0_HANDOFF=DIR).
 .PHONY: handoff-lef-compare handoff-lef-compare-bad
-handoff_lef_named = test -n "$(RELEASE_2_0_HANDOFF)" || { echo "name release 2.0's hand-off folder: RELEASE_2_0_HANDOFF=DIR"; exit 1; }
+RELEASE_2_0_HANDOFF ?= $(BUILD)/release-2.0
+RELEASE_2_0_LEFS := $(RELEASE_2_0_HANDOFF)/lef/edu_quad.lef $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef
 
-handoff-lef-compare: $(HANDOFF_DIR)/manifest.txt
-	@$(handoff_lef_named)
+$(BUILD)/release-2.0/lef/edu_quad.lef $(BUILD)/release-2.0/lef/edu_top.lef &: $(HANDOFF_SCRIPTS)/release_lef.py \
+		$(wildcard $(OUTLINE_TABLES)/*/*.csv)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/release_lef.py --tables $(OUTLINE_TABLES) -o $(BUILD)/release-2.0
+
+handoff-lef-compare: $(HANDOFF_DIR)/manifest.txt $(RELEASE_2_0_LEFS)
 	$(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_quad.lef \
 		--lef $(HANDOFF_DIR)/lef/edu_quad.lef --macro edu_quad
 	$(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef \
 		--lef $(HANDOFF_DIR)/lef/edu_top.lef --macro edu_top
 
 # A top pin moved by one Metal3 track must fail
-handoff-lef-compare-bad: $(HANDOFF_DIR)/manifest.txt
-	@$(handoff_lef_named)
+handoff-lef-compare-bad: $(HANDOFF_DIR)/manifest.txt $(RELEASE_2_0_LEFS)
 	mkdir -p $(HANDOFF_BAD)
 	awk '/^ *PIN s_evt_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
 		$(HANDOFF_DIR)/lef/edu_top.lef > $(HANDOFF_BAD)/moved_pin.lef
