@@ -666,6 +666,10 @@ the compact levels are placed and routed from.
      - ``port_table.rst``
      - the committed port table of the release, which must compare the
        synthesized netlists of this build
+   * - ``eco/``
+     - ``mask_list.txt`` and ``change_table.tsv``, in release 2.2 only
+     - the mask comparison of the top after ECO 2 with release 2.1, and
+       the ECO's change table
    * - ``manifest.txt``
      - every file with its size, sha256 and the run that made it, and the
        read-back reports
@@ -683,9 +687,14 @@ The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
 manifest's first line names the release and the commit it was built from,
 with ``+changes`` after the commit when the checkout held uncommitted
-changes. ``make handoff HANDOFF_RELEASE=1.1`` still builds the views of
-release 1.1, into ``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those
-of release 1.0, into ``build/handoff-1.0/``. Release 2.0 is built with the
+changes. ``make handoff HANDOFF_RELEASE=2.2`` builds the views of release
+2.2 into ``build/handoff-2.2/``, from the top after ECO 2 in
+``build/eco2/final/``, its sign-off run and the netlists of the ECO 2
+sources, on the partition of release 2.1. ``make handoff
+HANDOFF_RELEASE=1.1`` still builds the views of release 1.1, into
+``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those of release 1.0,
+into ``build/handoff-1.0/``. A folder that holds the views of another
+release is emptied before a hand-off writes into it. Release 2.0 is built with the
 same levels and names, so its views come from a checkout of its own commit,
 60b538136b13, where ``make handoff`` writes them into that checkout's
 ``build/handoff/``. Here ``HANDOFF_RELEASE=2.0`` stops with a message that

@@ -3,12 +3,29 @@
 .PHONY: handoff handoff-views handoff-bad
 
 # Release 2.1 hands off the compact top on the compact partition, both placed and routed from the
-# patched sources with their spare cells. Release 2.0, the same levels without spares, is built
-# from its own commit. Release 1.1 hands off the top after ECO 1, release 1.0 the release top. These
-# two differ only in the top's layout, its sign-off run and the synthesized netlists of the port
-# table, and share the partition and its views.
-HANDOFF_RELEASE ?= 2.1
-ifeq ($(HANDOFF_RELEASE),2.1)
+# patched sources with their spare cells. Release 2.2 is that top after the metal-only ECO 2 on
+# the same partition, with the ECO's mask list and change table, and its netlists come from the
+# ECO 2 sources. Release 2.0, the compact levels without spares, is built from its own commit.
+# Release 1.1 hands off the top after ECO 1, release 1.0 the release top. These two differ only in
+# the top's layout, its sign-off run and the synthesized netlists of the port table, and share the
+# partition and its views. The default release goes to build/handoff, any other to a folder named
+# after it.
+HANDOFF_DEFAULT := 2.1
+HANDOFF_RELEASE ?= $(HANDOFF_DEFAULT)
+ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF_PARTITION_LEVEL := quad_compact
+HANDOFF_PARTITION_RUN := edu_quad_compact
+HANDOFF_PARTITION_NETLIST := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v
+HANDOFF_SYNTH_TARGETS := synth-compact synth-eco2
+HANDOFF_TOP_RUN ?= edu_top_compact_eco2
+HANDOFF_TOP_FINAL ?= $(BUILD)/eco2/final
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.def
+HANDOFF_TOP_TARGETS ?= eco2-finish synth-eco2-sky130
+HANDOFF_SYNTH_TOP ?= $(BUILD)/eco2/synth
+HANDOFF_PORT_RELEASE := 2.2
+HANDOFF_PORT_OTHER := 2.1
+HANDOFF_ECO_FILES := mask_list.txt change_table.tsv
+else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_PARTITION_LEVEL := quad_compact
 HANDOFF_PARTITION_RUN := edu_quad_compact
 HANDOFF_PARTITION_NETLIST := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v
@@ -19,26 +36,25 @@ HANDOFF_TOP_TARGETS ?= top_compact-finish top_compact-gds synth-eco-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
 HANDOFF_PORT_RELEASE := 2.1
 HANDOFF_PORT_OTHER := 2.2
-HANDOFF_DIR := $(BUILD)/handoff
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_TOP_RUN ?= edu_top_eco1
 HANDOFF_TOP_FINAL ?= $(BUILD)/eco1/final
 HANDOFF_TOP_TARGETS ?= eco-finish synth-eco synth-eco-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
 HANDOFF_PORT_RELEASE := 2.1
-HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_RUN ?= edu_top
 HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
 HANDOFF_TOP_TARGETS ?= top-finish top-gds synth-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
 HANDOFF_PORT_RELEASE := 2.1
-HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 else ifeq ($(HANDOFF_RELEASE),2.0)
-$(error release 2.0 is built from its own commit, 60b538136b13; this one builds 2.1, 1.1 or 1.0)
+$(error release 2.0 is built from its own commit, 60b538136b13; this one builds 2.2, 2.1, 1.1 or 1.0)
 else
-$(error HANDOFF_RELEASE is 2.1, 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 2.2, 2.1, 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
 endif
+HANDOFF_DIR := $(BUILD)/handoff$(if $(filter $(HANDOFF_DEFAULT),$(HANDOFF_RELEASE)),,-$(HANDOFF_RELEASE))
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.odb
 HANDOFF_PARTITION_LEVEL ?= quad
 HANDOFF_PARTITION_RUN ?= edu_quad
 HANDOFF_PARTITION_NETLIST ?= $(BUILD)/synth/ihp-sg13g2/edu_quad.v
@@ -110,7 +126,7 @@ HANDOFF_VIEWS := \
 		$(HANDOFF_DIR)/netlist/$(level).v $(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(call handoff_view_libs,$(level),$(mode))) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef \
 			$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).$(corner).sdc))) \
-	$(HANDOFF_DIR)/netlist/edu_top_sky130.v $(HANDOFF_DIR)/doc/port_table.rst
+	$(HANDOFF_DIR)/netlist/edu_top_sky130.v $(HANDOFF_DIR)/doc/port_table.rst $(addprefix $(HANDOFF_DIR)/eco/,$(HANDOFF_ECO_FILES))
 
 HANDOFF_READBACK := \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(HANDOFF_WORK)/readback/$(level).$(mode).abstract) \
@@ -122,7 +138,11 @@ HANDOFF_READBACK := \
 # The final databases and the synthesized netlists come first, then the views in four
 # single-threaded sessions at a time. Release 2.1 synthesizes its partition from the patched
 # sources, which must exist before make reads their rules.
+# A folder of another release is emptied first, because a view whose inputs are older than the
+# copy there would otherwise be kept.
 handoff:
+	if ! grep -qx '$(HANDOFF_RELEASE)' $(HANDOFF_WORK)/release 2>/dev/null; then \
+		rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK) && echo $(HANDOFF_RELEASE) > $(HANDOFF_WORK)/release; fi
 	$(if $(HANDOFF_SYNTH_TARGETS),$(MAKE) --no-print-directory $(HANDOFF_SYNTH_TARGETS))
 	$(MAKE) --no-print-directory $(HANDOFF_PARTITION_LEVEL)-finish $(HANDOFF_PARTITION_LEVEL)-views $(HANDOFF_TOP_TARGETS)
 	$(MAKE) --no-print-directory -j 4 handoff-views
@@ -142,6 +162,7 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_quad.v,$(HANDOFF_PARTITION
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(HANDOFF_TOP_FINAL)/edu_top.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(HANDOFF_PARTITION_DIR)/views/edu_quad_$(corner).lib)))
+$(foreach file,$(HANDOFF_ECO_FILES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/eco/$(file),$(HANDOFF_TOP_FINAL)/$(file))))
 
 # The committed port table of the release, which must name the synthesized netlists of this
 # build. Releases 1.1 to 2.1 share their sources and the page of release 2.1, so release 1.0,
@@ -225,11 +246,12 @@ HANDOFF_ARC_TOLERANCE := 0.002
 
 define handoff_view_rule
 $(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib: $(HANDOFF_SCRIPTS)/views.tcl \
-		$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc $(HANDOFF_TOP_FINAL)/edu_top.odb $(HANDOFF_DIR)/spef/edu_top_$(2).spef \
-		$(HANDOFF_DIR)/lib/edu_quad_$(2).lib
+		$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc $(HANDOFF_TOP_LAYOUT) $(HANDOFF_DIR)/spef/edu_top_$(2).spef \
+		$(HANDOFF_DIR)/lib/edu_quad_$(2).lib $(if $(filter %.def,$(HANDOFF_TOP_LAYOUT)),$(HANDOFF_LEFS_edu_top))
 	mkdir -p $$(@D) $(HANDOFF_DIR)/lef
 	HANDOFF_LIBRARY=$(call handoff_library,$(1),$(2)) HANDOFF_LIBS="$(call handoff_libs,edu_top,$(2))" \
-	HANDOFF_DB=$(HANDOFF_TOP_FINAL)/edu_top.odb HANDOFF_SDC=$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
+	$(if $(filter %.def,$(HANDOFF_TOP_LAYOUT)),HANDOFF_DEF=$(HANDOFF_TOP_LAYOUT) HANDOFF_LEFS="$(HANDOFF_LEFS_edu_top)",HANDOFF_DB=$(HANDOFF_TOP_LAYOUT)) \
+	HANDOFF_SDC=$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/edu_top_$(2).spef HANDOFF_LIB=$$@.new \
 	$(if $(filter func.slow,$(1).$(2)),HANDOFF_LEF=$(HANDOFF_DIR)/lef/edu_top.lef.new) \
 	$(PNR) $(HANDOFF_SCRIPTS)/views.tcl > $(HANDOFF_WORK)/views/edu_top.$(1).$(2).log 2>&1 \
@@ -383,7 +405,14 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_WORK)/edu_top
 
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
 signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
-ifeq ($(HANDOFF_RELEASE),2.1)
+ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF_MADE_GDS := make~eco2-finish
+HANDOFF_MADE_NETLIST := make~eco2-finish
+HANDOFF_MADE_SKY130 := make~synth-eco2-sky130
+HANDOFF_MADE_PORTS := make~port-table-2.2
+HANDOFF_MADE_ECO := eco/mask_list.txt=make~eco2-finish,~masks~against~release~2.1 \
+	eco/change_table.tsv=make~eco2-finish,~the~change~table~of~the~ECO~script
+else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_MADE_GDS := make~top_compact-gds
 HANDOFF_MADE_NETLIST := make~top_compact-finish
 HANDOFF_MADE_SKY130 := make~synth-eco-sky130
@@ -403,7 +432,7 @@ HANDOFF_SOURCES = \
 	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=$(HANDOFF_MADE_GDS) \
 	lef/edu_quad.lef=make~$(HANDOFF_PARTITION_LEVEL)-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
 	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=$(HANDOFF_MADE_NETLIST) \
-	netlist/edu_top_sky130.v=$(HANDOFF_MADE_SKY130) doc/port_table.rst=$(HANDOFF_MADE_PORTS) \
+	netlist/edu_top_sky130.v=$(HANDOFF_MADE_SKY130) doc/port_table.rst=$(HANDOFF_MADE_PORTS) $(HANDOFF_MADE_ECO) \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~$(HANDOFF_PARTITION_LEVEL)-views \
 		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model,~clock-to-output~tables~timed~again~on~their~full~grid \
 		lib/edu_top_shift_$(corner).lib=make~handoff,~write_timing_model~in~shift~mode,~clock-to-output~tables~timed~again~on~their~full~grid \
@@ -473,8 +502,8 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	cat $(HANDOFF_BAD)/typical_arcs.txt
 	@echo "the hand-off rejected the unjudged layout, the other port tables, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
-# Release 2.1 keeps release 2.0's abstracts: both LEFs of the hand-off against those of release
-# 2.0. These are rebuilt from release 2.0's committed outline tables, unless the hand-off
+# Releases 2.1 and 2.2 keep release 2.0's abstracts: both LEFs of the hand-off against those of
+# release 2.0. These are rebuilt from release 2.0's committed outline tables, unless the hand-off
 # folder of release 2.0, built at its own commit, is named (RELEASE_2_0_HANDOFF=DIR).
 .PHONY: handoff-lef-compare handoff-lef-compare-bad
 RELEASE_2_0_HANDOFF ?= $(BUILD)/release-2.0

@@ -1,10 +1,22 @@
 # edu_top timing view of one mode at one corner, and its abstract
 
 set_thread_count 1
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
+
+# The layout from the flow's database, or from a DEF where a stage writes none
+if {[info exists ::env(HANDOFF_DEF)]} {
+  foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+  }
+  read_def $::env(HANDOFF_DEF)
+} else {
+  foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(HANDOFF_DB)
 }
-read_db $::env(HANDOFF_DB)
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 
