@@ -38,14 +38,21 @@ def field(group, name):
     return match.group(1) if match else None
 
 
+def clocked(group):
+    """A clock-to-output group. Paths from inputs (combinational, in scan shift) keep the writer's tables."""
+    kind = field(group, "timing_type")
+    if kind not in ("rising_edge", "combinational"):
+        fail(f"timing type {kind} of a group of an output pin")
+    return kind == "rising_edge"
+
+
 def arcs(text):
     """Each output pin with its clock-to-output groups: (pin, clock, early, table kind, template, values)."""
     found = []
     for _, pin, body, _ in OUTPUT_PIN.findall(text):
         for _, group, _ in GROUP.findall(body):
-            kind = field(group, "timing_type")
-            if kind != "rising_edge":
-                fail(f"{pin}: timing type {kind}, only rising_edge arcs are timed again")
+            if not clocked(group):
+                continue
             clock = field(group, "related_pin")
             early = field(group, "sdf_cond") is not None
             for _, table, template, values, _ in TABLE.findall(group):
@@ -181,6 +188,8 @@ def merge(args):
 
     def new_group(pin, match):
         opening, group, closing = match.groups()
+        if not clocked(group):
+            return match.group(0)
         clock = field(group, "related_pin")
         early = field(group, "sdf_cond") is not None
 
