@@ -508,10 +508,6 @@ These weaknesses are known:
   budget's clock reference from different registers (a partition register
   in flat timing, a top register on the views). Flat timing is the figure
   to trust there.
-- The hand-off's top Liberty view at the slow corner reads its output
-  setup 0.013 ns below sign-off (+0.4475 against +0.4603 ns), over the
-  0.01 ns that the read-back allows, so ``make handoff`` of release 2.1
-  stops before its manifest. The view is the more pessimistic of the two.
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
 - The static drop leaves out the TopMetal2 straps themselves (section
@@ -624,11 +620,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of release 2.1 into ``build/handoff/``
-and reads each one back before it ends. In the clean run of release 2.1
-the read-back of the top's slow functional view failed by 0.003 ns over
-its tolerance (section What is signed off), so the manifest of release 2.1
-was not written. Every other view read back within its tolerance, and both
-LEF files equal release 2.0's. They come from the compact top and
+and reads each one back before it ends. Every view reads back within its
+tolerance, the top's slow functional view at +0.4602 ns of output setup
+against +0.4603 ns at sign-off (*Hand-off read-back of release 2.1*), and
+both LEF files equal release 2.0's. They come from the compact top and
 the compact partition with their spare cells, each with its own sign-off
 run, and from the synthesized netlists of the sources of release 1.1, which
 the compact levels are placed and routed from.
@@ -766,6 +761,13 @@ With several corners loaded the fast view would get the slow corner's
 delays, and its hold figures would look better than they are. The arcs
 carry no on-chip variation, so the die should time them with the 5% early
 and late cell derate of our constraints, as the read-back does.
+
+The writer times each clock-to-output table at some of its points only,
+and raises the late values by the largest error that this leaves, up to
+18 ps at the slow corner. The hand-off therefore times every point of each
+table again with the sign-off timer, on the hand-off netlist and SPEF, and
+writes those tables in place of the writer's, with nothing added. The arcs
+from the inputs keep the writer's tables.
 
 One bound is not in the functional views. Our constraints bound the path
 from each reset pin to its synchronizer at one ``core_clk`` period without

@@ -495,11 +495,13 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	if $(call handoff_liberty_judge,$(HANDOFF_BAD)/slow_arcs.txt,$(HANDOFF_BAD_VIEW)); then \
 		cat $(HANDOFF_BAD)/slow_arcs.txt; echo "read-back passed a fast shift view with the slow corner's arcs"; exit 1; fi
 	grep -E '^FAIL' $(HANDOFF_BAD)/slow_arcs.txt | head -n 4
+	HANDOFF_PLAN=$(HANDOFF_WORK)/views/edu_top.func.slow.plan HANDOFF_TIMES=$(HANDOFF_BAD)/typical.times \
+	$(call handoff_session,arc_times.tcl,$(HANDOFF_BAD)/typical_times.log,edu_top,typ,$(HANDOFF_WORK)/views/edu_top.func.typ.sdc,$(call handoff_libs,edu_top,typ))
 	if $(PYTHON) $(HANDOFF_SCRIPTS)/arc_grid.py merge $(HANDOFF_WORK)/views/edu_top_slow.written.lib \
-		--times $(HANDOFF_WORK)/views/edu_top.func.typ.times --tolerance $(HANDOFF_ARC_TOLERANCE) \
+		--times $(HANDOFF_BAD)/typical.times --tolerance $(HANDOFF_ARC_TOLERANCE) \
 		-o $(HANDOFF_BAD)/typical_arcs.lib > $(HANDOFF_BAD)/typical_arcs.txt; then \
 		echo "the slow view took clock-to-output tables timed at the typical corner"; exit 1; fi
-	cat $(HANDOFF_BAD)/typical_arcs.txt
+	grep 'differs from the timed arrival' $(HANDOFF_BAD)/typical_arcs.txt
 	@echo "the hand-off rejected the unjudged layout, the other port tables, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
 # Releases 2.1 and 2.2 keep release 2.0's abstracts: both LEFs of the hand-off against those of
