@@ -98,8 +98,9 @@ def plan(args):
         clocks = "{" + " ".join(sorted(pin_clocks[pin])) + "}"
         lines.append(f"port {{{pin}}} {clocks} {loads[0]!r} " + " ".join(map(repr, loads)))
     Path(args.output).write_text("\n".join(lines) + "\n")
-    points = sum(len(slews) for slews in clock_slews.values()) * max(len(loads) for loads in pin_loads.values())
-    print(f"ok   {Path(args.lib).name}: {len(pin_clocks)} outputs, up to {points} points a clock")
+    points = max(len(slews) for slews in clock_slews.values()) * max(len(loads) for loads in pin_loads.values())
+    print(f"ok   {Path(args.lib).name}: {len(pin_clocks)} outputs on {len(clock_slews)} clocks, "
+          f"up to {points} points an arc")
 
 
 def read_times(path):
