@@ -73,6 +73,25 @@ edu_top_compact,setup_slack_ns,0.460331
 edu_top_compact,synth_cells,17765
 edu_top_compact,timed_endpoints,30963
 edu_top_compact,wire_length_um,2.24682e+06
+edu_top_compact_eco2,bench_cycles,28722
+edu_top_compact_eco2,bench_events_per_kcycle,1000
+edu_top_compact_eco2,bench_max_event_lag,0
+edu_top_compact_eco2,bench_random_events_per_kcycle,999.5
+edu_top_compact_eco2,bench_steady_end_ns,209313
+edu_top_compact_eco2,bench_steady_start_ns,47166
+edu_top_compact_eco2,cell_area_um2,583134
+edu_top_compact_eco2,core_area_um2,6.96895e+06
+edu_top_compact_eco2,die_area_um2,7.00287e+06
+edu_top_compact_eco2,excepted_endpoints,383
+edu_top_compact_eco2,exceptions,14
+edu_top_compact_eco2,hold_slack_ns,0.096981
+edu_top_compact_eco2,max_delays_ns,8.333
+edu_top_compact_eco2,period_ns,8.333
+edu_top_compact_eco2,power_mw,111.414
+edu_top_compact_eco2,setup_slack_ns,0.460347
+edu_top_compact_eco2,synth_cells,17742
+edu_top_compact_eco2,timed_endpoints,30967
+edu_top_compact_eco2,wire_length_um,2.24791e+06
 edu_top_eco1,bench_cycles,28722
 edu_top_eco1,bench_events_per_kcycle,1000
 edu_top_eco1,bench_max_event_lag,0
