@@ -324,18 +324,61 @@ From ``signoff run signoff/edu_top_compact_eco2.toml --only frozen,equiv,goals``
 
 ``equiv`` proves the final netlist equal to the synthesized ECO 2 top: 116
 outputs, 5,970 registers' next states, clocks and resets, and 716 macro
-inputs. A run of the layout and timing checks (``--only`` placement,
-structure, crossings, antenna, grid, macros, parasitics, electrical,
-corners, slack, routing, clocks, constrained, exceptions, sdc) passed all
-15.
+inputs.
+
+Sign-off of ``edu_top_compact_eco2``
+====================================
+
+The whole run, ``signoff run signoff/edu_top_compact_eco2.toml -j 8
+--record`` on the layout above in the working build, took 37 minutes::
+
+   PASS  frozen       12 of 12 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 128 s
+   PASS  slack        48 of 48 items passed, 121 s
+   PASS  routing      6 of 6 items passed, 383 s
+   PASS  lvs          10 of 10 items passed, 539 s
+   PASS  drc          3 of 3 items passed, 1197 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS edu_top_compact_eco2: 30 passed; not applicable: lock, rebuilt, faults, record
+
+The lock check was not applicable in that build, whose checkout has no
+locked copy beside it. Against the last whole run of ``edu_top_compact``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``edu_top_compact`` (2.1)
+     - ``edu_top_compact_eco2``
+   * - setup, worst
+     - +0.460 ns
+     - +0.460 ns
+   * - hold, worst
+     - +0.097 ns
+     - +0.097 ns
+   * - timed endpoints
+     - 30,963
+     - 30,967
+   * - workload power
+     - 111.414 mW
+     - 111.414 mW
+   * - wire length
+     - 2,246,820 um
+     - 2,247,910 um
+   * - cell area
+     - 583,134 um2
+     - 583,134 um2
 
 Not run or not judged
 =====================
 
-- The whole sign-off run of ``edu_top_compact_eco2`` is recorded with the
-  release's clean run.
 - The project's own checks on the ECO top (flat timing, views against
   flat, insertion and skew, scan shift, four-state run, IR sum, outline,
   spares check, mask comparison) are not part of these stages.
 - The stricter antenna deck was not run on the 2.2 GDS.
-- The timing figures above are the flow's extraction, not sign-off's.
+- The timing of the changed paths above is the flow's extraction, not
+  sign-off's.
+- The GDS writer stamps each run's date, so two runs give GDS files of the
+  same geometry that differ in bytes. The final DEF is the same on every
+  run.
