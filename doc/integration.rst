@@ -508,10 +508,6 @@ These weaknesses are known:
   budget's clock reference from different registers (a partition register
   in flat timing, a top register on the views). Flat timing is the figure
   to trust there.
-- The hand-off's top Liberty view at the slow corner reads its output
-  setup 0.013 ns below sign-off (+0.4475 against +0.4603 ns), over the
-  0.01 ns that the read-back allows, so ``make handoff`` of release 2.1
-  stops before its manifest. The view is the more pessimistic of the two.
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
 - The static drop leaves out the TopMetal2 straps themselves (section
@@ -624,11 +620,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of release 2.1 into ``build/handoff/``
-and reads each one back before it ends. In the clean run of release 2.1
-the read-back of the top's slow functional view failed by 0.003 ns over
-its tolerance (section What is signed off), so the manifest of release 2.1
-was not written. Every other view read back within its tolerance, and both
-LEF files equal release 2.0's. They come from the compact top and
+and reads each one back before it ends. Every view reads back within its
+tolerance, the top's slow functional view at +0.4602 ns of output setup
+against +0.4603 ns at sign-off (*Hand-off read-back of release 2.1*), and
+both LEF files equal release 2.0's. They come from the compact top and
 the compact partition with their spare cells, each with its own sign-off
 run, and from the synthesized netlists of the sources of release 1.1, which
 the compact levels are placed and routed from.
@@ -664,20 +659,37 @@ the compact levels are placed and routed from.
        layout written in as numbers
    * - ``doc/``
      - ``port_table.rst``
-     - the committed port table, which must compare the synthesized
-       netlists of the same sources
+     - the committed port table of the release, which must compare the
+       synthesized netlists of this build
+   * - ``eco/``
+     - ``mask_list.txt`` and ``change_table.tsv``, in release 2.2 only
+     - the mask comparison of the top after ECO 2 with release 2.1, and
+       the ECO's change table
    * - ``manifest.txt``
      - every file with its size, sha256 and the run that made it, and the
        read-back reports
      - the hand-off
 
+The port table is kept as one page for each set of sources, since the
+netlists differ between them. Releases 1.1, 2.0 and 2.1 have the same
+sources and share *Twinberry-EDU port table, release 2.1*, and release 2.2
+has *Twinberry-EDU port table, release 2.2*. Each page names its netlists by
+the start of their sha256, and the hand-off takes the page of the release
+that it builds and stops if a netlist of the build differs. ``make
+port-table`` writes both pages.
+
 The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
 manifest's first line names the release and the commit it was built from,
 with ``+changes`` after the commit when the checkout held uncommitted
-changes. ``make handoff HANDOFF_RELEASE=1.1`` still builds the views of
-release 1.1, into ``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those
-of release 1.0, into ``build/handoff-1.0/``. Release 2.0 is built with the
+changes. ``make handoff HANDOFF_RELEASE=2.2`` builds the views of release
+2.2 into ``build/handoff-2.2/``, from the top after ECO 2 in
+``build/eco2/final/``, its sign-off run and the netlists of the ECO 2
+sources, on the partition of release 2.1. ``make handoff
+HANDOFF_RELEASE=1.1`` still builds the views of release 1.1, into
+``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those of release 1.0,
+into ``build/handoff-1.0/``. A folder that holds the views of another
+release is emptied before a hand-off writes into it. Release 2.0 is built with the
 same levels and names, so its views come from a checkout of its own commit,
 60b538136b13, where ``make handoff`` writes them into that checkout's
 ``build/handoff/``. Here ``HANDOFF_RELEASE=2.0`` stops with a message that
@@ -692,12 +704,15 @@ their names in every release: the partition is ``edu_quad`` and the top
 define cells of the same name with other contents, so a die must take every
 file of one release and none of another.
 
-Release 2.1 keeps release 2.0's abstracts. ``make handoff-lef-compare
-RELEASE_2_0_HANDOFF=DIR``, with DIR the hand-off folder of release 2.0,
+Release 2.1 keeps release 2.0's abstracts. ``make handoff-lef-compare``
 holds both LEF files of release 2.1 to those of release 2.0: the macro's
-size, and every pin with its direction, layers and shapes.
-``make handoff-lef-compare-bad`` shows it failing on a top pin moved by one
-track. The other files differ:
+size, and every pin with its direction, layers and shapes. The LEF files of
+release 2.0 are rebuilt from its committed outline tables, which hold the
+partition's LEF view and every pin shape of the top's final DEF, into
+``build/release-2.0/lef/``. ``RELEASE_2_0_HANDOFF=DIR`` takes them from
+the hand-off folder of release 2.0 instead, built at its own commit.
+``make handoff-lef-compare-bad`` shows the comparison failing on a top pin
+moved by one track. The other files differ:
 
 - ``edu_top.gds``, ``edu_quad.gds``, the netlists and the SPEF files hold
   the spare cells and the layouts placed and routed around them.
@@ -705,8 +720,9 @@ track. The other files differ:
   layouts.
 - The SDC files differ only in the clock arrivals and lags that they
   measure on the new layouts. The committed constraints are the same.
-- ``edu_top_sky130.v`` and ``port_table.rst`` are the files of release 2.0
-  and 1.1, because all three releases have the same sources.
+- ``edu_top_sky130.v`` is the file of release 2.0 and 1.1, and
+  ``port_table.rst`` has the same tables, because all three releases have
+  the same sources.
 
 Against release 1.1
 -------------------
@@ -745,6 +761,13 @@ With several corners loaded the fast view would get the slow corner's
 delays, and its hold figures would look better than they are. The arcs
 carry no on-chip variation, so the die should time them with the 5% early
 and late cell derate of our constraints, as the read-back does.
+
+The writer times each clock-to-output table at some of its points only,
+and raises the late values by the largest error that this leaves, up to
+18 ps at the slow corner. The hand-off therefore times every point of each
+table again with the sign-off timer, on the hand-off netlist and SPEF, and
+writes those tables in place of the writer's, with nothing added. The arcs
+from the inputs keep the writer's tables.
 
 One bound is not in the functional views. Our constraints bound the path
 from each reset pin to its synchronizer at one ``core_clk`` period without

@@ -3,12 +3,29 @@
 .PHONY: handoff handoff-views handoff-bad
 
 # Release 2.1 hands off the compact top on the compact partition, both placed and routed from the
-# patched sources with their spare cells. Release 2.0, the same levels without spares, is built
-# from its own commit. Release 1.1 hands off the top after ECO 1, release 1.0 the release top. These
-# two differ only in the top's layout, its sign-off run and the synthesized netlists of the port
-# table, and share the partition and its views.
-HANDOFF_RELEASE ?= 2.1
-ifeq ($(HANDOFF_RELEASE),2.1)
+# patched sources with their spare cells. Release 2.2 is that top after the metal-only ECO 2 on
+# the same partition, with the ECO's mask list and change table, and its netlists come from the
+# ECO 2 sources. Release 2.0, the compact levels without spares, is built from its own commit.
+# Release 1.1 hands off the top after ECO 1, release 1.0 the release top. These two differ only in
+# the top's layout, its sign-off run and the synthesized netlists of the port table, and share the
+# partition and its views. The default release goes to build/handoff, any other to a folder named
+# after it.
+HANDOFF_DEFAULT := 2.1
+HANDOFF_RELEASE ?= $(HANDOFF_DEFAULT)
+ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF_PARTITION_LEVEL := quad_compact
+HANDOFF_PARTITION_RUN := edu_quad_compact
+HANDOFF_PARTITION_NETLIST := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v
+HANDOFF_SYNTH_TARGETS := synth-compact synth-eco2
+HANDOFF_TOP_RUN ?= edu_top_compact_eco2
+HANDOFF_TOP_FINAL ?= $(BUILD)/eco2/final
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.def
+HANDOFF_TOP_TARGETS ?= eco2-finish synth-eco2-sky130
+HANDOFF_SYNTH_TOP ?= $(BUILD)/eco2/synth
+HANDOFF_PORT_RELEASE := 2.2
+HANDOFF_PORT_OTHER := 2.1
+HANDOFF_ECO_FILES := mask_list.txt change_table.tsv
+else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_PARTITION_LEVEL := quad_compact
 HANDOFF_PARTITION_RUN := edu_quad_compact
 HANDOFF_PARTITION_NETLIST := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v
@@ -17,24 +34,27 @@ HANDOFF_TOP_RUN ?= edu_top_compact
 HANDOFF_TOP_FINAL ?= $(BUILD)/top_compact/final
 HANDOFF_TOP_TARGETS ?= top_compact-finish top_compact-gds synth-eco-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_PORT_RELEASE := 2.1
+HANDOFF_PORT_OTHER := 2.2
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_TOP_RUN ?= edu_top_eco1
 HANDOFF_TOP_FINAL ?= $(BUILD)/eco1/final
 HANDOFF_TOP_TARGETS ?= eco-finish synth-eco synth-eco-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
-HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
+HANDOFF_PORT_RELEASE := 2.1
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_RUN ?= edu_top
 HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
 HANDOFF_TOP_TARGETS ?= top-finish top-gds synth-sky130
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
-HANDOFF_DIR := $(BUILD)/handoff-$(HANDOFF_RELEASE)
+HANDOFF_PORT_RELEASE := 2.1
 else ifeq ($(HANDOFF_RELEASE),2.0)
-$(error release 2.0 is built from its own commit, 60b538136b13; this one builds 2.1, 1.1 or 1.0)
+$(error release 2.0 is built from its own commit, 60b538136b13; this one builds 2.2, 2.1, 1.1 or 1.0)
 else
-$(error HANDOFF_RELEASE is 2.1, 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 2.2, 2.1, 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
 endif
+HANDOFF_DIR := $(BUILD)/handoff$(if $(filter $(HANDOFF_DEFAULT),$(HANDOFF_RELEASE)),,-$(HANDOFF_RELEASE))
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.odb
 HANDOFF_PARTITION_LEVEL ?= quad
 HANDOFF_PARTITION_RUN ?= edu_quad
 HANDOFF_PARTITION_NETLIST ?= $(BUILD)/synth/ihp-sg13g2/edu_quad.v
@@ -106,7 +126,7 @@ HANDOFF_VIEWS := \
 		$(HANDOFF_DIR)/netlist/$(level).v $(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(call handoff_view_libs,$(level),$(mode))) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef \
 			$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).$(corner).sdc))) \
-	$(HANDOFF_DIR)/netlist/edu_top_sky130.v $(HANDOFF_DIR)/doc/port_table.rst
+	$(HANDOFF_DIR)/netlist/edu_top_sky130.v $(HANDOFF_DIR)/doc/port_table.rst $(addprefix $(HANDOFF_DIR)/eco/,$(HANDOFF_ECO_FILES))
 
 HANDOFF_READBACK := \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(HANDOFF_WORK)/readback/$(level).$(mode).abstract) \
@@ -118,7 +138,11 @@ HANDOFF_READBACK := \
 # The final databases and the synthesized netlists come first, then the views in four
 # single-threaded sessions at a time. Release 2.1 synthesizes its partition from the patched
 # sources, which must exist before make reads their rules.
+# A folder of another release is emptied first, because a view whose inputs are older than the
+# copy there would otherwise be kept.
 handoff:
+	if ! grep -qx '$(HANDOFF_RELEASE)' $(HANDOFF_WORK)/release 2>/dev/null; then \
+		rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK) && echo $(HANDOFF_RELEASE) > $(HANDOFF_WORK)/release; fi
 	$(if $(HANDOFF_SYNTH_TARGETS),$(MAKE) --no-print-directory $(HANDOFF_SYNTH_TARGETS))
 	$(MAKE) --no-print-directory $(HANDOFF_PARTITION_LEVEL)-finish $(HANDOFF_PARTITION_LEVEL)-views $(HANDOFF_TOP_TARGETS)
 	$(MAKE) --no-print-directory -j 4 handoff-views
@@ -138,18 +162,22 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_quad.v,$(HANDOFF_PARTITION
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(HANDOFF_TOP_FINAL)/edu_top.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(HANDOFF_PARTITION_DIR)/views/edu_quad_$(corner).lib)))
+$(foreach file,$(HANDOFF_ECO_FILES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/eco/$(file),$(HANDOFF_TOP_FINAL)/$(file))))
 
-# The committed port table, which must name the synthesized netlists of this build and release,
-# the top's from the patched sources from release 1.1 on. Its own rule would synthesize and
-# rewrite the page, so the hand-off only reads it.
+# The committed port table of the release, which must name the synthesized netlists of this
+# build. Releases 1.1 to 2.1 share their sources and the page of release 2.1, so release 1.0,
+# whose top has other netlists, stops here. The page's own rule would synthesize and rewrite it,
+# so the hand-off only reads it, and hands it on as doc/port_table.rst in every release.
+HANDOFF_PORT_PAGE := doc/port_table_$(HANDOFF_PORT_RELEASE).rst
 HANDOFF_PORT_NETLISTS := ihp-sg13g2/edu_quad.v=$(HANDOFF_PARTITION_NETLIST) \
 	ihp-sg13g2/edu_top.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v sky130/edu_top.v=$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v
 
-$(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair)))) FORCE
-	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst $(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)) \
-		|| { echo "renew it with: make doc/port_table.rst PORT_NETLISTS=\"$(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair))))\""; exit 1; }
+$(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_PORT_PAGE) \
+		$(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair)))) FORCE
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table $(HANDOFF_PORT_PAGE) $(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)) \
+		|| { echo "renew it with: make port-table-$(HANDOFF_PORT_RELEASE)"; exit 1; }
 	mkdir -p $(@D)
-	cmp -s doc/port_table.rst $@ || cp doc/port_table.rst $@
+	cmp -s $(HANDOFF_PORT_PAGE) $@ || cp $(HANDOFF_PORT_PAGE) $@
 
 # Parasitics are sign-off's own extraction, taken only from a passing run on these very layouts
 # and constraints.
@@ -209,22 +237,52 @@ $(HANDOFF_WORK)/views/edu_top.%.sdc: $(HANDOFF_DIR)/sdc/edu_top.%.sdc
 	mv $@.new $@
 
 # View: mode, corner. The abstract comes from the functional session at the slow corner.
+# The writer keeps only some points of each clock-to-output table and raises the late values by
+# the largest error that dropping the others makes, 14 ps at m_pix_tdata[40] on release 2.1,
+# which sign-off does not carry. Sign-off's timer therefore times every point of the full grid
+# again on the hand-off netlist and parasitics, and those tables replace the writer's. The early
+# arcs must agree with the writer's at the pins' own loads, where both time the same paths.
+HANDOFF_ARC_TOLERANCE := 0.002
+
 define handoff_view_rule
-$(HANDOFF_DIR)/lib/$(call handoff_library,$(1),$(2)).lib: $(HANDOFF_SCRIPTS)/views.tcl $(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
-		$(HANDOFF_TOP_FINAL)/edu_top.odb $(HANDOFF_DIR)/spef/edu_top_$(2).spef $(HANDOFF_DIR)/lib/edu_quad_$(2).lib
+$(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib: $(HANDOFF_SCRIPTS)/views.tcl \
+		$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc $(HANDOFF_TOP_LAYOUT) $(HANDOFF_DIR)/spef/edu_top_$(2).spef \
+		$(HANDOFF_DIR)/lib/edu_quad_$(2).lib $(if $(filter %.def,$(HANDOFF_TOP_LAYOUT)),$(HANDOFF_LEFS_edu_top))
 	mkdir -p $$(@D) $(HANDOFF_DIR)/lef
 	HANDOFF_LIBRARY=$(call handoff_library,$(1),$(2)) HANDOFF_LIBS="$(call handoff_libs,edu_top,$(2))" \
-	HANDOFF_DB=$(HANDOFF_TOP_FINAL)/edu_top.odb HANDOFF_SDC=$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
+	$(if $(filter %.def,$(HANDOFF_TOP_LAYOUT)),HANDOFF_DEF=$(HANDOFF_TOP_LAYOUT) HANDOFF_LEFS="$(HANDOFF_LEFS_edu_top)",HANDOFF_DB=$(HANDOFF_TOP_LAYOUT)) \
+	HANDOFF_SDC=$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/edu_top_$(2).spef HANDOFF_LIB=$$@.new \
 	$(if $(filter func.slow,$(1).$(2)),HANDOFF_LEF=$(HANDOFF_DIR)/lef/edu_top.lef.new) \
 	$(PNR) $(HANDOFF_SCRIPTS)/views.tcl > $(HANDOFF_WORK)/views/edu_top.$(1).$(2).log 2>&1 \
 		|| { tail -n 5 $(HANDOFF_WORK)/views/edu_top.$(1).$(2).log; exit 1; }
 	$(if $(filter func.slow,$(1).$(2)),mv $(HANDOFF_DIR)/lef/edu_top.lef.new $(HANDOFF_DIR)/lef/edu_top.lef)
 	mv $$@.new $$@
+
+$(HANDOFF_WORK)/views/edu_top.$(1).$(2).plan: $(HANDOFF_SCRIPTS)/arc_grid.py \
+		$(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib
+	$(PYTHON) $(HANDOFF_SCRIPTS)/arc_grid.py plan $(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib -o $$@.new
+	mv $$@.new $$@
+
+$(HANDOFF_WORK)/views/edu_top.$(1).$(2).times: $(HANDOFF_SCRIPTS)/arc_times.tcl $(HANDOFF_SCRIPTS)/load.tcl \
+		$(HANDOFF_WORK)/views/edu_top.$(1).$(2).plan $(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc $(call handoff_inputs,edu_top,$(2))
+	HANDOFF_PLAN=$(HANDOFF_WORK)/views/edu_top.$(1).$(2).plan HANDOFF_TIMES=$$@.new \
+	$(call handoff_session,arc_times.tcl,$$(basename $$@).times.log,edu_top,$(2),$(HANDOFF_WORK)/views/edu_top.$(1).$(2).sdc,$(call handoff_libs,edu_top,$(2))) \
+		|| { tail -n 5 $$(basename $$@).times.log; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_DIR)/lib/$(call handoff_library,$(1),$(2)).lib: $(HANDOFF_SCRIPTS)/arc_grid.py \
+		$(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib $(HANDOFF_WORK)/views/edu_top.$(1).$(2).times
+	mkdir -p $$(@D)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/arc_grid.py merge $(HANDOFF_WORK)/views/$(call handoff_library,$(1),$(2)).written.lib \
+		--times $(HANDOFF_WORK)/views/edu_top.$(1).$(2).times --tolerance $(HANDOFF_ARC_TOLERANCE) -o $$@.new \
+		> $(HANDOFF_WORK)/views/edu_top.$(1).$(2).merge.txt || { cat $(HANDOFF_WORK)/views/edu_top.$(1).$(2).merge.txt; exit 1; }
+	cat $(HANDOFF_WORK)/views/edu_top.$(1).$(2).merge.txt
+	mv $$@.new $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/lef/edu_top.lef: $(HANDOFF_DIR)/lib/edu_top_slow.lib
+$(HANDOFF_DIR)/lef/edu_top.lef: $(HANDOFF_WORK)/views/edu_top_slow.written.lib
 	test -s $@
 
 # Read-back: each level linked from its hand-off netlist, LEF and Liberty and timed with its
@@ -288,9 +346,10 @@ $(HANDOFF_WORK)/slack.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_RESULTS) \
 # with the hand-off SDC of its mode and corner. The worst output slack must be sign-off's, and no
 # port may read better than in flat timing of the hand-off netlists and parasitics under the
 # same SDC.
-# The views are written from the top's netlist on the partition's views, so they differ from
-# sign-off by table interpolation only (6 ps at most on release 1.0), and from flat timing also by
-# what the partition's views leave out on the scan outputs (41 ps).
+# The views are written from the top's netlist on the partition's views, and their clock-to-output
+# tables are timed as sign-off times them, so they differ from sign-off by table interpolation
+# only, and from flat timing also by what the partition's views leave out on the scan outputs
+# (41 ps).
 HANDOFF_LIBERTY_SIGNOFF := 0.01
 HANDOFF_LIBERTY_FLAT := 0.05
 # In the functional mode the reset pins are bounded by a set_max_delay that ignores clock latency.
@@ -346,30 +405,37 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_WORK)/edu_top
 
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
 signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
-ifeq ($(HANDOFF_RELEASE),2.1)
+ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF_MADE_GDS := make~eco2-finish
+HANDOFF_MADE_NETLIST := make~eco2-finish
+HANDOFF_MADE_SKY130 := make~synth-eco2-sky130
+HANDOFF_MADE_PORTS := make~port-table-2.2
+HANDOFF_MADE_ECO := eco/mask_list.txt=make~eco2-finish,~masks~against~release~2.1 \
+	eco/change_table.tsv=make~eco2-finish,~the~change~table~of~the~ECO~script
+else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_MADE_GDS := make~top_compact-gds
 HANDOFF_MADE_NETLIST := make~top_compact-finish
 HANDOFF_MADE_SKY130 := make~synth-eco-sky130
-HANDOFF_MADE_PORTS := make~doc/port_table.rst,~netlists~of~the~patched~sources
+HANDOFF_MADE_PORTS := make~port-table-2.1
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_MADE_GDS := make~eco-finish
 HANDOFF_MADE_NETLIST := make~eco-finish
 HANDOFF_MADE_SKY130 := make~synth-eco-sky130
-HANDOFF_MADE_PORTS := make~doc/port_table.rst,~netlists~of~the~patched~sources
+HANDOFF_MADE_PORTS := make~port-table-2.1,~the~page~of~the~same~sources
 else
 HANDOFF_MADE_GDS := make~top-gds
 HANDOFF_MADE_NETLIST := make~top-finish
 HANDOFF_MADE_SKY130 := make~synth~KIT=sky130~LEVEL=edu_top
-HANDOFF_MADE_PORTS := make~port-table
+HANDOFF_MADE_PORTS := make~port-table-2.1
 endif
 HANDOFF_SOURCES = \
 	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=$(HANDOFF_MADE_GDS) \
 	lef/edu_quad.lef=make~$(HANDOFF_PARTITION_LEVEL)-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
 	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=$(HANDOFF_MADE_NETLIST) \
-	netlist/edu_top_sky130.v=$(HANDOFF_MADE_SKY130) doc/port_table.rst=$(HANDOFF_MADE_PORTS) \
+	netlist/edu_top_sky130.v=$(HANDOFF_MADE_SKY130) doc/port_table.rst=$(HANDOFF_MADE_PORTS) $(HANDOFF_MADE_ECO) \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~$(HANDOFF_PARTITION_LEVEL)-views \
-		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model \
-		lib/edu_top_shift_$(corner).lib=make~handoff,~write_timing_model~in~shift~mode \
+		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model,~clock-to-output~tables~timed~again~on~their~full~grid \
+		lib/edu_top_shift_$(corner).lib=make~handoff,~write_timing_model~in~shift~mode,~clock-to-output~tables~timed~again~on~their~full~grid \
 		$(foreach level,$(HANDOFF_LEVELS),spef/$(level)_$(corner).spef=$(call signoff_run,$(HANDOFF_RUN_$(level))) \
 			$(foreach mode,$(HANDOFF_MODES),sdc/$(level).$(mode).$(corner).sdc=make~handoff,~write_sdc.py)))
 
@@ -383,13 +449,15 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
 		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') \
 		--readback $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off) \
+			$(foreach view,$(HANDOFF_LIBERTY_VIEWS),$(HANDOFF_WORK)/views/edu_top.$(view).merge.txt) \
 			$(filter %.abstract %gds.txt %slack.txt %liberty.txt,$(HANDOFF_READBACK)) \
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
-# netlists, on an SDC that names a missing port, on a GDS without one partition, on a Liberty
-# file that is not there and on a fast shift view that carries the slow corner's arcs, as a view
-# written with both corners loaded does
+# netlists or of the other release of the compact levels, on an SDC that names a missing port, on a GDS without one partition, on a Liberty
+# file that is not there, on a fast shift view that carries the slow corner's arcs, as a view
+# written with both corners loaded does, and on a slow view given clock-to-output tables timed at
+# the typical corner
 HANDOFF_BAD := $(HANDOFF_DIR)-bad
 HANDOFF_BAD_SDC := $(HANDOFF_DIR)/sdc/edu_top.shift.fast.sdc
 HANDOFF_BAD_VIEW := shift.fast:edu_top_shift_fast:$(HANDOFF_BAD)/slow_arcs.tsv:$(HANDOFF_WORK)/flat/shift.fast
@@ -400,9 +468,12 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/$(HANDOFF_PARTITION_RUN)/report.json \
 		--file build/$(HANDOFF_PARTITION_LEVEL)/final/edu_quad.def=$(HANDOFF_BAD)/edu_quad.def; then \
 		echo "the hand-off took parasitics for a layout that sign-off did not judge"; exit 1; fi
-	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table.rst \
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table $(HANDOFF_PORT_PAGE) \
 		--netlist ihp-sg13g2/edu_quad.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v; then \
 		echo "the hand-off took a port table of other netlists"; exit 1; fi
+	$(if $(HANDOFF_PORT_OTHER),if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table_$(HANDOFF_PORT_OTHER).rst \
+		$(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)); then \
+		echo "the hand-off of release $(HANDOFF_RELEASE) took the port table of release $(HANDOFF_PORT_OTHER)"; exit 1; fi)
 	sed 's/s_evt_tvalid/s_evt_tvlaid/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc > $(HANDOFF_BAD)/misspelled.sdc
 	! cmp -s $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc $(HANDOFF_BAD)/misspelled.sdc
 	if ( $(call handoff_session,readback.tcl,$(HANDOFF_BAD)/misspelled.log,edu_top,slow,$(HANDOFF_BAD)/misspelled.sdc,$(call handoff_libs,edu_top,slow)) && \
@@ -424,23 +495,34 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	if $(call handoff_liberty_judge,$(HANDOFF_BAD)/slow_arcs.txt,$(HANDOFF_BAD_VIEW)); then \
 		cat $(HANDOFF_BAD)/slow_arcs.txt; echo "read-back passed a fast shift view with the slow corner's arcs"; exit 1; fi
 	grep -E '^FAIL' $(HANDOFF_BAD)/slow_arcs.txt | head -n 4
-	@echo "the hand-off rejected the unjudged layout, the other port table, the misspelled port, the missing partition, the missing Liberty and the slow arcs in a fast view"
+	HANDOFF_PLAN=$(HANDOFF_WORK)/views/edu_top.func.slow.plan HANDOFF_TIMES=$(HANDOFF_BAD)/typical.times \
+	$(call handoff_session,arc_times.tcl,$(HANDOFF_BAD)/typical_times.log,edu_top,typ,$(HANDOFF_WORK)/views/edu_top.func.typ.sdc,$(call handoff_libs,edu_top,typ))
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/arc_grid.py merge $(HANDOFF_WORK)/views/edu_top_slow.written.lib \
+		--times $(HANDOFF_BAD)/typical.times --tolerance $(HANDOFF_ARC_TOLERANCE) \
+		-o $(HANDOFF_BAD)/typical_arcs.lib > $(HANDOFF_BAD)/typical_arcs.txt; then \
+		echo "the slow view took clock-to-output tables timed at the typical corner"; exit 1; fi
+	grep 'differs from the timed arrival' $(HANDOFF_BAD)/typical_arcs.txt
+	@echo "the hand-off rejected the unjudged layout, the other port tables, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
-# Release 2.1 keeps release 2.0's abstracts: both LEFs of the hand-off against those of release
-# 2.0's hand-off, built from its own commit (RELEASE_2_0_HANDOFF=DIR, its build/handoff)
+# Releases 2.1 and 2.2 keep release 2.0's abstracts: both LEFs of the hand-off against those of
+# release 2.0. These are rebuilt from release 2.0's committed outline tables, unless the hand-off
+# folder of release 2.0, built at its own commit, is named (RELEASE_2_0_HANDOFF=DIR).
 .PHONY: handoff-lef-compare handoff-lef-compare-bad
-handoff_lef_named = test -n "$(RELEASE_2_0_HANDOFF)" || { echo "name release 2.0's hand-off folder: RELEASE_2_0_HANDOFF=DIR"; exit 1; }
+RELEASE_2_0_HANDOFF ?= $(BUILD)/release-2.0
+RELEASE_2_0_LEFS := $(RELEASE_2_0_HANDOFF)/lef/edu_quad.lef $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef
 
-handoff-lef-compare: $(HANDOFF_DIR)/manifest.txt
-	@$(handoff_lef_named)
+$(BUILD)/release-2.0/lef/edu_quad.lef $(BUILD)/release-2.0/lef/edu_top.lef &: $(HANDOFF_SCRIPTS)/release_lef.py \
+		$(wildcard $(OUTLINE_TABLES)/*/*.csv)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/release_lef.py --tables $(OUTLINE_TABLES) -o $(BUILD)/release-2.0
+
+handoff-lef-compare: $(HANDOFF_DIR)/manifest.txt $(RELEASE_2_0_LEFS)
 	$(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_quad.lef \
 		--lef $(HANDOFF_DIR)/lef/edu_quad.lef --macro edu_quad
 	$(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef \
 		--lef $(HANDOFF_DIR)/lef/edu_top.lef --macro edu_top
 
 # A top pin moved by one Metal3 track must fail
-handoff-lef-compare-bad: $(HANDOFF_DIR)/manifest.txt
-	@$(handoff_lef_named)
+handoff-lef-compare-bad: $(HANDOFF_DIR)/manifest.txt $(RELEASE_2_0_LEFS)
 	mkdir -p $(HANDOFF_BAD)
 	awk '/^ *PIN s_evt_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
 		$(HANDOFF_DIR)/lef/edu_top.lef > $(HANDOFF_BAD)/moved_pin.lef
