@@ -668,4 +668,54 @@ ci-eco-ready:
 	@$(call run_all,outline-check-quad_compact-place outline-check-quad_compact-place-bad spares-check \
 		spares-check-quad_compact-place-bad,the compact partition's placement passed both checks and they rejected the broken copies)
 
+# Metal-only re-spin (release 2.2): masks of the ECO top against release 2.1
+.PHONY: mask-compare mask-compare-bad
+
+CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+
+# Mask comparison
+# Both GDS files are flattened down to the kit's cells, with the partition's own GDS filling its
+# cell where a top leaves it empty. Every datatype of a layer (drawing, pin, label, fill) counts as
+# that layer's mask, so a moved Metal5 label fails as a moved Metal5 wire would.
+MASK_REFERENCE ?= $(BUILD)/top_compact/final/edu_top.gds
+MASK_CHANGED ?= $(BUILD)/eco2/final/edu_top.gds
+MASK_OUT ?= $(patsubst %/,%,$(dir $(MASK_CHANGED)))
+MASK_FILL := $(BUILD)/quad_compact/final/edu_quad.gds
+MASK_MAY_CHANGE := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+MASK_THREADS ?= 4
+
+# Comparison: reference GDS, changed GDS, output stem
+mask_compare = $(CHECK_TIMEOUT) $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/mask_compare.py --reference $(1) --changed $(2) \
+	--top edu_top --fill $(MASK_FILL) --layer-names $(KIT_KLAYOUT)/sg13g2.lyp --may-change $(MASK_MAY_CHANGE) \
+	--threads $(MASK_THREADS) --list $(3).txt --table $(3).tsv --xor $(3).xor.gds
+
+mask-compare: $(call check_inputs,$(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL))
+	@mkdir -p $(MASK_OUT)
+	@$(call judge,$(call mask_compare,$(MASK_REFERENCE),$(MASK_CHANGED),$(MASK_OUT)/mask_list),$(MASK_OUT)/mask_compare.log)
+
+# The comparison must fail on the release GDS with one Metal5 wire moved by a track and with one
+# cell's GatPoly shape moved by 0.1 um, and pass it with a Metal3 wire moved, which lands on the list
+MASK_BAD := $(CHECKS_DIR)/bad/mask
+break_gds = $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/break_gds.py --gds $(MASK_REFERENCE) --top edu_top --layer $(1) \
+	--shift $(2) --output $(MASK_BAD)/$(3).gds
+
+mask-compare-bad: $(call check_inputs,$(MASK_REFERENCE) $(MASK_FILL))
+	rm -rf $(MASK_BAD) && mkdir -p $(MASK_BAD)
+	$(call break_gds,67/0,0.48,metal5)
+	$(call break_gds,5/0,0.1,gatpoly)
+	$(call break_gds,30/0,0.48,metal3)
+	for broken in metal5 gatpoly; do \
+		if $(call mask_compare,$(MASK_REFERENCE),$(MASK_BAD)/$$broken.gds,$(MASK_BAD)/$$broken) > $(MASK_BAD)/$$broken.log 2>&1; then \
+			cat $(MASK_BAD)/$$broken.log; echo "mask comparison passed the moved $$broken shape"; exit 1; fi; \
+	done
+	grep -E '^FAIL +Metal5.drawing ' $(MASK_BAD)/metal5.log
+	grep -E '^FAIL +GatPoly.drawing ' $(MASK_BAD)/gatpoly.log
+	$(call mask_compare,$(MASK_REFERENCE),$(MASK_BAD)/metal3.gds,$(MASK_BAD)/metal3) > $(MASK_BAD)/metal3.log 2>&1 \
+		|| { cat $(MASK_BAD)/metal3.log; echo "mask comparison failed a moved Metal3 wire"; exit 1; }
+	grep -E '^Masks to re-make: Metal3$$' $(MASK_BAD)/metal3.log
+	@echo "mask comparison rejected the moved Metal5 and GatPoly shapes and listed the moved Metal3 wire"
+
 $(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))
+$(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL))),\
+	$(eval $(call stamp_rule,$(file))))
