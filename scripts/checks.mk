@@ -668,8 +668,9 @@ ci-eco-ready:
 	@$(call run_all,outline-check-quad_compact-place outline-check-quad_compact-place-bad spares-check \
 		spares-check-quad_compact-place-bad,the compact partition's placement passed both checks and they rejected the broken copies)
 
-# Metal-only re-spin (release 2.2): masks of the ECO top against release 2.1
-.PHONY: mask-compare mask-compare-bad
+# Metal-only re-spin (release 2.2): masks of the ECO top against release 2.1, and the strict
+# antenna deck
+.PHONY: mask-compare mask-compare-bad antenna-strict antenna-strict-bad
 
 CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -716,6 +717,80 @@ mask-compare-bad: $(call check_inputs,$(MASK_REFERENCE) $(MASK_FILL))
 	grep -E '^Masks to re-make: Metal3$$' $(MASK_BAD)/metal3.log
 	@echo "mask comparison rejected the moved Metal5 and GatPoly shapes and listed the moved Metal3 wire"
 
+# Strict antenna deck
+# The kit's deck treats a net as protected once any diffusion of 0.16 um2 joins it on any layer, so
+# a gate whose driver only a higher metal reaches passes. The copy written here counts a layer's
+# area unless such a diffusion joins the net by that layer, and also writes every net from a floor
+# ratio up as Ratio, so that nets under the limit can be read. It ran for 17 minutes on the top at
+# 2 threads, so it is meant for the background, with its log in the run's folder.
+ANTENNA_LAYOUT ?= eco2
+ANTENNA_GDS ?= $(BUILD)/$(ANTENNA_LAYOUT)/final/edu_top.gds
+ANTENNA_DEF ?= $(BUILD)/$(ANTENNA_LAYOUT)/final/edu_top.def
+ANTENNA_NETS ?= $(if $(filter eco2,$(ANTENNA_LAYOUT)),$(BUILD)/eco2/final/change_table.tsv)
+ANTENNA_TOP := edu_top
+ANTENNA_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
+ANTENNA_LEF_LISTS := $(BUILD)/top_compact/final/lefs.txt $(BUILD)/quad_compact/final/lefs.txt
+ANTENNA_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+ANTENNA_DECK := $(KIT_KLAYOUT)/drc/rule_decks/antenna.drc
+CHECK_KLAYOUT ?= klayout
+ANTENNA_DIR := $(CHECKS_DIR)/antenna/$(ANTENNA_LAYOUT)
+ANTENNA_THREADS ?= 2
+ANTENNA_FLOOR := 20
+ANTENNA_VIA_FLOOR := 5
+
+$(ANTENNA_DIR)/strict.drc: $(call check_inputs,$(ANTENNA_DECK))
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(patsubst %/,%,$(dir $(ANTENNA_DECK)))'|" \
+		-e "/^ar_all_layers\.forget/i ar_all_layers.selected_if(\"value('sum_m1_tm2') >= #{\$$ratio_floor} || value('sum_v1_tv2') >= #{\$$via_floor}\").output('Ratio', 'Nets from the floor ratio up')" \
+		$(ANTENNA_DECK) > $@.new
+	grep -q "put('has_diode', 0)" $@.new && grep -q '{ "d" => diode, var =>' $@.new \
+		&& grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.new && grep -q "^script_dir = '/" $@.new \
+		&& grep -q "output('Ratio'" $@.new || { echo "the kit's antenna deck no longer takes the strict edits"; exit 1; }
+	mv $@.new $@
+
+$(ANTENNA_DIR)/antenna.lyrdb: $(ANTENNA_DIR)/strict.drc $(call check_inputs,$(ANTENNA_GDS))
+	@echo "strict antenna deck on $(ANTENNA_GDS), $(ANTENNA_THREADS) threads, log $(ANTENNA_DIR)/deck.log"
+	@rm -f $@ $@.new.lyrdb
+	@start=$$(date +%s); \
+	$(CHECK_KLAYOUT) -b -r $< -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+		-rd report=$(abspath $@).new.lyrdb -rd threads=$(ANTENNA_THREADS) -rd ratio_floor=$(ANTENNA_FLOOR) \
+		-rd via_floor=$(ANTENNA_VIA_FLOOR) > $(ANTENNA_DIR)/deck.log 2>&1 && test -s $@.new.lyrdb \
+		|| { tail -n 20 $(ANTENNA_DIR)/deck.log; echo "the strict antenna deck did not run to its end"; exit 1; }; \
+	echo "deck time $$(( $$(date +%s) - start )) s" | tee -a $(ANTENNA_DIR)/deck.log
+	@mv $@.new.lyrdb $@
+
+# Ratios: report, further options
+antenna_ratios = $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/antenna_ratios.py --report $(1) --def $(ANTENNA_DEF) \
+	--partition edu_quad=$(ANTENNA_PARTITION_DEF) --lef $$(cat $(ANTENNA_LEF_LISTS)) --cell-gds $(ANTENNA_CELL_GDS) \
+	--floor $(ANTENNA_FLOOR) $(2)
+
+antenna-strict: $(ANTENNA_DIR)/antenna.lyrdb $(call check_inputs,$(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF) $(ANTENNA_NETS))
+	@$(call judge,$(call antenna_ratios,$<,$(if $(ANTENNA_NETS),--nets $(ANTENNA_NETS))),$(ANTENNA_DIR)/ratios.txt)
+
+# The ratios must fail on the die's worst net listed against a limit of 150, on a listed net that the
+# DEF lacks, and on a report of the kit's own deck, which has no Ratio category
+ANTENNA_BAD := $(CHECKS_DIR)/bad/antenna_$(ANTENNA_LAYOUT)
+antenna-strict-bad: $(ANTENNA_DIR)/antenna.lyrdb $(call check_inputs,$(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF))
+	rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
+	$(call antenna_ratios,$<) > $(ANTENNA_BAD)/die.txt
+	awk '/ worst metal ratios/ { getline; found = 1; next } found && NF { print $$NF; exit }' $(ANTENNA_BAD)/die.txt \
+		> $(ANTENNA_BAD)/worst.txt
+	test -s $(ANTENNA_BAD)/worst.txt
+	printf 'no_such_net\n' > $(ANTENNA_BAD)/missing.txt
+	sed 's|<name>Ratio</name>|<name>Other</name>|; s|<category>Ratio</category>|<category>Other</category>|' $< \
+		> $(ANTENNA_BAD)/kit_deck.lyrdb
+	if $(call antenna_ratios,$<,--nets $(ANTENNA_BAD)/worst.txt --limit 150) > $(ANTENNA_BAD)/worst.log; then \
+		cat $(ANTENNA_BAD)/worst.log; echo "antenna ratios passed the die's worst net against 150"; exit 1; fi
+	if $(call antenna_ratios,$<,--nets $(ANTENNA_BAD)/missing.txt) > $(ANTENNA_BAD)/missing.log; then \
+		cat $(ANTENNA_BAD)/missing.log; echo "antenna ratios passed a net that the DEF lacks"; exit 1; fi
+	if $(call antenna_ratios,$(ANTENNA_BAD)/kit_deck.lyrdb) > $(ANTENNA_BAD)/kit_deck.log; then \
+		cat $(ANTENNA_BAD)/kit_deck.log; echo "antenna ratios passed a report without Ratio"; exit 1; fi
+	grep -E '^FAIL  net .*: metal ratio' $(ANTENNA_BAD)/worst.log
+	grep -E '^FAIL  net no_such_net is not in' $(ANTENNA_BAD)/missing.log
+	grep -E '^FAIL  .*no category Ratio' $(ANTENNA_BAD)/kit_deck.log
+	@echo "antenna ratios rejected the worst net over 150, the unknown net and the report without ratios"
+
 $(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))
-$(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL))),\
-	$(eval $(call stamp_rule,$(file))))
+$(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL) \
+	$(ANTENNA_DECK) $(ANTENNA_GDS) $(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF) $(ANTENNA_NETS))),$(eval $(call stamp_rule,$(file))))
