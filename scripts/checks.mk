@@ -662,6 +662,45 @@ spares-check-compact:
 spares-check-compact-bad:
 	@$(call run_all,spares-check-quad_compact-bad spares-check-top_compact-bad,the spares check rejected every broken layout)
 
+# ECO 2 top: its outline against release 2.0's tables, and its spares with the change table. The
+# used spares are taken from the table, every other spare pin must be on its net of release 2.1,
+# and a tie may drive no load where the table took every one.
+.PHONY: outline-check-eco2 spares-check-eco2 spares-check-eco2-bad
+ECO2_TOP_DEF ?= $(BUILD)/eco2/final/edu_top.def
+ECO2_CHANGES ?= $(BUILD)/eco2/final/change_table.tsv
+ECO2_CHECK_DIR := $(ECO_READY_DIR)/eco2
+spares_eco2 = $(call spares_compare,top_compact,$(PLACED_DEF_top_compact),$(1),$(2),$(3)) \
+	--changes $(4) --release $(FINAL_DEF_top_compact)
+
+outline-check-eco2:
+	@mkdir -p $(ECO2_CHECK_DIR)
+	@$(call judge,$(call outline_compare,top_compact,$(ECO2_TOP_DEF)),$(ECO2_CHECK_DIR)/outline.txt)
+
+spares-check-eco2:
+	@$(call spare_settings,top_compact,$(ECO2_CHECK_DIR)/settings.txt)
+	@$(call spares_eco2,$(ECO2_TOP_DEF),$(ECO2_CHECK_DIR),spares,$(ECO2_CHANGES))
+
+# The check must reject the change table without the rows of its first spare, and a tie of one
+# cluster given an input of another
+ECO2_SPARES_BAD := $(ECO_READY_DIR)/bad/spares_eco2
+spares-check-eco2-bad:
+	rm -rf $(ECO2_SPARES_BAD)
+	$(call spare_settings,top_compact,$(ECO2_SPARES_BAD)/settings.txt)
+	awk -F '\t' 'NR == 1 { print; next } first == "" { first = $$1 } $$1 != first' $(ECO2_CHANGES) \
+		> $(ECO2_SPARES_BAD)/omitted.tsv
+	test $$(wc -l < $(ECO2_SPARES_BAD)/omitted.tsv) -lt $$(wc -l < $(ECO2_CHANGES))
+	if $(call spares_eco2,$(ECO2_TOP_DEF),$(ECO2_SPARES_BAD),omitted,$(ECO2_SPARES_BAD)/omitted.tsv) \
+		> $(ECO2_SPARES_BAD)/omitted.txt; then \
+		cat $(ECO2_SPARES_BAD)/omitted.txt; echo "spares check passed a change table without a used spare"; exit 1; fi
+	grep -m 2 -E '^FAIL .*the change table does not list it' $(ECO2_SPARES_BAD)/omitted.txt
+	$(PYTHON) $(CHECK_SCRIPTS)/break_spares.py --def $(ECO2_TOP_DEF) --lef-list $(BUILD)/top_compact/3_place/lefs.txt \
+		--break foreign-tie --output $(ECO2_SPARES_BAD)/foreign-tie.def
+	if $(call spares_eco2,$(ECO2_SPARES_BAD)/foreign-tie.def,$(ECO2_SPARES_BAD),foreign-tie,$(ECO2_CHANGES)) \
+		> $(ECO2_SPARES_BAD)/foreign-tie.txt; then \
+		cat $(ECO2_SPARES_BAD)/foreign-tie.txt; echo "spares check passed a tie with a load of another cluster"; exit 1; fi
+	grep -m 2 -E '^FAIL .*also drives' $(ECO2_SPARES_BAD)/foreign-tie.txt
+	@echo "spares check rejected the change table without a used spare and the tie with a foreign load"
+
 # CI: the compact partition's placement against release 2.0's outline and its spares, each also
 # shown failing on a broken copy
 ci-eco-ready:

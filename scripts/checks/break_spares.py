@@ -7,7 +7,7 @@ import sys
 
 from def_reader import ReadError, read_def, read_lefs
 
-KINDS = ("remove-cluster", "move", "resize", "overload-tie", "drive-output")
+KINDS = ("remove-cluster", "move", "resize", "overload-tie", "drive-output", "foreign-tie", "take-tie")
 
 
 def section_span(text, name):
@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--pattern", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--settings", help="NAME=VALUE lines of the level's settings; a tie is overloaded by one "
                         "load over its SPARE_TIE_FANOUT")
+    parser.add_argument("--changes", help="change table written for take-tie, as an ECO script writes it")
     args = parser.parse_args()
 
     try:
@@ -81,6 +82,11 @@ def main():
         print(f"{args.def_file}: {error}")
         return 1
     open(args.output, "w").write(text)
+    if args.kind == "take-tie":
+        done, rows = done
+        with open(args.changes, "w") as table:
+            table.write("spare\tmaster\tpin\told_net\tnew_net\n")
+            table.writelines("\t".join(row) + "\n" for row in rows)
     print(done)
     return 0
 
@@ -158,6 +164,52 @@ def broken(args, design, macros, text, loads):
                 text = give_connection(text, target, instance, pin)
             return text, f"tie net {target} of cluster {cluster} given {loads} loads"
         raise ReadError(f"no cluster has the loads for a tie net of {loads}")
+
+    ties = {}
+    for name in spares:
+        if is_tie(name):
+            net = net_of.get((name, pins_of(name, "OUTPUT")[0]))
+            if net:
+                ties.setdefault((name.split("_")[1], design.components[name]["master"]), []).append(net)
+
+    if args.kind == "foreign-tie":
+        # One input moves to a tie net of the same kind in another cluster
+        for (cluster, master), nets in sorted(ties.items()):
+            for (other, other_master), targets in sorted(ties.items()):
+                if other == cluster or other_master != master:
+                    continue
+                instance, pin = next(c for c in design.nets[nets[0]] if c[0] != "PIN" and not is_tie(c[0]))
+                text = take_connection(text, nets[0], instance, pin)
+                return give_connection(text, targets[0], instance, pin), \
+                    f"{instance}/{pin} moved from {nets[0]} to {targets[0]} of cluster {other}"
+        raise ReadError("no two clusters with ties of one kind")
+
+    if args.kind == "take-tie":
+        # A small ECO: every load of one low tie net moves to a new net that a logic spare of the
+        # same cluster drives, so the tie is left without a load
+        for (cluster, master), nets in sorted(ties.items()):
+            if not master.endswith("tielo"):
+                continue
+            for net in nets:
+                loads = [c for c in design.nets[net] if c[0] != "PIN" and not is_tie(c[0])]
+                drivers = [n for n in logic if n.split("_")[1] == cluster and n not in {i for i, _ in loads}]
+                if not loads or not drivers:
+                    continue
+                driver = drivers[0]
+                output = pins_of(driver, "OUTPUT")[0]
+                new_net = f"{driver}_eco"
+                rows = [(driver, design.components[driver]["master"], output, "-", new_net)]
+                for instance, pin in loads:
+                    text = take_connection(text, net, instance, pin)
+                    rows.append((instance, design.components[instance]["master"], pin, net, new_net))
+                start, _ = section_span(text, "NETS")
+                wire = f"    - {new_net} ( {driver} {output} )" + "".join(f" ( {i} {p} )" for i, p in loads) + \
+                    " + USE SIGNAL ;\n"
+                position = start.end() + 1
+                text = text[:position] + wire + text[position:]
+                return recount(text, "NETS", 1), (f"{len(loads)} loads of {net} moved to {new_net}, driven by "
+                                                    f"{driver}/{output}", rows)
+        raise ReadError("no low tie net with a logic spare of its cluster beside its loads")
 
     # A logic spare's output takes over one input of another spare of its cluster, as a first ECO would
     for name in logic:

@@ -180,6 +180,80 @@ def distance(point, box):
     return dx + dy
 
 
+CHANGE_COLUMNS = ("spare", "master", "pin", "old_net", "new_net")
+
+
+def read_changes(path):
+    """Rows of a change table; '-' or an empty field stands for no net."""
+    rows = []
+    lines = [line.rstrip("\n") for line in open(path) if line.strip()]
+    if not lines or tuple(lines[0].split("\t")[:len(CHANGE_COLUMNS)]) != CHANGE_COLUMNS:
+        raise ReadError(f"{path}: header is not {' '.join(CHANGE_COLUMNS)}")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) < len(CHANGE_COLUMNS):
+            raise ReadError(f"{path}:{number}: {len(fields)} fields, {len(CHANGE_COLUMNS)} needed")
+        row = dict(zip(CHANGE_COLUMNS, (field.strip() for field in fields)))
+        for column in ("old_net", "new_net"):
+            if row[column] in ("", "-"):
+                row[column] = None
+        rows.append(row)
+    if not rows:
+        raise ReadError(f"{path} lists no change")
+    return rows
+
+
+class Change:
+    """A metal-only ECO: the change table and the release's final DEF."""
+
+    def __init__(self, rows, release):
+        self.rows = rows
+        self.release = release
+        self.pins = {(row["spare"], row["pin"]): row for row in rows}
+        self.cells = sorted({row["spare"] for row in rows})
+        self.release_net_of = {}
+        for net, connections in release.nets.items():
+            for connection in connections:
+                self.release_net_of.setdefault(connection, net)
+
+    def taken(self, tie, pin):
+        """Whether the change table moved every load of a tie's release net."""
+        net = self.release_net_of.get((tie, pin))
+        loads = [c for c in self.release.nets.get(net, []) if c[0] not in ("PIN", tie)]
+        return bool(loads) and all(connection in self.pins for connection in loads)
+
+
+def check_changes(eco, spares, netlist, failures):
+    """Each row matches the two DEFs, and every other spare pin is on its release net. Rows of other
+    cells, whose pins the ECO moved onto its new nets, are held to the DEFs alike."""
+    final = netlist.design
+    for row in eco.rows:
+        name, pin = row["spare"], row["pin"]
+        if name not in final.components:
+            failures.add(f"change table: {name} is not a cell of the layout")
+            continue
+        if final.components[name]["master"] != row["master"]:
+            failures.add(f"change table: {name} is {final.components[name]['master']}, not {row['master']}")
+        before = eco.release_net_of.get((name, pin))
+        after = netlist.net_of.get((name, pin))
+        if before != row["old_net"]:
+            failures.add(f"change table: {name}/{pin} was on {before or 'no net'} in the release, "
+                         f"not {row['old_net'] or 'no net'}")
+        if after != row["new_net"]:
+            failures.add(f"change table: {name}/{pin} is on {after or 'no net'}, not {row['new_net'] or 'no net'}")
+    for name in sorted(spares):
+        master = final.components[name]["master"]
+        for pin in sorted(p for p, data in netlist.macros[master]["pins"].items()
+                          if data["use"] not in ("POWER", "GROUND")):
+            if (name, pin) in eco.pins or kind_of(master) in TIES and eco.taken(name, pin):
+                continue
+            before = eco.release_net_of.get((name, pin))
+            after = netlist.net_of.get((name, pin))
+            if before != after:
+                failures.add(f"{name}/{pin} is on {after or 'no net'}, the release had {before or 'no net'}, "
+                             "and the change table does not list it")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["partition", "top"], required=True)
@@ -188,7 +262,11 @@ def main():
     parser.add_argument("--final", required=True, help="DEF held to the reference (the placement DEF itself in CI)")
     parser.add_argument("--lef-list", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--changes", help="change table of a metal-only ECO (spare, master, pin, old_net, new_net)")
+    parser.add_argument("--release", help="final DEF of the release that the ECO changed, with --changes")
     args = parser.parse_args()
+    if bool(args.changes) != bool(args.release):
+        parser.error("--changes and --release go together")
 
     lines = []
     failures = Failures()
@@ -198,7 +276,10 @@ def main():
         macros = read_lefs(lef_paths)
         final = read_def(args.final)
         placed = final if args.placed == args.final else read_def(args.placed, sections=("COMPONENTS",))
-        lines += check(args, settings, macros, placed, final, failures)
+        eco = None
+        if args.changes:
+            eco = Change(read_changes(args.changes), read_def(args.release))
+        lines += check(args, settings, macros, placed, final, failures, eco)
     except (ReadError, OSError, KeyError) as error:
         failures.add(f"unreadable input: {error}")
 
@@ -213,7 +294,7 @@ def main():
     return 1 if failures.lines else 0
 
 
-def check(args, settings, macros, placed, final, failures):
+def check(args, settings, macros, placed, final, failures, eco=None):
     units = final.units
     fanout = int(settings["SPARE_TIE_FANOUT"])
     reach_limit = Decimal(settings["SPARE_REACH"])
@@ -246,6 +327,12 @@ def check(args, settings, macros, placed, final, failures):
         return found
 
     spares = spares_of(final)
+    if eco:
+        eco.used = [name for name in eco.cells if name in spares]
+        others = [name for name in eco.cells if name not in spares]
+        lines.insert(3, f"changes   {args.changes} against {args.release}: {len(eco.rows)} pins of "
+                        f"{len(eco.used)} spares used" + (f" and of {len(others)} other cells: {' '.join(others)}"
+                                                         if others else ""))
     reference = spares_of(placed) if placed is not final else spares
     members = {}
     for name, cluster in spares.items():
@@ -320,13 +407,15 @@ def check(args, settings, macros, placed, final, failures):
         total_area += area
 
         faults_before = len(failures.lines)
-        tie_nets, tie_count = check_ties(cluster, names, netlist, fanout, failures)
+        tie_nets, tie_count = check_ties(cluster, names, netlist, fanout, failures, eco)
         ties_total += tie_count
-        flop_domains[cluster] = check_cells(cluster, domain, names, netlist, tie_nets, domain_cache, failures)
+        flop_domains[cluster] = check_cells(cluster, domain, names, netlist, tie_nets, domain_cache, failures, eco)
         status = "ok" if len(failures.lines) == faults_before and not faults else "FAIL"
         cluster_lines.append(f"{cluster:<8} {region:<8} {domain:<9} {float(box[0]) / units:>9.2f} "
                              f"{float(box[1]) / units:>9.2f} {len(names):>6} {float(area):>9.1f}  {status}")
 
+    if eco:
+        check_changes(eco, spares, netlist, failures)
     lines.append(f"{'cluster':<8} {'region':<8} {'domain':<9} {'x um':>9} {'y um':>9} {'cells':>6} {'um2':>9}  status")
     lines += cluster_lines
     expected_cells = sum(sum(mix.values()) + (sum(extra.values()) if clusters[c][0] == "channel" else 0)
@@ -373,6 +462,9 @@ def check(args, settings, macros, placed, final, failures):
                  f"{float(total_area):.1f} um2 ({100 * float(total_area / cell_area):.2f} % of "
                  f"{float(cell_area):.0f} um2 of other standard cells); mix {total_cells - ties_total} of "
                  f"{expected_cells} cells without ties")
+    if eco:
+        lines.append(f"used     {len(eco.used)} spares by the change table, {total_cells - ties_total - len(eco.used)} "
+                     f"logic spares and flops left: {' '.join(eco.used)}")
     if total_cells - ties_total != expected_cells:
         failures.add(f"level mix: {total_cells - ties_total} spare cells without ties, {expected_cells} expected")
     if worst[1] is None:
@@ -394,8 +486,9 @@ def check(args, settings, macros, placed, final, failures):
     return lines + details
 
 
-def check_ties(cluster, names, netlist, fanout, failures):
-    """Each tie drives one net of at most the fanout, loaded by its own cluster's spares only."""
+def check_ties(cluster, names, netlist, fanout, failures, eco=None):
+    """Each tie drives one net of at most the fanout, loaded by its own cluster's spares only. After
+    an ECO a tie may drive none where the change table took every load of its release net."""
     tie_nets = {"low": set(), "high": set()}
     count = 0
     for name in names:
@@ -408,10 +501,15 @@ def check_ties(cluster, names, netlist, fanout, failures):
             failures.add(f"{name}: tie with {len(outputs)} outputs")
             continue
         net = netlist.net_of.get((name, outputs[0]))
+        emptied = eco is not None and eco.taken(name, outputs[0])
         if net is None:
-            failures.add(f"{name} drives no net")
+            if not emptied:
+                failures.add(f"{name} drives no net")
             continue
         loads = [c for c in netlist.design.nets[net] if c != (name, outputs[0])]
+        if not loads and emptied:
+            tie_nets[TIES[kind]].add(net)
+            continue
         if not loads or len(loads) > fanout:
             failures.add(f"tie net {net} of {name} has {len(loads)} loads, 1 to {fanout} allowed")
         strangers = [f"{i}/{p}" for i, p in loads if i not in names]
@@ -421,7 +519,7 @@ def check_ties(cluster, names, netlist, fanout, failures):
     return tie_nets, count
 
 
-def check_cells(cluster, domain, names, netlist, tie_nets, domain_cache, failures):
+def check_cells(cluster, domain, names, netlist, tie_nets, domain_cache, failures, eco=None):
     """Logic spares with every input on a low tie and no output on a net; spare flops with D low, reset
     high, scan enable from its port and the clock of the cluster's domain. Returns the flops' domains."""
     domains = set()
@@ -433,6 +531,8 @@ def check_cells(cluster, domain, names, netlist, tie_nets, domain_cache, failure
         outputs = netlist.signal_pins(name, "OUTPUT")
         flop = "CLK" in inputs
         for pin in inputs:
+            if eco and (name, pin) in eco.pins:
+                continue
             net = netlist.net_of.get((name, pin))
             role = FLOP_INPUTS.get(pin) if flop else "low"
             if net is None:
@@ -450,6 +550,8 @@ def check_cells(cluster, domain, names, netlist, tie_nets, domain_cache, failure
                     domains.add(port)
         if not flop:
             for pin in outputs:
+                if eco and (name, pin) in eco.pins:
+                    continue
                 net = netlist.net_of.get((name, pin))
                 if net is not None:
                     others = [f"{i}/{p}" for i, p in netlist.design.nets[net] if (i, p) != (name, pin)]
