@@ -17,10 +17,10 @@ CHECK_TIMEOUT ?= timeout 1800
 # with placement estimates for parasitics and no clock tree)
 CHECK_DATA ?= final
 
-# Top level: the release top, the top after ECO 1, or the top of the compact derivative
-# (release 2.0), which differ in the paths of their layout, sign-off run and chain report.
-# The release partition is the same under the first two, and the compact top places the
-# compact partition, with its own layout and sign-off run.
+# Top level: the release top, the top after ECO 1, the top of the compact derivative (release
+# 2.0), or that top after ECO 2 (release 2.2), which differ in the paths of their layout, sign-off
+# run and chain report. The release partition is the same under the first two, and the compact
+# tops place the compact partition, with its own layout and sign-off run.
 CHECK_LEVEL ?= edu_top
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_LEVEL)
 ifeq ($(CHECK_LEVEL),edu_top)
@@ -44,8 +44,18 @@ CHECK_TOP_CHAINS ?= $(BUILD)/top_compact/3_place/scan_chains.rpt
 CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
 CHECK_TOP_LAYOUT := top_compact
 CHECK_PARTITION_LAYOUT := quad_compact
+else ifeq ($(CHECK_LEVEL),edu_top_compact_eco2)
+# ECO 2 keeps every chain as placed in release 2.1
+CHECK_TOP_FINAL ?= $(BUILD)/eco2/final
+CHECK_TOP_CHAINS ?= $(BUILD)/top_compact/3_place/scan_chains.rpt
+CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
+CHECK_TOP_LAYOUT := top_compact
+CHECK_PARTITION_LAYOUT := quad_compact
+ifneq ($(CHECK_DATA),final)
+$(error the ECO is made on the routed top, so $(CHECK_LEVEL) has final data only)
+endif
 else
-$(error CHECK_LEVEL is edu_top, edu_top_eco1 or edu_top_compact, not '$(CHECK_LEVEL)')
+$(error CHECK_LEVEL is edu_top, edu_top_eco1, edu_top_compact or edu_top_compact_eco2, not '$(CHECK_LEVEL)')
 endif
 CHECK_PARTITION_SIGNOFF ?= $(BUILD)/signoff/$(if $(filter quad,$(CHECK_PARTITION_LAYOUT)),edu_quad,edu_$(CHECK_PARTITION_LAYOUT))
 CHECK_PARTITION_DIR := $(BUILD)/$(CHECK_PARTITION_LAYOUT)
@@ -135,6 +145,10 @@ CHECK_TARGETS_edu_top_eco1 := flat-timing view-compare clock-insertion scan-shif
 	ir-sum top-outline
 CHECK_TARGETS_edu_top_compact := flat-timing view-compare clock-insertion partition-leaf-skew scan-shift x-check \
 	ir-sum partition-outline partition-read-flops top-outline $(ECO_READY_TARGETS)
+# The ECO 2 top keeps release 2.1's partitions, so their own checks are not repeated. Its spares
+# are checked against the change table, and its masks against release 2.1's.
+CHECK_TARGETS_edu_top_compact_eco2 := flat-timing view-compare clock-insertion scan-shift-edu_top x-check \
+	bench-four-state ir-sum outline-check-eco2 spares-check-eco2 mask-compare
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_LEVEL))
 CHECK_PASSED := every own sign-off script passed$(if $(filter-out edu_top,$(CHECK_LEVEL)), on $(CHECK_LEVEL))
 
@@ -160,6 +174,7 @@ checks-bad:
 CHECK_BAD_TARGETS_edu_top := $(addsuffix -bad,$(CHECK_TARGETS_edu_top))
 CHECK_BAD_TARGETS_edu_top_eco1 := scan-shift-eco-bad bench-four-state-bad
 CHECK_BAD_TARGETS_edu_top_compact := partition-outline-bad partition-read-flops-bad $(ECO_READY_BAD_TARGETS)
+CHECK_BAD_TARGETS_edu_top_compact_eco2 := bench-four-state-bad spares-check-eco2-bad mask-compare-bad
 CHECK_BAD_TARGETS := $(CHECK_BAD_TARGETS_$(CHECK_LEVEL))
 
 eco-checks:
@@ -173,6 +188,12 @@ compact-checks:
 
 compact-checks-bad:
 	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_compact
+
+eco2-checks:
+	@$(MAKE) --no-print-directory checks CHECK_LEVEL=edu_top_compact_eco2
+
+eco2-checks-bad:
+	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_compact_eco2
 
 # Placed levels as netlists and placement estimates
 checks-placed-data: $(CHECKS_DIR)/placed/edu_$(CHECK_PARTITION_LAYOUT).v $(CHECKS_DIR)/placed/edu_$(CHECK_TOP_LAYOUT).v
@@ -227,9 +248,14 @@ FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(c
 # Print the judge's table, then fail with its status
 judge = $(1) > $(2).new 2>&1; status=$$?; mv $(2).new $(2); cat $(2); exit $$status
 
+# The ECO 2 top is held to the flat setup goal of the compact derivative
+FLAT_SETUP_GOAL_edu_top_compact_eco2 := 0.15
+FLAT_SETUP_GOAL := $(FLAT_SETUP_GOAL_$(CHECK_LEVEL))
+
 flat-timing: $(addsuffix /summary.txt,$(FLAT_RUNS))
 	@echo "flat timing of $(CHECK_DATA) data, clocks $(CHECK_CLOCKS)"
-	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_RUNS),$(CHECK_RUN_DIR)/flat_timing.txt)
+	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_RUNS) \
+		$(if $(FLAT_SETUP_GOAL),--setup-goal $(FLAT_SETUP_GOAL)),$(CHECK_RUN_DIR)/flat_timing.txt)
 
 # The check must fail on a core clock of 2 ns, and on a partition SPEF that is not there
 FLAT_BAD := $(CHECK_RUN_DIR)/bad/flat
@@ -449,18 +475,21 @@ bench-four-state:
 	@echo "testbench of $(CHECK_LEVEL) in four states, $(BENCH_DESIGN)"
 	@$(call bench_four_state,$(BENCH_DIR))
 
-# On the ECO level the patched testbench must fail on the release's RTL, whose STATUS has no
-# error flag
+# On an ECO level the patched testbench must fail on the RTL before the ECO: after ECO 1 on the
+# release's, whose STATUS has no error flag, and after ECO 2 on that of ECO 1, which has no
+# overrun flag
 BENCH_BAD := $(CHECK_LEVEL_DIR)/bad/bench
-BENCH_RELEASE_RTL ?= build/eco1/src/rtl/=rtl/
+BENCH_RELEASE_RTL_edu_top_eco1 := build/eco1/src/rtl/=rtl/
+BENCH_RELEASE_RTL_edu_top_compact_eco2 := build/eco2/src/rtl/=build/eco1/src/rtl/
+BENCH_RELEASE_RTL ?= $(BENCH_RELEASE_RTL_$(CHECK_LEVEL))
 
 bench-four-state-bad:
-	@test "$(CHECK_LEVEL)" = edu_top_eco1 || { echo "bench-four-state-bad needs CHECK_LEVEL=edu_top_eco1"; exit 1; }
+	@test -n "$(BENCH_RELEASE_RTL)" || { echo "bench-four-state-bad needs an ECO level, not $(CHECK_LEVEL)"; exit 1; }
 	@mkdir -p $(dir $(BENCH_BAD))
 	@if ( $(call bench_four_state,$(BENCH_BAD),--rtl-from $(BENCH_RELEASE_RTL)) ) > $(BENCH_BAD).txt 2>&1; then \
 		cat $(BENCH_BAD).txt; echo "the patched testbench passed on the release RTL"; exit 1; fi
 	@grep -E '^FAIL|FOUR-STATE' $(BENCH_BAD).txt
-	@echo "the patched testbench failed on the release RTL"
+	@echo "the patched testbench failed on the RTL before the ECO"
 
 # Static IR drop of both levels, added per rail
 check_comma := ,
@@ -725,14 +754,16 @@ MASK_FILL := $(BUILD)/quad_compact/final/edu_quad.gds
 MASK_MAY_CHANGE := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
 MASK_THREADS ?= 4
 
-# Comparison: reference GDS, changed GDS, output stem
+MASK_DIR := $(CHECKS_DIR)/mask
+
+# Comparison: reference GDS, changed GDS, stem of the list, stem of the differences' GDS
 mask_compare = $(CHECK_TIMEOUT) $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/mask_compare.py --reference $(1) --changed $(2) \
 	--top edu_top --fill $(MASK_FILL) --layer-names $(KIT_KLAYOUT)/sg13g2.lyp --may-change $(MASK_MAY_CHANGE) \
-	--threads $(MASK_THREADS) --list $(3).txt --table $(3).tsv --xor $(3).xor.gds
+	--threads $(MASK_THREADS) --list $(3).txt --table $(3).tsv --xor $(or $(4),$(3)).xor.gds
 
 mask-compare: $(call check_inputs,$(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL))
-	@mkdir -p $(MASK_OUT)
-	@$(call judge,$(call mask_compare,$(MASK_REFERENCE),$(MASK_CHANGED),$(MASK_OUT)/mask_list),$(MASK_OUT)/mask_compare.log)
+	@mkdir -p $(MASK_OUT) $(MASK_DIR)
+	@$(call judge,$(call mask_compare,$(MASK_REFERENCE),$(MASK_CHANGED),$(MASK_OUT)/mask_list,$(MASK_DIR)/mask),$(MASK_DIR)/mask_compare.txt)
 
 # The comparison must fail on the release GDS with one Metal5 wire moved by a track and with one
 # cell's GatPoly shape moved by 0.1 um, and pass it with a Metal3 wire moved, which lands on the list

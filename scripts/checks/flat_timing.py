@@ -50,6 +50,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--runs", nargs="+", required=True, help="session folders, named MODE_CORNER")
     parser.add_argument("--paths", type=int, default=3, help="worst paths listed for each check")
+    parser.add_argument("--setup-goal", type=float, default=0.0,
+                        help="least setup WNS of the functional sessions (func_*), ns")
     args = parser.parse_args()
 
     failures = []
@@ -70,6 +72,9 @@ def main():
             if summary[f"{check}_worst"] < 0:
                 failures.append(f"{folder.name}: {check} WNS {summary[f'{check}_worst']:.3f} ns, "
                                 f"TNS {summary[f'{check}_tns']:.3f} ns")
+        if folder.name.startswith("func_") and 0 <= summary["setup_worst"] < args.setup_goal:
+            failures.append(f"{folder.name}: setup WNS {summary['setup_worst']:.3f} ns, under the goal of "
+                            f"+{args.setup_goal:.3f} ns")
 
     print(f"{'mode_corner':28} {'cells':>7} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}")
     for folder, summary in rows:
