@@ -18,10 +18,10 @@ CHECK_TIMEOUT ?= timeout 1800
 # with placement estimates for parasitics and no clock tree)
 CHECK_DATA ?= final
 
-# Top level: the release top, the top after ECO 1, or the top of the compact derivative
-# (release 2.0), which differ in the paths of their layout, sign-off run and chain report.
-# The release partition is the same under the first two, and the compact top places the
-# compact partition, with its own layout and sign-off run.
+# Top level: the release top, the top after ECO 1, the top of the compact derivative (release
+# 2.0), or that top after ECO 2 (release 2.2), which differ in the paths of their layout, sign-off
+# run and chain report. The release partition is the same under the first two, and the compact
+# tops place the compact partition, with its own layout and sign-off run.
 CHECK_LEVEL ?= edu_top
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_LEVEL)
 ifeq ($(CHECK_LEVEL),edu_top)
@@ -45,8 +45,18 @@ CHECK_TOP_CHAINS ?= $(BUILD)/top_compact/3_place/scan_chains.rpt
 CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
 CHECK_TOP_LAYOUT := top_compact
 CHECK_PARTITION_LAYOUT := quad_compact
+else ifeq ($(CHECK_LEVEL),edu_top_compact_eco2)
+# ECO 2 keeps every chain as placed in release 2.1
+CHECK_TOP_FINAL ?= $(BUILD)/eco2/final
+CHECK_TOP_CHAINS ?= $(BUILD)/top_compact/3_place/scan_chains.rpt
+CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
+CHECK_TOP_LAYOUT := top_compact
+CHECK_PARTITION_LAYOUT := quad_compact
+ifneq ($(CHECK_DATA),final)
+$(error the ECO is made on the routed top, so $(CHECK_LEVEL) has final data only)
+endif
 else
-$(error CHECK_LEVEL is edu_top, edu_top_eco1 or edu_top_compact, not '$(CHECK_LEVEL)')
+$(error CHECK_LEVEL is edu_top, edu_top_eco1, edu_top_compact or edu_top_compact_eco2, not '$(CHECK_LEVEL)')
 endif
 CHECK_PARTITION_SIGNOFF ?= $(BUILD)/signoff/$(if $(filter quad,$(CHECK_PARTITION_LAYOUT)),edu_quad,edu_$(CHECK_PARTITION_LAYOUT))
 CHECK_PARTITION_DIR := $(BUILD)/$(CHECK_PARTITION_LAYOUT)
@@ -136,6 +146,10 @@ CHECK_TARGETS_edu_top_eco1 := flat-timing view-compare clock-insertion scan-shif
 	ir-sum top-outline
 CHECK_TARGETS_edu_top_compact := flat-timing view-compare clock-insertion partition-leaf-skew scan-shift x-check \
 	ir-sum partition-outline partition-read-flops top-outline $(ECO_READY_TARGETS)
+# The ECO 2 top keeps release 2.1's partitions, so their own checks are not repeated. Its spares
+# are checked against the change table, and its masks against release 2.1's.
+CHECK_TARGETS_edu_top_compact_eco2 := flat-timing view-compare clock-insertion scan-shift-edu_top x-check \
+	bench-four-state ir-sum outline-check-eco2 spares-check-eco2 mask-compare
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_LEVEL))
 CHECK_PASSED := every own sign-off script passed$(if $(filter-out edu_top,$(CHECK_LEVEL)), on $(CHECK_LEVEL))
 
@@ -162,6 +176,7 @@ checks-bad:
 CHECK_BAD_TARGETS_edu_top := $(addsuffix -bad,$(CHECK_TARGETS_edu_top))
 CHECK_BAD_TARGETS_edu_top_eco1 := scan-shift-eco-bad bench-four-state-bad
 CHECK_BAD_TARGETS_edu_top_compact := partition-outline-bad partition-read-flops-bad view-compare-bad $(ECO_READY_BAD_TARGETS)
+CHECK_BAD_TARGETS_edu_top_compact_eco2 := bench-four-state-bad spares-check-eco2-bad mask-compare-bad
 CHECK_BAD_TARGETS := $(CHECK_BAD_TARGETS_$(CHECK_LEVEL))
 
 eco-checks:
@@ -175,6 +190,12 @@ compact-checks:
 
 compact-checks-bad:
 	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_compact
+
+eco2-checks:
+	@$(MAKE) --no-print-directory checks CHECK_LEVEL=edu_top_compact_eco2
+
+eco2-checks-bad:
+	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_compact_eco2
 
 # Placed levels as netlists and placement estimates
 checks-placed-data: $(CHECKS_DIR)/placed/edu_$(CHECK_PARTITION_LAYOUT).v $(CHECKS_DIR)/placed/edu_$(CHECK_TOP_LAYOUT).v
@@ -229,9 +250,14 @@ FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(c
 # Print the judge's table, then fail with its status
 judge = $(1) > $(2).new 2>&1; status=$$?; mv $(2).new $(2); cat $(2); exit $$status
 
+# The ECO 2 top is held to the flat setup goal of the compact derivative
+FLAT_SETUP_GOAL_edu_top_compact_eco2 := 0.15
+FLAT_SETUP_GOAL := $(FLAT_SETUP_GOAL_$(CHECK_LEVEL))
+
 flat-timing: $(addsuffix /summary.txt,$(FLAT_RUNS))
 	@echo "flat timing of $(CHECK_DATA) data, clocks $(CHECK_CLOCKS)"
-	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_RUNS),$(CHECK_RUN_DIR)/flat_timing.txt)
+	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_RUNS) \
+		$(if $(FLAT_SETUP_GOAL),--setup-goal $(FLAT_SETUP_GOAL)),$(CHECK_RUN_DIR)/flat_timing.txt)
 
 # The check must fail on a core clock of 2 ns, and on a partition SPEF that is not there
 FLAT_BAD := $(CHECK_RUN_DIR)/bad/flat
@@ -467,18 +493,21 @@ bench-four-state:
 	@echo "testbench of $(CHECK_LEVEL) in four states, $(BENCH_DESIGN)"
 	@$(call bench_four_state,$(BENCH_DIR),$(BENCH_DESIGN))
 
-# On the ECO level the patched testbench must fail on the release's RTL, whose STATUS has no
-# error flag
+# On an ECO level the patched testbench must fail on the RTL before the ECO: after ECO 1 on the
+# release's, whose STATUS has no error flag, and after ECO 2 on that of ECO 1, which has no
+# overrun flag
 BENCH_BAD := $(CHECK_LEVEL_DIR)/bad/bench
-BENCH_RELEASE_RTL ?= build/eco1/src/rtl/=rtl/
+BENCH_RELEASE_RTL_edu_top_eco1 := build/eco1/src/rtl/=rtl/
+BENCH_RELEASE_RTL_edu_top_compact_eco2 := build/eco2/src/rtl/=build/eco1/src/rtl/
+BENCH_RELEASE_RTL ?= $(BENCH_RELEASE_RTL_$(CHECK_LEVEL))
 
 bench-four-state-bad:
-	@test "$(CHECK_LEVEL)" = edu_top_eco1 || { echo "bench-four-state-bad needs CHECK_LEVEL=edu_top_eco1"; exit 1; }
+	@test -n "$(BENCH_RELEASE_RTL)" || { echo "bench-four-state-bad needs an ECO level, not $(CHECK_LEVEL)"; exit 1; }
 	@mkdir -p $(dir $(BENCH_BAD))
 	@if ( $(call bench_four_state,$(BENCH_BAD),$(BENCH_DESIGN),--rtl-from $(BENCH_RELEASE_RTL)) ) > $(BENCH_BAD).txt 2>&1; then \
 		cat $(BENCH_BAD).txt; echo "the patched testbench passed on the release RTL"; exit 1; fi
 	@grep -E '^FAIL|FOUR-STATE' $(BENCH_BAD).txt
-	@echo "the patched testbench failed on the release RTL"
+	@echo "the patched testbench failed on the RTL before the ECO"
 
 # The testbench of the ECO 2 copy, which must fail on the ECO 1 copy's RTL in every run that
 # reads STATUS bit 7 where it is set, and on a STATUS read there
@@ -704,10 +733,176 @@ spares-check-compact:
 spares-check-compact-bad:
 	@$(call run_all,spares-check-quad_compact-bad spares-check-top_compact-bad,the spares check rejected every broken layout)
 
+# ECO 2 top: its outline against release 2.0's tables, and its spares with the change table. The
+# used spares are taken from the table, every other spare pin must be on its net of release 2.1,
+# and a tie may drive no load where the table took every one.
+.PHONY: outline-check-eco2 spares-check-eco2 spares-check-eco2-bad
+ECO2_TOP_DEF ?= $(BUILD)/eco2/final/edu_top.def
+ECO2_CHANGES ?= $(BUILD)/eco2/final/change_table.tsv
+ECO2_CHECK_DIR := $(ECO_READY_DIR)/eco2
+spares_eco2 = $(call spares_compare,top_compact,$(PLACED_DEF_top_compact),$(1),$(2),$(3)) \
+	--changes $(4) --release $(FINAL_DEF_top_compact)
+
+outline-check-eco2:
+	@mkdir -p $(ECO2_CHECK_DIR)
+	@$(call judge,$(call outline_compare,top_compact,$(ECO2_TOP_DEF)),$(ECO2_CHECK_DIR)/outline.txt)
+
+spares-check-eco2:
+	@$(call spare_settings,top_compact,$(ECO2_CHECK_DIR)/settings.txt)
+	@$(call spares_eco2,$(ECO2_TOP_DEF),$(ECO2_CHECK_DIR),spares,$(ECO2_CHANGES))
+
+# The check must reject the change table without the rows of its first spare, and a tie of one
+# cluster given an input of another
+ECO2_SPARES_BAD := $(ECO_READY_DIR)/bad/spares_eco2
+spares-check-eco2-bad:
+	rm -rf $(ECO2_SPARES_BAD)
+	$(call spare_settings,top_compact,$(ECO2_SPARES_BAD)/settings.txt)
+	awk -F '\t' 'NR == 1 { print; next } first == "" { first = $$1 } $$1 != first' $(ECO2_CHANGES) \
+		> $(ECO2_SPARES_BAD)/omitted.tsv
+	test $$(wc -l < $(ECO2_SPARES_BAD)/omitted.tsv) -lt $$(wc -l < $(ECO2_CHANGES))
+	if $(call spares_eco2,$(ECO2_TOP_DEF),$(ECO2_SPARES_BAD),omitted,$(ECO2_SPARES_BAD)/omitted.tsv) \
+		> $(ECO2_SPARES_BAD)/omitted.txt; then \
+		cat $(ECO2_SPARES_BAD)/omitted.txt; echo "spares check passed a change table without a used spare"; exit 1; fi
+	grep -m 2 -E '^FAIL .*the change table does not list it' $(ECO2_SPARES_BAD)/omitted.txt
+	$(PYTHON) $(CHECK_SCRIPTS)/break_spares.py --def $(ECO2_TOP_DEF) --lef-list $(BUILD)/top_compact/3_place/lefs.txt \
+		--break foreign-tie --output $(ECO2_SPARES_BAD)/foreign-tie.def
+	if $(call spares_eco2,$(ECO2_SPARES_BAD)/foreign-tie.def,$(ECO2_SPARES_BAD),foreign-tie,$(ECO2_CHANGES)) \
+		> $(ECO2_SPARES_BAD)/foreign-tie.txt; then \
+		cat $(ECO2_SPARES_BAD)/foreign-tie.txt; echo "spares check passed a tie with a load of another cluster"; exit 1; fi
+	grep -m 2 -E '^FAIL .*also drives' $(ECO2_SPARES_BAD)/foreign-tie.txt
+	@echo "spares check rejected the change table without a used spare and the tie with a foreign load"
+
 # CI: the compact partition's placement against release 2.0's outline and its spares, each also
 # shown failing on a broken copy
 ci-eco-ready:
 	@$(call run_all,outline-check-quad_compact-place outline-check-quad_compact-place-bad spares-check \
 		spares-check-quad_compact-place-bad,the compact partition's placement passed both checks and they rejected the broken copies)
 
+# Metal-only re-spin (release 2.2): masks of the ECO top against release 2.1, and the strict
+# antenna deck
+.PHONY: mask-compare mask-compare-bad antenna-strict antenna-strict-bad
+
+CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+
+# Mask comparison
+# Both GDS files are flattened down to the kit's cells, with the partition's own GDS filling its
+# cell where a top leaves it empty. Every datatype of a layer (drawing, pin, label, fill) counts as
+# that layer's mask, so a moved Metal5 label fails as a moved Metal5 wire would.
+MASK_REFERENCE ?= $(BUILD)/top_compact/final/edu_top.gds
+MASK_CHANGED ?= $(BUILD)/eco2/final/edu_top.gds
+MASK_OUT ?= $(patsubst %/,%,$(dir $(MASK_CHANGED)))
+MASK_FILL := $(BUILD)/quad_compact/final/edu_quad.gds
+MASK_MAY_CHANGE := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+MASK_THREADS ?= 4
+
+MASK_DIR := $(CHECKS_DIR)/mask
+
+# Comparison: reference GDS, changed GDS, stem of the list, stem of the differences' GDS
+mask_compare = $(CHECK_TIMEOUT) $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/mask_compare.py --reference $(1) --changed $(2) \
+	--top edu_top --fill $(MASK_FILL) --layer-names $(KIT_KLAYOUT)/sg13g2.lyp --may-change $(MASK_MAY_CHANGE) \
+	--threads $(MASK_THREADS) --list $(3).txt --table $(3).tsv --xor $(or $(4),$(3)).xor.gds
+
+mask-compare: $(call check_inputs,$(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL))
+	@mkdir -p $(MASK_OUT) $(MASK_DIR)
+	@$(call judge,$(call mask_compare,$(MASK_REFERENCE),$(MASK_CHANGED),$(MASK_OUT)/mask_list,$(MASK_DIR)/mask),$(MASK_DIR)/mask_compare.txt)
+
+# The comparison must fail on the release GDS with one Metal5 wire moved by a track and with one
+# cell's GatPoly shape moved by 0.1 um, and pass it with a Metal3 wire moved, which lands on the list
+MASK_BAD := $(CHECKS_DIR)/bad/mask
+break_gds = $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/break_gds.py --gds $(MASK_REFERENCE) --top edu_top --layer $(1) \
+	--shift $(2) --output $(MASK_BAD)/$(3).gds
+
+mask-compare-bad: $(call check_inputs,$(MASK_REFERENCE) $(MASK_FILL))
+	rm -rf $(MASK_BAD) && mkdir -p $(MASK_BAD)
+	$(call break_gds,67/0,0.48,metal5)
+	$(call break_gds,5/0,0.1,gatpoly)
+	$(call break_gds,30/0,0.48,metal3)
+	for broken in metal5 gatpoly; do \
+		if $(call mask_compare,$(MASK_REFERENCE),$(MASK_BAD)/$$broken.gds,$(MASK_BAD)/$$broken) > $(MASK_BAD)/$$broken.log 2>&1; then \
+			cat $(MASK_BAD)/$$broken.log; echo "mask comparison passed the moved $$broken shape"; exit 1; fi; \
+	done
+	grep -E '^FAIL +Metal5.drawing ' $(MASK_BAD)/metal5.log
+	grep -E '^FAIL +GatPoly.drawing ' $(MASK_BAD)/gatpoly.log
+	$(call mask_compare,$(MASK_REFERENCE),$(MASK_BAD)/metal3.gds,$(MASK_BAD)/metal3) > $(MASK_BAD)/metal3.log 2>&1 \
+		|| { cat $(MASK_BAD)/metal3.log; echo "mask comparison failed a moved Metal3 wire"; exit 1; }
+	grep -E '^Masks to re-make: Metal3$$' $(MASK_BAD)/metal3.log
+	@echo "mask comparison rejected the moved Metal5 and GatPoly shapes and listed the moved Metal3 wire"
+
+# Strict antenna deck
+# The kit's deck treats a net as protected once any diffusion of 0.16 um2 joins it on any layer, so
+# a gate whose driver only a higher metal reaches passes. The copy written here counts a layer's
+# area unless such a diffusion joins the net by that layer, and also writes every net from a floor
+# ratio up as Ratio, so that nets under the limit can be read. It ran for 17 minutes on the top at
+# 2 threads, so it is meant for the background, with its log in the run's folder.
+ANTENNA_LAYOUT ?= eco2
+ANTENNA_GDS ?= $(BUILD)/$(ANTENNA_LAYOUT)/final/edu_top.gds
+ANTENNA_DEF ?= $(BUILD)/$(ANTENNA_LAYOUT)/final/edu_top.def
+ANTENNA_NETS ?= $(if $(filter eco2,$(ANTENNA_LAYOUT)),$(BUILD)/eco2/final/change_table.tsv)
+ANTENNA_TOP := edu_top
+ANTENNA_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
+ANTENNA_LEF_LISTS := $(BUILD)/top_compact/final/lefs.txt $(BUILD)/quad_compact/final/lefs.txt
+ANTENNA_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+ANTENNA_DECK := $(KIT_KLAYOUT)/drc/rule_decks/antenna.drc
+CHECK_KLAYOUT ?= klayout
+ANTENNA_DIR := $(CHECKS_DIR)/antenna/$(ANTENNA_LAYOUT)
+ANTENNA_THREADS ?= 2
+ANTENNA_FLOOR := 20
+ANTENNA_VIA_FLOOR := 5
+
+$(ANTENNA_DIR)/strict.drc: $(call check_inputs,$(ANTENNA_DECK))
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(patsubst %/,%,$(dir $(ANTENNA_DECK)))'|" \
+		-e "/^ar_all_layers\.forget/i ar_all_layers.selected_if(\"value('sum_m1_tm2') >= #{\$$ratio_floor} || value('sum_v1_tv2') >= #{\$$via_floor}\").output('Ratio', 'Nets from the floor ratio up')" \
+		$(ANTENNA_DECK) > $@.new
+	grep -q "put('has_diode', 0)" $@.new && grep -q '{ "d" => diode, var =>' $@.new \
+		&& grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.new && grep -q "^script_dir = '/" $@.new \
+		&& grep -q "output('Ratio'" $@.new || { echo "the kit's antenna deck no longer takes the strict edits"; exit 1; }
+	mv $@.new $@
+
+$(ANTENNA_DIR)/antenna.lyrdb: $(ANTENNA_DIR)/strict.drc $(call check_inputs,$(ANTENNA_GDS))
+	@echo "strict antenna deck on $(ANTENNA_GDS), $(ANTENNA_THREADS) threads, log $(ANTENNA_DIR)/deck.log"
+	@rm -f $@ $@.new.lyrdb
+	@start=$$(date +%s); \
+	$(CHECK_KLAYOUT) -b -r $< -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+		-rd report=$(abspath $@).new.lyrdb -rd threads=$(ANTENNA_THREADS) -rd ratio_floor=$(ANTENNA_FLOOR) \
+		-rd via_floor=$(ANTENNA_VIA_FLOOR) > $(ANTENNA_DIR)/deck.log 2>&1 && test -s $@.new.lyrdb \
+		|| { tail -n 20 $(ANTENNA_DIR)/deck.log; echo "the strict antenna deck did not run to its end"; exit 1; }; \
+	echo "deck time $$(( $$(date +%s) - start )) s" | tee -a $(ANTENNA_DIR)/deck.log
+	@mv $@.new.lyrdb $@
+
+# Ratios: report, further options
+antenna_ratios = $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/antenna_ratios.py --report $(1) --def $(ANTENNA_DEF) \
+	--partition edu_quad=$(ANTENNA_PARTITION_DEF) --lef $$(cat $(ANTENNA_LEF_LISTS)) --cell-gds $(ANTENNA_CELL_GDS) \
+	--floor $(ANTENNA_FLOOR) $(2)
+
+antenna-strict: $(ANTENNA_DIR)/antenna.lyrdb $(call check_inputs,$(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF) $(ANTENNA_NETS))
+	@$(call judge,$(call antenna_ratios,$<,$(if $(ANTENNA_NETS),--nets $(ANTENNA_NETS))),$(ANTENNA_DIR)/ratios.txt)
+
+# The ratios must fail on the die's worst net listed against a limit of 150, on a listed net that the
+# DEF lacks, and on a report of the kit's own deck, which has no Ratio category
+ANTENNA_BAD := $(CHECKS_DIR)/bad/antenna_$(ANTENNA_LAYOUT)
+antenna-strict-bad: $(ANTENNA_DIR)/antenna.lyrdb $(call check_inputs,$(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF))
+	rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
+	$(call antenna_ratios,$<) > $(ANTENNA_BAD)/die.txt
+	awk '/ worst metal ratios/ { getline; found = 1; next } found && NF { print $$NF; exit }' $(ANTENNA_BAD)/die.txt \
+		> $(ANTENNA_BAD)/worst.txt
+	test -s $(ANTENNA_BAD)/worst.txt
+	printf 'no_such_net\n' > $(ANTENNA_BAD)/missing.txt
+	sed 's|<name>Ratio</name>|<name>Other</name>|; s|<category>Ratio</category>|<category>Other</category>|' $< \
+		> $(ANTENNA_BAD)/kit_deck.lyrdb
+	if $(call antenna_ratios,$<,--nets $(ANTENNA_BAD)/worst.txt --limit 150) > $(ANTENNA_BAD)/worst.log; then \
+		cat $(ANTENNA_BAD)/worst.log; echo "antenna ratios passed the die's worst net against 150"; exit 1; fi
+	if $(call antenna_ratios,$<,--nets $(ANTENNA_BAD)/missing.txt) > $(ANTENNA_BAD)/missing.log; then \
+		cat $(ANTENNA_BAD)/missing.log; echo "antenna ratios passed a net that the DEF lacks"; exit 1; fi
+	if $(call antenna_ratios,$(ANTENNA_BAD)/kit_deck.lyrdb) > $(ANTENNA_BAD)/kit_deck.log; then \
+		cat $(ANTENNA_BAD)/kit_deck.log; echo "antenna ratios passed a report without Ratio"; exit 1; fi
+	grep -E '^FAIL  net .*: metal ratio' $(ANTENNA_BAD)/worst.log
+	grep -E '^FAIL  net no_such_net is not in' $(ANTENNA_BAD)/missing.log
+	grep -E '^FAIL  .*no category Ratio' $(ANTENNA_BAD)/kit_deck.log
+	@echo "antenna ratios rejected the worst net over 150, the unknown net and the report without ratios"
+
 $(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))
+$(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL) \
+	$(ANTENNA_DECK) $(ANTENNA_GDS) $(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF) $(ANTENNA_NETS))),$(eval $(call stamp_rule,$(file))))
