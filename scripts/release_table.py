@@ -422,9 +422,18 @@ def spares_check(build, level):
         flops[match.group(1)] = float(match.group(3))
     if not flops:
         raise InputError(f"no flop reach in {path}")
-    return {"clusters": int(total.group(1)), "cells": int(total.group(3)), "ties": int(total.group(4)),
-            "area": float(total.group(5)), "share": float(total.group(6)), "reach": float(reach.group(1)),
-            "flops": flops}
+    figures = {"clusters": int(total.group(1)), "cells": int(total.group(3)), "ties": int(total.group(4)),
+               "area": float(total.group(5)), "share": float(total.group(6)), "reach": float(reach.group(1)),
+               "flops": flops}
+
+    # After an ECO, the spares that its change table used
+    if any(line.startswith("used ") for line in lines):
+        used = find(r"^used\s+(\d+) spares by the change table, (\d+) logic spares and flops left: (.*)$", text, path)
+        figures["used"] = used.group(3).split()
+        figures["left"] = int(used.group(2))
+        if len(figures["used"]) != int(used.group(1)):
+            raise InputError(f"{path}: {used.group(1)} spares used, and {len(figures['used'])} named")
+    return figures
 
 
 def spare_figures(build, level):
@@ -822,7 +831,11 @@ def compare_base(args):
 FROZEN_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
 CHANGE_TABLE = "eco2/final/change_table.tsv"
 CHANGE_HEADER = ["spare", "master", "pin", "old_net", "new_net"]
-MASK_LIST = "eco2/final/mask_list.tsv"
+MASK_TABLE = "eco2/final/mask_list.tsv"
+MASK_LIST = "eco2/final/mask_list.txt"
+MASK_VERDICT = "checks/mask/mask_compare.txt"
+MASK_HEADER = ["layer", "gds", "mask", "may_change", "in_reference", "in_changed", "xor_shapes", "xor_area_um2",
+               "labels_changed"]
 TIE_KINDS = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
@@ -882,28 +895,48 @@ def change_table(build, spares):
 
 
 def mask_list(build):
-    """Masks that differ between the two releases' GDS files, from the mask comparison."""
-    relative = MASK_LIST
-    path = build.path(relative)
-    build.not_older(relative, "eco2/final/edu_top.gds", "top_compact/final/edu_top.gds")
-    changed, compared = [], 0
-    for number, line in enumerate(build.text(relative).splitlines(), 1):
+    """Masks that differ between the two releases' chips, from the mask comparison's table, held
+    to its list and its verdict on these two GDS files."""
+    gds = ("eco2/final/edu_top.gds", "top_compact/final/edu_top.gds")
+    for relative in (MASK_TABLE, MASK_LIST, MASK_VERDICT):
+        build.not_older(relative, *gds)
+    verdict_path = build.path(MASK_VERDICT)
+    verdict = build.text(MASK_VERDICT)
+    files = find(r"^Mask comparison of (\S+) against (\S+), ", verdict, verdict_path)
+    if not (files.group(1).endswith(gds[0]) and files.group(2).endswith(gds[1])):
+        raise InputError(f"{verdict_path} compares {files.group(1)} with {files.group(2)}, not {gds[0]} with {gds[1]}")
+    if not re.search(r"^MASK COMPARE PASS: ", verdict, re.MULTILINE):
+        raise InputError(f"{verdict_path} does not pass")
+
+    path = build.path(MASK_TABLE)
+    lines = build.text(MASK_TABLE).splitlines()
+    if lines[0].split("\t") != MASK_HEADER:
+        raise InputError(f"{path}:1: not the header {' '.join(MASK_HEADER)}")
+    changed, layers = [], 0
+    for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if number == 1:
-            if fields != ["layer", "datatype", "status"]:
-                raise InputError(f"{path}:1: not the header layer datatype status")
-            continue
-        if len(fields) != 3 or fields[2] not in ("same", "changed"):
+        try:
+            shapes, labels = int(fields[6]), int(fields[8])
+        except (IndexError, ValueError):
+            fields = []
+        if len(fields) != len(MASK_HEADER):
             raise InputError(f"{path}:{number}: unreadable line: {line}")
-        compared += 1
-        if fields[2] == "changed":
-            changed.append(fields[0])
-    if not compared:
+        if shapes or labels:
+            layers += 1
+            if fields[2] not in changed:
+                changed.append(fields[2])
+    if len(lines) < 2:
         raise InputError(f"{path} compares no layer")
-    return {"changed": changed, "compared": compared}
+
+    listing = find(r"^Masks to re-make: (.*)$", build.text(MASK_LIST), build.path(MASK_LIST)).group(1)
+    if listing != (", ".join(changed) or "none"):
+        raise InputError(f"{build.path(MASK_LIST)} lists {listing}, and {path} gives {', '.join(changed) or 'none'}")
+    return {"changed": changed, "layers": layers, "compared": len(lines) - 1}
 
 
-def eco_figures(build, library, collect):
+def eco_figures(build, library, collect, used=frozenset()):
+    """One release's figures. Release 2.2 takes its used spares from its change table, and release
+    2.1 is given them, so that both count the power of the same cells."""
     take = collect.take
     figures = {level: {} for level in build.levels}
     figures["kinds"] = take(build.once, "kinds", spare_kinds, build)
@@ -913,7 +946,8 @@ def eco_figures(build, library, collect):
         figures["frozen"] = take(frozen_figures, build)
         figures["masks"] = take(mask_list, build)
         figures["change"] = take(change_table, build, figures["kinds"]) if figures["kinds"] else None
-    used = frozenset(figures["change"]["used"]) if figures.get("change") else frozenset()
+    if figures.get("change"):
+        used = frozenset(figures["change"]["used"])
     for level in build.levels:
         here = figures[level]
         here["verdict"] = take(verdict, build, level)
@@ -944,7 +978,18 @@ def same_partition(old, new, collect):
 
 
 def same_spares(old, new, collect):
-    """The ECO neither adds, removes nor resizes a spare."""
+    """The ECO neither adds, removes nor resizes a spare, and its spares check used those of the
+    change table."""
+    report = new["top"]["spares"]
+    if report and new["change"] and new["kinds"]:
+        source = SPARE_REPORTS[ECO2_LEVELS["top"][0]]
+        if "used" not in report:
+            collect.errors.append(f"{source} was not run with the change table")
+        elif set(report["used"]) != set(new["change"]["used"]):
+            collect.errors.append(f"{source} used {' '.join(sorted(report['used']))}, and {CHANGE_TABLE} "
+                                  f"{' '.join(sorted(new['change']['used']))}")
+        elif report["left"] != left_count(new)[0]:
+            collect.errors.append(f"{source} leaves {report['left']} spares, and the layout {left_count(new)[0]}")
     if old["kinds"] is None or new["kinds"] is None:
         return
     for name in sorted(set(old["kinds"]) ^ set(new["kinds"])):
@@ -952,6 +997,12 @@ def same_spares(old, new, collect):
     for name in sorted(set(old["kinds"]) & set(new["kinds"])):
         if old["kinds"][name] != new["kinds"][name]:
             collect.errors.append(f"spare {name} is {old['kinds'][name]} in 2.1 and {new['kinds'][name]} in 2.2")
+
+
+def signed(value, places):
+    """A difference with its sign, and no sign on a zero."""
+    text = f"{value:+,.{places}f}"
+    return "0" if float(text.replace(",", "")) == 0 else text
 
 
 def eco_rows(old, new):
@@ -981,11 +1032,8 @@ def eco_rows(old, new):
     def ns(value):
         return f"{value:+.3f}"
 
-    def difference(before, after):
-        return f"{after - before:+.3f}"
-
-    def change(before, after):
-        return f"{100.0 * (after - before) / before:+.1f}%"
+    def difference(places):
+        return lambda before, after: signed(after - before, places)
 
     def both(figures):
         pair = (figures["partition"]["verdict"], figures["top"]["verdict"])
@@ -995,30 +1043,32 @@ def eco_rows(old, new):
               pick=both)
     flat_sources = [f"{checks}/final/flat_timing.txt" for checks in (COMPACT_CHECKS, ECO2_CHECKS)]
     for index, kind in enumerate(("setup", "hold")):
-        yield row(f"{kind.capitalize()}, partition (ns)", [partition_run], ns, difference, part("partition", kind))
-        yield row(f"{kind.capitalize()}, top (ns)", top_runs, ns, difference, part("top", kind))
-        yield row(f"{kind.capitalize()}, flat (ns)", flat_sources, ns, difference, part("flat", index))
+        yield row(f"{kind.capitalize()}, partition (ns)", [partition_run], ns, difference(3), part("partition", kind))
+        yield row(f"{kind.capitalize()}, top (ns)", top_runs, ns, difference(3), part("top", kind))
+        yield row(f"{kind.capitalize()}, flat (ns)", flat_sources, ns, difference(3), part("flat", index))
     yield row("Workload power, chip (mW)", [f"signoff/{run}/power/instances.tsv" for run in
                                             (ECO2_LEVELS["partition"][1], COMPACT_LEVELS["top"][1],
                                              ECO2_LEVELS["top"][1])],
-              lambda v: f"{v:.3f}", change, part("chip", "total"))
-    yield row("Wire length, top (um)", top_runs, lambda v: f"{v:,.0f}", change, part("top", "wire"))
+              lambda v: f"{v:.3f}", difference(3), part("chip", "total"))
+    yield row("Wire length, top (um)", top_runs, lambda v: f"{v:,.0f}", difference(0), part("top", "wire"))
     yield row("Cells added, removed, resized, moved", top_runs[1:],
               lambda f: "{}, {}, {}, {}".format(*(f[name] for name in FROZEN_FIGURES[:4])),
               pick=part("frozen"), fixed_old=first_layout)
     yield row("Nets rerouted", top_runs[1:], lambda f: f"{f['nets_rerouted']}", pick=part("frozen"),
               fixed_old=first_layout)
-    yield row("Masks changed", [MASK_LIST], lambda m: f"{len(m['changed'])} of {m['compared']}: "
-              + ", ".join(m["changed"]) if m["changed"] else f"none of {m['compared']}",
+    yield row("Masks changed", [MASK_TABLE, MASK_LIST],
+              lambda m: f"{len(m['changed'])}: {', '.join(m['changed'])}" if m["changed"] else "none",
               pick=part("masks"), fixed_old="every mask (" + first_layout + ")")
+    yield row("GDS layers changed", [MASK_TABLE], lambda m: f"{m['layers']} of {m['compared']}", pick=part("masks"),
+              fixed_old="every layer (" + first_layout + ")")
     yield row("Pins moved, nets changed", [CHANGE_TABLE], lambda c: f"{c['pins']}, {c['nets']}",
               pick=part("change"), fixed_old=first_layout)
     yield row("Spare cells used, top", [CHANGE_TABLE, defs[1]], lambda f: used_text(f), pick=lambda f: f,
               fixed_old="none")
     yield row("Spare cells left, top", defs + [CHANGE_TABLE], lambda f: left_text(f), pick=lambda f: f)
     yield row("Reach, partition (um)", [SPARE_REPORTS[ECO2_LEVELS["partition"][0]]], lambda v: f"{v:.1f}",
-              difference, part("partition", "spares", "reach"))
-    yield row("Reach, top spine (um)", spare_reports, lambda v: f"{v:.1f}", difference,
+              difference(1), part("partition", "spares", "reach"))
+    yield row("Reach, top spine (um)", spare_reports, lambda v: f"{v:.1f}", difference(1),
               part("top", "spares", "reach"))
     yield row("Flop reach, top spine (um)", spare_reports,
               lambda flops: ", ".join(f"{clock} {value:.1f}" for clock, value in sorted(flops.items())),
@@ -1031,13 +1081,17 @@ def used_text(figures):
     return f"{len(used)} ({flops} flop{'s' if flops != 1 else ''}, {len(used) - flops} logic)"
 
 
-def left_text(figures):
+def left_count(figures):
+    """Logic spares and flops left, the flops among them, and the ties."""
     used = figures["change"]["used"] if figures.get("change") else {}
     kinds = figures["kinds"]
     ties = sum(1 for kind in kinds.values() if kind in TIE_KINDS)
     flops = sum(1 for name, kind in kinds.items() if kind in figures["flops"] and name not in used)
-    left = len(kinds) - ties - len(used)
-    return f"{left:,} ({flops} flops) and {ties} ties"
+    return len(kinds) - ties - len(used), flops, ties
+
+
+def left_text(figures):
+    return "{:,} ({} flops) and {} ties".format(*left_count(figures))
 
 
 def kind_rows(old, new):
@@ -1061,13 +1115,10 @@ def eco_power_rows(old, new):
     for group, label in (("clock network", "Clock network"), ("registers", "Registers"),
                          ("combinational", "Combinational"), ("macros", "Macros"), ("leakage", "Leakage"),
                          ("total", "Total"), ("spares", "Of which spare cells"),
-                         ("used", "Of which spares used by ECO 2")):
+                         ("used", "Of which the spares that ECO 2 uses")):
         values = [old["partition"]["power"][0][group], old["top"]["power"][0][group],
                   new["top"]["power"][0][group], old["chip"][group], new["chip"][group]]
-        cells = [label] + [f"{value:.3f}" for value in values]
-        before, after = values[3], values[4]
-        cells.append(f"{100.0 * (after - before) / before:+.1f}%" if before else "")
-        yield tuple(cells)
+        yield tuple([label] + [f"{value:.3f}" for value in values] + [signed(values[4] - values[3], 3)])
 
 
 def eco_document(old, new, run, command):
@@ -1115,8 +1166,8 @@ def eco_document(old, new, run, command):
         "Each instance's internal and switching power goes to one group, and its leakage to the leakage row. "
         "The clock network is every standard cell whose output drives a net that the final DEF marks "
         "``USE CLOCK``, registers are the other cells with a flip-flop or latch in the typical Liberty, macros "
-        "the SRAMs, and combinational every other cell. Spare cells and the spares used are counted with their "
-        "total power, leakage included. "
+        "the SRAMs, and combinational every other cell. Spare cells, and among them those that ECO 2 uses, "
+        "are also counted with their total power, leakage included, in both releases. "
         f"The top's power run counts each of its {counted} partitions with the partition run's total, and the "
         f"chip column adds {counted} times the partition to the top's own cells.",
     ]
@@ -1147,7 +1198,8 @@ def compare_eco(args):
         return 1
     collect = Collect()
     builds = (Build(old_release, old_folder, uses[old_release]), Build(new_release, new_folder, uses[new_release]))
-    old, new = (eco_figures(build, library, collect) for build in builds)
+    new = eco_figures(builds[1], library, collect)
+    old = eco_figures(builds[0], library, collect, frozenset(new["change"]["used"]) if new["change"] else frozenset())
     same_partition(old, new, collect)
     same_spares(old, new, collect)
     for error in collect.errors:
