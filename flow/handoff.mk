@@ -10,7 +10,7 @@
 # the top's layout, its sign-off run and the synthesized netlists of the port table, and share the
 # partition and its views. The default release goes to build/handoff, any other to a folder named
 # after it.
-HANDOFF_DEFAULT := 2.1
+HANDOFF_DEFAULT := 2.2
 HANDOFF_RELEASE ?= $(HANDOFF_DEFAULT)
 ifeq ($(HANDOFF_RELEASE),2.2)
 HANDOFF_PARTITION_LEVEL := quad_compact
@@ -20,7 +20,7 @@ HANDOFF_SYNTH_TARGETS := synth-compact synth-eco2
 HANDOFF_TOP_RUN ?= edu_top_compact_eco2
 HANDOFF_TOP_FINAL ?= $(BUILD)/eco2/final
 HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.def
-HANDOFF_TOP_TARGETS ?= eco2-finish synth-eco2-sky130
+HANDOFF_TOP_TARGETS ?= eco2-finish eco2-gds synth-eco2-sky130 mask-compare
 HANDOFF_SYNTH_TOP ?= $(BUILD)/eco2/synth
 HANDOFF_PORT_RELEASE := 2.2
 HANDOFF_PORT_OTHER := 2.1
@@ -410,7 +410,7 @@ HANDOFF_MADE_GDS := make~eco2-finish
 HANDOFF_MADE_NETLIST := make~eco2-finish
 HANDOFF_MADE_SKY130 := make~synth-eco2-sky130
 HANDOFF_MADE_PORTS := make~port-table-2.2
-HANDOFF_MADE_ECO := eco/mask_list.txt=make~eco2-finish,~masks~against~release~2.1 \
+HANDOFF_MADE_ECO := eco/mask_list.txt=make~mask-compare,~masks~against~release~2.1 \
 	eco/change_table.tsv=make~eco2-finish,~the~change~table~of~the~ECO~script
 else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_MADE_GDS := make~top_compact-gds
