@@ -11,8 +11,10 @@ faults of the layout and its views found while closing both levels. Rows E1
 to E5 come from the review of the ECO 1 request (the ``STATUS`` error flag,
 made on the routed release-1.0 top), rows D1 to D4 from the review of
 the compact derivative (release 2.0, partitions at 65% utilization at the
-start of placement), and rows P1 to P5 from the review of the ECO-ready
-base (release 2.1, spare cells for a later fix in metal alone). A high
+start of placement), rows P1 to P5 from the review of the ECO-ready
+base (release 2.1, spare cells for a later fix in metal alone), and rows M1
+to M6 from the review of metal-only ECO 2 (release 2.2, ``STATUS`` bit 7
+made on the routed 2.1 top with its spares). A high
 fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
@@ -489,3 +491,104 @@ routed runs and the sign-off command's checks of them.
        204.4 um at most over the spine's 23,579 cells (``rebuffer2145`` to
        ``s17``), 250 um allowed, with the channels' 906 cells named in the
        report. The partition reaches 216.2 um over all its 19,955 cells
+   * - M1
+     - The taps (``u_tracker.overrun``, a core reset leaf, the word, state
+       and data registers' nets) are spine nets that can run on Metal5 or
+       TopMetal1. Destroying and rerouting a changed net whole, as ECO 1
+       did, removes its Via4 and Metal5 shapes, so the frozen layer items
+       fail and the mask list grows. Within Metal1 to Metal4 only Metal3
+       runs horizontally.
+     - high
+     - An existing net keeps its 2.1 wiring on every layer and only the
+       new branch is routed, as a temporary net that ends on the net's own
+       Metal2 or Metal3 wiring and is merged at the splice. New nets and
+       the tie nets that lose loads are routed whole, in a scratch session
+       in which every other net is special. The script lists each changed
+       net's held-layer shapes and stops if one would be removed.
+     - [frozen] layer items of ``edu_top_compact_eco2``; own mask
+       comparison (``make mask-compare``) and its cases of a moved Metal5
+       wire and a moved GatPoly shape; ``make eco2-change-bad``, a tap
+       forced through a spare buffer onto a net with TopMetal1 wiring
+     - frozen passes with 0 changes on the base layers and on Via4,
+       Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, 0 cells added,
+       removed, resized or moved and 21 nets rerouted of 21 allowed
+       (*Sign-off of release 2.2, clean run*). The mask comparison lists
+       Metal2, Via1, Via2, Metal3, Via3 and Metal4 and passes; it fails the
+       moved Metal5 wire and the moved GatPoly shape. The forced tap stops
+       the change stage on ``net11133`` (21 held shapes) before any
+       routing
+   * - M2
+     - The ECO 1 rule applied every patch in its folder in name order, so
+       an ECO 2 patch would either stop every build from ``edu_top_eco1``
+       on or put bit 7 into the 2.1 top, which would then no longer rebuild
+       to the ECO's start, final DEF 00d660234101.
+     - medium
+     - ECO 2's patches stand in their own folder and are applied by their
+       own rule to a copy of the patched ECO 1 sources. The ECO 1 rule
+       names its three patches.
+     - rebuild of the compact top with the ECO 2 patches committed; ``make
+       eco-src`` on a built tree; ``make eco2-src-bad``, a patch that does
+       not apply
+     - the compact top rebuilds to 00d660234101 in *Sign-off of release
+       2.2, clean run*, and ``make eco-src`` does nothing on a built tree.
+       The ECO 2 copy stops on the broken patch (1 of 3 hunks failed)
+   * - M3
+     - Release 2.1's two misses, views against flat timing at the drain
+       outputs and the read-back of the top's slow Liberty view, sit on
+       paths that the ECO does not move, so both would return on release
+       2.2 and its hand-off would stop at the same step.
+     - medium
+     - Both are traced and fixed at their cause on the 2.1 layouts, with
+       the tolerances kept (*Views against flat timing on the compact top*;
+       *Hand-off read-back of release 2.1*). Both timing sessions of the view
+       comparison now take the port budgets' reference register that the
+       level's sign-off run resolved, and the top's clock-to-output tables are
+       timed again on their whole grid.
+     - own view comparison on ``edu_top_compact`` and the ECO top, with
+       its case of a view arc made 0.15 ns faster; ``make handoff`` and
+       ``make handoff HANDOFF_RELEASE=2.1``, each writing its manifest
+     - views against flat pass on both tops, 0.054 ns at most on the
+       compact top against 0.1 ns allowed, and the faster arc fails. The
+       slow Liberty view reads +0.4602 against +0.4603 ns. Both hand-offs
+       write their manifests
+   * - M4
+     - The port table's page named three synthesized netlists by sha256,
+       so regenerating it for the ECO 2 sources would stop the 2.1
+       hand-off, and leaving it would stop the 2.2 hand-off.
+     - medium
+     - The port table has a page per release, each naming the patch sets
+       of its sources, and the hand-off takes the page of the release that
+       it builds.
+     - both hand-offs from one checkout; ``make handoff-bad``, the 2.1
+       hand-off given the 2.2 page
+     - both hand-offs write their manifests from one checkout, and the 2.1
+       hand-off refuses the 2.2 page
+   * - M5
+     - Spare inputs are tied eight to a ``tielo`` in mix order, so a fix
+       that takes several gates of one cluster can empty a tie net, which
+       the spares check failed for 0 loads.
+     - low
+     - On the ECO top a tie whose loads the change table takes may drive
+       none. More than 8 loads, or a load outside its cluster, still fails.
+     - own spares check on the ECO top (``make spares-check-eco2``), and
+       its cases of a change table without a used spare and of a tie
+       driving a load of another cluster
+     - the spares check passes with 7 spares used and 613 logic spares and
+       flops left. ECO 2 empties no tie net (the seven that lose loads keep
+       1 to 7). Both bad cases fail
+   * - M6
+     - The plan called an overrun a line period too short for the drain,
+       yet no legal configuration overruns by itself with ``m_pix_tready``
+       high, so software following that text would reconfigure for a stall
+       downstream.
+     - low
+     - Bit 7 means that a drain had not finished when its half reopened,
+       with its three causes (a downstream stall, ``sync_line`` faster than
+       the line length, lines started during the sweep after a core
+       reset), in *Twinberry-EDU interface*.
+     - ``drain``: bit 7 stays 0 over back-to-back lines at DWELL_SHIFT 5,
+       and is set at the legal line period with ``m_pix_tready`` throttled
+       to one beat in four
+     - passes in the ECO 2 copy's bench, in plain Verilator, in the
+       four-state simulator and under the sign-off command's bench check;
+       the ECO 2 bench fails ``drain`` on the ECO 1 copy's RTL
