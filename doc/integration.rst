@@ -16,7 +16,9 @@ spine between them. The detector events come in on the west
 edge, the finished lines leave on the east edge, and the register port,
 sync pulses, clocks and resets are on the north edge, with the test pins on
 the south edge. The block has one supply pair, ``VDD`` and ``VSS``, on
-TopMetal2 straps that run across its whole width.
+TopMetal2 straps that run across its whole width. Release 2.2 adds one
+register bit to release 2.1 in metal and vias alone, on spare cells of the
+top, as section ECO 2 (release 2.2) describes.
 
 These notes say what the die must give the block and what it can expect
 from it.
@@ -41,7 +43,9 @@ of release 1.1 are kept in the section Release 1.1, and its pins in
 *Twinberry-EDU top pins, release 1.1* (``make integration-tables
 INTEGRATION_LEVEL=edu_top_eco1``). The spare cells have tables of their own,
 written by ``scripts/spare_tables.py`` (``make spare-tables``) from the same
-final DEFs.
+final DEFs. Those of section ECO 2 (release 2.2) come from the same
+script (``make spare-tables-2.2``), from the top's final DEFs before and
+after the ECO and from its change table.
 
 Outline and pins
 ================
@@ -472,6 +476,112 @@ the touched nets again. It must keep:
 A fix in the partition changes all four copies, because the top merges one
 partition layout four times. Every fix is signed off again on both levels
 before its layout is handed off.
+
+ECO 2 (release 2.2)
+===================
+
+Release 2.2 is release 2.1 with one register bit more, ``STATUS.overrun``
+(bit 7), which tells software that a whole line was lost (*Twinberry-EDU
+interface*, section Register map). The bit was added to the routed top of
+release 2.1 in metal and vias alone, on seven of the top's spare cells, and
+the partitions are those of release 2.1. No cell was added, removed, moved
+or resized. The outline, every pin, the supply straps, clocks, resets,
+chains and constraints are those of release 2.1, and so are both LEF files.
+The sign-off run of the changed top finds its pins, their order and its
+outline as in release 2.1, and the project's outline check finds every
+one of the 570 signal and supply pin shapes, and the order of the 337
+signal pins along the edges, as in release 2.0. A die that takes
+release 2.1 therefore takes release 2.2 with the same abstracts,
+floorplan and budgets. How the change was designed, routed and checked is
+in *ECO 2 on the routed compact top*.
+
+Masks to re-make
+----------------
+
+Release 2.2 can be made as a metal re-spin of release 2.1. The project's
+mask comparison (``make mask-compare``) flattens the top GDS of both
+releases with the partitions merged and compares every layer that either
+holds, 40 in all. Six masks differ: Via1, Metal2, Via2, Metal3, Via3 and
+Metal4 (GDS layers 19, 10, 29, 30, 49 and 50, datatype 0). Every base
+layer, Metal1 and every mask from Via4 up (Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2) is that of release 2.1. Metal1 was free
+to change, but every new wire reaches its cell pin from Metal2 through
+Via1. All differences lie in the spine below the north edge, within x 1355
+to 1506 um and y 2006 to 2217 um. The hand-off of release 2.2 carries the
+list as ``eco/mask_list.txt``, beside the change table
+``eco/change_table.tsv``.
+
+Spares used
+-----------
+
+The change takes its spares near the register file's ``STATUS``
+registers. The flag is a spare flop of the ``sync`` cluster on
+``core_clk``, and five gates of the same cluster make its next state and
+its read term. The OR that joins the read term into bit 7 of the read data
+is in cluster ``s25``, beside that bit's read-data register. The change
+table lists every pin that the change moved, with its old and new net, and
+the table below gives each used spare with the nets that its pins now
+carry.
+
+.. include:: spare_tables_2.2.rst
+   :start-after: .. begin eco2 used
+   :end-before: .. end eco2 used
+
+The flop keeps its clock pin, its scan pins and its place in its
+``core_clk`` chain, so the chains keep their lengths and the clock tree its
+sinks. Its reset moved from the cluster's ``tiehi`` to ``net4295``, a copy
+of the core reset tree that also resets the ``STATUS`` registers. Six
+existing nets were tapped, each where it drove fewer than 8 loads, so no
+spare buffer was needed. Two of them are now close to the limit:
+``net4295`` drives 7 loads and the ``STATUS`` word decode
+``u_registers._0217_`` drives 6.
+
+Spares left
+-----------
+
+Of the top's 620 logic spares and flops 613 are left, and every spare of
+the partitions is left in all four copies. Every cluster but ``sync`` and
+``s25`` keeps its whole mix.
+
+.. include:: spare_tables_2.2.rst
+   :start-after: .. begin eco2 left
+   :end-before: .. end eco2 left
+
+A next fix in the register file has these clusters at hand. The distance is
+taken from the mean place of the ``STATUS`` registers to the nearest edge
+of the cluster (Manhattan).
+
+.. include:: spare_tables_2.2.rst
+   :start-after: .. begin eco2 near
+   :end-before: .. end eco2 near
+
+The ``sync`` cluster has no ``and2`` and no ``o21ai`` left, and one
+``inv`` and one spare flop. It still holds its ``mux2``, ``a21oi``,
+``a22oi``, ``or2``, ``xor2``, ``xnor2``, ``buf_4``, delay cell and two
+each of ``nand2`` and ``nor2``, so a register bit with its load enable
+still fits there. ``s25`` lacks only its ``or2``. ``s21``, ``s22`` and
+``s24`` are untouched. The ``axil`` cluster is untouched as well, and its
+two flops are the only spare flops on ``axil_clk`` (chain 8), so a fix in
+the register port's own clock domain takes them there.
+
+Every cluster still holds its delay cell, 31 in the top, and every
+bank-channel cluster of the partition its two, so a hold miss that a later
+fix makes can be mended as section What they are for describes.
+
+The spares that the change took left their tie nets, so the ties of
+``sync`` and ``s25`` drive fewer loads than before. A used gate that needs
+a constant on an input that it does not use can take it from one of these
+nets, up to the limit of 8 loads. The ``tiehi`` of ``sync`` now holds only
+the second spare flop's reset, so it has room for 7 high inputs.
+
+.. include:: spare_tables_2.2.rst
+   :start-after: .. begin eco2 ties
+   :end-before: .. end eco2 ties
+
+A further metal-only fix of the top starts from the final layout of
+release 2.2, not from release 2.1's. Its mask comparison is then made
+against the GDS of release 2.2, and the spares used by both changes count
+as used.
 
 What is signed off
 ==================
