@@ -326,8 +326,195 @@ From ``signoff run signoff/edu_top_compact_eco2.toml --only frozen,equiv,goals``
 outputs, 5,970 registers' next states, clocks and resets, and 716 macro
 inputs.
 
-Sign-off of ``edu_top_compact_eco2``
-====================================
+Masks
+=====
+
+``make mask-compare`` flattens the ECO top's GDS and release 2.1's, with
+the partitions merged, and compares the 40 layers that they hold, one by
+one. It took 278 s on 4 threads::
+
+   Masks to re-make: Metal2, Via1, Via2, Metal3, Via3, Metal4
+   MASK COMPARE PASS: 6 of 40 layers differ, none outside Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Shapes that differ
+     - Area that differs (um2)
+   * - Via1
+     - 19/0
+     - 22
+     - 0.848
+   * - Metal2
+     - 10/0
+     - 81
+     - 24.293
+   * - Via2
+     - 29/0
+     - 81
+     - 2.841
+   * - Metal3
+     - 30/0
+     - 38
+     - 134.050
+   * - Via3
+     - 49/0
+     - 12
+     - 0.433
+   * - Metal4
+     - 50/0
+     - 6
+     - 100.824
+
+Metal1 is unchanged, since every new wire reaches its pin from Metal2
+through Via1. Every difference lies within x 1355 to 1506 um and y 2006 to
+2217 um, which holds the two clusters and the branches down to the register
+file's decode.
+
+Own checks
+==========
+
+``make eco2-checks`` runs the project's own scripts on the ECO top, with
+release 2.1's partition and the netlists and parasitics of both levels'
+sign-off runs. Every script passed::
+
+   FLAT TIMING PASS
+   VIEW COMPARE PASS (tolerance 0.1 ns)
+   ...
+   SPARES CHECK PASS
+   MASK COMPARE PASS: 6 of 40 layers differ, none outside Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+   every own sign-off script passed on edu_top_compact_eco2
+
+Release 2.1's figures are those of *Sign-off of release 2.1, clean run*
+and, for the view comparison, of *Views against flat timing on the compact
+top*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.1
+     - ECO 2
+     - Allowed
+   * - flat timing, setup (slow, functional)
+     - +0.250 ns at ``m_pix_tdata[40]``
+     - +0.250 ns at ``m_pix_tdata[40]``
+     - +0.15 ns or more
+   * - flat timing, hold (fast)
+     - +0.095 ns
+     - +0.095 ns
+     - 0 or more
+   * - views against flat, largest gap better / worse
+     - +0.054 / 0.056 ns
+     - +0.054 / 0.056 ns
+     - 0.1 ns
+   * - clock insertion (slow) / skew
+     - 3.717 to 4.416 / 0.308 ns
+     - 3.717 to 4.416 / 0.308 ns
+     - 5.1 / 0.7 ns
+   * - scan shift, 128 bits through each chain
+     - 9 chains, 0 wrong
+     - 9 chains (2,262 or 2,263 flops on ``core_clk``, 95 on
+       ``axil_clk``), 0 wrong
+     - 0 wrong
+   * - control outputs unknown after reset, four-state netlist run
+     - none
+     - none of 1,055 samples
+     - none
+   * - testbench in four states, on the level's sources
+     - 12 of 12 runs
+     - 12 of 12 runs, with the ECO 2 cases
+     - every run
+   * - static drop summed over both levels, VDD / VSS
+     - 0.201% / 0.149%
+     - 0.201% / 0.149%
+     - 3% each
+   * - outline against release 2.0
+     - as in release 2.0
+     - outline, 570 pin shapes, order of 337 pins and 4 partition places
+       as in release 2.0
+     - no change
+   * - spares
+     - 620 logic spares and flops, reach 204.4 um
+     - 7 used as the change table lists, 613 left, reach 204.4 um, flop
+       reach 201.8 um (``core_clk``) and 212.5 um (``axil_clk``)
+     - 250 um
+   * - mask comparison against release 2.1
+     - not applicable
+     - 6 of 40 layers differ, all within Metal1 to Metal4 and Via1 to Via3
+     - none outside them
+
+Strict antenna deck
+===================
+
+``make antenna-strict`` runs a copy of the kit's antenna deck that counts a
+layer's area unless a diffusion joins the net by that layer, on the ECO
+top's GDS of the working build (final DEF 2f76ebc72878, as above). It took
+832 s on 2 threads, against 993 s on release 2.1's top. Every rule of the
+deck finds 0, and no net reaches a limit (200 for metal, 20 for vias). The
+ten worst metal ratios on the die are those of release 2.1's top, net for
+net and figure for figure:
+
+.. code-block:: text
+
+   The 10 worst metal ratios on the die:
+        metal     via  gates  where (um)           net
+        199.7    0.69     15  1388.42 709.34       scan_enable_net_3_0
+        199.4    0.83      4  1493.88 1756.66      net2690
+        199.3    0.30      4  1515.07 1025.34      net3778
+        199.1    0.60      4  1511.76 1221.90      net2100
+        199.1    0.60      4  1608.72 985.62       net2173
+        197.5    0.80      2  1267.12 314.70       _0399_
+        197.5    0.80      2  819.97 1163.22       port_net_207927
+        196.8    0.46      3  1670.69 1259.70      net2037
+        195.4    1.32      2  99.00 1152.10        s_evt_tdata[43]
+        195.0    1.32      2  2959.32 1167.22      net11343
+
+   Nets at or over a limit (200 metal, 20 via): 0
+
+The ECO's nets pass by layer choice alone. The report holds every net from
+a metal ratio of 20 up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Release 2.1
+     - ECO 2
+   * - ``eco2_read`` (the read term, 157.5 um to the OR, mostly Metal3 and
+       Metal4)
+     - new
+     - 125.6 (via 0.60)
+   * - ``_0760_`` (overrun, with its new branch)
+     - 22.7
+     - 40.1 (via 0.49)
+   * - ``eco2_result`` (the OR to ``read_hold[7]``, in place of
+       ``u_registers._0630_``)
+     - below 20
+     - 21.4 (via 0.32)
+   * - the other 11 nets of the change table and the 7 tie nets
+     - below 20
+     - below 20
+
+These are the working build's figures. The deck is run again in the clean
+run's build, and its figures go beside the verdict lines under Sign-off,
+clean run.
+
+Spares used and left
+====================
+
+The change takes 7 of the top's 620 logic spares and flops: the flop,
+``and2``, ``o21ai``, ``inv``, ``nand2`` and ``nor2`` of the sync cluster
+and the ``or2`` of s25. The sync cluster keeps 14 of its 20, s25 19, and
+every other cluster all 20, so 613 are left. Seven tie nets lost loads and
+none was emptied. The tables by cluster and kind, with the clusters
+nearest the register file, are in *Twinberry-EDU integration notes*,
+section ECO 2 (release 2.2).
+
+Sign-off in the working build
+=============================
 
 The whole run, ``signoff run signoff/edu_top_compact_eco2.toml -j 8
 --record`` on the layout above in the working build, took 37 minutes::
@@ -370,13 +557,25 @@ locked copy beside it. Against the last whole run of ``edu_top_compact``:
      - 583,134 um2
      - 583,134 um2
 
+Sign-off, clean run
+===================
+
+The figures of record for release 2.2 come from a clean ``make signoff``
+of all nine levels from a fresh clone of e6a7447, recorded in *Sign-off of
+release 2.2, clean run*. Its verdict lines for the ECO levels follow.
+
+.. Clean run: the verdict lines of edu_top_compact_eco2 and
+   edu_top_sky130_eco2, and the strict antenna figures of its build, go here.
+
 Not run or not judged
 =====================
 
-- The project's own checks on the ECO top (flat timing, views against
-  flat, insertion and skew, scan shift, four-state run, IR sum, outline,
-  spares check, mask comparison) are not part of these stages.
-- The stricter antenna deck was not run on the 2.2 GDS.
+- The own checks, the mask comparison and the strict antenna deck above
+  ran on the working build, not on the clean run's.
+- The strict deck's figures for the seven tie nets, and release 2.1's
+  figures for the tapped nets, were read from the two reports with
+  ``scripts/checks/antenna_ratios.py --nets`` by hand, since ``make
+  antenna-strict`` lists the change table's new nets only.
 - The timing of the changed paths above is the flow's extraction, not
   sign-off's.
 - The GDS writer stamps each run's date, so two runs give GDS files of the
