@@ -729,14 +729,18 @@ the order of the sections above, from *Sign-off of release 1.1, clean run*.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 2.1 into ``build/handoff/``
-and reads each one back before it ends. Every view reads back within its
-tolerance, the top's slow functional view at +0.4602 ns of output setup
-against +0.4603 ns at sign-off (*Hand-off read-back of release 2.1*), and
-both LEF files equal release 2.0's. They come from the compact top and
-the compact partition with their spare cells, each with its own sign-off
-run, and from the synthesized netlists of the sources of release 1.1, which
-the compact levels are placed and routed from.
+``make handoff`` builds the views of release 2.2 into ``build/handoff/``,
+and ``make handoff HANDOFF_RELEASE=2.1`` those of release 2.1 into
+``build/handoff-2.1/``. Each reads every view back before it ends. The
+views of release 2.2 come from the top after ECO 2 in ``build/eco2/final/``
+with its own sign-off run, the netlists of the ECO 2 sources and the
+partition of release 2.1. Those of release 2.1 come from the compact top
+and the compact partition with their spare cells, each with its own
+sign-off run, and from the synthesized netlists of the sources of release
+1.1, which the compact levels are placed and routed from. In release 2.1
+every view reads back within its tolerance, the top's slow functional view
+at +0.4602 ns of output setup against +0.4603 ns at sign-off (*Hand-off
+read-back of release 2.1*), and both LEF files equal release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -792,34 +796,46 @@ The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
 manifest's first line names the release and the commit it was built from,
 with ``+changes`` after the commit when the checkout held uncommitted
-changes. ``make handoff HANDOFF_RELEASE=2.2`` builds the views of release
-2.2 into ``build/handoff-2.2/``, from the top after ECO 2 in
-``build/eco2/final/``, its sign-off run and the netlists of the ECO 2
-sources, on the partition of release 2.1. ``make handoff
-HANDOFF_RELEASE=1.1`` still builds the views of release 1.1, into
-``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those of release 1.0,
-into ``build/handoff-1.0/``. A folder that holds the views of another
-release is emptied before a hand-off writes into it. Release 2.0 is built with the
-same levels and names, so its views come from a checkout of its own commit,
-60b538136b13, where ``make handoff`` writes them into that checkout's
-``build/handoff/``. Here ``HANDOFF_RELEASE=2.0`` stops with a message that
+changes. ``make handoff HANDOFF_RELEASE=1.1`` still builds the views of
+release 1.1, into ``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those
+of release 1.0, into ``build/handoff-1.0/``. A folder that holds the views
+of another release is emptied before a hand-off writes into it. Release 2.0
+is built with the same levels and names, so its views come from a checkout
+of its own commit, 60b538136b13, where ``make handoff`` writes them into
+that checkout's ``build/handoff/``. Here ``HANDOFF_RELEASE=2.0`` stops with a message that
 names that commit.
 
-Against release 2.0
--------------------
+The folders of every release hold the same files under the same names, and
+the cells keep their names in every release: the partition is ``edu_quad``
+and the top ``edu_top``. Note that the GDS, LEF and Liberty of two releases
+therefore define cells of the same name with other contents, so a die must
+take every file of one release and none of another.
 
-The folders hold the same files under the same names, and the cells keep
-their names in every release: the partition is ``edu_quad`` and the top
-``edu_top``. Note that the GDS, LEF and Liberty of two releases therefore
-define cells of the same name with other contents, so a die must take every
-file of one release and none of another.
+Release 2.2 against release 2.1
+-------------------------------
 
-Release 2.1 keeps release 2.0's abstracts. ``make handoff-lef-compare``
-holds both LEF files of release 2.1 to those of release 2.0: the macro's
-size, and every pin with its direction, layers and shapes. The LEF files of
-release 2.0 are rebuilt from its committed outline tables, which hold the
-partition's LEF view and every pin shape of the top's final DEF, into
-``build/release-2.0/lef/``. ``RELEASE_2_0_HANDOFF=DIR`` takes them from
+Release 2.2 adds the folder ``eco/``. Both LEF files, every partition
+view (``edu_quad.gds``, ``edu_quad.lef``, ``edu_quad_CORNER.lib``,
+``edu_quad.v`` and the partition's SPEF) and the committed constraints are
+those of release 2.1. These differ:
+
+- ``edu_top.gds`` in the six masks of section ECO 2 (release 2.2).
+- ``edu_top.v`` connects the seven used spares in place of their ties.
+- The top's SPEF files and Liberty views carry the parasitics and timing
+  of the changed layout, with the same pins and arcs.
+- ``edu_top_sky130.v`` and ``port_table.rst`` come from the ECO 2 sources
+  (*Twinberry-EDU port table, release 2.2*).
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Releases 2.1 and 2.2 keep release 2.0's abstracts. ``make
+handoff-lef-compare`` holds both LEF files of the release that the hand-off
+built (``HANDOFF_RELEASE``, 2.2 by default) to those of release 2.0: the
+macro's size, and every pin with its direction, layers and shapes. The LEF
+files of release 2.0 are rebuilt from its committed outline tables, which
+hold the partition's LEF view and every pin shape of the top's final DEF,
+into ``build/release-2.0/lef/``. ``RELEASE_2_0_HANDOFF=DIR`` takes them from
 the hand-off folder of release 2.0 instead, built at its own commit.
 ``make handoff-lef-compare-bad`` shows the comparison failing on a top pin
 moved by one track. The other files differ:
@@ -834,8 +850,8 @@ moved by one track. The other files differ:
   ``port_table.rst`` has the same tables, because all three releases have
   the same sources.
 
-Against release 1.1
--------------------
+Release 2.x against release 1.1
+-------------------------------
 
 Release 2.x differs from release 1.1 in these ways:
 
@@ -945,9 +961,19 @@ Everything rebuilds from a checkout with the installed tools and kits.
        ``signoff run signoff/edu_top_compact.toml``
      - the whole sign-off of each compact level, with its parasitics and
        timing, in ``build/signoff/``
+   * - ``make synth-eco2``, then ``make eco2-finish eco2-gds``
+     - the netlist of the ECO 2 sources, and the top after ECO 2 with its
+       final DEF, netlist, change table and GDS in ``build/eco2/final/``
+   * - ``signoff run signoff/edu_top_compact_eco2.toml``
+     - the whole sign-off of the top after ECO 2
+   * - ``make mask-compare``
+     - the mask list of release 2.2 against release 2.1
    * - ``make handoff``
-     - the hand-off views of release 2.1 in ``build/handoff/``: GDS, LEF,
-       Liberty in both modes, netlist, SPEF and SDC
+     - the hand-off views of release 2.2 in ``build/handoff/``: GDS, LEF,
+       Liberty in both modes, netlist, SPEF, SDC, the mask list and the
+       change table
+   * - ``make handoff HANDOFF_RELEASE=2.1``
+     - the hand-off views of release 2.1 in ``build/handoff-2.1/``
    * - ``make handoff-lef-compare RELEASE_2_0_HANDOFF=DIR``
      - both hand-off LEF files held to those of release 2.0
    * - ``make integration-tables``
@@ -956,6 +982,9 @@ Everything rebuilds from a checkout with the installed tools and kits.
    * - ``make spare-tables``
      - the spare cluster tables of section Spare cells for a later ECO, from
        both compact levels' final DEFs
+   * - ``make spare-tables-2.2``
+     - the spare tables of section ECO 2 (release 2.2), from the top's final
+       DEFs before and after the ECO and its change table
    * - ``make quad-finish quad-views``, ``make top-finish top-gds`` and
        ``make eco-finish``
      - the layouts of release 1.x: the partition, the release top and the
@@ -965,7 +994,7 @@ Everything rebuilds from a checkout with the installed tools and kits.
      - the layouts, sign-off runs and hand-off views of release 2.0
    * - ``make signoff``
      - every level from a clean checkout to GDS, the sign-off command on
-       each and then the own scripts on all three tops
+       each and then the own scripts on all four IHP tops
 
 After a change to the layout the order matters. The sign-off runs and the
 own scripts come before ``make integration-tables`` and ``make handoff``,
