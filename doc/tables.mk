@@ -6,18 +6,28 @@ INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # The top that the tables describe, with its partition, sign-off runs and the own scripts' results
-# on it. Release 2.1 is the compact top with its spare cells, written to the notes' own tables and
-# pin page. Release 1.1 is the top after ECO 1, whose tables the notes keep beside them, and
-# release 1.0 the release top. The ECO kept the top's ports, and the compact top has the same ones.
+# on it. Release 2.2 is the top after ECO 2 on the compact partition, written to the notes' own
+# tables and pin page. Release 2.1 is the compact top with its spare cells, release 1.1 the top
+# after ECO 1, and release 1.0 the release top, each written to files that carry its number. Every
+# release has the same ports, so the tables of each take them from the same RTL.
 # Release 2.0 is the compact top without spares. Its tables and pin page were written at its own
 # commit, 60b538136b13, and are kept as doc/integration_tables_2.0.rst and doc/pin_list_2.0.rst,
-# since this commit builds release 2.1 from the same levels.
-INTEGRATION_LEVEL ?= edu_top_compact
-ifeq ($(INTEGRATION_LEVEL),edu_top_compact)
+# since the same levels now build release 2.1.
+INTEGRATION_LEVEL ?= edu_top_compact_eco2
+ifeq ($(INTEGRATION_LEVEL),edu_top_compact_eco2)
+INTEGRATION_TOP_DEF := $(BUILD)/eco2/final/edu_top.def
+INTEGRATION_PARTITION_LEVEL := edu_quad_compact
+INTEGRATION_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
+INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_compact_eco2/final
+INTEGRATION_RUN ?= Sign-off of release 2.2, clean run
+INTEGRATION_RELEASE := 2.2
+INTEGRATION_NAMED := --top-level edu_top_compact_eco2 --partition-level edu_quad_compact
+else ifeq ($(INTEGRATION_LEVEL),edu_top_compact)
 INTEGRATION_TOP_DEF := $(BUILD)/top_compact/final/edu_top.def
 INTEGRATION_PARTITION_LEVEL := edu_quad_compact
 INTEGRATION_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
 INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_compact/final
+INTEGRATION_RUN ?= Sign-off of release 2.1, clean run
 INTEGRATION_RELEASE := 2.1
 INTEGRATION_NAMED := --top-level edu_top_compact --partition-level edu_quad_compact
 else ifeq ($(INTEGRATION_LEVEL),edu_top_eco1)
@@ -31,10 +41,10 @@ INTEGRATION_CHECKS := $(BUILD)/checks/final
 INTEGRATION_RUN ?= Sign-off from a clean checkout
 INTEGRATION_RELEASE := 1.0
 else
-$(error INTEGRATION_LEVEL is edu_top_compact, edu_top_eco1 or edu_top, not '$(INTEGRATION_LEVEL)')
+$(error INTEGRATION_LEVEL is edu_top_compact_eco2, edu_top_compact, edu_top_eco1 or edu_top, not '$(INTEGRATION_LEVEL)')
 endif
 ifeq ($(INTEGRATION_RELEASE),2.0)
-$(error release 2.0's tables were written at its own commit, 60b538136b13; this one writes 2.1, 1.1 or 1.0)
+$(error release 2.0's tables were written at its own commit, 60b538136b13; this one writes 2.2, 2.1, 1.1 or 1.0)
 endif
 INTEGRATION_PARTITION_LEVEL ?= edu_quad
 INTEGRATION_PARTITION_DEF ?= $(BUILD)/quad/final/edu_quad.def
@@ -43,7 +53,7 @@ INTEGRATION_PARTITION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_PARTITION_LEVEL)
 
 # Files: the current release's are the notes' own, an earlier release's carry its number
 comma := ,
-INTEGRATION_SUFFIX := $(if $(filter 2.1,$(INTEGRATION_RELEASE)),,_$(INTEGRATION_RELEASE))
+INTEGRATION_SUFFIX := $(if $(filter 2.2,$(INTEGRATION_RELEASE)),,_$(INTEGRATION_RELEASE))
 INTEGRATION_TABLES := doc/integration_tables$(INTEGRATION_SUFFIX).rst
 INTEGRATION_PINS := doc/pin_list$(INTEGRATION_SUFFIX).rst
 INTEGRATION_TITLE := Twinberry-EDU top pins$(if $(INTEGRATION_SUFFIX),$(comma) release $(INTEGRATION_RELEASE))
@@ -64,7 +74,7 @@ integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
 	--flat $(INTEGRATION_CHECKS)/flat_timing.txt --tech-lef $(INTEGRATION_TECH_LEF) \
 	--neighbour-insertion 5.1 --shift-period 40 --run "$(INTEGRATION_RUN)"
 
-# The run record's title is given on the command line until the release has its sign-off record
+# Every level names its run record by default, and an empty INTEGRATION_RUN is refused
 integration-tables: scripts/integration_tables.py
 	@test -n "$(INTEGRATION_RUN)" || { echo "name the run record that the figures come from: INTEGRATION_RUN='TITLE'"; exit 1; }
 	@for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
