@@ -2,23 +2,24 @@
 Twinberry-EDU integration notes
 ==================================
 
-``edu_top`` is a hard block for the readout die, built on IHP SG13G2.
-Release 2.1 is release 2.0, the compact derivative of release 1.1, with
-spare cells in both levels, so that a later functional fix can be made on
-the routed layout in metal and vias alone. Its outline, pins, SRAM places
-and partition places are exactly those of release 2.0, so a die that takes
-release 2.0 takes release 2.1 with the same abstracts and floorplan. Against
-release 1.1 it has the same function, ports, registers, clocks, modes and
-budgets on a smaller outline, so a die that takes release 1.1 can take it
+``edu_top`` is a hard block for the readout die, built on IHP SG13G2. The
+current release is 2.2. It is release 2.1 with one register bit more, added
+on spare cells of the top in metal and vias alone (section ECO 2 (release
+2.2)), so a die that takes release 2.1 takes release 2.2 with the same
+abstracts, floorplan and budgets. Release 2.1 is release 2.0, the compact
+derivative of release 1.1, with spare cells in both levels, so that a small
+functional fix can be made on the routed layout. Its outline, pins, SRAM
+places and partition places are exactly those of release 2.0, so a die that
+takes release 2.0 takes release 2.1 with the same abstracts and floorplan.
+Against release 1.1 the 2.x releases have the same ports, clocks, modes and
+budgets on a smaller outline, so a die that takes release 1.1 can take them
 with a smaller hole and the pins moved with the edges. The block holds four
 placed copies of the partition ``edu_quad`` and the top's own logic in the
-spine between them. The detector events come in on the west
-edge, the finished lines leave on the east edge, and the register port,
-sync pulses, clocks and resets are on the north edge, with the test pins on
-the south edge. The block has one supply pair, ``VDD`` and ``VSS``, on
-TopMetal2 straps that run across its whole width. Release 2.2 adds one
-register bit to release 2.1 in metal and vias alone, on spare cells of the
-top, as section ECO 2 (release 2.2) describes.
+spine between them. The detector events come in on the west edge, the
+finished lines leave on the east edge, and the register port, sync pulses,
+clocks and resets are on the north edge, with the test pins on the south
+edge. The block has one supply pair, ``VDD`` and ``VSS``, on TopMetal2
+straps that run across its whole width.
 
 These notes say what the die must give the block and what it can expect
 from it.
@@ -26,26 +27,30 @@ The ports, registers and their behaviour are in *Twinberry-EDU interface*,
 and the reasons behind the budgets and the floorplan are in
 *Twinberry-EDU specification*. We do not repeat them here.
 
-Every table below is written by ``scripts/integration_tables.py``
-(``make integration-tables``) from the final DEF of both levels of release
-2.1 (the sign-off levels ``edu_quad_compact`` and ``edu_top_compact``), from
-the sign-off outputs of the same layouts and from the project's own scripts
-on them. The script refuses a DEF that the sign-off run did not judge, so
-the figures in the tables always belong to the run that each table names. A
-DEF that lacks the pin of an RTL port, or has a pin that touches no edge of
-the outline, stops the script (``make integration-tables-bad`` shows both).
-Every pin with its position is listed in *Twinberry-EDU top pins*, which the
-same script writes. The tables of release 2.0 are kept in the section
-Release 2.0, and its pins in *Twinberry-EDU top pins, release 2.0*. They
-were written at release 2.0's commit (60b538136b13), and this one cannot
-write them again, because the same levels now build release 2.1. The tables
-of release 1.1 are kept in the section Release 1.1, and its pins in
-*Twinberry-EDU top pins, release 1.1* (``make integration-tables
-INTEGRATION_LEVEL=edu_top_eco1``). The spare cells have tables of their own,
-written by ``scripts/spare_tables.py`` (``make spare-tables``) from the same
-final DEFs. Those of section ECO 2 (release 2.2) come from the same
-script (``make spare-tables-2.2``), from the top's final DEFs before and
-after the ECO and from its change table.
+Every table below is written by ``scripts/integration_tables.py`` (``make
+integration-tables``) from the final DEF of both levels of release 2.2 (the
+sign-off levels ``edu_quad_compact`` and ``edu_top_compact_eco2``), from the
+sign-off outputs of the same layouts and from the project's own scripts on
+them. The partition of release 2.2 is that of release 2.1. The script
+refuses a DEF that the sign-off run did not judge, so the figures in the
+tables always belong to the run that each table names. A DEF that lacks the
+pin of an RTL port, or has a pin that touches no edge of the outline, stops
+the script (``make integration-tables-bad`` shows both). Every pin with its
+position is listed in *Twinberry-EDU top pins*, which the same script
+writes. The tables of release 2.1 that differ are kept in the section
+Release 2.1, and its pins in *Twinberry-EDU top pins, release 2.1* (``make
+integration-tables INTEGRATION_LEVEL=edu_top_compact``). The tables of
+release 2.0 are kept in the section Release 2.0, and its pins in
+*Twinberry-EDU top pins, release 2.0*. They were written at release 2.0's
+commit (60b538136b13), and this one cannot write them again, because the
+same levels now build release 2.1. The tables of release 1.1 are kept in the
+section Release 1.1, and its pins in *Twinberry-EDU top pins, release 1.1*
+(``make integration-tables INTEGRATION_LEVEL=edu_top_eco1``). The spare
+cells have tables of their own, written by ``scripts/spare_tables.py``
+(``make spare-tables``) from the final DEFs of both levels of release 2.1.
+Those of section ECO 2 (release 2.2) come from the same script (``make
+spare-tables-2.2``), from the top's final DEFs before and after the ECO and
+from its change table.
 
 Outline and pins
 ================
@@ -404,9 +409,10 @@ pins). ``u_quad0`` stands as the partition is drawn (R0), ``u_quad1`` is
 mirrored east to west (MY), ``u_quad2`` north to south (MX), and
 ``u_quad3`` is turned by 180 degrees (R180).
 
-The tables below give each cluster's cells as the final layouts place them,
-in the partition's coordinates for the partition and in the top's for the
-top.
+The tables below give each cluster's cells as the final layouts of release
+2.1 place them, in the partition's coordinates for the partition and in the
+top's for the top. Release 2.2 moved none of them, and section ECO 2
+(release 2.2) lists the seven that it used.
 
 .. include:: spare_tables.rst
    :start-after: .. begin partition spares
@@ -434,13 +440,13 @@ Ties
 Every input of a logic spare is tied low, on a net
 ``spare_<cluster>_low_<n>`` driven by one of the cluster's five
 ``sg13g2_tielo``, and every output is open. The cluster's ``sg13g2_tiehi``
-drives ``spare_<cluster>_high_0``, which holds both spare flops'
-``RESET_B`` inactive and gives a used gate the high level for an unused
-input. A tie net drives at most 8 inputs, the kit's fanout limit, which the
-sign-off electrical check applies to tie nets too. In the final layouts
-every low net has 7 or 8 loads and every high net 2. Logic spares and tie
-cells are ``dont_touch``, so no repair of the layout has resized or removed
-them.
+drives ``spare_<cluster>_high_0``, which holds both spare flops' ``RESET_B``
+inactive and gives a used gate the high level for an unused input. A tie net
+drives at most 8 inputs, the kit's fanout limit, which the sign-off
+electrical check applies to tie nets too. In the final layouts of release
+2.1 every low net has 7 or 8 loads and every high net 2. Release 2.2 took
+some loads off the ties of ``sync`` and ``s25``. Logic spares and tie cells
+are ``dont_touch``, so no repair of the layout has resized or removed them.
 
 Spare flops
 -----------
@@ -586,10 +592,14 @@ as used.
 What is signed off
 ==================
 
-Both levels of release 2.1, ``edu_quad_compact`` and ``edu_top_compact``,
-pass a whole run of the sign-off command on the layouts that these tables
-describe. The partition's run comes first, because the top's ``levels``
-check needs the partition's passing run on the GDS that the top merges.
+Both levels of release 2.2, ``edu_quad_compact`` and
+``edu_top_compact_eco2``, pass a whole run of the sign-off command on the
+layouts that these tables describe. The partition's run comes first,
+because the top's ``levels`` check needs the partition's passing run on the
+GDS that the top merges. The top's run also compares its frozen items with
+release 2.1's top: the base layers, placement, clock tree, pins, their
+order and the outline, and every layer from Via4 up. No cell was added,
+removed, resized or moved.
 
 .. include:: integration_tables.rst
    :start-after: .. begin verdicts
@@ -603,21 +613,18 @@ netlists and parasitics, gives the tightest figures.
    :start-after: .. begin slack
    :end-before: .. end slack
 
-The open list (``signoff/pending``) has two rows, and both are limits of
-the sign-off command rather than of the block. The sky130 references, of
-the release RTL and of the patched RTL that release 2.x is built from, are
-synthesized only, so they have no final netlist for the gate-level check to
-simulate, and their bench runs pass on the synthesized netlists instead.
+The open list (``signoff/pending``) has three rows, and all three are
+limits of the sign-off command rather than of the block. The sky130
+references are synthesized only: that of the release RTL, that of the ECO 1
+sources that releases 1.1 to 2.1 are built from, and that of the ECO 2
+sources of release 2.2. None has a final netlist for the gate-level check
+to simulate, so each stands as a 'tool:' row under its own level, and the
+twelve bench runs pass on its synthesized netlist instead.
 
 These weaknesses are known:
 
 - The drain outputs are the tightest ports in flat timing (table above),
-  at +0.250 ns of setup (+0.233 ns in release 1.1). The top's views read
-  them up to 0.162 ns better than flat timing, over the 0.1 ns that the
-  project's view check allows, because the two timers take the output
-  budget's clock reference from different registers (a partition register
-  in flat timing, a top register on the views). Flat timing is the figure
-  to trust there.
+  at +0.250 ns of setup (+0.233 ns in release 1.1).
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
 - The static drop leaves out the TopMetal2 straps themselves (section
@@ -629,6 +636,39 @@ These weaknesses are known:
   the two clocks, so those paths are modelled tighter than the block's
   constraints make them, and in the functional mode they give the reset
   pins more margin than the constraints do (section Hand-off views).
+
+Two weaknesses of release 2.1 are closed. Its notes had the top's views
+reading the drain outputs up to 0.162 ns better than flat timing, but that
+figure was not what the project's view check judges. The check failed on a
+partition pin, because the flat and the view sessions timed the port
+budgets against different reference registers. Both sessions now take the
+constraints as the level's sign-off run resolved them, and the views read
+no pin or port more than 0.054 ns better than flat timing on the compact
+top of either release, against 0.1 ns allowed (*Views against flat timing
+on the compact top*). The top's slow functional view read output setup
+0.013 ns below sign-off, over the 0.01 ns that the read-back allows, so
+the hand-off of release 2.1 stopped before its manifest. The hand-off now
+times the clock-to-output tables of the top's views again at every point,
+release 2.1's slow view reads +0.4602 against +0.4603 ns, and the hand-offs
+of both releases write their manifests (*Hand-off read-back of release 2.1*).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.2 without ECO 2, on the same partition. The
+outline, pins, supply straps, clocks, resets, chains and tied SRAM pins are
+those above, and so are the figures of static drop, clock arrival and port
+delays, which the change did not move. Its pins are listed in
+*Twinberry-EDU top pins, release 2.1*. Its verdicts and worst slack follow,
+from *Sign-off of release 2.1, clean run*.
+
+.. include:: integration_tables_2.1.rst
+   :start-after: .. begin verdicts
+   :end-before: .. end verdicts
+
+.. include:: integration_tables_2.1.rst
+   :start-after: .. begin slack
+   :end-before: .. end slack
 
 Release 2.0
 ===========
@@ -978,7 +1018,11 @@ Everything rebuilds from a checkout with the installed tools and kits.
      - both hand-off LEF files held to those of release 2.0
    * - ``make integration-tables``
      - the tables of these notes and *Twinberry-EDU top pins*, after the
-       project's own scripts have run on the compact top
+       project's own scripts have run on the top after ECO 2 (``make
+       eco2-checks``)
+   * - ``make integration-tables INTEGRATION_LEVEL=edu_top_compact``
+     - the tables of section Release 2.1 and *Twinberry-EDU top pins,
+       release 2.1*, after ``make compact-checks``
    * - ``make spare-tables``
      - the spare cluster tables of section Spare cells for a later ECO, from
        both compact levels' final DEFs
