@@ -2,21 +2,24 @@
 Twinberry-EDU integration notes
 ==================================
 
-``edu_top`` is a hard block for the readout die, built on IHP SG13G2.
-Release 2.1 is release 2.0, the compact derivative of release 1.1, with
-spare cells in both levels, so that a later functional fix can be made on
-the routed layout in metal and vias alone. Its outline, pins, SRAM places
-and partition places are exactly those of release 2.0, so a die that takes
-release 2.0 takes release 2.1 with the same abstracts and floorplan. Against
-release 1.1 it has the same function, ports, registers, clocks, modes and
-budgets on a smaller outline, so a die that takes release 1.1 can take it
+``edu_top`` is a hard block for the readout die, built on IHP SG13G2. The
+current release is 2.2. It is release 2.1 with one register bit more, added
+on spare cells of the top in metal and vias alone (section ECO 2 (release
+2.2)), so a die that takes release 2.1 takes release 2.2 with the same
+abstracts, floorplan and budgets. Release 2.1 is release 2.0, the compact
+derivative of release 1.1, with spare cells in both levels, so that a small
+functional fix can be made on the routed layout. Its outline, pins, SRAM
+places and partition places are exactly those of release 2.0, so a die that
+takes release 2.0 takes release 2.1 with the same abstracts and floorplan.
+Against release 1.1 the 2.x releases have the same ports, clocks, modes and
+budgets on a smaller outline, so a die that takes release 1.1 can take them
 with a smaller hole and the pins moved with the edges. The block holds four
 placed copies of the partition ``edu_quad`` and the top's own logic in the
-spine between them. The detector events come in on the west
-edge, the finished lines leave on the east edge, and the register port,
-sync pulses, clocks and resets are on the north edge, with the test pins on
-the south edge. The block has one supply pair, ``VDD`` and ``VSS``, on
-TopMetal2 straps that run across its whole width.
+spine between them. The detector events come in on the west edge, the
+finished lines leave on the east edge, and the register port, sync pulses,
+clocks and resets are on the north edge, with the test pins on the south
+edge. The block has one supply pair, ``VDD`` and ``VSS``, on TopMetal2
+straps that run across its whole width.
 
 These notes say what the die must give the block and what it can expect
 from it.
@@ -24,24 +27,30 @@ The ports, registers and their behaviour are in *Twinberry-EDU interface*,
 and the reasons behind the budgets and the floorplan are in
 *Twinberry-EDU specification*. We do not repeat them here.
 
-Every table below is written by ``scripts/integration_tables.py``
-(``make integration-tables``) from the final DEF of both levels of release
-2.1 (the sign-off levels ``edu_quad_compact`` and ``edu_top_compact``), from
-the sign-off outputs of the same layouts and from the project's own scripts
-on them. The script refuses a DEF that the sign-off run did not judge, so
-the figures in the tables always belong to the run that each table names. A
-DEF that lacks the pin of an RTL port, or has a pin that touches no edge of
-the outline, stops the script (``make integration-tables-bad`` shows both).
-Every pin with its position is listed in *Twinberry-EDU top pins*, which the
-same script writes. The tables of release 2.0 are kept in the section
-Release 2.0, and its pins in *Twinberry-EDU top pins, release 2.0*. They
-were written at release 2.0's commit (60b538136b13), and this one cannot
-write them again, because the same levels now build release 2.1. The tables
-of release 1.1 are kept in the section Release 1.1, and its pins in
-*Twinberry-EDU top pins, release 1.1* (``make integration-tables
-INTEGRATION_LEVEL=edu_top_eco1``). The spare cells have tables of their own,
-written by ``scripts/spare_tables.py`` (``make spare-tables``) from the same
-final DEFs.
+Every table below is written by ``scripts/integration_tables.py`` (``make
+integration-tables``) from the final DEF of both levels of release 2.2 (the
+sign-off levels ``edu_quad_compact`` and ``edu_top_compact_eco2``), from the
+sign-off outputs of the same layouts and from the project's own scripts on
+them. The partition of release 2.2 is that of release 2.1. The script
+refuses a DEF that the sign-off run did not judge, so the figures in the
+tables always belong to the run that each table names. A DEF that lacks the
+pin of an RTL port, or has a pin that touches no edge of the outline, stops
+the script (``make integration-tables-bad`` shows both). Every pin with its
+position is listed in *Twinberry-EDU top pins*, which the same script
+writes. The tables of release 2.1 that differ are kept in the section
+Release 2.1, and its pins in *Twinberry-EDU top pins, release 2.1* (``make
+integration-tables INTEGRATION_LEVEL=edu_top_compact``). The tables of
+release 2.0 are kept in the section Release 2.0, and its pins in
+*Twinberry-EDU top pins, release 2.0*. They were written at release 2.0's
+commit (60b538136b13), and this one cannot write them again, because the
+same levels now build release 2.1. The tables of release 1.1 are kept in the
+section Release 1.1, and its pins in *Twinberry-EDU top pins, release 1.1*
+(``make integration-tables INTEGRATION_LEVEL=edu_top_eco1``). The spare
+cells have tables of their own, written by ``scripts/spare_tables.py``
+(``make spare-tables``) from the final DEFs of both levels of release 2.1.
+Those of section ECO 2 (release 2.2) come from the same script (``make
+spare-tables-2.2``), from the top's final DEFs before and after the ECO and
+from its change table.
 
 Outline and pins
 ================
@@ -400,9 +409,10 @@ pins). ``u_quad0`` stands as the partition is drawn (R0), ``u_quad1`` is
 mirrored east to west (MY), ``u_quad2`` north to south (MX), and
 ``u_quad3`` is turned by 180 degrees (R180).
 
-The tables below give each cluster's cells as the final layouts place them,
-in the partition's coordinates for the partition and in the top's for the
-top.
+The tables below give each cluster's cells as the final layouts of release
+2.1 place them, in the partition's coordinates for the partition and in the
+top's for the top. Release 2.2 moved none of them, and section ECO 2
+(release 2.2) lists the seven that it used.
 
 .. include:: spare_tables.rst
    :start-after: .. begin partition spares
@@ -430,13 +440,13 @@ Ties
 Every input of a logic spare is tied low, on a net
 ``spare_<cluster>_low_<n>`` driven by one of the cluster's five
 ``sg13g2_tielo``, and every output is open. The cluster's ``sg13g2_tiehi``
-drives ``spare_<cluster>_high_0``, which holds both spare flops'
-``RESET_B`` inactive and gives a used gate the high level for an unused
-input. A tie net drives at most 8 inputs, the kit's fanout limit, which the
-sign-off electrical check applies to tie nets too. In the final layouts
-every low net has 7 or 8 loads and every high net 2. Logic spares and tie
-cells are ``dont_touch``, so no repair of the layout has resized or removed
-them.
+drives ``spare_<cluster>_high_0``, which holds both spare flops' ``RESET_B``
+inactive and gives a used gate the high level for an unused input. A tie net
+drives at most 8 inputs, the kit's fanout limit, which the sign-off
+electrical check applies to tie nets too. In the final layouts of release
+2.1 every low net has 7 or 8 loads and every high net 2. Release 2.2 took
+some loads off the ties of ``sync`` and ``s25``. Logic spares and tie cells
+are ``dont_touch``, so no repair of the layout has resized or removed them.
 
 Spare flops
 -----------
@@ -473,13 +483,123 @@ A fix in the partition changes all four copies, because the top merges one
 partition layout four times. Every fix is signed off again on both levels
 before its layout is handed off.
 
+ECO 2 (release 2.2)
+===================
+
+Release 2.2 is release 2.1 with one register bit more, ``STATUS.overrun``
+(bit 7), which tells software that a whole line was lost (*Twinberry-EDU
+interface*, section Register map). The bit was added to the routed top of
+release 2.1 in metal and vias alone, on seven of the top's spare cells, and
+the partitions are those of release 2.1. No cell was added, removed, moved
+or resized. The outline, every pin, the supply straps, clocks, resets,
+chains and constraints are those of release 2.1, and so are both LEF files.
+The sign-off run of the changed top finds its pins, their order and its
+outline as in release 2.1, and the project's outline check finds every
+one of the 570 signal and supply pin shapes, and the order of the 337
+signal pins along the edges, as in release 2.0. A die that takes
+release 2.1 therefore takes release 2.2 with the same abstracts,
+floorplan and budgets. How the change was designed, routed and checked is
+in *ECO 2 on the routed compact top*.
+
+Masks to re-make
+----------------
+
+Release 2.2 can be made as a metal re-spin of release 2.1. The project's
+mask comparison (``make mask-compare``) flattens the top GDS of both
+releases with the partitions merged and compares every layer that either
+holds, 40 in all. Six masks differ: Via1, Metal2, Via2, Metal3, Via3 and
+Metal4 (GDS layers 19, 10, 29, 30, 49 and 50, datatype 0). Every base
+layer, Metal1 and every mask from Via4 up (Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2) is that of release 2.1. Metal1 was free
+to change, but every new wire reaches its cell pin from Metal2 through
+Via1. All differences lie in the spine below the north edge, within x 1355
+to 1506 um and y 2006 to 2217 um. The hand-off of release 2.2 carries the
+list as ``eco/mask_list.txt``, beside the change table
+``eco/change_table.tsv``.
+
+Spares used
+-----------
+
+The change takes its spares near the register file's ``STATUS``
+registers. The flag is a spare flop of the ``sync`` cluster on
+``core_clk``, and five gates of the same cluster make its next state and
+its read term. The OR that joins the read term into bit 7 of the read data
+is in cluster ``s25``, beside that bit's read-data register. The change
+table lists every pin that the change moved, with its old and new net, and
+the table below gives each used spare with the nets that its pins now
+carry.
+
+.. include:: spare_tables_2.2.rst
+   :start-after: .. begin eco2 used
+   :end-before: .. end eco2 used
+
+The flop keeps its clock pin, its scan pins and its place in its
+``core_clk`` chain, so the chains keep their lengths and the clock tree its
+sinks. Its reset moved from the cluster's ``tiehi`` to ``net4295``, a copy
+of the core reset tree that also resets the ``STATUS`` registers. Six
+existing nets were tapped, each where it drove fewer than 8 loads, so no
+spare buffer was needed. Two of them are now close to the limit:
+``net4295`` drives 7 loads and the ``STATUS`` word decode
+``u_registers._0217_`` drives 6.
+
+Spares left
+-----------
+
+Of the top's 620 logic spares and flops 613 are left, and every spare of
+the partitions is left in all four copies. Every cluster but ``sync`` and
+``s25`` keeps its whole mix.
+
+.. include:: spare_tables_2.2.rst
+   :start-after: .. begin eco2 left
+   :end-before: .. end eco2 left
+
+A next fix in the register file has these clusters at hand. The distance is
+taken from the mean place of the ``STATUS`` registers to the nearest edge
+of the cluster (Manhattan).
+
+.. include:: spare_tables_2.2.rst
+   :start-after: .. begin eco2 near
+   :end-before: .. end eco2 near
+
+The ``sync`` cluster has no ``and2`` and no ``o21ai`` left, and one
+``inv`` and one spare flop. It still holds its ``mux2``, ``a21oi``,
+``a22oi``, ``or2``, ``xor2``, ``xnor2``, ``buf_4``, delay cell and two
+each of ``nand2`` and ``nor2``, so a register bit with its load enable
+still fits there. ``s25`` lacks only its ``or2``. ``s21``, ``s22`` and
+``s24`` are untouched. The ``axil`` cluster is untouched as well, and its
+two flops are the only spare flops on ``axil_clk`` (chain 8), so a fix in
+the register port's own clock domain takes them there.
+
+Every cluster still holds its delay cell, 31 in the top, and every
+bank-channel cluster of the partition its two, so a hold miss that a later
+fix makes can be mended as section What they are for describes.
+
+The spares that the change took left their tie nets, so the ties of
+``sync`` and ``s25`` drive fewer loads than before. A used gate that needs
+a constant on an input that it does not use can take it from one of these
+nets, up to the limit of 8 loads. The ``tiehi`` of ``sync`` now holds only
+the second spare flop's reset, so it has room for 7 high inputs.
+
+.. include:: spare_tables_2.2.rst
+   :start-after: .. begin eco2 ties
+   :end-before: .. end eco2 ties
+
+A further metal-only fix of the top starts from the final layout of
+release 2.2, not from release 2.1's. Its mask comparison is then made
+against the GDS of release 2.2, and the spares used by both changes count
+as used.
+
 What is signed off
 ==================
 
-Both levels of release 2.1, ``edu_quad_compact`` and ``edu_top_compact``,
-pass a whole run of the sign-off command on the layouts that these tables
-describe. The partition's run comes first, because the top's ``levels``
-check needs the partition's passing run on the GDS that the top merges.
+Both levels of release 2.2, ``edu_quad_compact`` and
+``edu_top_compact_eco2``, pass a whole run of the sign-off command on the
+layouts that these tables describe. The partition's run comes first,
+because the top's ``levels`` check needs the partition's passing run on the
+GDS that the top merges. The top's run also compares its frozen items with
+release 2.1's top: the base layers, placement, clock tree, pins, their
+order and the outline, and every layer from Via4 up. No cell was added,
+removed, resized or moved.
 
 .. include:: integration_tables.rst
    :start-after: .. begin verdicts
@@ -493,21 +613,18 @@ netlists and parasitics, gives the tightest figures.
    :start-after: .. begin slack
    :end-before: .. end slack
 
-The open list (``signoff/pending``) has two rows, and both are limits of
-the sign-off command rather than of the block. The sky130 references, of
-the release RTL and of the patched RTL that release 2.x is built from, are
-synthesized only, so they have no final netlist for the gate-level check to
-simulate, and their bench runs pass on the synthesized netlists instead.
+The open list (``signoff/pending``) has three rows, and all three are
+limits of the sign-off command rather than of the block. The sky130
+references are synthesized only: that of the release RTL, that of the ECO 1
+sources that releases 1.1 to 2.1 are built from, and that of the ECO 2
+sources of release 2.2. None has a final netlist for the gate-level check
+to simulate, so each stands as a 'tool:' row under its own level, and the
+twelve bench runs pass on its synthesized netlist instead.
 
 These weaknesses are known:
 
 - The drain outputs are the tightest ports in flat timing (table above),
-  at +0.250 ns of setup (+0.233 ns in release 1.1). The top's views read
-  them up to 0.162 ns better than flat timing, over the 0.1 ns that the
-  project's view check allows, because the two timers take the output
-  budget's clock reference from different registers (a partition register
-  in flat timing, a top register on the views). Flat timing is the figure
-  to trust there.
+  at +0.250 ns of setup (+0.233 ns in release 1.1).
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
 - The static drop leaves out the TopMetal2 straps themselves (section
@@ -519,6 +636,39 @@ These weaknesses are known:
   the two clocks, so those paths are modelled tighter than the block's
   constraints make them, and in the functional mode they give the reset
   pins more margin than the constraints do (section Hand-off views).
+
+Two weaknesses of release 2.1 are closed. Its notes had the top's views
+reading the drain outputs up to 0.162 ns better than flat timing, but that
+figure was not what the project's view check judges. The check failed on a
+partition pin, because the flat and the view sessions timed the port
+budgets against different reference registers. Both sessions now take the
+constraints as the level's sign-off run resolved them, and the views read
+no pin or port more than 0.054 ns better than flat timing on the compact
+top of either release, against 0.1 ns allowed (*Views against flat timing
+on the compact top*). The top's slow functional view read output setup
+0.013 ns below sign-off, over the 0.01 ns that the read-back allows, so
+the hand-off of release 2.1 stopped before its manifest. The hand-off now
+times the clock-to-output tables of the top's views again at every point,
+release 2.1's slow view reads +0.4602 against +0.4603 ns, and the hand-offs
+of both releases write their manifests (*Hand-off read-back of release 2.1*).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.2 without ECO 2, on the same partition. The
+outline, pins, supply straps, clocks, resets, chains and tied SRAM pins are
+those above, and so are the figures of static drop, clock arrival and port
+delays, which the change did not move. Its pins are listed in
+*Twinberry-EDU top pins, release 2.1*. Its verdicts and worst slack follow,
+from *Sign-off of release 2.1, clean run*.
+
+.. include:: integration_tables_2.1.rst
+   :start-after: .. begin verdicts
+   :end-before: .. end verdicts
+
+.. include:: integration_tables_2.1.rst
+   :start-after: .. begin slack
+   :end-before: .. end slack
 
 Release 2.0
 ===========
@@ -619,14 +769,18 @@ the order of the sections above, from *Sign-off of release 1.1, clean run*.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 2.1 into ``build/handoff/``
-and reads each one back before it ends. Every view reads back within its
-tolerance, the top's slow functional view at +0.4602 ns of output setup
-against +0.4603 ns at sign-off (*Hand-off read-back of release 2.1*), and
-both LEF files equal release 2.0's. They come from the compact top and
-the compact partition with their spare cells, each with its own sign-off
-run, and from the synthesized netlists of the sources of release 1.1, which
-the compact levels are placed and routed from.
+``make handoff`` builds the views of release 2.2 into ``build/handoff/``,
+and ``make handoff HANDOFF_RELEASE=2.1`` those of release 2.1 into
+``build/handoff-2.1/``. Each reads every view back before it ends. The
+views of release 2.2 come from the top after ECO 2 in ``build/eco2/final/``
+with its own sign-off run, the netlists of the ECO 2 sources and the
+partition of release 2.1. Those of release 2.1 come from the compact top
+and the compact partition with their spare cells, each with its own
+sign-off run, and from the synthesized netlists of the sources of release
+1.1, which the compact levels are placed and routed from. In release 2.1
+every view reads back within its tolerance, the top's slow functional view
+at +0.4602 ns of output setup against +0.4603 ns at sign-off (*Hand-off
+read-back of release 2.1*), and both LEF files equal release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -682,34 +836,46 @@ The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
 manifest's first line names the release and the commit it was built from,
 with ``+changes`` after the commit when the checkout held uncommitted
-changes. ``make handoff HANDOFF_RELEASE=2.2`` builds the views of release
-2.2 into ``build/handoff-2.2/``, from the top after ECO 2 in
-``build/eco2/final/``, its sign-off run and the netlists of the ECO 2
-sources, on the partition of release 2.1. ``make handoff
-HANDOFF_RELEASE=1.1`` still builds the views of release 1.1, into
-``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those of release 1.0,
-into ``build/handoff-1.0/``. A folder that holds the views of another
-release is emptied before a hand-off writes into it. Release 2.0 is built with the
-same levels and names, so its views come from a checkout of its own commit,
-60b538136b13, where ``make handoff`` writes them into that checkout's
-``build/handoff/``. Here ``HANDOFF_RELEASE=2.0`` stops with a message that
+changes. ``make handoff HANDOFF_RELEASE=1.1`` still builds the views of
+release 1.1, into ``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those
+of release 1.0, into ``build/handoff-1.0/``. A folder that holds the views
+of another release is emptied before a hand-off writes into it. Release 2.0
+is built with the same levels and names, so its views come from a checkout
+of its own commit, 60b538136b13, where ``make handoff`` writes them into
+that checkout's ``build/handoff/``. Here ``HANDOFF_RELEASE=2.0`` stops with a message that
 names that commit.
 
-Against release 2.0
--------------------
+The folders of every release hold the same files under the same names, and
+the cells keep their names in every release: the partition is ``edu_quad``
+and the top ``edu_top``. Note that the GDS, LEF and Liberty of two releases
+therefore define cells of the same name with other contents, so a die must
+take every file of one release and none of another.
 
-The folders hold the same files under the same names, and the cells keep
-their names in every release: the partition is ``edu_quad`` and the top
-``edu_top``. Note that the GDS, LEF and Liberty of two releases therefore
-define cells of the same name with other contents, so a die must take every
-file of one release and none of another.
+Release 2.2 against release 2.1
+-------------------------------
 
-Release 2.1 keeps release 2.0's abstracts. ``make handoff-lef-compare``
-holds both LEF files of release 2.1 to those of release 2.0: the macro's
-size, and every pin with its direction, layers and shapes. The LEF files of
-release 2.0 are rebuilt from its committed outline tables, which hold the
-partition's LEF view and every pin shape of the top's final DEF, into
-``build/release-2.0/lef/``. ``RELEASE_2_0_HANDOFF=DIR`` takes them from
+Release 2.2 adds the folder ``eco/``. Both LEF files, every partition
+view (``edu_quad.gds``, ``edu_quad.lef``, ``edu_quad_CORNER.lib``,
+``edu_quad.v`` and the partition's SPEF) and the committed constraints are
+those of release 2.1. These differ:
+
+- ``edu_top.gds`` in the six masks of section ECO 2 (release 2.2).
+- ``edu_top.v`` connects the seven used spares in place of their ties.
+- The top's SPEF files and Liberty views carry the parasitics and timing
+  of the changed layout, with the same pins and arcs.
+- ``edu_top_sky130.v`` and ``port_table.rst`` come from the ECO 2 sources
+  (*Twinberry-EDU port table, release 2.2*).
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Releases 2.1 and 2.2 keep release 2.0's abstracts. ``make
+handoff-lef-compare`` holds both LEF files of the release that the hand-off
+built (``HANDOFF_RELEASE``, 2.2 by default) to those of release 2.0: the
+macro's size, and every pin with its direction, layers and shapes. The LEF
+files of release 2.0 are rebuilt from its committed outline tables, which
+hold the partition's LEF view and every pin shape of the top's final DEF,
+into ``build/release-2.0/lef/``. ``RELEASE_2_0_HANDOFF=DIR`` takes them from
 the hand-off folder of release 2.0 instead, built at its own commit.
 ``make handoff-lef-compare-bad`` shows the comparison failing on a top pin
 moved by one track. The other files differ:
@@ -724,8 +890,8 @@ moved by one track. The other files differ:
   ``port_table.rst`` has the same tables, because all three releases have
   the same sources.
 
-Against release 1.1
--------------------
+Release 2.x against release 1.1
+-------------------------------
 
 Release 2.x differs from release 1.1 in these ways:
 
@@ -835,17 +1001,34 @@ Everything rebuilds from a checkout with the installed tools and kits.
        ``signoff run signoff/edu_top_compact.toml``
      - the whole sign-off of each compact level, with its parasitics and
        timing, in ``build/signoff/``
+   * - ``make synth-eco2``, then ``make eco2-finish eco2-gds``
+     - the netlist of the ECO 2 sources, and the top after ECO 2 with its
+       final DEF, netlist, change table and GDS in ``build/eco2/final/``
+   * - ``signoff run signoff/edu_top_compact_eco2.toml``
+     - the whole sign-off of the top after ECO 2
+   * - ``make mask-compare``
+     - the mask list of release 2.2 against release 2.1
    * - ``make handoff``
-     - the hand-off views of release 2.1 in ``build/handoff/``: GDS, LEF,
-       Liberty in both modes, netlist, SPEF and SDC
+     - the hand-off views of release 2.2 in ``build/handoff/``: GDS, LEF,
+       Liberty in both modes, netlist, SPEF, SDC, the mask list and the
+       change table
+   * - ``make handoff HANDOFF_RELEASE=2.1``
+     - the hand-off views of release 2.1 in ``build/handoff-2.1/``
    * - ``make handoff-lef-compare RELEASE_2_0_HANDOFF=DIR``
      - both hand-off LEF files held to those of release 2.0
    * - ``make integration-tables``
      - the tables of these notes and *Twinberry-EDU top pins*, after the
-       project's own scripts have run on the compact top
+       project's own scripts have run on the top after ECO 2 (``make
+       eco2-checks``)
+   * - ``make integration-tables INTEGRATION_LEVEL=edu_top_compact``
+     - the tables of section Release 2.1 and *Twinberry-EDU top pins,
+       release 2.1*, after ``make compact-checks``
    * - ``make spare-tables``
      - the spare cluster tables of section Spare cells for a later ECO, from
        both compact levels' final DEFs
+   * - ``make spare-tables-2.2``
+     - the spare tables of section ECO 2 (release 2.2), from the top's final
+       DEFs before and after the ECO and its change table
    * - ``make quad-finish quad-views``, ``make top-finish top-gds`` and
        ``make eco-finish``
      - the layouts of release 1.x: the partition, the release top and the
@@ -855,7 +1038,7 @@ Everything rebuilds from a checkout with the installed tools and kits.
      - the layouts, sign-off runs and hand-off views of release 2.0
    * - ``make signoff``
      - every level from a clean checkout to GDS, the sign-off command on
-       each and then the own scripts on all three tops
+       each and then the own scripts on all four IHP tops
 
 After a change to the layout the order matters. The sign-off runs and the
 own scripts come before ``make integration-tables`` and ``make handoff``,
