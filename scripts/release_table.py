@@ -1153,10 +1153,11 @@ def eco_document(old, new, run, command):
     notes = [
         "Setup is the worst slack at the slow corner in functional mode, and hold the worst over both modes and "
         "three corners. Flat figures come from the own flat timing of the top with its four partitions.",
-        "Cells added, removed, resized and moved and nets rerouted are the figures of sign-off's frozen check, "
-        "which compares the final layout of release 2.2 with the routed top of release 2.1. Masks changed "
-        "are the GDS layers on which the two releases' chips differ, with the partitions merged, as the mask "
-        "comparison lists them. The change table lists every pin that the ECO moved from one net to "
+        "Release 2.1 was placed and routed anew, so the figures of a change do not apply to it. Cells "
+        "added, removed, resized and moved and nets rerouted are those of sign-off's frozen check, which "
+        "compares the final layout of release 2.2 with the routed top of release 2.1. The masks changed are "
+        "those of the GDS layers on which the two releases' chips differ, with the partitions merged, as the "
+        "mask comparison lists them. The change table lists every pin that the ECO moved from one net to "
         "another, of spare cells and of the cells whose loads or data the change takes over, and a net "
         "counts as changed when it gains or loses a pin there.",
         "A spare cell counts as used when the change table names one of its pins. Reach is the worst Manhattan "
