@@ -498,9 +498,8 @@ a metal ratio of 20 up.
      - below 20
      - below 20
 
-These are the working build's figures. The deck is run again in the clean
-run's build, and its figures go beside the verdict lines under Sign-off,
-clean run.
+These are the working build's figures. The deck was run again in the clean
+run's build, with the same result (Sign-off, clean run).
 
 Spares used and left
 ====================
@@ -564,14 +563,30 @@ The figures of record for release 2.2 come from a clean ``make signoff``
 of all nine levels from a fresh clone of e6a7447, recorded in *Sign-off of
 release 2.2, clean run*. Its verdict lines for the ECO levels follow.
 
-.. Clean run: the verdict lines of edu_top_compact_eco2 and
-   edu_top_sky130_eco2, and the strict antenna figures of its build, go here.
+::
+
+   PASS  frozen       12 of 12 items passed, 153 s
+   PASS  equiv        6 of 6 items passed, 153 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS edu_top_compact_eco2: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PARTIAL edu_top_sky130_eco2 (not signed off): 4 passed; open: gatesim; ...
+
+The clean run rebuilt the ECO top to the same final DEF, 2f76ebc72878, and
+its own scripts passed on it with the figures above: flat setup +0.250 ns,
+views within 0.054 ns, insertion 3.717 to 4.416 ns with 0.308 ns of skew,
+all nine chains, the twelve four-state runs, the IR sum, the outline and
+spares checks, and the mask comparison with the same six masks. The sky130
+reference of the ECO 2 sources is open only on its listed ``tool:`` row.
+``make antenna-strict`` on the clean run's ECO 2 GDS (879 s) gave the
+working build's figures again: the ECO's nets at 125.6 (``eco2_read``),
+40.1 (``_0760_``) and 21.4 (``eco2_result``), the rest under 20, and the
+same ten worst nets on the die, at 199.7 at most.
 
 Not run or not judged
 =====================
 
-- The own checks, the mask comparison and the strict antenna deck above
-  ran on the working build, not on the clean run's.
+- The figures in the sections above the clean run's come from the working
+  build, on the same final DEF.
 - The strict deck's figures for the seven tie nets, and release 2.1's
   figures for the tapped nets, were read from the two reports with
   ``scripts/checks/antenna_ratios.py --nets`` by hand, since ``make

@@ -36,3 +36,10 @@ signoff-5,edu_top,sign-off (PASS) from a clean checkout,0.381,0.000,0.113,0,0,56
 signoff-5,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0,0,568199,431c5d2,2026-12-23
 signoff-5,edu_quad_compact,sign-off (PASS) from a clean checkout,0.774,0.000,0.095,0,0,363032,431c5d2,2026-12-23
 signoff-5,edu_top_compact,sign-off (PASS) from a clean checkout,0.460,0.000,0.097,0,0,583134,431c5d2,2026-12-23
+eco-2,edu_top_compact_eco2,metal-only change on the routed 2.1 top (flow extraction),0.407,0.000,0.113,0,0,575459,2f5a011,2026-12-24
+signoff-6,edu_quad,sign-off (PASS) from a clean checkout,0.762,0.000,0.072,0,0,359213,e6a7447,2026-12-24
+signoff-6,edu_top,sign-off (PASS) from a clean checkout,0.381,0.000,0.113,0,0,567951,e6a7447,2026-12-24
+signoff-6,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0,0,568199,e6a7447,2026-12-24
+signoff-6,edu_quad_compact,sign-off (PASS) from a clean checkout,0.774,0.000,0.095,0,0,363032,e6a7447,2026-12-24
+signoff-6,edu_top_compact,sign-off (PASS) from a clean checkout,0.460,0.000,0.097,0,0,583134,e6a7447,2026-12-24
+signoff-6,edu_top_compact_eco2,sign-off (PASS) from a clean checkout,0.460,0.000,0.097,0,0,583134,e6a7447,2026-12-24
