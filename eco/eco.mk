@@ -1,12 +1,12 @@
 # ECO 1: a patched copy of the sources under build/, with its own cases
-# The committed rtl/, tb/, model/ and tests/ stay at release 1.0, and every
-# change of the ECO is a patch here, applied in the order listed to the copy.
+# tb/, model/ and tests/ stay at release 1.0, and ECO 1's changes to them are patches here,
+# applied in the order listed to the copy. rtl/ holds release 3.0's sources, into which ECO 1's
+# RTL patch was folded, so the copy applies no RTL patch (Twinberry-EDU design review, row L1).
 
 ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
-# Named one by one, so that no patch of a later ECO ever reaches this copy, from which the
-# released top of ECO 1 and both compact levels build
-ECO_PATCHES := eco/bench.patch eco/model.patch eco/rtl.patch
+# Named one by one, so that no patch of a later ECO ever reaches this copy
+ECO_PATCHES := eco/bench.patch eco/model.patch
 ECO_COPIED := rtl tb model tests
 ECO_SOURCES = $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' | LC_ALL=C sort)
 
