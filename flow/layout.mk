@@ -41,8 +41,9 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 
 # Partition levels
 # Each level has its folder under $(BUILD), its settings in flow/LEVEL/settings.mk and its
-# netlist: quad, the partition of release 1.x, and quad_compact, that of the compact
-# derivative (release 2.0), synthesized from the sources of release 1.1.
+# netlist: quad, the partition of release 1.x, quad_compact, that of the compact derivative
+# (release 2.0), synthesized from the sources of release 1.1, and quad_lp, that of the
+# low-power spin (release 3.0), synthesized from rtl/.
 
 QUAD_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
 TOP_COMPACT_NETLIST ?= $(BUILD)/eco1/synth/$(KIT)/edu_top.v
@@ -51,12 +52,15 @@ QUAD_SDC ?= constraints/edu_quad.func.sdc
 QUAD_SETTINGS := $(FLOW_DIR)/quad/settings.mk
 QUAD_NAME := edu_quad
 QUAD_FINAL := $(QUAD_DIR)/final
-PARTITION_LEVELS := quad quad_compact
+PARTITION_LEVELS := quad quad_compact quad_lp
 
-# Arguments: level, netlist, further inputs of the floorplan, and its further settings
+# Arguments: level, netlist, further inputs of the floorplan, its further settings, and its
+# floorplan script if not the one that sizes the outline from the netlist
 define partition_level
 $(1)_DIR := $(BUILD)/$(1)
-$(1)_SETTINGS := $(FLOW_DIR)/$(1)/settings.mk $(if $(filter-out quad,$(1)),$(QUAD_SETTINGS) $(FLOW_DIR)/compact.mk)
+$(1)_SETTINGS := $(FLOW_DIR)/$(1)/settings.mk $(if $(filter-out quad,$(1)),$(QUAD_SETTINGS) $(FLOW_DIR)/compact.mk) \
+	$(SETTINGS_INCLUDED_$(1))
+$(1)_FLOORPLAN := $(or $(5),$(FLOW_DIR)/quad/floorplan.tcl)
 
 .PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-final-picture $(1)-views $(1)-picture
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan/1_floorplan.odb
@@ -76,9 +80,9 @@ $(BUILD)/$(1)/netlist.stamp: $(2) FORCE
 $(BUILD)/$(1)/sdc.stamp: $(QUAD_SDC) FORCE
 	$$(call input_stamp,$(QUAD_SDC))
 
-$(BUILD)/$(1)/1_floorplan/1_floorplan.odb: $(BUILD)/$(1)/netlist.stamp $(FLOW_DIR)/quad/floorplan.tcl $$($(1)_SETTINGS) \
+$(BUILD)/$(1)/1_floorplan/1_floorplan.odb: $(BUILD)/$(1)/netlist.stamp $$($(1)_FLOORPLAN) $$($(1)_SETTINGS) \
 		$(FLOORPLAN_FILES) $(3)
-	$(call run_stage,$(1),1_floorplan,$(FLOW_DIR)/quad/floorplan.tcl) NETLIST=$(2) $(4)
+	$(call run_stage,$(1),1_floorplan,$$($(1)_FLOORPLAN)) NETLIST=$(2) $(4)
 
 $(BUILD)/$(1)/2_pdn/2_pdn.odb: $(BUILD)/$(1)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/quad/grid.tcl $$($(1)_SETTINGS) $(PDN_FILES)
 	$(call run_stage,$(1),2_pdn,$(FLOW_DIR)/common/pdn.tcl,$$<)
@@ -141,10 +145,18 @@ $(COMPACT_TOP_CELLS): scripts/cell_area.py $(TOP_COMPACT_NETLIST) $(STAGE_FILES)
 
 $(eval $(call partition_level,quad_compact,$(QUAD_COMPACT_NETLIST),$(COMPACT_TOP_CELLS),TOP_CELL_AREA_FILE=$(COMPACT_TOP_CELLS)))
 
+# The low-power spin (release 3.0): the partition synthesized from rtl/ on release 2.0's outline,
+# read from its committed tables
+QUAD_LP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
+QUAD_LP_OUTLINE := doc/outline_2.0/edu_quad_compact
+SETTINGS_INCLUDED_quad_lp := $(FLOW_DIR)/quad_compact/settings.mk
+$(eval $(call partition_level,quad_lp,$(QUAD_LP_NETLIST),$(FLOW_DIR)/common/outline.tcl \
+	$(wildcard $(QUAD_LP_OUTLINE)/*.csv),OUTLINE_TABLES=$(QUAD_LP_OUTLINE),$(FLOW_DIR)/quad/floorplan_outline.tcl))
+
 -include $(FLOW_DIR)/quad/rules.mk
 
-# Top levels (flow/top/rules.mk): top, the top of release 1.x on quad, and top_compact,
-# that of the compact derivative on quad_compact
+# Top levels (flow/top/rules.mk): top, the top of release 1.x on quad, top_compact, that of
+# the compact derivative on quad_compact, and top_lp, that of the low-power spin on quad_lp
 
 TOP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v
 TOP_SDC ?= constraints/edu_top.func.sdc

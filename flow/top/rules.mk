@@ -6,9 +6,12 @@ TOP_STAGE_FILES := $(STAGE_FILES) $(TOP_SETTINGS) $(FLOW_DIR)/top/load.tcl $(FLO
 TOP_VIEW_FILES := $(QUAD_DIR)/views/edu_quad.lef \
 	$(foreach corner,slow typ fast,$(QUAD_DIR)/views/edu_quad_$(corner).lib)
 
-# Arguments: level, its partition's level, netlist
+# Arguments: level, its partition's level, netlist, further inputs of the floorplan, its further
+# settings, and its floorplan script if not the one that sizes the outline from the partition
 define top_level
-$(1)_SETTINGS := $(FLOW_DIR)/$(1)/settings.mk $(if $(filter-out top,$(1)),$(TOP_SETTINGS) $(FLOW_DIR)/compact.mk)
+$(1)_SETTINGS := $(FLOW_DIR)/$(1)/settings.mk $(if $(filter-out top,$(1)),$(TOP_SETTINGS) $(FLOW_DIR)/compact.mk) \
+	$(SETTINGS_INCLUDED_$(1))
+$(1)_FLOORPLAN := $(or $(6),$(FLOW_DIR)/top/floorplan.tcl)
 $(1)_STAGE_FILES := $(STAGE_FILES) $$($(1)_SETTINGS) $(FLOW_DIR)/top/load.tcl $(FLOW_DIR)/common/sdc_strict.tcl \
 	$(TOP_SHIFT_SDC)
 $(1)_VIEW_FILES := $(BUILD)/$(2)/views/edu_quad.lef \
@@ -36,8 +39,8 @@ $(BUILD)/$(1)/views.stamp: $$($(1)_VIEW_FILES) FORCE
 	$$(call input_stamp,$$($(1)_VIEW_FILES))
 
 $(BUILD)/$(1)/1_floorplan/1_floorplan.odb: $(BUILD)/$(1)/netlist.stamp $(BUILD)/$(2)/views/edu_quad.lef \
-		$(BUILD)/$(2)/views/edu_quad_slow.lib $(FLOW_DIR)/top/floorplan.tcl $$($(1)_SETTINGS) $(FLOORPLAN_FILES)
-	$(call run_stage,$(1),1_floorplan,$(FLOW_DIR)/top/floorplan.tcl) NETLIST=$(3)
+		$(BUILD)/$(2)/views/edu_quad_slow.lib $$($(1)_FLOORPLAN) $$($(1)_SETTINGS) $(FLOORPLAN_FILES) $(4)
+	$(call run_stage,$(1),1_floorplan,$$($(1)_FLOORPLAN)) NETLIST=$(3) $(5)
 
 $(BUILD)/$(1)/2_pdn/2_pdn.odb: $(BUILD)/$(1)/1_floorplan/1_floorplan.odb $(FLOW_DIR)/top/grid.tcl $$($(1)_SETTINGS) $(PDN_FILES)
 	$(call run_stage,$(1),2_pdn,$(FLOW_DIR)/common/pdn.tcl,$$<)
@@ -80,3 +83,10 @@ endef
 
 $(eval $(call top_level,top,quad,$(TOP_NETLIST)))
 $(eval $(call top_level,top_compact,quad_compact,$(TOP_COMPACT_NETLIST)))
+
+# The low-power spin (release 3.0) on release 2.0's outline, read from its committed tables
+TOP_LP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v
+TOP_LP_OUTLINE := doc/outline_2.0/edu_top_compact
+SETTINGS_INCLUDED_top_lp := $(FLOW_DIR)/top_compact/settings.mk
+$(eval $(call top_level,top_lp,quad_lp,$(TOP_LP_NETLIST),$(FLOW_DIR)/common/outline.tcl \
+	$(wildcard $(TOP_LP_OUTLINE)/*.csv),OUTLINE_TABLES=$(TOP_LP_OUTLINE),$(FLOW_DIR)/top/floorplan_outline.tcl))
