@@ -63,8 +63,10 @@ for index in list(final.layer_indexes()):
         copied += missing.count()
 print(f"pin shapes added on drawing layers: {copied}")
 
+# No time stamps, so that a GDS repeats byte for byte like its DEF
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 final.write(gds_out, save)
 print(f"wrote {gds_out}")
 sys.exit(1 if errors else 0)

@@ -61,6 +61,7 @@ for source in partition.each_cell():
 
 options = pya.SaveLayoutOptions()
 options.format = "GDS2"
+options.gds2_write_timestamps = False
 layout.write(path, options)
 print(f"second copies dropped: {dropped} shapes in {halved} cells")
 sys.exit(0)
