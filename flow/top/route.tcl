@@ -250,6 +250,101 @@ proc apply_moves {moves} {
   }
 }
 
+# Root delay on extracted wires
+# Port budgets count from the mean core_clk arrival at the top's registers,
+# which a level can hold to ARRIVAL_TARGET, sign-off's figure at the slow
+# corner. Sign-off reads the mean ARRIVAL_EXTRACTION_OFFSET later than this
+# extraction. The delay cells at the root came in steps of a whole cell on
+# estimates, so here each is tried in every size of ROOT_DELAY_CELLS, with
+# one more cell at the pin as an option, and the sizes whose shifts add up
+# nearest the target are kept. The shifts are measured one cell at a time,
+# so the result is timed again, and a second round starts from it.
+proc root_delay_cells {clock} {
+  set cells {}
+  set net [[$::block findBTerm $clock] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ${clock}_delay_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $cells
+    }
+    lappend cells $next
+    set net [[$next findITerm X] getNet]
+  }
+}
+
+# Every choice of one option from each list, as lists of {name shift}
+proc root_delay_choices {option_lists} {
+  if {[llength $option_lists] == 0} {
+    return [list {}]
+  }
+  set choices {}
+  foreach rest [root_delay_choices [lrange $option_lists 1 end]] {
+    foreach option [lindex $option_lists 0] {
+      lappend choices [concat [list $option] $rest]
+    }
+  }
+  return $choices
+}
+
+proc trim_root_delay {clock target} {
+  set masters $::env(ROOT_DELAY_CELLS)
+  set base [mean_arrival $clock]
+  set option_lists {}
+  set cells [root_delay_cells $clock]
+  foreach inst $cells {
+    set name [$inst getName]
+    set own [[$inst getMaster] getName]
+    set options {}
+    foreach master $masters {
+      if {$master ne $own} {
+        replace_cell $name $master
+      }
+      lappend options [list $master [expr {[mean_arrival $clock] - $base}]]
+      replace_cell $name $own
+    }
+    lappend option_lists $options
+  }
+  set pin [$::block findBTerm $clock]
+  set box [$pin getBBox]
+  set extra [get_full_name [insert_buffer -net [[$pin getNet] getName] -buffer_cell [lindex $masters end] \
+    -location [core_spot [$box xMin] [$box yMin]] -buffer_name ${clock}_delay_ -net_name ${clock}_delayed_]]
+  set options [list [list none 0.0]]
+  foreach master $masters {
+    replace_cell $extra $master
+    lappend options [list $master [expr {[mean_arrival $clock] - $base}]]
+  }
+  lappend option_lists $options
+
+  set best {}
+  set best_miss 1e9
+  foreach choice [root_delay_choices $option_lists] {
+    set miss [expr {abs($base + [tcl::mathop::+ 0.0 {*}[lmap option $choice {lindex $option 1}]] - $target)}]
+    if {$miss < $best_miss - 1e-6} {
+      set best $choice
+      set best_miss $miss
+    }
+  }
+  foreach inst $cells option [lrange $best 0 end-1] {
+    if {[lindex $option 0] ne [[$inst getMaster] getName]} {
+      replace_cell [$inst getName] [lindex $option 0]
+    }
+  }
+  set added [lindex $best end 0]
+  if {$added eq "none"} {
+    remove_buffers [get_cells $extra]
+  } else {
+    replace_cell $extra $added
+  }
+  set sizes [lmap option $best {lindex $option 0}]
+  puts [format "%s root delay: %.3f ns to %.3f ns, target %.3f ns, cells %s" $clock $base [mean_arrival $clock] \
+    $target [join [lsearch -all -inline -not -exact $sizes none] {, }]]
+}
+
 extracted_timing
 set hold_sizes $::env(OUTPUT_HOLD_CELLS)
 set buffer_sizes $::env(OUTPUT_BUFFER_CELLS)
@@ -261,10 +356,23 @@ set swaps 0
 set inserted 0
 set undershoot [expr {[info exists ::env(OUTPUT_HOLD_UNDERSHOOT)] ? $::env(OUTPUT_HOLD_UNDERSHOOT) : 0.0}]
 set stepped_under 0
-set slew_faults [sta::max_slew_violation_count]
-set cap_faults [sta::max_capacitance_violation_count]
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ARRIVAL_TARGET)]} {
+  set arrival_target [expr {$::env(ARRIVAL_TARGET) - $::env(ARRIVAL_EXTRACTION_OFFSET)}]
+  for {set round 0} {$round < 2 && abs([mean_arrival core_clk] - $arrival_target) > $::env(ARRIVAL_TOLERANCE)} \
+      {incr round} {
+    trim_root_delay core_clk $arrival_target
+  }
+  source $::env(FLOW_DIR)/common/sdc_strict.tcl
+  set_propagated_clock [all_clocks]
+  set arrival_miss [expr {[mean_arrival core_clk] - $arrival_target}]
+  if {abs($arrival_miss) > $::env(ARRIVAL_TOLERANCE)} {
+    error [format "the root delay leaves the mean core_clk arrival %+.3f ns from its target" $arrival_miss]
+  }
+}
+set slew_faults [sta::max_slew_violation_count]
+set cap_faults [sta::max_capacitance_violation_count]
 foreach bterm $output_ports {
   set port [dict get $ports [$bterm getName]]
   set path [output_path_cells $bterm]
@@ -427,6 +535,10 @@ arrival_report $stage_dir/arrival.rpt
 stage_summary route
 set report [open $stage_dir/route.rpt a]
 puts $report "router violations $violations"
+if {[info exists ::env(ARRIVAL_TARGET)]} {
+  puts $report [format "mean arrival  core_clk %.3f ns, %.3f ns at sign-off for a target of %.3f ns" \
+    [mean_arrival core_clk] [expr {[mean_arrival core_clk] + $::env(ARRIVAL_EXTRACTION_OFFSET)}] $::env(ARRIVAL_TARGET)]
+}
 close $report
 if {$violations > 0} {
   error "$violations router violations left, see $stage_dir/route_drc.rpt"

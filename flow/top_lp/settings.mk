@@ -10,3 +10,13 @@ PARTITION_LEVEL = quad_lp
 # SPINE_UTILIZATION size nothing here and stay as targets of the floorplan
 # check.
 
+# Routing: mean arrival
+# Port budgets count from the mean core_clk arrival at the top's registers,
+# 4.158 ns at sign-off's slow corner in release 2.2, and the spin keeps it
+# within 0.05 ns (Twinberry-EDU design review, row L5). The route stage sizes
+# the root delay cells on extracted wires to bring it there. Sign-off read
+# 0.116 ns more than this flow's extraction on release 2.1's top and 0.115 ns
+# more on the first top of this level.
+ARRIVAL_TARGET = 4.158
+ARRIVAL_EXTRACTION_OFFSET = 0.115
+ARRIVAL_TOLERANCE = 0.02
