@@ -3,8 +3,10 @@ PNR = laypnr -exit -no_init -no_splash
 
 # Options of laypnr's own for the flow's steps
 # The tree builder spends skew on timing unless it is bounded; 0.3 ns is the
-# sign-off's spread for registers on port paths.
-CTS_TOOL_ARGS = -max_skew 0.3
+# sign-off's spread for registers on port paths. Where a level sets
+# CTS_LEAF_SLEW, the leaves aim at that slew (ns) in place of the libraries'
+# pace.
+CTS_TOOL_ARGS = -max_skew 0.3 $(if $(CTS_LEAF_SLEW),-max_slew $(CTS_LEAF_SLEW))
 # A detailed route that has not closed in 40 minutes is stopped
 DETAILED_ROUTE_TOOL_ARGS = -droute_time_limit 2400
 # The top repairs timing on extracted wires once it is routed
