@@ -59,7 +59,7 @@ PARTITION_LEVELS := quad quad_compact quad_lp
 define partition_level
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SETTINGS := $(FLOW_DIR)/$(1)/settings.mk $(if $(filter-out quad,$(1)),$(QUAD_SETTINGS) $(FLOW_DIR)/compact.mk) \
-	$(SETTINGS_INCLUDED_$(1))
+	$(SETTINGS_FILES_$(1))
 $(1)_FLOORPLAN := $(or $(5),$(FLOW_DIR)/quad/floorplan.tcl)
 
 .PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-final-picture $(1)-views $(1)-picture
@@ -149,7 +149,7 @@ $(eval $(call partition_level,quad_compact,$(QUAD_COMPACT_NETLIST),$(COMPACT_TOP
 # read from its committed tables
 QUAD_LP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
 QUAD_LP_OUTLINE := doc/outline_2.0/edu_quad_compact
-SETTINGS_INCLUDED_quad_lp := $(FLOW_DIR)/quad_compact/settings.mk
+SETTINGS_FILES_quad_lp := $(FLOW_DIR)/quad_compact/settings.mk
 $(eval $(call partition_level,quad_lp,$(QUAD_LP_NETLIST),$(FLOW_DIR)/common/outline.tcl \
 	$(wildcard $(QUAD_LP_OUTLINE)/*.csv),OUTLINE_TABLES=$(QUAD_LP_OUTLINE),$(FLOW_DIR)/quad/floorplan_outline.tcl))
 

@@ -37,6 +37,23 @@ foreach {left right} [list [$core xMin] $spine_low $spine_high [$core xMax]] {
   create_blockage -soft -region [list [um $left] [um $channel_low] [um $right] [um $channel_high]]
 }
 
+# Spine corners
+# The streams of each channel turn into the spine at its corners, where the
+# spine's first gcell columns keep few upright tracks. A level can hold the
+# cells there to a lower density, so that the logic behind the streams, and
+# with it their turns, spreads further along the channel.
+if {[info exists ::env(SPINE_CORNER_KEEPOUT)]} {
+  lassign $::env(SPINE_CORNER_KEEPOUT) width height density
+  set width [expr {round($width * $dbu)}]
+  set height [expr {round($height * $dbu)}]
+  foreach x [list $spine_low [expr {$spine_high - $width}]] {
+    foreach y [list [expr {$channel_low - $height}] $channel_high] {
+      create_blockage -region [list [um $x] [um $y] [um [expr {$x + $width}]] [um [expr {$y + $height}]]] \
+        -max_density $density
+    }
+  }
+}
+
 set pin_count [outline_pins]
 
 # Own cells

@@ -199,9 +199,15 @@ if {[llength $hold_cells] > 0} {
 }
 
 # Repair on extracted wires
-# The router's own repair on extracted wires is a hook of the tools.
+# The router's own repair on extracted wires is a hook of the tools. It
+# extracts at nominal values, while sign-off reads the slow corner with 12 %
+# more capacitance, so a level can have it hold slews further under the
+# limit (ROUTED_MAX_SLEW).
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 set_propagated_clock [all_clocks]
+if {[info exists ::env(ROUTED_MAX_SLEW)]} {
+  set_max_transition $::env(ROUTED_MAX_SLEW) [current_design]
+}
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   clear_route_markers
   source $::env(ROUTED_REPAIR_TCL)

@@ -10,7 +10,7 @@ TOP_VIEW_FILES := $(QUAD_DIR)/views/edu_quad.lef \
 # settings, and its floorplan script if not the one that sizes the outline from the partition
 define top_level
 $(1)_SETTINGS := $(FLOW_DIR)/$(1)/settings.mk $(if $(filter-out top,$(1)),$(TOP_SETTINGS) $(FLOW_DIR)/compact.mk) \
-	$(SETTINGS_INCLUDED_$(1))
+	$(SETTINGS_FILES_$(1))
 $(1)_FLOORPLAN := $(or $(6),$(FLOW_DIR)/top/floorplan.tcl)
 $(1)_STAGE_FILES := $(STAGE_FILES) $$($(1)_SETTINGS) $(FLOW_DIR)/top/load.tcl $(FLOW_DIR)/common/sdc_strict.tcl \
 	$(TOP_SHIFT_SDC)
@@ -87,6 +87,6 @@ $(eval $(call top_level,top_compact,quad_compact,$(TOP_COMPACT_NETLIST)))
 # The low-power spin (release 3.0) on release 2.0's outline, read from its committed tables
 TOP_LP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v
 TOP_LP_OUTLINE := doc/outline_2.0/edu_top_compact
-SETTINGS_INCLUDED_top_lp := $(FLOW_DIR)/top_compact/settings.mk
+SETTINGS_FILES_top_lp := $(FLOW_DIR)/top_compact/settings.mk
 $(eval $(call top_level,top_lp,quad_lp,$(TOP_LP_NETLIST),$(FLOW_DIR)/common/outline.tcl \
 	$(wildcard $(TOP_LP_OUTLINE)/*.csv),OUTLINE_TABLES=$(TOP_LP_OUTLINE),$(FLOW_DIR)/top/floorplan_outline.tcl))

@@ -9,6 +9,38 @@ PARTITION_LEVEL = quad_lp
 # the level's rule names in OUTLINE_TABLES. DIE_ASPECT, CHANNEL_WIDTH and
 # SPINE_UTILIZATION size nothing here and stay as targets of the floorplan
 # check.
+# The west channel's streams turn down into the event ingress in the spine's
+# first gcell columns. With this level's partitions the route after repair
+# ended a track over there in two runs, on the upright edge of gcell 177 157
+# and then of 174 158. Cells within 60 um of each channel mouth are held to
+# 40 %, so the ingress logic, and the turns with it, spread further along
+# the channel.
+SPINE_CORNER_KEEPOUT = 60 60 40
+
+# Power grid
+# With the straps at 15 um, the via stacks of the spine's first TopMetal1
+# strap took the upright tracks of gcell column 177, 20 um into the spine
+# and right where the streams turn. At 45 um the first strap stands 50 um in.
+TOP_RAIL_STRAP_OFFSET = 45.0
+
+# Clock tree
+# As in the partition, the leaves aim at 0.15 ns in place of the libraries'
+# pace (83.6 ps). At the same placement the tree's cells took 1.0 mW less
+# on the estimates (6.71 to 5.70 mW), in smaller cells: 1,089 cells against
+# 1,033.
+CTS_LEAF_SLEW = 0.15
+
+# Routing
+# Metal4 gives the streams' turns at the west corner more upright room at
+# 0.1 than at the compact top's 0.15.
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15
+# Setup repair at the global routes sized a buffer down to buf_1 on 648 um of
+# the west channel, which the repair on extracted wires read under the slew
+# limit of 1 ns and sign-off at 1.053 ns. The repair on extracted wires keeps
+# slews 12 % under the limit, as much as sign-off's slow corner adds to the
+# capacitance. Held so at every stage instead, the repairs took 131 more
+# cells.
+ROUTED_MAX_SLEW = 0.88
 
 # Routing: mean arrival
 # Port budgets count from the mean core_clk arrival at the top's registers,
