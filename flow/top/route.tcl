@@ -259,12 +259,14 @@ proc apply_moves {moves} {
 # Root delay on extracted wires
 # Port budgets count from the mean core_clk arrival at the top's registers,
 # which a level can hold to ARRIVAL_TARGET, sign-off's figure at the slow
-# corner. Sign-off reads the mean ARRIVAL_EXTRACTION_OFFSET later than this
-# extraction. The delay cells at the root came in steps of a whole cell on
+# corner. It is read here with the slow corner's capacitance scaled by
+# ARRIVAL_CAPACITANCE_SCALE, and sign-off reads it ARRIVAL_EXTRACTION_OFFSET
+# later than that. The delay cells at the root came in steps of a whole cell on
 # estimates, so here each is tried in every size of ROOT_DELAY_CELLS, with
 # one more cell at the pin as an option, and the sizes whose shifts add up
 # nearest the target are kept. The shifts are measured one cell at a time,
-# so the result is timed again, and a second round starts from it.
+# and a new cell's wires are not yet routed, so each round is judged again
+# once it is routed.
 proc root_delay_cells {clock} {
   set cells {}
   set net [[$::block findBTerm $clock] getNet]
@@ -295,6 +297,27 @@ proc root_delay_choices {option_lists} {
     }
   }
   return $choices
+}
+
+# The slow corner's parasitics scaled as sign-off extracts them, from the
+# last extraction
+proc signoff_slow_parasitics {} {
+  set nominal [open $::stage_dir/extracted.spef]
+  set scaled [open $::stage_dir/extracted_slow.spef w]
+  set units 0
+  while {[gets $nominal line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $::env(ARRIVAL_CAPACITANCE_SCALE)}] $unit"
+      incr units
+    }
+    puts $scaled $line
+  }
+  close $nominal
+  close $scaled
+  if {$units != 1} {
+    error "$::stage_dir/extracted.spef has $units capacitance units, expected one"
+  }
+  read_spef -corner slow $::stage_dir/extracted_slow.spef
 }
 
 proc trim_root_delay {clock target} {
@@ -362,23 +385,10 @@ set swaps 0
 set inserted 0
 set undershoot [expr {[info exists ::env(OUTPUT_HOLD_UNDERSHOOT)] ? $::env(OUTPUT_HOLD_UNDERSHOOT) : 0.0}]
 set stepped_under 0
-remove_fillers
-global_route -start_incremental
-if {[info exists ::env(ARRIVAL_TARGET)]} {
-  set arrival_target [expr {$::env(ARRIVAL_TARGET) - $::env(ARRIVAL_EXTRACTION_OFFSET)}]
-  for {set round 0} {$round < 2 && abs([mean_arrival core_clk] - $arrival_target) > $::env(ARRIVAL_TOLERANCE)} \
-      {incr round} {
-    trim_root_delay core_clk $arrival_target
-  }
-  source $::env(FLOW_DIR)/common/sdc_strict.tcl
-  set_propagated_clock [all_clocks]
-  set arrival_miss [expr {[mean_arrival core_clk] - $arrival_target}]
-  if {abs($arrival_miss) > $::env(ARRIVAL_TOLERANCE)} {
-    error [format "the root delay leaves the mean core_clk arrival %+.3f ns from its target" $arrival_miss]
-  }
-}
 set slew_faults [sta::max_slew_violation_count]
 set cap_faults [sta::max_capacitance_violation_count]
+remove_fillers
+global_route -start_incremental
 foreach bterm $output_ports {
   set port [dict get $ports [$bterm getName]]
   set path [output_path_cells $bterm]
@@ -534,6 +544,36 @@ detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
 check_route_overflow " in the last detailed routing"
 extracted_timing
 
+# Mean arrival on the routed wires
+# A root delay change shifts every register, partition pin and port
+# reference alike, so it moves no slack. Each round is routed and extracted
+# before it is judged.
+if {[info exists ::env(ARRIVAL_TARGET)]} {
+  set arrival_target [expr {$::env(ARRIVAL_TARGET) - $::env(ARRIVAL_EXTRACTION_OFFSET)}]
+  signoff_slow_parasitics
+  for {set round 0} {$round < 3 && abs([mean_arrival core_clk] - $arrival_target) > $::env(ARRIVAL_TOLERANCE)} \
+      {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    trim_root_delay core_clk $arrival_target
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    checked_global_route " after the root delay" -end_incremental
+    clear_route_markers
+    detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+    check_route_overflow " in detailed routing of the root delay"
+    extracted_timing
+    signoff_slow_parasitics
+  }
+  set signoff_arrival [expr {[mean_arrival core_clk] + $::env(ARRIVAL_EXTRACTION_OFFSET)}]
+  read_spef -corner slow $::stage_dir/extracted.spef
+  if {abs($signoff_arrival - $::env(ARRIVAL_TARGET)) > $::env(ARRIVAL_TOLERANCE)} {
+    error [format "the root delay leaves the mean core_clk arrival at %.3f ns for sign-off, %+.3f ns from its target" \
+      $signoff_arrival [expr {$signoff_arrival - $::env(ARRIVAL_TARGET)}]]
+  }
+}
+
 drt::check_drc -output_file $stage_dir/route_drc.rpt
 set violations [route_violations $stage_dir/route_drc.rpt]
 check_antennas -report_file $stage_dir/antenna.rpt
@@ -542,8 +582,8 @@ stage_summary route
 set report [open $stage_dir/route.rpt a]
 puts $report "router violations $violations"
 if {[info exists ::env(ARRIVAL_TARGET)]} {
-  puts $report [format "mean arrival  core_clk %.3f ns, %.3f ns at sign-off for a target of %.3f ns" \
-    [mean_arrival core_clk] [expr {[mean_arrival core_clk] + $::env(ARRIVAL_EXTRACTION_OFFSET)}] $::env(ARRIVAL_TARGET)]
+  puts $report [format "mean arrival  core_clk %.3f ns, about %.3f ns at sign-off for a target of %.3f ns" \
+    [mean_arrival core_clk] $signoff_arrival $::env(ARRIVAL_TARGET)]
 }
 close $report
 if {$violations > 0} {

@@ -46,9 +46,11 @@ ROUTED_MAX_SLEW = 0.88
 # Port budgets count from the mean core_clk arrival at the top's registers,
 # 4.158 ns at sign-off's slow corner in release 2.2, and the spin keeps it
 # within 0.05 ns (Twinberry-EDU design review, row L5). The route stage sizes
-# the root delay cells on extracted wires to bring it there. Sign-off read
-# 0.116 ns more than this flow's extraction on release 2.1's top and 0.115 ns
-# more on the first top of this level.
+# the root delay cells on extracted wires to bring it there, read with the
+# slow corner's capacitance scaled as sign-off scales it. Sign-off still read
+# the mean later than that, by 0.035, 0.060 and 0.041 ns on three tops of
+# this level, and the offset is their middle.
 ARRIVAL_TARGET = 4.158
-ARRIVAL_EXTRACTION_OFFSET = 0.115
+ARRIVAL_CAPACITANCE_SCALE = 1.12
+ARRIVAL_EXTRACTION_OFFSET = 0.045
 ARRIVAL_TOLERANCE = 0.02
