@@ -8,9 +8,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 RUNS = ["workload", "random_quadrants", "lines", "drain", "banks", "registers",
         "reset_core", "reset_axil", "reset_both", "stalls", "collisions"]
 RANDOM_START = "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"
-# ECO 1 reads the patched copy of the sources that make eco-src writes, ECO 2 the one of make eco2-src
-ECO_SOURCES = "build/eco1/src"
-ECO2_SOURCES = "build/eco2/src"
+# The design comes from rtl/. Its testbench, model and cases are release 2.2's, from the copy
+# that make eco2-src writes with the bench, model and cases patches of both ECOs.
+BENCH_SOURCES = "build/eco2/src"
 
 
 def listed(name):
@@ -18,7 +18,8 @@ def listed(name):
     return [line for line in lines if line.strip()]
 
 
-def plusargs(extra=""):
+def plusargs(cases):
+    extra = f" +cases={cases}/"
     args = []
     for run in RUNS:
         if run == "reset_both":
@@ -31,10 +32,10 @@ def plusargs(extra=""):
     return args
 
 
-def design(top, kit, files, bench_files, instance=None, period=8.333, cases="tests/cases"):
-    extra = "" if cases == "tests/cases" else f" +cases={cases}/"
+def design(top, kit, files, bench_files, sdc, instance=None, period=8.333):
+    cases = f"{BENCH_SOURCES}/tests/cases"
     bench = {"top": "edu_tb", "files": bench_files, "inc": [], "data": [cases],
-             "seconds": 40, "plusargs": plusargs(extra), "timescale": "1ns/1ps"}
+             "seconds": 40, "plusargs": plusargs(cases), "timescale": "1ns/1ps"}
     if instance:
         bench["instance"] = instance
     clocks = [{"port": "core_clk", "period_ns": period, "target_ns": period}]
@@ -48,10 +49,10 @@ def design(top, kit, files, bench_files, instance=None, period=8.333, cases="tes
         "reset": {"port": "core_rst_n" if top == "edu_top" else "rst_n", "active": "low", "sync": False},
         "bench": bench,
         "spec": "doc/specification.rst",
-        "model": "model/edu_model.py",
+        "model": f"{BENCH_SOURCES}/model/edu_model.py",
         "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist" if kit == "ihp" else "sky130_sram_2kbyte_1rw1r_32x512_8"],
         "platform": "ihp-sg13g2" if kit == "ihp" else "sky130hd",
-        "flow": {"config": "Makefile", "sdc": []},
+        "flow": {"config": "Makefile", "sdc": [sdc]},
         "goal": {"figure": "bench_events_per_kcycle", "claimed": None},
         "lineage": {"kind": "own", "documents": []},
     }
@@ -65,46 +66,19 @@ def design(top, kit, files, bench_files, instance=None, period=8.333, cases="tes
 def main():
     quad = listed("rtl/quad/files.f")
     top = listed("rtl/top/files.f")
+    bench = [f"{BENCH_SOURCES}/tb/edu_tb.sv"]
     out = {}
-    for kit in ("ihp", "sky130"):
-        kit_files = listed(f"rtl/{kit}/files.f")
-        name = "edu_top" if kit == "ihp" else "edu_top_sky130"
-        sdc_dir = "constraints" if kit == "ihp" else "constraints/sky130"
-        doc = design("edu_top", kit, kit_files + quad + top, ["tb/edu_tb.sv"],
-                     period=8.333 if kit == "ihp" else 11.764)
-        doc["flow"]["sdc"] = [f"{sdc_dir}/edu_top.func.sdc"]
-        out[name] = doc
-        # The partition is not touched by the ECO, and keeps its release sources
-        patched = kit_files + quad + [f"{ECO_SOURCES}/{path}" for path in top]
-        eco = design("edu_top", kit, patched, [f"{ECO_SOURCES}/tb/edu_tb.sv"],
-                     period=8.333 if kit == "ihp" else 11.764, cases=f"{ECO_SOURCES}/tests/cases")
-        eco["flow"]["sdc"] = [f"{sdc_dir}/edu_top.func.sdc"]
-        out[name.replace("edu_top", "edu_top_eco1") if kit == "ihp" else "edu_top_sky130_eco1"] = eco
-    quad_doc = design("edu_quad", "ihp", listed("rtl/ihp/files.f") + quad, top + ["tb/edu_tb.sv"],
-                      instance="dut.u_quad0")
-    quad_doc["flow"]["sdc"] = ["constraints/edu_quad.func.sdc"]
-    out["edu_quad"] = quad_doc
-    # The compact derivative takes every source from the patched copy, the sources of release 1.1
-    ihp = [f"{ECO_SOURCES}/{path}" for path in listed("rtl/ihp/files.f")]
-    copied_quad = [f"{ECO_SOURCES}/{path}" for path in quad]
-    copied_top = [f"{ECO_SOURCES}/{path}" for path in top]
-    bench = [f"{ECO_SOURCES}/tb/edu_tb.sv"]
-    cases = f"{ECO_SOURCES}/tests/cases"
-    compact_quad = design("edu_quad", "ihp", ihp + copied_quad, copied_top + bench,
-                          instance="dut.u_quad0", cases=cases)
-    compact_quad["flow"]["sdc"] = ["constraints/edu_quad.func.sdc"]
-    out["edu_quad_compact"] = compact_quad
-    compact_top = design("edu_top", "ihp", ihp + copied_quad + copied_top, bench, cases=cases)
-    compact_top["flow"]["sdc"] = ["constraints/edu_top.func.sdc"]
-    out["edu_top_compact"] = compact_top
-    # ECO 2 takes every source from its own copy, on both kits
-    for kit in ("ihp", "sky130"):
-        files = [f"{ECO2_SOURCES}/{path}" for path in listed(f"rtl/{kit}/files.f") + quad + top]
-        eco2 = design("edu_top", kit, files, [f"{ECO2_SOURCES}/tb/edu_tb.sv"],
-                      period=8.333 if kit == "ihp" else 11.764, cases=f"{ECO2_SOURCES}/tests/cases")
-        eco2["flow"]["sdc"] = ["constraints/edu_top.func.sdc" if kit == "ihp" else "constraints/sky130/edu_top.func.sdc"]
-        out["edu_top_compact_eco2" if kit == "ihp" else "edu_top_sky130_eco2"] = eco2
+
+    # The partition is tested where it stands, in the top's testbench
+    out["edu_quad_lp"] = design("edu_quad", "ihp", listed("rtl/ihp/files.f") + quad, top + bench,
+                                "constraints/edu_quad.func.sdc", instance="dut.u_quad0")
+    out["edu_top_lp"] = design("edu_top", "ihp", listed("rtl/ihp/files.f") + quad + top, bench,
+                               "constraints/edu_top.func.sdc")
+    out["edu_top_sky130_lp"] = design("edu_top", "sky130", listed("rtl/sky130/files.f") + quad + top, bench,
+                                      "constraints/sky130/edu_top.func.sdc", period=11.764)
+
     check = "--check" in sys.argv
+    (ROOT / "designs").mkdir(exist_ok=True)
     stale = []
     for name, doc in out.items():
         path = ROOT / "designs" / f"{name}.json"
@@ -114,10 +88,13 @@ def main():
                 stale.append(str(path.relative_to(ROOT)))
         else:
             path.write_text(text)
+    # A design file that no level writes is left from a release that is built from its own commit
+    extra = sorted(f"designs/{path.name}" for path in (ROOT / "designs").glob("*.json") if path.stem not in out)
     if stale:
         print("stale: " + " ".join(stale) + " (run scripts/write_designs.py)")
-        return 1
-    return 0
+    if extra:
+        print("no level writes " + " ".join(extra))
+    return 1 if stale or extra else 0
 
 
 if __name__ == "__main__":

@@ -1,36 +1,36 @@
 {
   "top": "edu_top",
   "files": [
-    "build/eco2/src/rtl/sky130/clock_gate.sv",
-    "build/eco2/src/rtl/sky130/bank_ram.sv",
-    "build/eco2/src/rtl/quad/quad_buffer.sv",
-    "build/eco2/src/rtl/quad/quad_queue.sv",
-    "build/eco2/src/rtl/quad/quad_bank.sv",
-    "build/eco2/src/rtl/quad/quad_config.sv",
-    "build/eco2/src/rtl/quad/quad_scorer.sv",
-    "build/eco2/src/rtl/quad/quad_selector.sv",
-    "build/eco2/src/rtl/quad/quad_router.sv",
-    "build/eco2/src/rtl/quad/quad_drain.sv",
-    "build/eco2/src/rtl/quad/edu_quad.sv",
-    "build/eco2/src/rtl/top/synchronizer.sv",
-    "build/eco2/src/rtl/top/reset_sync.sv",
-    "build/eco2/src/rtl/top/top_skid_buffer.sv",
-    "build/eco2/src/rtl/top/top_event_fifo.sv",
-    "build/eco2/src/rtl/top/top_counter.sv",
-    "build/eco2/src/rtl/top/top_line_tracker.sv",
-    "build/eco2/src/rtl/top/top_event_ingress.sv",
-    "build/eco2/src/rtl/top/top_update_crossbar.sv",
-    "build/eco2/src/rtl/top/top_drain_merger.sv",
-    "build/eco2/src/rtl/top/top_axil_slave.sv",
-    "build/eco2/src/rtl/top/top_register_file.sv",
-    "build/eco2/src/rtl/top/edu_top.sv"
+    "rtl/ihp/clock_gate.sv",
+    "rtl/ihp/bank_ram.sv",
+    "rtl/quad/quad_buffer.sv",
+    "rtl/quad/quad_queue.sv",
+    "rtl/quad/quad_bank.sv",
+    "rtl/quad/quad_config.sv",
+    "rtl/quad/quad_scorer.sv",
+    "rtl/quad/quad_selector.sv",
+    "rtl/quad/quad_router.sv",
+    "rtl/quad/quad_drain.sv",
+    "rtl/quad/edu_quad.sv",
+    "rtl/top/synchronizer.sv",
+    "rtl/top/reset_sync.sv",
+    "rtl/top/top_skid_buffer.sv",
+    "rtl/top/top_event_fifo.sv",
+    "rtl/top/top_counter.sv",
+    "rtl/top/top_line_tracker.sv",
+    "rtl/top/top_event_ingress.sv",
+    "rtl/top/top_update_crossbar.sv",
+    "rtl/top/top_drain_merger.sv",
+    "rtl/top/top_axil_slave.sv",
+    "rtl/top/top_register_file.sv",
+    "rtl/top/edu_top.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 11.764,
-      "target_ns": 11.764
+      "period_ns": 8.333,
+      "target_ns": 8.333
     },
     {
       "port": "axil_clk",
@@ -70,15 +70,16 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "model/edu_model.py",
+  "model": "build/eco2/src/model/edu_model.py",
   "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "edu_quad"
   ],
-  "platform": "sky130hd",
+  "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sky130/edu_top.func.sdc"
+      "constraints/edu_top.func.sdc"
     ]
   },
   "goal": {

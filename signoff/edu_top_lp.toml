@@ -1,23 +1,28 @@
-# Top level with its four placed partitions
-include = "signoff/edu_top.limits.toml"
-design = "designs/edu_top.json"
+# Top level of the low-power spin (release 3.0) with its four placed edu_quad_lp partitions
+include = "signoff/edu_top_lp.limits.toml"
+design = "designs/edu_top_lp.json"
 
 [vars]
-layout = "build/top/final/edu_top.def"
+layout = "build/top_lp/final/edu_top.def"
 
 [files]
 synth = "build/synth/ihp-sg13g2/edu_top.v"
 def = "$layout"
-gds = "build/top/final/edu_top.gds"
+gds = "build/top_lp/final/edu_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "edu_quad"
-lef = "build/quad/views/edu_quad.lef"
-gds = "build/quad/final/edu_quad.gds"
-lib = { slow = "build/quad/views/edu_quad_slow.lib", typical = "build/quad/views/edu_quad_typ.lib", fast = "build/quad/views/edu_quad_fast.lib" }
+lef = "build/quad_lp/views/edu_quad.lef"
+gds = "build/quad_lp/final/edu_quad.gds"
+lib = { slow = "build/quad_lp/views/edu_quad_slow.lib", typical = "build/quad_lp/views/edu_quad_typ.lib", fast = "build/quad_lp/views/edu_quad_fast.lib" }
+
+# Setup margin kept by the spin at the slow corner (release 2.2: +0.460 ns)
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.15
 
 [[mode]]
 name = "func"
@@ -107,12 +112,6 @@ reason = "the state register is an enumeration of five states and no assignment 
 module = "quad_bank"
 text = ["end else if (update_valid) begin"]
 reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition holds a drain start that arrives during its sweep and takes it only once the sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1)"
-
-# Activity for power: the workload run's steady window
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
 
 [[allow]]
 what = "unread_input"

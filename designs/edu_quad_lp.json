@@ -1,29 +1,17 @@
 {
-  "top": "edu_top",
+  "top": "edu_quad",
   "files": [
-    "build/eco2/src/rtl/ihp/clock_gate.sv",
-    "build/eco2/src/rtl/ihp/bank_ram.sv",
-    "build/eco2/src/rtl/quad/quad_buffer.sv",
-    "build/eco2/src/rtl/quad/quad_queue.sv",
-    "build/eco2/src/rtl/quad/quad_bank.sv",
-    "build/eco2/src/rtl/quad/quad_config.sv",
-    "build/eco2/src/rtl/quad/quad_scorer.sv",
-    "build/eco2/src/rtl/quad/quad_selector.sv",
-    "build/eco2/src/rtl/quad/quad_router.sv",
-    "build/eco2/src/rtl/quad/quad_drain.sv",
-    "build/eco2/src/rtl/quad/edu_quad.sv",
-    "build/eco2/src/rtl/top/synchronizer.sv",
-    "build/eco2/src/rtl/top/reset_sync.sv",
-    "build/eco2/src/rtl/top/top_skid_buffer.sv",
-    "build/eco2/src/rtl/top/top_event_fifo.sv",
-    "build/eco2/src/rtl/top/top_counter.sv",
-    "build/eco2/src/rtl/top/top_line_tracker.sv",
-    "build/eco2/src/rtl/top/top_event_ingress.sv",
-    "build/eco2/src/rtl/top/top_update_crossbar.sv",
-    "build/eco2/src/rtl/top/top_drain_merger.sv",
-    "build/eco2/src/rtl/top/top_axil_slave.sv",
-    "build/eco2/src/rtl/top/top_register_file.sv",
-    "build/eco2/src/rtl/top/edu_top.sv"
+    "rtl/ihp/clock_gate.sv",
+    "rtl/ihp/bank_ram.sv",
+    "rtl/quad/quad_buffer.sv",
+    "rtl/quad/quad_queue.sv",
+    "rtl/quad/quad_bank.sv",
+    "rtl/quad/quad_config.sv",
+    "rtl/quad/quad_scorer.sv",
+    "rtl/quad/quad_selector.sv",
+    "rtl/quad/quad_router.sv",
+    "rtl/quad/quad_drain.sv",
+    "rtl/quad/edu_quad.sv"
   ],
   "inc": [],
   "clocks": [
@@ -31,21 +19,28 @@
       "port": "core_clk",
       "period_ns": 8.333,
       "target_ns": 8.333
-    },
-    {
-      "port": "axil_clk",
-      "period_ns": 16.666,
-      "target_ns": 16.666
     }
   ],
   "reset": {
-    "port": "core_rst_n",
+    "port": "rst_n",
     "active": "low",
     "sync": false
   },
   "bench": {
     "top": "edu_tb",
     "files": [
+      "rtl/top/synchronizer.sv",
+      "rtl/top/reset_sync.sv",
+      "rtl/top/top_skid_buffer.sv",
+      "rtl/top/top_event_fifo.sv",
+      "rtl/top/top_counter.sv",
+      "rtl/top/top_line_tracker.sv",
+      "rtl/top/top_event_ingress.sv",
+      "rtl/top/top_update_crossbar.sv",
+      "rtl/top/top_drain_merger.sv",
+      "rtl/top/top_axil_slave.sv",
+      "rtl/top/top_register_file.sv",
+      "rtl/top/edu_top.sv",
       "build/eco2/src/tb/edu_tb.sv"
     ],
     "inc": [],
@@ -67,19 +62,19 @@
       "+test=collisions +cases=build/eco2/src/tests/cases/",
       "+test=reset_axil +axil_period_ns=5 +cases=build/eco2/src/tests/cases/"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_quad0"
   },
   "spec": "doc/specification.rst",
-  "model": "model/edu_model.py",
+  "model": "build/eco2/src/model/edu_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "edu_quad"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/edu_top.func.sdc"
+      "constraints/edu_quad.func.sdc"
     ]
   },
   "goal": {
@@ -89,12 +84,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "more_resets": [
-    {
-      "port": "axil_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ]
+  }
 }

@@ -1,17 +1,22 @@
-# Quadrant partition of the compact derivative (release 2.0), tested where it stands in the top's bench
-include = "signoff/edu_quad_compact.limits.toml"
-design = "designs/edu_quad_compact.json"
+# Quadrant partition of the low-power spin (release 3.0) on the compact outline, tested where it stands in the top's bench
+include = "signoff/edu_quad_lp.limits.toml"
+design = "designs/edu_quad_lp.json"
 
 [vars]
-layout = "build/quad_compact/final/edu_quad.def"
+layout = "build/quad_lp/final/edu_quad.def"
 
 [files]
-synth = "build/eco1/synth/ihp-sg13g2/edu_quad.v"
+synth = "build/synth/ihp-sg13g2/edu_quad.v"
 def = "$layout"
-gds = "build/quad_compact/final/edu_quad.gds"
+gds = "build/quad_lp/final/edu_quad.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Setup margin kept by the spin at the slow corner (release 2.2: +0.774 ns)
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.15
 
 [[mode]]
 name = "func"
@@ -56,12 +61,6 @@ load_ff = 20
 module = "quad_bank"
 text = ["end else if (update_valid) begin"]
 reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition holds a drain start that arrives during its sweep and takes it only once the sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1)"
-
-# Activity for power: the workload run's steady window
-[power]
-workload = "test=workload,cases="
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
 
 [[allow]]
 what = "unread_input"

@@ -1,9 +1,9 @@
-# Reference synthesis of the RTL after ECO 1 with the sky130 wrappers
-include = "signoff/edu_top_sky130_eco1.limits.toml"
-design = "designs/edu_top_sky130_eco1.json"
+# Reference synthesis of the low-power spin's RTL (release 3.0) with the sky130 wrappers
+include = "signoff/edu_top_sky130_lp.limits.toml"
+design = "designs/edu_top_sky130_lp.json"
 
 [files]
-synth = "build/eco1/synth/sky130/edu_top.v"
+synth = "build/synth/sky130/edu_top.v"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1,8 +1,8 @@
 {
   "top": "edu_top",
   "files": [
-    "rtl/ihp/clock_gate.sv",
-    "rtl/ihp/bank_ram.sv",
+    "rtl/sky130/clock_gate.sv",
+    "rtl/sky130/bank_ram.sv",
     "rtl/quad/quad_buffer.sv",
     "rtl/quad/quad_queue.sv",
     "rtl/quad/quad_bank.sv",
@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 11.764,
+      "target_ns": 11.764
     },
     {
       "port": "axil_clk",
@@ -46,40 +46,39 @@
   "bench": {
     "top": "edu_tb",
     "files": [
-      "tb/edu_tb.sv"
+      "build/eco2/src/tb/edu_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco2/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random_quadrants",
-      "+test=lines",
-      "+test=drain",
-      "+test=banks",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_axil",
-      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=stalls +seed=2",
-      "+test=collisions",
-      "+test=reset_axil +axil_period_ns=5"
+      "+test=workload +cases=build/eco2/src/tests/cases/",
+      "+test=random_quadrants +cases=build/eco2/src/tests/cases/",
+      "+test=lines +cases=build/eco2/src/tests/cases/",
+      "+test=drain +cases=build/eco2/src/tests/cases/",
+      "+test=banks +cases=build/eco2/src/tests/cases/",
+      "+test=registers +cases=build/eco2/src/tests/cases/",
+      "+test=reset_core +cases=build/eco2/src/tests/cases/",
+      "+test=reset_axil +cases=build/eco2/src/tests/cases/",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/eco2/src/tests/cases/",
+      "+test=stalls +seed=2 +cases=build/eco2/src/tests/cases/",
+      "+test=collisions +cases=build/eco2/src/tests/cases/",
+      "+test=reset_axil +axil_period_ns=5 +cases=build/eco2/src/tests/cases/"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "model/edu_model.py",
+  "model": "build/eco2/src/model/edu_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "edu_quad"
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
   ],
-  "platform": "ihp-sg13g2",
+  "platform": "sky130hd",
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/edu_top.func.sdc"
+      "constraints/sky130/edu_top.func.sdc"
     ]
   },
   "goal": {
