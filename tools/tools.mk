@@ -77,17 +77,6 @@ endef
 $(foreach level,$(if $(filter sky130,$(KIT)),edu_top,edu_quad edu_top),\
 	$(eval $(call synth_rule,$(level),$(SYNTH_DIR),$(call synth_files,$(level)),$(SDC_DIR)/$(level).func.sdc)))
 
-# ECO 1: the top from the patched copy of the sources (eco/eco.mk), under the same constraints
-ECO_SYNTH_DIR := $(BUILD)/eco1/synth/$(KIT)
-ECO_SYNTH_FILES := $(addprefix $(BUILD)/eco1/src/,$(call synth_files,edu_top))
-
-$(eval $(call synth_rule,edu_top,$(ECO_SYNTH_DIR),$(ECO_SYNTH_FILES),$(SDC_DIR)/edu_top.func.sdc,$(BUILD)/eco1/src/patched))
-
-# Compact derivative (release 2.0): the partition from the same patched copy
-ifeq ($(KIT),ihp-sg13g2)
-$(eval $(call synth_rule,edu_quad,$(ECO_SYNTH_DIR),$(addprefix $(BUILD)/eco1/src/,$(call synth_files,edu_quad)),$(SDC_DIR)/edu_quad.func.sdc,$(BUILD)/eco1/src/patched))
-endif
-
 # Equivalence of a synthesized netlist with its RTL (eqcheck)
 # eqcheck takes no input from its own folder, so it runs in the level's folder with the inputs
 # one level down, named by relative paths. The stages of the synthesis guide its search.
@@ -142,20 +131,15 @@ tools-present:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# Equivalence of a placed partition with its RTL: scan held off, scan outputs taken off both sides
-# PLACED_LEVEL=quad_compact takes the compact partition with the patched copy of the sources.
-PLACED_LEVEL ?= quad
-ifeq ($(PLACED_LEVEL),quad)
+# Equivalence of a placed partition with its RTL: scan held off, scan outputs taken off both sides.
+# The partition of release 3.0 (quad_lp) is placed from the synthesized netlist of rtl/.
+PLACED_LEVEL ?= quad_lp
+ifneq ($(PLACED_LEVEL),quad_lp)
+$(error PLACED_LEVEL is quad_lp, not '$(PLACED_LEVEL)')
+endif
 PLACED_SYNTH_DIR := $(SYNTH_DIR)
 PLACED_FILES := $(call synth_files,edu_quad)
-PLACED_EQUIV_DIR := $(BUILD)/equiv-placed/$(KIT)/edu_quad
-else ifeq ($(PLACED_LEVEL),quad_compact)
-PLACED_SYNTH_DIR := $(ECO_SYNTH_DIR)
-PLACED_FILES := $(addprefix $(BUILD)/eco1/src/,$(call synth_files,edu_quad))
-PLACED_EQUIV_DIR := $(BUILD)/equiv-placed/$(KIT)/edu_quad_compact
-else
-$(error PLACED_LEVEL is quad or quad_compact, not '$(PLACED_LEVEL)')
-endif
+PLACED_EQUIV_DIR := $(BUILD)/equiv-placed/$(KIT)/edu_quad_lp
 PLACED_DEF := $(BUILD)/$(PLACED_LEVEL)/3_place/3_place.def
 
 .PHONY: equiv-placed
