@@ -29,14 +29,6 @@ synth: $(BUILD)/synth/$(KIT)/$(LEVEL).v
 synth-sky130:
 	$(MAKE) --no-print-directory synth KIT=sky130 LEVEL=edu_top
 
-# Compact derivative (release 2.0): both levels from the patched copy of the sources that
-# ECO 1 builds, which are the sources of release 1.1
-.PHONY: synth-compact
-synth-compact:
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory KIT=ihp-sg13g2 $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v \
-		$(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v
-
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(call EQUIV_DIR,$(LEVEL))/pass
 
@@ -48,49 +40,20 @@ doc/size.rst: scripts/size_table.py $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v $(
 	$(PYTHON) scripts/size_table.py --partition $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v \
 		--top $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v -o $@
 
-# Spare mix tables, from the compact netlists and the spare settings of edu_quad_compact. The
-# top's clusters take the same mix without the channel extra.
-SPARE_MIX_DIR := $(BUILD)/spare_mix
-SPARE_MIX_ARGUMENTS = --partition $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v \
-	--top $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v \
-	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --clusters 15 4 --clusters 31 0
-spare_settings = $(MAKE) -s --no-print-directory -f flow/ihp-sg13g2.mk -f flow/quad_compact/settings.mk \
-	KIT=ihp-sg13g2 BUILD=$(BUILD) FLOW_DIR=flow \
-	--eval 'spare-settings: ; @printf "%s\n" "$$(SPARE_MIX)" "$$(SPARE_CHANNEL_EXTRA)" "$$(SPARE_TIE_FANOUT)"' \
-	spare-settings > $(SPARE_MIX_DIR)/settings.txt
+# Port tables, IHP against the sky130 reference, a page for each release. Release 3.0 is
+# synthesized from rtl/ with no patch. Earlier pages were written at their releases' commits.
+PORT_RELEASES := 3.0
+PORT_NETLISTS_3.0 := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/synth/ihp-sg13g2/edu_top.v \
+	$(BUILD)/synth/sky130/edu_top.v
+PORT_PATCHES_3.0 :=
+PORT_SYNTH_3.0 := synth-3.0
 
-.PHONY: spare-mix spare-mix-bad
-spare-mix: scripts/spare_mix.py
-	$(MAKE) --no-print-directory synth-compact
-	mkdir -p $(SPARE_MIX_DIR) && $(spare_settings)
-	{ read -r mix && read -r extra && read -r fanout; } < $(SPARE_MIX_DIR)/settings.txt && \
-		$(PYTHON) scripts/spare_mix.py $(SPARE_MIX_ARGUMENTS) --mix "$$mix" --channel-extra "$$extra" \
-		--tie-fanout "$$fanout" --command "make spare-mix" -o doc/spare_mix.rst
-
-# The script must refuse a mix with a master that the kit lacks
-spare-mix-bad: scripts/spare_mix.py
-	$(MAKE) --no-print-directory synth-compact
-	mkdir -p $(SPARE_MIX_DIR) && $(spare_settings)
-	{ read -r mix && read -r extra && read -r fanout; } < $(SPARE_MIX_DIR)/settings.txt && \
-		if $(PYTHON) scripts/spare_mix.py $(SPARE_MIX_ARGUMENTS) --mix "$$mix sg13g2_nand2_9 1" \
-		--channel-extra "$$extra" --tie-fanout "$$fanout" -o $(SPARE_MIX_DIR)/bad.rst \
-		> $(SPARE_MIX_DIR)/bad.log 2>&1; then echo "the tables were written with sg13g2_nand2_9"; exit 1; fi
-	grep 'master sg13g2_nand2_9 is not in the LEF' $(SPARE_MIX_DIR)/bad.log
-	! test -e $(SPARE_MIX_DIR)/bad.rst
-	@echo "the spare mix script refused a master that the kit lacks"
-
-# Port tables, IHP against the sky130 reference, a page for each release. Releases 1.1 to 2.1
-# share the sources patched for ECO 1 and the page of release 2.1. Release 2.2 patches the top
-# for ECO 2 as well and keeps release 2.1's partition.
-PORT_RELEASES := 2.1 2.2
-PORT_NETLISTS_2.1 := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v \
-	$(BUILD)/eco1/synth/sky130/edu_top.v
-PORT_PATCHES_2.1 := eco/rtl.patch
-PORT_SYNTH_2.1 := synth-compact synth-eco-sky130
-PORT_NETLISTS_2.2 := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v $(BUILD)/eco2/synth/ihp-sg13g2/edu_top.v \
-	$(BUILD)/eco2/synth/sky130/edu_top.v
-PORT_PATCHES_2.2 := eco/rtl.patch eco/eco2/rtl.patch
-PORT_SYNTH_2.2 := synth-compact synth-eco2 synth-eco2-sky130
+# Every netlist of release 3.0: both IHP levels and the sky130 reference
+.PHONY: synth-3.0
+synth-3.0:
+	$(MAKE) --no-print-directory synth LEVEL=edu_quad
+	$(MAKE) --no-print-directory synth LEVEL=edu_top
+	$(MAKE) --no-print-directory synth-sky130
 
 port-table: $(addprefix port-table-,$(PORT_RELEASES))
 
@@ -161,8 +124,6 @@ FORCE:
 
 # Top back end and the project's own sign-off scripts
 -include flow/top/rules.mk
--include flow/eco1/rules.mk
--include flow/eco2/rules.mk
 -include flow/trial.mk
 -include scripts/checks.mk
 
@@ -175,6 +136,6 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS, then the sign-off command and the own scripts
+# Release 3.0's levels from a clean checkout to GDS, then the sign-off command and the own scripts
 signoff:
 	bash scripts/signoff_all.sh

@@ -112,33 +112,6 @@ spare-tables: $(BUILD)/quad_compact/final/edu_quad.def $(BUILD)/top_compact/fina
 		--top $(BUILD)/top_compact/final/edu_top.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 		--run "$(SPARE_TABLES_RUN)" --command "make spare-tables" -o doc/spare_tables.rst
 
-# Spares of release 2.2: those that ECO 2 used and those left, from both tops' final layouts and
-# the change table, with the clusters nearest the registers that the change took its spares near
-.PHONY: spare-tables-2.2 spare-tables-2.2-bad
-SPARE_ECO2_DEF := $(BUILD)/eco2/final/edu_top.def
-SPARE_ECO2_CHANGES := $(BUILD)/eco2/final/change_table.tsv
-SPARE_ECO2_NEAR := $(shell sed -n 's/^ECO2_STATUS_REGISTERS = //p' flow/eco2/settings.mk)
-spare_eco2_tables = $(PYTHON) scripts/spare_tables.py --top $(BUILD)/top_compact/final/edu_top.def --eco $(SPARE_ECO2_DEF) \
-	--changes $(1) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --near $(SPARE_ECO2_NEAR) \
-	--command "make spare-tables-2.2" -o $(2)
-
-spare-tables-2.2: $(BUILD)/top_compact/final/edu_top.def $(SPARE_ECO2_DEF) scripts/spare_tables.py
-	@test -n "$(SPARE_ECO2_NEAR)" || { echo "flow/eco2/settings.mk names no STATUS registers"; exit 1; }
-	$(call spare_eco2_tables,$(SPARE_ECO2_CHANGES),doc/spare_tables_2.2.rst)
-
-# The tables must refuse a change table that leaves out the spare of cluster s25
-SPARE_ECO2_BAD := $(BUILD)/spare_tables/bad
-spare-tables-2.2-bad: $(BUILD)/top_compact/final/edu_top.def $(SPARE_ECO2_DEF) scripts/spare_tables.py
-	rm -rf $(SPARE_ECO2_BAD) && mkdir -p $(SPARE_ECO2_BAD)
-	grep -v '^spare_s25_' $(SPARE_ECO2_CHANGES) > $(SPARE_ECO2_BAD)/changes.tsv
-	! cmp -s $(SPARE_ECO2_CHANGES) $(SPARE_ECO2_BAD)/changes.tsv
-	if $(call spare_eco2_tables,$(SPARE_ECO2_BAD)/changes.tsv,$(SPARE_ECO2_BAD)/tables.rst) \
-		> $(SPARE_ECO2_BAD)/tables.log 2>&1; then \
-		echo "the tables were written from a change table without the spare of s25"; exit 1; fi
-	grep 'reconnects spare_s25_or2_0, which the change table lacks' $(SPARE_ECO2_BAD)/tables.log
-	! test -e $(SPARE_ECO2_BAD)/tables.rst
-	@echo "the spare tables refused a change table that leaves out a used spare"
-
 # Release 2.0 against release 2.1, from release 2.0's build folder and this one. A sign-off run
 # made with its own --out folder is named with RELEASE_TABLE_OPTIONS='--use 2.1 signoff/LEVEL DIR'.
 .PHONY: release-table-2.1 release-table-2.1-bad

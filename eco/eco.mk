@@ -1,16 +1,17 @@
-# ECO 1: a patched copy of the sources under build/, with its own cases
+# ECO 1: a patched copy of the testbench, model and cases under build/, with its own cases
 # tb/, model/ and tests/ stay at release 1.0, and ECO 1's changes to them are patches here,
 # applied in the order listed to the copy. rtl/ holds release 3.0's sources, into which ECO 1's
-# RTL patch was folded, so the copy applies no RTL patch (Twinberry-EDU design review, row L1).
+# RTL patch was folded, so the copy takes no RTL and applies no RTL patch (Twinberry-EDU design
+# review, row L1).
 
 ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
 # Named one by one, so that no patch of a later ECO ever reaches this copy
 ECO_PATCHES := eco/bench.patch eco/model.patch
-ECO_COPIED := rtl tb model tests
+ECO_COPIED := tb model tests
 ECO_SOURCES = $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' | LC_ALL=C sort)
 
-.PHONY: eco-src synth-eco synth-eco-sky130
+.PHONY: eco-src
 
 eco-src: $(ECO_SRC)/patched
 
@@ -29,9 +30,3 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.inputs
 	cd $(ECO_SRC) && $(PYTHON) tests/gen/make_cases.py > $(abspath $(ECO_DIR))/cases.log 2>&1 \
 		|| { tail -n 20 $(abspath $(ECO_DIR))/cases.log; exit 1; }
 	touch $@
-
-synth-eco:
-	$(MAKE) --no-print-directory KIT=ihp-sg13g2 $(BUILD)/eco1/synth/ihp-sg13g2/edu_top.v
-
-synth-eco-sky130:
-	$(MAKE) --no-print-directory KIT=sky130 $(BUILD)/eco1/synth/sky130/edu_top.v

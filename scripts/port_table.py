@@ -129,6 +129,8 @@ RELEASES = {
     "2.2": ("release 2.2",
             "The routed top of release 2.2 is the release-2.1 layout with spare cells rewired in metal, and "
             "its partition is release 2.1's, so the partition's netlist is that of release 2.1."),
+    "3.0": ("release 3.0, the low-power spin",
+            "Both IHP levels of release 3.0 are placed and routed anew from these netlists."),
 }
 
 
