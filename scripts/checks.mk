@@ -2,13 +2,12 @@
 
 -include tools/checks.mk
 
-.PHONY: checks checks-bad checks-placed-data flat-timing flat-timing-bad view-compare view-compare-bad \
-	clock-insertion clock-insertion-bad scan-shift scan-shift-edu_quad scan-shift-edu_top scan-shift-bad \
-	x-check x-check-bad ir-sum ir-sum-bad top-outline top-outline-bad \
-	eco-checks eco-checks-bad scan-shift-eco-bad bench-four-state bench-four-state-bad \
-	bench-four-state-eco2 bench-four-state-eco2-bad \
-	compact-checks compact-checks-bad partition-leaf-skew partition-outline partition-outline-bad \
-	partition-read-flops partition-read-flops-bad
+.PHONY: checks checks-bad lp-checks lp-checks-bad checks-placed-data flat-timing flat-timing-bad view-compare \
+	view-compare-bad clock-insertion clock-insertion-bad mean-arrival-bad scan-shift scan-shift-edu_quad \
+	scan-shift-edu_top scan-shift-bad x-check x-check-bad bench-four-state bench-four-state-bad event-figures \
+	event-figures-bad ir-sum ir-sum-bad partition-leaf-skew partition-leaf-skew-bad partition-read-flops \
+	partition-read-flops-bad lef-compare lef-compare-bad route-logs route-logs-bad equiv-levels \
+	equiv-levels-bad
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts/checks
@@ -18,47 +17,19 @@ CHECK_TIMEOUT ?= timeout 1800
 # with placement estimates for parasitics and no clock tree)
 CHECK_DATA ?= final
 
-# Top level: the release top, the top after ECO 1, the top of the compact derivative (release
-# 2.0), or that top after ECO 2 (release 2.2), which differ in the paths of their layout, sign-off
-# run and chain report. The release partition is the same under the first two, and the compact
-# tops place the compact partition, with its own layout and sign-off run.
-CHECK_LEVEL ?= edu_top
+# Top level: the top of the low-power spin (release 3.0) with its four partitions, each with its
+# layout and sign-off run. The layouts may be named, so that a check can be tried on another pair.
+CHECK_LEVEL ?= edu_top_lp
+ifneq ($(CHECK_LEVEL),edu_top_lp)
+$(error CHECK_LEVEL is edu_top_lp, not '$(CHECK_LEVEL)'; earlier releases are checked at their own commits)
+endif
+CHECK_TOP_LAYOUT ?= top_lp
+CHECK_PARTITION_LAYOUT ?= quad_lp
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_LEVEL)
-ifeq ($(CHECK_LEVEL),edu_top)
-CHECK_TOP_FINAL ?= $(BUILD)/top/final
-CHECK_TOP_CHAINS ?= $(BUILD)/top/3_place/scan_chains.rpt
-CHECK_LEVEL_DIR := $(CHECKS_DIR)
-CHECK_TOP_LAYOUT := top
-CHECK_PARTITION_LAYOUT := quad
-else ifeq ($(CHECK_LEVEL),edu_top_eco1)
-CHECK_TOP_FINAL ?= $(BUILD)/eco1/final
-CHECK_TOP_CHAINS ?= $(CHECK_TOP_FINAL)/scan_chains.rpt
+CHECK_PARTITION_SIGNOFF ?= $(BUILD)/signoff/edu_$(CHECK_PARTITION_LAYOUT)
+CHECK_TOP_FINAL ?= $(BUILD)/$(CHECK_TOP_LAYOUT)/final
+CHECK_TOP_CHAINS ?= $(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/scan_chains.rpt
 CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
-CHECK_TOP_LAYOUT := top
-CHECK_PARTITION_LAYOUT := quad
-ifneq ($(CHECK_DATA),final)
-$(error the ECO is made on the routed top, so $(CHECK_LEVEL) has final data only)
-endif
-else ifeq ($(CHECK_LEVEL),edu_top_compact)
-CHECK_TOP_FINAL ?= $(BUILD)/top_compact/final
-CHECK_TOP_CHAINS ?= $(BUILD)/top_compact/3_place/scan_chains.rpt
-CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
-CHECK_TOP_LAYOUT := top_compact
-CHECK_PARTITION_LAYOUT := quad_compact
-else ifeq ($(CHECK_LEVEL),edu_top_compact_eco2)
-# ECO 2 keeps every chain as placed in release 2.1
-CHECK_TOP_FINAL ?= $(BUILD)/eco2/final
-CHECK_TOP_CHAINS ?= $(BUILD)/top_compact/3_place/scan_chains.rpt
-CHECK_LEVEL_DIR := $(CHECKS_DIR)/$(CHECK_LEVEL)
-CHECK_TOP_LAYOUT := top_compact
-CHECK_PARTITION_LAYOUT := quad_compact
-ifneq ($(CHECK_DATA),final)
-$(error the ECO is made on the routed top, so $(CHECK_LEVEL) has final data only)
-endif
-else
-$(error CHECK_LEVEL is edu_top, edu_top_eco1, edu_top_compact or edu_top_compact_eco2, not '$(CHECK_LEVEL)')
-endif
-CHECK_PARTITION_SIGNOFF ?= $(BUILD)/signoff/$(if $(filter quad,$(CHECK_PARTITION_LAYOUT)),edu_quad,edu_$(CHECK_PARTITION_LAYOUT))
 CHECK_PARTITION_DIR := $(BUILD)/$(CHECK_PARTITION_LAYOUT)
 CHECK_RUN_DIR := $(CHECK_LEVEL_DIR)/$(CHECK_DATA)
 
@@ -129,29 +100,21 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner))) \
 	$(foreach level,$(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT),$(BUILD)/$(level)/3_place/3_place.def \
 		$(BUILD)/$(level)/3_place/lefs.txt) \
-	$(CHECK_PARTITION_DIR)/views/edu_quad_slow.lib $(TOP_OUTLINE_DEF) $(PARTITION_FINAL_DEF) \
+	$(CHECK_PARTITION_DIR)/views/edu_quad_slow.lib $(PARTITION_FINAL_DEF) \
 	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner)) $(call view_sdc,$(corner))))))
 
-# Every script runs even when an earlier one fails, and the failures are named at the end.
-# The ECO leaves the partition as it was, so its own checks are not repeated there, and the
-# patched testbench also runs on the patched sources in four states. The compact derivative
-# has the ECO's sources, whose testbench that run already covers, and a partition of its own,
-# whose outline and read-data flops are held here as well. Both compact levels are also held to
-# release 2.0's outline, and their spare cells are checked.
-ECO_READY_TARGETS := outline-check-quad_compact outline-check-top_compact spares-check-quad_compact \
-	spares-check-top_compact
-ECO_READY_BAD_TARGETS := $(addsuffix -bad,$(ECO_READY_TARGETS))
-CHECK_TARGETS_edu_top := flat-timing view-compare clock-insertion quad-leaf-skew scan-shift x-check ir-sum top-outline
-CHECK_TARGETS_edu_top_eco1 := flat-timing view-compare clock-insertion scan-shift-edu_top x-check bench-four-state \
-	ir-sum top-outline
-CHECK_TARGETS_edu_top_compact := flat-timing view-compare clock-insertion partition-leaf-skew scan-shift x-check \
-	ir-sum partition-outline partition-read-flops top-outline $(ECO_READY_TARGETS)
-# The ECO 2 top keeps release 2.1's partitions, so their own checks are not repeated. Its spares
-# are checked against the change table, and its masks against release 2.1's.
-CHECK_TARGETS_edu_top_compact_eco2 := flat-timing view-compare clock-insertion scan-shift-edu_top x-check \
-	bench-four-state ir-sum outline-check-eco2 spares-check-eco2 mask-compare
-CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_LEVEL))
-CHECK_PASSED := every own sign-off script passed$(if $(filter-out edu_top,$(CHECK_LEVEL)), on $(CHECK_LEVEL))
+# Every script runs even when an earlier one fails, and the failures are named at the end. Both
+# levels are held to release 2.0's outline tables and their spare cells are checked, and each
+# netlist is proved equal to its RTL.
+CHECK_TARGETS := flat-timing view-compare clock-insertion partition-leaf-skew partition-read-flops scan-shift \
+	x-check bench-four-state event-figures ir-sum outline-check-$(CHECK_PARTITION_LAYOUT) \
+	outline-check-$(CHECK_TOP_LAYOUT) lef-compare spares-check-$(CHECK_PARTITION_LAYOUT) \
+	spares-check-$(CHECK_TOP_LAYOUT) route-logs equiv-levels
+CHECK_BAD_TARGETS := flat-timing-bad view-compare-bad clock-insertion-bad mean-arrival-bad partition-leaf-skew-bad \
+	partition-read-flops-bad scan-shift-bad x-check-bad bench-four-state-bad event-figures-bad ir-sum-bad \
+	outline-check-$(CHECK_PARTITION_LAYOUT)-bad outline-check-$(CHECK_TOP_LAYOUT)-bad lef-compare-bad \
+	spares-check-$(CHECK_PARTITION_LAYOUT)-bad spares-check-$(CHECK_TOP_LAYOUT)-bad route-logs-bad \
+	equiv-levels-bad
 
 # The read-path leaf skew of the final partition is read on the sign-off extraction
 ifeq ($(CHECK_DATA),final)
@@ -163,47 +126,20 @@ run_all = failed=""; for target in $(1); do \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "$(2)"
 
 checks:
-	@$(call run_all,$(CHECK_TARGETS),$(CHECK_PASSED))
+	@$(call run_all,$(CHECK_TARGETS),every own sign-off script passed on $(CHECK_LEVEL))
 
 checks-bad:
 	@$(call run_all,$(CHECK_BAD_TARGETS),every own sign-off script rejected its broken inputs)
 
-# The same scripts on the top after ECO 1. The broken inputs already shown failing on the release
-# top are not repeated there, only those that differ: the chain report and the patched testbench.
-# On the compact derivative they are the partition's outline at the release's utilization, its
-# read-data flops on the routed layout, a moved pin and broken spares on both levels, and the
-# views, which are compared there against the compact top's sign-off constraints.
-CHECK_BAD_TARGETS_edu_top := $(addsuffix -bad,$(CHECK_TARGETS_edu_top))
-CHECK_BAD_TARGETS_edu_top_eco1 := scan-shift-eco-bad bench-four-state-bad
-CHECK_BAD_TARGETS_edu_top_compact := partition-outline-bad partition-read-flops-bad view-compare-bad $(ECO_READY_BAD_TARGETS)
-CHECK_BAD_TARGETS_edu_top_compact_eco2 := bench-four-state-bad spares-check-eco2-bad mask-compare-bad
-CHECK_BAD_TARGETS := $(CHECK_BAD_TARGETS_$(CHECK_LEVEL))
+lp-checks: checks
 
-eco-checks:
-	@$(MAKE) --no-print-directory checks CHECK_LEVEL=edu_top_eco1
-
-eco-checks-bad:
-	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_eco1
-
-compact-checks:
-	@$(MAKE) --no-print-directory checks CHECK_LEVEL=edu_top_compact
-
-compact-checks-bad:
-	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_compact
-
-eco2-checks:
-	@$(MAKE) --no-print-directory checks CHECK_LEVEL=edu_top_compact_eco2
-
-eco2-checks-bad:
-	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_compact_eco2
+lp-checks-bad: checks-bad
 
 # Placed levels as netlists and placement estimates
 checks-placed-data: $(CHECKS_DIR)/placed/edu_$(CHECK_PARTITION_LAYOUT).v $(CHECKS_DIR)/placed/edu_$(CHECK_TOP_LAYOUT).v
 
-CHECK_EXPORT_LIBS_quad := $(CHECK_LIBS_$(CHECK_SLOW))
-CHECK_EXPORT_LIBS_top := $(CHECK_LIBS_$(CHECK_SLOW)) $(BUILD)/quad/views/edu_quad_slow.lib
-CHECK_EXPORT_LIBS_quad_compact := $(CHECK_LIBS_$(CHECK_SLOW))
-CHECK_EXPORT_LIBS_top_compact := $(CHECK_LIBS_$(CHECK_SLOW)) $(BUILD)/quad_compact/views/edu_quad_slow.lib
+CHECK_EXPORT_LIBS_$(CHECK_PARTITION_LAYOUT) := $(CHECK_LIBS_$(CHECK_SLOW))
+CHECK_EXPORT_LIBS_$(CHECK_TOP_LAYOUT) := $(CHECK_LIBS_$(CHECK_SLOW)) $(CHECK_PARTITION_DIR)/views/edu_quad_slow.lib
 
 define export_rule
 $(CHECKS_DIR)/placed/edu_$(1).v $(CHECKS_DIR)/placed/edu_$(1).spef &: $(CHECK_SCRIPTS)/export_placed.tcl \
@@ -250,14 +186,13 @@ FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(c
 # Print the judge's table, then fail with its status
 judge = $(1) > $(2).new 2>&1; status=$$?; mv $(2).new $(2); cat $(2); exit $$status
 
-# The ECO 2 top is held to the flat setup goal of the compact derivative
-FLAT_SETUP_GOAL_edu_top_compact_eco2 := 0.15
-FLAT_SETUP_GOAL := $(FLAT_SETUP_GOAL_$(CHECK_LEVEL))
+# Setup in the functional mode is held to the spin's margin, hold to zero
+FLAT_SETUP_GOAL := 0.15
 
 flat-timing: $(addsuffix /summary.txt,$(FLAT_RUNS))
 	@echo "flat timing of $(CHECK_DATA) data, clocks $(CHECK_CLOCKS)"
 	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_RUNS) \
-		$(if $(FLAT_SETUP_GOAL),--setup-goal $(FLAT_SETUP_GOAL)),$(CHECK_RUN_DIR)/flat_timing.txt)
+		--setup-goal $(FLAT_SETUP_GOAL),$(CHECK_RUN_DIR)/flat_timing.txt)
 
 # The check must fail on a core clock of 2 ns, and on a partition SPEF that is not there
 FLAT_BAD := $(CHECK_RUN_DIR)/bad/flat
@@ -355,11 +290,17 @@ view-compare-bad: $(foreach corner,$(CHECK_CORNERS),$(call view_dir,flat,$(corne
 		echo "view comparison passed without the top SPEF"; exit 1; fi
 	@echo "view comparison rejected the fast view with slow arcs, the faster arc and the missing SPEF"
 
-# Clock insertion and skew, from the functional sessions with a propagated tree
+# Clock insertion and skew, from the functional sessions with a propagated tree, and the mean
+# core_clk arrival at the top's own registers, which sets the lag in every port budget and must
+# stay within 0.05 ns of release 2.2's at the slow corner (Twinberry-EDU design review, row L5)
+MEAN_ARRIVAL_2_2 := 4.158
+MEAN_ARRIVAL_TOLERANCE := 0.05
 INSERTION_RUNS := $(foreach corner,$(CHECK_CORNERS),$(corner) $(call flat_dir,func,$(corner),propagated))
-insertion_judge = $(PYTHON) $(CHECK_SCRIPTS)/clock_insertion.py $(foreach corner,$(CHECK_CORNERS),--run $(corner) $(1)/func_$(corner).propagated) \
-	--limit-corner $(CHECK_SLOW) --max-insertion 5.1 --max-skew 0.7 --macro-pins 32 --macro-cell '$(CHECK_SRAM)' \
-	--instances $(CHECK_INSTANCES)
+insertion_options = --limit-corner $(CHECK_SLOW) --max-insertion 5.1 --max-skew 0.7 --macro-pins 32 \
+	--macro-cell '$(CHECK_SRAM)' --instances $(CHECK_INSTANCES) --mean-reference $(MEAN_ARRIVAL_2_2) \
+	--mean-tolerance $(MEAN_ARRIVAL_TOLERANCE)
+insertion_judge = $(PYTHON) $(CHECK_SCRIPTS)/clock_insertion.py \
+	$(foreach corner,$(CHECK_CORNERS),--run $(corner) $(1)/func_$(corner).propagated) $(insertion_options)
 
 clock-insertion: $(foreach corner,$(CHECK_CORNERS),$(call flat_dir,func,$(corner),propagated)/summary.txt)
 	@echo "clock insertion of $(CHECK_DATA) data"
@@ -378,6 +319,22 @@ clock-insertion-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLI
 	grep -E '^FAIL .*(SRAM clock pins|reached by no clock)' $(INSERTION_BAD)/judge.txt
 	@echo "clock insertion rejected the cut SRAM clock"
 
+# The mean arrival must fail on the top with its core_clk root delay cells made buffers, which is
+# what taking them out for power would do
+MEAN_BAD := $(CHECK_RUN_DIR)/bad/mean_arrival
+mean-arrival-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
+		$(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW)) $(call check_spef,$(CHECK_TOP_SPEF),$(CHECK_SLOW)))
+	rm -rf $(MEAN_BAD) && mkdir -p $(MEAN_BAD)
+	sed -E 's/^( *)sg13g2_dlygate4sd[0-9]_[0-9]+ (core_clk_delay_[0-9]+ )/\1sg13g2_buf_1 \2/' $(CHECK_TOP_NETLIST) \
+		> $(MEAN_BAD)/edu_top.v
+	grep -cE '^ *sg13g2_buf_1 core_clk_delay_' $(MEAN_BAD)/edu_top.v
+	$(call flat_session,$(MEAN_BAD)/func_$(CHECK_SLOW).propagated,constraints/edu_top.func.sdc,$(CHECK_SLOW),propagated,$(CHECK_QUAD_NETLIST),$(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW)),$(MEAN_BAD)/edu_top.v)
+	if $(PYTHON) $(CHECK_SCRIPTS)/clock_insertion.py --run $(CHECK_SLOW) $(MEAN_BAD)/func_$(CHECK_SLOW).propagated \
+		$(insertion_options) > $(MEAN_BAD)/judge.txt; then \
+		cat $(MEAN_BAD)/judge.txt; echo "clock insertion passed the top without its root delay cells"; exit 1; fi
+	grep -E '^FAIL .*mean arrival' $(MEAN_BAD)/judge.txt
+	@echo "clock insertion rejected the mean arrival of the top without its root delay cells"
+
 # Scan shift through every chain
 SCAN_CHAINS_edu_quad := 2
 SCAN_CHAINS_edu_top := 9
@@ -387,19 +344,11 @@ SCAN_PARTITION_edu_top := u_quad0:0 u_quad0:1 u_quad1:0 u_quad1:1 u_quad2:0 u_qu
 SCAN_NETLISTS_edu_quad = $(SIM_QUAD_NETLIST)
 SCAN_NETLISTS_edu_top = $(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST)
 
-# After the ECO the top segment of one core_clk chain holds one flop more than in the release's
-# chain report, and every other chain is as long as there
-ifeq ($(CHECK_LEVEL),edu_top_eco1)
-SCAN_RELEASE_REPORT ?= $(BUILD)/top/3_place/scan_chains.rpt
-SCAN_ADDED_FLOPS ?= 1
-SCAN_GROWTH_edu_top = --base-report $(SCAN_RELEASE_REPORT) --added-flops $(SCAN_ADDED_FLOPS) --added-clock core_clk
-endif
-
 # Shift: level, folder, netlists, and a chain report other than the level's
 scan_shift = mkdir -p $(2) && \
 	$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py --netlist $(3) --top $(1) --liberty $(CHECK_LIBS_$(CHECK_SLOW)) \
 		--chains $(SCAN_CHAINS_$(1)) --hold $(SCAN_HOLD_$(1)) --partition-chains $(SCAN_PARTITION_$(1)) \
-		--report $(or $(4),$(SCAN_REPORT_$(1))) $(SCAN_GROWTH_$(1)) \
+		--report $(or $(4),$(SCAN_REPORT_$(1))) \
 		--bench $(2)/scan_shift_tb.sv --record $(2)/chains.json && \
 	printf '%s\n' $(CHECK_MODELS) $(3) $(2)/scan_shift_tb.sv > $(2)/files.f && \
 	$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(2)/files.f --top scan_shift_tb > $(2)/sim.log 2>&1; \
@@ -428,16 +377,6 @@ scan-shift-bad: $(call check_inputs,$(SIM_QUAD_NETLIST))
 	grep -E 'SCAN SHIFT FAIL' $(SCAN_BAD)/sim.log
 	@echo "scan shift rejected the closed clock gate"
 
-# On the ECO level the check must fail with the release's chain report, which is one flop short
-scan-shift-eco-bad: $(call check_inputs,$(SCAN_NETLISTS_edu_top))
-	@test "$(CHECK_LEVEL)" = edu_top_eco1 || { echo "scan-shift-eco-bad needs CHECK_LEVEL=edu_top_eco1"; exit 1; }
-	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
-	if ( $(call scan_shift,edu_top,$(SCAN_BAD),$(SCAN_NETLISTS_edu_top),$(SCAN_RELEASE_REPORT)) ) \
-		> $(SCAN_BAD)/shift.txt 2>&1; then \
-		cat $(SCAN_BAD)/shift.txt; echo "scan shift passed the ECO netlist with the release's chain report"; exit 1; fi
-	grep -E '^FAIL +chain [0-9]+: [0-9]+ top flops traced' $(SCAN_BAD)/shift.txt
-	@echo "scan shift rejected the release's chain report on the ECO netlist"
-
 # Control outputs after reset, four states
 # Check: folder, top netlist
 x_check = mkdir -p $(1) && \
@@ -464,21 +403,26 @@ x-check-bad: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 
 # Testbench in four states
 # Every run of the level's testbench on its RTL, with the plusargs that the sign-off command gives
-# it, in the four-state simulator with the kit's cell and SRAM models
+# it, in the four-state simulator with the kit's cell and SRAM models. The testbench, model and cases
+# are release 2.2's, from the ECO 2 copy. A probe bound into the top times isolated events from
+# acceptance to their first bank write.
 BENCH_DESIGN ?= designs/$(CHECK_LEVEL).json
 BENCH_DIR := $(CHECK_LEVEL_DIR)/bench
 BENCH_PERIOD_NS := 8.333
+BENCH_PROBE := $(CHECK_SCRIPTS)/event_latency.sv
 
 # Runs: folder, design file, extra options of design_bench.py
 bench_four_state = rm -rf $(1) && mkdir -p $(1) && \
 	top=$$($(PYTHON) $(CHECK_SCRIPTS)/design_bench.py --design $(2) --models $(CHECK_MODELS) $(3) \
 		--files $(1)/files.f --runs $(1)/runs.txt) || exit 1; \
+	echo $(BENCH_PROBE) >> $(1)/files.f; \
 	failed=0; number=0; \
 	while read -r plusargs; do \
 		number=$$((number + 1)); log=$(1)/run_$$number.log; \
 		$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(1)/files.f --top $$top $$plusargs \
 			+period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; status=$$?; \
-		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+		if [ $$status -eq 0 ] && [ "$$(grep -v '^EVENT LATENCY' $$log | tail -n 1)" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $$log; then \
 			echo "ok    $$number $$plusargs"; \
 		else \
 			echo "FAIL  $$number $$plusargs: $$(grep -m 1 -E 'BENCH FAIL|rror' $$log || tail -n 1 $$log)"; \
@@ -489,49 +433,63 @@ bench_four_state = rm -rf $(1) && mkdir -p $(1) && \
 	if [ $$failed -ne 0 ]; then echo "BENCH FOUR-STATE FAIL ($$failed of $$number runs)"; exit 1; fi; \
 	echo "BENCH FOUR-STATE PASS ($$number runs)"
 
-bench-four-state:
+bench-four-state: eco2-src
 	@echo "testbench of $(CHECK_LEVEL) in four states, $(BENCH_DESIGN)"
 	@$(call bench_four_state,$(BENCH_DIR),$(BENCH_DESIGN))
 
-# On an ECO level the patched testbench must fail on the RTL before the ECO: after ECO 1 on the
-# release's, whose STATUS has no error flag, and after ECO 2 on that of ECO 1, which has no
-# overrun flag
+# The testbench must fail on the RTL of release 2.1, which has no STATUS bit 7, in every run that
+# reads that bit where it is set. That RTL is the ECO 1 copy that release 2.2 builds at its own
+# commit, the checkout of the fold's comparison.
 BENCH_BAD := $(CHECK_LEVEL_DIR)/bad/bench
-BENCH_RELEASE_RTL_edu_top_eco1 := build/eco1/src/rtl/=rtl/
-BENCH_RELEASE_RTL_edu_top_compact_eco2 := build/eco2/src/rtl/=build/eco1/src/rtl/
-BENCH_RELEASE_RTL ?= $(BENCH_RELEASE_RTL_$(CHECK_LEVEL))
+BENCH_RELEASE_RTL := $(FOLD_DIR)/checkout/build/eco1/src/rtl
+BENCH_BIT7_RUNS := registers drain reset_core reset_axil
 
-bench-four-state-bad:
-	@test -n "$(BENCH_RELEASE_RTL)" || { echo "bench-four-state-bad needs an ECO level, not $(CHECK_LEVEL)"; exit 1; }
+bench-four-state-bad: eco2-src $(FOLD_DIR)/release/rtl
+	@test -d $(BENCH_RELEASE_RTL) || { echo "missing input: $(BENCH_RELEASE_RTL)"; exit 1; }
 	@mkdir -p $(dir $(BENCH_BAD))
-	@if ( $(call bench_four_state,$(BENCH_BAD),$(BENCH_DESIGN),--rtl-from $(BENCH_RELEASE_RTL)) ) > $(BENCH_BAD).txt 2>&1; then \
-		cat $(BENCH_BAD).txt; echo "the patched testbench passed on the release RTL"; exit 1; fi
+	@if ( $(call bench_four_state,$(BENCH_BAD),$(BENCH_DESIGN),--rtl-from rtl/=$(BENCH_RELEASE_RTL)/) ) \
+		> $(BENCH_BAD).txt 2>&1; then \
+		cat $(BENCH_BAD).txt; echo "the testbench passed on the RTL of release 2.1"; exit 1; fi
 	@grep -E '^FAIL|FOUR-STATE' $(BENCH_BAD).txt
-	@echo "the patched testbench failed on the RTL before the ECO"
-
-# The testbench of the ECO 2 copy, which must fail on the ECO 1 copy's RTL in every run that
-# reads STATUS bit 7 where it is set, and on a STATUS read there
-ECO2_BENCH_DESIGN := designs/edu_top_compact_eco2.json
-ECO2_BENCH_DIR := $(CHECKS_DIR)/edu_top_compact_eco2/bench
-ECO2_BENCH_BAD := $(CHECKS_DIR)/edu_top_compact_eco2/bad/bench
-ECO2_BENCH_ECO1_RTL := build/eco2/src/rtl/=build/eco1/src/rtl/
-ECO2_BIT7_RUNS := registers drain reset_core reset_axil
-
-bench-four-state-eco2:
-	@echo "testbench of the ECO 2 copy in four states, $(ECO2_BENCH_DESIGN)"
-	@$(call bench_four_state,$(ECO2_BENCH_DIR),$(ECO2_BENCH_DESIGN))
-
-bench-four-state-eco2-bad:
-	@mkdir -p $(dir $(ECO2_BENCH_BAD))
-	@if ( $(call bench_four_state,$(ECO2_BENCH_BAD),$(ECO2_BENCH_DESIGN),--rtl-from $(ECO2_BENCH_ECO1_RTL)) ) \
-		> $(ECO2_BENCH_BAD).txt 2>&1; then \
-		cat $(ECO2_BENCH_BAD).txt; echo "the ECO 2 testbench passed on the ECO 1 RTL"; exit 1; fi
-	@grep -E '^FAIL|FOUR-STATE' $(ECO2_BENCH_BAD).txt
-	@for run in $(ECO2_BIT7_RUNS); do \
-		grep -Eq "^FAIL .*test=$$run .*of 008" $(ECO2_BENCH_BAD).txt \
+	@for run in $(BENCH_BIT7_RUNS); do \
+		grep -Eq "^FAIL .*test=$$run .*of 008" $(BENCH_BAD).txt \
 			|| { echo "run $$run did not fail on a STATUS read"; exit 1; }; \
 	done
-	@echo "the ECO 2 testbench failed on the ECO 1 RTL in $(ECO2_BIT7_RUNS)"
+	@echo "the testbench failed on the RTL of release 2.1 in $(BENCH_BIT7_RUNS)"
+
+# Event rate and latency
+# The rate is the workload run's figure, from the sign-off command's bench and from the four-state
+# run, and must be 990 events per 1,000 cycles or more. The latency is the probe's longest over
+# every run, at most 20 cycles, from at least 10 isolated events.
+EVENT_RATE_MIN := 990
+EVENT_LATENCY_MAX := 20
+EVENT_LATENCY_EVENTS := 10
+event_judge = $(PYTHON) $(CHECK_SCRIPTS)/event_figures.py --runs $(1) --report $(2) --min-rate $(EVENT_RATE_MIN) \
+	--max-latency $(EVENT_LATENCY_MAX) --min-events $(EVENT_LATENCY_EVENTS)
+
+event-figures: $(call check_inputs,$(CHECK_SIGNOFF)/report.json)
+	@test -s $(BENCH_DIR)/runs.txt || { echo "missing input: $(BENCH_DIR)/runs.txt (make bench-four-state)"; exit 1; }
+	@$(call judge,$(call event_judge,$(BENCH_DIR),$(CHECK_SIGNOFF)/report.json),$(CHECK_LEVEL_DIR)/event_figures.txt)
+
+# The judge must fail on the workload's rate lowered to 985, on a latency of 21 cycles and on runs
+# that measured no isolated event
+EVENT_BAD := $(CHECK_LEVEL_DIR)/bad/events
+event-figures-bad: $(call check_inputs,$(CHECK_SIGNOFF)/report.json)
+	@test -s $(BENCH_DIR)/runs.txt || { echo "missing input: $(BENCH_DIR)/runs.txt (make bench-four-state)"; exit 1; }
+	rm -rf $(EVENT_BAD) && mkdir -p $(EVENT_BAD)
+	for broken in slow late unmeasured; do cp -r $(BENCH_DIR) $(EVENT_BAD)/$$broken; done
+	workload=$$(grep -n -m 1 'test=workload ' $(BENCH_DIR)/runs.txt | cut -d: -f1) && test -n "$$workload" && \
+		sed -i -E 's/^FIGURE events_per_kcycle .*/FIGURE events_per_kcycle 985.0/' $(EVENT_BAD)/slow/run_$$workload.log
+	measured=$$(grep -l -E '^EVENT LATENCY [1-9]' $(EVENT_BAD)/late/run_*.log | head -n 1) && test -n "$$measured" && \
+		sed -i -E 's/^(EVENT LATENCY [0-9]+ events, [0-9]+ to )[0-9]+ cycles/\121 cycles/' $$measured
+	sed -i -E 's/^EVENT LATENCY [0-9]+ events, [0-9]+ to [0-9]+ cycles/EVENT LATENCY 0 events, 0 to 0 cycles/' \
+		$(EVENT_BAD)/unmeasured/run_*.log
+	for broken in slow late unmeasured; do \
+		if $(call event_judge,$(EVENT_BAD)/$$broken,$(CHECK_SIGNOFF)/report.json) > $(EVENT_BAD)/$$broken.txt; then \
+			cat $(EVENT_BAD)/$$broken.txt; echo "event figures passed the $$broken runs"; exit 1; fi; \
+		grep -m 1 '^FAIL' $(EVENT_BAD)/$$broken.txt; \
+	done
+	@echo "event figures rejected the slow workload, the late event and the runs without a measured event"
 
 # Static IR drop of both levels, added per rail
 check_comma := ,
@@ -562,90 +520,62 @@ ir-sum-bad:
 	done
 	@echo "ir sum rejected a missing rail, a drop over its share and a missing report"
 
-# Top outline and channels, held by the floorplan check of the layout
-TOP_OUTLINE_DEF ?= $(if $(filter final,$(CHECK_DATA)),$(CHECK_TOP_FINAL)/edu_top.def,$(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/3_place.def)
-OUTLINE_DIR := $(CHECK_LEVEL_DIR)/outline
-outline_check = $(call floorplan_check,$(CHECK_TOP_LAYOUT),top,$(1),,,$(OUTLINE_DIR))
-OUTLINE_LINES := outline .* aspect|channel between
-
-top-outline: $(call check_inputs,$(TOP_OUTLINE_DEF))
-	mkdir -p $(CHECK_LEVEL_DIR)
-	@$(call outline_check,$(TOP_OUTLINE_DEF)) > $(CHECK_LEVEL_DIR)/top_outline.txt; \
-	status=$$?; grep -E '$(OUTLINE_LINES)' $(CHECK_LEVEL_DIR)/top_outline.txt; \
-	if [ $$(grep -cE '^ok +($(OUTLINE_LINES))' $(CHECK_LEVEL_DIR)/top_outline.txt) -ne 3 ]; then \
-		echo "top outline or channels missed"; exit 1; fi; \
-	[ $$status -eq 0 ] || echo "other floorplan targets missed, see $(CHECK_LEVEL_DIR)/top_outline.txt"
-
-# The check must fail on a die stretched to 1.5:1 and on the upper partitions raised by 30 um
-OUTLINE_BAD := $(CHECKS_DIR)/bad/outline
-top-outline-bad: $(call check_inputs,$(TOP_OUTLINE_DEF))
-	rm -rf $(OUTLINE_BAD) && mkdir -p $(OUTLINE_BAD)
-	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_OUTLINE_DEF) --aspect 1.5 --output $(OUTLINE_BAD)/wide.def
-	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(TOP_OUTLINE_DEF) --raise u_quad0 u_quad1 --by 30 \
-		--output $(OUTLINE_BAD)/channel.def
-	for broken in wide channel; do \
-		if $(call outline_check,$(OUTLINE_BAD)/$$broken.def) > $(OUTLINE_BAD)/$$broken.txt; then \
-			echo "floorplan check passed the $$broken outline"; exit 1; fi; \
-	done
-	grep -E '^FAIL +outline .* aspect' $(OUTLINE_BAD)/wide.txt
-	grep -E '^FAIL +channel between' $(OUTLINE_BAD)/channel.txt
-	@echo "floorplan check rejected the stretched die and the wide channel"
-
-# Partition outline and scan targets at its first placement, and its read-data flops on the
-# final layout where its settings place them
-PARTITION_PLACED_DEF := $(CHECK_PARTITION_DIR)/3_place/3_place.def
+# Read-data flops of the partition on its final layout, where its settings place them
 PARTITION_FINAL_DEF := $(CHECK_PARTITION_DIR)/final/edu_quad.def
 PARTITION_CHECK_DIR := $(CHECK_LEVEL_DIR)/partition
 partition_check = $(call floorplan_check,$(CHECK_PARTITION_LAYOUT),quad,$(1),,$(2),$(PARTITION_CHECK_DIR))
-
-partition-outline: $(call check_inputs,$(PARTITION_PLACED_DEF) $(CHECK_PARTITION_DIR)/3_place/lefs.txt)
-	@echo "outline and scan targets of $(CHECK_PARTITION_LAYOUT) at its first placement"
-	@mkdir -p $(PARTITION_CHECK_DIR)
-	@$(call judge,( $(call partition_check,$(PARTITION_PLACED_DEF)) ),$(PARTITION_CHECK_DIR)/outline.txt)
 
 partition-read-flops: $(call check_inputs,$(PARTITION_FINAL_DEF) $(CHECK_PARTITION_DIR)/3_place/lefs.txt)
 	@echo "read-data flops of $(CHECK_PARTITION_LAYOUT) on its final layout"
 	@mkdir -p $(PARTITION_CHECK_DIR)
 	@$(call judge,( $(call partition_check,$(PARTITION_FINAL_DEF),--only read-flops) ),$(PARTITION_CHECK_DIR)/read_flops.txt)
 
-# The compact partition must fail at the release's 53% (design review, row D1), and on the
-# final layout with a read-data flop 100 um from its pin or a buffer on a read net
+# The check must fail on the final layout with a read-data flop 100 um from its pin or a buffer on
+# a read net
 PARTITION_BAD := $(CHECK_LEVEL_DIR)/bad/partition
-partition-outline-bad: $(call check_inputs,$(PARTITION_PLACED_DEF) $(CHECK_PARTITION_DIR)/3_place/lefs.txt)
-	@test "$(CHECK_PARTITION_LAYOUT)" = quad_compact || { echo "partition-outline-bad needs the compact partition"; exit 1; }
-	rm -rf $(PARTITION_BAD)/outline
-	$(call utilization_53_bad,$(PARTITION_PLACED_DEF),$(PARTITION_BAD)/outline)
-	@echo "floorplan check rejected the compact partition held to 53 %"
-
 partition-read-flops-bad: $(call check_inputs,$(PARTITION_FINAL_DEF) $(CHECK_PARTITION_DIR)/3_place/lefs.txt)
 	rm -rf $(PARTITION_BAD)/read_flops
 	$(call read_flops_bad,$(PARTITION_FINAL_DEF),$(PARTITION_BAD)/read_flops,$(CHECK_PARTITION_LAYOUT),--only read-flops)
 	@echo "floorplan check rejected the far read-data flop and the read net with a second load on the final layout"
 
-# Read-path leaf skew of the partition, from its final layout, without a layout run
+# Read-path leaf skew of the partition, from its final layout and the sign-off extraction, without
+# a layout run
 partition-leaf-skew: $(call check_inputs,$(PARTITION_FINAL_DEF) $(LEAF_SKEW_SPEF))
 	$(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew,$(PARTITION_FINAL_DEF),$(LEAF_SKEW_SPEF))
 
-# ECO-ready base (release 2.1): outline against the tables of release 2.0, and the spare cells
-# Each check runs on a compact level's placement (-place, in CI) or final layout, and fails on a
-# missing input. Inputs are not followed, so that a check never starts a layout run.
-.PHONY: outline-tables outline-check-compact outline-check-compact-bad spares-check spares-check-compact \
-	spares-check-compact-bad ci-eco-ready
+# The check must fail when the first flop leaf of bank 0 has a delay cell for its buffer. The leaf
+# is found by its load, so that the check does not rest on the tree's names.
+LEAF_BAD := $(CHECK_PARTITION_DIR)/leaf_skew_bad
+partition-leaf-skew-bad: $(call check_inputs,$(PARTITION_FINAL_DEF))
+	rm -rf $(LEAF_BAD) && mkdir -p $(LEAF_BAD)
+	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(PARTITION_FINAL_DEF) --slow-leaf 'g_bank?0?.u_bank.read_data*' \
+		--cell sg13g2_dlygate4sd3_1 --output $(LEAF_BAD)/slow_leaf.def
+	if $(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew_bad,$(LEAF_BAD)/slow_leaf.def,) > $(LEAF_BAD)/run.log 2>&1; then \
+		echo "leaf skew passed a slow leaf"; exit 1; fi
+	grep -E '^FAIL .*leaf skew' $(LEAF_BAD)/leaf_skew.txt
+	@echo "leaf skew rejected the slow leaf"
 
+# Outline against the tables of release 2.0, and the spare cells
+# Each check runs on a level's placement (-place, in CI) or final layout, and fails on a missing
+# input. Inputs are not followed, so that a check never starts a layout run.
+.PHONY: outline-tables ci-lp-placed
 ECO_READY_DIR := $(CHECKS_DIR)/eco_ready
 OUTLINE_TABLES := doc/outline_2.0
-OUTLINE_KIND_quad_compact := partition
-OUTLINE_KIND_top_compact := top
-OUTLINE_DESIGN_quad_compact := edu_quad_compact
-OUTLINE_DESIGN_top_compact := edu_top_compact
-FINAL_DEF_quad_compact := $(BUILD)/quad_compact/final/edu_quad.def
-FINAL_DEF_top_compact := $(BUILD)/top_compact/final/edu_top.def
+OUTLINE_KIND_$(CHECK_PARTITION_LAYOUT) := partition
+OUTLINE_KIND_$(CHECK_TOP_LAYOUT) := top
+# Release 2.0's tables carry the names of its levels
+OUTLINE_DESIGN_$(CHECK_PARTITION_LAYOUT) := edu_quad_compact
+OUTLINE_DESIGN_$(CHECK_TOP_LAYOUT) := edu_top_compact
+PLACED_DEF_$(CHECK_PARTITION_LAYOUT) := $(CHECK_PARTITION_DIR)/3_place/3_place.def
+PLACED_DEF_$(CHECK_TOP_LAYOUT) := $(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/3_place.def
+FINAL_DEF_$(CHECK_PARTITION_LAYOUT) := $(PARTITION_FINAL_DEF)
+FINAL_DEF_$(CHECK_TOP_LAYOUT) := $(CHECK_TOP_FINAL)/edu_top.def
 # The partition's LEF view is held to release 2.0's abstract once it is written
-OUTLINE_FINAL_OPTIONS_quad_compact := --abstract $(BUILD)/quad_compact/views/edu_quad.lef
+OUTLINE_FINAL_OPTIONS_$(CHECK_PARTITION_LAYOUT) := --abstract $(CHECK_PARTITION_DIR)/views/edu_quad.lef
 # Pins moved by one track in the bad-input runs: a horizontal one on the partition's east edge and a
 # vertical one on the top's north edge
-OUTLINE_MOVED_PIN_quad_compact := cfg_addr[0]
-OUTLINE_MOVED_PIN_top_compact := axil_clk
+OUTLINE_MOVED_PIN_$(CHECK_PARTITION_LAYOUT) := cfg_addr[0]
+OUTLINE_MOVED_PIN_$(CHECK_TOP_LAYOUT) := axil_clk
 
 # The tables are written once from the build folder of release 2.0 (commit 60b538136b13)
 outline-tables:
@@ -684,7 +614,8 @@ spare_bad_run = $(PYTHON) $(CHECK_SCRIPTS)/break_spares.py --def $(3) --lef-list
 	grep -m 2 -E '^FAIL .*$(SPARE_FAILURE_$(5))' $(4)/$(5).txt
 
 # Rules of one level and stage: level, target suffix, reference DEF, held DEF, further outline options
-define eco_ready_rules
+define outline_spares_rules
+.PHONY: outline-check-$(1)$(2) outline-check-$(1)$(2)-bad spares-check-$(1)$(2) spares-check-$(1)$(2)-bad
 outline-check-$(1)$(2):
 	@mkdir -p $(ECO_READY_DIR)/$(1)$(2)
 	@$$(call judge,$(call outline_compare,$(1),$(4),$(5)),$(ECO_READY_DIR)/$(1)$(2)/outline.txt)
@@ -713,196 +644,103 @@ spares-check-$(1)$(2)-bad:
 	)@echo "spares check rejected each broken layout"
 endef
 
-PLACED_DEF_quad_compact := $(BUILD)/quad_compact/3_place/3_place.def
-PLACED_DEF_top_compact := $(BUILD)/top_compact/3_place/3_place.def
-$(foreach level,quad_compact top_compact,\
-	$(eval $(call eco_ready_rules,$(level),-place,$(PLACED_DEF_$(level)),$(PLACED_DEF_$(level))))\
-	$(eval $(call eco_ready_rules,$(level),,$(PLACED_DEF_$(level)),$(FINAL_DEF_$(level)),$(OUTLINE_FINAL_OPTIONS_$(level)))))
+$(foreach level,$(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT),\
+	$(eval $(call outline_spares_rules,$(level),-place,$(PLACED_DEF_$(level)),$(PLACED_DEF_$(level))))\
+	$(eval $(call outline_spares_rules,$(level),,$(PLACED_DEF_$(level)),$(FINAL_DEF_$(level)),$(OUTLINE_FINAL_OPTIONS_$(level)))))
 
-spares-check: spares-check-quad_compact-place
+# CI: the partition's placement against release 2.0's outline and its spares, each also shown
+# failing on a broken copy
+ci-lp-placed:
+	@$(call run_all,outline-check-$(CHECK_PARTITION_LAYOUT)-place outline-check-$(CHECK_PARTITION_LAYOUT)-place-bad \
+		spares-check-$(CHECK_PARTITION_LAYOUT)-place spares-check-$(CHECK_PARTITION_LAYOUT)-place-bad,the partition's placement passed both checks and they rejected the broken copies)
 
-outline-check-compact:
-	@$(call run_all,outline-check-quad_compact outline-check-top_compact,both compact levels on release 2.0's outline)
+# Both LEF files against release 2.0's, which are rebuilt from its outline tables: the partition's
+# view, and the top's abstract written here from its final DEF as the hand-off writes it
+LEF_DIR := $(CHECK_LEVEL_DIR)/lef
+LEF_PARTITION := $(CHECK_PARTITION_DIR)/views/edu_quad.lef
+LEF_TOP_DEF := $(CHECK_TOP_FINAL)/edu_top.def
+LEF_RELEASE_2_0 := $(BUILD)/release-2.0/lef
 
-outline-check-compact-bad:
-	@$(call run_all,outline-check-quad_compact-bad outline-check-top_compact-bad,the outline check rejected both moved pins)
-
-spares-check-compact:
-	@$(call run_all,spares-check-quad_compact spares-check-top_compact,spare cells of both compact levels held)
-
-spares-check-compact-bad:
-	@$(call run_all,spares-check-quad_compact-bad spares-check-top_compact-bad,the spares check rejected every broken layout)
-
-# ECO 2 top: its outline against release 2.0's tables, and its spares with the change table. The
-# used spares are taken from the table, every other spare pin must be on its net of release 2.1,
-# and a tie may drive no load where the table took every one.
-.PHONY: outline-check-eco2 spares-check-eco2 spares-check-eco2-bad
-ECO2_TOP_DEF ?= $(BUILD)/eco2/final/edu_top.def
-ECO2_CHANGES ?= $(BUILD)/eco2/final/change_table.tsv
-ECO2_CHECK_DIR := $(ECO_READY_DIR)/eco2
-spares_eco2 = $(call spares_compare,top_compact,$(PLACED_DEF_top_compact),$(1),$(2),$(3)) \
-	--changes $(4) --release $(FINAL_DEF_top_compact)
-
-outline-check-eco2:
-	@mkdir -p $(ECO2_CHECK_DIR)
-	@$(call judge,$(call outline_compare,top_compact,$(ECO2_TOP_DEF)),$(ECO2_CHECK_DIR)/outline.txt)
-
-spares-check-eco2:
-	@$(call spare_settings,top_compact,$(ECO2_CHECK_DIR)/settings.txt)
-	@$(call spares_eco2,$(ECO2_TOP_DEF),$(ECO2_CHECK_DIR),spares,$(ECO2_CHANGES))
-
-# The check must reject the change table without the rows of its first spare, and a tie of one
-# cluster given an input of another
-ECO2_SPARES_BAD := $(ECO_READY_DIR)/bad/spares_eco2
-spares-check-eco2-bad:
-	rm -rf $(ECO2_SPARES_BAD)
-	$(call spare_settings,top_compact,$(ECO2_SPARES_BAD)/settings.txt)
-	awk -F '\t' 'NR == 1 { print; next } first == "" { first = $$1 } $$1 != first' $(ECO2_CHANGES) \
-		> $(ECO2_SPARES_BAD)/omitted.tsv
-	test $$(wc -l < $(ECO2_SPARES_BAD)/omitted.tsv) -lt $$(wc -l < $(ECO2_CHANGES))
-	if $(call spares_eco2,$(ECO2_TOP_DEF),$(ECO2_SPARES_BAD),omitted,$(ECO2_SPARES_BAD)/omitted.tsv) \
-		> $(ECO2_SPARES_BAD)/omitted.txt; then \
-		cat $(ECO2_SPARES_BAD)/omitted.txt; echo "spares check passed a change table without a used spare"; exit 1; fi
-	grep -m 2 -E '^FAIL .*the change table does not list it' $(ECO2_SPARES_BAD)/omitted.txt
-	$(PYTHON) $(CHECK_SCRIPTS)/break_spares.py --def $(ECO2_TOP_DEF) --lef-list $(BUILD)/top_compact/3_place/lefs.txt \
-		--break foreign-tie --output $(ECO2_SPARES_BAD)/foreign-tie.def
-	if $(call spares_eco2,$(ECO2_SPARES_BAD)/foreign-tie.def,$(ECO2_SPARES_BAD),foreign-tie,$(ECO2_CHANGES)) \
-		> $(ECO2_SPARES_BAD)/foreign-tie.txt; then \
-		cat $(ECO2_SPARES_BAD)/foreign-tie.txt; echo "spares check passed a tie with a load of another cluster"; exit 1; fi
-	grep -m 2 -E '^FAIL .*also drives' $(ECO2_SPARES_BAD)/foreign-tie.txt
-	@echo "spares check rejected the change table without a used spare and the tie with a foreign load"
-
-# CI: the compact partition's placement against release 2.0's outline and its spares, each also
-# shown failing on a broken copy
-ci-eco-ready:
-	@$(call run_all,outline-check-quad_compact-place outline-check-quad_compact-place-bad spares-check \
-		spares-check-quad_compact-place-bad,the compact partition's placement passed both checks and they rejected the broken copies)
-
-# Metal-only re-spin (release 2.2): masks of the ECO top against release 2.1, and the strict
-# antenna deck
-.PHONY: mask-compare mask-compare-bad antenna-strict antenna-strict-bad
-
-CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
-
-# Mask comparison
-# Both GDS files are flattened down to the kit's cells, with the partition's own GDS filling its
-# cell where a top leaves it empty. Every datatype of a layer (drawing, pin, label, fill) counts as
-# that layer's mask, so a moved Metal5 label fails as a moved Metal5 wire would.
-MASK_REFERENCE ?= $(BUILD)/top_compact/final/edu_top.gds
-MASK_CHANGED ?= $(BUILD)/eco2/final/edu_top.gds
-MASK_OUT ?= $(patsubst %/,%,$(dir $(MASK_CHANGED)))
-MASK_FILL := $(BUILD)/quad_compact/final/edu_quad.gds
-MASK_MAY_CHANGE := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
-MASK_THREADS ?= 4
-
-MASK_DIR := $(CHECKS_DIR)/mask
-
-# Comparison: reference GDS, changed GDS, stem of the list, stem of the differences' GDS
-mask_compare = $(CHECK_TIMEOUT) $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/mask_compare.py --reference $(1) --changed $(2) \
-	--top edu_top --fill $(MASK_FILL) --layer-names $(KIT_KLAYOUT)/sg13g2.lyp --may-change $(MASK_MAY_CHANGE) \
-	--threads $(MASK_THREADS) --list $(3).txt --table $(3).tsv --xor $(or $(4),$(3)).xor.gds
-
-mask-compare: $(call check_inputs,$(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL))
-	@mkdir -p $(MASK_OUT) $(MASK_DIR)
-	@$(call judge,$(call mask_compare,$(MASK_REFERENCE),$(MASK_CHANGED),$(MASK_OUT)/mask_list,$(MASK_DIR)/mask),$(MASK_DIR)/mask_compare.txt)
-
-# The comparison must fail on the release GDS with one Metal5 wire moved by a track and with one
-# cell's GatPoly shape moved by 0.1 um, and pass it with a Metal3 wire moved, which lands on the list
-MASK_BAD := $(CHECKS_DIR)/bad/mask
-break_gds = $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/break_gds.py --gds $(MASK_REFERENCE) --top edu_top --layer $(1) \
-	--shift $(2) --output $(MASK_BAD)/$(3).gds
-
-mask-compare-bad: $(call check_inputs,$(MASK_REFERENCE) $(MASK_FILL))
-	rm -rf $(MASK_BAD) && mkdir -p $(MASK_BAD)
-	$(call break_gds,67/0,0.48,metal5)
-	$(call break_gds,5/0,0.1,gatpoly)
-	$(call break_gds,30/0,0.48,metal3)
-	for broken in metal5 gatpoly; do \
-		if $(call mask_compare,$(MASK_REFERENCE),$(MASK_BAD)/$$broken.gds,$(MASK_BAD)/$$broken) > $(MASK_BAD)/$$broken.log 2>&1; then \
-			cat $(MASK_BAD)/$$broken.log; echo "mask comparison passed the moved $$broken shape"; exit 1; fi; \
-	done
-	grep -E '^FAIL +Metal5.drawing ' $(MASK_BAD)/metal5.log
-	grep -E '^FAIL +GatPoly.drawing ' $(MASK_BAD)/gatpoly.log
-	$(call mask_compare,$(MASK_REFERENCE),$(MASK_BAD)/metal3.gds,$(MASK_BAD)/metal3) > $(MASK_BAD)/metal3.log 2>&1 \
-		|| { cat $(MASK_BAD)/metal3.log; echo "mask comparison failed a moved Metal3 wire"; exit 1; }
-	grep -E '^Masks to re-make: Metal3$$' $(MASK_BAD)/metal3.log
-	@echo "mask comparison rejected the moved Metal5 and GatPoly shapes and listed the moved Metal3 wire"
-
-# Strict antenna deck
-# The kit's deck treats a net as protected once any diffusion of 0.16 um2 joins it on any layer, so
-# a gate whose driver only a higher metal reaches passes. The copy written here counts a layer's
-# area unless such a diffusion joins the net by that layer, and also writes every net from a floor
-# ratio up as Ratio, so that nets under the limit can be read. It ran for 17 minutes on the top at
-# 2 threads, so it is meant for the background, with its log in the run's folder.
-ANTENNA_LAYOUT ?= eco2
-ANTENNA_GDS ?= $(BUILD)/$(ANTENNA_LAYOUT)/final/edu_top.gds
-ANTENNA_DEF ?= $(BUILD)/$(ANTENNA_LAYOUT)/final/edu_top.def
-ANTENNA_NETS ?= $(if $(filter eco2,$(ANTENNA_LAYOUT)),$(BUILD)/eco2/final/change_table.tsv)
-ANTENNA_TOP := edu_top
-ANTENNA_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
-ANTENNA_LEF_LISTS := $(BUILD)/top_compact/final/lefs.txt $(BUILD)/quad_compact/final/lefs.txt
-ANTENNA_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
-ANTENNA_DECK := $(KIT_KLAYOUT)/drc/rule_decks/antenna.drc
-CHECK_KLAYOUT ?= klayout
-ANTENNA_DIR := $(CHECKS_DIR)/antenna/$(ANTENNA_LAYOUT)
-ANTENNA_THREADS ?= 2
-ANTENNA_FLOOR := 20
-ANTENNA_VIA_FLOOR := 5
-
-$(ANTENNA_DIR)/strict.drc: $(call check_inputs,$(ANTENNA_DECK))
+$(LEF_DIR)/edu_top.lef: $(CHECK_SCRIPTS)/top_abstract.tcl \
+		$(call check_inputs,$(LEF_TOP_DEF) $(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/lefs.txt $(LEF_PARTITION))
 	mkdir -p $(@D)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-		-e "s|^ *script_dir = .*|script_dir = '$(patsubst %/,%,$(dir $(ANTENNA_DECK)))'|" \
-		-e "/^ar_all_layers\.forget/i ar_all_layers.selected_if(\"value('sum_m1_tm2') >= #{\$$ratio_floor} || value('sum_v1_tv2') >= #{\$$via_floor}\").output('Ratio', 'Nets from the floor ratio up')" \
-		$(ANTENNA_DECK) > $@.new
-	grep -q "put('has_diode', 0)" $@.new && grep -q '{ "d" => diode, var =>' $@.new \
-		&& grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.new && grep -q "^script_dir = '/" $@.new \
-		&& grep -q "output('Ratio'" $@.new || { echo "the kit's antenna deck no longer takes the strict edits"; exit 1; }
+	CHECK_LEFS="$$(cat $(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/lefs.txt)" CHECK_DEF=$(LEF_TOP_DEF) CHECK_LEF=$@.new \
+		$(CHECK_TIMEOUT) $(CHECK_EXPORT) $(CHECK_SCRIPTS)/top_abstract.tcl > $(LEF_DIR)/edu_top.log 2>&1 \
+		|| { tail -n 20 $(LEF_DIR)/edu_top.log; echo "the top's abstract was not written"; exit 1; }
 	mv $@.new $@
 
-$(ANTENNA_DIR)/antenna.lyrdb: $(ANTENNA_DIR)/strict.drc $(call check_inputs,$(ANTENNA_GDS))
-	@echo "strict antenna deck on $(ANTENNA_GDS), $(ANTENNA_THREADS) threads, log $(ANTENNA_DIR)/deck.log"
-	@rm -f $@ $@.new.lyrdb
-	@start=$$(date +%s); \
-	$(CHECK_KLAYOUT) -b -r $< -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
-		-rd report=$(abspath $@).new.lyrdb -rd threads=$(ANTENNA_THREADS) -rd ratio_floor=$(ANTENNA_FLOOR) \
-		-rd via_floor=$(ANTENNA_VIA_FLOOR) > $(ANTENNA_DIR)/deck.log 2>&1 && test -s $@.new.lyrdb \
-		|| { tail -n 20 $(ANTENNA_DIR)/deck.log; echo "the strict antenna deck did not run to its end"; exit 1; }; \
-	echo "deck time $$(( $$(date +%s) - start )) s" | tee -a $(ANTENNA_DIR)/deck.log
-	@mv $@.new.lyrdb $@
+lef_compare = $(PYTHON) $(CHECK_SCRIPTS)/lef_compare.py --reference $(LEF_RELEASE_2_0)/$(1).lef --lef $(2) --macro $(1)
 
-# Ratios: report, further options
-antenna_ratios = $(CHECK_KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/antenna_ratios.py --report $(1) --def $(ANTENNA_DEF) \
-	--partition edu_quad=$(ANTENNA_PARTITION_DEF) --lef $$(cat $(ANTENNA_LEF_LISTS)) --cell-gds $(ANTENNA_CELL_GDS) \
-	--floor $(ANTENNA_FLOOR) $(2)
+lef-compare: $(LEF_DIR)/edu_top.lef $(LEF_RELEASE_2_0)/edu_quad.lef $(LEF_RELEASE_2_0)/edu_top.lef \
+		$(call check_inputs,$(LEF_PARTITION))
+	@$(call judge,$(call lef_compare,edu_quad,$(LEF_PARTITION)) && $(call lef_compare,edu_top,$(LEF_DIR)/edu_top.lef),$(LEF_DIR)/compare.txt)
 
-antenna-strict: $(ANTENNA_DIR)/antenna.lyrdb $(call check_inputs,$(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF) $(ANTENNA_NETS))
-	@$(call judge,$(call antenna_ratios,$<,$(if $(ANTENNA_NETS),--nets $(ANTENNA_NETS))),$(ANTENNA_DIR)/ratios.txt)
+# A top pin moved by one Metal3 track, and a partition pin taken out, must each fail
+LEF_BAD := $(CHECKS_DIR)/bad/lef
+lef-compare-bad: $(LEF_DIR)/edu_top.lef $(LEF_RELEASE_2_0)/edu_quad.lef $(LEF_RELEASE_2_0)/edu_top.lef \
+		$(call check_inputs,$(LEF_PARTITION))
+	rm -rf $(LEF_BAD) && mkdir -p $(LEF_BAD)
+	awk '/^ *PIN s_evt_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
+		$(LEF_DIR)/edu_top.lef > $(LEF_BAD)/moved_pin.lef
+	! cmp -s $(LEF_DIR)/edu_top.lef $(LEF_BAD)/moved_pin.lef
+	awk '/^ *PIN cfg_addr\[0\]$$/ {skip = 1} !skip {print} skip && /^ *END cfg_addr\[0\]$$/ {skip = 0}' \
+		$(LEF_PARTITION) > $(LEF_BAD)/missing_pin.lef
+	! cmp -s $(LEF_PARTITION) $(LEF_BAD)/missing_pin.lef
+	if $(call lef_compare,edu_top,$(LEF_BAD)/moved_pin.lef) > $(LEF_BAD)/moved_pin.txt; then \
+		cat $(LEF_BAD)/moved_pin.txt; echo "the LEF comparison passed a pin moved by one track"; exit 1; fi
+	if $(call lef_compare,edu_quad,$(LEF_BAD)/missing_pin.lef) > $(LEF_BAD)/missing_pin.txt; then \
+		cat $(LEF_BAD)/missing_pin.txt; echo "the LEF comparison passed a missing pin"; exit 1; fi
+	grep -m 1 -i 's_evt_tdata\[0\]' $(LEF_BAD)/moved_pin.txt
+	grep -m 1 -i 'cfg_addr\[0\]' $(LEF_BAD)/missing_pin.txt
+	@echo "the LEF comparison rejected the moved top pin and the missing partition pin"
 
-# The ratios must fail on the die's worst net listed against a limit of 150, on a listed net that the
-# DEF lacks, and on a report of the kit's own deck, which has no Ratio category
-ANTENNA_BAD := $(CHECKS_DIR)/bad/antenna_$(ANTENNA_LAYOUT)
-antenna-strict-bad: $(ANTENNA_DIR)/antenna.lyrdb $(call check_inputs,$(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF))
-	rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
-	$(call antenna_ratios,$<) > $(ANTENNA_BAD)/die.txt
-	awk '/ worst metal ratios/ { getline; found = 1; next } found && NF { print $$NF; exit }' $(ANTENNA_BAD)/die.txt \
-		> $(ANTENNA_BAD)/worst.txt
-	test -s $(ANTENNA_BAD)/worst.txt
-	printf 'no_such_net\n' > $(ANTENNA_BAD)/missing.txt
-	sed 's|<name>Ratio</name>|<name>Other</name>|; s|<category>Ratio</category>|<category>Other</category>|' $< \
-		> $(ANTENNA_BAD)/kit_deck.lyrdb
-	if $(call antenna_ratios,$<,--nets $(ANTENNA_BAD)/worst.txt --limit 150) > $(ANTENNA_BAD)/worst.log; then \
-		cat $(ANTENNA_BAD)/worst.log; echo "antenna ratios passed the die's worst net against 150"; exit 1; fi
-	if $(call antenna_ratios,$<,--nets $(ANTENNA_BAD)/missing.txt) > $(ANTENNA_BAD)/missing.log; then \
-		cat $(ANTENNA_BAD)/missing.log; echo "antenna ratios passed a net that the DEF lacks"; exit 1; fi
-	if $(call antenna_ratios,$(ANTENNA_BAD)/kit_deck.lyrdb) > $(ANTENNA_BAD)/kit_deck.log; then \
-		cat $(ANTENNA_BAD)/kit_deck.log; echo "antenna ratios passed a report without Ratio"; exit 1; fi
-	grep -E '^FAIL  net .*: metal ratio' $(ANTENNA_BAD)/worst.log
-	grep -E '^FAIL  net no_such_net is not in' $(ANTENNA_BAD)/missing.log
-	grep -E '^FAIL  .*no category Ratio' $(ANTENNA_BAD)/kit_deck.log
-	@echo "antenna ratios rejected the worst net over 150, the unknown net and the report without ratios"
+# Global-route overflow, read from every layout stage's log of both levels: each reading of the
+# router's markers and gcell grid must find none, each global route must be followed by a reading,
+# and each congestion report of the router must close at 0
+ROUTE_LOG_DIR := $(CHECK_LEVEL_DIR)/routes
+# A stage run as a bad case (5_route_bad) is not the level's
+route_logs = $(filter-out %_bad.log,$(sort $(wildcard $(BUILD)/$(1)/[0-9]_*/[0-9]_*.log)))
+route_judge = $(PYTHON) $(CHECK_SCRIPTS)/route_logs.py --level $(1) --logs $(2) --route-stage 5_route
+
+route-logs:
+	@mkdir -p $(ROUTE_LOG_DIR)
+	@$(call judge,$(call route_judge,$(CHECK_PARTITION_LAYOUT),$(call route_logs,$(CHECK_PARTITION_LAYOUT))) && \
+		$(call route_judge,$(CHECK_TOP_LAYOUT),$(call route_logs,$(CHECK_TOP_LAYOUT))),$(ROUTE_LOG_DIR)/overflow.txt)
+
+# The reader must fail on the top's route log with one reading raised to 3 tracks, on the log cut
+# after its last global route, and on the route stage's log missing
+ROUTE_BAD := $(CHECKS_DIR)/bad/routes
+ROUTE_BAD_LOG := $(BUILD)/$(CHECK_TOP_LAYOUT)/5_route/5_route.log
+route-logs-bad:
+	@test -s $(ROUTE_BAD_LOG) || { echo "missing input: $(ROUTE_BAD_LOG)"; exit 1; }
+	rm -rf $(ROUTE_BAD) && mkdir -p $(ROUTE_BAD)/over $(ROUTE_BAD)/cut
+	sed -E '0,/^(Global route overflow.*): 0 tracks$$/s//\1: 3 tracks/' $(ROUTE_BAD_LOG) > $(ROUTE_BAD)/over/5_route.log
+	! cmp -s $(ROUTE_BAD_LOG) $(ROUTE_BAD)/over/5_route.log
+	last=$$(grep -n 'global_route: wall' $(ROUTE_BAD_LOG) | tail -n 1 | cut -d: -f1) && test -n "$$last" && \
+		head -n $$last $(ROUTE_BAD_LOG) > $(ROUTE_BAD)/cut/5_route.log
+	for broken in over cut; do \
+		if $(call route_judge,$(CHECK_TOP_LAYOUT),$(ROUTE_BAD)/$$broken/5_route.log) > $(ROUTE_BAD)/$$broken.txt; then \
+			cat $(ROUTE_BAD)/$$broken.txt; echo "the route log reader passed the $$broken log"; exit 1; fi; \
+		grep -m 1 '^FAIL' $(ROUTE_BAD)/$$broken.txt; \
+	done
+	if $(call route_judge,$(CHECK_TOP_LAYOUT),$(filter-out %/5_route.log,$(call route_logs,$(CHECK_TOP_LAYOUT)))) \
+		> $(ROUTE_BAD)/no_route.txt; then \
+		cat $(ROUTE_BAD)/no_route.txt; echo "the route log reader passed a level without its route stage"; exit 1; fi
+	grep -m 1 '^FAIL' $(ROUTE_BAD)/no_route.txt
+	@echo "the route log reader rejected the overflow, the unread route and the missing route stage"
+
+# Equivalence of each level's synthesized netlist with its RTL. Sign-off's equiv and rtl items
+# carry the proof on to each final netlist.
+equiv-levels:
+	@$(call run_all,equiv-edu_quad equiv-edu_top,both levels' netlists proved equal to their RTL)
+
+.PHONY: equiv-edu_quad equiv-edu_top
+equiv-edu_quad equiv-edu_top:
+	$(MAKE) --no-print-directory equiv KIT=ihp-sg13g2 LEVEL=$(patsubst equiv-%,%,$@)
+
+equiv-levels-bad:
+	$(MAKE) --no-print-directory equiv-bad KIT=ihp-sg13g2 LEVEL=edu_quad
 
 $(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))
-$(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(MASK_REFERENCE) $(MASK_CHANGED) $(MASK_FILL) \
-	$(ANTENNA_DECK) $(ANTENNA_GDS) $(ANTENNA_DEF) $(ANTENNA_PARTITION_DEF) $(ANTENNA_NETS))),$(eval $(call stamp_rule,$(file))))
+$(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(PARTITION_FINAL_DEF) $(CHECK_SIGNOFF)/report.json \
+	$(LEF_TOP_DEF) $(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/lefs.txt $(LEF_PARTITION))),$(eval $(call stamp_rule,$(file))))

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed DEF with the die stretched, some instances raised, a net given one more load
-or a pin moved along its edge, for the outline checks' bad-input runs."""
+"""Write a copy of a placed DEF with the die stretched, some instances raised, a net given one more load,
+a pin moved along its edge or a clock leaf given a slower cell, for the checks' bad-input runs."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -18,6 +19,8 @@ def main():
     parser.add_argument("--beside", nargs=2, metavar=("INSTANCE", "PIN"), help="a pin of the net that gains the load")
     parser.add_argument("--move-pin", help="pin moved along its edge by --tracks of its layer")
     parser.add_argument("--tracks", type=int, default=1)
+    parser.add_argument("--slow-leaf", help="flops, * allowed: the driver of the first one's clock net gets --cell")
+    parser.add_argument("--cell", help="master given to that driver")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -75,6 +78,30 @@ def main():
         x, y = (x, y + step) if axis == "Y" else (x + step, y)
         text = text[:match.start(3)] + f"{x} {y}" + text[match.end(4):]
         print(f"{args.move_pin} on {layer} moved {step} along {axis}")
+
+    if args.slow_leaf:
+        if not args.cell:
+            print("--slow-leaf needs --cell")
+            return 1
+        nets = text.find("\nNETS ")
+        driver = None
+        for net in re.finditer(r"^\s*- \S+((?: \( \S+ \S+ \))+)", text[nets:], re.M):
+            pins = re.findall(r"\( (\S+) (\S+) \)", net.group(1))
+            if any(pin == "CLK" and fnmatch.fnmatchcase(name.replace("\\", ""), args.slow_leaf) for name, pin in pins):
+                drivers = [name for name, pin in pins if pin == "X"]
+                if drivers:
+                    driver = drivers[0]
+                    break
+        if driver is None:
+            print(f"{args.def_file}: no buffer drives the clock of {args.slow_leaf}")
+            return 1
+        component = re.compile(r"(^\s*- %s )(\S+)( )" % re.escape(driver), re.M)
+        match = component.search(text, text.find("\nCOMPONENTS "))
+        if not match or match.start() > nets:
+            print(f"{args.def_file}: {driver} is not among the components")
+            return 1
+        text = text[:match.start(2)] + args.cell + text[match.end(2):]
+        print(f"{driver} ({match.group(2)}) made {args.cell}")
 
     open(args.output, "w").write(text)
     return 0
