@@ -2,62 +2,36 @@
 
 .PHONY: handoff handoff-views handoff-bad
 
-# Release 2.1 hands off the compact top on the compact partition, both placed and routed from the
-# patched sources with their spare cells. Release 2.2 is that top after the metal-only ECO 2 on
-# the same partition, with the ECO's mask list and change table, and its netlists come from the
-# ECO 2 sources. Release 2.0, the compact levels without spares, is built from its own commit.
-# Release 1.1 hands off the top after ECO 1, release 1.0 the release top. These two differ only in
-# the top's layout, its sign-off run and the synthesized netlists of the port table, and share the
-# partition and its views. The default release goes to build/handoff, any other to a folder named
-# after it.
-HANDOFF_DEFAULT := 2.2
-HANDOFF_RELEASE ?= $(HANDOFF_DEFAULT)
-ifeq ($(HANDOFF_RELEASE),2.2)
-HANDOFF_PARTITION_LEVEL := quad_compact
-HANDOFF_PARTITION_RUN := edu_quad_compact
-HANDOFF_PARTITION_NETLIST := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v
-HANDOFF_SYNTH_TARGETS := synth-compact synth-eco2
-HANDOFF_TOP_RUN ?= edu_top_compact_eco2
-HANDOFF_TOP_FINAL ?= $(BUILD)/eco2/final
-HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.def
-HANDOFF_TOP_TARGETS ?= eco2-finish eco2-gds synth-eco2-sky130 mask-compare
-HANDOFF_SYNTH_TOP ?= $(BUILD)/eco2/synth
-HANDOFF_PORT_RELEASE := 2.2
-HANDOFF_PORT_OTHER := 2.1
-HANDOFF_ECO_FILES := mask_list.txt change_table.tsv
-else ifeq ($(HANDOFF_RELEASE),2.1)
-HANDOFF_PARTITION_LEVEL := quad_compact
-HANDOFF_PARTITION_RUN := edu_quad_compact
-HANDOFF_PARTITION_NETLIST := $(BUILD)/eco1/synth/ihp-sg13g2/edu_quad.v
-HANDOFF_SYNTH_TARGETS := synth-compact
-HANDOFF_TOP_RUN ?= edu_top_compact
-HANDOFF_TOP_FINAL ?= $(BUILD)/top_compact/final
-HANDOFF_TOP_TARGETS ?= top_compact-finish top_compact-gds synth-eco-sky130
-HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
-HANDOFF_PORT_RELEASE := 2.1
-HANDOFF_PORT_OTHER := 2.2
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_TOP_RUN ?= edu_top_eco1
-HANDOFF_TOP_FINAL ?= $(BUILD)/eco1/final
-HANDOFF_TOP_TARGETS ?= eco-finish synth-eco synth-eco-sky130
-HANDOFF_SYNTH_TOP ?= $(BUILD)/eco1/synth
-HANDOFF_PORT_RELEASE := 2.1
-else ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_TOP_RUN ?= edu_top
-HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
-HANDOFF_TOP_TARGETS ?= top-finish top-gds synth-sky130
-HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
-HANDOFF_PORT_RELEASE := 2.1
-else ifeq ($(HANDOFF_RELEASE),2.0)
-$(error release 2.0 is built from its own commit, 60b538136b13; this one builds 2.2, 2.1, 1.1 or 1.0)
+# Release 3.0, the low-power spin, hands off both levels as placed and routed anew from the
+# synthesized netlists of rtl/, on release 2.0's outline, each with its own sign-off run.
+# Earlier releases are handed off from a checkout of the commit that the README's release table
+# names, where their levels and rules still stand.
+HANDOFF_RELEASE ?= 3.0
+HANDOFF_BUILT_AT_2.2 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
+HANDOFF_BUILT_AT_2.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
+HANDOFF_BUILT_AT_2.0 := 60b538136b13d828bd3e9a2fdf041df7429f5b70
+HANDOFF_BUILT_AT_1.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
+HANDOFF_BUILT_AT_1.0 := 37785a4e3dfc781b5b21d5bfd7ef021d5a8dec85
+ifneq ($(HANDOFF_RELEASE),3.0)
+ifdef HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)
+$(error release $(HANDOFF_RELEASE) is handed off from a checkout of $(HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)) \
+	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 3.0)
 else
-$(error HANDOFF_RELEASE is 2.2, 2.1, 1.1 or 1.0, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 3.0, not '$(HANDOFF_RELEASE)')
 endif
-HANDOFF_DIR := $(BUILD)/handoff$(if $(filter $(HANDOFF_DEFAULT),$(HANDOFF_RELEASE)),,-$(HANDOFF_RELEASE))
+endif
+HANDOFF_PARTITION_LEVEL := quad_lp
+HANDOFF_PARTITION_RUN := edu_quad_lp
+HANDOFF_PARTITION_NETLIST := $(BUILD)/synth/ihp-sg13g2/edu_quad.v
+HANDOFF_SYNTH_TARGETS := synth-3.0
+HANDOFF_TOP_RUN ?= edu_top_lp
+HANDOFF_TOP_FINAL ?= $(BUILD)/top_lp/final
+HANDOFF_TOP_TARGETS ?= top_lp-finish top_lp-gds
+HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
+HANDOFF_PORT_RELEASE := 3.0
+HANDOFF_PORT_OTHER := 2.2
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.odb
-HANDOFF_PARTITION_LEVEL ?= quad
-HANDOFF_PARTITION_RUN ?= edu_quad
-HANDOFF_PARTITION_NETLIST ?= $(BUILD)/synth/ihp-sg13g2/edu_quad.v
 HANDOFF_PARTITION_DIR := $(BUILD)/$(HANDOFF_PARTITION_LEVEL)
 HANDOFF_PARTITION_FINAL := $(HANDOFF_PARTITION_DIR)/final
 HANDOFF_WORK := $(HANDOFF_DIR).work
@@ -126,7 +100,7 @@ HANDOFF_VIEWS := \
 		$(HANDOFF_DIR)/netlist/$(level).v $(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(call handoff_view_libs,$(level),$(mode))) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef \
 			$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).$(corner).sdc))) \
-	$(HANDOFF_DIR)/netlist/edu_top_sky130.v $(HANDOFF_DIR)/doc/port_table.rst $(addprefix $(HANDOFF_DIR)/eco/,$(HANDOFF_ECO_FILES))
+	$(HANDOFF_DIR)/netlist/edu_top_sky130.v $(HANDOFF_DIR)/doc/port_table.rst
 
 HANDOFF_READBACK := \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_VIEW_MODES_$(level)),$(HANDOFF_WORK)/readback/$(level).$(mode).abstract) \
@@ -135,15 +109,14 @@ HANDOFF_READBACK := \
 	$(HANDOFF_WORK)/readback/edu_top_sky130.json $(HANDOFF_WORK)/readback/gds.txt $(HANDOFF_WORK)/slack.txt \
 	$(HANDOFF_WORK)/liberty.txt
 
-# The final databases and the synthesized netlists come first, then the views in four
-# single-threaded sessions at a time. Release 2.1 synthesizes its partition from the patched
-# sources, which must exist before make reads their rules.
-# A folder of another release is emptied first, because a view whose inputs are older than the
-# copy there would otherwise be kept.
+# The synthesized netlists and the final databases come first, then the views in four
+# single-threaded sessions at a time.
+# A folder that an older checkout filled with another release is emptied first, because a view
+# whose inputs are older than the copy there would otherwise be kept.
 handoff:
 	if ! grep -qx '$(HANDOFF_RELEASE)' $(HANDOFF_WORK)/release 2>/dev/null; then \
 		rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK) && echo $(HANDOFF_RELEASE) > $(HANDOFF_WORK)/release; fi
-	$(if $(HANDOFF_SYNTH_TARGETS),$(MAKE) --no-print-directory $(HANDOFF_SYNTH_TARGETS))
+	$(MAKE) --no-print-directory $(HANDOFF_SYNTH_TARGETS)
 	$(MAKE) --no-print-directory $(HANDOFF_PARTITION_LEVEL)-finish $(HANDOFF_PARTITION_LEVEL)-views $(HANDOFF_TOP_TARGETS)
 	$(MAKE) --no-print-directory -j 4 handoff-views
 
@@ -162,19 +135,18 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_quad.v,$(HANDOFF_PARTITION
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(HANDOFF_TOP_FINAL)/edu_top.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(HANDOFF_PARTITION_DIR)/views/edu_quad_$(corner).lib)))
-$(foreach file,$(HANDOFF_ECO_FILES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/eco/$(file),$(HANDOFF_TOP_FINAL)/$(file))))
 
-# The committed port table of the release, which must name the synthesized netlists of this
-# build. Releases 1.1 to 2.1 share their sources and the page of release 2.1, so release 1.0,
-# whose top has other netlists, stops here. The page's own rule would synthesize and rewrite it,
-# so the hand-off only reads it, and hands it on as doc/port_table.rst in every release.
+# The committed port table of the release, which must be the page of release 3.0 and name the
+# synthesized netlists of this build. The page's own rule would synthesize and rewrite it, so the
+# hand-off only reads it, and hands it on as doc/port_table.rst.
 HANDOFF_PORT_PAGE := doc/port_table_$(HANDOFF_PORT_RELEASE).rst
 HANDOFF_PORT_NETLISTS := ihp-sg13g2/edu_quad.v=$(HANDOFF_PARTITION_NETLIST) \
 	ihp-sg13g2/edu_top.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v sky130/edu_top.v=$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v
 
 $(HANDOFF_DIR)/doc/port_table.rst: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_PORT_PAGE) \
 		$(foreach pair,$(HANDOFF_PORT_NETLISTS),$(lastword $(subst =, ,$(pair)))) FORCE
-	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table $(HANDOFF_PORT_PAGE) $(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)) \
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table $(HANDOFF_PORT_PAGE) --release $(HANDOFF_PORT_RELEASE) \
+		$(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)) \
 		|| { echo "renew it with: make port-table-$(HANDOFF_PORT_RELEASE)"; exit 1; }
 	mkdir -p $(@D)
 	cmp -s $(HANDOFF_PORT_PAGE) $@ || cp $(HANDOFF_PORT_PAGE) $@
@@ -405,34 +377,11 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_WORK)/edu_top
 
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
 signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
-ifeq ($(HANDOFF_RELEASE),2.2)
-HANDOFF_MADE_GDS := make~eco2-finish
-HANDOFF_MADE_NETLIST := make~eco2-finish
-HANDOFF_MADE_SKY130 := make~synth-eco2-sky130
-HANDOFF_MADE_PORTS := make~port-table-2.2
-HANDOFF_MADE_ECO := eco/mask_list.txt=make~mask-compare,~masks~against~release~2.1 \
-	eco/change_table.tsv=make~eco2-finish,~the~change~table~of~the~ECO~script
-else ifeq ($(HANDOFF_RELEASE),2.1)
-HANDOFF_MADE_GDS := make~top_compact-gds
-HANDOFF_MADE_NETLIST := make~top_compact-finish
-HANDOFF_MADE_SKY130 := make~synth-eco-sky130
-HANDOFF_MADE_PORTS := make~port-table-2.1
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_MADE_GDS := make~eco-finish
-HANDOFF_MADE_NETLIST := make~eco-finish
-HANDOFF_MADE_SKY130 := make~synth-eco-sky130
-HANDOFF_MADE_PORTS := make~port-table-2.1,~the~page~of~the~same~sources
-else
-HANDOFF_MADE_GDS := make~top-gds
-HANDOFF_MADE_NETLIST := make~top-finish
-HANDOFF_MADE_SKY130 := make~synth~KIT=sky130~LEVEL=edu_top
-HANDOFF_MADE_PORTS := make~port-table-2.1
-endif
 HANDOFF_SOURCES = \
-	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=$(HANDOFF_MADE_GDS) \
+	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=make~top_lp-gds \
 	lef/edu_quad.lef=make~$(HANDOFF_PARTITION_LEVEL)-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
-	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=$(HANDOFF_MADE_NETLIST) \
-	netlist/edu_top_sky130.v=$(HANDOFF_MADE_SKY130) doc/port_table.rst=$(HANDOFF_MADE_PORTS) $(HANDOFF_MADE_ECO) \
+	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=make~top_lp-finish \
+	netlist/edu_top_sky130.v=make~synth-sky130 doc/port_table.rst=make~port-table-$(HANDOFF_PORT_RELEASE) \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~$(HANDOFF_PARTITION_LEVEL)-views \
 		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model,~clock-to-output~tables~timed~again~on~their~full~grid \
 		lib/edu_top_shift_$(corner).lib=make~handoff,~write_timing_model~in~shift~mode,~clock-to-output~tables~timed~again~on~their~full~grid \
@@ -454,10 +403,11 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
-# netlists or of the other release of the compact levels, on an SDC that names a missing port, on a GDS without one partition, on a Liberty
-# file that is not there, on a fast shift view that carries the slow corner's arcs, as a view
-# written with both corners loaded does, and on a slow view given clock-to-output tables timed at
-# the typical corner
+# netlists or of release 2.2, on an SDC that names a missing port, on a GDS without one
+# partition, on a Liberty file that is not there, on a fast shift view that carries the slow
+# corner's arcs, as a view written with both corners loaded does, and on a slow view given
+# clock-to-output tables timed at the typical corner. Release 2.2's page fails on its title even
+# where its netlists are those of this build, as they are before the first power change of rtl/.
 HANDOFF_BAD := $(HANDOFF_DIR)-bad
 HANDOFF_BAD_SDC := $(HANDOFF_DIR)/sdc/edu_top.shift.fast.sdc
 HANDOFF_BAD_VIEW := shift.fast:edu_top_shift_fast:$(HANDOFF_BAD)/slow_arcs.tsv:$(HANDOFF_WORK)/flat/shift.fast
@@ -468,12 +418,12 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py signed-off $(HANDOFF_SIGNOFF)/$(HANDOFF_PARTITION_RUN)/report.json \
 		--file build/$(HANDOFF_PARTITION_LEVEL)/final/edu_quad.def=$(HANDOFF_BAD)/edu_quad.def; then \
 		echo "the hand-off took parasitics for a layout that sign-off did not judge"; exit 1; fi
-	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table $(HANDOFF_PORT_PAGE) \
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table $(HANDOFF_PORT_PAGE) --release $(HANDOFF_PORT_RELEASE) \
 		--netlist ihp-sg13g2/edu_quad.v=$(HANDOFF_SYNTH_TOP)/ihp-sg13g2/edu_top.v; then \
 		echo "the hand-off took a port table of other netlists"; exit 1; fi
-	$(if $(HANDOFF_PORT_OTHER),if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table_$(HANDOFF_PORT_OTHER).rst \
-		$(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)); then \
-		echo "the hand-off of release $(HANDOFF_RELEASE) took the port table of release $(HANDOFF_PORT_OTHER)"; exit 1; fi)
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table_$(HANDOFF_PORT_OTHER).rst \
+		--release $(HANDOFF_PORT_RELEASE) $(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)); then \
+		echo "the hand-off of release $(HANDOFF_RELEASE) took the port table of release $(HANDOFF_PORT_OTHER)"; exit 1; fi
 	sed 's/s_evt_tvalid/s_evt_tvlaid/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc > $(HANDOFF_BAD)/misspelled.sdc
 	! cmp -s $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc $(HANDOFF_BAD)/misspelled.sdc
 	if ( $(call handoff_session,readback.tcl,$(HANDOFF_BAD)/misspelled.log,edu_top,slow,$(HANDOFF_BAD)/misspelled.sdc,$(call handoff_libs,edu_top,slow)) && \
@@ -504,8 +454,8 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	grep 'differs from the timed arrival' $(HANDOFF_BAD)/typical_arcs.txt
 	@echo "the hand-off rejected the unjudged layout, the other port tables, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
-# Releases 2.1 and 2.2 keep release 2.0's abstracts: both LEFs of the hand-off against those of
-# release 2.0. These are rebuilt from release 2.0's committed outline tables, unless the hand-off
+# Release 3.0 keeps release 2.0's abstracts, as 2.1 and 2.2 did: both LEFs of the hand-off against
+# those of release 2.0. These are rebuilt from release 2.0's committed outline tables, unless the hand-off
 # folder of release 2.0, built at its own commit, is named (RELEASE_2_0_HANDOFF=DIR).
 .PHONY: handoff-lef-compare handoff-lef-compare-bad
 RELEASE_2_0_HANDOFF ?= $(BUILD)/release-2.0

@@ -277,6 +277,9 @@ def signed_off(args):
 def port_table(args):
     """The port table names each netlist it compares by the start of its sha256."""
     text = Path(args.page).read_text()
+    title = re.search(r"^Twinberry-EDU port table, release (\S+)$", text, re.M)
+    if title is None or title.group(1) != args.release:
+        fail(f"{args.page} is the page of release {title.group(1) if title else 'none'}, not {args.release}")
     for pair in args.netlist:
         name, path = pair.split("=", 1)
         match = re.search(rf"``{re.escape(name)}``\s+([0-9a-f]{{12}})", text)
@@ -284,7 +287,8 @@ def port_table(args):
             fail(f"{args.page} names no netlist {name}")
         if not Path(path).exists() or not sha256(path).startswith(match.group(1)):
             fail(f"{args.page} compares another {name} than {path}: run make port-table")
-    print(f"ok   {Path(args.page).name} compares this build's {len(args.netlist)} synthesized netlists")
+    print(f"ok   {Path(args.page).name} is the page of release {args.release} and compares this build's "
+          f"{len(args.netlist)} synthesized netlists")
 
 
 def main():
@@ -337,6 +341,7 @@ def main():
     table = commands.add_parser("port-table")
     table.add_argument("page")
     table.add_argument("--netlist", action="append", required=True, help="NAME=PATH")
+    table.add_argument("--release", required=True, help="the release whose page it must be")
     table.set_defaults(run=port_table)
     args = parser.parse_args()
     args.run(args)
