@@ -1,177 +1,130 @@
-# Tables of the integration notes, from the final layouts and their sign-off outputs
+# Tables of the integration notes, from the final layouts, their sign-off outputs and the hand-off
 
 .PHONY: integration-tables integration-tables-bad
 
 INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-# The top that the tables describe, with its partition, sign-off runs and the own scripts' results
-# on it. Release 2.2 is the top after ECO 2 on the compact partition, written to the notes' own
-# tables and pin page. Release 2.1 is the compact top with its spare cells, release 1.1 the top
-# after ECO 1, and release 1.0 the release top, each written to files that carry its number. Every
-# release has the same ports, so the tables of each take them from the same RTL.
-# Release 2.0 is the compact top without spares. Its tables and pin page were written at its own
-# commit, 60b538136b13, and are kept as doc/integration_tables_2.0.rst and doc/pin_list_2.0.rst,
-# since the same levels now build release 2.1.
-INTEGRATION_LEVEL ?= edu_top_compact_eco2
-ifeq ($(INTEGRATION_LEVEL),edu_top_compact_eco2)
-INTEGRATION_TOP_DEF := $(BUILD)/eco2/final/edu_top.def
-INTEGRATION_PARTITION_LEVEL := edu_quad_compact
-INTEGRATION_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
-INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_compact_eco2/final
-INTEGRATION_RUN ?= Sign-off of release 2.2, clean run
-INTEGRATION_RELEASE := 2.2
-INTEGRATION_NAMED := --top-level edu_top_compact_eco2 --partition-level edu_quad_compact
-else ifeq ($(INTEGRATION_LEVEL),edu_top_compact)
-INTEGRATION_TOP_DEF := $(BUILD)/top_compact/final/edu_top.def
-INTEGRATION_PARTITION_LEVEL := edu_quad_compact
-INTEGRATION_PARTITION_DEF := $(BUILD)/quad_compact/final/edu_quad.def
-INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_compact/final
-INTEGRATION_RUN ?= Sign-off of release 2.1, clean run
-INTEGRATION_RELEASE := 2.1
-INTEGRATION_NAMED := --top-level edu_top_compact --partition-level edu_quad_compact
-else ifeq ($(INTEGRATION_LEVEL),edu_top_eco1)
-INTEGRATION_TOP_DEF := $(BUILD)/eco1/final/edu_top.def
-INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_eco1/final
-INTEGRATION_RUN ?= Sign-off of release 1.1, clean run
-INTEGRATION_RELEASE := 1.1
-else ifeq ($(INTEGRATION_LEVEL),edu_top)
-INTEGRATION_TOP_DEF := $(BUILD)/top/final/edu_top.def
-INTEGRATION_CHECKS := $(BUILD)/checks/final
-INTEGRATION_RUN ?= Sign-off from a clean checkout
-INTEGRATION_RELEASE := 1.0
-else
-$(error INTEGRATION_LEVEL is edu_top_compact_eco2, edu_top_compact, edu_top_eco1 or edu_top, not '$(INTEGRATION_LEVEL)')
+# Release 3.0: the low-power top on its partition, each with its sign-off run, the own scripts'
+# results on the top and the hand-off of both. What changes for the integrator is taken against
+# release 2.2, from a build of that release with its sign-off runs and hand-off
+# (RELEASE_2_2_BUILD=DIR, and RELEASE_2_2_HANDOFF=DIR where the hand-off lies elsewhere).
+# The tables of earlier releases were written at their own commits and are kept in doc/ with
+# the release in their names.
+INTEGRATION_LEVEL ?= edu_top_lp
+ifneq ($(INTEGRATION_LEVEL),edu_top_lp)
+$(error INTEGRATION_LEVEL is edu_top_lp, not '$(INTEGRATION_LEVEL)'; the tables of releases 1.0 to 2.2 are kept as doc/integration_tables_RELEASE.rst)
 endif
-ifeq ($(INTEGRATION_RELEASE),2.0)
-$(error release 2.0's tables were written at its own commit, 60b538136b13; this one writes 2.2, 2.1, 1.1 or 1.0)
-endif
-INTEGRATION_PARTITION_LEVEL ?= edu_quad
-INTEGRATION_PARTITION_DEF ?= $(BUILD)/quad/final/edu_quad.def
+INTEGRATION_RELEASE := 3.0
+INTEGRATION_TOP_DEF := $(BUILD)/top_lp/final/edu_top.def
+INTEGRATION_PARTITION_LEVEL := edu_quad_lp
+INTEGRATION_PARTITION_DEF := $(BUILD)/quad_lp/final/edu_quad.def
+INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_lp/final
+INTEGRATION_HANDOFF := $(BUILD)/handoff
+INTEGRATION_RUN ?= Sign-off of release 3.0, clean run
 INTEGRATION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_LEVEL)
 INTEGRATION_PARTITION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_PARTITION_LEVEL)
+INTEGRATION_TABLES := doc/integration_tables.rst
+INTEGRATION_PINS := doc/pin_list.rst
 
-# Files: the current release's are the notes' own, an earlier release's carry its number
-comma := ,
-INTEGRATION_SUFFIX := $(if $(filter 2.2,$(INTEGRATION_RELEASE)),,_$(INTEGRATION_RELEASE))
-INTEGRATION_TABLES := doc/integration_tables$(INTEGRATION_SUFFIX).rst
-INTEGRATION_PINS := doc/pin_list$(INTEGRATION_SUFFIX).rst
-INTEGRATION_TITLE := Twinberry-EDU top pins$(if $(INTEGRATION_SUFFIX),$(comma) release $(INTEGRATION_RELEASE))
-INTEGRATION_COMMAND := make integration-tables$(if $(INTEGRATION_SUFFIX), INTEGRATION_LEVEL=$(INTEGRATION_LEVEL))
+RELEASE_2_2_BUILD ?=
+RELEASE_2_2_HANDOFF ?= $(RELEASE_2_2_BUILD)/handoff
+RELEASE_2_2_SIGNOFF = $(RELEASE_2_2_BUILD)/signoff
+
+# The neighbours' lag follows the mean core_clk arrival, which the spin holds within 0.05 ns of
+# release 2.2's (Twinberry-EDU design review, row L5)
+INTEGRATION_LAG_TOLERANCE := 0.05
 
 INTEGRATION_INPUTS := $(INTEGRATION_TOP_DEF) $(INTEGRATION_PARTITION_DEF) \
 	$(INTEGRATION_SIGNOFF)/report.json $(INTEGRATION_PARTITION_SIGNOFF)/report.json \
 	$(INTEGRATION_CHECKS)/clock_insertion.txt $(INTEGRATION_CHECKS)/scan/edu_top/chains.json \
-	$(INTEGRATION_CHECKS)/flat_timing.txt
+	$(INTEGRATION_CHECKS)/flat_timing.txt $(INTEGRATION_HANDOFF)/manifest.txt $(RELEASE_2_2_HANDOFF)/manifest.txt \
+	$(RELEASE_2_2_SIGNOFF)/edu_top_compact_eco2/report.json $(RELEASE_2_2_SIGNOFF)/edu_quad_compact/report.json
 
 # Every argument but the top's DEF
 integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
 	--rtl rtl/top/edu_top.sv --config signoff/$(INTEGRATION_LEVEL).limits.toml signoff/$(INTEGRATION_LEVEL).toml \
 	--partition-limits signoff/$(INTEGRATION_PARTITION_LEVEL).limits.toml \
 	--top-report $(INTEGRATION_SIGNOFF)/report.json --partition-report $(INTEGRATION_PARTITION_SIGNOFF)/report.json \
-	--timing $(INTEGRATION_SIGNOFF)/timing $(INTEGRATION_NAMED) \
+	--timing $(INTEGRATION_SIGNOFF)/timing --top-level $(INTEGRATION_LEVEL) --partition-level $(INTEGRATION_PARTITION_LEVEL) \
 	--insertion $(INTEGRATION_CHECKS)/clock_insertion.txt --chains $(INTEGRATION_CHECKS)/scan/edu_top/chains.json \
 	--flat $(INTEGRATION_CHECKS)/flat_timing.txt --tech-lef $(INTEGRATION_TECH_LEF) \
-	--neighbour-insertion 5.1 --shift-period 40 --run "$(INTEGRATION_RUN)"
+	--neighbour-insertion 5.1 --shift-period 40 --run "$(INTEGRATION_RUN)" \
+	--release $(INTEGRATION_RELEASE) --handoff $(INTEGRATION_HANDOFF) \
+	--previous-release 2.2 --previous-handoff $(RELEASE_2_2_HANDOFF) \
+	--previous-top-report $(RELEASE_2_2_SIGNOFF)/edu_top_compact_eco2/report.json \
+	--previous-partition-report $(RELEASE_2_2_SIGNOFF)/edu_quad_compact/report.json \
+	--lag-tolerance $(INTEGRATION_LAG_TOLERANCE)
 
-# Every level names its run record by default, and an empty INTEGRATION_RUN is refused
+integration_ready = test -n "$(RELEASE_2_2_BUILD)" || { echo "name release 2.2's build folder: RELEASE_2_2_BUILD=DIR"; exit 1; }; \
+	for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+
+# The sign-off runs, the own scripts and make handoff come first. An empty INTEGRATION_RUN is refused.
 integration-tables: scripts/integration_tables.py
 	@test -n "$(INTEGRATION_RUN)" || { echo "name the run record that the figures come from: INTEGRATION_RUN='TITLE'"; exit 1; }
-	@for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+	@$(integration_ready)
 	$(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_TOP_DEF) $(integration_arguments) \
-		--tables $(INTEGRATION_TABLES) --pin-list $(INTEGRATION_PINS) --title "$(INTEGRATION_TITLE)" \
-		--command "$(INTEGRATION_COMMAND)"
+		--tables $(INTEGRATION_TABLES) --pin-list $(INTEGRATION_PINS) --title "Twinberry-EDU top pins" \
+		--command "make integration-tables RELEASE_2_2_BUILD=DIR"
 
-# The script must refuse a DEF that lacks a port's pin, and one with a pin away from every edge
+# The script must refuse a DEF that lacks a port's pin, one with a pin away from every edge, a
+# top whose power is not its own cells and four partitions (Twinberry-EDU design review, row L4),
+# and a hand-off that moves a pin of the top's LEF, changes a budget or moves the lag by more than
+# the tolerance against release 2.2. The broken hand-offs are links to this one's files, with the
+# one file replaced.
 INTEGRATION_BAD := $(INTEGRATION_DIR)/bad
+integration_bad_run = $(PYTHON) scripts/integration_tables.py --top-def $(1) $(integration_arguments) $(2) \
+	--tables $(INTEGRATION_BAD)/tables.rst --pin-list $(INTEGRATION_BAD)/pins.rst > $(INTEGRATION_BAD)/$(3).log 2>&1
+integration_bad_handoff = rm -rf $(INTEGRATION_BAD)/$(1) && cp -rs $(abspath $(INTEGRATION_HANDOFF)) $(INTEGRATION_BAD)/$(1) && \
+	rm $(INTEGRATION_BAD)/$(1)/$(2)
 
 integration-tables-bad: scripts/integration_tables.py
-	@test -s $(INTEGRATION_TOP_DEF) || { echo "missing input: $(INTEGRATION_TOP_DEF)"; exit 1; }
+	@$(integration_ready)
 	rm -rf $(INTEGRATION_BAD) && mkdir -p $(INTEGRATION_BAD)
 	sed '/^    - test_mode + NET test_mode /,/PLACED\|FIXED/d' $(INTEGRATION_TOP_DEF) > $(INTEGRATION_BAD)/no_pin.def
 	! grep -q ' - test_mode + NET' $(INTEGRATION_BAD)/no_pin.def
-	if $(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_BAD)/no_pin.def $(integration_arguments) \
-		--tables $(INTEGRATION_BAD)/tables.rst --pin-list $(INTEGRATION_BAD)/pins.rst > $(INTEGRATION_BAD)/no_pin.log 2>&1; then \
+	if $(call integration_bad_run,$(INTEGRATION_BAD)/no_pin.def,,no_pin); then \
 		echo "the tables were written from a DEF without test_mode"; exit 1; fi
 	grep 'port test_mode has no pin' $(INTEGRATION_BAD)/no_pin.log
 	sed '/^    - sync_line + NET sync_line /,/PLACED\|FIXED/s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* )/\1 ( 1651200 1270080 )/' \
 		$(INTEGRATION_TOP_DEF) > $(INTEGRATION_BAD)/no_edge.def
 	grep -q ' ( 1651200 1270080 ) N ;' $(INTEGRATION_BAD)/no_edge.def
-	if $(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_BAD)/no_edge.def $(integration_arguments) \
-		--tables $(INTEGRATION_BAD)/tables.rst --pin-list $(INTEGRATION_BAD)/pins.rst > $(INTEGRATION_BAD)/no_edge.log 2>&1; then \
+	if $(call integration_bad_run,$(INTEGRATION_BAD)/no_edge.def,,no_edge); then \
 		echo "the tables were written with a pin in the middle of the die"; exit 1; fi
 	grep 'pin sync_line lies on no edge' $(INTEGRATION_BAD)/no_edge.log
+
+	mkdir -p $(INTEGRATION_BAD)/power
+	ln -s $(abspath $(INTEGRATION_SIGNOFF)/power $(INTEGRATION_SIGNOFF)/ir) $(INTEGRATION_BAD)/power/
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] += 1.0; \
+		json.dump(report, open(sys.argv[2], "w"))' $(INTEGRATION_SIGNOFF)/report.json $(INTEGRATION_BAD)/power/report.json
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--top-report $(INTEGRATION_BAD)/power/report.json,power); then \
+		echo "the tables took a top whose power is not its own cells and four partitions"; exit 1; fi
+	grep -E 'the top.s own cells and four partitions add up to [0-9.]+ mW, not the top.s' $(INTEGRATION_BAD)/power.log
+
+	$(call integration_bad_handoff,moved_pin,lef/edu_top.lef)
+	awk '/^ *PIN s_evt_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
+		$(INTEGRATION_HANDOFF)/lef/edu_top.lef > $(INTEGRATION_BAD)/moved_pin/lef/edu_top.lef
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/moved_pin,moved_pin); then \
+		echo "the tables took a top LEF with a pin moved by one track"; exit 1; fi
+	grep 'lef/edu_top.lef: pin s_evt_tdata\[0\] shapes' $(INTEGRATION_BAD)/moved_pin.log
+
+	$(call integration_bad_handoff,budget,sdc/edu_top.func.slow.sdc)
+	sed 's/^\(set_output_delay .*\)3\.75 - /\13.70 - /' $(INTEGRATION_HANDOFF)/sdc/edu_top.func.slow.sdc \
+		> $(INTEGRATION_BAD)/budget/sdc/edu_top.func.slow.sdc
+	! cmp -s $(INTEGRATION_HANDOFF)/sdc/edu_top.func.slow.sdc $(INTEGRATION_BAD)/budget/sdc/edu_top.func.slow.sdc
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/budget,budget); then \
+		echo "the tables took a drain budget of 3.70 ns"; exit 1; fi
+	grep 'sdc/edu_top.func.slow.sdc: command [0-9]* differs from release 2.2.s beyond the measured arrivals' $(INTEGRATION_BAD)/budget.log
+
+	$(call integration_bad_handoff,lag,sdc/edu_top.func.slow.sdc)
+	awk '$$1 == "set" && $$2 == "core_lag" {$$3 = sprintf("%.3f", $$3 + 0.1)} {print}' \
+		$(INTEGRATION_HANDOFF)/sdc/edu_top.func.slow.sdc > $(INTEGRATION_BAD)/lag/sdc/edu_top.func.slow.sdc
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/lag,lag); then \
+		echo "the tables took a core_clk lag 0.1 ns off"; exit 1; fi
+	grep 'core_lag .* moved by more than $(INTEGRATION_LAG_TOLERANCE) ns' $(INTEGRATION_BAD)/lag.log
+
 	! test -e $(INTEGRATION_BAD)/tables.rst
-	@echo "the table script refused both broken DEF files"
+	@echo "the table script refused both broken DEF files, the power that does not add up, the moved pin, the changed budget and the moved lag"
 
-# Spare clusters of release 2.1 from both compact levels' final layouts
-.PHONY: spare-tables
-SPARE_TABLES_RUN ?= Sign-off of release 2.1, clean run
-spare-tables: $(BUILD)/quad_compact/final/edu_quad.def $(BUILD)/top_compact/final/edu_top.def scripts/spare_tables.py
-	$(PYTHON) scripts/spare_tables.py --partition $(BUILD)/quad_compact/final/edu_quad.def \
-		--top $(BUILD)/top_compact/final/edu_top.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-		--run "$(SPARE_TABLES_RUN)" --command "make spare-tables" -o doc/spare_tables.rst
-
-# Release 2.0 against release 2.1, from release 2.0's build folder and this one. A sign-off run
-# made with its own --out folder is named with RELEASE_TABLE_OPTIONS='--use 2.1 signoff/LEVEL DIR'.
-.PHONY: release-table-2.1 release-table-2.1-bad
-RELEASE_2_0_RUN := Sign-off of release 2.0, clean run
-RELEASE_2_1_RUN ?= Sign-off of release 2.1, clean run
-RELEASE_TABLE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-RELEASE_TABLE_OPTIONS ?=
-release_table = $(PYTHON) scripts/release_table.py --old 2.0 $(RELEASE_2_0_BUILD) --new 2.1 $(BUILD) \
-	--old-run "$(RELEASE_2_0_RUN)" --new-run "$(RELEASE_2_1_RUN)" --liberty $(RELEASE_TABLE_LIBERTY) \
-	--command "make release-table-2.1 RELEASE_2_0_BUILD=DIR" $(RELEASE_TABLE_OPTIONS)
-release_build_named = test -n "$(RELEASE_2_0_BUILD)" || { echo "name release 2.0's build folder: RELEASE_2_0_BUILD=DIR"; exit 1; }
-
-release-table-2.1: scripts/release_table.py
-	@$(release_build_named)
-	$(release_table) -o doc/release_compare_2.1.rst
-
-# The table must not be written from a power table with a cut line, nor without the leaf skew report
-RELEASE_TABLE_BAD ?= $(BUILD)/release_table/bad
-RELEASE_2_0_POWER := $(RELEASE_2_0_BUILD)/signoff/edu_quad_compact/power/instances.tsv
-
-release-table-2.1-bad: scripts/release_table.py
-	@$(release_build_named)
-	rm -rf $(RELEASE_TABLE_BAD) && mkdir -p $(RELEASE_TABLE_BAD)/power $(RELEASE_TABLE_BAD)/no_leaf_skew
-	sed -E 's/^(clkbuf_0_core_clk\t.*)\t[^\t]*$$/\1/' $(RELEASE_2_0_POWER) > $(RELEASE_TABLE_BAD)/power/instances.tsv
-	! cmp -s $(RELEASE_2_0_POWER) $(RELEASE_TABLE_BAD)/power/instances.tsv
-	if $(release_table) --use 2.0 signoff/edu_quad_compact/power $(RELEASE_TABLE_BAD)/power \
-		-o $(RELEASE_TABLE_BAD)/cut_line.rst > $(RELEASE_TABLE_BAD)/cut_line.log 2>&1; then \
-		echo "the table was written from a cut power line"; exit 1; fi
-	grep -E 'instances.tsv:[0-9]+: unreadable line: clkbuf_0_core_clk' $(RELEASE_TABLE_BAD)/cut_line.log
-	if $(release_table) --use 2.0 quad_compact/leaf_skew $(RELEASE_TABLE_BAD)/no_leaf_skew \
-		-o $(RELEASE_TABLE_BAD)/no_leaf_skew.rst > $(RELEASE_TABLE_BAD)/no_leaf_skew.log 2>&1; then \
-		echo "the table was written without the leaf skew report"; exit 1; fi
-	grep 'missing input: .*no_leaf_skew/leaf_skew.txt' $(RELEASE_TABLE_BAD)/no_leaf_skew.log
-	! test -e $(RELEASE_TABLE_BAD)/cut_line.rst && ! test -e $(RELEASE_TABLE_BAD)/no_leaf_skew.rst
-	@echo "the release table refused a cut power line and a missing leaf skew report"
-
-# Release 2.1 against release 2.2, both from this build: the compact levels, and the ECO 2 top
-# with its change table, mask list, spares check and own flat timing
-.PHONY: release-table-2.2 release-table-2.2-bad
-RELEASE_2_2_RUN ?= Sign-off of release 2.2, clean run
-release_table_eco = $(PYTHON) scripts/release_table.py --old 2.1 $(BUILD) --new 2.2 $(BUILD) \
-	--run "$(RELEASE_2_2_RUN)" --liberty $(RELEASE_TABLE_LIBERTY) --command "make release-table-2.2" \
-	$(RELEASE_TABLE_OPTIONS)
-
-release-table-2.2: scripts/release_table.py
-	$(release_table_eco) -o doc/release_compare_2.2.rst
-
-# The table must not be written without the change table, nor from an empty mask list
-RELEASE_TABLE_ECO_BAD ?= $(BUILD)/release_table/bad_eco
-
-release-table-2.2-bad: scripts/release_table.py
-	rm -rf $(RELEASE_TABLE_ECO_BAD) && mkdir -p $(RELEASE_TABLE_ECO_BAD)
-	: > $(RELEASE_TABLE_ECO_BAD)/mask_list.tsv
-	if $(release_table_eco) --use 2.2 eco2/final/change_table.tsv $(RELEASE_TABLE_ECO_BAD)/change_table.tsv \
-		-o $(RELEASE_TABLE_ECO_BAD)/no_change_table.rst > $(RELEASE_TABLE_ECO_BAD)/no_change_table.log 2>&1; then \
-		echo "the table was written without the change table"; exit 1; fi
-	grep 'missing input: .*bad_eco/change_table.tsv' $(RELEASE_TABLE_ECO_BAD)/no_change_table.log
-	if $(release_table_eco) --use 2.2 eco2/final/mask_list.tsv $(RELEASE_TABLE_ECO_BAD)/mask_list.tsv \
-		-o $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.rst > $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.log 2>&1; then \
-		echo "the table was written from an empty mask list"; exit 1; fi
-	grep 'missing input: .*bad_eco/mask_list.tsv' $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.log
-	! test -e $(RELEASE_TABLE_ECO_BAD)/no_change_table.rst && ! test -e $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.rst
-	@echo "the release table refused a missing change table and an empty mask list"
+# The spare tables, the release tables of 2.1 and 2.2 and the tables of earlier releases were
+# written at the commits that the README names, from the levels that those commits build.

@@ -11,6 +11,9 @@ import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent / "checks"))
+import lef_compare  # noqa: E402
+
 INTERFACES = (
     ("event stream", ("s_evt_*",)),
     ("drain stream", ("m_pix_*",)),
@@ -31,6 +34,10 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 class InputError(Exception):
     pass
+
+
+class ChangeError(Exception):
+    """The hand-off changed something that the integrator was told stays."""
 
 
 def number(value):
@@ -556,6 +563,409 @@ def drop_tables(args, top_report, partition_report, straps, width):
     return measured, along
 
 
+def signed(value, digits):
+    """A change with its sign, and no sign on a change that rounds to zero."""
+    text = f"{value:+.{digits}f}"
+    return text[1:] if float(text) == 0 else text
+
+
+def supply_joins(path):
+    """{net: [pins]} of the supply nets in a DEF's SPECIALNETS, as their connections name them."""
+    joins = {}
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            stripped = line.strip()
+            if stripped.startswith("SPECIALNETS "):
+                inside = True
+            elif stripped.startswith("END SPECIALNETS"):
+                break
+            elif inside and stripped.startswith("- "):
+                name = stripped.split()[1]
+                pins = [pin for owner, pin in CONNECTION.findall(stripped.split(" + ")[0]) if owner != "PIN"]
+                joins[name] = sorted(set(pins), key=lambda pin: (pin != name, pin))
+    if not joins:
+        raise InputError(f"{path} has no supply net in SPECIALNETS")
+    return joins
+
+
+def instance_power(path, partition=None):
+    """Power of one sign-off run by kind of instance (mW): own cells, SRAMs, and the partitions' rows."""
+    parts = Counter()
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+            raise InputError(f"{path}: unexpected header {' '.join(header)}")
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise InputError(f"{path}:{number}: unreadable line: {line.strip()}")
+            if fields[1] == partition:
+                parts["partitions"] += 1
+            kind = "srams" if fields[1].startswith("RM_IHPSG13_") else "cells"
+            parts[kind] += float(fields[-1]) * 1000
+    return parts
+
+
+def ir_log(path):
+    """Power spread over one rail (mW), its supply (V) and the largest current in one segment (mA)."""
+    text = Path(path).read_text()
+    names = {"power": r"Total power\s*:\s*(\S+) W", "supply": r"Supply voltage\s*:\s*(\S+) V",
+             "current": r"Maximum current\s*:\s*(\S+) A"}
+    figures = {}
+    for key, pattern in names.items():
+        match = re.search(pattern, text)
+        if match is None:
+            raise InputError(f"{path} gives no {key}")
+        figures[key] = float(match.group(1)) * (1 if key == "supply" else 1000)
+    return figures
+
+
+class PowerRun:
+    """The power and static drop of one release, from the sign-off runs of its top and partition."""
+
+    def __init__(self, release, top_report_path, partition_report_path, partition, top_def=None, partition_def=None):
+        self.release = release
+        self.top_report = json.loads(Path(top_report_path).read_text())
+        self.partition_report = json.loads(Path(partition_report_path).read_text())
+        top_dir, partition_dir = Path(top_report_path).parent, Path(partition_report_path).parent
+        self.top_mw = figure(self.top_report, "power_mw", top_report_path)
+        self.partition_mw = figure(self.partition_report, "power_mw", partition_report_path)
+        top = instance_power(top_dir / "power" / "instances.tsv", partition)
+        quad = instance_power(partition_dir / "power" / "instances.tsv")
+        if top["partitions"] != 4:
+            raise InputError(f"{top_dir}/power/instances.tsv lists {top['partitions']} copies of {partition}, "
+                             f"not four")
+
+        # The top counts each partition with its own run, so the parts must add up to its figure
+        self.parts = {"own": top["cells"] + top["srams"], "cells": 4 * quad["cells"], "srams": 4 * quad["srams"]}
+        if abs(quad["cells"] + quad["srams"] - self.partition_mw) > 0.01:
+            raise InputError(f"{partition_dir}/power/instances.tsv adds up to {quad['cells'] + quad['srams']:.3f} mW, "
+                             f"not the run's {self.partition_mw:.3f} mW")
+        if abs(sum(self.parts.values()) - self.top_mw) > 0.01:
+            raise InputError(f"release {release}: the top's own cells and four partitions add up to "
+                             f"{sum(self.parts.values()):.3f} mW, not the top's {self.top_mw:.3f} mW")
+        total = next((item for item in self.top_report.get("checks", {}).get("power", {}).get("items", [])
+                      if item.get("name") == "total"), {})
+        match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total.get("text", ""))
+        if match is None:
+            raise InputError(f"{top_report_path} names no run, mode and corner for its power")
+        self.run, self.mode, self.corner = match.groups()
+        self.notes = self.top_report["checks"]["power"].get("notes", [])
+
+        self.rails = {}
+        for rail in SUPPLIES:
+            self.rails[rail] = (ir_log(partition_dir / "ir" / f"{rail}.log"), ir_log(top_dir / "ir" / f"{rail}.log"))
+            analysed = self.rails[rail][1]["power"]
+            if abs(analysed - self.top_mw) > 0.01 * self.top_mw:
+                raise InputError(f"{top_dir}/ir/{rail}.log spreads {analysed:.1f} mW, "
+                                 f"not the run's {self.top_mw:.1f} mW")
+        self.supply = self.rails["VDD"][1]["supply"]
+        if self.supply <= 0:
+            raise InputError(f"{top_dir}/ir/VDD.log gives no supply voltage")
+        self.joins = (supply_joins(top_def), supply_joins(partition_def)) if top_def else None
+
+
+def power_tables(new, old, partition, run):
+    """Power per rail and by part, release against release, from sign-off's power and drop reports."""
+    if (old.run, old.mode, old.corner) != (new.run, new.mode, new.corner):
+        raise InputError(f"release {old.release}'s power is of {old.run}, {old.mode}, {old.corner}, "
+                         f"release {new.release}'s of {new.run}, {new.mode}, {new.corner}")
+    rows = []
+    for rail in SUPPLIES:
+        top_pins, partition_pins = new.joins[0].get(rail), new.joins[1].get(rail)
+        if not top_pins or not partition_pins:
+            raise InputError(f"no supply net {rail} in both levels' DEF")
+        joins = (f"top: {', '.join(f'``{pin}``' for pin in top_pins)}; "
+                 f"``{partition}``: {', '.join(f'``{pin}``' for pin in partition_pins)}")
+        cells = []
+        for release in (old, new):
+            current = release.top_mw / release.supply
+            cells.append(f"{release.top_mw:.1f} mW, {current:.1f} mA" if rail == "VDD"
+                         else f"{current:.1f} mA returned")
+        change = signed(new.top_mw - old.top_mw, 1)
+        current = signed(new.top_mw / new.supply - old.top_mw / old.supply, 1)
+        rows.append([rail, joins] + cells + [f"{change} mW, {current} mA" if rail == "VDD" else f"{current} mA"])
+    text = list_table(f"Power per rail on the ``{new.run.split(',')[0].split('=')[1]}`` run at {new.corner} and "
+                      f"{new.supply:g} V", ["Rail", "Supply pins on the net", f"Release {old.release}",
+                                            f"Release {new.release}", "Change"], rows, run)
+
+    labels = (("own", "the top's own cells"), ("cells", f"four ``{partition}``, their cells"),
+              ("srams", f"four ``{partition}``, their SRAMs"))
+    rows = [[label, f"{old.parts[key]:.2f}", f"{new.parts[key]:.2f}", signed(new.parts[key] - old.parts[key], 2)]
+            for key, label in labels]
+    rows.append(["block", f"{old.top_mw:.2f}", f"{new.top_mw:.2f}", signed(new.top_mw - old.top_mw, 2)])
+    text += "\n" + list_table("Power drawn from ``VDD`` by part (mW)",
+                              ["Part", f"Release {old.release}", f"Release {new.release}", "Change"], rows, run)
+    text += "\n"
+    window = next((note for note in new.notes if note.startswith("activity is counted")), None)
+    if window:
+        mode = "functional" if new.mode == "func" else new.mode
+        text += f"Activity {window[len('activity '):]} ns, in the {mode} mode, and glitch power is left out. "
+    shared = [pin for pin in new.joins[1].get("VDD", []) if pin != "VDD"]
+    if shared:
+        text += (f"The SRAMs' {' and '.join(f'``{pin}``' for pin in shared)} are joined to ``VDD`` in the "
+                 f"partition, so they draw from the block's ``VDD`` pins, and the kit's SRAM Liberty gives a "
+                 f"macro's power as one figure for all of its supplies. ")
+    currents = ", ".join(f"{max(figures['current'] for figures in new.rails[rail]):.3f} mA on {rail}"
+                         for rail in SUPPLIES)
+    text += (f"The largest current in one segment of either level's grid is {currents} in release "
+             f"{new.release}.\n")
+    return text
+
+
+MEASURED = re.compile(r"^set (core|axil)_(early|late|lag) (-?[0-9.]+)$")
+GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
+ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;')
+PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[\d+:\d+\]\s*)?([^;]+);")
+
+
+def manifest(folder):
+    """Release and {file: sha256} of a hand-off folder's manifest."""
+    path = Path(folder) / "manifest.txt"
+    lines = path.read_text().splitlines()
+    head = re.match(r"# Twinberry-EDU hand-off views, release (\S+), commit (\S+)", lines[0]) if lines else None
+    if head is None:
+        raise InputError(f"{path} names no release")
+    files = {}
+    for line in lines[1:]:
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) < 4 or not re.fullmatch(r"[0-9a-f]{64}", fields[2]):
+            raise InputError(f"{path}: unreadable line: {line}")
+        files[fields[0]] = fields[2]
+    return head.group(1), head.group(2), files, sha256(path)
+
+
+def lef_extras(path):
+    """{pin: antenna lines} and the obstruction lines of each macro in a LEF."""
+    antennas, obstructions = defaultdict(list), defaultdict(list)
+    macro = pin = None
+    in_obs = False
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "MACRO":
+            macro, pin, in_obs = fields[1], None, False
+        elif fields[0] == "PIN" and macro:
+            pin, in_obs = fields[1], False
+        elif fields[0] == "OBS":
+            pin, in_obs = None, True
+        elif fields[0] == "END" and len(fields) == 1 and in_obs:
+            in_obs = False
+        elif in_obs:
+            obstructions[macro].append(" ".join(fields))
+        elif pin and fields[0].startswith("ANTENNA"):
+            antennas[macro, pin].append(" ".join(fields))
+    return antennas, obstructions
+
+
+def liberty_shape(path):
+    """Cells, their pins with direction, and the arcs of a Liberty file, without any value."""
+    pins, arcs = {}, set()
+    stack = []
+    for line in Path(path).read_text().splitlines():
+        opened = GROUP.match(line)
+        if opened:
+            stack.append([opened.group(1), opened.group(2), {}])
+        else:
+            attribute = ATTRIBUTE.match(line)
+            if attribute and stack:
+                stack[-1][2][attribute.group(1)] = attribute.group(2)
+        for _ in range(line.count("}")):
+            if not stack:
+                raise InputError(f"{path}: unbalanced braces")
+            kind, name, values = stack.pop()
+            cell = next((group[1] for group in stack if group[0] == "cell"), None)
+            owner = next((group[1] for group in reversed(stack) if group[0] in ("pin", "bus")), None)
+            if kind in ("pin", "bus") and cell:
+                pins[cell, name] = values.get("direction")
+            elif kind == "timing" and cell and owner:
+                arcs.add((cell, owner, values.get("related_pin"), values.get("timing_type", "combinational"),
+                          values.get("timing_sense")))
+    if not pins:
+        raise InputError(f"{path} defines no pin")
+    return pins, arcs
+
+
+def netlist_ports(path, module):
+    """{port: (direction, range)} of one module of a netlist."""
+    ports = {}
+    inside = False
+    for line in Path(path).read_text().splitlines():
+        if re.match(rf"^\s*module\s+{re.escape(module)}\b", line):
+            inside = True
+        elif inside and line.strip().startswith("endmodule"):
+            break
+        elif inside:
+            declared = PORT_DECLARATION.match(line)
+            if declared:
+                for name in declared.group(3).split(","):
+                    ports[name.strip()] = (declared.group(1), (declared.group(2) or "").strip())
+    if not ports:
+        raise InputError(f"{path} declares no port of {module}")
+    return ports
+
+
+def measured_sdc(path):
+    """The SDC's commands with the measured arrivals and lags taken out, and those figures. The
+    comments name the reference register that the layout gave, so they are left out too."""
+    kept, figures = [], {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = MEASURED.match(line.strip())
+        if match:
+            figures[f"{match.group(1)}_{match.group(2)}"] = float(match.group(3))
+            kept.append(f"set {match.group(1)}_{match.group(2)} MEASURED")
+        else:
+            kept.append(line)
+    return kept, figures
+
+
+def files_named(files, folder, suffix=""):
+    return sorted(name for name in files if name.startswith(folder + "/") and name.endswith(suffix))
+
+
+def change_tables(args, run):
+    """What release's hand-off changes against the previous one's, and the faults among what must stay."""
+    new_release, new_commit, new_files, new_digest = manifest(args.handoff)
+    old_release, old_commit, old_files, old_digest = manifest(args.previous_handoff)
+    if new_release != args.release or old_release != args.previous_release:
+        raise InputError(f"the hand-offs are of releases {new_release} and {old_release}, "
+                         f"not {args.release} and {args.previous_release}")
+    new_root, old_root = Path(args.handoff), Path(args.previous_handoff)
+    faults = []
+    rows = []
+
+    def differing(names):
+        return [name for name in names if new_files.get(name) != old_files.get(name)]
+
+    # Files that only one release has
+    for name in sorted(set(old_files) - set(new_files)):
+        if not name.startswith("eco/"):
+            faults.append(f"{name} of release {old_release} is missing from release {new_release}")
+    for name in sorted(set(new_files) - set(old_files)):
+        faults.append(f"{name} is new in release {new_release}")
+
+    # Abstracts: size, pins and obstructions must stay
+    for name in files_named(new_files, "lef", ".lef"):
+        macro = Path(name).stem
+        old = lef_compare.read_abstract(old_root / name)
+        new = lef_compare.read_abstract(new_root / name)
+        faults.extend(f"{name}: {failure}" for failure in lef_compare.compare(old, new, macro))
+        old_antennas, old_obstructions = lef_extras(old_root / name)
+        new_antennas, new_obstructions = lef_extras(new_root / name)
+        if old_obstructions[macro] != new_obstructions[macro]:
+            faults.append(f"{name}: the obstructions differ from release {old_release}'s")
+        pins = new.get(macro, {}).get("pins", {})
+        antennas = sum(old_antennas[macro, pin] != new_antennas[macro, pin] for pin in pins)
+        old_lines, new_lines = (Path(root / name).read_text().splitlines() for root in (old_root, new_root))
+        kept = [[line for line in lines if not line.strip().startswith("ANTENNA")] for lines in (old_lines, new_lines)]
+        plain = [sorted(lines) for lines in kept]
+        if plain[0] != plain[1]:
+            other = sorted(set(plain[0]) ^ set(plain[1]))
+            faults.append(f"{name}: {len(other)} lines besides the antenna figures differ from release "
+                          f"{old_release}'s, for example '{other[0].strip() if other else ''}'")
+        changed = []
+        if antennas:
+            changed.append(f"antenna figures of {antennas} of {len(pins)} pins")
+        if kept[0] != kept[1]:
+            changed.append("the order in which the file lists its pins")
+        size = new.get(macro, {}).get("size") or ("?", "?")
+        rows.append([f"``{name}``", ", and ".join(changed) if changed else "nothing, the same bytes",
+                     f"size {float(size[0]):g} x {float(size[1]):g}, {len(pins)} pins with direction, layers and "
+                     f"shapes (the supplies among them), obstructions"])
+
+    # Timing views: cells, pins and arcs must stay
+    libraries = files_named(new_files, "lib", ".lib")
+    pin_count = arc_count = 0
+    for name in libraries:
+        old_pins, old_arcs = liberty_shape(old_root / name)
+        new_pins, new_arcs = liberty_shape(new_root / name)
+        if old_pins != new_pins:
+            faults.append(f"{name}: pins differ from release {old_release}'s, for example "
+                          f"{sorted(set(old_pins.items()) ^ set(new_pins.items()))[:2]}")
+        if old_arcs != new_arcs:
+            faults.append(f"{name}: arcs differ from release {old_release}'s, for example "
+                          f"{sorted(old_arcs ^ new_arcs, key=str)[:2]}")
+        pin_count += len(new_pins)
+        arc_count += len(new_arcs)
+    rows.append([f"``lib/`` ({len(libraries)} files)",
+                 f"the tables' values in {len(differing(libraries))} of {len(libraries)}",
+                 f"cells, pins and arcs ({pin_count} pins and {arc_count} arcs in all)"])
+
+    # Netlists: ports must stay
+    netlists = files_named(new_files, "netlist", ".v")
+    for name in netlists:
+        module = Path(name).stem.replace("_sky130", "")
+        if netlist_ports(old_root / name, module) != netlist_ports(new_root / name, module):
+            faults.append(f"{name}: the ports of {module} differ from release {old_release}'s")
+    rows.append([f"``netlist/`` ({len(netlists)} files)",
+                 f"cells and nets of {len(differing(netlists))} of {len(netlists)}",
+                 "every port with its direction and range"])
+
+    # Constraints: only what the layout measures may move, and the lag hardly at all
+    lags = defaultdict(dict)
+    constraints = files_named(new_files, "sdc", ".sdc")
+    moved = set()
+    for name in constraints:
+        old_lines, old_figures = measured_sdc(old_root / name)
+        new_lines, new_figures = measured_sdc(new_root / name)
+        if old_lines != new_lines:
+            line = next(index for index, pair in enumerate(zip(old_lines + [""], new_lines + [""]), 1)
+                        if pair[0] != pair[1])
+            faults.append(f"{name}: command {line} differs from release {old_release}'s beyond the measured arrivals")
+        moved.update(key for key in new_figures if new_figures[key] != old_figures.get(key))
+        if Path(name).stem.startswith("edu_top.func."):
+            corner = Path(name).stem.split(".")[2]
+            for clock in ("core", "axil"):
+                key = f"{clock}_lag"
+                if key not in new_figures or key not in old_figures:
+                    raise InputError(f"{name} sets no {key} in both releases")
+                lags[corner][clock] = (old_figures[key], new_figures[key])
+                if abs(new_figures[key] - old_figures[key]) > args.lag_tolerance + 1e-9:
+                    faults.append(f"{name}: {key} {new_figures[key]:.3f} ns, release {old_release} "
+                                  f"{old_figures[key]:.3f} ns, moved by more than {args.lag_tolerance:g} ns")
+    rows.append([f"``sdc/`` ({len(constraints)} files)",
+                 f"the measured {', '.join(f'``{key}``' for key in sorted(moved))} of {len(differing(constraints))} of "
+                 f"{len(constraints)}" if moved else
+                 f"the comments naming the reference register, in {len(differing(constraints))} of {len(constraints)}"
+                 if differing(constraints) else "nothing, the same bytes",
+                 "every command: clocks, derates, drivers, loads and budgets"])
+
+    for folder, what in (("spef", "every file, as extracted from the new layouts"),
+                         ("gds", "every file, with new cells, placement, clock trees and routing")):
+        names = files_named(new_files, folder)
+        rows.append([f"``{folder}/`` ({len(names)} files)", what if len(differing(names)) == len(names)
+                     else f"{len(differing(names))} of {len(names)} files", ""])
+    for name in files_named(new_files, "doc"):
+        rows.append([f"``{name}``", f"the page of release {new_release}" if name in differing([name]) else "nothing",
+                     ""])
+    extra = sorted(set(old_files) - set(new_files))
+    if extra:
+        rows.append([", ".join(f"``{name}``" for name in extra), f"in release {old_release} only", ""])
+    text = list_table(f"Hand-off of release {new_release} against release {old_release}",
+                      ["Files", "Changed", "Kept"], rows, run)
+
+    rows = []
+    for corner in ordered_corners(lags):
+        row = [corner]
+        for clock in ("core", "axil"):
+            old, new = lags[corner][clock]
+            row += [f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"]
+        rows.append(row)
+    text += "\n" + list_table(f"Neighbours' lag in the hand-off constraints, release {old_release} against "
+                              f"{new_release} (ns, at most {args.lag_tolerance:g} apart)",
+                              ["Corner", f"``core_clk``, {old_release}", new_release, "change",
+                               f"``axil_clk``, {old_release}", new_release, "change"], rows, run)
+    text += (f"\nRelease {new_release}'s hand-off is that of commit {new_commit} (manifest sha256 {new_digest[:12]}), "
+             f"release {old_release}'s that of commit {old_commit} ({old_digest[:12]}).\n")
+    return text, faults, (new_digest, old_digest)
+
+
 def clock_table(args, top_report, delays):
     corners = ordered_corners({key[len("clock_arrival_core_clk_func_"):-3] for key in top_report.get("figures", {})
                                if key.startswith("clock_arrival_core_clk_func_")})
@@ -741,6 +1151,14 @@ def main():
     parser.add_argument("--neighbour-insertion", type=float, required=True, help="ns")
     parser.add_argument("--shift-period", type=float, required=True, help="ns")
     parser.add_argument("--run", required=True, help="title of the run record the figures come from")
+    parser.add_argument("--release", required=True, help="the release that the tables describe")
+    parser.add_argument("--handoff", required=True, help="the release's hand-off folder")
+    parser.add_argument("--previous-release", required=True, help="the release that it replaces")
+    parser.add_argument("--previous-handoff", required=True, help="that release's hand-off folder")
+    parser.add_argument("--previous-top-report", required=True, help="that release's sign-off report of the top")
+    parser.add_argument("--previous-partition-report", required=True)
+    parser.add_argument("--lag-tolerance", type=float, required=True,
+                        help="how far the neighbours' lag may move between the releases (ns)")
     parser.add_argument("--tables", required=True, help="fragment included by the integration notes")
     parser.add_argument("--pin-list", required=True, help="page with every pin")
     parser.add_argument("--title", default="Twinberry-EDU top pins", help="title of the pin page")
@@ -757,7 +1175,7 @@ def main():
     if faults:
         for fault in faults:
             print(f"FAIL  {fault}")
-        print(f"PIN TABLES FAIL ({len(faults)} faults in {args.top_def})")
+        print(f"INTEGRATION TABLES FAIL ({len(faults)} faults in {args.top_def})")
         return 1
 
     # Sign-off outputs of the same layouts
@@ -773,6 +1191,15 @@ def main():
     partition_level = args.partition_level or args.partition
     top_level = args.top_level or args.top
     straps, strap_summary = strap_tables(pins, width, height, args.tech_lef, args.run)
+    power = power_tables(PowerRun(args.release, args.top_report, args.partition_report, args.partition,
+                                  args.top_def, args.partition_def),
+                         PowerRun(args.previous_release, args.previous_top_report, args.previous_partition_report,
+                                  args.partition), args.partition, args.run)
+    changes, change_faults, handoff_digests = change_tables(args, args.run)
+    if change_faults:
+        for fault in change_faults:
+            print(f"FAIL  {fault}")
+        raise ChangeError(f"{len(change_faults)} changes against release {args.previous_release} that must not be")
     measured, along = drop_tables(args, top_report, partition_report, strap_summary, width)
     tables = {
         "outline": outline_table(read_components(sections["COMPONENTS"], units), args.partition, partition_size,
@@ -781,6 +1208,7 @@ def main():
         "straps": straps,
         "drop": measured,
         "strap drop": along,
+        "power": power,
         "clocks": clock_table(args, top_report, delays),
         "delays": delay_table(placed, delays, args.run),
         "slack": slack_table(args, ((partition_level, partition_report, args.partition_report),
@@ -789,24 +1217,32 @@ def main():
         "ties": tie_table(args, read_components(partition_sections["COMPONENTS"], partition_units)),
         "verdicts": verdict_table(((partition_level, partition_report, partition_digest),
                                    (top_level, top_report, top_digest)), args.run),
+        "changes": changes,
     }
     text = (f".. Generated by scripts/integration_tables.py ({args.command}) from the final DEF of\n"
             f"   {args.top} (sha256 {top_digest[:12]}) and of {args.partition} ({partition_digest[:12]}) and\n"
-            f"   from the sign-off outputs of both. Edit the script, not this file.\n\n")
+            f"   from the sign-off outputs of both, of *{args.run}*, and from the hand-offs of release\n"
+            f"   {args.release} (manifest {handoff_digests[0][:12]}) and {args.previous_release} "
+            f"({handoff_digests[1][:12]}) with release {args.previous_release}'s sign-off runs.\n"
+            f"   Edit the script, not this file.\n\n")
     text += "".join(f".. begin {name}\n\n{table}\n.. end {name}\n\n" for name, table in tables.items())
     Path(args.tables).write_text(text.rstrip("\n") + "\n")
     Path(args.pin_list).write_text(pin_list(placed, args.top, top_digest, args.run, args.title, args.command))
 
     print(f"{len(placed)} signal pins and {len(SUPPLIES)} supplies of {args.top} on "
           f"{len({pin['edge'] for pin in placed})} edges")
-    print("PIN TABLES PASS")
+    print("INTEGRATION TABLES PASS")
     return 0
 
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, InputError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+    except ChangeError as error:
         print(f"FAIL  {error}")
-        print("PIN TABLES FAIL")
+        print("INTEGRATION TABLES FAIL")
+        sys.exit(1)
+    except (OSError, InputError, ValueError, KeyError, tomllib.TOMLDecodeError, lef_compare.LefError) as error:
+        print(f"FAIL  {error}")
+        print("INTEGRATION TABLES FAIL")
         sys.exit(1)
