@@ -51,6 +51,8 @@ integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
 	--flat $(INTEGRATION_CHECKS)/flat_timing.txt --tech-lef $(INTEGRATION_TECH_LEF) \
 	--neighbour-insertion 5.1 --shift-period 40 --run "$(INTEGRATION_RUN)" \
 	--release $(INTEGRATION_RELEASE) --handoff $(INTEGRATION_HANDOFF) \
+	--handoff-source gds/edu_top.gds=$(BUILD)/top_lp/final/edu_top.gds \
+	--handoff-source gds/edu_quad.gds=$(BUILD)/quad_lp/final/edu_quad.gds \
 	--previous-release 2.2 --previous-handoff $(RELEASE_2_2_HANDOFF) \
 	--previous-top-report $(RELEASE_2_2_SIGNOFF)/edu_top_compact_eco2/report.json \
 	--previous-partition-report $(RELEASE_2_2_SIGNOFF)/edu_quad_compact/report.json \
@@ -69,8 +71,8 @@ integration-tables: scripts/integration_tables.py
 
 # The script must refuse a DEF that lacks a port's pin, one with a pin away from every edge, a
 # top whose power is not its own cells and four partitions (Twinberry-EDU design review, row L4),
-# and a hand-off that moves a pin of the top's LEF, changes a budget or moves the lag by more than
-# the tolerance against release 2.2. The broken hand-offs are links to this one's files, with the
+# a hand-off of other layouts, and one that moves a pin of the top's LEF, changes a budget or
+# moves the lag by more than the tolerance against release 2.2. The broken hand-offs are links to this one's files, with the
 # one file replaced.
 INTEGRATION_BAD := $(INTEGRATION_DIR)/bad
 integration_bad_run = $(PYTHON) scripts/integration_tables.py --top-def $(1) $(integration_arguments) $(2) \
@@ -101,6 +103,10 @@ integration-tables-bad: scripts/integration_tables.py
 		echo "the tables took a top whose power is not its own cells and four partitions"; exit 1; fi
 	grep -E 'the top.s own cells and four partitions add up to [0-9.]+ mW, not the top.s' $(INTEGRATION_BAD)/power.log
 
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff-source gds/edu_top.gds=$(INTEGRATION_PARTITION_DEF),other_layout); then \
+		echo "the tables took a hand-off of other layouts"; exit 1; fi
+	grep 'gds/edu_top.gds is not .*: run make handoff on these layouts first' $(INTEGRATION_BAD)/other_layout.log
+
 	$(call integration_bad_handoff,moved_pin,lef/edu_top.lef)
 	awk '/^ *PIN s_evt_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
 		$(INTEGRATION_HANDOFF)/lef/edu_top.lef > $(INTEGRATION_BAD)/moved_pin/lef/edu_top.lef
@@ -124,7 +130,7 @@ integration-tables-bad: scripts/integration_tables.py
 	grep 'core_lag .* moved by more than $(INTEGRATION_LAG_TOLERANCE) ns' $(INTEGRATION_BAD)/lag.log
 
 	! test -e $(INTEGRATION_BAD)/tables.rst
-	@echo "the table script refused both broken DEF files, the power that does not add up, the moved pin, the changed budget and the moved lag"
+	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the changed budget and the moved lag"
 
 # The spare tables, the release tables of 2.1 and 2.2 and the tables of earlier releases were
 # written at the commits that the README names, from the levels that those commits build.

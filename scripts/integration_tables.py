@@ -836,6 +836,10 @@ def change_tables(args, run):
     if new_release != args.release or old_release != args.previous_release:
         raise InputError(f"the hand-offs are of releases {new_release} and {old_release}, "
                          f"not {args.release} and {args.previous_release}")
+    for pair in args.handoff_source:
+        name, source = pair.split("=", 1)
+        if new_files.get(name) != sha256(source):
+            raise InputError(f"{args.handoff}/{name} is not {source}: run make handoff on these layouts first")
     new_root, old_root = Path(args.handoff), Path(args.previous_handoff)
     faults = []
     rows = []
@@ -1153,6 +1157,8 @@ def main():
     parser.add_argument("--run", required=True, help="title of the run record the figures come from")
     parser.add_argument("--release", required=True, help="the release that the tables describe")
     parser.add_argument("--handoff", required=True, help="the release's hand-off folder")
+    parser.add_argument("--handoff-source", action="append", default=[],
+                        help="FILE=PATH: a hand-off file that must be this build's PATH")
     parser.add_argument("--previous-release", required=True, help="the release that it replaces")
     parser.add_argument("--previous-handoff", required=True, help="that release's hand-off folder")
     parser.add_argument("--previous-top-report", required=True, help="that release's sign-off report of the top")
