@@ -165,6 +165,7 @@ FORCE:
 -include flow/eco2/rules.mk
 -include flow/trial.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 
 # Hand-off views and the integration notes' tables
 -include flow/handoff.mk
