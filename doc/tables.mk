@@ -202,3 +202,51 @@ release-table-2.2-bad: scripts/release_table.py
 	grep 'missing input: .*bad_eco/mask_list.tsv' $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.log
 	! test -e $(RELEASE_TABLE_ECO_BAD)/no_change_table.rst && ! test -e $(RELEASE_TABLE_ECO_BAD)/empty_mask_list.rst
 	@echo "the release table refused a missing change table and an empty mask list"
+
+# Release 2.2 against release 3.0, each from its own build and its own power analysis. Until
+# release 3.0 is built, RELEASE_3_0=2.2 sets 2.2 against itself as a trial.
+.PHONY: release-table-3.0 release-table-3.0-bad
+RELEASE_2_2_BUILD ?= $(BUILD)
+RELEASE_3_0_BUILD ?= $(BUILD)
+RELEASE_3_0 ?= 3.0
+ifeq ($(RELEASE_3_0),3.0)
+RELEASE_3_0_LEVELS := edu_top_lp edu_quad_lp
+RELEASE_3_0_RUN ?= Sign-off of release 3.0, clean run
+RELEASE_3_0_OUTPUT ?= doc/release_compare_3.0.rst
+else
+RELEASE_3_0_LEVELS := edu_top_compact_eco2 edu_quad_compact
+RELEASE_3_0_RUN ?= $(RELEASE_2_2_RUN)
+RELEASE_3_0_OUTPUT ?= $(BUILD)/release_table/trial_3.0.rst
+endif
+release_power = $(MAKE) --no-print-directory power-analysis POWER_DIR=$(BUILD)/power/$(1) \
+	POWER_TOP_RUN=$(2)/signoff/$(word 1,$(3)) POWER_PARTITION_RUN=$(2)/signoff/$(word 2,$(3))
+release_table_lp = $(PYTHON) scripts/release_table.py --old 2.2 $(RELEASE_2_2_BUILD) \
+	--new $(RELEASE_3_0) $(RELEASE_3_0_BUILD) --old-run "$(RELEASE_2_2_RUN)" --new-run "$(RELEASE_3_0_RUN)" \
+	--old-power $(abspath $(BUILD))/power/2.2 --new-power $(abspath $(BUILD))/power/$(RELEASE_3_0) \
+	--command "make release-table-3.0" $(RELEASE_TABLE_OPTIONS)
+
+release-table-3.0: scripts/release_table.py
+	$(call release_power,2.2,$(RELEASE_2_2_BUILD),edu_top_compact_eco2 edu_quad_compact)
+	$(call release_power,$(RELEASE_3_0),$(RELEASE_3_0_BUILD),$(RELEASE_3_0_LEVELS))
+	mkdir -p $(dir $(RELEASE_3_0_OUTPUT))
+	$(release_table_lp) -o $(RELEASE_3_0_OUTPUT)
+
+# The table must refuse a partition run whose total is not the one that the top's run counts
+# (design review, row L4)
+RELEASE_TABLE_LP_BAD ?= $(BUILD)/release_table/bad_lp
+RELEASE_3_0_PARTITION_RUN = $(RELEASE_3_0_BUILD)/signoff/$(word 2,$(RELEASE_3_0_LEVELS))
+
+release-table-3.0-bad: scripts/release_table.py
+	$(call release_power,2.2,$(RELEASE_2_2_BUILD),edu_top_compact_eco2 edu_quad_compact)
+	$(call release_power,$(RELEASE_3_0),$(RELEASE_3_0_BUILD),$(RELEASE_3_0_LEVELS))
+	rm -rf $(RELEASE_TABLE_LP_BAD) && mkdir -p $(RELEASE_TABLE_LP_BAD)/partition
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		report["figures"]["power_mw"] *= 1.01; json.dump(report, open(sys.argv[2], "w"))' \
+		$(RELEASE_3_0_PARTITION_RUN)/report.json $(RELEASE_TABLE_LP_BAD)/partition/report.json
+	touch -r $(RELEASE_3_0_PARTITION_RUN)/report.json $(RELEASE_TABLE_LP_BAD)/partition/report.json
+	if $(release_table_lp) --use new signoff/$(word 2,$(RELEASE_3_0_LEVELS)) $(RELEASE_TABLE_LP_BAD)/partition \
+		-o $(RELEASE_TABLE_LP_BAD)/table.rst > $(RELEASE_TABLE_LP_BAD)/table.log 2>&1; then \
+		echo "the table was written from a partition run that the top's run does not count"; exit 1; fi
+	grep 'the two runs are not of one build (design review, row L4)' $(RELEASE_TABLE_LP_BAD)/table.log
+	! test -e $(RELEASE_TABLE_LP_BAD)/table.rst
+	@echo "the release table refused a partition total 1% off the one that the top's run counts"

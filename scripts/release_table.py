@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Two releases side by side: 1.1 against 2.0 from the sign-off figures, the layout reports and
-the own scripts' results of one build, 2.0 against 2.1 from each release's own build, and 2.1
-against 2.2 (the metal-only ECO) from one build."""
+the own scripts' results of one build, 2.0 against 2.1 from each release's own build, 2.1
+against 2.2 (the metal-only ECO) from one build, and 2.2 against 3.0 (the low-power spin) with
+the power analysis of each."""
 
 import argparse
 import csv
@@ -198,14 +199,21 @@ ECO2_LEVELS = {
 }
 ECO2_CHECKS = "checks/edu_top_compact_eco2"
 LEF_FOLDERS = {"eco2": "top_compact"}
-LAYOUT_FOLDERS = ("quad_compact", "top_compact", "eco2")
+LAYOUT_FOLDERS = ("quad_compact", "top_compact", "eco2", "quad_lp", "top_lp")
 STARTS = {"eco2": "top_compact/final/edu_top.def"}
 
 # Levels, own scripts' folder and spares of each release
+# Release 3.0 builds the low-power levels from release 3.0's sources, with spares as in 2.1
+LP_LEVELS = {
+    "partition": ("quad_lp", "edu_quad_lp", "final/edu_quad.def"),
+    "top": ("top_lp", "edu_top_lp", "final/edu_top.def"),
+}
+LP_CHECKS = "checks/edu_top_lp"
 RELEASE_BUILDS = {
     "2.0": (COMPACT_LEVELS, COMPACT_CHECKS, False),
     "2.1": (COMPACT_LEVELS, COMPACT_CHECKS, True),
     "2.2": (ECO2_LEVELS, ECO2_CHECKS, True),
+    "3.0": (LP_LEVELS, LP_CHECKS, True),
 }
 SPARE_REPORTS = {
     "quad_compact": "checks/eco_ready/quad_compact/spares.rpt",
@@ -1211,6 +1219,276 @@ def compare_eco(args):
     print(f"wrote {args.output}")
     return 0
 
+# Release 2.2 against release 3.0, each from its own build and its own power analysis
+SLOW_CORNER = "slow_1p08V_125C"
+UNIT_COLUMNS = ("clock_network_mw", "registers_mw", "combinational_mw", "macros_mw", "leakage_mw", "total_mw")
+GROUP_LABELS = ("Clock network", "Registers", "Combinational", "SRAMs", "Leakage", "Total")
+L4_TOLERANCE_MW = 0.001
+RELEASE_TEXT = {"2.2": "the compact partition with the top after ECO 2",
+                "3.0": "the low-power spin of both levels on release 2.0's outline"}
+
+
+def chip_power(build):
+    """The top run's total against its own cells plus each partition at the partition run's total
+    (design review, row L4)."""
+    top_run, partition_run = build.levels["top"][1], build.levels["partition"][1]
+    relative = f"signoff/{top_run}/power/instances.tsv"
+    path = build.path(relative)
+    lines = build.text(relative).splitlines()
+    if not lines or lines[0].split("\t") != POWER_HEADER:
+        raise InputError(f"{path}:1: not the header {' '.join(POWER_HEADER)}")
+    own = 0.0
+    partitions = 0
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            total = float(fields[5]) if len(fields) == len(POWER_HEADER) else None
+        except ValueError:
+            total = None
+        if total is None:
+            raise InputError(f"{path}:{number}: unreadable line: {line}")
+        if fields[1] == PARTITION_MASTER:
+            partitions += 1
+        else:
+            own += 1e3 * total
+    if not partitions:
+        raise InputError(f"{path} holds no {PARTITION_MASTER}")
+    top = report_figure(build, "top", "power_mw")
+    partition = report_figure(build, "partition", "power_mw")
+    if abs(top - own - partitions * partition) > L4_TOLERANCE_MW:
+        raise InputError(f"signoff/{top_run} gives {top:.3f} mW, and its own cells {own:.3f} mW plus {partitions} x "
+                         f"the {partition:.3f} mW of signoff/{partition_run} make {own + partitions * partition:.3f} "
+                         f"mW: the two runs are not of one build (design review, row L4)")
+    return {"total": top, "own": own, "partition": partition, "partitions": partitions}
+
+
+def unit_power(build, folder, level):
+    """A level's power by unit and group from its power analysis, held to its sign-off run."""
+    relative = f"{folder}/{level}_units.tsv"
+    path = build.path(relative)
+    lines = [line for line in build.text(relative).splitlines() if not line.startswith("#")]
+    header = ["unit", "cells"] + list(UNIT_COLUMNS) + ["traced_buffers_mw"]
+    if not lines or lines[0].split("\t") != header:
+        raise InputError(f"{path}: not the header {' '.join(header)}")
+    units = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            units[fields[0]] = [float(value) for value in fields[2:8]]
+        except (ValueError, IndexError):
+            raise InputError(f"{path}: unreadable line: {line}") from None
+    if "total" not in units:
+        raise InputError(f"{path} has no total")
+    figure = report_figure(build, level, "power_mw")
+    if abs(units["total"][5] - figure) > 0.0015:
+        raise InputError(f"{path} totals {units['total'][5]:.3f} mW and signoff/{build.levels[level][1]} "
+                         f"{figure:.3f} mW: the analysis is of another run")
+    checks = f"{folder}/checks.tsv"
+    for line in build.text(checks).splitlines()[2:]:
+        if not line.endswith("\tpass"):
+            raise InputError(f"{build.path(checks)}: {line}")
+    return units
+
+
+def lp_figures(build, power_folder, collect):
+    take = collect.take
+    figures = {level: {} for level in build.levels}
+    for level in build.levels:
+        here = figures[level]
+        here["verdict"] = take(verdict, build, level)
+        for key, name in (("setup", "setup_slack_ns"), ("hold", "hold_slack_ns"), ("wire", "wire_length_um"),
+                          ("synth", "synth_cells"), ("placed", "placed_cells"), ("registers", "registers")):
+            here[key] = take(report_figure, build, level, name)
+        here["units"] = take(unit_power, build, power_folder, level)
+    figures["partition"]["place"] = take(place_report, build)
+    figures["partition"]["routed"] = take(routed_utilization, build)
+    figures["arrival"] = take(report_figure, build, "top", f"clock_arrival_core_clk_func_{SLOW_CORNER}_ns")
+    figures["flat"] = take(own_check, build, f"{build.checks}/final/flat_timing.txt", flat_timing) or (None, None)
+    figures["insertion"] = take(own_check, build, f"{build.checks}/final/clock_insertion.txt", insertion)
+    figures["leaf_skew"] = take(leaf_skew, build)
+    figures["chip"] = take(chip_power, build)
+    return figures
+
+
+def lp_rows(old, new, sources):
+    """Figure, the earlier release, the later one, change, source."""
+    def part(*keys):
+        def pick(figures):
+            value = figures
+            for key in keys:
+                if value is None:
+                    return None
+                value = value[key]
+            return value
+        return pick
+
+    def row(name, source, pick, show, compare=None):
+        before, after = pick(old), pick(new)
+        return (name, text_or_gap(show, before), text_or_gap(show, after),
+                text_or_gap(compare, before, after) if compare else "", source)
+
+    def ns(value):
+        return f"{value:+.3f}"
+
+    def difference(places):
+        return lambda before, after: signed(after - before, places)
+
+    def percent(before, after):
+        return f"{100.0 * (after - before) / before:+.1f}%"
+
+    partition_run, top_run = sources["partition"], sources["top"]
+    yield row("Sign-off verdict, partition and top", f"{partition_run}, {top_run}",
+              lambda f: None if None in (f["partition"]["verdict"], f["top"]["verdict"]) else
+              (f["partition"]["verdict"], f["top"]["verdict"]), lambda v: "{}, {}".format(*v))
+    yield row("Workload power, chip (mW)", f"{top_run}, {partition_run}", part("chip", "total"),
+              lambda v: f"{v:.3f}", difference(3))
+    yield row("Top's own cells and each partition (mW)", f"{sources['instances']}, {partition_run}",
+              part("chip"), lambda c: f"{c['own']:.3f} + {c['partitions']} x {c['partition']:.3f}")
+    for index, kind in enumerate(("setup", "hold")):
+        yield row(f"{kind.capitalize()}, partition (ns)", partition_run, part("partition", kind), ns, difference(3))
+        yield row(f"{kind.capitalize()}, top (ns)", top_run, part("top", kind), ns, difference(3))
+        yield row(f"{kind.capitalize()}, flat (ns)", sources["flat"], part("flat", index), ns, difference(3))
+    yield row("Mean core_clk arrival at the slow corner (ns)", top_run, part("arrival"), lambda v: f"{v:.3f}",
+              difference(3))
+    yield row("Insertion at the slow corner (ns)", sources["insertion"], part("insertion"),
+              lambda v: f"{v[0]:.3f} to {v[1]:.3f}")
+    yield row("Skew at the slow corner (ns)", sources["insertion"], part("insertion", 2), lambda v: f"{v:.3f}",
+              difference(3))
+    yield row("SRAM leaf skew, worst (ns)", sources["leaf_skew"], part("leaf_skew"), lambda v: f"{v:.3f}",
+              difference(3))
+    for index, label in ((0, ""), (1, " without spares")):
+        yield row(f"Partition utilization at placement{label}", sources["place"], part("partition", "place", index),
+                  lambda v: f"{v:.1f}%", lambda before, after: f"{after - before:+.1f} pt")
+    for index, label in ((0, ""), (1, " without spares")):
+        yield row(f"Partition utilization routed{label}", partition_run, part("partition", "routed", index),
+                  lambda v: f"{v:.1f}%", lambda before, after: f"{after - before:+.1f} pt")
+    for level, source in (("partition", partition_run), ("top", top_run)):
+        yield row(f"Cells, {level}: synthesis, placed", source,
+                  lambda f, level=level: None if None in (f[level]["synth"], f[level]["placed"]) else
+                  (f[level]["synth"], f[level]["placed"]), lambda v: "{:,.0f}, {:,.0f}".format(*v))
+        yield row(f"Registers, {level}", source, part(level, "registers"), lambda v: f"{v:,.0f}", difference(0))
+        yield row(f"Wire length, {level} (um)", source, part(level, "wire"), lambda v: f"{v:,.0f}", percent)
+
+
+def chip_groups(figures):
+    """Groups of the chip: the top's own units and the partitions' as the top's unit table adds them."""
+    units = figures["top"]["units"]
+    return None if units is None else units["total"]
+
+
+def lp_group_rows(old, new):
+    values = [chip_groups(figures) for figures in (old, new)]
+    for index, label in enumerate(GROUP_LABELS):
+        before, after = (None if value is None else value[index] for value in values)
+        change = "" if None in (before, after) else signed(after - before, 3)
+        yield (label, text_or_gap(lambda v: f"{v:.3f}", before), text_or_gap(lambda v: f"{v:.3f}", after), change)
+
+
+def lp_unit_rows(old, new):
+    """Each unit of either release, partition units four times, by total."""
+    rows = {}
+    for side, figures in enumerate((old, new)):
+        partitions = figures["chip"]["partitions"] if figures["chip"] else None
+        for level, scale in (("top", 1), ("partition", partitions)):
+            units = figures[level]["units"]
+            if units is None or scale is None:
+                continue
+            for unit, values in units.items():
+                if unit == "total" or unit.startswith("partitions ("):
+                    continue
+                label = f"{unit} ({level})" if level == "top" else f"{unit} ({scale} x partition)"
+                rows.setdefault(label, [None, None])[side] = [scale * value for value in values]
+    ordered = sorted(rows.items(), key=lambda item: -max(values[5] for values in item[1] if values))
+    for label, (before, after) in ordered:
+        cells = [label]
+        for values in (before, after):
+            cells += ["none"] * 5 if values is None else [f"{values[index]:.3f}" for index in (0, 1, 2, 3, 5)]
+        cells.append(signed((after[5] if after else 0.0) - (before[5] if before else 0.0), 3))
+        yield tuple(cells)
+
+
+def lp_document(old, new, releases, runs, sources, command):
+    first, second = releases
+    out = [f".. Generated by scripts/release_table.py ({command}) from the build of {runs[0]} and the build of "
+           f"{runs[1]}; do not edit.", ""]
+    title = f"Release {first} and release {second}"
+    out += [title, "-" * len(title), ""]
+    out += textwrap.wrap(
+        f"Release {first} is {RELEASE_TEXT[first]}, release {second} {RELEASE_TEXT[second]}. Each column comes "
+        f"from its release's build and its power analysis, and the source of each figure is a path in that build "
+        f"folder. Where the two columns share a source, the path is that of release {second}.", 100,
+        break_on_hyphens=False)
+    out.append("")
+    out += grid(("Figure", f"Release {first}", f"Release {second}", "Change", "Source"),
+                list(lp_rows(old, new, sources)))
+
+    out += ["", "Workload power by group", "~~~~~~~~~~~~~~~~~~~~~~~", ""]
+    out += textwrap.wrap("Figures in mW for the chip, the top's own cells and four partitions, from the unit "
+                         "table of each release's power analysis.", 100, break_on_hyphens=False)
+    out.append("")
+    out += grid(("Group", f"Release {first}", f"Release {second}", "Change"), list(lp_group_rows(old, new)))
+
+    out += ["", "Workload power by unit", "~~~~~~~~~~~~~~~~~~~~~~", ""]
+    out += textwrap.wrap("Figures in mW, each partition unit counted once for each partition. Clock is the "
+                         "clock network, Comb. combinational logic.", 100, break_on_hyphens=False)
+    out.append("")
+    header = ["Unit"]
+    for release in releases:
+        header += [f"Clock {release}", f"Registers {release}", f"Comb. {release}", f"SRAMs {release}",
+                   f"Total {release}"]
+    out += grid(tuple(header + ["Change"]), list(lp_unit_rows(old, new)))
+
+    notes = [
+        "Setup is the worst slack at the slow corner in functional mode, and hold the worst over both modes and "
+        "three corners. Flat figures come from the own flat timing of the top with its four partitions, and "
+        "insertion and skew from the own clock insertion check over every flop and SRAM clock pin. The mean "
+        "arrival is the one that the port budgets take, at the top's registers.",
+        "Utilization is the area of the standard cells and macros over the partition's core, fill left out: at "
+        "placement from the placement report, routed from sign-off's cell and macro area, and without the "
+        "cells named spare_*.",
+        "The workload power of the chip is the top run's figure. The table fails unless it equals the top's own "
+        "cells plus each partition at the partition run's total, so that both columns count the partitions "
+        f"with the run beside them (to {L4_TOLERANCE_MW} mW).",
+    ]
+    out += ["", "Notes", "~~~~~", ""]
+    for note in notes:
+        out += textwrap.wrap(note, 100, break_on_hyphens=False) + [""]
+    return "\n".join(out).rstrip() + "\n"
+
+
+def compare_lp(args):
+    sides = {"old": args.old, "new": args.new}
+    uses = {side: [] for side in sides}
+    for side, folder, path in args.use:
+        if side not in uses:
+            print(f"FAIL --use names {side}, which is neither old nor new")
+            return 1
+        uses[side].append((folder.strip("/"), path))
+    collect = Collect()
+    figures = {}
+    for side, (release, folder) in sides.items():
+        build = Build(release, folder, uses[side])
+        figures[side] = lp_figures(build, args.power[side], collect)
+    for error in collect.errors:
+        print(f"FAIL {error}")
+    if collect.errors:
+        return 1
+    levels, checks = RELEASE_BUILDS[args.new[0]][:2]
+    sources = {
+        "partition": f"signoff/{levels['partition'][1]}/report.json",
+        "top": f"signoff/{levels['top'][1]}/report.json",
+        "instances": f"signoff/{levels['top'][1]}/power/instances.tsv",
+        "flat": f"{checks}/final/flat_timing.txt",
+        "insertion": f"{checks}/final/clock_insertion.txt",
+        "leaf_skew": f"{levels['partition'][0]}/leaf_skew/leaf_skew.txt",
+        "place": f"{levels['partition'][0]}/3_place/place.rpt",
+    }
+    Path(args.output).write_text(lp_document(figures["old"], figures["new"], (args.old[0], args.new[0]),
+                                             (args.old_run, args.new_run), sources, args.command))
+    print(f"wrote {args.output}")
+    return 0
+
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -1223,7 +1501,12 @@ def main():
     parser.add_argument("--old-run", help="run record of the earlier release's build (2.0 against 2.1)")
     parser.add_argument("--new-run", help="run record of the later release's build (2.0 against 2.1)")
     parser.add_argument("--use", nargs=3, action="append", default=[], metavar=("RELEASE", "FOLDER", "PATH"),
-                        help="take a folder of a release's build from PATH, such as a sign-off run with its own --out")
+                        help="take a folder of a release's build from PATH, such as a sign-off run with its own --out"
+                        " (2.2 against 3.0: old or new in place of the release)")
+    parser.add_argument("--old-power", help="power analysis folder of the earlier release, in its build (2.2 against "
+                        "3.0)")
+    parser.add_argument("--new-power", help="power analysis folder of the later release, in its build (2.2 against "
+                        "3.0)")
     parser.add_argument("--liberty", help="typical Liberty of the standard cells, for the registers (2.0 against 2.1)")
     parser.add_argument("--command", default="", help="command that writes the table, for its header")
     parser.add_argument("--partial", action="store_true",
@@ -1241,14 +1524,20 @@ def main():
             if not getattr(args, name):
                 parser.error(f"2.0 against 2.1 needs --{name.replace('_', '-')}")
         return compare_base(args)
+    if pair in (("2.2", "3.0"), ("2.2", "2.2")):
+        for name in ("old_run", "new_run", "old_power", "new_power", "command"):
+            if not getattr(args, name):
+                parser.error(f"2.2 against 3.0 needs --{name.replace('_', '-')}")
+        args.power = {"old": args.old_power, "new": args.new_power}
+        return compare_lp(args)
     if pair == ("2.1", "2.2"):
         for name in ("run", "liberty", "command"):
             if not getattr(args, name):
                 parser.error(f"2.1 against 2.2 needs --{name}")
         return compare_eco(args)
     if pair != ("1.1", "2.0"):
-        parser.error(f"releases {pair[0]} and {pair[1]} are not compared; 1.1 with 2.0, 2.0 with 2.1, or 2.1 "
-                     "with 2.2")
+        parser.error(f"releases {pair[0]} and {pair[1]} are not compared; 1.1 with 2.0, 2.0 with 2.1, 2.1 "
+                     "with 2.2, or 2.2 with 3.0 (or with itself, as a trial)")
     if not args.run:
         parser.error("1.1 against 2.0 needs --run")
     try:
