@@ -126,6 +126,7 @@ FORCE:
 -include flow/top/rules.mk
 -include flow/trial.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 
 # Hand-off views and the integration notes' tables
 -include flow/handoff.mk

@@ -7,8 +7,8 @@ INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Release 3.0: the low-power top on its partition, each with its sign-off run, the own scripts'
 # results on the top and the hand-off of both. What changes for the integrator is taken against
-# release 2.2, from a build of that release with its sign-off runs and hand-off
-# (RELEASE_2_2_BUILD=DIR, and RELEASE_2_2_HANDOFF=DIR where the hand-off lies elsewhere).
+# release 2.2, from a build with that release's sign-off runs and hand-off (RELEASE_2_2_BUILD=DIR,
+# this one by default, and RELEASE_2_2_HANDOFF=DIR where the hand-off lies elsewhere).
 # The tables of earlier releases were written at their own commits and are kept in doc/ with
 # the release in their names.
 INTEGRATION_LEVEL ?= edu_top_lp
@@ -27,7 +27,7 @@ INTEGRATION_PARTITION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_PARTITION_LEVEL)
 INTEGRATION_TABLES := doc/integration_tables.rst
 INTEGRATION_PINS := doc/pin_list.rst
 
-RELEASE_2_2_BUILD ?=
+RELEASE_2_2_BUILD ?= $(BUILD)
 RELEASE_2_2_HANDOFF ?= $(RELEASE_2_2_BUILD)/handoff
 RELEASE_2_2_SIGNOFF = $(RELEASE_2_2_BUILD)/signoff
 
@@ -58,8 +58,7 @@ integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
 	--previous-partition-report $(RELEASE_2_2_SIGNOFF)/edu_quad_compact/report.json \
 	--lag-tolerance $(INTEGRATION_LAG_TOLERANCE)
 
-integration_ready = test -n "$(RELEASE_2_2_BUILD)" || { echo "name release 2.2's build folder: RELEASE_2_2_BUILD=DIR"; exit 1; }; \
-	for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+integration_ready = for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 
 # The sign-off runs, the own scripts and make handoff come first. An empty INTEGRATION_RUN is refused.
 integration-tables: scripts/integration_tables.py
@@ -134,3 +133,52 @@ integration-tables-bad: scripts/integration_tables.py
 
 # The spare tables, the release tables of 2.1 and 2.2 and the tables of earlier releases were
 # written at the commits that the README names, from the levels that those commits build.
+
+# Release 2.2 against release 3.0, each from its own build and its own power analysis. Until
+# release 3.0 is built, RELEASE_3_0=2.2 sets 2.2 against itself as a trial.
+.PHONY: release-table-3.0 release-table-3.0-bad
+RELEASE_2_2_RUN ?= Sign-off of release 2.2, clean run
+RELEASE_TABLE_OPTIONS ?=
+RELEASE_3_0_BUILD ?= $(BUILD)
+RELEASE_3_0 ?= 3.0
+ifeq ($(RELEASE_3_0),3.0)
+RELEASE_3_0_LEVELS := edu_top_lp edu_quad_lp
+RELEASE_3_0_RUN ?= Sign-off of release 3.0, clean run
+RELEASE_3_0_OUTPUT ?= doc/release_compare_3.0.rst
+else
+RELEASE_3_0_LEVELS := edu_top_compact_eco2 edu_quad_compact
+RELEASE_3_0_RUN ?= $(RELEASE_2_2_RUN)
+RELEASE_3_0_OUTPUT ?= $(BUILD)/release_table/trial_3.0.rst
+endif
+release_power = $(MAKE) --no-print-directory power-analysis POWER_DIR=$(BUILD)/power/$(1) \
+	POWER_TOP_RUN=$(2)/signoff/$(word 1,$(3)) POWER_PARTITION_RUN=$(2)/signoff/$(word 2,$(3))
+release_table_lp = $(PYTHON) scripts/release_table.py --old 2.2 $(RELEASE_2_2_BUILD) \
+	--new $(RELEASE_3_0) $(RELEASE_3_0_BUILD) --old-run "$(RELEASE_2_2_RUN)" --new-run "$(RELEASE_3_0_RUN)" \
+	--old-power $(abspath $(BUILD))/power/2.2 --new-power $(abspath $(BUILD))/power/$(RELEASE_3_0) \
+	--command "make release-table-3.0" $(RELEASE_TABLE_OPTIONS)
+
+release-table-3.0: scripts/release_table.py
+	$(call release_power,2.2,$(RELEASE_2_2_BUILD),edu_top_compact_eco2 edu_quad_compact)
+	$(call release_power,$(RELEASE_3_0),$(RELEASE_3_0_BUILD),$(RELEASE_3_0_LEVELS))
+	mkdir -p $(dir $(RELEASE_3_0_OUTPUT))
+	$(release_table_lp) -o $(RELEASE_3_0_OUTPUT)
+
+# The table must refuse a partition run whose total is not the one that the top's run counts
+# (design review, row L4)
+RELEASE_TABLE_LP_BAD ?= $(BUILD)/release_table/bad_lp
+RELEASE_3_0_PARTITION_RUN = $(RELEASE_3_0_BUILD)/signoff/$(word 2,$(RELEASE_3_0_LEVELS))
+
+release-table-3.0-bad: scripts/release_table.py
+	$(call release_power,2.2,$(RELEASE_2_2_BUILD),edu_top_compact_eco2 edu_quad_compact)
+	$(call release_power,$(RELEASE_3_0),$(RELEASE_3_0_BUILD),$(RELEASE_3_0_LEVELS))
+	rm -rf $(RELEASE_TABLE_LP_BAD) && mkdir -p $(RELEASE_TABLE_LP_BAD)/partition
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		report["figures"]["power_mw"] *= 1.01; json.dump(report, open(sys.argv[2], "w"))' \
+		$(RELEASE_3_0_PARTITION_RUN)/report.json $(RELEASE_TABLE_LP_BAD)/partition/report.json
+	touch -r $(RELEASE_3_0_PARTITION_RUN)/report.json $(RELEASE_TABLE_LP_BAD)/partition/report.json
+	if $(release_table_lp) --use new signoff/$(word 2,$(RELEASE_3_0_LEVELS)) $(RELEASE_TABLE_LP_BAD)/partition \
+		-o $(RELEASE_TABLE_LP_BAD)/table.rst > $(RELEASE_TABLE_LP_BAD)/table.log 2>&1; then \
+		echo "the table was written from a partition run that the top's run does not count"; exit 1; fi
+	grep 'the two runs are not of one build (design review, row L4)' $(RELEASE_TABLE_LP_BAD)/table.log
+	! test -e $(RELEASE_TABLE_LP_BAD)/table.rst
+	@echo "the release table refused a partition total 1% off the one that the top's run counts"
