@@ -10,13 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps feed the rails of the spine and channels, and stop at the partitions.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# A level can move the TopMetal1 straps, whose via stacks to the rails take
-# the upright tracks of their gcell column, off the spine's first columns.
-set rail_strap_offset 15.0
-if {[info exists ::env(TOP_RAIL_STRAP_OFFSET)]} {
-  set rail_strap_offset $::env(TOP_RAIL_STRAP_OFFSET)
-}
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset $rail_strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 15.0
 # A level can set the strap offset to "channel", which centres a strap on the
 # channel between upper and lower partitions.
 set strap_offset $::env(TOP_STRAP_OFFSET)

@@ -17,12 +17,6 @@ PARTITION_LEVEL = quad_lp
 # the channel.
 SPINE_CORNER_KEEPOUT = 60 60 40
 
-# Power grid
-# With the straps at 15 um, the via stacks of the spine's first TopMetal1
-# strap took the upright tracks of gcell column 177, 20 um into the spine
-# and right where the streams turn. At 45 um the first strap stands 50 um in.
-TOP_RAIL_STRAP_OFFSET = 45.0
-
 # Clock tree
 # As in the partition, the leaves aim at 0.15 ns in place of the libraries'
 # pace (83.6 ps). At the same placement the tree's cells took 1.0 mW less
