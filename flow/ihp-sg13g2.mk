@@ -45,4 +45,8 @@ SCAN_ENABLE_PIN = SCE
 SCAN_CLOCK_GATE = sg13g2_slgcp_1
 SCAN_OUT_BUFFER = sg13g2_buf_2
 
+# Sizes of the buffers and inverters of constant trees, smallest first
+CONSTANT_BUFFER_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CONSTANT_INVERTER_CELLS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
 THREADS = 8

@@ -22,7 +22,8 @@ CTS_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/cts.tcl $(FLOW_DIR)/common/report
 FINISH_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/report.tcl \
 	$(FLOW_DIR)/common/sdc_strict.tcl
 ROUTE_FILES := $(STAGE_FILES) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/report.tcl \
-	$(FLOW_DIR)/common/sdc_strict.tcl $(FLOW_DIR)/common/overflow.tcl tools/layout.mk
+	$(FLOW_DIR)/common/sdc_strict.tcl $(FLOW_DIR)/common/overflow.tcl $(FLOW_DIR)/common/constant_trees.tcl \
+	tools/layout.mk
 
 # A stamp follows the content and path of a netlist or SDC, so that a stage
 # reruns when either changes, not only when its date moves

@@ -17,3 +17,8 @@ include $(FLOW_DIR)/quad_compact/settings.mk
 # estimated 0.55 mW lower (3.63 to 3.08 mW). Sign-off bounds the clock pins'
 # slew at the typical corner to 150 ps.
 CTS_LEAF_SLEW = 0.15
+
+# Routing
+# Constant trees on routed wires: with the netlist of the bank pipeline's
+# load enables a buf_1 drove 756 um of one, 1.019 ns at sign-off
+CONSTANT_WIRE_PER_DRIVE = 250

@@ -477,63 +477,9 @@ foreach bterm $output_ports {
 puts "Drain output hold: $swaps cells resized, $inserted added, $stepped_under outputs stepped under the margin"
 
 # Buffers of constant nets
-# Synthesis carries a constant from one tie cell to its loads through a tree
-# of buffers, and the timer sees no transition on a constant net, so no
-# repair sized that tree for slew. A buf_1 of it drove 650 um of wire in the
-# compact top, 1.005 ns at sign-off against 1 ns. Each buffer of a constant
-# tree is sized here so that it drives no more than CONSTANT_WIRE_PER_DRIVE um
-# of routed wire for each unit of its drive.
 if {[info exists ::env(CONSTANT_WIRE_PER_DRIVE)]} {
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-  }
-  set constant_buffers 0
-  set upsized {}
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || $master ni $buffer_sizes} {
-          continue
-        }
-        incr constant_buffers
-        set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
-        set out_net [$output getNet]
-        if {$out_net eq "NULL"} {
-          continue
-        }
-        lappend next $out_net
-        set wire [$out_net getWire]
-        set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
-        set size $master
-        foreach candidate [lrange $buffer_sizes [lsearch $buffer_sizes $master] end] {
-          set size $candidate
-          regexp {_(\d+)$} $candidate - drive
-          if {$length <= $drive * $::env(CONSTANT_WIRE_PER_DRIVE)} {
-            break
-          }
-        }
-        if {$size ne $master} {
-          replace_cell [$inst getName] $size
-          lappend upsized [format "%s %s to %s, %.1f um" [$inst getName] $master $size $length]
-        }
-      }
-    }
-    set nets $next
-  }
-  puts "Constant trees: $constant_buffers buffers, [llength $upsized] upsized"
-  foreach line $upsized {
-    puts "  $line"
-  }
+  source $::env(FLOW_DIR)/common/constant_trees.tcl
+  size_constant_trees [list $buffer_sizes $::env(CONSTANT_INVERTER_CELLS)]
 }
 detailed_placement
 filler_placement $::env(FILL_CELLS)

@@ -59,7 +59,7 @@ $(BUILD)/$(1)/4_cts/4_cts.odb: $(BUILD)/$(1)/3_place/3_place.odb $(BUILD)/$(1)/v
 	$(call run_stage,$(1),4_cts,$(FLOW_DIR)/top/cts.tcl,$$<) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
 
 $(BUILD)/$(1)/5_route/5_route.odb: $(BUILD)/$(1)/4_cts/4_cts.odb $$($(1)_STAGE_FILES) $(FLOW_DIR)/top/route.tcl \
-		$(FLOW_DIR)/top/fastroute.tcl $(FLOW_DIR)/common/overflow.tcl
+		$(FLOW_DIR)/top/fastroute.tcl $(FLOW_DIR)/common/overflow.tcl $(FLOW_DIR)/common/constant_trees.tcl
 	$(call run_stage,$(1),5_route,$(FLOW_DIR)/top/route.tcl,$$<) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
 
 $(BUILD)/$(1)/final/edu_top.def: $(BUILD)/$(1)/5_route/5_route.odb $$($(1)_STAGE_FILES) $(FLOW_DIR)/top/finish.tcl

@@ -1,0 +1,67 @@
+# Buffers and inverters of constant nets, sized for their routed wire
+
+# Synthesis carries a constant from one tie cell to its loads through a tree
+# of buffers and inverters, and the timer sees no transition on a constant
+# net, so no repair sizes that tree for slew. A buf_1 of it drove 650 um of
+# wire in the compact top, 1.005 ns at sign-off against 1 ns, and another
+# 756 um in the low-power partition, 1.019 ns. Each cell of a constant tree
+# is sized here so that it drives no more than CONSTANT_WIRE_PER_DRIVE um of
+# routed wire for each unit of its drive, never smaller than it was. The
+# families are lists of sizes, smallest first.
+proc size_constant_trees {families} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set cells 0
+  set upsized {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set sizes {}
+        foreach family $families {
+          if {$master in $family} {
+            set sizes [lrange $family [lsearch $family $master] end]
+          }
+        }
+        if {![$iterm isInputSignal] || [llength $sizes] == 0} {
+          continue
+        }
+        incr cells
+        set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+        set out_net [$output getNet]
+        if {$out_net eq "NULL"} {
+          continue
+        }
+        lappend next $out_net
+        set wire [$out_net getWire]
+        set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
+        foreach size $sizes {
+          regexp {_(\d+)$} $size - drive
+          if {$length <= $drive * $::env(CONSTANT_WIRE_PER_DRIVE)} {
+            break
+          }
+        }
+        if {$size ne $master} {
+          replace_cell [$inst getName] $size
+          lappend upsized [format "%s %s to %s, %.1f um" [$inst getName] $master $size $length]
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "Constant trees: $cells cells, [llength $upsized] upsized"
+  foreach line $upsized {
+    puts "  $line"
+  }
+  return [llength $upsized]
+}
