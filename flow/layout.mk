@@ -178,7 +178,8 @@ CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py
 # The check reads a level's settings as make reads them, with the files that they include and
 # the kit's. Arguments: level, settings file written, settings overridden.
 FLOORPLAN_SETTINGS := CORE_UTILIZATION MACRO_ARRANGEMENT MACRO_PLACE_HALO MAX_ROUTING_LAYER DIE_ASPECT \
-	CHANNEL_WIDTH SCAN_CHAINS SCAN_NO_END SCAN_TWINS SCAN_DATA_PIN READ_FLOP_REACH SRAM_READ_PIN SRAM_READ_BITS
+	CHANNEL_WIDTH SCAN_CHAINS SCAN_NO_END SCAN_TWINS SCAN_DATA_PIN READ_FLOP_REACH SRAM_READ_PIN SRAM_READ_BITS \
+	OUTLINE_TABLES
 floorplan_settings = mkdir -p $(dir $(2)) && $(MAKE) -s --no-print-directory -f $(FLOW_DIR)/$(KIT).mk \
 	-f $(FLOW_DIR)/$(1)/settings.mk KIT=$(KIT) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) $(3) \
 	--eval 'floorplan-settings: ; @printf "%s\n" $(foreach name,$(FLOORPLAN_SETTINGS),"$(name)=$$($(name))")' \
@@ -258,3 +259,20 @@ route-overflow-bad: $(COMPACT_DIR)/4_cts/4_cts.odb
 	grep -A 3 '^Global route overflow' $(COMPACT_DIR)/route_bad.txt
 	grep -o 'global route overflows by .*' $(COMPACT_DIR)/route_bad.txt
 	@echo "the route stage stopped on the overflow"
+
+# Low-power spin: both levels at their first placement, with the outline from release 2.0's
+# tables, so that utilization is reported and not held to a window
+.PHONY: check-floorplan-lp check-floorplan-lp-bad ci-layout-lp
+LP_DIR := $(BUILD)/quad_lp
+ci-layout-lp: check-floorplan-lp check-floorplan-lp-bad
+
+check-floorplan-lp: $(LP_DIR)/3_place/3_place.odb $(BUILD)/top_lp/3_place/3_place.odb
+	$(call floorplan_check,quad_lp,quad,$(LP_DIR)/3_place/3_place.def,OUTLINE_TABLES=$(QUAD_LP_OUTLINE))
+	$(call floorplan_check,top_lp,top,$(BUILD)/top_lp/3_place/3_place.def,OUTLINE_TABLES=$(TOP_LP_OUTLINE))
+
+# The check must still reject a read-data flop 100 um from its pin and a read net with a
+# second load
+check-floorplan-lp-bad: $(LP_DIR)/3_place/3_place.odb
+	$(call read_flops_bad,$(LP_DIR)/3_place/3_place.def,$(LP_DIR)/check,quad_lp)
+	@echo "check_floorplan rejected the far read-data flop and the read net with a second load"
+

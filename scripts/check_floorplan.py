@@ -320,9 +320,14 @@ def check_quad(check, design, settings, macros, layers, blocks, core):
         area += master["size"][0] * master["size"][1]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     utilization = 100.0 * area / core_area
-    target = float(setting(settings, "CORE_UTILIZATION"))
-    check.expect(abs(utilization - target) <= 3.0,
-                 "utilization %.1f %% within 3 points of %.0f %%" % (utilization, target))
+    if settings.get("OUTLINE_TABLES"):
+        # The outline comes from a release's tables, which the outline check holds
+        print("note  utilization %.1f %%, a result of the netlist on the outline of %s"
+              % (utilization, settings["OUTLINE_TABLES"]))
+    else:
+        target = float(setting(settings, "CORE_UTILIZATION"))
+        check.expect(abs(utilization - target) <= 3.0,
+                     "utilization %.1f %% within 3 points of %.0f %%" % (utilization, target))
 
     arrangement = settings.get("MACRO_ARRANGEMENT") or "rows"
     if arrangement == "rows":
