@@ -43,3 +43,7 @@ signoff-6,edu_top_eco1,sign-off (PASS) from a clean checkout,0.381,0.000,0.112,0
 signoff-6,edu_quad_compact,sign-off (PASS) from a clean checkout,0.774,0.000,0.095,0,0,363032,e6a7447,2026-12-24
 signoff-6,edu_top_compact,sign-off (PASS) from a clean checkout,0.460,0.000,0.097,0,0,583134,e6a7447,2026-12-24
 signoff-6,edu_top_compact_eco2,sign-off (PASS) from a clean checkout,0.460,0.000,0.097,0,0,583134,e6a7447,2026-12-24
+layout-lp-1,edu_quad_lp,detailed route on release 2.2's netlist (release 2.1's layout),0.802,0.000,0.126,0,0,362058,ebfe576,2026-12-24
+layout-lp-1,edu_top_lp,sign-off slack and clocks on release 2.2's netlists after the root delay trim,0.463,0.000,0.097,0,0,569578,c848db1,2026-12-24
+layout-lp-1,edu_quad_lp,sign-off power slack clocks and electrical on the RTL power changes,0.702,0.000,0.065,0,0,360672,cb3e95f,2026-12-24
+layout-lp-1,edu_top_lp,sign-off power slack clocks and electrical on the RTL power changes,0.483,0.000,0.096,0,0,560383,cb3e95f,2026-12-24
