@@ -1891,6 +1891,104 @@ goals allow no cell added, removed, resized or moved, and no more nets
 rerouted than the change table lists.
 
 
+Low-power spin (release 3.0)
+============================
+
+Release 3.0 is the compact derivative with the function of release 2.2 and
+less power. It is a drop-in for release 2.2: the outline, core, pins, SRAM
+places and partition places are release 2.0's, so both LEF files stay the
+same, and the spare clusters are release 2.1's. Cells, placement, the clock
+tree and routing are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Configuration
+     - Starts from
+   * - ``edu_quad_lp``
+     - ``edu_quad``
+     - ``signoff/edu_quad_lp.toml``
+     - ``rtl/``, layout ``quad_lp``
+   * - ``edu_top_lp``
+     - ``edu_top``
+     - ``signoff/edu_top_lp.toml``
+     - ``rtl/``, layout ``top_lp`` with four placed ``edu_quad_lp``
+   * - ``edu_top_sky130_lp``
+     - ``edu_top``
+     - ``signoff/edu_top_sky130_lp.toml``
+     - ``rtl/``, synthesis only
+
+Sources
+-------
+
+``rtl/`` holds ECO 1 and ECO 2 folded in, byte for byte the ``rtl/`` of
+the ECO 2 copy that release 2.2 builds (``make fold-compare``). The testbench,
+model and cases stay those of release 2.2: the ECO copies take ``tb/``,
+``model/`` and ``tests/`` and apply only the bench, model and cases patches
+of ECO 1 and then ECO 2, so release 3.0 is checked by exactly release 2.2's
+testbench and model, and its power is taken on the same workload run.
+Releases 1.0 to 2.2 are built from their own commits.
+
+Power
+-----
+
+Power is the sign-off figure of the ``workload`` run with no cases, over its
+steady window, in the functional mode at the typical corner, as the locked
+limits of both IHP levels fix it. The top counts each partition at its own
+run's total, so the chip's figure is the top's cells plus four times the
+partition's run. Release 2.2 draws 111.4 mW, and the spin's goal is 100.0 mW
+or less.
+
+The breakdown of release 2.2 (run record *Power of release 2.2 by unit and
+group*) showed three causes that the RTL could remove without a change of
+function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause in release 2.2
+     - Change in release 3.0
+   * - The looked-up event went to all four queues on one register, so
+       every event toggled the data pins of all 3,328 entry flops, 8.0 mW
+       although the entries are gated.
+     - Each queue has its own gated copy of the entry, loaded only for an
+       event that it will take. ``align_data`` loads only with an event.
+   * - Enable registers with an asynchronous reset stay multiplexers in
+       synthesis, so 2,481 bits of the top were clocked every cycle
+       (13.6 mW), the skid buffers' data and the queues' output registers
+       the widest of them.
+     - ``main_data``, ``spare_data`` and each queue's ``out_data`` sit
+       behind a ``clock_gate`` of their own, opened exactly in the cycles
+       in which they loaded before.
+   * - The bank pipeline's operand and forward registers loaded every
+       cycle, while their stage is valid 16.5% of the time (368 bits a
+       partition).
+     - They load only with a valid operation, ``written_2`` in the cycle
+       after a write (``written_1_loaded``), and synthesis gates them.
+
+Every new gate has its test enable on ``scan_en``, and the chains keep their
+count and ports. No logic enters the path from an SRAM's ``DOUT`` to its
+read-data flop or the bank forward: the read-data flops stay clocked every
+cycle.
+
+Clock and outline
+-----------------
+
+The port budgets carry a lag of 5.1 ns less the mean ``core_clk`` arrival,
+4.158 ns at the slow corner in release 2.2. The spin holds the mean within
+0.05 ns of it, so the port timing that the integrator sees does not move.
+The root delay cells supply about 2.4 ns of that arrival and are kept, so
+tree savings are counted below the root (design review, row L5).
+
+Both levels read the die, core, SRAM places, pins and partition places from
+release 2.0's committed outline tables, not from the netlist, since one
+site of core width is about 350 um2 of cells and a dozen cells more or fewer
+would move the outline (design review, row L3). Utilization is then a
+result, reported beside release 2.1's 65.0% at floorplan and 67.0% placed.
+
+
 What has been run
 =================
 
