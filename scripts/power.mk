@@ -1,7 +1,7 @@
 # Workload power by unit, group, gating state and clock kind, from a top's and its partition's
 # sign-off runs
 
-.PHONY: power-analysis power-analysis-bad power-table-2.2
+.PHONY: power-analysis power-analysis-bad power-table-2.2 power-table-3.0
 
 POWER_TOP_RUN ?= $(BUILD)/signoff/edu_top_compact_eco2
 POWER_PARTITION_RUN ?= $(BUILD)/signoff/edu_quad_compact
@@ -40,6 +40,16 @@ power-table-2.2:
 	$(MAKE) --no-print-directory power-analysis POWER_TOP_RUN=$(BUILD)/signoff/edu_top_compact_eco2 \
 		POWER_PARTITION_RUN=$(BUILD)/signoff/edu_quad_compact POWER_COMMAND="make power-table-2.2"
 	cp $(POWER_DIR)/power.rst doc/power_2.2.rst
+
+# Release 3.0's tables, from the sign-off runs of a build of its three levels (RELEASE_3_0_BUILD,
+# this one by default)
+RELEASE_3_0_BUILD ?= $(BUILD)
+
+power-table-3.0:
+	$(MAKE) --no-print-directory power-analysis POWER_TOP_RUN=$(RELEASE_3_0_BUILD)/signoff/edu_top_lp \
+		POWER_PARTITION_RUN=$(RELEASE_3_0_BUILD)/signoff/edu_quad_lp POWER_DIR=$(BUILD)/power/table-3.0 \
+		POWER_COMMAND="make power-table-3.0"
+	cp $(BUILD)/power/table-3.0/power.rst doc/power_3.0.rst
 
 # The analysis must refuse an instance table cut short and a report whose total its cells miss
 POWER_BAD := $(POWER_DIR)/bad
