@@ -35,6 +35,24 @@ edu_quad_compact,setup_slack_ns,0.773619
 edu_quad_compact,synth_cells,15391
 edu_quad_compact,timed_endpoints,15088
 edu_quad_compact,wire_length_um,1.17117e+06
+edu_quad_lp,bench_cycles,28722
+edu_quad_lp,bench_events_per_kcycle,1000
+edu_quad_lp,bench_max_event_lag,0
+edu_quad_lp,bench_random_events_per_kcycle,999.5
+edu_quad_lp,bench_steady_end_ns,209313
+edu_quad_lp,bench_steady_start_ns,47166
+edu_quad_lp,cell_area_um2,361646
+edu_quad_lp,core_area_um2,1.41268e+06
+edu_quad_lp,die_area_um2,1.4276e+06
+edu_quad_lp,excepted_endpoints,0
+edu_quad_lp,exceptions,4
+edu_quad_lp,hold_slack_ns,0.064942
+edu_quad_lp,period_ns,8.333
+edu_quad_lp,power_mw,16.9311
+edu_quad_lp,setup_slack_ns,0.701598
+edu_quad_lp,synth_cells,15481
+edu_quad_lp,timed_endpoints,15256
+edu_quad_lp,wire_length_um,1.18438e+06
 edu_top,bench_cycles,28722
 edu_top,bench_events_per_kcycle,1000
 edu_top,bench_max_event_lag,0
@@ -111,3 +129,22 @@ edu_top_eco1,setup_slack_ns,0.380734
 edu_top_eco1,synth_cells,17765
 edu_top_eco1,timed_endpoints,30795
 edu_top_eco1,wire_length_um,2.26592e+06
+edu_top_lp,bench_cycles,28722
+edu_top_lp,bench_events_per_kcycle,1000
+edu_top_lp,bench_max_event_lag,0
+edu_top_lp,bench_random_events_per_kcycle,999.5
+edu_top_lp,bench_steady_end_ns,209313
+edu_top_lp,bench_steady_start_ns,47166
+edu_top_lp,cell_area_um2,569070
+edu_top_lp,core_area_um2,6.96895e+06
+edu_top_lp,die_area_um2,7.00287e+06
+edu_top_lp,excepted_endpoints,383
+edu_top_lp,exceptions,14
+edu_top_lp,hold_slack_ns,0.095917
+edu_top_lp,max_delays_ns,8.333
+edu_top_lp,period_ns,8.333
+edu_top_lp,power_mw,87.9666
+edu_top_lp,setup_slack_ns,0.48315
+edu_top_lp,synth_cells,14818
+edu_top_lp,timed_endpoints,32855
+edu_top_lp,wire_length_um,2.22258e+06
