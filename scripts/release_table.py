@@ -219,6 +219,8 @@ SPARE_REPORTS = {
     "quad_compact": "checks/eco_ready/quad_compact/spares.rpt",
     "top_compact": "checks/eco_ready/top_compact/spares.rpt",
     "eco2": "checks/eco_ready/eco2/spares.rpt",
+    "quad_lp": "checks/eco_ready/quad_lp/spares.rpt",
+    "top_lp": "checks/eco_ready/top_lp/spares.rpt",
 }
 SPARE_PATTERN = "spare_*"
 PARTITION_MASTER = "edu_quad"
