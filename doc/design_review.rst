@@ -12,9 +12,11 @@ to E5 come from the review of the ECO 1 request (the ``STATUS`` error flag,
 made on the routed release-1.0 top), rows D1 to D4 from the review of
 the compact derivative (release 2.0, partitions at 65% utilization at the
 start of placement), rows P1 to P5 from the review of the ECO-ready
-base (release 2.1, spare cells for a later fix in metal alone), and rows M1
+base (release 2.1, spare cells for a later fix in metal alone), rows M1
 to M6 from the review of metal-only ECO 2 (release 2.2, ``STATUS`` bit 7
-made on the routed 2.1 top with its spares). A high
+made on the routed 2.1 top with its spares), and rows L1 to L5 from the
+review of the low-power spin (release 3.0, the function of release 2.2 on
+the compact outline at 100 mW or less on the workload run). A high
 fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
@@ -592,3 +594,88 @@ routed runs and the sign-off command's checks of them.
      - passes in the ECO 2 copy's bench, in plain Verilator, in the
        four-state simulator and under the sign-off command's bench check;
        the ECO 2 bench fails ``drain`` on the ECO 1 copy's RTL
+   * - L1
+     - Once ``rtl/`` holds ECO 1 and ECO 2, the ECO copy rule still applies
+       ``rtl.patch``, which patch refuses as already made. The copy stops,
+       so the testbench, model and cases of release 2.2 are missing at the
+       head, and bench, coverage, mutants, gate-level runs and power fail at
+       every new level from the fold on.
+     - high
+     - The copies take ``tb/``, ``model/`` and the cases and apply only the
+       bench, model and cases patches of ECO 1 and then ECO 2. The fold is
+       compared byte for byte with the ECO 2 copy's ``rtl/`` built at
+       release 2.2's commit.
+     - ``make fold-compare`` and ``fold-compare-bad`` in the fold's commit
+       and in CI; CI's bench, mutants and coverage from the ECO 2 copy
+     - ``make fold-compare`` passes in the fold's commit (7eee3dd): 29
+       files, 114,408 bytes, equal to the ECO 2 copy's ``rtl/`` of 9d996e5,
+       and the bad case fails. The head's ECO 2 copy equals release 2.2's in
+       ``rtl/`` (before the power changes), ``tb/``, ``model/`` and
+       ``tests/``. Bench 16 of 16 items, coverage 100% of lines and
+       branches and mutants 29 of 30 at both levels of the clean run
+   * - L2
+     - The lock held ``rtl/`` at release 1.1, so the fold would fail
+       ``lock`` at every level. A checkout of release 2.2 lacks the limits
+       files locked for the spin, so an older release rebuilt from its
+       commit fails ``lock``.
+     - high
+     - ``rtl/`` and ECO 1's RTL patch leave the lock, and the testbench,
+       model, case generator and both ECOs' bench, model and cases patches
+       stay locked. The README says that an older release rebuilt from its
+       commit fails the sign-off command's ``lock`` item alone, and that
+       its clean-run record is its sign-off.
+     - ``signoff run --only lock`` at the head; a checkout of release 2.2;
+       the README's release section
+     - ``lock`` passes on both IHP levels at the head (23 locked files).
+       A checkout of release 2.2 fails ``lock`` on exactly the three limits
+       files of release 3.0. The README's release section says so
+   * - L3
+     - The compact floorplan sizes the partition's core from its cells at
+       65%. One site of core width is about 350 um2 of cells, so any
+       netlist change moves the partition's die, its SRAMs, the top's die,
+       pins and partition places, and the spin is no drop-in.
+     - high
+     - Both levels read die, core, SRAM places, pins and partition places
+       from release 2.0's committed outline tables. Utilization is a
+       result, reported beside release 2.1's 67.0% placed.
+     - own outline check against release 2.0 on both levels and the LEF
+       comparison, in CI (``ci-layout-lp``) and ``make signoff``
+     - the outline check passes on both levels, placed and final (die,
+       core, 438 partition pin rows, 4 SRAMs, 570 top pin rows, 4
+       partitions), and both LEF files equal release 2.0's, in the clean
+       run and in the hand-off. Utilization is 65.2% at floorplan and
+       67.2% placed
+   * - L4
+     - Only ``power_mw`` was locked. At the slow corner a flop's clock
+       energy falls from 21.7 to 17.5 fJ a cycle, so release 2.2 itself
+       would read about 90 mW, and ``macro_mw`` or a slower register-port
+       clock in the workload's plusargs would do the same.
+     - high
+     - The locked limits of both IHP levels fix the workload run, its
+       steady window, the functional mode and the typical corner. No
+       configuration sets ``macro_mw``, and the release table fails unless
+       the top's figure equals its own cells plus four times the
+       partition's run.
+     - locked limits, validated by the sign-off command; the release
+       table's check (``make release-table-3.0``), shown failing on a
+       mismatched figure (``release-table-3.0-bad``)
+     - the limits validate and both IHP runs pass with them. The release
+       table finds 87.967 mW = 20.242 + 4 x 16.931 mW, and fails on a
+       partition total 1% high (88.644 against 87.967 mW)
+   * - L5
+     - The port budgets carry the lag 5.1 ns less the mean ``core_clk``
+       arrival (4.158 ns at the slow corner in release 2.2). Taking out the
+       root delay cells for power leaves the ``sync_*`` inputs under the
+       +0.15 ns floor and raises the output hold need from 0.94 to about
+       3.3 ns.
+     - medium
+     - The mean arrival stays within 0.05 ns of 4.158 ns at the slow
+       corner. The root delay cells are not a power candidate, and tree
+       savings are counted below the root.
+     - own clock insertion script's mean arrival on both releases and its
+       bad case; the sign-off command's port budgets at every corner
+     - mean ``core_clk`` arrival 4.160 ns at the top's registers, +0.002 ns
+       from release 2.2 (sign-off 4.1598 ns); the script's bad case, with
+       the root delay cells replaced by buffers, fails at 2.617 ns. The
+       port budgets pass at every corner, and the hand-off's lag moves by
+       under 0.05 ns on both clocks

@@ -3,23 +3,25 @@ Twinberry-EDU integration notes
 ==================================
 
 ``edu_top`` is a hard block for the readout die, built on IHP SG13G2. The
-current release is 2.2. It is release 2.1 with one register bit more, added
-on spare cells of the top in metal and vias alone (section ECO 2 (release
-2.2)), so a die that takes release 2.1 takes release 2.2 with the same
-abstracts, floorplan and budgets. Release 2.1 is release 2.0, the compact
-derivative of release 1.1, with spare cells in both levels, so that a small
-functional fix can be made on the routed layout. Its outline, pins, SRAM
-places and partition places are exactly those of release 2.0, so a die that
-takes release 2.0 takes release 2.1 with the same abstracts and floorplan.
-Against release 1.1 the 2.x releases have the same ports, clocks, modes and
-budgets on a smaller outline, so a die that takes release 1.1 can take them
-with a smaller hole and the pins moved with the edges. The block holds four
-placed copies of the partition ``edu_quad`` and the top's own logic in the
-spine between them. The detector events come in on the west edge, the
-finished lines leave on the east edge, and the register port, sync pulses,
-clocks and resets are on the north edge, with the test pins on the south
-edge. The block has one supply pair, ``VDD`` and ``VSS``, on TopMetal2
-straps that run across its whole width.
+current release is 3.0, the low-power spin. It has the function of release
+2.2 and draws 87.97 mW on the workload run at the typical corner, against
+111.4 mW. Its outline, pins, SRAM places and partition places are exactly
+those of release 2.0, so both LEF files are the same files as release
+2.0's, 2.1's and 2.2's, and its port budgets and their lag are release
+2.2's. A die that takes release 2.2 takes release 3.0 with the same
+abstracts, floorplan and constraints, and new netlists, Liberty views, SPEF
+and GDS (section Release 3.0 against release 2.2). Release 2.2 is release
+2.1 with one register bit more, added on spare cells of the top in metal
+and vias alone. Release 2.1 is release 2.0, the compact derivative of
+release 1.1, with spare cells in both levels. Against release 1.1 the 2.x
+and 3.0 releases have the same ports, clocks, modes and budgets on a
+smaller outline. The block holds four placed copies of the partition
+``edu_quad`` and the top's own logic in the spine between them. The
+detector events come in on the west edge, the finished lines leave on the
+east edge, and the register port, sync pulses, clocks and resets are on the
+north edge, with the test pins on the south edge. The block has one supply
+pair, ``VDD`` and ``VSS``, on TopMetal2 straps that run across its whole
+width.
 
 These notes say what the die must give the block and what it can expect
 from it.
@@ -28,60 +30,21 @@ and the reasons behind the budgets and the floorplan are in
 *Twinberry-EDU specification*. We do not repeat them here.
 
 Every table below is written by ``scripts/integration_tables.py`` (``make
-integration-tables``) from the final DEF of both levels of release 2.2 (the
-sign-off levels ``edu_quad_compact`` and ``edu_top_compact_eco2``), from the
-sign-off outputs of the same layouts and from the project's own scripts on
-them. The partition of release 2.2 is that of release 2.1. The script
-refuses a DEF that the sign-off run did not judge, so the figures in the
-tables always belong to the run that each table names. A DEF that lacks the
-pin of an RTL port, or has a pin that touches no edge of the outline, stops
-the script (``make integration-tables-bad`` shows both). Every pin with its
-position is listed in *Twinberry-EDU top pins*, which the same script
-writes. The tables of release 2.1 that differ are kept in the section
-Release 2.1, and its pins in *Twinberry-EDU top pins, release 2.1* (``make
-integration-tables INTEGRATION_LEVEL=edu_top_compact``). The tables of
-release 2.0 are kept in the section Release 2.0, and its pins in
-*Twinberry-EDU top pins, release 2.0*. They were written at release 2.0's
-commit (60b538136b13), and this one cannot write them again, because the
-same levels now build release 2.1. The tables of release 1.1 are kept in the
-section Release 1.1, and its pins in *Twinberry-EDU top pins, release 1.1*
-(``make integration-tables INTEGRATION_LEVEL=edu_top_eco1``). The spare
-cells have tables of their own, written by ``scripts/spare_tables.py``
-(``make spare-tables``) from the final DEFs of both levels of release 2.1.
-Those of section ECO 2 (release 2.2) come from the same script (``make
-spare-tables-2.2``), from the top's final DEFs before and after the ECO and
-from its change table.
-
-Outline and pins
-================
-
-The partitions sit in a 2 x 2 grid, mirrored so that all four pin clusters
-face the centre. The spine between the columns holds the top's logic, and
-the two channels between the rows carry the two streams from the edges to
-the spine. Each partition of release 2.x stands its four SRAMs in one column
-along its outer edge, where release 1.1 had two on its north and two on its
-south edge. The partitions start placement at 65% utilization instead of
-53%, which is the one deliberate departure from the requirements
-(*Twinberry-EDU specification*, section Compact derivative).
-
-.. include:: integration_tables.rst
-   :start-after: .. begin outline
-   :end-before: .. end outline
-
-Every signal pin is a rectangle that touches its edge. The stream pins sit
-at the mouths of the two channels, alternating between Metal3 and Metal5 at
-0.42 um, so the die must bring one track a pin on each of these layers
-straight into the west mouth from the front end. The east mouth takes the drain
-stream in the same way. The pins on the north and south edges are on
-Metal2 and Metal4 within the spine's width. The budget is the delay that
-the neighbour may take outside, as the specification's port table gives it
-(section Port budgets). It counts from the mean clock arrival at our
-registers, and the section Clocks below adds what the neighbours' later
-clock means for it.
-
-.. include:: integration_tables.rst
-   :start-after: .. begin pins
-   :end-before: .. end pins
+integration-tables``) from the final DEF of both levels of release 3.0 (the
+sign-off levels ``edu_quad_lp`` and ``edu_top_lp``), from the sign-off
+outputs of the same layouts, from the project's own scripts on them and from
+the hand-off. The script refuses a DEF that the sign-off run did not judge
+and a hand-off of other layouts, so the figures in the tables always belong
+to the run that each table names. A DEF that lacks the pin of an RTL port,
+or has a pin that touches no edge of the outline, stops the script (``make
+integration-tables-bad`` shows these and its other broken inputs). Every pin
+with its position is listed in *Twinberry-EDU top pins*, which the same
+script writes. The tables of releases 2.2, 2.1, 2.0 and 1.1 are kept in
+their own files with their pin pages, as written at those releases, and the
+sections Release 2.1 to Release 1.1 below still refer to them. The spare
+cells are release 2.1's clusters, and their tables under section Spare
+cells for a later ECO are those of release 2.1, whose mix, grid and reach
+release 3.0 keeps.
 
 Power
 =====
@@ -114,6 +77,15 @@ our strap ends.
 .. include:: integration_tables.rst
    :start-after: .. begin drop
    :end-before: .. end drop
+
+The block's power, by rail, on the workload run at the typical corner, is
+given below with its split between the top's own cells, the four partitions'
+cells and the SRAMs. The SRAMs' ``VDD!`` and ``VDDARRAY!`` join ``VDD``
+inside the partition, so the block has no rail of its own for them.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
 
 Note what the top's figure leaves out. The sign-off drop analysis held
 every pin shape at the ideal supply, and each strap is one pin shape along
@@ -592,14 +564,11 @@ as used.
 What is signed off
 ==================
 
-Both levels of release 2.2, ``edu_quad_compact`` and
-``edu_top_compact_eco2``, pass a whole run of the sign-off command on the
-layouts that these tables describe. The partition's run comes first,
-because the top's ``levels`` check needs the partition's passing run on the
-GDS that the top merges. The top's run also compares its frozen items with
-release 2.1's top: the base layers, placement, clock tree, pins, their
-order and the outline, and every layer from Via4 up. No cell was added,
-removed, resized or moved.
+Both levels of release 3.0, ``edu_quad_lp`` and ``edu_top_lp``, pass a
+whole run of the sign-off command on the layouts that these tables
+describe. The partition's run comes first, because the top's ``levels``
+check needs the partition's passing run on the GDS that the top merges, and
+the top's power counts each partition at its own run's total.
 
 .. include:: integration_tables.rst
    :start-after: .. begin verdicts
@@ -613,22 +582,24 @@ netlists and parasitics, gives the tightest figures.
    :start-after: .. begin slack
    :end-before: .. end slack
 
-The open list (``signoff/pending``) has three rows, and all three are
-limits of the sign-off command rather than of the block. The sky130
-references are synthesized only: that of the release RTL, that of the ECO 1
-sources that releases 1.1 to 2.1 are built from, and that of the ECO 2
-sources of release 2.2. None has a final netlist for the gate-level check
-to simulate, so each stands as a 'tool:' row under its own level, and the
-twelve bench runs pass on its synthesized netlist instead.
+The open list (``signoff/pending``) has one row, a limit of the sign-off
+command rather than of the block. The sky130 reference of release 3.0's RTL
+is synthesized only and has no final netlist for the gate-level check to
+simulate, so it stands as a 'tool:' row under its level, and the twelve
+bench runs pass on its synthesized netlist instead.
 
 These weaknesses are known:
 
 - The drain outputs are the tightest ports in flat timing (table above),
-  at +0.250 ns of setup (+0.233 ns in release 1.1).
+  at +0.308 ns of setup (+0.250 ns in release 2.2).
+- The partition's hold is +0.065 ns at the fast corner, on the SRAM write
+  data from ``written_1``, now clocked behind a gate (+0.095 ns in release
+  2.2).
 - The hold of the neighbours at the typical and fast corners rests on the
   planned 1.1 ns lag, because we have no fast figure for their trees.
 - The static drop leaves out the TopMetal2 straps themselves (section
-  Power), and no dynamic drop has been analysed.
+  Power), and no dynamic drop has been analysed. The clock gates of release
+  3.0 make the current less even from cycle to cycle than in release 2.2.
 - Density is unchecked and the block has no metal fill.
 - The SRAMs have no memory test, and scan has been shown to shift, not to
   capture.
@@ -636,21 +607,8 @@ These weaknesses are known:
   the two clocks, so those paths are modelled tighter than the block's
   constraints make them, and in the functional mode they give the reset
   pins more margin than the constraints do (section Hand-off views).
-
-Two weaknesses of release 2.1 are closed. Its notes had the top's views
-reading the drain outputs up to 0.162 ns better than flat timing, but that
-figure was not what the project's view check judges. The check failed on a
-partition pin, because the flat and the view sessions timed the port
-budgets against different reference registers. Both sessions now take the
-constraints as the level's sign-off run resolved them, and the views read
-no pin or port more than 0.054 ns better than flat timing on the compact
-top of either release, against 0.1 ns allowed (*Views against flat timing
-on the compact top*). The top's slow functional view read output setup
-0.013 ns below sign-off, over the 0.01 ns that the read-back allows, so
-the hand-off of release 2.1 stopped before its manifest. The hand-off now
-times the clock-to-output tables of the top's views again at every point,
-release 2.1's slow view reads +0.4602 against +0.4603 ns, and the hand-offs
-of both releases write their manifests (*Hand-off read-back of release 2.1*).
+- The kit's stricter antenna deck, run on release 2.2's top, was not run on
+  release 3.0's GDS.
 
 Release 2.1
 ===========
@@ -769,18 +727,15 @@ the order of the sections above, from *Sign-off of release 1.1, clean run*.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 2.2 into ``build/handoff/``,
-and ``make handoff HANDOFF_RELEASE=2.1`` those of release 2.1 into
-``build/handoff-2.1/``. Each reads every view back before it ends. The
-views of release 2.2 come from the top after ECO 2 in ``build/eco2/final/``
-with its own sign-off run, the netlists of the ECO 2 sources and the
-partition of release 2.1. Those of release 2.1 come from the compact top
-and the compact partition with their spare cells, each with its own
-sign-off run, and from the synthesized netlists of the sources of release
-1.1, which the compact levels are placed and routed from. In release 2.1
-every view reads back within its tolerance, the top's slow functional view
-at +0.4602 ns of output setup against +0.4603 ns at sign-off (*Hand-off
-read-back of release 2.1*), and both LEF files equal release 2.0's.
+``make handoff`` builds the views of release 3.0 into ``build/handoff/``
+and reads every view back before it ends. The views come from the final
+layouts of ``quad_lp`` and ``top_lp`` with their own sign-off runs, and
+from the netlists that synthesis makes of ``rtl/``. Any other
+``HANDOFF_RELEASE`` stops with a message that names the commit to build it
+from. In the clone of *Sign-off of release 3.0, clean run*
+every view read back within its tolerance, with the early clock-to-output
+points of the top's views within 0.0015 ns of the timer's, and both LEF
+files equal release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -816,7 +771,8 @@ read-back of release 2.1*), and both LEF files equal release 2.0's.
      - the committed port table of the release, which must compare the
        synthesized netlists of this build
    * - ``eco/``
-     - ``mask_list.txt`` and ``change_table.tsv``, in release 2.2 only
+     - ``mask_list.txt`` and ``change_table.tsv``, in release 2.2 only (a
+       new spin such as release 3.0 re-makes every mask)
      - the mask comparison of the top after ECO 2 with release 2.1, and
        the ECO's change table
    * - ``manifest.txt``
@@ -825,31 +781,41 @@ read-back of release 2.1*), and both LEF files equal release 2.0's.
      - the hand-off
 
 The port table is kept as one page for each set of sources, since the
-netlists differ between them. Releases 1.1, 2.0 and 2.1 have the same
-sources and share *Twinberry-EDU port table, release 2.1*, and release 2.2
-has *Twinberry-EDU port table, release 2.2*. Each page names its netlists by
+netlists differ between them. Releases 1.1, 2.0 and 2.1 share *Twinberry-EDU
+port table, release 2.1*, release 2.2 has its own page, and release 3.0
+*Twinberry-EDU port table, release 3.0*. Each page names its netlists by
 the start of their sha256, and the hand-off takes the page of the release
 that it builds and stops if a netlist of the build differs. ``make
-port-table`` writes both pages.
+port-table-3.0`` writes the page of release 3.0.
 
 The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
 manifest's first line names the release and the commit it was built from,
 with ``+changes`` after the commit when the checkout held uncommitted
-changes. ``make handoff HANDOFF_RELEASE=1.1`` still builds the views of
-release 1.1, into ``build/handoff-1.1/``, and ``HANDOFF_RELEASE=1.0`` those
-of release 1.0, into ``build/handoff-1.0/``. A folder that holds the views
-of another release is emptied before a hand-off writes into it. Release 2.0
-is built with the same levels and names, so its views come from a checkout
-of its own commit, 60b538136b13, where ``make handoff`` writes them into
-that checkout's ``build/handoff/``. Here ``HANDOFF_RELEASE=2.0`` stops with a message that
-names that commit.
+changes. The views of releases 1.0 to 2.2 are built from checkouts of
+their own commits, as the README's release table gives them.
 
 The folders of every release hold the same files under the same names, and
 the cells keep their names in every release: the partition is ``edu_quad``
 and the top ``edu_top``. Note that the GDS, LEF and Liberty of two releases
 therefore define cells of the same name with other contents, so a die must
 take every file of one release and none of another.
+
+Release 3.0 against release 2.2
+-------------------------------
+
+Release 3.0 is a new spin, so the netlists, every Liberty view, the SPEF
+and both GDS files are new, and every mask is re-made. Both LEF files, the
+pins, the port budgets and their lag are those of release 2.2. The table
+below compares the two hand-offs file by file. The script stops if a LEF
+file's size, pins, shapes or obstructions change, if a Liberty file's pins
+or arcs change, if a netlist's ports change, if an SDC command changes
+other than in its measured clock arrivals, or if a lag moves by more than
+0.05 ns.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin changes
+   :end-before: .. end changes
 
 Release 2.2 against release 2.1
 -------------------------------

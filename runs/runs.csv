@@ -47,3 +47,5 @@ layout-lp-1,edu_quad_lp,detailed route on release 2.2's netlist (release 2.1's l
 layout-lp-1,edu_top_lp,sign-off slack and clocks on release 2.2's netlists after the root delay trim,0.463,0.000,0.097,0,0,569578,c848db1,2026-12-24
 layout-lp-1,edu_quad_lp,sign-off power slack clocks and electrical on the RTL power changes,0.702,0.000,0.065,0,0,360672,cb3e95f,2026-12-24
 layout-lp-1,edu_top_lp,sign-off power slack clocks and electrical on the RTL power changes,0.483,0.000,0.096,0,0,560383,cb3e95f,2026-12-24
+signoff-7,edu_quad_lp,sign-off (PASS) from a clean checkout,0.702,0.000,0.065,0,0,361646,365f6af,2026-12-24
+signoff-7,edu_top_lp,sign-off (PASS) from a clean checkout,0.483,0.000,0.096,0,0,569070,365f6af,2026-12-24
