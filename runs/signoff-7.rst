@@ -146,6 +146,10 @@ Scan shift through every chain, the four-state run of the netlist and of
 the testbench, both LEF files against release 2.0's, and equivalence of
 both levels' netlists to the RTL passed in the same target.
 
+After the run, ``make lp-checks-bad`` in the same clone (2 min 54 s)
+showed every own script failing on its broken inputs, ending with "every
+own sign-off script rejected its broken inputs".
+
 What was not run
 ================
 
