@@ -1,0 +1,107 @@
+# Function of the low-power RTL against release 2.2: an equivalence proof for each changed
+# module, from reset, outputs only, and the hand mutants of the new enables on the testbench
+
+.PHONY: function-proof function-proof-bad
+
+FUNCTION_RELEASE := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
+FUNCTION_RELEASE_MODULES := top/top_skid_buffer top/top_event_fifo top/top_event_ingress quad/quad_bank
+FUNCTION_RELEASE_DIR := $(BUILD)/function/release
+FUNCTION_DIR ?= $(BUILD)/function/proofs
+FUNCTION_RTL ?= rtl
+FUNCTION_FORMAL := tests/formal
+FUNCTION_TIMEOUT ?= timeout 3600
+FUNCTION_TASK ?= prove
+SBY ?= sby
+YOSYS ?= yosys
+
+# Release 2.2's modules from the history. Each module is renamed with the prefix release_, so
+# that both releases can be read into one design.
+FUNCTION_RENAME := sed -E 's/\b(top_skid_buffer|top_event_fifo|top_event_ingress|quad_bank)\b/release_\1/g'
+
+$(FUNCTION_RELEASE_DIR)/inputs: FORCE
+	$(call content_stamp,$@,scripts/function.mk,$(FUNCTION_RELEASE) $(FUNCTION_RELEASE_MODULES))
+
+$(FUNCTION_RELEASE_DIR)/modules: $(FUNCTION_RELEASE_DIR)/inputs
+	rm -f $@ $(@D)/*.sv
+	for module in $(FUNCTION_RELEASE_MODULES); do \
+		git show $(FUNCTION_RELEASE):rtl/$$module.sv | $(FUNCTION_RENAME) > $(@D)/$$(basename $$module).sv \
+			&& grep -q '^module release_' $(@D)/$$(basename $$module).sv || exit 1; \
+	done
+	touch $@
+
+# Proofs: the proof's top module, its parameters, and its files after formal.v
+FUNCTION_SKID_WIDTHS := 8 19 68 73 128
+FUNCTION_PROOFS := $(addprefix skid_buffer_,$(FUNCTION_SKID_WIDTHS)) event_fifo event_ingress quad_bank
+
+define function_skid_proof
+FUNCTION_TOP_skid_buffer_$(1) := skid_buffer_proof
+FUNCTION_OPTIONS_skid_buffer_$(1) := -G WIDTH=$(1)
+FUNCTION_FILES_skid_buffer_$(1) := $(FUNCTION_FORMAL)/skid_buffer_proof.sv $(FUNCTION_RELEASE_DIR)/top_skid_buffer.sv \
+	$(FUNCTION_RTL)/top/top_skid_buffer.sv $(FUNCTION_FORMAL)/clock_gate.sv
+endef
+$(foreach width,$(FUNCTION_SKID_WIDTHS),$(eval $(call function_skid_proof,$(width))))
+
+FUNCTION_TOP_event_fifo := event_fifo_proof
+FUNCTION_FILES_event_fifo := $(FUNCTION_FORMAL)/event_fifo_proof.sv $(FUNCTION_RELEASE_DIR)/top_event_fifo.sv \
+	$(FUNCTION_RTL)/top/top_event_fifo.sv $(FUNCTION_FORMAL)/clock_gate.sv
+
+FUNCTION_TOP_event_ingress := event_ingress_proof
+FUNCTION_FILES_event_ingress := $(FUNCTION_FORMAL)/event_ingress_proof.sv \
+	$(addprefix $(FUNCTION_RELEASE_DIR)/,top_event_ingress.sv top_event_fifo.sv top_skid_buffer.sv) \
+	$(addprefix $(FUNCTION_RTL)/top/,top_event_ingress.sv top_event_fifo.sv top_skid_buffer.sv) \
+	$(FUNCTION_FORMAL)/clock_gate.sv
+
+FUNCTION_TOP_quad_bank := quad_bank_proof
+FUNCTION_FILES_quad_bank := $(FUNCTION_FORMAL)/quad_bank_proof.sv $(FUNCTION_RELEASE_DIR)/quad_bank.sv \
+	$(FUNCTION_RTL)/quad/quad_bank.sv $(FUNCTION_FORMAL)/bank_ram.sv
+
+# One proof: the design is read with its own assertions left out, since the prover cannot read
+# them, and a port resized at a connection stops the read. The result line goes to 'result', and
+# only a PASS of the whole job makes 'pass'.
+define function_proof_rule
+$(FUNCTION_DIR)/$(1)/inputs: FORCE | $(FUNCTION_RELEASE_DIR)/modules
+	$$(call content_stamp,$$@,$(FUNCTION_FORMAL)/formal.v $(FUNCTION_FORMAL)/proof.sby $(FUNCTION_FILES_$(1)),\
+		$(FUNCTION_TOP_$(1)) $(FUNCTION_OPTIONS_$(1)) $(FUNCTION_TASK))
+
+$(FUNCTION_DIR)/$(1)/pass: $(FUNCTION_DIR)/$(1)/inputs
+	rm -rf $$@ $$(@D)/result $$(@D)/proof_$(FUNCTION_TASK) $$(@D)/proof.il
+	$(YOSYS) -q -l $$(@D)/prepare.log -e 'Resizing cell port' -p 'read_verilog -formal $(FUNCTION_FORMAL)/formal.v; \
+		read_slang --ignore-assertions $(FUNCTION_OPTIONS_$(1)) --top $(FUNCTION_TOP_$(1)) $(FUNCTION_FILES_$(1)); \
+		hierarchy -check -top $(FUNCTION_TOP_$(1)); proc; flatten; opt_clean; rename $(FUNCTION_TOP_$(1)) proof; \
+		select -assert-min 1 t:$$$$check; write_rtlil $$(@D)/proof.il'
+	cp $(FUNCTION_FORMAL)/proof.sby $$(@D)/proof.sby
+	start=$$$$(date +%s); cd $$(@D) && $(FUNCTION_TIMEOUT) $(SBY) -f proof.sby $(FUNCTION_TASK) > sby.log 2>&1; \
+		status=$$$$?; printf '%-16s %-6s %5d s  %s %s\n' $(1) $(FUNCTION_TASK) $$$$(( $$$$(date +%s) - start )) \
+		"$$$$(sed -nE 's/.*DONE \(([A-Z]+), rc=.*/\1/p' sby.log)" \
+		"$$$$(sed -nE 's/.*failed assertion proof\._witness_\.check_flatten_(.*)__assert_.* step ([0-9]+).*/at step \2, \1/p' \
+		sby.log | head -n 1)" \
+		> result; cat result; [ $$$$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' sby.log
+	touch $$@
+endef
+$(foreach proof,$(FUNCTION_PROOFS),$(eval $(call function_proof_rule,$(proof))))
+
+function-proof: $(foreach proof,$(FUNCTION_PROOFS),$(FUNCTION_DIR)/$(proof)/pass)
+	@cat $(foreach proof,$(FUNCTION_PROOFS),$(FUNCTION_DIR)/$(proof)/result)
+	@echo "FUNCTION PROOF PASS: release 3.0 equals release 2.2 at every output of $(words $(FUNCTION_PROOFS)) modules"
+
+# The proofs must fail, with a trace from reset, on a copy of rtl/ whose ingress loads each
+# queue's entry copy for the events of the other three quadrants. The trace comes from a bounded
+# run of the same proof.
+FUNCTION_BAD_DIR := $(BUILD)/function/bad
+FUNCTION_BAD_CHANGE := s/(entry_load = .*\{element\[5\], element\[2\]\}) == /\1 != /
+
+function-proof-bad: | $(FUNCTION_RELEASE_DIR)/modules
+	rm -rf $(FUNCTION_BAD_DIR) && mkdir -p $(FUNCTION_BAD_DIR)
+	cp -r rtl $(FUNCTION_BAD_DIR)/rtl
+	sed -E -i '$(FUNCTION_BAD_CHANGE)' $(FUNCTION_BAD_DIR)/rtl/top/top_event_ingress.sv
+	! diff rtl/top/top_event_ingress.sv $(FUNCTION_BAD_DIR)/rtl/top/top_event_ingress.sv
+	if $(MAKE) --no-print-directory FUNCTION_DIR=$(FUNCTION_BAD_DIR)/prove FUNCTION_RTL=$(FUNCTION_BAD_DIR)/rtl \
+		$(FUNCTION_BAD_DIR)/prove/event_ingress/pass > $(FUNCTION_BAD_DIR)/prove.log 2>&1; then \
+		cat $(FUNCTION_BAD_DIR)/prove.log; echo "the proof passed a changed enable"; exit 1; fi
+	cat $(FUNCTION_BAD_DIR)/prove/event_ingress/result
+	! $(MAKE) --no-print-directory FUNCTION_DIR=$(FUNCTION_BAD_DIR)/trace FUNCTION_RTL=$(FUNCTION_BAD_DIR)/rtl \
+		FUNCTION_TASK=trace $(FUNCTION_BAD_DIR)/trace/event_ingress/pass > $(FUNCTION_BAD_DIR)/trace.log 2>&1
+	cat $(FUNCTION_BAD_DIR)/trace/event_ingress/result
+	grep -q 'DONE (FAIL, rc=2)' $(FUNCTION_BAD_DIR)/trace/event_ingress/sby.log
+	ls $(FUNCTION_BAD_DIR)/trace/event_ingress/proof_trace/engine_0/trace.vcd
+	@echo "the proof failed, with a trace from reset, on an ingress that loads the queue copies of other quadrants"
