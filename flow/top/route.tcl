@@ -199,9 +199,15 @@ if {[llength $hold_cells] > 0} {
 }
 
 # Repair on extracted wires
-# The router's own repair on extracted wires is a hook of the tools.
+# The router's own repair on extracted wires is a hook of the tools. It
+# extracts at nominal values, while sign-off reads the slow corner with 12 %
+# more capacitance, so a level can have it hold slews further under the
+# limit (ROUTED_MAX_SLEW).
 source $::env(FLOW_DIR)/common/sdc_strict.tcl
 set_propagated_clock [all_clocks]
+if {[info exists ::env(ROUTED_MAX_SLEW)]} {
+  set_max_transition $::env(ROUTED_MAX_SLEW) [current_design]
+}
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   clear_route_markers
   source $::env(ROUTED_REPAIR_TCL)
@@ -248,6 +254,124 @@ proc apply_moves {moves} {
     lassign $move inst master
     replace_cell [$inst getName] $master
   }
+}
+
+# Root delay on extracted wires
+# Port budgets count from the mean core_clk arrival at the top's registers,
+# which a level can hold to ARRIVAL_TARGET, sign-off's figure at the slow
+# corner. It is read here with the slow corner's capacitance scaled by
+# ARRIVAL_CAPACITANCE_SCALE, and sign-off reads it ARRIVAL_EXTRACTION_OFFSET
+# later than that. The delay cells at the root came in steps of a whole cell on
+# estimates, so here each is tried in every size of ROOT_DELAY_CELLS, with
+# one more cell at the pin as an option, and the sizes whose shifts add up
+# nearest the target are kept. The shifts are measured one cell at a time,
+# and a new cell's wires are not yet routed, so each round is judged again
+# once it is routed.
+proc root_delay_cells {clock} {
+  set cells {}
+  set net [[$::block findBTerm $clock] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ${clock}_delay_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $cells
+    }
+    lappend cells $next
+    set net [[$next findITerm X] getNet]
+  }
+}
+
+# Every choice of one option from each list, as lists of {name shift}
+proc root_delay_choices {option_lists} {
+  if {[llength $option_lists] == 0} {
+    return [list {}]
+  }
+  set choices {}
+  foreach rest [root_delay_choices [lrange $option_lists 1 end]] {
+    foreach option [lindex $option_lists 0] {
+      lappend choices [concat [list $option] $rest]
+    }
+  }
+  return $choices
+}
+
+# The slow corner's parasitics scaled as sign-off extracts them, from the
+# last extraction
+proc signoff_slow_parasitics {} {
+  set nominal [open $::stage_dir/extracted.spef]
+  set scaled [open $::stage_dir/extracted_slow.spef w]
+  set units 0
+  while {[gets $nominal line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $::env(ARRIVAL_CAPACITANCE_SCALE)}] $unit"
+      incr units
+    }
+    puts $scaled $line
+  }
+  close $nominal
+  close $scaled
+  if {$units != 1} {
+    error "$::stage_dir/extracted.spef has $units capacitance units, expected one"
+  }
+  read_spef -corner slow $::stage_dir/extracted_slow.spef
+}
+
+proc trim_root_delay {clock target} {
+  set masters $::env(ROOT_DELAY_CELLS)
+  set base [mean_arrival $clock]
+  set option_lists {}
+  set cells [root_delay_cells $clock]
+  foreach inst $cells {
+    set name [$inst getName]
+    set own [[$inst getMaster] getName]
+    set options {}
+    foreach master $masters {
+      if {$master ne $own} {
+        replace_cell $name $master
+      }
+      lappend options [list $master [expr {[mean_arrival $clock] - $base}]]
+      replace_cell $name $own
+    }
+    lappend option_lists $options
+  }
+  set pin [$::block findBTerm $clock]
+  set box [$pin getBBox]
+  set extra [get_full_name [insert_buffer -net [[$pin getNet] getName] -buffer_cell [lindex $masters end] \
+    -location [core_spot [$box xMin] [$box yMin]] -buffer_name ${clock}_delay_ -net_name ${clock}_delayed_]]
+  set options [list [list none 0.0]]
+  foreach master $masters {
+    replace_cell $extra $master
+    lappend options [list $master [expr {[mean_arrival $clock] - $base}]]
+  }
+  lappend option_lists $options
+
+  set best {}
+  set best_miss 1e9
+  foreach choice [root_delay_choices $option_lists] {
+    set miss [expr {abs($base + [tcl::mathop::+ 0.0 {*}[lmap option $choice {lindex $option 1}]] - $target)}]
+    if {$miss < $best_miss - 1e-6} {
+      set best $choice
+      set best_miss $miss
+    }
+  }
+  foreach inst $cells option [lrange $best 0 end-1] {
+    if {[lindex $option 0] ne [[$inst getMaster] getName]} {
+      replace_cell [$inst getName] [lindex $option 0]
+    }
+  }
+  set added [lindex $best end 0]
+  if {$added eq "none"} {
+    remove_buffers [get_cells $extra]
+  } else {
+    replace_cell $extra $added
+  }
+  set sizes [lmap option $best {lindex $option 0}]
+  puts [format "%s root delay: %.3f ns to %.3f ns, target %.3f ns, cells %s" $clock $base [mean_arrival $clock] \
+    $target [join [lsearch -all -inline -not -exact $sizes none] {, }]]
 }
 
 extracted_timing
@@ -353,63 +477,9 @@ foreach bterm $output_ports {
 puts "Drain output hold: $swaps cells resized, $inserted added, $stepped_under outputs stepped under the margin"
 
 # Buffers of constant nets
-# Synthesis carries a constant from one tie cell to its loads through a tree
-# of buffers, and the timer sees no transition on a constant net, so no
-# repair sized that tree for slew. A buf_1 of it drove 650 um of wire in the
-# compact top, 1.005 ns at sign-off against 1 ns. Each buffer of a constant
-# tree is sized here so that it drives no more than CONSTANT_WIRE_PER_DRIVE um
-# of routed wire for each unit of its drive.
 if {[info exists ::env(CONSTANT_WIRE_PER_DRIVE)]} {
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-  }
-  set constant_buffers 0
-  set upsized {}
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || $master ni $buffer_sizes} {
-          continue
-        }
-        incr constant_buffers
-        set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
-        set out_net [$output getNet]
-        if {$out_net eq "NULL"} {
-          continue
-        }
-        lappend next $out_net
-        set wire [$out_net getWire]
-        set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
-        set size $master
-        foreach candidate [lrange $buffer_sizes [lsearch $buffer_sizes $master] end] {
-          set size $candidate
-          regexp {_(\d+)$} $candidate - drive
-          if {$length <= $drive * $::env(CONSTANT_WIRE_PER_DRIVE)} {
-            break
-          }
-        }
-        if {$size ne $master} {
-          replace_cell [$inst getName] $size
-          lappend upsized [format "%s %s to %s, %.1f um" [$inst getName] $master $size $length]
-        }
-      }
-    }
-    set nets $next
-  }
-  puts "Constant trees: $constant_buffers buffers, [llength $upsized] upsized"
-  foreach line $upsized {
-    puts "  $line"
-  }
+  source $::env(FLOW_DIR)/common/constant_trees.tcl
+  size_constant_trees [list $buffer_sizes $::env(CONSTANT_INVERTER_CELLS)]
 }
 detailed_placement
 filler_placement $::env(FILL_CELLS)
@@ -420,6 +490,36 @@ detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
 check_route_overflow " in the last detailed routing"
 extracted_timing
 
+# Mean arrival on the routed wires
+# A root delay change shifts every register, partition pin and port
+# reference alike, so it moves no slack. Each round is routed and extracted
+# before it is judged.
+if {[info exists ::env(ARRIVAL_TARGET)]} {
+  set arrival_target [expr {$::env(ARRIVAL_TARGET) - $::env(ARRIVAL_EXTRACTION_OFFSET)}]
+  signoff_slow_parasitics
+  for {set round 0} {$round < 3 && abs([mean_arrival core_clk] - $arrival_target) > $::env(ARRIVAL_TOLERANCE)} \
+      {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    trim_root_delay core_clk $arrival_target
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    checked_global_route " after the root delay" -end_incremental
+    clear_route_markers
+    detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
+    check_route_overflow " in detailed routing of the root delay"
+    extracted_timing
+    signoff_slow_parasitics
+  }
+  set signoff_arrival [expr {[mean_arrival core_clk] + $::env(ARRIVAL_EXTRACTION_OFFSET)}]
+  read_spef -corner slow $::stage_dir/extracted.spef
+  if {abs($signoff_arrival - $::env(ARRIVAL_TARGET)) > $::env(ARRIVAL_TOLERANCE)} {
+    error [format "the root delay leaves the mean core_clk arrival at %.3f ns for sign-off, %+.3f ns from its target" \
+      $signoff_arrival [expr {$signoff_arrival - $::env(ARRIVAL_TARGET)}]]
+  }
+}
+
 drt::check_drc -output_file $stage_dir/route_drc.rpt
 set violations [route_violations $stage_dir/route_drc.rpt]
 check_antennas -report_file $stage_dir/antenna.rpt
@@ -427,6 +527,10 @@ arrival_report $stage_dir/arrival.rpt
 stage_summary route
 set report [open $stage_dir/route.rpt a]
 puts $report "router violations $violations"
+if {[info exists ::env(ARRIVAL_TARGET)]} {
+  puts $report [format "mean arrival  core_clk %.3f ns, about %.3f ns at sign-off for a target of %.3f ns" \
+    [mean_arrival core_clk] $signoff_arrival $::env(ARRIVAL_TARGET)]
+}
 close $report
 if {$violations > 0} {
   error "$violations router violations left, see $stage_dir/route_drc.rpt"

@@ -1,0 +1,73 @@
+# Quadrant partition of the low-power spin (release 3.0) on the compact outline, tested where it stands in the top's bench
+include = "signoff/edu_quad_lp.limits.toml"
+design = "designs/edu_quad_lp.json"
+
+[vars]
+layout = "build/quad_lp/final/edu_quad.def"
+
+[files]
+synth = "build/synth/ihp-sg13g2/edu_quad.v"
+def = "$layout"
+gds = "build/quad_lp/final/edu_quad.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Setup margin kept by the spin at the slow corner (release 2.2: +0.774 ns)
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.15
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edu_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edu_quad.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first placement"
+
+# Partition budgets, derived in the specification (partition port budgets)
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.833]
+output_ns = [0.0, 5.833]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 28.0]
+output_ns = [0.0, 28.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Branch that no input reaches
+[[coverage.exclude]]
+module = "quad_bank"
+text = ["end else if (update_valid) begin"]
+reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition holds a drain start that arrives during its sweep and takes it only once the sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the quadrant tables are word registers, so the byte offset's two low bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives already bypassed by the top in test mode, so no logic inside reads it"
