@@ -31,7 +31,7 @@ $(FUNCTION_RELEASE_DIR)/modules: $(FUNCTION_RELEASE_DIR)/inputs
 
 # Proofs: the proof's top module, its parameters, and its files after formal.v
 FUNCTION_SKID_WIDTHS := 8 19 68 73 128
-FUNCTION_PROOFS := $(addprefix skid_buffer_,$(FUNCTION_SKID_WIDTHS)) event_fifo event_ingress quad_bank
+FUNCTION_PROOFS := $(addprefix skid_buffer_,$(FUNCTION_SKID_WIDTHS)) skid_buffer_hold event_fifo event_ingress quad_bank
 
 define function_skid_proof
 FUNCTION_TOP_skid_buffer_$(1) := skid_buffer_proof
@@ -40,6 +40,12 @@ FUNCTION_FILES_skid_buffer_$(1) := $(FUNCTION_FORMAL)/skid_buffer_proof.sv $(FUN
 	$(FUNCTION_RTL)/top/top_skid_buffer.sv $(FUNCTION_FORMAL)/clock_gate.sv
 endef
 $(foreach width,$(FUNCTION_SKID_WIDTHS),$(eval $(call function_skid_proof,$(width))))
+
+# The skid buffer's data holds while out_valid is low, on release 3.0 alone
+FUNCTION_TOP_skid_buffer_hold := skid_buffer_hold
+FUNCTION_OPTIONS_skid_buffer_hold := -G WIDTH=68
+FUNCTION_FILES_skid_buffer_hold := $(FUNCTION_FORMAL)/skid_buffer_hold.sv $(FUNCTION_RTL)/top/top_skid_buffer.sv \
+	$(FUNCTION_FORMAL)/clock_gate.sv
 
 FUNCTION_TOP_event_fifo := event_fifo_proof
 FUNCTION_FILES_event_fifo := $(FUNCTION_FORMAL)/event_fifo_proof.sv $(FUNCTION_RELEASE_DIR)/top_event_fifo.sv \
@@ -82,26 +88,38 @@ $(foreach proof,$(FUNCTION_PROOFS),$(eval $(call function_proof_rule,$(proof))))
 
 function-proof: $(foreach proof,$(FUNCTION_PROOFS),$(FUNCTION_DIR)/$(proof)/pass)
 	@cat $(foreach proof,$(FUNCTION_PROOFS),$(FUNCTION_DIR)/$(proof)/result)
-	@echo "FUNCTION PROOF PASS: release 3.0 equals release 2.2 at every output of $(words $(FUNCTION_PROOFS)) modules"
+	@echo "FUNCTION PROOF PASS: release 3.0 equals release 2.2 at every output of the skid buffer (5 widths)," \
+		"event queue, event ingress and bank pipeline, and the skid buffer holds its data while out_valid is low"
 
-# The proofs must fail, with a trace from reset, on a copy of rtl/ whose ingress loads each
-# queue's entry copy for the events of the other three quadrants. The trace comes from a bounded
-# run of the same proof.
+# The proofs must fail, with a trace from reset, on two broken copies of rtl/: an ingress whose
+# queue copies load for the events of the other three quadrants, and a skid buffer whose main
+# register loads whenever it is free, beat or not, which the testbench does not see. A trace
+# comes from a bounded run of the same proof, on its output checks alone.
 FUNCTION_BAD_DIR := $(BUILD)/function/bad
-FUNCTION_BAD_CHANGE := s/(entry_load = .*\{element\[5\], element\[2\]\}) == /\1 != /
+FUNCTION_BAD_QUEUE := s/(entry_load = .*\{element\[5\], element\[2\]\}) == /\1 != /
+FUNCTION_BAD_SKID := s/(assign main_load  = main_free) && \(spare_valid \|\| in_fire\);/\1;/
+
+# Broken case: name, proof, sed change, file under rtl/
+define function_bad_case
+	rm -rf $(FUNCTION_BAD_DIR)/$(1) && mkdir -p $(FUNCTION_BAD_DIR)/$(1)
+	cp -r rtl $(FUNCTION_BAD_DIR)/$(1)/rtl
+	sed -E -i '$(3)' $(FUNCTION_BAD_DIR)/$(1)/rtl/$(4)
+	! diff rtl/$(4) $(FUNCTION_BAD_DIR)/$(1)/rtl/$(4)
+	if $(MAKE) --no-print-directory FUNCTION_DIR=$(FUNCTION_BAD_DIR)/$(1)/prove FUNCTION_RTL=$(FUNCTION_BAD_DIR)/$(1)/rtl \
+		$(FUNCTION_BAD_DIR)/$(1)/prove/$(2)/pass > $(FUNCTION_BAD_DIR)/$(1)/prove.log 2>&1; then \
+		cat $(FUNCTION_BAD_DIR)/$(1)/prove.log; echo "$(2) passed a changed enable"; exit 1; fi
+	cat $(FUNCTION_BAD_DIR)/$(1)/prove/$(2)/result
+	! $(MAKE) --no-print-directory FUNCTION_DIR=$(FUNCTION_BAD_DIR)/$(1)/trace FUNCTION_RTL=$(FUNCTION_BAD_DIR)/$(1)/rtl \
+		FUNCTION_TASK=trace $(FUNCTION_BAD_DIR)/$(1)/trace/$(2)/pass > $(FUNCTION_BAD_DIR)/$(1)/trace.log 2>&1
+	cat $(FUNCTION_BAD_DIR)/$(1)/trace/$(2)/result
+	grep -q 'DONE (FAIL, rc=2)' $(FUNCTION_BAD_DIR)/$(1)/trace/$(2)/sby.log
+	grep -q 'at step [0-9]*, u_output_' $(FUNCTION_BAD_DIR)/$(1)/trace/$(2)/result
+	test -s $(FUNCTION_BAD_DIR)/$(1)/trace/$(2)/proof_trace/engine_0/trace.vcd
+endef
 
 function-proof-bad: | $(FUNCTION_RELEASE_DIR)/modules
-	rm -rf $(FUNCTION_BAD_DIR) && mkdir -p $(FUNCTION_BAD_DIR)
-	cp -r rtl $(FUNCTION_BAD_DIR)/rtl
-	sed -E -i '$(FUNCTION_BAD_CHANGE)' $(FUNCTION_BAD_DIR)/rtl/top/top_event_ingress.sv
-	! diff rtl/top/top_event_ingress.sv $(FUNCTION_BAD_DIR)/rtl/top/top_event_ingress.sv
-	if $(MAKE) --no-print-directory FUNCTION_DIR=$(FUNCTION_BAD_DIR)/prove FUNCTION_RTL=$(FUNCTION_BAD_DIR)/rtl \
-		$(FUNCTION_BAD_DIR)/prove/event_ingress/pass > $(FUNCTION_BAD_DIR)/prove.log 2>&1; then \
-		cat $(FUNCTION_BAD_DIR)/prove.log; echo "the proof passed a changed enable"; exit 1; fi
-	cat $(FUNCTION_BAD_DIR)/prove/event_ingress/result
-	! $(MAKE) --no-print-directory FUNCTION_DIR=$(FUNCTION_BAD_DIR)/trace FUNCTION_RTL=$(FUNCTION_BAD_DIR)/rtl \
-		FUNCTION_TASK=trace $(FUNCTION_BAD_DIR)/trace/event_ingress/pass > $(FUNCTION_BAD_DIR)/trace.log 2>&1
-	cat $(FUNCTION_BAD_DIR)/trace/event_ingress/result
-	grep -q 'DONE (FAIL, rc=2)' $(FUNCTION_BAD_DIR)/trace/event_ingress/sby.log
-	ls $(FUNCTION_BAD_DIR)/trace/event_ingress/proof_trace/engine_0/trace.vcd
-	@echo "the proof failed, with a trace from reset, on an ingress that loads the queue copies of other quadrants"
+	$(call function_bad_case,queue,event_ingress,$(FUNCTION_BAD_QUEUE),top/top_event_ingress.sv)
+	$(call function_bad_case,skid,skid_buffer_68,$(FUNCTION_BAD_SKID),top/top_skid_buffer.sv)
+	$(call function_bad_case,hold,skid_buffer_hold,$(FUNCTION_BAD_SKID),top/top_skid_buffer.sv)
+	@echo "the proofs failed, each with a trace from reset, on queue copies that load for the other quadrants" \
+		"and on a skid buffer that loads its main register with no beat"

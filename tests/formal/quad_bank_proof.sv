@@ -113,7 +113,18 @@ module quad_bank_proof (
     .holds(!compare || !u_spin.u_ram.wr_en || u_release.u_ram.wr_data == u_spin.u_ram.wr_data));
 
   // Helper invariants: control state equal, operands equal where their stage is valid, and
-  // each forwarded word equal where its flag can select it
+  // each forwarded word equal where its flag can select it. wrote_last marks a write at the
+  // last edge, from the memory pins rather than the bank's own flag.
+  logic wrote_last;
+
+  always_ff @(posedge clk or negedge reset) begin
+    if (!reset) begin
+      wrote_last <= 1'b0;
+    end else begin
+      wrote_last <= u_spin.u_ram.wr_en;
+    end
+  end
+
   logic [23:0] state_equal;
 
   assign state_equal = {
@@ -135,10 +146,10 @@ module quad_bank_proof (
     !u_spin.s2_valid || u_release.s2_addr == u_spin.s2_addr,
     !u_spin.s2_valid || (u_release.s2_high == u_spin.s2_high && u_release.s2_inc == u_spin.s2_inc),
     u_release.read_data == u_spin.read_data,
-    !u_spin.written_1_loaded || u_release.written_1 == u_spin.written_1,
+    !wrote_last || u_release.written_1 == u_spin.written_1,
     !u_spin.s1_forward_new || u_spin.s2_valid,
-    !u_spin.s1_forward_old || u_spin.written_1_loaded,
-    !u_spin.s2_forward_new || u_spin.written_1_loaded,
+    !u_spin.s1_forward_old || wrote_last,
+    !u_spin.s2_forward_new || wrote_last,
     !u_spin.s2_forward_old || u_release.written_2 == u_spin.written_2,
     u_release.sweep_done == u_spin.sweep_done
   };

@@ -60,12 +60,13 @@ module skid_buffer_proof #(
   formal_assert u_output_out_valid (.holds(!compare || release_out_valid == spin_out_valid));
   formal_assert u_output_out_data (.holds(!compare || release_out_data == spin_out_data));
 
-  // Helper invariants, which k-induction needs because a stall can hide the state
+  // Helper invariants, which k-induction needs because a stall can hide the state. The spare
+  // data need only agree while it holds a beat.
   logic [4:0] state_equal;
 
   assign state_equal = {u_release.main_valid == u_spin.main_valid, u_release.spare_valid == u_spin.spare_valid,
                         u_release.ready_q == u_spin.ready_q, u_release.main_data == u_spin.main_data,
-                        u_release.spare_data == u_spin.spare_data};
+                        !u_spin.spare_valid || u_release.spare_data == u_spin.spare_data};
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_state
     formal_assert u_invariant (.holds(!compare || state_equal[bit_index]));
