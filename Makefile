@@ -127,6 +127,7 @@ FORCE:
 -include flow/trial.mk
 -include scripts/checks.mk
 -include scripts/power.mk
+-include scripts/function.mk
 
 # Hand-off views and the integration notes' tables
 -include flow/handoff.mk

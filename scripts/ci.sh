@@ -79,6 +79,9 @@ step designs python3 scripts/write_designs.py --check
 step bench-copy make eco2-src eco2-src-bad
 step fold make fold-compare fold-compare-bad
 
+# Each changed module against release 2.2's at its outputs, and the proof failing on a wrong enable
+side_step function-proof make function-proof function-proof-bad
+
 # Release 2.2's testbench on the RTL, with mutants and coverage, at both levels
 side_step function-top signoff_step "$out/function-top.txt" signoff/edu_top_lp.toml \
     --only lock,design,bench,mutants,coverage -j 4 --out "$out/so/function-top"
