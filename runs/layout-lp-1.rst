@@ -47,7 +47,7 @@ registers. In release 2.1's partition that gave 1,175 tree cells in ten
 levels for 3,049 sinks: an inverter pair behind each of the 423 clock
 gates, though a gate could drive its five or six flops itself, and 334
 cells with a single load. With the leaves aiming at 0.15 ns
-(``CTS_LEAF_SLEW``, laypnr's ``-max_slew``) the clusters fill:
+(``CTS_LEAF_SLEW``, the tree builder's ``-max_slew``) the clusters fill:
 
 .. code-block:: text
 
