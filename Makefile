@@ -72,8 +72,10 @@ $(foreach release,$(PORT_RELEASES),$(eval $(call port_table_rule,$(release))))
 
 # Constraint checks on the synthesized netlists
 # The top is checked against a model of the partition built from its budgets: 2.5 ns inside
-# at every port, and 8.333 - 4.0 ns for the reset tree.
+# at every port, and 52% of the period for the reset tree.
 CHECK_DIR := $(BUILD)/sdc-check/$(KIT)
+CORE_PERIOD_NS := $(shell sed -n 's/^set core_period //p' constraints/edu_quad.func.sdc)
+RESET_INSIDE_NS := $(shell awk 'BEGIN { printf "%.3f", 0.52 * $(CORE_PERIOD_NS) }')
 CHECK_LIBS := $(SYNTH_LIBS)
 ifeq ($(KIT),sky130)
 CHECK_RUNS := edu_top.func
@@ -87,7 +89,7 @@ sdc-check: $(foreach run,$(CHECK_RUNS),$(CHECK_DIR)/$(run).pass)
 
 $(CHECK_DIR)/edu_quad_budget.lib: scripts/budget_lib.py $(SYNTH_DIR)/edu_quad.v
 	mkdir -p $(@D)
-	$(PYTHON) scripts/budget_lib.py $(SYNTH_DIR)/edu_quad.v --inside 2.5 --port rst_n=4.333 -o $@
+	$(PYTHON) scripts/budget_lib.py $(SYNTH_DIR)/edu_quad.v --inside 2.5 --port rst_n=$(RESET_INSIDE_NS) -o $@
 
 CHECK_MODEL_edu_top := $(if $(filter ihp-sg13g2,$(KIT)),$(CHECK_DIR)/edu_quad_budget.lib)
 

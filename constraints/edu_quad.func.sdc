@@ -1,7 +1,8 @@
 # edu_quad, functional mode
 
 # Clock
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+set core_period 7.407
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -29,12 +30,12 @@ set_load 0.02 [all_outputs]
 # mean arrival, so no insertion correction is added.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set outside [expr {8.333 - 2.5}]
+set outside [expr {$core_period - 2.5}]
 
 # Reset and quadrant number
 # The synchronized reset fans out through a tree on each side of the boundary, so it splits
-# the period about evenly instead: 4.0 ns outside, the rest for the tree and recovery inside.
-set_input_delay {*}$core -max 4.0 [get_ports rst_n]
+# the period about evenly instead: 48% outside, the rest for the tree and recovery inside.
+set_input_delay {*}$core -max [expr {0.48 * $core_period}] [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$core -max $outside [get_ports {quad_id[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {quad_id[*]}]

@@ -1,7 +1,8 @@
 # edu_top, functional mode
 
 # Clocks
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+set core_period 7.407
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name axil_clk -period 16.666 [get_ports axil_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -80,9 +81,9 @@ set_input_delay {*}$core -min 0.0 [get_ports {sync_frame sync_line}]
 # outside, here of the functional period, so that no path through them goes unbounded.
 set chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {0.4 * 8.333}] $chains_in
+set_input_delay {*}$core -max [expr {0.4 * $core_period}] $chains_in
 set_input_delay {*}$core -min 0.0 $chains_in
-set_output_delay {*}$core -max [expr {0.4 * 8.333}] $chains_out
+set_output_delay {*}$core -max [expr {0.4 * $core_period}] $chains_out
 set_output_delay {*}$core -min 0.0 $chains_out
 
 # axil_clk ports
@@ -109,9 +110,9 @@ set_output_delay {*}$axil -min 0.0 [get_ports {scan_out[8]}]
 # The request and acknowledge each pass a two-flop synchronizer, and the address, write data and
 # read result are held stable while they cross. One core_clk period bounds every crossing path,
 # so the held words settle before the synchronized handshake can read them.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks axil_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks axil_clk] -to [get_clocks core_clk]
 # Same bound towards the register port, which also carries the core reset's two-flop copy.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks axil_clk]
 # The clocks are asynchronous, so hold between them has no meaning; the synchronizers cover it.
 set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
 # Same reason, towards the register port.
@@ -120,7 +121,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axil_clk]
 # Asynchronous resets
 # Both resets assert asynchronously and release through their synchronizers. One core_clk
 # period bounds the wire from each pin to its synchronizer and bypass.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n}]
 # Removal is covered by the synchronizers, whose first stage may go metastable.
 set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}]
 

@@ -71,9 +71,10 @@ set_output_delay {*}$axil -min 0.0 $register_out
 # registers of the two domains keep the functional bound of one core_clk period, so that nothing
 # across them goes untimed. Port paths stay out of the bound: the tester drives the resets through
 # the bypass like any other pin, and those paths are timed against the shift clocks.
-set_max_delay 8.333 -ignore_clock_latency -from [all_registers -clock axil_clk] -to [all_registers -clock core_clk]
+set core_period 7.407
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock axil_clk] -to [all_registers -clock core_clk]
 # Same bound towards the register port.
-set_max_delay 8.333 -ignore_clock_latency -from [all_registers -clock core_clk] -to [all_registers -clock axil_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock core_clk] -to [all_registers -clock axil_clk]
 # The two shift clocks come from the tester unrelated in phase, so hold across them has no meaning.
 set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
 # Same reason, towards the register port.

@@ -20,13 +20,13 @@ else
 $(error HANDOFF_RELEASE is 3.0, not '$(HANDOFF_RELEASE)')
 endif
 endif
-HANDOFF_PARTITION_LEVEL := quad_lp
-HANDOFF_PARTITION_RUN := edu_quad_lp
+HANDOFF_PARTITION_LEVEL := quad_hs
+HANDOFF_PARTITION_RUN := edu_quad_hs
 HANDOFF_PARTITION_NETLIST := $(BUILD)/synth/ihp-sg13g2/edu_quad.v
 HANDOFF_SYNTH_TARGETS := synth-3.0
-HANDOFF_TOP_RUN ?= edu_top_lp
-HANDOFF_TOP_FINAL ?= $(BUILD)/top_lp/final
-HANDOFF_TOP_TARGETS ?= top_lp-finish top_lp-gds
+HANDOFF_TOP_RUN ?= edu_top_hs
+HANDOFF_TOP_FINAL ?= $(BUILD)/top_hs/final
+HANDOFF_TOP_TARGETS ?= top_hs-finish top_hs-gds
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
 HANDOFF_PORT_RELEASE := 3.0
 HANDOFF_PORT_OTHER := 2.2
@@ -382,9 +382,9 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_WORK)/edu_top
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
 signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
 HANDOFF_SOURCES = \
-	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=make~top_lp-gds \
+	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=make~top_hs-gds \
 	lef/edu_quad.lef=make~$(HANDOFF_PARTITION_LEVEL)-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
-	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=make~top_lp-finish \
+	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=make~top_hs-finish \
 	netlist/edu_top_sky130.v=make~synth-sky130 doc/port_table.rst=make~port-table-$(HANDOFF_PORT_RELEASE) \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~$(HANDOFF_PARTITION_LEVEL)-views \
 		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model,~clock-to-output~tables~timed~again~on~their~full~grid \

@@ -43,8 +43,8 @@ run_stage = $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk run \
 # Partition levels
 # Each level has its folder under $(BUILD), its settings in flow/LEVEL/settings.mk and its
 # netlist: quad, the partition of release 1.x, quad_compact, that of the compact derivative
-# (release 2.0), synthesized from the sources of release 1.1, and quad_lp, that of the
-# low-power spin (release 3.0), synthesized from rtl/.
+# (release 2.0), synthesized from the sources of release 1.1, and quad_hs, that of the
+# speed grade (release 4.0), synthesized from rtl/.
 
 QUAD_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
 TOP_COMPACT_NETLIST ?= $(BUILD)/eco1/synth/$(KIT)/edu_top.v
@@ -53,7 +53,7 @@ QUAD_SDC ?= constraints/edu_quad.func.sdc
 QUAD_SETTINGS := $(FLOW_DIR)/quad/settings.mk
 QUAD_NAME := edu_quad
 QUAD_FINAL := $(QUAD_DIR)/final
-PARTITION_LEVELS := quad quad_compact quad_lp
+PARTITION_LEVELS := quad quad_compact quad_hs
 
 # Arguments: level, netlist, further inputs of the floorplan, its further settings, and its
 # floorplan script if not the one that sizes the outline from the netlist
@@ -146,18 +146,19 @@ $(COMPACT_TOP_CELLS): scripts/cell_area.py $(TOP_COMPACT_NETLIST) $(STAGE_FILES)
 
 $(eval $(call partition_level,quad_compact,$(QUAD_COMPACT_NETLIST),$(COMPACT_TOP_CELLS),TOP_CELL_AREA_FILE=$(COMPACT_TOP_CELLS)))
 
-# The low-power spin (release 3.0): the partition synthesized from rtl/ on release 2.0's outline,
-# read from its committed tables
-QUAD_LP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
-QUAD_LP_OUTLINE := doc/outline_2.0/edu_quad_compact
-SETTINGS_FILES_quad_lp := $(FLOW_DIR)/quad_compact/settings.mk
-$(eval $(call partition_level,quad_lp,$(QUAD_LP_NETLIST),$(FLOW_DIR)/common/outline.tcl \
-	$(wildcard $(QUAD_LP_OUTLINE)/*.csv),OUTLINE_TABLES=$(QUAD_LP_OUTLINE),$(FLOW_DIR)/quad/floorplan_outline.tcl))
+# The 135 MHz speed grade (release 4.0): the partition synthesized from rtl/ on release 2.0's
+# outline, read from its committed tables, with the settings of the low-power spin (release 3.0)
+# as its base. Release 3.0's own levels are built from its commit.
+QUAD_HS_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
+QUAD_HS_OUTLINE := doc/outline_2.0/edu_quad_compact
+SETTINGS_FILES_quad_hs := $(FLOW_DIR)/quad_compact/settings.mk $(FLOW_DIR)/quad_lp/settings.mk
+$(eval $(call partition_level,quad_hs,$(QUAD_HS_NETLIST),$(FLOW_DIR)/common/outline.tcl \
+	$(wildcard $(QUAD_HS_OUTLINE)/*.csv),OUTLINE_TABLES=$(QUAD_HS_OUTLINE),$(FLOW_DIR)/quad/floorplan_outline.tcl))
 
 -include $(FLOW_DIR)/quad/rules.mk
 
 # Top levels (flow/top/rules.mk): top, the top of release 1.x on quad, top_compact, that of
-# the compact derivative on quad_compact, and top_lp, that of the low-power spin on quad_lp
+# the compact derivative on quad_compact, and top_hs, that of the speed grade on quad_hs
 
 TOP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v
 TOP_SDC ?= constraints/edu_top.func.sdc
@@ -260,19 +261,19 @@ route-overflow-bad: $(COMPACT_DIR)/4_cts/4_cts.odb
 	grep -o 'global route overflows by .*' $(COMPACT_DIR)/route_bad.txt
 	@echo "the route stage stopped on the overflow"
 
-# Low-power spin: both levels at their first placement, with the outline from release 2.0's
+# Speed grade: both levels at their first placement, with the outline from release 2.0's
 # tables, so that utilization is reported and not held to a window
-.PHONY: check-floorplan-lp check-floorplan-lp-bad ci-layout-lp
-LP_DIR := $(BUILD)/quad_lp
-ci-layout-lp: check-floorplan-lp check-floorplan-lp-bad
+.PHONY: check-floorplan-hs check-floorplan-hs-bad ci-layout-hs
+HS_DIR := $(BUILD)/quad_hs
+ci-layout-hs: check-floorplan-hs check-floorplan-hs-bad
 
-check-floorplan-lp: $(LP_DIR)/3_place/3_place.odb $(BUILD)/top_lp/3_place/3_place.odb
-	$(call floorplan_check,quad_lp,quad,$(LP_DIR)/3_place/3_place.def,OUTLINE_TABLES=$(QUAD_LP_OUTLINE))
-	$(call floorplan_check,top_lp,top,$(BUILD)/top_lp/3_place/3_place.def,OUTLINE_TABLES=$(TOP_LP_OUTLINE))
+check-floorplan-hs: $(HS_DIR)/3_place/3_place.odb $(BUILD)/top_hs/3_place/3_place.odb
+	$(call floorplan_check,quad_hs,quad,$(HS_DIR)/3_place/3_place.def,OUTLINE_TABLES=$(QUAD_HS_OUTLINE))
+	$(call floorplan_check,top_hs,top,$(BUILD)/top_hs/3_place/3_place.def,OUTLINE_TABLES=$(TOP_HS_OUTLINE))
 
 # The check must still reject a read-data flop 100 um from its pin and a read net with a
 # second load
-check-floorplan-lp-bad: $(LP_DIR)/3_place/3_place.odb
-	$(call read_flops_bad,$(LP_DIR)/3_place/3_place.def,$(LP_DIR)/check,quad_lp)
+check-floorplan-hs-bad: $(HS_DIR)/3_place/3_place.odb
+	$(call read_flops_bad,$(HS_DIR)/3_place/3_place.def,$(HS_DIR)/check,quad_hs)
 	@echo "check_floorplan rejected the far read-data flop and the read net with a second load"
 

@@ -408,7 +408,7 @@ x-check-bad: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 # acceptance to their first bank write.
 BENCH_DESIGN ?= designs/$(CHECK_LEVEL).json
 BENCH_DIR := $(CHECK_LEVEL_DIR)/bench
-BENCH_PERIOD_NS := 8.333
+BENCH_PERIOD_NS := $(shell sed -n 's/^set core_period //p' constraints/edu_top.func.sdc)
 BENCH_PROBE := $(CHECK_SCRIPTS)/event_latency.sv
 
 # Runs: folder, design file, extra options of design_bench.py

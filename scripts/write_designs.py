@@ -3,6 +3,7 @@
 import json
 import pathlib
 import sys
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RUNS = ["workload", "random_quadrants", "lines", "drain", "banks", "registers",
@@ -32,7 +33,12 @@ def plusargs(cases):
     return args
 
 
-def design(top, kit, files, bench_files, sdc, instance=None, period=8.333):
+def core_period(level):
+    limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())
+    return next(clock["period_ns"] for clock in limits["timing"]["clock"] if clock["name"] == "core_clk")
+
+
+def design(top, kit, files, bench_files, sdc, period, instance=None):
     cases = f"{BENCH_SOURCES}/tests/cases"
     bench = {"top": "edu_tb", "files": bench_files, "inc": [], "data": [cases],
              "seconds": 40, "plusargs": plusargs(cases), "timescale": "1ns/1ps"}
@@ -70,12 +76,12 @@ def main():
     out = {}
 
     # The partition is tested where it stands, in the top's testbench
-    out["edu_quad_lp"] = design("edu_quad", "ihp", listed("rtl/ihp/files.f") + quad, top + bench,
-                                "constraints/edu_quad.func.sdc", instance="dut.u_quad0")
-    out["edu_top_lp"] = design("edu_top", "ihp", listed("rtl/ihp/files.f") + quad + top, bench,
-                               "constraints/edu_top.func.sdc")
-    out["edu_top_sky130_lp"] = design("edu_top", "sky130", listed("rtl/sky130/files.f") + quad + top, bench,
-                                      "constraints/sky130/edu_top.func.sdc", period=11.764)
+    out["edu_quad_hs"] = design("edu_quad", "ihp", listed("rtl/ihp/files.f") + quad, top + bench,
+                                "constraints/edu_quad.func.sdc", core_period("edu_quad_hs"), instance="dut.u_quad0")
+    out["edu_top_hs"] = design("edu_top", "ihp", listed("rtl/ihp/files.f") + quad + top, bench,
+                               "constraints/edu_top.func.sdc", core_period("edu_top_hs"))
+    out["edu_top_sky130_hs"] = design("edu_top", "sky130", listed("rtl/sky130/files.f") + quad + top, bench,
+                                      "constraints/sky130/edu_top.func.sdc", core_period("edu_top_sky130_hs"))
 
     check = "--check" in sys.argv
     (ROOT / "designs").mkdir(exist_ok=True)

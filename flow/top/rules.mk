@@ -84,9 +84,10 @@ endef
 $(eval $(call top_level,top,quad,$(TOP_NETLIST)))
 $(eval $(call top_level,top_compact,quad_compact,$(TOP_COMPACT_NETLIST)))
 
-# The low-power spin (release 3.0) on release 2.0's outline, read from its committed tables
-TOP_LP_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v
-TOP_LP_OUTLINE := doc/outline_2.0/edu_top_compact
-SETTINGS_FILES_top_lp := $(FLOW_DIR)/top_compact/settings.mk
-$(eval $(call top_level,top_lp,quad_lp,$(TOP_LP_NETLIST),$(FLOW_DIR)/common/outline.tcl \
-	$(wildcard $(TOP_LP_OUTLINE)/*.csv),OUTLINE_TABLES=$(TOP_LP_OUTLINE),$(FLOW_DIR)/top/floorplan_outline.tcl))
+# The 135 MHz speed grade (release 4.0) on release 2.0's outline, read from its committed tables,
+# with the low-power spin's settings as its base
+TOP_HS_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_top.v
+TOP_HS_OUTLINE := doc/outline_2.0/edu_top_compact
+SETTINGS_FILES_top_hs := $(FLOW_DIR)/top_compact/settings.mk $(FLOW_DIR)/top_lp/settings.mk
+$(eval $(call top_level,top_hs,quad_hs,$(TOP_HS_NETLIST),$(FLOW_DIR)/common/outline.tcl \
+	$(wildcard $(TOP_HS_OUTLINE)/*.csv),OUTLINE_TABLES=$(TOP_HS_OUTLINE),$(FLOW_DIR)/top/floorplan_outline.tcl))

@@ -1,6 +1,7 @@
-# Reference synthesis of the low-power spin's RTL (release 3.0) with the sky130 wrappers
-include = "signoff/edu_top_sky130_lp.limits.toml"
-design = "designs/edu_top_sky130_lp.json"
+# Reference synthesis of the 135 MHz speed grade's RTL (release 4.0) at 85 MHz with the sky130 wrappers
+# Written by scripts/write_configs.py from scripts/configs/edu_top_sky130_hs.toml.in and a core_clk period of 11.764 ns
+include = "signoff/edu_top_sky130_hs.limits.toml"
+design = "designs/edu_top_sky130_hs.json"
 
 [files]
 synth = "build/synth/sky130/edu_top.v"

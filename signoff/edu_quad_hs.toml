@@ -1,19 +1,20 @@
-# Quadrant partition of the low-power spin (release 3.0) on the compact outline, tested where it stands in the top's bench
-include = "signoff/edu_quad_lp.limits.toml"
-design = "designs/edu_quad_lp.json"
+# Quadrant partition of the 135 MHz speed grade (release 4.0) on the compact outline, tested where it stands in the top's bench
+# Written by scripts/write_configs.py from scripts/configs/edu_quad_hs.toml.in and a core_clk period of 7.407 ns
+include = "signoff/edu_quad_hs.limits.toml"
+design = "designs/edu_quad_hs.json"
 
 [vars]
-layout = "build/quad_lp/final/edu_quad.def"
+layout = "build/quad_hs/final/edu_quad.def"
 
 [files]
 synth = "build/synth/ihp-sg13g2/edu_quad.v"
 def = "$layout"
-gds = "build/quad_lp/final/edu_quad.gds"
+gds = "build/quad_hs/final/edu_quad.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Setup margin kept by the spin at the slow corner (release 2.2: +0.774 ns)
+# Setup margin at the slow corner (release 3.0: +0.702 ns at 8.333 ns)
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.15
@@ -32,19 +33,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement"
 
-# Partition budgets, derived in the specification (partition port budgets)
+# Partition budgets, derived in the specification (partition port budgets): the top takes the period less 2.5 ns
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.555]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 5.833]
-output_ns = [0.0, 5.833]
+input_ns = [0.0, 4.907]
+output_ns = [0.0, 4.907]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.407,
+      "target_ns": 7.407
     }
   ],
   "reset": {
