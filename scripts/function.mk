@@ -1,7 +1,7 @@
 # Function of the low-power RTL against release 2.2: an equivalence proof for each changed
 # module, from reset, outputs only, and the hand mutants of the new enables on the testbench
 
-.PHONY: function-proof function-proof-bad
+.PHONY: function-proof function-proof-bad function-mutants
 
 FUNCTION_RELEASE := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 FUNCTION_RELEASE_MODULES := top/top_skid_buffer top/top_event_fifo top/top_event_ingress quad/quad_bank
@@ -123,3 +123,17 @@ function-proof-bad: | $(FUNCTION_RELEASE_DIR)/modules
 	$(call function_bad_case,hold,skid_buffer_hold,$(FUNCTION_BAD_SKID),top/top_skid_buffer.sv)
 	@echo "the proofs failed, each with a trace from reset, on queue copies that load for the other quadrants" \
 		"and on a skid buffer that loads its main register with no beat"
+
+# Hand mutants of the new enables on release 3.0's testbench (the ECO 2 copy's bench, cases and
+# model on rtl/), with the kit's cell and SRAM models as sign-off's simulator reads them. A mutant
+# that no run catches goes to the proofs: equal to release 2.2 there, or else a trace from reset.
+# MUTANTS=NAME... runs some of them, and RESUME=1 runs those that the table lacks.
+FUNCTION_MUTANTS_DIR := $(BUILD)/function/mutants
+FUNCTION_BENCH_DESIGN := designs/edu_top_lp.json
+
+function-mutants: scripts/checks/hand_mutants.py $(FUNCTION_FORMAL)/mutants.tsv | $(FUNCTION_RELEASE_DIR)/modules
+	$(MAKE) --no-print-directory eco2-src
+	$(PYTHON) scripts/checks/hand_mutants.py --mutants $(FUNCTION_FORMAL)/mutants.tsv \
+		--design $(FUNCTION_BENCH_DESIGN) --bench-rtl rtl/ --rtl rtl --models $(CHECK_MODELS) \
+		--out $(FUNCTION_MUTANTS_DIR) --build $(BUILD) --table $(FUNCTION_MUTANTS_DIR)/mutants.csv \
+		$(if $(MUTANTS),--only $(MUTANTS)) $(if $(RESUME),--resume)
