@@ -1,7 +1,7 @@
 # Function of the low-power RTL against release 2.2: an equivalence proof for each changed
 # module, from reset, outputs only, and the hand mutants of the new enables on the testbench
 
-.PHONY: function-proof function-proof-bad function-mutants
+.PHONY: function-proof function-proof-bad function-mutants function-mutants-bad
 
 FUNCTION_RELEASE := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 FUNCTION_RELEASE_MODULES := top/top_skid_buffer top/top_event_fifo top/top_event_ingress quad/quad_bank
@@ -137,3 +137,22 @@ function-mutants: scripts/checks/hand_mutants.py $(FUNCTION_FORMAL)/mutants.tsv 
 		--design $(FUNCTION_BENCH_DESIGN) --bench-rtl rtl/ --rtl rtl --models $(CHECK_MODELS) \
 		--out $(FUNCTION_MUTANTS_DIR) --build $(BUILD) --table $(FUNCTION_MUTANTS_DIR)/mutants.csv \
 		$(if $(MUTANTS),--only $(MUTANTS)) $(if $(RESUME),--resume)
+
+# The campaign must stop before any mutant when the bench fails on the RTL it starts from, here
+# function-proof-bad's ingress with the quadrant match inverted
+FUNCTION_MUTANTS_BAD := $(BUILD)/function/mutants-bad
+
+function-mutants-bad: scripts/checks/hand_mutants.py $(FUNCTION_FORMAL)/mutants.tsv | $(FUNCTION_RELEASE_DIR)/modules
+	$(MAKE) --no-print-directory eco2-src
+	rm -rf $(FUNCTION_MUTANTS_BAD) && mkdir -p $(FUNCTION_MUTANTS_BAD)
+	cp -r rtl $(FUNCTION_MUTANTS_BAD)/rtl
+	sed -E -i '$(FUNCTION_BAD_QUEUE)' $(FUNCTION_MUTANTS_BAD)/rtl/top/top_event_ingress.sv
+	! diff -q rtl/top/top_event_ingress.sv $(FUNCTION_MUTANTS_BAD)/rtl/top/top_event_ingress.sv
+	if $(PYTHON) scripts/checks/hand_mutants.py --mutants $(FUNCTION_FORMAL)/mutants.tsv \
+		--design $(FUNCTION_BENCH_DESIGN) --bench-rtl rtl/ --rtl $(FUNCTION_MUTANTS_BAD)/rtl --models $(CHECK_MODELS) \
+		--out $(FUNCTION_MUTANTS_BAD)/work --build $(BUILD) --table $(FUNCTION_MUTANTS_BAD)/mutants.csv \
+		--only skid_main_0 > $(FUNCTION_MUTANTS_BAD)/run.log 2>&1; then \
+		cat $(FUNCTION_MUTANTS_BAD)/run.log; echo "the campaign ran on RTL that fails the bench"; exit 1; fi
+	grep -A 2 'the bench fails with no mutant on' $(FUNCTION_MUTANTS_BAD)/run.log
+	! test -e $(FUNCTION_MUTANTS_BAD)/work/skid_main_0
+	@echo "the campaign stopped before any mutant on RTL that fails the bench"
