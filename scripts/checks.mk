@@ -2,7 +2,7 @@
 
 -include tools/checks.mk
 
-.PHONY: checks checks-bad lp-checks lp-checks-bad checks-placed-data flat-timing flat-timing-bad view-compare \
+.PHONY: checks checks-bad hs-checks hs-checks-bad checks-placed-data flat-timing flat-timing-bad view-compare \
 	view-compare-bad clock-insertion clock-insertion-bad mean-arrival-bad scan-shift scan-shift-edu_quad \
 	scan-shift-edu_top scan-shift-bad x-check x-check-bad bench-four-state bench-four-state-bad event-figures \
 	event-figures-bad ir-sum ir-sum-bad partition-leaf-skew partition-leaf-skew-bad partition-read-flops \
@@ -17,14 +17,14 @@ CHECK_TIMEOUT ?= timeout 1800
 # with placement estimates for parasitics and no clock tree)
 CHECK_DATA ?= final
 
-# Top level: the top of the low-power spin (release 3.0) with its four partitions, each with its
+# Top level: the top of the speed grade (release 4.0) with its four partitions, each with its
 # layout and sign-off run. The layouts may be named, so that a check can be tried on another pair.
-CHECK_LEVEL ?= edu_top_lp
-ifneq ($(CHECK_LEVEL),edu_top_lp)
-$(error CHECK_LEVEL is edu_top_lp, not '$(CHECK_LEVEL)'; earlier releases are checked at their own commits)
+CHECK_LEVEL ?= edu_top_hs
+ifneq ($(CHECK_LEVEL),edu_top_hs)
+$(error CHECK_LEVEL is edu_top_hs, not '$(CHECK_LEVEL)'; earlier releases are checked at their own commits)
 endif
-CHECK_TOP_LAYOUT ?= top_lp
-CHECK_PARTITION_LAYOUT ?= quad_lp
+CHECK_TOP_LAYOUT ?= top_hs
+CHECK_PARTITION_LAYOUT ?= quad_hs
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_LEVEL)
 CHECK_PARTITION_SIGNOFF ?= $(BUILD)/signoff/edu_$(CHECK_PARTITION_LAYOUT)
 CHECK_TOP_FINAL ?= $(BUILD)/$(CHECK_TOP_LAYOUT)/final
@@ -131,9 +131,9 @@ checks:
 checks-bad:
 	@$(call run_all,$(CHECK_BAD_TARGETS),every own sign-off script rejected its broken inputs)
 
-lp-checks: checks
+hs-checks: checks
 
-lp-checks-bad: checks-bad
+hs-checks-bad: checks-bad
 
 # Placed levels as netlists and placement estimates
 checks-placed-data: $(CHECKS_DIR)/placed/edu_$(CHECK_PARTITION_LAYOUT).v $(CHECKS_DIR)/placed/edu_$(CHECK_TOP_LAYOUT).v
@@ -199,7 +199,7 @@ FLAT_BAD := $(CHECK_RUN_DIR)/bad/flat
 flat-timing-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
 		$(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW)) $(call check_spef,$(CHECK_TOP_SPEF),$(CHECK_SLOW)))
 	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
-	sed -E 's/(create_clock -name core_clk -period) 8\.333/\1 2.0/' constraints/edu_top.func.sdc > $(FLAT_BAD)/fast_clock.sdc
+	sed -E 's/^set core_period [0-9.]+$$/set core_period 2.0/' constraints/edu_top.func.sdc > $(FLAT_BAD)/fast_clock.sdc
 	! cmp -s constraints/edu_top.func.sdc $(FLAT_BAD)/fast_clock.sdc
 	$(call flat_session,$(FLAT_BAD)/func_2ns,$(FLAT_BAD)/fast_clock.sdc,$(CHECK_SLOW),$(CHECK_CLOCKS),$(CHECK_QUAD_NETLIST),$(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW)))
 	if $(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_BAD)/func_2ns > $(FLAT_BAD)/func_2ns.txt; then \
@@ -558,7 +558,7 @@ partition-leaf-skew-bad: $(call check_inputs,$(PARTITION_FINAL_DEF))
 # Outline against the tables of release 2.0, and the spare cells
 # Each check runs on a level's placement (-place, in CI) or final layout, and fails on a missing
 # input. Inputs are not followed, so that a check never starts a layout run.
-.PHONY: outline-tables ci-lp-placed
+.PHONY: outline-tables ci-hs-placed
 ECO_READY_DIR := $(CHECKS_DIR)/eco_ready
 OUTLINE_TABLES := doc/outline_2.0
 OUTLINE_KIND_$(CHECK_PARTITION_LAYOUT) := partition
@@ -650,7 +650,7 @@ $(foreach level,$(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT),\
 
 # CI: the partition's placement against release 2.0's outline and its spares, each also shown
 # failing on a broken copy
-ci-lp-placed:
+ci-hs-placed:
 	@$(call run_all,outline-check-$(CHECK_PARTITION_LAYOUT)-place outline-check-$(CHECK_PARTITION_LAYOUT)-place-bad \
 		spares-check-$(CHECK_PARTITION_LAYOUT)-place spares-check-$(CHECK_PARTITION_LAYOUT)-place-bad,the partition's placement passed both checks and they rejected the broken copies)
 
