@@ -3,8 +3,8 @@
 
 .PHONY: power-analysis power-analysis-bad power-table-2.2 power-table-3.0
 
-POWER_TOP_RUN ?= $(BUILD)/signoff/edu_top_compact_eco2
-POWER_PARTITION_RUN ?= $(BUILD)/signoff/edu_quad_compact
+POWER_TOP_RUN ?= $(BUILD)/signoff/edu_top_hs
+POWER_PARTITION_RUN ?= $(BUILD)/signoff/edu_quad_hs
 POWER_DIR ?= $(BUILD)/power
 POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TIMER ?= openroad -exit -no_init -no_splash -threads 1
@@ -35,17 +35,22 @@ power-analysis: scripts/power_analysis.py scripts/power_nets.tcl
 		> $(POWER_DIR)/analysis.log 2>&1 || { cat $(POWER_DIR)/analysis.log; exit 1; }
 	tail -n 1 $(POWER_DIR)/analysis.log
 
-# Release 2.2's tables for the repository, from its clean sign-off runs
-power-table-2.2:
-	$(MAKE) --no-print-directory power-analysis POWER_TOP_RUN=$(BUILD)/signoff/edu_top_compact_eco2 \
-		POWER_PARTITION_RUN=$(BUILD)/signoff/edu_quad_compact POWER_COMMAND="make power-table-2.2"
-	cp $(POWER_DIR)/power.rst doc/power_2.2.rst
-
-# Release 3.0's tables, from the sign-off runs of a build of its three levels (RELEASE_3_0_BUILD,
-# this one by default)
+# Tables of earlier releases, each from the sign-off runs in a build made at that release's commit
+# (RELEASE_2_2_BUILD=DIR, RELEASE_3_0_BUILD=DIR). The head no longer builds their levels.
+RELEASE_2_2_BUILD ?= $(BUILD)
 RELEASE_3_0_BUILD ?= $(BUILD)
+release_runs = test -s $(2)/signoff/$(3)/report.json && test -s $(2)/signoff/$(4)/report.json \
+	|| { echo "$(2) holds no sign-off runs of release $(1): name its build, RELEASE_$(subst .,_,$(1))_BUILD=DIR"; exit 1; }
+
+power-table-2.2:
+	@$(call release_runs,2.2,$(RELEASE_2_2_BUILD),edu_top_compact_eco2,edu_quad_compact)
+	$(MAKE) --no-print-directory power-analysis POWER_TOP_RUN=$(RELEASE_2_2_BUILD)/signoff/edu_top_compact_eco2 \
+		POWER_PARTITION_RUN=$(RELEASE_2_2_BUILD)/signoff/edu_quad_compact POWER_DIR=$(BUILD)/power/table-2.2 \
+		POWER_COMMAND="make power-table-2.2"
+	cp $(BUILD)/power/table-2.2/power.rst doc/power_2.2.rst
 
 power-table-3.0:
+	@$(call release_runs,3.0,$(RELEASE_3_0_BUILD),edu_top_lp,edu_quad_lp)
 	$(MAKE) --no-print-directory power-analysis POWER_TOP_RUN=$(RELEASE_3_0_BUILD)/signoff/edu_top_lp \
 		POWER_PARTITION_RUN=$(RELEASE_3_0_BUILD)/signoff/edu_quad_lp POWER_DIR=$(BUILD)/power/table-3.0 \
 		POWER_COMMAND="make power-table-3.0"
