@@ -140,6 +140,6 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
-# Release 3.0's levels from a clean checkout to GDS, then the sign-off command and the own scripts
+# Release 4.0's levels from a clean checkout to GDS, then the sign-off command and the own scripts
 signoff:
 	bash scripts/signoff_all.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 3.0's levels from their sources to GDS, the sign-off command on each, then the own scripts
+# Release 4.0's levels from their sources to GDS, the sign-off command on each, then the own scripts
 set -u
 failed=""
 
@@ -21,20 +21,20 @@ run make synth-sky130
 run make eco2-src
 
 # Layout, the partition before its top
-run make quad_lp-finish quad_lp-views
-run make top_lp-finish top_lp-gds
+run make quad_hs-finish quad_hs-views
+run make top_hs-finish top_hs-gds
 
 # The partition before its top: the top's levels check reads its verdict
-run signoff run signoff/edu_quad_lp.toml -j 8 $record
-run signoff run signoff/edu_top_lp.toml -j 8 $record
+run signoff run signoff/edu_quad_hs.toml -j 8 $record
+run signoff run signoff/edu_top_hs.toml -j 8 $record
 
 # sky130 reference, synthesis only
-run signoff run signoff/edu_top_sky130_lp.toml --only lock,design,bench,size,gatesim -j 8 \
-    --out build/signoff/edu_top_sky130_lp.function
-run signoff run signoff/edu_top_sky130_lp.toml --early build/synth/sky130/edu_top.v -j 8
+run signoff run signoff/edu_top_sky130_hs.toml --only lock,design,bench,size,gatesim -j 8 \
+    --out build/signoff/edu_top_sky130_hs.function
+run signoff run signoff/edu_top_sky130_hs.toml --early build/synth/sky130/edu_top.v -j 8
 
 # What the sign-off command does not measure
-run make lp-checks
+run make hs-checks
 
 if [ -n "$failed" ]; then
     echo "failed:$failed"
