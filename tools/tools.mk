@@ -132,14 +132,14 @@ tools-present:
 	done
 
 # Equivalence of a placed partition with its RTL: scan held off, scan outputs taken off both sides.
-# The partition of release 3.0 (quad_lp) is placed from the synthesized netlist of rtl/.
-PLACED_LEVEL ?= quad_lp
-ifneq ($(PLACED_LEVEL),quad_lp)
-$(error PLACED_LEVEL is quad_lp, not '$(PLACED_LEVEL)')
+# The partition of release 4.0 (quad_hs) is placed from the synthesized netlist of rtl/.
+PLACED_LEVEL ?= quad_hs
+ifneq ($(PLACED_LEVEL),quad_hs)
+$(error PLACED_LEVEL is quad_hs, not '$(PLACED_LEVEL)')
 endif
 PLACED_SYNTH_DIR := $(SYNTH_DIR)
 PLACED_FILES := $(call synth_files,edu_quad)
-PLACED_EQUIV_DIR := $(BUILD)/equiv-placed/$(KIT)/edu_quad_lp
+PLACED_EQUIV_DIR := $(BUILD)/equiv-placed/$(KIT)/edu_$(PLACED_LEVEL)
 PLACED_DEF := $(BUILD)/$(PLACED_LEVEL)/3_place/3_place.def
 
 .PHONY: equiv-placed
