@@ -122,7 +122,7 @@ equiv-bad: $(call EQUIV_DIR,edu_quad)/pass
 	! cmp -s $(SYNTH_DIR)/edu_quad.v $(call EQUIV_DIR,edu_quad_bad)/in/netlist.v
 	if cd $(call EQUIV_DIR,edu_quad_bad) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; then \
 		echo "eqcheck passed a changed gate"; exit 1; \
-	else grep 'Verdict' $(call EQUIV_DIR,edu_quad_bad)/eqcheck.log; echo "eqcheck rejected the changed gate"; fi
+	else grep 'Verdict: NOT-EQUIVALENT' eqcheck.log && echo "eqcheck rejected the changed gate"; fi
 
 # The team's tools must be on the path before any stage runs
 .PHONY: tools-present
