@@ -122,6 +122,27 @@ sdc-check-bad: $(SYNTH_DIR)/edu_quad.v
 		echo "sdc_check passed an unmapped cell"; exit 1; \
 	else grep FAIL $(CHECK_DIR)/unmapped.log; echo "sdc_check rejected the unmapped cell"; fi
 
+# Configurations of the three levels against the period in their limits and the SDCs. The check
+# must fail on a copy of the tree whose partition SDC keeps release 3.0's period, and pass on
+# the same copy unchanged.
+.PHONY: configs-check configs-check-bad
+CONFIGS_BAD := $(BUILD)/configs-bad
+
+configs-check:
+	$(PYTHON) scripts/write_configs.py --check
+
+configs-check-bad:
+	rm -rf $(CONFIGS_BAD) && mkdir -p $(CONFIGS_BAD)/tree
+	cp -r constraints signoff $(CONFIGS_BAD)/tree/
+	$(PYTHON) scripts/write_configs.py --check --root $(CONFIGS_BAD)/tree > $(CONFIGS_BAD)/copy.txt \
+		|| { cat $(CONFIGS_BAD)/copy.txt; echo "the configuration check failed on an unchanged copy"; exit 1; }
+	sed -i -E 's/^set core_period [0-9.]+$$/set core_period 8.333/' $(CONFIGS_BAD)/tree/constraints/edu_quad.func.sdc
+	! cmp -s constraints/edu_quad.func.sdc $(CONFIGS_BAD)/tree/constraints/edu_quad.func.sdc
+	if $(PYTHON) scripts/write_configs.py --check --root $(CONFIGS_BAD)/tree > $(CONFIGS_BAD)/period.txt; then \
+		cat $(CONFIGS_BAD)/period.txt; echo "the configuration check passed an SDC with another period"; exit 1; fi
+	grep '^FAIL constraints/edu_quad.func.sdc: core_period' $(CONFIGS_BAD)/period.txt
+	@echo "the configuration check rejected the partition SDC at 8.333 ns"
+
 FORCE:
 
 # Top back end and the project's own sign-off scripts

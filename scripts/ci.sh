@@ -73,9 +73,11 @@ collect_steps() {
     done
 }
 
-# Sources: the design files, the testbench copy with its failing-patch case, and the fold of both
-# ECOs into rtl/ against release 2.2's copy
+# Sources: the design files and sign-off configurations of the three levels, the testbench copy
+# with its failing-patch case, and the fold of both ECOs into rtl/ against release 2.2's copy
 step designs python3 scripts/write_designs.py --check
+step configs python3 scripts/write_configs.py --check
+step configs-bad make configs-check-bad
 step bench-copy make eco2-src eco2-src-bad
 step fold make fold-compare fold-compare-bad
 
@@ -83,9 +85,9 @@ step fold make fold-compare fold-compare-bad
 side_step function-proof make function-proof function-proof-bad
 
 # Release 2.2's testbench on the RTL, with mutants and coverage, at both levels
-side_step function-top signoff_step "$out/function-top.txt" signoff/edu_top_lp.toml \
+side_step function-top signoff_step "$out/function-top.txt" signoff/edu_top_hs.toml \
     --only lock,design,bench,mutants,coverage -j 4 --out "$out/so/function-top"
-side_step function-quad signoff_step "$out/function-quad.txt" signoff/edu_quad_lp.toml \
+side_step function-quad signoff_step "$out/function-quad.txt" signoff/edu_quad_hs.toml \
     --only lock,design,bench,mutants,coverage -j 4 --out "$out/so/function-quad"
 
 # Synthesis, constraints and equivalence with the RTL
@@ -96,22 +98,22 @@ step equiv make equiv-levels equiv-levels-bad
 
 # Partition through placement: its outline against release 2.0's tables, its spares, its
 # equivalence and its early checks
-step quad-place make quad_lp-place
-step floorplan make ci-lp-placed
+step quad-place make quad_hs-place
+step floorplan make ci-hs-placed
 step equiv-placed make equiv-placed
-step early-quad signoff_step "$out/early-quad.txt" signoff/edu_quad_lp.toml \
-    --early build/quad_lp/3_place/3_place.def -j 8 --out "$out/so/early-quad"
+step early-quad signoff_step "$out/early-quad.txt" signoff/edu_quad_hs.toml \
+    --early build/quad_hs/3_place/3_place.def -j 8 --out "$out/so/early-quad"
 
 # Top on its synthesized netlist, the partitions as black boxes
-step early-top signoff_step "$out/early-top.txt" signoff/edu_top_lp.toml \
+step early-top signoff_step "$out/early-top.txt" signoff/edu_top_hs.toml \
     --early build/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-top"
 
 # sky130 reference synthesis
 step synth-sky130 make synth-sky130
 step sdc-sky130 make sdc-check KIT=sky130
-side_step early-sky130 signoff_step "$out/early-sky130.txt" signoff/edu_top_sky130_lp.toml \
+side_step early-sky130 signoff_step "$out/early-sky130.txt" signoff/edu_top_sky130_hs.toml \
     --early build/synth/sky130/edu_top.v -j 4 --out "$out/so/early-sky130"
-side_step size-sky130 signoff_step "$out/size-sky130.txt" signoff/edu_top_sky130_lp.toml \
+side_step size-sky130 signoff_step "$out/size-sky130.txt" signoff/edu_top_sky130_hs.toml \
     --only lock,design,size,gatesim -j 4 --out "$out/so/size-sky130"
 
 collect_steps
