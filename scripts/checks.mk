@@ -405,7 +405,7 @@ x-check-bad: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 # Every run of the level's testbench on its RTL, with the plusargs that the sign-off command gives
 # it, in the four-state simulator with the kit's cell and SRAM models. The testbench, model and cases
 # are release 2.2's, from the ECO 2 copy. A probe bound into the top times isolated events from
-# acceptance to their first bank write.
+# acceptance to the last bank write that each causes.
 BENCH_DESIGN ?= designs/$(CHECK_LEVEL).json
 BENCH_DIR := $(CHECK_LEVEL_DIR)/bench
 BENCH_PERIOD_NS := $(shell sed -n 's/^set core_period //p' constraints/edu_top.func.sdc)
@@ -460,36 +460,70 @@ bench-four-state-bad: eco2-src $(FOLD_DIR)/release/rtl
 # Event rate and latency
 # The rate is the workload run's figure, from the sign-off command's bench and from the four-state
 # run, and must be 990 events per 1,000 cycles or more. The latency is the probe's longest over
-# every run, at most 20 cycles, from at least 10 isolated events.
+# every run, at most 20 cycles from acceptance to the last bank write, from at least 10 isolated
+# events, with each update kind (best and second, local and remote) timed at least once.
 EVENT_RATE_MIN := 990
 EVENT_LATENCY_MAX := 20
 EVENT_LATENCY_EVENTS := 10
 event_judge = $(PYTHON) $(CHECK_SCRIPTS)/event_figures.py --runs $(1) --report $(2) --min-rate $(EVENT_RATE_MIN) \
 	--max-latency $(EVENT_LATENCY_MAX) --min-events $(EVENT_LATENCY_EVENTS)
 
-event-figures: $(call check_inputs,$(CHECK_SIGNOFF)/report.json)
-	@test -s $(BENCH_DIR)/runs.txt || { echo "missing input: $(BENCH_DIR)/runs.txt (make bench-four-state)"; exit 1; }
-	@$(call judge,$(call event_judge,$(BENCH_DIR),$(CHECK_SIGNOFF)/report.json),$(CHECK_LEVEL_DIR)/event_figures.txt)
+# Every isolated event of the testbench has a zero second share, so a directed run of our own
+# offers isolated events of all four update kinds from each quadrant. It takes the RTL of the
+# level's design file, from the folder given in place of rtl/.
+LATENCY_BENCH := $(CHECK_SCRIPTS)/event_latency_tb.sv
+LATENCY_DIR := $(CHECK_LEVEL_DIR)/latency
 
-# The judge must fail on the workload's rate lowered to 985, on a latency of 21 cycles and on runs
-# that measured no isolated event
+# Run: folder, design file, RTL folder
+latency_run = rm -rf $(1) && mkdir -p $(1) && \
+	{ printf '%s\n' $(CHECK_MODELS); \
+		$(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"], sep="\n")' $(2) | sed 's\#^rtl/\#$(3)/\#'; \
+		printf '%s\n' $(BENCH_PROBE) $(LATENCY_BENCH); } > $(1)/files.f && \
+	echo event_latency_tb > $(1)/runs.txt && \
+	$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(1)/files.f --top event_latency_tb \
+		+period_ns=$(BENCH_PERIOD_NS) < /dev/null > $(1)/run_1.log 2>&1; status=$$?; \
+	grep -E '^(LATENCY RUN|EVENT LATENCY)' $(1)/run_1.log; \
+	if [ $$status -ne 0 ] || ! grep -v '^EVENT LATENCY' $(1)/run_1.log | tail -n 1 | grep -q '^LATENCY RUN PASS'; then \
+		tail -n 5 $(1)/run_1.log; echo "the directed latency run failed"; exit 1; fi
+
+.PHONY: event-latency-run
+event-latency-run:
+	@echo "isolated events of every update kind, $(BENCH_DESIGN)"
+	@$(call latency_run,$(LATENCY_DIR),$(BENCH_DESIGN),rtl)
+
+event-figures: event-latency-run $(call check_inputs,$(CHECK_SIGNOFF)/report.json)
+	@test -s $(BENCH_DIR)/runs.txt || { echo "missing input: $(BENCH_DIR)/runs.txt (make bench-four-state)"; exit 1; }
+	@$(call judge,$(call event_judge,$(BENCH_DIR) $(LATENCY_DIR),$(CHECK_SIGNOFF)/report.json),$(CHECK_LEVEL_DIR)/event_figures.txt)
+
+# The judge must fail on a copy of rtl/ with one more register between the ingress and the
+# partitions and one between the partitions and the crossbar, whose remote second update is
+# written 21 cycles after acceptance, and on nothing else there. The testbench and the directed
+# run go through that copy as they do through rtl/. The judge must also fail on the workload's
+# rate lowered to 985, and on the runs without the directed one, where no second update is timed.
 EVENT_BAD := $(CHECK_LEVEL_DIR)/bad/events
-event-figures-bad: $(call check_inputs,$(CHECK_SIGNOFF)/report.json)
+EVENT_STAGED := $(EVENT_BAD)/staged
+event-figures-bad: eco2-src event-latency-run $(call check_inputs,$(CHECK_SIGNOFF)/report.json)
 	@test -s $(BENCH_DIR)/runs.txt || { echo "missing input: $(BENCH_DIR)/runs.txt (make bench-four-state)"; exit 1; }
 	rm -rf $(EVENT_BAD) && mkdir -p $(EVENT_BAD)
-	for broken in slow late unmeasured; do cp -r $(BENCH_DIR) $(EVENT_BAD)/$$broken; done
+	$(PYTHON) $(CHECK_SCRIPTS)/stage_event_path.py --rtl rtl --output $(EVENT_STAGED)/rtl
+	-@$(call bench_four_state,$(EVENT_STAGED)/bench,$(BENCH_DESIGN),--rtl-from rtl/=$(EVENT_STAGED)/rtl/)
+	@$(call latency_run,$(EVENT_STAGED)/latency,$(BENCH_DESIGN),$(EVENT_STAGED)/rtl)
+	if $(call event_judge,$(EVENT_STAGED)/bench $(EVENT_STAGED)/latency,$(CHECK_SIGNOFF)/report.json) \
+		> $(EVENT_BAD)/staged.txt; then \
+		cat $(EVENT_BAD)/staged.txt; echo "event figures passed the staged pipeline"; exit 1; fi
+	grep -E '^FAIL .* 21 cycles to its last bank write' $(EVENT_BAD)/staged.txt
+	test "$$(grep -c '^FAIL' $(EVENT_BAD)/staged.txt)" -eq 1 || { cat $(EVENT_BAD)/staged.txt; \
+		echo "the staged pipeline failed for more than its latency"; exit 1; }
+	cp -r $(BENCH_DIR) $(EVENT_BAD)/slow
 	workload=$$(grep -n -m 1 'test=workload ' $(BENCH_DIR)/runs.txt | cut -d: -f1) && test -n "$$workload" && \
 		sed -i -E 's/^FIGURE events_per_kcycle .*/FIGURE events_per_kcycle 985.0/' $(EVENT_BAD)/slow/run_$$workload.log
-	measured=$$(grep -l -E '^EVENT LATENCY [1-9]' $(EVENT_BAD)/late/run_*.log | head -n 1) && test -n "$$measured" && \
-		sed -i -E 's/^(EVENT LATENCY [0-9]+ events, [0-9]+ to )[0-9]+ cycles/\121 cycles/' $$measured
-	sed -i -E 's/^EVENT LATENCY [0-9]+ events, [0-9]+ to [0-9]+ cycles/EVENT LATENCY 0 events, 0 to 0 cycles/' \
-		$(EVENT_BAD)/unmeasured/run_*.log
-	for broken in slow late unmeasured; do \
-		if $(call event_judge,$(EVENT_BAD)/$$broken,$(CHECK_SIGNOFF)/report.json) > $(EVENT_BAD)/$$broken.txt; then \
-			cat $(EVENT_BAD)/$$broken.txt; echo "event figures passed the $$broken runs"; exit 1; fi; \
-		grep -m 1 '^FAIL' $(EVENT_BAD)/$$broken.txt; \
-	done
-	@echo "event figures rejected the slow workload, the late event and the runs without a measured event"
+	if $(call event_judge,$(EVENT_BAD)/slow $(LATENCY_DIR),$(CHECK_SIGNOFF)/report.json) > $(EVENT_BAD)/slow.txt; then \
+		cat $(EVENT_BAD)/slow.txt; echo "event figures passed the slow workload"; exit 1; fi
+	grep -m 1 '^FAIL .*985' $(EVENT_BAD)/slow.txt
+	if $(call event_judge,$(BENCH_DIR),$(CHECK_SIGNOFF)/report.json) > $(EVENT_BAD)/undirected.txt; then \
+		cat $(EVENT_BAD)/undirected.txt; echo "event figures passed the runs without a second update"; exit 1; fi
+	grep -m 1 '^FAIL  no second remote update' $(EVENT_BAD)/undirected.txt
+	@echo "event figures rejected the staged pipeline at 21 cycles, the slow workload and the runs without a second update"
 
 # Static IR drop of both levels, added per rail
 check_comma := ,
