@@ -199,25 +199,55 @@ after the best.
 .. list-table:: Acceptance to bank write, no contention
    :header-rows: 1
 
-   * - Update
-     - Local beam
-     - Remote beam
-   * - best
+   * - Best update
+     - Second update
+     - Best written
+     - Second written
+     - Last write
+   * - local
+     - local
      - 15
-     - 18
-   * - second
      - 16
+     - 16
+   * - local
+     - remote
+     - 15
      - 19
-   * - plan
-     - 14
-     - 17
+     - 19
+   * - remote
+     - local
+     - 18
+     - 16
+     - 18
+   * - remote
+     - remote
+     - 18
+     - 19
+     - 19
+
+An event's latency is taken at its last bank write, because the tracker's
+close count must cover every update that the event causes. An event with a
+zero second share makes only its best write. The worst case is an event
+whose second update is remote, written 19 cycles after acceptance. Release
+4.0 holds this figure to 20 cycles, so the event path has one cycle to give
+in all. A remote second update passes the ingress, both partitions and the
+crossbar, and a register added anywhere on that path writes it at 20. A
+second register writes it at 21.
 
 The plan counted 4 cycles to the partition's input register and two for
-the selector, and held one cycle spare. The built ingress takes 5, because
-the alignment register lets a sync pulse reach the tracker's state before
-any event stamped at or after it is looked up (see Tracker). The selector
-takes 3 and uses the spare. The worst case, the second update of a remote
-event, is written 19 cycles after acceptance, inside the bound of 20.
+the selector (14 cycles for a local best update and 17 for a remote one)
+and held one cycle spare. The built ingress takes 5, because the alignment
+register lets a sync pulse reach the tracker's state before any event
+stamped at or after it is looked up (see Tracker). The selector takes 3 and
+uses the spare.
+
+Every figure in the table is measured by the project's latency check
+(``make event-figures``). Its directed run offers isolated events of the
+four kinds from each quadrant, and each update was written at exactly the
+edge given above, on release 3.0's RTL at commit 27bc9ec with ``core_clk``
+at 7.407 ns. The testbench's own isolated events all have a zero second
+share and read 15 and 18. With one more register after the ingress and one
+before the crossbar, the same run reads 21 and the check fails.
 
 RTL assertions pin each segment with every stage empty. The ingress holds an
 event 5 cycles from acceptance to the partition's input register. Inside the
