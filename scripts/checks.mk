@@ -186,8 +186,8 @@ FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(c
 # Print the judge's table, then fail with its status
 judge = $(1) > $(2).new 2>&1; status=$$?; mv $(2).new $(2); cat $(2); exit $$status
 
-# Setup in the functional mode is held to the spin's margin, hold to zero
-FLAT_SETUP_GOAL := 0.15
+# Setup and hold are held to zero, as the speed grade's targets ask
+FLAT_SETUP_GOAL := 0.0
 
 flat-timing: $(addsuffix /summary.txt,$(FLAT_RUNS))
 	@echo "flat timing of $(CHECK_DATA) data, clocks $(CHECK_CLOCKS)"
