@@ -40,17 +40,19 @@ doc/size.rst: scripts/size_table.py $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v $(
 	$(PYTHON) scripts/size_table.py --partition $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v \
 		--top $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v -o $@
 
-# Port tables, IHP against the sky130 reference, a page for each release. Release 3.0 is
-# synthesized from rtl/ with no patch. Earlier pages were written at their releases' commits.
-PORT_RELEASES := 3.0
-PORT_NETLISTS_3.0 := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/synth/ihp-sg13g2/edu_top.v \
+# Port tables, IHP against the sky130 reference, a page for each release. Release 4.0 is
+# synthesized from rtl/ with no patch, on the IHP side at the period of the head's constraints.
+# Earlier pages, release 3.0's among them, were written at their releases' commits.
+PORT_RELEASES := 4.0
+PORT_NETLISTS_4.0 := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/synth/ihp-sg13g2/edu_top.v \
 	$(BUILD)/synth/sky130/edu_top.v
-PORT_PATCHES_3.0 :=
-PORT_SYNTH_3.0 := synth-3.0
+PORT_PATCHES_4.0 :=
+PORT_SYNTH_4.0 := synth-4.0
+PORT_SDC := constraints/edu_quad.func.sdc constraints/sky130/edu_top.func.sdc
 
-# Every netlist of release 3.0: both IHP levels and the sky130 reference
-.PHONY: synth-3.0
-synth-3.0:
+# Every netlist of release 4.0: both IHP levels and the sky130 reference
+.PHONY: synth-4.0
+synth-4.0:
 	$(MAKE) --no-print-directory synth LEVEL=edu_quad
 	$(MAKE) --no-print-directory synth LEVEL=edu_top
 	$(MAKE) --no-print-directory synth-sky130
@@ -63,9 +65,10 @@ port-table-$(1):
 	$$(MAKE) --no-print-directory $(PORT_SYNTH_$(1))
 	$$(MAKE) --no-print-directory doc/port_table_$(1).rst
 
-doc/port_table_$(1).rst: scripts/port_table.py $(PORT_NETLISTS_$(1)) $(PORT_PATCHES_$(1))
+doc/port_table_$(1).rst: scripts/port_table.py $(PORT_NETLISTS_$(1)) $(PORT_PATCHES_$(1)) $(PORT_SDC)
 	$$(PYTHON) scripts/port_table.py --release $(1) --ihp-partition $(word 1,$(PORT_NETLISTS_$(1))) \
 		--ihp-top $(word 2,$(PORT_NETLISTS_$(1))) --sky130-top $(word 3,$(PORT_NETLISTS_$(1))) \
+		--ihp-sdc $(word 1,$(PORT_SDC)) --sky130-sdc $(word 2,$(PORT_SDC)) \
 		$(addprefix --patch ,$(PORT_PATCHES_$(1))) -o $$@
 endef
 $(foreach release,$(PORT_RELEASES),$(eval $(call port_table_rule,$(release))))

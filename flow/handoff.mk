@@ -2,34 +2,36 @@
 
 .PHONY: handoff handoff-views handoff-bad
 
-# Release 3.0, the low-power spin, hands off both levels as placed and routed anew from the
-# synthesized netlists of rtl/, on release 2.0's outline, each with its own sign-off run.
+# Release 4.0, the 135 MHz speed grade, hands off both levels as placed and routed anew from the
+# synthesized netlists of rtl/, on release 2.0's outline, each with its own sign-off run, and
+# writes its views from the head's constraints at a core_clk period of 7.407 ns.
 # Earlier releases are handed off from a checkout of the commit that the README's release table
-# names, where their levels and rules still stand.
-HANDOFF_RELEASE ?= 3.0
+# names, where their levels, constraints and rules still stand.
+HANDOFF_RELEASE ?= 4.0
+HANDOFF_BUILT_AT_3.0 := 7f83e7951c23703a25194b5c2e428bfaa7d2835e
 HANDOFF_BUILT_AT_2.2 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_2.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_2.0 := 60b538136b13d828bd3e9a2fdf041df7429f5b70
 HANDOFF_BUILT_AT_1.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_1.0 := 37785a4e3dfc781b5b21d5bfd7ef021d5a8dec85
-ifneq ($(HANDOFF_RELEASE),3.0)
+ifneq ($(HANDOFF_RELEASE),4.0)
 ifdef HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)
 $(error release $(HANDOFF_RELEASE) is handed off from a checkout of $(HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)) \
-	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 3.0)
+	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 4.0)
 else
-$(error HANDOFF_RELEASE is 3.0, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 4.0, not '$(HANDOFF_RELEASE)')
 endif
 endif
 HANDOFF_PARTITION_LEVEL := quad_hs
 HANDOFF_PARTITION_RUN := edu_quad_hs
 HANDOFF_PARTITION_NETLIST := $(BUILD)/synth/ihp-sg13g2/edu_quad.v
-HANDOFF_SYNTH_TARGETS := synth-3.0
+HANDOFF_SYNTH_TARGETS := synth-4.0
 HANDOFF_TOP_RUN ?= edu_top_hs
 HANDOFF_TOP_FINAL ?= $(BUILD)/top_hs/final
 HANDOFF_TOP_TARGETS ?= top_hs-finish top_hs-gds
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
-HANDOFF_PORT_RELEASE := 3.0
-HANDOFF_PORT_OTHER := 2.2
+HANDOFF_PORT_RELEASE := 4.0
+HANDOFF_PORT_OTHER := 3.0
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.odb
 HANDOFF_PARTITION_DIR := $(BUILD)/$(HANDOFF_PARTITION_LEVEL)
@@ -107,7 +109,7 @@ HANDOFF_READBACK := \
 		$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
 			$(HANDOFF_WORK)/readback/$(level).$(mode).$(corner).json))) \
 	$(HANDOFF_WORK)/readback/edu_top_sky130.json $(HANDOFF_WORK)/readback/gds.txt $(HANDOFF_WORK)/slack.txt \
-	$(HANDOFF_WORK)/liberty.txt
+	$(HANDOFF_WORK)/liberty.txt $(HANDOFF_WORK)/period.txt
 
 # The synthesized netlists and the final databases come first, then the views in four
 # single-threaded sessions at a time.
@@ -136,7 +138,7 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top.v,$(HANDOFF_TOP_FINAL)
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/netlist/edu_top_sky130.v,$(HANDOFF_SYNTH_TOP)/sky130/edu_top.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/lib/edu_quad_$(corner).lib,$(HANDOFF_PARTITION_DIR)/views/edu_quad_$(corner).lib)))
 
-# The committed port table of the release, which must be the page of release 3.0 and name the
+# The committed port table of the release, which must be the page of this release and name the
 # synthesized netlists of this build. The page's own rule would synthesize and rewrite it, so the
 # hand-off only reads it, and hands it on as doc/port_table.rst.
 HANDOFF_PORT_PAGE := doc/port_table_$(HANDOFF_PORT_RELEASE).rst
@@ -198,6 +200,20 @@ $(HANDOFF_DIR)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF_SCRIPTS)/write_sdc.py constrain
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+# Every hand-off SDC and both sign-off runs at the core_clk period of the release's locked limits.
+# The read-backs only hold the views to the runs, so constraints and runs that agree at another
+# period, such as release 3.0's 8.333 ns, would otherwise be handed off as this release.
+HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/sdc/$(level).$(mode).$(corner).sdc)))
+HANDOFF_LIMITS := signoff/$(HANDOFF_TOP_RUN).limits.toml
+handoff_period = $(PYTHON) $(HANDOFF_SCRIPTS)/check.py period $(1) --limits $(HANDOFF_LIMITS) --release $(HANDOFF_RELEASE) \
+	$(foreach level,$(HANDOFF_LEVELS),--report $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(level))/report.json)
+
+$(HANDOFF_WORK)/period.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_LIMITS) $(HANDOFF_SDC_FILES) \
+		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off)
+	$(call handoff_period,$(HANDOFF_SDC_FILES)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	cat $@.new && mv $@.new $@
 
 # The top's timing views, each in a session with one mode and one corner alone, since with
 # several corners loaded the fast view gets the slow corner's delays. The SDC drives no clock port,
@@ -403,15 +419,15 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') \
 		--readback $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off) \
 			$(foreach view,$(HANDOFF_LIBERTY_VIEWS),$(HANDOFF_WORK)/views/edu_top.$(view).merge.txt) \
-			$(filter %.abstract %gds.txt %slack.txt %liberty.txt,$(HANDOFF_READBACK)) \
+			$(filter %.abstract %gds.txt %slack.txt %liberty.txt %period.txt,$(HANDOFF_READBACK)) \
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
-# netlists or of release 2.2, on an SDC that names a missing port, on a GDS without one
-# partition, on a Liberty file that is not there, on a fast shift view that carries the slow
-# corner's arcs, as a view written with both corners loaded does, and on a slow view given
-# clock-to-output tables timed at the typical corner. Release 2.2's page fails on its title even
-# where its netlists are those of this build, as they are before the first power change of rtl/.
+# netlists or of release 3.0, on an SDC at release 3.0's period, on an SDC that names a missing
+# port, on a GDS without one partition, on a Liberty file that is not there, on a fast shift view
+# that carries the slow corner's arcs, as a view written with both corners loaded does, and on a
+# slow view given clock-to-output tables timed at the typical corner. Release 3.0's page fails on
+# its title, and on its IHP netlists, which were synthesized at 8.333 ns.
 HANDOFF_BAD := $(HANDOFF_DIR)-bad
 HANDOFF_BAD_SDC := $(HANDOFF_DIR)/sdc/edu_top.shift.fast.sdc
 HANDOFF_BAD_VIEW := shift.fast:edu_top_shift_fast:$(HANDOFF_BAD)/slow_arcs.tsv:$(HANDOFF_WORK)/flat/shift.fast
@@ -428,6 +444,14 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	if $(PYTHON) $(HANDOFF_SCRIPTS)/check.py port-table doc/port_table_$(HANDOFF_PORT_OTHER).rst \
 		--release $(HANDOFF_PORT_RELEASE) $(addprefix --netlist ,$(HANDOFF_PORT_NETLISTS)); then \
 		echo "the hand-off of release $(HANDOFF_RELEASE) took the port table of release $(HANDOFF_PORT_OTHER)"; exit 1; fi
+	mkdir -p $(HANDOFF_BAD)/period
+	sed -E 's/^set core_period [0-9.]+$$/set core_period 8.333/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc \
+		> $(HANDOFF_BAD)/period/edu_top.func.slow.sdc
+	grep -q '^set core_period 8.333$$' $(HANDOFF_BAD)/period/edu_top.func.slow.sdc
+	if $(call handoff_period,$(filter-out %/edu_top.func.slow.sdc,$(HANDOFF_SDC_FILES)) \
+		$(HANDOFF_BAD)/period/edu_top.func.slow.sdc) > $(HANDOFF_BAD)/period.txt; then \
+		echo "the hand-off passed an SDC at 8.333 ns"; exit 1; fi
+	grep 'runs core_clk at 8.333 ns, and release $(HANDOFF_RELEASE) at' $(HANDOFF_BAD)/period.txt
 	sed 's/s_evt_tvalid/s_evt_tvlaid/' $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc > $(HANDOFF_BAD)/misspelled.sdc
 	! cmp -s $(HANDOFF_DIR)/sdc/edu_top.func.slow.sdc $(HANDOFF_BAD)/misspelled.sdc
 	if ( $(call handoff_session,readback.tcl,$(HANDOFF_BAD)/misspelled.log,edu_top,slow,$(HANDOFF_BAD)/misspelled.sdc,$(call handoff_libs,edu_top,slow)) && \
@@ -456,9 +480,9 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 		-o $(HANDOFF_BAD)/typical_arcs.lib > $(HANDOFF_BAD)/typical_arcs.txt; then \
 		echo "the slow view took clock-to-output tables timed at the typical corner"; exit 1; fi
 	grep 'differs from the timed arrival' $(HANDOFF_BAD)/typical_arcs.txt
-	@echo "the hand-off rejected the unjudged layout, the other port tables, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
+	@echo "the hand-off rejected the unjudged layout, the other port tables, the period of 8.333 ns, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
-# Release 3.0 keeps release 2.0's abstracts, as 2.1 and 2.2 did: both LEFs of the hand-off against
+# Release 4.0 keeps release 2.0's abstracts, as 2.1 to 3.0 did: both LEFs of the hand-off against
 # those of release 2.0. These are rebuilt from release 2.0's committed outline tables, unless the hand-off
 # folder of release 2.0, built at its own commit, is named (RELEASE_2_0_HANDOFF=DIR).
 .PHONY: handoff-lef-compare handoff-lef-compare-bad

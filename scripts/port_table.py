@@ -131,7 +131,23 @@ RELEASES = {
             "its partition is release 2.1's, so the partition's netlist is that of release 2.1."),
     "3.0": ("release 3.0, the low-power spin",
             "Both IHP levels of release 3.0 are placed and routed anew from these netlists."),
+    "4.0": ("release 4.0, the 135 MHz speed grade",
+            "Both IHP levels of release 4.0 are placed and routed anew from these netlists."),
 }
+
+
+def core_clock_mhz(path):
+    """The core_clk frequency that a functional SDC sets, directly or through core_period."""
+    text = Path(path).read_text()
+    clock = re.search(r"^create_clock -name core_clk -period (\S+) ", text, re.M)
+    period = clock.group(1) if clock else None
+    if period == "$core_period":
+        variable = re.search(r"^set core_period (\S+)$", text, re.M)
+        period = variable.group(1) if variable else None
+    try:
+        return 1000.0 / float(period)
+    except (TypeError, ValueError):
+        sys.exit(f"port_table: {path} sets no core_clk period")
 
 
 def patched(patches):
@@ -147,6 +163,8 @@ def main():
     parser.add_argument("--ihp-partition", required=True, help="flat IHP netlist of edu_quad")
     parser.add_argument("--ihp-top", required=True, help="flat IHP netlist of edu_top, partitions boxed")
     parser.add_argument("--sky130-top", required=True, help="flat sky130 netlist of edu_top")
+    parser.add_argument("--ihp-sdc", required=True, help="functional SDC that the IHP netlists were synthesized to")
+    parser.add_argument("--sky130-sdc", required=True, help="functional SDC of the sky130 reference")
     parser.add_argument("--patch", action="append", default=[], help="patch applied to the top's sources")
     parser.add_argument("--release", required=True, choices=sorted(RELEASES))
     parser.add_argument("-o", "--output", required=True)
@@ -180,8 +198,8 @@ def main():
 {title}
 {"=" * len(title)}
 
-The same RTL is synthesized for IHP SG13G2 at 120 MHz and for sky130 at
-85 MHz, with only the SRAM and clock-gate wrappers swapped. The tables
+The same RTL is synthesized for IHP SG13G2 at {core_clock_mhz(args.ihp_sdc):.0f} MHz and for sky130 at
+{core_clock_mhz(args.sky130_sdc):.0f} MHz, with only the SRAM and clock-gate wrappers swapped. The tables
 compare the two netlists before scan and layout. On IHP the partition is a
 hardened block and the top holds it as a black box. The sky130 reference is
 flat, so its partition figures are those of ``u_quad0``. {partitions}

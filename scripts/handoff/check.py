@@ -6,6 +6,7 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 SETUP_ITEMS = ("setup", "output_setup", "recovery")
@@ -291,6 +292,61 @@ def port_table(args):
           f"{len(args.netlist)} synthesized netlists")
 
 
+def limits_period(path, clock):
+    """A clock's period in the functional mode, from the release's locked limits."""
+    with open(path, "rb") as stream:
+        entries = tomllib.load(stream).get("timing", {}).get("clock", [])
+    for entry in entries:
+        if entry.get("name") == clock and "func" in entry.get("modes", ["func"]) and "period_ns" in entry:
+            return float(entry["period_ns"])
+    fail(f"{path} gives {clock} no functional period")
+
+
+def sdc_period(path, clock):
+    """The period that an SDC gives a clock, through the variable core_period or as a number, and
+    the value that it sets core_period to, if it sets it."""
+    text = Path(path).read_text()
+    variables = re.findall(r"^set core_period (\S+)\s*$", text, re.M)
+    if len(set(variables)) > 1:
+        fail(f"{path} sets core_period to {' and '.join(variables)}")
+    variable = float(variables[0]) if variables else None
+    created = re.findall(rf"^create_clock -name {clock} -period (\S+) ", text, re.M)
+    if len(created) != 1:
+        fail(f"{path} creates {clock} {len(created)} times")
+    if created[0] == "$core_period":
+        if variable is None:
+            fail(f"{path} gives {clock} the period $core_period and never sets it")
+        return variable, variable
+    try:
+        return float(created[0]), variable
+    except ValueError:
+        fail(f"{path}: cannot read the period {created[0]} of {clock}")
+
+
+def period(args):
+    """Every hand-off SDC and both sign-off runs at the release's core_clk period."""
+    expected = limits_period(args.limits, args.clock)
+    functional = 0
+    for path in args.sdc:
+        clock_period, variable = sdc_period(path, args.clock)
+        if ".func." in Path(path).name:
+            functional += 1
+            if abs(clock_period - expected) > 1e-6:
+                fail(f"{path} runs {args.clock} at {clock_period:g} ns, and release {args.release} at "
+                     f"{expected:g} ns ({args.limits})")
+        if variable is not None and abs(variable - expected) > 1e-6:
+            fail(f"{path} sets core_period to {variable:g} ns, and release {args.release} runs at {expected:g} ns")
+    if not functional:
+        fail("no functional SDC among the hand-off constraints")
+    for path in args.report:
+        report = json.loads(Path(path).read_text())
+        figure = report.get("figures", {}).get(f"period_{args.clock}_ns")
+        if not isinstance(figure, (int, float)) or abs(figure - expected) > 1e-6:
+            fail(f"{path} signs off {args.clock} at {figure} ns, not {expected:g} ns")
+    print(f"ok   {args.clock} at {expected:g} ns ({1000 / expected:.1f} MHz), as the limits of release {args.release} "
+          f"give it, in {len(args.sdc)} hand-off SDC files and {len(args.report)} sign-off runs")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -343,6 +399,13 @@ def main():
     table.add_argument("--netlist", action="append", required=True, help="NAME=PATH")
     table.add_argument("--release", required=True, help="the release whose page it must be")
     table.set_defaults(run=port_table)
+    clock = commands.add_parser("period")
+    clock.add_argument("sdc", nargs="+")
+    clock.add_argument("--limits", required=True, help="the top's locked limits")
+    clock.add_argument("--clock", default="core_clk")
+    clock.add_argument("--release", required=True)
+    clock.add_argument("--report", action="append", default=[], help="a sign-off report.json of the release")
+    clock.set_defaults(run=period)
     args = parser.parse_args()
     args.run(args)
 
