@@ -5,41 +5,43 @@
 INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-# Release 3.0: the low-power top on its partition, each with its sign-off run, the own scripts'
+# Release 4.0: the speed-grade top on its partition, each with its sign-off run, the own scripts'
 # results on the top and the hand-off of both. What changes for the integrator is taken against
-# release 2.2, from a build with that release's sign-off runs and hand-off (RELEASE_2_2_BUILD=DIR,
-# this one by default, and RELEASE_2_2_HANDOFF=DIR where the hand-off lies elsewhere).
-# The tables of earlier releases were written at their own commits and are kept in doc/ with
-# the release in their names.
-INTEGRATION_LEVEL ?= edu_top_lp
-ifneq ($(INTEGRATION_LEVEL),edu_top_lp)
-$(error INTEGRATION_LEVEL is edu_top_lp, not '$(INTEGRATION_LEVEL)'; the tables of releases 1.0 to 2.2 are kept as doc/integration_tables_RELEASE.rst)
+# release 3.0, from a build made at its commit with its sign-off runs and hand-off
+# (RELEASE_3_0_BUILD=DIR, this one by default, and RELEASE_3_0_HANDOFF=DIR where the hand-off lies
+# elsewhere). The tables of earlier releases were written at their own commits and are kept in
+# doc/ with the release in their names.
+INTEGRATION_LEVEL ?= edu_top_hs
+ifneq ($(INTEGRATION_LEVEL),edu_top_hs)
+$(error INTEGRATION_LEVEL is edu_top_hs, not '$(INTEGRATION_LEVEL)'; the tables of releases 1.0 to 3.0 are kept as doc/integration_tables_RELEASE.rst)
 endif
-INTEGRATION_RELEASE := 3.0
-INTEGRATION_TOP_DEF := $(BUILD)/top_lp/final/edu_top.def
-INTEGRATION_PARTITION_LEVEL := edu_quad_lp
-INTEGRATION_PARTITION_DEF := $(BUILD)/quad_lp/final/edu_quad.def
-INTEGRATION_CHECKS := $(BUILD)/checks/edu_top_lp/final
+INTEGRATION_RELEASE := 4.0
+INTEGRATION_TOP_LAYOUT := top_hs
+INTEGRATION_PARTITION_LAYOUT := quad_hs
+INTEGRATION_TOP_DEF := $(BUILD)/$(INTEGRATION_TOP_LAYOUT)/final/edu_top.def
+INTEGRATION_PARTITION_LEVEL := edu_quad_hs
+INTEGRATION_PARTITION_DEF := $(BUILD)/$(INTEGRATION_PARTITION_LAYOUT)/final/edu_quad.def
+INTEGRATION_CHECKS := $(BUILD)/checks/$(INTEGRATION_LEVEL)/final
 INTEGRATION_HANDOFF := $(BUILD)/handoff
-INTEGRATION_RUN ?= Sign-off of release 3.0, clean run
+INTEGRATION_RUN ?= Sign-off of release 4.0, clean run
 INTEGRATION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_LEVEL)
 INTEGRATION_PARTITION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_PARTITION_LEVEL)
 INTEGRATION_TABLES := doc/integration_tables.rst
 INTEGRATION_PINS := doc/pin_list.rst
 
-RELEASE_2_2_BUILD ?= $(BUILD)
-RELEASE_2_2_HANDOFF ?= $(RELEASE_2_2_BUILD)/handoff
-RELEASE_2_2_SIGNOFF = $(RELEASE_2_2_BUILD)/signoff
+RELEASE_3_0_BUILD ?= $(BUILD)
+RELEASE_3_0_HANDOFF ?= $(RELEASE_3_0_BUILD)/handoff
+RELEASE_3_0_SIGNOFF = $(RELEASE_3_0_BUILD)/signoff
 
-# The neighbours' lag follows the mean core_clk arrival, which the spin holds within 0.05 ns of
-# release 2.2's (Twinberry-EDU design review, row L5)
+# The neighbours' lag follows the mean core_clk arrival, which the speed grade holds within
+# 0.05 ns of release 3.0's (Twinberry-EDU design review, row L5)
 INTEGRATION_LAG_TOLERANCE := 0.05
 
 INTEGRATION_INPUTS := $(INTEGRATION_TOP_DEF) $(INTEGRATION_PARTITION_DEF) \
 	$(INTEGRATION_SIGNOFF)/report.json $(INTEGRATION_PARTITION_SIGNOFF)/report.json \
 	$(INTEGRATION_CHECKS)/clock_insertion.txt $(INTEGRATION_CHECKS)/scan/edu_top/chains.json \
-	$(INTEGRATION_CHECKS)/flat_timing.txt $(INTEGRATION_HANDOFF)/manifest.txt $(RELEASE_2_2_HANDOFF)/manifest.txt \
-	$(RELEASE_2_2_SIGNOFF)/edu_top_compact_eco2/report.json $(RELEASE_2_2_SIGNOFF)/edu_quad_compact/report.json
+	$(INTEGRATION_CHECKS)/flat_timing.txt $(INTEGRATION_HANDOFF)/manifest.txt $(RELEASE_3_0_HANDOFF)/manifest.txt \
+	$(RELEASE_3_0_SIGNOFF)/edu_top_lp/report.json $(RELEASE_3_0_SIGNOFF)/edu_quad_lp/report.json
 
 # Every argument but the top's DEF
 integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
@@ -51,11 +53,11 @@ integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
 	--flat $(INTEGRATION_CHECKS)/flat_timing.txt --tech-lef $(INTEGRATION_TECH_LEF) \
 	--neighbour-insertion 5.1 --shift-period 40 --run "$(INTEGRATION_RUN)" \
 	--release $(INTEGRATION_RELEASE) --handoff $(INTEGRATION_HANDOFF) \
-	--handoff-source gds/edu_top.gds=$(BUILD)/top_lp/final/edu_top.gds \
-	--handoff-source gds/edu_quad.gds=$(BUILD)/quad_lp/final/edu_quad.gds \
-	--previous-release 2.2 --previous-handoff $(RELEASE_2_2_HANDOFF) \
-	--previous-top-report $(RELEASE_2_2_SIGNOFF)/edu_top_compact_eco2/report.json \
-	--previous-partition-report $(RELEASE_2_2_SIGNOFF)/edu_quad_compact/report.json \
+	--handoff-source gds/edu_top.gds=$(BUILD)/$(INTEGRATION_TOP_LAYOUT)/final/edu_top.gds \
+	--handoff-source gds/edu_quad.gds=$(BUILD)/$(INTEGRATION_PARTITION_LAYOUT)/final/edu_quad.gds \
+	--previous-release 3.0 --previous-handoff $(RELEASE_3_0_HANDOFF) \
+	--previous-top-report $(RELEASE_3_0_SIGNOFF)/edu_top_lp/report.json \
+	--previous-partition-report $(RELEASE_3_0_SIGNOFF)/edu_quad_lp/report.json \
 	--lag-tolerance $(INTEGRATION_LAG_TOLERANCE)
 
 integration_ready = for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
@@ -66,13 +68,13 @@ integration-tables: scripts/integration_tables.py
 	@$(integration_ready)
 	$(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_TOP_DEF) $(integration_arguments) \
 		--tables $(INTEGRATION_TABLES) --pin-list $(INTEGRATION_PINS) --title "Twinberry-EDU top pins" \
-		--command "make integration-tables RELEASE_2_2_BUILD=DIR"
+		--command "make integration-tables RELEASE_3_0_BUILD=DIR"
 
 # The script must refuse a DEF that lacks a port's pin, one with a pin away from every edge, a
 # top whose power is not its own cells and four partitions (Twinberry-EDU design review, row L4),
-# a hand-off of other layouts, and one that moves a pin of the top's LEF, changes a budget or
-# moves the lag by more than the tolerance against release 2.2. The broken hand-offs are links to this one's files, with the
-# one file replaced.
+# a hand-off of other layouts, and one that moves a pin of the top's LEF, changes a budget, makes
+# a budget in ns follow the period (row G1) or moves the lag by more than the tolerance against
+# release 3.0. The broken hand-offs are links to this one's files, with the one file replaced.
 INTEGRATION_BAD := $(INTEGRATION_DIR)/bad
 integration_bad_run = $(PYTHON) scripts/integration_tables.py --top-def $(1) $(integration_arguments) $(2) \
 	--tables $(INTEGRATION_BAD)/tables.rst --pin-list $(INTEGRATION_BAD)/pins.rst > $(INTEGRATION_BAD)/$(3).log 2>&1
@@ -119,7 +121,15 @@ integration-tables-bad: scripts/integration_tables.py
 	! cmp -s $(INTEGRATION_HANDOFF)/sdc/edu_top.func.slow.sdc $(INTEGRATION_BAD)/budget/sdc/edu_top.func.slow.sdc
 	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/budget,budget); then \
 		echo "the tables took a drain budget of 3.70 ns"; exit 1; fi
-	grep 'sdc/edu_top.func.slow.sdc: command [0-9]* differs from release 2.2.s beyond the measured arrivals' $(INTEGRATION_BAD)/budget.log
+	grep 'sdc/edu_top.func.slow.sdc: command [0-9]* differs from release 3.0.s beyond the measured arrivals' $(INTEGRATION_BAD)/budget.log
+
+	$(call integration_bad_handoff,share,sdc/edu_top.func.slow.sdc)
+	sed 's/^\(set_output_delay .*-max \)\[expr {3\.75 - /\1[expr {0.45 * $$core_period - /' \
+		$(INTEGRATION_HANDOFF)/sdc/edu_top.func.slow.sdc > $(INTEGRATION_BAD)/share/sdc/edu_top.func.slow.sdc
+	! cmp -s $(INTEGRATION_HANDOFF)/sdc/edu_top.func.slow.sdc $(INTEGRATION_BAD)/share/sdc/edu_top.func.slow.sdc
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/share,share); then \
+		echo "the tables took a drain budget of 45% of the period"; exit 1; fi
+	grep 'makes the budget of m_pix_.* follow the core_clk period' $(INTEGRATION_BAD)/share.log
 
 	$(call integration_bad_handoff,lag,sdc/edu_top.func.slow.sdc)
 	awk '$$1 == "set" && $$2 == "core_lag" {$$3 = sprintf("%.3f", $$3 + 0.1)} {print}' \
@@ -129,7 +139,7 @@ integration-tables-bad: scripts/integration_tables.py
 	grep 'core_lag .* moved by more than $(INTEGRATION_LAG_TOLERANCE) ns' $(INTEGRATION_BAD)/lag.log
 
 	! test -e $(INTEGRATION_BAD)/tables.rst
-	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the changed budget and the moved lag"
+	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the changed budget, the budget as a share of the period and the moved lag"
 
 # The spare tables, the release tables of 2.1 and 2.2 and the tables of earlier releases were
 # written at the commits that the README names, from the levels that those commits build.
@@ -137,6 +147,7 @@ integration-tables-bad: scripts/integration_tables.py
 # Release 2.2 against release 3.0, each from its own build and its own power analysis. Until
 # release 3.0 is built, RELEASE_3_0=2.2 sets 2.2 against itself as a trial.
 .PHONY: release-table-3.0 release-table-3.0-bad
+RELEASE_2_2_BUILD ?= $(BUILD)
 RELEASE_2_2_RUN ?= Sign-off of release 2.2, clean run
 RELEASE_TABLE_OPTIONS ?=
 RELEASE_3_0_BUILD ?= $(BUILD)

@@ -2,9 +2,11 @@
 """Tables of the integration notes, from the final DEF of both levels and their sign-off outputs."""
 
 import argparse
+import ast
 import fnmatch
 import hashlib
 import json
+import random
 import re
 import sys
 import tomllib
@@ -630,6 +632,7 @@ class PowerRun:
         self.partition_report = json.loads(Path(partition_report_path).read_text())
         top_dir, partition_dir = Path(top_report_path).parent, Path(partition_report_path).parent
         self.top_mw = figure(self.top_report, "power_mw", top_report_path)
+        self.clock_mhz = 1000.0 / figure(self.top_report, "period_core_clk_ns", top_report_path)
         self.partition_mw = figure(self.partition_report, "power_mw", partition_report_path)
         top = instance_power(top_dir / "power" / "instances.tsv", partition)
         quad = instance_power(partition_dir / "power" / "instances.tsv")
@@ -686,18 +689,21 @@ def power_tables(new, old, partition, run):
         change = signed(new.top_mw - old.top_mw, 1)
         current = signed(new.top_mw / new.supply - old.top_mw / old.supply, 1)
         rows.append([rail, joins] + cells + [f"{change} mW, {current} mA" if rail == "VDD" else f"{current} mA"])
+    releases = [f"Release {release.release}" + (f" ({release.clock_mhz:.0f} MHz)" if old.clock_mhz != new.clock_mhz
+                                                 else "") for release in (old, new)]
     text = list_table(f"Power per rail on the ``{new.run.split(',')[0].split('=')[1]}`` run at {new.corner} and "
-                      f"{new.supply:g} V", ["Rail", "Supply pins on the net", f"Release {old.release}",
-                                            f"Release {new.release}", "Change"], rows, run)
+                      f"{new.supply:g} V", ["Rail", "Supply pins on the net"] + releases + ["Change"], rows, run)
 
     labels = (("own", "the top's own cells"), ("cells", f"four ``{partition}``, their cells"),
               ("srams", f"four ``{partition}``, their SRAMs"))
     rows = [[label, f"{old.parts[key]:.2f}", f"{new.parts[key]:.2f}", signed(new.parts[key] - old.parts[key], 2)]
             for key, label in labels]
     rows.append(["block", f"{old.top_mw:.2f}", f"{new.top_mw:.2f}", signed(new.top_mw - old.top_mw, 2)])
-    text += "\n" + list_table("Power drawn from ``VDD`` by part (mW)",
-                              ["Part", f"Release {old.release}", f"Release {new.release}", "Change"], rows, run)
+    text += "\n" + list_table("Power drawn from ``VDD`` by part (mW)", ["Part"] + releases + ["Change"], rows, run)
     text += "\n"
+    if old.clock_mhz != new.clock_mhz:
+        text += (f"Release {old.release} runs ``core_clk`` at {old.clock_mhz:.0f} MHz and release {new.release} at "
+                 f"{new.clock_mhz:.0f} MHz, and the workload offers the same events per cycle to both. ")
     window = next((note for note in new.notes if note.startswith("activity is counted")), None)
     if window:
         mode = "functional" if new.mode == "func" else new.mode
@@ -829,6 +835,133 @@ def files_named(files, folder, suffix=""):
     return sorted(name for name in files if name.startswith(folder + "/") and name.endswith(suffix))
 
 
+PERIOD_VARIABLE = re.compile(r"^set core_period (\S+)$")
+PORT_SET = re.compile(r"^set (\w+) \[get_ports (?:\{([^}]*)\}|([^\s{}]+))\]", re.M)
+NUMBER = re.compile(r"-?[0-9]+(\.[0-9]*)?")
+SAMPLES = random.Random(1)
+
+
+def core_period(path):
+    """The core_clk period that a functional SDC creates, as it is written there."""
+    text = Path(path).read_text()
+    created = re.search(r"^create_clock -name core_clk -period (\S+) ", text, re.M)
+    if created is None:
+        raise InputError(f"{path} creates no core_clk")
+    if created.group(1) != "$core_period":
+        return created.group(1)
+    variable = re.search(r"^set core_period (\S+)$", text, re.M)
+    if variable is None:
+        raise InputError(f"{path} gives core_clk the period $core_period and never sets it")
+    return variable.group(1)
+
+
+def limits_period(path):
+    """The functional core_clk period of the top's locked limits."""
+    with open(path, "rb") as stream:
+        clocks = tomllib.load(stream).get("timing", {}).get("clock", [])
+    for entry in clocks:
+        if entry.get("name") == "core_clk" and "func" in entry.get("modes", ["func"]) and "period_ns" in entry:
+            return float(entry["period_ns"])
+    raise InputError(f"{path} gives core_clk no functional period")
+
+
+def evaluate(word, values):
+    """A number or a Tcl expr of numbers and variables, with the variables set to values."""
+    body = word[len("[expr {"):-len("}]")] if word.startswith("[expr {") and word.endswith("}]") else word
+    tree = ast.parse(re.sub(r"\$(\w+)", lambda match: f"variable_{match.group(1)}", body), mode="eval")
+
+    def value(node):
+        if isinstance(node, ast.Constant) and isinstance(node.value, (int, float)):
+            return float(node.value)
+        if isinstance(node, ast.Name) and node.id.startswith("variable_"):
+            return values.setdefault(node.id, SAMPLES.uniform(1.0, 10.0))
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.USub):
+            return -value(node.operand)
+        if isinstance(node, ast.BinOp) and isinstance(node.op, (ast.Add, ast.Sub, ast.Mult, ast.Div)):
+            left, right = value(node.left), value(node.right)
+            return {ast.Add: left + right, ast.Sub: left - right, ast.Mult: left * right,
+                    ast.Div: left / right if right else float("nan")}[type(node.op)]
+        raise ValueError(word)
+    return value(tree.body)
+
+
+def sdc_words(line):
+    return re.findall(r"\[expr \{[^{}]*\}\]|\S+", line)
+
+
+def same_figures(old, new):
+    """Two commands that differ only in numbers and expressions of equal value, for any value of
+    the variables that they use (to 1 ps)."""
+    old_words, new_words = sdc_words(old), sdc_words(new)
+    if len(old_words) != len(new_words):
+        return False
+    for _ in range(2):
+        values = {}
+        for before, after in zip(old_words, new_words):
+            if before == after:
+                continue
+            figures = [word.startswith("[expr {") or NUMBER.fullmatch(word) for word in (before, after)]
+            if not all(figures):
+                return False
+            try:
+                if abs(evaluate(before, values) - evaluate(after, values)) > 0.001:
+                    return False
+            except (SyntaxError, ValueError, ZeroDivisionError):
+                return False
+    return True
+
+
+def delay_ports(line, text):
+    """The ports of an input or output delay command, through the SDC's own port variables."""
+    if not re.match(r"set_(input|output)_delay ", line):
+        return []
+    named = re.search(r"\[get_ports (?:\{([^}]*)\}|([^\s{}]+))\]\s*$", line)
+    if named:
+        return (named.group(1) or named.group(2)).split()
+    variable = re.search(r"\$(\w+)\s*$", line)
+    sets = {name: (braced or plain).split() for name, braced, plain in PORT_SET.findall(text)}
+    return sets.get(variable.group(1), []) if variable else []
+
+
+def compare_sdc(name, old_path, new_path, periods, budgets):
+    """The SDC's commands of two releases, where only the measured figures may differ and, between
+    releases of two periods, what the new SDC derives from core_period. A port budget that the
+    limits give in ns must not follow the period (Twinberry-EDU design review, row G1). Returns the
+    faults and the number of commands that follow the period."""
+    old_lines, old_figures = measured_sdc(old_path)
+    new_lines, new_figures = measured_sdc(new_path)
+    old_period, new_period = periods
+    faults = []
+    for lines, period in ((old_lines, old_period), (new_lines, new_period)):
+        for line in lines:
+            variable = PERIOD_VARIABLE.match(line)
+            if variable and float(variable.group(1)) != float(period):
+                faults.append(f"{name}: core_period {variable.group(1)} ns against core_clk at {period} ns")
+    old_lines = [line for line in old_lines if not PERIOD_VARIABLE.match(line)]
+    new_lines = [line for line in new_lines if not PERIOD_VARIABLE.match(line)]
+    text = Path(new_path).read_text()
+    count = max(len(old_lines), len(new_lines))
+    derived = 0
+    for index, (old, new) in enumerate(zip(old_lines + [""] * (count - len(old_lines)),
+                                           new_lines + [""] * (count - len(new_lines))), 1):
+        follows = old_period != new_period and "$core_period" in new
+        if old == new and not follows:
+            continue
+        at_old_period = new.replace("$core_period", old_period)
+        if follows and (old in (new, at_old_period) or same_figures(old, at_old_period)):
+            derived += 1
+            bound = [port for port in delay_ports(new, text)
+                     if any(fnmatch.fnmatchcase(port, entry["name"]) for entry in budgets)]
+            if bound:
+                faults.append(f"{name}: command {index} makes the budget of {' '.join(bound)} follow the core_clk "
+                              f"period, and the limits give it in ns (design review, row G1)")
+            continue
+        faults.append(f"{name}: command {index} differs from the previous release's beyond the measured arrivals"
+                      + (" and the core_clk period" if old_period != new_period else ""))
+        break
+    return faults, derived, old_figures, new_figures
+
+
 def change_tables(args, run):
     """What release's hand-off changes against the previous one's, and the faults among what must stay."""
     new_release, new_commit, new_files, new_digest = manifest(args.handoff)
@@ -911,17 +1044,27 @@ def change_tables(args, run):
                  f"cells and nets of {len(differing(netlists))} of {len(netlists)}",
                  "every port with its direction and range"])
 
-    # Constraints: only what the layout measures may move, and the lag hardly at all
+    # Constraints: only what the layout measures and the core_clk period may move, and the lag
+    # hardly at all
     lags = defaultdict(dict)
     constraints = files_named(new_files, "sdc", ".sdc")
     moved = set()
+    reference = f"sdc/{args.top}.func.slow.sdc"
+    if reference not in new_files or reference not in old_files:
+        raise InputError(f"{reference} is not in both hand-offs")
+    periods = (core_period(old_root / reference), core_period(new_root / reference))
+    if abs(float(periods[1]) - args.period) > 1e-6:
+        faults.append(f"{reference} runs core_clk at {periods[1]} ns, and the limits of release {new_release} at "
+                      f"{args.period:g} ns")
+    budgets = [entry for entry in args.budgets if "func" in entry.get("modes", ["func"])
+               and ("input_ns" in entry or "output_ns" in entry)]
+    derived = 0
     for name in constraints:
-        old_lines, old_figures = measured_sdc(old_root / name)
-        new_lines, new_figures = measured_sdc(new_root / name)
-        if old_lines != new_lines:
-            line = next(index for index, pair in enumerate(zip(old_lines + [""], new_lines + [""]), 1)
-                        if pair[0] != pair[1])
-            faults.append(f"{name}: command {line} differs from release {old_release}'s beyond the measured arrivals")
+        found, count, old_figures, new_figures = compare_sdc(
+            name, old_root / name, new_root / name, periods,
+            budgets if Path(name).name.startswith(f"{args.top}.") else [])
+        faults.extend(fault.replace("the previous release's", f"release {old_release}'s") for fault in found)
+        derived += count
         moved.update(key for key in new_figures if new_figures[key] != old_figures.get(key))
         if Path(name).stem.startswith("edu_top.func."):
             corner = Path(name).stem.split(".")[2]
@@ -933,12 +1076,17 @@ def change_tables(args, run):
                 if abs(new_figures[key] - old_figures[key]) > args.lag_tolerance + 1e-9:
                     faults.append(f"{name}: {key} {new_figures[key]:.3f} ns, release {old_release} "
                                   f"{old_figures[key]:.3f} ns, moved by more than {args.lag_tolerance:g} ns")
-    rows.append([f"``sdc/`` ({len(constraints)} files)",
-                 f"the measured {', '.join(f'``{key}``' for key in sorted(moved))} of {len(differing(constraints))} of "
-                 f"{len(constraints)}" if moved else
-                 f"the comments naming the reference register, in {len(differing(constraints))} of {len(constraints)}"
-                 if differing(constraints) else "nothing, the same bytes",
-                 "every command: clocks, derates, drivers, loads and budgets"])
+    changed = (f"the measured {', '.join(f'``{key}``' for key in sorted(moved))} of {len(differing(constraints))} of "
+               f"{len(constraints)}" if moved else
+               f"the comments naming the reference register, in {len(differing(constraints))} of {len(constraints)}"
+               if differing(constraints) else "nothing, the same bytes")
+    if periods[0] != periods[1]:
+        changed = (f"the ``core_clk`` period, {periods[0]} to {periods[1]} ns, and the {derived} commands that "
+                   f"derive from it, in {len(differing(constraints))} of {len(constraints)}"
+                   + (f"; the measured {', '.join(f'``{key}``' for key in sorted(moved))}" if moved else ""))
+    rows.append([f"``sdc/`` ({len(constraints)} files)", changed,
+                 "every other command: clocks, derates, drivers, loads and the port budgets in ns"
+                 if periods[0] != periods[1] else "every command: clocks, derates, drivers, loads and budgets"])
 
     for folder, what in (("spef", "every file, as extracted from the new layouts"),
                          ("gds", "every file, with new cells, placement, clock trees and routing")):
@@ -1170,6 +1318,8 @@ def main():
     parser.add_argument("--title", default="Twinberry-EDU top pins", help="title of the pin page")
     parser.add_argument("--command", default="make integration-tables", help="the command that writes both files")
     args = parser.parse_args()
+    args.period = limits_period(args.config[0])
+    args.budgets = budgets(args.config)
 
     # Pins of the top against the RTL's ports
     sections, header = def_sections(args.top_def, {"PINS", "COMPONENTS"})
