@@ -9,6 +9,8 @@
 set leaf_size $::env(SRAM_LEAF_SIZE)
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 set sram_report {}
+set flop_leaves {}
+set read_clocks {}
 
 proc pin_place {iterm} {
   set box [$iterm getBBox]
@@ -101,7 +103,8 @@ foreach inst [$block getInsts] {
     set first [expr {$leaf * [llength $sinks] / $leaves}]
     set last [expr {($leaf + 1) * [llength $sinks] / $leaves - 1}]
     set leaf_net [odb::dbNet_create $block ${bank}_clock_leaf_net_$leaf]
-    add_clock_buffer $::env(SRAM_LEAF_BUFFER) ${bank}_clock_leaf_$leaf [lrange $places $first $last] $trunk $leaf_net
+    lappend flop_leaves [add_clock_buffer $::env(SRAM_LEAF_BUFFER) ${bank}_clock_leaf_$leaf \
+      [lrange $places $first $last] $trunk $leaf_net]
     foreach iterm [lrange $sinks $first $last] {
       $iterm disconnect
       $iterm connect $leaf_net
@@ -118,11 +121,73 @@ foreach inst [$block getInsts] {
   }
   lappend sram_report "$name  [llength $sinks] flops on $leaves leaves ([join $counts {, }]),\
     [llength $macro_sinks] SRAM clock pins on one"
+  lappend read_clocks $name/$::env(SRAM_READ_CLOCK) [lmap iterm $sinks {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+
+# Read-path clock offset
+# The read-data flops are clocked about SRAM_READ_OFFSET later than their SRAM
+# at the slow corner, so that the read closes at 135 MHz. Each flop leaf gets a
+# chain of SRAM_READ_DELAY_CELL ahead of its buffer, with as many cells as bring
+# the mean offset nearest the plan, read on placement parasitics before the tree.
+proc read_offset {read_clocks} {
+  estimate_parasitics -placement
+  # The late arrival is the slow corner's
+  set total 0.0
+  set count 0
+  foreach {sram_pin flop_pins} $read_clocks {
+    set sram [get_property [get_pins $sram_pin] arrival_max_rise]
+    foreach flop_pin $flop_pins {
+      set total [expr {$total + [get_property [get_pins $flop_pin] arrival_max_rise] - $sram}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc add_delay_stage {leaves stage} {
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    set driver [$input getNet]
+    set name [string map {_clock_leaf_ _clock_delay_} [$leaf getName]]_$stage
+    set net [odb::dbNet_create $::block ${name}_net]
+    set location [$leaf getLocation]
+    set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(SRAM_READ_DELAY_CELL)] $name]
+    $delay setLocation {*}$location
+    $delay setPlacementStatus PLACED
+    $input disconnect
+    [$delay findITerm A] connect $driver
+    [$delay findITerm X] connect $net
+    $net setSigType CLOCK
+    $input connect $net
+  }
+}
+
+if {[info exists ::env(SRAM_READ_OFFSET)] && $::env(SRAM_READ_OFFSET) ne ""} {
+  set_propagated_clock [all_clocks]
+  set plan $::env(SRAM_READ_OFFSET)
+  set before [read_offset $read_clocks]
+  add_delay_stage $flop_leaves 0
+  set offset [read_offset $read_clocks]
+  set step [expr {$offset - $before}]
+  if {$step <= 0} {
+    error "$::env(SRAM_READ_DELAY_CELL) adds no delay to the flop leaves"
+  }
+  set stages [expr {max(1, round(($plan - $before) / $step))}]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    add_delay_stage $flop_leaves $stage
+  }
+  set offset [read_offset $read_clocks]
+  lappend sram_report [format "read offset %.3f ns at the slow corner, planned %.3f ns: %d x %s ahead of each flop leaf" \
+    $offset $plan $stages $::env(SRAM_READ_DELAY_CELL)]
+  unset_propagated_clock [all_clocks]
 }
 
 # The tree builder and repairs leave these buffers and nets as they are
 foreach inst [$block getInsts] {
-  if {[string match "*_clock_parent*" [$inst getName]] || [string match "*_clock_leaf_*" [$inst getName]]} {
+  if {[string match "*_clock_parent*" [$inst getName]] || [string match "*_clock_leaf_*" [$inst getName]]
+      || [string match "*_clock_delay_*" [$inst getName]]} {
     set_dont_touch [$inst getName]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -2,3 +2,12 @@
 # core_clk period of 7.407 ns
 
 include $(FLOW_DIR)/quad_lp/settings.mk
+
+# Clock tree
+# At 7.407 ns the SRAM read misses by about 0.12 ns however the flop sits, so
+# the read-data flops are clocked later than their SRAM by a planned offset at
+# the slow corner, and the paths out of them pay for it (Twinberry-EDU
+# specification, read-path clock offset). Two delay cells ahead of each flop
+# leaf give about 0.45 ns.
+SRAM_READ_OFFSET = 0.45
+SRAM_READ_DELAY_CELL = sg13g2_dlygate4sd1_1
