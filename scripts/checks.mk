@@ -116,9 +116,10 @@ CHECK_BAD_TARGETS := flat-timing-bad view-compare-bad clock-insertion-bad mean-a
 	spares-check-$(CHECK_PARTITION_LAYOUT)-bad spares-check-$(CHECK_TOP_LAYOUT)-bad route-logs-bad \
 	equiv-levels-bad
 
-# The read-path leaf skew of the final partition is read on the sign-off extraction
+# The read offset of the final partition is read on the sign-off extraction of each corner
 ifeq ($(CHECK_DATA),final)
-LEAF_SKEW_SPEF := $(call check_spef,$(CHECK_QUAD_SPEF),$(CHECK_SLOW))
+PARTITION_LEAF_SPEF := $(CHECK_QUAD_SPEF)
+PARTITION_LEAF_SPEFS := $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)))
 endif
 run_all = failed=""; for target in $(1); do \
 		echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
@@ -572,22 +573,29 @@ partition-read-flops-bad: $(call check_inputs,$(PARTITION_FINAL_DEF) $(CHECK_PAR
 	$(call read_flops_bad,$(PARTITION_FINAL_DEF),$(PARTITION_BAD)/read_flops,$(CHECK_PARTITION_LAYOUT),--only read-flops)
 	@echo "floorplan check rejected the far read-data flop and the read net with a second load on the final layout"
 
-# Read-path leaf skew of the partition, from its final layout and the sign-off extraction, without
-# a layout run
-partition-leaf-skew: $(call check_inputs,$(PARTITION_FINAL_DEF) $(LEAF_SKEW_SPEF))
-	$(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew,$(PARTITION_FINAL_DEF),$(LEAF_SKEW_SPEF))
+# Read offset of each SRAM's flops in the partition, at every corner, from its final layout and the
+# sign-off extraction, without a layout run
+partition-leaf-skew: $(call check_inputs,$(PARTITION_FINAL_DEF) $(PARTITION_LEAF_SPEFS))
+	$(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew,$(PARTITION_FINAL_DEF),$(PARTITION_LEAF_SPEF))
 
-# The check must fail when the first flop leaf of bank 0 has a delay cell for its buffer. The leaf
-# is found by its load, so that the check does not rest on the tree's names.
+# The check must fail when the first flop leaf of bank 0 has a delay cell for its buffer, which puts
+# those flops above the window, and when bank 1's SRAM leaf has one, which puts its flops below it.
+# Each leaf is found by its load, so that the check does not rest on the tree's names.
 LEAF_BAD := $(CHECK_PARTITION_DIR)/leaf_skew_bad
+LEAF_BAD_RUNS := $(CHECK_PARTITION_DIR)/leaf_skew_late_flops $(CHECK_PARTITION_DIR)/leaf_skew_late_sram
 partition-leaf-skew-bad: $(call check_inputs,$(PARTITION_FINAL_DEF))
-	rm -rf $(LEAF_BAD) && mkdir -p $(LEAF_BAD)
+	rm -rf $(LEAF_BAD) $(LEAF_BAD_RUNS) && mkdir -p $(LEAF_BAD)
 	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(PARTITION_FINAL_DEF) --slow-leaf 'g_bank?0?.u_bank.read_data*' \
-		--cell sg13g2_dlygate4sd3_1 --output $(LEAF_BAD)/slow_leaf.def
-	if $(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew_bad,$(LEAF_BAD)/slow_leaf.def,) > $(LEAF_BAD)/run.log 2>&1; then \
-		echo "leaf skew passed a slow leaf"; exit 1; fi
-	grep -E '^FAIL .*leaf skew' $(LEAF_BAD)/leaf_skew.txt
-	@echo "leaf skew rejected the slow leaf"
+		--cell sg13g2_dlygate4sd3_1 --output $(LEAF_BAD)/late_flops.def
+	$(PYTHON) $(CHECK_SCRIPTS)/stretch_def.py --def $(PARTITION_FINAL_DEF) --slow-leaf 'g_bank?1?.u_bank.u_ram.u_macro' \
+		--leaf-pin A_CLK --cell sg13g2_dlygate4sd3_1 --output $(LEAF_BAD)/late_sram.def
+	if $(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew_late_flops,$(LEAF_BAD)/late_flops.def,) \
+		> $(LEAF_BAD)/late_flops.log 2>&1; then echo "read offset check passed flops above the window"; exit 1; fi
+	if $(call leaf_skew,$(CHECK_PARTITION_LAYOUT),leaf_skew_late_sram,$(LEAF_BAD)/late_sram.def,) \
+		> $(LEAF_BAD)/late_sram.log 2>&1; then echo "read offset check passed flops below the window"; exit 1; fi
+	grep -E '^FAIL .*bank.0.*offset .* window' $(CHECK_PARTITION_DIR)/leaf_skew_late_flops/leaf_skew_*.txt
+	grep -E '^FAIL .*bank.1.*offset .* window' $(CHECK_PARTITION_DIR)/leaf_skew_late_sram/leaf_skew_*.txt
+	@echo "read offset check rejected flops above the window and flops below it"
 
 # Outline against the tables of release 2.0, and the spare cells
 # Each check runs on a level's placement (-place, in CI) or final layout, and fails on a missing

@@ -1,13 +1,29 @@
-# Clock skew between each SRAM and its read-data flops, on the final layout
+# Clock offset between each SRAM and its read-data flops, on the final layout at one corner
 
 set_thread_count $::env(THREADS)
-set limit $::env(LEAF_SKEW_LIMIT)
+set corner $::env(CORNER)
 set report_file $::env(LEAF_SKEW_REPORT)
 file mkdir [file dirname $report_file]
 file delete $report_file
 
-# Layout at the slow corner, extracted
-foreach lib $::env(SLOW_LIB_FILES) {
+# Window of the corner, from settings such as "slow 0.30 0.63 typ -0.19 0.66"
+set windows $::env(SRAM_READ_WINDOW)
+if {[llength $windows] == 0 || [llength $windows] % 3 != 0} {
+  error "SRAM_READ_WINDOW is not a list of corner, lowest and highest offset: '$windows'"
+}
+foreach {name lowest highest} $windows {
+  if {![string is double -strict $lowest] || ![string is double -strict $highest] || $lowest > $highest} {
+    error "SRAM_READ_WINDOW: no window in '$name $lowest $highest'"
+  }
+  dict set window $name [list $lowest $highest]
+}
+if {![dict exists $window $corner]} {
+  error "SRAM_READ_WINDOW has no window at the $corner corner"
+}
+lassign [dict get $window $corner] lowest highest
+
+# Layout at the corner, extracted
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -66,10 +82,11 @@ if {[llength $macros] != $::env(SRAM_COUNT)} {
   error "found [llength $macros] instances of $::env(SRAM), expected $::env(SRAM_COUNT)"
 }
 
-# Skew is the flop's late arrival less the SRAM's. The read path sees the SRAM's late
-# arrival against the flop's early one, with the common part's derate given back as the
-# timer's reconvergence credit does, so the derate below the common pin counts too.
-set lines [list [format "%-32s %6s %8s %8s %8s %8s %8s" SRAM flops "SRAM ns" "earliest" "latest" "read" "worst"]]
+# The offset is the flop's late clock arrival less the SRAM's. The read sees the SRAM's late
+# arrival against the flop's early one, less the derate of the tree that both share, which
+# the timer gives back, and that gain is listed as read.
+set lines [list "corner $corner, window [format {%.3f to %.3f} $lowest $highest] ns" \
+  [format "%-32s %6s %8s %8s %8s %8s" SRAM flops "SRAM ns" lowest highest read]]
 set failures {}
 foreach macro [lsort [lmap cell $macros {get_full_name $cell}]] {
   set cell [get_cells $macro]
@@ -77,8 +94,8 @@ foreach macro [lsort [lmap cell $macros {get_full_name $cell}]] {
   set clock_late [arrival $clock_pin max]
   set clock_chain [clock_chain $clock_pin]
   set flops 0
-  set skews {}
-  set worst_read -1e9
+  set offsets {}
+  set gains {}
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     if {![string match "$::env(SRAM_READ_PIN)*" [get_property $pin lib_pin_name]]} {
       continue
@@ -93,30 +110,31 @@ foreach macro [lsort [lmap cell $macros {get_full_name $cell}]] {
       lappend failures "[get_full_name $loads] is not on a clocked register"
       continue
     }
-    incr flops
     set common [common_pin $clock_chain [clock_chain $flop_clock]]
     if {$common eq ""} {
       lappend failures "[get_full_name $flop_clock] shares no clock buffer with [get_full_name $clock_pin]"
       continue
     }
+    incr flops
     set common [get_pins $common]
     set credit [expr {[arrival $common max] - [arrival $common min]}]
-    set skew [expr {[arrival $flop_clock max] - $clock_late}]
-    set read [expr {$clock_late - [arrival $flop_clock min] - $credit}]
-    lappend skews $skew
-    set worst_read [expr {max($worst_read, $read)}]
+    lappend offsets [list [expr {[arrival $flop_clock max] - $clock_late}] [get_full_name $flop_clock]]
+    lappend gains [expr {[arrival $flop_clock min] - $clock_late + $credit}]
   }
   if {$flops != $::env(SRAM_READ_BITS)} {
     lappend failures "$macro has $flops read-data flops, expected $::env(SRAM_READ_BITS)"
     continue
   }
-  set earliest [tcl::mathfunc::min {*}$skews]
-  set latest [tcl::mathfunc::max {*}$skews]
-  set worst [expr {max(-$earliest, $latest, $worst_read)}]
-  lappend lines [format "%-32s %6d %8.4f %8.4f %8.4f %8.4f %8.4f" $macro $flops $clock_late $earliest $latest \
-    $worst_read $worst]
-  if {$worst > $limit} {
-    lappend failures [format "%s: leaf skew %.4f ns, limit %.3f ns" $macro $worst $limit]
+  set offsets [lsort -real -index 0 $offsets]
+  lassign [lindex $offsets 0] first first_pin
+  lassign [lindex $offsets end] last last_pin
+  lappend lines [format "%-32s %6d %8.4f %8.4f %8.4f %8.4f" $macro $flops $clock_late $first $last \
+    [tcl::mathfunc::min {*}$gains]]
+  foreach {offset pin} [list $first $first_pin $last $last_pin] {
+    if {$offset < $lowest || $offset > $highest} {
+      lappend failures [format "%s: offset %.4f ns at %s, window %.3f to %.3f ns at the %s corner" $macro $offset \
+        $pin $lowest $highest $corner]
+    }
   }
 }
 
@@ -125,9 +143,9 @@ foreach failure $failures {
   lappend lines "FAIL  $failure"
 }
 if {[llength $failures] > 0} {
-  lappend lines "LEAF SKEW FAIL ([llength $failures])"
+  lappend lines "READ OFFSET FAIL ([llength $failures])"
 } else {
-  lappend lines "LEAF SKEW PASS"
+  lappend lines "READ OFFSET PASS"
 }
 set report [open $report_file w]
 puts $report [join $lines \n]

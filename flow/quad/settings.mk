@@ -41,10 +41,11 @@ SRAM_LEAF_BUFFER = sg13g2_buf_8
 # arrives with the buf_8 flop leaves, whose wires run up to 270 um from it.
 SRAM_PIN_LEAF_BUFFER = sg13g2_buf_2
 
-# Leaf skew check on the final layout
+# Read offset check on the final layout
+# Each read-data flop is clocked within 0.1 ns of its SRAM, at every corner
 SRAM_COUNT = 4
 SRAM_READ_CLOCK = A_CLK
-LEAF_SKEW_LIMIT = 0.1
+SRAM_READ_WINDOW = slow -0.1 0.1 typ -0.1 0.1 fast -0.1 0.1
 
 # Repair after the tree
 # The SRAM inputs ask up to about 1 ns of hold at the slow corner, and the

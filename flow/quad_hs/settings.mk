@@ -11,3 +11,8 @@ include $(FLOW_DIR)/quad_lp/settings.mk
 # leaf give about 0.45 ns.
 SRAM_READ_OFFSET = 0.45
 SRAM_READ_DELAY_CELL = sg13g2_dlygate4sd1_1
+
+# Read offset check on the final layout
+# Lowest and highest offset at each corner (Twinberry-EDU specification,
+# read-path clock offset)
+SRAM_READ_WINDOW = slow 0.30 0.63 typ -0.19 0.66 fast -0.09 0.66

@@ -19,7 +19,8 @@ def main():
     parser.add_argument("--beside", nargs=2, metavar=("INSTANCE", "PIN"), help="a pin of the net that gains the load")
     parser.add_argument("--move-pin", help="pin moved along its edge by --tracks of its layer")
     parser.add_argument("--tracks", type=int, default=1)
-    parser.add_argument("--slow-leaf", help="flops, * allowed: the driver of the first one's clock net gets --cell")
+    parser.add_argument("--slow-leaf", help="flops or macros, * allowed: the driver of the first one's clock net gets --cell")
+    parser.add_argument("--leaf-pin", default="CLK", help="clock pin of --slow-leaf")
     parser.add_argument("--cell", help="master given to that driver")
     args = parser.parse_args()
 
@@ -87,7 +88,7 @@ def main():
         driver = None
         for net in re.finditer(r"^\s*- \S+((?: \( \S+ \S+ \))+)", text[nets:], re.M):
             pins = re.findall(r"\( (\S+) (\S+) \)", net.group(1))
-            if any(pin == "CLK" and fnmatch.fnmatchcase(name.replace("\\", ""), args.slow_leaf) for name, pin in pins):
+            if any(pin == args.leaf_pin and fnmatch.fnmatchcase(name.replace("\\", ""), args.slow_leaf) for name, pin in pins):
                 drivers = [name for name, pin in pins if pin == "X"]
                 if drivers:
                     driver = drivers[0]
