@@ -2070,3 +2070,175 @@ What has been run
    * - testbench of the patched sources, twelve runs with the new cases
      - pass, with 100% of lines and branches and 29 of 30 mutants at
        ``edu_top_eco1``; each new case fails on the release RTL
+
+Read-path clock offset
+----------------------
+
+At a period of 7.407 ns the SRAM read cannot close with its read-data flop
+clocked together with the SRAM. In release 3.0's partition, timed with the
+release 4.0 constraints on its sign-off extraction, clock to ``A_DOUT`` is
+6.93 ns at the slow corner with the derate, the scan flop's setup is 0.32 ns
+and the wire between pin and flop takes under 1 ps. The read misses by 0.115
+to 0.117 ns in all four banks, and nothing may enter the path. We therefore
+clock each bank's 32 read-data flops later than the SRAM's clock pins by a
+planned offset. The read gains it, and the paths out of the flops pay for it:
+the forward and add into port B (``B_DIN``), the forward register
+``written_1`` and the saturation flag ``sts_saturate``. The offset window
+below replaces the 0.1 ns bound between an SRAM's leaf and its flop leaves
+given under *Clock tree*.
+
+The offset of a read-data flop is its late clock arrival less the late
+arrival at its SRAM's ``A_CLK``, at one corner. Both hang below the bank's
+parent buffer, so the tree above the parent cancels. For example, in the
+first speed-grade partition bank 0's ``A_CLK`` arrives at 1.104 ns at the
+slow corner and its flops at 1.552 to 1.565 ns, which are offsets of 0.448 to
+0.461 ns. With the 5% derates the read sees the flop's early arrival, so it
+gains 0.95/1.05 = 0.905 ns of slack for each ns of offset, and so does hold
+of a path that the flop launches. Setup of a path that the flop launches, and
+hold of a path that it captures, lose the whole offset.
+
+.. list-table:: Budgets of the read-data flops in release 3.0 at 7.407 ns, worst bank, ns (run record *Read-path clock offset, first partition*)
+   :header-rows: 1
+
+   * - Budget
+     - Slow
+     - Typical
+     - Fast
+   * - setup of the read
+     - -0.117
+     - 2.832
+     - 4.501
+   * - hold of the read
+     - 6.318
+     - 3.751
+     - 2.277
+   * - setup out of the flops, into ``sts_saturate`` (``written_1`` 1.039 and
+       ``B_DIN`` 1.988 at the slow corner)
+     - 0.999
+     - 3.367
+     - 4.734
+   * - hold out of the flops, into ``B_DIN``
+     - 0.328
+     - 0.177
+     - 0.096
+   * - hold into the flops from the scan chain
+     - 0.586
+     - 0.350
+     - 0.213
+   * - latest read-data flop less earliest sink in the flat top, late
+       arrivals
+     - 0.069
+     - 0.038
+     - 0.035
+
+Release 3.0's offsets lie within 0.01 ns of zero at every corner. The shift
+mode times the same hold paths with the same slack, and its setup at 40 ns is
+nowhere near binding, so the functional mode sets every bound. Setup keeps
+the level's goal of 0.15 ns at the slow corner and zero elsewhere, and hold
+keeps zero on top of its 0.05 ns of uncertainty.
+
+* The read's setup sets the lowest offset at the slow corner,
+  (0.15 + 0.117) / 0.905 = 0.30 ns.
+* At the typical and fast corners the read has ample room, and hold of the
+  forward into ``B_DIN`` sets the lowest offset instead. An offset below
+  zero launches the forward early, so it may go down to 0.177 / 0.905 below
+  zero at the typical corner and 0.096 / 0.905 below release 3.0's 0.009 ns
+  at the fast one.
+* The 0.7 ns skew over every flop and SRAM clock pin sets the highest
+  offset. The read-data flops were among the earliest sinks of release 3.0's
+  flat top, so at the slow corner they may move 0.7 - 0.069 = 0.63 ns. The
+  latest flop then arrives at 4.88 ns, under the 5.1 ns insertion limit.
+* Setup out of the flops would allow 0.999 - 0.15 = 0.85 ns at the slow
+  corner, and hold of the read 2.27 ns at the fast one. Neither binds.
+
+.. list-table:: Offset window, ns, rounded inwards to 0.01 ns
+   :header-rows: 1
+
+   * - Corner
+     - Lowest
+     - Set by
+     - Highest
+     - Set by
+   * - slow (``slow_1p08V_125C``)
+     - 0.30
+     - setup of the read
+     - 0.63
+     - skew
+   * - typical (``typ_1p20V_25C``)
+     - -0.19
+     - hold into ``B_DIN``
+     - 0.66
+     - skew
+   * - fast (``fast_1p32V_m40C``)
+     - -0.09
+     - hold into ``B_DIN``
+     - 0.66
+     - skew
+
+The scan chain enters each bank's read-data flops from ordinary flops, in
+release 3.0 from ``written_2`` with 0.213 ns of hold at the fast corner. The
+offset comes off that one for one. A scan input, unlike ``A_DOUT``, may take
+hold delay, so this budget is left to the flow's hold repair and does not
+narrow the window. The planned offset stays under it at every corner on
+release 3.0's figures.
+
+We plan 0.45 ns at the slow corner, near the middle of its window. That
+leaves about 0.29 ns on the read and 0.55 ns on the saturation flag path, and
+the same cells give about 0.29 ns at the typical corner and 0.19 ns at the
+fast one. The clock stage puts two ``sg13g2_dlygate4sd1_1`` between each flop
+leaf buffer and its parent's trunk. It adds cells until the mean offset,
+read on placement parasitics before the tree is built, is nearest the plan
+(``SRAM_READ_OFFSET``). The leaf buffers still drive their eight flops, so
+the clock-pin slew is that of the leaves (35 ps at the typical corner), and
+each delay cell drives one input. The SRAM's own leaf is unchanged.
+
+The read offset check (``make partition-leaf-skew``) reads the final layout
+on the sign-off extraction of each corner. It fails when a read-data flop's
+offset lies outside its corner's window, when a flop shares no clock buffer
+with its SRAM, when a bank has other than 32 read-data flops, and when the
+settings give no window for a corner. ``make partition-leaf-skew-bad`` shows
+it failing on a flop leaf made late (1.064 ns at the slow corner) and on an
+SRAM leaf made late (-0.056 ns).
+
+.. list-table:: Read setup at the slow corner and offsets of the first speed-grade partition, ns (run record *Read-path clock offset, first partition*)
+   :header-rows: 1
+
+   * - Bank
+     - Read, release 3.0
+     - Read, no offset
+     - Read, with offset
+     - Offset, slow
+     - Offset, typical
+     - Offset, fast
+   * - 0
+     - -0.116
+     - -0.115
+     - 0.294
+     - 0.448 to 0.461
+     - 0.280 to 0.288
+     - 0.187 to 0.191
+   * - 1
+     - -0.117
+     - -0.112
+     - 0.306
+     - 0.459 to 0.491
+     - 0.286 to 0.304
+     - 0.190 to 0.200
+   * - 2
+     - -0.116
+     - -0.112
+     - 0.295
+     - 0.448 to 0.460
+     - 0.280 to 0.288
+     - 0.186 to 0.192
+   * - 3
+     - -0.115
+     - -0.122
+     - 0.301
+     - 0.455 to 0.467
+     - 0.284 to 0.292
+     - 0.189 to 0.194
+
+The skew and insertion through both levels are not yet measured on a top
+built from this partition, so the highest offsets rest on release 3.0's
+flat top.
