@@ -49,3 +49,5 @@ layout-lp-1,edu_quad_lp,sign-off power slack clocks and electrical on the RTL po
 layout-lp-1,edu_top_lp,sign-off power slack clocks and electrical on the RTL power changes,0.483,0.000,0.096,0,0,560383,cb3e95f,2026-12-24
 signoff-7,edu_quad_lp,sign-off (PASS) from a clean checkout,0.702,0.000,0.065,0,0,361646,365f6af,2026-12-24
 signoff-7,edu_top_lp,sign-off (PASS) from a clean checkout,0.483,0.000,0.096,0,0,569070,365f6af,2026-12-24
+read-offset-1,edu_quad_hs,sign-off timing without the read offset,-0.122,-14.030,0.083,0,0,362414,9e97321,2026-12-24
+read-offset-1,edu_quad_hs,sign-off timing with the read offset,0.294,0.000,0.099,0,0,362011,9e97321,2026-12-24
