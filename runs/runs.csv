@@ -49,3 +49,6 @@ layout-lp-1,edu_quad_lp,sign-off power slack clocks and electrical on the RTL po
 layout-lp-1,edu_top_lp,sign-off power slack clocks and electrical on the RTL power changes,0.483,0.000,0.096,0,0,560383,cb3e95f,2026-12-24
 signoff-7,edu_quad_lp,sign-off (PASS) from a clean checkout,0.702,0.000,0.065,0,0,361646,365f6af,2026-12-24
 signoff-7,edu_top_lp,sign-off (PASS) from a clean checkout,0.483,0.000,0.096,0,0,569070,365f6af,2026-12-24
+speed-analysis-1,edu_quad_lp,timing of release 3.0 at 7.407 ns,-0.117,-14.471,0.065,0,0,361646,71c89fb,2026-12-24
+speed-analysis-1,edu_top_lp,timing of release 3.0 at 7.407 ns on the partition views,-0.505,-22.841,0.082,0,0,569070,71c89fb,2026-12-24
+speed-analysis-1,edu_top_lp,flat timing of release 3.0 at 7.407 ns,-0.618,-89.163,0.065,0,0,569070,71c89fb,2026-12-24
