@@ -193,3 +193,62 @@ release-table-3.0-bad: scripts/release_table.py
 	grep 'the two runs are not of one build (design review, row L4)' $(RELEASE_TABLE_LP_BAD)/table.log
 	! test -e $(RELEASE_TABLE_LP_BAD)/table.rst
 	@echo "the release table refused a partition total 1% off the one that the top's run counts"
+
+# Release 3.0 against release 4.0, each from its own build, its power analysis and the speed
+# sessions of its own layouts: release 3.0's at 8.333 ns with the constraints of its commit,
+# release 4.0's at 7.407 ns with the head's, both in the functional mode at the slow and fast
+# corners. Until release 4.0 is built, RELEASE_4_0=3.0 sets 3.0 against itself as a trial.
+.PHONY: release-table-4.0 release-table-4.0-bad
+RELEASE_4_0_BUILD ?= $(BUILD)
+RELEASE_4_0 ?= 4.0
+ifeq ($(RELEASE_4_0),4.0)
+RELEASE_4_0_LEVELS := edu_top_hs edu_quad_hs
+RELEASE_4_0_LAYOUT := quad_hs
+RELEASE_4_0_PERIOD := 7.407
+RELEASE_4_0_RUN ?= Sign-off of release 4.0, clean run
+RELEASE_4_0_OUTPUT ?= doc/release_compare_4.0.rst
+else
+RELEASE_4_0_LEVELS := edu_top_lp edu_quad_lp
+RELEASE_4_0_LAYOUT := quad_lp
+RELEASE_4_0_PERIOD := 8.333
+RELEASE_4_0_RUN ?= Sign-off of release 3.0, clean run
+RELEASE_4_0_OUTPUT ?= $(BUILD)/release_table/trial_4.0.rst
+endif
+
+# Sessions: release, build, period, partition layout, top and partition run
+release_speed = $(MAKE) --no-print-directory speed-sessions SPEED_BASE=$(2) SPEED_DIR=$(BUILD)/speed/release-$(1) \
+	SPEED_PERIODS=$(3) SPEED_CORNERS_$(3)="$(CHECK_SLOW) $(CHECK_FAST)" SPEED_MODES=func \
+	SPEED_PARTITION_LAYOUT=$(4) SPEED_TOP_RUN=$(word 1,$(5)) SPEED_PARTITION_RUN=$(word 2,$(5))
+release_inputs_hs = $(call release_power,3.0,$(RELEASE_3_0_BUILD),edu_top_lp edu_quad_lp) && \
+	$(call release_power,$(RELEASE_4_0),$(RELEASE_4_0_BUILD),$(RELEASE_4_0_LEVELS)) && \
+	$(call release_speed,3.0,$(RELEASE_3_0_BUILD),8.333,quad_lp,edu_top_lp edu_quad_lp) && \
+	$(call release_speed,$(RELEASE_4_0),$(RELEASE_4_0_BUILD),$(RELEASE_4_0_PERIOD),$(RELEASE_4_0_LAYOUT),$(RELEASE_4_0_LEVELS))
+release_table_hs = $(PYTHON) scripts/release_table.py --old 3.0 $(RELEASE_3_0_BUILD) \
+	--new $(RELEASE_4_0) $(RELEASE_4_0_BUILD) --old-run "$(RELEASE_3_0_RUN)" --new-run "$(RELEASE_4_0_RUN)" \
+	--old-power $(abspath $(BUILD))/power/3.0 --new-power $(abspath $(BUILD))/power/$(RELEASE_4_0) \
+	--old-speed $(abspath $(BUILD))/speed/release-3.0 --new-speed $(abspath $(BUILD))/speed/release-$(RELEASE_4_0) \
+	--command "make release-table-4.0" $(RELEASE_TABLE_OPTIONS)
+
+release-table-4.0: scripts/release_table.py
+	$(release_inputs_hs)
+	mkdir -p $(dir $(RELEASE_4_0_OUTPUT))
+	$(release_table_hs) -o $(RELEASE_4_0_OUTPUT)
+
+# The table must refuse a partition run whose total is not the one that the top's run counts
+# (design review, row L4)
+RELEASE_TABLE_HS_BAD ?= $(BUILD)/release_table/bad_hs
+RELEASE_4_0_PARTITION_RUN = $(RELEASE_4_0_BUILD)/signoff/$(word 2,$(RELEASE_4_0_LEVELS))
+
+release-table-4.0-bad: scripts/release_table.py
+	$(release_inputs_hs)
+	rm -rf $(RELEASE_TABLE_HS_BAD) && mkdir -p $(RELEASE_TABLE_HS_BAD)/partition
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		report["figures"]["power_mw"] *= 1.01; json.dump(report, open(sys.argv[2], "w"))' \
+		$(RELEASE_4_0_PARTITION_RUN)/report.json $(RELEASE_TABLE_HS_BAD)/partition/report.json
+	touch -r $(RELEASE_4_0_PARTITION_RUN)/report.json $(RELEASE_TABLE_HS_BAD)/partition/report.json
+	if $(release_table_hs) --use new signoff/$(word 2,$(RELEASE_4_0_LEVELS)) $(RELEASE_TABLE_HS_BAD)/partition \
+		-o $(RELEASE_TABLE_HS_BAD)/table.rst > $(RELEASE_TABLE_HS_BAD)/table.log 2>&1; then \
+		echo "the table was written from a partition run that the top's run does not count"; exit 1; fi
+	grep 'the two runs are not of one build (design review, row L4)' $(RELEASE_TABLE_HS_BAD)/table.log
+	! test -e $(RELEASE_TABLE_HS_BAD)/table.rst
+	@echo "the release table refused a partition total 1% off the one that the top's run counts"

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Two releases side by side: 1.1 against 2.0 from the sign-off figures, the layout reports and
 the own scripts' results of one build, 2.0 against 2.1 from each release's own build, 2.1
-against 2.2 (the metal-only ECO) from one build, and 2.2 against 3.0 (the low-power spin) with
-the power analysis of each."""
+against 2.2 (the metal-only ECO) from one build, 2.2 against 3.0 (the low-power spin) with
+the power analysis of each, and 3.0 against 4.0 (the speed grade) with the speed analysis too."""
 
 import argparse
 import csv
@@ -18,6 +18,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent / "checks"))
 from def_reader import ReadError, cell_box, read_def, read_lefs  # noqa: E402
 from netlist import Library  # noqa: E402
+import speed_analysis  # noqa: E402
 
 # Levels of each release: partition layout folder, partition run, top layout folder, top run,
 # and the own scripts' folder of that top
@@ -199,7 +200,7 @@ ECO2_LEVELS = {
 }
 ECO2_CHECKS = "checks/edu_top_compact_eco2"
 LEF_FOLDERS = {"eco2": "top_compact"}
-LAYOUT_FOLDERS = ("quad_compact", "top_compact", "eco2", "quad_lp", "top_lp")
+LAYOUT_FOLDERS = ("quad_compact", "top_compact", "eco2", "quad_lp", "top_lp", "quad_hs", "top_hs")
 STARTS = {"eco2": "top_compact/final/edu_top.def"}
 
 # Levels, own scripts' folder and spares of each release
@@ -209,11 +210,18 @@ LP_LEVELS = {
     "top": ("top_lp", "edu_top_lp", "final/edu_top.def"),
 }
 LP_CHECKS = "checks/edu_top_lp"
+# Release 4.0 builds the speed-grade levels from release 4.0's sources, with spares as in 2.1
+HS_LEVELS = {
+    "partition": ("quad_hs", "edu_quad_hs", "final/edu_quad.def"),
+    "top": ("top_hs", "edu_top_hs", "final/edu_top.def"),
+}
+HS_CHECKS = "checks/edu_top_hs"
 RELEASE_BUILDS = {
     "2.0": (COMPACT_LEVELS, COMPACT_CHECKS, False),
     "2.1": (COMPACT_LEVELS, COMPACT_CHECKS, True),
     "2.2": (ECO2_LEVELS, ECO2_CHECKS, True),
     "3.0": (LP_LEVELS, LP_CHECKS, True),
+    "4.0": (HS_LEVELS, HS_CHECKS, True),
 }
 SPARE_REPORTS = {
     "quad_compact": "checks/eco_ready/quad_compact/spares.rpt",
@@ -221,6 +229,8 @@ SPARE_REPORTS = {
     "eco2": "checks/eco_ready/eco2/spares.rpt",
     "quad_lp": "checks/eco_ready/quad_lp/spares.rpt",
     "top_lp": "checks/eco_ready/top_lp/spares.rpt",
+    "quad_hs": "checks/eco_ready/quad_hs/spares.rpt",
+    "top_hs": "checks/eco_ready/top_hs/spares.rpt",
 }
 SPARE_PATTERN = "spare_*"
 PARTITION_MASTER = "edu_quad"
@@ -1227,7 +1237,8 @@ UNIT_COLUMNS = ("clock_network_mw", "registers_mw", "combinational_mw", "macros_
 GROUP_LABELS = ("Clock network", "Registers", "Combinational", "SRAMs", "Leakage", "Total")
 L4_TOLERANCE_MW = 0.001
 RELEASE_TEXT = {"2.2": "the compact partition with the top after ECO 2",
-                "3.0": "the low-power spin of both levels on release 2.0's outline"}
+                "3.0": "the low-power spin of both levels on release 2.0's outline",
+                "4.0": "the 135 MHz speed grade of release 3.0 on the same outline"}
 
 
 def chip_power(build):
@@ -1292,7 +1303,159 @@ def unit_power(build, folder, level):
     return units
 
 
-def lp_figures(build, power_folder, collect):
+def read_offsets(build):
+    """Each corner's clock offset of the read-data flops against their SRAM (the flop's late arrival
+    less the SRAM's), lowest and highest over the four banks, with the window that the check
+    held them to. Release 4.0's check writes one report a corner; earlier ones wrote the leaf skew
+    of the slow corner, whose earliest and latest columns are the same offset."""
+    folder, _, final = build.levels["partition"]
+    corners = ("slow", "typ", "fast")
+    reports = [f"{folder}/leaf_skew/leaf_skew_{corner}.txt" for corner in corners]
+    if not any(build.path(relative).is_file() for relative in reports):
+        return {"slow": (*leaf_offsets(build, f"{folder}/leaf_skew/leaf_skew.txt", f"{folder}/{final}"), None)}
+    offsets = {}
+    for corner, relative in zip(corners, reports):
+        path = build.path(relative)
+        lines = build.text(relative).splitlines()
+        build.not_older(relative, f"{folder}/{final}")
+        window = re.fullmatch(rf"corner {corner}, window (-?[\d.]+) to (-?[\d.]+) ns", lines[0]) if lines else None
+        if window is None:
+            raise InputError(f"{path}:1: no window of the {corner} corner")
+        if lines[-1] != "READ OFFSET PASS":
+            raise InputError(f"{path} does not pass")
+        found = []
+        for number, line in enumerate(lines[2:-1], 3):
+            if not line.strip():
+                continue
+            fields = line.split()
+            try:
+                found.append((float(fields[3]), float(fields[4])))
+            except (IndexError, ValueError):
+                raise InputError(f"{path}:{number}: unreadable line: {line}") from None
+            if len(fields) != 6:
+                raise InputError(f"{path}:{number}: unreadable line: {line}")
+        if not found:
+            raise InputError(f"{path} lists no SRAM")
+        offsets[corner] = (min(low for low, _ in found), max(high for _, high in found),
+                           (float(window.group(1)), float(window.group(2))))
+    return offsets
+
+
+def leaf_offsets(build, relative, final):
+    """Lowest and highest offset of a leaf-skew report of the slow corner."""
+    lines = build.text(relative).splitlines()
+    path = build.path(relative)
+    build.not_older(relative, final)
+    found = []
+    for number, line in enumerate(lines, 1):
+        if number == 1 and line.startswith("SRAM "):
+            continue
+        if re.fullmatch(r"\S+\s+\d+(\s+-?[\d.]+){5}", line):
+            found.append((float(line.split()[3]), float(line.split()[4])))
+        elif line.strip() and line != "LEAF SKEW PASS":
+            raise InputError(f"{path}:{number}: unreadable line: {line}")
+    if not found or lines[-1] != "LEAF SKEW PASS":
+        raise InputError(f"{path} does not pass")
+    return min(low for low, _ in found), max(high for _, high in found)
+
+
+def event_energy(build, chip):
+    """The workload's energy per event: the chip's power over the event rate at the signed-off
+    core_clk period."""
+    period = report_figure(build, "top", "period_core_clk_ns")
+    rate = report_figure(build, "top", "bench_events_per_kcycle") / 1000.0
+    if rate <= 0 or period <= 0:
+        top_run = build.levels["top"][1]
+        raise InputError(f"{build.path(f'signoff/{top_run}/report.json')} gives no event rate")
+    return {"period": period, "clock": 1000.0 / period, "rate": rate, "events": 1000.0 * rate / period,
+            "energy": chip["total"] * period / rate}
+
+
+FAST_CORNER = "fast_1p32V_m40C"
+SPEED_LEVELS = ("partition", "top", "flat")
+SPEED_TOLERANCE_NS = 0.002
+
+
+def speed_figures(build, root, flat):
+    """Every setup and hold endpoint of the functional mode at the slow and fast corners, placed in
+    a unit and a kind by the speed analysis, from its sessions of this release's layouts at the
+    release's own period. The partition's worst setup must be its sign-off run's, and the flat one
+    that of the own flat timing, so that the sessions are of the same layouts and constraints."""
+    label = f"{report_figure(build, 'top', 'period_core_clk_ns'):.3f}"
+    folder = Path(root) / label
+    reports = {level: build.path(f"signoff/{run}/report.json") for level, (_, run, _) in build.levels.items()}
+    sessions = {}
+    for level in SPEED_LEVELS:
+        for corner in (SLOW_CORNER, FAST_CORNER):
+            path = folder / level / f"func_{corner}"
+            try:
+                run = speed_analysis.Run(f"{level}/{label}/func/{corner}", path)
+            except speed_analysis.Failure as failure:
+                raise InputError(f"speed analysis: {failure}") from None
+            summary = path / "summary.txt"
+            for report in ([reports["partition"]] if level == "partition" else reports.values()):
+                if summary.stat().st_mtime < report.stat().st_mtime:
+                    raise InputError(f"{summary} is older than {report}, so it timed an earlier layout")
+            sessions[level, corner] = run
+    worst = speed_analysis.worst_of(sessions["partition", SLOW_CORNER].ends["setup"])
+    signed = report_figure(build, "partition", f"setup_slack_func_{SLOW_CORNER}_ns")
+    if abs(worst - signed) > SPEED_TOLERANCE_NS:
+        raise InputError(f"{folder}/partition gives the partition {worst:+.3f} ns of setup, and its sign-off run "
+                         f"{signed:+.3f} ns: the sessions are of another layout or other constraints")
+    worst = speed_analysis.worst_of(sessions["flat", SLOW_CORNER].ends["setup"])
+    if flat is not None and abs(worst - flat) > SPEED_TOLERANCE_NS:
+        raise InputError(f"{folder}/flat gives {worst:+.3f} ns of setup, and the own flat timing {flat:+.3f} ns: the "
+                         f"sessions are of another layout or other constraints")
+    return {"period": label, "setup": {level: sessions[level, SLOW_CORNER].ends["setup"] for level in SPEED_LEVELS},
+            "hold": {level: sessions[level, FAST_CORNER].ends["hold"] for level in SPEED_LEVELS}}
+
+
+def slack_text(value):
+    return "none" if value is None else f"{value:+.3f}"
+
+
+def slack_change(before, after):
+    return "" if before is None or after is None else signed(after - before, 3)
+
+
+def speed_kind_rows(old, new, check):
+    """Level, kind, endpoints and worst slack of each release, failing endpoints of each, change."""
+    for level in SPEED_LEVELS:
+        sides = [speed_analysis.by(figures[check][level], lambda row: row["kind"]) for figures in (old, new)]
+        for kind in speed_analysis.KINDS:
+            before, after = (side.get(kind, []) for side in sides)
+            if not before and not after:
+                continue
+            worst = [speed_analysis.worst_of(rows) for rows in (before, after)]
+            yield (level, kind, f"{len(before):,}", slack_text(worst[0]), str(speed_analysis.failing(before)),
+                   f"{len(after):,}", slack_text(worst[1]), str(speed_analysis.failing(after)),
+                   slack_change(*worst))
+
+
+def speed_pair_rows(old, new, shown=10):
+    """Level, start unit, end unit, worst setup slack and failing endpoints of each release, change.
+    Every pair that fails in either release is listed, and then the worst of the later release
+    up to the number shown."""
+    for level in SPEED_LEVELS:
+        sides = [speed_analysis.by(figures["setup"][level], lambda row: (row["from"], row["to"]))
+                 for figures in (old, new)]
+        pairs = set(sides[0]) | set(sides[1])
+
+        def worst(side, pair):
+            return speed_analysis.worst_of(side.get(pair, []))
+
+        ranked = sorted(pairs, key=lambda pair: (worst(sides[1], pair) if pair in sides[1] else float("inf"),
+                                                 worst(sides[0], pair) if pair in sides[0] else float("inf")))
+        failing = [pair for pair in ranked if any(speed_analysis.failing(side.get(pair, [])) for side in sides)]
+        listed = failing + [pair for pair in ranked if pair not in failing][:max(0, shown - len(failing))]
+        for pair in sorted(listed, key=ranked.index):
+            values = [worst(side, pair) for side in sides]
+            yield (level, pair[0], pair[1], slack_text(values[0]), str(speed_analysis.failing(sides[0].get(pair, []))),
+                   slack_text(values[1]), str(speed_analysis.failing(sides[1].get(pair, []))),
+                   slack_change(*values))
+
+
+def lp_figures(build, power_folder, collect, grade=False):
     take = collect.take
     figures = {level: {} for level in build.levels}
     for level in build.levels:
@@ -1307,13 +1470,17 @@ def lp_figures(build, power_folder, collect):
     figures["arrival"] = take(report_figure, build, "top", f"clock_arrival_core_clk_func_{SLOW_CORNER}_ns")
     figures["flat"] = take(own_check, build, f"{build.checks}/final/flat_timing.txt", flat_timing) or (None, None)
     figures["insertion"] = take(own_check, build, f"{build.checks}/final/clock_insertion.txt", insertion)
-    figures["leaf_skew"] = take(leaf_skew, build)
+    figures["leaf_skew"] = None if grade else take(leaf_skew, build)
     figures["chip"] = take(chip_power, build)
+    if grade:
+        figures["offsets"] = take(read_offsets, build)
+        figures["energy"] = take(event_energy, build, figures["chip"]) if figures["chip"] else None
     return figures
 
 
-def lp_rows(old, new, sources):
-    """Figure, the earlier release, the later one, change, source."""
+def lp_rows(old, new, sources, grade=False):
+    """Figure, the earlier release, the later one, change, source. A speed grade adds the clock,
+    the energy per event and the read offsets in place of the leaf skew."""
     def part(*keys):
         def pick(figures):
             value = figures
@@ -1346,6 +1513,13 @@ def lp_rows(old, new, sources):
               lambda v: f"{v:.3f}", difference(3))
     yield row("Top's own cells and each partition (mW)", f"{sources['instances']}, {partition_run}",
               part("chip"), lambda c: f"{c['own']:.3f} + {c['partitions']} x {c['partition']:.3f}")
+    if grade:
+        yield row("Core clock (MHz)", top_run, part("energy"), lambda e: f"{e['clock']:.1f} ({e['period']:.3f} ns)")
+        yield row("Events per cycle on the workload", top_run, part("energy", "rate"), lambda v: f"{v:.3f}")
+        yield row("Events per second (millions)", top_run, part("energy", "events"), lambda v: f"{v:.1f}",
+                  percent)
+        yield row("Energy per event (pJ)", f"{top_run}, {partition_run}", part("energy", "energy"),
+                  lambda v: f"{v:.1f}", percent)
     for index, kind in enumerate(("setup", "hold")):
         yield row(f"{kind.capitalize()}, partition (ns)", partition_run, part("partition", kind), ns, difference(3))
         yield row(f"{kind.capitalize()}, top (ns)", top_run, part("top", kind), ns, difference(3))
@@ -1356,8 +1530,14 @@ def lp_rows(old, new, sources):
               lambda v: f"{v[0]:.3f} to {v[1]:.3f}")
     yield row("Skew at the slow corner (ns)", sources["insertion"], part("insertion", 2), lambda v: f"{v:.3f}",
               difference(3))
-    yield row("SRAM leaf skew, worst (ns)", sources["leaf_skew"], part("leaf_skew"), lambda v: f"{v:.3f}",
-              difference(3))
+    if grade:
+        for corner in ("slow", "typ", "fast"):
+            yield row(f"Read offset at the {corner} corner (ns)", sources["offsets"],
+                      lambda f, corner=corner: None if f["offsets"] is None
+                      else f["offsets"].get(corner, "not checked"), offset_text)
+    else:
+        yield row("SRAM leaf skew, worst (ns)", sources["leaf_skew"], part("leaf_skew"), lambda v: f"{v:.3f}",
+                  difference(3))
     for index, label in ((0, ""), (1, " without spares")):
         yield row(f"Partition utilization at placement{label}", sources["place"], part("partition", "place", index),
                   lambda v: f"{v:.1f}%", lambda before, after: f"{after - before:+.1f} pt")
@@ -1370,6 +1550,14 @@ def lp_rows(old, new, sources):
                   (f[level]["synth"], f[level]["placed"]), lambda v: "{:,.0f}, {:,.0f}".format(*v))
         yield row(f"Registers, {level}", source, part(level, "registers"), lambda v: f"{v:,.0f}", difference(0))
         yield row(f"Wire length, {level} (um)", source, part(level, "wire"), lambda v: f"{v:,.0f}", percent)
+
+
+def offset_text(offset):
+    if isinstance(offset, str):
+        return offset
+    low, high, window = offset
+    text = f"{low:.3f} to {high:.3f}"
+    return text + (f" (window {window[0]:.2f} to {window[1]:.2f})" if window else "")
 
 
 def chip_groups(figures):
@@ -1409,7 +1597,7 @@ def lp_unit_rows(old, new):
         yield tuple(cells)
 
 
-def lp_document(old, new, releases, runs, sources, command):
+def lp_document(old, new, releases, runs, sources, command, grade=False):
     first, second = releases
     out = [f".. Generated by scripts/release_table.py ({command}) from the build of {runs[0]} and the build of "
            f"{runs[1]}; do not edit.", ""]
@@ -1422,7 +1610,34 @@ def lp_document(old, new, releases, runs, sources, command):
         break_on_hyphens=False)
     out.append("")
     out += grid(("Figure", f"Release {first}", f"Release {second}", "Change", "Source"),
-                list(lp_rows(old, new, sources)))
+                list(lp_rows(old, new, sources, grade)))
+
+    if grade:
+        periods = f"{old['speed']['period']} and {new['speed']['period']} ns"
+        out += ["", "Setup slack by kind", "~~~~~~~~~~~~~~~~~~~", ""]
+        out += textwrap.wrap(
+            f"Worst slack (ns) and failing endpoints of each kind in the functional mode at the slow corner, each "
+            f"release at its own period ({periods}) and with its own constraints, from the speed analysis "
+            f"({sources['speed']}).", 100, break_on_hyphens=False)
+        out.append("")
+        out += grid(("Level", "Kind", f"Endpoints {first}", f"WNS {first}", f"Failing {first}", f"Endpoints {second}",
+                     f"WNS {second}", f"Failing {second}", "Change"), list(speed_kind_rows(old["speed"], new["speed"],
+                                                                                          "setup")))
+        out += ["", "Setup slack by unit pair", "~~~~~~~~~~~~~~~~~~~~~~~~", ""]
+        out += textwrap.wrap(
+            f"Worst slack (ns) from a start unit to an end unit in the same sessions: every pair with a failing "
+            f"endpoint in either release, then the worst pairs of release {second}, ten at each level.", 100,
+            break_on_hyphens=False)
+        out.append("")
+        out += grid(("Level", "Start unit", "End unit", f"WNS {first}", f"Failing {first}", f"WNS {second}",
+                     f"Failing {second}", "Change"), list(speed_pair_rows(old["speed"], new["speed"])))
+        out += ["", "Hold slack by kind", "~~~~~~~~~~~~~~~~~~", ""]
+        out += textwrap.wrap("Worst hold slack (ns) of each kind in the functional mode at the fast corner.", 100,
+                             break_on_hyphens=False)
+        out.append("")
+        out += grid(("Level", "Kind", f"Endpoints {first}", f"WNS {first}", f"Failing {first}", f"Endpoints {second}",
+                     f"WNS {second}", f"Failing {second}", "Change"), list(speed_kind_rows(old["speed"], new["speed"],
+                                                                                          "hold")))
 
     out += ["", "Workload power by group", "~~~~~~~~~~~~~~~~~~~~~~~", ""]
     out += textwrap.wrap("Figures in mW for the chip, the top's own cells and four partitions, from the unit "
@@ -1452,6 +1667,22 @@ def lp_document(old, new, releases, runs, sources, command):
         "cells plus each partition at the partition run's total, so that both columns count the partitions "
         f"with the run beside them (to {L4_TOLERANCE_MW} mW).",
     ]
+    if grade:
+        notes += [
+            "The energy per event is the chip's workload power divided by the event rate, that is the events per "
+            "cycle that the testbench measures on the workload times the signed-off core_clk frequency. The "
+            "simulator runs the clock at a period rounded to 1 ps (8.334 and 7.408 ns), which moves the figure by "
+            "0.01%.",
+            "The read offset is the late clock arrival of each SRAM's read-data flops less that of the SRAM's "
+            "clock pin, lowest and highest over the four banks, from the partition's read-offset check on the "
+            "sign-off extraction, with the window that the check holds it to. Release 3.0's check measured the "
+            "slow corner alone, as a leaf skew of at most 0.1 ns.",
+            "The slack by kind and by unit pair counts each endpoint once, with its worst path, as the speed "
+            "analysis places it: partition alone, top on the partition's timing views, and flat. The table fails "
+            "unless the partition's worst setup equals its sign-off run's and the flat one the own flat timing's "
+            f"(to {SPEED_TOLERANCE_NS} ns). A path that the two releases share loses the 0.926 ns between the "
+            "periods, and a port path the same, since the port budgets stay in ns.",
+        ]
     out += ["", "Notes", "~~~~~", ""]
     for note in notes:
         out += textwrap.wrap(note, 100, break_on_hyphens=False) + [""]
@@ -1459,6 +1690,7 @@ def lp_document(old, new, releases, runs, sources, command):
 
 
 def compare_lp(args):
+    grade = args.speed is not None
     sides = {"old": args.old, "new": args.new}
     uses = {side: [] for side in sides}
     for side, folder, path in args.use:
@@ -1470,7 +1702,10 @@ def compare_lp(args):
     figures = {}
     for side, (release, folder) in sides.items():
         build = Build(release, folder, uses[side])
-        figures[side] = lp_figures(build, args.power[side], collect)
+        figures[side] = lp_figures(build, args.power[side], collect, grade)
+        if grade:
+            flat = figures[side]["flat"][0]
+            figures[side]["speed"] = collect.take(speed_figures, build, args.speed[side], flat)
     for error in collect.errors:
         print(f"FAIL {error}")
     if collect.errors:
@@ -1484,9 +1719,11 @@ def compare_lp(args):
         "insertion": f"{checks}/final/clock_insertion.txt",
         "leaf_skew": f"{levels['partition'][0]}/leaf_skew/leaf_skew.txt",
         "place": f"{levels['partition'][0]}/3_place/place.rpt",
+        "offsets": f"{levels['partition'][0]}/leaf_skew/",
+        "speed": "make speed-sessions",
     }
     Path(args.output).write_text(lp_document(figures["old"], figures["new"], (args.old[0], args.new[0]),
-                                             (args.old_run, args.new_run), sources, args.command))
+                                             (args.old_run, args.new_run), sources, args.command, grade))
     print(f"wrote {args.output}")
     return 0
 
@@ -1509,6 +1746,9 @@ def main():
                         "3.0)")
     parser.add_argument("--new-power", help="power analysis folder of the later release, in its build (2.2 against "
                         "3.0)")
+    parser.add_argument("--old-speed", help="speed analysis folder of the earlier release, its sessions under the "
+                        "release's period (3.0 against 4.0)")
+    parser.add_argument("--new-speed", help="speed analysis folder of the later release (3.0 against 4.0)")
     parser.add_argument("--liberty", help="typical Liberty of the standard cells, for the registers (2.0 against 2.1)")
     parser.add_argument("--command", default="", help="command that writes the table, for its header")
     parser.add_argument("--partial", action="store_true",
@@ -1526,11 +1766,15 @@ def main():
             if not getattr(args, name):
                 parser.error(f"2.0 against 2.1 needs --{name.replace('_', '-')}")
         return compare_base(args)
-    if pair in (("2.2", "3.0"), ("2.2", "2.2")):
-        for name in ("old_run", "new_run", "old_power", "new_power", "command"):
+    if pair in (("2.2", "3.0"), ("2.2", "2.2"), ("3.0", "4.0"), ("3.0", "3.0")):
+        needed = ["old_run", "new_run", "old_power", "new_power", "command"]
+        if pair[0] == "3.0":
+            needed += ["old_speed", "new_speed"]
+        for name in needed:
             if not getattr(args, name):
-                parser.error(f"2.2 against 3.0 needs --{name.replace('_', '-')}")
+                parser.error(f"{pair[0]} against {pair[1]} needs --{name.replace('_', '-')}")
         args.power = {"old": args.old_power, "new": args.new_power}
+        args.speed = {"old": args.old_speed, "new": args.new_speed} if pair[0] == "3.0" else None
         return compare_lp(args)
     if pair == ("2.1", "2.2"):
         for name in ("run", "liberty", "command"):
@@ -1539,7 +1783,7 @@ def main():
         return compare_eco(args)
     if pair != ("1.1", "2.0"):
         parser.error(f"releases {pair[0]} and {pair[1]} are not compared; 1.1 with 2.0, 2.0 with 2.1, 2.1 "
-                     "with 2.2, or 2.2 with 3.0 (or with itself, as a trial)")
+                     "with 2.2, 2.2 with 3.0 or 3.0 with 4.0 (or the earlier with itself, as a trial)")
     if not args.run:
         parser.error("1.1 against 2.0 needs --run")
     try:

@@ -1,6 +1,6 @@
 # Release 3.0's routed layouts timed at the speed grade's period, at the partition, the top and flat
 
-.PHONY: speed-analysis speed-analysis-bad
+.PHONY: speed-analysis speed-analysis-bad speed-sessions
 
 # Build folder of release 3.0, made at its commit, whose sign-off runs hold the extraction
 SPEED_BASE ?=
@@ -8,18 +8,23 @@ SPEED_BASE_COMMIT := 7f83e7951c23703a25194b5c2e428bfaa7d2835e
 SPEED_DIR := $(BUILD)/speed
 SPEED_WORST := 50
 
+# Levels of that build. The release table times release 4.0's own levels (quad_hs) the same way.
+SPEED_PARTITION_LAYOUT ?= quad_lp
+SPEED_PARTITION_RUN ?= edu_quad_lp
+SPEED_TOP_RUN ?= edu_top_lp
+
 ifeq ($(SPEED_BASE),)
-speed-analysis speed-analysis-bad:
+speed-analysis speed-analysis-bad speed-sessions:
 	@echo "set SPEED_BASE to a build folder of release 3.0 ($(SPEED_BASE_COMMIT))"; exit 1
 else
 
-SPEED_QUAD_NETLIST = $(SPEED_BASE)/signoff/edu_quad_lp/layout/final.v
-SPEED_TOP_NETLIST = $(SPEED_BASE)/signoff/edu_top_lp/layout/final.v
-SPEED_QUAD_SPEF = $(SPEED_BASE)/signoff/edu_quad_lp/parasitics/CORNER.spef
-SPEED_TOP_SPEF = $(SPEED_BASE)/signoff/edu_top_lp/parasitics/CORNER.spef
-SPEED_VIEW_$(CHECK_SLOW) = $(SPEED_BASE)/quad_lp/views/edu_quad_slow.lib
-SPEED_VIEW_$(CHECK_TYP) = $(SPEED_BASE)/quad_lp/views/edu_quad_typ.lib
-SPEED_VIEW_$(CHECK_FAST) = $(SPEED_BASE)/quad_lp/views/edu_quad_fast.lib
+SPEED_QUAD_NETLIST = $(SPEED_BASE)/signoff/$(SPEED_PARTITION_RUN)/layout/final.v
+SPEED_TOP_NETLIST = $(SPEED_BASE)/signoff/$(SPEED_TOP_RUN)/layout/final.v
+SPEED_QUAD_SPEF = $(SPEED_BASE)/signoff/$(SPEED_PARTITION_RUN)/parasitics/CORNER.spef
+SPEED_TOP_SPEF = $(SPEED_BASE)/signoff/$(SPEED_TOP_RUN)/parasitics/CORNER.spef
+SPEED_VIEW_$(CHECK_SLOW) = $(SPEED_BASE)/$(SPEED_PARTITION_LAYOUT)/views/edu_quad_slow.lib
+SPEED_VIEW_$(CHECK_TYP) = $(SPEED_BASE)/$(SPEED_PARTITION_LAYOUT)/views/edu_quad_typ.lib
+SPEED_VIEW_$(CHECK_FAST) = $(SPEED_BASE)/$(SPEED_PARTITION_LAYOUT)/views/edu_quad_fast.lib
 
 # Periods: 7.407 ns with the head's constraints, and 8.333 ns with release 3.0's own, taken
 # from its commit, at the slow corner for the comparison
@@ -28,6 +33,7 @@ SPEED_SDC_7.407 := constraints
 SPEED_SDC_8.333 := $(SPEED_DIR)/8.333/constraints
 SPEED_CORNERS_7.407 := $(CHECK_CORNERS)
 SPEED_CORNERS_8.333 := $(CHECK_SLOW)
+SPEED_MODES := $(CHECK_MODES)
 SPEED_LEVELS := partition top flat
 
 $(SPEED_SDC_8.333)/%.sdc:
@@ -56,7 +62,7 @@ $(call speed_dir,$(1),$(2),$(3),$(4))/summary.txt: $(CHECK_SCRIPTS)/speed_timing
 	rm -rf $$(@D)
 	$(call speed_session,$$(@D),$(2),$(call speed_sdc,$(1),$(2),$(3)),$(4))
 endef
-$(foreach period,$(SPEED_PERIODS),$(foreach level,$(SPEED_LEVELS),$(foreach mode,$(CHECK_MODES),\
+$(foreach period,$(SPEED_PERIODS),$(foreach level,$(SPEED_LEVELS),$(foreach mode,$(SPEED_MODES),\
 	$(foreach corner,$(SPEED_CORNERS_$(period)),$(eval $(call speed_rule,$(period),$(level),$(mode),$(corner)))))))
 
 # Inputs that the checks already follow keep their own stamp rules
@@ -64,7 +70,7 @@ SPEED_EXTERNAL = $(filter-out $(CHECK_EXTERNAL) $(PARTITION_FINAL_DEF) $(LEF_TOP
 	$(sort $(foreach level,$(SPEED_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(call speed_inputs,$(level),$(corner))))))
 $(foreach file,$(SPEED_EXTERNAL),$(eval $(call stamp_rule,$(file))))
 
-SPEED_RUNS := $(foreach period,$(SPEED_PERIODS),$(foreach level,$(SPEED_LEVELS),$(foreach mode,$(CHECK_MODES),\
+SPEED_RUNS := $(foreach period,$(SPEED_PERIODS),$(foreach level,$(SPEED_LEVELS),$(foreach mode,$(SPEED_MODES),\
 	$(foreach corner,$(SPEED_CORNERS_$(period)),$(level)/$(period)/$(mode)/$(corner)))))
 speed_run_dir = $(call speed_dir,$(word 2,$(subst /, ,$(1))),$(word 1,$(subst /, ,$(1))),$(word 3,$(subst /, ,$(1))),$(word 4,$(subst /, ,$(1))))
 
@@ -78,6 +84,9 @@ speed_judge = $(PYTHON) $(CHECK_SCRIPTS)/speed_analysis.py --worst $(SPEED_WORST
 
 speed-analysis: $(foreach run,$(SPEED_RUNS),$(call speed_run_dir,$(run))/summary.txt)
 	@$(call judge,$(call speed_judge,$(SPEED_RUNS),$(SPEED_DIR)/tables.rst) $(SPEED_SIGNOFF),$(SPEED_DIR)/analysis.txt)
+
+# The sessions alone, for another build's levels, periods or corners
+speed-sessions: $(foreach run,$(SPEED_RUNS),$(call speed_run_dir,$(run))/summary.txt)
 
 # The analysis must fail on an endpoint that it cannot place in a unit, on a path of a kind
 # that it does not know, and on a line of a session's table that it cannot read
