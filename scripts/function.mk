@@ -129,13 +129,15 @@ function-proof-bad: | $(FUNCTION_RELEASE_DIR)/modules
 # that no run catches goes to the proofs: equal to release 2.2 there, or else a trace from reset.
 # MUTANTS=NAME... runs some of them, and RESUME=1 runs those that the table lacks.
 FUNCTION_MUTANTS_DIR := $(BUILD)/function/mutants
-FUNCTION_BENCH_DESIGN := designs/edu_top_lp.json
+FUNCTION_BENCH_DESIGN := designs/edu_top_hs.json
+FUNCTION_BENCH_PERIOD := $(shell sed -n 's/^set core_period //p' constraints/edu_top.func.sdc)
 
 function-mutants: scripts/checks/hand_mutants.py $(FUNCTION_FORMAL)/mutants.tsv | $(FUNCTION_RELEASE_DIR)/modules
 	$(MAKE) --no-print-directory eco2-src
 	$(PYTHON) scripts/checks/hand_mutants.py --mutants $(FUNCTION_FORMAL)/mutants.tsv \
 		--design $(FUNCTION_BENCH_DESIGN) --bench-rtl rtl/ --rtl rtl --models $(CHECK_MODELS) \
 		--out $(FUNCTION_MUTANTS_DIR) --build $(BUILD) --table $(FUNCTION_MUTANTS_DIR)/mutants.csv \
+		--period-ns $(FUNCTION_BENCH_PERIOD) \
 		$(if $(MUTANTS),--only $(MUTANTS)) $(if $(RESUME),--resume)
 
 # The campaign must stop before any mutant when the bench fails on the RTL it starts from, here
@@ -151,7 +153,7 @@ function-mutants-bad: scripts/checks/hand_mutants.py $(FUNCTION_FORMAL)/mutants.
 	if $(PYTHON) scripts/checks/hand_mutants.py --mutants $(FUNCTION_FORMAL)/mutants.tsv \
 		--design $(FUNCTION_BENCH_DESIGN) --bench-rtl rtl/ --rtl $(FUNCTION_MUTANTS_BAD)/rtl --models $(CHECK_MODELS) \
 		--out $(FUNCTION_MUTANTS_BAD)/work --build $(BUILD) --table $(FUNCTION_MUTANTS_BAD)/mutants.csv \
-		--only skid_main_0 > $(FUNCTION_MUTANTS_BAD)/run.log 2>&1; then \
+		--period-ns $(FUNCTION_BENCH_PERIOD) --only skid_main_0 > $(FUNCTION_MUTANTS_BAD)/run.log 2>&1; then \
 		cat $(FUNCTION_MUTANTS_BAD)/run.log; echo "the campaign ran on RTL that fails the bench"; exit 1; fi
 	grep -A 2 'the bench fails with no mutant on' $(FUNCTION_MUTANTS_BAD)/run.log
 	! test -e $(FUNCTION_MUTANTS_BAD)/work/skid_main_0

@@ -128,7 +128,7 @@ def main():
     parser.add_argument("--table", required=True, help="CSV of the results")
     parser.add_argument("--only", nargs="*", help="names of the mutants to run")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--period-ns", default="8.333")
+    parser.add_argument("--period-ns", required=True)
     parser.add_argument("--run-seconds", type=int, default=120)
     parser.add_argument("--resume", action="store_true", help="keep the table's rows and run only the rest")
     parser.add_argument("--prove-caught", action="store_true",
