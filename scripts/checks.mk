@@ -379,28 +379,36 @@ scan-shift-bad: $(call check_inputs,$(SIM_QUAD_NETLIST))
 	@echo "scan shift rejected the closed clock gate"
 
 # Control outputs after reset, four states
-# Check: folder, top netlist
+# Both simulations take the core_clk period of the functional SDC
+BENCH_PERIOD_NS := $(shell sed -n 's/^set core_period //p' constraints/edu_top.func.sdc)
+
+# Check: folder, top netlist, core_clk period in ns
 x_check = mkdir -p $(1) && \
 	printf '%s\n' $(CHECK_MODELS) $(SIM_QUAD_NETLIST) $(2) $(CHECK_SCRIPTS)/x_check_tb.sv > $(1)/files.f && \
-	$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(1)/files.f --top x_check_tb > $(1)/sim.log 2>&1; \
-	status=$$?; grep -E ' is |outputs:|X CHECK' $(1)/sim.log; \
+	$(CHECK_TIMEOUT) $(CHECK_SIM) $(CHECK_SIM_OPTIONS) -f $(1)/files.f --top x_check_tb \
+		+period_ns=$(3) > $(1)/sim.log 2>&1; \
+	status=$$?; grep -E ' is |outputs:|period:|X CHECK' $(1)/sim.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^X CHECK PASS' $(1)/sim.log; then \
 		tail -n 5 $(1)/sim.log; echo "x check failed"; exit 1; fi
 
 x-check: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 	@echo "x check of $(CHECK_DATA) data"
-	@$(call x_check,$(CHECK_RUN_DIR)/x_check,$(SIM_TOP_NETLIST))
+	@$(call x_check,$(CHECK_RUN_DIR)/x_check,$(SIM_TOP_NETLIST),$(BENCH_PERIOD_NS))
 
-# The check must fail when the flop behind s_axil_bvalid loses its reset
+# The check must fail when the flop behind s_axil_bvalid loses its reset, and when the period
+# is missing, as it is where the SDC has no core_period line
 X_BAD := $(CHECK_RUN_DIR)/bad/x_check
 x-check-bad: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 	rm -rf $(X_BAD) && mkdir -p $(X_BAD)
 	$(PYTHON) $(CHECK_SCRIPTS)/break_netlist.py --netlist $(SIM_TOP_NETLIST) --other $(SIM_QUAD_NETLIST) \
 		--top edu_top --liberty $(CHECK_LIBS_$(CHECK_SLOW)) --unreset-output s_axil_bvalid --output $(X_BAD)/edu_top.v
-	if ( $(call x_check,$(X_BAD),$(X_BAD)/edu_top.v) ); then \
+	if ( $(call x_check,$(X_BAD),$(X_BAD)/edu_top.v,$(BENCH_PERIOD_NS)) ); then \
 		echo "x check passed an output without reset"; exit 1; fi
 	grep -E 's_axil_bvalid is x' $(X_BAD)/sim.log | head -n 1
-	@echo "x check rejected the output without reset"
+	if ( $(call x_check,$(X_BAD)/no_period,$(SIM_TOP_NETLIST),) ); then \
+		echo "x check ran without a core_clk period"; exit 1; fi
+	grep -F 'X CHECK FAIL: no +period_ns' $(X_BAD)/no_period/sim.log
+	@echo "x check rejected the output without reset and the missing period"
 
 # Testbench in four states
 # Every run of the level's testbench on its RTL, with the plusargs that the sign-off command gives
@@ -409,7 +417,6 @@ x-check-bad: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 # acceptance to the last bank write that each causes.
 BENCH_DESIGN ?= designs/$(CHECK_LEVEL).json
 BENCH_DIR := $(CHECK_LEVEL_DIR)/bench
-BENCH_PERIOD_NS := $(shell sed -n 's/^set core_period //p' constraints/edu_top.func.sdc)
 BENCH_PROBE := $(CHECK_SCRIPTS)/event_latency.sv
 
 # Runs: folder, design file, extra options of design_bench.py

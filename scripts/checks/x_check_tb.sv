@@ -3,7 +3,6 @@
 
 module x_check_tb;
 
-  localparam real CORE_HALF = 8.333 / 2;
   localparam real AXIL_HALF = 16.666 / 2;
   localparam int RESET_CORE_CYCLES = 16;
   localparam int CHECK_CORE_CYCLES = 700;
@@ -86,8 +85,20 @@ module x_check_tb;
   );
 
   // Clocks
+  // The core period is the functional SDC's, given as +period_ns. A run without it stops
+  // rather than take a period of its own.
+  real core_half;
+
+  initial begin
+    real core_period;
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0)
+      $fatal(1, "X CHECK FAIL: no +period_ns");
+    $display("core_clk period: %0.3f ns", core_period);
+    core_half = core_period / 2.0;
+    forever #(core_half) core_clk = ~core_clk;
+  end
+
   // The AXI4-Lite clock starts a quarter period late so that its edges never meet the core's.
-  always #(CORE_HALF) core_clk = ~core_clk;
   initial begin
     #(AXIL_HALF / 2);
     forever #(AXIL_HALF) axil_clk = ~axil_clk;
