@@ -29,10 +29,12 @@ set_load 0.01 [all_outputs]
 # every input's maximum delay) and capture later (a negative minimum delay, that is a hold
 # requirement, on every output). The 5.1 ns is a slow-corner figure: a slow corner's measured
 # mean arrival is used against it, and every other corner or an unbuilt tree keeps the planned
-# 4.0 ns, which is pessimistic at the fast corner.
+# arrival, which is pessimistic at the fast corner. The core tree is held to a mean of 4.158 ns
+# at the slow corner, so the lag that the integrator is given is 0.942 ns, and the other corners
+# take that lag. The register port's tree keeps its planned 4.0 ns.
 source /opt/signoff/sdc.tcl
 proc insertion_lag {clock} {
-    set arrival 4.0
+    set arrival [dict get {core_clk 4.158 axil_clk 4.0} $clock]
     set slow ""
     if {[info commands sta::scenes] ne ""} {
         set scenes {}

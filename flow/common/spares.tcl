@@ -234,9 +234,9 @@ foreach blockage [$block getBlockages] {
 # Candidates lie on the site grid within SPARE_SEARCH of the grid point and
 # inside the region. The cost is the placed area that the cluster's box
 # covers, plus a small charge for the distance.
-proc find_place {x y width height box} {
+proc find_place {x y width height box {search ""}} {
   lassign $box bx0 by0 bx1 by1
-  set reach [dbu $::env(SPARE_SEARCH)]
+  set reach [dbu [expr {$search eq "" ? $::env(SPARE_SEARCH) : $search}]]
   set best {}
   set best_cost {}
   set step [expr {2 * $::bin_width}]
@@ -324,7 +324,12 @@ foreach point $points {
   set width [expr {(($length / $rows_per_cluster + [lindex [lsort -integer [lmap m $cells {$m getWidth}]] end]) \
     / $site_width + 1) * $site_width}]
   set height [expr {$rows_per_cluster * $row_height}]
-  set place [find_place $x $y $width $height $box]
+  # An anchor can look further than a grid point (SPARE_ANCHOR_SEARCH)
+  set search ""
+  if {$kind eq "anchor" && [info exists ::env(SPARE_ANCHOR_SEARCH)]} {
+    set search $::env(SPARE_ANCHOR_SEARCH)
+  }
+  set place [find_place $x $y $width $height $box $search]
   if {$place eq ""} {
     error "no whitespace for spare cluster $name near [um $x] [um $y]"
   }

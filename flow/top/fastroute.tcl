@@ -29,19 +29,45 @@ if {[info exists ::env(SPINE_REGION_CLEARANCE)]} {
   set region_low [expr {($channel_low - $clearance) / $gcell * $gcell}]
   set region_high [expr {($channel_high + $clearance + $gcell - 1) / $gcell * $gcell}]
 }
+# The same holds for the spine's first and last columns, where the spine's
+# own cells and the scan pins at the die's edge need the level tracks. A
+# level can start the regions SPINE_REGION_OUTSET gcells out over the
+# partitions, whose obstructions leave no level wire there.
+set region_west $spine_low
+set region_east $spine_high
+if {[info exists ::env(SPINE_REGION_OUTSET)]} {
+  set gcell [expr {round($::env(ROUTE_GCELL_SIZE) * $microns)}]
+  set region_west [expr {$spine_low / $gcell * $gcell - $::env(SPINE_REGION_OUTSET) * $gcell}]
+  set region_east [expr {($spine_high + $gcell - 1) / $gcell * $gcell + $::env(SPINE_REGION_OUTSET) * $gcell}]
+}
+# The pins at the die's north and south edges fan out along the first rows,
+# which a level can keep out of the regions too (SPINE_EDGE_CLEARANCE, in
+# gcells).
+set region_south [$die yMin]
+set region_north [$die yMax]
+if {[info exists ::env(SPINE_EDGE_CLEARANCE)]} {
+  set gcell [expr {round($::env(ROUTE_GCELL_SIZE) * $microns)}]
+  set region_south [expr {[$die yMin] + $::env(SPINE_EDGE_CLEARANCE) * $gcell}]
+  set region_north [expr {([$die yMax] / $gcell - $::env(SPINE_EDGE_CLEARANCE)) * $gcell}]
+}
 set spine_parts [list \
-  [list $spine_low [$die yMin] $spine_high $region_low] \
-  [list $spine_low $region_high $spine_high [$die yMax]]]
+  [list $region_west $region_south $region_east $region_low] \
+  [list $region_west $region_high $region_east $region_north]]
 # The router takes tracks in the first and last gcells of a region, which
 # left a row of gcells by each channel with 3 or 4 vertical tracks. A level
 # can give the upright layers one region over the spine's whole height, its
 # first and last columns a gcell out over the partitions' edges, where no
 # upright wire runs.
+#
+# Those first and last columns still cross the channels, whose streams jog
+# between rows there as they turn into the spine. A level can set them more
+# gcells out with SPINE_UPRIGHT_MARGIN, where the streams run straight.
 set upright_whole [expr {[info exists ::env(SPINE_UPRIGHT_WHOLE)] && $::env(SPINE_UPRIGHT_WHOLE)}]
 if {$upright_whole} {
   set gcell [expr {round($::env(ROUTE_GCELL_SIZE) * $microns)}]
-  set upright_part [list [expr {$spine_low / $gcell * $gcell - $gcell}] [$die yMin] \
-    [expr {($spine_high + $gcell - 1) / $gcell * $gcell + $gcell}] [$die yMax]]
+  set margin [expr {[info exists ::env(SPINE_UPRIGHT_MARGIN)] ? $::env(SPINE_UPRIGHT_MARGIN) : 1}]
+  set upright_part [list [expr {$spine_low / $gcell * $gcell - $margin * $gcell}] $region_south \
+    [expr {($spine_high + $gcell - 1) / $gcell * $gcell + $margin * $gcell}] $region_north]
 }
 set tech [[ord::get_db] getTech]
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {

@@ -80,7 +80,13 @@ proc route_violations {report} {
 
 # The router writes no report when nothing is over, so an old one goes first.
 file delete $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt $stage_dir/congestion_antenna.rpt
-set overflow [checked_global_route "" -congestion_report_file $stage_dir/congestion.rpt -verbose -allow_congestion]
+# A level can give the router more rounds to move wires off crowded gcell
+# edges (GLOBAL_ROUTE_ITERATIONS).
+set route_options [list -congestion_report_file $stage_dir/congestion.rpt -verbose -allow_congestion]
+if {[info exists ::env(GLOBAL_ROUTE_ITERATIONS)]} {
+  lappend route_options -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+}
+set overflow [checked_global_route "" {*}$route_options]
 if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   error "global route overflows by $overflow tracks, see $stage_dir/congestion.rpt"
 }
@@ -113,8 +119,13 @@ estimate_parasitics -global_routing
 arrival_report $stage_dir/arrival.rpt
 
 # Repair on the global routes
+# A level can aim this repair at a margin of its own (ROUTE_SETUP_SLACK_MARGIN).
+set route_setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(ROUTE_SETUP_SLACK_MARGIN)]} {
+  set route_setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN)
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}[env_list REPAIR_DESIGN_TOOL_ARGS]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[env_list REPAIR_TIMING_TOOL_ARGS]
+repair_timing -setup -setup_margin $route_setup_margin {*}[env_list REPAIR_TIMING_TOOL_ARGS]
 repair_hold
 detailed_placement
 global_route -start_incremental

@@ -3,3 +3,45 @@
 include $(FLOW_DIR)/top_lp/settings.mk
 
 PARTITION_LEVEL = quad_hs
+
+# Routing
+# At 7.407 ns the repairs leave more cells at the spine's corners, and the
+# first global routes ended 1 to 10 tracks over on single gcell edges, each
+# at an edge of the spine's adjusted regions, where the router keeps tracks
+# back even at no adjustment: the first upright column in the channel, one
+# gcell west of the spine, where the event stream jogs between rows as it
+# turns (gcell 173 160); the spine's row next to the channel (gcell 174 158);
+# and the rows along the die's north and south edges, where the register
+# port's and the scan pins fan out (gcells 200 321 and 189 0). The regions
+# now stop 2 gcells (14.4 um) short of the channels and 2 gcells short of the
+# die's edges, and the upright region starts 8 gcells west and east of the
+# spine, where the streams run straight. Holding the corner cells to 30 %
+# instead pushed the ingress skid buffer into the west channel, which then
+# ended 32 tracks over, and a wider corner keepout (80 um) left the drain's
+# spare anchor no whitespace.
+SPINE_REGION_CLEARANCE = 14.4
+SPINE_EDGE_CLEARANCE = 2
+SPINE_UPRIGHT_MARGIN = 8
+# The drain outputs take their whole hold window from the slow corner's
+# setup, 2.75 times the delay that hold needs at the fast corner. They are
+# padded to 0.10 ns of hold on extracted wires, against 0.18 ns in release
+# 3.0, which flat timing reads 0.086 ns lower.
+OUTPUT_HOLD_MARGIN = 0.10
+
+# Clock tree and repair
+# Setup repair after the tree aims at 0.15 ns of margin instead of 0.3 ns,
+# which is 4 % of the shorter period. With 0.3 ns its buffers on the event
+# inputs crowded the west spine corner, where the first global route ended a
+# track over. The repair on the global routes keeps 0.3 ns: at 0.15 ns and at
+# 0.05 ns it left the west channel or the spine's east corner a track over.
+SETUP_SLACK_MARGIN = 0.15
+ROUTE_SETUP_SLACK_MARGIN = 0.3
+
+# Placement: spare clusters
+# Release 2.1's grid, with each cluster looking for whitespace within 30 um
+# of its grid point instead of 40 um. At 40 um the cluster above the channel
+# moved 26 um north and the reach over the spine came to 250.4 um. The
+# anchor clusters look within 60 um, since the ingress anchor found no
+# whitespace within 30 um of its registers at the crowded west corner.
+SPARE_SEARCH = 30
+SPARE_ANCHOR_SEARCH = 60
