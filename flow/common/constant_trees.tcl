@@ -8,8 +8,22 @@
 # is sized here so that it drives no more than CONSTANT_WIRE_PER_DRIVE um of
 # routed wire for each unit of its drive, never smaller than it was. The
 # families are lists of sizes, smallest first.
+#
+# Ports that every mode holds by case analysis (CONSTANT_PORTS) fan out the
+# same way. The scan enable, held at 0 in the functional mode and at 1 in
+# shift, reached three clock gates of the drain's skid buffer through a
+# repair buffer at 1.14 ns at sign-off in the first routed speed-grade top.
 proc size_constant_trees {families} {
   set nets {}
+  if {[info exists ::env(CONSTANT_PORTS)]} {
+    foreach name $::env(CONSTANT_PORTS) {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "constant port $name is not in the design"
+      }
+      lappend nets [$bterm getNet]
+    }
+  }
   foreach inst [$::block getInsts] {
     if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       foreach iterm [$inst getITerms] {
@@ -52,7 +66,12 @@ proc size_constant_trees {families} {
           }
         }
         if {$size ne $master} {
+          # The scan enable's own tree is kept from repair, so its buffers
+          # are freed for the resize alone
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
           replace_cell [$inst getName] $size
+          $inst setDoNotTouch $kept
           lappend upsized [format "%s %s to %s, %.1f um" [$inst getName] $master $size $length]
         }
       }

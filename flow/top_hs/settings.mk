@@ -45,3 +45,9 @@ ROUTE_SETUP_SLACK_MARGIN = 0.3
 # whitespace within 30 um of its registers at the crowded west corner.
 SPARE_SEARCH = 30
 SPARE_ANCHOR_SEARCH = 60
+
+# Routing: constant trees
+# The scan enable and the test mode are constant in every mode's timing, so
+# no repair sizes their trees for slew. They are sized for their routed wire
+# like the tie trees.
+CONSTANT_PORTS = scan_en test_mode
