@@ -793,3 +793,29 @@ equiv-levels-bad:
 $(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))
 $(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(PARTITION_FINAL_DEF) $(CHECK_SIGNOFF)/report.json \
 	$(LEF_TOP_DEF) $(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/lefs.txt $(LEF_PARTITION))),$(eval $(call stamp_rule,$(file))))
+
+# Strict antenna deck on the top's GDS
+# The kit's antenna deck counts a gate as protected by any driver that only a
+# higher metal joins, so it passes the nets that cross a partition's edge. The
+# stricter copy counts only real diodes. It is written from the kit's deck at
+# run time and never committed. Any marker fails. The deck writes its report
+# beside the GDS unless the path is absolute.
+ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := $(CHECK_LEVEL_DIR)/antenna_strict
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-strict
+antenna-strict:
+	@test -s $(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds || { echo "missing input: $(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds"; exit 1; }
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $(ANTENNA_DECK_DIR)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	! cmp -s $(ANTENNA_DECK_DIR)/antenna.drc $(ANTENNA_DIR)/strict.drc
+	$(GDS_TOOL) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds \
+		-rd topcell=edu_top -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb \
+		> $(ANTENNA_DIR)/antenna.log 2>&1
+	grep -q 'Executing rule' $(ANTENNA_DIR)/antenna.log
+	test -s $(ANTENNA_DIR)/antenna.lyrdb
+	@items=$$(grep -c '<item>' $(ANTENNA_DIR)/antenna.lyrdb); \
+	if [ "$$items" -ne 0 ]; then echo "FAIL strict antenna deck: $$items markers"; exit 1; fi; \
+	echo "pass strict antenna deck: no marker on $(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds"

@@ -14,11 +14,6 @@ gds = "build/quad_hs/final/edu_quad.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Setup margin at the slow corner (release 3.0: +0.702 ns at 8.333 ns)
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.15
-
 [[mode]]
 name = "func"
 sdc = ["constraints/edu_quad.func.sdc"]

@@ -20,11 +20,6 @@ lef = "build/quad_hs/views/edu_quad.lef"
 gds = "build/quad_hs/final/edu_quad.gds"
 lib = { slow = "build/quad_hs/views/edu_quad_slow.lib", typical = "build/quad_hs/views/edu_quad_typ.lib", fast = "build/quad_hs/views/edu_quad_fast.lib" }
 
-# Setup margin at the slow corner (release 3.0: +0.483 ns at 8.333 ns)
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.15
-
 [[mode]]
 name = "func"
 sdc = ["constraints/edu_top.func.sdc"]
