@@ -16,7 +16,9 @@ base (release 2.1, spare cells for a later fix in metal alone), rows M1
 to M6 from the review of metal-only ECO 2 (release 2.2, ``STATUS`` bit 7
 made on the routed 2.1 top with its spares), and rows L1 to L5 from the
 review of the low-power spin (release 3.0, the function of release 2.2 on
-the compact outline at 100 mW or less on the workload run). A high
+the compact outline at 100 mW or less on the workload run), and rows G1 to
+G4 from the review of the faster speed grade (release 4.0, release 3.0 at a
+``core_clk`` period of 7.407 ns). A high
 fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
@@ -679,3 +681,70 @@ routed runs and the sign-off command's checks of them.
        the root delay cells replaced by buffers, fails at 2.617 ns. The
        port budgets pass at every corner, and the hand-off's lag moves by
        under 0.05 ns on both clocks
+   * - G1
+     - The plan gave the ``core_clk`` port budgets as shares of the period,
+       2.934, 3.334 and 4.090 ns at 7.407 ns. The requirements fix 3.3,
+       3.75 and 4.6 ns, and the scan controller still sits across the same
+       die, so with the 0.942 ns lag a scan-sync path up to 0.51 ns too
+       slow would pass and fail on the die.
+     - high
+     - The budgets stay the requirements' figures in ns, locked as
+       ``input_ns`` and ``output_ns``. The drain outputs' shortfall is
+       closed at its cause, the hold that the fast corner asks of them
+       (specification, Faster speed grade).
+     - the sign-off command's ``sdc`` and ``slack`` on ``edu_top_hs``; own
+       flat timing
+     - ``sdc`` and ``slack`` pass on ``edu_top_hs`` with the budgets in ns
+       (setup +0.090 ns, hold +0.054 ns, *Sign-off of release 4.0, clean
+       run*). Own flat timing misses: -0.308 ns of setup at the drain
+       outputs and -0.017 ns of hold at the ``sync_*`` inputs at the fast
+       corner, since its mean arrival counts the partitions' registers,
+       whose tree scales less between corners; listed as open in the README
+   * - G2
+     - The latency probe stopped timing an event at its first bank write,
+       so release 3.0 read 18 cycles where the worst case, the second
+       update of a remote event, is 19. Two added stages would read 20 and
+       pass while that update lands at 21.
+     - medium
+     - The figure is taken at the last bank write of each isolated event
+       and held to 20 cycles. A directed run offers isolated events of all
+       four kinds from every quadrant, since the testbench's own have no
+       second share.
+     - own latency check (``make event-figures``), and its bad case on a
+       copy with one register after the ingress and one before the
+       crossbar (``make event-figures-bad``)
+     - 15, 16, 18 and 19 cycles for the best and second, local and remote
+       updates, 19 at worst over 40 events (commit 27bc9ec, release 3.0's
+       RTL, which release 4.0 keeps). The bad copy passes all twelve runs
+       and fails the check at 21 on the second remote update, where the
+       first write read 20
+   * - G3
+     - The ``lines`` run's sync trials clear the register write's response
+       by less than a cycle at 7.407 ns, so its result rests on the clock
+       phase that earlier traffic leaves.
+     - medium
+     - The register port and its synchronizers are not changed, and a run
+       that fails after a change is listed as a miss with its cause.
+       Release 4.0 changes no RTL.
+     - the sign-off command's ``bench`` at 7.407 ns (the simulator applies
+       7.408 ns) on every level of release 4.0
+     - ``bench`` passes 16 of 16 items on ``edu_top_hs`` and
+       ``edu_quad_hs`` in the clean run; the ``lines`` run's trials 14 and 15
+       fall 0.8 and 6.5 ns after the response (run record *Function of
+       release 4.0's RTL at 7.407 ns*). No run failed, so no miss is listed
+   * - G4
+     - The configurations held budgets in ns that are shares of the cycle:
+       the scan pins in the functional mode at 3.333 ns and the partition's
+       ports at 5.833 ns. An SDC derived from 7.407 ns writes 2.963 and
+       4.907 ns, and sign-off fails all 16 core scan pins and every
+       partition port.
+     - low
+     - Each SDC sets ``core_period`` once and derives every share from it.
+       ``scripts/write_configs.py`` writes the configurations from the
+       period in the locked limits and fails when an SDC states another.
+     - the sign-off command's ``sdc`` on both levels; CI's ``configs`` step
+       and its bad case (``make configs-check-bad``, an SDC at 8.333 ns)
+     - ``sdc`` passes on both levels in the clean run. The check passes at
+       the head and its bad case fails on the partition's SDC at 8.333 ns
+       (``FAIL constraints/edu_quad.func.sdc: core_period ['8.333'], the
+       limits give 7.407``)

@@ -3,18 +3,19 @@ Twinberry-EDU integration notes
 ==================================
 
 ``edu_top`` is a hard block for the readout die, built on IHP SG13G2. The
-current release is 3.0, the low-power spin. It has the function of release
-2.2 and draws 87.97 mW on the workload run at the typical corner, against
-111.4 mW. Its outline, pins, SRAM places and partition places are exactly
-those of release 2.0, so both LEF files are the same files as release
-2.0's, 2.1's and 2.2's, and its port budgets and their lag are release
-2.2's. A die that takes release 2.2 takes release 3.0 with the same
-abstracts, floorplan and constraints, and new netlists, Liberty views, SPEF
-and GDS (section Release 3.0 against release 2.2). Release 2.2 is release
-2.1 with one register bit more, added on spare cells of the top in metal
-and vias alone. Release 2.1 is release 2.0, the compact derivative of
-release 1.1, with spare cells in both levels. Against release 1.1 the 2.x
-and 3.0 releases have the same ports, clocks, modes and budgets on a
+current release is 4.0, the 135 MHz speed grade of release 3.0: ``core_clk``
+runs at 7.407 ns against 8.333 ns, with the function of release 2.2 and
+release 3.0's RTL. Its outline, pins, SRAM places and partition places are
+exactly those of release 2.0, so both LEF files are the same files as those
+of releases 2.0 to 3.0, and its port budgets in ns and their lag at the slow
+corner are release 3.0's. A die that takes release 3.0 takes release 4.0
+with the same abstracts and floorplan, a faster ``core_clk``, and new
+netlists, Liberty views, SPEF and GDS (section Release 4.0 against release
+3.0). Release 3.0 is the low-power spin of release 2.2. Release 2.2 is
+release 2.1 with one register bit more, added on spare cells of the top in
+metal and vias alone. Release 2.1 is release 2.0, the compact derivative of
+release 1.1, with spare cells in both levels. Against release 1.1 the 2.x,
+3.0 and 4.0 releases have the same ports, clocks, modes and budgets on a
 smaller outline. The block holds four placed copies of the partition
 ``edu_quad`` and the top's own logic in the spine between them. The
 detector events come in on the west edge, the finished lines leave on the
@@ -44,7 +45,11 @@ their own files with their pin pages, as written at those releases, and the
 sections Release 2.1 to Release 1.1 below still refer to them. The spare
 cells are release 2.1's clusters, and their tables under section Spare
 cells for a later ECO are those of release 2.1, whose mix, grid and reach
-release 3.0 keeps.
+releases 3.0 and 4.0 keep. The tables of release 4.0 are not written yet,
+because its hand-off stopped at the read-back of the top's views (section
+Release 4.0 against release 3.0), and the script refuses a hand-off that
+did not pass. The tables below are therefore release 3.0's, and the
+figures of release 4.0 stand in the text.
 
 Power
 =====
@@ -113,11 +118,11 @@ it. The block carries no seal ring and no pads.
 Clocks
 ======
 
-``core_clk`` (120 MHz) and ``axil_clk`` (60 MHz) are asynchronous to each
+``core_clk`` (135 MHz) and ``axil_clk`` (60 MHz) are asynchronous to each
 other and both enter on the north edge. Each has its own tree. The top's
 tree balances its own registers against the partitions' clock pins, and
-delay cells at the roots bring the mean arrival at the top's registers to
-close to the planned 4.0 ns at the slow corner. The insertion from the ``core_clk``
+delay cells at the roots bring the mean ``core_clk`` arrival at the top's
+registers to within 0.05 ns of 4.158 ns at the slow corner. The insertion from the ``core_clk``
 pin to every flop and SRAM clock pin, through both levels, must stay within
 5.1 ns, and the table gives what the layout measures.
 
@@ -131,7 +136,9 @@ slow corner. Their registers therefore see the clock later than ours, by
 the lag in the table, and our constraints count with that lag. At the slow
 corner the lag is 5.1 ns less our measured mean arrival. At the typical and
 fast corners we have no figure for the neighbours, and the constraints keep
-the planned 1.1 ns.
+the lag that the slow corner's planned arrival gives: 0.942 ns on
+``core_clk`` (5.1 ns less 4.158 ns) and 1.1 ns on ``axil_clk``. Release 3.0
+and earlier kept 1.1 ns on ``core_clk`` there too.
 
 This rests on one assumption about the die's own tree. Our constraints take
 ``core_clk`` to reach our pin and the neighbours' clock pins at the same
@@ -189,8 +196,8 @@ ports.
      - as the event ports
 
 The lag is margin that the neighbours should not spend. At the typical and
-fast corners our outputs hold for the planned 1.1 ns after our mean arrival
-at that corner. A neighbour whose tree reaches its registers later than
+fast corners our ``core_clk`` outputs hold for 0.942 ns after our mean
+arrival at that corner, and the ``axil_clk`` outputs for 1.1 ns. A neighbour whose tree reaches its registers later than
 that, counted from its clock pin, must add hold delay on its own side. The constraints as the sign-off timer read them at
 each corner are below. An input's maximum is its budget plus the lag, and
 an output's minimum is minus the lag.
@@ -801,21 +808,46 @@ and the top ``edu_top``. Note that the GDS, LEF and Liberty of two releases
 therefore define cells of the same name with other contents, so a die must
 take every file of one release and none of another.
 
+Release 4.0 against release 3.0
+-------------------------------
+
+Release 4.0 is a new layout of release 3.0's RTL at the shorter period, so
+the netlists, every Liberty view, the SPEF and both GDS files are new, and
+every mask is re-made. For the integrator:
+
+- ``core_clk`` must be 135 MHz or slower, at 7.407 ns. ``axil_clk`` stays at
+  60 MHz and scan shift at 25 MHz.
+- Both LEF files, the pins, the port budgets in ns (3.3 ns for the event
+  stream, 3.75 ns for the drain, 4.6 ns for scan sync and 8.3 ns for the
+  register port) and the lag at the slow corner are those of release 3.0.
+- The SDC files differ in the period and the commands that derive from it
+  (the scan pins' 40% share, the one-period bounds on the crossings and
+  reset pins) and in the measured clock arrivals. At the typical and fast
+  corners the ``core_clk`` outputs now hold 0.942 ns past our mean arrival
+  instead of 1.1 ns (section Clocks).
+- The power rises with the clock, as given below.
+
+The block draws 101.54 mW on the workload run at the typical corner at 135
+MHz, against 87.97 mW at 120 MHz: the top's own cells 22.91 mW and each
+partition 19.66 mW (*Sign-off of release 4.0, clean run*). The per-rail
+tables of release 4.0 are not written yet.
+
+``make handoff`` of release 4.0 built every view from the 135 MHz
+constraints in the clone of the clean run and stopped at its read-back: on
+four chain outputs (``scan_out[0]``, ``[2]``, ``[4]`` and ``[6]``) the top's
+fast-corner Liberty view reads setup 0.052 ns better than flat timing, over
+the read-back's bound of 0.05 ns, with more than 3 ns of slack on each. Its
+manifest, the file-by-file comparison with release 3.0 and the integration
+tables were therefore not made. Until they are, release 4.0 has no
+hand-off that passed its own read-back.
+
 Release 3.0 against release 2.2
 -------------------------------
 
 Release 3.0 is a new spin, so the netlists, every Liberty view, the SPEF
 and both GDS files are new, and every mask is re-made. Both LEF files, the
-pins, the port budgets and their lag are those of release 2.2. The table
-below compares the two hand-offs file by file. The script stops if a LEF
-file's size, pins, shapes or obstructions change, if a Liberty file's pins
-or arcs change, if a netlist's ports change, if an SDC command changes
-other than in its measured clock arrivals, or if a lag moves by more than
-0.05 ns.
-
-.. include:: integration_tables.rst
-   :start-after: .. begin changes
-   :end-before: .. end changes
+pins, the port budgets and their lag are those of release 2.2. Its file by
+file comparison with release 2.2 is kept with release 3.0's tables.
 
 Release 2.2 against release 2.1
 -------------------------------

@@ -2019,57 +2019,122 @@ would move the outline (design review, row L3). Utilization is then a
 result, reported beside release 2.1's 65.0% at floorplan and 67.0% placed.
 
 
-What has been run
-=================
+Faster speed grade (release 4.0)
+================================
+
+Release 4.0 is release 3.0 at a ``core_clk`` period of 7.407 ns (135 MHz)
+against 8.333 ns, so the block takes 1.125 times the events per second. The
+function is release 2.2's, judged by its locked testbench and model, and the
+RTL is release 3.0's without a change. The outline, core, pins, SRAM places
+and partition places are release 2.0's, so both LEF files stay the same, and
+the spare clusters keep release 2.1's mix and grid. ``axil_clk`` stays at
+60 MHz and scan shift at 25 MHz.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Result
-   * - testbench, all twelve runs of *Top-level testbench*, commit dbe955f
-     - pass in plain Verilator and in the four-state simulator
-   * - RTL assertions (latency segments, bank forward, crossbar, FIFOs,
-       register port)
-     - hold in every bench run
-   * - IHP synthesis of the partition at every P and of the top at P = 3
-     - cell counts under Size
-   * - floorplan and global placement of both levels, ideal clocks,
-       commit 0b6ada1
-     - setup met at the slow corner, +0.599 ns in the partition and
-       +0.258 ns in the top (trial placement run)
-   * - clock tree and routing of the partition, commit 5b23860
-     - setup +0.769 ns at the slow corner, hold +0.056 ns at the fast
-       corner, no global-route overflow, no router violation (partition
-       route run)
-   * - clock tree, routing and whole sign-off of both levels, before the
-       closure changes
-     - SIGNOFF PASS at both levels; top setup +0.236 ns and hold
-       +0.099 ns (sign-off of both levels)
-   * - ``make signoff`` from a clean checkout, commit cb24b87 (RTL
-       eece16e)
-     - SIGNOFF PASS at both levels; setup +0.762 ns in the partition and
-       +0.381 ns in the top at the slow corner, hold +0.072 ns and
-       +0.113 ns at the fast corner; no global-route overflow; static drop
-       0.028% in the partition and 0.116% in the top (sign-off from a
-       clean checkout)
-   * - flat timing, views against flat timing, insertion, read-path leaf
-       skew, scan shift, unknown control outputs and summed drop, the
-       project's own scripts on the same data
-     - flat setup +0.233 ns and hold +0.072 ns; views within 0.1 ns of
-       flat; insertion 3.739 to 4.431 ns, 0.298 ns of skew; leaf skew
-       0.025 ns at most; every chain shifts; no control output unknown
-       after reset (sign-off from a clean checkout)
-   * - ECO 1 on the routed release top, and ``make signoff`` of all five
-       levels from a clean checkout, commit 5b99519
-     - SIGNOFF PASS of ``edu_quad``, ``edu_top`` and ``edu_top_eco1``;
-       16 cells added, none moved, 53 nets rerouted; top setup +0.381 ns
-       and hold +0.112 ns after the ECO; the sky130 references open only
-       on their listed rows (ECO 1 on the routed top; sign-off of release
-       1.1, clean run)
-   * - testbench of the patched sources, twelve runs with the new cases
-     - pass, with 100% of lines and branches and 29 of 30 mutants at
-       ``edu_top_eco1``; each new case fails on the release RTL
+   * - Level
+     - Module
+     - Configuration
+     - Starts from
+   * - ``edu_quad_hs``
+     - ``edu_quad``
+     - ``signoff/edu_quad_hs.toml``
+     - ``rtl/``, layout ``quad_hs``
+   * - ``edu_top_hs``
+     - ``edu_top``
+     - ``signoff/edu_top_hs.toml``
+     - ``rtl/``, layout ``top_hs`` with four placed ``edu_quad_hs``
+   * - ``edu_top_sky130_hs``
+     - ``edu_top``
+     - ``signoff/edu_top_sky130_hs.toml``
+     - ``rtl/`` at 85 MHz, synthesis only
+
+Constraints
+-----------
+
+Every ``core_clk`` figure that is a share of the cycle comes from one
+period. Each SDC sets ``core_period`` once and derives the rest from it, and
+``scripts/write_configs.py`` writes the three configurations from the
+period in each level's locked limits and fails when an SDC states another
+(design review, row G4).
+
+.. list-table:: Figures derived from the period, at 7.407 ns
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - 8.333 ns
+     - 7.407 ns
+   * - partition ports, outside
+     - period less 2.5 ns
+     - 5.833
+     - 4.907
+   * - partition reset, outside
+     - 48% of the period
+     - 4.0
+     - 3.555
+   * - scan pins in the functional mode
+     - 40% of the period
+     - 3.333
+     - 2.963
+   * - crossing and reset bounds
+     - one period
+     - 8.333
+     - 7.407
+
+The port budgets of the top stay the requirements' figures in ns, since
+they stand for the neighbours' own delay and the wire across the die: 3.3 ns
+for the event stream, 3.75 ns for the drain, 4.6 ns for scan sync and 8.3 ns
+for the register port (design review, row G1). The lag of 5.1 ns less the
+mean ``core_clk`` arrival is added as before. A scan-sync input then has
+7.407 - 0.25 - 4.6 - 0.942 = 1.615 ns from its pin to its first flop.
+
+The lag is measured at the slow corner. At the other corners the SDC used a
+planned arrival of 4.0 ns from release 1.x, so the fast corner asked every
+output to hold 1.1 ns past the mean arrival. Since release 3.0 the tree is
+held to a mean of 4.158 ns (design review, row L5), and the integrator is
+given a lag of 0.942 ns, so that is now the planned arrival of ``core_clk``
+and every corner asks the same lag. The drain outputs need it: their hold
+is bought with cell delay, which costs about 2.75 times as much at the slow
+corner, where the fixed 3.75 ns budget leaves 3.407 ns from the mean
+arrival to the pin. ``axil_clk`` keeps its planned 4.0 ns.
+
+Timing at the shorter period
+----------------------------
+
+The run record *Release 3.0's layouts at 7.407 ns* times release 3.0's
+routed layouts with these constraints. The partition missed by 0.117 ns,
+all of it in the 128 SRAM reads but for three scorer paths at -0.021 ns.
+The top missed by 0.505 ns and flat timing by 0.618 ns, in the drain
+outputs and ``s_evt_tready``, whose delay is mostly the hold cells of the
+fast corner. Every register-to-register path of the top kept +0.347 ns, and
+the inputs +0.024 ns. Release 4.0 closes them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Change
+   * - SRAM read, all 16 banks
+     - the read-data flops are clocked later than their SRAM by a planned
+       offset (Read-path clock offset, below)
+   * - scorer, three paths
+     - none: the partition's repair closes them at the new period
+   * - drain outputs and ``s_evt_tready``
+     - the planned arrival of the other corners (above), and the drain
+       outputs padded to 0.10 ns of hold on extracted wires instead of
+       0.18 ns
+   * - the top's routes
+     - the spine's adjusted regions stop short of the channels and the die's
+       edges (run record *Layout of the speed grade, first runs*)
+
+No RTL change was needed, so the function proofs of release 3.0's changes
+stand as they are and the latency stays as the table under Latency gives
+it: 19 cycles at worst to the last bank write of an isolated event, inside
+the 20 that release 4.0 allows. A register slice at the east mouth was
+tried as a placement fence and left out, since it crowded the channel past
+its tracks and does not widen the outputs' hold window.
 
 Read-path clock offset
 ----------------------
@@ -2239,6 +2304,63 @@ SRAM leaf made late (-0.056 ns).
      - 0.284 to 0.292
      - 0.189 to 0.194
 
-The skew and insertion through both levels are not yet measured on a top
-built from this partition, so the highest offsets rest on release 3.0's
-flat top.
+On release 4.0's top, built from this partition, flat insertion runs from
+3.460 to 4.440 ns at the slow corner with 0.616 ns of skew, inside the
+mission's 0.7 ns, and every bank's offset stays inside its window at all
+three corners on the sign-off extraction: 0.448 to 0.491 ns at the slow
+corner and 0.186 to 0.200 ns at the fast one (*Sign-off of release 4.0,
+clean run*). The offset spends most of the skew bound, so a later change
+that adds skew elsewhere has about 0.08 ns left.
+
+
+What has been run
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - testbench, all twelve runs of *Top-level testbench*, commit dbe955f
+     - pass in plain Verilator and in the four-state simulator
+   * - RTL assertions (latency segments, bank forward, crossbar, FIFOs,
+       register port)
+     - hold in every bench run
+   * - IHP synthesis of the partition at every P and of the top at P = 3
+     - cell counts under Size
+   * - floorplan and global placement of both levels, ideal clocks,
+       commit 0b6ada1
+     - setup met at the slow corner, +0.599 ns in the partition and
+       +0.258 ns in the top (trial placement run)
+   * - clock tree and routing of the partition, commit 5b23860
+     - setup +0.769 ns at the slow corner, hold +0.056 ns at the fast
+       corner, no global-route overflow, no router violation (partition
+       route run)
+   * - clock tree, routing and whole sign-off of both levels, before the
+       closure changes
+     - SIGNOFF PASS at both levels; top setup +0.236 ns and hold
+       +0.099 ns (sign-off of both levels)
+   * - ``make signoff`` from a clean checkout, commit cb24b87 (RTL
+       eece16e)
+     - SIGNOFF PASS at both levels; setup +0.762 ns in the partition and
+       +0.381 ns in the top at the slow corner, hold +0.072 ns and
+       +0.113 ns at the fast corner; no global-route overflow; static drop
+       0.028% in the partition and 0.116% in the top (sign-off from a
+       clean checkout)
+   * - flat timing, views against flat timing, insertion, read-path leaf
+       skew, scan shift, unknown control outputs and summed drop, the
+       project's own scripts on the same data
+     - flat setup +0.233 ns and hold +0.072 ns; views within 0.1 ns of
+       flat; insertion 3.739 to 4.431 ns, 0.298 ns of skew; leaf skew
+       0.025 ns at most; every chain shifts; no control output unknown
+       after reset (sign-off from a clean checkout)
+   * - ECO 1 on the routed release top, and ``make signoff`` of all five
+       levels from a clean checkout, commit 5b99519
+     - SIGNOFF PASS of ``edu_quad``, ``edu_top`` and ``edu_top_eco1``;
+       16 cells added, none moved, 53 nets rerouted; top setup +0.381 ns
+       and hold +0.112 ns after the ECO; the sky130 references open only
+       on their listed rows (ECO 1 on the routed top; sign-off of release
+       1.1, clean run)
+   * - testbench of the patched sources, twelve runs with the new cases
+     - pass, with 100% of lines and branches and 29 of 30 mutants at
+       ``edu_top_eco1``; each new case fails on the release RTL

@@ -54,3 +54,6 @@ speed-analysis-1,edu_top_lp,timing of release 3.0 at 7.407 ns on the partition v
 speed-analysis-1,edu_top_lp,flat timing of release 3.0 at 7.407 ns,-0.618,-89.163,0.065,0,0,569070,71c89fb,2026-12-24
 read-offset-1,edu_quad_hs,sign-off timing without the read offset,-0.122,-14.030,0.083,0,0,362414,9e97321,2026-12-24
 read-offset-1,edu_quad_hs,sign-off timing with the read offset,0.294,0.000,0.099,0,0,362011,9e97321,2026-12-24
+signoff-8,edu_quad_hs,sign-off of release 4.0 clean run,0.294,0.000,0.099,0,0,362985,eb4f851,2026-12-24
+signoff-8,edu_top_hs,sign-off of release 4.0 clean run,0.090,0.000,0.054,0,0,580089,eb4f851,2026-12-24
+signoff-8,edu_top_hs,flat timing of release 4.0 clean run,-0.308,-11.312,-0.017,0,0,580089,eb4f851,2026-12-24

@@ -35,6 +35,24 @@ edu_quad_compact,setup_slack_ns,0.773619
 edu_quad_compact,synth_cells,15391
 edu_quad_compact,timed_endpoints,15088
 edu_quad_compact,wire_length_um,1.17117e+06
+edu_quad_hs,bench_cycles,28723
+edu_quad_hs,bench_events_per_kcycle,1000
+edu_quad_hs,bench_max_event_lag,0
+edu_quad_hs,bench_random_events_per_kcycle,999.5
+edu_quad_hs,bench_steady_end_ns,186063
+edu_quad_hs,bench_steady_start_ns,41933
+edu_quad_hs,cell_area_um2,362985
+edu_quad_hs,core_area_um2,1.41268e+06
+edu_quad_hs,die_area_um2,1.4276e+06
+edu_quad_hs,excepted_endpoints,0
+edu_quad_hs,exceptions,4
+edu_quad_hs,hold_slack_ns,0.098645
+edu_quad_hs,period_ns,7.407
+edu_quad_hs,power_mw,19.6582
+edu_quad_hs,setup_slack_ns,0.294446
+edu_quad_hs,synth_cells,15630
+edu_quad_hs,timed_endpoints,15256
+edu_quad_hs,wire_length_um,1.19634e+06
 edu_quad_lp,bench_cycles,28722
 edu_quad_lp,bench_events_per_kcycle,1000
 edu_quad_lp,bench_max_event_lag,0
@@ -129,6 +147,25 @@ edu_top_eco1,setup_slack_ns,0.380734
 edu_top_eco1,synth_cells,17765
 edu_top_eco1,timed_endpoints,30795
 edu_top_eco1,wire_length_um,2.26592e+06
+edu_top_hs,bench_cycles,28723
+edu_top_hs,bench_events_per_kcycle,1000
+edu_top_hs,bench_max_event_lag,0
+edu_top_hs,bench_random_events_per_kcycle,999.5
+edu_top_hs,bench_steady_end_ns,186063
+edu_top_hs,bench_steady_start_ns,41933
+edu_top_hs,cell_area_um2,580089
+edu_top_hs,core_area_um2,6.96895e+06
+edu_top_hs,die_area_um2,7.00287e+06
+edu_top_hs,excepted_endpoints,383
+edu_top_hs,exceptions,14
+edu_top_hs,hold_slack_ns,0.054459
+edu_top_hs,max_delays_ns,7.407
+edu_top_hs,period_ns,7.407
+edu_top_hs,power_mw,101.541
+edu_top_hs,setup_slack_ns,0.089822
+edu_top_hs,synth_cells,14865
+edu_top_hs,timed_endpoints,32855
+edu_top_hs,wire_length_um,2.24555e+06
 edu_top_lp,bench_cycles,28722
 edu_top_lp,bench_events_per_kcycle,1000
 edu_top_lp,bench_max_event_lag,0
