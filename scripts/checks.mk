@@ -2,7 +2,7 @@
 
 -include tools/checks.mk
 
-.PHONY: checks checks-bad hs-checks hs-checks-bad checks-placed-data flat-timing flat-timing-bad view-compare \
+.PHONY: checks checks-bad hs-checks hs-checks-bad checks-placed-data flat-timing flat-timing-bad flat-contract-bad view-compare \
 	view-compare-bad clock-insertion clock-insertion-bad mean-arrival-bad scan-shift scan-shift-edu_quad \
 	scan-shift-edu_top scan-shift-bad x-check x-check-bad bench-four-state bench-four-state-bad event-figures \
 	event-figures-bad ir-sum ir-sum-bad partition-leaf-skew partition-leaf-skew-bad partition-read-flops \
@@ -100,7 +100,8 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(CHECK_QUAD_SPEF),$(corner)) $(call check_spef,$(CHECK_TOP_SPEF),$(corner))) \
 	$(foreach level,$(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT),$(BUILD)/$(level)/3_place/3_place.def \
 		$(BUILD)/$(level)/3_place/lefs.txt) \
-	$(CHECK_PARTITION_DIR)/views/edu_quad_slow.lib $(PARTITION_FINAL_DEF) \
+	$(CHECK_PARTITION_DIR)/views/edu_quad_slow.lib $(CHECK_PARTITION_DIR)/views/edu_quad.lef $(PARTITION_FINAL_DEF) \
+	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(call reference_view,$(corner)))) \
 	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner)) $(call view_sdc,$(corner))))))
 
 # Every script runs even when an earlier one fails, and the failures are named at the end. Both
@@ -110,7 +111,7 @@ CHECK_TARGETS := flat-timing view-compare clock-insertion partition-leaf-skew pa
 	x-check bench-four-state event-figures ir-sum outline-check-$(CHECK_PARTITION_LAYOUT) \
 	outline-check-$(CHECK_TOP_LAYOUT) lef-compare spares-check-$(CHECK_PARTITION_LAYOUT) \
 	spares-check-$(CHECK_TOP_LAYOUT) route-logs equiv-levels
-CHECK_BAD_TARGETS := flat-timing-bad view-compare-bad clock-insertion-bad mean-arrival-bad partition-leaf-skew-bad \
+CHECK_BAD_TARGETS := flat-timing-bad flat-contract-bad view-compare-bad clock-insertion-bad mean-arrival-bad partition-leaf-skew-bad \
 	partition-read-flops-bad scan-shift-bad x-check-bad bench-four-state-bad event-figures-bad ir-sum-bad \
 	outline-check-$(CHECK_PARTITION_LAYOUT)-bad outline-check-$(CHECK_TOP_LAYOUT)-bad lef-compare-bad \
 	spares-check-$(CHECK_PARTITION_LAYOUT)-bad spares-check-$(CHECK_TOP_LAYOUT)-bad route-logs-bad \
@@ -172,17 +173,66 @@ flat_session = mkdir -p $(1) && \
 	$(CHECK_TIMEOUT) $(CHECK_TIMER) $(CHECK_SCRIPTS)/flat_timing.tcl > $(1).log 2>&1 \
 	|| { tail -n 20 $(1).log; echo "flat timing session $(notdir $(1)) did not run to its end"; exit 1; }
 
+# Port budgets' reference
+# The integrator is given port budgets that count from the mean core_clk arrival at the top's own
+# registers, so flat timing must count from the same register. The committed SDC resolves it
+# over the registers that its session can see, which flat are the partitions' too (0.24 ns
+# earlier at the slow corner). The reference is therefore resolved once a mode and corner, on the
+# top with the partitions' views as sign-off times it, and written into an SDC of numbers by the
+# hand-off's own writer.
+REFERENCE_DIR := $(CHECK_RUN_DIR)/reference
+REFERENCE_SCRIPTS := scripts/handoff
+REFERENCE_TIMER ?= openroad -exit -no_init -no_splash -threads 1
+REFERENCE_KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(CHECK_KIT)/sg13g2_sram/lef/$(CHECK_SRAM).lef
+reference_facts = $(REFERENCE_DIR)/edu_top.$(1).$(2).facts
+reference_sdc = $(REFERENCE_DIR)/edu_top.$(1).$(2).sdc
+short_corner = $(firstword $(subst _, ,$(1)))
+reference_view = $(CHECK_PARTITION_DIR)/views/edu_quad_$(call short_corner,$(1)).lib
+
+define reference_rule
+$(call reference_facts,$(1),$(2)): $(REFERENCE_SCRIPTS)/arrival.tcl $(REFERENCE_SCRIPTS)/load.tcl constraints/edu_top.$(1).sdc \
+		$(call check_inputs,$(CHECK_TOP_NETLIST) $(call check_spef,$(CHECK_TOP_SPEF),$(2)) $(call reference_view,$(2)) \
+		$(CHECK_PARTITION_DIR)/views/edu_quad.lef)
+	mkdir -p $$(@D)
+	HANDOFF_CORNER_NAME=$(2) HANDOFF_TOP=edu_top HANDOFF_NETLIST=$(CHECK_TOP_NETLIST) \
+	HANDOFF_LEFS="$(REFERENCE_KIT_LEFS) $(CHECK_PARTITION_DIR)/views/edu_quad.lef" \
+	HANDOFF_LIBS="$(CHECK_LIBS_$(2)) $(call reference_view,$(2))" HANDOFF_SPEF=$(call check_spef,$(CHECK_TOP_SPEF),$(2)) \
+	HANDOFF_SDC=constraints/edu_top.$(1).sdc HANDOFF_FACTS=$$@.new \
+	$(CHECK_TIMEOUT) $(REFERENCE_TIMER) $(REFERENCE_SCRIPTS)/arrival.tcl > $$(basename $$@).log 2>&1 \
+		|| { tail -n 5 $$(basename $$@).log; echo "the reference of $(1) at $(2) was not resolved"; exit 1; }
+	mv $$@.new $$@
+
+$(call reference_sdc,$(1),$(2)): $(REFERENCE_SCRIPTS)/write_sdc.py constraints/edu_top.$(1).sdc $(call reference_facts,$(1),$(2))
+	$(PYTHON) $(REFERENCE_SCRIPTS)/write_sdc.py --sdc constraints/edu_top.$(1).sdc --facts $(call reference_facts,$(1),$(2)) \
+		--corner $(call short_corner,$(2)) -o $$@.new
+	mv $$@.new $$@
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call reference_rule,$(mode),$(corner)))))
+
+# Session SDC: the resolved reference on a built tree, the committed SDC on ideal clocks
+flat_sdc = $(if $(filter propagated,$(3)),$(call reference_sdc,$(1),$(2)),constraints/edu_top.$(1).sdc)
+
 define flat_rule
-$(call flat_dir,$(1),$(2),$(3))/summary.txt: $(CHECK_SCRIPTS)/flat_timing.tcl constraints/edu_top.$(1).sdc \
+$(call flat_dir,$(1),$(2),$(3))/summary.txt: $(CHECK_SCRIPTS)/flat_timing.tcl $(call flat_sdc,$(1),$(2),$(3)) \
 		$(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) \
 		$(call check_spef,$(CHECK_QUAD_SPEF),$(2)) $(call check_spef,$(CHECK_TOP_SPEF),$(2)))
 	rm -rf $$(@D)
-	$(call flat_session,$$(@D),constraints/edu_top.$(1).sdc,$(2),$(3),$(CHECK_QUAD_NETLIST),$(call check_spef,$(CHECK_QUAD_SPEF),$(2)))
+	$(call flat_session,$$(@D),$(call flat_sdc,$(1),$(2),$(3)),$(2),$(3),$(CHECK_QUAD_NETLIST),$(call check_spef,$(CHECK_QUAD_SPEF),$(2)))
 endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(foreach clocks,ideal propagated,\
 	$(eval $(call flat_rule,$(mode),$(corner),$(clocks))))))
 
 FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_dir,$(mode),$(corner),$(CHECK_CLOCKS))))
+FLAT_FACTS := $(if $(filter propagated,$(CHECK_CLOCKS)),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	$(call reference_facts,$(mode),$(corner)))))
+
+# The reference as the integration notes give it (section Clocks): the neighbours' 5.1 ns of
+# insertion, the core tree's planned mean of 4.158 ns, held within 0.05 ns at the slow corner,
+# and the register port's planned 4.0 ns
+FLAT_CONTRACT := --neighbour-insertion 5.1 --planned core_clk=4.158 --planned axil_clk=4.0 --held core_clk=0.05 \
+	$(addprefix --partition ,$(CHECK_INSTANCES))
+flat_judge = $(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(1) $(if $(2),--facts $(2) $(FLAT_CONTRACT))
 
 # Print the judge's table, then fail with its status
 judge = $(1) > $(2).new 2>&1; status=$$?; mv $(2).new $(2); cat $(2); exit $$status
@@ -192,8 +242,7 @@ FLAT_SETUP_GOAL := 0.0
 
 flat-timing: $(addsuffix /summary.txt,$(FLAT_RUNS))
 	@echo "flat timing of $(CHECK_DATA) data, clocks $(CHECK_CLOCKS)"
-	@$(call judge,$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_RUNS) \
-		--setup-goal $(FLAT_SETUP_GOAL),$(CHECK_RUN_DIR)/flat_timing.txt)
+	@$(call judge,$(call flat_judge,$(FLAT_RUNS),$(FLAT_FACTS)) --setup-goal $(FLAT_SETUP_GOAL),$(CHECK_RUN_DIR)/flat_timing.txt)
 
 # The check must fail on a core clock of 2 ns, and on a partition SPEF that is not there
 FLAT_BAD := $(CHECK_RUN_DIR)/bad/flat
@@ -211,6 +260,87 @@ flat-timing-bad: $(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) 
 	if $(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --runs $(FLAT_BAD)/no_spef; then \
 		echo "flat timing passed without the partition SPEF"; exit 1; fi
 	@echo "flat timing rejected the 2 ns clock and the missing SPEF"
+
+# Flat timing against the contract
+# The check must also fail where the port budgets leave the integrator's contract: the drain
+# outputs 0.10 ns later than they may be at the slow corner, the sync inputs 0.05 ns short of
+# hold at the fast corner, and the reference resolved over every register of a flat session.
+FLAT_CONTRACT_BAD := $(CHECK_RUN_DIR)/bad/flat_contract
+FLAT_GOOD_SLOW := $(call flat_dir,func,$(CHECK_SLOW),propagated)
+FLAT_GOOD_FAST := $(call flat_dir,func,$(CHECK_FAST),propagated)
+flat_bad_session = $(call flat_session,$(FLAT_CONTRACT_BAD)/$(1),$(FLAT_CONTRACT_BAD)/$(2).sdc,$(3),propagated,$(CHECK_QUAD_NETLIST),$(call check_spef,$(CHECK_QUAD_SPEF),$(3)))
+
+flat-contract-bad: $(FLAT_GOOD_SLOW)/summary.txt $(FLAT_GOOD_FAST)/summary.txt $(CHECK_SCRIPTS)/flat_bad.py \
+		$(CHECK_SCRIPTS)/path_terms.tcl $(call reference_sdc,func,$(CHECK_SLOW)) $(call reference_sdc,func,$(CHECK_FAST))
+	@test "$(CHECK_DATA)" = final || { echo "the contract is judged on the final data only"; exit 1; }
+	rm -rf $(FLAT_CONTRACT_BAD) && mkdir -p $(FLAT_CONTRACT_BAD)
+	$(PYTHON) $(CHECK_SCRIPTS)/flat_bad.py move --sdc $(call reference_sdc,func,$(CHECK_SLOW)) \
+		--ports $(FLAT_GOOD_SLOW)/ports.tsv --port-pattern 'm_pix_.*' --column setup_ns \
+		--line 'set_output_delay -clock core_clk -max .*\$$drain_out' --value 3.75 --template '({value} + {shift})' \
+		--miss 0.10 -o $(FLAT_CONTRACT_BAD)/drain_late.sdc
+	$(call flat_bad_session,func_$(CHECK_SLOW).drain_late,drain_late,$(CHECK_SLOW))
+	! $(call flat_judge,$(FLAT_CONTRACT_BAD)/func_$(CHECK_SLOW).drain_late,$(call reference_facts,func,$(CHECK_SLOW))) \
+		> $(FLAT_CONTRACT_BAD)/drain_late.txt
+	$(PYTHON) $(CHECK_SCRIPTS)/flat_bad.py expect --verdict $(FLAT_CONTRACT_BAD)/drain_late.txt --check setup --miss 0.10
+	$(PYTHON) $(CHECK_SCRIPTS)/flat_bad.py move --sdc $(call reference_sdc,func,$(CHECK_FAST)) \
+		--ports $(FLAT_GOOD_FAST)/ports.tsv --port-pattern 'sync_.*' --column hold_ns \
+		--line 'set_input_delay -clock core_clk -min \$$core_early .*sync_frame.*' --value '$$core_early' \
+		--template '[expr {{{value} - {shift}}}]' --miss 0.05 -o $(FLAT_CONTRACT_BAD)/sync_short.sdc
+	$(call flat_bad_session,func_$(CHECK_FAST).sync_short,sync_short,$(CHECK_FAST))
+	! $(call flat_judge,$(FLAT_CONTRACT_BAD)/func_$(CHECK_FAST).sync_short,$(call reference_facts,func,$(CHECK_FAST))) \
+		> $(FLAT_CONTRACT_BAD)/sync_short.txt
+	$(PYTHON) $(CHECK_SCRIPTS)/flat_bad.py expect --verdict $(FLAT_CONTRACT_BAD)/sync_short.txt --check hold --miss 0.05
+	$(call terms_session,$(FLAT_CONTRACT_BAD)/all_registers,flat,$(CHECK_SLOW),constraints/edu_top.func.sdc,$(CHECK_TIMER),)
+	$(PYTHON) $(REFERENCE_SCRIPTS)/write_sdc.py --sdc constraints/edu_top.func.sdc --facts $(FLAT_CONTRACT_BAD)/all_registers/facts.txt \
+		--corner slow -o $(FLAT_CONTRACT_BAD)/all_registers.sdc
+	$(call flat_bad_session,func_$(CHECK_SLOW).all_registers,all_registers,$(CHECK_SLOW))
+	! $(call flat_judge,$(FLAT_CONTRACT_BAD)/func_$(CHECK_SLOW).all_registers,$(FLAT_CONTRACT_BAD)/all_registers/facts.txt) \
+		> $(FLAT_CONTRACT_BAD)/all_registers.txt
+	grep -E '^FAIL .*budgets count from .*, a register of u_quad' $(FLAT_CONTRACT_BAD)/all_registers.txt
+	@echo "flat timing rejected the late drain outputs, the short sync hold and the reference over every register"
+
+# Terms of named paths
+# Each path is timed on sign-off's database of the top with the partitions' views, flat with the
+# committed SDC as release 4.0's flat timing read it, and flat with the resolved reference. The
+# table splits each slack into clock, data, port and pessimism terms.
+# Session: output folder, flat or views or database, corner, SDC, timer, paths
+terms_session = mkdir -p $(1) && TERMS_OUT=$(1) TERMS_SESSION=$(2) TERMS_CORNER=$(3) \
+	TERMS_LIBS="$(CHECK_LIBS_$(3)) $(if $(filter flat,$(2)),,$(call reference_view,$(3)))" \
+	TERMS_DATABASE=$(CHECK_SIGNOFF)/layout/final.odb TERMS_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) \
+	TERMS_TOP_NETLIST=$(CHECK_TOP_NETLIST) TERMS_TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF),$(3)) \
+	TERMS_QUAD_SPEF=$(call check_spef,$(CHECK_QUAD_SPEF),$(3)) TERMS_SDC=$(4) TERMS_PATHS='$(6)' \
+	$(CHECK_TIMEOUT) $(5) $(CHECK_SCRIPTS)/path_terms.tcl > $(1).log 2>&1 \
+	|| { tail -n 20 $(1).log; echo "path terms session $(notdir $(1)) did not run to its end"; exit 1; }
+
+TERMS_DIR := $(CHECK_RUN_DIR)/path_terms
+TERMS_PATHS := drain max u_drain.u_stream.main_data[63]?_DFF_PP0_/CLK m_pix_tdata[63]; \
+	sync_hold min sync_frame u_tracker.frame_event?_DFF_PP0_/D; scan_setup max - scan_out[0]; scan_hold min - scan_out[0]
+TERMS_SESSIONS := signoff_views flat_4.0 flat_contract
+TERMS_KIND_signoff_views := database
+TERMS_KIND_flat_4.0 := flat
+TERMS_KIND_flat_contract := flat
+TERMS_TIMER_signoff_views = $(REFERENCE_TIMER)
+TERMS_TIMER_flat_4.0 = $(CHECK_TIMER)
+TERMS_TIMER_flat_contract = $(CHECK_TIMER)
+terms_sdc = $(if $(filter flat_contract,$(1)),$(call reference_sdc,func,$(2)),constraints/edu_top.func.sdc)
+
+define terms_rule
+$(TERMS_DIR)/$(1)_$(2)/reference.txt: $(CHECK_SCRIPTS)/path_terms.tcl $(call terms_sdc,$(1),$(2)) \
+		$(call check_inputs,$(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST) $(call reference_view,$(2)) \
+		$(call check_spef,$(CHECK_QUAD_SPEF),$(2)) $(call check_spef,$(CHECK_TOP_SPEF),$(2)))
+	@test "$(CHECK_DATA)" = final || { echo "path terms are read on the final data only"; exit 1; }
+	rm -rf $$(@D)
+	$$(call terms_session,$$(@D),$(TERMS_KIND_$(1)),$(2),$(call terms_sdc,$(1),$(2)),$$(TERMS_TIMER_$(1)),$(TERMS_PATHS))
+endef
+$(foreach session,$(TERMS_SESSIONS),$(foreach corner,$(CHECK_CORNERS),$(eval $(call terms_rule,$(session),$(corner)))))
+
+.PHONY: path-terms
+path-terms: $(foreach session,$(TERMS_SESSIONS),$(foreach corner,$(CHECK_CORNERS),$(TERMS_DIR)/$(session)_$(corner)/reference.txt))
+	for corner in $(CHECK_CORNERS); do echo "=== $$corner"; \
+		$(PYTHON) $(CHECK_SCRIPTS)/path_terms.py $(foreach session,$(TERMS_SESSIONS),--session $(session) $(TERMS_DIR)/$(session)_$$corner) \
+		--path drain --path sync_hold --path scan_setup --path scan_hold || exit 1; done > $(TERMS_DIR)/path_terms.txt.new
+	mv $(TERMS_DIR)/path_terms.txt.new $(TERMS_DIR)/path_terms.txt
+	cat $(TERMS_DIR)/path_terms.txt
 
 # Partition views against flat timing
 # Each corner is timed twice in the functional mode, flat and on the partition's view of that

@@ -46,13 +46,84 @@ def worst_paths(report, count):
     return paths[:count]
 
 
+def read_facts(path):
+    """{clock: {mean, early, late, lag, reference}} as the reference step wrote them."""
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    facts = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = re.findall(r"\{[^}]*\}|\S+", line)
+        pairs = dict(zip(words[0::2], [word.strip("{}") for word in words[1::2]]))
+        try:
+            facts[pairs["clock"]] = {"reference": pairs["reference"], **{key: float(pairs[key])
+                                     for key in ("mean", "early", "late")}}
+            # A mode whose budgets take no neighbour lag (scan shift) resolves none
+            facts[pairs["clock"]]["lag"] = float(pairs["lag"]) if pairs["lag"] else None
+        except (KeyError, ValueError):
+            raise ValueError(f"{path}:{number}: cannot read '{line}'") from None
+    return facts
+
+
+def contract_failures(folder, facts, args):
+    """Where the session's port budgets leave the reference that the integrator is given."""
+    failures = []
+    slow = "slow" in folder.name
+    held = dict(pair.split("=") for pair in args.held)
+    planned = dict(pair.split("=") for pair in args.planned)
+    for clock, arrival in planned.items():
+        if clock not in facts:
+            failures.append(f"{folder.name}: no resolved reference of {clock}")
+            continue
+        fact = facts[clock]
+        inside = [name for name in args.partition if fact["reference"].startswith(name + "/")]
+        if inside:
+            failures.append(f"{folder.name}: the {clock} budgets count from {fact['reference']}, a register of "
+                            f"{inside[0]}, where the contract takes the top's own registers")
+        basis = fact["mean"] if slow else float(arrival)
+        if fact["lag"] is not None and abs(fact["lag"] - (args.neighbour_insertion - basis)) > 0.0005:
+            failures.append(f"{folder.name}: {clock} lag {fact['lag']:.4f} ns, where the contract gives "
+                            f"{args.neighbour_insertion - basis:.4f} ns")
+        if slow and clock in held and abs(fact["mean"] - float(arrival)) > float(held[clock]):
+            failures.append(f"{folder.name}: {clock} mean arrival {fact['mean']:.4f} ns, more than "
+                            f"{float(held[clock]):.3f} ns from the planned {float(arrival):.3f} ns")
+
+    # The session must have read the SDC written from these facts
+    named = folder / "sdc.txt"
+    if not named.is_file():
+        return failures + [f"{named} is missing"]
+    sdc = Path(named.read_text().strip())
+    text = sdc.read_text() if sdc.is_file() else ""
+    for clock, name in (("core_clk", "core"), ("axil_clk", "axil")):
+        if clock not in facts:
+            continue
+        for key in ("early", "late", "lag"):
+            if facts[clock][key] is None:
+                if re.search(rf"^set {name}_{key} ", text, re.M):
+                    failures.append(f"{folder.name}: {sdc} sets {name}_{key}, which no reference gave")
+                continue
+            if not re.search(rf"^set {name}_{key} {facts[clock][key]:.3f}$", text, re.M):
+                failures.append(f"{folder.name}: {sdc} does not set {name}_{key} to the resolved "
+                                f"{facts[clock][key]:.3f} ns")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--runs", nargs="+", required=True, help="session folders, named MODE_CORNER")
     parser.add_argument("--paths", type=int, default=3, help="worst paths listed for each check")
     parser.add_argument("--setup-goal", type=float, default=0.0,
                         help="least setup WNS of the functional sessions (func_*), ns")
+    parser.add_argument("--facts", nargs="+", default=[],
+                        help="the resolved reference of each session, in the order of --runs")
+    parser.add_argument("--neighbour-insertion", type=float, help="the neighbours' clock insertion, ns")
+    parser.add_argument("--planned", action="append", default=[], metavar="CLOCK=NS",
+                        help="planned mean arrival of a clock at the top's registers")
+    parser.add_argument("--held", action="append", default=[], metavar="CLOCK=NS",
+                        help="how far the slow corner's mean may lie from the plan")
+    parser.add_argument("--partition", action="append", default=[], help="partition instance")
     args = parser.parse_args()
+    if args.facts and (len(args.facts) != len(args.runs) or args.neighbour_insertion is None or not args.planned):
+        parser.error("--facts needs one file a run, --neighbour-insertion and --planned")
 
     failures = []
     rows = []
@@ -65,6 +136,11 @@ def main():
             rows.append((folder, None))
             continue
         rows.append((folder, summary))
+        if args.facts:
+            try:
+                failures.extend(contract_failures(folder, read_facts(Path(args.facts[args.runs.index(run)])), args))
+            except ValueError as error:
+                failures.append(str(error))
         if summary["unannotated_nets"] > 0:
             failures.append(f"{folder.name}: {summary['unannotated_nets']:.0f} loaded nets have no parasitics "
                             f"(see {folder / 'unannotated.txt'})")

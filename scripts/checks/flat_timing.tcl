@@ -40,6 +40,9 @@ foreach instance $::env(CHECK_INSTANCES) {
 set ::env(SIGNOFF_CORNER) $::env(CHECK_CORNER)
 set ::clock_tree_built [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
 read_sdc $::env(CHECK_SDC)
+set named [open $out_dir/sdc.txt w]
+puts $named [file normalize $::env(CHECK_SDC)]
+close $named
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -87,7 +87,7 @@ def lag_lines(name, fact, corner):
     if corner == "slow":
         basis = f"the {float(fact['mean']):.3f} ns measured here"
     else:
-        basis = "the planned 4.0 ns, since the 5.1 ns figure holds at the slow corner only"
+        basis = f"the planned {5.1 - lag:.3f} ns, since the 5.1 ns figure holds at the slow corner only"
     return comment(f"The neighbours' 5.1 ns insertion less {basis}.") + [f"set {name}_lag {lag:.3f}"]
 
 
