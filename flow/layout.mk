@@ -126,9 +126,22 @@ $(BUILD)/$(1)/views/edu_quad.views.sdc: $(BUILD)/$(1)/sdc.stamp
 	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $$@
 
 $(BUILD)/$(1)/views/edu_quad_%.lib: $(BUILD)/$(1)/final/$(QUAD_NAME).def $(BUILD)/$(1)/views/edu_quad.views.sdc \
-		$(FLOW_DIR)/common/views.tcl $(STAGE_FILES)
+		$(FLOW_DIR)/common/views.tcl $(STAGE_FILES) $(if $(VIEW_SIGNOFF_$(1)),$(BUILD)/$(1)/views/edu_quad_%.signoff.spef)
 	$(call run_stage,$(1),views,$(FLOW_DIR)/common/views.tcl,$(BUILD)/$(1)/6_finish/6_finish.odb) CORNER=$$* \
-		SDC_FILE=$(BUILD)/$(1)/views/edu_quad.views.sdc VIEW_LIB=$$@ VIEW_ROUTED=1
+		SDC_FILE=$(BUILD)/$(1)/views/edu_quad.views.sdc VIEW_LIB=$$@ VIEW_ROUTED=1 \
+		$(if $(VIEW_SIGNOFF_$(1)),VIEW_SPEF=$(BUILD)/$(1)/views/edu_quad_$$*.signoff.spef)
+
+# Sign-off's extraction of the partition, less its date line, so that another sign-off run of the
+# same layout leaves the views as they are
+ifneq ($(VIEW_SIGNOFF_$(1)),)
+.PRECIOUS: $(BUILD)/$(1)/views/edu_quad_%.signoff.spef
+$(BUILD)/$(1)/views/edu_quad_%.signoff.spef: FORCE
+	@test -s $(BUILD)/signoff/$(VIEW_SIGNOFF_$(1))/parasitics/$$(VIEW_CORNER_NAME_$$*).spef || { echo \
+		"missing input: sign-off's extraction of $(VIEW_SIGNOFF_$(1)) (signoff run signoff/$(VIEW_SIGNOFF_$(1)).toml)"; exit 1; }
+	@mkdir -p $$(@D)
+	@grep -v '^\*DATE ' $(BUILD)/signoff/$(VIEW_SIGNOFF_$(1))/parasitics/$$(VIEW_CORNER_NAME_$$*).spef > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endif
 
 $(BUILD)/$(1)/views/edu_quad.lef: $(BUILD)/$(1)/views/edu_quad_slow.lib
 	test -s $$@
@@ -150,6 +163,12 @@ $(eval $(call partition_level,quad_compact,$(QUAD_COMPACT_NETLIST),$(COMPACT_TOP
 # outline, read from its committed tables, with the settings of the low-power spin (release 3.0)
 # as its base. Release 3.0's own levels are built from its commit.
 QUAD_HS_NETLIST ?= $(BUILD)/synth/$(KIT)/edu_quad.v
+# Its views are timed on sign-off's extraction of the partition, which flat timing and the
+# hand-off read too, so sign-off of the partition runs before them (release 4.1).
+VIEW_SIGNOFF_quad_hs := edu_quad_hs
+VIEW_CORNER_NAME_slow := slow_1p08V_125C
+VIEW_CORNER_NAME_typ := typ_1p20V_25C
+VIEW_CORNER_NAME_fast := fast_1p32V_m40C
 QUAD_HS_OUTLINE := doc/outline_2.0/edu_quad_compact
 SETTINGS_FILES_quad_hs := $(FLOW_DIR)/quad_compact/settings.mk $(FLOW_DIR)/quad_lp/settings.mk
 $(eval $(call partition_level,quad_hs,$(QUAD_HS_NETLIST),$(FLOW_DIR)/common/outline.tcl \

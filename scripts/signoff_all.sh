@@ -20,12 +20,11 @@ run make synth LEVEL=edu_top
 run make synth-sky130
 run make eco2-src
 
-# Layout, the partition before its top
-run make quad_hs-finish quad_hs-views
-run make top_hs-finish top_hs-gds
-
-# The partition before its top: the top's levels check reads its verdict
+# The partition, its sign-off, then its views on sign-off's extraction, then the top, whose levels
+# check reads the partition's verdict
+run make quad_hs-finish
 run signoff run signoff/edu_quad_hs.toml -j 8 $record
+run make quad_hs-views top_hs-finish top_hs-gds
 run signoff run signoff/edu_top_hs.toml -j 8 $record
 
 # sky130 reference, synthesis only

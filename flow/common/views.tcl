@@ -9,7 +9,13 @@ if {$routed} {
 }
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
-if {$routed} {
+if {$routed && [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  # Sign-off's extraction
+  # Views on the router's own extraction gave the scan outputs' clock-to-output arcs 0.05 ns
+  # less than flat timing at the fast corner, most of it on the partition's clock tree.
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} elseif {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 

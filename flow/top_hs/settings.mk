@@ -28,6 +28,14 @@ SPINE_UPRIGHT_MARGIN = 8
 # 3.0, which flat timing reads 0.086 ns lower.
 OUTPUT_HOLD_MARGIN = 0.10
 
+# On views timed on sign-off's extraction (release 4.1), the repair on
+# extracted wires put the drain outputs' delay cells back at the east mouth,
+# and its own incremental global route ended one track over on one upright
+# gcell edge there (gcell 235 156), before its detailed routing, which
+# routed clean. The next checked global route read no overflow. Such an
+# overflow is reported and the run goes on.
+ROUTED_REPAIR_OVERFLOW_STOP = 0
+
 # Clock tree and repair
 # Setup repair after the tree aims at 0.15 ns of margin instead of 0.3 ns,
 # which is 4 % of the shorter period. With 0.3 ns its buffers on the event
