@@ -7,7 +7,7 @@
 	scan-shift-edu_top scan-shift-bad x-check x-check-bad bench-four-state bench-four-state-bad event-figures \
 	event-figures-bad ir-sum ir-sum-bad partition-leaf-skew partition-leaf-skew-bad partition-read-flops \
 	partition-read-flops-bad lef-compare lef-compare-bad route-logs route-logs-bad equiv-levels \
-	equiv-levels-bad
+	equiv-levels-bad antenna-strict-bad
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts/checks
@@ -114,7 +114,7 @@ CHECK_BAD_TARGETS := flat-timing-bad view-compare-bad clock-insertion-bad mean-a
 	partition-read-flops-bad scan-shift-bad x-check-bad bench-four-state-bad event-figures-bad ir-sum-bad \
 	outline-check-$(CHECK_PARTITION_LAYOUT)-bad outline-check-$(CHECK_TOP_LAYOUT)-bad lef-compare-bad \
 	spares-check-$(CHECK_PARTITION_LAYOUT)-bad spares-check-$(CHECK_TOP_LAYOUT)-bad route-logs-bad \
-	equiv-levels-bad
+	equiv-levels-bad antenna-strict-bad
 
 # The read offset of the final partition is read on the sign-off extraction of each corner
 ifeq ($(CHECK_DATA),final)
@@ -801,21 +801,55 @@ $(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(PARTITION_FINAL_DEF) $(CH
 # run time and never committed. Any marker fails. The deck writes its report
 # beside the GDS unless the path is absolute.
 ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_DIR := $(CHECK_LEVEL_DIR)/antenna_strict
 ANTENNA_THREADS ?= 4
+ANTENNA_GDS ?= $(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds
+ANTENNA_TOP_CELL ?= edu_top
+ANTENNA_DIR ?= $(CHECK_LEVEL_DIR)/antenna_strict
 
-.PHONY: antenna-strict
+.PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
-	@test -s $(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds || { echo "missing input: $(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds"; exit 1; }
+	@test -s $(ANTENNA_GDS) || { echo "missing input: $(ANTENNA_GDS)"; exit 1; }
 	mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $(ANTENNA_DECK_DIR)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	! cmp -s $(ANTENNA_DECK_DIR)/antenna.drc $(ANTENNA_DIR)/strict.drc
-	$(GDS_TOOL) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds \
-		-rd topcell=edu_top -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb \
+	$(GDS_TOOL) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) \
+		-rd topcell=$(ANTENNA_TOP_CELL) -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb \
 		> $(ANTENNA_DIR)/antenna.log 2>&1
 	grep -q 'Executing rule' $(ANTENNA_DIR)/antenna.log
 	test -s $(ANTENNA_DIR)/antenna.lyrdb
+	grep -q '<name>Ant.i</name>' $(ANTENNA_DIR)/antenna.lyrdb
+	grep -q '^</report-database>' $(ANTENNA_DIR)/antenna.lyrdb
 	@items=$$(grep -c '<item>' $(ANTENNA_DIR)/antenna.lyrdb); \
 	if [ "$$items" -ne 0 ]; then echo "FAIL strict antenna deck: $$items markers"; exit 1; fi; \
-	echo "pass strict antenna deck: no marker on $(BUILD)/$(CHECK_TOP_LAYOUT)/final/edu_top.gds"
+	echo "pass strict antenna deck: no marker on $(ANTENNA_GDS)"
+
+# Bad case for the recipe above, on a kit inverter whose input carries a 500 um Metal1 wire
+# (ratio 683 against 200). The wire alone must fail the recipe with its own line and at least
+# one Ant.b marker, and the same wire with an sg13g2_antennanp at its end must pass, so that a
+# crash or an empty report cannot pass for a marker.
+ANTENNA_BAD_DIR := $(CHECKS_DIR)/antenna_strict_bad
+ANTENNA_KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+antenna_case = $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_BAD_DIR)/$(1).gds \
+	ANTENNA_TOP_CELL=antenna_case ANTENNA_DIR=$(ANTENNA_BAD_DIR)/$(1) > $(ANTENNA_BAD_DIR)/$(1).log 2>&1
+
+antenna-strict-bad:
+	rm -rf $(ANTENNA_BAD_DIR)
+	mkdir -p $(ANTENNA_BAD_DIR)
+	$(PYTHON) $(CHECK_SCRIPTS)/antenna_case.py --kit-gds $(ANTENNA_KIT_GDS) -o $(ANTENNA_BAD_DIR)/wire.gds
+	$(PYTHON) $(CHECK_SCRIPTS)/antenna_case.py --kit-gds $(ANTENNA_KIT_GDS) --diode -o $(ANTENNA_BAD_DIR)/wire_diode.gds
+	@if $(call antenna_case,wire); then \
+		echo "FAIL antenna-strict-bad: the recipe passed $(ANTENNA_BAD_DIR)/wire.gds"; exit 1; fi
+	@line=$$(grep '^FAIL strict antenna deck: [0-9]* markers$$' $(ANTENNA_BAD_DIR)/wire.log) || { \
+		tail -n 5 $(ANTENNA_BAD_DIR)/wire.log; \
+		echo "FAIL antenna-strict-bad: the recipe stopped on wire.gds without its marker line"; exit 1; }; \
+	markers=$$(grep -c '<item>' $(ANTENNA_BAD_DIR)/wire/antenna.lyrdb); \
+	if [ "$$line" != "FAIL strict antenna deck: $$markers markers" ] || [ "$$markers" -lt 1 ]; then \
+		echo "FAIL antenna-strict-bad: '$$line' against $$markers markers in the report"; exit 1; fi; \
+	grep -q "<category>'Ant.b_Metal1'</category>" $(ANTENNA_BAD_DIR)/wire/antenna.lyrdb || { \
+		echo "FAIL antenna-strict-bad: no Ant.b_Metal1 marker on wire.gds"; exit 1; }; \
+	echo "wire.gds: $$line"
+	@$(call antenna_case,wire_diode) || { tail -n 5 $(ANTENNA_BAD_DIR)/wire_diode.log; \
+		echo "FAIL antenna-strict-bad: the recipe failed $(ANTENNA_BAD_DIR)/wire_diode.gds"; exit 1; }
+	@grep '^pass strict antenna deck: no marker on' $(ANTENNA_BAD_DIR)/wire_diode.log
+	@echo "pass antenna-strict-bad: markers on the bare wire, none with its diode"
