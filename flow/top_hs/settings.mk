@@ -24,9 +24,11 @@ SPINE_EDGE_CLEARANCE = 2
 SPINE_UPRIGHT_MARGIN = 8
 # The drain outputs take their whole hold window from the slow corner's
 # setup, 2.75 times the delay that hold needs at the fast corner. They are
-# padded to 0.10 ns of hold on extracted wires, against 0.18 ns in release
-# 3.0, which flat timing reads 0.086 ns lower.
-OUTPUT_HOLD_MARGIN = 0.10
+# padded to 0.05 ns of hold on extracted wires, the margin of the top's
+# other hold repair there. Release 4.0 padded them to 0.10 ns because flat
+# timing read their hold 0.086 ns lower, and with the reference of the
+# integration notes flat timing now reads what sign-off reads (release 4.1).
+OUTPUT_HOLD_MARGIN = 0.05
 
 # On views timed on sign-off's extraction (release 4.1), the repair on
 # extracted wires put the drain outputs' delay cells back at the east mouth,
