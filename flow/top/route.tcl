@@ -198,6 +198,11 @@ foreach bterm $output_ports {
     }
   }
 }
+# A level can keep them (OUTPUT_HOLD_KEEP = 1) and leave their sizes to the
+# repair on extracted wires and the output hold step below.
+if {[info exists ::env(OUTPUT_HOLD_KEEP)] && $::env(OUTPUT_HOLD_KEEP)} {
+  set hold_cells {}
+}
 puts "Drain outputs: [llength $hold_cells] hold cells on [llength $output_ports] outputs taken out"
 if {[llength $hold_cells] > 0} {
   global_route -start_incremental
@@ -222,16 +227,7 @@ if {[info exists ::env(ROUTED_MAX_SLEW)]} {
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   clear_route_markers
   source $::env(ROUTED_REPAIR_TCL)
-  # The repair routes its cells in full, detailed routing included, before
-  # its markers are read here. A level can let an overflow there pass
-  # (ROUTED_REPAIR_OVERFLOW_STOP = 0), and the next checked global route and
-  # the router's DRC then decide.
-  set stop_on_overflow [expr {[info exists ::env(ROUTE_OVERFLOW_STOP)] ? $::env(ROUTE_OVERFLOW_STOP) : 0}]
-  if {[info exists ::env(ROUTED_REPAIR_OVERFLOW_STOP)]} {
-    set ::env(ROUTE_OVERFLOW_STOP) $::env(ROUTED_REPAIR_OVERFLOW_STOP)
-  }
   check_route_overflow " in repair on extracted wires"
-  set ::env(ROUTE_OVERFLOW_STOP) $stop_on_overflow
 }
 
 # Drain output hold

@@ -30,13 +30,16 @@ SPINE_UPRIGHT_MARGIN = 8
 # integration notes flat timing now reads what sign-off reads (release 4.1).
 OUTPUT_HOLD_MARGIN = 0.05
 
-# On views timed on sign-off's extraction (release 4.1), the repair on
-# extracted wires put the drain outputs' delay cells back at the east mouth,
-# and its own incremental global route ended one track over on one upright
-# gcell edge there (gcell 235 156), before its detailed routing, which
-# routed clean. The next checked global route read no overflow. Such an
-# overflow is reported and the run goes on.
-ROUTED_REPAIR_OVERFLOW_STOP = 0
+# The drain outputs keep the delay cells that hold repair sized on the
+# estimates. On views timed on sign-off's extraction (release 4.1), taking
+# them out after detailed routing left the router's incremental global route
+# 4 tracks over its adjusted capacity (GRT-1276, which the overflow reading
+# did not see), and the repair on extracted wires put 236 cells back at the
+# east mouth, where its own route then ended one track over (gcell 235 156).
+# Kept, they are resized by that repair (setup -0.409 to +0.165 ns on
+# extracted wires) and trimmed to their margin by the output hold step, and
+# no route overflows.
+OUTPUT_HOLD_KEEP = 1
 
 # Clock tree and repair
 # Setup repair after the tree aims at 0.15 ns of margin instead of 0.3 ns,
