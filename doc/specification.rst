@@ -2313,6 +2313,44 @@ clean run*). The offset spends most of the skew bound, so a later change
 that adds skew elsewhere has about 0.08 ns left.
 
 
+Flat timing and its reference (release 4.1)
+===========================================
+
+Flat timing times the top with the four partitions' netlists and sign-off's
+extraction of each, every mode and corner, and must show no negative setup
+or hold slack. It counts every port budget from the same reference as the
+integrator does. Under *Clocks and insertion* the budgets count from the mean
+``core_clk`` arrival at the top's own registers, held within 0.05 ns of
+4.158 ns at the slow corner, with the neighbours' lag of 5.1 ns less that
+mean at the slow corner and 0.942 ns at the others.
+
+The committed SDC resolves that reference in the session that reads it
+(``at_mean_arrival`` and ``insertion_lag``), over the registers that the
+session can see. Sign-off times the top on the partitions' views, so it sees
+the top's 6,249 registers. Flat, it sees all 18,461, and their mean arrival
+at the slow corner is 0.24 ns earlier, because a partition's registers hang
+below its own tree. Release 4.0's flat timing therefore counted the drain
+outputs from a partition register whose early arrival lay 0.66 ns before the
+top's reference, and read -0.308 ns where sign-off read +0.114 ns on the same
+path (run record *Flat timing against the top's sign-off*).
+
+So the reference is resolved once for each mode and corner, on the top with
+the partitions' views as sign-off resolves it, and written into an SDC of
+numbers by the hand-off's own SDC writer (the register, its early and late
+arrival and the lag, with the register named in a comment). Flat timing reads
+that SDC, and so does the hand-off, whose SDC files are the integrator's. The
+check fails where the reference lies inside a partition, where the slow
+corner's mean is more than 0.05 ns from 4.158 ns, where a lag is not the one
+given above, and where the session read another SDC than the resolved one.
+
+The partitions' timing views are written from sign-off's extraction of the
+partition, the same SPEF that flat timing and the hand-off read. Views on the
+router's own extraction gave the scan outputs' clock-to-output arcs 0.04 to
+0.05 ns less than flat timing, most of it on the partition's clock tree, and
+the hand-off's read-back holds a view to within 0.05 ns of flat. The
+partition is therefore signed off before its views are written, and the top
+is laid out and signed off on them.
+
 What has been run
 =================
 
