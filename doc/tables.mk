@@ -252,3 +252,67 @@ release-table-4.0-bad: scripts/release_table.py
 	grep 'the two runs are not of one build (design review, row L4)' $(RELEASE_TABLE_HS_BAD)/table.log
 	! test -e $(RELEASE_TABLE_HS_BAD)/table.rst
 	@echo "the release table refused a partition total 1% off the one that the top's run counts"
+
+# Release 4.0 against release 4.1, the same RTL and partition layout with the top laid out again.
+# Both are timed at 7.407 ns with the head's constraints, and their flat sessions read the
+# reference that each build's flat timing resolved, so that they time what the flat rows give.
+# Release 4.0's build must be named (RELEASE_4_0_BUILD=DIR). Its flat timing was run again by
+# release 4.1's check, and the table names release 4.0's own figures from the run whose row in
+# runs/runs.csv is RELEASE_4_0_FLAT_RUN. Until release 4.1 is built, RELEASE_4_1=4.0 sets 4.0
+# against itself as a trial.
+.PHONY: release-table-4.1 release-table-4.1-bad
+RELEASE_4_1_BUILD ?= $(BUILD)
+RELEASE_4_1 ?= 4.1
+RELEASE_4_0_FLAT_RUN ?= signoff-8
+ifeq ($(RELEASE_4_1),4.1)
+RELEASE_4_1_RUN ?= Sign-off of release 4.1, clean run
+RELEASE_4_1_OUTPUT ?= doc/release_compare_4.1.rst
+else
+RELEASE_4_1_BUILD := $(RELEASE_4_0_BUILD)
+RELEASE_4_1_RUN ?= $(RELEASE_4_0_RUN)
+RELEASE_4_1_OUTPUT ?= $(BUILD)/release_table/trial_4.1.rst
+endif
+RELEASE_4_1_SPEED := $(BUILD)/speed/table-4.1
+RELEASE_4_1_REFERENCE := checks/edu_top_hs/final/reference/edu_top.MODE.CORNER
+
+# Sessions: release, build
+release_speed_resolved = $(MAKE) --no-print-directory speed-sessions SPEED_BASE=$(2) \
+	SPEED_DIR=$(RELEASE_4_1_SPEED)/release-$(1) SPEED_PERIODS=7.407 SPEED_CORNERS_7.407="$(CHECK_SLOW) $(CHECK_FAST)" \
+	SPEED_MODES=func SPEED_PARTITION_LAYOUT=quad_hs SPEED_TOP_RUN=edu_top_hs SPEED_PARTITION_RUN=edu_quad_hs \
+	SPEED_FLAT_SDC=$(2)/$(RELEASE_4_1_REFERENCE).sdc SPEED_FLAT_FACTS=$(2)/$(RELEASE_4_1_REFERENCE).facts
+release_folder = $(or $(realpath $(1)),$(abspath $(1)))
+release_inputs_4_1 = test "$(call release_folder,$(RELEASE_4_0_BUILD))" != "$(call release_folder,$(BUILD))" \
+		|| { echo "name release 4.0's build: RELEASE_4_0_BUILD=DIR"; exit 1; } && \
+	$(call release_power,4.0,$(RELEASE_4_0_BUILD),edu_top_hs edu_quad_hs) && \
+	$(call release_speed_resolved,4.0,$(RELEASE_4_0_BUILD)) \
+	$(if $(filter 4.1,$(RELEASE_4_1)),&& $(call release_power,4.1,$(RELEASE_4_1_BUILD),edu_top_hs edu_quad_hs) && \
+		$(call release_speed_resolved,4.1,$(RELEASE_4_1_BUILD)))
+release_table_4_1 = $(PYTHON) scripts/release_table.py --old 4.0 $(RELEASE_4_0_BUILD) \
+	--new $(RELEASE_4_1) $(RELEASE_4_1_BUILD) --old-run "$(RELEASE_4_0_RUN)" --new-run "$(RELEASE_4_1_RUN)" \
+	--old-power $(abspath $(BUILD))/power/4.0 --new-power $(abspath $(BUILD))/power/$(RELEASE_4_1) \
+	--old-speed $(abspath $(RELEASE_4_1_SPEED))/release-4.0 \
+	--new-speed $(abspath $(RELEASE_4_1_SPEED))/release-$(RELEASE_4_1) \
+	--old-flat-run $(RELEASE_4_0_FLAT_RUN) --command "make release-table-4.1 RELEASE_4_0_BUILD=DIR" $(RELEASE_TABLE_OPTIONS)
+
+release-table-4.1: scripts/release_table.py
+	$(release_inputs_4_1)
+	mkdir -p $(dir $(RELEASE_4_1_OUTPUT))
+	$(release_table_4_1) -o $(RELEASE_4_1_OUTPUT)
+
+# The table must refuse a partition run whose total is not the one that the top's run counts
+# (design review, row L4)
+RELEASE_TABLE_4_1_BAD ?= $(BUILD)/release_table/bad_4.1
+
+release-table-4.1-bad: scripts/release_table.py
+	$(release_inputs_4_1)
+	rm -rf $(RELEASE_TABLE_4_1_BAD) && mkdir -p $(RELEASE_TABLE_4_1_BAD)/partition
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		report["figures"]["power_mw"] *= 1.01; json.dump(report, open(sys.argv[2], "w"))' \
+		$(RELEASE_4_1_BUILD)/signoff/edu_quad_hs/report.json $(RELEASE_TABLE_4_1_BAD)/partition/report.json
+	touch -r $(RELEASE_4_1_BUILD)/signoff/edu_quad_hs/report.json $(RELEASE_TABLE_4_1_BAD)/partition/report.json
+	if $(release_table_4_1) --use new signoff/edu_quad_hs $(RELEASE_TABLE_4_1_BAD)/partition \
+		-o $(RELEASE_TABLE_4_1_BAD)/table.rst > $(RELEASE_TABLE_4_1_BAD)/table.log 2>&1; then \
+		echo "the table was written from a partition run that the top's run does not count"; exit 1; fi
+	grep 'the two runs are not of one build (design review, row L4)' $(RELEASE_TABLE_4_1_BAD)/table.log
+	! test -e $(RELEASE_TABLE_4_1_BAD)/table.rst
+	@echo "the release table refused a partition total 1% off the one that the top's run counts"

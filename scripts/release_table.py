@@ -2,7 +2,8 @@
 """Two releases side by side: 1.1 against 2.0 from the sign-off figures, the layout reports and
 the own scripts' results of one build, 2.0 against 2.1 from each release's own build, 2.1
 against 2.2 (the metal-only ECO) from one build, 2.2 against 3.0 (the low-power spin) with
-the power analysis of each, and 3.0 against 4.0 (the speed grade) with the speed analysis too."""
+the power analysis of each, 3.0 against 4.0 (the speed grade) with the speed analysis too, and
+4.0 against 4.1 (the speed grade's top laid out again) with the views against flat."""
 
 import argparse
 import csv
@@ -222,6 +223,7 @@ RELEASE_BUILDS = {
     "2.2": (ECO2_LEVELS, ECO2_CHECKS, True),
     "3.0": (LP_LEVELS, LP_CHECKS, True),
     "4.0": (HS_LEVELS, HS_CHECKS, True),
+    "4.1": (HS_LEVELS, HS_CHECKS, True),
 }
 SPARE_REPORTS = {
     "quad_compact": "checks/eco_ready/quad_compact/spares.rpt",
@@ -1238,7 +1240,10 @@ GROUP_LABELS = ("Clock network", "Registers", "Combinational", "SRAMs", "Leakage
 L4_TOLERANCE_MW = 0.001
 RELEASE_TEXT = {"2.2": "the compact partition with the top after ECO 2",
                 "3.0": "the low-power spin of both levels on release 2.0's outline",
-                "4.0": "the 135 MHz speed grade of release 3.0 on the same outline"}
+                "4.0": "the 135 MHz speed grade of release 3.0 on the same outline",
+                "4.1": "release 4.0's top laid out again on the same RTL, partition layout and outline, with "
+                       "the partition's views timed on sign-off's extraction and the drain outputs padded to "
+                       "0.05 ns of hold in place of 0.10 ns"}
 
 
 def chip_power(build):
@@ -1455,7 +1460,59 @@ def speed_pair_rows(old, new, shown=10):
                    slack_change(*values))
 
 
-def lp_figures(build, power_folder, collect, grade=False):
+def view_compare(path):
+    """Views less flat, lowest and highest over every corner, port and partition pin, with the verdict."""
+    text = read(path)
+    better, worse = [], []
+    pattern = (r"\S+ (?:setup|hold) (?:port|pin)s: \d+ compared, views better by at most ([+-]?[\d.]+) ns, "
+               r"worse by at most (-?[\d.]+) ns in what they model")
+    for line in text.splitlines():
+        match = re.fullmatch(pattern, line)
+        if match:
+            better.append(float(match.group(1)))
+            worse.append(float(match.group(2)))
+    verdict = re.search(r"^VIEW COMPARE (PASS|FAIL)\b", text, re.MULTILINE)
+    if not better or verdict is None:
+        raise InputError(f"{path} has no summary of views against flat")
+    return -max(worse), max(better), verdict.group(1)
+
+
+# Flat timing counts the port budgets from a reference resolved for each mode and corner (release 4.1)
+FLAT_REFERENCES = [f"reference/edu_top.{mode}.{corner}.sdc" for mode in ("func", "shift")
+                   for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")]
+
+
+def resolved_flat(build):
+    """Flat timing of a build whose check resolved the reference before it timed."""
+    final = f"{build.checks}/final"
+    for reference in FLAT_REFERENCES:
+        build.text(f"{final}/{reference}")
+        if build.path(f"{final}/flat_timing.txt").stat().st_mtime < build.path(f"{final}/{reference}").stat().st_mtime:
+            raise InputError(f"{build.path(f'{final}/flat_timing.txt')} is older than {build.path(f'{final}/{reference}')}, "
+                             f"so it was not written from the resolved reference")
+    return True
+
+
+def own_flat_record(path, run, level):
+    """A release's own flat timing as its run's row in the table of runs gives it, with the title of
+    the run record."""
+    with open(path, newline="") as handle:
+        found = [row for row in csv.DictReader(handle)
+                 if row["run"] == run and row["level"] == level and row["stage"].startswith("flat timing")]
+    if len(found) != 1:
+        raise InputError(f"{path} has {len(found)} flat timing rows of {level} in run {run}, not one")
+    record = Path(path).parent / f"{run}.rst"
+    lines = read(record).splitlines()
+    title = next((line for line in lines if line.strip() and set(line) != {"="}), None)
+    if title is None:
+        raise InputError(f"{record} has no title")
+    try:
+        return {"setup": float(found[0]["wns_ns"]), "hold": float(found[0]["hold_ns"]), "title": title.strip()}
+    except ValueError:
+        raise InputError(f"{path}: unreadable flat timing row of {run}") from None
+
+
+def lp_figures(build, power_folder, collect, grade=False, relayout=False):
     take = collect.take
     figures = {level: {} for level in build.levels}
     for level in build.levels:
@@ -1475,10 +1532,13 @@ def lp_figures(build, power_folder, collect, grade=False):
     if grade:
         figures["offsets"] = take(read_offsets, build)
         figures["energy"] = take(event_energy, build, figures["chip"]) if figures["chip"] else None
+    if relayout:
+        take(resolved_flat, build)
+        figures["views"] = take(own_check, build, f"{build.checks}/final/view_compare.txt", view_compare)
     return figures
 
 
-def lp_rows(old, new, sources, grade=False):
+def lp_rows(old, new, sources, grade=False, relayout=False):
     """Figure, the earlier release, the later one, change, source. A speed grade adds the clock,
     the energy per event and the read offsets in place of the leaf skew."""
     def part(*keys):
@@ -1524,6 +1584,10 @@ def lp_rows(old, new, sources, grade=False):
         yield row(f"{kind.capitalize()}, partition (ns)", partition_run, part("partition", kind), ns, difference(3))
         yield row(f"{kind.capitalize()}, top (ns)", top_run, part("top", kind), ns, difference(3))
         yield row(f"{kind.capitalize()}, flat (ns)", sources["flat"], part("flat", index), ns, difference(3))
+    if relayout:
+        yield row("Views against flat, worst difference (ns)", sources["views"], part("views"),
+                  lambda v: f"{max(-v[0], v[1]):.3f} (views {v[0]:+.3f} to {v[1]:+.3f}), {v[2]}",
+                  lambda before, after: signed(max(-after[0], after[1]) - max(-before[0], before[1]), 3))
     yield row("Mean core_clk arrival at the slow corner (ns)", top_run, part("arrival"), lambda v: f"{v:.3f}",
               difference(3))
     yield row("Insertion at the slow corner (ns)", sources["insertion"], part("insertion"),
@@ -1597,7 +1661,7 @@ def lp_unit_rows(old, new):
         yield tuple(cells)
 
 
-def lp_document(old, new, releases, runs, sources, command, grade=False):
+def lp_document(old, new, releases, runs, sources, command, grade=False, own_flat=None):
     first, second = releases
     out = [f".. Generated by scripts/release_table.py ({command}) from the build of {runs[0]} and the build of "
            f"{runs[1]}; do not edit.", ""]
@@ -1610,15 +1674,25 @@ def lp_document(old, new, releases, runs, sources, command, grade=False):
         break_on_hyphens=False)
     out.append("")
     out += grid(("Figure", f"Release {first}", f"Release {second}", "Change", "Source"),
-                list(lp_rows(old, new, sources, grade)))
+                list(lp_rows(old, new, sources, grade, own_flat is not None)))
+    if own_flat is not None:
+        out.append("")
+        out += textwrap.wrap(
+            f"The flat rows of both columns come from release 4.1's flat timing check. Release {first}'s own check "
+            f"read {own_flat['setup']:+.3f} ns of setup and {own_flat['hold']:+.3f} ns of hold, as the notes "
+            "explain.", 100, break_on_hyphens=False)
 
     if grade:
         periods = f"{old['speed']['period']} and {new['speed']['period']} ns"
+        if own_flat is None:
+            timed = f"each release at its own period ({periods}) and with its own constraints"
+        else:
+            timed = (f"both releases at {new['speed']['period']} ns with the same constraints, flat with the "
+                     f"reference that each build's flat timing resolved")
         out += ["", "Setup slack by kind", "~~~~~~~~~~~~~~~~~~~", ""]
         out += textwrap.wrap(
-            f"Worst slack (ns) and failing endpoints of each kind in the functional mode at the slow corner, each "
-            f"release at its own period ({periods}) and with its own constraints, from the speed analysis "
-            f"({sources['speed']}).", 100, break_on_hyphens=False)
+            f"Worst slack (ns) and failing endpoints of each kind in the functional mode at the slow corner, "
+            f"{timed}, from the speed analysis ({sources['speed']}).", 100, break_on_hyphens=False)
         out.append("")
         out += grid(("Level", "Kind", f"Endpoints {first}", f"WNS {first}", f"Failing {first}", f"Endpoints {second}",
                      f"WNS {second}", f"Failing {second}", "Change"), list(speed_kind_rows(old["speed"], new["speed"],
@@ -1667,21 +1741,38 @@ def lp_document(old, new, releases, runs, sources, command, grade=False):
         "cells plus each partition at the partition run's total, so that both columns count the partitions "
         f"with the run beside them (to {L4_TOLERANCE_MW} mW).",
     ]
+    if own_flat is not None:
+        notes[1:1] = [
+            f"Release {first}'s flat figures come from release 4.1's flat timing check, run again on release "
+            f"{first}'s layouts. That check counts the port budgets from the reference that sign-off and the "
+            "integration notes (section Clocks) count them from, resolved on the top with the partitions' views, "
+            "and the table fails unless each build's flat timing is newer than its resolved reference. Release "
+            f"{first}'s own check resolved the reference over every register of the flat session and read "
+            f"{own_flat['setup']:+.3f} ns of setup and {own_flat['hold']:+.3f} ns of hold (*{own_flat['title']}*).",
+            "The views against flat give the slack of the top timed on the partition's views less the flat slack, "
+            "over every port and partition pin at the three corners, from the views-against-flat check with its "
+            "verdict. The check fails a view that reads more than 0.1 ns better than flat.",
+        ]
     if grade:
+        simulated = "7.408 ns" if own_flat is not None else "8.334 and 7.408 ns"
+        offsets = "" if own_flat is not None else (" Release 3.0's check measured the slow corner alone, as a leaf "
+                                                   "skew of at most 0.1 ns.")
+        periods = ("Both releases run at 7.407 ns, and their flat sessions read the reference that each build's "
+                   "flat timing resolved." if own_flat is not None else
+                   "A path that the two releases share loses the 0.926 ns between the periods, and a port path the "
+                   "same, since the port budgets stay in ns.")
         notes += [
             "The energy per event is the chip's workload power divided by the event rate, that is the events per "
             "cycle that the testbench measures on the workload times the signed-off core_clk frequency. The "
-            "simulator runs the clock at a period rounded to 1 ps (8.334 and 7.408 ns), which moves the figure by "
+            f"simulator runs the clock at a period rounded to 1 ps ({simulated}), which moves the figure by "
             "0.01%.",
             "The read offset is the late clock arrival of each SRAM's read-data flops less that of the SRAM's "
             "clock pin, lowest and highest over the four banks, from the partition's read-offset check on the "
-            "sign-off extraction, with the window that the check holds it to. Release 3.0's check measured the "
-            "slow corner alone, as a leaf skew of at most 0.1 ns.",
+            "sign-off extraction, with the window that the check holds it to." + offsets,
             "The slack by kind and by unit pair counts each endpoint once, with its worst path, as the speed "
             "analysis places it: partition alone, top on the partition's timing views, and flat. The table fails "
             "unless the partition's worst setup equals its sign-off run's and the flat one the own flat timing's "
-            f"(to {SPEED_TOLERANCE_NS} ns). A path that the two releases share loses the 0.926 ns between the "
-            "periods, and a port path the same, since the port budgets stay in ns.",
+            f"(to {SPEED_TOLERANCE_NS} ns). " + periods,
         ]
     out += ["", "Notes", "~~~~~", ""]
     for note in notes:
@@ -1702,10 +1793,13 @@ def compare_lp(args):
     figures = {}
     for side, (release, folder) in sides.items():
         build = Build(release, folder, uses[side])
-        figures[side] = lp_figures(build, args.power[side], collect, grade)
+        figures[side] = lp_figures(build, args.power[side], collect, grade, args.old_flat_run is not None)
         if grade:
             flat = figures[side]["flat"][0]
             figures[side]["speed"] = collect.take(speed_figures, build, args.speed[side], flat)
+    own_flat = None
+    if args.old_flat_run:
+        own_flat = collect.take(own_flat_record, args.runs_csv, args.old_flat_run, RELEASE_BUILDS[args.old[0]][0]["top"][1])
     for error in collect.errors:
         print(f"FAIL {error}")
     if collect.errors:
@@ -1721,9 +1815,10 @@ def compare_lp(args):
         "place": f"{levels['partition'][0]}/3_place/place.rpt",
         "offsets": f"{levels['partition'][0]}/leaf_skew/",
         "speed": "make speed-sessions",
+        "views": f"{checks}/final/view_compare.txt",
     }
     Path(args.output).write_text(lp_document(figures["old"], figures["new"], (args.old[0], args.new[0]),
-                                             (args.old_run, args.new_run), sources, args.command, grade))
+                                             (args.old_run, args.new_run), sources, args.command, grade, own_flat))
     print(f"wrote {args.output}")
     return 0
 
@@ -1735,6 +1830,7 @@ def main():
     parser.add_argument("--old", nargs=2, metavar=("RELEASE", "BUILD"), help="the earlier release and its build folder")
     parser.add_argument("--new", nargs=2, metavar=("RELEASE", "BUILD"), help="the later release and its build folder")
     parser.add_argument("--signoff-csv", default="runs/signoff.csv")
+    parser.add_argument("--runs-csv", default="runs/runs.csv")
     parser.add_argument("--run", help="name of the run record that the figures come from (1.1 against 2.0, "
                         "2.1 against 2.2)")
     parser.add_argument("--old-run", help="run record of the earlier release's build (2.0 against 2.1)")
@@ -1749,6 +1845,8 @@ def main():
     parser.add_argument("--old-speed", help="speed analysis folder of the earlier release, its sessions under the "
                         "release's period (3.0 against 4.0)")
     parser.add_argument("--new-speed", help="speed analysis folder of the later release (3.0 against 4.0)")
+    parser.add_argument("--old-flat-run", help="run in the table of runs whose flat timing row is the earlier "
+                        "release's own, where the table's flat figures come from a later check (4.0 against 4.1)")
     parser.add_argument("--liberty", help="typical Liberty of the standard cells, for the registers (2.0 against 2.1)")
     parser.add_argument("--command", default="", help="command that writes the table, for its header")
     parser.add_argument("--partial", action="store_true",
@@ -1766,15 +1864,19 @@ def main():
             if not getattr(args, name):
                 parser.error(f"2.0 against 2.1 needs --{name.replace('_', '-')}")
         return compare_base(args)
-    if pair in (("2.2", "3.0"), ("2.2", "2.2"), ("3.0", "4.0"), ("3.0", "3.0")):
+    if pair in (("2.2", "3.0"), ("2.2", "2.2"), ("3.0", "4.0"), ("3.0", "3.0"), ("4.0", "4.1"), ("4.0", "4.0")):
         needed = ["old_run", "new_run", "old_power", "new_power", "command"]
-        if pair[0] == "3.0":
+        if pair[0] in ("3.0", "4.0"):
             needed += ["old_speed", "new_speed"]
+        if pair[0] == "4.0":
+            needed += ["old_flat_run"]
+        elif args.old_flat_run:
+            parser.error(f"{pair[0]} against {pair[1]} takes no --old-flat-run")
         for name in needed:
             if not getattr(args, name):
                 parser.error(f"{pair[0]} against {pair[1]} needs --{name.replace('_', '-')}")
         args.power = {"old": args.old_power, "new": args.new_power}
-        args.speed = {"old": args.old_speed, "new": args.new_speed} if pair[0] == "3.0" else None
+        args.speed = {"old": args.old_speed, "new": args.new_speed} if pair[0] in ("3.0", "4.0") else None
         return compare_lp(args)
     if pair == ("2.1", "2.2"):
         for name in ("run", "liberty", "command"):
@@ -1783,7 +1885,7 @@ def main():
         return compare_eco(args)
     if pair != ("1.1", "2.0"):
         parser.error(f"releases {pair[0]} and {pair[1]} are not compared; 1.1 with 2.0, 2.0 with 2.1, 2.1 "
-                     "with 2.2, 2.2 with 3.0 or 3.0 with 4.0 (or the earlier with itself, as a trial)")
+                     "with 2.2, 2.2 with 3.0, 3.0 with 4.0 or 4.0 with 4.1 (or the earlier with itself, as a trial)")
     if not args.run:
         parser.error("1.1 against 2.0 needs --run")
     try:

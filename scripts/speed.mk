@@ -41,15 +41,23 @@ $(SPEED_SDC_8.333)/%.sdc:
 	git show $(SPEED_BASE_COMMIT):constraints/$*.sdc > $@.new && mv $@.new $@
 
 speed_dir = $(SPEED_DIR)/$(1)/$(2)/$(3)_$(4)
-speed_sdc = $(SPEED_SDC_$(1))/$(if $(filter partition,$(2)),edu_quad,edu_top).$(3).sdc
+# Flat sessions may instead read an SDC of numbers for each mode and corner, such as the resolved
+# reference that flat timing counts the port budgets from, with the facts that name its reference
+# register (MODE and CORNER in both names)
+SPEED_FLAT_SDC ?=
+SPEED_FLAT_FACTS ?=
+speed_flat = $(subst CORNER,$(3),$(subst MODE,$(2),$(1)))
+speed_sdc = $(if $(and $(filter flat,$(2)),$(SPEED_FLAT_SDC)),$(call speed_flat,$(SPEED_FLAT_SDC),$(3),$(4)),$(SPEED_SDC_$(1))/$(if $(filter partition,$(2)),edu_quad,edu_top).$(3).sdc)
+speed_facts = $(if $(and $(filter flat,$(1)),$(SPEED_FLAT_SDC)),$(call speed_flat,$(SPEED_FLAT_FACTS),$(2),$(3)))
 speed_libs = $(CHECK_LIBS_$(2)) $(if $(filter top,$(1)),$(SPEED_VIEW_$(2)))
 speed_inputs = $(if $(filter partition,$(1)),$(SPEED_QUAD_NETLIST) $(call check_spef,$(SPEED_QUAD_SPEF),$(2)), \
 	$(SPEED_TOP_NETLIST) $(call check_spef,$(SPEED_TOP_SPEF),$(2)) \
 	$(if $(filter top,$(1)),$(SPEED_VIEW_$(2)),$(SPEED_QUAD_NETLIST) $(call check_spef,$(SPEED_QUAD_SPEF),$(2))))
 
-# Session: output folder, level, SDC, corner
+# Session: output folder, level, SDC, corner, reference facts
 speed_session = mkdir -p $(1) && \
 	CHECK_OUT=$(1) CHECK_LEVELS=$(2) CHECK_SDC=$(3) CHECK_CORNER=$(4) CHECK_LIBS="$(call speed_libs,$(2),$(4))" \
+	CHECK_REFERENCE_FACTS=$(5) \
 	CHECK_QUAD_NETLIST=$(SPEED_QUAD_NETLIST) CHECK_TOP_NETLIST=$(SPEED_TOP_NETLIST) CHECK_TOP=edu_top \
 	CHECK_PARTITION=edu_quad CHECK_INSTANCES="$(CHECK_INSTANCES)" CHECK_WORST=$(SPEED_WORST) \
 	CHECK_QUAD_SPEF=$(call check_spef,$(SPEED_QUAD_SPEF),$(4)) CHECK_TOP_SPEF=$(call check_spef,$(SPEED_TOP_SPEF),$(4)) \
@@ -57,10 +65,10 @@ speed_session = mkdir -p $(1) && \
 	|| { tail -n 20 $(1).log; echo "speed session $(1) did not run to its end"; exit 1; }
 
 define speed_rule
-$(call speed_dir,$(1),$(2),$(3),$(4))/summary.txt: $(CHECK_SCRIPTS)/speed_timing.tcl $(call speed_sdc,$(1),$(2),$(3)) \
-		$(call check_inputs,$(call speed_inputs,$(2),$(4)))
+$(call speed_dir,$(1),$(2),$(3),$(4))/summary.txt: $(CHECK_SCRIPTS)/speed_timing.tcl $(call speed_sdc,$(1),$(2),$(3),$(4)) \
+		$(call speed_facts,$(2),$(3),$(4)) $(call check_inputs,$(call speed_inputs,$(2),$(4)))
 	rm -rf $$(@D)
-	$(call speed_session,$$(@D),$(2),$(call speed_sdc,$(1),$(2),$(3)),$(4))
+	$(call speed_session,$$(@D),$(2),$(call speed_sdc,$(1),$(2),$(3),$(4)),$(4),$(call speed_facts,$(2),$(3),$(4)))
 endef
 $(foreach period,$(SPEED_PERIODS),$(foreach level,$(SPEED_LEVELS),$(foreach mode,$(SPEED_MODES),\
 	$(foreach corner,$(SPEED_CORNERS_$(period)),$(eval $(call speed_rule,$(period),$(level),$(mode),$(corner)))))))

@@ -94,21 +94,46 @@ foreach line [split $annotation \n] {
 puts $summary "unannotated_nets $missing"
 
 # Port budgets count from a reference register near each clock's mean arrival, so a port's
-# external delay is read against that register's clock arrival.
+# external delay is read against that register's clock arrival. An SDC of numbers was written
+# from facts that name its reference, since it no longer measures the tree itself.
+set facts [dict create]
+if {[info exists ::env(CHECK_REFERENCE_FACTS)] && $::env(CHECK_REFERENCE_FACTS) ne ""} {
+  set file [open $::env(CHECK_REFERENCE_FACTS)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 12 && [lindex $line 0] eq "clock"} {
+      dict set facts [lindex $line 1] [lrange $line 2 end]
+    } elseif {[string trim $line] ne ""} {
+      error "$::env(CHECK_REFERENCE_FACTS): unreadable line: $line"
+    }
+  }
+  close $file
+}
 set reference_late [dict create]
 set reference_early [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set spec [at_mean_arrival $name]
-  set at [lsearch -exact $spec -reference_pin]
-  if {$at < 0} {
-    error "no reference register for $name, so the clock tree was not measured"
+  if {[dict size $facts] > 0} {
+    if {![dict exists $facts $name reference]} {
+      error "$::env(CHECK_REFERENCE_FACTS) names no reference register for $name"
+    }
+    set pin [get_pins -quiet [dict get $facts $name reference]]
+    if {[llength $pin] != 1} {
+      error "reference [dict get $facts $name reference] of $name is not one pin of this design"
+    }
+    set mean [dict get $facts $name mean]
+  } else {
+    set spec [at_mean_arrival $name]
+    set at [lsearch -exact $spec -reference_pin]
+    if {$at < 0} {
+      error "no reference register for $name, so the clock tree was not measured"
+    }
+    set pin [lindex $spec [expr {$at + 1}]]
+    set mean [mean_clock_arrival $name]
   }
-  set pin [lindex $spec [expr {$at + 1}]]
   dict set reference_late $name [get_property $pin arrival_max_rise]
   dict set reference_early $name [get_property $pin arrival_min_rise]
   puts $summary "reference_$name [get_full_name $pin]"
-  puts $summary "mean_arrival_$name [mean_clock_arrival $name]"
+  puts $summary "mean_arrival_$name $mean"
 }
 
 # Facts of one path: ends, role, slack, clocks and the split of the data path
