@@ -5,7 +5,7 @@
 INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-# Release 4.0: the speed-grade top on its partition, each with its sign-off run, the own scripts'
+# Release 4.1: the speed-grade top on its partition, each with its sign-off run, the own scripts'
 # results on the top and the hand-off of both. What changes for the integrator is taken against
 # release 3.0, from a build made at its commit with its sign-off runs and hand-off
 # (RELEASE_3_0_BUILD=DIR, this one by default, and RELEASE_3_0_HANDOFF=DIR where the hand-off lies
@@ -15,7 +15,7 @@ INTEGRATION_LEVEL ?= edu_top_hs
 ifneq ($(INTEGRATION_LEVEL),edu_top_hs)
 $(error INTEGRATION_LEVEL is edu_top_hs, not '$(INTEGRATION_LEVEL)'; the tables of releases 1.0 to 3.0 are kept as doc/integration_tables_RELEASE.rst)
 endif
-INTEGRATION_RELEASE := 4.0
+INTEGRATION_RELEASE := 4.1
 INTEGRATION_TOP_LAYOUT := top_hs
 INTEGRATION_PARTITION_LAYOUT := quad_hs
 INTEGRATION_TOP_DEF := $(BUILD)/$(INTEGRATION_TOP_LAYOUT)/final/edu_top.def
@@ -23,7 +23,7 @@ INTEGRATION_PARTITION_LEVEL := edu_quad_hs
 INTEGRATION_PARTITION_DEF := $(BUILD)/$(INTEGRATION_PARTITION_LAYOUT)/final/edu_quad.def
 INTEGRATION_CHECKS := $(BUILD)/checks/$(INTEGRATION_LEVEL)/final
 INTEGRATION_HANDOFF := $(BUILD)/handoff
-INTEGRATION_RUN ?= Sign-off of release 4.0, clean run
+INTEGRATION_RUN ?= Sign-off of release 4.1, clean run
 INTEGRATION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_LEVEL)
 INTEGRATION_PARTITION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_PARTITION_LEVEL)
 INTEGRATION_TABLES := doc/integration_tables.rst

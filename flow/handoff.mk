@@ -2,24 +2,27 @@
 
 .PHONY: handoff handoff-views handoff-bad
 
-# Release 4.0, the 135 MHz speed grade, hands off both levels as placed and routed anew from the
-# synthesized netlists of rtl/, on release 2.0's outline, each with its own sign-off run, and
-# writes its views from the head's constraints at a core_clk period of 7.407 ns.
+# Release 4.1, the 135 MHz speed grade of release 4.0 with the partition's views timed on
+# sign-off's extraction, hands off both levels as placed and routed anew from the synthesized
+# netlists of rtl/, on release 2.0's outline, each with its own sign-off run, and writes its views
+# from the head's constraints at a core_clk period of 7.407 ns. Its sources are release 4.0's, so
+# it hands on release 4.0's port table. Release 4.0's own hand-off stopped at its read-back.
 # Earlier releases are handed off from a checkout of the commit that the README's release table
 # names, where their levels, constraints and rules still stand.
-HANDOFF_RELEASE ?= 4.0
+HANDOFF_RELEASE ?= 4.1
+HANDOFF_BUILT_AT_4.0 := 0115857bf02dedc2945f33441283e6055edf33f5
 HANDOFF_BUILT_AT_3.0 := 7f83e7951c23703a25194b5c2e428bfaa7d2835e
 HANDOFF_BUILT_AT_2.2 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_2.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_2.0 := 60b538136b13d828bd3e9a2fdf041df7429f5b70
 HANDOFF_BUILT_AT_1.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_1.0 := 37785a4e3dfc781b5b21d5bfd7ef021d5a8dec85
-ifneq ($(HANDOFF_RELEASE),4.0)
+ifneq ($(HANDOFF_RELEASE),4.1)
 ifdef HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)
 $(error release $(HANDOFF_RELEASE) is handed off from a checkout of $(HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)) \
-	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 4.0)
+	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 4.1)
 else
-$(error HANDOFF_RELEASE is 4.0, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 4.1, not '$(HANDOFF_RELEASE)')
 endif
 endif
 HANDOFF_PARTITION_LEVEL := quad_hs
@@ -340,8 +343,9 @@ $(HANDOFF_WORK)/slack.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_RESULTS) \
 # same SDC.
 # The views are written from the top's netlist on the partition's views, and their clock-to-output
 # tables are timed as sign-off times them, so they differ from sign-off by table interpolation
-# only, and from flat timing also by what the partition's views leave out on the scan outputs
-# (41 ps).
+# only. Flat timing reads the partition's own netlist. Since the partition's views are timed on
+# sign-off's extraction (release 4.1), the top's views read at most 3.6 ps better than flat;
+# views on the router's extraction read the scan outputs up to 52 ps better.
 HANDOFF_LIBERTY_SIGNOFF := 0.01
 HANDOFF_LIBERTY_FLAT := 0.05
 # In the functional mode the reset pins are bounded by a set_max_delay that ignores clock latency.
