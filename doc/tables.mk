@@ -33,9 +33,12 @@ RELEASE_3_0_BUILD ?= $(BUILD)
 RELEASE_3_0_HANDOFF ?= $(RELEASE_3_0_BUILD)/handoff
 RELEASE_3_0_SIGNOFF = $(RELEASE_3_0_BUILD)/signoff
 
-# The neighbours' lag follows the mean core_clk arrival, which the speed grade holds within
-# 0.05 ns of release 3.0's (Twinberry-EDU design review, row L5)
+# At the slow corner the neighbours' lag follows the mean core_clk arrival, which the speed grade
+# holds within 0.05 ns of release 3.0's (Twinberry-EDU design review, row L5). The register port's
+# tree has no such bound, and its lag there is reported. At the other corners each clock takes
+# the lag of its planned arrival, 4.158 ns for core_clk (release 4.0) and 4.0 ns for axil_clk.
 INTEGRATION_LAG_TOLERANCE := 0.05
+INTEGRATION_PLANNED_LAG := core=0.942 axil=1.1
 
 INTEGRATION_INPUTS := $(INTEGRATION_TOP_DEF) $(INTEGRATION_PARTITION_DEF) \
 	$(INTEGRATION_SIGNOFF)/report.json $(INTEGRATION_PARTITION_SIGNOFF)/report.json \
@@ -58,7 +61,7 @@ integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
 	--previous-release 3.0 --previous-handoff $(RELEASE_3_0_HANDOFF) \
 	--previous-top-report $(RELEASE_3_0_SIGNOFF)/edu_top_lp/report.json \
 	--previous-partition-report $(RELEASE_3_0_SIGNOFF)/edu_quad_lp/report.json \
-	--lag-tolerance $(INTEGRATION_LAG_TOLERANCE)
+	--lag-tolerance $(INTEGRATION_LAG_TOLERANCE) $(addprefix --planned-lag ,$(INTEGRATION_PLANNED_LAG))
 
 integration_ready = for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 
@@ -138,8 +141,15 @@ integration-tables-bad: scripts/integration_tables.py
 		echo "the tables took a core_clk lag 0.1 ns off"; exit 1; fi
 	grep 'core_lag .* moved by more than $(INTEGRATION_LAG_TOLERANCE) ns' $(INTEGRATION_BAD)/lag.log
 
+	$(call integration_bad_handoff,planned,sdc/edu_top.func.fast.sdc)
+	awk '$$1 == "set" && $$2 == "core_lag" {$$3 = sprintf("%.3f", $$3 + 0.01)} {print}' \
+		$(INTEGRATION_HANDOFF)/sdc/edu_top.func.fast.sdc > $(INTEGRATION_BAD)/planned/sdc/edu_top.func.fast.sdc
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/planned,planned); then \
+		echo "the tables took a fast-corner core_clk lag 0.01 ns off its plan"; exit 1; fi
+	grep 'core_lag .* where the planned arrival gives 0.942 ns' $(INTEGRATION_BAD)/planned.log
+
 	! test -e $(INTEGRATION_BAD)/tables.rst
-	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the changed budget, the budget as a share of the period and the moved lag"
+	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the changed budget, the budget as a share of the period, the moved lag and the lag off its plan"
 
 # The spare tables, the release tables of 2.1 and 2.2 and the tables of earlier releases were
 # written at the commits that the README names, from the levels that those commits build.

@@ -1073,7 +1073,14 @@ def change_tables(args, run):
                 if key not in new_figures or key not in old_figures:
                     raise InputError(f"{name} sets no {key} in both releases")
                 lags[corner][clock] = (old_figures[key], new_figures[key])
-                if abs(new_figures[key] - old_figures[key]) > args.lag_tolerance + 1e-9:
+                # Only the slow corner measures the lag, and only core_clk's mean is held (row L5).
+                # Elsewhere each clock takes the lag of its planned arrival.
+                planned = dict(pair.split("=") for pair in args.planned_lag)
+                if corner != "slow":
+                    if abs(new_figures[key] - float(planned[clock])) > 0.0005:
+                        faults.append(f"{name}: {key} {new_figures[key]:.3f} ns, where the planned arrival "
+                                      f"gives {float(planned[clock]):.3f} ns")
+                elif clock == "core" and abs(new_figures[key] - old_figures[key]) > args.lag_tolerance + 1e-9:
                     faults.append(f"{name}: {key} {new_figures[key]:.3f} ns, release {old_release} "
                                   f"{old_figures[key]:.3f} ns, moved by more than {args.lag_tolerance:g} ns")
     changed = (f"the measured {', '.join(f'``{key}``' for key in sorted(moved))} of {len(differing(constraints))} of "
@@ -1110,7 +1117,8 @@ def change_tables(args, run):
             row += [f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"]
         rows.append(row)
     text += "\n" + list_table(f"Neighbours' lag in the hand-off constraints, release {old_release} against "
-                              f"{new_release} (ns, at most {args.lag_tolerance:g} apart)",
+                              f"{new_release} (ns; ``core_clk`` at the slow corner at most "
+                              f"{args.lag_tolerance:g} apart, the other corners at the planned lag)",
                               ["Corner", f"``core_clk``, {old_release}", new_release, "change",
                                f"``axil_clk``, {old_release}", new_release, "change"], rows, run)
     text += (f"\nRelease {new_release}'s hand-off is that of commit {new_commit} (manifest sha256 {new_digest[:12]}), "
@@ -1312,7 +1320,9 @@ def main():
     parser.add_argument("--previous-top-report", required=True, help="that release's sign-off report of the top")
     parser.add_argument("--previous-partition-report", required=True)
     parser.add_argument("--lag-tolerance", type=float, required=True,
-                        help="how far the neighbours' lag may move between the releases (ns)")
+                        help="how far the core_clk lag at the slow corner may move between the releases (ns)")
+    parser.add_argument("--planned-lag", action="append", default=[], metavar="CLOCK=NS", required=True,
+                        help="the lag that each clock's planned arrival gives at the typical and fast corners")
     parser.add_argument("--tables", required=True, help="fragment included by the integration notes")
     parser.add_argument("--pin-list", required=True, help="page with every pin")
     parser.add_argument("--title", default="Twinberry-EDU top pins", help="title of the pin page")
