@@ -148,8 +148,14 @@ integration-tables-bad: scripts/integration_tables.py
 		echo "the tables took a fast-corner core_clk lag 0.01 ns off its plan"; exit 1; fi
 	grep 'core_lag .* where the planned arrival gives 0.942 ns' $(INTEGRATION_BAD)/planned.log
 
+	sed '0,/  ->  /s//  =>  /' $(INTEGRATION_CHECKS)/flat_timing.txt > $(INTEGRATION_BAD)/flat_timing.txt
+	! cmp -s $(INTEGRATION_CHECKS)/flat_timing.txt $(INTEGRATION_BAD)/flat_timing.txt
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--flat $(INTEGRATION_BAD)/flat_timing.txt,flat); then \
+		echo "the tables read flat timing with a worst path they could not parse"; exit 1; fi
+	grep 'unread worst path' $(INTEGRATION_BAD)/flat.log
+
 	! test -e $(INTEGRATION_BAD)/tables.rst
-	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the changed budget, the budget as a share of the period, the moved lag and the lag off its plan"
+	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the changed budget, the budget as a share of the period, the moved lag, the lag off its plan and the unread flat path"
 
 # The spare tables, the release tables of 2.1 and 2.2 and the tables of earlier releases were
 # written at the commits that the README names, from the levels that those commits build.

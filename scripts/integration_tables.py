@@ -373,7 +373,12 @@ def flat_worst(path):
         if heading:
             section = heading.groups()
             continue
-        value = re.match(r"^\s+(-?[0-9.]+)\s+(\S+)\s+->\s+(\S+)", line)
+        if section is None or not line.strip():
+            continue
+        # A start or end at a port carries its direction and clock in parentheses
+        value = re.match(r"^\s+(-?[0-9.]+)\s+(\S+)(?:\s+\([^)]*\))?\s+->\s+(\S+)", line)
+        if not value:
+            raise InputError(f"{path}: unread worst path '{line.strip()}'")
         if section and value:
             mode, corner, kind = section
             setup, hold = worst.get((mode, corner), (None, None))
