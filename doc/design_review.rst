@@ -18,7 +18,8 @@ made on the routed 2.1 top with its spares), and rows L1 to L5 from the
 review of the low-power spin (release 3.0, the function of release 2.2 on
 the compact outline at 100 mW or less on the workload run), and rows G1 to
 G4 from the review of the faster speed grade (release 4.0, release 3.0 at a
-``core_clk`` period of 7.407 ns). A high
+``core_clk`` period of 7.407 ns), and rows F1 and F2 from the review of
+release 4.0's flat timing and hand-off (release 4.1). A high
 fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
@@ -699,7 +700,8 @@ routed runs and the sign-off command's checks of them.
        run*). Own flat timing misses: -0.308 ns of setup at the drain
        outputs and -0.017 ns of hold at the ``sync_*`` inputs at the fast
        corner, since its mean arrival counts the partitions' registers,
-       whose tree scales less between corners; listed as open in the README
+       whose tree scales less between corners. Release 4.1 closes it at
+       its cause, the reference (row F1)
    * - G2
      - The latency probe stopped timing an event at its first bank write,
        so release 3.0 read 18 cycles where the worst case, the second
@@ -748,3 +750,43 @@ routed runs and the sign-off command's checks of them.
        the head and its bad case fails on the partition's SDC at 8.333 ns
        (``FAIL constraints/edu_quad.func.sdc: core_period ['8.333'], the
        limits give 7.407``)
+   * - F1
+     - Flat timing resolved the port budgets' reference in its own session,
+       over all 18,461 registers, partitions' included, where sign-off and
+       the integration notes count from the top's 6,249. On the drain path
+       of release 4.0 it took a partition register 0.664 ns earlier than the
+       top's, read -0.308 ns where sign-off read +0.114 ns, and held the
+       release back. The same mismatch the other way would pass a block
+       whose budgets the neighbours cannot meet.
+     - medium
+     - The reference is resolved once a mode and corner on the top with the
+       partitions' views, as sign-off resolves it, and written as an SDC of
+       numbers by the hand-off's writer. Flat timing reads it and fails a
+       reference inside a partition, a slow-corner mean more than 0.05 ns
+       from 4.158 ns, a lag off the contract, or another SDC
+       (specification, Flat timing and its reference).
+     - own flat timing and ``make flat-contract-bad``; ``make path-terms``
+       (run record *Flat timing against the top's sign-off*)
+     - flat setup +0.114 ns and hold +0.042 ns in *Sign-off of release
+       4.1, clean run*, within 2 ps of sign-off. The bad cases fail at
+       setup -0.100 ns (drain outputs 0.10 ns late), hold -0.050 ns (sync
+       inputs 0.05 ns short at the fast corner) and on a reference over
+       every register (``u_quad0/u_config.templates[258]``). Release 4.0's
+       layouts read +0.090 and +0.054 ns on the fixed check
+   * - F2
+     - The partition's timing views were written from the router's own
+       extraction, while sign-off, flat timing and the hand-off read
+       sign-off's. The clock-to-output arcs of the scan outputs came out
+       0.040 to 0.050 ns short (0.043 ns of it on the partition's clock
+       tree), and release 4.0's hand-off stopped at its read-back, 0.052 ns
+       over flat against 0.05 ns. A top closed on such views can miss by
+       that much at a partition's outputs.
+     - medium
+     - The views are written from sign-off's extraction of the partition,
+       so the partition is signed off first, and the top is laid out and
+       signed off on them. The read-back keeps its 0.05 and 0.01 ns bounds.
+     - the hand-off's read-back and its bad cases (``make handoff-bad``);
+       own view comparison
+     - the read-back passes in the clone of the clean run of release 4.1,
+       no port more than 3.6 ps better than flat, and the views against
+       flat within 0.005 ns at every corner (0.053 ns in release 4.0)

@@ -3,19 +3,23 @@ Twinberry-EDU integration notes
 ==================================
 
 ``edu_top`` is a hard block for the readout die, built on IHP SG13G2. The
-current release is 4.0, the 135 MHz speed grade of release 3.0: ``core_clk``
-runs at 7.407 ns against 8.333 ns, with the function of release 2.2 and
-release 3.0's RTL. Its outline, pins, SRAM places and partition places are
-exactly those of release 2.0, so both LEF files are the same files as those
-of releases 2.0 to 3.0, and its port budgets in ns and their lag at the slow
-corner are release 3.0's. A die that takes release 3.0 takes release 4.0
+current release is 4.1, the 135 MHz speed grade: ``core_clk`` runs at
+7.407 ns against release 3.0's 8.333 ns, with the function of release 2.2
+and release 3.0's RTL. Release 4.1 is release 4.0 with the partition's
+timing views taken from the sign-off extraction and the top laid out again
+on them. Release 4.0 was never handed off, because its hand-off stopped at
+the read-back of the top's views (section Release 4.1 against release 4.0).
+The outline, pins, SRAM places and partition places are exactly those of
+release 2.0, so both LEF files are the same files as those of releases 2.0
+to 3.0, and the port budgets in ns and the ``core_clk`` lag at the slow
+corner are release 3.0's. A die that takes release 3.0 takes release 4.1
 with the same abstracts and floorplan, a faster ``core_clk``, and new
 netlists, Liberty views, SPEF and GDS (section Release 4.0 against release
-3.0). Release 3.0 is the low-power spin of release 2.2. Release 2.2 is
+3.0, which holds for release 4.1 too). Release 3.0 is the low-power spin of release 2.2. Release 2.2 is
 release 2.1 with one register bit more, added on spare cells of the top in
 metal and vias alone. Release 2.1 is release 2.0, the compact derivative of
 release 1.1, with spare cells in both levels. Against release 1.1 the 2.x,
-3.0 and 4.0 releases have the same ports, clocks, modes and budgets on a
+3.0 and 4.x releases have the same ports, clocks, modes and budgets on a
 smaller outline. The block holds four placed copies of the partition
 ``edu_quad`` and the top's own logic in the spine between them. The
 detector events come in on the west edge, the finished lines leave on the
@@ -31,8 +35,8 @@ and the reasons behind the budgets and the floorplan are in
 *Twinberry-EDU specification*. We do not repeat them here.
 
 Every table below is written by ``scripts/integration_tables.py`` (``make
-integration-tables``) from the final DEF of both levels of release 3.0 (the
-sign-off levels ``edu_quad_lp`` and ``edu_top_lp``), from the sign-off
+integration-tables``) from the final DEF of both levels of release 4.1 (the
+sign-off levels ``edu_quad_hs`` and ``edu_top_hs``), from the sign-off
 outputs of the same layouts, from the project's own scripts on them and from
 the hand-off. The script refuses a DEF that the sign-off run did not judge
 and a hand-off of other layouts, so the figures in the tables always belong
@@ -40,16 +44,13 @@ to the run that each table names. A DEF that lacks the pin of an RTL port,
 or has a pin that touches no edge of the outline, stops the script (``make
 integration-tables-bad`` shows these and its other broken inputs). Every pin
 with its position is listed in *Twinberry-EDU top pins*, which the same
-script writes. The tables of releases 2.2, 2.1, 2.0 and 1.1 are kept in
+script writes. The tables of releases 3.0, 2.2, 2.1, 2.0 and 1.1 are kept in
 their own files with their pin pages, as written at those releases, and the
 sections Release 2.1 to Release 1.1 below still refer to them. The spare
 cells are release 2.1's clusters, and their tables under section Spare
 cells for a later ECO are those of release 2.1, whose mix, grid and reach
-releases 3.0 and 4.0 keep. The tables of release 4.0 are not written yet,
-because its hand-off stopped at the read-back of the top's views (section
-Release 4.0 against release 3.0), and the script refuses a hand-off that
-did not pass. The tables below are therefore release 3.0's, and the
-figures of release 4.0 stand in the text.
+releases 3.0 to 4.1 keep. Release 4.0 has no tables of its own, because
+the script refuses a hand-off that did not pass its read-back.
 
 Power
 =====
@@ -571,7 +572,7 @@ as used.
 What is signed off
 ==================
 
-Both levels of release 3.0, ``edu_quad_lp`` and ``edu_top_lp``, pass a
+Both levels of release 4.1, ``edu_quad_hs`` and ``edu_top_hs``, pass a
 whole run of the sign-off command on the layouts that these tables
 describe. The partition's run comes first, because the top's ``levels``
 check needs the partition's passing run on the GDS that the top merges, and
@@ -590,20 +591,23 @@ netlists and parasitics, gives the tightest figures.
    :end-before: .. end slack
 
 The open list (``signoff/pending``) has one row, a limit of the sign-off
-command rather than of the block. The sky130 reference of release 3.0's RTL
+command rather than of the block. The sky130 reference of the same RTL
 is synthesized only and has no final netlist for the gate-level check to
 simulate, so it stands as a 'tool:' row under its level, and the twelve
 bench runs pass on its synthesized netlist instead.
 
 These weaknesses are known:
 
-- The drain outputs are the tightest ports in flat timing (table above),
-  at +0.308 ns of setup (+0.250 ns in release 2.2).
-- The partition's hold is +0.065 ns at the fast corner, on the SRAM write
-  data from ``written_1``, now clocked behind a gate (+0.095 ns in release
-  2.2).
+- Flat timing counts every port budget from the same reference as these
+  notes (section Clocks), resolved on the top's own registers. Its least
+  setup slack is +0.114 ns at ``sync_line`` and its least hold slack
+  +0.042 ns, at the fast corner in shift mode (table above).
+- The skew over every flop and SRAM clock pin is 0.685 ns at the slow
+  corner, against the 0.7 ns that the plan allows, most of it the SRAM
+  read offset of 0.45 ns.
 - The hold of the neighbours at the typical and fast corners rests on the
-  planned 1.1 ns lag, because we have no fast figure for their trees.
+  planned lag, 0.942 ns on ``core_clk`` and 1.1 ns on ``axil_clk``, because
+  we have no fast figure for their trees.
 - The static drop leaves out the TopMetal2 straps themselves (section
   Power), and no dynamic drop has been analysed. The clock gates of release
   3.0 make the current less even from cycle to cycle than in release 2.2.
@@ -614,8 +618,9 @@ These weaknesses are known:
   the two clocks, so those paths are modelled tighter than the block's
   constraints make them, and in the functional mode they give the reset
   pins more margin than the constraints do (section Hand-off views).
-- The kit's stricter antenna deck, run on release 2.2's top, was not run on
-  release 3.0's GDS.
+- The kit's stricter antenna deck finds no marker on release 4.1's top GDS,
+  and fails on a layout built to break it. Antenna values of the partition's
+  own cells are left to the kit's deck.
 
 Release 2.1
 ===========
@@ -734,15 +739,17 @@ the order of the sections above, from *Sign-off of release 1.1, clean run*.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 3.0 into ``build/handoff/``
+``make handoff`` builds the views of release 4.1 into ``build/handoff/``
 and reads every view back before it ends. The views come from the final
-layouts of ``quad_lp`` and ``top_lp`` with their own sign-off runs, and
+layouts of ``quad_hs`` and ``top_hs`` with their own sign-off runs, and
 from the netlists that synthesis makes of ``rtl/``. Any other
 ``HANDOFF_RELEASE`` stops with a message that names the commit to build it
-from. In the clone of *Sign-off of release 3.0, clean run*
-every view read back within its tolerance, with the early clock-to-output
-points of the top's views within 0.0015 ns of the timer's, and both LEF
-files equal release 2.0's.
+from. In the clone of *Sign-off of release 4.1, clean run* every view read
+back within its tolerance: every output's worst slack within 0.01 ns of
+sign-off's, no port more than 3.6 ps better than flat timing of the
+hand-off's netlists and parasitics, and both LEF files equal release
+2.0's. The manifest's first line reads ``# Twinberry-EDU hand-off views,
+release 4.1, commit d0fb62b88e57``.
 
 .. list-table::
    :header-rows: 1
@@ -789,11 +796,12 @@ files equal release 2.0's.
 
 The port table is kept as one page for each set of sources, since the
 netlists differ between them. Releases 1.1, 2.0 and 2.1 share *Twinberry-EDU
-port table, release 2.1*, release 2.2 has its own page, and release 3.0
-*Twinberry-EDU port table, release 3.0*. Each page names its netlists by
+port table, release 2.1*, release 2.2 has its own page, release 3.0
+*Twinberry-EDU port table, release 3.0*, and releases 4.0 and 4.1, whose
+sources are the same, *Twinberry-EDU port table, release 4.0*. Each page names its netlists by
 the start of their sha256, and the hand-off takes the page of the release
 that it builds and stops if a netlist of the build differs. ``make
-port-table-3.0`` writes the page of release 3.0.
+port-table-4.0`` writes the page of releases 4.0 and 4.1.
 
 The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
@@ -807,6 +815,36 @@ the cells keep their names in every release: the partition is ``edu_quad``
 and the top ``edu_top``. Note that the GDS, LEF and Liberty of two releases
 therefore define cells of the same name with other contents, so a die must
 take every file of one release and none of another.
+
+Release 4.1 against release 4.0
+-------------------------------
+
+Release 4.1 keeps release 4.0's RTL, constraints, partition layout, pins,
+budgets and period. Its top is laid out again, so the top's netlist, GDS,
+SPEF and Liberty views are new, and with them the partition's Liberty
+views, which are now timed on the sign-off extraction of the partition
+instead of the router's own. The partition's GDS, LEF, netlist and SPEF are
+release 4.0's, and so is the top's LEF. For the integrator:
+
+- Nothing changes in the ports, the budgets in ns, the clocks or the
+  modes. The ``core_clk`` lag is 0.959 ns at the slow corner (0.964 ns in
+  release 4.0) and 0.942 ns at the others.
+- The ``axil_clk`` lag at the slow corner is 0.986 ns, since the top's new
+  tree reaches the register port's registers 4.114 ns after the pin on
+  average (4.350 ns in release 4.0, 4.302 ns in release 3.0). The
+  register port's budgets in ns are unchanged, and our constraints carry
+  the longer lag, so the master's registers must still meet only 8.3 ns.
+- The partition's clock-to-output arcs are 0.04 to 0.05 ns longer than in
+  release 4.0's views, as flat timing finds them in the partition.
+- The block draws 101.64 mW on the workload at the typical corner (101.54
+  mW in release 4.0).
+- The port budgets are checked against the same reference that these notes
+  give, in sign-off on the views and in flat timing through both levels,
+  and both pass (section What is signed off).
+
+Release 4.0 has no hand-off that passed its own read-back: its views put
+four chain outputs 0.052 ns better than flat timing, over the read-back's
+0.05 ns, so a die must take release 4.1's hand-off.
 
 Release 4.0 against release 3.0
 -------------------------------
@@ -830,7 +868,7 @@ every mask is re-made. For the integrator:
 The block draws 101.54 mW on the workload run at the typical corner at 135
 MHz, against 87.97 mW at 120 MHz: the top's own cells 22.91 mW and each
 partition 19.66 mW (*Sign-off of release 4.0, clean run*). The per-rail
-tables of release 4.0 are not written yet.
+tables under section Power are those of release 4.1, 101.64 mW.
 
 ``make handoff`` of release 4.0 built every view from the 135 MHz
 constraints in the clone of the clean run and stopped at its read-back: on
@@ -838,8 +876,12 @@ four chain outputs (``scan_out[0]``, ``[2]``, ``[4]`` and ``[6]``) the top's
 fast-corner Liberty view reads setup 0.052 ns better than flat timing, over
 the read-back's bound of 0.05 ns, with more than 3 ns of slack on each. Its
 manifest, the file-by-file comparison with release 3.0 and the integration
-tables were therefore not made. Until they are, release 4.0 has no
-hand-off that passed its own read-back.
+tables were therefore not made for it. Release 4.1's hand-off replaces it,
+and here it is compared with release 3.0's file by file.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin changes
+   :end-before: .. end changes
 
 Release 3.0 against release 2.2
 -------------------------------

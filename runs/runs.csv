@@ -57,3 +57,7 @@ read-offset-1,edu_quad_hs,sign-off timing with the read offset,0.294,0.000,0.099
 signoff-8,edu_quad_hs,sign-off of release 4.0 clean run,0.294,0.000,0.099,0,0,362985,eb4f851,2026-12-24
 signoff-8,edu_top_hs,sign-off of release 4.0 clean run,0.090,0.000,0.054,0,0,580089,eb4f851,2026-12-24
 signoff-8,edu_top_hs,flat timing of release 4.0 clean run,-0.308,-11.312,-0.017,0,0,580089,eb4f851,2026-12-24
+path-terms-1,edu_top_hs,flat timing of release 4.0's layouts with the resolved reference,0.090,0.000,0.054,,,580089,bdcc4de,2026-12-24
+signoff-9,edu_quad_hs,sign-off of release 4.1 clean run,0.294,0.000,0.099,0,0,362985,1d89843,2026-12-24
+signoff-9,edu_top_hs,sign-off of release 4.1 clean run,0.112,0.000,0.042,0,0,577562,1d89843,2026-12-24
+signoff-9,edu_top_hs,flat timing of release 4.1 clean run,0.114,0.000,0.042,0,0,577562,1d89843,2026-12-24

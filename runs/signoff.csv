@@ -153,19 +153,19 @@ edu_top_hs,bench_max_event_lag,0
 edu_top_hs,bench_random_events_per_kcycle,999.5
 edu_top_hs,bench_steady_end_ns,186063
 edu_top_hs,bench_steady_start_ns,41933
-edu_top_hs,cell_area_um2,580089
+edu_top_hs,cell_area_um2,577562
 edu_top_hs,core_area_um2,6.96895e+06
 edu_top_hs,die_area_um2,7.00287e+06
 edu_top_hs,excepted_endpoints,383
 edu_top_hs,exceptions,14
-edu_top_hs,hold_slack_ns,0.054459
+edu_top_hs,hold_slack_ns,0.041785
 edu_top_hs,max_delays_ns,7.407
 edu_top_hs,period_ns,7.407
-edu_top_hs,power_mw,101.541
-edu_top_hs,setup_slack_ns,0.089822
+edu_top_hs,power_mw,101.637
+edu_top_hs,setup_slack_ns,0.112432
 edu_top_hs,synth_cells,14865
 edu_top_hs,timed_endpoints,32855
-edu_top_hs,wire_length_um,2.24555e+06
+edu_top_hs,wire_length_um,2.24857e+06
 edu_top_lp,bench_cycles,28722
 edu_top_lp,bench_events_per_kcycle,1000
 edu_top_lp,bench_max_event_lag,0
