@@ -151,7 +151,7 @@ Layout
 On the new views the first top routed with the drain outputs' delay cells
 taken out after detailed routing and put back by the repair on extracted
 wires, as in release 4.0. The router then warned that its global routes
-were 4 tracks over their adjusted capacity (GRT-1276) although the overflow
+were 4 tracks over their adjusted capacity (``tools/README.rst``) although the overflow
 reading after that step said zero, and the repair, which put 236 delay
 cells back at the east mouth, ended its own incremental route one track
 over at gcell 235 156. Keeping the cells, the repair on extracted wires

@@ -33,7 +33,7 @@ OUTPUT_HOLD_MARGIN = 0.05
 # The drain outputs keep the delay cells that hold repair sized on the
 # estimates. On views timed on sign-off's extraction (release 4.1), taking
 # them out after detailed routing left the router's incremental global route
-# 4 tracks over its adjusted capacity (GRT-1276, which the overflow reading
+# 4 tracks over its adjusted capacity (a warning that the overflow reading
 # did not see), and the repair on extracted wires put 236 cells back at the
 # east mouth, where its own route then ended one track over (gcell 235 156).
 # Kept, they are resized by that repair (setup -0.409 to +0.165 ns on
