@@ -53,7 +53,7 @@ QUAD_SDC ?= constraints/edu_quad.func.sdc
 QUAD_SETTINGS := $(FLOW_DIR)/quad/settings.mk
 QUAD_NAME := edu_quad
 QUAD_FINAL := $(QUAD_DIR)/final
-PARTITION_LEVELS := quad quad_compact quad_hs
+PARTITION_LEVELS := quad quad_compact quad_hs quad_dense
 
 # Arguments: level, netlist, further inputs of the floorplan, its further settings, and its
 # floorplan script if not the one that sizes the outline from the netlist
@@ -173,6 +173,17 @@ QUAD_HS_OUTLINE := doc/outline_2.0/edu_quad_compact
 SETTINGS_FILES_quad_hs := $(FLOW_DIR)/quad_compact/settings.mk $(FLOW_DIR)/quad_lp/settings.mk
 $(eval $(call partition_level,quad_hs,$(QUAD_HS_NETLIST),$(FLOW_DIR)/common/outline.tcl \
 	$(wildcard $(QUAD_HS_OUTLINE)/*.csv),OUTLINE_TABLES=$(QUAD_HS_OUTLINE),$(FLOW_DIR)/quad/floorplan_outline.tcl))
+
+# The area recovery (release 5.0): release 4.1's partition netlist on the outline of its own
+# tables, which make outline-5.0 writes from flow/dense.mk. Its views, too, are timed on
+# sign-off's extraction.
+include $(FLOW_DIR)/dense.mk
+DENSE_OUTLINE := doc/outline_5.0
+VIEW_SIGNOFF_quad_dense := edu_quad_dense
+QUAD_DENSE_OUTLINE := $(DENSE_OUTLINE)/edu_quad_dense
+SETTINGS_FILES_quad_dense := $(FLOW_DIR)/quad_hs/settings.mk $(SETTINGS_FILES_quad_hs) $(FLOW_DIR)/dense.mk
+$(eval $(call partition_level,quad_dense,$(QUAD_HS_NETLIST),$(FLOW_DIR)/common/outline.tcl \
+	$(wildcard $(QUAD_DENSE_OUTLINE)/*.csv),OUTLINE_TABLES=$(QUAD_DENSE_OUTLINE),$(FLOW_DIR)/quad/floorplan_outline.tcl))
 
 -include $(FLOW_DIR)/quad/rules.mk
 
@@ -296,3 +307,33 @@ check-floorplan-hs-bad: $(HS_DIR)/3_place/3_place.odb
 	$(call read_flops_bad,$(HS_DIR)/3_place/3_place.def,$(HS_DIR)/check,quad_hs)
 	@echo "check_floorplan rejected the far read-data flop and the read net with a second load"
 
+
+# Outline of the area recovery (release 5.0): both levels' tables from the SRAM column, the bank
+# channels' rows and the top's spine and channel at 1.30:1. The script stops when a die exceeds
+# its goal.
+DENSE_OUTLINE_DIR := $(BUILD)/outline_5.0
+DENSE_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+dense_outline = $(PYTHON) scripts/dense_outline.py --sram-lef $(DENSE_SRAM_LEF) --release-tables doc/outline_2.0 \
+	--halo $(DENSE_MACRO_HALO) --channel-rows $(1) --spine $(DENSE_SPINE) --top-channel $(DENSE_TOP_CHANNEL) \
+	--aspect $(DENSE_DIE_ASPECT) --partition-limits signoff/edu_quad_dense.limits.toml \
+	--top-limits signoff/edu_top_dense.limits.toml $(2)
+
+.PHONY: outline-5.0 outline-5.0-check outline-5.0-bad
+outline-5.0:
+	$(call dense_outline,$(DENSE_CHANNEL_ROWS),--output $(DENSE_OUTLINE))
+
+# The committed tables must be those that the script writes from the settings
+outline-5.0-check:
+	rm -rf $(DENSE_OUTLINE_DIR) && mkdir -p $(DENSE_OUTLINE_DIR)
+	$(call dense_outline,$(DENSE_CHANNEL_ROWS),--output $(DENSE_OUTLINE_DIR))
+	diff -r -I '^# Command: ' $(DENSE_OUTLINE) $(DENSE_OUTLINE_DIR) && echo "the outline tables of release 5.0 are current"
+
+# One row more in the lower bank channel puts both dies over their goals, and the script must stop
+outline-5.0-bad:
+	mkdir -p $(DENSE_OUTLINE_DIR)
+	$(call dense_outline,$(DENSE_CHANNEL_ROWS),) > $(DENSE_OUTLINE_DIR)/as_set.txt
+	if $(call dense_outline,$(shell echo $$(($(word 1,$(DENSE_CHANNEL_ROWS)) + 1))) $(word 2,$(DENSE_CHANNEL_ROWS)),) \
+		> $(DENSE_OUTLINE_DIR)/one_row_more.txt; then \
+		cat $(DENSE_OUTLINE_DIR)/one_row_more.txt; echo "the outline script passed a die over its goal"; exit 1; fi
+	grep -E '^(column|STOP)' $(DENSE_OUTLINE_DIR)/one_row_more.txt
+	@echo "the outline script stopped on the outline one row too tall"

@@ -1,7 +1,7 @@
 # Trial global route of a placed level: make LEVEL-trial for the floorplan's run records.
 # It reads the placement and writes only to build/LEVEL/trial.
 
-.PHONY: $(foreach level,quad quad_compact top top_compact,$(level)-trial)
+.PHONY: $(foreach level,quad quad_compact top top_compact quad_dense top_dense,$(level)-trial)
 
 # Bank registers of the partition, for its read and forward paths
 TRIAL_ARGS_partition := TRIAL_SHAPE=partition SDC_FILE=$(QUAD_SDC) \
@@ -59,6 +59,9 @@ $(eval $(call trial_level,top,top))
 $(eval $(call trial_level,top_compact,top))
 $(eval $(call trial_close_up,top))
 $(eval $(call trial_close_up,top_compact))
+$(eval $(call trial_level,quad_dense,partition))
+$(eval $(call trial_level,top_dense,top))
+$(eval $(call trial_close_up,top_dense))
 
 # Spare clusters over the placement, with their reach. Arguments: level, shape
 define spares_picture
@@ -78,3 +81,5 @@ endef
 
 $(eval $(call spares_picture,quad_compact,partition))
 $(eval $(call spares_picture,top_compact,top))
+$(eval $(call spares_picture,quad_dense,partition))
+$(eval $(call spares_picture,top_dense,top))

@@ -80,6 +80,11 @@ def main():
                                 "constraints/edu_quad.func.sdc", core_period("edu_quad_hs"), instance="dut.u_quad0")
     out["edu_top_hs"] = design("edu_top", "ihp", listed("rtl/ihp/files.f") + quad + top, bench,
                                "constraints/edu_top.func.sdc", core_period("edu_top_hs"))
+    # Release 5.0: the same design on the smaller outline
+    out["edu_quad_dense"] = design("edu_quad", "ihp", listed("rtl/ihp/files.f") + quad, top + bench,
+                                   "constraints/edu_quad.func.sdc", core_period("edu_quad_dense"), instance="dut.u_quad0")
+    out["edu_top_dense"] = design("edu_top", "ihp", listed("rtl/ihp/files.f") + quad + top, bench,
+                                  "constraints/edu_top.func.sdc", core_period("edu_top_dense"))
     out["edu_top_sky130_hs"] = design("edu_top", "sky130", listed("rtl/sky130/files.f") + quad + top, bench,
                                       "constraints/sky130/edu_top.func.sdc", core_period("edu_top_sky130_hs"))
 

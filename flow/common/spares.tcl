@@ -456,12 +456,12 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # The global placement still leaves a few cells over a macro, where the
-  # legalizer will find them a place later.
+  # The global placement still leaves a few cells over a macro or its halo,
+  # where no row runs and the legalizer will find them a place later.
   set over_macro 0
   foreach macro $macros {
     set box [$macro getBBox]
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+    if {$x >= [$box xMin] - $halo && $x < [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y < [$box yMax] + $halo} {
       set over_macro 1
       break
     }
@@ -492,7 +492,7 @@ foreach channel [list stdout $report] {
   puts $channel [format "spare cells   %d" $total_cells]
   puts $channel [format "spare area    %.1f um2" [expr {$total_area / double($dbu * $dbu)}]]
   puts $channel [format "reach         %.1f um at most, from %s" [um $worst] $worst_cell]
-  puts $channel [format "over a macro  %d cells, not yet legalized" $unplaced]
+  puts $channel [format "over a macro  %d cells, or its halo, not yet legalized" $unplaced]
   puts $channel [format "left out      %d cells outside %s" $left_out [expr {[llength $region_list] ? [env_list SPARE_REACH_REGIONS] : "nothing"}]]
 }
 close $report

@@ -91,3 +91,10 @@ TOP_HS_OUTLINE := doc/outline_2.0/edu_top_compact
 SETTINGS_FILES_top_hs := $(FLOW_DIR)/top_compact/settings.mk $(FLOW_DIR)/top_lp/settings.mk
 $(eval $(call top_level,top_hs,quad_hs,$(TOP_HS_NETLIST),$(FLOW_DIR)/common/outline.tcl \
 	$(wildcard $(TOP_HS_OUTLINE)/*.csv),OUTLINE_TABLES=$(TOP_HS_OUTLINE),$(FLOW_DIR)/top/floorplan_outline.tcl))
+
+# The area recovery (release 5.0) on the outline of its own tables, with release 4.1's settings as
+# its base
+TOP_DENSE_OUTLINE := $(DENSE_OUTLINE)/edu_top_dense
+SETTINGS_FILES_top_dense := $(FLOW_DIR)/top_hs/settings.mk $(SETTINGS_FILES_top_hs)
+$(eval $(call top_level,top_dense,quad_dense,$(TOP_HS_NETLIST),$(FLOW_DIR)/common/outline.tcl \
+	$(wildcard $(TOP_DENSE_OUTLINE)/*.csv),OUTLINE_TABLES=$(TOP_DENSE_OUTLINE),$(FLOW_DIR)/top/floorplan_outline.tcl))
