@@ -637,13 +637,12 @@ def report_command(args):
     table = []
     for bank, cells in sorted(by_bank.items()):
         table.append([bank, len(cells), ", ".join(sorted({quad.region(float(c["x"]), float(c["y"])) for c in cells})),
-                      sum(int(c["flops"]) for c in cells) // max(1, len({c["cell"].rsplit("_", 1)[0] for c in cells})),
                       "%.0f" % min(float(c["nearest"]) for c in cells),
                       "%.0f" % max(float(c["farthest"]) for c in cells)])
     if not table:
         raise Unreadable("no read-offset delay cells")
     say("Read-offset delay cells (um, centre to centre to the flops that their chain clocks)\n")
-    say(rst_table(["bank", "cells", "placed in", "flops a chain", "nearest flop", "farthest flop"], table))
+    say(rst_table(["bank", "cells", "placed in", "nearest flop", "farthest flop"], table))
     say("")
 
     # Straps, pin edge and pin access
