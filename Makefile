@@ -152,6 +152,7 @@ FORCE:
 -include flow/top/rules.mk
 -include flow/trial.mk
 -include scripts/checks.mk
+-include scripts/area.mk
 -include scripts/speed.mk
 -include scripts/power.mk
 -include scripts/function.mk
