@@ -11,6 +11,8 @@ CTS_TOOL_ARGS = -max_skew 0.3 $(if $(CTS_LEAF_SLEW),-max_slew $(CTS_LEAF_SLEW))
 DETAILED_ROUTE_TOOL_ARGS = -droute_time_limit 2400
 # The top repairs timing on extracted wires once it is routed
 ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+# The router counts overflow with routed nets held to their wires
+ROUTE_OVERFLOW_TCL = tools/route_overflow.tcl
 # Ends that meet the hold margin on extracted wires get no more delay. Without
 # this the drain outputs, re-padded after routing, took 789 hold cells for
 # 73 ends, and up to 0.25 ns of hold slack that setup then lacked.
