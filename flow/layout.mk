@@ -280,6 +280,20 @@ route-overflow-bad: $(COMPACT_DIR)/4_cts/4_cts.odb
 	grep -o 'global route overflows by .*' $(COMPACT_DIR)/route_bad.txt
 	@echo "the route stage stopped on the overflow"
 
+# The route stage must also stop on an incremental route after detailed routing that ends with no
+# marker while the wires overflow: the speed grade's top with its drain outputs' hold cells taken
+# out after detailed routing, as on the first top of release 4.1, counted on the wires
+.PHONY: route-overflow-incremental-bad
+route-overflow-incremental-bad: $(BUILD)/top_hs/4_cts/4_cts.odb
+	if $(call run_stage,top_hs,5_route_bad,$(FLOW_DIR)/top/route.tcl,$<) SDC_FILE=$(TOP_SDC) \
+		SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) OUTPUT_HOLD_KEEP=0 ROUTE_OVERFLOW_WIRES=1 \
+		> $(BUILD)/top_hs/route_bad.txt 2>&1; then \
+		echo "the route stage passed an incremental route over capacity"; exit 1; fi
+	grep -A 3 "^Global route overflow after the drain outputs' hold cells" $(BUILD)/top_hs/route_bad.txt
+	grep -o "global route overflows by [1-9][0-9]* tracks after the drain outputs' hold cells.*" \
+		$(BUILD)/top_hs/route_bad.txt
+	@echo "the route stage stopped on the overflow after the incremental route"
+
 # Speed grade: both levels at their first placement, with the outline from release 2.0's
 # tables, so that utilization is reported and not held to a window
 .PHONY: check-floorplan-hs check-floorplan-hs-bad ci-layout-hs
