@@ -14,3 +14,13 @@ proc count_route_overflow {} {
   global_route -end_incremental
   est::release_routed_nets
 }
+
+# Routed nets held to their wires for a whole incremental session after
+# detailed routing, so that its new routes see what the wires take
+proc hold_routed_wires {} {
+  est::hold_routed_nets
+}
+
+proc release_routed_wires {} {
+  est::release_routed_nets
+}
