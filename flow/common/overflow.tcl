@@ -232,3 +232,31 @@ proc checked_global_route {where args} {
   global_route {*}$args
   return [check_route_overflow $where]
 }
+
+# Incremental sessions after detailed routing
+# Their global route sees the other nets' global routes, not their wires, and
+# can route the changed nets over gcell edges that the wires already fill. A
+# level with ROUTE_INCREMENTAL_ON_WIRES = 1 holds the routed nets to their
+# wires for the session.
+proc routed_incremental_on_wires {} {
+  return [expr {[info exists ::env(ROUTE_INCREMENTAL_ON_WIRES)] && $::env(ROUTE_INCREMENTAL_ON_WIRES)}]
+}
+
+proc start_routed_incremental {} {
+  if {[routed_incremental_on_wires]} {
+    hold_routed_wires
+  }
+  global_route -start_incremental
+}
+
+proc end_routed_incremental {where args} {
+  clear_route_markers
+  global_route -end_incremental {*}$args
+  if {[routed_incremental_on_wires]} {
+    release_routed_wires
+  }
+  if {$where eq ""} {
+    return 0
+  }
+  return [check_route_overflow $where]
+}

@@ -70,18 +70,18 @@ check_route_overflow " in detailed routing"
 # Buffers of constant nets, and their wires again
 if {[info exists ::env(CONSTANT_WIRE_PER_DRIVE)]} {
   source $::env(FLOW_DIR)/common/constant_trees.tcl
-  global_route -start_incremental
+  start_routed_incremental
   if {[size_constant_trees [list $::env(CONSTANT_BUFFER_CELLS) $::env(CONSTANT_INVERTER_CELLS)]] > 0} {
     remove_fillers
     detailed_placement
     filler_placement $::env(FILL_CELLS)
     global_connect
-    checked_global_route " after the constant trees" -end_incremental
+    end_routed_incremental " after the constant trees"
     clear_route_markers
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
     check_route_overflow " in detailed routing of the constant trees"
   } else {
-    global_route -end_incremental
+    end_routed_incremental ""
   }
 }
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]

@@ -205,10 +205,10 @@ if {[info exists ::env(OUTPUT_HOLD_KEEP)] && $::env(OUTPUT_HOLD_KEEP)} {
 }
 puts "Drain outputs: [llength $hold_cells] hold cells on [llength $output_ports] outputs taken out"
 if {[llength $hold_cells] > 0} {
-  global_route -start_incremental
+  start_routed_incremental
   remove_buffers [get_cells $hold_cells]
   detailed_placement
-  checked_global_route " after the drain outputs' hold cells" -end_incremental
+  end_routed_incremental " after the drain outputs' hold cells"
   clear_route_markers
   detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
   check_route_overflow " in detailed routing of the drain outputs"
@@ -404,7 +404,7 @@ set stepped_under 0
 set slew_faults [sta::max_slew_violation_count]
 set cap_faults [sta::max_capacitance_violation_count]
 remove_fillers
-global_route -start_incremental
+start_routed_incremental
 foreach bterm $output_ports {
   set port [dict get $ports [$bterm getName]]
   set path [output_path_cells $bterm]
@@ -500,7 +500,7 @@ if {[info exists ::env(CONSTANT_WIRE_PER_DRIVE)]} {
 detailed_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
-checked_global_route " after drain output hold" -end_incremental
+end_routed_incremental " after drain output hold"
 clear_route_markers
 detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
 check_route_overflow " in the last detailed routing"
@@ -516,12 +516,12 @@ if {[info exists ::env(ARRIVAL_TARGET)]} {
   for {set round 0} {$round < 3 && abs([mean_arrival core_clk] - $arrival_target) > $::env(ARRIVAL_TOLERANCE)} \
       {incr round} {
     remove_fillers
-    global_route -start_incremental
+    start_routed_incremental
     trim_root_delay core_clk $arrival_target
     detailed_placement
     filler_placement $::env(FILL_CELLS)
     global_connect
-    checked_global_route " after the root delay" -end_incremental
+    end_routed_incremental " after the root delay"
     clear_route_markers
     detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
     check_route_overflow " in detailed routing of the root delay"
