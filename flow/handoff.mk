@@ -2,14 +2,15 @@
 
 .PHONY: handoff handoff-views handoff-bad
 
-# Release 4.1, the 135 MHz speed grade of release 4.0 with the partition's views timed on
-# sign-off's extraction, hands off both levels as placed and routed anew from the synthesized
-# netlists of rtl/, on release 2.0's outline, each with its own sign-off run, and writes its views
-# from the head's constraints at a core_clk period of 7.407 ns. Its sources are release 4.0's, so
-# it hands on release 4.0's port table. Release 4.0's own hand-off stopped at its read-back.
+# Release 5.0, the area recovery, hands off release 4.1's synthesized netlists placed and routed
+# anew on a smaller die, on the outline of its own tables (doc/outline_5.0), each level with its
+# own sign-off run, and writes its views from the head's constraints at a core_clk period of
+# 7.407 ns. Its sources are release 4.0's, so it hands on release 4.0's port table.
 # Earlier releases are handed off from a checkout of the commit that the README's release table
-# names, where their levels, constraints and rules still stand.
-HANDOFF_RELEASE ?= 4.1
+# names, where their levels, constraints and rules still stand. Release 4.0's hand-off stops at
+# its read-back.
+HANDOFF_RELEASE ?= 5.0
+HANDOFF_BUILT_AT_4.1 := 9637d617b5fc325f42b771f9fffeea3e8eb9c9a0
 HANDOFF_BUILT_AT_4.0 := 0115857bf02dedc2945f33441283e6055edf33f5
 HANDOFF_BUILT_AT_3.0 := 7f83e7951c23703a25194b5c2e428bfaa7d2835e
 HANDOFF_BUILT_AT_2.2 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
@@ -17,21 +18,22 @@ HANDOFF_BUILT_AT_2.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_2.0 := 60b538136b13d828bd3e9a2fdf041df7429f5b70
 HANDOFF_BUILT_AT_1.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_1.0 := 37785a4e3dfc781b5b21d5bfd7ef021d5a8dec85
-ifneq ($(HANDOFF_RELEASE),4.1)
+ifneq ($(HANDOFF_RELEASE),5.0)
 ifdef HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)
 $(error release $(HANDOFF_RELEASE) is handed off from a checkout of $(HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)) \
-	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 4.1)
+	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 5.0)
 else
-$(error HANDOFF_RELEASE is 4.1, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 5.0, not '$(HANDOFF_RELEASE)')
 endif
 endif
-HANDOFF_PARTITION_LEVEL := quad_hs
-HANDOFF_PARTITION_RUN := edu_quad_hs
+HANDOFF_PARTITION_LEVEL := quad_dense
+HANDOFF_PARTITION_RUN := edu_quad_dense
 HANDOFF_PARTITION_NETLIST := $(BUILD)/synth/ihp-sg13g2/edu_quad.v
 HANDOFF_SYNTH_TARGETS := synth-4.0
-HANDOFF_TOP_RUN ?= edu_top_hs
-HANDOFF_TOP_FINAL ?= $(BUILD)/top_hs/final
-HANDOFF_TOP_TARGETS ?= top_hs-finish top_hs-gds
+HANDOFF_TOP_LEVEL := top_dense
+HANDOFF_TOP_RUN ?= edu_top_dense
+HANDOFF_TOP_FINAL ?= $(BUILD)/$(HANDOFF_TOP_LEVEL)/final
+HANDOFF_TOP_TARGETS ?= $(HANDOFF_TOP_LEVEL)-finish $(HANDOFF_TOP_LEVEL)-gds
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
 HANDOFF_PORT_RELEASE := 4.0
 HANDOFF_PORT_OTHER := 3.0
@@ -112,7 +114,7 @@ HANDOFF_READBACK := \
 		$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
 			$(HANDOFF_WORK)/readback/$(level).$(mode).$(corner).json))) \
 	$(HANDOFF_WORK)/readback/edu_top_sky130.json $(HANDOFF_WORK)/readback/gds.txt $(HANDOFF_WORK)/slack.txt \
-	$(HANDOFF_WORK)/liberty.txt $(HANDOFF_WORK)/period.txt
+	$(HANDOFF_WORK)/liberty.txt $(HANDOFF_WORK)/period.txt $(HANDOFF_WORK)/readback/outline.txt
 
 # The synthesized netlists and the final databases come first, then the views in four
 # single-threaded sessions at a time.
@@ -402,9 +404,9 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_SCRIPTS)/check.py $(HANDOFF_WORK)/edu_top
 # Manifest, written once every view has been read back. A run's words are joined by ~ here.
 signoff_run = signoff~run~signoff/$(1).toml,~$(shell $(PYTHON) -c 'import hashlib, json, sys; data = open(sys.argv[1], "rb").read(); report = json.loads(data); print(report["verdict"] + "~" + report["version"] + ",~report~" + hashlib.sha256(data).hexdigest()[:12])' $(HANDOFF_SIGNOFF)/$(1)/report.json 2>/dev/null)
 HANDOFF_SOURCES = \
-	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=make~top_hs-gds \
+	gds/edu_quad.gds=make~$(HANDOFF_PARTITION_LEVEL)-finish gds/edu_top.gds=make~$(HANDOFF_TOP_LEVEL)-gds \
 	lef/edu_quad.lef=make~$(HANDOFF_PARTITION_LEVEL)-views lef/edu_top.lef=make~handoff,~write_abstract_lef \
-	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=make~top_hs-finish \
+	netlist/edu_quad.v=make~$(HANDOFF_PARTITION_LEVEL)-finish netlist/edu_top.v=make~$(HANDOFF_TOP_LEVEL)-finish \
 	netlist/edu_top_sky130.v=make~synth-sky130 doc/port_table.rst=make~port-table-$(HANDOFF_PORT_RELEASE) \
 	$(foreach corner,$(HANDOFF_CORNERS),lib/edu_quad_$(corner).lib=make~$(HANDOFF_PARTITION_LEVEL)-views \
 		lib/edu_top_$(corner).lib=make~handoff,~write_timing_model,~clock-to-output~tables~timed~again~on~their~full~grid \
@@ -423,7 +425,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 		$(foreach pair,$(HANDOFF_SOURCES),--source '$(subst ~, ,$(pair))') \
 		--readback $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).signed-off) \
 			$(foreach view,$(HANDOFF_LIBERTY_VIEWS),$(HANDOFF_WORK)/views/edu_top.$(view).merge.txt) \
-			$(filter %.abstract %gds.txt %slack.txt %liberty.txt %period.txt,$(HANDOFF_READBACK)) \
+			$(filter %.abstract %outline.txt %gds.txt %slack.txt %liberty.txt %period.txt,$(HANDOFF_READBACK)) \
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
@@ -486,29 +488,48 @@ handoff-bad: $(HANDOFF_DIR)/manifest.txt
 	grep 'differs from the timed arrival' $(HANDOFF_BAD)/typical_arcs.txt
 	@echo "the hand-off rejected the unjudged layout, the other port tables, the period of 8.333 ns, the misspelled port, the missing partition, the missing Liberty, the slow arcs in a fast view and the typical arcs in a slow one"
 
-# Release 4.0 keeps release 2.0's abstracts, as 2.1 to 3.0 did: both LEFs of the hand-off against
-# those of release 2.0. These are rebuilt from release 2.0's committed outline tables, unless the hand-off
-# folder of release 2.0, built at its own commit, is named (RELEASE_2_0_HANDOFF=DIR).
-.PHONY: handoff-lef-compare handoff-lef-compare-bad
-RELEASE_2_0_HANDOFF ?= $(BUILD)/release-2.0
-RELEASE_2_0_LEFS := $(RELEASE_2_0_HANDOFF)/lef/edu_quad.lef $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef
+# Release 2.0's abstracts, rebuilt from its committed outline tables, which releases 2.1 to 4.1
+# keep and their own checks compare with (make lef-compare)
+RELEASE_2_0_TABLES := doc/outline_2.0
 
 $(BUILD)/release-2.0/lef/edu_quad.lef $(BUILD)/release-2.0/lef/edu_top.lef &: $(HANDOFF_SCRIPTS)/release_lef.py \
-		$(wildcard $(OUTLINE_TABLES)/*/*.csv)
-	$(PYTHON) $(HANDOFF_SCRIPTS)/release_lef.py --tables $(OUTLINE_TABLES) -o $(BUILD)/release-2.0
+		$(wildcard $(RELEASE_2_0_TABLES)/*/*.csv)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/release_lef.py --tables $(RELEASE_2_0_TABLES) -o $(BUILD)/release-2.0
 
-handoff-lef-compare: $(HANDOFF_DIR)/manifest.txt $(RELEASE_2_0_LEFS)
-	$(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_quad.lef \
-		--lef $(HANDOFF_DIR)/lef/edu_quad.lef --macro edu_quad
-	$(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef \
-		--lef $(HANDOFF_DIR)/lef/edu_top.lef --macro edu_top
+# Release 5.0 has abstracts of its own: both LEF files of the hand-off against the outline tables
+# that its layouts were built from, the macro's size and every pin that the tables hold, with no
+# signal pin beyond them. The tables hold no supply pin, and the abstract read-back holds those.
+.PHONY: handoff-lef-compare handoff-lef-compare-bad
+HANDOFF_TABLES_edu_quad := $(QUAD_DENSE_OUTLINE)
+HANDOFF_TABLES_edu_top := $(TOP_DENSE_OUTLINE)
+HANDOFF_TABLE_LEVEL_edu_quad := partition
+HANDOFF_TABLE_LEVEL_edu_top := top
+handoff_lef_outline = $(PYTHON) $(HANDOFF_SCRIPTS)/outline_lef.py --tables $(HANDOFF_TABLES_$(1)) \
+	--level $(HANDOFF_TABLE_LEVEL_$(1)) --lef $(2) --macro $(1)
 
-# A top pin moved by one Metal3 track must fail
-handoff-lef-compare-bad: $(HANDOFF_DIR)/manifest.txt $(RELEASE_2_0_LEFS)
+$(HANDOFF_WORK)/readback/outline.txt: $(HANDOFF_SCRIPTS)/outline_lef.py \
+		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/lef/$(level).lef $(wildcard $(HANDOFF_TABLES_$(level))/*.csv))
+	mkdir -p $(@D)
+	{ $(foreach level,$(HANDOFF_LEVELS),$(call handoff_lef_outline,$(level),$(HANDOFF_DIR)/lef/$(level).lef) &&) true; } \
+		> $@.new || { cat $@.new; rm $@.new; exit 1; }
+	cat $@.new && mv $@.new $@
+
+handoff-lef-compare: $(HANDOFF_WORK)/readback/outline.txt
+	cat $<
+
+# A top pin moved along its edge by one Metal3 track, and a partition one row taller, must fail
+handoff-lef-compare-bad: $(HANDOFF_WORK)/readback/outline.txt
 	mkdir -p $(HANDOFF_BAD)
 	awk '/^ *PIN s_evt_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
 		$(HANDOFF_DIR)/lef/edu_top.lef > $(HANDOFF_BAD)/moved_pin.lef
 	! cmp -s $(HANDOFF_DIR)/lef/edu_top.lef $(HANDOFF_BAD)/moved_pin.lef
-	if $(PYTHON) scripts/checks/lef_compare.py --reference $(RELEASE_2_0_HANDOFF)/lef/edu_top.lef \
-		--lef $(HANDOFF_BAD)/moved_pin.lef --macro edu_top; then \
-		echo "the LEF comparison passed a pin moved by one track"; exit 1; fi
+	if $(call handoff_lef_outline,edu_top,$(HANDOFF_BAD)/moved_pin.lef) > $(HANDOFF_BAD)/moved_pin.txt; then \
+		cat $(HANDOFF_BAD)/moved_pin.txt; echo "the LEF comparison passed a pin moved by one track"; exit 1; fi
+	grep '^FAIL  pin s_evt_tdata\[0\] shapes' $(HANDOFF_BAD)/moved_pin.txt
+	awk '$$1 == "SIZE" && !done {$$4 = sprintf("%.2f", $$4 + 3.78); done = 1} {print}' \
+		$(HANDOFF_DIR)/lef/edu_quad.lef > $(HANDOFF_BAD)/tall.lef
+	! cmp -s $(HANDOFF_DIR)/lef/edu_quad.lef $(HANDOFF_BAD)/tall.lef
+	if $(call handoff_lef_outline,edu_quad,$(HANDOFF_BAD)/tall.lef) > $(HANDOFF_BAD)/tall.txt; then \
+		cat $(HANDOFF_BAD)/tall.txt; echo "the LEF comparison passed a partition one row taller"; exit 1; fi
+	grep '^FAIL  size ' $(HANDOFF_BAD)/tall.txt
+	@echo "the LEF comparison rejected the moved top pin and the taller partition"
