@@ -953,18 +953,168 @@ def compare_sdc(name, old_path, new_path, periods, budgets):
         if old == new and not follows:
             continue
         at_old_period = new.replace("$core_period", old_period)
+        bound = [port for port in delay_ports(new, text)
+                 if any(fnmatch.fnmatchcase(port, entry["name"]) for entry in budgets)]
+        # Between releases of one period such a budget differs in its figure too, and is named for
+        # what it is
+        newly = "$core_period" in new and "$core_period" not in old
+        if bound and (follows or newly):
+            faults.append(f"{name}: command {index} makes the budget of {' '.join(bound)} follow the core_clk "
+                          f"period, and the limits give it in ns (design review, row G1)")
+            derived += follows
+            continue
         if follows and (old in (new, at_old_period) or same_figures(old, at_old_period)):
             derived += 1
-            bound = [port for port in delay_ports(new, text)
-                     if any(fnmatch.fnmatchcase(port, entry["name"]) for entry in budgets)]
-            if bound:
-                faults.append(f"{name}: command {index} makes the budget of {' '.join(bound)} follow the core_clk "
-                              f"period, and the limits give it in ns (design review, row G1)")
             continue
         faults.append(f"{name}: command {index} differs from the previous release's beyond the measured arrivals"
                       + (" and the core_clk period" if old_period != new_period else ""))
         break
     return faults, derived, old_figures, new_figures
+
+
+def lef_edges(macro, size):
+    """Signal pins of a LEF macro by the edge that they touch: {pin: (edge, along, shapes)}, each
+    shape as its layer and its corners relative to the pin's first shape, and the pins on no edge."""
+    width, height = (float(value) for value in size)
+    placed, lost = {}, []
+    for name, pin in macro["pins"].items():
+        if pin["use"] not in (None, "SIGNAL") or not pin["shapes"]:
+            continue
+        boxes = [(layer, *(float(value) for value in box)) for layer, *box in pin["shapes"]]
+        left, bottom = min(box[1] for box in boxes), min(box[2] for box in boxes)
+        right, top = max(box[3] for box in boxes), max(box[4] for box in boxes)
+        edges = [edge for edge, hit in (("west", left <= 0.0), ("east", right >= width), ("south", bottom <= 0.0),
+                                        ("north", top >= height)) if hit]
+        if len(edges) != 1:
+            lost.append(name)
+            continue
+        along = (bottom + top) / 2 if edges[0] in ("west", "east") else (left + right) / 2
+        first = boxes[0]
+        shapes = sorted((layer, round(x0 - first[1], 3), round(y0 - first[2], 3), round(x1 - first[1], 3),
+                         round(y1 - first[2], 3)) for layer, x0, y0, x1, y1 in boxes)
+        placed[name] = (edges[0], along, shapes)
+    return placed, lost
+
+
+def outline_change(name, macro, old, new, old_release):
+    """A LEF of a release with an outline of its own against the previous release's. The size, the
+    supply shapes and the obstructions may change. Every signal pin must keep its direction, layers
+    and shape, its edge, its place in the order along that edge and its distance to its neighbours,
+    so that all the pins of an edge move together. Returns the faults, the change table's row and
+    (edge, pins, layers, first and last centre before, move) for each edge."""
+    if macro not in old or macro not in new:
+        return [f"{name}: no macro {macro} in both releases"], [f"``{name}``", "", ""], []
+    old_macro, new_macro = old[macro], new[macro]
+    faults = []
+    old_pins, old_lost = lef_edges(old_macro, old_macro["size"])
+    new_pins, new_lost = lef_edges(new_macro, new_macro["size"])
+    for pin in sorted(set(old_lost) | set(new_lost)):
+        faults.append(f"{name}: pin {pin} touches no single edge")
+    for pin in sorted(set(old_pins) ^ set(new_pins)):
+        faults.append(f"{name}: signal pin {pin} is {'missing' if pin in old_pins else 'new'}")
+    common = sorted(set(old_pins) & set(new_pins))
+    for pin in common:
+        for item in ("direction", "use"):
+            if old_macro["pins"][pin][item] != new_macro["pins"][pin][item]:
+                faults.append(f"{name}: pin {pin} {item} {new_macro['pins'][pin][item]}, release {old_release} has "
+                              f"{old_macro['pins'][pin][item]}")
+        if old_pins[pin][0] != new_pins[pin][0]:
+            faults.append(f"{name}: pin {pin} moved from the {old_pins[pin][0]} edge to the {new_pins[pin][0]} edge")
+        elif old_pins[pin][2] != new_pins[pin][2]:
+            faults.append(f"{name}: pin {pin} layers or shape {new_pins[pin][2][:2]}, release {old_release} has "
+                          f"{old_pins[pin][2][:2]}")
+
+    edges = []
+    for edge in EDGES:
+        pins = [pin for pin in common if old_pins[pin][0] == edge == new_pins[pin][0]]
+        if not pins:
+            continue
+        old_order = sorted(pins, key=lambda pin: old_pins[pin][1])
+        new_order = sorted(pins, key=lambda pin: new_pins[pin][1])
+        if old_order != new_order:
+            first = next(index for index, (before, after) in enumerate(zip(old_order, new_order)) if before != after)
+            faults.append(f"{name}: the order along the {edge} edge differs from release {old_release}'s at pin "
+                          f"{new_order[first]}")
+            continue
+        shifts = [new_pins[pin][1] - old_pins[pin][1] for pin in old_order]
+        for index in range(1, len(old_order)):
+            if abs(shifts[index] - shifts[index - 1]) > 0.0005:
+                before, after = old_order[index - 1], old_order[index]
+                faults.append(f"{name}: pins {before} and {after} on the {edge} edge are "
+                              f"{number(new_pins[after][1] - new_pins[before][1])} um apart, release {old_release} "
+                              f"has {number(old_pins[after][1] - old_pins[before][1])} um")
+                break
+        layers = Counter(new_pins[pin][2][0][0] for pin in pins)
+        edges.append((edge, len(pins), ", ".join(f"{layer} ({layers[layer]})" for layer in sorted(layers)),
+                      old_pins[old_order[0]][1], old_pins[old_order[-1]][1], shifts[0]))
+
+    def supplies(macro_entry):
+        return sum(len(pin["shapes"]) for pin in macro_entry["pins"].values() if pin["use"] in ("POWER", "GROUND"))
+
+    old_size, new_size = ([float(value) for value in entry["size"]] for entry in (old_macro, new_macro))
+    moved = ", ".join(f"{edge} {signed(shift, 2)}" for edge, _, _, _, _, shift in edges)
+    row = [f"``{name}``",
+           f"size {number(old_size[0])} x {number(old_size[1])} to {number(new_size[0])} x {number(new_size[1])}, "
+           f"the signal pins moved along their edges ({moved} um), {supplies(old_macro)} to {supplies(new_macro)} "
+           f"supply pin shapes, and the obstructions of the new layout",
+           f"{len(common)} signal pins with their direction, layers and shape, their edge, their order along it "
+           f"and their spacing (pitch, groups and the gaps between them)"]
+    return faults, row, edges
+
+
+def halo_components(path):
+    """{instance: (master, x, y, orientation, halo)} of the placed components of a DEF, in um."""
+    sections, header = def_sections(path, {"COMPONENTS"})
+    units = header["units"]
+    placed = {}
+    for tokens in sections["COMPONENTS"]:
+        place = next((index for index, token in enumerate(tokens) if token in ("PLACED", "FIXED")), None)
+        if place is None:
+            continue
+        halo = next((int(tokens[index + 1]) / units for index, token in enumerate(tokens) if token == "HALO"), None)
+        placed[tokens[1].replace("\\", "")] = (tokens[2], int(tokens[place + 2]) / units,
+                                                int(tokens[place + 3]) / units, tokens[place + 5], halo)
+    return placed, [value / units for value in header["die"]]
+
+
+def outline_change_table(args, run):
+    """Die, partition places and SRAM places of the release against the previous release's layouts."""
+    rows = []
+    levels = ((args.previous_top_def, args.top_def), (args.previous_partition_def, args.partition_def))
+    (old_top, old_die), (new_top, new_die) = (halo_components(path) for path in levels[0])
+    (old_quad, old_box), (new_quad, new_box) = (halo_components(path) for path in levels[1])
+
+    def size(box):
+        width, height = box[2] - box[0], box[3] - box[1]
+        return width, height, f"{number(width)} x {number(height)}, {width * height / 1e6:.3f} mm2"
+
+    for label, before, after in (("die", old_die, new_die), (f"``{args.partition}``", old_box, new_box)):
+        old_size, new_size = size(before), size(after)
+        rows.append([label, old_size[2], new_size[2],
+                     f"{signed(new_size[0] - old_size[0], 2)} x {signed(new_size[1] - old_size[1], 2)}, "
+                     f"{100 * (new_size[0] * new_size[1] / (old_size[0] * old_size[1]) - 1):+.1f}% in area"])
+
+    def place(entry):
+        master, x, y, orientation, halo = entry
+        return (f"{number(x)}, {number(y)}, {ORIENTATIONS.get(orientation, orientation)}"
+                + (f", halo {number(halo)}" if halo else ""))
+
+    for instances, master_test, owner in ((old_top, new_top), lambda master: master == args.partition, "the top"), \
+            ((old_quad, new_quad), lambda master: master.startswith("RM_IHPSG13_"), f"``{args.partition}``"):
+        before, after = instances
+        names = sorted(name for name, entry in after.items() if master_test(entry[0]))
+        if sorted(name for name, entry in before.items() if master_test(entry[0])) != names or not names:
+            raise InputError(f"{owner} does not place the same blocks in releases {args.previous_release} and "
+                             f"{args.release}")
+        for name in names:
+            if before[name][3] != after[name][3]:
+                raise InputError(f"{name} is turned to {after[name][3]}, release {args.previous_release} "
+                                 f"places it {before[name][3]}")
+            rows.append([f"``{name}`` in {owner}", place(before[name]), place(after[name]),
+                         f"{signed(after[name][1] - before[name][1], 2)}, {signed(after[name][2] - before[name][2], 2)}"])
+    return list_table(f"Outline and places, release {args.previous_release} against {args.release} (um, lower left "
+                      f"corners)", ["Item", f"Release {args.previous_release}", f"Release {args.release}", "Change"],
+                      rows, run)
 
 
 def change_tables(args, run):
@@ -992,11 +1142,18 @@ def change_tables(args, run):
     for name in sorted(set(new_files) - set(old_files)):
         faults.append(f"{name} is new in release {new_release}")
 
-    # Abstracts: size, pins and obstructions must stay
+    # Abstracts: size, pins and obstructions must stay, unless the release has an outline of its own
+    moves = []
     for name in files_named(new_files, "lef", ".lef"):
         macro = Path(name).stem
         old = lef_compare.read_abstract(old_root / name)
         new = lef_compare.read_abstract(new_root / name)
+        if args.new_outline:
+            found, row, edges = outline_change(name, macro, old, new, old_release)
+            faults.extend(found)
+            rows.append(row)
+            moves.extend((macro, *edge) for edge in edges)
+            continue
         faults.extend(f"{name}: {failure}" for failure in lef_compare.compare(old, new, macro))
         old_antennas, old_obstructions = lef_extras(old_root / name)
         new_antennas, new_obstructions = lef_extras(new_root / name)
@@ -1113,6 +1270,14 @@ def change_tables(args, run):
         rows.append([", ".join(f"``{name}``" for name in extra), f"in release {old_release} only", ""])
     text = list_table(f"Hand-off of release {new_release} against release {old_release}",
                       ["Files", "Changed", "Kept"], rows, run)
+    if moves:
+        rows = [[f"``{macro}``", edge, str(count), layers, f"{number(old_low)} to {number(old_high)}",
+                 f"{number(old_low + shift)} to {number(old_high + shift)}", signed(shift, 2)]
+                for macro, edge, count, layers, old_low, old_high, shift in moves]
+        text += "\n" + list_table(f"Signal pins of both LEF files along their edges, release {old_release} against "
+                                  f"{new_release} (um, pin centres)",
+                                  ["Macro", "Edge", "Pins", "Layers", f"Release {old_release}",
+                                   f"Release {new_release}", "Moved"], rows, run)
 
     rows = []
     for corner in ordered_corners(lags):
@@ -1324,6 +1489,10 @@ def main():
     parser.add_argument("--previous-handoff", required=True, help="that release's hand-off folder")
     parser.add_argument("--previous-top-report", required=True, help="that release's sign-off report of the top")
     parser.add_argument("--previous-partition-report", required=True)
+    parser.add_argument("--new-outline", action="store_true",
+                        help="the release has an outline of its own: the LEF files change in size and pin places")
+    parser.add_argument("--previous-top-def", help="with --new-outline, the previous release's final top DEF")
+    parser.add_argument("--previous-partition-def", help="with --new-outline, its final partition DEF")
     parser.add_argument("--lag-tolerance", type=float, required=True,
                         help="how far the core_clk lag at the slow corner may move between the releases (ns)")
     parser.add_argument("--planned-lag", action="append", default=[], metavar="CLOCK=NS", required=True,
@@ -1333,6 +1502,8 @@ def main():
     parser.add_argument("--title", default="Twinberry-EDU top pins", help="title of the pin page")
     parser.add_argument("--command", default="make integration-tables", help="the command that writes both files")
     args = parser.parse_args()
+    if args.new_outline and not (args.previous_top_def and args.previous_partition_def):
+        parser.error("--new-outline needs --previous-top-def and --previous-partition-def")
     args.period = limits_period(args.config[0])
     args.budgets = budgets(args.config)
 
@@ -1390,11 +1561,14 @@ def main():
                                    (top_level, top_report, top_digest)), args.run),
         "changes": changes,
     }
+    if args.new_outline:
+        tables["outline changes"] = outline_change_table(args, args.run)
     text = (f".. Generated by scripts/integration_tables.py ({args.command}) from the final DEF of\n"
             f"   {args.top} (sha256 {top_digest[:12]}) and of {args.partition} ({partition_digest[:12]}) and\n"
             f"   from the sign-off outputs of both, of *{args.run}*, and from the hand-offs of release\n"
             f"   {args.release} (manifest {handoff_digests[0][:12]}) and {args.previous_release} "
-            f"({handoff_digests[1][:12]}) with release {args.previous_release}'s sign-off runs.\n"
+            f"({handoff_digests[1][:12]}) with release {args.previous_release}'s sign-off runs"
+            f"{' and final DEF files' if args.new_outline else ''}.\n"
             f"   Edit the script, not this file.\n\n")
     text += "".join(f".. begin {name}\n\n{table}\n.. end {name}\n\n" for name, table in tables.items())
     Path(args.tables).write_text(text.rstrip("\n") + "\n")
