@@ -3,6 +3,13 @@
 import argparse
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "handoff"))
+from def_reader import ReadError  # noqa: E402
+from release_lef import outline_row, partition_pins, plain, top_pins  # noqa: E402
+
+SUPPLY_USES = ("POWER", "GROUND")
 
 
 class LefError(Exception):
@@ -53,6 +60,22 @@ def read_abstract(path):
     return macros
 
 
+def table_abstract(folder, level, name):
+    """The abstract that a release's outline tables give: the partition's abstract table and size, or
+    the top's die and its pins placed on it, as the abstract writer takes them from the DEF."""
+    folder = Path(folder)
+    if level == "partition":
+        box, pins = outline_row(folder, "abstract"), partition_pins(folder)
+    else:
+        box, pins = outline_row(folder, "die"), top_pins(folder)
+    macro = {"size": (plain(box[2] - box[0]), plain(box[3] - box[1])), "pins": {}}
+    for pin, entry in pins.items():
+        macro["pins"][pin] = {"direction": entry["direction"], "use": entry["use"],
+                              "shapes": [(layer,) + tuple("%.3f" % value for value in rest)
+                                         for layer, *rest in entry["shapes"]]}
+    return {name: macro}
+
+
 def compare(reference, candidate, name):
     failures = []
     if name not in reference or name not in candidate:
@@ -78,16 +101,30 @@ def compare(reference, candidate, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference", required=True, help="the release's LEF")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--reference", help="the release's LEF")
+    source.add_argument("--tables", help="folder of the release's outline tables of the level")
+    parser.add_argument("--level", choices=("partition", "top"), help="kind of level, with --tables")
     parser.add_argument("--lef", required=True, help="the LEF to check")
     parser.add_argument("--macro", required=True)
     args = parser.parse_args()
+    if args.tables and not args.level:
+        parser.error("--tables needs --level")
     try:
-        reference = read_abstract(args.reference)
+        if args.tables:
+            reference = table_abstract(args.tables, args.level, args.macro)
+        else:
+            reference = read_abstract(args.reference)
         candidate = read_abstract(args.lef)
-    except (OSError, LefError) as error:
+    except (OSError, LefError, ReadError, ValueError, IndexError) as error:
         print("FAIL  %s" % error)
         return 1
+    # Supply pins come from the power grid where the tables hold signal pins alone
+    signal_only = args.tables and args.macro in candidate and not any(
+        pin["use"] in SUPPLY_USES for pin in reference[args.macro]["pins"].values())
+    if signal_only:
+        candidate[args.macro]["pins"] = {name: pin for name, pin in candidate[args.macro]["pins"].items()
+                                         if pin["use"] not in SUPPLY_USES}
     failures = compare(reference, candidate, args.macro)
     pins = len(candidate.get(args.macro, {}).get("pins", {}))
     for failure in failures[:20]:
@@ -99,7 +136,9 @@ def main():
         return 1
     size = candidate[args.macro]["size"]
     print("PASS  %s: size %s x %s and %d pins with their directions, layers and shapes as in %s"
-          % (args.macro, size[0], size[1], pins, args.reference))
+          % (args.macro, size[0], size[1], pins, args.reference or args.tables))
+    if signal_only:
+        print("note  supply pins not compared: the tables hold signal pins only")
     print("LEF COMPARE PASS %s" % args.macro)
     return 0
 

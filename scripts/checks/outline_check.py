@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Compare a level's outline, pins and macro places with the committed tables of release 2.0."""
+"""Compare a level's outline, pins and macro places with the committed tables of its release."""
 
 import argparse
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -23,6 +24,7 @@ KEYS = {"outline": ("item",), "pins": ("pin", "port", "shape"), "pin_order": ("e
         "srams": ("instance",), "partitions": ("instance",), "abstract": ("pin", "port", "shape")}
 BLOCK_TABLE = {"partition": "srams", "top": "partitions"}
 EDGES = ("west", "east", "south", "north")
+SUPPLY_USES = ("POWER", "GROUND")
 
 
 def level_tables(design, macros, level, abstract=None):
@@ -136,6 +138,23 @@ def read_table(path, table):
     return rows[1:]
 
 
+def table_release(path):
+    """The release that a table's first comment line names, such as 2.0 in 'Release 2.0 (commit ...)'."""
+    for line in Path(path).read_text().splitlines():
+        if not line.startswith("#"):
+            break
+        match = re.match(r"#\s*Release (\d+(?:\.\d+)*)\b", line)
+        if match:
+            return match.group(1)
+    raise ReadError(f"{path}: no comment line names the tables' release")
+
+
+def signal_rows(table, rows):
+    """Rows of a pin table without its supply pins."""
+    use = COLUMNS[table].index("use")
+    return [row for row in rows if row[use] not in SUPPLY_USES]
+
+
 def write_table(path, table, rows, header):
     with open(path, "w", newline="") as output:
         for line in header:
@@ -145,7 +164,7 @@ def write_table(path, table, rows, header):
         writer.writerows(rows)
 
 
-def compare(table, expected, found, limit=8):
+def compare(table, expected, found, release, limit=8):
     """Differences between two tables, keyed by their leading columns."""
     columns = COLUMNS[table]
     places = [columns.index(c) for c in KEYS[table]]
@@ -157,7 +176,7 @@ def compare(table, expected, found, limit=8):
         if key not in got:
             differences.append(f"{label}: missing")
         elif key not in wanted:
-            differences.append(f"{label}: not in release 2.0 ({' '.join(got[key])})")
+            differences.append(f"{label}: not in release {release} ({' '.join(got[key])})")
         elif wanted[key] != got[key]:
             changed = [f"{c} {a} -> {b}" for c, a, b in zip(columns, wanted[key], got[key]) if a != b]
             differences.append(f"{label}: {', '.join(changed)}")
@@ -192,23 +211,33 @@ def main():
         tables = level_tables(design, macros, args.level, abstract)
         names = ["outline", "pins", "pin_order", BLOCK_TABLE[args.level]] + (["abstract"] if abstract else [])
         committed = {name: read_table(Path(args.tables) / f"{name}.csv", name) for name in names}
+        release = table_release(Path(args.tables) / "outline.csv")
         if not abstract:
             committed["outline"] = [row for row in committed["outline"] if row[0] != "abstract"]
+        # Supply pins come from the power grid where the tables hold signal pins alone
+        pin_tables = [name for name in ("pins", "abstract") if name in names]
+        signal_only = all(committed[name] and signal_rows(name, committed[name]) == committed[name]
+                          for name in pin_tables)
+        if signal_only:
+            for name in pin_tables:
+                tables[name] = signal_rows(name, tables[name])
     except (ReadError, OSError) as error:
         print(f"FAIL  unreadable input: {error}")
         print("OUTLINE CHECK FAIL")
         return 1
 
-    print(f"{design.name} from {args.def_file} against {args.tables}")
+    print(f"{design.name} from {args.def_file} against {args.tables} (release {release})")
     for name in names:
-        differences, shown = compare(name, committed[name], tables[name])
+        differences, shown = compare(name, committed[name], tables[name], release)
         if differences:
             failures += len(differences)
-            print(f"FAIL  {name}: {len(differences)} differences from release 2.0")
+            print(f"FAIL  {name}: {len(differences)} differences from release {release}")
             for line in shown:
                 print(f"        {line}")
         else:
-            print(f"PASS  {name}: {len(tables[name])} rows as in release 2.0")
+            print(f"PASS  {name}: {len(tables[name])} rows as in release {release}")
+    if signal_only:
+        print("note  supply pins not compared: the tables hold signal pins only")
     if args.level == "partition" and not abstract:
         print("note  abstract not compared: no LEF view given")
     if failures:
