@@ -5,9 +5,11 @@ import argparse
 import re
 import sys
 
-from def_reader import ReadError, read_def, read_lefs
+from def_reader import ReadError, cell_box, read_def, read_lefs
+from spares_check import bank_channels, centre
 
-KINDS = ("remove-cluster", "move", "resize", "overload-tie", "drive-output", "foreign-tie", "take-tie")
+KINDS = ("remove-cluster", "remove-channel", "move", "resize", "overload-tie", "drive-output", "foreign-tie",
+         "take-tie")
 
 
 def section_span(text, name):
@@ -112,16 +114,40 @@ def broken(args, design, macros, text, loads):
     if not logic:
         raise ReadError("no logic spare")
 
-    if args.kind == "remove-cluster":
-        cluster = spares[0].split("_")[1]
-        members = [n for n in spares if n.split("_")[1] == cluster]
+    def remove(text, members):
         for name in members:
             match = component_line(text, name)
             text = text[:match.start()] + text[match.end():]
             for (instance, pin), net in net_of.items():
                 if instance == name:
                     text = take_connection(text, net, instance, pin)
-        return recount(text, "COMPONENTS", -len(members)), f"cluster {cluster} removed ({len(members)} cells)"
+        return recount(text, "COMPONENTS", -len(members))
+
+    if args.kind == "remove-cluster":
+        cluster = spares[0].split("_")[1]
+        members = [n for n in spares if n.split("_")[1] == cluster]
+        return remove(text, members), f"cluster {cluster} removed ({len(members)} cells)"
+
+    if args.kind == "remove-channel":
+        # Every cluster of the lowest bank channel, as the flow leaves a channel under its threshold
+        channels = bank_channels(design, macros)
+        if not channels:
+            raise ReadError("no bank channel")
+        x0, y0, x1, y1 = channels[0]["box"]
+        cells = {}
+        for name in spares:
+            cells.setdefault(name.split("_")[1], []).append(cell_box(design, macros, name))
+        taken = []
+        for cluster, boxes in sorted(cells.items()):
+            x, y = centre((min(b[0] for b in boxes), min(b[1] for b in boxes),
+                           max(b[2] for b in boxes), max(b[3] for b in boxes)))
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                taken.append(cluster)
+        if not taken:
+            raise ReadError(f"no cluster between {channels[0]['lower']} and {channels[0]['upper']}")
+        members = [n for n in spares if n.split("_")[1] in taken]
+        return remove(text, members), (f"clusters {' '.join(taken)} of the channel between {channels[0]['lower']} "
+                                       f"and {channels[0]['upper']} removed ({len(members)} cells)")
 
     if args.kind == "move":
         name = logic[0]

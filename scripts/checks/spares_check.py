@@ -64,19 +64,29 @@ def kind_of(master):
 
 
 def bank_channels(design, macros):
-    """Gaps between neighbouring macros wider than both halos together, as bank channels."""
+    """Gaps between neighbouring macros wider than both halos together, as bank channels, from the
+    lowest up. Each is its two macros and the box between their halos."""
     boxes = []
     for name, component in design.components.items():
         if macros.get(component["master"], {}).get("class") == "BLOCK":
             halo = component["halo"] or (0, 0, 0, 0)
-            boxes.append((cell_box(design, macros, name), halo))
+            boxes.append((cell_box(design, macros, name), halo, name))
     boxes.sort(key=lambda item: item[0][1])
-    channels = 0
-    for (lower, lower_halo), (upper, upper_halo) in zip(boxes, boxes[1:]):
+    channels = []
+    for (lower, lower_halo, lower_name), (upper, upper_halo, upper_name) in zip(boxes, boxes[1:]):
         overlap = min(lower[2], upper[2]) - max(lower[0], upper[0])
         if overlap > 0 and upper[1] - lower[3] > lower_halo[3] + upper_halo[1]:
-            channels += 1
+            box = (max(lower[0], upper[0]), lower[3] + lower_halo[3],
+                   min(lower[2], upper[2]), upper[1] - upper_halo[1])
+            channels.append({"lower": lower_name.replace("\\", ""), "upper": upper_name.replace("\\", ""),
+                             "box": box})
     return channels
+
+
+def channel_label(channel, units):
+    box = channel["box"]
+    return (f"between {channel['lower']} and {channel['upper']} (y {box[1] / units:.2f} to {box[3] / units:.2f} um, "
+            f"{(box[3] - box[1]) / units:.2f} um between the halos)")
 
 
 def expected_clusters(settings, channels):
@@ -88,8 +98,8 @@ def expected_clusters(settings, channels):
     for region, cols, rows in zip(grid[0::3], grid[1::3], grid[2::3]):
         if region not in REGIONS.values() or not cols.isdigit() or not rows.isdigit():
             raise ReadError(f"SPARE_GRID: unreadable region {region} {cols} {rows}")
-        count = int(cols) * int(rows) * (channels if region == "channel" else 1)
-        if region == "channel" and channels == 0:
+        count = int(cols) * int(rows) * (len(channels) if region == "channel" else 1)
+        if region == "channel" and not channels:
             raise ReadError("SPARE_GRID names bank channels and the layout has none")
         for index in range(count):
             clusters[f"{region[0]}{index:02d}"] = (region, CORE_CLOCK)
@@ -304,7 +314,8 @@ def check(args, settings, macros, placed, final, failures, eco=None):
     for master in list(mix) + list(extra):
         if master not in macros:
             raise ReadError(f"spare master {master} is in no LEF")
-    clusters = expected_clusters(settings, bank_channels(placed, macros))
+    channels = bank_channels(placed, macros)
+    clusters = expected_clusters(settings, channels)
     lines = [f"spare cells of {final.name} ({args.level})",
              f"reference {args.placed}",
              f"held      {args.final}",
@@ -418,6 +429,7 @@ def check(args, settings, macros, placed, final, failures, eco=None):
         check_changes(eco, spares, netlist, failures)
     lines.append(f"{'cluster':<8} {'region':<8} {'domain':<9} {'x um':>9} {'y um':>9} {'cells':>6} {'um2':>9}  status")
     lines += cluster_lines
+    lines += check_channels(settings, channels, boxes, members, final, mix, extra, failures)
     expected_cells = sum(sum(mix.values()) + (sum(extra.values()) if clusters[c][0] == "channel" else 0)
                          for c in clusters)
 
@@ -484,6 +496,36 @@ def check(args, settings, macros, placed, final, failures, eco=None):
                      f"partitions; {len(left_out)} cells in the channels left out of the reach")
         lines += [f"left out {name}" for name in sorted(left_out)]
     return lines + details
+
+
+def check_channels(settings, channels, boxes, members, final, mix, extra, failures):
+    """Every bank channel holds the clusters that the grid gives a channel, each with the channel's extra
+    cells, so that a metal-only hold fix at an SRAM input finds its delay cells in the channel."""
+    grid = settings["SPARE_GRID"].split()
+    per_channel = sum(int(cols) * int(rows) for region, cols, rows in zip(grid[0::3], grid[1::3], grid[2::3])
+                      if region == "channel")
+    if not per_channel:
+        return []
+    lines = [""]
+    for number, channel in enumerate(channels, 1):
+        x0, y0, x1, y1 = channel["box"]
+        inside = sorted(cluster for cluster, box in boxes.items()
+                        if x0 <= centre(box)[0] <= x1 and y0 <= centre(box)[1] <= y1)
+        kept = []
+        for cluster in inside:
+            have = {}
+            for name in members[cluster]:
+                master = final.components[name]["master"]
+                have[master] = have.get(master, 0) + 1
+            if all(have.get(master, 0) >= mix.get(master, 0) + count for master, count in extra.items()):
+                kept.append(cluster)
+        label = channel_label(channel, final.units)
+        lines.append(f"channel  {number} {label}: {' '.join(inside) or 'no cluster'}")
+        if len(kept) != per_channel:
+            cells = ", ".join(f"{mix.get(master, 0) + count} {master}" for master, count in extra.items())
+            failures.add(f"bank channel {number} {label} holds {len(kept)} of its {per_channel} clusters"
+                         + (f" with {cells} each" if cells else ""))
+    return lines
 
 
 def check_ties(cluster, names, netlist, fanout, failures, eco=None):
