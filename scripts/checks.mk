@@ -2,14 +2,13 @@
 
 -include tools/checks.mk
 
-.PHONY: checks checks-bad hs-checks hs-checks-bad checks-placed-data flat-timing flat-timing-bad flat-contract-bad view-compare \
-	view-compare-bad clock-insertion clock-insertion-bad mean-arrival-bad scan-shift scan-shift-edu_quad \
-	scan-shift-edu_top scan-shift-bad x-check x-check-bad bench-four-state bench-four-state-bad event-figures \
-	event-figures-bad ir-sum ir-sum-bad partition-leaf-skew partition-leaf-skew-bad partition-read-flops \
-	partition-read-flops-bad lef-compare lef-compare-bad route-logs route-logs-bad equiv-levels \
-	equiv-levels-bad antenna-strict-bad
+.PHONY: checks checks-bad hs-checks hs-checks-bad dense-checks dense-checks-bad checks-placed-data flat-timing \
+	flat-timing-bad flat-contract-bad view-compare view-compare-bad clock-insertion clock-insertion-bad \
+	mean-arrival-bad scan-shift scan-shift-edu_quad scan-shift-edu_top scan-shift-bad x-check x-check-bad \
+	bench-four-state bench-four-state-bad event-figures event-figures-bad ir-sum ir-sum-bad partition-leaf-skew \
+	partition-leaf-skew-bad partition-read-flops partition-read-flops-bad lef-compare lef-compare-bad route-logs \
+	route-logs-bad equiv-levels equiv-levels-bad antenna-strict-bad
 
-CHECKS_DIR := $(BUILD)/checks
 CHECK_SCRIPTS := scripts/checks
 CHECK_TIMEOUT ?= timeout 1800
 
@@ -17,14 +16,28 @@ CHECK_TIMEOUT ?= timeout 1800
 # with placement estimates for parasitics and no clock tree)
 CHECK_DATA ?= final
 
-# Top level: the top of the speed grade (release 4.0) with its four partitions, each with its
-# layout and sign-off run. The layouts may be named, so that a check can be tried on another pair.
+# Top level: the top of the speed grade (release 4.1) or of the area recovery (release 5.0) with
+# its four partitions, each with its layout and sign-off run. The layouts may be named, so that a
+# check can be tried on another pair. Each release has its own results folder, so that both can be
+# checked in one build, and its own outline tables.
 CHECK_LEVEL ?= edu_top_hs
-ifneq ($(CHECK_LEVEL),edu_top_hs)
-$(error CHECK_LEVEL is edu_top_hs, not '$(CHECK_LEVEL)'; earlier releases are checked at their own commits)
-endif
+ifeq ($(CHECK_LEVEL),edu_top_hs)
+CHECKS_DIR := $(BUILD)/checks
 CHECK_TOP_LAYOUT ?= top_hs
 CHECK_PARTITION_LAYOUT ?= quad_hs
+CHECK_OUTLINE := doc/outline_2.0
+CHECK_OUTLINE_PARTITION := edu_quad_compact
+CHECK_OUTLINE_TOP := edu_top_compact
+else ifeq ($(CHECK_LEVEL),edu_top_dense)
+CHECKS_DIR := $(BUILD)/checks_dense
+CHECK_TOP_LAYOUT ?= top_dense
+CHECK_PARTITION_LAYOUT ?= quad_dense
+CHECK_OUTLINE := doc/outline_5.0
+CHECK_OUTLINE_PARTITION := edu_quad_dense
+CHECK_OUTLINE_TOP := edu_top_dense
+else
+$(error CHECK_LEVEL is edu_top_hs or edu_top_dense, not '$(CHECK_LEVEL)'; earlier releases are checked at their own commits)
+endif
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_LEVEL)
 CHECK_PARTITION_SIGNOFF ?= $(BUILD)/signoff/edu_$(CHECK_PARTITION_LAYOUT)
 CHECK_TOP_FINAL ?= $(BUILD)/$(CHECK_TOP_LAYOUT)/final
@@ -105,7 +118,7 @@ CHECK_EXTERNAL = $(filter-out $(CHECKS_DIR)/%,$(sort $(SIM_QUAD_NETLIST) $(SIM_T
 	$(if $(filter final,$(CHECK_DATA)),$(foreach corner,$(CHECK_CORNERS),$(VIEW_LIB_$(corner)) $(call view_sdc,$(corner))))))
 
 # Every script runs even when an earlier one fails, and the failures are named at the end. Both
-# levels are held to release 2.0's outline tables and their spare cells are checked, and each
+# levels are held to their release's outline tables and their spare cells are checked, and each
 # netlist is proved equal to its RTL.
 CHECK_TARGETS := flat-timing view-compare clock-insertion partition-leaf-skew partition-read-flops scan-shift \
 	x-check bench-four-state event-figures ir-sum outline-check-$(CHECK_PARTITION_LAYOUT) \
@@ -114,7 +127,8 @@ CHECK_TARGETS := flat-timing view-compare clock-insertion partition-leaf-skew pa
 CHECK_BAD_TARGETS := flat-timing-bad flat-contract-bad view-compare-bad clock-insertion-bad mean-arrival-bad partition-leaf-skew-bad \
 	partition-read-flops-bad scan-shift-bad x-check-bad bench-four-state-bad event-figures-bad ir-sum-bad \
 	outline-check-$(CHECK_PARTITION_LAYOUT)-bad outline-check-$(CHECK_TOP_LAYOUT)-bad lef-compare-bad \
-	spares-check-$(CHECK_PARTITION_LAYOUT)-bad spares-check-$(CHECK_TOP_LAYOUT)-bad route-logs-bad \
+	spares-check-$(CHECK_PARTITION_LAYOUT)-bad spares-check-$(CHECK_TOP_LAYOUT)-bad \
+	$(if $(filter edu_top_dense,$(CHECK_LEVEL)),spares-check-$(CHECK_PARTITION_LAYOUT)-channel-bad) route-logs-bad \
 	equiv-levels-bad antenna-strict-bad
 
 # The read offset of the final partition is read on the sign-off extraction of each corner
@@ -136,6 +150,12 @@ checks-bad:
 hs-checks: checks
 
 hs-checks-bad: checks-bad
+
+dense-checks:
+	@$(MAKE) --no-print-directory checks CHECK_LEVEL=edu_top_dense
+
+dense-checks-bad:
+	@$(MAKE) --no-print-directory checks-bad CHECK_LEVEL=edu_top_dense
 
 # Placed levels as netlists and placement estimates
 checks-placed-data: $(CHECKS_DIR)/placed/edu_$(CHECK_PARTITION_LAYOUT).v $(CHECKS_DIR)/placed/edu_$(CHECK_TOP_LAYOUT).v
@@ -582,7 +602,11 @@ BENCH_BAD := $(CHECK_LEVEL_DIR)/bad/bench
 BENCH_RELEASE_RTL := $(FOLD_DIR)/checkout/build/eco1/src/rtl
 BENCH_BIT7_RUNS := registers drain reset_core reset_axil
 
-bench-four-state-bad: eco2-src $(FOLD_DIR)/release/rtl
+# The fold's checkout is release 2.2's commit, whose make knows neither release's checks, so it is
+# made without the check variables of this run's command line.
+bench-four-state-bad: eco2-src
+	env -u CHECK_LEVEL -u CHECK_TOP_LAYOUT -u CHECK_PARTITION_LAYOUT MAKEFLAGS='$(filter-out CHECK_%,$(MAKEFLAGS))' \
+		$(MAKE) --no-print-directory $(FOLD_DIR)/release/rtl
 	@test -d $(BENCH_RELEASE_RTL) || { echo "missing input: $(BENCH_RELEASE_RTL)"; exit 1; }
 	@mkdir -p $(dir $(BENCH_BAD))
 	@if ( $(call bench_four_state,$(BENCH_BAD),$(BENCH_DESIGN),--rtl-from rtl/=$(BENCH_RELEASE_RTL)/) ) \
@@ -734,22 +758,22 @@ partition-leaf-skew-bad: $(call check_inputs,$(PARTITION_FINAL_DEF))
 	grep -E '^FAIL .*bank.1.*offset .* window' $(CHECK_PARTITION_DIR)/leaf_skew_late_sram/leaf_skew_*.txt
 	@echo "read offset check rejected flops above the window and flops below it"
 
-# Outline against the tables of release 2.0, and the spare cells
+# Outline against the tables of the level's release, and the spare cells
 # Each check runs on a level's placement (-place, in CI) or final layout, and fails on a missing
 # input. Inputs are not followed, so that a check never starts a layout run.
-.PHONY: outline-tables ci-hs-placed
+.PHONY: outline-tables ci-placed ci-hs-placed ci-dense-placed
 ECO_READY_DIR := $(CHECKS_DIR)/eco_ready
+# Release 2.0's tables, which the hand-off's LEF comparison also reads
 OUTLINE_TABLES := doc/outline_2.0
 OUTLINE_KIND_$(CHECK_PARTITION_LAYOUT) := partition
 OUTLINE_KIND_$(CHECK_TOP_LAYOUT) := top
-# Release 2.0's tables carry the names of its levels
-OUTLINE_DESIGN_$(CHECK_PARTITION_LAYOUT) := edu_quad_compact
-OUTLINE_DESIGN_$(CHECK_TOP_LAYOUT) := edu_top_compact
+OUTLINE_DESIGN_$(CHECK_PARTITION_LAYOUT) := $(CHECK_OUTLINE_PARTITION)
+OUTLINE_DESIGN_$(CHECK_TOP_LAYOUT) := $(CHECK_OUTLINE_TOP)
 PLACED_DEF_$(CHECK_PARTITION_LAYOUT) := $(CHECK_PARTITION_DIR)/3_place/3_place.def
 PLACED_DEF_$(CHECK_TOP_LAYOUT) := $(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/3_place.def
 FINAL_DEF_$(CHECK_PARTITION_LAYOUT) := $(PARTITION_FINAL_DEF)
 FINAL_DEF_$(CHECK_TOP_LAYOUT) := $(CHECK_TOP_FINAL)/edu_top.def
-# The partition's LEF view is held to release 2.0's abstract once it is written
+# The partition's LEF view is held to the abstract table once it is written
 OUTLINE_FINAL_OPTIONS_$(CHECK_PARTITION_LAYOUT) := --abstract $(CHECK_PARTITION_DIR)/views/edu_quad.lef
 # Pins moved by one track in the bad-input runs: a horizontal one on the partition's east edge and a
 # vertical one on the top's north edge
@@ -763,7 +787,7 @@ outline-tables:
 
 # Outline check: level, DEF, further options
 outline_compare = $(PYTHON) $(CHECK_SCRIPTS)/outline_check.py --level $(OUTLINE_KIND_$(1)) --def $(2) \
-	--lef-list $(BUILD)/$(1)/3_place/lefs.txt --tables $(OUTLINE_TABLES)/$(OUTLINE_DESIGN_$(1)) $(3)
+	--lef-list $(BUILD)/$(1)/3_place/lefs.txt --tables $(CHECK_OUTLINE)/$(OUTLINE_DESIGN_$(1)) $(3)
 
 # Settings of a level as make reads them: level, file written
 SPARE_SETTINGS := SPARE_MIX SPARE_CHANNEL_EXTRA SPARE_TIE_FANOUT SPARE_GRID SPARE_ANCHORS SPARE_REACH SPARE_PATTERN
@@ -827,18 +851,52 @@ $(foreach level,$(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT),\
 	$(eval $(call outline_spares_rules,$(level),-place,$(PLACED_DEF_$(level)),$(PLACED_DEF_$(level))))\
 	$(eval $(call outline_spares_rules,$(level),,$(PLACED_DEF_$(level)),$(FINAL_DEF_$(level)),$(OUTLINE_FINAL_OPTIONS_$(level)))))
 
-# CI: the partition's placement against release 2.0's outline and its spares, each also shown
-# failing on a broken copy
-ci-hs-placed:
-	@$(call run_all,outline-check-$(CHECK_PARTITION_LAYOUT)-place outline-check-$(CHECK_PARTITION_LAYOUT)-place-bad \
-		spares-check-$(CHECK_PARTITION_LAYOUT)-place spares-check-$(CHECK_PARTITION_LAYOUT)-place-bad,the partition's placement passed both checks and they rejected the broken copies)
+# Every bank channel keeps its clusters with their delay cells (design review, row A1). The flow
+# gives a channel none below its threshold, which a copy of the placement stands for: the clusters
+# of the lowest channel taken out, and the copy held to itself.
+CHANNEL_BAD := $(ECO_READY_DIR)/bad/channel_$(CHECK_PARTITION_LAYOUT)
+.PHONY: spares-check-$(CHECK_PARTITION_LAYOUT)-channel-bad
+spares-check-$(CHECK_PARTITION_LAYOUT)-channel-bad:
+	rm -rf $(CHANNEL_BAD)
+	$(call spare_settings,$(CHECK_PARTITION_LAYOUT),$(CHANNEL_BAD)/settings.txt)
+	$(PYTHON) $(CHECK_SCRIPTS)/break_spares.py --def $(PLACED_DEF_$(CHECK_PARTITION_LAYOUT)) \
+		--lef-list $(CHECK_PARTITION_DIR)/3_place/lefs.txt --output $(CHANNEL_BAD)/no_channel.def --break remove-channel
+	if $(call spares_compare,$(CHECK_PARTITION_LAYOUT),$(CHANNEL_BAD)/no_channel.def,$(CHANNEL_BAD)/no_channel.def,$(CHANNEL_BAD),no_channel) \
+		> $(CHANNEL_BAD)/no_channel.txt; then \
+		cat $(CHANNEL_BAD)/no_channel.txt; echo "spares check passed a bank channel without clusters"; exit 1; fi
+	grep -E '^FAIL  bank channel [0-9]+ between .* holds 0 of its' $(CHANNEL_BAD)/no_channel.txt
+	@echo "spares check rejected the bank channel left without its clusters"
 
-# Both LEF files against release 2.0's, which are rebuilt from its outline tables: the partition's
-# view, and the top's abstract written here from its final DEF as the hand-off writes it
+# CI: the partition's placement against its release's outline and its spares, each also shown
+# failing on a broken copy, for release 4.1 and release 5.0
+CI_PLACED_TARGETS := outline-check-$(CHECK_PARTITION_LAYOUT)-place outline-check-$(CHECK_PARTITION_LAYOUT)-place-bad \
+	spares-check-$(CHECK_PARTITION_LAYOUT)-place spares-check-$(CHECK_PARTITION_LAYOUT)-place-bad \
+	$(if $(filter edu_top_dense,$(CHECK_LEVEL)),spares-check-$(CHECK_PARTITION_LAYOUT)-channel-bad)
+ci-placed:
+	@$(call run_all,$(CI_PLACED_TARGETS),the partition's placement passed both checks and they rejected the broken copies)
+
+ci-hs-placed: ci-placed
+
+ci-dense-placed:
+	@$(MAKE) --no-print-directory ci-placed CHECK_LEVEL=edu_top_dense
+
+# Both LEF files against their release's: the partition's view, and the top's abstract written here
+# from its final DEF as the hand-off writes it. Release 4.1 keeps release 2.0's LEF files, which are
+# rebuilt from release 2.0's outline tables. Release 5.0 is held to its own tables: the view to the
+# partition's abstract table, the top's abstract to the top's die and signal pins.
 LEF_DIR := $(CHECK_LEVEL_DIR)/lef
 LEF_PARTITION := $(CHECK_PARTITION_DIR)/views/edu_quad.lef
 LEF_TOP_DEF := $(CHECK_TOP_FINAL)/edu_top.def
 LEF_RELEASE_2_0 := $(BUILD)/release-2.0/lef
+ifeq ($(CHECK_LEVEL),edu_top_hs)
+LEF_REFERENCES := $(LEF_RELEASE_2_0)/edu_quad.lef $(LEF_RELEASE_2_0)/edu_top.lef
+lef_reference = --reference $(LEF_RELEASE_2_0)/$(1).lef
+else
+LEF_REFERENCES := $(wildcard $(CHECK_OUTLINE)/$(CHECK_OUTLINE_PARTITION)/*.csv $(CHECK_OUTLINE)/$(CHECK_OUTLINE_TOP)/*.csv)
+LEF_TABLES_edu_quad := --tables $(CHECK_OUTLINE)/$(CHECK_OUTLINE_PARTITION) --level partition
+LEF_TABLES_edu_top := --tables $(CHECK_OUTLINE)/$(CHECK_OUTLINE_TOP) --level top
+lef_reference = $(LEF_TABLES_$(1))
+endif
 
 $(LEF_DIR)/edu_top.lef: $(CHECK_SCRIPTS)/top_abstract.tcl \
 		$(call check_inputs,$(LEF_TOP_DEF) $(BUILD)/$(CHECK_TOP_LAYOUT)/3_place/lefs.txt $(LEF_PARTITION))
@@ -848,16 +906,14 @@ $(LEF_DIR)/edu_top.lef: $(CHECK_SCRIPTS)/top_abstract.tcl \
 		|| { tail -n 20 $(LEF_DIR)/edu_top.log; echo "the top's abstract was not written"; exit 1; }
 	mv $@.new $@
 
-lef_compare = $(PYTHON) $(CHECK_SCRIPTS)/lef_compare.py --reference $(LEF_RELEASE_2_0)/$(1).lef --lef $(2) --macro $(1)
+lef_compare = $(PYTHON) $(CHECK_SCRIPTS)/lef_compare.py $(call lef_reference,$(1)) --lef $(2) --macro $(1)
 
-lef-compare: $(LEF_DIR)/edu_top.lef $(LEF_RELEASE_2_0)/edu_quad.lef $(LEF_RELEASE_2_0)/edu_top.lef \
-		$(call check_inputs,$(LEF_PARTITION))
-	@$(call judge,$(call lef_compare,edu_quad,$(LEF_PARTITION)) && $(call lef_compare,edu_top,$(LEF_DIR)/edu_top.lef),$(LEF_DIR)/compare.txt)
+lef-compare: $(LEF_DIR)/edu_top.lef $(LEF_REFERENCES) $(call check_inputs,$(LEF_PARTITION))
+	@$(call judge,{ $(call lef_compare,edu_quad,$(LEF_PARTITION)) && $(call lef_compare,edu_top,$(LEF_DIR)/edu_top.lef); },$(LEF_DIR)/compare.txt)
 
 # A top pin moved by one Metal3 track, and a partition pin taken out, must each fail
 LEF_BAD := $(CHECKS_DIR)/bad/lef
-lef-compare-bad: $(LEF_DIR)/edu_top.lef $(LEF_RELEASE_2_0)/edu_quad.lef $(LEF_RELEASE_2_0)/edu_top.lef \
-		$(call check_inputs,$(LEF_PARTITION))
+lef-compare-bad: $(LEF_DIR)/edu_top.lef $(LEF_REFERENCES) $(call check_inputs,$(LEF_PARTITION))
 	rm -rf $(LEF_BAD) && mkdir -p $(LEF_BAD)
 	awk '/^ *PIN s_evt_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 += 0.42; $$5 += 0.42; done = 1} {print}' \
 		$(LEF_DIR)/edu_top.lef > $(LEF_BAD)/moved_pin.lef
@@ -883,8 +939,8 @@ route_judge = $(PYTHON) $(CHECK_SCRIPTS)/route_logs.py --level $(1) --logs $(2) 
 
 route-logs:
 	@mkdir -p $(ROUTE_LOG_DIR)
-	@$(call judge,$(call route_judge,$(CHECK_PARTITION_LAYOUT),$(call route_logs,$(CHECK_PARTITION_LAYOUT))) && \
-		$(call route_judge,$(CHECK_TOP_LAYOUT),$(call route_logs,$(CHECK_TOP_LAYOUT))),$(ROUTE_LOG_DIR)/overflow.txt)
+	@$(call judge,{ $(call route_judge,$(CHECK_PARTITION_LAYOUT),$(call route_logs,$(CHECK_PARTITION_LAYOUT))) && \
+		$(call route_judge,$(CHECK_TOP_LAYOUT),$(call route_logs,$(CHECK_TOP_LAYOUT))); },$(ROUTE_LOG_DIR)/overflow.txt)
 
 # The reader must fail on the top's route log with one reading raised to 3 tracks, on the log cut
 # after its last global route, and on the route stage's log missing
@@ -913,12 +969,16 @@ route-logs-bad:
 equiv-levels:
 	@$(call run_all,equiv-edu_quad equiv-edu_top,both levels' netlists proved equal to their RTL)
 
+# Release 5.0 places release 4.1's synthesized netlists, and its checks prove them again in a folder
+# of their own, so that neither release's checks take the other's proof.
+CHECK_EQUIV := $(if $(filter-out edu_top_hs,$(CHECK_LEVEL)),'EQUIV_DIR=$(CHECKS_DIR)/equiv/$$(KIT)/$$(1)')
+
 .PHONY: equiv-edu_quad equiv-edu_top
 equiv-edu_quad equiv-edu_top:
-	$(MAKE) --no-print-directory equiv KIT=ihp-sg13g2 LEVEL=$(patsubst equiv-%,%,$@)
+	$(MAKE) --no-print-directory equiv KIT=ihp-sg13g2 LEVEL=$(patsubst equiv-%,%,$@) $(CHECK_EQUIV)
 
 equiv-levels-bad:
-	$(MAKE) --no-print-directory equiv-bad KIT=ihp-sg13g2 LEVEL=edu_quad
+	$(MAKE) --no-print-directory equiv-bad KIT=ihp-sg13g2 LEVEL=edu_quad $(CHECK_EQUIV)
 
 $(foreach file,$(CHECK_EXTERNAL),$(eval $(call stamp_rule,$(file))))
 $(foreach file,$(filter-out $(CHECK_EXTERNAL),$(sort $(PARTITION_FINAL_DEF) $(CHECK_SIGNOFF)/report.json \
