@@ -108,6 +108,21 @@ step early-quad signoff_step "$out/early-quad.txt" signoff/edu_quad_hs.toml \
 step early-top signoff_step "$out/early-top.txt" signoff/edu_top_hs.toml \
     --early build/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-top"
 
+# Release 5.0: its outline tables as the settings write them and the stop on a die over its goal,
+# the dense partition through placement with its outline, its spares and each bank channel's
+# clusters, and its early checks
+step outline-dense make outline-5.0-check outline-5.0-bad
+step quad-dense-place make quad_dense-place
+step floorplan-dense make ci-dense-placed
+step early-quad-dense signoff_step "$out/early-quad-dense.txt" signoff/edu_quad_dense.toml \
+    --early build/quad_dense/3_place/3_place.def -j 8 --out "$out/so/early-quad-dense"
+
+# The dense top places release 4.1's netlist under the same SDC, so its early run repeats the
+# constraint items of early-top. It still runs, since only it holds the level's own configuration
+# and locked limits.
+step early-top-dense signoff_step "$out/early-top-dense.txt" signoff/edu_top_dense.toml \
+    --early build/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-top-dense"
+
 # sky130 reference synthesis
 step synth-sky130 make synth-sky130
 step sdc-sky130 make sdc-check KIT=sky130
