@@ -332,3 +332,78 @@ release-table-4.1-bad: scripts/release_table.py
 	grep 'the two runs are not of one build (design review, row L4)' $(RELEASE_TABLE_4_1_BAD)/table.log
 	! test -e $(RELEASE_TABLE_4_1_BAD)/table.rst
 	@echo "the release table refused a partition total 1% off the one that the top's run counts"
+
+# Release 4.1 against release 5.0, release 4.1's netlists on the smaller outline of the area
+# recovery. Both are timed at 7.407 ns with the head's constraints, their flat sessions read the
+# reference that each build's flat timing resolved, and the area analysis measures each release's
+# routed layouts. Release 4.1's build must be named (RELEASE_4_1_BUILD=DIR). Release 5.0's is
+# RELEASE_5_0_BUILD, this one by default, with its own scripts' results in checks_dense/. Until
+# release 5.0 is built, RELEASE_5_0=4.1 sets 4.1 against itself as a trial.
+.PHONY: release-table-5.0 release-table-5.0-bad
+RELEASE_5_0_BUILD ?= $(BUILD)
+RELEASE_5_0 ?= 5.0
+ifeq ($(RELEASE_5_0),5.0)
+RELEASE_5_0_LEVELS := edu_top_dense edu_quad_dense
+RELEASE_5_0_LAYOUTS := quad_dense top_dense
+RELEASE_5_0_REFERENCE := checks_dense/edu_top_dense/final/reference/edu_top.MODE.CORNER
+RELEASE_5_0_RUN ?= Sign-off of release 5.0, clean run
+RELEASE_5_0_OUTPUT ?= doc/release_compare_5.0.rst
+else
+RELEASE_5_0_BUILD := $(RELEASE_4_1_BUILD)
+RELEASE_5_0_LEVELS := edu_top_hs edu_quad_hs
+RELEASE_5_0_LAYOUTS := quad_hs top_hs
+RELEASE_5_0_REFERENCE := $(RELEASE_4_1_REFERENCE)
+RELEASE_5_0_RUN ?= $(RELEASE_4_1_RUN)
+RELEASE_5_0_OUTPUT ?= $(BUILD)/release_table/trial_5.0.rst
+endif
+RELEASE_5_0_SPEED := $(BUILD)/speed/table-5.0
+RELEASE_5_0_AREA := $(BUILD)/area/table-5.0
+
+# Sessions and area analysis: release, build, partition and top layout, top and partition run,
+# flat reference. The area analysis is given the build as an absolute path, so that it reads the
+# routed databases there and never remakes a layout of this build.
+release_speed_dense = $(MAKE) --no-print-directory speed-sessions SPEED_BASE=$(2) \
+	SPEED_DIR=$(RELEASE_5_0_SPEED)/release-$(1) SPEED_PERIODS=7.407 SPEED_CORNERS_7.407="$(CHECK_SLOW) $(CHECK_FAST)" \
+	SPEED_MODES=func SPEED_PARTITION_LAYOUT=$(word 1,$(3)) SPEED_TOP_RUN=$(word 1,$(4)) \
+	SPEED_PARTITION_RUN=$(word 2,$(4)) SPEED_FLAT_SDC=$(2)/$(5).sdc SPEED_FLAT_FACTS=$(2)/$(5).facts
+release_area = $(MAKE) --no-print-directory area-analysis AREA_BUILD=$(abspath $(2)) \
+	AREA_DIR=$(RELEASE_5_0_AREA)/release-$(1) AREA_PARTITION_LEVEL=$(word 1,$(3)) AREA_TOP_LEVEL=$(word 2,$(3))
+release_inputs_5_0 = test "$(call release_folder,$(RELEASE_4_1_BUILD))" != "$(call release_folder,$(BUILD))" \
+		|| { echo "name release 4.1's build: RELEASE_4_1_BUILD=DIR"; exit 1; } && \
+	$(call release_power,4.1,$(RELEASE_4_1_BUILD),edu_top_hs edu_quad_hs) && \
+	$(call release_speed_dense,4.1,$(RELEASE_4_1_BUILD),quad_hs top_hs,edu_top_hs edu_quad_hs,$(RELEASE_4_1_REFERENCE)) && \
+	$(call release_area,4.1,$(RELEASE_4_1_BUILD),quad_hs top_hs) \
+	$(if $(filter 5.0,$(RELEASE_5_0)),&& $(call release_power,5.0,$(RELEASE_5_0_BUILD),$(RELEASE_5_0_LEVELS)) && \
+		$(call release_speed_dense,5.0,$(RELEASE_5_0_BUILD),$(RELEASE_5_0_LAYOUTS),$(RELEASE_5_0_LEVELS),$(RELEASE_5_0_REFERENCE)) && \
+		$(call release_area,5.0,$(RELEASE_5_0_BUILD),$(RELEASE_5_0_LAYOUTS)))
+release_table_5_0 = $(PYTHON) scripts/release_table.py --old 4.1 $(RELEASE_4_1_BUILD) \
+	--new $(RELEASE_5_0) $(RELEASE_5_0_BUILD) --old-run "$(RELEASE_4_1_RUN)" --new-run "$(RELEASE_5_0_RUN)" \
+	--old-power $(abspath $(BUILD))/power/4.1 --new-power $(abspath $(BUILD))/power/$(RELEASE_5_0) \
+	--old-speed $(abspath $(RELEASE_5_0_SPEED))/release-4.1 --new-speed $(abspath $(RELEASE_5_0_SPEED))/release-$(RELEASE_5_0) \
+	--old-area $(abspath $(RELEASE_5_0_AREA))/release-4.1 --new-area $(abspath $(RELEASE_5_0_AREA))/release-$(RELEASE_5_0) \
+	--command "make release-table-5.0 RELEASE_4_1_BUILD=DIR" $(RELEASE_TABLE_OPTIONS)
+
+release-table-5.0: scripts/release_table.py
+	@test -n "$(RELEASE_5_0_RUN)" || { echo "name the run record of release 5.0's build: RELEASE_5_0_RUN='TITLE'"; exit 1; }
+	$(release_inputs_5_0)
+	mkdir -p $(dir $(RELEASE_5_0_OUTPUT))
+	$(release_table_5_0) -o $(RELEASE_5_0_OUTPUT)
+
+# The table must refuse a partition run whose total is not the one that the top's run counts
+# (design review, row L4)
+RELEASE_TABLE_5_0_BAD ?= $(BUILD)/release_table/bad_5.0
+RELEASE_5_0_PARTITION_RUN = $(RELEASE_5_0_BUILD)/signoff/$(word 2,$(RELEASE_5_0_LEVELS))
+
+release-table-5.0-bad: scripts/release_table.py
+	$(release_inputs_5_0)
+	rm -rf $(RELEASE_TABLE_5_0_BAD) && mkdir -p $(RELEASE_TABLE_5_0_BAD)/partition
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		report["figures"]["power_mw"] *= 1.01; json.dump(report, open(sys.argv[2], "w"))' \
+		$(RELEASE_5_0_PARTITION_RUN)/report.json $(RELEASE_TABLE_5_0_BAD)/partition/report.json
+	touch -r $(RELEASE_5_0_PARTITION_RUN)/report.json $(RELEASE_TABLE_5_0_BAD)/partition/report.json
+	if $(release_table_5_0) --use new signoff/$(word 2,$(RELEASE_5_0_LEVELS)) $(RELEASE_TABLE_5_0_BAD)/partition \
+		-o $(RELEASE_TABLE_5_0_BAD)/table.rst > $(RELEASE_TABLE_5_0_BAD)/table.log 2>&1; then \
+		echo "the table was written from a partition run that the top's run does not count"; exit 1; fi
+	grep 'the two runs are not of one build (design review, row L4)' $(RELEASE_TABLE_5_0_BAD)/table.log
+	! test -e $(RELEASE_TABLE_5_0_BAD)/table.rst
+	@echo "the release table refused a partition total 1% off the one that the top's run counts"

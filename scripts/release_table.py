@@ -2,8 +2,9 @@
 """Two releases side by side: 1.1 against 2.0 from the sign-off figures, the layout reports and
 the own scripts' results of one build, 2.0 against 2.1 from each release's own build, 2.1
 against 2.2 (the metal-only ECO) from one build, 2.2 against 3.0 (the low-power spin) with
-the power analysis of each, 3.0 against 4.0 (the speed grade) with the speed analysis too, and
-4.0 against 4.1 (the speed grade's top laid out again) with the views against flat."""
+the power analysis of each, 3.0 against 4.0 (the speed grade) with the speed analysis too,
+4.0 against 4.1 (the speed grade's top laid out again) with the views against flat, and 4.1
+against 5.0 (the area recovery) with the area analysis and the wire by layer."""
 
 import argparse
 import csv
@@ -11,8 +12,10 @@ import fnmatch
 import hashlib
 import json
 import re
+import statistics
 import sys
 import textwrap
+import tomllib
 from decimal import Decimal
 from pathlib import Path
 
@@ -20,6 +23,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent / "checks"))
 from def_reader import ReadError, cell_box, read_def, read_lefs  # noqa: E402
 from netlist import Library  # noqa: E402
 import speed_analysis  # noqa: E402
+import area_analysis  # noqa: E402
 
 # Levels of each release: partition layout folder, partition run, top layout folder, top run,
 # and the own scripts' folder of that top
@@ -201,7 +205,8 @@ ECO2_LEVELS = {
 }
 ECO2_CHECKS = "checks/edu_top_compact_eco2"
 LEF_FOLDERS = {"eco2": "top_compact"}
-LAYOUT_FOLDERS = ("quad_compact", "top_compact", "eco2", "quad_lp", "top_lp", "quad_hs", "top_hs")
+LAYOUT_FOLDERS = ("quad_compact", "top_compact", "eco2", "quad_lp", "top_lp", "quad_hs", "top_hs", "quad_dense",
+                  "top_dense")
 STARTS = {"eco2": "top_compact/final/edu_top.def"}
 
 # Levels, own scripts' folder and spares of each release
@@ -217,6 +222,13 @@ HS_LEVELS = {
     "top": ("top_hs", "edu_top_hs", "final/edu_top.def"),
 }
 HS_CHECKS = "checks/edu_top_hs"
+# Release 5.0 lays out release 4.1's netlists on the area recovery's outline, and its own scripts
+# write into a folder of their own, so that one build can hold the checks of both releases
+DENSE_LEVELS = {
+    "partition": ("quad_dense", "edu_quad_dense", "final/edu_quad.def"),
+    "top": ("top_dense", "edu_top_dense", "final/edu_top.def"),
+}
+DENSE_CHECKS = "checks_dense/edu_top_dense"
 RELEASE_BUILDS = {
     "2.0": (COMPACT_LEVELS, COMPACT_CHECKS, False),
     "2.1": (COMPACT_LEVELS, COMPACT_CHECKS, True),
@@ -224,6 +236,7 @@ RELEASE_BUILDS = {
     "3.0": (LP_LEVELS, LP_CHECKS, True),
     "4.0": (HS_LEVELS, HS_CHECKS, True),
     "4.1": (HS_LEVELS, HS_CHECKS, True),
+    "5.0": (DENSE_LEVELS, DENSE_CHECKS, True),
 }
 SPARE_REPORTS = {
     "quad_compact": "checks/eco_ready/quad_compact/spares.rpt",
@@ -233,6 +246,8 @@ SPARE_REPORTS = {
     "top_lp": "checks/eco_ready/top_lp/spares.rpt",
     "quad_hs": "checks/eco_ready/quad_hs/spares.rpt",
     "top_hs": "checks/eco_ready/top_hs/spares.rpt",
+    "quad_dense": "checks_dense/eco_ready/quad_dense/spares.rpt",
+    "top_dense": "checks_dense/eco_ready/top_dense/spares.rpt",
 }
 SPARE_PATTERN = "spare_*"
 PARTITION_MASTER = "edu_quad"
@@ -1823,6 +1838,507 @@ def compare_lp(args):
     return 0
 
 
+# Release 4.1 against release 5.0, the same netlists on a smaller outline, with the area analysis
+# of each release's routed layouts and the wire of each final DEF by layer
+AREA_MOUTH_UM = 100.0
+PARTITION_REGIONS = ("lower channel", "upper channel", "band south", "band middle", "band north", "band")
+TOP_REGIONS = ("spine south", "spine middle", "spine north", "west channel", "east channel", "west mouth",
+               "east mouth", "spine")
+AREA_TABLES = ("outline.tsv", "blocks.tsv", "rows.tsv", "cells.tsv")
+LAYER_ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+ROUTE_KINDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
+
+def area_level(build, root, level, shape):
+    """One level of the area analysis, held to the routed database of this build that it read."""
+    folder = Path(root) / build.levels[level][0]
+    database = build.path(f"{build.levels[level][0]}/5_route/5_route.odb")
+    if not database.is_file():
+        raise InputError(f"missing input: {database}")
+    for name in AREA_TABLES:
+        table = folder / name
+        read(table)
+        if table.stat().st_mtime < database.stat().st_mtime:
+            raise InputError(f"{table} is older than {database}, so it was made from an earlier layout")
+    try:
+        return area_analysis.Level(str(folder), shape, AREA_MOUTH_UM)
+    except (area_analysis.Unreadable, ValueError, KeyError) as error:
+        raise InputError(f"area analysis of {folder}: {error}") from None
+
+
+def density(level, box):
+    """Cells by centre in a box, fillers left out: their area, and that area over the rows outside
+    the halos and over the box."""
+    area = sum(cell["area"] for cell in level.placed(box))
+    rows = level.row_area(box)
+    return {"cells": area, "rows": area / rows if rows else None, "core": area / area_analysis.area_of(box)}
+
+
+def area_figures(build, root):
+    """Outline, channels, halos and density by region of both levels, from the area analysis."""
+    report = Path(root) / "analysis.txt"
+    text = read(report)
+    if "Partition density by region" not in text:
+        raise InputError(f"{report} is not a finished area analysis")
+    quad = area_level(build, root, "partition", "partition")
+    top = area_level(build, root, "top", "top")
+    for level, name in ((quad, "partition"), (top, "top")):
+        if report.stat().st_mtime < (Path(level.folder) / "cells.tsv").stat().st_mtime:
+            raise InputError(f"{report} is older than the {name}'s tables beside it")
+
+    row_height = statistics.median(row[3] - row[1] for row in quad.rows)
+    channels = []
+    for channel in quad.channels:
+        box = channel["box"]
+        heights = {round(row[1], 3) for row in quad.rows if area_analysis.overlap(row, box) > 0}
+        channels.append({"height": box[3] - box[1], "rows": len(heights)})
+    by_height = sorted(quad.blocks, key=lambda block: block["box"][1])
+    gaps = [upper["box"][1] - lower["box"][3] for lower, upper in zip(by_height, by_height[1:])]
+    halos = sorted({margin for block in quad.blocks for margin in block["halo"]})
+
+    regions = {("partition", name): density(quad, quad.regions[name] if name != "band" else quad.band)
+               for name in PARTITION_REGIONS}
+    cells = sum(cell["area"] for cell in quad.cells if cell["group"] != "(filler)")
+    macros = sum(area_analysis.area_of(block["box"]) for block in quad.blocks)
+    rows = sum(area_analysis.area_of(row) for row in quad.rows)
+    regions["partition", "whole partition"] = {"cells": cells, "rows": cells / rows,
+                                              "core": cells / (area_analysis.area_of(quad.core) - macros)}
+    for name in TOP_REGIONS:
+        regions["top", name] = density(top, top.regions[name] if name != "spine" else top.spine)
+    return {
+        "core_rows": round((quad.core[3] - quad.core[1]) / row_height),
+        "channels": channels,
+        "between": min(gaps),
+        "halos": halos,
+        "spine": top.spine[2] - top.spine[0],
+        "top_channel": top.regions["west channel"][3] - top.regions["west channel"][1],
+        "regions": regions,
+    }
+
+
+def route_pieces(net, text):
+    """Layer and items of each routed piece of one net's statement."""
+    tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+    pieces = []
+    current = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            kind = tokens[index + 1] if index + 1 < len(tokens) else ""
+            current = None
+            if kind in ROUTE_KINDS:
+                index += 2
+                if index >= len(tokens):
+                    raise InputError(f"net {net}: a route with no layer")
+                current = [tokens[index]]
+                pieces.append(current)
+            index += 1
+            continue
+        if current is not None and token == "NEW":
+            if index + 1 >= len(tokens):
+                raise InputError(f"net {net}: a route with no layer")
+            current = [tokens[index + 1]]
+            pieces.append(current)
+            index += 2
+            continue
+        if current is not None:
+            current.append(token)
+        index += 1
+    return pieces
+
+
+def piece_length(net, piece):
+    """Length of a piece's wire in DEF units: each step between points, with no wire after a
+    VIRTUAL point's jump, and none in a RECT patch."""
+    length = 0
+    last = None
+    index = 1
+    while index < len(piece):
+        token = piece[index]
+        if token == "(":
+            try:
+                close = piece.index(")", index)
+            except ValueError:
+                raise InputError(f"net {net}: unclosed point in {' '.join(piece)}") from None
+            values = piece[index + 1:close]
+            if len(values) not in (2, 3):
+                raise InputError(f"net {net}: unreadable point ( {' '.join(values)} )")
+            try:
+                point = [last[axis] if value == "*" else int(value) for axis, value in enumerate(values[:2])]
+            except (TypeError, ValueError):
+                raise InputError(f"net {net}: unreadable point ( {' '.join(values)} )") from None
+            if last is not None:
+                length += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+            index = close + 1
+        elif token in ("RECT", "VIRTUAL"):
+            if index + 1 >= len(piece) or piece[index + 1] != "(" or ")" not in piece[index + 1:]:
+                raise InputError(f"net {net}: {token} without its points")
+            close = piece.index(")", index + 1)
+            if token == "VIRTUAL":
+                values = piece[index + 2:close]
+                try:
+                    last = [last[axis] if value == "*" else int(value) for axis, value in enumerate(values[:2])]
+                except (TypeError, ValueError):
+                    raise InputError(f"net {net}: unreadable point ( {' '.join(values)} )") from None
+            index = close + 1
+        elif token in ("MASK", "STYLE", "TAPERRULE", "SHAPE"):
+            index += 2
+        else:
+            # A width, a via or TAPER
+            index += 1
+    return length
+
+
+def routed_lengths(build, level):
+    """Wire length of the signal nets in a level's final DEF, by layer (um)."""
+    folder, _, final = build.levels[level]
+    relative = f"{folder}/{final}"
+    build.not_older(relative, f"{folder}/3_place/3_place.def")
+    path = build.path(relative)
+    units = None
+    section = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                section.append(line)
+        else:
+            raise InputError(f"{path} has no NETS section")
+    if not units:
+        raise InputError(f"{path} has no distance unit")
+    lengths = {}
+    for statement in "".join(section).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        if not statement.startswith("-"):
+            raise InputError(f"{path}: unreadable net statement: {statement[:80]}")
+        net = statement.split()[1]
+        for piece in route_pieces(net, statement):
+            lengths[piece[0]] = lengths.get(piece[0], 0) + piece_length(net, piece)
+    if not lengths:
+        raise InputError(f"{path} holds no routed net")
+    return {layer: value / units for layer, value in lengths.items()}
+
+
+def die_figures(build, level):
+    """Die of a level from its sign-off run, with the die-area goal of its locked limits."""
+    width = report_figure(build, level, "die_width_um")
+    height = report_figure(build, level, "die_height_um")
+    area = report_figure(build, level, "die_area_um2")
+    run = build.levels[level][1]
+    limits = Path(__file__).resolve().parent.parent / "signoff" / f"{run}.limits.toml"
+    try:
+        goals = tomllib.loads(read(limits)).get("goal", [])
+    except tomllib.TOMLDecodeError as error:
+        raise InputError(f"{limits}: {error}") from None
+    found = [goal.get("max") for goal in goals if goal.get("figure") == "die_area_um2"]
+    if len(found) != 1 or not isinstance(found[0], (int, float)):
+        raise InputError(f"{limits} has no single die-area goal")
+    return {"width": width, "height": height, "area": area, "goal": float(found[0])}
+
+
+def insertion_mean(path):
+    """Mean core_clk arrival at the top's own registers at the slow corner, and its distance from
+    the planned arrival, from the clock insertion check (design review, row L5)."""
+    text = read(path)
+    line = find(r"^ok\s+slow\S*: mean arrival ([\d.]+) ns at the top's (\d+) own registers, ([+-][\d.]+) ns "
+                r"from ([\d.]+) ns$", text, path)
+    if "CLOCK INSERTION PASS" not in text:
+        raise InputError(f"{path} does not pass")
+    return {"mean": float(line.group(1)), "registers": int(line.group(2)), "offset": float(line.group(3)),
+            "planned": float(line.group(4))}
+
+
+def dense_figures(build, power, speed, area, collect):
+    take = collect.take
+    figures = lp_figures(build, power, collect, True, True)
+    figures["mean"] = take(own_check, build, f"{build.checks}/final/clock_insertion.txt", insertion_mean)
+    flat = figures["flat"][0]
+    figures["speed"] = take(speed_figures, build, speed, flat)
+    figures["area"] = take(area_figures, build, area)
+    for level in build.levels:
+        figures[level]["die"] = take(die_figures, build, level)
+        figures[level]["layers"] = take(routed_lengths, build, level)
+    return figures
+
+
+def dense_rows(old, new, sources):
+    """Outline rows ahead of the rows that release 4.1's table gives."""
+    def part(*keys):
+        def pick(figures):
+            value = figures
+            for key in keys:
+                if value is None:
+                    return None
+                value = value[key]
+            return value
+        return pick
+
+    def row(name, source, pick, show, compare=None):
+        before, after = pick(old), pick(new)
+        return (name, text_or_gap(show, before), text_or_gap(show, after),
+                text_or_gap(compare, before, after) if compare else "", source)
+
+    def percent(before, after):
+        return f"{100.0 * (after - before) / before:+.1f}%"
+
+    def difference(places):
+        return lambda before, after: signed(after - before, places)
+
+    for level, source in (("top", sources["top"]), ("partition", sources["partition"])):
+        yield row(f"Die, {level} (um)", source, part(level, "die"), lambda d: f"{d['width']:,.2f} x {d['height']:,.2f}")
+        yield row(f"Die area, {level} (um2)", source, part(level, "die", "area"), lambda v: f"{v:,.0f}", percent)
+        yield row(f"Die-area goal, {level} (um2)", f"signoff/{sources[level + '_run']}.limits.toml",
+                  part(level, "die", "goal"), lambda v: f"{v:,.0f}")
+    area = sources["area"]
+    yield row("Core rows, partition", area, part("area", "core_rows"), lambda v: f"{v}", difference(0))
+    yield row("Bank channels, lower and upper (um)", area, part("area", "channels"),
+              lambda c: ", ".join(f"{channel['height']:.2f}" for channel in c),
+              lambda before, after: ", ".join(signed(b["height"] - a["height"], 2) for a, b in zip(before, after)))
+    yield row("Rows in the bank channels, lower and upper", area, part("area", "channels"),
+              lambda c: ", ".join(str(channel["rows"]) for channel in c),
+              lambda before, after: ", ".join(signed(b["rows"] - a["rows"], 0) for a, b in zip(before, after)))
+    yield row("SRAM halo (um)", area, part("area", "halos"),
+              lambda h: f"{h[0]:.2f}" if len(h) == 1 else f"{h[0]:.2f} to {h[-1]:.2f}")
+    yield row("Banks 1 and 2 apart (um)", area, part("area", "between"), lambda v: f"{v:.2f}", difference(2))
+    yield row("Spine width (um)", area, part("area", "spine"), lambda v: f"{v:.2f}", difference(2))
+    yield row("Channel between partitions (um)", area, part("area", "top_channel"), lambda v: f"{v:.2f}",
+              difference(2))
+
+
+def region_rows(old, new):
+    """Level, region, cells (um2), density on rows and on the core of each release, changes."""
+    for level, names in (("partition", PARTITION_REGIONS + ("whole partition",)), ("top", TOP_REGIONS)):
+        for name in names:
+            values = [None if figures["area"] is None else figures["area"]["regions"][level, name]
+                      for figures in (old, new)]
+            cells = [text_or_gap(lambda v: f"{v['cells']:,.0f}", value) for value in values]
+            line = [level, name] + cells
+            for key in ("rows", "core"):
+                shares = [None if value is None else value[key] for value in values]
+                line += [text_or_gap(lambda v: f"{100 * v:.1f}%", share) for share in shares]
+                line.append("" if None in shares else f"{100 * (shares[1] - shares[0]):+.1f} pt")
+            yield tuple(line)
+
+
+def layer_rows(old, new):
+    """Layer, partition, top and chip of each release, and the chip's change."""
+    def count(figures):
+        return figures["chip"]["partitions"] if figures["chip"] else None
+
+    sides = []
+    for figures in (old, new):
+        partition, top, partitions = figures["partition"]["layers"], figures["top"]["layers"], count(figures)
+        sides.append((partition, top, partitions))
+    layers = set()
+    for partition, top, _ in sides:
+        layers |= set(partition or {}) | set(top or {})
+    ordered = [layer for layer in LAYER_ORDER if layer in layers] + sorted(layers - set(LAYER_ORDER))
+    for layer in ordered + ["Total"]:
+        line = [layer]
+        chips = []
+        for which in (0, 1):
+            for partition, top, partitions in sides:
+                lengths = (partition, top)[which]
+                if lengths is None:
+                    line.append("missing")
+                    continue
+                value = sum(lengths.values()) if layer == "Total" else lengths.get(layer, 0.0)
+                line.append(f"{value:,.0f}")
+        for partition, top, partitions in sides:
+            if None in (partition, top, partitions):
+                chips.append(None)
+                line.append("missing")
+                continue
+            pick = (lambda lengths: sum(lengths.values())) if layer == "Total" else (lambda lengths: lengths.get(layer, 0.0))
+            chips.append(pick(top) + partitions * pick(partition))
+            line.append(f"{chips[-1]:,.0f}")
+        if None in chips:
+            line.append("missing")
+        elif chips[0] == 0:
+            line.append("")
+        else:
+            line.append(f"{100.0 * (chips[1] - chips[0]) / chips[0]:+.1f}%")
+        yield tuple(line)
+
+
+def dense_document(old, new, releases, runs, sources, command, gaps):
+    first, second = releases
+
+    def wrap(text):
+        return textwrap.wrap(text, 100, break_on_hyphens=False)
+
+    out = [f".. Generated by scripts/release_table.py ({command}) from the build of {runs[0]} and the build of "
+           f"{runs[1]}; do not edit."]
+    if gaps:
+        out.append(f".. Partial: {gaps} inputs missing or unreadable; not for the repository.")
+    title = f"Release {first} and release {second}"
+    out += ["", title, "-" * len(title), ""]
+    out += wrap(
+        f"Release {second} is release {first}'s netlists laid out again on a smaller die, with the SRAM column, the "
+        f"bank channels and the halos sized from the area analysis. Each column comes from its release's build, "
+        f"its power analysis, its speed sessions and its area analysis, and the source of each figure is a path "
+        f"in that build folder. Where the two columns share a source, the path is that of release {second}.")
+    out.append("")
+    lines = list(dense_rows(old, new, sources)) + list(lp_rows(old, new, sources, True, True))
+    at = next(index for index, line in enumerate(lines) if line[0].startswith("Mean core_clk arrival")) + 1
+    means = [figures["mean"] for figures in (old, new)]
+    lines.insert(at, ("Mean core_clk arrival at the top's registers, own check (ns)",
+                      *(text_or_gap(lambda m: f"{m['mean']:.3f} ({m['offset']:+.3f} from {m['planned']:.3f})", mean)
+                        for mean in means),
+                      text_or_gap(lambda before, after: signed(after["mean"] - before["mean"], 3), *means),
+                      sources["insertion"]))
+    out += grid(("Figure", f"Release {first}", f"Release {second}", "Change", "Source"), lines)
+
+    out += ["", "Density by region", "~~~~~~~~~~~~~~~~~", ""]
+    out += wrap(f"Cells by centre in each region of the routed layouts, fillers left out, from the area analysis "
+                f"({sources['area']}). On rows is their area over the rows outside the halos, as the placer "
+                f"counts it, and on core their area over the region's box, halos included.")
+    out.append("")
+    header = ["Level", "Region"]
+    header += [f"Cells {release} (um2)" for release in releases]
+    header += [f"On rows {release}" for release in releases] + ["Change"]
+    header += [f"On core {release}" for release in releases] + ["Change"]
+    out += grid(tuple(header), list(region_rows(old, new)))
+
+    out += ["", "Wire length by layer", "~~~~~~~~~~~~~~~~~~~~", ""]
+    out += wrap(f"Signal wire in um from the final DEF of each level ({sources['partition_def']}, "
+                f"{sources['top_def']}). The chip is the top's own wire and four partitions.")
+    out.append("")
+    header = ["Layer"] + [f"Partition {release}" for release in releases] + [f"Top {release}" for release in releases]
+    header += [f"Chip {release}" for release in releases] + ["Chip change"]
+    out += grid(tuple(header), list(layer_rows(old, new)))
+
+    if old["speed"] and new["speed"]:
+        out += ["", "Setup slack by kind", "~~~~~~~~~~~~~~~~~~~", ""]
+        out += wrap(f"Worst slack (ns) and failing endpoints of each kind in the functional mode at the slow corner, "
+                    f"both releases at {new['speed']['period']} ns with the same constraints, flat with the reference "
+                    f"that each build's flat timing resolved, from the speed analysis ({sources['speed']}).")
+        out.append("")
+        out += grid(("Level", "Kind", f"Endpoints {first}", f"WNS {first}", f"Failing {first}", f"Endpoints {second}",
+                     f"WNS {second}", f"Failing {second}", "Change"),
+                    list(speed_kind_rows(old["speed"], new["speed"], "setup")))
+        out += ["", "Setup slack by unit pair", "~~~~~~~~~~~~~~~~~~~~~~~~", ""]
+        out += wrap(f"Worst slack (ns) from a start unit to an end unit in the same sessions: every pair with a "
+                    f"failing endpoint in either release, then the worst pairs of release {second}, ten at each level.")
+        out.append("")
+        out += grid(("Level", "Start unit", "End unit", f"WNS {first}", f"Failing {first}", f"WNS {second}",
+                     f"Failing {second}", "Change"), list(speed_pair_rows(old["speed"], new["speed"])))
+        out += ["", "Hold slack by kind", "~~~~~~~~~~~~~~~~~~", ""]
+        out += wrap("Worst hold slack (ns) of each kind in the functional mode at the fast corner.")
+        out.append("")
+        out += grid(("Level", "Kind", f"Endpoints {first}", f"WNS {first}", f"Failing {first}", f"Endpoints {second}",
+                     f"WNS {second}", f"Failing {second}", "Change"),
+                    list(speed_kind_rows(old["speed"], new["speed"], "hold")))
+
+    out += ["", "Workload power by group", "~~~~~~~~~~~~~~~~~~~~~~~", ""]
+    out += wrap("Figures in mW for the chip, the top's own cells and four partitions, from the unit table of each "
+                "release's power analysis.")
+    out.append("")
+    out += grid(("Group", f"Release {first}", f"Release {second}", "Change"), list(lp_group_rows(old, new)))
+    out += ["", "Workload power by unit", "~~~~~~~~~~~~~~~~~~~~~~", ""]
+    out += wrap("Figures in mW, each partition unit counted once for each partition. Clock is the clock network, "
+                "Comb. combinational logic.")
+    out.append("")
+    header = ["Unit"]
+    for release in releases:
+        header += [f"Clock {release}", f"Registers {release}", f"Comb. {release}", f"SRAMs {release}",
+                   f"Total {release}"]
+    out += grid(tuple(header + ["Change"]), list(lp_unit_rows(old, new)))
+
+    notes = [
+        "The die and its area are sign-off's, and the goal is the one that each level's locked limits set. The "
+        "core rows, the bank channels (from SRAM edge to SRAM edge), the rows between their halos, the SRAM "
+        "halos, the spine between the partition columns and the channel between the partition rows are "
+        "measured on each release's routed database by the area analysis.",
+        "The whole partition's density on rows counts every row outside the halos, and its density on core "
+        "counts the core less the SRAMs. A mouth is the part of the spine within 100 um of its edge, from 100 um "
+        "below a channel between partitions to 100 um above it, so the mouths overlap the spine's thirds.",
+        "Setup is the worst slack at the slow corner in functional mode, and hold the worst over both modes and "
+        "three corners. Flat figures come from the own flat timing of the top with its four partitions, which "
+        "counts the port budgets from the reference resolved on the top with the partitions' views, and the "
+        "table fails unless each build's flat timing is newer than that reference. Insertion and skew come from "
+        "the own clock insertion check over every flop and SRAM clock pin. The mean arrival is the one that the "
+        "port budgets take, at the top's registers.",
+        "The views against flat give the slack of the top timed on the partition's views less the flat slack, "
+        "over every port and partition pin at the three corners, from the views-against-flat check with its "
+        "verdict. The check fails a view that reads more than 0.1 ns better than flat.",
+        "Utilization is the area of the standard cells and macros over the partition's core, fill left out: at "
+        "placement from the placement report, routed from sign-off's cell and macro area, and without the "
+        "cells named spare_*.",
+        "The workload power of the chip is the top run's figure. The table fails unless it equals the top's own "
+        "cells plus each partition at the partition run's total, so that both columns count the partitions "
+        f"with the run beside them (to {L4_TOLERANCE_MW} mW, design review row L4).",
+        "The energy per event is the chip's workload power divided by the event rate, that is the events per "
+        "cycle that the testbench measures on the workload times the signed-off core_clk frequency.",
+        "The read offset is the late clock arrival of each SRAM's read-data flops less that of the SRAM's "
+        "clock pin, lowest and highest over the four banks, from the partition's read-offset check on the "
+        "sign-off extraction, with the window that the check holds it to.",
+        "The slack by kind and by unit pair counts each endpoint once, with its worst path, as the speed "
+        "analysis places it: partition alone, top on the partition's timing views, and flat. The table fails "
+        "unless the partition's worst setup equals its sign-off run's and the flat one the own flat timing's "
+        f"(to {SPEED_TOLERANCE_NS} ns).",
+        "Wire length by layer sums every routed segment of the signal nets in the final DEF, vias and patches "
+        "left out. The power grid's special nets are not counted.",
+    ]
+    out += ["", "Notes", "~~~~~", ""]
+    for note in notes:
+        out += wrap(note) + [""]
+    return "\n".join(out).rstrip() + "\n"
+
+
+def compare_dense(args):
+    sides = {"old": args.old, "new": args.new}
+    uses = {side: [] for side in sides}
+    for side, folder, path in args.use:
+        if side not in uses:
+            print(f"FAIL --use names {side}, which is neither old nor new")
+            return 1
+        uses[side].append((folder.strip("/"), path))
+    collect = Collect()
+    figures = {}
+    for side, (release, folder) in sides.items():
+        build = Build(release, folder, uses[side])
+        figures[side] = dense_figures(build, args.power[side], args.speed[side], args.area[side], collect)
+    for error in collect.errors:
+        print(f"FAIL {error}")
+    if collect.errors and not args.partial:
+        return 1
+    levels, checks = RELEASE_BUILDS[args.new[0]][:2]
+    partition_folder, partition_run, partition_final = levels["partition"]
+    top_folder, top_run, top_final = levels["top"]
+    sources = {
+        "partition": f"signoff/{partition_run}/report.json",
+        "top": f"signoff/{top_run}/report.json",
+        "partition_run": partition_run,
+        "top_run": top_run,
+        "partition_def": f"{partition_folder}/{partition_final}",
+        "top_def": f"{top_folder}/{top_final}",
+        "instances": f"signoff/{top_run}/power/instances.tsv",
+        "flat": f"{checks}/final/flat_timing.txt",
+        "insertion": f"{checks}/final/clock_insertion.txt",
+        "place": f"{partition_folder}/3_place/place.rpt",
+        "offsets": f"{partition_folder}/leaf_skew/",
+        "speed": "make speed-sessions",
+        "views": f"{checks}/final/view_compare.txt",
+        "area": f"make area-analysis on {partition_folder} and {top_folder}",
+    }
+    Path(args.output).write_text(dense_document(figures["old"], figures["new"], (args.old[0], args.new[0]),
+                                                (args.old_run, args.new_run), sources, args.command,
+                                                len(collect.errors)))
+    print(f"wrote {args.output}" + (f", partial: {len(collect.errors)} inputs missing" if collect.errors else ""))
+    return 0
+
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -1845,6 +2361,8 @@ def main():
     parser.add_argument("--old-speed", help="speed analysis folder of the earlier release, its sessions under the "
                         "release's period (3.0 against 4.0)")
     parser.add_argument("--new-speed", help="speed analysis folder of the later release (3.0 against 4.0)")
+    parser.add_argument("--old-area", help="area analysis folder of the earlier release (4.1 against 5.0)")
+    parser.add_argument("--new-area", help="area analysis folder of the later release (4.1 against 5.0)")
     parser.add_argument("--old-flat-run", help="run in the table of runs whose flat timing row is the earlier "
                         "release's own, where the table's flat figures come from a later check (4.0 against 4.1)")
     parser.add_argument("--liberty", help="typical Liberty of the standard cells, for the registers (2.0 against 2.1)")
@@ -1878,6 +2396,17 @@ def main():
         args.power = {"old": args.old_power, "new": args.new_power}
         args.speed = {"old": args.old_speed, "new": args.new_speed} if pair[0] in ("3.0", "4.0") else None
         return compare_lp(args)
+    if pair in (("4.1", "5.0"), ("4.1", "4.1")):
+        for name in ("old_run", "new_run", "old_power", "new_power", "old_speed", "new_speed", "old_area", "new_area",
+                     "command"):
+            if not getattr(args, name):
+                parser.error(f"{pair[0]} against {pair[1]} needs --{name.replace('_', '-')}")
+        if args.old_flat_run:
+            parser.error(f"{pair[0]} against {pair[1]} takes no --old-flat-run")
+        args.power = {"old": args.old_power, "new": args.new_power}
+        args.speed = {"old": args.old_speed, "new": args.new_speed}
+        args.area = {"old": args.old_area, "new": args.new_area}
+        return compare_dense(args)
     if pair == ("2.1", "2.2"):
         for name in ("run", "liberty", "command"):
             if not getattr(args, name):
@@ -1885,7 +2414,8 @@ def main():
         return compare_eco(args)
     if pair != ("1.1", "2.0"):
         parser.error(f"releases {pair[0]} and {pair[1]} are not compared; 1.1 with 2.0, 2.0 with 2.1, 2.1 "
-                     "with 2.2, 2.2 with 3.0, 3.0 with 4.0 or 4.0 with 4.1 (or the earlier with itself, as a trial)")
+                     "with 2.2, 2.2 with 3.0, 3.0 with 4.0, 4.0 with 4.1 or 4.1 with 5.0 (or the earlier with "
+                     "itself, as a trial)")
     if not args.run:
         parser.error("1.1 against 2.0 needs --run")
     try:
