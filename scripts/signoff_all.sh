@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Release 4.0's levels from their sources to GDS, the sign-off command on each, then the own scripts
+# Release 4.1's and release 5.0's levels from their sources to GDS, the sign-off command on each, then the own scripts
 set -u
 failed=""
 
-# SIGNOFF_RECORD=1 renews the rows of both IHP runs in runs/signoff.csv, after a change that moves their figures
+# SIGNOFF_RECORD=1 renews the rows of the IHP runs in runs/signoff.csv, after a change that moves their figures
 record=""
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record="--record"
@@ -27,6 +27,12 @@ run signoff run signoff/edu_quad_hs.toml -j 8 $record
 run make quad_hs-views top_hs-finish top_hs-gds
 run signoff run signoff/edu_top_hs.toml -j 8 $record
 
+# Release 5.0 on its own outline, in the same order
+run make quad_dense-finish
+run signoff run signoff/edu_quad_dense.toml -j 8 $record
+run make quad_dense-views top_dense-finish top_dense-gds
+run signoff run signoff/edu_top_dense.toml -j 8 $record
+
 # sky130 reference, synthesis only
 run signoff run signoff/edu_top_sky130_hs.toml --only lock,design,bench,size,gatesim -j 8 \
     --out build/signoff/edu_top_sky130_hs.function
@@ -34,6 +40,7 @@ run signoff run signoff/edu_top_sky130_hs.toml --early build/synth/sky130/edu_to
 
 # What the sign-off command does not measure
 run make hs-checks
+run make dense-checks
 
 if [ -n "$failed" ]; then
     echo "failed:$failed"
