@@ -57,8 +57,12 @@ proc size_constant_trees {families} {
           continue
         }
         lappend next $out_net
-        set wire [$out_net getWire]
-        set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
+        if {[info exists ::constant_wire_lengths] && [dict exists $::constant_wire_lengths [$out_net getName]]} {
+          set length [dict get $::constant_wire_lengths [$out_net getName]]
+        } else {
+          set wire [$out_net getWire]
+          set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
+        }
         foreach size $sizes {
           regexp {_(\d+)$} $size - drive
           if {$length <= $drive * $::env(CONSTANT_WIRE_PER_DRIVE)} {
@@ -83,4 +87,18 @@ proc size_constant_trees {families} {
     puts "  $line"
   }
   return [llength $upsized]
+}
+
+# Routed lengths of every net, taken before a session holds the routed nets
+# to their wires, which leaves the database's wires out of reach until the
+# session ends
+proc routed_wire_lengths {} {
+  set lengths {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set lengths [$net getName] [expr {[$wire getLength] / double($::dbu)}]
+    }
+  }
+  return $lengths
 }

@@ -70,6 +70,9 @@ check_route_overflow " in detailed routing"
 # Buffers of constant nets, and their wires again
 if {[info exists ::env(CONSTANT_WIRE_PER_DRIVE)]} {
   source $::env(FLOW_DIR)/common/constant_trees.tcl
+  if {[routed_incremental_on_wires]} {
+    set ::constant_wire_lengths [routed_wire_lengths]
+  }
   start_routed_incremental
   if {[size_constant_trees [list $::env(CONSTANT_BUFFER_CELLS) $::env(CONSTANT_INVERTER_CELLS)]] > 0} {
     remove_fillers

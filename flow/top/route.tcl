@@ -404,6 +404,10 @@ set stepped_under 0
 set slew_faults [sta::max_slew_violation_count]
 set cap_faults [sta::max_capacitance_violation_count]
 remove_fillers
+if {[routed_incremental_on_wires] && [info exists ::env(CONSTANT_WIRE_PER_DRIVE)]} {
+  source $::env(FLOW_DIR)/common/constant_trees.tcl
+  set ::constant_wire_lengths [routed_wire_lengths]
+}
 start_routed_incremental
 foreach bterm $output_ports {
   set port [dict get $ports [$bterm getName]]
@@ -501,6 +505,7 @@ detailed_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
 end_routed_incremental " after drain output hold"
+unset -nocomplain ::constant_wire_lengths
 clear_route_markers
 detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
 check_route_overflow " in the last detailed routing"
