@@ -328,7 +328,7 @@ check-floorplan-hs-bad: $(HS_DIR)/3_place/3_place.odb
 DENSE_OUTLINE_DIR := $(BUILD)/outline_5.0
 DENSE_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 dense_outline = $(PYTHON) scripts/dense_outline.py --sram-lef $(DENSE_SRAM_LEF) --release-tables doc/outline_2.0 \
-	--halo $(DENSE_MACRO_HALO) --channel-rows $(1) --spine $(DENSE_SPINE) --top-channel $(DENSE_TOP_CHANNEL) \
+	--halo $(DENSE_MACRO_HALO) --west-gap $(DENSE_COLUMN_WEST_GAP) --channel-rows $(1) --spine $(DENSE_SPINE) --top-channel $(DENSE_TOP_CHANNEL) \
 	--aspect $(DENSE_DIE_ASPECT) --partition-limits signoff/edu_quad_dense.limits.toml \
 	--top-limits signoff/edu_top_dense.limits.toml $(2)
 

@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--release-tables", required=True, help="folder of release 2.0's tables, whose pins move")
     parser.add_argument("--halo", type=float, required=True, help="SRAM halo in um, on every edge")
+    parser.add_argument("--west-gap", type=float, default=0.0,
+                        help="gap in um between the core's west edge and the SRAM column, inside the halo")
     parser.add_argument("--channel-rows", type=int, nargs=2, required=True, metavar=("LOWER", "UPPER"),
                         help="rows between the halos of the lower and the upper bank channel")
     parser.add_argument("--spine", type=float, required=True, help="spine width in um")
@@ -125,10 +127,12 @@ def main():
     top_width = 2 * partition_width + spine + 2 * MARGIN_X
     partition_area = partition_width * partition_height / UNITS**2
     top_area = top_width * top_height / UNITS**2
-    band = partition_core_width - sram_width - halo
+    west_gap = nm(args.west_gap)
+    band = partition_core_width - west_gap - sram_width - halo
     rows = core_height // ROW
 
-    print(f"column        4 x {um(sram_height)} um of SRAMs, halo {um(halo)} um, core {rows} rows ({um(core_height)} um)")
+    print(f"column        4 x {um(sram_height)} um of SRAMs, halo {um(halo)} um, {um(west_gap)} um from the core's west edge, "
+          f"core {rows} rows ({um(core_height)} um)")
     for name, (bottom, top, start, count) in channels.items():
         print(f"{name:13} channel {um(top - bottom)} um between banks, {count} rows between the halos "
               f"({um(count * ROW)} um, {count * ROW * sram_width / UNITS**2:.0f} um2 of rows)")
@@ -154,7 +158,7 @@ def main():
         "outline": [["die", "0.000", "0.000", um(partition_width), um(partition_height)],
                     ["core", *(um(v) for v in core)],
                     ["abstract", "0.000", "0.000", um(partition_width), um(partition_height)]],
-        "srams": [[f"g_bank\\[{bank}\\].u_bank.u_ram.u_macro", SRAM, "FIXED", um(MARGIN_X), um(MARGIN_Y + y), orient,
+        "srams": [[f"g_bank\\[{bank}\\].u_bank.u_ram.u_macro", SRAM, "FIXED", um(MARGIN_X + west_gap), um(MARGIN_Y + y), orient,
                    *[um(halo)] * 4] for bank, y, orient in sorted(places)],
     }
 

@@ -26,7 +26,7 @@ PLACE_DENSITY = 0.60
 # full crossed over the SRAM on Metal5 and came down the west edge, where
 # that column's few upright tracks then overflowed. Holding the channels'
 # cells to half their rows only moved the read-data flops off their pins.
-ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
+ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15
 
 # Overflow
 # Every route is judged by the router's own count with routed nets on their
@@ -37,3 +37,4 @@ ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 # nets to their wires.
 ROUTE_OVERFLOW_WIRES = 1
 ROUTE_INCREMENTAL_ON_WIRES = 1
+
