@@ -24,8 +24,10 @@ PLACE_DENSITY = 0.60
 # the same wires east on Metal3 and Metal5. With release 4.1's 0.5 on Metal3
 # the lower channel ended a track over at x 518 um, and wires that found it
 # full crossed over the SRAM on Metal5 and came down the west edge, where
-# that column's few upright tracks then overflowed. Holding the channels'
-# cells to half their rows only moved the read-data flops off their pins.
+# that column's few upright tracks then overflowed. At 0.4, with the column
+# moved a halo east, the lower channel still ended a track over at x 526 um.
+# Holding the channels' cells to half their rows only moved the read-data
+# flops off their pins.
 ROUTING_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15
 
 # Overflow
