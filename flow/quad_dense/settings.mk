@@ -13,7 +13,7 @@ MACRO_PLACE_HALO = $(DENSE_MACRO_HALO)
 SPARE_CHANNEL_MIN = 22.68
 
 # Placement
-# The rows outside the halos hold 54 % of their area in cells at the start,
+# The rows outside the halos hold 55 % of their area in cells at the start,
 # against 43 % in release 4.1. At 0.65 the band's middle packed to its limit
 # beside empty corners, and its first global route ended one track over at
 # two gcells there. At 0.60 the band fills its corners.
