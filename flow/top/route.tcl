@@ -521,12 +521,12 @@ if {[info exists ::env(ARRIVAL_TARGET)]} {
   for {set round 0} {$round < 3 && abs([mean_arrival core_clk] - $arrival_target) > $::env(ARRIVAL_TOLERANCE)} \
       {incr round} {
     remove_fillers
-    start_routed_incremental
+    global_route -start_incremental
     trim_root_delay core_clk $arrival_target
     detailed_placement
     filler_placement $::env(FILL_CELLS)
     global_connect
-    end_routed_incremental " after the root delay"
+    checked_global_route " after the root delay" -end_incremental
     clear_route_markers
     detailed_route -verbose 0 {*}[env_list DETAILED_ROUTE_TOOL_ARGS]
     check_route_overflow " in detailed routing of the root delay"

@@ -11,6 +11,15 @@ PARTITION_LEVEL = quad_dense
 # By that count the incremental sessions after detailed routing overflowed
 # (the partition's constant trees by 128 tracks), since their routes saw the
 # other nets' global routes and not their wires. They now hold the routed
-# nets to their wires.
+# nets to their wires, except the root delay's rounds, whose few cells at the
+# clock root were timed short by 0.045 to 0.07 ns in a held session, so that
+# three rounds left the mean arrival 0.049 ns off its target.
 ROUTE_OVERFLOW_WIRES = 1
 ROUTE_INCREMENTAL_ON_WIRES = 1
+
+# Routing
+# The spine keeps release 4.1's width and content on a core 121 um shorter,
+# 43.6 % of it in cells against 41.3 %. With release 4.1's 0.45 on Metal2
+# the repair on extracted wires ended a track over on Metal2 at the spine's
+# east edge above the east channel (gcell 231 135).
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15
