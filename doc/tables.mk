@@ -34,9 +34,11 @@ RELEASE_4_1_BUILD ?= $(BUILD)
 RELEASE_4_1_HANDOFF ?= $(RELEASE_4_1_BUILD)/handoff
 RELEASE_4_1_SIGNOFF = $(RELEASE_4_1_BUILD)/signoff
 
-# At the slow corner the neighbours' lag follows the mean core_clk arrival, which the area recovery
-# holds within 0.05 ns of 4.158 ns (Twinberry-EDU design review, row L5), so it may move against
-# release 4.1 by as much. The register port's tree has no such bound, and its lag there is reported.
+# At the slow corner the neighbours' lag follows the mean core_clk arrival, which every release
+# from 3.0 on holds within 0.05 ns of 4.158 ns (Twinberry-EDU design review, row L5). The lag is
+# held to 0.942 ns by the same 0.05 ns and not to release 4.1's figure, since release 4.1 lies
+# 0.017 ns off the plan itself. The register port's tree has no such bound, and its lag there is
+# reported.
 # At the other corners each clock takes the lag of its planned arrival, 4.158 ns for core_clk
 # (release 4.0) and 4.0 ns for axil_clk.
 INTEGRATION_LAG_TOLERANCE := 0.05
@@ -156,7 +158,7 @@ integration-tables-bad: scripts/integration_tables.py
 		$(INTEGRATION_HANDOFF)/sdc/edu_top.func.slow.sdc > $(INTEGRATION_BAD)/lag/sdc/edu_top.func.slow.sdc
 	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/lag,lag); then \
 		echo "the tables took a core_clk lag 0.1 ns off"; exit 1; fi
-	grep 'core_lag .* moved by more than $(INTEGRATION_LAG_TOLERANCE) ns' $(INTEGRATION_BAD)/lag.log
+	grep 'core_lag .* more than $(INTEGRATION_LAG_TOLERANCE) ns from the 0.942 ns of the planned mean arrival' $(INTEGRATION_BAD)/lag.log
 
 	$(call integration_bad_handoff,planned,sdc/edu_top.func.fast.sdc)
 	awk '$$1 == "set" && $$2 == "core_lag" {$$3 = sprintf("%.3f", $$3 + 0.01)} {print}' \

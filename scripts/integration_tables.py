@@ -1209,6 +1209,7 @@ def change_tables(args, run):
     # Constraints: only what the layout measures and the core_clk period may move, and the lag
     # hardly at all
     lags = defaultdict(dict)
+    planned = dict(pair.split("=") for pair in args.planned_lag)
     constraints = files_named(new_files, "sdc", ".sdc")
     moved = set()
     reference = f"sdc/{args.top}.func.slow.sdc"
@@ -1237,14 +1238,16 @@ def change_tables(args, run):
                 lags[corner][clock] = (old_figures[key], new_figures[key])
                 # Only the slow corner measures the lag, and only core_clk's mean is held (row L5).
                 # Elsewhere each clock takes the lag of its planned arrival.
-                planned = dict(pair.split("=") for pair in args.planned_lag)
                 if corner != "slow":
                     if abs(new_figures[key] - float(planned[clock])) > 0.0005:
                         faults.append(f"{name}: {key} {new_figures[key]:.3f} ns, where the planned arrival "
                                       f"gives {float(planned[clock]):.3f} ns")
-                elif clock == "core" and abs(new_figures[key] - old_figures[key]) > args.lag_tolerance + 1e-9:
-                    faults.append(f"{name}: {key} {new_figures[key]:.3f} ns, release {old_release} "
-                                  f"{old_figures[key]:.3f} ns, moved by more than {args.lag_tolerance:g} ns")
+                # The lag is held to the planned mean, as row L5 holds the arrival, so two passing
+                # releases can differ by up to twice the tolerance.
+                elif clock == "core" and abs(new_figures[key] - float(planned[clock])) > args.lag_tolerance + 1e-9:
+                    faults.append(f"{name}: {key} {new_figures[key]:.3f} ns (release {old_release} "
+                                  f"{old_figures[key]:.3f} ns), more than {args.lag_tolerance:g} ns from the "
+                                  f"{float(planned[clock]):.3f} ns of the planned mean arrival")
     changed = (f"the measured {', '.join(f'``{key}``' for key in sorted(moved))} of {len(differing(constraints))} of "
                f"{len(constraints)}" if moved else
                f"the comments naming the reference register, in {len(differing(constraints))} of {len(constraints)}"
@@ -1287,8 +1290,9 @@ def change_tables(args, run):
             row += [f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"]
         rows.append(row)
     text += "\n" + list_table(f"Neighbours' lag in the hand-off constraints, release {old_release} against "
-                              f"{new_release} (ns; ``core_clk`` at the slow corner at most "
-                              f"{args.lag_tolerance:g} apart, the other corners at the planned lag)",
+                              f"{new_release} (ns; ``core_clk`` at the slow corner within "
+                              f"{args.lag_tolerance:g} of its planned {float(planned['core']):.3f}, the other "
+                              f"corners at the planned lag)",
                               ["Corner", f"``core_clk``, {old_release}", new_release, "change",
                                f"``axil_clk``, {old_release}", new_release, "change"], rows, run)
     text += (f"\nRelease {new_release}'s hand-off is that of commit {new_commit} (manifest sha256 {new_digest[:12]}), "
@@ -1494,9 +1498,9 @@ def main():
     parser.add_argument("--previous-top-def", help="with --new-outline, the previous release's final top DEF")
     parser.add_argument("--previous-partition-def", help="with --new-outline, its final partition DEF")
     parser.add_argument("--lag-tolerance", type=float, required=True,
-                        help="how far the core_clk lag at the slow corner may move between the releases (ns)")
+                        help="how far the core_clk lag at the slow corner may lie from its planned figure (ns)")
     parser.add_argument("--planned-lag", action="append", default=[], metavar="CLOCK=NS", required=True,
-                        help="the lag that each clock's planned arrival gives at the typical and fast corners")
+                        help="the lag that each clock's planned arrival gives, held at the typical and fast corners")
     parser.add_argument("--tables", required=True, help="fragment included by the integration notes")
     parser.add_argument("--pin-list", required=True, help="page with every pin")
     parser.add_argument("--title", default="Twinberry-EDU top pins", help="title of the pin page")
