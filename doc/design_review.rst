@@ -19,7 +19,10 @@ review of the low-power spin (release 3.0, the function of release 2.2 on
 the compact outline at 100 mW or less on the workload run), and rows G1 to
 G4 from the review of the faster speed grade (release 4.0, release 3.0 at a
 ``core_clk`` period of 7.407 ns), and rows F1 and F2 from the review of
-release 4.0's flat timing and hand-off (release 4.1). A high
+release 4.0's flat timing and hand-off (release 4.1). Rows B1 to B3 come
+from the review of a single-port derivative, which they stopped, and rows
+A1 to A3 from the review of the area recovery (release 5.0, release 4.1 on
+a die of at most 6.3 mm2). A high
 fault gives wrong
 counts, a hang or a silicon failure in normal use. A medium one does so in a
 corner case or costs a margin that the plan relied on.
@@ -790,3 +793,93 @@ routed runs and the sign-off command's checks of them.
      - the read-back passes in the clone of the clean run of release 4.1,
        no port more than 3.6 ps better than flat, and the views against
        flat within 0.005 ns at every corner (0.053 ns in release 4.0)
+   * - B1
+     - A cost-down derivative with the kit's single-port 512 x 32 SRAM
+       serves at most half an update a cycle in a bank. The ``drain`` run
+       offers row R8's corner pattern one event a cycle for 2,300 cycles
+       with a lag bound of 640 cycles: release 4.1's bank serves about
+       0.875 update a cycle there and its last event waits about 330
+       cycles, but at 0.5 event n waits about n - 120 cycles and passes 640
+       near event 760. The worst-contention segment (bound 64) and the
+       ``banks`` run's filler (bound 1,200, 4,800 cycles needed) fail the
+       same way.
+     - high
+     - None inside the derivative, whose own case bounds would be tests
+       relaxed for area. The derivative was set aside, and release 5.0
+       recovers area with the two-port SRAMs.
+     - not built
+     - not built; the two-port bank of releases 4.1 and 5.0 passes the
+       ``drain`` and ``banks`` runs
+   * - B2
+     - Row S2's pattern puts four updates per three events into bank 3 of
+       quadrant 0. At a third of an update a cycle, 46 updates held between
+       the FIFOs and the bank at 3 cycles each add 138 cycles to the plan's
+       131, 269 cycles against a ``CLOSE_DELAY`` of 256, so a line's last
+       remote updates are dropped as late.
+     - high
+     - None: a longer ``CLOSE_DELAY`` changes the function and the locked
+       model's constant. The derivative was set aside.
+     - not built
+     - not built
+   * - B3
+     - The single-port rule "no issue at t after one at t-2" either breaks
+       the reset sweep, which writes one word a cycle, or doubles the sweep
+       to 1,024 cycles, and the ``collisions`` run then misses its first
+       beat of a line closed during the sweep by about 450 cycles.
+     - medium
+     - A rule stated by port use would keep the sweep. Moot once the
+       derivative was set aside.
+     - not built
+     - not built
+   * - A1
+     - The flow gives a bank channel spare clusters only where the gap
+       between its two halos is at least 60 um. An 83 um channel between
+       15 um halos leaves 53 um, so the partition keeps only the band's 15
+       clusters, a cell at a channel's west end lies about 830 um from the
+       nearest, and spare insertion stops on its 250 um reach. The channel
+       clusters are also the only ones with the delay cells kept for a
+       metal-only hold fix at an SRAM input.
+     - high
+     - Each bank channel keeps its two clusters with their delay cells. The
+       dense partition sets the channel threshold from its new channel
+       (specification, Area recovery), and the spares check requires every
+       bank channel's clusters.
+     - spare insertion and the spares check on ``edu_quad_dense``, and the
+       check's bad case on a channel left without clusters
+     - each bank channel holds its two clusters (``c00`` to ``c03``), 19 of 19
+       clusters in the partition, reach 208.6 um (*Sign-off of release 5.0,
+       clean run*); the bad case fails with "bank channel 1 ... (68.85 um
+       between the halos) holds 0 of its 2 clusters"
+   * - A2
+     - The first draft judged an 83 um channel, but the floorplan rounds the
+       core up to whole rows: 879.08 + 15 + 166 = 1,060.08 um becomes 281
+       rows, a die of 6,205,584 um2 over that draft's 6.2 mm2 goal, and the
+       split then rounds the lower channel below the height reasoned about.
+     - medium
+     - The goal is stated in rows as well: 6.3 mm2 is 283 core rows or
+       fewer at 1.30:1. The specification gives both channels' heights
+       after the split into whole rows, and the outline script stops when a
+       die exceeds its goal.
+     - sign-off's die-area goals; ``make outline-5.0-check`` and
+       ``make outline-5.0-bad``
+     - 283 rows; partition die 1,266,905 um2 and top die 6,291,534 um2, both
+       under their goals at sign-off; the bad case stops at 284 rows (top
+       die 6,334,346 um2); the lower channel has its 18 rows after the split
+   * - A3
+     - Density was counted on the core, but the placer counts the rows
+       outside the halos. At 280 rows there are about 575,000 um2 of rows
+       for 318,262 um2 of cells, 0.55 before spares, at the partition's
+       placement density of 0.55, so global placement stops. Release 2.0's
+       channel content, about 28,500 um2, fills 76 to 83% of a channel of
+       49 to 55 um between halos before the tree, offset, hold and spare
+       cells.
+     - medium
+     - The analysis measures each channel's content and the density on
+       rows, and the specification derives the halos, each channel's rows
+       and the placement density from row area. Bank logic stays beside its
+       macro, so the forward path gains no round trip.
+     - run record *Area analysis of release 4.1 before the area recovery*;
+       the first dense placement and global route
+     - 594,192 um2 of rows outside the halos, 55% filled at the start, placed
+       at 0.60; every global route of both levels ends with no overflow by
+       the router's count (run record *Layout of the area recovery*)

@@ -2351,6 +2351,202 @@ the hand-off's read-back holds a view to within 0.05 ns of flat. The
 partition is therefore signed off before its views are written, and the top
 is laid out and signed off on them.
 
+Area recovery (release 5.0)
+===========================
+
+Release 5.0 is release 4.1 on a smaller die, for a readout die that has
+less room. The RTL, both netlists, the clocks, modes, port budgets and their
+reference, the SRAMs, the scan chains, the spare mix, the power goal and the
+event rate are release 4.1's, and release 2.2's testbench and model judge it
+unchanged. The outline, the SRAM and partition places, the pins' places
+along their edges, both LEF files and every view change. The partitions'
+utilization is again the one deliberate departure from the requirements,
+now a result of the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Built from
+     - Die-area goal
+   * - ``edu_quad_dense``
+     - ``edu_quad``
+     - release 4.1's netlist, the outline below
+     - 1,300,000 um2
+   * - ``edu_top_dense``
+     - ``edu_top``
+     - release 4.1's netlist, four placed ``edu_quad_dense`` partitions
+     - 6,300,000 um2
+
+``make signoff`` builds release 4.1's three levels unchanged and then these
+two. The sky130 reference stays ``edu_top_sky130_hs``, since the RTL is the
+same.
+
+What bounds the die
+-------------------
+
+The top is two partitions and the 37.80 um channel high, and its width
+follows at 1.30:1, so the partition's height sets the die. The partition's
+height is its SRAM column: four macros of 219.77 um (879.08 um), the halo
+between banks 1 and 2, and the two bank channels. In release 4.1 the
+channels were 117.18 and 118.96 um, 299 core rows in all. Each row taken out
+of the column takes 7.56 um off the die's height, 9.83 um off its width and
+about 44,000 um2 off the die. Utilization alone moves nothing, because the
+band beside the column is only as tall as the column.
+
+At 1.30:1 with release 4.1's spine, a core of 283 rows gives a die of
+6,291,534 um2 and 284 rows one of 6,334,346 um2, so the goal allows 283 rows
+at most (design review, row A2).
+
+Bank channels
+-------------
+
+The analysis of release 4.1's layouts (run record *Area analysis of release
+4.1 before the area recovery*) sets what a channel must hold. Each channel
+holds about 33,000 um2 of routed cells: both banks' logic with their
+read-data flops, forward copies and the SRAM's tie cells (two thirds of
+it), the drain reader, some of the partition's own logic, and the tree,
+hold, repair and spare cells. That is 57% of its 22 rows between 15 um
+halos. The SRAM's 376 signal pins are all on the edge that faces the
+channel, on Metal2, and 97% of their access wiring turns into the channel
+within 5 um of the SRAM edge. No strap needs the halo.
+
+We give every SRAM edge a halo of 10 um instead of 15 um. On the pin edges
+that is twice the depth within which 97% of the access wiring turns, and
+only 1 to 10 of a bank's 373 pin nets went deeper than 10 um in release
+4.1. The edge away from the pins, between banks 1 and 2 and toward the
+band, takes the same halo, so the rows are cut by one rule. Each channel
+then holds 18 rows between its halos:
+
+  18 x 3.78 = 68.04 um of rows, 48,002 um2 from the core's west edge to
+  the column's east halo,
+
+which the channel content fills to about 70%. The floorplan script stacks
+the column from the core's foot. Bank 3 stands on the foot in MX, the lower
+channel's rows start on the first row edge above its halo, bank 2 stands a
+halo above the channel's last row, bank 1 a halo above bank 2, the upper
+channel's rows start on the first row edge above bank 1's halo, and bank 0
+stands under the core's head in R0. The column stands one halo east of the
+core's west edge, so the nets between the two channels' west ends have
+upright tracks beside the SRAMs. Without that gap the first routed
+partitions sent them round through the band, and one of 2.1 mm on a
+``buf_2`` read 1.04 ns of slew at sign-off against 1 ns. The core is the column rounded up to
+whole rows, 283 rows (1,069.74 um). From SRAM edge to SRAM edge the lower
+channel is 88.85 um and the upper 91.81 um, since bank 0 takes the rounding
+to the core's head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.1
+     - Release 5.0
+   * - halo on every SRAM edge
+     - 15 um
+     - 10 um
+   * - lower channel, SRAM edge to SRAM edge
+     - 117.18 um, 22 rows
+     - 88.85 um, 18 rows
+   * - upper channel, SRAM edge to SRAM edge
+     - 118.96 um, 22 rows
+     - 91.81 um, 18 rows
+   * - core rows
+     - 299 (1,130.22 um)
+     - 283 (1,069.74 um)
+   * - partition core
+     - 1,249.92 x 1,130.22 um
+     - 1,171.20 x 1,069.74 um
+   * - band beside the column
+     - 549.43 um
+     - 465.71 um
+   * - partition die
+     - 1,254.72 x 1,137.78 um, 1,427,595 um2
+     - 1,176.00 x 1,077.30 um, 1,266,905 um2
+   * - top die
+     - 3,017.28 x 2,320.92 um, 7,002,865 um2
+     - 2,859.84 x 2,199.96 um, 6,291,534 um2
+
+The bank logic stays beside its macro. Its read path and forward already
+cross no band (+0.294 and +1.506 ns at the slow corner in release 4.1), the
+drain reader's crossings have 3.7 ns or more wherever it stands, and no bank
+register was moved to the band, so no path gains a round trip.
+
+Outline and its tables
+----------------------
+
+The partition's die is the core and margins of 2.40 um in x and 3.78 um in
+y. The top's die is two partition dies and the channel high,
+2 x 1,077.30 + 37.80 + 7.56 = 2,199.96 um. Its width at 1.30:1, less
+release 4.1's spine of 503.04 um and the margins, is split between the two
+partitions and rounded down to sites, which gives a partition die 1,176.00 um
+wide and a top 2,859.84 um wide (1.29996:1). The spine keeps release 4.1's
+width, because its laid-out cells would reach 58% in a narrower one.
+
+The pins keep their order, sides, layers, pitch and groups, and move along
+their edges by whole tracks: the partition's group stays centred on its
+core's height (30.24 um lower), the top's event and drain pins stay centred
+on the channel between the partitions (60.48 um lower), and its north and
+south pins on the spine (78.72 um west). Partitions stand at the core's
+corners in release 4.1's orientations.
+
+``make outline-5.0`` runs ``scripts/dense_outline.py`` with the settings in
+``flow/dense.mk`` and writes the derivative's own tables under
+``doc/outline_5.0``: die and core, SRAM and partition places with their
+halos, every signal pin, the pin order along each edge and the partition's
+abstract. Both levels' floorplans read them, as release 4.1's read release
+2.0's. Supply pins come from the power grid and are not in the tables. The
+script stops when either die exceeds its goal; ``make outline-5.0-bad``
+shows it stopping on a lower channel one row taller (284 rows, 6,334,346
+um2). CI checks that the committed tables are the ones that the script
+writes.
+
+Placement and routing
+---------------------
+
+Counted on the rows outside the halos, as the placer counts them (design
+review, row A3), the dense partition has 594,192 um2 of rows: 498,189 um2
+in the band and 48,002 um2 in each channel. The cells that placement starts
+with, 325,774 um2 with the spares, fill 55% of them, against 43% in release
+4.1, and the routed cells 61%. The placement density is 0.60. At 0.65 the
+placer packed the band's middle to the limit beside empty corners, and the
+first global route ended a track over at two gcells there.
+
+The channels are 18 rows between their halos against 22 and carry the same
+wires east on Metal3 and Metal5. With release 4.1's derating of 0.5 on
+Metal3, the lower channel ended a track over, and wires that found it full
+crossed the SRAM on Metal5 and came down the column's west edge, where the
+few upright tracks then overflowed. At 0.4, with the column a halo east,
+the lower channel still ended a track over. The dense partition derates
+Metal3 by 0.35. Holding the channels' cells to half their rows instead moved
+the read-data flops off their pins.
+
+Spare cells and overflow
+------------------------
+
+The spare clusters keep release 2.1's mix and grid rule and their reach of
+250 um. A bank channel gets its two clusters, each with the extra delay
+cell kept for a metal-only hold fix at an SRAM input, where the gap between
+its halos holds a cluster of four rows beside the read-data flop row on each
+side, (4 + 2) x 3.78 = 22.68 um. The dense channels leave 68.85 and 71.81
+um, so both keep their clusters (design review, row A1). The spares check
+requires every bank channel's clusters, and ``make dense-checks-bad`` shows
+it failing on a channel left without them.
+
+Every global route of the dense levels is judged by the router's own count
+with the routed nets on their wires as well as by the flow's reading
+(``ROUTE_OVERFLOW_WIRES``). After detailed routing, an incremental route is
+otherwise compared with the global routes that detailed routing started
+from, and on release 4.1's first top that missed 4 tracks that the router
+warned of (``make route-overflow-incremental-bad``). The dense levels also
+hold the routed nets to their wires through each incremental session after
+detailed routing (``ROUTE_INCREMENTAL_ON_WIRES``), so that the session's
+new routes go round what the wires take. Release 4.1's levels leave both
+off and keep their layouts, although by the router's count their last
+incremental routes end over (175 tracks at the top after the drain output
+hold, 23 in the partition after the constant trees, *Tools*, section
+Overflow that incremental routing inherits).
+
 What has been run
 =================
 
