@@ -3,30 +3,40 @@ Twinberry-EDU integration notes
 ==================================
 
 ``edu_top`` is a hard block for the readout die, built on IHP SG13G2. The
-current release is 4.1, the 135 MHz speed grade: ``core_clk`` runs at
-7.407 ns against release 3.0's 8.333 ns, with the function of release 2.2
-and release 3.0's RTL. Release 4.1 is release 4.0 with the partition's
-timing views taken from the sign-off extraction and the top laid out again
-on them. Release 4.0 was never handed off, because its hand-off stopped at
-the read-back of the top's views (section Release 4.1 against release 4.0).
-The outline, pins, SRAM places and partition places are exactly those of
-release 2.0, so both LEF files are the same files as those of releases 2.0
-to 3.0, and the port budgets in ns and the ``core_clk`` lag at the slow
-corner are release 3.0's. A die that takes release 3.0 takes release 4.1
-with the same abstracts and floorplan, a faster ``core_clk``, and new
+current release is 5.0, the area recovery: release 4.1 on a smaller die,
+for a readout die that has less room. Its function, RTL and synthesized
+netlists, clocks (``core_clk`` at 7.407 ns, 135 MHz), modes and port budgets
+in ns, with the reference that they count from, are release 4.1's. The
+outline, the partition and SRAM places and the pins' places along their
+edges are new, so both LEF files and every other view change. The pins keep
+their order, sides, layers, pitch and groups (section Release 5.0 against
+release 4.1).
+
+Release 4.1 is the 135 MHz speed grade: ``core_clk`` runs at 7.407 ns
+against release 3.0's 8.333 ns, with the function of release 2.2 and
+release 3.0's RTL. Release 4.1 is release 4.0 with the partition's timing
+views taken from the sign-off extraction and the top laid out again on
+them. Release 4.0 was never handed off, because its hand-off stopped at the
+read-back of the top's views (section Release 4.1 against release 4.0).
+Releases 2.0 to 4.1 have exactly release 2.0's outline, pins, SRAM places
+and partition places, so both LEF files are the same files in all of them,
+and the port budgets in ns and the ``core_clk`` lag at the slow corner of
+release 4.1 are release 3.0's. A die that takes release 3.0 takes release
+4.1 with the same abstracts and floorplan, a faster ``core_clk``, and new
 netlists, Liberty views, SPEF and GDS (section Release 4.0 against release
-3.0, which holds for release 4.1 too). Release 3.0 is the low-power spin of release 2.2. Release 2.2 is
-release 2.1 with one register bit more, added on spare cells of the top in
-metal and vias alone. Release 2.1 is release 2.0, the compact derivative of
-release 1.1, with spare cells in both levels. Against release 1.1 the 2.x,
-3.0 and 4.x releases have the same ports, clocks, modes and budgets on a
-smaller outline. The block holds four placed copies of the partition
-``edu_quad`` and the top's own logic in the spine between them. The
-detector events come in on the west edge, the finished lines leave on the
-east edge, and the register port, sync pulses, clocks and resets are on the
-north edge, with the test pins on the south edge. The block has one supply
-pair, ``VDD`` and ``VSS``, on TopMetal2 straps that run across its whole
-width.
+3.0, which holds for release 4.1 too). Release 3.0 is the low-power spin of
+release 2.2. Release 2.2 is release 2.1 with one register bit more, added
+on spare cells of the top in metal and vias alone. Release 2.1 is release
+2.0, the compact derivative of release 1.1, with spare cells in both
+levels. Against release 1.1 the 2.x, 3.0, 4.x and 5.0 releases have the
+same ports, clocks, modes and budgets on a smaller outline.
+
+The block holds four placed copies of the partition ``edu_quad`` and the
+top's own logic in the spine between them. The detector events come in on
+the west edge, the finished lines leave on the east edge, and the register
+port, sync pulses, clocks and resets are on the north edge, with the test
+pins on the south edge. The block has one supply pair, ``VDD`` and
+``VSS``, on TopMetal2 straps that run across its whole width.
 
 These notes say what the die must give the block and what it can expect
 from it.
@@ -35,8 +45,8 @@ and the reasons behind the budgets and the floorplan are in
 *Twinberry-EDU specification*. We do not repeat them here.
 
 Every table below is written by ``scripts/integration_tables.py`` (``make
-integration-tables``) from the final DEF of both levels of release 4.1 (the
-sign-off levels ``edu_quad_hs`` and ``edu_top_hs``), from the sign-off
+integration-tables``) from the final DEF of both levels of release 5.0 (the
+sign-off levels ``edu_quad_dense`` and ``edu_top_dense``), from the sign-off
 outputs of the same layouts, from the project's own scripts on them and from
 the hand-off. The script refuses a DEF that the sign-off run did not judge
 and a hand-off of other layouts, so the figures in the tables always belong
@@ -44,13 +54,15 @@ to the run that each table names. A DEF that lacks the pin of an RTL port,
 or has a pin that touches no edge of the outline, stops the script (``make
 integration-tables-bad`` shows these and its other broken inputs). Every pin
 with its position is listed in *Twinberry-EDU top pins*, which the same
-script writes. The tables of releases 3.0, 2.2, 2.1, 2.0 and 1.1 are kept in
-their own files with their pin pages, as written at those releases, and the
-sections Release 2.1 to Release 1.1 below still refer to them. The spare
-cells are release 2.1's clusters, and their tables under section Spare
-cells for a later ECO are those of release 2.1, whose mix, grid and reach
-releases 3.0 to 4.1 keep. Release 4.0 has no tables of its own, because
-the script refuses a hand-off that did not pass its read-back.
+script writes. The tables of releases 4.1, 3.0, 2.2, 2.1, 2.0 and 1.1 are
+kept in their own files with their pin pages, as written at those releases,
+and the sections Release 4.0 against release 3.0 and Release 2.1 to Release
+1.1 below still refer to them. The spare cells are release 2.1's clusters,
+and their tables under section Spare cells for a later ECO are those of
+release 2.1. Releases 3.0 to 4.1 keep those clusters as they are, and
+release 5.0 keeps their mix, grid rule and reach on its own outline, so its
+clusters stand in other places. Release 4.0 has no tables of its own,
+because the script refuses a hand-off that did not pass its read-back.
 
 Power
 =====
@@ -207,10 +219,12 @@ an output's minimum is minus the lag.
    :start-after: .. begin delays
    :end-before: .. end delays
 
-In the signed-off layout the drain outputs are the tightest ports. Flat
-timing through both levels ends its worst setup path on them (section What
-is signed off), so the frame-output neighbour's 3.75 ns and the die's
-balance at the clock pins have to be met exactly.
+In the signed-off layout the sync inputs and the drain outputs are the
+tightest ports. Flat timing through both levels starts its worst setup path
+at ``sync_line`` and ends its worst hold path at ``m_pix_tdata[51]``
+(section What is signed off), so the scan controller's 4.6 ns, the
+frame-output neighbour's hold and the die's balance at the clock pins have
+to be met exactly.
 
 Resets
 ======
@@ -572,7 +586,7 @@ as used.
 What is signed off
 ==================
 
-Both levels of release 4.1, ``edu_quad_hs`` and ``edu_top_hs``, pass a
+Both levels of release 5.0, ``edu_quad_dense`` and ``edu_top_dense``, pass a
 whole run of the sign-off command on the layouts that these tables
 describe. The partition's run comes first, because the top's ``levels``
 check needs the partition's passing run on the GDS that the top merges, and
@@ -600,11 +614,12 @@ These weaknesses are known:
 
 - Flat timing counts every port budget from the same reference as these
   notes (section Clocks), resolved on the top's own registers. Its least
-  setup slack is +0.114 ns at ``sync_line`` and its least hold slack
-  +0.042 ns, at the fast corner in shift mode (table above).
-- The skew over every flop and SRAM clock pin is 0.685 ns at the slow
-  corner, against the 0.7 ns that the plan allows, most of it the SRAM
-  read offset of 0.45 ns.
+  setup slack is +0.166 ns, from ``sync_line`` at the slow corner, and its
+  least hold slack +0.046 ns, at ``m_pix_tdata[51]`` at the fast corner in
+  the functional mode (table above).
+- The skew over every flop and SRAM clock pin is 0.539 ns at the slow
+  corner, against the 0.7 ns that the plan allows (0.685 ns in release
+  4.1).
 - The hold of the neighbours at the typical and fast corners rests on the
   planned lag, 0.942 ns on ``core_clk`` and 1.1 ns on ``axil_clk``, because
   we have no fast figure for their trees.
@@ -618,7 +633,7 @@ These weaknesses are known:
   the two clocks, so those paths are modelled tighter than the block's
   constraints make them, and in the functional mode they give the reset
   pins more margin than the constraints do (section Hand-off views).
-- The kit's stricter antenna deck finds no marker on release 4.1's top GDS,
+- The kit's stricter antenna deck finds no marker on release 5.0's top GDS,
   and fails on a layout built to break it. Antenna values of the partition's
   own cells are left to the kit's deck.
 
@@ -739,17 +754,17 @@ the order of the sections above, from *Sign-off of release 1.1, clean run*.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 4.1 into ``build/handoff/``
+``make handoff`` builds the views of release 5.0 into ``build/handoff/``
 and reads every view back before it ends. The views come from the final
-layouts of ``quad_hs`` and ``top_hs`` with their own sign-off runs, and
-from the netlists that synthesis makes of ``rtl/``. Any other
+layouts of ``quad_dense`` and ``top_dense`` with their own sign-off runs,
+and from the netlists that synthesis makes of ``rtl/``. Any other
 ``HANDOFF_RELEASE`` stops with a message that names the commit to build it
-from. In the clone of *Sign-off of release 4.1, clean run* every view read
-back within its tolerance: every output's worst slack within 0.01 ns of
-sign-off's, no port more than 3.6 ps better than flat timing of the
-hand-off's netlists and parasitics, and both LEF files equal release
-2.0's. The manifest's first line reads ``# Twinberry-EDU hand-off views,
-release 4.1, commit d0fb62b88e57``.
+from, 9637d617b5fc for release 4.1. In the clone of *Sign-off of release 5.0, clean run* every view
+read back within its tolerance: every output's worst slack within 0.01 ns
+of sign-off's, no port more than 10.3 ps better than flat timing of the
+hand-off's netlists and parasitics, and both LEF files as release 5.0's
+outline tables give them. The manifest's first line reads ``# Twinberry-EDU
+hand-off views, release 5.0, commit 04d88dd2ef8a``.
 
 .. list-table::
    :header-rows: 1
@@ -797,11 +812,12 @@ release 4.1, commit d0fb62b88e57``.
 The port table is kept as one page for each set of sources, since the
 netlists differ between them. Releases 1.1, 2.0 and 2.1 share *Twinberry-EDU
 port table, release 2.1*, release 2.2 has its own page, release 3.0
-*Twinberry-EDU port table, release 3.0*, and releases 4.0 and 4.1, whose
-sources are the same, *Twinberry-EDU port table, release 4.0*. Each page names its netlists by
-the start of their sha256, and the hand-off takes the page of the release
-that it builds and stops if a netlist of the build differs. ``make
-port-table-4.0`` writes the page of releases 4.0 and 4.1.
+*Twinberry-EDU port table, release 3.0*, and releases 4.0, 4.1 and 5.0,
+whose sources are the same, *Twinberry-EDU port table, release 4.0*. Each
+page names its netlists by the start of their sha256, and the hand-off
+takes the page of the release that it builds and stops if a netlist of the
+build differs. ``make port-table-4.0`` writes the page of releases 4.0 to
+5.0.
 
 The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
@@ -815,6 +831,68 @@ the cells keep their names in every release: the partition is ``edu_quad``
 and the top ``edu_top``. Note that the GDS, LEF and Liberty of two releases
 therefore define cells of the same name with other contents, so a die must
 take every file of one release and none of another.
+
+Release 5.0 against release 4.1
+-------------------------------
+
+Release 5.0 places and routes release 4.1's synthesized netlists again on
+a smaller die. The RTL, the constraints and the port table are release
+4.1's, so the netlists keep every port, the Liberty views keep their cells,
+pins and arcs, and the SDC files keep every command but the clock arrivals
+that they measure. Everything that the layout gives is new: both LEF
+files, the timing values, the SPEF and both GDS files. For the integrator:
+
+- The die is 2,859.84 x 2,199.96 um (6.292 mm2) against 3,017.28 x
+  2,320.92 um (7.003 mm2), still at 1.30:1. The partition is 1,176.00 x
+  1,077.30 um against 1,254.72 x 1,137.78 um. The spine stays 503.04 um
+  wide and the channel between the partitions 37.80 um tall, so the die
+  shrinks by twice the partition in each direction.
+- Both LEF files change in size, in the places of the signal pins, in
+  their supply shapes and in their obstructions. Every signal pin keeps its
+  edge, layer and shape, its place in the order along its edge and its
+  distance to its neighbours, so the pins of one edge move together. On the
+  top the west and east pins move 60.48 um down and the north and south
+  pins 78.72 um to the west. The partition's pins move 30.24 um down its
+  east edge and stay centred on its height.
+- The partitions keep their orientations. ``u_quad0`` and ``u_quad1``
+  stand 60.48 um lower, and ``u_quad1`` and ``u_quad3`` stand 78.72 um
+  further west. Inside the partition the SRAMs keep their column and their
+  orientations, with 10 um halos instead of 15 um. The column now stands
+  one halo (10 um) east of the core's west edge, and banks 0 to 2 stand
+  lower.
+- The TopMetal2 straps keep their width of 6 um and their pitch of 60 um.
+  The shorter die holds two fewer of each net, 36 of ``VDD`` and 37 of
+  ``VSS``, and the first ``VSS`` strap is centred 19.98 um above the south
+  edge instead of 20.46 um (section Power).
+- The block draws 100.75 mW on the workload at the typical corner, 84.0 mA
+  from ``VDD``, against 101.64 mW and 84.7 mA.
+- The ``core_clk`` lag at the slow corner is 0.902 ns against 0.959 ns,
+  because the new tree reaches the top's registers at 4.198 ns on average
+  against 4.141 ns. Both arrivals lie within the 0.05 ns that the plan
+  allows around 4.158 ns. The lag stays 0.942 ns at the other corners.
+- The ``axil_clk`` lag at the slow corner is 0.756 ns against 0.986 ns,
+  since the register port's tree now reaches its registers at 4.344 ns on
+  average against 4.114 ns. The register port's budgets in ns are
+  unchanged, and our constraints carry the new lag.
+
+Nothing else changes for the integrator: the function, the clocks and
+modes, the port budgets in ns and the reference they count from, the pins'
+order, sides, layers, pitch and groups, the scan chains and the reset and
+test pins. A die that took release 4.1 must take release 5.0's LEF files
+and floorplan, and its wires to the block's pins follow the moves above.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline changes
+   :end-before: .. end outline changes
+
+The hand-off is compared with release 4.1's file by file below. The
+comparison holds every pin of both LEF files to its edge, order and
+spacing, and ``make integration-tables-bad`` shows it failing on a top pin
+moved by one track and on two partition pins swapped.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin changes
+   :end-before: .. end changes
 
 Release 4.1 against release 4.0
 -------------------------------
@@ -868,7 +946,8 @@ every mask is re-made. For the integrator:
 The block draws 101.54 mW on the workload run at the typical corner at 135
 MHz, against 87.97 mW at 120 MHz: the top's own cells 22.91 mW and each
 partition 19.66 mW (*Sign-off of release 4.0, clean run*). The per-rail
-tables under section Power are those of release 4.1, 101.64 mW.
+table under section Power gives release 4.1's 101.64 mW beside release
+5.0's figure.
 
 ``make handoff`` of release 4.0 built every view from the 135 MHz
 constraints in the clone of the clean run and stopped at its read-back: on
@@ -879,7 +958,7 @@ manifest, the file-by-file comparison with release 3.0 and the integration
 tables were therefore not made for it. Release 4.1's hand-off replaces it,
 and here it is compared with release 3.0's file by file.
 
-.. include:: integration_tables.rst
+.. include:: integration_tables_4.1.rst
    :start-after: .. begin changes
    :end-before: .. end changes
 
@@ -909,16 +988,16 @@ those of release 2.1. These differ:
 Release 2.1 against release 2.0
 -------------------------------
 
-Releases 2.1 and 2.2 keep release 2.0's abstracts. ``make
-handoff-lef-compare`` holds both LEF files of the release that the hand-off
-built (``HANDOFF_RELEASE``, 2.2 by default) to those of release 2.0: the
-macro's size, and every pin with its direction, layers and shapes. The LEF
-files of release 2.0 are rebuilt from its committed outline tables, which
-hold the partition's LEF view and every pin shape of the top's final DEF,
-into ``build/release-2.0/lef/``. ``RELEASE_2_0_HANDOFF=DIR`` takes them from
-the hand-off folder of release 2.0 instead, built at its own commit.
-``make handoff-lef-compare-bad`` shows the comparison failing on a top pin
-moved by one track. The other files differ:
+Releases 2.1 and 2.2 keep release 2.0's abstracts. At their commits ``make
+handoff-lef-compare`` held both LEF files of the release that the hand-off
+built to those of release 2.0: the macro's size, and every pin with its
+direction, layers and shapes. The LEF files of release 2.0 are rebuilt from
+its committed outline tables, which hold the partition's LEF view and every
+pin shape of the top's final DEF, into ``build/release-2.0/lef/``. Since
+release 5.0 the same target holds both LEF files to release 5.0's own
+outline tables, and ``make handoff-lef-compare-bad`` shows it failing on a
+top pin moved by one track and on a partition one row taller. The other
+files differ:
 
 - ``edu_top.gds``, ``edu_quad.gds``, the netlists and the SPEF files hold
   the spare cells and the layouts placed and routed around them.
@@ -1006,6 +1085,9 @@ Read-back
    * - abstracts
      - the LEF pins and the pins of each mode's three Liberty files equal
        the netlist's ports
+   * - both LEF files against release 5.0's outline tables
+     - the macro's size, and every signal pin with its direction, layer and
+       shape, as the tables give them
    * - top GDS
      - four routed ``edu_quad``, each equal to ``edu_quad.gds``
    * - sky130 netlist
@@ -1048,18 +1130,26 @@ Everything rebuilds from a checkout with the installed tools and kits.
      - the whole sign-off of the top after ECO 2
    * - ``make mask-compare``
      - the mask list of release 2.2 against release 2.1
+   * - ``make quad_dense-finish quad_dense-views`` and ``make
+       top_dense-finish top_dense-gds``
+     - the layouts of release 5.0, the partition with its LEF and Liberty
+       and the top with the partitions merged in
+   * - ``signoff run signoff/edu_quad_dense.toml``, then
+       ``signoff run signoff/edu_top_dense.toml``
+     - the whole sign-off of each level of release 5.0
    * - ``make handoff``
-     - the hand-off views of release 2.2 in ``build/handoff/``: GDS, LEF,
-       Liberty in both modes, netlist, SPEF, SDC, the mask list and the
-       change table
-   * - ``make handoff HANDOFF_RELEASE=2.1``
-     - the hand-off views of release 2.1 in ``build/handoff-2.1/``
-   * - ``make handoff-lef-compare RELEASE_2_0_HANDOFF=DIR``
-     - both hand-off LEF files held to those of release 2.0
-   * - ``make integration-tables``
+     - the hand-off views of release 5.0 in ``build/handoff/``: GDS, LEF,
+       Liberty in both modes, netlist, SPEF, SDC and the port table, each
+       read back
+   * - ``make handoff HANDOFF_RELEASE=4.1``
+     - a message that names the commit at which release 4.1 is handed off
+   * - ``make handoff-lef-compare``
+     - both hand-off LEF files held to release 5.0's outline tables
+   * - ``make integration-tables RELEASE_4_1_BUILD=DIR
+       RELEASE_4_1_HANDOFF=DIR``
      - the tables of these notes and *Twinberry-EDU top pins*, after the
-       project's own scripts have run on the top after ECO 2 (``make
-       eco2-checks``)
+       sign-off runs, the project's own scripts on release 5.0 and ``make
+       handoff``, against release 4.1's build and hand-off
    * - ``make integration-tables INTEGRATION_LEVEL=edu_top_compact``
      - the tables of section Release 2.1 and *Twinberry-EDU top pins,
        release 2.1*, after ``make compact-checks``
