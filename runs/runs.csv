@@ -61,3 +61,17 @@ path-terms-1,edu_top_hs,flat timing of release 4.0's layouts with the resolved r
 signoff-9,edu_quad_hs,sign-off of release 4.1 clean run,0.294,0.000,0.099,0,0,362985,1d89843,2026-12-24
 signoff-9,edu_top_hs,sign-off of release 4.1 clean run,0.112,0.000,0.042,0,0,577562,1d89843,2026-12-24
 signoff-9,edu_top_hs,flat timing of release 4.1 clean run,0.114,0.000,0.042,0,0,577562,1d89843,2026-12-24
+area-analysis-1,edu_quad_hs,analysis of release 4.1's routed partition and top before the area recovery,0.294,0.000,,0,,362985,5335b1f,2026-12-25
+layout-dense-1,edu_quad_dense,route stage at density 0.65 and Metal3 0.5,,,,4,,,22a813e,2026-12-25
+layout-dense-1,edu_quad_dense,route stage at density 0.60 and Metal3 0.5,,,,4,,,22a813e,2026-12-25
+layout-dense-1,edu_quad_dense,route stage at density 0.60 and Metal3 0.4,0.298,0.000,0.133,0,0,361454,d2bb34f,2026-12-25
+layout-dense-1,edu_quad_dense,first sign-off before the fixed overflow reading,0.294,0.000,0.109,0,0,362428,22a813e,2026-12-25
+layout-dense-1,edu_top_dense,first sign-off before the fixed overflow reading,0.108,0.000,0.073,0,0,582125,22a813e,2026-12-25
+layout-dense-1,edu_quad_dense,route stage with the router's count after the constant trees,,,,128,,,d2bb34f,2026-12-25
+layout-dense-1,edu_quad_dense,route stage with the SRAM column a halo east and Metal3 0.4,,,,1,,,2d1930d,2026-12-25
+layout-dense-1,edu_quad_dense,sign-off of the final partition in the working build,0.296,0.000,0.112,0,0,363350,04d88dd,2026-12-25
+layout-dense-1,edu_top_dense,route stage with Metal2 0.45 in the spine,,,,1,,,2d1930d,2026-12-25
+layout-dense-1,edu_top_dense,sign-off of the final top in the working build,0.166,0.000,0.045,0,0,577380,04d88dd,2026-12-25
+signoff-10,edu_quad_dense,sign-off of release 5.0 clean run,0.296,0.000,0.112,0,0,363350,04d88dd,2026-12-25
+signoff-10,edu_top_dense,sign-off of release 5.0 clean run,0.166,0.000,0.045,0,0,577380,04d88dd,2026-12-25
+signoff-10,edu_top_dense,flat timing of release 5.0 clean run,0.166,0.000,0.046,0,0,577380,04d88dd,2026-12-25

@@ -35,6 +35,24 @@ edu_quad_compact,setup_slack_ns,0.773619
 edu_quad_compact,synth_cells,15391
 edu_quad_compact,timed_endpoints,15088
 edu_quad_compact,wire_length_um,1.17117e+06
+edu_quad_dense,bench_cycles,28723
+edu_quad_dense,bench_events_per_kcycle,1000
+edu_quad_dense,bench_max_event_lag,0
+edu_quad_dense,bench_random_events_per_kcycle,999.5
+edu_quad_dense,bench_steady_end_ns,186063
+edu_quad_dense,bench_steady_start_ns,41933
+edu_quad_dense,cell_area_um2,363350
+edu_quad_dense,core_area_um2,1.25288e+06
+edu_quad_dense,die_area_um2,1.2669e+06
+edu_quad_dense,excepted_endpoints,0
+edu_quad_dense,exceptions,4
+edu_quad_dense,hold_slack_ns,0.112434
+edu_quad_dense,period_ns,7.407
+edu_quad_dense,power_mw,19.5033
+edu_quad_dense,setup_slack_ns,0.296048
+edu_quad_dense,synth_cells,15630
+edu_quad_dense,timed_endpoints,15256
+edu_quad_dense,wire_length_um,1.18126e+06
 edu_quad_hs,bench_cycles,28723
 edu_quad_hs,bench_events_per_kcycle,1000
 edu_quad_hs,bench_max_event_lag,0
@@ -128,6 +146,25 @@ edu_top_compact_eco2,setup_slack_ns,0.460347
 edu_top_compact_eco2,synth_cells,17742
 edu_top_compact_eco2,timed_endpoints,30967
 edu_top_compact_eco2,wire_length_um,2.24791e+06
+edu_top_dense,bench_cycles,28723
+edu_top_dense,bench_events_per_kcycle,1000
+edu_top_dense,bench_max_event_lag,0
+edu_top_dense,bench_random_events_per_kcycle,999.5
+edu_top_dense,bench_steady_end_ns,186063
+edu_top_dense,bench_steady_start_ns,41933
+edu_top_dense,cell_area_um2,577380
+edu_top_dense,core_area_um2,6.25939e+06
+edu_top_dense,die_area_um2,6.29153e+06
+edu_top_dense,excepted_endpoints,383
+edu_top_dense,exceptions,14
+edu_top_dense,hold_slack_ns,0.04526
+edu_top_dense,max_delays_ns,7.407
+edu_top_dense,period_ns,7.407
+edu_top_dense,power_mw,100.746
+edu_top_dense,setup_slack_ns,0.165523
+edu_top_dense,synth_cells,14865
+edu_top_dense,timed_endpoints,32855
+edu_top_dense,wire_length_um,2.18256e+06
 edu_top_eco1,bench_cycles,28722
 edu_top_eco1,bench_events_per_kcycle,1000
 edu_top_eco1,bench_max_event_lag,0
