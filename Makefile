@@ -22,6 +22,7 @@ include tools/tools.mk
 include flow/layout.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 # Synthesis
 synth: $(BUILD)/synth/$(KIT)/$(LEVEL).v
