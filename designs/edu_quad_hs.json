@@ -41,32 +41,32 @@
       "rtl/top/top_axil_slave.sv",
       "rtl/top/top_register_file.sv",
       "rtl/top/edu_top.sv",
-      "build/eco2/src/tb/edu_tb.sv"
+      "build/eco3/src/tb/edu_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco2/src/tests/cases"
+      "build/eco3/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/eco2/src/tests/cases/",
-      "+test=random_quadrants +cases=build/eco2/src/tests/cases/",
-      "+test=lines +cases=build/eco2/src/tests/cases/",
-      "+test=drain +cases=build/eco2/src/tests/cases/",
-      "+test=banks +cases=build/eco2/src/tests/cases/",
-      "+test=registers +cases=build/eco2/src/tests/cases/",
-      "+test=reset_core +cases=build/eco2/src/tests/cases/",
-      "+test=reset_axil +cases=build/eco2/src/tests/cases/",
-      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/eco2/src/tests/cases/",
-      "+test=stalls +seed=2 +cases=build/eco2/src/tests/cases/",
-      "+test=collisions +cases=build/eco2/src/tests/cases/",
-      "+test=reset_axil +axil_period_ns=5 +cases=build/eco2/src/tests/cases/"
+      "+test=workload +cases=build/eco3/src/tests/cases/",
+      "+test=random_quadrants +cases=build/eco3/src/tests/cases/",
+      "+test=lines +cases=build/eco3/src/tests/cases/",
+      "+test=drain +cases=build/eco3/src/tests/cases/",
+      "+test=banks +cases=build/eco3/src/tests/cases/",
+      "+test=registers +cases=build/eco3/src/tests/cases/",
+      "+test=reset_core +cases=build/eco3/src/tests/cases/",
+      "+test=reset_axil +cases=build/eco3/src/tests/cases/",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/eco3/src/tests/cases/",
+      "+test=stalls +seed=2 +cases=build/eco3/src/tests/cases/",
+      "+test=collisions +cases=build/eco3/src/tests/cases/",
+      "+test=reset_axil +axil_period_ns=5 +cases=build/eco3/src/tests/cases/"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_quad0"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco2/src/model/edu_model.py",
+  "model": "build/eco3/src/model/edu_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],

@@ -563,7 +563,7 @@ x-check-bad: $(call check_inputs,$(SIM_QUAD_NETLIST) $(SIM_TOP_NETLIST))
 # Testbench in four states
 # Every run of the level's testbench on its RTL, with the plusargs that the sign-off command gives
 # it, in the four-state simulator with the kit's cell and SRAM models. The testbench, model and cases
-# are release 2.2's, from the ECO 2 copy. A probe bound into the top times isolated events from
+# are release 5.1's, from the ECO 3 copy. A probe bound into the top times isolated events from
 # acceptance to the last bank write that each causes.
 BENCH_DESIGN ?= designs/$(CHECK_LEVEL).json
 BENCH_DIR := $(CHECK_LEVEL_DIR)/bench
@@ -591,7 +591,7 @@ bench_four_state = rm -rf $(1) && mkdir -p $(1) && \
 	if [ $$failed -ne 0 ]; then echo "BENCH FOUR-STATE FAIL ($$failed of $$number runs)"; exit 1; fi; \
 	echo "BENCH FOUR-STATE PASS ($$number runs)"
 
-bench-four-state: eco2-src
+bench-four-state: eco3-src
 	@echo "testbench of $(CHECK_LEVEL) in four states, $(BENCH_DESIGN)"
 	@$(call bench_four_state,$(BENCH_DIR),$(BENCH_DESIGN))
 
@@ -604,7 +604,7 @@ BENCH_BIT7_RUNS := registers drain reset_core reset_axil
 
 # The fold's checkout is release 2.2's commit, whose make knows neither release's checks, so it is
 # made without the check variables of this run's command line.
-bench-four-state-bad: eco2-src
+bench-four-state-bad: eco3-src
 	env -u CHECK_LEVEL -u CHECK_TOP_LAYOUT -u CHECK_PARTITION_LAYOUT MAKEFLAGS='$(filter-out CHECK_%,$(MAKEFLAGS))' \
 		$(MAKE) --no-print-directory $(FOLD_DIR)/release/rtl
 	@test -d $(BENCH_RELEASE_RTL) || { echo "missing input: $(BENCH_RELEASE_RTL)"; exit 1; }
@@ -664,7 +664,7 @@ event-figures: event-latency-run $(call check_inputs,$(CHECK_SIGNOFF)/report.jso
 # rate lowered to 985, and on the runs without the directed one, where no second update is timed.
 EVENT_BAD := $(CHECK_LEVEL_DIR)/bad/events
 EVENT_STAGED := $(EVENT_BAD)/staged
-event-figures-bad: eco2-src event-latency-run $(call check_inputs,$(CHECK_SIGNOFF)/report.json)
+event-figures-bad: eco3-src event-latency-run $(call check_inputs,$(CHECK_SIGNOFF)/report.json)
 	@test -s $(BENCH_DIR)/runs.txt || { echo "missing input: $(BENCH_DIR)/runs.txt (make bench-four-state)"; exit 1; }
 	rm -rf $(EVENT_BAD) && mkdir -p $(EVENT_BAD)
 	$(PYTHON) $(CHECK_SCRIPTS)/stage_event_path.py --rtl rtl --output $(EVENT_STAGED)/rtl

@@ -74,11 +74,11 @@ collect_steps() {
 }
 
 # Sources: the design files and sign-off configurations of the three levels, the testbench copy
-# with its failing-patch case, and the fold of both ECOs into rtl/ against release 2.2's copy
+# with its failing-patch cases, and the fold of both ECOs into rtl/ against release 2.2's copy
 step designs python3 scripts/write_designs.py --check
 step configs python3 scripts/write_configs.py --check
 step configs-bad make configs-check-bad
-step bench-copy make eco2-src eco2-src-bad
+step bench-copy make eco3-src eco2-src-bad eco3-src-bad
 step fold make fold-compare fold-compare-bad
 
 # Each changed module against release 2.2's at its outputs, and the proof failing on a wrong enable

@@ -124,7 +124,7 @@ function-proof-bad: | $(FUNCTION_RELEASE_DIR)/modules
 	@echo "the proofs failed, each with a trace from reset, on queue copies that load for the other quadrants" \
 		"and on a skid buffer that loads its main register with no beat"
 
-# Hand mutants of the new enables on release 3.0's testbench (the ECO 2 copy's bench, cases and
+# Hand mutants of the new enables on the design file's testbench (the ECO 3 copy's bench, cases and
 # model on rtl/), with the kit's cell and SRAM models as sign-off's simulator reads them. A mutant
 # that no run catches goes to the proofs: equal to release 2.2 there, or else a trace from reset.
 # MUTANTS=NAME... runs some of them, and RESUME=1 runs those that the table lacks.
@@ -133,7 +133,7 @@ FUNCTION_BENCH_DESIGN := designs/edu_top_hs.json
 FUNCTION_BENCH_PERIOD := $(shell sed -n 's/^set core_period //p' constraints/edu_top.func.sdc)
 
 function-mutants: scripts/checks/hand_mutants.py $(FUNCTION_FORMAL)/mutants.tsv | $(FUNCTION_RELEASE_DIR)/modules
-	$(MAKE) --no-print-directory eco2-src
+	$(MAKE) --no-print-directory eco3-src
 	$(PYTHON) scripts/checks/hand_mutants.py --mutants $(FUNCTION_FORMAL)/mutants.tsv \
 		--design $(FUNCTION_BENCH_DESIGN) --bench-rtl rtl/ --rtl rtl --models $(CHECK_MODELS) \
 		--out $(FUNCTION_MUTANTS_DIR) --build $(BUILD) --table $(FUNCTION_MUTANTS_DIR)/mutants.csv \
@@ -145,7 +145,7 @@ function-mutants: scripts/checks/hand_mutants.py $(FUNCTION_FORMAL)/mutants.tsv 
 FUNCTION_MUTANTS_BAD := $(BUILD)/function/mutants-bad
 
 function-mutants-bad: scripts/checks/hand_mutants.py $(FUNCTION_FORMAL)/mutants.tsv | $(FUNCTION_RELEASE_DIR)/modules
-	$(MAKE) --no-print-directory eco2-src
+	$(MAKE) --no-print-directory eco3-src
 	rm -rf $(FUNCTION_MUTANTS_BAD) && mkdir -p $(FUNCTION_MUTANTS_BAD)
 	cp -r rtl $(FUNCTION_MUTANTS_BAD)/rtl
 	sed -E -i '$(FUNCTION_BAD_QUEUE)' $(FUNCTION_MUTANTS_BAD)/rtl/top/top_event_ingress.sv

@@ -18,7 +18,7 @@ run() {
 run make synth LEVEL=edu_quad
 run make synth LEVEL=edu_top
 run make synth-sky130
-run make eco2-src
+run make eco3-src
 
 # The partition, its sign-off, then its views on sign-off's extraction, then the top, whose levels
 # check reads the partition's verdict

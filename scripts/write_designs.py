@@ -9,9 +9,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 RUNS = ["workload", "random_quadrants", "lines", "drain", "banks", "registers",
         "reset_core", "reset_axil", "reset_both", "stalls", "collisions"]
 RANDOM_START = "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"
-# The design comes from rtl/. Its testbench, model and cases are release 2.2's, from the copy
-# that make eco2-src writes with the bench, model and cases patches of both ECOs.
-BENCH_SOURCES = "build/eco2/src"
+# The design comes from rtl/. Its testbench, model and cases are release 5.1's, from the copy
+# that make eco3-src writes with the bench, model and cases patches of the three ECOs.
+BENCH_SOURCES = "build/eco3/src"
 
 
 def listed(name):
