@@ -1043,3 +1043,41 @@ antenna-strict-bad:
 		echo "FAIL antenna-strict-bad: the recipe failed $(ANTENNA_BAD_DIR)/wire_diode.gds"; exit 1; }
 	@grep '^pass strict antenna deck: no marker on' $(ANTENNA_BAD_DIR)/wire_diode.log
 	@echo "pass antenna-strict-bad: markers on the bare wire, none with its diode"
+
+# Resets under the qualified crossings
+# Sign-off judges how each crossing is synchronized or qualified, not the resets that move the
+# held data under it. Every source register bit of a qualified crossing in the top's
+# configuration must be left alone by a reset that lets a register copying it in the other
+# clock domain run on. The RTL is read as sign-off reads the design file, with the kit's cells
+# and SRAM as black boxes from their Liberty.
+.PHONY: reset-crossings reset-crossings-bad
+RESET_CROSSINGS_DIR := $(BUILD)/reset_crossings
+RESET_CROSSINGS_CONFIG := scripts/configs/edu_top_dense.toml.in
+RESET_CROSSINGS_DESIGN := designs/edu_top_dense.json
+RESET_CROSSINGS_LIBS := $(CHECK_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_typ_1p20V_25C.lib
+reset_crossings = $(PYTHON) $(CHECK_SCRIPTS)/reset_crossings.py --config $(RESET_CROSSINGS_CONFIG) \
+	--design $(RESET_CROSSINGS_DESIGN) $(addprefix --lib ,$(RESET_CROSSINGS_LIBS)) --out $(1) $(2)
+
+reset-crossings:
+	@mkdir -p $(RESET_CROSSINGS_DIR)
+	@$(call judge,$(call reset_crossings,$(RESET_CROSSINGS_DIR)/rtl),$(RESET_CROSSINGS_DIR)/result.txt)
+
+# The check must fail on a copy of rtl/ with release 5.0's register port, which clears the
+# request's direction, address and data with the register-port reset, and name those bits
+# and that reset
+RESET_CROSSINGS_RELEASE := 512d160c5f81c3cf93a6fa45d3418cac04bee6a9
+RESET_CROSSINGS_BAD := $(RESET_CROSSINGS_DIR)/bad
+
+reset-crossings-bad:
+	rm -rf $(RESET_CROSSINGS_BAD) && mkdir -p $(RESET_CROSSINGS_BAD)
+	cp -r rtl $(RESET_CROSSINGS_BAD)/rtl
+	git show $(RESET_CROSSINGS_RELEASE):rtl/top/top_axil_slave.sv > $(RESET_CROSSINGS_BAD)/rtl/top/top_axil_slave.sv
+	if $(call reset_crossings,$(RESET_CROSSINGS_BAD)/run,--rtl $(RESET_CROSSINGS_BAD)/rtl) \
+		> $(RESET_CROSSINGS_BAD)/result.txt 2>&1; then \
+		cat $(RESET_CROSSINGS_BAD)/result.txt; echo "the check passed release 5.0's register port"; exit 1; fi
+	grep -E '^  u_axil\.request_write: cleared asynchronously by axil_rst_n ' $(RESET_CROSSINGS_BAD)/result.txt
+	grep -E '^  u_axil\.request_address\[10\]: cleared asynchronously by axil_rst_n ' $(RESET_CROSSINGS_BAD)/result.txt
+	grep -E '^  u_axil\.request_data\[31\]: cleared asynchronously by axil_rst_n ' $(RESET_CROSSINGS_BAD)/result.txt
+	tail -n 1 $(RESET_CROSSINGS_BAD)/result.txt
+	@echo "the check failed on release 5.0's register port, naming its request bits and axil_rst_n"

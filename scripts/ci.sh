@@ -81,6 +81,9 @@ step configs-bad make configs-check-bad
 step bench-copy make eco3-src eco2-src-bad eco3-src-bad
 step fold make fold-compare fold-compare-bad
 
+# Resets under the register port's qualified crossings, and the check failing on release 5.0's port
+step reset-crossings make reset-crossings reset-crossings-bad
+
 # Each changed module against release 2.2's at its outputs, and the proof failing on a wrong enable
 side_step function-proof make function-proof function-proof-bad
 

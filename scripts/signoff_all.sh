@@ -41,6 +41,7 @@ run signoff run signoff/edu_top_sky130_hs.toml --early build/synth/sky130/edu_to
 # What the sign-off command does not measure
 run make hs-checks
 run make dense-checks
+run make reset-crossings
 
 if [ -n "$failed" ]; then
     echo "failed:$failed"
