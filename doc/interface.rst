@@ -55,7 +55,7 @@ Clocks and resets
      - Mode shift
    * - ``core_clk``
      - core logic, partitions, SRAMs, both streams, sync inputs
-     - 120 MHz (8.333 ns)
+     - 135 MHz (7.407 ns)
      - 25 MHz
    * - ``axil_clk``
      - AXI4-Lite slave, asynchronous to ``core_clk``
@@ -69,6 +69,9 @@ Clocks and resets
      - register-port reset, active low, asserted asynchronously
      -
      -
+
+``axil_clk`` may stop while no register access is in flight, and the core
+runs on.
 
 Each reset is released through a two-flop synchronizer in its own clock.
 In ``test_mode`` each synchronized reset, and the copy of the core reset
@@ -198,8 +201,8 @@ or less. Matching rules, in this order:
 1. The event's frame: if its timestamp is greater than the current time
    base, it belongs to the frame before the last ``sync_frame``;
    otherwise to the current frame. Only open lines of that frame match.
-2. Of the matching lines, the newest one whose start is at or before the
-   timestamp is taken.
+2. Of the matching lines, the newest that holds the timestamp (start at or
+   before it, pixel 127 or less) is taken.
 3. An event that matches no open line is dropped and counted in
    ``EVENTS_DROPPED``. So is an event whose line's half is still draining
    a previous line (an overrun, below).
@@ -286,8 +289,9 @@ group ``g = i % 32``. The beam is then ``row = {q[1], bib[1], bank[1]}``,
 Once ``m_pix_tvalid`` is high it stays high, with the beat unchanged,
 until ``m_pix_tready`` is high. The drain clears each word it reads, so
 the half starts the next line at zero. With ``m_pix_tready`` high the
-drain sends one beat a cycle. ``LINES_DRAINED`` counts lines whose last
-beat has been sent.
+drain sends one beat a cycle, except among a line's first 16 beats, where
+``m_pix_tvalid`` can be low for up to 5 cycles in all while updates keep a
+bank busy. ``LINES_DRAINED`` counts lines whose last beat has been sent.
 
 Bank access rules
 -----------------
@@ -303,10 +307,11 @@ Register port
 =============
 
 AXI4-Lite slave on ``axil_clk``: 12-bit addresses, 32-bit data, one
-transaction at a time. ``WSTRB`` is ignored: every write writes the whole
-word. ``AWPROT`` and ``ARPROT`` are not present. Responses are OKAY, or
-SLVERR while the core is in reset (above). Addresses that are not in the
-map read as 0 and ignore writes, with OKAY.
+transaction at a time. Address bits [1:0] are ignored. ``WSTRB`` is
+ignored: every write writes the whole word. ``AWPROT`` and ``ARPROT`` are
+not present. Responses are OKAY, or SLVERR while the core is in reset
+(above). Addresses that are not in the map read as 0 and ignore writes,
+with OKAY.
 
 The slave takes a write when ``AWVALID`` and ``WVALID`` are both high,
 raising ``AWREADY`` and ``WREADY`` together for one cycle. It takes a read
@@ -339,8 +344,10 @@ Register map
      - STATUS
      - RO, W1C bits 0, 6 and 7
      - 0x00000001
-     - [0] core_reset (sticky), [1] sweeping, [3:2] half open,
-       [5:4] half draining, [6] error (sticky, from release 1.1),
+     - [0] core_reset (sticky), [1] sweeping, [3:2] half open (a line is
+       open on the half, also while an overrun drops its events), [5:4]
+       half draining (a closed line of the half drains or waits to drain),
+       [6] error (sticky, from release 1.1),
        [7] overrun (sticky, from release 2.2)
    * - 0x00C
      - LINE
@@ -544,7 +551,8 @@ testbench*).
      - ``drain`` (a throttled stream that forces an overrun, and a pulse
        for the half of a line still open), ``collisions`` (an overrun
        just after a core reset)
-   * - Two lines that close in one cycle
+   * - Two lines that close in one cycle (a counter close at pin time X
+       and a ``sync_frame`` at pin time X - L)
      - They drain in the order they opened.
      - ``lines`` (the older closed by the frame rule, the newer by its
        counter)

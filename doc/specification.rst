@@ -3,7 +3,7 @@ Twinberry-EDU specification
 ===========================
 
 Twinberry-EDU is the event deconvolution unit (EDU) of the multi-beam SEM
-readout, ported from sky130 to IHP SG13G2 for a 120 MHz core clock. Every
+readout, ported from sky130 to IHP SG13G2 for a 135 MHz core clock. Every
 detector event names a hit element of the 8x8 array and carries the nine
 pulse amplitudes around it. The block decides which two of five candidate
 beams most likely produced the event, splits one count between them and adds
@@ -31,7 +31,7 @@ Levels and names
      - ``edu_top``
      - one
      - ihp-sg13g2
-     - ``core_clk`` 120 MHz, ``axil_clk`` 60 MHz
+     - ``core_clk`` 135 MHz, ``axil_clk`` 60 MHz
    * - partition
      - ``edu_quad``
      - ``u_quad0`` to ``u_quad3``
@@ -392,8 +392,15 @@ row R8 (quadrant 0 hits at (1,1), quadrant 1 at (1,4), quadrant 2 at (4,1))
 feeds bank 3 of quadrant 0 an update every cycle and the drain of a whole
 line stops. The drain itself needs little. Each bank supplies one beat in 16
 and a beat is two words, so at one beat a cycle the drain uses an eighth of
-a bank's slots. One slot in four keeps the stream at full rate with margin,
-and updates keep at least three slots in four.
+a bank's slots. One slot in four keeps the stream at full rate with margin
+once a line's first beats have left, and updates keep at least three slots
+in four. At a drain start every bank reads the two words of its first beat
+together, and a bank that updates keep busy grants them in its fourth and
+eighth cycles instead of its first and second. Its first beat is then ready
+6 cycles after an idle bank's, so ``m_pix_tvalid`` can be low for up to 5
+cycles among a line's first 16 beats (the beat ahead of it in rotation is at
+least one cycle earlier). Later beats are needed only every 16 cycles at a
+bank, and the stream does not stall again.
 
 A drain read must not meet the write of an update for the half that has
 just closed. An update that passed its open check is written two cycles
@@ -466,9 +473,11 @@ counter. The top then pulses ``drn_start`` to all four partitions, each of
 which sends its 512 beats in the beat order of the interface page, section
 Drain stream output. The merger takes beats from the quadrants in rotation,
 and each partition visits its banks in rotation, so 2,048 beats leave at one
-a cycle while ``m_pix_tready`` is high. The tracker counts a half as drained
-once every partition has pulsed ``drn_done`` and the line's last beat has
-left the port, and only then can the half reopen for updates.
+a cycle while ``m_pix_tready`` is high, apart from up to 5 idle cycles among
+the first 16 beats while updates keep a bank busy (section Drain slot). The
+tracker counts a half as drained once every partition has pulsed
+``drn_done`` and the line's last beat has left the port, and only then can
+the half reopen for updates.
 
 The shortest line, at DWELL_SHIFT 5, lasts 128 x 32 = 4,096 cycles. With
 back-to-back lines, line n closes 4,096 + 256 cycles after its start and its
@@ -689,10 +698,9 @@ slave through two ``axil_clk`` flops, and the slave acts on it one edge
 later. One more edge covers an assertion that just misses the first flop,
 so ``core_rst_n`` must stay low for 4 ``axil_clk`` cycles. In that time the
 slave drops any request, so the core cannot see a stale request when it
-leaves reset. The core domain itself is cleared asynchronously, and its
-8 ``core_clk`` cycles are the same time as the 4 ``axil_clk`` cycles at the
-functional clock ratio. In ``shift`` mode both clocks run at 25 MHz and the
-8 ``core_clk`` cycles are the longer need. For ``axil_rst_n`` the request
+leaves reset. The core domain itself is cleared asynchronously in 8
+``core_clk`` cycles. Both counts of the minimum-length table apply, and the
+longer time of the two is the minimum. For ``axil_rst_n`` the request
 falls at once, passes the core's two synchronizer flops, and the core drops
 its acknowledge one edge later, which is 4 ``core_clk`` cycles with the
 same allowance for a missed edge. A shorter reset could let the slave raise
@@ -713,7 +721,7 @@ Clocks and insertion
      - Source
      - Sinks
    * - ``core_clk``
-     - 8.333 ns
+     - 7.407 ns
      - 40 ns
      - north pin at the spine
      - top core logic, four partitions, 16 SRAMs
