@@ -55,7 +55,7 @@ load_ff = 20
 # Branch that no input reaches
 [[coverage.exclude]]
 module = "quad_bank"
-text = ["end else if (update_valid) begin"]
+text = ["end else if (update_valid) begin : drain_waiting"]
 reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition holds a drain start that arrives during its sweep and takes it only once the sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1)"
 
 [[allow]]

@@ -57,7 +57,7 @@ reason = "four-phase request and acknowledge, each through two flops"
 [[crossing]]
 scheme = "qualified"
 from = ["u_axil.request_address", "u_axil.request_data", "u_axil.request_write"]
-reason = "held stable while the request is high; the core takes them only after the request has passed its synchronizer"
+reason = "loaded only at the edge that raises the request and not reset, so they hold still while the core can see the request, also after a register-port reset, which clears only the request. The core takes them only after the request has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -106,7 +106,7 @@ reason = "the state register is an enumeration of five states and no assignment 
 
 [[coverage.exclude]]
 module = "quad_bank"
-text = ["end else if (update_valid) begin"]
+text = ["end else if (update_valid) begin : drain_waiting"]
 reason = "the arm needs a drain request that is refused while no update waits, which happens only while the bank sweeps after a reset. The partition holds a drain start that arrives during its sweep and takes it only once the sweep has finished, so no request can be raised then (Twinberry-EDU design review, row T1)"
 
 [[allow]]
