@@ -23,3 +23,8 @@ ROUTE_INCREMENTAL_ON_WIRES = 1
 # the repair on extracted wires ended a track over on Metal2 at the spine's
 # east edge above the east channel (gcell 231 135).
 ROUTE_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15
+
+# Mean arrival
+# Release 5.0's top read 4.176 ns here for sign-off and 4.199 ns at sign-off,
+# so its extraction lags this reading by 0.068 ns, not release 4.1's 0.045 ns.
+ARRIVAL_EXTRACTION_OFFSET = 0.068
