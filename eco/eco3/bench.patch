@@ -471,7 +471,18 @@
  
  Readings of the specification
  =============================
-@@ -207,6 +211,13 @@
+@@ -159,6 +163,10 @@
+   would pass 0xFFFF; reaching 0xFFFF exactly is not counted;
+ * ``EVENTS_IN`` counts every accepted event, including those that are
+   dropped.
++* every ``sync_frame`` starts a frame, also one that follows a frame with
++  no line (from release 5.1), so a line closes at the second ``sync_frame``
++  after its own, and stamps above the time base after a frame with no line
++  match no line.
+ 
+ The stimulus avoids the cases that the specification leaves open: a newest
+ line that no longer covers a timestamp that an older open line does, and an
+@@ -207,6 +215,13 @@
    close depends on the pipeline's latency, which the model does not give.
    The run requires some of each outcome and no drop, so it shows that
    ``UPDATES_LATE`` sets ``STATUS.error`` but not where the boundary lies.
