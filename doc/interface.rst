@@ -110,7 +110,8 @@ Register-port reset alone
 All ready and valid outputs of the register port are low while it is in
 reset. The core keeps running, and the registers keep their values. An
 access in flight is abandoned: a write whose request had reached the core
-may or may not have taken effect, and software must repeat it. The core
+may or may not have taken effect, and software must repeat it. A write
+that takes effect writes its own register with its own data. The core
 drops its acknowledge when it sees the request low.
 
 Minimum reset lengths
@@ -234,10 +235,13 @@ They reach the tracker a fixed ``SYNC_LATENCY`` (L) cycles after the pins.
 * The half register resets so that the first line after a core reset
   uses half 0. ``LINE`` counts the lines started in the frame, so it
   reads 1 during the frame's first line.
-* A second ``sync_frame`` before any ``sync_line`` only restarts the time
-  base. ``sync_line`` before any ``sync_frame`` after reset counts from
-  the time base as the reset left it, and must come at least L cycles
-  after the reset is released.
+* A ``sync_frame`` with no ``sync_line`` since the last one still starts a
+  frame, which has no line. An event stamped in that frame matches no line
+  and is dropped and counted in ``EVENTS_DROPPED``, also when it is seen
+  after the next ``sync_frame``.
+* ``sync_line`` before any ``sync_frame`` after reset counts from the time
+  base as the reset left it, and must come at least L cycles after the
+  reset is released.
 * After a core reset the time base reads 0 in the ``core_clk`` cycle that
   begins at the second rising edge after ``core_rst_n`` rises, as though
   ``sync_frame`` had been at the pins in that cycle. This assumes that the
@@ -246,7 +250,10 @@ They reach the tracker a fixed ``SYNC_LATENCY`` (L) cycles after the pins.
   such a line.
 * The frame rule is exact when every frame is longer than the longest
   delay from an event's timestamp to the tracker. Lines are at least
-  4,096 cycles, so every frame is.
+  4,096 cycles, so every frame with a line is. A frame with no line must
+  last at least ``CLOSE_DELAY`` (256) cycles, since the line two frames
+  back closes at its end, and a shorter frame can drop that line's last
+  events or count their updates as late.
 
 CLOSE_DELAY is derived in the specification from the front-end allowance
 (16 cycles from timestamp to port), the longest port stall, the event
@@ -263,6 +270,10 @@ Drain stream output
 
 AXI4-Stream master on ``core_clk``. Each closed line drains as 2,048
 beats of four pixels of one beam. Lines drain in the order they closed.
+Up to 65,535 closed lines can wait, and among them at most three places
+where two lines in a row are on the same half. Such a place comes only
+from a line that closes before the line started just ahead of it, which
+needs a smaller ``dwell_shift``.
 
 .. list-table::
    :header-rows: 1
@@ -547,10 +558,18 @@ testbench*).
      - ``OVERRUNS`` counts it, and from release 2.2 ``STATUS.overrun``
        is set. An open old line closes at once and drains to its end, and
        events that match the new line are dropped and counted until that
-       drain has finished.
-     - ``drain`` (a throttled stream that forces an overrun, and a pulse
-       for the half of a line still open), ``collisions`` (an overrun
-       just after a core reset)
+       drain has finished. A ``sync_line`` in the cycle after the old
+       line's last beat counts an overrun but drops no event.
+     - ``drain`` (a throttled stream that forces an overrun, a pulse for
+       the half of a line still open, and pulses in the cycle of the last
+       beat and one and two cycles after it), ``collisions`` (an
+       overrun just after a core reset)
+   * - A line that closes while an earlier closed line of its half waits
+       or drains
+     - Every line drains, in the order of closing. Only the first waiting
+       line of a half holds counts, since the later ones were overruns.
+     - ``drain`` (eight lines 150 cycles apart, and ten lines behind a
+       held stream)
    * - Two lines that close in one cycle (a counter close at pin time X
        and a ``sync_frame`` at pin time X - L)
      - They drain in the order they opened.

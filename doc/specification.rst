@@ -460,7 +460,24 @@ any event stamped at or after it is looked up.
 
 The half toggles at every ``sync_line`` and ``sync_frame`` never clears it,
 so a frame with an odd line count cannot reopen a half that is still open or
-draining (design review, row R1). The remaining rules are in the interface
+draining (design review, row R1). Every ``sync_frame`` starts a frame, one
+without a line too. A stamp above the time base then belongs to the frame
+that the last pulse ended, and if that frame had no line the event is
+dropped, instead of matching a line two frames back that started at the same
+offset.
+
+Closed lines wait for the drain in a queue, in the order they closed. A
+stalled stream or ``sync_line`` pulses closer than the line length can leave
+many closed lines of one half waiting, and only the first of them holds
+counts, because an overrun keeps the later ones from taking events. Lines
+open on alternating halves, so their closes alternate too, except where a
+line with a smaller ``dwell_shift`` closes before the line started just
+ahead of it. The queue is therefore kept as four runs, each the half of its
+first line and a count of up to 65,535 lines that alternate from there, and
+a close starts a new run only where it repeats the half of the close before.
+A half takes updates again once no closed line of it waits or drains. A
+drain that finishes in the cycle a new line of its half opens releases that
+line at once. The remaining rules are in the interface
 page, section Sync inputs. They cover both pulses in one cycle, a second
 ``sync_frame``, a line before the first frame, the half that the first line
 after a core reset uses (half 0) and what ``LINE`` counts.
@@ -510,7 +527,11 @@ raises a request, which reaches the core through two flops. The core does
 the access and raises an acknowledge, which reaches the slave through two
 ``axil_clk`` flops. The slave then completes the response, drops the
 request and starts no new crossing until it has seen the acknowledge low.
-Address, write data and read result are held stable while they cross. The
+Address, write data and read result are held stable while they cross.
+The request's address, data and write bit have no reset and load only at
+the edge that raises the request. A register-port reset clears the request
+but not them, because the core can still see the request for two edges
+after that reset and copies the fields without looking at it again. The
 register file, counters and config bus all live in the core domain, and a
 partition returns ``cfg_rdata`` two cycles after ``cfg_read``.
 
@@ -609,7 +630,9 @@ The rule is exact while every frame lasts longer than the longest delay from
 timestamp to tracker. That delay is the 16-cycle front-end allowance, a port
 stall of up to 6 cycles and the port and alignment registers, about 24
 cycles in all. Any frame that holds a whole line lasts at least 4,096
-cycles.
+cycles. A frame with no line closes the line two frames back when it ends,
+so it must last at least ``CLOSE_DELAY`` (256) cycles for that line's last
+updates to arrive.
 
 Line close under bank contention
 --------------------------------
