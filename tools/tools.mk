@@ -132,10 +132,10 @@ tools-present:
 	done
 
 # Equivalence of a placed partition with its RTL: scan held off, scan outputs taken off both sides.
-# The partition of release 4.0 (quad_hs) is placed from the synthesized netlist of rtl/.
-PLACED_LEVEL ?= quad_hs
-ifneq ($(PLACED_LEVEL),quad_hs)
-$(error PLACED_LEVEL is quad_hs, not '$(PLACED_LEVEL)')
+# The head's partition (quad_dense) is placed from the synthesized netlist of rtl/.
+PLACED_LEVEL ?= quad_dense
+ifneq ($(PLACED_LEVEL),quad_dense)
+$(error PLACED_LEVEL is quad_dense, not '$(PLACED_LEVEL)')
 endif
 PLACED_SYNTH_DIR := $(SYNTH_DIR)
 PLACED_FILES := $(call synth_files,edu_quad)
