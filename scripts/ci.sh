@@ -87,10 +87,10 @@ step reset-crossings make reset-crossings reset-crossings-bad
 # Each changed module against release 2.2's at its outputs, and the proof failing on a wrong enable
 side_step function-proof make function-proof function-proof-bad
 
-# Release 2.2's testbench on the RTL, with mutants and coverage, at both levels
-side_step function-top signoff_step "$out/function-top.txt" signoff/edu_top_hs.toml \
+# The ECO 3 testbench on the RTL, with mutants and coverage, at both levels
+side_step function-top signoff_step "$out/function-top.txt" signoff/edu_top_dense.toml \
     --only lock,design,bench,mutants,coverage -j 4 --out "$out/so/function-top"
-side_step function-quad signoff_step "$out/function-quad.txt" signoff/edu_quad_hs.toml \
+side_step function-quad signoff_step "$out/function-quad.txt" signoff/edu_quad_dense.toml \
     --only lock,design,bench,mutants,coverage -j 4 --out "$out/so/function-quad"
 
 # Synthesis, constraints and equivalence with the RTL
@@ -99,30 +99,17 @@ step synth-top make synth LEVEL=edu_top
 step sdc-check make sdc-check sdc-check-bad
 step equiv make equiv-levels equiv-levels-bad
 
-# Partition through placement: its outline against release 2.0's tables, its spares, its
+# The outline tables as the settings write them and the stop on a die over its goal, then the
+# partition through placement with its outline, its spares and each bank channel's clusters, its
 # equivalence and its early checks
-step quad-place make quad_hs-place
-step floorplan make ci-hs-placed
-step equiv-placed make equiv-placed
-step early-quad signoff_step "$out/early-quad.txt" signoff/edu_quad_hs.toml \
-    --early build/quad_hs/3_place/3_place.def -j 8 --out "$out/so/early-quad"
-
-# Top on its synthesized netlist, the partitions as black boxes
-step early-top signoff_step "$out/early-top.txt" signoff/edu_top_hs.toml \
-    --early build/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-top"
-
-# Release 5.0: its outline tables as the settings write them and the stop on a die over its goal,
-# the dense partition through placement with its outline, its spares and each bank channel's
-# clusters, and its early checks
 step outline-dense make outline-5.0-check outline-5.0-bad
 step quad-dense-place make quad_dense-place
 step floorplan-dense make ci-dense-placed
+step equiv-placed make equiv-placed
 step early-quad-dense signoff_step "$out/early-quad-dense.txt" signoff/edu_quad_dense.toml \
     --early build/quad_dense/3_place/3_place.def -j 8 --out "$out/so/early-quad-dense"
 
-# The dense top places release 4.1's netlist under the same SDC, so its early run repeats the
-# constraint items of early-top. It still runs, since only it holds the level's own configuration
-# and locked limits.
+# Top on its synthesized netlist, the partitions as black boxes
 step early-top-dense signoff_step "$out/early-top-dense.txt" signoff/edu_top_dense.toml \
     --early build/synth/ihp-sg13g2/edu_top.v -j 8 --out "$out/so/early-top-dense"
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 4.1's and release 5.0's levels from their sources to GDS, the sign-off command on each, then the own scripts
+# Release 5.1's levels from their sources to GDS, the sign-off command on each, then the own scripts
 set -u
 failed=""
 
@@ -22,12 +22,6 @@ run make eco3-src
 
 # The partition, its sign-off, then its views on sign-off's extraction, then the top, whose levels
 # check reads the partition's verdict
-run make quad_hs-finish
-run signoff run signoff/edu_quad_hs.toml -j 8 $record
-run make quad_hs-views top_hs-finish top_hs-gds
-run signoff run signoff/edu_top_hs.toml -j 8 $record
-
-# Release 5.0 on its own outline, in the same order
 run make quad_dense-finish
 run signoff run signoff/edu_quad_dense.toml -j 8 $record
 run make quad_dense-views top_dense-finish top_dense-gds
@@ -39,7 +33,6 @@ run signoff run signoff/edu_top_sky130_hs.toml --only lock,design,bench,size,gat
 run signoff run signoff/edu_top_sky130_hs.toml --early build/synth/sky130/edu_top.v -j 8
 
 # What the sign-off command does not measure
-run make hs-checks
 run make dense-checks
 run make reset-crossings
 
