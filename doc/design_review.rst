@@ -6,7 +6,9 @@ Each row is a fault of the plan, shown by a concrete case worked through it,
 and the fix now in *Twinberry-EDU specification* and *Twinberry-EDU
 interface*. Rows R1 to R10 come from the review of the first plan, and rows
 S1 to S5 from the second review of the fixed plan. Row T1 is a fault that the
-testbench found in the built RTL after it was frozen, and rows C1 to C3 are
+testbench found in the built RTL after it was frozen, rows K1 to K4 are
+faults of release 5.0's top found after its release and fixed in release
+5.1, and rows C1 to C3 are
 faults of the layout and its views found while closing both levels. Rows E1
 to E5 come from the review of the ECO 1 request (the ``STATUS`` error flag,
 made on the routed release-1.0 top), rows D1 to D4 from the review of
@@ -241,6 +243,75 @@ routed runs and the sign-off command's checks of them.
      - passes in the bench (plain Verilator and the four-state
        simulator) and under the sign-off command's bench, coverage and
        mutants checks of both levels
+   * - K1
+     - Eight ``sync_line`` pulses 150 cycles apart at DWELL_SHIFT 5, or ten
+       lines 4,096 cycles apart behind a stream held for 20,000 cycles. A
+       line closed while an earlier closed line of its half still waited,
+       and the tracker's one pending bit per half merged the two closes.
+       Five of eight lines drained (halves 0, 1, 0, 0, 1), and seven of ten,
+       so a consumer that counts lines put every later line in the wrong
+       row.
+     - high
+     - Closed lines wait in a queue of four runs, each the half of its first
+       line and a count of up to 65,535 lines that alternate from there. A
+       new run starts only where two closes in a row share a half, which
+       needs a line with a smaller ``dwell_shift`` closing before the line
+       started ahead of it (*Twinberry-EDU specification*, section Tracker).
+     - ``drain`` (the burst of eight lines and the ten lines behind the
+       held stream: every line drains, in close order, with its half and
+       the counters checked)
+     - passes under the sign-off command's bench, coverage and mutants
+       checks of both levels, and fails on release 5.0's RTL (run record
+       *Function of release 5.1's repairs of the top*)
+   * - K2
+     - ``sync_line`` in the cycle after its half's drain sent the last beat.
+       The overrun term still saw the drain, and the opening slot loaded
+       its block from it with priority over that cycle's release, so the
+       new line stayed blocked until it closed and all of its events, about
+       2,000, were dropped.
+     - high
+     - The opening blocks a line only while the old line of its half is
+       open, or a closed line of the half still waits or drains after that
+       cycle. The overrun is still counted at this edge.
+     - ``drain`` (pulses in the cycle of the last beat and one and two
+       cycles after it, each with 2,000 events in the new line)
+     - passes under the sign-off command's bench, coverage and mutants
+       checks of both levels, and fails on release 5.0's RTL (run record
+       *Function of release 5.1's repairs of the top*)
+   * - K3
+     - ``sync_frame`` with ``sync_line`` (frame A, one line at DWELL_SHIFT
+       9), ``sync_frame`` alone 20,000 cycles later (frame B) and again
+       3,000 cycles after that (frame C). A frame advanced only after a
+       line, so frame B took no parity of its own, and 16 events stamped in
+       B's last cycles and seen after C were counted into A's line at pixel
+       5.
+     - medium
+     - Every ``sync_frame`` starts a frame. Stamps of a frame with no line
+       are dropped and counted, and the line two frames back closes at the
+       second ``sync_frame`` after its own (*Twinberry-EDU interface*,
+       section Sync inputs).
+     - ``lines`` (the frame without a line, with 16 such events); the ECO 3
+       model starts a frame at every ``sync_frame``
+     - passes under the sign-off command's bench, coverage and mutants
+       checks of both levels, and fails on release 5.0's RTL (run record
+       *Function of release 5.1's repairs of the top*)
+   * - K4
+     - ``axil_rst_n`` falls near the ``core_clk`` edge at which the register
+       file copies a write of 0x404. The reset cleared the request's write
+       bit, address and data while the core, which still sees the request
+       for up to two edges, copied them, so the table word could land in
+       ``CONTROL``, ``STATUS`` or a counter. Two-state simulation clears
+       every bit in one instant and cannot show it.
+     - high
+     - The request's write bit, address and data have no reset and load
+       only at the edge that raises the request, so a register-port reset
+       clears the request alone. The crossing's written reason says so.
+     - ``make reset-crossings`` (every source bit of a qualified crossing
+       against the resets that can clear it while its reader runs) and
+       ``make reset-crossings-bad`` (release 5.0's slave)
+     - passes on release 5.1's RTL, 75 bits, and fails on release 5.0's
+       slave, 43 of 75 bits cleared by ``axil_rst_n`` (run record
+       *Function of release 5.1's repairs of the top*)
    * - C1
      - A global-routing region at an adjustment of 0 over each channel
        still took about 4 tracks a layer from its first and last gcell
