@@ -118,7 +118,35 @@ points, and 29 of 30 mutants (18 of 20 in control logic).
 What was run, and what was not
 ==============================
 
-RUN_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Command
+     - What it checks
+     - Result
+   * - ``signoff run signoff/edu_top_dense.toml --only lock,design,bench
+       -j 4`` on release 5.0's RTL with the ECO 3 bench
+     - the new checks against the faults
+     - bench 14 of 16: ``drain`` and ``lines`` fail with the figures above
+   * - the same on release 5.1's RTL
+     - the mends
+     - bench 16 of 16
+   * - the top's function checks (above) and the partition's whole run
+     - bench, coverage, mutants, gate-level runs, equivalence
+     - every item passes
+   * - ``make eco3-src``, ``make eco3-src-bad``, ``make eco2-src-bad``
+     - the ECO 3 copy, its cases against ``eco/eco3/cases.patch``, and both
+       copies stopping on a patch that does not apply
+     - pass, and both bad cases stop
+   * - ``make reset-crossings``, ``make reset-crossings-bad``
+     - the resets under the qualified crossings
+     - PASS on release 5.1, FAIL on release 5.0's slave as required
+   * - ``make bench-four-state`` (the twelve runs in the four-state
+       simulator)
+     - the same runs with unknown values
+     - ``drain`` and ``lines`` give the same lines as in Verilator on both
+       RTLs
 
 Not run: a count of 65,535 waiting lines (the queue's bound is shown by an
 RTL assertion that fired in a deliberate over-bound simulation, not by a
