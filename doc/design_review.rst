@@ -306,12 +306,20 @@ routed runs and the sign-off command's checks of them.
      - The request's write bit, address and data have no reset and load
        only at the edge that raises the request, so a register-port reset
        clears the request alone. The crossing's written reason says so.
+       The same cause, an access that never looks at its request again,
+       let a table read copied as the reset came in finish after the port's
+       next request was up and answer it with the table word. The core now
+       gives an access whose request fell while it ran no acknowledge.
      - ``make reset-crossings`` (every source bit of a qualified crossing
        against the resets that can clear it while its reader runs) and
-       ``make reset-crossings-bad`` (release 5.0's slave)
+       ``make reset-crossings-bad`` (release 5.0's slave); ``reset_axil``
+       at a 5 ns ``axil_clk`` on the sky130 reference's period (its read
+       of 0x000 after the reset)
      - passes on release 5.1's RTL, 75 bits, and fails on release 5.0's
-       slave, 43 of 75 bits cleared by ``axil_rst_n`` (run record
-       *Function of release 5.1's repairs of the top*)
+       slave, 43 of 75 bits cleared by ``axil_rst_n``; ``reset_axil``
+       failed on the fields' mend alone (read of 000 returned 04040404)
+       and passes with the acknowledge mend (run record *Function of
+       release 5.1's repairs of the top*)
    * - C1
      - A global-routing region at an adjustment of 0 over each channel
        still took about 4 tracks a layer from its first and last gcell

@@ -111,7 +111,8 @@ All ready and valid outputs of the register port are low while it is in
 reset. The core keeps running, and the registers keep their values. An
 access in flight is abandoned: a write whose request had reached the core
 may or may not have taken effect, and software must repeat it. A write
-that takes effect writes its own register with its own data. The core
+that takes effect writes its own register with its own data, and the
+first access after the reset gets its own result. The core
 drops its acknowledge when it sees the request low.
 
 Minimum reset lengths

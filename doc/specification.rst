@@ -532,6 +532,10 @@ The request's address, data and write bit have no reset and load only at
 the edge that raises the request. A register-port reset clears the request
 but not them, because the core can still see the request for two edges
 after that reset and copies the fields without looking at it again. The
+core also notes a request that falls while its access runs. Such an access
+ends without an acknowledge, so the port's next request, which may already
+be up again when a long table read ends, is taken with its own fields and
+never gets the old access's result. The
 register file, counters and config bus all live in the core domain, and a
 partition returns ``cfg_rdata`` two cycles after ``cfg_read``.
 

@@ -29,7 +29,8 @@ Before and after
 
 The RTL before is release 5.0's (512d160), with the ECO 3 bench. The RTL
 after is commit 1a7bb83, with the ECO 3 model patch (a frame at every
-``sync_frame``) and its regenerated cases.
+``sync_frame``) and its regenerated cases. The finding below added one more
+change, at 7b0a41d.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,40 @@ The run times of the twelve runs in sign-off's simulator grew from 26.6 to
 31.2 s in all, inside the 40 s of the design file. ``drain`` went from 2.5
 to 5.4 s and ``lines`` from 7.2 to 8.6 s (medians of three rounds on a
 loaded machine; one pass reached 36.7 s).
+
+A late finding: the acknowledge of a withdrawn request
+=====================================================
+
+CI's sky130 reference steps ran the ECO 3 testbench at the sky130 period
+(``core_clk`` 11.764 ns) on the mended RTL of 2e95453, and the
+``reset_axil`` run with a 5 ns ``axil_clk`` failed on the synthesized
+netlist from all four starts, and then on the RTL too:
+
+.. code-block:: text
+
+   FAIL  gatesim      11 of 13 items passed, 419 s
+           fail synth/test=reset_axil,axil_period_ns=5,cases=: fails from seed1, seed2, seed3, ones:
+           BENCH FAIL read of 000: 04040404, expected 45445531 under mask ffffffff
+   FAIL  bench        15 of 16 items passed, 53 s        (RTL, the same line)
+
+The core had copied a table read of 0x404 as the register-port reset came
+in, and with the fields now kept it made that read, which waits for the
+partition's data. The port, out of reset, raised its next request, the ID
+read of 0x000, before the table read ended, and the core's last state
+acknowledged whatever request it saw then. The port took the table word as
+the ID, and the ID read was never made. On release 5.0 the reset cleared
+the fields under the copy, so the core made a short read of 0x000 instead,
+which ended before the next request and returned the right word by chance.
+At the IHP period the port's next request comes too late to meet the old
+access, so the IHP runs passed.
+
+This is the cause of row K4 at a second place: an access that never looks
+at its request again. The register file now notes a request that falls
+while its access runs and ends such an access without an acknowledge, in
+IDLE, where it takes the next request with its own fields (commit 7b0a41d).
+Both benches then pass every run: 16 of 16 items at 7.407 ns and at 11.764
+ns. The sky130 period makes the runs take 48 s in all on the loaded machine,
+over the 40 s that sign-off asks for, which it reports as a note.
 
 Coverage and the bank's exclusion
 =================================
