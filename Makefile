@@ -41,19 +41,19 @@ doc/size.rst: scripts/size_table.py $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v $(
 	$(PYTHON) scripts/size_table.py --partition $(BUILD)/synth/ihp-sg13g2/edu_quad.hier.v \
 		--top $(BUILD)/synth/ihp-sg13g2/edu_top.hier.v -o $@
 
-# Port tables, IHP against the sky130 reference, a page for each release. Release 4.0 is
+# Port tables, IHP against the sky130 reference, a page for each release. Release 5.1 is
 # synthesized from rtl/ with no patch, on the IHP side at the period of the head's constraints.
-# Earlier pages, release 3.0's among them, were written at their releases' commits.
-PORT_RELEASES := 4.0
-PORT_NETLISTS_4.0 := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/synth/ihp-sg13g2/edu_top.v \
+# Earlier pages, release 4.0's among them, were written at their releases' commits.
+PORT_RELEASES := 5.1
+PORT_NETLISTS_5.1 := $(BUILD)/synth/ihp-sg13g2/edu_quad.v $(BUILD)/synth/ihp-sg13g2/edu_top.v \
 	$(BUILD)/synth/sky130/edu_top.v
-PORT_PATCHES_4.0 :=
-PORT_SYNTH_4.0 := synth-4.0
+PORT_PATCHES_5.1 :=
+PORT_SYNTH_5.1 := synth-5.1
 PORT_SDC := constraints/edu_quad.func.sdc constraints/sky130/edu_top.func.sdc
 
-# Every netlist of release 4.0: both IHP levels and the sky130 reference
-.PHONY: synth-4.0
-synth-4.0:
+# Every netlist of release 5.1: both IHP levels and the sky130 reference
+.PHONY: synth-5.1
+synth-5.1:
 	$(MAKE) --no-print-directory synth LEVEL=edu_quad
 	$(MAKE) --no-print-directory synth LEVEL=edu_top
 	$(MAKE) --no-print-directory synth-sky130

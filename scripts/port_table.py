@@ -133,6 +133,9 @@ RELEASES = {
             "Both IHP levels of release 3.0 are placed and routed anew from these netlists."),
     "4.0": ("release 4.0, the 135 MHz speed grade",
             "Both IHP levels of release 4.0 are placed and routed anew from these netlists."),
+    "5.1": ("release 5.1, the repairs of the line tracker and the register port",
+            "The top of release 5.1 is placed and routed anew from its netlist on release 5.0's outline. "
+            "Its partition is release 5.0's layout, whose netlist is the same as release 4.0's."),
 }
 
 
