@@ -2,14 +2,16 @@
 
 .PHONY: handoff handoff-views handoff-bad
 
-# Release 5.0, the area recovery, hands off release 4.1's synthesized netlists placed and routed
-# anew on a smaller die, on the outline of its own tables (doc/outline_5.0), each level with its
-# own sign-off run, and writes its views from the head's constraints at a core_clk period of
-# 7.407 ns. Its sources are release 4.0's, so it hands on release 4.0's port table.
+# Release 5.1 hands off the partition layout of release 5.0, which it rebuilds byte for byte from
+# the same netlist, and a top placed and routed anew from the repaired RTL on release 5.0's
+# outline (doc/outline_5.0), each level with its own sign-off run, and writes its views from the
+# head's constraints at a core_clk period of 7.407 ns. Its top netlists are new, so it hands on a
+# port table of its own.
 # Earlier releases are handed off from a checkout of the commit that the README's release table
 # names, where their levels, constraints and rules still stand. Release 4.0's hand-off stops at
 # its read-back.
-HANDOFF_RELEASE ?= 5.0
+HANDOFF_RELEASE ?= 5.1
+HANDOFF_BUILT_AT_5.0 := 512d160c5f81c3cf93a6fa45d3418cac04bee6a9
 HANDOFF_BUILT_AT_4.1 := 9637d617b5fc325f42b771f9fffeea3e8eb9c9a0
 HANDOFF_BUILT_AT_4.0 := 0115857bf02dedc2945f33441283e6055edf33f5
 HANDOFF_BUILT_AT_3.0 := 7f83e7951c23703a25194b5c2e428bfaa7d2835e
@@ -18,25 +20,25 @@ HANDOFF_BUILT_AT_2.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_2.0 := 60b538136b13d828bd3e9a2fdf041df7429f5b70
 HANDOFF_BUILT_AT_1.1 := 9d996e5f659472bbfa5cf9fb620d3cf71687dd19
 HANDOFF_BUILT_AT_1.0 := 37785a4e3dfc781b5b21d5bfd7ef021d5a8dec85
-ifneq ($(HANDOFF_RELEASE),5.0)
+ifneq ($(HANDOFF_RELEASE),5.1)
 ifdef HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)
 $(error release $(HANDOFF_RELEASE) is handed off from a checkout of $(HANDOFF_BUILT_AT_$(HANDOFF_RELEASE)) \
-	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 5.0)
+	(make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE) there); this one builds 5.1)
 else
-$(error HANDOFF_RELEASE is 5.0, not '$(HANDOFF_RELEASE)')
+$(error HANDOFF_RELEASE is 5.1, not '$(HANDOFF_RELEASE)')
 endif
 endif
 HANDOFF_PARTITION_LEVEL := quad_dense
 HANDOFF_PARTITION_RUN := edu_quad_dense
 HANDOFF_PARTITION_NETLIST := $(BUILD)/synth/ihp-sg13g2/edu_quad.v
-HANDOFF_SYNTH_TARGETS := synth-4.0
+HANDOFF_SYNTH_TARGETS := synth-5.1
 HANDOFF_TOP_LEVEL := top_dense
 HANDOFF_TOP_RUN ?= edu_top_dense
 HANDOFF_TOP_FINAL ?= $(BUILD)/$(HANDOFF_TOP_LEVEL)/final
 HANDOFF_TOP_TARGETS ?= $(HANDOFF_TOP_LEVEL)-finish $(HANDOFF_TOP_LEVEL)-gds
 HANDOFF_SYNTH_TOP ?= $(BUILD)/synth
-HANDOFF_PORT_RELEASE := 4.0
-HANDOFF_PORT_OTHER := 3.0
+HANDOFF_PORT_RELEASE := 5.1
+HANDOFF_PORT_OTHER := 4.0
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_TOP_LAYOUT ?= $(HANDOFF_TOP_FINAL)/edu_top.odb
 HANDOFF_PARTITION_DIR := $(BUILD)/$(HANDOFF_PARTITION_LEVEL)
@@ -429,11 +431,11 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_VIEWS) $(H
 			$(HANDOFF_WORK)/readback/edu_top_sky130.txt -o $@
 
 # The hand-off must fail on a layout that the sign-off run did not judge, on a port table of other
-# netlists or of release 3.0, on an SDC at release 3.0's period, on an SDC that names a missing
+# netlists or of release 4.0, on an SDC at release 3.0's period, on an SDC that names a missing
 # port, on a GDS without one partition, on a Liberty file that is not there, on a fast shift view
 # that carries the slow corner's arcs, as a view written with both corners loaded does, and on a
-# slow view given clock-to-output tables timed at the typical corner. Release 3.0's page fails on
-# its title, and on its IHP netlists, which were synthesized at 8.333 ns.
+# slow view given clock-to-output tables timed at the typical corner. Release 4.0's page fails on
+# its title, and on its top netlists, which come from the RTL before release 5.1's repairs.
 HANDOFF_BAD := $(HANDOFF_DIR)-bad
 HANDOFF_BAD_SDC := $(HANDOFF_DIR)/sdc/edu_top.shift.fast.sdc
 HANDOFF_BAD_VIEW := shift.fast:edu_top_shift_fast:$(HANDOFF_BAD)/slow_arcs.tsv:$(HANDOFF_WORK)/flat/shift.fast
@@ -496,9 +498,9 @@ $(BUILD)/release-2.0/lef/edu_quad.lef $(BUILD)/release-2.0/lef/edu_top.lef &: $(
 		$(wildcard $(RELEASE_2_0_TABLES)/*/*.csv)
 	$(PYTHON) $(HANDOFF_SCRIPTS)/release_lef.py --tables $(RELEASE_2_0_TABLES) -o $(BUILD)/release-2.0
 
-# Release 5.0 has abstracts of its own: both LEF files of the hand-off against the outline tables
-# that its layouts were built from, the macro's size and every pin that the tables hold, with no
-# signal pin beyond them. The tables hold no supply pin, and the abstract read-back holds those.
+# Release 5.0 has abstracts of its own, which release 5.1 keeps: both LEF files of the hand-off
+# against the outline tables that the layouts of both were built from, the macro's size and every
+# pin that the tables hold, with no signal pin beyond them. The tables hold no supply pin, and the abstract read-back holds those.
 .PHONY: handoff-lef-compare handoff-lef-compare-bad
 HANDOFF_TABLES_edu_quad := $(QUAD_DENSE_OUTLINE)
 HANDOFF_TABLES_edu_top := $(TOP_DENSE_OUTLINE)
