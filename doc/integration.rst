@@ -881,7 +881,7 @@ order, sides, layers, pitch and groups, the scan chains and the reset and
 test pins. A die that took release 4.1 must take release 5.0's LEF files
 and floorplan, and its wires to the block's pins follow the moves above.
 
-.. include:: integration_tables.rst
+.. include:: integration_tables_5.0.rst
    :start-after: .. begin outline changes
    :end-before: .. end outline changes
 
@@ -890,7 +890,7 @@ comparison holds every pin of both LEF files to its edge, order and
 spacing, and ``make integration-tables-bad`` shows it failing on a top pin
 moved by one track and on two partition pins swapped.
 
-.. include:: integration_tables.rst
+.. include:: integration_tables_5.0.rst
    :start-after: .. begin changes
    :end-before: .. end changes
 
