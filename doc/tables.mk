@@ -5,17 +5,17 @@
 INTEGRATION_DIR ?= $(BUILD)/integration
 INTEGRATION_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-# Release 5.0: the area recovery's top on its partition, each with its sign-off run, the own
-# scripts' results on the top and the hand-off of both. What changes for the integrator is taken
-# against release 4.1, from the build of its clean run with its final layouts and sign-off runs
-# (RELEASE_4_1_BUILD=DIR, this one by default) and from its hand-off, made at its own commit
-# (RELEASE_4_1_HANDOFF=DIR). The tables of earlier releases were written at their own commits and
-# are kept in doc/ with the release in their names.
+# Release 5.1: the repaired top on release 5.0's partition and outline, each with its sign-off
+# run, the own scripts' results on the top and the hand-off of both. What changes for the
+# integrator is taken against release 5.0, from a build made at its commit with its final layouts
+# and sign-off runs (RELEASE_5_0_BUILD=DIR) and from the hand-off made there
+# (RELEASE_5_0_HANDOFF=DIR, that build's by default). The tables of earlier releases were written
+# at their own commits and are kept in doc/ with the release in their names.
 INTEGRATION_LEVEL ?= edu_top_dense
 ifneq ($(INTEGRATION_LEVEL),edu_top_dense)
-$(error INTEGRATION_LEVEL is edu_top_dense, not '$(INTEGRATION_LEVEL)'; the tables of releases 1.1 to 4.1 are kept as doc/integration_tables_RELEASE.rst)
+$(error INTEGRATION_LEVEL is edu_top_dense, not '$(INTEGRATION_LEVEL)'; the tables of releases 1.1 to 5.0 are kept as doc/integration_tables_RELEASE.rst)
 endif
-INTEGRATION_RELEASE := 5.0
+INTEGRATION_RELEASE := 5.1
 INTEGRATION_TOP_LAYOUT := top_dense
 INTEGRATION_PARTITION_LAYOUT := quad_dense
 INTEGRATION_TOP_DEF := $(BUILD)/$(INTEGRATION_TOP_LAYOUT)/final/edu_top.def
@@ -23,22 +23,22 @@ INTEGRATION_PARTITION_LEVEL := edu_quad_dense
 INTEGRATION_PARTITION_DEF := $(BUILD)/$(INTEGRATION_PARTITION_LAYOUT)/final/edu_quad.def
 INTEGRATION_CHECKS ?= $(BUILD)/checks_dense/$(INTEGRATION_LEVEL)/final
 INTEGRATION_HANDOFF := $(BUILD)/handoff
-INTEGRATION_RUN ?= Sign-off of release 5.0, clean run
+INTEGRATION_RUN ?= Sign-off of release 5.1, clean run
 INTEGRATION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_LEVEL)
 INTEGRATION_PARTITION_SIGNOFF := $(BUILD)/signoff/$(INTEGRATION_PARTITION_LEVEL)
 INTEGRATION_TABLES := doc/integration_tables.rst
 INTEGRATION_PINS := doc/pin_list.rst
 
-INTEGRATION_PREVIOUS := 4.1
-RELEASE_4_1_BUILD ?= $(BUILD)
-RELEASE_4_1_HANDOFF ?= $(RELEASE_4_1_BUILD)/handoff
-RELEASE_4_1_SIGNOFF = $(RELEASE_4_1_BUILD)/signoff
+INTEGRATION_PREVIOUS := 5.0
+RELEASE_5_0_BUILD ?= $(BUILD)
+RELEASE_5_0_HANDOFF ?= $(RELEASE_5_0_BUILD)/handoff
+RELEASE_5_0_SIGNOFF = $(RELEASE_5_0_BUILD)/signoff
 
 # At the slow corner the neighbours' lag follows the mean core_clk arrival, which every release
 # from 3.0 on holds within 0.05 ns of 4.158 ns (Twinberry-EDU design review, row L5). The lag is
-# held to 0.942 ns by the same 0.05 ns and not to release 4.1's figure, since release 4.1 lies
-# 0.017 ns off the plan itself. The register port's tree has no such bound, and its lag there is
-# reported.
+# held to 0.942 ns by the same 0.05 ns and not to the previous release's figure, which may lie off
+# the plan itself (release 4.1's by 0.017 ns). The register port's tree has no such bound, and its
+# lag there is reported.
 # At the other corners each clock takes the lag of its planned arrival, 4.158 ns for core_clk
 # (release 4.0) and 4.0 ns for axil_clk.
 INTEGRATION_LAG_TOLERANCE := 0.05
@@ -47,9 +47,9 @@ INTEGRATION_PLANNED_LAG := core=0.942 axil=1.1
 INTEGRATION_INPUTS := $(INTEGRATION_TOP_DEF) $(INTEGRATION_PARTITION_DEF) \
 	$(INTEGRATION_SIGNOFF)/report.json $(INTEGRATION_PARTITION_SIGNOFF)/report.json \
 	$(INTEGRATION_CHECKS)/clock_insertion.txt $(INTEGRATION_CHECKS)/scan/edu_top/chains.json \
-	$(INTEGRATION_CHECKS)/flat_timing.txt $(INTEGRATION_HANDOFF)/manifest.txt $(RELEASE_4_1_HANDOFF)/manifest.txt \
-	$(RELEASE_4_1_SIGNOFF)/edu_top_hs/report.json $(RELEASE_4_1_SIGNOFF)/edu_quad_hs/report.json \
-	$(RELEASE_4_1_BUILD)/top_hs/final/edu_top.def $(RELEASE_4_1_BUILD)/quad_hs/final/edu_quad.def
+	$(INTEGRATION_CHECKS)/flat_timing.txt $(INTEGRATION_HANDOFF)/manifest.txt $(RELEASE_5_0_HANDOFF)/manifest.txt \
+	$(RELEASE_5_0_SIGNOFF)/edu_top_dense/report.json $(RELEASE_5_0_SIGNOFF)/edu_quad_dense/report.json \
+	$(RELEASE_5_0_BUILD)/top_dense/final/edu_top.def $(RELEASE_5_0_BUILD)/quad_dense/final/edu_quad.def
 
 # Every argument but the top's DEF
 integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
@@ -63,17 +63,20 @@ integration_arguments = --partition-def $(INTEGRATION_PARTITION_DEF) \
 	--release $(INTEGRATION_RELEASE) --handoff $(INTEGRATION_HANDOFF) \
 	--handoff-source gds/edu_top.gds=$(BUILD)/$(INTEGRATION_TOP_LAYOUT)/final/edu_top.gds \
 	--handoff-source gds/edu_quad.gds=$(BUILD)/$(INTEGRATION_PARTITION_LAYOUT)/final/edu_quad.gds \
-	--previous-release $(INTEGRATION_PREVIOUS) --previous-handoff $(RELEASE_4_1_HANDOFF) \
-	--previous-top-report $(RELEASE_4_1_SIGNOFF)/edu_top_hs/report.json \
-	--previous-partition-report $(RELEASE_4_1_SIGNOFF)/edu_quad_hs/report.json \
-	--new-outline --previous-top-def $(RELEASE_4_1_BUILD)/top_hs/final/edu_top.def \
-	--previous-partition-def $(RELEASE_4_1_BUILD)/quad_hs/final/edu_quad.def \
+	--previous-release $(INTEGRATION_PREVIOUS) --previous-handoff $(RELEASE_5_0_HANDOFF) \
+	--previous-top-report $(RELEASE_5_0_SIGNOFF)/edu_top_dense/report.json \
+	--previous-partition-report $(RELEASE_5_0_SIGNOFF)/edu_quad_dense/report.json \
+	--previous-top-def $(RELEASE_5_0_BUILD)/top_dense/final/edu_top.def \
+	--previous-partition-def $(RELEASE_5_0_BUILD)/quad_dense/final/edu_quad.def \
 	--lag-tolerance $(INTEGRATION_LAG_TOLERANCE) $(addprefix --planned-lag ,$(INTEGRATION_PLANNED_LAG))
 
-# Release 4.1's hand-off is made at its own commit, so this build's hand-off cannot stand for it
-integration_ready = for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done; \
-	test "$(realpath $(RELEASE_4_1_HANDOFF))" != "$(realpath $(INTEGRATION_HANDOFF))" || { echo "name release \
-	$(INTEGRATION_PREVIOUS)'s hand-off, made at $(HANDOFF_BUILT_AT_$(INTEGRATION_PREVIOUS)): RELEASE_4_1_HANDOFF=DIR"; exit 1; }
+# Release 5.0's layouts, sign-off runs and hand-off are made at its own commit, so this build
+# cannot stand for them
+integration_ready = test "$(call release_folder,$(RELEASE_5_0_BUILD))" != "$(call release_folder,$(BUILD))" || { echo "name \
+	release $(INTEGRATION_PREVIOUS)'s build, made at $(HANDOFF_BUILT_AT_$(INTEGRATION_PREVIOUS)): RELEASE_5_0_BUILD=DIR"; exit 1; }; \
+	for file in $(INTEGRATION_INPUTS); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done; \
+	test "$(realpath $(RELEASE_5_0_HANDOFF))" != "$(realpath $(INTEGRATION_HANDOFF))" || { echo "name release \
+	$(INTEGRATION_PREVIOUS)'s hand-off, made at $(HANDOFF_BUILT_AT_$(INTEGRATION_PREVIOUS)): RELEASE_5_0_HANDOFF=DIR"; exit 1; }
 
 # The sign-off runs, the own scripts and make handoff come first. An empty INTEGRATION_RUN is refused.
 integration-tables: scripts/integration_tables.py
@@ -81,14 +84,15 @@ integration-tables: scripts/integration_tables.py
 	@$(integration_ready)
 	$(PYTHON) scripts/integration_tables.py --top-def $(INTEGRATION_TOP_DEF) $(integration_arguments) \
 		--tables $(INTEGRATION_TABLES) --pin-list $(INTEGRATION_PINS) --title "Twinberry-EDU top pins" \
-		--command "make integration-tables RELEASE_4_1_BUILD=DIR RELEASE_4_1_HANDOFF=DIR"
+		--command "make integration-tables RELEASE_5_0_BUILD=DIR RELEASE_5_0_HANDOFF=DIR"
 
 # The script must refuse a DEF that lacks a port's pin, one with a pin away from every edge, a
 # top whose power is not its own cells and four partitions (Twinberry-EDU design review, row L4),
-# a hand-off of other layouts, and one that moves a pin of the top's LEF away from its neighbours,
-# swaps two pins of the partition's LEF, changes a budget, makes a budget in ns follow the period
-# (row G1) or moves the lag by more than the tolerance against release 4.1. The broken hand-offs
-# are links to this one's files, with the one file replaced.
+# a hand-off of other layouts, and one that moves a pin of the top's LEF by one track, swaps two
+# pins of the partition's LEF, changes a budget, makes a budget in ns follow the period (row G1)
+# or moves the lag by more than the tolerance. Release 5.1 keeps release 5.0's outline, so a
+# partition one row away from release 5.0's place must be refused too. The broken hand-offs are
+# links to this one's files, with the one file replaced.
 INTEGRATION_BAD := $(INTEGRATION_DIR)/bad
 integration_bad_run = $(PYTHON) scripts/integration_tables.py --top-def $(1) $(integration_arguments) $(2) \
 	--tables $(INTEGRATION_BAD)/tables.rst --pin-list $(INTEGRATION_BAD)/pins.rst > $(INTEGRATION_BAD)/$(3).log 2>&1
@@ -127,7 +131,7 @@ integration-tables-bad: scripts/integration_tables.py
 		$(INTEGRATION_HANDOFF)/lef/edu_top.lef > $(INTEGRATION_BAD)/moved_pin/lef/edu_top.lef
 	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/moved_pin,moved_pin); then \
 		echo "the tables took a top LEF with a pin moved by one track"; exit 1; fi
-	grep 'lef/edu_top.lef: pins .*s_evt_tdata\[0\].* on the west edge are .* apart' $(INTEGRATION_BAD)/moved_pin.log
+	grep 'lef/edu_top.lef: pin s_evt_tdata\[0\] shapes ' $(INTEGRATION_BAD)/moved_pin.log
 
 	$(call integration_bad_handoff,swapped,lef/edu_quad.lef)
 	sed -E 's/^( *(PIN|END) )cfg_addr\[0\]$$/\1swap/; s/^( *(PIN|END) )cfg_addr\[1\]$$/\1cfg_addr[0]/; s/^( *(PIN|END) )swap$$/\1cfg_addr[1]/' \
@@ -135,7 +139,7 @@ integration-tables-bad: scripts/integration_tables.py
 	! cmp -s $(INTEGRATION_HANDOFF)/lef/edu_quad.lef $(INTEGRATION_BAD)/swapped/lef/edu_quad.lef
 	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--handoff $(INTEGRATION_BAD)/swapped,swapped); then \
 		echo "the tables took a partition LEF with two pins swapped"; exit 1; fi
-	grep 'lef/edu_quad.lef: the order along the east edge differs' $(INTEGRATION_BAD)/swapped.log
+	grep 'lef/edu_quad.lef: pin cfg_addr\[0\] shapes ' $(INTEGRATION_BAD)/swapped.log
 
 	$(call integration_bad_handoff,budget,sdc/edu_top.func.slow.sdc)
 	sed 's/^\(set_output_delay .*\)3\.75 - /\13.70 - /' $(INTEGRATION_HANDOFF)/sdc/edu_top.func.slow.sdc \
@@ -167,6 +171,13 @@ integration-tables-bad: scripts/integration_tables.py
 		echo "the tables took a fast-corner core_clk lag 0.01 ns off its plan"; exit 1; fi
 	grep 'core_lag .* where the planned arrival gives 0.942 ns' $(INTEGRATION_BAD)/planned.log
 
+	awk '$$2 == "u_quad1" && $$3 == "edu_quad" {for (i = 4; i < NF; i++) if ($$i == "FIXED" || $$i == "PLACED") {$$(i + 3) += 3780; break}} {print}' \
+		$(RELEASE_5_0_BUILD)/top_dense/final/edu_top.def > $(INTEGRATION_BAD)/moved_partition.def
+	! cmp -s $(RELEASE_5_0_BUILD)/top_dense/final/edu_top.def $(INTEGRATION_BAD)/moved_partition.def
+	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--previous-top-def $(INTEGRATION_BAD)/moved_partition.def,moved_partition); then \
+		echo "the tables took a partition one row away from release $(INTEGRATION_PREVIOUS)'s place"; exit 1; fi
+	grep 'u_quad1 in the top stands at .*, release $(INTEGRATION_PREVIOUS) places it at ' $(INTEGRATION_BAD)/moved_partition.log
+
 	sed '0,/  ->  /s//  =>  /' $(INTEGRATION_CHECKS)/flat_timing.txt > $(INTEGRATION_BAD)/flat_timing.txt
 	! cmp -s $(INTEGRATION_CHECKS)/flat_timing.txt $(INTEGRATION_BAD)/flat_timing.txt
 	if $(call integration_bad_run,$(INTEGRATION_TOP_DEF),--flat $(INTEGRATION_BAD)/flat_timing.txt,flat); then \
@@ -174,7 +185,7 @@ integration-tables-bad: scripts/integration_tables.py
 	grep 'unread worst path' $(INTEGRATION_BAD)/flat.log
 
 	! test -e $(INTEGRATION_BAD)/tables.rst
-	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the swapped pins, the changed budget, the budget as a share of the period, the moved lag, the lag off its plan and the unread flat path"
+	@echo "the table script refused both broken DEF files, the power that does not add up, the hand-off of other layouts, the moved pin, the swapped pins, the changed budget, the budget as a share of the period, the moved lag, the lag off its plan, the moved partition and the unread flat path"
 
 # The spare tables, the release tables of 2.1 and 2.2 and the tables of earlier releases were
 # written at the commits that the README names, from the levels that those commits build.

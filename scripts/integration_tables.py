@@ -1078,8 +1078,9 @@ def halo_components(path):
 
 
 def outline_change_table(args, run):
-    """Die, partition places and SRAM places of the release against the previous release's layouts."""
-    rows = []
+    """Die, partition places and SRAM places of the release against the previous release's layouts.
+    A release without an outline of its own must keep every size and place, halos included."""
+    rows, faults = [], []
     levels = ((args.previous_top_def, args.top_def), (args.previous_partition_def, args.partition_def))
     (old_top, old_die), (new_top, new_die) = (halo_components(path) for path in levels[0])
     (old_quad, old_box), (new_quad, new_box) = (halo_components(path) for path in levels[1])
@@ -1090,6 +1091,8 @@ def outline_change_table(args, run):
 
     for label, before, after in (("die", old_die, new_die), (f"``{args.partition}``", old_box, new_box)):
         old_size, new_size = size(before), size(after)
+        if not args.new_outline and before != after:
+            faults.append(f"the {label.strip('`')} is {new_size[2]}, release {args.previous_release} has {old_size[2]}")
         rows.append([label, old_size[2], new_size[2],
                      f"{signed(new_size[0] - old_size[0], 2)} x {signed(new_size[1] - old_size[1], 2)}, "
                      f"{100 * (new_size[0] * new_size[1] / (old_size[0] * old_size[1]) - 1):+.1f}% in area"])
@@ -1110,11 +1113,14 @@ def outline_change_table(args, run):
             if before[name][3] != after[name][3]:
                 raise InputError(f"{name} is turned to {after[name][3]}, release {args.previous_release} "
                                  f"places it {before[name][3]}")
+            if not args.new_outline and before[name] != after[name]:
+                faults.append(f"{name} in {owner.strip('`')} stands at {place(after[name])}, release "
+                              f"{args.previous_release} places it at {place(before[name])}")
             rows.append([f"``{name}`` in {owner}", place(before[name]), place(after[name]),
                          f"{signed(after[name][1] - before[name][1], 2)}, {signed(after[name][2] - before[name][2], 2)}"])
     return list_table(f"Outline and places, release {args.previous_release} against {args.release} (um, lower left "
                       f"corners)", ["Item", f"Release {args.previous_release}", f"Release {args.release}", "Change"],
-                      rows, run)
+                      rows, run), faults
 
 
 def change_tables(args, run):
@@ -1260,11 +1266,25 @@ def change_tables(args, run):
                  "every other command: clocks, derates, drivers, loads and the port budgets in ns"
                  if periods[0] != periods[1] else "every command: clocks, derates, drivers, loads and budgets"])
 
+    # An extraction of an unchanged layout differs in its date line alone
+    def dated_only(name):
+        lines = [[line for line in (root / name).read_bytes().splitlines() if not line.startswith(b"*DATE")]
+                 for root in (old_root, new_root)]
+        return lines[0] == lines[1]
+
+    def listed(names, what):
+        return ", ".join(f"``{Path(name).name}``" for name in names) + what if names else ""
+
     for folder, what in (("spef", "every file, as extracted from the new layouts"),
                          ("gds", "every file, with new cells, placement, clock trees and routing")):
         names = files_named(new_files, folder)
-        rows.append([f"``{folder}/`` ({len(names)} files)", what if len(differing(names)) == len(names)
-                     else f"{len(differing(names))} of {len(names)} files", ""])
+        dated = [name for name in differing(names) if folder == "spef" and dated_only(name)]
+        changed = [name for name in differing(names) if name not in dated]
+        same = [name for name in names if name not in differing(names)]
+        kept = [listed(same, ", the same bytes"), listed(dated, ", the same but for the extraction date")]
+        rows.append([f"``{folder}/`` ({len(names)} files)",
+                     what if len(changed) == len(names) else listed(changed, "") or "nothing",
+                     " and ".join(part for part in kept if part)])
     for name in files_named(new_files, "doc"):
         rows.append([f"``{name}``", f"the page of release {new_release}" if name in differing([name]) else "nothing",
                      ""])
@@ -1495,8 +1515,8 @@ def main():
     parser.add_argument("--previous-partition-report", required=True)
     parser.add_argument("--new-outline", action="store_true",
                         help="the release has an outline of its own: the LEF files change in size and pin places")
-    parser.add_argument("--previous-top-def", help="with --new-outline, the previous release's final top DEF")
-    parser.add_argument("--previous-partition-def", help="with --new-outline, its final partition DEF")
+    parser.add_argument("--previous-top-def", help="the previous release's final top DEF, for the outline table")
+    parser.add_argument("--previous-partition-def", help="its final partition DEF")
     parser.add_argument("--lag-tolerance", type=float, required=True,
                         help="how far the core_clk lag at the slow corner may lie from its planned figure (ns)")
     parser.add_argument("--planned-lag", action="append", default=[], metavar="CLOCK=NS", required=True,
@@ -1506,8 +1526,9 @@ def main():
     parser.add_argument("--title", default="Twinberry-EDU top pins", help="title of the pin page")
     parser.add_argument("--command", default="make integration-tables", help="the command that writes both files")
     args = parser.parse_args()
-    if args.new_outline and not (args.previous_top_def and args.previous_partition_def):
-        parser.error("--new-outline needs --previous-top-def and --previous-partition-def")
+    if (args.new_outline or args.previous_top_def or args.previous_partition_def) and not (
+            args.previous_top_def and args.previous_partition_def):
+        parser.error("the outline table needs both --previous-top-def and --previous-partition-def")
     args.period = limits_period(args.config[0])
     args.budgets = budgets(args.config)
 
@@ -1542,6 +1563,9 @@ def main():
                          PowerRun(args.previous_release, args.previous_top_report, args.previous_partition_report,
                                   args.partition), args.partition, args.run)
     changes, change_faults, handoff_digests = change_tables(args, args.run)
+    if args.previous_top_def:
+        outline_changes, outline_faults = outline_change_table(args, args.run)
+        change_faults += outline_faults
     if change_faults:
         for fault in change_faults:
             print(f"FAIL  {fault}")
@@ -1565,14 +1589,14 @@ def main():
                                    (top_level, top_report, top_digest)), args.run),
         "changes": changes,
     }
-    if args.new_outline:
-        tables["outline changes"] = outline_change_table(args, args.run)
+    if args.previous_top_def:
+        tables["outline changes"] = outline_changes
     text = (f".. Generated by scripts/integration_tables.py ({args.command}) from the final DEF of\n"
             f"   {args.top} (sha256 {top_digest[:12]}) and of {args.partition} ({partition_digest[:12]}) and\n"
             f"   from the sign-off outputs of both, of *{args.run}*, and from the hand-offs of release\n"
             f"   {args.release} (manifest {handoff_digests[0][:12]}) and {args.previous_release} "
             f"({handoff_digests[1][:12]}) with release {args.previous_release}'s sign-off runs"
-            f"{' and final DEF files' if args.new_outline else ''}.\n"
+            f"{' and final DEF files' if args.previous_top_def else ''}.\n"
             f"   Edit the script, not this file.\n\n")
     text += "".join(f".. begin {name}\n\n{table}\n.. end {name}\n\n" for name, table in tables.items())
     Path(args.tables).write_text(text.rstrip("\n") + "\n")
