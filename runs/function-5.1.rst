@@ -125,30 +125,28 @@ configuration names that text, which occurs once in the module. The
 exclusion now leaves out 2 of the bank's points instead of 4. The arbiter's
 branch is reached at both levels, so no arm is left unreached.
 
-At the top (``signoff run signoff/edu_top_dense.toml --only
-lock,design,bench,coverage,mutants,gatesim,equiv,rtl,crossings,structure,size
--j 6``, working build at 56fbae9):
+CI's function steps at 3763b30, whose RTL is the release's (``signoff run
+CONFIG --only lock,design,bench,mutants,coverage -j 4`` on both dense
+configurations):
 
 .. code-block:: text
 
-   PASS  coverage     6 of 6 items passed, 125 s
-           pass exclude/quad_bank/end_else_if_(update_valid)_begin_:_drain_waiting: this exclusion matches 2 points
-           pass lines: 100 % (at least 90), 885 of 885 covered
-           pass branches: 100 % (at least 90), 400 of 400 covered
-   PASS  bench        16 of 16 items passed, 130 s
-   PASS  gatesim      24 of 24 items passed, 1057 s
-   PASS  mutants      2 of 2 items passed, 1560 s
-           pass all: 96.667 % (at least 85), 29 of 30 caught
-           pass control: 80 % (at least 70), 16 of 20 caught
+   edu_top_dense   coverage  exclude/quad_bank/end_else_if_(update_valid)_begin_:_drain_waiting: this exclusion matches 2 points
+                             lines: 100 % (at least 90), 893 of 893 covered
+                             branches: 100 % (at least 90), 405 of 405 covered
+                   mutants   all: 96.667 % (at least 85), 29 of 30 caught
+                             control: 80 % (at least 70), 16 of 20 caught
+   edu_quad_dense  coverage  lines: 100 %, 433 of 433; branches: 100 %, 186 of 186 (the exclusion matches 2 points)
+                   mutants   all: 29 of 30 caught; control: 18 of 20 caught
 
-The five survivors are in code that release 5.1 does not touch: the
+The survivors lie in code that release 5.1 does not change. At the top: the
 remote input's ready without reset (``quad_buffer``), the drain's
 ``bank_pending`` test stuck at 1, ``cfg_read_q`` inverted, the scorer's
 ``score_valid`` inverted in its accept and the ingress's ``align_valid``
-stuck at 1 in its ready. The partition's whole run in the same working
-build (``signoff run signoff/edu_quad_dense.toml -j 8``) gave coverage of
-433 of 433 lines and 186 of 186 branches, with the exclusion matching 2
-points, and 29 of 30 mutants (18 of 20 in control logic).
+stuck at 1 in its ready. At the partition: the scorer's ``score_valid``
+inverted in its accept and never reset, and ``drain_req`` stuck at 1 in the
+starve counter's clear. No better test was written for them in this
+release, and they stay listed as misses.
 
 What was run, and what was not
 ==============================
