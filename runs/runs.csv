@@ -75,3 +75,7 @@ layout-dense-1,edu_top_dense,sign-off of the final top in the working build,0.16
 signoff-10,edu_quad_dense,sign-off of release 5.0 clean run,0.296,0.000,0.112,0,0,363350,04d88dd,2026-12-25
 signoff-10,edu_top_dense,sign-off of release 5.0 clean run,0.166,0.000,0.045,0,0,577380,04d88dd,2026-12-25
 signoff-10,edu_top_dense,flat timing of release 5.0 clean run,0.166,0.000,0.046,0,0,577380,04d88dd,2026-12-25
+layout-dense-2,edu_top_dense,sign-off of release 5.1 first layout (RTL 1a7bb83),0.155,0.000,0.046,0,0,588753,06b3329,2026-12-25
+signoff-11,edu_quad_dense,sign-off of release 5.1 clean run,0.296,0.000,0.112,0,0,363350,7b0a41d,2026-12-25
+signoff-11,edu_top_dense,sign-off of release 5.1 clean run,0.169,0.000,0.048,0,0,594321,7b0a41d,2026-12-25
+signoff-11,edu_top_dense,flat timing of release 5.1 clean run,0.169,0.000,0.048,0,0,594321,7b0a41d,2026-12-25

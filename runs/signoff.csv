@@ -152,19 +152,19 @@ edu_top_dense,bench_max_event_lag,0
 edu_top_dense,bench_random_events_per_kcycle,999.5
 edu_top_dense,bench_steady_end_ns,186063
 edu_top_dense,bench_steady_start_ns,41933
-edu_top_dense,cell_area_um2,577380
+edu_top_dense,cell_area_um2,594321
 edu_top_dense,core_area_um2,6.25939e+06
 edu_top_dense,die_area_um2,6.29153e+06
 edu_top_dense,excepted_endpoints,383
 edu_top_dense,exceptions,14
-edu_top_dense,hold_slack_ns,0.04526
+edu_top_dense,hold_slack_ns,0.048006
 edu_top_dense,max_delays_ns,7.407
 edu_top_dense,period_ns,7.407
-edu_top_dense,power_mw,100.746
-edu_top_dense,setup_slack_ns,0.165523
-edu_top_dense,synth_cells,14865
-edu_top_dense,timed_endpoints,32855
-edu_top_dense,wire_length_um,2.18256e+06
+edu_top_dense,power_mw,101.234
+edu_top_dense,setup_slack_ns,0.169075
+edu_top_dense,synth_cells,15500
+edu_top_dense,timed_endpoints,33189
+edu_top_dense,wire_length_um,2.20993e+06
 edu_top_eco1,bench_cycles,28722
 edu_top_eco1,bench_events_per_kcycle,1000
 edu_top_eco1,bench_max_event_lag,0
