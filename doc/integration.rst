@@ -3,14 +3,18 @@ Twinberry-EDU integration notes
 ==================================
 
 ``edu_top`` is a hard block for the readout die, built on IHP SG13G2. The
-current release is 5.0, the area recovery: release 4.1 on a smaller die,
-for a readout die that has less room. Its function, RTL and synthesized
-netlists, clocks (``core_clk`` at 7.407 ns, 135 MHz), modes and port budgets
-in ns, with the reference that they count from, are release 4.1's. The
-outline, the partition and SRAM places and the pins' places along their
-edges are new, so both LEF files and every other view change. The pins keep
-their order, sides, layers, pitch and groups (section Release 5.0 against
-release 4.1).
+current release is 5.1: release 5.0 with four repairs of the top's line
+tracker and register port (section Release 5.1 against release 5.0). The
+partition is release 5.0's layout, and the top is laid out anew on release
+5.0's outline, so the die, the partition and SRAM places, the pins and both
+LEF files stay. The top's netlist, its timing views, its SPEF and its GDS
+change. Clocks (``core_clk`` at 7.407 ns, 135 MHz), modes and port budgets
+in ns, with the reference that they count from, are unchanged.
+
+Release 5.0 is the area recovery: release 4.1 on a smaller die, for a
+readout die that has less room. Its function, RTL and synthesized netlists
+are release 4.1's, and its outline, partition and SRAM places and the pins'
+places along their edges are new (section Release 5.0 against release 4.1).
 
 Release 4.1 is the 135 MHz speed grade: ``core_clk`` runs at 7.407 ns
 against release 3.0's 8.333 ns, with the function of release 2.2 and
@@ -45,7 +49,7 @@ and the reasons behind the budgets and the floorplan are in
 *Twinberry-EDU specification*. We do not repeat them here.
 
 Every table below is written by ``scripts/integration_tables.py`` (``make
-integration-tables``) from the final DEF of both levels of release 5.0 (the
+integration-tables``) from the final DEF of both levels of release 5.1 (the
 sign-off levels ``edu_quad_dense`` and ``edu_top_dense``), from the sign-off
 outputs of the same layouts, from the project's own scripts on them and from
 the hand-off. The script refuses a DEF that the sign-off run did not judge
@@ -54,14 +58,15 @@ to the run that each table names. A DEF that lacks the pin of an RTL port,
 or has a pin that touches no edge of the outline, stops the script (``make
 integration-tables-bad`` shows these and its other broken inputs). Every pin
 with its position is listed in *Twinberry-EDU top pins*, which the same
-script writes. The tables of releases 4.1, 3.0, 2.2, 2.1, 2.0 and 1.1 are
+script writes. The tables of releases 5.0, 4.1, 3.0, 2.2, 2.1, 2.0 and 1.1 are
 kept in their own files with their pin pages, as written at those releases,
 and the sections Release 4.0 against release 3.0 and Release 2.1 to Release
 1.1 below still refer to them. The spare cells are release 2.1's clusters,
 and their tables under section Spare cells for a later ECO are those of
 release 2.1. Releases 3.0 to 4.1 keep those clusters as they are, and
 release 5.0 keeps their mix, grid rule and reach on its own outline, so its
-clusters stand in other places. Release 4.0 has no tables of its own,
+clusters stand in other places. Release 5.1 keeps release 5.0's partition
+clusters, and the top's are placed again by the same rule. Release 4.0 has no tables of its own,
 because the script refuses a hand-off that did not pass its read-back.
 
 Power
@@ -586,7 +591,7 @@ as used.
 What is signed off
 ==================
 
-Both levels of release 5.0, ``edu_quad_dense`` and ``edu_top_dense``, pass a
+Both levels of release 5.1, ``edu_quad_dense`` and ``edu_top_dense``, pass a
 whole run of the sign-off command on the layouts that these tables
 describe. The partition's run comes first, because the top's ``levels``
 check needs the partition's passing run on the GDS that the top merges, and
@@ -614,12 +619,12 @@ These weaknesses are known:
 
 - Flat timing counts every port budget from the same reference as these
   notes (section Clocks), resolved on the top's own registers. Its least
-  setup slack is +0.166 ns, from ``sync_line`` at the slow corner, and its
-  least hold slack +0.046 ns, at ``m_pix_tdata[51]`` at the fast corner in
+  setup slack is +0.169 ns, from ``sync_line`` at the slow corner, and its
+  least hold slack +0.048 ns, at ``m_pix_tdata[44]`` at the fast corner in
   the functional mode (table above).
-- The skew over every flop and SRAM clock pin is 0.539 ns at the slow
-  corner, against the 0.7 ns that the plan allows (0.685 ns in release
-  4.1).
+- The skew over every flop and SRAM clock pin is 0.547 ns at the slow
+  corner, against the 0.7 ns that the plan allows (0.539 ns in release
+  5.0).
 - The hold of the neighbours at the typical and fast corners rests on the
   planned lag, 0.942 ns on ``core_clk`` and 1.1 ns on ``axil_clk``, because
   we have no fast figure for their trees.
@@ -633,7 +638,7 @@ These weaknesses are known:
   the two clocks, so those paths are modelled tighter than the block's
   constraints make them, and in the functional mode they give the reset
   pins more margin than the constraints do (section Hand-off views).
-- The kit's stricter antenna deck finds no marker on release 5.0's top GDS,
+- The kit's stricter antenna deck finds no marker on release 5.1's top GDS,
   and fails on a layout built to break it. Antenna values of the partition's
   own cells are left to the kit's deck.
 
@@ -754,17 +759,20 @@ the order of the sections above, from *Sign-off of release 1.1, clean run*.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of release 5.0 into ``build/handoff/``
+``make handoff`` builds the views of release 5.1 into ``build/handoff/``
 and reads every view back before it ends. The views come from the final
 layouts of ``quad_dense`` and ``top_dense`` with their own sign-off runs,
 and from the netlists that synthesis makes of ``rtl/``. Any other
 ``HANDOFF_RELEASE`` stops with a message that names the commit to build it
-from, 9637d617b5fc for release 4.1. In the clone of *Sign-off of release 5.0, clean run* every view
-read back within its tolerance: every output's worst slack within 0.01 ns
-of sign-off's, no port more than 10.3 ps better than flat timing of the
+from, 512d160c5f81 for release 5.0 and 9637d617b5fc for release 4.1. In
+the clone of *Sign-off of release 5.1, clean run* every view read back
+within its tolerance: every output's worst slack within 0.01 ns of
+sign-off's, no port more than 15.0 ps better than flat timing of the
 hand-off's netlists and parasitics, and both LEF files as release 5.0's
-outline tables give them. The manifest's first line reads ``# Twinberry-EDU
-hand-off views, release 5.0, commit 04d88dd2ef8a``.
+outline tables give them. The manifest's
+first line reads ``# Twinberry-EDU hand-off views, release 5.1, commit
+a400b5919ae6+changes``, the change being the clean run's own rows of
+``runs/signoff.csv``, committed unchanged at 81bea52.
 
 .. list-table::
    :header-rows: 1
@@ -812,12 +820,13 @@ hand-off views, release 5.0, commit 04d88dd2ef8a``.
 The port table is kept as one page for each set of sources, since the
 netlists differ between them. Releases 1.1, 2.0 and 2.1 share *Twinberry-EDU
 port table, release 2.1*, release 2.2 has its own page, release 3.0
-*Twinberry-EDU port table, release 3.0*, and releases 4.0, 4.1 and 5.0,
-whose sources are the same, *Twinberry-EDU port table, release 4.0*. Each
-page names its netlists by the start of their sha256, and the hand-off
-takes the page of the release that it builds and stops if a netlist of the
-build differs. ``make port-table-4.0`` writes the page of releases 4.0 to
-5.0.
+*Twinberry-EDU port table, release 3.0*, releases 4.0, 4.1 and 5.0,
+whose sources are the same, *Twinberry-EDU port table, release 4.0*, and
+release 5.1 *Twinberry-EDU port table, release 5.1*. Each page names its
+netlists by the start of their sha256, and the hand-off takes the page of
+the release that it builds and stops if a netlist of the build differs.
+``make port-table-5.1`` writes the page of release 5.1, and the page of
+releases 4.0 to 5.0 is kept as written at their commits.
 
 The corners are those of the sign-off run: 1.08 V and 125 C, 1.2 V and
 25 C, and 1.32 V and -40 C (the SRAM's fast view is at -55 C). The
@@ -831,6 +840,55 @@ the cells keep their names in every release: the partition is ``edu_quad``
 and the top ``edu_top``. Note that the GDS, LEF and Liberty of two releases
 therefore define cells of the same name with other contents, so a die must
 take every file of one release and none of another.
+
+Release 5.1 against release 5.0
+-------------------------------
+
+Release 5.1 repairs four faults of the top (*Twinberry-EDU design review*,
+rows K1 to K4). Closed lines drain in close order also when several of one
+half wait, a ``sync_line`` in the cycle its half's drain finishes no longer
+blocks the new line, every ``sync_frame`` starts a frame, and a
+register-port reset no longer turns an access in flight into a write of
+another register or answers the next access with the old one's result.
+The partition is release 5.0's layout, and the top is laid out anew on
+release 5.0's outline. For the integrator:
+
+- The scan controller must keep a frame with no line at least 256 cycles
+  long (*Twinberry-EDU interface*, section Sync inputs). Events stamped in
+  such a frame are dropped and counted.
+- After a register-port reset the first access gets its own result, and a
+  write cut off by the reset writes its own register or nothing.
+- Both LEF files keep their size, pins, shapes and obstructions. The
+  partition's is the same file, and the top's changes only in the antenna
+  figures of its pins.
+- The top's netlist, Liberty values, SPEF and GDS change, and so do the
+  measured arrivals in its SDC files. The partition's netlist, Liberty,
+  SPEF and GDS stay, and the Liberty views keep every cell, pin and arc.
+- The block draws 101.2 mW on the workload at the typical corner, 84.4 mA
+  from ``VDD``, against 100.7 mW and 84.0 mA.
+- The ``core_clk`` lag at the slow corner is 0.970 ns against 0.902 ns,
+  since the new tree reaches the top's registers at 4.130 ns on average
+  against 4.198 ns, closer to the plan's 4.158 ns. The ``axil_clk`` lag
+  there is 0.784 ns against 0.756 ns.
+
+Nothing else changes for the integrator: the outline, the floorplan, the
+pins and their order, the clocks and modes, the port budgets in ns and the
+reference they count from, the scan chains and the reset and test pins. A
+die that took release 5.0 takes release 5.1's views in place of its own.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline changes
+   :end-before: .. end outline changes
+
+The hand-off is compared with release 5.0's file by file below. The
+comparison fails on any change of size, place, halo, pin or obstruction,
+and ``make integration-tables-bad`` shows it failing on a top pin moved by
+one track, on two partition pins swapped and on a partition moved up by one
+row.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin changes
+   :end-before: .. end changes
 
 Release 5.0 against release 4.1
 -------------------------------
